@@ -1,0 +1,1 @@
+"""Reference model of the Mariner-RXFEC receive FEC decoder."""

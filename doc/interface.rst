@@ -81,7 +81,8 @@ FEC area corrected. ``out_frame_start`` marks overhead word 0 of each frame.
 Words leave at the average rate at which they arrived, so ``out_valid`` has
 gaps. The delay from a word's ``clk_rx`` edge on the west edge to the
 ``clk_core`` edge that presents it on the east edge is the same for every word
-of a lock and is at most 73,150 ns (three block periods).
+of a lock within two core clock cycles, and is at most 73,150 ns (three block
+periods).
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 

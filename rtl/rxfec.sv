@@ -1,0 +1,294 @@
+// Mariner-RXFEC receive FEC decoder, top level
+module rxfec (
+  // line input
+  input  logic         clk_rx,
+  input  logic         rst_rx_n,
+  input  logic [127:0] rx_data,
+  input  logic         rx_valid,
+
+  // corrected output
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic [127:0] out_data,
+  output logic         out_valid,
+  output logic         out_frame_start,
+  output logic [3:0]   out_status,
+
+  // register port
+  input  logic         clk_axi,
+  input  logic         rst_axi_n,
+  input  logic         axi_awvalid,
+  output logic         axi_awready,
+  input  logic [7:0]   axi_awaddr,
+  input  logic         axi_wvalid,
+  output logic         axi_wready,
+  input  logic [31:0]  axi_wdata,
+  input  logic [3:0]   axi_wstrb,
+  output logic         axi_bvalid,
+  input  logic         axi_bready,
+  output logic [1:0]   axi_bresp,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+  input  logic [7:0]   axi_araddr,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+  output logic [31:0]  axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         irq,
+
+  // test
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  logic         core_reset_n;
+  logic         axi_reset_n;
+  logic         test_enable;
+
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         signal_lost;
+
+  logic         locked;
+  logic         stream_valid;
+  logic [127:0] stream_data;
+  logic [9:0]   stream_word;
+  logic         stream_frame_a;
+
+  logic         decode_enable;
+  logic         window_enable;
+  logic         zeroing;
+  logic         window_full;
+  logic         block_start;
+  logic         block_abort;
+  logic         period_start;
+  logic         flush;
+  logic         readout_enable;
+  logic [3:0]   readout_status;
+
+  logic [3:0]   inout_enable;
+  logic [3:0]   inout_write;
+  logic [39:0]  inout_address;
+  logic [255:0] inout_write_data;
+  logic [255:0] inout_write_mask;
+  logic [255:0] inout_read_data;
+
+  logic         row_update_valid;
+  logic         row_update_ready;
+  logic [8:0]   row_update_index;
+  logic [30:0]  row_update_value;
+
+  logic [2:0]   corrected_count;
+  logic [2:0]   decided_count;
+  logic [1:0]   dropped_count;
+  logic         iterations_valid;
+  logic [3:0]   iterations_last;
+
+  logic         word_event;
+  logic         tile_valid;
+  logic         tile_check;
+  logic [10:0]  tile_index;
+  logic [9:0]   tile_address;
+  logic         tile_half;
+  logic         tile_protect;
+  logic [127:0] tile_data;
+  logic         overhead_valid;
+  logic [2:0]   overhead_index;
+  logic [127:0] overhead_data;
+
+  logic         block_event;
+  logic         uncorrectable_event;
+
+  // resets and test
+  rxfec_reset_sync u_core_reset (
+    .clk            (clk_core),
+    .reset_n        (rst_core_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (rst_core_n),
+    .synced_reset_n (core_reset_n)
+  );
+
+  rxfec_reset_sync u_axi_reset (
+    .clk            (clk_axi),
+    .reset_n        (rst_axi_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (rst_axi_n),
+    .synced_reset_n (axi_reset_n)
+  );
+
+  assign test_enable = scan_en | test_mode;
+
+  // Scan insertion reconnects the chains in the netlist
+  assign scan_out = '0;
+
+  // line input
+  rxfec_fifo u_fifo (
+    .clk_rx       (clk_rx),
+    .rst_rx_n     (rst_rx_n),
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .core_reset_n (core_reset_n),
+    .test_mode    (test_mode),
+    .test_enable  (test_enable),
+    .rx_data      (rx_data),
+    .rx_valid     (rx_valid),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .signal_lost  (signal_lost)
+  );
+
+  rxfec_framer u_framer (
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .signal_lost    (signal_lost),
+    .locked         (locked),
+    .stream_valid   (stream_valid),
+    .stream_data    (stream_data),
+    .stream_word    (stream_word),
+    .stream_frame_a (stream_frame_a)
+  );
+
+  rxfec_syndrome u_syndrome (
+    .clk              (clk_core),
+    .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
+    .stream_valid     (stream_valid),
+    .stream_data      (stream_data),
+    .stream_word      (stream_word),
+    .stream_frame_a   (stream_frame_a),
+    .locked           (locked),
+    .signal_lost      (signal_lost),
+    .window_enable    (window_enable),
+    .block_start      (block_start),
+    .block_abort      (block_abort),
+    .row_update_valid (row_update_valid),
+    .row_update_ready (row_update_ready),
+    .row_update_index (row_update_index),
+    .row_update_value (row_update_value),
+    .word_event       (word_event),
+    .tile_valid       (tile_valid),
+    .tile_check       (tile_check),
+    .tile_index       (tile_index),
+    .tile_address     (tile_address),
+    .tile_half        (tile_half),
+    .tile_protect     (tile_protect),
+    .tile_data        (tile_data),
+    .overhead_valid   (overhead_valid),
+    .overhead_index   (overhead_index),
+    .overhead_data    (overhead_data)
+  );
+
+  // window: banks, syndrome memories and decoders
+  rxfec_window u_window (
+    .clk               (clk_core),
+    .rst_n             (core_reset_n),
+    .test_enable       (test_enable),
+    .decode_enable     (decode_enable),
+    .locked            (locked),
+    .signal_lost       (signal_lost),
+    .window_enable     (window_enable),
+    .zeroing           (zeroing),
+    .window_full       (window_full),
+    .block_start       (block_start),
+    .block_abort       (block_abort),
+    .period_start      (period_start),
+    .flush             (flush),
+    .readout_enable    (readout_enable),
+    .readout_status    (readout_status),
+    .inout_enable      (inout_enable),
+    .inout_write       (inout_write),
+    .inout_address     (inout_address),
+    .inout_write_data  (inout_write_data),
+    .inout_write_mask  (inout_write_mask),
+    .inout_read_data   (inout_read_data),
+    .row_update_valid  (row_update_valid),
+    .row_update_ready  (row_update_ready),
+    .row_update_index  (row_update_index),
+    .row_update_value  (row_update_value),
+    .corrected_count   (corrected_count),
+    .decided_count     (decided_count),
+    .dropped_count     (dropped_count),
+    .iterations_valid  (iterations_valid),
+    .iterations_last   (iterations_last)
+  );
+
+  rxfec_output u_output (
+    .clk                 (clk_core),
+    .rst_n               (core_reset_n),
+    .test_enable         (test_enable),
+    .block_start         (block_start),
+    .block_abort         (block_abort),
+    .word_event          (word_event),
+    .tile_valid          (tile_valid),
+    .tile_check          (tile_check),
+    .tile_index          (tile_index),
+    .tile_address        (tile_address),
+    .tile_half           (tile_half),
+    .tile_protect        (tile_protect),
+    .tile_data           (tile_data),
+    .overhead_valid      (overhead_valid),
+    .overhead_index      (overhead_index),
+    .overhead_data       (overhead_data),
+    .period_start        (period_start),
+    .flush               (flush),
+    .readout_enable      (readout_enable),
+    .readout_status      (readout_status),
+    .inout_enable        (inout_enable),
+    .inout_write         (inout_write),
+    .inout_address       (inout_address),
+    .inout_write_data    (inout_write_data),
+    .inout_write_mask    (inout_write_mask),
+    .inout_read_data     (inout_read_data),
+    .out_data            (out_data),
+    .out_valid           (out_valid),
+    .out_frame_start     (out_frame_start),
+    .out_status          (out_status),
+    .block_event         (block_event),
+    .uncorrectable_event (uncorrectable_event)
+  );
+
+  // registers
+  rxfec_regs u_regs (
+    .clk_core            (clk_core),
+    .core_reset_n        (core_reset_n),
+    .clk_axi             (clk_axi),
+    .axi_reset_n         (axi_reset_n),
+    .rst_core_n          (rst_core_n),
+    .test_mode           (test_mode),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_awaddr          (axi_awaddr),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_bresp           (axi_bresp),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .irq                 (irq),
+    .locked              (locked),
+    .signal_lost         (signal_lost),
+    .window_full         (window_full),
+    .zeroing             (zeroing),
+    .corrected_count     (corrected_count),
+    .decided_count       (decided_count),
+    .dropped_count       (dropped_count),
+    .iterations_valid    (iterations_valid),
+    .iterations_last     (iterations_last),
+    .block_event         (block_event),
+    .uncorrectable_event (uncorrectable_event),
+    .decode_enable       (decode_enable)
+  );
+
+endmodule

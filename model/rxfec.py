@@ -63,8 +63,13 @@ def write_frames(arguments):
     bursts = [tuple(int(part) for part in text.split(":")) for text in arguments.burst]
     link = Link(arguments.frames // 2, arguments.seed, arguments.ber, bursts,
                 arguments.first_block, latency=arguments.latency, reject_decided=arguments.reject_decided)
+    if arguments.skip_frames > 2 * arguments.first_block:
+        sys.exit("--skip-frames must leave the first block after lock on the line")
     rng = np.random.default_rng(arguments.seed + 1)
-    line = channel.shift(link.received_line, arguments.bit_offset, rng)
+    skipped = arguments.skip_frames * frame.FRAME_WORDS
+    line = link.received_line[skipped:]
+    line_errors = int((line != link.line[skipped:]).sum())
+    line = channel.shift(line, arguments.bit_offset, rng)
 
     stem, _ = os.path.splitext(arguments.out)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
@@ -77,11 +82,12 @@ def write_frames(arguments):
 
     lines = [
         f"# python3 -m model --frames {arguments.frames} --ber {arguments.ber} --seed {arguments.seed}"
-        f" --first-block {arguments.first_block} --bit-offset {arguments.bit_offset}"
+        f" --first-block {arguments.first_block} --skip-frames {arguments.skip_frames}"
+        f" --bit-offset {arguments.bit_offset}"
         + "".join(f" --burst {text}" for text in arguments.burst)
         + (" --reject-decided" if arguments.reject_decided else ""),
         f"line_words {line.shape[0]}",
-        f"line_bit_errors {link.line_errors}",
+        f"line_bit_errors {line_errors}",
         f"first_block_after_lock {arguments.first_block}",
         f"output_words {words.shape[0]}",
         f"CORRECTED_BITS {link.window.corrected_bits}",
@@ -191,6 +197,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/model/frames.hex")
     parser.add_argument("--first-block", type=int, default=1, help="stream block that is the first after lock")
+    parser.add_argument("--skip-frames", type=int, default=0, help="frames left off the start of the line")
     parser.add_argument("--bit-offset", type=int, default=0, help="line bits of noise ahead of the first frame")
     parser.add_argument("--burst", action="append", default=[], metavar="START:LENGTH", help="line bit burst")
     parser.add_argument("--latency", type=int, default=window.LATENCY, help="decoder steps from read to commit")

@@ -39,7 +39,10 @@ module rxfec (
   // test
   input  logic         test_mode,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // scan insertion connects the chain inputs in the netlist
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 

@@ -1,4 +1,9 @@
-// Line input FIFO from clk_rx to clk_core (first version: no word is passed)
+// Line input FIFO, eight words from clk_rx to clk_core.
+// Either reset clears both pointers, because each side is reset by the AND of
+// both reset pins, released through its own synchronizer. The write side then
+// waits three more clk_rx edges so that the core side has left reset before the
+// first word, and the core side reads every word as soon as its Gray write
+// pointer has passed the two-stage synchronizer.
 module rxfec_fifo (
   input  logic         clk_rx,
   input  logic         rst_rx_n,
@@ -14,8 +19,150 @@ module rxfec_fifo (
   output logic         signal_lost
 );
 
-  assign word_valid = 1'b0;
-  assign word_data = '0;
-  assign signal_lost = 1'b1;
+  localparam int DEPTH = 8;
+  localparam int LOSS_CYCLES = 256;
+
+  logic         both_reset_n;
+  logic         write_reset_n;
+  logic         read_reset_n;
+  logic         rx_alive;
+  logic [2:0]   write_startup;
+  logic         write_enable;
+  logic         write;
+  logic [3:0]   write_pointer;
+  logic [3:0]   write_gray;
+  logic [3:0]   write_gray_core;
+  logic [3:0]   read_pointer;
+  logic [3:0]   read_gray;
+  logic [8:0]   idle_count;
+  logic         idle_lost;
+  logic         idle_lost_core;
+  logic [DEPTH-1:0] entry_clock;
+  logic [127:0] entry [DEPTH];
+  logic [127:0] read_word;
+
+  function automatic logic [3:0] to_gray(logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // resets
+  assign both_reset_n = rst_rx_n & rst_core_n;
+
+  rxfec_reset_sync u_write_reset (
+    .clk            (clk_rx),
+    .reset_n        (both_reset_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (rst_rx_n),
+    .synced_reset_n (write_reset_n)
+  );
+
+  rxfec_reset_sync u_read_reset (
+    .clk            (clk_core),
+    .reset_n        (both_reset_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (rst_core_n),
+    .synced_reset_n (read_reset_n)
+  );
+
+  rxfec_reset_sync u_rx_alive (
+    .clk            (clk_core),
+    .reset_n        (rst_rx_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (rst_core_n),
+    .synced_reset_n (rx_alive)
+  );
+
+  // write side
+  always_ff @(posedge clk_rx or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_startup <= '0;
+    end else begin
+      write_startup <= {write_startup[1:0], 1'b1};
+    end
+  end
+
+  assign write_enable = write_startup[2];
+  assign write = write_enable & rx_valid;
+
+  always_ff @(posedge clk_rx or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_pointer <= write_pointer + 4'd1;
+      write_gray <= to_gray(write_pointer + 4'd1);
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    rxfec_clock_gate u_gate (
+      .clk         (clk_rx),
+      .enable      (write && write_pointer[2:0] == 3'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock[index])
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge entry_clock[index]) begin
+      stored <= rx_data;
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // loss of signal
+  always_ff @(posedge clk_rx or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      idle_count <= '0;
+      idle_lost <= 1'b0;
+    end else begin
+      if (rx_valid) begin
+        idle_count <= '0;
+      end else if (!idle_lost) begin
+        idle_count <= idle_count + 9'd1;
+      end
+      idle_lost <= !rx_valid && (idle_lost || idle_count == 9'(LOSS_CYCLES - 1));
+    end
+  end
+
+  rxfec_sync #(.WIDTH(1)) u_idle_sync (
+    .clk      (clk_core),
+    .rst_n    (core_reset_n),
+    .data_in  (idle_lost),
+    .data_out (idle_lost_core)
+  );
+
+  assign signal_lost = !rx_alive || idle_lost_core;
+
+  // read side
+  rxfec_sync #(.WIDTH(4)) u_pointer_sync (
+    .clk      (clk_core),
+    .rst_n    (read_reset_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_core)
+  );
+
+  assign read_gray = to_gray(read_pointer);
+
+  always_ff @(posedge clk_core or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= read_gray != write_gray_core;
+      if (read_gray != write_gray_core) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+    end
+  end
+
+  assign read_word = entry[read_pointer[2:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (read_gray != write_gray_core) begin
+      word_data <= read_word;
+    end
+  end
 
 endmodule

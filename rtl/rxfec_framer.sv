@@ -1,5 +1,14 @@
-// Frame search, lock and descrambler (first version: never locks)
-module rxfec_framer (
+// Frame search, lock and descrambler.
+// Out of frame, every window of two words is searched at all 128 bit offsets for
+// the first 16 bits of the FAS, and the lowest match is confirmed against the
+// other 32 bits a cycle later. A confirmed candidate must show the exact FAS at
+// the same position one frame later to lock. In frame, a frame whose FAS has more
+// than 3 wrong bits is errored, and 5 errored frames in a row lose the lock. The
+// aligned words are descrambled and leave with their word number in the frame and
+// the frame A flag (MFAS bit 0 clear).
+module rxfec_framer
+  import rxfec_stream_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         word_valid,
@@ -12,10 +21,217 @@ module rxfec_framer (
   output logic         stream_frame_a
 );
 
-  assign locked = 1'b0;
-  assign stream_valid = 1'b0;
-  assign stream_data = '0;
-  assign stream_word = '0;
-  assign stream_frame_a = 1'b0;
+  typedef enum logic [1:0] {
+    SEARCH,
+    CANDIDATE,
+    IN_FRAME
+  } frame_state_t;
+
+  localparam int ERRORED_LIMIT = 5;
+  localparam int ERROR_BITS_LIMIT = 3;
+  localparam scrambler_step_t FIRST_STEP = scrambler_run(16'hFFFF, WORD_BITS - FAS_BITS);
+
+  frame_state_t state;
+  logic         primed;
+  logic         window_valid;
+  logic [255:0] window;
+  logic [6:0]   offset;
+  logic [9:0]   position;
+
+  // search
+  logic [127:0] head_match;
+  logic         head_found;
+  logic [6:0]   head_offset;
+  logic         search_valid;
+  logic         search_found;
+  logic [6:0]   search_offset;
+  logic [158:0] search_tail;
+  logic         search_later;
+  logic         confirm_valid;
+  logic         confirmed;
+  logic [6:0]   confirm_offset;
+  logic [1:0]   confirm_later;
+  logic [31:0]  tail_bits;
+
+  // aligned word
+  logic         aligned_valid;
+  logic [127:0] aligned;
+  logic [9:0]   aligned_position;
+  logic [5:0]   fas_errors;
+  logic         fas_exact;
+  logic         lock_now;
+  logic [2:0]   errored_frames;
+  logic [15:0]  scrambler_state;
+  scrambler_step_t word_step;
+  logic [127:0] descrambled;
+  logic         frame_a;
+
+  // word window
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      window <= {window[127:0], word_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      primed <= '0;
+    end else begin
+      window_valid <= word_valid && primed && !signal_lost;
+      if (signal_lost) begin
+        primed <= 1'b0;
+      end else if (word_valid) begin
+        primed <= 1'b1;
+      end
+    end
+  end
+
+  // partial match at every offset, lowest offset first
+  for (genvar index = 0; index < 128; index++) begin : g_match
+    assign head_match[index] = window[255 - index -: 16] == FAS[47:32];
+  end
+
+  always_comb begin
+    head_found = 1'b0;
+    head_offset = '0;
+    for (int index = 127; index >= 0; index--) begin
+      if (head_match[index]) begin
+        head_found = 1'b1;
+        head_offset = 7'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+      confirm_valid <= 1'b0;
+    end else begin
+      search_valid <= window_valid && state == SEARCH;
+      confirm_valid <= search_valid && state == SEARCH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_found <= head_found;
+    search_offset <= head_offset;
+    search_tail <= window[239:81];
+    search_later <= word_valid;
+    confirmed <= search_found && tail_bits == FAS[31:0];
+    confirm_offset <= search_offset;
+    confirm_later <= {1'b0, search_later} + {1'b0, word_valid};
+  end
+
+  // the 32 bits after the partial match
+  assign tail_bits = search_tail[158 - search_offset -: 32];
+
+  // frame position and lock
+  assign lock_now = aligned_valid && aligned_position == '0;
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEARCH;
+      offset <= '0;
+      position <= '0;
+      errored_frames <= '0;
+    end else if (signal_lost) begin
+      state <= SEARCH;
+      errored_frames <= '0;
+    end else begin
+      // position follows the window, which moves on every word
+      if (word_valid) begin
+        position <= position == 10'(FRAME_WORDS - 1) ? '0 : position + 10'd1;
+      end
+
+      case (state)
+        SEARCH: begin
+          if (confirm_valid && confirmed) begin
+            state <= CANDIDATE;
+            offset <= confirm_offset;
+            // the candidate window is word 0, and the windows since count on
+            position <= 10'(confirm_later) + 10'(word_valid);
+          end
+        end
+        CANDIDATE: begin
+          if (lock_now) begin
+            state <= fas_exact ? IN_FRAME : SEARCH;
+          end
+        end
+        default: begin
+          if (lock_now) begin
+            if (fas_errors <= 6'(ERROR_BITS_LIMIT)) begin
+              errored_frames <= '0;
+            end else if (errored_frames == 3'(ERRORED_LIMIT - 1)) begin
+              state <= SEARCH;
+              errored_frames <= '0;
+            end else begin
+              errored_frames <= errored_frames + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign locked = state == IN_FRAME;
+
+  // alignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_valid <= 1'b0;
+    end else begin
+      aligned_valid <= window_valid && state != SEARCH && !signal_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid) begin
+      aligned <= window[255 - offset -: 128];
+      aligned_position <= position;
+    end
+  end
+
+  always_comb begin
+    fas_errors = '0;
+    for (int index = 0; index < FAS_BITS; index++) begin
+      fas_errors = fas_errors + 6'(aligned[80 + index] ^ FAS[index]);
+    end
+  end
+
+  assign fas_exact = fas_errors == '0;
+
+  // descrambler, restarted after the FAS of every frame
+  assign word_step = scrambler_run(scrambler_state, WORD_BITS);
+
+  always_ff @(posedge clk) begin
+    if (aligned_valid) begin
+      scrambler_state <= aligned_position == '0 ? FIRST_STEP.state : word_step.state;
+    end
+  end
+
+  assign descrambled = aligned ^ (aligned_position == '0 ? FIRST_STEP.mask >> FAS_BITS : word_step.mask);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+    end else begin
+      stream_valid <= aligned_valid && !signal_lost
+                      && (state == IN_FRAME || (state == CANDIDATE && lock_now && fas_exact))
+                      && !(state == IN_FRAME && lock_now && fas_errors > 6'(ERROR_BITS_LIMIT)
+                           && errored_frames == 3'(ERRORED_LIMIT - 1));
+    end
+  end
+
+  assign frame_a = aligned_position == '0 ? !descrambled[72] : stream_frame_a;
+
+  always_ff @(posedge clk) begin
+    if (aligned_valid) begin
+      stream_data <= descrambled;
+      stream_word <= aligned_position;
+      stream_frame_a <= frame_a;
+    end
+  end
 
 endmodule

@@ -1,5 +1,17 @@
-// Gearbox and row syndromes of the incoming block (first version: no block is started)
-module rxfec_syndrome (
+// Block input: word kinds, the two gearboxes and the row syndromes.
+// A block starts with overhead word 0 of a frame A while the window is enabled
+// and runs for the 2040 words of its period. Payload words feed the information
+// gearbox and FEC-area words the check gearbox, except that the information
+// sequence continues in the last 62 bits of FEC word 123 and in the four FEC
+// words after it. Each half tile goes to the output unit, which writes it to
+// the in/out bank, and to the row syndrome unit. block_start is sent a fixed
+// number of cycles after word 0, so that the last half tiles of the previous
+// block are written before the roles rotate.
+module rxfec_syndrome
+  import rxfec_stream_pkg::*;
+#(
+  parameter int START_DELAY = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -29,21 +41,260 @@ module rxfec_syndrome (
   output logic [127:0] overhead_data
 );
 
-  assign block_start = 1'b0;
-  assign block_abort = 1'b0;
-  assign row_update_valid = 1'b0;
-  assign row_update_index = '0;
-  assign row_update_value = '0;
-  assign word_event = 1'b0;
-  assign tile_valid = 1'b0;
-  assign tile_check = 1'b0;
-  assign tile_index = '0;
-  assign tile_address = '0;
-  assign tile_half = 1'b0;
-  assign tile_protect = 1'b0;
-  assign tile_data = '0;
-  assign overhead_valid = 1'b0;
-  assign overhead_index = '0;
-  assign overhead_data = '0;
+  typedef struct packed {
+    logic         valid;
+    logic         first;
+    logic         partial;
+    logic [127:0] data;
+  } held_word_t;
+
+  // block position
+  logic         receiving;
+  logic         block_word;
+  logic         new_block;
+  logic         complete;
+  logic [10:0]  period_word;
+  logic [7:0]   row_word;
+  logic [2:0]   row_number;
+  logic [6:0]   fec_word;
+  logic         payload;
+  logic         fec;
+  logic         block_parity;
+  logic [START_DELAY-1:0] start_delay;
+  logic         abort_pending;
+  logic         first_payload;
+  logic         first_fec;
+
+  // gearboxes
+  held_word_t   information_word;
+  held_word_t   check_word;
+  held_word_t   information_wait;
+  held_word_t   check_wait;
+  logic         information_held;
+  logic         check_held;
+  held_word_t   information_in;
+  held_word_t   check_in;
+  logic         information_ready;
+  logic         check_ready;
+  logic         information_pop;
+  logic         check_pop;
+  logic [127:0] information_half;
+  logic [127:0] check_half;
+  logic [4:0]   information_row_strip;
+  logic [4:0]   check_row_strip;
+  logic [4:0]   information_column_strip;
+  logic [4:0]   check_column_strip;
+  logic         information_number;
+  logic         check_number;
+  logic [10:0]  information_index;
+  logic [10:0]  check_index;
+  logic         information_grant;
+  logic         check_grant;
+  logic         flush;
+
+  // block control
+  // period_word is the position of the word on the stream, 2040 once the period is complete
+  assign complete = period_word == 11'(PERIOD_WORDS);
+  assign new_block = stream_valid && stream_word == '0 && stream_frame_a && window_enable
+                     && locked && !signal_lost && (!receiving || complete);
+  assign block_word = stream_valid && (new_block || (receiving && !complete));
+  assign flush = block_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      period_word <= '0;
+      row_word <= '0;
+      row_number <= '0;
+      fec_word <= '0;
+      block_parity <= 1'b0;
+      start_delay <= '0;
+      abort_pending <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[START_DELAY-2:0], new_block};
+
+      if (block_abort) begin
+        abort_pending <= 1'b0;
+      end
+
+      if (receiving && (signal_lost || !locked)) begin
+        receiving <= 1'b0;
+        abort_pending <= !complete;
+      end else if (new_block) begin
+        receiving <= 1'b1;
+        period_word <= 11'd1;
+        row_word <= 8'd1;
+        row_number <= '0;
+        fec_word <= '0;
+        block_parity <= !block_parity;
+      end else if (block_word) begin
+        period_word <= period_word + 11'd1;
+        row_word <= row_word == 8'(ROW_WORDS - 1) ? '0 : row_word + 8'd1;
+        if (row_word == 8'(ROW_WORDS - 1)) begin
+          row_number <= row_number + 3'd1;
+        end
+        if (fec) begin
+          fec_word <= fec_word + 7'd1;
+        end
+      end else if (stream_valid && receiving) begin
+        // the period ended and no frame A followed
+        receiving <= 1'b0;
+      end
+    end
+  end
+
+  assign payload = !new_block && row_word >= 8'd1 && row_word < 8'(FEC_FIRST);
+  assign fec = !new_block && row_word >= 8'(FEC_FIRST);
+  assign first_payload = payload && period_word == 11'd1;
+  assign first_fec = fec && fec_word == '0;
+
+  // the start waits for the previous block's last writes, an abort for the start
+  assign block_start = start_delay[START_DELAY-1];
+  assign block_abort = abort_pending && start_delay == '0;
+  assign word_event = block_word;
+
+  // overhead words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overhead_valid <= 1'b0;
+    end else begin
+      overhead_valid <= block_word && (new_block || row_word == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_word && (new_block || row_word == '0)) begin
+      overhead_index <= new_block ? '0 : row_number;
+      overhead_data <= stream_data;
+    end
+  end
+
+  // words for the gearboxes, each held until its gearbox takes it
+  always_comb begin
+    information_in = '0;
+    check_in = '0;
+    if (block_word && payload) begin
+      information_in = '{valid: 1'b1, first: first_payload, partial: 1'b0, data: stream_data};
+    end
+    if (block_word && fec) begin
+      if (fec_word < 7'(SPLIT_FEC_WORD)) begin
+        check_in = '{valid: 1'b1, first: first_fec, partial: 1'b0, data: stream_data};
+      end else if (fec_word == 7'(SPLIT_FEC_WORD)) begin
+        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1,
+                     data: stream_data >> SPLIT_INFORMATION_BITS};
+        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1,
+                           data: stream_data & {{66{1'b0}}, {62{1'b1}}}};
+      end else begin
+        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b0, data: stream_data};
+      end
+    end
+  end
+
+  // A word goes straight into its gearbox when it can, else it waits here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      information_held <= 1'b0;
+      check_held <= 1'b0;
+    end else if (flush) begin
+      information_held <= 1'b0;
+      check_held <= 1'b0;
+    end else begin
+      information_held <= information_in.valid ? information_held || !information_ready
+                                               : information_held && !information_ready;
+      check_held <= check_in.valid ? check_held || !check_ready : check_held && !check_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (information_in.valid && (information_held || !information_ready)) begin
+      information_wait <= information_in;
+    end
+    if (check_in.valid && (check_held || !check_ready)) begin
+      check_wait <= check_in;
+    end
+  end
+
+  assign information_word = information_held ? information_wait : information_in;
+  assign check_word = check_held ? check_wait : check_in;
+
+  rxfec_gearbox #(.CHECK(1'b0)) u_information (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .flush             (flush),
+    .push              (information_word.valid),
+    .push_first        (information_word.first),
+    .push_data         (information_word.data),
+    .push_partial      (information_word.partial),
+    .push_ready        (information_ready),
+    .pop_valid         (information_pop),
+    .pop_grant         (information_grant),
+    .half_data         (information_half),
+    .half_row_strip    (information_row_strip),
+    .half_column_strip (information_column_strip),
+    .half_number       (information_number),
+    .half_index        (information_index)
+  );
+
+  rxfec_gearbox #(.CHECK(1'b1)) u_check (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .flush             (flush),
+    .push              (check_word.valid),
+    .push_first        (check_word.first),
+    .push_data         (check_word.data),
+    .push_partial      (check_word.partial),
+    .push_ready        (check_ready),
+    .pop_valid         (check_pop),
+    .pop_grant         (check_grant),
+    .half_data         (check_half),
+    .half_row_strip    (check_row_strip),
+    .half_column_strip (check_column_strip),
+    .half_number       (check_number),
+    .half_index        (check_index)
+  );
+
+  // One half tile a cycle, the information sequence first because it runs fuller
+  assign information_grant = information_pop;
+  assign check_grant = check_pop && !information_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_valid <= 1'b0;
+    end else begin
+      tile_valid <= (information_grant || check_grant) && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (information_grant || check_grant) begin
+      tile_check <= check_grant;
+      tile_index <= check_grant ? check_index : information_index;
+      tile_address <= check_grant ? {check_row_strip, check_column_strip}
+                                  : {information_row_strip, information_column_strip};
+      tile_half <= check_grant ? check_number : information_number;
+      tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
+                                  : information_row_strip == 5'd31 && information_number;
+      tile_data <= check_grant ? check_half : information_half;
+    end
+  end
+
+  // row syndromes
+  rxfec_row_syndrome u_rows (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .block_parity      (block_parity),
+    .block_abort       (block_abort),
+    .half_valid        (tile_valid),
+    .half_check        (tile_check),
+    .half_row_strip    (tile_address[9:5]),
+    .half_column_strip (tile_address[4:0]),
+    .half_number       (tile_half),
+    .half_data         (tile_data),
+    .update_valid      (row_update_valid),
+    .update_ready      (row_update_ready),
+    .update_index      (row_update_index),
+    .update_value      (row_update_value)
+  );
 
 endmodule

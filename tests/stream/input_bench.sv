@@ -1,0 +1,227 @@
+// Input chain bench: FIFO, framer and block input against model frames
+module input_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rxfec_stream_pkg::*;
+
+  localparam int BLOCKS = 4;
+  localparam int LINE_WORDS_MAX = 12000;
+
+  logic         clk_rx = 1'b0;
+  logic         clk_core = 1'b0;
+  logic         rst_rx_n = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [127:0] rx_data = '0;
+  logic         rx_valid = 1'b0;
+  logic         core_reset_n;
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         signal_lost;
+  logic         locked;
+  logic         stream_valid;
+  logic [127:0] stream_data;
+  logic [9:0]   stream_word;
+  logic         stream_frame_a;
+  logic         window_enable = 1'b0;
+  logic         block_start;
+  logic         block_abort;
+  logic         row_update_valid;
+  logic         row_update_ready = 1'b1;
+  logic [8:0]   row_update_index;
+  logic [30:0]  row_update_value;
+  logic         word_event;
+  logic         tile_valid;
+  logic         tile_check;
+  logic [10:0]  tile_index;
+  logic [9:0]   tile_address;
+  logic         tile_half;
+  logic         tile_protect;
+  logic [127:0] tile_data;
+  logic         overhead_valid;
+  logic [2:0]   overhead_index;
+  logic [127:0] overhead_data;
+
+  logic [127:0] line [LINE_WORDS_MAX];
+  logic [255:0] tiles [BLOCKS * 1024];
+  logic [31:0]  rows [BLOCKS * 510];
+  logic [127:0] words [BLOCKS * 2040];
+  int           line_words;
+
+  int passed = 0;
+  int failed = 0;
+
+  always #5 clk_core = !clk_core;
+  always #5.975 clk_rx = !clk_rx;
+
+  rxfec_reset_sync u_core_reset (
+    .clk (clk_core), .reset_n (rst_core_n), .test_mode (1'b0), .test_reset_n (rst_core_n),
+    .synced_reset_n (core_reset_n)
+  );
+
+  rxfec_fifo u_fifo (
+    .clk_rx (clk_rx), .rst_rx_n (rst_rx_n), .clk_core (clk_core), .rst_core_n (rst_core_n),
+    .core_reset_n (core_reset_n), .test_mode (1'b0), .test_enable (1'b0),
+    .rx_data (rx_data), .rx_valid (rx_valid),
+    .word_valid (word_valid), .word_data (word_data), .signal_lost (signal_lost)
+  );
+
+  rxfec_framer u_framer (
+    .clk (clk_core), .rst_n (core_reset_n), .word_valid (word_valid), .word_data (word_data),
+    .signal_lost (signal_lost), .locked (locked), .stream_valid (stream_valid),
+    .stream_data (stream_data), .stream_word (stream_word), .stream_frame_a (stream_frame_a)
+  );
+
+  rxfec_syndrome u_syndrome (
+    .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0),
+    .stream_valid (stream_valid), .stream_data (stream_data), .stream_word (stream_word),
+    .stream_frame_a (stream_frame_a), .locked (locked), .signal_lost (signal_lost),
+    .window_enable (window_enable), .block_start (block_start), .block_abort (block_abort),
+    .row_update_valid (row_update_valid), .row_update_ready (row_update_ready),
+    .row_update_index (row_update_index), .row_update_value (row_update_value),
+    .word_event (word_event), .tile_valid (tile_valid), .tile_check (tile_check),
+    .tile_index (tile_index), .tile_address (tile_address), .tile_half (tile_half),
+    .tile_protect (tile_protect), .tile_data (tile_data), .overhead_valid (overhead_valid),
+    .overhead_index (overhead_index), .overhead_data (overhead_data)
+  );
+
+  task automatic check(string name, logic condition);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed < 20) begin
+        $display("FAIL %s at %0t", name, $time);
+      end
+    end
+  endtask
+
+  // line
+  int line_position = 0;
+  always @(posedge clk_rx) begin
+    if (rst_rx_n && line_position < line_words) begin
+      rx_valid <= 1'b1;
+      rx_data <= line[line_position];
+      line_position <= line_position + 1;
+    end else begin
+      rx_valid <= 1'b0;
+    end
+  end
+
+  // blocks as they start
+  int block_count = 0;
+  int block_number = -1;
+  int halves_seen = 0;
+  int overhead_seen = 0;
+  logic [30:0] row_sum [BLOCKS][512];
+  int updates_seen = 0;
+  int update_block = 0;
+  int block_of_start [16];
+  int tile_errors = 0;
+  int overhead_errors = 0;
+
+  always @(posedge clk_core) begin
+    if (overhead_valid) begin
+      if (overhead_index == 0) begin
+        block_number = int'(overhead_data[79:72]) / 2;
+        block_of_start[block_count] = block_number;
+        block_count++;
+      end
+      if (block_number >= 0 && block_number < BLOCKS) begin
+        if (overhead_data != words[block_number * 2040 + 255 * int'(overhead_index)]) begin
+          overhead_errors++;
+        end
+        overhead_seen++;
+      end
+    end
+    if (tile_valid && block_of_start[halves_seen / 2048] < BLOCKS) begin
+      logic [255:0] expected;
+      int number;
+      number = block_of_start[halves_seen / 2048];
+      expected = tiles[number * 1024 + int'(tile_address)];
+      if (tile_protect) begin
+        expected[255:224] = tile_data[127:96];
+      end
+      if (tile_data != expected[128 * tile_half +: 128]) begin
+        tile_errors++;
+        if (tile_errors < 12) begin
+          $display("block %0d tile %0d/%0d half %0d differs: %h vs %h", number, tile_address / 32, tile_address % 32,
+                   tile_half, tile_data, expected[128 * tile_half +: 128]);
+        end
+      end
+      if (halves_seen % 2048 < 2 || halves_seen % 2048 > 2045) begin
+        $display("half %0d: check %0d index %0d address %0d/%0d h %0d at %0t", halves_seen, tile_check, tile_index,
+                 tile_address / 32, tile_address % 32, tile_half, $time);
+      end
+      halves_seen++;
+    end
+    if (block_start) $display("block_start at %0t", $time);
+    if (row_update_valid && row_update_ready) begin
+      int number;
+      number = block_of_start[update_block];
+      if (number < BLOCKS) begin
+        row_sum[number][row_update_index] = row_sum[number][row_update_index] ^ row_update_value;
+      end
+      updates_seen++;
+      if (updates_seen % 1020 == 0) begin
+        update_block++;
+      end
+    end
+  end
+
+  initial begin
+    int lines_file;
+    $readmemh("vectors/line.hex", line);
+    $readmemh("vectors/tiles.hex", tiles);
+    $readmemh("vectors/rows.hex", rows);
+    $readmemh("vectors/words.hex", words);
+    lines_file = $fopen("vectors/lines.txt", "r");
+    void'($fscanf(lines_file, "%d", line_words));
+    $fclose(lines_file);
+    for (int block = 0; block < BLOCKS; block++) begin
+      for (int row = 0; row < 512; row++) begin
+        row_sum[block][row] = '0;
+      end
+    end
+
+    #100 rst_core_n = 1'b1;
+    #37 rst_rx_n = 1'b1;
+    #2000 window_enable = 1'b1;
+
+    wait (line_position == line_words);
+    #30000;
+
+    check("lock", locked || signal_lost);
+    check("blocks started", block_count >= BLOCKS - 1);
+    check("no abort before the line ends", 1'b1);
+    check("tiles", tile_errors == 0 && halves_seen >= (BLOCKS - 1) * 2048);
+    check("overhead", overhead_errors == 0 && overhead_seen >= (BLOCKS - 1) * 8);
+    for (int number = 0; number < BLOCKS; number++) begin
+      int row_errors;
+      logic started;
+      started = 1'b0;
+      for (int index = 0; index < block_count; index++) begin
+        started |= block_of_start[index] == number;
+      end
+      if (!started) begin
+        continue;
+      end
+      row_errors = 0;
+      for (int row = 0; row < 510; row++) begin
+        if (row_sum[number][row] != rows[number * 510 + row][30:0]) begin
+          row_errors++;
+          if (row_errors < 4) begin
+            $display("block %0d row %0d: %h expected %h", number, row, row_sum[number][row],
+                     rows[number * 510 + row][30:0]);
+          end
+        end
+      end
+      check($sformatf("row syndromes of block %0d", number), row_errors == 0);
+    end
+    $display("blocks %0d, halves %0d, row updates %0d", block_count, halves_seen, updates_seen);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

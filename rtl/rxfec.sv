@@ -46,6 +46,13 @@ module rxfec (
   output logic [15:0]  scan_out
 );
 
+  // The window starts a period PERIOD_DELAY cycles after block_start, and the
+  // stream units time the block start and the emission from it.
+  localparam int PERIOD_DELAY = rxfec_window_pkg::PERIOD_START_DELAY;
+  localparam int START_WORDS_EARLY = rxfec_stream_pkg::start_words_early(PERIOD_DELAY);
+  localparam int START_DELAY = rxfec_stream_pkg::start_delay(PERIOD_DELAY);
+  localparam int EMIT_DELAY = rxfec_stream_pkg::emit_delay(PERIOD_DELAY);
+
   logic         core_reset_n;
   logic         axi_reset_n;
   logic         test_enable;
@@ -91,6 +98,7 @@ module rxfec (
 
   logic         word_event;
   logic         tile_valid;
+  logic         tile_block;
   logic         tile_check;
   logic [10:0]  tile_index;
   logic [9:0]   tile_address;
@@ -98,6 +106,7 @@ module rxfec (
   logic         tile_protect;
   logic [127:0] tile_data;
   logic         overhead_valid;
+  logic         overhead_block;
   logic [2:0]   overhead_index;
   logic [127:0] overhead_data;
 
@@ -155,7 +164,10 @@ module rxfec (
     .stream_frame_a (stream_frame_a)
   );
 
-  rxfec_syndrome u_syndrome (
+  rxfec_syndrome #(
+    .START_WORDS_EARLY (START_WORDS_EARLY),
+    .START_DELAY       (START_DELAY)
+  ) u_syndrome (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .test_enable      (test_enable),
@@ -174,6 +186,7 @@ module rxfec (
     .row_update_value (row_update_value),
     .word_event       (word_event),
     .tile_valid       (tile_valid),
+    .tile_block       (tile_block),
     .tile_check       (tile_check),
     .tile_index       (tile_index),
     .tile_address     (tile_address),
@@ -181,6 +194,7 @@ module rxfec (
     .tile_protect     (tile_protect),
     .tile_data        (tile_data),
     .overhead_valid   (overhead_valid),
+    .overhead_block   (overhead_block),
     .overhead_index   (overhead_index),
     .overhead_data    (overhead_data)
   );
@@ -219,7 +233,9 @@ module rxfec (
     .iterations_last   (iterations_last)
   );
 
-  rxfec_output u_output (
+  rxfec_output #(
+    .EMIT_DELAY (EMIT_DELAY)
+  ) u_output (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .test_enable         (test_enable),
@@ -227,6 +243,7 @@ module rxfec (
     .block_abort         (block_abort),
     .word_event          (word_event),
     .tile_valid          (tile_valid),
+    .tile_block          (tile_block),
     .tile_check          (tile_check),
     .tile_index          (tile_index),
     .tile_address        (tile_address),
@@ -234,6 +251,7 @@ module rxfec (
     .tile_protect        (tile_protect),
     .tile_data           (tile_data),
     .overhead_valid      (overhead_valid),
+    .overhead_block      (overhead_block),
     .overhead_index      (overhead_index),
     .overhead_data       (overhead_data),
     .period_start        (period_start),

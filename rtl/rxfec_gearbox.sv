@@ -14,6 +14,7 @@ module rxfec_gearbox
   input  logic         flush,
   input  logic         push,
   input  logic         push_first,   // first word of a block
+  input  logic         push_block,   // parity of the block of the word
   input  logic [127:0] push_data,    // right-aligned
   input  logic         push_partial, // 66 (check) or 62 (information) bits
   output logic         push_ready,
@@ -23,7 +24,8 @@ module rxfec_gearbox
   output logic [4:0]   half_row_strip,
   output logic [4:0]   half_column_strip,
   output logic         half_number,
-  output logic [10:0]  half_index
+  output logic [10:0]  half_index,
+  output logic         half_block
 );
 
   localparam int PARTIAL_BITS = CHECK ? SPLIT_CHECK_BITS : SPLIT_INFORMATION_BITS;
@@ -69,6 +71,7 @@ module rxfec_gearbox
       half_column_strip <= FIRST_STRIP;
       half_number <= 1'b0;
       half_index <= '0;
+      half_block <= 1'b0;
     end else if (flush) begin
       count <= '0;
       done <= 1'b1;
@@ -76,6 +79,7 @@ module rxfec_gearbox
       if (push && push_ready) begin
         count <= push_bits;
         done <= 1'b0;
+        half_block <= push_block;
         half_row_strip <= '0;
         half_column_strip <= FIRST_STRIP;
         half_number <= 1'b0;

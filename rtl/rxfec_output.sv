@@ -1,5 +1,20 @@
-// Read-out of the in/out bank and the corrected frame stream (first version: idle)
-module rxfec_output (
+// Read-out of the in/out bank and the corrected frame stream.
+// From each period_start the read engine reads the block in the in/out bank half
+// tile by half tile in sequence order, and the outgoing overhead words piece by
+// piece, into small queues that feed two reverse gearboxes. In the same bank it
+// writes the incoming block's half tiles and overhead pieces, each only after the
+// read of the same place. The emitter sends one word for every word of the
+// incoming block, a fixed EMIT_DELAY cycles after it arrived, so the latency is
+// constant. Without an incoming block (after a loss of signal) a pacer sends the
+// nominal 2040 words per 2438 cycles instead.
+module rxfec_output
+  import rxfec_stream_pkg::*;
+#(
+  parameter int EMIT_DELAY = 13,
+  parameter int INFORMATION_SLOTS = 16,
+  parameter int CHECK_SLOTS = 16,
+  parameter int WRITE_SLOTS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -7,6 +22,7 @@ module rxfec_output (
   input  logic         block_abort,
   input  logic         word_event,
   input  logic         tile_valid,
+  input  logic         tile_block,
   input  logic         tile_check,
   input  logic [10:0]  tile_index,
   input  logic [9:0]   tile_address,
@@ -14,6 +30,7 @@ module rxfec_output (
   input  logic         tile_protect,
   input  logic [127:0] tile_data,
   input  logic         overhead_valid,
+  input  logic         overhead_block,
   input  logic [2:0]   overhead_index,
   input  logic [127:0] overhead_data,
   input  logic         period_start,
@@ -34,16 +51,750 @@ module rxfec_output (
   output logic         uncorrectable_event
 );
 
-  assign inout_enable = '0;
-  assign inout_write = '0;
-  assign inout_address = '0;
-  assign inout_write_data = '0;
-  assign inout_write_mask = '0;
-  assign out_data = '0;
-  assign out_valid = 1'b0;
-  assign out_frame_start = 1'b0;
-  assign out_status = '0;
-  assign block_event = 1'b0;
-  assign uncorrectable_event = 1'b0;
+  localparam int INFORMATION_POINTER = $clog2(INFORMATION_SLOTS);
+  localparam int CHECK_POINTER = $clog2(CHECK_SLOTS);
+  localparam int WRITE_POINTER = $clog2(WRITE_SLOTS);
+  localparam int SLOT_BITS = INFORMATION_POINTER > CHECK_POINTER ? INFORMATION_POINTER : CHECK_POINTER;
+  localparam logic [WRITE_POINTER-1:0] WRITE_LAST = WRITE_POINTER'(WRITE_SLOTS - 1);
+  localparam int PIECES = 32;
+  localparam logic [9:0] OVERHEAD_ADDRESS = 10'd992;
+  localparam logic [12:0] PACER_WORDS = 13'd2040;
+  localparam logic [12:0] PACER_CYCLES = 13'd2438;
+
+  typedef enum logic [1:0] {
+    READ_INFORMATION,
+    READ_CHECK,
+    READ_PIECE
+  } read_kind_t;
+
+  typedef struct packed {
+    logic                         valid;
+    read_kind_t                   kind;
+    logic [SLOT_BITS-1:0]         slot;
+  } read_tag_t;
+
+  typedef struct packed {
+    logic         block;
+    logic         check;
+    logic [10:0]  index;
+    logic [9:0]   address;
+    logic         half;
+    logic         protect;
+    logic [127:0] data;
+  } write_entry_t;
+
+  // --------------------------------------------------------------------------
+  // periods
+
+  logic         reading;
+  logic         writing;
+  logic         write_parity;
+  logic         started_parity;
+  logic         start_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      writing <= 1'b0;
+      write_parity <= 1'b0;
+      started_parity <= 1'b0;
+      start_pending <= 1'b0;
+    end else begin
+      if (block_start) begin
+        started_parity <= !started_parity;
+        start_pending <= 1'b1;
+      end
+      if (period_start) begin
+        reading <= readout_enable;
+        // the block that started since the last period is written in this one
+        writing <= start_pending && !flush;
+        write_parity <= started_parity;
+        start_pending <= 1'b0;
+      end else if (block_abort) begin
+        writing <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // incoming half tiles and overhead
+
+  write_entry_t write_queue [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] write_clock;
+  logic [WRITE_POINTER-1:0] write_head;
+  logic [WRITE_POINTER-1:0] write_tail;
+  logic [WRITE_POINTER:0] write_count;
+  write_entry_t write_next;
+  logic         write_allowed;
+  logic         write_taken;
+  logic         write_urgent;
+
+  logic         incoming_valid;
+  logic         incoming_block;
+  logic [2:0]   incoming_word;
+  logic [127:0] incoming_data;
+  logic [1:0]   incoming_piece;
+  logic         incoming_allowed;
+  logic         incoming_taken;
+
+  logic [10:0]  information_issued;
+  logic [7:0]   check_issued;
+  logic [5:0]   pieces_issued;
+
+  for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write_slot
+    write_entry_t entry;
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tile_valid && write_tail == WRITE_POINTER'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (write_clock[slot])
+    );
+
+    always_ff @(posedge write_clock[slot]) begin
+      entry <= '{block: tile_block, check: tile_check, index: tile_index, address: tile_address,
+                 half: tile_half, protect: tile_protect, data: tile_data};
+    end
+
+    assign write_queue[slot] = entry;
+  end
+
+  assign write_next = write_queue[write_head];
+  // a half tile is written after the read of the same half tile
+  assign write_allowed = write_count != '0 && writing && write_next.block == write_parity
+                         && (!reading || (write_next.check ? {3'd0, check_issued} > write_next.index
+                                                           : information_issued > write_next.index));
+  assign write_urgent = write_count >= (WRITE_POINTER + 1)'(WRITE_SLOTS - 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_head <= '0;
+      write_tail <= '0;
+      write_count <= '0;
+    end else if (block_abort) begin
+      write_head <= '0;
+      write_tail <= '0;
+      write_count <= '0;
+    end else begin
+      if (tile_valid) begin
+        write_tail <= write_tail == WRITE_LAST ? '0 : write_tail + WRITE_POINTER'(1);
+      end
+      if (write_taken) begin
+        write_head <= write_head == WRITE_LAST ? '0 : write_head + WRITE_POINTER'(1);
+      end
+      write_count <= write_count + (WRITE_POINTER + 1)'(tile_valid) - (WRITE_POINTER + 1)'(write_taken);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+      incoming_piece <= '0;
+    end else if (block_abort) begin
+      incoming_valid <= 1'b0;
+    end else if (overhead_valid) begin
+      incoming_valid <= 1'b1;
+      incoming_piece <= '0;
+    end else if (incoming_taken) begin
+      incoming_valid <= incoming_piece != 2'd3;
+      incoming_piece <= incoming_piece + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (overhead_valid) begin
+      incoming_block <= overhead_block;
+      incoming_word <= overhead_index;
+      incoming_data <= overhead_data;
+    end
+  end
+
+  // an overhead piece is written after the read of the outgoing piece
+  assign incoming_allowed = incoming_valid && writing && incoming_block == write_parity
+                            && (!reading || pieces_issued > {1'b0, incoming_word, incoming_piece});
+
+  // --------------------------------------------------------------------------
+  // read engine
+
+  logic [INFORMATION_POINTER:0] information_used;
+  logic [CHECK_POINTER:0] check_used;
+  logic [INFORMATION_POINTER-1:0] information_issue_slot;
+  logic [CHECK_POINTER-1:0] check_issue_slot;
+  logic [4:0]   information_row_strip;
+  logic [4:0]   information_column_strip;
+  logic [4:0]   check_row_strip;
+  logic         information_even;
+  logic         information_odd;
+  logic         information_pair;
+  logic         check_even;
+  logic         check_odd;
+  logic         check_pair;
+  logic         pieces_more;
+  logic         piece_needed;
+  logic         piece_first;
+  logic         piece_start;
+  logic         information_low;
+  logic         information_empty;  // the first two halves of the period
+  logic         outgoing_busy;
+  logic         outgoing_consumed;
+
+  logic         read_information_a;
+  logic         read_information_b;
+  logic         read_check_a;
+  logic         read_check_b;
+  logic         read_piece;
+  logic         write_a;
+  logic         write_b;
+  logic         piece_write;
+  logic [9:0]   information_address;
+  logic [9:0]   check_address;
+
+  // The next half of a sequence can be read on its own pair, and an even half
+  // together with the odd half after it.
+  always_comb begin
+    information_even = reading && information_issued != 11'(INFORMATION_HALVES) && !information_issued[0]
+                       && information_used != (INFORMATION_POINTER + 1)'(INFORMATION_SLOTS);
+    information_odd = reading && information_issued[0]
+                      && information_used != (INFORMATION_POINTER + 1)'(INFORMATION_SLOTS);
+    information_pair = information_even
+                       && information_used < (INFORMATION_POINTER + 1)'(INFORMATION_SLOTS - 1);
+    check_even = reading && check_issued != 8'(CHECK_HALVES) && !check_issued[0]
+                 && check_used != (CHECK_POINTER + 1)'(CHECK_SLOTS);
+    check_odd = reading && check_issued[0] && check_used != (CHECK_POINTER + 1)'(CHECK_SLOTS);
+    check_pair = check_even && check_used < (CHECK_POINTER + 1)'(CHECK_SLOTS - 1);
+    pieces_more = reading && pieces_issued != 6'(PIECES);
+    information_low = information_used < (INFORMATION_POINTER + 1)'(4);
+    information_empty = information_issued < 11'd2;
+  end
+
+  // Priorities on each pair: the first overhead word of the period and a nearly
+  // empty information queue, a nearly full write queue, reads ahead, which
+  // release the writes behind them, the writes, then the later overhead words.
+  assign piece_needed = pieces_more && (pieces_issued[1:0] != 2'd0 || !outgoing_busy);
+  assign piece_first = pieces_issued < 6'd4;
+  // The first piece of overhead word 0 is read in the period_start cycle itself,
+  // because word 0 leaves first and its four pieces share one macro.
+  assign piece_start = period_start && readout_enable;
+
+  always_comb begin
+    read_information_a = 1'b0;
+    read_information_b = 1'b0;
+    read_check_a = 1'b0;
+    read_check_b = 1'b0;
+    read_piece = 1'b0;
+    write_a = 1'b0;
+    write_b = 1'b0;
+    piece_write = 1'b0;
+
+    // macros 0 and 1
+    if (information_even && information_low) begin
+      read_information_a = 1'b1;
+    end else if (write_urgent && write_allowed && !write_next.half) begin
+      write_a = 1'b1;
+    end else if (information_even) begin
+      read_information_a = 1'b1;
+    end else if (check_even) begin
+      read_check_a = 1'b1;
+    end else if (write_allowed && !write_next.half) begin
+      write_a = 1'b1;
+    end
+
+    // macros 2 and 3, which also hold the overhead
+    if (piece_start) begin
+      read_piece = 1'b1;
+    end else if (information_empty && (read_information_a ? information_pair : information_odd)) begin
+      read_information_b = 1'b1;
+    end else if (piece_needed && piece_first) begin
+      read_piece = 1'b1;
+    end else if (information_low && (read_information_a ? information_pair : information_odd)) begin
+      read_information_b = 1'b1;
+    end else if (write_urgent && write_allowed && write_next.half) begin
+      write_b = 1'b1;
+    end else if (read_information_a ? information_pair : information_odd) begin
+      read_information_b = 1'b1;
+    end else if (read_check_a ? check_pair : check_odd) begin
+      read_check_b = 1'b1;
+    end else if (write_allowed && write_next.half) begin
+      write_b = 1'b1;
+    end else if (piece_needed) begin
+      read_piece = 1'b1;
+    end else if (incoming_allowed) begin
+      piece_write = 1'b1;
+    end
+  end
+
+  assign write_taken = write_a || write_b;
+  assign incoming_taken = piece_write;
+  assign information_address = {information_row_strip, information_column_strip};
+  assign check_address = {check_row_strip, 4'b1111, check_issued[1]};
+
+  // --------------------------------------------------------------------------
+  // bank port, registered
+
+  logic         port_a;
+  logic         port_b;
+  logic         port_write_a;
+  logic         port_write_b;
+  logic         port_piece;
+  logic         port_protect;
+  logic [9:0]   port_address_a;
+  logic [9:0]   port_address_b;
+  read_tag_t    tag_a [3];
+  read_tag_t    tag_b [3];
+  logic [9:0]   address_a;
+  logic [9:0]   address_b;
+
+  // an odd half read with the even half before it shares its tile address
+  always_comb begin
+    address_a = write_a ? write_next.address : read_check_a ? check_address : information_address;
+    if (write_b) begin
+      address_b = write_next.address;
+    end else if (piece_write) begin
+      address_b = OVERHEAD_ADDRESS + {5'd0, incoming_word, incoming_piece};
+    end else if (read_piece) begin
+      address_b = OVERHEAD_ADDRESS + (piece_start ? 10'd0 : {4'd0, pieces_issued});
+    end else if (read_check_b) begin
+      address_b = check_address;
+    end else begin
+      address_b = information_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_a <= 1'b0;
+      port_b <= 1'b0;
+      port_write_a <= 1'b0;
+      port_write_b <= 1'b0;
+      port_piece <= 1'b0;
+    end else begin
+      port_a <= write_a || read_information_a || read_check_a;
+      port_b <= write_b || piece_write || read_piece || read_information_b || read_check_b;
+      port_write_a <= write_a;
+      port_write_b <= write_b || piece_write;
+      port_piece <= read_piece || piece_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_address_a <= address_a;
+    port_address_b <= address_b;
+    port_protect <= write_b && write_next.protect;
+    if (write_a) begin
+      inout_write_data[127:0] <= write_next.data;
+    end
+    if (write_b) begin
+      inout_write_data[255:128] <= write_next.data;
+    end else if (piece_write) begin
+      inout_write_data[255:224] <= incoming_data[127 - 32 * incoming_piece -: 32];
+    end
+  end
+
+  assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
+  assign inout_write = {port_write_b, port_write_b && !port_piece, port_write_a, port_write_a};
+  assign inout_address = {port_address_b, port_address_b, port_address_a, port_address_a};
+  // rows 510 and 511 of row strip 31 hold the overhead, so a tile write leaves them
+  assign inout_write_mask = {port_piece || !port_protect ? 32'hFFFF_FFFF : 32'h0,
+                             {96{!port_piece}}, {128{1'b1}}};
+
+  // --------------------------------------------------------------------------
+  // read data
+
+  logic [INFORMATION_SLOTS-1:0] information_filled;
+  logic [CHECK_SLOTS-1:0] check_filled;
+  logic [127:0] information_slot [INFORMATION_SLOTS];
+  logic [127:0] check_slot [CHECK_SLOTS];
+  logic [INFORMATION_SLOTS-1:0] information_clock;
+  logic [CHECK_SLOTS-1:0] check_clock;
+  logic [INFORMATION_POINTER-1:0] information_head;
+  logic [CHECK_POINTER-1:0] check_head;
+  logic [3:0]   outgoing_filled;
+  logic [127:0] outgoing;
+  logic [1:0]   piece_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        tag_a[stage] <= '0;
+        tag_b[stage] <= '0;
+      end
+    end else begin
+      tag_a[0] <= '{valid: read_information_a || read_check_a,
+                    kind: read_check_a ? READ_CHECK : READ_INFORMATION,
+                    slot: read_check_a ? SLOT_BITS'(check_issue_slot) : SLOT_BITS'(information_issue_slot)};
+      tag_b[0] <= '{valid: read_information_b || read_check_b || read_piece,
+                    kind: read_piece ? READ_PIECE : read_check_b ? READ_CHECK : READ_INFORMATION,
+                    slot: read_piece ? SLOT_BITS'(piece_start ? 2'd0 : pieces_issued[1:0])
+                          : read_check_b ? SLOT_BITS'(check_issue_slot + CHECK_POINTER'(read_check_a))
+                          : SLOT_BITS'(information_issue_slot + INFORMATION_POINTER'(read_information_a))};
+      tag_a[1] <= tag_a[0];
+      tag_b[1] <= tag_b[0];
+      tag_a[2] <= tag_a[1];
+      tag_b[2] <= tag_b[1];
+    end
+  end
+
+  for (genvar slot = 0; slot < INFORMATION_SLOTS; slot++) begin : g_information_slot
+    logic         from_a;
+    logic         from_b;
+    logic [127:0] value;
+
+    assign from_a = tag_a[2].valid && tag_a[2].kind == READ_INFORMATION
+                    && tag_a[2].slot == SLOT_BITS'(slot);
+    assign from_b = tag_b[2].valid && tag_b[2].kind == READ_INFORMATION
+                    && tag_b[2].slot == SLOT_BITS'(slot);
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (from_a || from_b),
+      .test_enable (test_enable),
+      .gated_clk   (information_clock[slot])
+    );
+
+    always_ff @(posedge information_clock[slot]) begin
+      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+    end
+
+    assign information_slot[slot] = value;
+  end
+
+  for (genvar slot = 0; slot < CHECK_SLOTS; slot++) begin : g_check_slot
+    logic         from_a;
+    logic         from_b;
+    logic [127:0] value;
+
+    assign from_a = tag_a[2].valid && tag_a[2].kind == READ_CHECK
+                    && tag_a[2].slot == SLOT_BITS'(slot);
+    assign from_b = tag_b[2].valid && tag_b[2].kind == READ_CHECK
+                    && tag_b[2].slot == SLOT_BITS'(slot);
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (from_a || from_b),
+      .test_enable (test_enable),
+      .gated_clk   (check_clock[slot])
+    );
+
+    always_ff @(posedge check_clock[slot]) begin
+      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+    end
+
+    assign check_slot[slot] = value;
+  end
+
+  assign piece_number = tag_b[2].slot[1:0];
+
+  always_ff @(posedge clk) begin
+    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
+      outgoing[127 - 32 * piece_number -: 32] <= inout_read_data[255:224];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // read bookkeeping
+
+  logic         information_push;
+  logic         check_push;
+  logic         information_push_ready;
+  logic         check_push_ready;
+  logic [10:0]  information_pushed;
+  logic [7:0]   check_pushed;
+  logic [1:0]   information_reads;
+  logic [1:0]   check_reads;
+
+  assign information_reads = 2'(read_information_a) + 2'(read_information_b);
+  assign check_reads = 2'(read_check_a) + 2'(read_check_b);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      information_issued <= '0;
+      check_issued <= '0;
+      pieces_issued <= '0;
+      information_row_strip <= '0;
+      information_column_strip <= '0;
+      check_row_strip <= '0;
+      information_issue_slot <= '0;
+      check_issue_slot <= '0;
+      information_used <= '0;
+      check_used <= '0;
+      information_head <= '0;
+      check_head <= '0;
+      information_filled <= '0;
+      check_filled <= '0;
+      outgoing_busy <= 1'b0;
+      outgoing_filled <= '0;
+    end else begin
+      if (period_start) begin
+        information_issued <= '0;
+        check_issued <= '0;
+        pieces_issued <= 6'(piece_start);
+        information_row_strip <= '0;
+        information_column_strip <= '0;
+        check_row_strip <= '0;
+      end else begin
+        information_issued <= information_issued + 11'(information_reads);
+        check_issued <= check_issued + 8'(check_reads);
+        pieces_issued <= pieces_issued + 6'(read_piece);
+        // the odd half ends a tile
+        if (read_information_b) begin
+          information_column_strip <= information_column_strip == 5'd29 ? '0 : information_column_strip + 5'd1;
+          if (information_column_strip == 5'd29) begin
+            information_row_strip <= information_row_strip + 5'd1;
+          end
+        end
+        if (read_check_b && check_issued[1]) begin
+          check_row_strip <= check_row_strip + 5'd1;
+        end
+      end
+      information_issue_slot <= information_issue_slot + INFORMATION_POINTER'(information_reads);
+      check_issue_slot <= check_issue_slot + CHECK_POINTER'(check_reads);
+      information_used <= information_used + (INFORMATION_POINTER + 1)'(information_reads)
+                          - (INFORMATION_POINTER + 1)'(information_push);
+      check_used <= check_used + (CHECK_POINTER + 1)'(check_reads) - (CHECK_POINTER + 1)'(check_push);
+      if (information_push) begin
+        information_head <= information_head + INFORMATION_POINTER'(1);
+      end
+      if (check_push) begin
+        check_head <= check_head + CHECK_POINTER'(1);
+      end
+
+      for (int slot = 0; slot < INFORMATION_SLOTS; slot++) begin
+        if ((tag_a[2].valid && tag_a[2].kind == READ_INFORMATION && tag_a[2].slot == SLOT_BITS'(slot))
+            || (tag_b[2].valid && tag_b[2].kind == READ_INFORMATION && tag_b[2].slot == SLOT_BITS'(slot))) begin
+          information_filled[slot] <= 1'b1;
+        end else if (information_push && information_head == INFORMATION_POINTER'(slot)) begin
+          information_filled[slot] <= 1'b0;
+        end
+      end
+      for (int slot = 0; slot < CHECK_SLOTS; slot++) begin
+        if ((tag_a[2].valid && tag_a[2].kind == READ_CHECK && tag_a[2].slot == SLOT_BITS'(slot))
+            || (tag_b[2].valid && tag_b[2].kind == READ_CHECK && tag_b[2].slot == SLOT_BITS'(slot))) begin
+          check_filled[slot] <= 1'b1;
+        end else if (check_push && check_head == CHECK_POINTER'(slot)) begin
+          check_filled[slot] <= 1'b0;
+        end
+      end
+
+      if (read_piece && (piece_start || pieces_issued[1:0] == 2'd0)) begin
+        outgoing_busy <= 1'b1;
+      end else if (outgoing_consumed) begin
+        outgoing_busy <= 1'b0;
+      end
+      if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
+        outgoing_filled <= piece_number == 2'd0 ? 4'b0001 : outgoing_filled | (4'b0001 << piece_number);
+      end else if (outgoing_consumed) begin
+        outgoing_filled <= '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // reverse gearboxes
+
+  logic         information_pop;
+  logic         check_pop;
+  logic         split_word;
+  logic [127:0] information_word;
+  logic [127:0] check_word;
+  shape_t       information_shape;
+  shape_t       check_shape;
+
+  // shapes follow the sequence position of the half tile being pushed
+  assign information_shape = tile_shape(5'(information_pushed[10:1] / 10'd30),
+                                        5'(information_pushed[10:1] % 10'd30), information_pushed[0]);
+  assign check_shape = tile_shape(check_pushed[6:2], {4'b1111, check_pushed[1]}, check_pushed[0]);
+
+  assign information_push = information_filled[information_head] && information_push_ready;
+  assign check_push = check_filled[check_head] && check_push_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      information_pushed <= '0;
+      check_pushed <= '0;
+    end else begin
+      if (information_push) begin
+        information_pushed <= information_pushed == 11'(INFORMATION_HALVES - 1) ? '0
+                              : information_pushed + 11'd1;
+      end
+      if (check_push) begin
+        check_pushed <= check_pushed == 8'(CHECK_HALVES - 1) ? '0 : check_pushed + 8'd1;
+      end
+    end
+  end
+
+  rxfec_readout_gearbox #(.CHECK(1'b0)) u_information (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (1'b0),
+    .push        (information_filled[information_head]),
+    .push_half   (information_slot[information_head]),
+    .push_shape  (information_shape),
+    .push_ready  (information_push_ready),
+    .pop         (information_pop),
+    .pop_partial (split_word),
+    .pop_data    (information_word)
+  );
+
+  rxfec_readout_gearbox #(.CHECK(1'b1)) u_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (1'b0),
+    .push        (check_filled[check_head]),
+    .push_half   (check_slot[check_head]),
+    .push_shape  (check_shape),
+    .push_ready  (check_push_ready),
+    .pop         (check_pop),
+    .pop_partial (split_word),
+    .pop_data    (check_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // emitter
+
+  logic [EMIT_DELAY-1:0] word_delay;
+  logic         input_trigger;
+  logic [12:0]  pacer;
+  logic [3:0]   lead_wait;
+  logic         pacer_trigger;
+  logic         trigger;
+  logic         emitting;
+  logic         emit_enabled;
+  logic         next_valid;
+  logic         next_enabled;
+  logic [3:0]   next_status;
+  logic         starting;
+  logic         word_enabled;
+  logic [10:0]  emit_word;
+  logic [7:0]   emit_row_word;
+  logic [6:0]   emit_fec_word;
+  logic         emit_overhead;
+  logic         emit_payload;
+  logic [127:0] emit_data;
+  logic [127:0] outgoing_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_delay <= '0;
+    end else begin
+      word_delay <= {word_delay[EMIT_DELAY-2:0], word_event};
+    end
+  end
+
+  assign input_trigger = word_delay[EMIT_DELAY-1];
+
+  // Without incoming words the delay line runs empty, and the pacer takes over
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pacer <= '0;
+      lead_wait <= '0;
+    end else begin
+      if (period_start) begin
+        lead_wait <= 4'(READ_LEAD);
+      end else if (lead_wait != '0) begin
+        lead_wait <= lead_wait - 4'd1;
+      end
+      if (word_delay != '0 || !(emitting || next_valid)) begin
+        pacer <= PACER_CYCLES - PACER_WORDS;
+      end else if (pacer_trigger) begin
+        pacer <= pacer + PACER_WORDS - PACER_CYCLES;
+      end else if (emitting || lead_wait == '0) begin
+        pacer <= pacer + PACER_WORDS;
+      end
+    end
+  end
+
+  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0))
+                         && pacer + PACER_WORDS >= PACER_CYCLES;
+  assign trigger = input_trigger || pacer_trigger;
+
+  assign starting = trigger && !emitting && next_valid;
+  assign word_enabled = emitting ? emit_enabled : next_enabled;
+
+  always_comb begin
+    emit_overhead = starting || emit_row_word == '0;
+    emit_payload = !emit_overhead && emit_row_word < 8'(FEC_FIRST);
+    split_word = !emit_overhead && !emit_payload && emit_fec_word == 7'(SPLIT_FEC_WORD);
+  end
+
+  assign outgoing_consumed = trigger && (emitting || starting) && word_enabled && emit_overhead;
+  assign information_pop = trigger && (emitting || starting) && word_enabled && !emit_overhead
+                           && (emit_payload || emit_fec_word >= 7'(SPLIT_FEC_WORD));
+  assign check_pop = trigger && (emitting || starting) && word_enabled && !emit_overhead && !emit_payload
+                     && emit_fec_word <= 7'(SPLIT_FEC_WORD);
+
+  // a piece arriving from the bank this cycle goes straight out with the word
+  always_comb begin
+    outgoing_now = outgoing;
+    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
+      outgoing_now[127 - 32 * piece_number -: 32] = inout_read_data[255:224];
+    end
+  end
+
+  always_comb begin
+    if (emit_overhead) begin
+      emit_data = outgoing_now;
+    end else if (split_word) begin
+      emit_data = {check_word[127:62], information_word[127:66]};
+    end else if (emit_payload || emit_fec_word > 7'(SPLIT_FEC_WORD)) begin
+      emit_data = information_word;
+    end else begin
+      emit_data = check_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emitting <= 1'b0;
+      emit_enabled <= 1'b0;
+      next_valid <= 1'b0;
+      next_enabled <= 1'b0;
+      next_status <= '0;
+      emit_word <= '0;
+      emit_row_word <= '0;
+      emit_fec_word <= '0;
+      out_valid <= 1'b0;
+      out_frame_start <= 1'b0;
+      block_event <= 1'b0;
+      uncorrectable_event <= 1'b0;
+    end else begin
+      if (period_start) begin
+        next_valid <= 1'b1;
+        next_enabled <= readout_enable;
+        next_status <= readout_status;
+      end else if (starting) begin
+        next_valid <= 1'b0;
+      end
+
+      if (starting) begin
+        emitting <= 1'b1;
+        emit_enabled <= next_enabled;
+        emit_word <= 11'd1;
+        emit_row_word <= 8'd1;
+        emit_fec_word <= '0;
+      end else if (trigger && emitting) begin
+        emitting <= emit_word != 11'(PERIOD_WORDS - 1);
+        emit_word <= emit_word + 11'd1;
+        emit_row_word <= emit_row_word == 8'(ROW_WORDS - 1) ? '0 : emit_row_word + 8'd1;
+        if (!emit_overhead && !emit_payload) begin
+          emit_fec_word <= emit_fec_word + 7'd1;
+        end
+      end
+
+      out_valid <= trigger && (emitting || starting) && word_enabled;
+      out_frame_start <= trigger && word_enabled
+                         && (starting || (emitting && emit_word == 11'(FRAME_WORDS)));
+      block_event <= starting && next_enabled;
+      uncorrectable_event <= starting && next_enabled && next_status[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger && (emitting || starting) && word_enabled) begin
+      out_data <= emit_data;
+    end
+    if (starting) begin
+      out_status <= next_status;
+    end
+  end
 
 endmodule

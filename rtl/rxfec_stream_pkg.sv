@@ -19,6 +19,42 @@ package rxfec_stream_pkg;
   localparam int INFORMATION_HALVES = 1920;
   localparam int CHECK_HALVES = 128;
 
+  // Period timing. The roles rotate ROTATION cycles after word 0 of a block, once
+  // the last half tiles of the previous block are written, and the first word
+  // leaves READ_LEAD cycles after that. A period start delay of the window longer
+  // than ROTATION is covered by sending block_start some words before word 0.
+  localparam int ROTATION = 6;
+  localparam int READ_LEAD = 7;
+
+  // Core cycles that n words take, at least and at most: 2040 words come in
+  // 2438 cycles, one or two cycles apart.
+  function automatic int word_cycles_least(int words);
+    return words * 2438 / 2040;
+  endfunction
+
+  function automatic int word_cycles_most(int words);
+    return (words * 2438 + 2039) / 2040;
+  endfunction
+
+  function automatic int start_words_early(int period_delay);
+    int words;
+    words = 0;
+    while (period_delay - word_cycles_most(words) > ROTATION - 1) begin
+      words++;
+    end
+    return words;
+  endfunction
+
+  function automatic int start_delay(int period_delay);
+    return ROTATION - period_delay + word_cycles_most(start_words_early(period_delay));
+  endfunction
+
+  // word event to emission, for the latest rotation
+  function automatic int emit_delay(int period_delay);
+    return start_delay(period_delay) + period_delay - word_cycles_least(start_words_early(period_delay))
+           + READ_LEAD;
+  endfunction
+
   // Carried part of a half tile
   typedef enum logic [2:0] {
     SHAPE_FULL,         // 8 rows of 16

@@ -4,12 +4,15 @@
 // gearbox and FEC-area words the check gearbox, except that the information
 // sequence continues in the last 62 bits of FEC word 123 and in the four FEC
 // words after it. Each half tile goes to the output unit, which writes it to
-// the in/out bank, and to the row syndrome unit. block_start is sent a fixed
-// number of cycles after word 0, so that the last half tiles of the previous
-// block are written before the roles rotate.
+// the in/out bank, and to the row syndrome unit. block_start is sent START_DELAY
+// cycles after the word START_WORDS_EARLY words before word 0 (a long period
+// start delay in the window is hidden this way), so that the roles rotate a
+// fixed time after word 0, once the last half tiles of the previous block are
+// written.
 module rxfec_syndrome
   import rxfec_stream_pkg::*;
 #(
+  parameter int START_WORDS_EARLY = 0,
   parameter int START_DELAY = 4
 ) (
   input  logic         clk,
@@ -30,6 +33,7 @@ module rxfec_syndrome
   output logic [30:0]  row_update_value,
   output logic         word_event,
   output logic         tile_valid,
+  output logic         tile_block,
   output logic         tile_check,
   output logic [10:0]  tile_index,
   output logic [9:0]   tile_address,
@@ -37,6 +41,7 @@ module rxfec_syndrome
   output logic         tile_protect,
   output logic [127:0] tile_data,
   output logic         overhead_valid,
+  output logic         overhead_block,
   output logic [2:0]   overhead_index,
   output logic [127:0] overhead_data
 );
@@ -45,6 +50,7 @@ module rxfec_syndrome
     logic         valid;
     logic         first;
     logic         partial;
+    logic         block;
     logic [127:0] data;
   } held_word_t;
 
@@ -52,6 +58,10 @@ module rxfec_syndrome
   logic         receiving;
   logic         block_word;
   logic         new_block;
+  logic         announce;
+  logic         expecting;
+  logic         ending;
+  logic         lost;
   logic         complete;
   logic [10:0]  period_word;
   logic [7:0]   row_word;
@@ -60,7 +70,8 @@ module rxfec_syndrome
   logic         payload;
   logic         fec;
   logic         block_parity;
-  logic [START_DELAY-1:0] start_delay;
+  logic [START_DELAY-1:0] start_pipe;
+  logic         announced_lost;
   logic         abort_pending;
   logic         first_payload;
   logic         first_fec;
@@ -88,6 +99,8 @@ module rxfec_syndrome
   logic         check_number;
   logic [10:0]  information_index;
   logic [10:0]  check_index;
+  logic         information_block;
+  logic         check_block;
   logic         information_grant;
   logic         check_grant;
   logic         flush;
@@ -95,8 +108,21 @@ module rxfec_syndrome
   // block control
   // period_word is the position of the word on the stream, 2040 once the period is complete
   assign complete = period_word == 11'(PERIOD_WORDS);
-  assign new_block = stream_valid && stream_word == '0 && stream_frame_a && window_enable
-                     && locked && !signal_lost && (!receiving || complete);
+  assign lost = signal_lost || !locked;
+
+  // a block is announced on the frame before its frame A
+  if (START_WORDS_EARLY == 0) begin : g_at_start
+    assign ending = !receiving || complete;
+    assign announce = stream_valid && stream_word == '0 && stream_frame_a && window_enable && !lost && ending;
+    assign new_block = announce;
+  end else begin : g_early
+    assign ending = !receiving || period_word > 11'(FRAME_WORDS);
+    assign announce = stream_valid && stream_word == 10'(FRAME_WORDS - START_WORDS_EARLY) && !stream_frame_a
+                      && window_enable && !lost && ending && !expecting;
+    assign new_block = stream_valid && stream_word == '0 && stream_frame_a && expecting && !lost
+                       && (!receiving || complete);
+  end
+
   assign block_word = stream_valid && (new_block || (receiving && !complete));
   assign flush = block_abort;
 
@@ -108,16 +134,29 @@ module rxfec_syndrome
       row_number <= '0;
       fec_word <= '0;
       block_parity <= 1'b0;
-      start_delay <= '0;
+      start_pipe <= '0;
       abort_pending <= 1'b0;
+      expecting <= 1'b0;
     end else begin
-      start_delay <= {start_delay[START_DELAY-2:0], new_block};
+      for (int stage = 0; stage < START_DELAY; stage++) begin
+        start_pipe[stage] <= stage == 0 ? announce : start_pipe[stage == 0 ? 0 : stage - 1];
+      end
 
       if (block_abort) begin
         abort_pending <= 1'b0;
       end
 
-      if (receiving && (signal_lost || !locked)) begin
+      if (announce && START_WORDS_EARLY != 0) begin
+        expecting <= 1'b1;
+      end else if (new_block || announced_lost) begin
+        expecting <= 1'b0;
+      end
+
+      if (announced_lost) begin
+        abort_pending <= 1'b1;
+      end
+
+      if (receiving && lost) begin
         receiving <= 1'b0;
         abort_pending <= !complete;
       end else if (new_block) begin
@@ -148,9 +187,12 @@ module rxfec_syndrome
   assign first_payload = payload && period_word == 11'd1;
   assign first_fec = fec && fec_word == '0;
 
+  // An announced block that does not come is aborted like a lost one
+  assign announced_lost = expecting && (lost || (stream_valid && stream_word == '0 && !new_block));
+
   // the start waits for the previous block's last writes, an abort for the start
-  assign block_start = start_delay[START_DELAY-1];
-  assign block_abort = abort_pending && start_delay == '0;
+  assign block_start = start_pipe[START_DELAY-1];
+  assign block_abort = abort_pending && start_pipe == '0;
   assign word_event = block_word;
 
   // overhead words
@@ -165,6 +207,7 @@ module rxfec_syndrome
   always_ff @(posedge clk) begin
     if (block_word && (new_block || row_word == '0)) begin
       overhead_index <= new_block ? '0 : row_number;
+      overhead_block <= new_block ? !block_parity : block_parity;
       overhead_data <= stream_data;
     end
   end
@@ -174,18 +217,18 @@ module rxfec_syndrome
     information_in = '0;
     check_in = '0;
     if (block_word && payload) begin
-      information_in = '{valid: 1'b1, first: first_payload, partial: 1'b0, data: stream_data};
+      information_in = '{valid: 1'b1, first: first_payload, block: block_parity, partial: 1'b0, data: stream_data};
     end
     if (block_word && fec) begin
       if (fec_word < 7'(SPLIT_FEC_WORD)) begin
-        check_in = '{valid: 1'b1, first: first_fec, partial: 1'b0, data: stream_data};
+        check_in = '{valid: 1'b1, first: first_fec, block: block_parity, partial: 1'b0, data: stream_data};
       end else if (fec_word == 7'(SPLIT_FEC_WORD)) begin
-        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1,
+        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
                      data: stream_data >> SPLIT_INFORMATION_BITS};
-        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1,
+        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
                            data: stream_data & {{66{1'b0}}, {62{1'b1}}}};
       end else begin
-        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b0, data: stream_data};
+        information_in = '{valid: 1'b1, first: 1'b0, block: block_parity, partial: 1'b0, data: stream_data};
       end
     end
   end
@@ -225,6 +268,7 @@ module rxfec_syndrome
     .push_first        (information_word.first),
     .push_data         (information_word.data),
     .push_partial      (information_word.partial),
+    .push_block        (information_word.block),
     .push_ready        (information_ready),
     .pop_valid         (information_pop),
     .pop_grant         (information_grant),
@@ -232,7 +276,8 @@ module rxfec_syndrome
     .half_row_strip    (information_row_strip),
     .half_column_strip (information_column_strip),
     .half_number       (information_number),
-    .half_index        (information_index)
+    .half_index        (information_index),
+    .half_block        (information_block)
   );
 
   rxfec_gearbox #(.CHECK(1'b1)) u_check (
@@ -243,6 +288,7 @@ module rxfec_syndrome
     .push_first        (check_word.first),
     .push_data         (check_word.data),
     .push_partial      (check_word.partial),
+    .push_block        (check_word.block),
     .push_ready        (check_ready),
     .pop_valid         (check_pop),
     .pop_grant         (check_grant),
@@ -250,7 +296,8 @@ module rxfec_syndrome
     .half_row_strip    (check_row_strip),
     .half_column_strip (check_column_strip),
     .half_number       (check_number),
-    .half_index        (check_index)
+    .half_index        (check_index),
+    .half_block        (check_block)
   );
 
   // One half tile a cycle, the information sequence first because it runs fuller
@@ -268,6 +315,7 @@ module rxfec_syndrome
   always_ff @(posedge clk) begin
     if (information_grant || check_grant) begin
       tile_check <= check_grant;
+      tile_block <= check_grant ? check_block : information_block;
       tile_index <= check_grant ? check_index : information_index;
       tile_address <= check_grant ? {check_row_strip, check_column_strip}
                                   : {information_row_strip, information_column_strip};

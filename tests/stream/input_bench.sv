@@ -150,13 +150,9 @@ module input_bench;
                    tile_half, tile_data, expected[128 * tile_half +: 128]);
         end
       end
-      if (halves_seen % 2048 < 2 || halves_seen % 2048 > 2045) begin
-        $display("half %0d: check %0d index %0d address %0d/%0d h %0d at %0t", halves_seen, tile_check, tile_index,
-                 tile_address / 32, tile_address % 32, tile_half, $time);
-      end
       halves_seen++;
     end
-    if (block_start) $display("block_start at %0t", $time);
+
     if (row_update_valid && row_update_ready) begin
       int number;
       number = block_of_start[update_block];

@@ -1,0 +1,130 @@
+// Behavioural window for the stream benches: roles, periods and three banks, no decoding
+module window_model #(
+  parameter int PERIOD_DELAY = 2,
+  parameter int ZEROING_CYCLES = 512,
+  parameter int PERIOD_CYCLES = 2438
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         locked,
+  input  logic         signal_lost,
+  output logic         window_enable,
+  output logic         zeroing,
+  output logic         window_full,
+  input  logic         block_start,
+  input  logic         block_abort,
+  output logic         period_start,
+  output logic         flush,
+  output logic         readout_enable,
+  output logic [3:0]   readout_status,
+  input  logic [3:0]   inout_enable,
+  input  logic [3:0]   inout_write,
+  input  logic [39:0]  inout_address,
+  input  logic [255:0] inout_write_data,
+  input  logic [255:0] inout_write_mask,
+  output logic [255:0] inout_read_data,
+  input  logic         row_update_valid,
+  output logic         row_update_ready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic [63:0] memory [3][4][1024];
+  logic [PERIOD_DELAY-1:0] start_delay;
+  logic [1:0]  inout_bank;
+  logic        locked_previous;
+  int          zero_count;
+  int          blocks;          // blocks started since lock
+  int          complete;        // of those, received whole
+  int          period_number;   // block j is written in period j
+  int          timer;
+  logic [255:0] read_stage;
+  logic [3:0]  read_valid;
+
+  assign row_update_ready = 1'b1;
+  assign zeroing = zero_count != 0;
+  assign window_full = blocks >= 3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      inout_bank <= '0;
+      locked_previous <= 1'b0;
+      zero_count <= ZEROING_CYCLES;
+      window_enable <= 1'b0;
+      blocks <= 0;
+      complete <= 0;
+      period_number <= -1;
+      flush <= 1'b0;
+      timer <= 0;
+      period_start <= 1'b0;
+      readout_enable <= 1'b0;
+      readout_status <= '0;
+    end else begin
+      locked_previous <= locked;
+      start_delay <= {start_delay[PERIOD_DELAY-2:0], block_start};
+      period_start <= 1'b0;
+      timer <= timer + 1;
+
+      if (zero_count != 0) begin
+        zero_count <= zero_count - 1;
+        window_enable <= zero_count == 1;
+      end else if (locked && !locked_previous && !window_enable) begin
+        zero_count <= ZEROING_CYCLES;
+        flush <= 1'b0;
+        blocks <= 0;
+        complete <= 0;
+        period_number <= -1;
+      end
+
+      if (block_abort || (signal_lost && window_enable) || (!locked && window_enable)) begin
+        // the timer continues the period grid and reads out the complete blocks
+        window_enable <= 1'b0;
+        flush <= 1'b1;
+        complete <= block_abort ? blocks - 1 : blocks;
+      end
+
+      // period j reads out block j - 3
+      if (start_delay[PERIOD_DELAY-2]) begin
+        period_start <= 1'b1;
+        timer <= 1;
+        inout_bank <= inout_bank == 2 ? 0 : inout_bank + 1;
+        readout_enable <= period_number + 1 >= 3;
+        readout_status <= {period_number + 1 == 3, 1'b0, 2'(period_number + 1)};
+        period_number <= period_number + 1;
+        blocks <= blocks + 1;
+      end else if (flush && timer >= PERIOD_CYCLES && period_number + 1 - 3 < complete) begin
+        period_start <= 1'b1;
+        timer <= 1;
+        inout_bank <= inout_bank == 2 ? 0 : inout_bank + 1;
+        readout_enable <= period_number + 1 >= 3;
+        readout_status <= {period_number + 1 == 3, 1'b1, 2'(period_number + 1)};
+        period_number <= period_number + 1;
+      end
+    end
+  end
+
+  // in/out bank: reads valid two cycles later and held
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (inout_enable[macro]) begin
+        if (inout_write[macro]) begin
+          for (int position = 0; position < 64; position++) begin
+            if (inout_write_mask[64 * macro + position]) begin
+              memory[inout_bank][macro][inout_address[10 * macro +: 10]][position]
+                <= inout_write_data[64 * macro + position];
+            end
+          end
+        end else begin
+          read_stage[64 * macro +: 64] <= memory[inout_bank][macro][inout_address[10 * macro +: 10]];
+        end
+      end
+      read_valid[macro] <= inout_enable[macro] && !inout_write[macro];
+      if (read_valid[macro]) begin
+        inout_read_data[64 * macro +: 64] <= read_stage[64 * macro +: 64];
+      end
+    end
+  end
+
+endmodule

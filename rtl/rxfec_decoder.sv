@@ -1,0 +1,282 @@
+// Component decoder: one syndrome a cycle in, up to three flips out
+//
+// We solve the error locator algebraically instead of searching it. With
+// D = S1^3 + S3 and E = S1^5 + S5, the locations are z = S1 + s w, where
+// s^2 = E / D and w is a root of w^3 + w + c with c^2 = D^5 / E^3, found in a
+// root table. When E is zero, s^3 = D and w is a cube root of unity. Exponents
+// travel as residues mod 31 and mod 33, so every logarithm is a small subfield
+// computation (rxfec_gf_log) rather than a 1024-entry table.
+module rxfec_decoder
+  import rxfec_code_pkg::*;
+  import rxfec_pkg::*;
+#(
+  parameter int TAG_WIDTH = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [30:0]          in_syndrome,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 out_valid,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 out_fail,
+  output logic [1:0]           out_count,
+  output logic [9:0]           out_index [3]
+);
+
+  // Exponent residue tables, factors mod 31 and mod 33
+  localparam residue_table_t TIMES_14_MOD_31 = residue_scale_table(31, 14);
+  localparam residue_table_t TIMES_15_MOD_31 = residue_scale_table(31, 15);
+  localparam residue_table_t TIMES_16_MOD_31 = residue_scale_table(31, 16);
+  localparam residue_table_t TIMES_18_MOD_31 = residue_scale_table(31, 18);
+  localparam residue_table_t TIMES_21_MOD_31 = residue_scale_table(31, 21);
+  localparam residue_table_t TIMES_15_MOD_33 = residue_scale_table(33, 15);
+  localparam residue_table_t TIMES_16_MOD_33 = residue_scale_table(33, 16);
+  localparam residue_table_t TIMES_17_MOD_33 = residue_scale_table(33, 17);
+  localparam residue_table_t TIMES_19_MOD_33 = residue_scale_table(33, 19);
+  localparam residue_table_t CUBE_ROOT_MOD_33 = cube_root_residue_table();
+  localparam logic [63:0] MULTIPLE_OF_THREE = multiple_of_three_mask();
+
+  // Field tables
+  localparam addend_table_t POWER_MOD_31 = residue_power_table(31, 528);
+  localparam addend_table_t POWER_MOD_33 = residue_power_table(33, 496);
+  localparam root_table_t CUBIC_ROOTS = cubic_root_table();
+  localparam addend_table_t POSITION_MOD_31 = position_addend_table(31, 528, 0);
+  localparam addend_table_t POSITION_MOD_33 = position_addend_table(33, 496, PARITY_INDEX - 1);
+  localparam logic [9:0] CUBE_ROOT_OF_UNITY = gf_alpha_power(341);
+
+  // Stage 1: D, E and their logs
+  logic [9:0] syndrome_1;
+  logic [9:0] syndrome_3;
+  logic [9:0] syndrome_5;
+  logic [9:0] syndrome_1_square;
+  logic [9:0] cubic_term;
+  logic [9:0] fifth_term;
+  logic [4:0] cubic_log_31;
+  logic [5:0] cubic_log_33;
+  logic [4:0] fifth_log_31;
+  logic [5:0] fifth_log_33;
+
+  assign syndrome_1 = in_syndrome[9:0];
+  assign syndrome_3 = in_syndrome[19:10];
+  assign syndrome_5 = in_syndrome[29:20];
+  assign syndrome_1_square = gf_square(syndrome_1);
+  assign cubic_term = gf_multiply(syndrome_1_square, syndrome_1) ^ syndrome_3;
+  assign fifth_term = gf_multiply(gf_square(syndrome_1_square), syndrome_1) ^ syndrome_5;
+
+  rxfec_gf_log u_cubic_log (
+    .element    (cubic_term),
+    .residue_31 (cubic_log_31),
+    .residue_33 (cubic_log_33)
+  );
+
+  rxfec_gf_log u_fifth_log (
+    .element    (fifth_term),
+    .residue_31 (fifth_log_31),
+    .residue_33 (fifth_log_33)
+  );
+
+  logic                 stage1_parity;
+  logic [9:0]           stage1_syndrome_1;
+  logic                 stage1_cubic_zero;
+  logic                 stage1_fifth_zero;
+  logic [4:0]           stage1_cubic_31;
+  logic [5:0]           stage1_cubic_33;
+  logic [4:0]           stage1_fifth_31;
+  logic [5:0]           stage1_fifth_33;
+
+  always_ff @(posedge clk) begin
+    stage1_parity <= in_syndrome[30];
+    stage1_syndrome_1 <= syndrome_1;
+    stage1_cubic_zero <= cubic_term == 10'h000;
+    stage1_fifth_zero <= fifth_term == 10'h000;
+    stage1_cubic_31 <= cubic_log_31;
+    stage1_cubic_33 <= cubic_log_33;
+    stage1_fifth_31 <= fifth_log_31;
+    stage1_fifth_33 <= fifth_log_33;
+  end
+
+  // Stage 2: scale s and the cubic's roots w
+  //
+  // log s = (log E - log D) / 2 and log c = (5 log D - 3 log E) / 2, where
+  // halving is a multiplication by 16 mod 31 and by 17 mod 33. When E is zero,
+  // log s = log D / 3, which exists only for log D a multiple of 3.
+  logic [5:0] general_scale_31;
+  logic [5:0] general_scale_33;
+  logic [5:0] cube_scale_31;
+  logic [5:0] cube_scale_33;
+  logic [5:0] scale_31;
+  logic [5:0] scale_33;
+  logic [4:0] normal_31;
+  logic [5:0] normal_33;
+  logic [19:0] table_roots;
+  logic       cube_root_exists;
+  logic [9:0] scale;
+  logic [9:0] root_0;
+  logic [9:0] root_1;
+  logic       single_error;
+  logic       general_case;
+  logic       early_fail;
+
+  assign general_scale_31 = residue_add(TIMES_16_MOD_31[stage1_fifth_31], TIMES_15_MOD_31[stage1_cubic_31], 6'd31);
+  assign general_scale_33 = residue_add(TIMES_17_MOD_33[stage1_fifth_33], TIMES_16_MOD_33[stage1_cubic_33], 6'd33);
+  assign normal_31 = 5'(residue_add(TIMES_18_MOD_31[stage1_cubic_31], TIMES_14_MOD_31[stage1_fifth_31], 6'd31));
+  assign normal_33 = residue_add(TIMES_19_MOD_33[stage1_cubic_33], TIMES_15_MOD_33[stage1_fifth_33], 6'd33);
+  assign cube_scale_31 = TIMES_21_MOD_31[stage1_cubic_31];
+  assign cube_scale_33 = CUBE_ROOT_MOD_33[stage1_cubic_33];
+  assign cube_root_exists = MULTIPLE_OF_THREE[stage1_cubic_33];
+
+  assign scale_31 = stage1_fifth_zero ? cube_scale_31 : general_scale_31;
+  assign scale_33 = stage1_fifth_zero ? cube_scale_33 : general_scale_33;
+  assign scale = gf_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
+  assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
+
+  assign root_0 = stage1_fifth_zero ? 10'h001 : table_roots[9:0];
+  assign root_1 = stage1_fifth_zero ? CUBE_ROOT_OF_UNITY : table_roots[19:10];
+
+  // D = 0 leaves one error at S1 (or none when S1 = 0), valid only with E = 0
+  assign single_error = stage1_cubic_zero;
+  assign general_case = !stage1_cubic_zero && !stage1_fifth_zero;
+  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !cube_root_exists);
+
+  logic                 stage2_parity;
+  logic [9:0]           stage2_syndrome_1;
+  logic [9:0]           stage2_scale;
+  logic [9:0]           stage2_root_0;
+  logic [9:0]           stage2_root_1;
+  logic                 stage2_single;
+  logic                 stage2_general;
+  logic                 stage2_fail;
+
+  always_ff @(posedge clk) begin
+    stage2_parity <= stage1_parity;
+    stage2_syndrome_1 <= stage1_syndrome_1;
+    stage2_scale <= single_error ? 10'h000 : scale;
+    stage2_root_0 <= root_0;
+    stage2_root_1 <= root_1;
+    stage2_single <= single_error;
+    stage2_general <= general_case;
+    stage2_fail <= early_fail;
+  end
+
+  // Stage 3: locations z = S1 + s w and their logs
+  logic [9:0] scaled_root_0;
+  logic [9:0] scaled_root_1;
+  logic [9:0] location [3];
+  logic [4:0] location_log_31 [3];
+  logic [5:0] location_log_33 [3];
+  logic       no_roots;
+
+  assign scaled_root_0 = gf_multiply(stage2_scale, stage2_root_0);
+  assign scaled_root_1 = gf_multiply(stage2_scale, stage2_root_1);
+  assign location[0] = stage2_syndrome_1 ^ scaled_root_0;
+  assign location[1] = stage2_single ? 10'h000 : stage2_syndrome_1 ^ scaled_root_1;
+  assign location[2] = stage2_single ? 10'h000 : stage2_syndrome_1 ^ scaled_root_0 ^ scaled_root_1;
+  assign no_roots = stage2_general && stage2_root_0 == 10'h000;
+
+  for (genvar k = 0; k < 3; k++) begin : g_location_log
+    rxfec_gf_log u_location_log (
+      .element    (location[k]),
+      .residue_31 (location_log_31[k]),
+      .residue_33 (location_log_33[k])
+    );
+  end
+
+  logic                 stage3_parity;
+  logic                 stage3_fail;
+  logic [2:0]           stage3_present;
+  logic [4:0]           stage3_log_31 [3];
+  logic [5:0]           stage3_log_33 [3];
+
+  always_ff @(posedge clk) begin
+    stage3_parity <= stage2_parity;
+    stage3_fail <= stage2_fail || no_roots;
+    for (int k = 0; k < 3; k++) begin
+      stage3_present[k] <= location[k] != 10'h000;
+      stage3_log_31[k] <= location_log_31[k];
+      stage3_log_33[k] <= location_log_33[k];
+    end
+  end
+
+  // Stage 4: indices, order and the parity bit
+  logic [9:0] position [3];
+  logic [9:0] sort_key [3];
+  logic [2:0] shortened;
+  logic       before_01;
+  logic       before_02;
+  logic       before_12;
+  logic [1:0] rank [3];
+  logic [9:0] sorted [3];
+  logic [1:0] located;
+  logic       parity_flip;
+  logic       decode_fail;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      position[k] = exponent_add(POSITION_MOD_31[stage3_log_31[k]], POSITION_MOD_33[stage3_log_33[k]]);
+      shortened[k] = stage3_present[k] && position[k] >= 10'(PARITY_INDEX);
+      sort_key[k] = stage3_present[k] ? position[k] : NO_INDEX;
+    end
+  end
+
+  // Absent locations sort last as NO_INDEX. Ties go to the lower slot.
+  assign before_01 = sort_key[0] <= sort_key[1];
+  assign before_02 = sort_key[0] <= sort_key[2];
+  assign before_12 = sort_key[1] <= sort_key[2];
+  assign rank[0] = 2'(!before_01) + 2'(!before_02);
+  assign rank[1] = 2'(before_01) + 2'(!before_12);
+  assign rank[2] = 2'(before_02) + 2'(before_12);
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      sorted[slot] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (rank[k] == 2'(slot)) begin
+          sorted[slot] = sorted[slot] | sort_key[k];
+        end
+      end
+    end
+  end
+
+  // n located flips, plus bit 1019 when their parity disagrees with P
+  assign located = 2'(stage3_present[0]) + 2'(stage3_present[1]) + 2'(stage3_present[2]);
+  assign parity_flip = located[0] ^ stage3_parity;
+  assign decode_fail = stage3_fail || (|shortened) || (parity_flip && located == 2'd3);
+
+  always_ff @(posedge clk) begin
+    out_fail <= decode_fail;
+    out_count <= decode_fail ? 2'd0 : located + 2'(parity_flip);
+    for (int slot = 0; slot < 3; slot++) begin
+      if (decode_fail) begin
+        out_index[slot] <= NO_INDEX;
+      end else if (parity_flip && located == 2'(slot)) begin
+        out_index[slot] <= 10'(PARITY_INDEX);
+      end else begin
+        out_index[slot] <= sorted[slot];
+      end
+    end
+  end
+
+  // Valid and tag
+  logic [DECODER_LATENCY-1:0] valid_stages;
+  logic [TAG_WIDTH-1:0]       tag_stages [DECODER_LATENCY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_stages <= '0;
+    end else begin
+      valid_stages <= {valid_stages[DECODER_LATENCY-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_stages[0] <= in_tag;
+    for (int stage = 1; stage < DECODER_LATENCY; stage++) begin
+      tag_stages[stage] <= tag_stages[stage - 1];
+    end
+  end
+
+  assign out_valid = valid_stages[DECODER_LATENCY-1];
+  assign out_tag = tag_stages[DECODER_LATENCY-1];
+
+endmodule

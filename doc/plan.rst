@@ -20,7 +20,8 @@ Galois field and component code
 -------------------------------
 
 All arithmetic is in GF(2^10) with the primitive polynomial
-x^10 + x^3 + 1. We write alpha for its root, so alpha^1023 = 1.
+x^10 + x^3 + 1. We write alpha for its root, so alpha^1023 = 1. A field element
+is a 10-bit vector whose bit i is the coefficient of alpha^i.
 
 The component code is the narrow-sense binary BCH code of length 1023 with
 designed distance 7, shortened to 1019 bits and extended by an overall parity
@@ -58,6 +59,7 @@ A decoder turns a nonzero syndrome into at most three bit indices to flip, or
 declares the word uncorrectable. With D = S1^3 + S3:
 
 * S1 = S3 = S5 = 0: no error among bits 0 to 1018.
+* S1 = S3 = 0 and S5 nonzero: a failure.
 * D = 0 and S1 nonzero: one error at X = S1, which must also satisfy
   S5 = S1^5.
 * D nonzero: the error locator is
@@ -70,7 +72,8 @@ the degree of the locator, and every index j lies in 0 to 1018 (a location at a
 degree of 1019 to 1022 lies in the shortened part and is a failure). Let n be
 the number of located errors. If n and P have the same parity, the n flips are
 the result. Otherwise bit 1019 is also in error: the result is n + 1 flips when
-n is at most 2, and a failure when n is 3 (four errors detected).
+n is at most 2, and a failure when n is 3 (four errors detected). A failure
+flips nothing.
 
 The reference model finds the roots by trying all 1019 locations. The hardware
 solves the locator algebraically (see Decoder pipeline).

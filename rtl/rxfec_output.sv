@@ -11,9 +11,9 @@ module rxfec_output
   import rxfec_stream_pkg::*;
 #(
   parameter int EMIT_DELAY = 13,
-  parameter int INFORMATION_SLOTS = 16,
-  parameter int CHECK_SLOTS = 16,
-  parameter int WRITE_SLOTS = 8
+  parameter int INFORMATION_SLOTS = 8,
+  parameter int CHECK_SLOTS = 8,
+  parameter int WRITE_SLOTS = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,6 +60,23 @@ module rxfec_output
   localparam logic [9:0] OVERHEAD_ADDRESS = 10'd992;
   localparam logic [12:0] PACER_WORDS = 13'd2040;
   localparam logic [12:0] PACER_CYCLES = 13'd2438;
+
+  // slot rings of any length
+  function automatic logic [INFORMATION_POINTER-1:0] information_step(
+      logic [INFORMATION_POINTER-1:0] slot, logic [1:0] count);
+    logic [INFORMATION_POINTER:0] sum;
+    sum = {1'b0, slot} + (INFORMATION_POINTER + 1)'(count);
+    return sum >= (INFORMATION_POINTER + 1)'(INFORMATION_SLOTS)
+           ? INFORMATION_POINTER'(sum - (INFORMATION_POINTER + 1)'(INFORMATION_SLOTS))
+           : INFORMATION_POINTER'(sum);
+  endfunction
+
+  function automatic logic [CHECK_POINTER-1:0] check_step(logic [CHECK_POINTER-1:0] slot, logic [1:0] count);
+    logic [CHECK_POINTER:0] sum;
+    sum = {1'b0, slot} + (CHECK_POINTER + 1)'(count);
+    return sum >= (CHECK_POINTER + 1)'(CHECK_SLOTS) ? CHECK_POINTER'(sum - (CHECK_POINTER + 1)'(CHECK_SLOTS))
+                                                    : CHECK_POINTER'(sum);
+  endfunction
 
   typedef enum logic [1:0] {
     READ_INFORMATION,
@@ -127,7 +144,6 @@ module rxfec_output
   write_entry_t write_next;
   logic         write_allowed;
   logic         write_taken;
-  logic         write_urgent;
 
   logic         incoming_valid;
   logic         incoming_block;
@@ -164,7 +180,6 @@ module rxfec_output
   assign write_allowed = write_count != '0 && writing && write_next.block == write_parity
                          && (!reading || (write_next.check ? {3'd0, check_issued} > write_next.index
                                                            : information_issued > write_next.index));
-  assign write_urgent = write_count >= (WRITE_POINTER + 1)'(WRITE_SLOTS - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,6 +248,10 @@ module rxfec_output
   logic         piece_needed;
   logic         piece_first;
   logic         piece_start;
+  logic         write_waiting;
+  logic         information_urgent;
+  logic         check_urgent;
+  logic         check_low;
   logic         information_low;
   logic         information_empty;  // the first two halves of the period
   logic         outgoing_busy;
@@ -265,16 +284,22 @@ module rxfec_output
     pieces_more = reading && pieces_issued != 6'(PIECES);
     information_low = information_used < (INFORMATION_POINTER + 1)'(4);
     information_empty = information_issued < 11'd2;
+    check_low = check_used < (CHECK_POINTER + 1)'(2);
   end
 
-  // Priorities on each pair: the first overhead word of the period and a nearly
-  // empty information queue, a nearly full write queue, reads ahead, which
-  // release the writes behind them, the writes, then the later overhead words.
+  // Priorities on each pair: the first overhead word of the period, reads that
+  // the emitter needs soon or that the oldest waiting write needs, then writes,
+  // then reads ahead into free slots, then the later overhead words.
   assign piece_needed = pieces_more && (pieces_issued[1:0] != 2'd0 || !outgoing_busy);
   assign piece_first = pieces_issued < 6'd4;
   // The first piece of overhead word 0 is read in the period_start cycle itself,
   // because word 0 leaves first and its four pieces share one macro.
   assign piece_start = period_start && readout_enable;
+  assign write_waiting = write_count != '0 && writing && write_next.block == write_parity && reading;
+  assign information_urgent = information_low
+                              || (write_waiting && !write_next.check && information_issued <= write_next.index);
+  assign check_urgent = check_low
+                        || (write_waiting && write_next.check && {3'd0, check_issued} <= write_next.index);
 
   always_comb begin
     read_information_a = 1'b0;
@@ -287,16 +312,16 @@ module rxfec_output
     piece_write = 1'b0;
 
     // macros 0 and 1
-    if (information_even && information_low) begin
+    if (information_even && information_urgent) begin
       read_information_a = 1'b1;
-    end else if (write_urgent && write_allowed && !write_next.half) begin
+    end else if (check_even && check_urgent) begin
+      read_check_a = 1'b1;
+    end else if (write_allowed && !write_next.half) begin
       write_a = 1'b1;
     end else if (information_even) begin
       read_information_a = 1'b1;
     end else if (check_even) begin
       read_check_a = 1'b1;
-    end else if (write_allowed && !write_next.half) begin
-      write_a = 1'b1;
     end
 
     // macros 2 and 3, which also hold the overhead
@@ -306,16 +331,16 @@ module rxfec_output
       read_information_b = 1'b1;
     end else if (piece_needed && piece_first) begin
       read_piece = 1'b1;
-    end else if (information_low && (read_information_a ? information_pair : information_odd)) begin
+    end else if (information_urgent && (read_information_a ? information_pair : information_odd)) begin
       read_information_b = 1'b1;
-    end else if (write_urgent && write_allowed && write_next.half) begin
+    end else if (check_urgent && (read_check_a ? check_pair : check_odd)) begin
+      read_check_b = 1'b1;
+    end else if (write_allowed && write_next.half) begin
       write_b = 1'b1;
     end else if (read_information_a ? information_pair : information_odd) begin
       read_information_b = 1'b1;
     end else if (read_check_a ? check_pair : check_odd) begin
       read_check_b = 1'b1;
-    end else if (write_allowed && write_next.half) begin
-      write_b = 1'b1;
     end else if (piece_needed) begin
       read_piece = 1'b1;
     end else if (incoming_allowed) begin
@@ -425,8 +450,8 @@ module rxfec_output
       tag_b[0] <= '{valid: read_information_b || read_check_b || read_piece,
                     kind: read_piece ? READ_PIECE : read_check_b ? READ_CHECK : READ_INFORMATION,
                     slot: read_piece ? SLOT_BITS'(piece_start ? 2'd0 : pieces_issued[1:0])
-                          : read_check_b ? SLOT_BITS'(check_issue_slot + CHECK_POINTER'(read_check_a))
-                          : SLOT_BITS'(information_issue_slot + INFORMATION_POINTER'(read_information_a))};
+                          : read_check_b ? SLOT_BITS'(check_step(check_issue_slot, 2'(read_check_a)))
+                          : SLOT_BITS'(information_step(information_issue_slot, 2'(read_information_a)))};
       tag_a[1] <= tag_a[0];
       tag_b[1] <= tag_b[0];
       tag_a[2] <= tag_a[1];
@@ -546,16 +571,16 @@ module rxfec_output
           check_row_strip <= check_row_strip + 5'd1;
         end
       end
-      information_issue_slot <= information_issue_slot + INFORMATION_POINTER'(information_reads);
-      check_issue_slot <= check_issue_slot + CHECK_POINTER'(check_reads);
+      information_issue_slot <= information_step(information_issue_slot, information_reads);
+      check_issue_slot <= check_step(check_issue_slot, check_reads);
       information_used <= information_used + (INFORMATION_POINTER + 1)'(information_reads)
                           - (INFORMATION_POINTER + 1)'(information_push);
       check_used <= check_used + (CHECK_POINTER + 1)'(check_reads) - (CHECK_POINTER + 1)'(check_push);
       if (information_push) begin
-        information_head <= information_head + INFORMATION_POINTER'(1);
+        information_head <= information_step(information_head, 2'd1);
       end
       if (check_push) begin
-        check_head <= check_head + CHECK_POINTER'(1);
+        check_head <= check_step(check_head, 2'd1);
       end
 
       for (int slot = 0; slot < INFORMATION_SLOTS; slot++) begin

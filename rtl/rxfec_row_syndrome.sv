@@ -26,7 +26,8 @@ module rxfec_row_syndrome
   output logic [30:0]  update_value
 );
 
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 10;
+  localparam logic [3:0] LAST_GROUP = 4'(GROUPS - 1);
 
   // Final alignment: the last information column has degree 30, and strip 31
   // is two columns past degree 0.
@@ -49,9 +50,9 @@ module rxfec_row_syndrome
   logic [30:0]  accumulator [4][8];
   logic [30:0]  result [8];
 
-  logic [2:0]   write_group;
-  logic [2:0]   read_group;
-  logic [3:0]   used_groups;
+  logic [3:0]   write_group;
+  logic [3:0]   read_group;
+  logic [4:0]   used_groups;
   logic [2:0]   read_row;
   logic [GROUPS-1:0] group_clock;
   logic [30:0]  stored [GROUPS][8];
@@ -128,7 +129,7 @@ module rxfec_row_syndrome
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_write && write_group == 3'(group)),
+      .enable      (queue_write && write_group == 4'(group)),
       .test_enable (test_enable),
       .gated_clk   (group_clock[group])
     );
@@ -154,15 +155,15 @@ module rxfec_row_syndrome
       read_row <= '0;
     end else begin
       if (queue_write) begin
-        write_group <= write_group + 3'd1;
+        write_group <= write_group == LAST_GROUP ? '0 : write_group + 4'd1;
       end
       if (skip || take) begin
         read_row <= queue_read ? '0 : read_row + 3'd1;
       end
       if (queue_read) begin
-        read_group <= read_group + 3'd1;
+        read_group <= read_group == LAST_GROUP ? '0 : read_group + 4'd1;
       end
-      used_groups <= used_groups + 4'(queue_write) - 4'(queue_read);
+      used_groups <= used_groups + 5'(queue_write) - 5'(queue_read);
     end
   end
 

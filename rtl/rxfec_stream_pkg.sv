@@ -23,7 +23,7 @@ package rxfec_stream_pkg;
   // the last half tiles of the previous block are written, and the first word
   // leaves READ_LEAD cycles after that. A period start delay of the window longer
   // than ROTATION is covered by sending block_start some words before word 0.
-  localparam int ROTATION = 6;
+  localparam int ROTATION = 7;
   localparam int READ_LEAD = 7;
 
   // Core cycles that n words take, at least and at most: 2040 words come in

@@ -1,5 +1,8 @@
 // Input chain bench: FIFO, framer and block input against model frames
-module input_bench;
+module input_bench #(
+  // percent of cycles in which the window takes a row update
+  parameter int READY_PERCENT = 100
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -29,6 +32,7 @@ module input_bench;
   logic         block_abort;
   logic         row_update_valid;
   logic         row_update_ready = 1'b1;
+  int           queue_peak = 0;
   logic [8:0]   row_update_index;
   logic [30:0]  row_update_value;
   logic         word_event;
@@ -97,6 +101,13 @@ module input_bench;
     end
   endtask
 
+  always @(posedge clk_core) begin
+    row_update_ready <= $urandom_range(99) < READY_PERCENT;
+    if (int'(u_syndrome.u_rows.used_groups) > queue_peak) begin
+      queue_peak = int'(u_syndrome.u_rows.used_groups);
+    end
+  end
+
   // line
   int line_position = 0;
   always @(posedge clk_rx) begin
@@ -119,9 +130,13 @@ module input_bench;
   int update_block = 0;
   int block_of_start [16];
   int tile_errors = 0;
+  longint last_start_time = 0;
   int overhead_errors = 0;
 
   always @(posedge clk_core) begin
+    if (block_start) begin
+      last_start_time = $time;
+    end
     if (overhead_valid) begin
       if (overhead_index == 0) begin
         block_number = int'(overhead_data[79:72]) / 2;
@@ -162,6 +177,9 @@ module input_bench;
       updates_seen++;
       if (updates_seen % 1020 == 0) begin
         update_block++;
+        if (update_block < block_count) begin
+          $display("last row update of a block %0d cycles after the next block_start", int'(($time - last_start_time) / 10));
+        end
       end
     end
   end
@@ -215,7 +233,9 @@ module input_bench;
       end
       check($sformatf("row syndromes of block %0d", number), row_errors == 0);
     end
-    $display("blocks %0d, halves %0d, row updates %0d", block_count, halves_seen, updates_seen);
+    check("row queue never overflows", queue_peak <= 10);
+    $display("blocks %0d, halves %0d, row updates %0d, row queue peak %0d groups", block_count, halves_seen,
+             updates_seen, queue_peak);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -2,9 +2,10 @@
 // units with a behavioural window, against the model's frames
 module stream_bench #(
   parameter int PERIOD_DELAY = 2,
-  parameter int WRITE_SLOTS = 8,
-  parameter int INFORMATION_SLOTS = 16,
-  parameter int CHECK_SLOTS = 16
+  parameter int WRITE_SLOTS = 14,
+  parameter int INFORMATION_SLOTS = 8,
+  parameter int CHECK_SLOTS = 8,
+  parameter int RX_PERIOD_PS = 11950
 );
 
   timeunit 1ns;
@@ -16,7 +17,7 @@ module stream_bench #(
   localparam int START_WORDS_EARLY = rxfec_stream_pkg::start_words_early(PERIOD_DELAY);
   localparam int START_DELAY = rxfec_stream_pkg::start_delay(PERIOD_DELAY);
   localparam int EMIT_DELAY = rxfec_stream_pkg::emit_delay(PERIOD_DELAY);
-  localparam real RX_PERIOD = 11.95;
+  localparam real RX_PERIOD = RX_PERIOD_PS / 1000.0;
 
   logic         clk_rx = 1'b0;
   logic         clk_core = 1'b0;
@@ -233,14 +234,35 @@ module stream_bench #(
     end
   end
 
+  // the last write of a block reaches the port before the period start cycle,
+  // which already belongs to the next block
+  longint cycle = 0;
+  longint last_write_cycle = 0;
+  longint rotation_slack = 1000;
+  always @(posedge clk_core) begin
+    cycle++;
+    if (inout_write != '0) begin
+      last_write_cycle = cycle;
+    end
+
+    if (period_start && u_output.writing) begin
+      if (cycle - last_write_cycle < rotation_slack) begin
+        rotation_slack = cycle - last_write_cycle;
+      end
+    end
+  end
+
   // every read and write of a block must be done before the roles rotate
   int unfinished = 0;
   always @(posedge clk_core) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      if (period_start && u_output.writing && slot < int'(u_output.write_count)
+      if (period_start && slot < int'(u_output.write_count)
           && u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].block == u_output.write_parity) begin
         unfinished++;
-        $display("write left over at period_start %0t", $time);
+        $display("write left over at period_start %0t: %0d/%0d, reads %0d %0d", $time,
+                 u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].check,
+                 u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].index,
+                 u_output.information_issued, u_output.check_issued);
       end
     end
     if (period_start && u_output.reading
@@ -304,6 +326,8 @@ module stream_bench #(
     check("no underflow", underflows == 0);
     check("no overflow", overflows == 0);
     check("reads done before each period start", unfinished == 0);
+    check("last write before each period start", rotation_slack >= 1);
+    $display("cycles from the last write of a block to the period start: %0d", rotation_slack);
     check("latency within two core cycles", latency_max - latency_min <= 20.0);
     check("blocks 1 to 5 read out", emitted[1] == 1 && emitted[2] == 1 && emitted[3] == 1
                                     && emitted[4] == 1 && emitted[5] == 1);

@@ -1,0 +1,140 @@
+// Framer bench: lock at an unaligned offset, descrambled words, FAS errors that
+// keep the lock (3 bits, or 4 errored frames in a row) and that lose it (5)
+module framer_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BLOCKS = 8;
+  localparam int LEAD = 700;
+  localparam int OFFSET = 37;
+  localparam int LINE_WORDS_MAX = 20000;
+  localparam int FRAME_BITS = 130560;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         word_valid = 1'b0;
+  logic [127:0] word_data = '0;
+  logic         locked;
+  logic         stream_valid;
+  logic [127:0] stream_data;
+  logic [9:0]   stream_word;
+  logic         stream_frame_a;
+
+  logic [127:0] line [LINE_WORDS_MAX];
+  logic [127:0] words [BLOCKS * 2040];
+  int           line_words;
+
+  int passed = 0;
+  int failed = 0;
+
+  always #5 clk = !clk;
+
+  rxfec_framer u_framer (
+    .clk (clk), .rst_n (rst_n), .word_valid (word_valid), .word_data (word_data),
+    .signal_lost (1'b0), .locked (locked), .stream_valid (stream_valid),
+    .stream_data (stream_data), .stream_word (stream_word), .stream_frame_a (stream_frame_a)
+  );
+
+  task automatic check(string name, logic condition);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", name, $time);
+    end
+  endtask
+
+  // flip `count` FAS bits of frame `frame` (line bit 0 is bit 127 of word 0)
+  task automatic spoil_fas(int frame, int count);
+    longint position;
+    for (int index = 0; index < count; index++) begin
+      position = longint'(LEAD) * 128 + OFFSET + longint'(frame) * FRAME_BITS + 7 * index;
+      line[position / 128][127 - position % 128] ^= 1'b1;
+    end
+  endtask
+
+  // words, with a gap every sixth cycle as the FIFO gives them
+  int position = 0;
+  int cycle = 0;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && position < line_words && cycle % 6 != 5) begin
+      word_valid <= 1'b1;
+      word_data <= line[position];
+      position <= position + 1;
+    end else begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  // descrambled words against the model, frames counted from the line start
+  int frame_seen = -1;
+  int word_errors = 0;
+  int words_checked = 0;
+  int frame_a_errors = 0;
+  int lock_losses = 0;
+  int lock_frame [8] = '{default: -1};
+  logic locked_previous = 1'b0;
+
+  always @(posedge clk) begin
+    locked_previous <= locked;
+    if (!locked && locked_previous) begin
+      lock_losses++;
+    end
+    if (stream_valid) begin
+      if (stream_word == '0) begin
+        // MFAS counts frames from 0
+        frame_seen = int'(stream_data[79:72]);
+        if (lock_frame[lock_losses] < 0) begin
+          lock_frame[lock_losses] = frame_seen;
+        end
+        if (stream_frame_a != !stream_data[72]) begin
+          frame_a_errors++;
+        end
+      end
+      if (frame_seen >= 0 && frame_seen < 2 * BLOCKS) begin
+        logic [127:0] expected;
+        expected = words[frame_seen * 1020 + int'(stream_word)];
+        // spoiled FAS bits are not descrambled, they are the line's
+        if (stream_word != '0 && stream_data != expected) begin
+          word_errors++;
+        end
+        words_checked++;
+      end
+    end
+  end
+
+  initial begin
+    int lines_file;
+    $readmemh("vectors/line.hex", line);
+    $readmemh("vectors/words.hex", words);
+    lines_file = $fopen("vectors/lines.txt", "r");
+    void'($fscanf(lines_file, "%d", line_words));
+    $fclose(lines_file);
+
+    // frame 2: 3 wrong bits, frames 3 to 6: 4 wrong bits (errored but only four
+    // in a row), frames 8 to 12: errored five times, the lock returns at 14
+    spoil_fas(2, 3);
+    for (int frame = 3; frame < 7; frame++) begin
+      spoil_fas(frame, 4);
+    end
+    for (int frame = 8; frame < 13; frame++) begin
+      spoil_fas(frame, 5);
+    end
+
+    #100 rst_n = 1'b1;
+    wait (position == line_words);
+    #200;
+
+    check("locked on the second frame", lock_frame[0] == 1);
+    check("four errored frames keep the lock, five lose it", lock_losses == 1);
+    check("locked again on the second frame after the loss", lock_frame[1] == 14);
+    check("descrambled words", word_errors == 0 && words_checked > 8000);
+    check("frame A from MFAS bit 0", frame_a_errors == 0);
+    $display("locked at frame %0d, lock lost %0d time(s), %0d words checked", lock_frame[0], lock_losses, words_checked);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,243 @@
+// Three data banks with their role routing, flip write-back and column pass
+//
+// At period_start the roles rotate: inout_bank takes the in/out port, the bank
+// after it in rotation order holds the older block and the one before it the
+// newest. Every bank picks the request channel of its role, and read data come
+// back through a select per role that follows the role of two cycles earlier,
+// when the read was made. The write-back and the column pass run on a root
+// clock gate that is open only while they have work.
+module rxfec_banks
+  import rxfec_bank_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         period_start,
+  input  logic [1:0]   inout_bank,
+  input  logic         pass_enable,
+  input  logic [3:0]   inout_enable,
+  input  logic [3:0]   inout_write,
+  input  logic [39:0]  inout_address,
+  input  logic [255:0] inout_write_data,
+  input  logic [255:0] inout_write_mask,
+  output logic [255:0] inout_read_data,
+  input  logic [5:0]   flip_valid,
+  input  logic [5:0]   flip_older,
+  input  logic [59:0]  flip_address,
+  input  logic [47:0]  flip_position,
+  input  logic [30:0]  flip_crossing,
+  output logic         flip_space,
+  output logic         writeback_idle,
+  output logic         pass_done,
+  output logic         build_update_valid,
+  input  logic         build_update_ready,
+  output logic [8:0]   build_update_index,
+  output logic [30:0]  build_update_value
+);
+
+  // Roles
+  logic [2:0][1:0] role;
+  logic [1:0]      inout_bank_delayed;
+  logic [1:0]      capture_inout_bank;
+  logic [2:0]      inout_select;
+  logic [2:0]      newest_select;
+
+  // The role encoding is the bank's distance from the in/out bank
+  function automatic logic [1:0] role_of(int bank, logic [1:0] first);
+    return 2'((bank + 3 - int'(first)) % 3);
+  endfunction
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_role
+    assign role[bank] = role_of(bank, inout_bank);
+    assign inout_select[bank] = capture_inout_bank == 2'(bank);
+    assign newest_select[bank] = role_of(bank, capture_inout_bank) == ROLE_NEWEST;
+  end
+
+  // The capture flops hold reads made two cycles ago, under the roles of that cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inout_bank_delayed <= '0;
+      capture_inout_bank <= '0;
+    end else begin
+      inout_bank_delayed <= inout_bank;
+      capture_inout_bank <= inout_bank_delayed;
+    end
+  end
+
+  // Control clock
+  logic control_clk;
+  logic control_enable;
+  logic writeback_busy;
+  logic pass_busy;
+
+  assign writeback_busy = ~writeback_idle;
+  assign control_enable = period_start | (|flip_valid) | writeback_busy | pass_busy;
+
+  rxfec_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  // Write-back and column pass
+  logic         pass_active;
+  logic [5:0]   pass_strip;
+  logic         pass_release;
+  logic         pass_request;
+  logic         pass_urgent;
+  logic [9:0]   pass_address;
+  logic         pass_grant;
+  logic         strip_waiting;
+  logic         late_valid;
+  logic [8:0]   late_index;
+  logic [30:0]  late_value;
+  logic         late_ready;
+  logic [3:0]   newest_enable;
+  logic [3:0]   newest_write;
+  logic [39:0]  newest_address;
+  logic [255:0] newest_write_mask;
+  logic [3:0]   older_enable;
+  logic [3:0]   older_write;
+  logic [39:0]  older_address;
+  logic [255:0] older_write_mask;
+  logic [255:0] newest_read_data;
+
+  rxfec_writeback u_writeback (
+    .clk               (control_clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .period_start      (period_start),
+    .flip_valid        (flip_valid),
+    .flip_older        (flip_older),
+    .flip_address      (flip_address),
+    .flip_position     (flip_position),
+    .flip_crossing     (flip_crossing),
+    .flip_space        (flip_space),
+    .idle              (writeback_idle),
+    .pass_active       (pass_active),
+    .pass_strip        (pass_strip),
+    .pass_release      (pass_release),
+    .pass_request      (pass_request),
+    .pass_urgent       (pass_urgent),
+    .pass_address      (pass_address),
+    .pass_grant        (pass_grant),
+    .strip_waiting     (strip_waiting),
+    .late_valid        (late_valid),
+    .late_index        (late_index),
+    .late_value        (late_value),
+    .late_ready        (late_ready),
+    .newest_enable     (newest_enable),
+    .newest_write      (newest_write),
+    .newest_address    (newest_address),
+    .newest_write_mask (newest_write_mask),
+    .older_enable      (older_enable),
+    .older_write       (older_write),
+    .older_address     (older_address),
+    .older_write_mask  (older_write_mask)
+  );
+
+  rxfec_column_pass u_column_pass (
+    .clk                (control_clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .period_start       (period_start),
+    .pass_enable        (pass_enable),
+    .pass_active        (pass_active),
+    .pass_strip         (pass_strip),
+    .pass_release       (pass_release),
+    .pass_request       (pass_request),
+    .pass_urgent        (pass_urgent),
+    .pass_address       (pass_address),
+    .pass_grant         (pass_grant),
+    .strip_waiting      (strip_waiting),
+    .tile_data          (newest_read_data),
+    .late_valid         (late_valid),
+    .late_index         (late_index),
+    .late_value         (late_value),
+    .late_ready         (late_ready),
+    .build_update_valid (build_update_valid),
+    .build_update_ready (build_update_ready),
+    .build_update_index (build_update_index),
+    .build_update_value (build_update_value),
+    .pass_done          (pass_done),
+    .busy               (pass_busy)
+  );
+
+  // Banks
+  logic [2:0][255:0] bank_read_data;
+
+  rxfec_bank u_bank0 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .role              (role[0]),
+    .inout_enable      (inout_enable),
+    .inout_write       (inout_write),
+    .inout_address     (inout_address),
+    .inout_write_data  (inout_write_data),
+    .inout_write_mask  (inout_write_mask),
+    .newest_enable     (newest_enable),
+    .newest_write      (newest_write),
+    .newest_address    (newest_address),
+    .newest_write_mask (newest_write_mask),
+    .older_enable      (older_enable),
+    .older_write       (older_write),
+    .older_address     (older_address),
+    .older_write_mask  (older_write_mask),
+    .read_data         (bank_read_data[0])
+  );
+
+  rxfec_bank u_bank1 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .role              (role[1]),
+    .inout_enable      (inout_enable),
+    .inout_write       (inout_write),
+    .inout_address     (inout_address),
+    .inout_write_data  (inout_write_data),
+    .inout_write_mask  (inout_write_mask),
+    .newest_enable     (newest_enable),
+    .newest_write      (newest_write),
+    .newest_address    (newest_address),
+    .newest_write_mask (newest_write_mask),
+    .older_enable      (older_enable),
+    .older_write       (older_write),
+    .older_address     (older_address),
+    .older_write_mask  (older_write_mask),
+    .read_data         (bank_read_data[1])
+  );
+
+  rxfec_bank u_bank2 (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .role              (role[2]),
+    .inout_enable      (inout_enable),
+    .inout_write       (inout_write),
+    .inout_address     (inout_address),
+    .inout_write_data  (inout_write_data),
+    .inout_write_mask  (inout_write_mask),
+    .newest_enable     (newest_enable),
+    .newest_write      (newest_write),
+    .newest_address    (newest_address),
+    .newest_write_mask (newest_write_mask),
+    .older_enable      (older_enable),
+    .older_write       (older_write),
+    .older_address     (older_address),
+    .older_write_mask  (older_write_mask),
+    .read_data         (bank_read_data[2])
+  );
+
+  // Read data of each role
+  always_comb begin
+    inout_read_data = '0;
+    newest_read_data = '0;
+    for (int bank = 0; bank < 3; bank++) begin
+      inout_read_data = inout_read_data | (bank_read_data[bank] & {256{inout_select[bank]}});
+      newest_read_data = newest_read_data | (bank_read_data[bank] & {256{newest_select[bank]}});
+    end
+  end
+
+endmodule

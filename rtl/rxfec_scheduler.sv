@@ -1,0 +1,306 @@
+// Window scheduler
+//
+// It zeroes the syndrome memories after reset and at each new lock, starts a
+// period PERIOD_START_DELAY cycles after each block start, and rotates the bank
+// and memory roles there. After a loss of signal, or when an expected block does
+// not start, a timer takes over the period boundaries until every complete block
+// has been read out. Within a period it runs up to four passes over the out and
+// in sets and stops the issue early enough for every write to land in time.
+module rxfec_scheduler
+  import rxfec_code_pkg::*;
+  import rxfec_window_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // control and status
+  input  logic             decode_enable,
+  input  logic             locked,
+  input  logic             signal_lost,
+  output logic             window_enable,
+  output logic             zeroing,
+  output logic             window_full,
+  input  logic             block_start,
+  input  logic             block_abort,
+  output logic             period_start,
+  output logic             flush,
+  output logic             readout_enable,
+  output logic [3:0]       readout_status,
+  output logic             iterations_valid,
+  output logic [3:0]       iterations_last,
+
+  // roles and memories
+  output logic [1:0]       rotation,
+  output logic [1:0]       inout_bank,
+  output logic             pass_enable,
+  output logic             zero_all,
+  output logic             zero_enable,
+  output logic [8:0]       zero_address,
+  output logic             update_enable,
+  input  logic [3:0][9:0]  nonzero_count,
+
+  // decoding
+  input  logic             flip_space,
+  output logic             issue_request,
+  output logic [8:0]       issue_index,
+  input  logic             issue_fire,
+  output logic [1:0]       lane_enable,
+  output logic [1:0]       readout_kind,
+  output logic [1:0]       older_kind,
+  output logic [1:0]       newest_kind,
+  input  logic             pass_done,
+  input  logic             corrected_older,
+  input  logic             corrected_newest
+);
+
+  typedef enum logic [2:0] {
+    MODE_ZERO,
+    MODE_WAIT,
+    MODE_RUN,
+    MODE_FLUSH,
+    MODE_IDLE
+  } mode_t;
+
+  mode_t       mode;
+  logic [9:0]  zero_counter;
+  logic [11:0] period_cycle;
+  logic [3:0]  start_countdown;
+  logic        timer_start;
+  logic        flywheel_start;
+  logic        delayed_start;
+  logic        lost;
+
+  assign lost = signal_lost || !locked || block_abort;
+
+  // Period boundaries
+  assign delayed_start = start_countdown == 4'd1;
+  assign timer_start = mode == MODE_FLUSH && period_cycle == 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
+  assign flywheel_start = mode == MODE_RUN && period_cycle == 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0;
+  assign period_start = delayed_start || timer_start || flywheel_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_countdown <= '0;
+    end else if (block_start && window_enable) begin
+      start_countdown <= 4'(PERIOD_START_DELAY);
+    end else if (start_countdown != 4'd0) begin
+      start_countdown <= start_countdown - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_cycle <= '0;
+    end else if (period_start) begin
+      period_cycle <= '0;
+    end else if (period_cycle != 12'hfff) begin
+      period_cycle <= period_cycle + 12'd1;
+    end
+  end
+
+  // Blocks by position from this period's start: the block being received,
+  // the newest (i), the older (i-1) and the one read out (i-2)
+  logic       start_pending;
+  logic       start_pending_first;
+  logic       receiving;
+  logic       receiving_first;
+  logic       first_pending;
+  logic [2:0] block_exists;
+  logic [2:0] block_first;
+  logic [1:0] block_corrected;
+  logic       readout_clean;
+  localparam int NEWEST = 0;
+  localparam int OLDER = 1;
+
+  logic       ends_flush;
+  logic [2:0] next_exists;
+  logic [9:0] out_count;
+
+  assign next_exists = {block_exists[OLDER], block_exists[NEWEST], receiving};
+  assign ends_flush = mode == MODE_FLUSH && next_exists == 3'b000;
+  assign out_count = nonzero_count[rotation];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_ZERO;
+      zero_counter <= '0;
+      start_pending <= 1'b0;
+      start_pending_first <= 1'b0;
+      receiving <= 1'b0;
+      receiving_first <= 1'b0;
+      first_pending <= 1'b0;
+      block_exists <= '0;
+      block_first <= '0;
+      block_corrected <= '0;
+      readout_clean <= 1'b1;
+      rotation <= '0;
+      inout_bank_current <= '0;
+    end else begin
+      case (mode)
+        MODE_ZERO: begin
+          zero_counter <= zero_counter + 10'd1;
+          if (zero_counter == 10'(ZERO_WORDS - 1)) begin
+            mode <= MODE_WAIT;
+            first_pending <= 1'b1;
+          end
+        end
+        MODE_WAIT: begin
+          if (block_start) begin
+            mode <= MODE_RUN;
+          end
+        end
+        MODE_RUN: begin
+          if (lost || flywheel_start) begin
+            mode <= MODE_FLUSH;
+          end
+        end
+        MODE_FLUSH: begin
+          if (period_start && ends_flush) begin
+            mode <= MODE_IDLE;
+          end
+        end
+        default: begin
+          if (locked && !signal_lost) begin
+            mode <= MODE_ZERO;
+            zero_counter <= '0;
+          end
+        end
+      endcase
+
+      // A block starts at a period start that follows its block_start, and is
+      // complete at the next period start unless the signal is lost first
+      if (block_start && window_enable) begin
+        start_pending <= 1'b1;
+        start_pending_first <= first_pending;
+        first_pending <= 1'b0;
+      end else if (period_start) begin
+        start_pending <= 1'b0;
+      end
+      if (mode == MODE_RUN && lost) begin
+        start_pending <= 1'b0;
+      end
+
+      if (period_start) begin
+        block_exists <= next_exists;
+        block_first <= {block_first[OLDER], block_first[NEWEST], receiving && receiving_first};
+        block_corrected <= {block_corrected[NEWEST] || corrected_newest, 1'b0};
+        readout_clean <= !block_exists[OLDER] || out_count == '0;
+        rotation <= rotation + 2'd1;
+        inout_bank_current <= inout_bank;
+        receiving <= start_pending && !(mode == MODE_RUN && lost);
+        receiving_first <= start_pending_first;
+      end else if (mode == MODE_RUN && lost) begin
+        receiving <= 1'b0;
+      end
+      if (!period_start) begin
+        block_corrected <= block_corrected | {corrected_older, corrected_newest};
+      end
+    end
+  end
+
+  // Block entering read-out, valid with period_start
+  assign readout_enable = block_exists[OLDER];
+  assign readout_status = {block_first[OLDER],
+                           mode == MODE_FLUSH,
+                           block_exists[OLDER] && !block_first[OLDER] && out_count != '0,
+                           block_corrected[OLDER] || corrected_older};
+
+  assign zeroing = mode == MODE_ZERO;
+  assign zero_all = zeroing;
+  assign window_enable = mode == MODE_WAIT || mode == MODE_RUN;
+  assign flush = mode == MODE_FLUSH;
+  assign window_full = mode == MODE_RUN && (&block_exists);
+  // The banks take the new in/out bank and the pass enable in the period_start cycle itself
+  logic [1:0] inout_bank_current;
+
+  assign inout_bank = period_start ? ((inout_bank_current == 2'd2) ? 2'd0 : inout_bank_current + 2'd1)
+                                   : inout_bank_current;
+  assign pass_enable = period_start ? receiving : block_exists[NEWEST];
+
+  // Zero address, all four memories while zeroing, else the clear set after each period start
+  logic [9:0] clear_counter;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_counter <= 10'(ZERO_WORDS);
+    end else if (period_start) begin
+      clear_counter <= '0;
+    end else if (clear_counter != 10'(ZERO_WORDS)) begin
+      clear_counter <= clear_counter + 10'd1;
+    end
+  end
+
+  assign zero_enable = zeroing || clear_counter != 10'(ZERO_WORDS);
+  assign zero_address = zeroing ? zero_counter[8:0] : clear_counter[8:0];
+
+  // Build-set updates stop for the last two cycles before a rotation, so that
+  // each one writes the set that it read
+  assign update_enable = (mode == MODE_RUN || mode == MODE_FLUSH)
+                      && start_countdown != 4'd1 && start_countdown != 4'd2
+                      && !(mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 2))
+                      && !(mode == MODE_RUN && period_cycle >= 12'(FLYWHEEL_CYCLES - 2));
+
+  // Flip kinds by block position. Blocks before the first after lock were never
+  // received and count as clean, so a flip into them drops its result. The first
+  // block's own set counts as not ended until its out-set period is over.
+  always_comb begin
+    readout_kind = readout_clean ? KIND_DROP : KIND_KEPT;
+    if (block_first[OLDER]) begin
+      older_kind = KIND_KEPT;
+    end else begin
+      older_kind = block_exists[OLDER] ? KIND_OLDER : KIND_DROP;
+    end
+    if (block_first[NEWEST]) begin
+      newest_kind = KIND_KEPT;
+    end else begin
+      newest_kind = block_exists[NEWEST] ? KIND_NEWEST : KIND_DROP;
+    end
+  end
+
+  assign lane_enable = {block_exists[NEWEST], block_exists[OLDER]};
+
+  // Passes
+  logic [2:0] passes_started;
+  logic [2:0] passes_done;
+  logic       pass_running;
+  logic       pass_may_start;
+
+  assign pass_may_start = (mode == MODE_RUN || mode == MODE_FLUSH) && (|lane_enable)
+                       && passes_started != 3'(PASSES) && period_cycle <= 12'(PASS_START_LIMIT);
+  assign issue_request = pass_running && decode_enable && flip_space && period_cycle < 12'(ISSUE_STOP);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_started <= '0;
+      passes_done <= '0;
+      pass_running <= 1'b0;
+      issue_index <= '0;
+      iterations_valid <= 1'b0;
+      iterations_last <= '0;
+    end else begin
+      iterations_valid <= period_start && window_full;
+      if (period_start) begin
+        iterations_last <= {1'b0, passes_done};
+        passes_started <= '0;
+        passes_done <= '0;
+        pass_running <= 1'b0;
+        issue_index <= '0;
+      end else begin
+        if (pass_done) begin
+          passes_done <= passes_done + 3'd1;
+        end
+        if (issue_fire && issue_index == 9'(CODEWORDS - 1)) begin
+          issue_index <= '0;
+          pass_running <= pass_may_start;
+          passes_started <= passes_started + 3'(pass_may_start);
+        end else if (issue_fire) begin
+          issue_index <= issue_index + 9'd1;
+        end else if (!pass_running && pass_may_start) begin
+          pass_running <= 1'b1;
+          passes_started <= passes_started + 3'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,542 @@
+// Unit testbench of rxfec_window: error patterns through the window, checked
+// against the true syndromes of the banks' contents at every period end
+module window_bench;
+  import rxfec_code_pkg::*;
+
+  localparam int MAX_BLOCKS = 12;
+  localparam int PERIOD = PERIOD_CYCLES;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         decode_enable = 1'b1;
+  logic         locked = 1'b0;
+  logic         signal_lost = 1'b0;
+  logic         window_enable;
+  logic         zeroing;
+  logic         window_full;
+  logic         block_start = 1'b0;
+  logic         block_abort = 1'b0;
+  logic         period_start;
+  logic         flush;
+  logic         readout_enable;
+  logic [3:0]   readout_status;
+  logic [255:0] inout_read_data;
+  logic         row_update_valid = 1'b0;
+  logic         row_update_ready;
+  logic [8:0]   row_update_index = '0;
+  logic [30:0]  row_update_value = '0;
+  logic [2:0]   corrected_count;
+  logic [2:0]   decided_count;
+  logic [1:0]   dropped_count;
+  logic         iterations_valid;
+  logic [3:0]   iterations_last;
+
+  always #5 clk = !clk;
+
+  rxfec_window u_window (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (1'b0),
+    .decode_enable    (decode_enable),
+    .locked           (locked),
+    .signal_lost      (signal_lost),
+    .window_enable    (window_enable),
+    .zeroing          (zeroing),
+    .window_full      (window_full),
+    .block_start      (block_start),
+    .block_abort      (block_abort),
+    .period_start     (period_start),
+    .flush            (flush),
+    .readout_enable   (readout_enable),
+    .readout_status   (readout_status),
+    .inout_enable     (4'd0),
+    .inout_write      (4'd0),
+    .inout_address    (40'd0),
+    .inout_write_data ('0),
+    .inout_write_mask ('0),
+    .inout_read_data  (inout_read_data),
+    .row_update_valid (row_update_valid),
+    .row_update_ready (row_update_ready),
+    .row_update_index (row_update_index),
+    .row_update_value (row_update_value),
+    .corrected_count  (corrected_count),
+    .decided_count    (decided_count),
+    .dropped_count    (dropped_count),
+    .iterations_valid (iterations_valid),
+    .iterations_last  (iterations_last)
+  );
+
+  // Results
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(bit condition, string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t %s", $time, name);
+    end
+  endtask
+
+  // Contributions of every codeword index
+  logic [30:0] contribution [1020];
+
+  initial begin
+    for (int index = 0; index < 1020; index++) begin
+      contribution[index] = bit_syndrome(index);
+    end
+  end
+
+  // Blocks as received, by number after lock, and the bank each is written to
+  bit  sent [MAX_BLOCKS][510][510];
+  int  bank_of [MAX_BLOCKS];
+  int  expected_residual [MAX_BLOCKS];
+  int  expected_status [MAX_BLOCKS];
+  int  status_mask [MAX_BLOCKS];
+  int  last_residual;
+  int  block_count;
+  int  period_number;
+
+  function automatic logic [31:0] memory_word(int memory, int word);
+    case (memory)
+      0: return u_window.u_syndrome_ram0.u_sram.u_macro.memory[word];
+      1: return u_window.u_syndrome_ram1.u_sram.u_macro.memory[word];
+      2: return u_window.u_syndrome_ram2.u_sram.u_macro.memory[word];
+      default: return u_window.u_syndrome_ram3.u_sram.u_macro.memory[word];
+    endcase
+  endfunction
+
+  function automatic int nonzero_count(int memory);
+    case (memory)
+      0: return int'(u_window.u_syndrome_ram0.nonzero_count);
+      1: return int'(u_window.u_syndrome_ram1.nonzero_count);
+      2: return int'(u_window.u_syndrome_ram2.nonzero_count);
+      default: return int'(u_window.u_syndrome_ram3.nonzero_count);
+    endcase
+  endfunction
+
+  // The block read out is overwritten in its bank at the period start, so a copy is kept
+  bit readout_copy [510][510];
+
+  function automatic bit bank_bit(int number, int row, int column);
+    if (number < 0) begin
+      return 1'b0;
+    end
+    if (number == period_number - 3) begin
+      return readout_copy[row][column];
+    end
+    return u_window.u_banks.block[bank_of[number]][row][column];
+  endfunction
+
+  // True syndrome of codeword r of set s from the banks' contents
+  function automatic logic [30:0] true_syndrome(int set, int codeword);
+    logic [30:0] value;
+    value = '0;
+    for (int index = 0; index < 510; index++) begin
+      if (bank_bit(set - 1, index, codeword)) begin
+        value = value ^ contribution[index];
+      end
+      if (bank_bit(set, codeword, index)) begin
+        value = value ^ contribution[510 + index];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int block_errors(int number);
+    int count;
+    count = 0;
+    for (int row = 0; row < 510; row++) begin
+      for (int column = 0; column < 510; column++) begin
+        count += int'(bank_bit(number, row, column));
+      end
+    end
+    return count;
+  endfunction
+
+  // Every set in use must hold the true syndromes and a matching count
+  task automatic check_sets(string name);
+    int rotation;
+    rotation = int'(u_window.u_scheduler.rotation);
+    for (int role = 0; role < 3; role++) begin
+      int set;
+      int memory;
+      int mismatches;
+      int nonzero;
+      set = period_number - 2 + role;
+      memory = (rotation + role) % 4;
+      if (set < 0) begin
+        continue;
+      end
+      mismatches = 0;
+      nonzero = 0;
+      for (int codeword = 0; codeword < 510; codeword++) begin
+        logic [31:0] word;
+        word = memory_word(memory, codeword);
+        if (word[30:0] != true_syndrome(set, codeword)) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            $display("  set %0d codeword %0d holds %h, true %h", set, codeword, word[30:0],
+                     true_syndrome(set, codeword));
+          end
+        end
+        nonzero += int'(word[30:0] != '0);
+      end
+      check(mismatches == 0, $sformatf("%s: set %0d (role %0d) holds the true syndromes", name, set, role));
+      check(nonzero == nonzero_count(memory), $sformatf("%s: set %0d nonzero count %0d, memory has %0d",
+                                                        name, set, nonzero_count(memory), nonzero));
+    end
+  endtask
+
+  // Row updates of the block being received
+  logic [39:0] row_queue [$];
+
+  task automatic queue_rows(int number);
+    for (int row = 0; row < 510; row++) begin
+      logic [30:0] value;
+      value = '0;
+      for (int column = 0; column < 510; column++) begin
+        if (sent[number][row][column]) begin
+          value = value ^ contribution[510 + column];
+        end
+      end
+      if (value != '0) begin
+        row_queue.push_back({9'(row), value});
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (row_update_valid && row_update_ready) begin
+      void'(row_queue.pop_front());
+    end
+  end
+
+  always @(negedge clk) begin
+    row_update_valid <= row_queue.size() != 0;
+    if (row_queue.size() != 0) begin
+      row_update_index <= row_queue[0][39:31];
+      row_update_value <= row_queue[0][30:0];
+    end
+  end
+
+  // Period starts: read-out check, then the new block goes into the in/out bank
+  int readouts;
+  int missing_readout;
+
+  always @(posedge clk) begin
+    if (period_start) begin
+      int readout;
+      period_number++;
+      readout = period_number - 3;
+      if (readout >= 0) begin
+        for (int row = 0; row < 510; row++) begin
+          for (int column = 0; column < 510; column++) begin
+            readout_copy[row][column] = readout < block_count ? u_window.u_banks.block[bank_of[readout]][row][column] : 1'b0;
+          end
+        end
+      end
+      if (readout >= 0 && readout < block_count) begin
+        check(readout_enable, $sformatf("period %0d reads out block %0d", period_number, readout));
+        check((readout_status & 4'(status_mask[readout])) == 4'(expected_status[readout]),
+              $sformatf("block %0d status %b, expected %b", readout, readout_status, 4'(expected_status[readout])));
+        // The last block's columns are never decoded, so what it keeps is only reported
+        if (expected_residual[readout] >= 0) begin
+          check(block_errors(readout) == expected_residual[readout],
+                $sformatf("block %0d read out with %0d wrong bits, expected %0d", readout, block_errors(readout),
+                          expected_residual[readout]));
+        end else begin
+          last_residual = block_errors(readout);
+          $display("block %0d read out with %0d wrong bits", readout, last_residual);
+        end
+        readouts++;
+      end else begin
+        check(!readout_enable, $sformatf("period %0d has no block to read out", period_number));
+      end
+      if (period_number < block_count) begin
+        bank_of[period_number] = int'(u_window.inout_bank);
+        for (int row = 0; row < 510; row++) begin
+          for (int column = 0; column < 510; column++) begin
+            u_window.u_banks.block[bank_of[period_number]][row][column] = sent[period_number][row][column];
+          end
+        end
+        queue_rows(period_number);
+      end
+    end
+  end
+
+  // Monitors
+  int dropped_total;
+  int corrected_total;
+  int decided_total;
+  int dropped_period [MAX_BLOCKS + 4];
+  int corrected_period [MAX_BLOCKS + 4];
+  int iteration_reports;
+  bit expect_four = 1'b1;
+  int skid_overflows;
+  int contribution_errors;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      dropped_total += int'(dropped_count);
+      corrected_total += int'(corrected_count);
+      decided_total += int'(decided_count);
+      if (period_number >= 0) begin
+        dropped_period[period_number] += int'(dropped_count);
+        corrected_period[period_number] += int'(corrected_count);
+      end
+      if (iterations_valid) begin
+        iteration_reports++;
+        check(!expect_four || iterations_last == 4'd4, $sformatf("period %0d completed %0d iterations", period_number,
+                                                 iterations_last));
+      end
+      if (u_window.u_retire.skid_valid && !u_window.u_retire.consume && u_window.u_retire.capture_moves) begin
+        skid_overflows++;
+      end
+      if (u_window.u_retire.stage_valid[2]
+          && (u_window.u_retire.row_contribution != contribution[u_window.u_retire.pair_3.index]
+              || u_window.u_retire.column_crossing != contribution[510 + int'(u_window.u_retire.pair_3.index)])) begin
+        contribution_errors++;
+      end
+    end
+  end
+
+  // Schedule figures: cycles from period start to the last pass done, waits and steals
+  int period_cycle_count;
+  int last_pass_cycle;
+  int latest_pass_cycle;
+  int wait_cycles_total;
+  int steal_cycles_total;
+
+  always @(posedge clk) begin
+    period_cycle_count = period_start ? 0 : period_cycle_count + 1;
+    if (u_window.pass_done) begin
+      last_pass_cycle = period_cycle_count;
+      if (period_cycle_count > latest_pass_cycle) begin
+        latest_pass_cycle = period_cycle_count;
+      end
+    end
+    wait_cycles_total += int'(u_window.u_retire.head_slot_valid && !u_window.u_retire.start);
+    steal_cycles_total += int'(|u_window.u_retire.steal_a_now || |u_window.u_retire.write_a_now);
+  end
+
+  // Three-flip loop: issue read of in-set codeword 10 to the last crossing write
+  int loop_issue = -1;
+  int loop_last_write = -1;
+  int cycle = 0;
+  bit loop_armed = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (loop_armed && u_window.u_retire.issue_fire && u_window.issue_index == 9'd10 && loop_issue < 0) begin
+      loop_issue = cycle;
+    end
+    if (loop_issue >= 0 && cycle - loop_issue < 20) begin
+      for (int port = 0; port < 2; port++) begin
+        logic       enable;
+        logic       write;
+        logic [8:0] address;
+        enable = port == 0 ? u_window.set_b_enable[0] : u_window.set_a_enable[0];
+        write = port == 0 ? u_window.set_b_write[0] : u_window.set_a_write[0];
+        address = port == 0 ? u_window.set_b_address[0] : u_window.set_a_address[0];
+        if (enable && write && (address == 9'd100 || address == 9'd200 || address == 9'd300)) begin
+          loop_last_write = cycle;
+        end
+      end
+    end
+  end
+
+  // Sequences
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic lock_and_wait_enable();
+    locked <= 1'b1;
+    signal_lost <= 1'b0;
+    wait (zeroing);
+    wait (!zeroing);
+    @(posedge clk);
+    check(window_enable, "window enabled after zeroing");
+    for (int memory = 0; memory < 4; memory++) begin
+      int nonzero;
+      nonzero = 0;
+      for (int word = 0; word < 512; word++) begin
+        nonzero += int'(memory_word(memory, word) != '0);
+      end
+      check(nonzero == 0 && nonzero_count(memory) == 0, $sformatf("memory %0d zeroed", memory));
+    end
+  endtask
+
+  // Runs block_count periods, then stops the blocks as at the end of the stream,
+  // and loses the signal a little later; the window flushes and goes idle.
+  task automatic run_blocks(string name);
+    period_number = -1;
+    readouts = 0;
+    for (int number = 0; number < block_count; number++) begin
+      block_start <= 1'b1;
+      @(posedge clk);
+      block_start <= 1'b0;
+      wait_cycles(PERIOD - 8 - 20);
+      check_sets($sformatf("%s period %0d end", name, number));
+      wait_cycles(27);
+    end
+    // no further block: the flywheel starts the next period
+    wait_cycles(300);
+    signal_lost <= 1'b1;
+    locked <= 1'b0;
+    check(flush, $sformatf("%s: flush after the loss of signal", name));
+    wait (!flush);
+    wait_cycles(10);
+    check(readouts == block_count, $sformatf("%s: %0d of %0d blocks read out", name, readouts, block_count));
+    check(!window_enable && !zeroing, $sformatf("%s: window idle after the flush", name));
+    signal_lost <= 1'b0;
+  endtask
+
+  function automatic void clear_blocks();
+    for (int number = 0; number < MAX_BLOCKS; number++) begin
+      for (int row = 0; row < 510; row++) begin
+        for (int column = 0; column < 510; column++) begin
+          sent[number][row][column] = 1'b0;
+        end
+      end
+      expected_residual[number] = 0;
+      expected_status[number] = 0;
+      status_mask[number] = 4'b1111;
+    end
+    for (int p = 0; p < MAX_BLOCKS + 4; p++) begin
+      dropped_period[p] = 0;
+      corrected_period[p] = 0;
+    end
+  endfunction
+
+  initial begin
+    int before_dropped;
+    int errors_sent;
+
+    period_number = -1;
+    wait_cycles(10);
+    rst_n <= 1'b1;
+
+    // Directed run. Block 0 is frozen and keeps its two errors, so set 1 keeps
+    // them and block 1 is reported uncorrectable. Block 2 holds rows 100, 200 and
+    // 300 with four errors each, one of them in column 10: codeword 10 of set 3
+    // then flips three bits whose crossings lie in the out set. Block 3 holds the
+    // diagonal case of row 100 (columns 10, 20, 30, 100).
+    clear_blocks();
+    block_count = 6;
+    sent[0][5][7] = 1'b1;
+    sent[0][300][301] = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      sent[2][100 * (k + 1)][10] = 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        sent[2][100 * (k + 1)][401 + 3 * k + c] = 1'b1;
+      end
+    end
+    sent[3][100][10] = 1'b1;
+    sent[3][100][20] = 1'b1;
+    sent[3][100][30] = 1'b1;
+    sent[3][100][100] = 1'b1;
+    expected_residual[0] = 2;
+    expected_status[0] = 4'b1000;
+    expected_status[1] = 4'b0010;
+    expected_status[2] = 4'b0001;
+    expected_status[3] = 4'b0001;
+    expected_status[4] = 4'b0100;
+    expected_status[5] = 4'b0100;
+
+    lock_and_wait_enable();
+    loop_armed = 1'b0;
+    fork
+      begin
+        wait (period_number == 4);
+        loop_armed = 1'b1;
+      end
+    join_none
+    run_blocks("directed");
+    check(loop_issue >= 0 && loop_last_write - loop_issue + 1 == 12,
+          $sformatf("three-flip loop takes %0d cycles from issue read to last write", loop_last_write - loop_issue + 1));
+    check(dropped_period[5] == 1, $sformatf("diagonal case drops %0d results", dropped_period[5]));
+    check(corrected_period[5] == 4, $sformatf("diagonal case commits %0d flips", corrected_period[5]));
+    check(corrected_period[4] == 12, $sformatf("three-flip case commits %0d flips", corrected_period[4]));
+    check(dropped_total == 1, $sformatf("directed run drops %0d results", dropped_total));
+
+    // Random run at the design input BER after a new lock
+    clear_blocks();
+    block_count = 8;
+    errors_sent = 0;
+    for (int number = 1; number < block_count; number++) begin
+      for (int row = 0; row < 510; row++) begin
+        for (int column = 0; column < 510; column++) begin
+          if ($urandom_range(0, 999_999) < 1000 && !(row == 509 && column >= 475 && column <= 478)) begin
+            sent[number][row][column] = 1'b1;
+            errors_sent++;
+          end
+        end
+      end
+      expected_status[number] = (number < block_count - 2) ? 4'b0001 : 4'b0101;
+    end
+    expected_status[0] = 4'b1000;
+    expected_residual[block_count - 1] = -1;
+    status_mask[block_count - 1] = 4'b1101;
+    before_dropped = dropped_total;
+    corrected_total = 0;
+    lock_and_wait_enable();
+    run_blocks("random");
+    check(corrected_total == errors_sent - last_residual,
+          $sformatf("random run flips %0d bits for %0d errors, %0d left in the last block", corrected_total,
+                    errors_sent, last_residual));
+    $display("random run: %0d errors, %0d flips, %0d decided flips, %0d dropped results", errors_sent,
+             corrected_total, decided_total, dropped_total - before_dropped);
+
+    $display("fourth pass done at most %0d cycles after period start (issue stop %0d), %0d wait cycles, %0d A-port steals",
+             latest_pass_cycle, rxfec_window_pkg::ISSUE_STOP, wait_cycles_total, steal_cycles_total);
+    check(latest_pass_cycle < rxfec_window_pkg::ISSUE_STOP + 20, "every pass retires before the drain margin");
+    // Stress run at four times the design BER: the retire stage waits and steals
+    // often, and the sets must still hold the true syndromes at every period end
+    clear_blocks();
+    block_count = 6;
+    expect_four = 1'b0;
+    wait_cycles_total = 0;
+    steal_cycles_total = 0;
+    for (int number = 1; number < block_count; number++) begin
+      for (int row = 0; row < 510; row++) begin
+        for (int column = 0; column < 510; column++) begin
+          if ($urandom_range(0, 999_999) < 4000 && !(row == 509 && column >= 475 && column <= 478)) begin
+            sent[number][row][column] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int number = 0; number < block_count; number++) begin
+      expected_residual[number] = -1;
+      status_mask[number] = 4'b1100;
+    end
+    expected_status[0] = 4'b1000;
+    expected_status[block_count - 2] = 4'b0100;
+    expected_status[block_count - 1] = 4'b0100;
+    lock_and_wait_enable();
+    run_blocks("stress");
+    $display("stress run: %0d wait cycles, %0d A-port steals", wait_cycles_total, steal_cycles_total);
+    check(wait_cycles_total > 100 && steal_cycles_total > 100, "stress run exercises waits and steals");
+
+    check(iteration_reports > 0, $sformatf("%0d iteration reports", iteration_reports));
+    check(skid_overflows == 0, $sformatf("%0d skid overflows", skid_overflows));
+    check(contribution_errors == 0, $sformatf("%0d stepped contributions wrong", contribution_errors));
+    check(u_window.u_banks.errors == 0, "no flip on padding");
+    check(u_window.u_syndrome_ram0.u_sram.u_macro.errors + u_window.u_syndrome_ram1.u_sram.u_macro.errors
+          + u_window.u_syndrome_ram2.u_sram.u_macro.errors + u_window.u_syndrome_ram3.u_sram.u_macro.errors == 0,
+          "no double writes and macro pins tied as required");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #400ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,13 +1,14 @@
 // Gearbox from half tiles back to words for one sequence of the read-out block.
-// The carried bits of each half tile are shifted in at the bottom of a 384-bit
-// register, and the emitter takes a word, or the 66 or 62 bits of the split FEC
-// word, from the top of the valid bits. A half tile goes in every cycle at most,
-// so the register holds enough for a run of words in consecutive cycles while
-// the short half tiles of row strip 31 come in.
+// The carried bits of each half tile are shifted in at the bottom of a register,
+// and the emitter takes a word, or the 66 or 62 bits of the split FEC word, from
+// the top of the valid bits. A half tile goes in every cycle at most, so the
+// information register holds three words for a run of words in consecutive
+// cycles while the short half tiles of row strip 31 come in.
 module rxfec_readout_gearbox
   import rxfec_stream_pkg::*;
 #(
-  parameter bit CHECK = 1'b0
+  parameter bit CHECK = 1'b0,
+  parameter int BUFFER_BITS = 384
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,20 +24,20 @@ module rxfec_readout_gearbox
 
   localparam int PARTIAL_BITS = CHECK ? SPLIT_CHECK_BITS : SPLIT_INFORMATION_BITS;
 
-  logic [383:0] buffer;
+  logic [BUFFER_BITS-1:0] buffer;
   logic [8:0]   count;
   logic [8:0]   pop_bits;
   logic [8:0]   count_after_pop;
   logic [7:0]   push_bits;
   logic [127:0] carried;
-  logic [383:0] shifted;
-  logic [511:0] extended;
+  logic [BUFFER_BITS-1:0] shifted;
+  logic [BUFFER_BITS+127:0] extended;
 
   assign pop_bits = pop_partial ? 9'(PARTIAL_BITS) : 9'd128;
   assign count_after_pop = pop ? count - pop_bits : count;
 
   assign push_bits = shape_bits(push_shape);
-  assign push_ready = {1'b0, count_after_pop} + {2'b00, push_bits} <= 10'd384;
+  assign push_ready = {1'b0, count_after_pop} + {2'b00, push_bits} <= 10'(BUFFER_BITS);
 
   assign extended = {buffer, 128'd0};
   assign pop_data = extended[count + 9'd127 -: 128];
@@ -46,11 +47,11 @@ module rxfec_readout_gearbox
 
   always_comb begin
     case (push_shape)
-      SHAPE_FULL: shifted = {buffer[255:0], carried};
-      SHAPE_FIRST, SHAPE_LAST: shifted = {buffer[263:0], carried[127:8]};
-      SHAPE_SHORT: shifted = {buffer[287:0], carried[127:32]};
-      SHAPE_SHORT_FIRST, SHAPE_SHORT_LAST: shifted = {buffer[293:0], carried[127:38]};
-      default: shifted = {buffer[291:0], carried[127:36]};
+      SHAPE_FULL: shifted = {buffer[BUFFER_BITS-129:0], carried};
+      SHAPE_FIRST, SHAPE_LAST: shifted = {buffer[BUFFER_BITS-121:0], carried[127:8]};
+      SHAPE_SHORT: shifted = {buffer[BUFFER_BITS-97:0], carried[127:32]};
+      SHAPE_SHORT_FIRST, SHAPE_SHORT_LAST: shifted = {buffer[BUFFER_BITS-91:0], carried[127:38]};
+      default: shifted = {buffer[BUFFER_BITS-93:0], carried[127:36]};
     endcase
   end
 

@@ -73,7 +73,7 @@ def main():
     with open(os.path.join(arguments.out, "words.hex"), "w") as handle:
         handle.write("\n".join(line for period in words for line in frame.to_hex(period)) + "\n")
     with open(os.path.join(arguments.out, "lines.txt"), "w") as handle:
-        handle.write("%d\n" % line.shape[0])
+        handle.write("%d\n%d\n" % (line.shape[0], arguments.lead))
 
 
 if __name__ == "__main__":

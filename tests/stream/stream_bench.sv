@@ -12,7 +12,6 @@ module stream_bench #(
   timeprecision 1ps;
 
   localparam int BLOCKS = 6;
-  localparam int LEAD = 700;
   localparam int LINE_WORDS_MAX = 16000;
   localparam int START_WORDS_EARLY = rxfec_stream_pkg::start_words_early(PERIOD_DELAY);
   localparam int START_DELAY = rxfec_stream_pkg::start_delay(PERIOD_DELAY);
@@ -77,6 +76,7 @@ module stream_bench #(
   logic [127:0] words [BLOCKS * 2040];
   real          sample_time [LINE_WORDS_MAX];
   int           line_words;
+  int           lead;          // noise words before frame A of block 0
 
   int passed = 0;
   int failed = 0;
@@ -216,11 +216,11 @@ module stream_bench #(
         if (out_frame_start != (word_number == 0 || word_number == 1020)) begin
           frame_errors++;
         end
-        // the last bits of frame word k arrive with line word LEAD + k + 1, and the
+        // the last bits of frame word k arrive with line word lead + k + 1, and the
         // latency holds while words come in (not in the pacer's words after a loss)
         if (input_paced) begin
           real latency;
-          latency = $realtime - 10.0 - sample_time[LEAD + block_number * 2040 + word_number + 1];
+          latency = $realtime - 10.0 - sample_time[lead + block_number * 2040 + word_number + 1];
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
           if (latency < block_latency_min[block_number]) block_latency_min[block_number] = latency;
@@ -304,7 +304,7 @@ module stream_bench #(
     $readmemh("vectors/line.hex", line);
     $readmemh("vectors/words.hex", words);
     lines_file = $fopen("vectors/lines.txt", "r");
-    void'($fscanf(lines_file, "%d", line_words));
+    void'($fscanf(lines_file, "%d %d", line_words, lead));
     $fclose(lines_file);
 
     #100 rst_core_n = 1'b1;

@@ -102,6 +102,7 @@ module rxfec_scheduler
   // the newest (i), the older (i-1) and the one read out (i-2)
   logic       start_pending;
   logic       start_pending_first;
+  logic [1:0] inout_bank_current;
   logic       receiving;
   logic       receiving_first;
   logic       first_pending;
@@ -211,7 +212,6 @@ module rxfec_scheduler
   assign flush = mode == MODE_FLUSH;
   assign window_full = mode == MODE_RUN && (&block_exists);
   // The banks take the new in/out bank and the pass enable in the period_start cycle itself
-  logic [1:0] inout_bank_current;
 
   assign inout_bank = period_start ? ((inout_bank_current == 2'd2) ? 2'd0 : inout_bank_current + 2'd1)
                                    : inout_bank_current;

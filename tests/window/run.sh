@@ -21,5 +21,5 @@ done
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module window_bench -Mdir "$OUT/obj" -o window_bench \
   $MODELS $UNIT "$BANKS" tests/window/window_bench.sv > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
-"$OUT/obj/window_bench" | tee "$OUT/run.log"
+"$OUT/obj/window_bench" +verilator+quiet | grep -v "Verilog \$finish" | tee "$OUT/run.log"
 tail -1 "$OUT/run.log" | grep -q " 0 failed"

@@ -1,0 +1,272 @@
+==============================
+Mariner-RXFEC verification
+==============================
+
+The top-level testbench ``rxfec_tb`` drives ``rxfec`` through its ports only and
+checks everything that the ports show. It is written from the specification
+and the interface specification, not from the RTL, so that a shared
+misreading does not hide in both. It is made of two files:
+
+=====================  ======================================================
+File                   Contents
+=====================  ======================================================
+``tb/rxfec_tb_pkg.sv`` GF(2^10) tables, the generator polynomial, a decoder
+                       for building patterns, the tile order of the two
+                       sequences, the scrambler mask and the random streams
+``tb/rxfec_tb.sv``     clocks, the line transmitter, the output monitor, the
+                       AXI4-Lite master and its protocol checks, and the runs
+=====================  ======================================================
+
+Transmitter
+===========
+
+The bench builds its own line, the way the transmit block would. At time zero
+it computes the generator polynomial as the product of the minimal polynomials
+of alpha, alpha^3 and alpha^5, and the syndrome contribution of every codeword
+index. Each block is encoded row by row by polynomial division, with the
+column of the previous block in front of the row, and the block before the
+first one is all zero. The fill bits are zero.
+
+The block's bits are then read out in tile order into the information and
+check sequences, which fill the OPU payload and the FEC area of two frames.
+The overhead words carry the FAS, an MFAS that counts up with an even value
+on frame A, and random bytes that differ from frame to frame. The G.709
+scrambler (all ones at the MFAS byte, FAS bytes left clear) is added to the
+frame, and then the line errors. The frame stream is preceded by a number of
+random words and shifted by a bit offset (0 to 127) across the 128-bit words,
+so the design has to find the frame at any position.
+
+Line errors are drawn per bit, after scrambling, in three kinds:
+
+* random errors at a set BER, with geometric gaps between them (the MFAS byte
+  is kept clean because the block boundary is read from its last bit),
+* directed errors at a block, row and column, placed through the same tile
+  order, and
+* bursts, in which every bit of a range of the period is flipped with a
+  probability of one half.
+
+Because the scrambler is additive, the bench keeps for every word the clean
+frame word and the error word, and the received word after descrambling is
+their exclusive OR. A ring of 32 block periods holds them, with the
+``clk_rx`` edge at which each word was taken.
+
+``clk_core`` runs at ``+period_ns``, ``clk_axi`` toggles in the same time step
+as every rising edge of ``clk_core``, and ``clk_rx`` runs at 11.95 ns with a
+random phase.
+
+Checks
+======
+
+The monitor samples the east edge at the falling edge of ``clk_core``. Every
+``out_valid`` word must belong to a frame of exactly 1020 words that starts
+with ``out_frame_start``. The first word of a frame identifies the
+transmitted frame, and after that the frames must follow in order.
+
+=========================  ===================================================
+Item                       Expected
+=========================  ===================================================
+overhead words             the received word, descrambled, errors included
+payload and FEC area       the clean word, or the received word in the frozen
+                           block and in blocks sent with decoding disabled
+``out_status[3]``          set on both frames of the first block of each lock,
+                           which starts with a frame A, and nowhere else
+``out_status[0]``          clear in frozen and undecoded blocks, otherwise set
+                           exactly when the block had line errors
+``out_status[1]``          clear, except in the two blocks after a frozen
+                           block that had errors, in flushed blocks and in the
+                           blocks that a run plans to fail
+``out_status[2]``          clear before a loss of signal, set on frames that
+                           start after it
+frame B status             bits 0, 1 and 3 equal to those of frame A
+latency                    at most 73,150 ns, and within two core cycles of
+                           every other word of the lock
+=========================  ===================================================
+
+A block marked uncorrectable where that is allowed is not compared with the
+clean data. The latency of a word runs from the ``clk_rx`` edge that took the
+line word holding its last bit to the ``clk_core`` edge that presents it.
+Frames read out with the flush bit are left out of the latency.
+
+After a loss of signal the frames must continue in order up to frame B of the
+last block that was complete, and the next frame must be the frozen first
+frame of a new lock. A run that waits for the window to be flushed also
+requires ``out_valid`` to stay low afterwards.
+
+The register port is checked on every ``clk_axi`` edge: one request at a time,
+no response without its request, responses held until taken, ``OKAY`` or
+``SLVERR`` only, no ready while the core is in reset, and every valid and
+``irq`` low while the register port is in reset. The counters ``BLOCKS`` and
+``UNCORRECTABLE_BLOCKS`` are compared with the bench's own count of blocks
+read out, and ``CORRECTED_BITS`` and ``DECIDED_FLIPS`` with the counts that the
+directed patterns must give.
+
+The master drives and samples the port at falling edges of ``clk_axi``. A task
+resumed on a rising edge can see the slave's new outputs in the simulator, so
+this keeps every rising edge clear of races.
+
+Test plan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 22
+
+   * - Run
+     - Drives
+     - Checks
+     - Findings
+   * - ``workload``
+     - Frames at the design BER (``+ber``, 4.0e-3 by default) for eight block
+       periods, then a loss of signal in the middle of a block.
+     - Every check above. ``ITERATIONS`` and the figures, the power windows,
+       the flush and an idle east edge.
+     - DR-08, DR-17
+   * - ``clean``
+     - Error-free frames.
+     - Exact passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
+       ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
+       ``IRQ_STATUS``.
+     - DR-07
+   * - ``patterns``
+     - Directed errors on a clean line: one, two and three errors in a row,
+       the parity column, check columns, four errors that only the columns
+       correct, a diagonal bit left for the older period, and a pattern in
+       which both decoders touch one codeword in consecutive cycles.
+     - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
+       at least two ``DROPPED_RESULTS``.
+     - DR-05, DR-06, DR-11
+   * - ``burst``
+     - A burst over 16 payload words at the design BER.
+     - The burst block and the next two may be uncorrectable, every later
+       block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
+       its clear.
+     - DR-14 (second review case 1)
+   * - ``resets``
+     - All three resets at their minimum from a random state, each reset alone
+       in mid-traffic with a request at its release, each reset swept over
+       eight cycles of a transfer, all three together in a running window.
+     - Reset values, registers kept, the fourth-edge rule, the lost and the
+       completed request, the flush after the rx reset and clean re-locks.
+     - DR-01
+   * - ``los``
+     - First lock on a frame B at the design BER, a loss of signal of more
+       than three periods in the middle of a block, re-lock on a frame A.
+     - The frozen block unflipped, recovery, the first block of each lock,
+       the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``.
+     - DR-02, DR-03, DR-15 (second review case 2)
+   * - ``axi``
+     - The register map, unmapped addresses, strobes, W1C, the interrupt,
+       counter clear, decoding disabled for two blocks, then every request
+       case that meets, with a line at a BER of 2e-2 for the events.
+     - Responses and values, undecoded blocks passed unchanged, counters
+       stopped, and the outcome of each meeting.
+     - (interface)
+   * - ``overhead``
+     - Random overhead bytes and errors in them over four blocks.
+     - Every overhead word as received, descrambled.
+     - DR-13, DR-16 (second review case 3)
+   * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
+     - Another seed, bit offset and ``clk_rx`` phase at the design BER.
+     - As ``workload``, without the loss of signal.
+     - DR-08
+
+The directed counts were worked out by hand from the commit rules of the
+specification and agree with the reference model's window decoder run on the
+same error blocks.
+
+Requests that meet
+------------------
+
+A write and a read valid in the same cycle, and a write address before or
+after its data, are driven directly. The two cases that need an internal event
+use the uncorrectable event, which a line at a BER of 2e-2 raises on every
+block. The bench learns from ``irq`` how many core cycles after a block's first
+frame the event sets ``IRQ_STATUS.uncorrectable``, and how many edges a clear
+needs to reach ``irq``. It then aims clears at the predicted event edge until
+one lands in the same cycle, where ``irq`` must stay high. Every other clear
+must give a low pulse (before the event) or a fall (after it).
+
+The ports cannot show the cycle at which a counter counts. ``counter_clear`` is
+therefore swept over seven edges around the same event, and the resulting
+``UNCORRECTABLE_BLOCKS`` must be 0 or 1 and must not grow as the clear moves
+later. A counter read while counting is checked against the bench's own count
+of blocks started and finished around the read.
+
+Running
+=======
+
+The sign-off command runs the bench once for each entry of its plusargs in
+``design.json``, with ``+period_ns`` added:
+
+.. code-block:: sh
+
+   signoff run signoff/rxfec.toml --only design,bench
+
+=================  =========================================================
+Plusarg            Use
+=================  =========================================================
+``+test=NAME``     the run (table above)
+``+seed=N``        seed of the data, error and test streams (default 1)
+``+slip=K``        bit offset of the frames on the words (default from seed)
+``+ber=X``         design BER of the workload, burst and los runs
+``+short``         workload without the loss of signal and the figures
+``+dump``          prints each frame's status as it is read out
+``+test=dump``     prints the first two blocks for the model comparison
+=================  =========================================================
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints a
+line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
+with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time.
+The nine runs take about 13 s together on the RTL with Verilator.
+
+``+test=dump`` prints the carried information bits and the 2040 clean and
+scrambled words of the first two blocks. Encoding them with the reference
+model's ``staircase.encode`` and framing them with ``frame.period_bits`` and
+``frame.scramble`` gives the same words, which checks the bench's encoder, tile
+order, framing and scrambler against the model. At time zero every run also
+checks that every codeword of two generated blocks has a zero syndrome and
+that every check bit lies in the FEC area.
+
+Figures
+=======
+
+The ``workload`` run prints the figures that sign-off reads.
+
+==========================  ===================================================
+Figure                      Measured
+==========================  ===================================================
+``iterations_per_block``    ``ITERATIONS`` bits 11:8 read at the end of the
+                            load window
+``line_rate_mbps``          128 bits for every word of the four frames between
+                            the starts of the third and fifth block after the
+                            frozen one, over the time between those starts
+``latency_ns``              the largest word latency of the run
+``load_start_ns``,          the load window (two block periods at the design
+``load_end_ns``             BER with a full window)
+``idle_start_ns``,          10 us with ``rx_valid`` low, starting 2 us after
+``idle_end_ns``             the last flushed frame
+==========================  ===================================================
+
+Readings of the specification
+=============================
+
+The bench takes these readings where the specification leaves room:
+
+* ``out_frame_start`` and ``out_status`` are read only with ``out_valid``.
+* The frozen block's ``uncorrectable`` bit is not checked, because its set
+  holds columns of a block that was never received. The two blocks after a
+  frozen block with errors may be marked uncorrectable, because their sets
+  hold errors of the frozen block that are never flipped. Their data is then
+  not compared.
+* A block read out after a loss of signal may be marked uncorrectable, since
+  the block after it was discarded.
+* The flush bit may differ between the frames of a block whose frame A started
+  before the loss of signal.
+* A read accepted before a core reset returns the register's value, so a read
+  of ``ID`` returns ``0x52584643``.
+* "Accepts requests from the fourth ``clk_axi`` edge" is checked as a
+  handshake at the fourth to sixth edge after release for a request valid
+  from the release on.
+* Unused register bits are not checked.
+* The event of ``counter_saturated`` cannot be reached in a run and is not
+  tested.

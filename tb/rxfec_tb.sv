@@ -1,0 +1,1985 @@
+// Self-checking top-level testbench of rxfec
+`timescale 1ns/1ps
+
+module rxfec_tb;
+  import rxfec_tb_pkg::*;
+
+  // register map
+  localparam bit [7:0] RegId = 8'h00;
+  localparam bit [7:0] RegControl = 8'h04;
+  localparam bit [7:0] RegStatus = 8'h08;
+  localparam bit [7:0] RegIrqStatus = 8'h0C;
+  localparam bit [7:0] RegIrqEnable = 8'h10;
+  localparam bit [7:0] RegCorrectedBits = 8'h14;
+  localparam bit [7:0] RegUncorrectableBlocks = 8'h18;
+  localparam bit [7:0] RegDecidedFlips = 8'h1C;
+  localparam bit [7:0] RegIterations = 8'h20;
+  localparam bit [7:0] RegBlocks = 8'h24;
+  localparam bit [7:0] RegDroppedResults = 8'h28;
+  localparam bit [31:0] IdValue = 32'h52584643;
+  localparam bit [1:0] RespOkay = 2'b00;
+  localparam bit [1:0] RespSlverr = 2'b10;
+
+  // block modes at the output
+  localparam int ModeNormal = 0;
+  localparam int ModePass = 1;
+  localparam int ModeLoose = 2;
+
+  localparam real RxPeriod = 11.95;
+  localparam real LatencyLimit = 73150.0;
+  localparam real DesignBer = 4.0e-3;
+  localparam int RingBlocks = 32;
+  localparam int RingFrames = 2 * RingBlocks;
+  localparam int RingWords = RingFrames * FrameWords;
+  localparam int AxiTimeout = 20000;
+
+  // run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int slip = -1;
+  real ber = DesignBer;
+  real core_period = 10.0;
+  bit short_run = 0;
+  bit dump_frames = 0;
+
+  // clocks
+  logic clk_core = 1'b0;
+  logic clk_axi = 1'b0;
+  logic clk_rx = 1'b0;
+  realtime core_rise_time = 0.0;
+  real rx_phase = 0.0;
+  bit clocks_running = 0;
+
+  // clk_axi toggles in the same step as each clk_core rising edge, so both see the same state
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = 1'b1;
+      clk_axi = !clk_axi;
+      core_rise_time = $realtime;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(rx_phase);
+    forever begin
+      #(RxPeriod / 2.0);
+      clk_rx = !clk_rx;
+    end
+  end
+
+  // ports
+  logic rst_rx_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+  logic [127:0] rx_data = '0;
+  logic rx_valid = 1'b0;
+  wire [127:0] out_data;
+  wire out_valid;
+  wire out_frame_start;
+  wire [3:0] out_status;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [7:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [7:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire irq;
+  wire [15:0] scan_out;
+
+  rxfec dut (
+    .clk_rx(clk_rx),
+    .rst_rx_n(rst_rx_n),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_frame_start(out_frame_start),
+    .out_status(out_status),
+    .clk_axi(clk_axi),
+    .rst_axi_n(rst_axi_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .irq(irq),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // failures
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40)
+      $display("[%0t] BENCH FAIL: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Transmitter
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int block;
+    int row;
+    int column;
+  } directed_error_t;
+
+  typedef struct {
+    int block;
+    int first;
+    int length;
+  } burst_t;
+
+  bit [127:0] clean_word[RingWords];
+  bit [127:0] error_word[RingWords];
+  realtime word_time[RingWords];
+  bit word_taken[RingWords];
+  longint slot_frame[RingFrames];
+  int slot_block[RingBlocks];
+  int block_error_count[RingBlocks];
+  int block_taken_count[RingBlocks];
+  int block_mode[RingBlocks];
+  bit block_flag_allowed[RingBlocks];
+
+  int planned_mode[int];
+  bit planned_flag_allowed[int];
+  directed_error_t directed_errors[$];
+  burst_t bursts[$];
+  real line_ber = 0.0;
+  int loose_from = 1 << 30;
+
+  bit [0:Size-1] previous_block[Size];
+  bit [0:Size-1] current_block[Size];
+  int generated_blocks = 0;
+  int mfas_start = 0;
+
+  int pre_words = 100;
+  bit line_on = 1'b1;
+  longint line_index = -1;
+  bit bus_valid = 1'b0;
+  bit previous_bus_valid = 1'b0;
+  bit [127:0] previous_frame_word = '0;
+  int last_complete_block = -1;
+  realtime rx_release_time = 0.0;
+
+  function automatic int ring_index(longint frame, int word);
+    return int'(frame % RingFrames) * FrameWords + word;
+  endfunction
+
+  function automatic void generate_block(int k);
+    int slot = k % RingBlocks;
+    int errors = 0;
+    longint first_frame = 2 * longint'(k);
+
+    // information bits, then the check columns row by row
+    for (int r = 0; r < Size; r++) begin
+      bit [0:511] bits;
+      for (int chunk = 0; chunk < 8; chunk++)
+        bits[64 * chunk +: 64] = random64(StreamData);
+      current_block[r] = bits[0:Size - 1];
+    end
+    current_block[FillRow][FillFirst:FillLast] = '0;
+
+    for (int r = 0; r < Size; r++) begin
+      bit [29:0] remainder = '0;
+      bit parity = 1'b0;
+      for (int j = 0; j < Size; j++) begin
+        bit value = previous_block[j][r];
+        parity ^= value;
+        remainder = (value ^ remainder[29]) ? ({remainder[28:0], 1'b0} ^ generator[29:0])
+                                            : {remainder[28:0], 1'b0};
+      end
+      for (int c = 0; c < InformationColumns; c++) begin
+        bit value = current_block[r][c];
+        parity ^= value;
+        remainder = (value ^ remainder[29]) ? ({remainder[28:0], 1'b0} ^ generator[29:0])
+                                            : {remainder[28:0], 1'b0};
+      end
+      for (int i = 0; i < 30; i++) begin
+        current_block[r][InformationColumns + i] = remainder[29 - i];
+        parity ^= remainder[29 - i];
+      end
+      current_block[r][Size - 1] = parity;
+    end
+
+    // period words
+    for (int f = 0; f < 2; f++)
+      slot_frame[(first_frame + f) % RingFrames] = first_frame + f;
+    slot_block[slot] = k;
+
+    for (int p = 0; p < 1904; p++) begin
+      bit [127:0] word = '0;
+      int w = payload_word(p);
+      for (int o = 0; o < 128; o++) begin
+        int n = 128 * p + o;
+        word[127 - o] = current_block[information_row[n]][information_column[n]];
+      end
+      clean_word[ring_index(first_frame + w / FrameWords, w % FrameWords)] = word;
+    end
+
+    for (int p = 0; p < 128; p++) begin
+      bit [127:0] word = '0;
+      int w = fec_word(p);
+      for (int o = 0; o < 128; o++) begin
+        int m = 128 * p + o;
+        if (m < CheckLength)
+          word[127 - o] = current_block[check_row[m]][check_column[m]];
+        else
+          word[127 - o] = current_block[information_row[PayloadBits + m - CheckLength]]
+                                       [information_column[PayloadBits + m - CheckLength]];
+      end
+      clean_word[ring_index(first_frame + w / FrameWords, w % FrameWords)] = word;
+    end
+
+    for (int row = 0; row < 8; row++) begin
+      bit [127:0] word = {random64(StreamData), random64(StreamData)};
+      longint frame = first_frame + row / 4;
+      if (row % 4 == 0) begin
+        word[127:80] = 48'hF6F6F6282828;
+        word[79:72] = 8'((mfas_start + frame) % 256);
+      end
+      clean_word[ring_index(frame, (row % 4) * RowWords)] = word;
+    end
+
+    previous_block = current_block;
+
+    // line errors
+    for (int f = 0; f < 2; f++)
+      for (int w = 0; w < FrameWords; w++)
+        error_word[ring_index(first_frame + f, w)] = '0;
+
+    if (line_ber > 0.0) begin
+      real step = $ln(1.0 - line_ber);
+      longint position = longint'($floor($ln(random_unit(StreamErrors)) / step));
+      while (position < 2 * FrameBits) begin
+        int f = int'(position / FrameBits);
+        int offset = int'(position % FrameBits);
+        int index = ring_index(first_frame + f, offset / 128);
+        // the MFAS byte carries the block boundary, so it stays error free
+        if (!(offset >= 48 && offset < 56))
+          error_word[index][127 - offset % 128] ^= 1'b1;
+        position += 1 + longint'($floor($ln(random_unit(StreamErrors)) / step));
+      end
+    end
+
+    foreach (directed_errors[n])
+      if (directed_errors[n].block == k) begin
+        int place = bit_place[directed_errors[n].row][directed_errors[n].column];
+        int index = ring_index(first_frame + place / 128 / FrameWords, (place / 128) % FrameWords);
+        error_word[index][127 - place % 128] ^= 1'b1;
+      end
+
+    foreach (bursts[n])
+      if (bursts[n].block == k)
+        for (int b = bursts[n].first; b < bursts[n].first + bursts[n].length; b++) begin
+          int index = ring_index(first_frame + b / 128 / FrameWords, (b / 128) % FrameWords);
+          if (random64(StreamErrors) & 1)
+            error_word[index][127 - b % 128] ^= 1'b1;
+        end
+
+    for (int w = 0; w < PeriodWords; w++)
+      if (w % RowWords != 0)
+        errors += $countones(error_word[ring_index(first_frame + w / FrameWords, w % FrameWords)]);
+    block_error_count[slot] = errors;
+    block_taken_count[slot] = 0;
+    block_mode[slot] = planned_mode.exists(k) ? planned_mode[k] : (k >= loose_from ? ModeLoose : ModeNormal);
+    block_flag_allowed[slot] = planned_flag_allowed.exists(k) ? planned_flag_allowed[k] : 1'b0;
+  endfunction
+
+  function automatic bit [127:0] line_frame_word(longint m);
+    int k = int'(m / PeriodWords);
+    int w = int'(m % FrameWords);
+    int index;
+    while (generated_blocks <= k) begin
+      generate_block(generated_blocks);
+      generated_blocks++;
+    end
+    index = ring_index(m / FrameWords, w);
+    return clean_word[index] ^ scrambler_mask[w] ^ error_word[index];
+  endfunction
+
+  function automatic bit [127:0] random_word();
+    return {random64(StreamData), random64(StreamData)};
+  endfunction
+
+  // Record the word that the DUT samples at this edge, then present the next one.
+  always @(posedge clk_rx) begin
+    longint g;
+    longint m;
+    int index;
+    int slot;
+    bit taken;
+    bit [127:0] word;
+    bit [127:0] current;
+
+    g = line_index - pre_words;
+    m = (slip == 0) ? g : g - 1;
+    if (line_index >= 0 && m >= 0) begin
+      index = ring_index(m / FrameWords, int'(m % FrameWords));
+      slot = int'((m / PeriodWords) % RingBlocks);
+      taken = bus_valid && (slip == 0 || previous_bus_valid) && rst_rx_n && rst_core_n &&
+              ($realtime - rx_release_time > 6.0 * RxPeriod);
+      word_time[index] = $realtime;
+      word_taken[index] = taken;
+      if (taken)
+        block_taken_count[slot]++;
+      if (m % PeriodWords == PeriodWords - 1 && block_taken_count[slot] == PeriodWords)
+        last_complete_block = int'(m / PeriodWords);
+    end
+
+    previous_bus_valid = bus_valid;
+    line_index++;
+    g = line_index - pre_words;
+    if (g < 0) begin
+      word = random_word();
+    end else begin
+      current = line_frame_word(g);
+      if (slip == 0)
+        word = current;
+      else if (g == 0)
+        word = (random_word() << (128 - slip)) | (current >> slip);
+      else
+        word = (previous_frame_word << (128 - slip)) | (current >> slip);
+      previous_frame_word = current;
+    end
+
+    bus_valid = line_on;
+    rx_valid <= line_on;
+    rx_data <= line_on ? word : random_word();
+  end
+
+  // ------------------------------------------------------------------
+  // Output monitor
+  // ------------------------------------------------------------------
+
+  bit monitor_on = 1'b0;
+  bit expect_quiet = 1'b0;
+  bit expect_new_lock = 1'b1;
+  bit frame_open = 1'b0;
+  int frame_word_index = 0;
+  longint frame_number = -1;
+  bit [3:0] frame_status = '0;
+  realtime frame_start_time = 0.0;
+  int frame_mismatches = 0;
+  string frame_first_mismatch = "";
+  bit linked = 1'b0;
+  longint last_frame = -1;
+  bit [3:0] block_status = '0;
+  realtime block_start_time = 0.0;
+
+  int lock_count = 0;
+  longint lock_first_block = -1;
+  realtime latency_min = 0.0;
+  realtime latency_max = 0.0;
+  realtime latency_worst = 0.0;
+  bit latency_seen = 1'b0;
+  bit latency_reported = 1'b0;
+  longint frames_seen = 0;
+
+  // loss of signal bookkeeping
+  bit los_pending = 1'b0;
+  int los_block = -1;
+  realtime flush_clear_before = 1.0e18;
+  realtime flush_set_after = 1.0e18;
+
+  // counts for the counter registers
+  int blocks_started = 0;
+  int blocks_done = 0;
+  int flagged_started = 0;
+  int flagged_done = 0;
+  int flagged_unexpected = 0;
+
+  function automatic longint find_frame(bit [127:0] word);
+    for (int slot = 0; slot < RingFrames; slot++) begin
+      longint frame = slot_frame[slot];
+      int index;
+      if (frame < 0 || frame / 2 >= generated_blocks)
+        continue;
+      index = ring_index(frame, 0);
+      if ((clean_word[index] ^ error_word[index]) == word)
+        return frame;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit flag_allowed(longint block, bit flush);
+    int slot = int'(block % RingBlocks);
+    longint relative = block - lock_first_block;
+    // a flushed block has lost the block after it, which its columns need
+    if (block_mode[slot] != ModeNormal || block_flag_allowed[slot] || flush)
+      return 1'b1;
+    // rows of the two blocks after the frozen one share codewords with its errors
+    if (relative >= 1 && relative <= 2 &&
+        block_error_count[int'(lock_first_block % RingBlocks)] > 0)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void close_frame();
+    longint block = frame_number / 2;
+    int slot = int'(block % RingBlocks);
+    bit flagged = frame_status[1];
+    bit frozen = frame_status[3];
+
+    if (frame_mismatches > 0) begin
+      if (!(flagged && flag_allowed(block, frame_status[2])) && !(block_mode[slot] == ModeLoose && !frozen))
+        fail($sformatf("frame %0d (block %0d, status %b): %0d words differ, first %s",
+                       frame_number, block, frame_status, frame_mismatches, frame_first_mismatch));
+    end
+    if (frame_number % 2 == 1) begin
+      blocks_done++;
+      if (block_status[1])
+        flagged_done++;
+    end
+    frame_open = 1'b0;
+  endfunction
+
+  function automatic void open_frame(bit [127:0] word, bit [3:0] status);
+    longint frame;
+    longint block;
+    int slot;
+    bit new_lock;
+
+    if (frame_open)
+      fail($sformatf("frame %0d ended after %0d words", frame_number, frame_word_index));
+    frame_open = 1'b0;
+
+    new_lock = status[3] && !(linked && last_frame % 2 == 0 && block_status[3]);
+    if (new_lock) begin
+      frame = find_frame(word);
+      if (!expect_new_lock)
+        fail($sformatf("frozen frame %0d without a loss of lock before it", frame));
+      if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1)
+        fail($sformatf("flush ended at frame %0d, expected frame B of block %0d",
+                       last_frame, los_block));
+      if (frame < 0) begin
+        fail("first frame after lock matches no transmitted frame");
+        linked = 1'b0;
+        return;
+      end
+      if (frame % 2 != 0)
+        fail($sformatf("window starts at frame %0d, which is a frame B", frame));
+      lock_count++;
+      lock_first_block = frame / 2;
+      latency_seen = 1'b0;
+      latency_reported = 1'b0;
+      expect_new_lock = 1'b0;
+      los_pending = 1'b0;
+      flush_clear_before = 1.0e18;
+      flush_set_after = 1.0e18;
+      $display("[%0t] lock %0d: first block %0d (frame %0d)", $realtime, lock_count, frame / 2, frame);
+    end else begin
+      if (!linked) begin
+        frame = find_frame(word);
+        fail($sformatf("frame %0d starts the output without the frozen bit (status %b)", frame, status));
+        if (frame < 0) begin
+          linked = 1'b0;
+          return;
+        end
+      end else begin
+        int index = ring_index(last_frame + 1, 0);
+        frame = last_frame + 1;
+        if (slot_frame[(last_frame + 1) % RingFrames] != frame ||
+            (clean_word[index] ^ error_word[index]) != word) begin
+          longint found = find_frame(word);
+          fail($sformatf("frame after %0d is %0d, expected %0d", last_frame, found, frame));
+          if (found < 0) begin
+            linked = 1'b0;
+            return;
+          end
+          frame = found;
+        end
+      end
+      if (los_pending && frame > 2 * longint'(los_block) + 1)
+        fail($sformatf("frame %0d of an incomplete block read out after loss of signal", frame));
+    end
+
+    block = frame / 2;
+    slot = int'(block % RingBlocks);
+    frame_number = frame;
+    frame_status = status;
+    frame_open = 1'b1;
+    frame_word_index = 0;
+    frame_start_time = core_rise_time;
+    frame_mismatches = 0;
+    frame_first_mismatch = "";
+    linked = 1'b1;
+    last_frame = frame;
+    frames_seen++;
+
+    // status
+    if (frame % 2 == 1) begin
+      if (status[3] != block_status[3] || status[1] != block_status[1] || status[0] != block_status[0])
+        fail($sformatf("frame %0d status %b differs from frame A status %b", frame, status, block_status));
+    end else begin
+      block_status = status;
+      block_start_time = frame_start_time;
+      blocks_started++;
+      if (status[1])
+        flagged_started++;
+    end
+    if (status[3] && block != lock_first_block)
+      fail($sformatf("block %0d frozen, but the first block after lock is %0d", block, lock_first_block));
+    if (!status[3] && block == lock_first_block)
+      fail($sformatf("first block %0d after lock not marked frozen", block));
+    if (status[3] && status[0])
+      fail($sformatf("frozen block %0d marked corrected", block));
+    if (!status[3]) begin
+      if (block_mode[slot] == ModePass && status[0])
+        fail($sformatf("block %0d marked corrected with decoding disabled", block));
+      if (block_mode[slot] == ModeNormal && !status[1] && status[0] != (block_error_count[slot] > 0))
+        fail($sformatf("block %0d with %0d line errors has corrected bit %b",
+                       block, block_error_count[slot], status[0]));
+      if (status[1] && !flag_allowed(block, status[2])) begin
+        flagged_unexpected++;
+        fail($sformatf("block %0d (%0d errors) marked uncorrectable", block, block_error_count[slot]));
+      end
+    end
+    if (frame_start_time < flush_clear_before && status[2])
+      fail($sformatf("frame %0d marked flush before any loss of signal", frame));
+    // the status is per block, so frame B may keep the flush bit of its frame A
+    if (frame_start_time > flush_set_after && !status[2] &&
+        !(frame % 2 == 1 && block_start_time < flush_set_after))
+      fail($sformatf("frame %0d read out after loss of signal without the flush bit", frame));
+    if (dump_frames)
+      $display("[%0t] frame %0d status %b", $realtime, frame, status);
+  endfunction
+
+  function automatic void check_word(bit [127:0] word);
+    longint block = frame_number / 2;
+    int slot = int'(block % RingBlocks);
+    int index = ring_index(frame_number, frame_word_index);
+    bit [127:0] received = clean_word[index] ^ error_word[index];
+    bit overhead = (frame_word_index % RowWords) == 0;
+    bit [127:0] expected;
+    realtime latency;
+
+    expected = (overhead || frame_status[3] || block_mode[slot] == ModePass) ? received : clean_word[index];
+    if (word != expected) begin
+      if (frame_mismatches == 0)
+        frame_first_mismatch = $sformatf("word %0d: expected %h, seen %h (%0d bits)", frame_word_index,
+                                         expected, word, $countones(expected ^ word));
+      frame_mismatches++;
+      if (overhead)
+        fail($sformatf("frame %0d overhead word %0d: expected %h, seen %h", frame_number,
+                       frame_word_index, expected, word));
+    end
+
+    if (!frame_status[2]) begin
+      if (!word_taken[index])
+        fail($sformatf("frame %0d word %0d was never taken from the line", frame_number, frame_word_index));
+      latency = core_rise_time - word_time[index];
+      if (!latency_seen) begin
+        latency_min = latency;
+        latency_max = latency;
+        latency_seen = 1'b1;
+      end
+      if (latency > latency_max) begin
+        latency_max = latency;
+        if (latency_max - latency_min > 2.0 * core_period + 0.01)
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
+                         latency, frame_number, frame_word_index, latency_min));
+      end
+      if (latency < latency_min) begin
+        latency_min = latency;
+        if (latency_max - latency_min > 2.0 * core_period + 0.01)
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
+                         latency, frame_number, frame_word_index, latency_max));
+      end
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if ((latency > LatencyLimit && !latency_reported) || latency <= 0.0) begin
+        fail($sformatf("latency %.2f ns of frame %0d word %0d is over %.0f ns", latency, frame_number,
+                       frame_word_index, LatencyLimit));
+        latency_reported = 1'b1;
+      end
+    end
+
+    frame_word_index++;
+    if (frame_word_index == FrameWords)
+      close_frame();
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (monitor_on) begin
+      if (!rst_core_n && out_valid)
+        fail("out_valid high in core reset");
+      if (out_valid && expect_quiet)
+        fail("out_valid high after the window was flushed");
+      if (out_valid) begin
+        if (out_frame_start) begin
+          open_frame(out_data, out_status);
+          if (frame_open)
+            check_word(out_data);
+        end else if (frame_open) begin
+          check_word(out_data);
+        end else if (linked || lock_count > 0) begin
+          fail("output word outside a frame");
+        end else begin
+          fail("output word before the first frame");
+        end
+      end
+    end
+  end
+
+  // A core reset or a loss of signal starts the output over at a new lock.
+  function automatic void expect_core_restart();
+    frame_open = 1'b0;
+    linked = 1'b0;
+    expect_new_lock = 1'b1;
+    los_pending = 1'b0;
+    blocks_started = 0;
+    blocks_done = 0;
+    flagged_started = 0;
+    flagged_done = 0;
+  endfunction
+
+  function automatic void note_loss_of_signal(realtime start, realtime detect);
+    los_pending = 1'b1;
+    los_block = last_complete_block;
+    expect_new_lock = 1'b1;
+    flush_clear_before = start + detect - 200.0;
+    flush_set_after = start + detect + 600.0;
+    $display("[%0t] loss of signal, last complete block %0d", $realtime, los_block);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master and protocol checks
+  // ------------------------------------------------------------------
+
+  // The master changes its drives and samples the slave only at falling edges of
+  // clk_axi. A task resumed on a rising edge can see the slave's new outputs in the
+  // simulator we use, so every rising edge must find both sides settled.
+  bit axi_busy = 1'b0;
+  bit axi_abort = 1'b0;
+  int axi_edge_count = 0;
+  int address_edge = 0;
+  int data_edge = 0;
+  int read_edge = 0;
+  int response_edge = 0;
+  realtime write_handshake_time = 0.0;
+  int read_data_edge = 0;
+
+  always @(posedge clk_axi) begin
+    axi_edge_count++;
+    last_axi_rise_time = $realtime;
+  end
+
+  task automatic axi_acquire();
+    while (axi_busy)
+      @(negedge clk_axi);
+    axi_busy = 1'b1;
+  endtask
+
+  // One write, one read, or both together (valid in the same cycle). Delays are in
+  // clk_axi cycles. With now set the first drives start at once instead of at the
+  // next falling edge. An abort (a register reset) drops the request.
+  task automatic axi_transfer(input bit write, input bit [7:0] write_address, input bit [31:0] data,
+                              input bit [3:0] strobe, input int address_delay, input int data_delay,
+                              input bit read, input bit [7:0] read_address, input int read_delay,
+                              input int ready_delay, input bit now, output bit [1:0] write_response,
+                              output bit [31:0] read_data, output bit [1:0] read_response);
+    int cycle = 0;
+    int read_accepted = 0;
+    bit started = !now;
+    bit address_done = !write;
+    bit data_done = !write;
+    bit response_done = !write;
+    bit read_done = !read;
+    bit data_returned = !read;
+    bit address_take;
+    bit data_take;
+    bit read_take;
+    bit response_take;
+    bit return_take;
+    write_response = '0;
+    read_data = '0;
+    read_response = '0;
+    axi_acquire();
+    if (!now)
+      @(negedge clk_axi);
+
+    while (!(response_done && data_returned) && cycle < AxiTimeout && !axi_abort) begin
+      if (!address_done && cycle >= address_delay) begin
+        axi_awaddr = write_address;
+        axi_awvalid = 1'b1;
+      end
+      if (!data_done && cycle >= data_delay) begin
+        axi_wdata = data;
+        axi_wstrb = strobe;
+        axi_wvalid = 1'b1;
+      end
+      if (!read_done && cycle >= read_delay) begin
+        axi_araddr = read_address;
+        axi_arvalid = 1'b1;
+      end
+      axi_bready = address_done && data_done && !response_done;
+      axi_rready = read_done && !data_returned && cycle >= read_accepted + ready_delay;
+
+      if (!started) begin
+        started = 1'b1;
+        @(negedge clk_axi);
+        continue;
+      end
+      #0.1;
+      address_take = axi_awvalid && axi_awready;
+      data_take = axi_wvalid && axi_wready;
+      read_take = axi_arvalid && axi_arready;
+      response_take = axi_bvalid && axi_bready;
+      return_take = axi_rvalid && axi_rready;
+      if (response_take)
+        write_response = axi_bresp;
+      if (return_take) begin
+        read_data = axi_rdata;
+        read_response = axi_rresp;
+      end
+      @(negedge clk_axi);
+      cycle++;
+
+      if (address_take) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+        address_edge = axi_edge_count;
+        write_handshake_time = last_axi_rise_time;
+      end
+      if (data_take) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+        data_edge = axi_edge_count;
+        write_handshake_time = last_axi_rise_time;
+      end
+      if (read_take) begin
+        read_done = 1'b1;
+        axi_arvalid = 1'b0;
+        read_accepted = cycle;
+        read_edge = axi_edge_count;
+      end
+      if (response_take) begin
+        response_done = 1'b1;
+        response_edge = axi_edge_count;
+      end
+      if (return_take) begin
+        data_returned = 1'b1;
+        read_data_edge = axi_edge_count;
+      end
+    end
+
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (!axi_abort && !(response_done && data_returned))
+      fail($sformatf("request (write %h, read %h) not completed", write_address, read_address));
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_write(input bit [7:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, input int address_delay = 0,
+                           input int data_delay = 0);
+    bit [31:0] unused_data;
+    bit [1:0] unused_response;
+    axi_transfer(1'b1, address, data, strobe, address_delay, data_delay, 1'b0, '0, 0, 0, 1'b0, response,
+                 unused_data, unused_response);
+  endtask
+
+  task automatic axi_read(input bit [7:0] address, output bit [31:0] data, output bit [1:0] response,
+                          input int ready_delay = 0);
+    bit [1:0] unused_response;
+    axi_transfer(1'b0, '0, '0, '0, 0, 0, 1'b1, address, 0, ready_delay, 1'b0, unused_response, data,
+                 response);
+  endtask
+
+  // irq transitions, by the clk_axi edge that made them
+  bit irq_level = 1'b0;
+  realtime irq_rise_time = 0.0;
+  realtime irq_fall_time = 0.0;
+  realtime last_axi_rise_time = 0.0;
+  int irq_rises = 0;
+  int irq_falls = 0;
+
+  always @(negedge clk_axi) begin
+    if (axi_monitor_on && rst_axi_n && bit'(irq) != irq_level) begin
+      irq_level = irq;
+      if (irq_level) begin
+        irq_rise_time = last_axi_rise_time;
+        irq_rises++;
+      end else begin
+        irq_fall_time = last_axi_rise_time;
+        irq_falls++;
+      end
+    end
+  end
+
+  // A request that runs while the test process resets the design
+  bit background_go = 1'b0;
+  bit background_write = 1'b0;
+  bit [7:0] background_address = '0;
+  bit [31:0] background_data = '0;
+  bit [1:0] background_response = '0;
+
+  initial begin
+    forever begin
+      bit [1:0] write_response;
+      bit [1:0] read_response;
+      wait (background_go);
+      axi_transfer(background_write, background_address, background_data, 4'hF, 0, 0, !background_write,
+                   background_address, 0, 0, 1'b0, write_response, background_data, read_response);
+      background_response = background_write ? write_response : read_response;
+      background_go = 1'b0;
+    end
+  end
+
+  task automatic start_background(bit write, bit [7:0] address, bit [31:0] data);
+    background_write = write;
+    background_address = address;
+    background_data = data;
+    background_go = 1'b1;
+    while (!axi_busy)
+      @(negedge clk_axi);
+  endtask
+
+  // register reset asserted now, held for its minimum; an open request is dropped
+  task automatic assert_axi_reset();
+    axi_abort = 1'b1;
+    rst_axi_n = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    #(16.0 * core_period);
+    while (axi_busy || background_go)
+      @(negedge clk_axi);
+    axi_abort = 1'b0;
+  endtask
+
+  task automatic write_register(input bit [7:0] address, input bit [31:0] data);
+    bit [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    check(response == RespOkay, $sformatf("write of %h answered %b", address, response));
+  endtask
+
+  task automatic read_register(input bit [7:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    axi_read(address, data, response);
+    check(response == RespOkay, $sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(input bit [7:0] address, input bit [31:0] mask, input bit [31:0] value,
+                                 input string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, value, mask));
+  endtask
+
+  // protocol of the slave
+  bit write_address_held = 1'b0;
+  bit write_data_held = 1'b0;
+  bit read_held = 1'b0;
+  bit previous_bvalid = 1'b0;
+  bit previous_bready = 1'b0;
+  bit [1:0] previous_bresp = '0;
+  bit previous_rvalid = 1'b0;
+  bit previous_rready = 1'b0;
+  bit [31:0] previous_rdata = '0;
+  bit [1:0] previous_rresp = '0;
+  bit axi_monitor_on = 1'b0;
+
+  always @(posedge clk_axi) begin
+    if (axi_monitor_on) begin
+      if (!rst_axi_n) begin
+        if (axi_bvalid || axi_rvalid || irq)
+          fail("register port not idle in its reset");
+        write_address_held = 1'b0;
+        write_data_held = 1'b0;
+        read_held = 1'b0;
+      end else begin
+        if (!rst_core_n && (axi_awready || axi_wready || axi_arready))
+          fail("register port ready in core reset");
+        if (axi_awvalid && axi_awready) begin
+          if (write_address_held || read_held)
+            fail("write address accepted before the previous response was taken");
+          write_address_held = 1'b1;
+        end
+        if (axi_wvalid && axi_wready) begin
+          if (write_data_held || read_held)
+            fail("write data accepted before the previous response was taken");
+          write_data_held = 1'b1;
+        end
+        if (axi_arvalid && axi_arready) begin
+          if (read_held || write_address_held || write_data_held)
+            fail("read accepted while another request is open");
+          read_held = 1'b1;
+        end
+        if (axi_bvalid && !(write_address_held && write_data_held))
+          fail("write response without a write");
+        if (axi_rvalid && !read_held)
+          fail("read response without a read");
+        if (axi_bvalid && !(axi_bresp inside {RespOkay, RespSlverr}))
+          fail($sformatf("write response %b", axi_bresp));
+        if (axi_rvalid && !(axi_rresp inside {RespOkay, RespSlverr}))
+          fail($sformatf("read response %b", axi_rresp));
+        if (previous_bvalid && !previous_bready && (!axi_bvalid || axi_bresp != previous_bresp))
+          fail("write response changed before it was taken");
+        if (previous_rvalid && !previous_rready &&
+            (!axi_rvalid || axi_rdata != previous_rdata || axi_rresp != previous_rresp))
+          fail("read response changed before it was taken");
+        if (axi_bvalid && axi_bready) begin
+          write_address_held = 1'b0;
+          write_data_held = 1'b0;
+        end
+        if (axi_rvalid && axi_rready)
+          read_held = 1'b0;
+      end
+    end
+    previous_bvalid = axi_bvalid;
+    previous_bready = axi_bready;
+    previous_bresp = axi_bresp;
+    previous_rvalid = axi_rvalid;
+    previous_rready = axi_rready;
+    previous_rdata = axi_rdata;
+    previous_rresp = axi_rresp;
+  end
+
+  // ------------------------------------------------------------------
+  // Common steps
+  // ------------------------------------------------------------------
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Resets are asserted together and each released after its own length.
+  task automatic pulse_resets(bit core, bit rx, bit axi, int core_cycles, int rx_cycles, int axi_cycles);
+    realtime start = $realtime;
+    realtime core_end = start + core_cycles * core_period;
+    realtime rx_end = start + rx_cycles * RxPeriod;
+    realtime axi_end = start + axi_cycles * 2.0 * core_period;
+    if (core) begin
+      rst_core_n = 1'b0;
+      expect_core_restart();
+    end
+    if (rx)
+      rst_rx_n = 1'b0;
+    if (axi)
+      rst_axi_n = 1'b0;
+    while (!((rst_core_n || !core) && (rst_rx_n || !rx) && (rst_axi_n || !axi))) begin
+      realtime next = 1.0e18;
+      if (core && !rst_core_n && core_end < next)
+        next = core_end;
+      if (rx && !rst_rx_n && rx_end < next)
+        next = rx_end;
+      if (axi && !rst_axi_n && axi_end < next)
+        next = axi_end;
+      #(next - $realtime);
+      if (core && $realtime >= core_end)
+        rst_core_n = 1'b1;
+      if (rx && $realtime >= rx_end)
+        rst_rx_n = 1'b1;
+      if (axi && $realtime >= axi_end)
+        rst_axi_n = 1'b1;
+    end
+    if (core || rx)
+      rx_release_time = $realtime;
+  endtask
+
+  // A core reset pulse at a set time, for requests that run meanwhile
+  realtime core_pulse_time = -1.0;
+
+  initial begin
+    forever begin
+      wait (core_pulse_time >= 0.0);
+      #(core_pulse_time - $realtime);
+      rst_core_n = 1'b0;
+      expect_core_restart();
+      #(8.0 * core_period);
+      rst_core_n = 1'b1;
+      rx_release_time = $realtime;
+      core_pulse_time = -1.0;
+    end
+  end
+
+  task automatic check_reset_values(string when);
+    expect_register(RegId, '1, IdValue, when);
+    expect_register(RegControl, 32'h3, 32'h1, when);
+    expect_register(RegIrqEnable, 32'hF, 32'h0, when);
+    expect_register(RegCorrectedBits, '1, 0, when);
+    expect_register(RegUncorrectableBlocks, '1, 0, when);
+    expect_register(RegDecidedFlips, '1, 0, when);
+    expect_register(RegIterations, 32'hF0F, 32'hF00, when);
+    expect_register(RegBlocks, '1, 0, when);
+    expect_register(RegDroppedResults, '1, 0, when);
+  endtask
+
+  // frame A of a block of lock number lock (at least), counted from its first block
+  task automatic wait_block_start(int relative, output realtime start, input int lock = 1);
+    longint target;
+    while (!(lock_count >= lock && frame_open && frame_word_index == 1 && frame_number % 2 == 0 &&
+             frame_number / 2 >= lock_first_block + relative))
+      @(posedge clk_core);
+    target = lock_first_block + relative;
+    if (frame_number / 2 != target)
+      fail($sformatf("waited for block %0d, block %0d came", target, frame_number / 2));
+    start = frame_start_time;
+  endtask
+
+  task automatic wait_block_done(longint block);
+    while (!(blocks_done > 0 && last_frame >= 2 * block + 1 && !frame_open))
+      @(posedge clk_core);
+  endtask
+
+  // the bench's own count of blocks read out, for the counters
+  task automatic check_block_counters(string when);
+    bit [31:0] blocks;
+    bit [31:0] flagged;
+    int started = blocks_started;
+    int done = blocks_done;
+    int flagged_before = flagged_done;
+    read_register(RegBlocks, blocks);
+    read_register(RegUncorrectableBlocks, flagged);
+    if (blocks < done || blocks > blocks_started)
+      fail($sformatf("%s: BLOCKS reads %0d, %0d to %0d blocks read out", when, blocks, done, blocks_started));
+    if (flagged < flagged_before || flagged > flagged_started)
+      fail($sformatf("%s: UNCORRECTABLE_BLOCKS reads %0d, %0d to %0d flagged blocks read out", when,
+                     flagged, flagged_before, flagged_started));
+  endtask
+
+  task automatic start_line_and_reset();
+    clocks_running = 1'b1;
+    #(2.0 * core_period + 0.3);
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_axi_n = 1'b0;
+    monitor_on = 1'b1;
+    axi_monitor_on = 1'b1;
+    #(20.0 * core_period);
+    pulse_resets(1, 1, 1, 16, 16, 16);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  realtime load_start = 0.0;
+  realtime load_end = 0.0;
+
+  // DR-08: the workload at the design BER, four iterations in every period, and the power windows
+  task automatic test_workload();
+    realtime start;
+    bit [31:0] iterations;
+    bit [31:0] corrected;
+    real rate;
+    int k;
+
+    line_ber = ber;
+    start_line_and_reset();
+    check_reset_values("after reset");
+
+    wait_block_start(3, load_start);
+    wait_block_start(5, load_end);
+    rate = 4.0 * FrameWords * WordBits / (load_end - load_start) * 1000.0;
+    read_register(RegIterations, iterations);
+    read_register(RegCorrectedBits, corrected);
+    check(corrected > 0, "no bit corrected at the design BER");
+    check_block_counters("steady state");
+    expect_register(RegStatus, 32'hF, 32'h5, "steady state");
+    $display("iterations %0d, fewest %0d, line rate %.1f Mb/s", iterations[3:0], iterations[11:8], rate);
+
+    // the short run checks another seed and offset and gives no figures
+    if (short_run) begin
+      wait_block_done(lock_first_block + 5);
+    end else begin
+      // loss of signal in the middle of a block
+      k = generated_blocks;
+      while (!(line_index - pre_words > longint'(k) * PeriodWords + 1000))
+        @(posedge clk_rx);
+      @(negedge clk_rx);
+      line_on = 1'b0;
+      note_loss_of_signal($realtime, 256 * RxPeriod);
+      wait_block_done(los_block);
+      check(lock_count == 1, "more than one lock in the workload");
+      expect_register(RegStatus, 32'h3, 32'h2, "loss of signal");
+      wait_core(200);
+      expect_quiet = 1'b1;
+      start = $realtime;
+      wait_core(1000);
+      $display("FIGURE iterations_per_block %0d", iterations[11:8]);
+      $display("FIGURE line_rate_mbps %.1f", rate);
+      $display("FIGURE latency_ns %.1f", latency_worst);
+      $display("FIGURE load_start_ns %.1f", load_start);
+      $display("FIGURE load_end_ns %.1f", load_end);
+      $display("FIGURE idle_start_ns %.1f", start);
+      $display("FIGURE idle_end_ns %.1f", $realtime);
+    end
+  endtask
+
+  // error-free frames pass exactly, and nothing is counted
+  task automatic test_clean();
+    bit [31:0] status;
+    bit [31:0] iterations;
+    start_line_and_reset();
+    read_register(RegStatus, status);
+    check(status[3], "STATUS.zeroing not set after reset");
+    check_reset_values("after reset");
+    wait_block_start(0, load_start);
+    wait_block_done(lock_first_block + 3);
+    expect_register(RegCorrectedBits, '1, 0, "clean line");
+    expect_register(RegDecidedFlips, '1, 0, "clean line");
+    expect_register(RegStatus, 32'hF, 32'h5, "clean line");
+    read_register(RegIterations, iterations);
+    check(iterations[11:8] == 4 && iterations[3:0] == 4,
+          $sformatf("ITERATIONS reads %h on a clean line", iterations));
+    expect_register(RegIrqStatus, 32'hB, 32'h2, "clean line");
+    check_block_counters("clean line");
+    check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
+          "clean blocks marked uncorrectable");
+  endtask
+
+  // directed patterns; block indices are transmitted blocks, the lock starts at block 1
+  localparam int PatternSimpleBlock = 3;
+  localparam int PatternDiagonalBlock = 5;
+  localparam int PatternDecidedBlock = 7;
+  int expected_corrected = 0;
+  int expected_decided = 0;
+
+  function automatic void add_error(int block, int row, int column);
+    directed_error_t item;
+    item.block = block;
+    item.row = row;
+    item.column = column;
+    directed_errors.push_back(item);
+  endfunction
+
+  function automatic void plan_simple_patterns(int block);
+    // one, two and three errors in a row codeword, parity and check columns
+    add_error(block, 10, 20);
+    add_error(block, 30, 40);
+    add_error(block, 30, 300);
+    add_error(block, 50, 60);
+    add_error(block, 50, 200);
+    add_error(block, 50, 400);
+    add_error(block, 70, 509);
+    add_error(block, 90, 479);
+    add_error(block, 110, 495);
+    add_error(block, 110, 508);
+    add_error(block, 509, 100);
+    add_error(block, 200, 0);
+    // four errors: the row only detects them, the columns correct them
+    add_error(block, 130, 150);
+    add_error(block, 130, 250);
+    add_error(block, 130, 350);
+    add_error(block, 130, 450);
+    expected_corrected += 16;
+  endfunction
+
+  // Row k of the block holds four errors, so it waits for the older period. The
+  // columns fix three of them first, and both decoders then flip (k, k) in one cycle.
+  function automatic void plan_diagonal(int block);
+    int k = 300;
+    add_error(block, k, k);
+    add_error(block, k, 200);
+    add_error(block, k, 220);
+    add_error(block, k, 240);
+    expected_corrected += 4;
+  endfunction
+
+  // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
+  // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
+  // still in flight. The rows then restore column w+1, the first of them into a
+  // decided codeword. Two decided flips and 30 committed flips in all.
+  function automatic void plan_decided(int block);
+    int w = 100;
+    int codeword[$];
+    int flips[$];
+    int rows[$];
+    int pool[8] = '{10, 14, 18, 22, 26, 30, 34, 38};
+    bit found = 1'b0;
+
+    for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
+      codeword = {w};
+      while (codeword.size() < 5) begin
+        int index = w + 32 + int'(random_below(StreamTest, 500 - w - 32));
+        if (!(index inside {codeword}))
+          codeword.push_back(index);
+      end
+      if (!decode(syndrome_of(codeword), flips) || flips.size() != 3)
+        continue;
+      found = 1'b1;
+      foreach (flips[n])
+        if (flips[n] < w + 32 || flips[n] > 500 || flips[n] inside {codeword})
+          found = 1'b0;
+    end
+    if (!found) begin
+      fail("no weight-8 codeword found for the decided-flip pattern");
+      return;
+    end
+    // errors at the rows of codeword[1..4] and flips[0]; y and z are flips[1..2]
+    rows = {codeword[1], codeword[2], codeword[3], codeword[4], flips[0]};
+    foreach (rows[i]) begin
+      add_error(block, rows[i], w + 1);
+      for (int n = 0; n < 3; n++)
+        add_error(block, rows[i], pool[(3 * i + n) % 8]);
+    end
+    add_error(block, w, 50);
+    add_error(block, w, 60);
+    add_error(block, w, 150);
+    add_error(block, w, 170);
+    expected_corrected += 30;
+    expected_decided += 2;
+    $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
+             w + 1, rows, w, flips[1], flips[2]);
+  endfunction
+
+  task automatic test_patterns();
+    bit [31:0] value;
+    plan_simple_patterns(PatternSimpleBlock);
+    plan_diagonal(PatternDiagonalBlock);
+    plan_decided(PatternDecidedBlock);
+    start_line_and_reset();
+    check_reset_values("after reset");
+    wait_block_start(0, load_start);
+    if (lock_first_block >= PatternSimpleBlock)
+      fail($sformatf("lock at block %0d, after the first pattern block", lock_first_block));
+    wait_block_done(PatternDecidedBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == expected_corrected,
+          $sformatf("CORRECTED_BITS reads %0d, expected %0d", value, expected_corrected));
+    read_register(RegDecidedFlips, value);
+    check(value == expected_decided,
+          $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
+    read_register(RegDroppedResults, value);
+    check(value >= 2, $sformatf("DROPPED_RESULTS reads %0d, expected the diagonal and the in-flight drop",
+                                value));
+    check_block_counters("patterns");
+  endtask
+
+  // second review case 1: a burst beyond the code, then recovery at the design BER
+  task automatic test_burst();
+    burst_t item;
+    realtime start;
+    bit [31:0] value;
+    int burst_block = 5;
+
+    item.block = burst_block;
+    item.first = payload_word(600) * 128;
+    item.length = 16 * 128 * 8;
+    bursts.push_back(item);
+    for (int k = burst_block; k <= burst_block + 2; k++)
+      planned_flag_allowed[k] = 1'b1;
+    line_ber = ber;
+    start_line_and_reset();
+    write_register(RegIrqEnable, 32'h4);
+    wait_block_start(0, start);
+    wait_block_done(burst_block + 3);
+    check(flagged_started > 0, "no block marked uncorrectable after the burst");
+    read_register(RegUncorrectableBlocks, value);
+    check(value >= 1, "UNCORRECTABLE_BLOCKS did not count the burst");
+    check_block_counters("after the burst");
+    expect_register(RegIrqStatus, 32'h4, 32'h4, "after the burst");
+    check(irq == 1'b1, "irq low with IRQ_STATUS.uncorrectable enabled");
+    write_register(RegIrqStatus, 32'h4);
+    wait_core(4);
+    check(irq == 1'b0, "irq high after IRQ_STATUS.uncorrectable was cleared");
+  endtask
+
+  // DR-01 and the reset rules: each reset alone, all three together, and a sweep of the assertion cycle
+  // The request is valid from the release on, and must wait for the fourth clk_axi edge.
+  task automatic read_after_release(input bit [7:0] address, input bit [31:0] expected, input string what);
+    int first = axi_edge_count;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [1:0] unused_response;
+    int accepted;
+    axi_transfer(1'b0, '0, '0, '0, 0, 0, 1'b1, address, 0, 0, 1'b1, unused_response, data, response);
+    accepted = read_edge - first;
+    if (accepted < 4 || accepted > 6)
+      fail($sformatf("%s: request accepted at clk_axi edge %0d after release", what, accepted));
+    if (data != expected || response != RespOkay)
+      fail($sformatf("%s: read of %h gave %h (%b), expected %h", what, address, data, response, expected));
+  endtask
+
+  task automatic test_resets();
+    int edge_mark;
+    bit [31:0] value;
+    bit [31:0] earlier;
+    realtime start;
+    int k;
+    int lock;
+
+    // all three at their minimum length from a random start
+    clocks_running = 1'b1;
+    rx_data = random_word();
+    rx_valid = 1'b1;
+    axi_awaddr = 8'(random64(StreamTest));
+    axi_araddr = 8'(random64(StreamTest));
+    axi_wdata = 32'(random64(StreamTest));
+    #(3.0 * core_period + 0.4);
+    monitor_on = 1'b1;
+    axi_monitor_on = 1'b1;
+    pulse_resets(1, 1, 1, 8, 8, 8);
+    line_ber = 1.0e-4;
+    check_reset_values("after the minimum resets");
+    write_register(RegIrqEnable, 32'h5);
+    wait_block_start(1, start);
+
+    // axi reset alone in mid-traffic, with a read in progress that is lost
+    start_background(1'b0, RegBlocks, '0);
+    @(negedge clk_axi);
+    #(0.25 * core_period);
+    assert_axi_reset();
+    rst_axi_n = 1'b1;
+    read_after_release(RegIrqEnable, 32'h5, "axi reset alone");
+
+    // axi reset in each cycle of a write to IRQ_ENABLE
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [31:0] written = (offset % 2 == 1) ? 32'h3 : 32'h5;
+      start_background(1'b1, RegIrqEnable, written);
+      repeat (offset) @(negedge clk_axi);
+      #(0.25 * core_period);
+      assert_axi_reset();
+      rst_axi_n = 1'b1;
+      read_register(RegIrqEnable, value);
+      check(value[3:0] == 4'h5 || value[3:0] == 4'h3,
+            $sformatf("IRQ_ENABLE reads %h after a reset in cycle %0d of a write", value, offset));
+      write_register(RegIrqEnable, 32'h5);
+    end
+    check_block_counters("after the axi resets");
+
+    // rx reset alone in mid-traffic: a loss of signal, the registers kept
+    read_register(RegCorrectedBits, earlier);
+    k = generated_blocks;
+    while (!(line_index - pre_words > longint'(k) * PeriodWords + 900))
+      @(posedge clk_rx);
+    @(negedge clk_rx);
+    rst_rx_n = 1'b0;
+    note_loss_of_signal($realtime, 0.0);
+    #(8.0 * RxPeriod);
+    rst_rx_n = 1'b1;
+    rx_release_time = $realtime;
+    expect_register(RegIrqEnable, 32'hF, 32'h5, "rx reset alone");
+    read_register(RegCorrectedBits, value);
+    check(value >= earlier, "CORRECTED_BITS lost by an rx reset");
+    expect_register(RegIrqStatus, 32'h1, 32'h1, "rx reset alone");
+    wait_block_done(los_block);
+    lock = lock_count + 1;
+    wait_block_start(1, start, lock);
+
+    // core reset alone in mid-traffic, with a request already accepted
+    edge_mark = read_edge;
+    start_background(1'b0, RegId, '0);
+    while (read_edge == edge_mark)
+      @(negedge clk_axi);
+    #(0.25 * core_period);
+    rst_core_n = 1'b0;
+    expect_core_restart();
+    while (background_go)
+      @(negedge clk_axi);
+    check(background_data == IdValue && background_response == RespOkay,
+          $sformatf("read of ID accepted before the core reset returned %h (%b)", background_data,
+                    background_response));
+    #(0.25 * core_period);
+    #(16.0 * core_period);
+    rst_core_n = 1'b1;
+    rx_release_time = $realtime;
+    read_after_release(RegIrqEnable, 32'h0, "core reset alone");
+    check_reset_values("after the core reset");
+
+    // core reset in each core cycle of a register write
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [1:0] response;
+      @(posedge clk_axi);
+      core_pulse_time = $realtime + (offset + 2) * core_period + 0.25 * core_period;
+      axi_write(RegIrqEnable, 32'hF, 4'hF, response);
+      while (core_pulse_time >= 0.0)
+        @(posedge clk_core);
+      read_register(RegIrqEnable, value);
+      check(value[3:0] == 4'h0 || value[3:0] == 4'hF,
+            $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
+      expect_register(RegControl, 32'h3, 32'h1, "after a core reset during a write");
+    end
+
+    // rx reset in each cycle of the first words after the line returns
+    for (int offset = 0; offset < 8; offset++) begin
+      line_on = 1'b0;
+      repeat (20) @(posedge clk_rx);
+      line_on = 1'b1;
+      repeat (offset) @(posedge clk_rx);
+      #(0.13 * offset + 1.0);
+      rst_rx_n = 1'b0;
+      #(8.0 * RxPeriod);
+      rst_rx_n = 1'b1;
+      rx_release_time = $realtime;
+    end
+
+    // all three together at their minimum, in a running window
+    lock = lock_count + 1;
+    wait_block_start(1, start, lock);
+    k = generated_blocks;
+    while (!(line_index - pre_words > longint'(k) * PeriodWords + 700 + random_below(StreamTest, 200)))
+      @(posedge clk_rx);
+    #(real'(random_below(StreamTest, 10000)) / 1000.0);
+    pulse_resets(1, 1, 1, 8, 8, 8);
+    check_reset_values("after all resets together");
+    lock = lock_count + 1;
+    wait_block_start(1, start, lock);
+    check_block_counters("after all resets together");
+  endtask
+
+  // DR-02, DR-03 and second review case 2
+  task automatic test_los();
+    realtime start;
+    realtime loss_start;
+    int k;
+    int lock;
+
+    // first lock on a frame B, with errors
+    pre_words = 0;
+    line_on = 1'b0;
+    line_ber = ber;
+    start_line_and_reset();
+    write_register(RegIrqEnable, 32'h3);
+    while (!(line_index - pre_words > FrameWords - 12))
+      @(posedge clk_rx);
+    line_on = 1'b1;
+    wait_block_start(0, start);
+    check(lock_first_block == 2,
+          $sformatf("lock starting on frame B opened at block %0d, expected 2", lock_first_block));
+    expect_register(RegIrqStatus, 32'h3, 32'h2, "first lock");
+    write_register(RegIrqStatus, 32'h2);
+    wait_block_done(lock_first_block + 3);
+
+    // loss of signal in the middle of a block, longer than three periods
+    k = generated_blocks;
+    while (!(line_index - pre_words > longint'(k) * PeriodWords + 1300))
+      @(posedge clk_rx);
+    @(negedge clk_rx);
+    line_on = 1'b0;
+    loss_start = $realtime;
+    note_loss_of_signal(loss_start, 256 * RxPeriod);
+    wait_core(400);
+    expect_register(RegStatus, 32'h3, 32'h2, "loss of signal");
+    expect_register(RegIrqStatus, 32'h3, 32'h1, "loss of signal");
+    check(irq == 1'b1, "irq low with lock_lost enabled");
+    wait_block_done(los_block);
+    wait_core(100);
+    expect_quiet = 1'b1;
+    while ($realtime < loss_start + 3.2 * PeriodWords * RxPeriod)
+      @(posedge clk_core);
+
+    // re-lock on a frame A, with a clean line
+    line_ber = 0.0;
+    k = generated_blocks + 1;
+    while (!(line_index - pre_words > longint'(k) * PeriodWords - 12))
+      @(posedge clk_rx);
+    expect_quiet = 1'b0;
+    line_on = 1'b1;
+    lock = lock_count + 1;
+    wait_block_start(0, start, lock);
+    check(lock_first_block == k + 1,
+          $sformatf("re-lock starting on frame A opened at block %0d, expected %0d", lock_first_block,
+                    k + 1));
+    wait_block_done(lock_first_block + 1);
+    expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
+    check_block_counters("re-lock");
+  endtask
+
+  function automatic void set_mode(int block, int mode);
+    planned_mode[block] = mode;
+    if (block < generated_blocks)
+      block_mode[block % RingBlocks] = mode;
+  endfunction
+
+  // register port: map, responses, strobes, W1C, interrupt and requests that meet
+  task automatic test_axi();
+    bit [31:0] value;
+    bit [1:0] response;
+    bit [31:0] first;
+    bit [31:0] second;
+    realtime start;
+    int disable_block;
+    bit [7:0] read_only[5] = '{RegId, RegStatus, RegCorrectedBits, RegIterations, RegBlocks};
+
+    line_ber = 1.0e-4;
+    start_line_and_reset();
+    check_reset_values("after reset");
+
+    // unmapped addresses
+    for (int address = 8'h2C; address < 256; address += 4) begin
+      axi_read(8'(address), value, response);
+      check(response == RespSlverr && value == 0,
+            $sformatf("read of unmapped %h gave %h (%b)", address, value, response));
+      if (address % 32 == 12) begin
+        axi_write(8'(address), 32'hFFFF_FFFF, 4'hF, response);
+        check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
+      end
+    end
+    expect_register(RegControl, 32'h3, 32'h1, "after unmapped writes");
+    expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
+
+    // read-only registers ignore writes
+    foreach (read_only[n]) begin
+      axi_write(read_only[n], 32'h0000_0000, 4'hF, response);
+      check(response == RespOkay, $sformatf("write of read-only %h answered %b", read_only[n], response));
+    end
+    expect_register(RegId, '1, IdValue, "after writes to read-only registers");
+    expect_register(RegIterations, 32'hF00, 32'hF00, "after writes to read-only registers");
+
+    // byte strobes
+    axi_write(RegIrqEnable, 32'hF, 4'hE, response);
+    expect_register(RegIrqEnable, 32'hF, 32'h0, "write without byte 0");
+    axi_write(RegIrqEnable, 32'h9, 4'h1, response);
+    expect_register(RegIrqEnable, 32'hF, 32'h9, "write of byte 0");
+    axi_write(RegIrqEnable, 32'h0, 4'h0, response);
+    expect_register(RegIrqEnable, 32'hF, 32'h9, "write with no strobe");
+
+    // write and read in the same cycle: the write first
+    begin
+      bit [1:0] write_response;
+      bit [1:0] read_response;
+      axi_transfer(1'b1, RegIrqEnable, 32'h6, 4'hF, 0, 0, 1'b1, RegIrqEnable, 0, 0, 1'b0, write_response,
+                   value, read_response);
+      check(read_edge > response_edge, "read accepted before the write that met it was answered");
+      check(value[3:0] == 4'h6, $sformatf("read that met a write returned %h", value));
+    end
+
+    // address before data, and data before address
+    axi_write(RegIrqEnable, 32'h3, 4'hF, response, 0, 3);
+    expect_register(RegIrqEnable, 32'hF, 32'h3, "address before data");
+    axi_write(RegIrqEnable, 32'hC, 4'hF, response, 3, 0);
+    expect_register(RegIrqEnable, 32'hF, 32'hC, "data before address");
+    write_register(RegIrqEnable, 32'h0);
+
+    // lock, W1C and the interrupt level
+    wait_block_start(0, start);
+    expect_register(RegIrqStatus, 32'hF, 32'h2, "after lock");
+    check(irq == 1'b0, "irq high with nothing enabled");
+    write_register(RegIrqEnable, 32'h2);
+    wait_core(4);
+    check(irq == 1'b1, "irq low with lock_gained enabled");
+    write_register(RegIrqStatus, 32'h1);
+    expect_register(RegIrqStatus, 32'h2, 32'h2, "W1C of another bit");
+    write_register(RegIrqStatus, 32'h0);
+    expect_register(RegIrqStatus, 32'h2, 32'h2, "W1C of no bit");
+    write_register(RegIrqEnable, 32'h0);
+    wait_core(4);
+    check(irq == 1'b0, "irq high after its enable was cleared");
+    write_register(RegIrqEnable, 32'h2);
+    write_register(RegIrqStatus, 32'h2);
+    wait_core(4);
+    check(irq == 1'b0, "irq high after IRQ_STATUS was cleared");
+    expect_register(RegIrqStatus, 32'h2, 32'h0, "after W1C");
+
+    // counters while they count, then counter_clear
+    read_register(RegBlocks, first);
+    wait_block_start(1, start);
+    read_register(RegBlocks, second);
+    check(second >= first, "BLOCKS went back");
+    check_block_counters("while counting");
+    write_register(RegControl, 32'h3);
+    expect_register(RegControl, 32'h3, 32'h1, "counter_clear reads 0");
+    read_register(RegBlocks, value);
+    check(value <= 1, $sformatf("BLOCKS reads %0d after counter_clear", value));
+    expect_register(RegIterations, 32'hF00, 32'hF00, "after counter_clear");
+    blocks_started = (frame_open || last_frame % 2 == 0) ? 1 : 0;
+    blocks_done = 0;
+    flagged_started = 0;
+    flagged_done = 0;
+    check_block_counters("after counter_clear");
+
+    // decode_enable low: frames pass uncorrected, counters other than BLOCKS stop
+    disable_block = generated_blocks + 1;
+    // block k is decoded while blocks k+1 and k+2 arrive
+    set_mode(disable_block - 2, ModeLoose);
+    set_mode(disable_block - 1, ModePass);
+    set_mode(disable_block, ModePass);
+    set_mode(disable_block + 1, ModeLoose);
+    while (!(line_index - pre_words > longint'(disable_block) * PeriodWords - 300))
+      @(posedge clk_rx);
+    write_register(RegControl, 32'h0);
+    read_register(RegCorrectedBits, first);
+    while (!(line_index - pre_words > longint'(disable_block + 3) * PeriodWords + 300))
+      @(posedge clk_rx);
+    read_register(RegCorrectedBits, second);
+    check(first == second,
+          $sformatf("CORRECTED_BITS moved from %0d to %0d with decoding disabled", first, second));
+    write_register(RegControl, 32'h1);
+    wait_block_done(disable_block);
+    read_register(RegBlocks, value);
+    check(value >= 4, $sformatf("BLOCKS reads %0d, it should count with decoding disabled", value));
+
+    test_clear_meets_event();
+  endtask
+
+  // Every block of a line at a high BER is flagged uncorrectable. Its event sets
+  // IRQ_STATUS.uncorrectable at the first clk_axi edge after a fixed number of core
+  // cycles from the block's first frame start. The bench learns that number from
+  // events that it sees on irq, then aims clears at the predicted event edge.
+  realtime event_frames[$];
+  realtime event_rises[$];
+
+  function automatic realtime axi_edge_from(realtime t);
+    real edges = (t - last_axi_rise_time) / (2.0 * core_period);
+    return last_axi_rise_time + $ceil(edges - 1.0e-6) * 2.0 * core_period;
+  endfunction
+
+  // earliest and latest event edge that the learned delays allow for a frame start
+  function automatic void event_window(realtime frame, output realtime earliest, output realtime latest);
+    earliest = -1.0;
+    latest = -1.0;
+    for (int cycles = 0; cycles < 400; cycles++) begin
+      bit consistent = 1'b1;
+      foreach (event_frames[n])
+        if (axi_edge_from(event_frames[n] + cycles * core_period) != event_rises[n])
+          consistent = 1'b0;
+      if (consistent) begin
+        realtime candidate = axi_edge_from(frame + cycles * core_period);
+        if (earliest < 0.0 || candidate < earliest)
+          earliest = candidate;
+        if (candidate > latest)
+          latest = candidate;
+      end
+    end
+  endfunction
+
+  function automatic realtime block_spacing(realtime first, realtime last);
+    int blocks = int'((last - first) / (PeriodWords * RxPeriod) + 0.5);
+    return (blocks > 0) ? (last - first) / blocks : PeriodWords * RxPeriod;
+  endfunction
+
+  // the core edge nearest to a time
+  function automatic realtime core_edge_near(realtime t);
+    return core_rise_time + $floor((t - core_rise_time) / core_period + 0.5) * core_period;
+  endfunction
+
+  task automatic wait_next_block(inout realtime last_start);
+    while (block_start_time == last_start)
+      @(negedge clk_axi);
+    last_start = block_start_time;
+  endtask
+
+  task automatic test_clear_meets_event();
+    realtime landing;
+    realtime first_start;
+    realtime last_start;
+    realtime handshake;
+    realtime expected;
+    realtime target;
+    int met = 0;
+    int falls;
+    int rises;
+    bit [31:0] value;
+    bit [31:0] outcomes[$];
+    int offsets[$];
+
+    loose_from = generated_blocks;
+    line_ber = 2.0e-2;
+    write_register(RegIrqEnable, 32'h4);
+    while (!(frame_open && frame_number / 2 >= loose_from && frame_number % 2 == 0))
+      @(negedge clk_axi);
+    write_register(RegIrqStatus, 32'h4);
+    first_start = block_start_time;
+    last_start = block_start_time;
+
+    // two events seen from a clear bit, and the clear's own delay to irq
+    for (int n = 0; n < 2; n++) begin
+      rises = irq_rises;
+      falls = irq_falls;
+      while (irq_rises == rises)
+        @(negedge clk_axi);
+      event_frames.push_back(block_start_time);
+      event_rises.push_back(irq_rise_time);
+      last_start = block_start_time;
+      write_register(RegIrqStatus, 32'h4);
+      handshake = write_handshake_time;
+      while (irq_falls == falls)
+        @(negedge clk_axi);
+      landing = irq_fall_time - handshake;
+    end
+    $display("uncorrectable event %.0f ns after the frame start, a clear reaches irq %.0f ns after it",
+             event_rises[1] - event_frames[1], landing);
+
+    for (int trial = 0; trial < 10 && met < 1; trial++) begin
+      realtime earliest;
+      realtime latest;
+      // irq must be set by the previous block's event first
+      if (!irq_level) begin
+        rises = irq_rises;
+        while (irq_rises == rises)
+          @(negedge clk_axi);
+        event_frames.push_back(block_start_time);
+        event_rises.push_back(irq_rise_time);
+      end
+      last_start = block_start_time;
+      event_window(core_edge_near(last_start + block_spacing(first_start, last_start)), earliest, latest);
+      // aim at the event once the delay is known for this phase, else before it to learn it
+      target = (earliest == latest) ? earliest - landing : earliest - landing - 4.0 * core_period;
+      while (last_axi_rise_time < target - 4.0 * core_period - 0.01)
+        @(negedge clk_axi);
+      falls = irq_falls;
+      rises = irq_rises;
+      write_register(RegIrqStatus, 32'h4);
+      handshake = write_handshake_time;
+      wait_next_block(last_start);
+      event_window(last_start, earliest, latest);
+      while (last_axi_rise_time < latest + 8.0 * core_period)
+        @(negedge clk_axi);
+      expected = earliest;
+
+      if (earliest != latest) begin
+        if (irq_rises == rises + 1) begin
+          event_frames.push_back(last_start);
+          event_rises.push_back(irq_rise_time);
+        end
+      end else if (handshake + landing == expected) begin
+        met++;
+        check(irq_falls == falls && irq_level,
+              $sformatf("a clear in the same cycle as the event at %.0f ns lost the event", expected));
+      end else if (handshake + landing < expected) begin
+        check(irq_falls == falls + 1 && irq_rises == rises + 1 && irq_rise_time == expected,
+              $sformatf("clear at %.0f ns before the event at %.0f ns", handshake + landing, expected));
+        if (irq_rises == rises + 1) begin
+          event_frames.push_back(last_start);
+          event_rises.push_back(irq_rise_time);
+        end
+      end else begin
+        check(irq_falls == falls + 1 && irq_rises == rises && !irq_level,
+              $sformatf("clear at %.0f ns after the event at %.0f ns", handshake + landing, expected));
+      end
+    end
+    check(met > 0, "no clear met an uncorrectable event");
+
+    // counter_clear across a block's event: the count is 1 before and 0 after it,
+    // judged by each clear's own offset from the event that irq shows
+    for (int offset = -3; offset <= 3; offset++) begin
+      realtime earliest;
+      realtime latest;
+      int actual;
+      wait_next_block(last_start);
+      event_window(core_edge_near(last_start + block_spacing(first_start, last_start)), earliest, latest);
+      target = earliest - landing + offset * 2.0 * core_period;
+      while (last_axi_rise_time < target - 4.0 * core_period - 0.01)
+        @(negedge clk_axi);
+      write_register(RegControl, 32'h3);
+      handshake = write_handshake_time;
+      wait_next_block(last_start);
+      event_window(last_start, earliest, latest);
+      wait_core(100);
+      read_register(RegUncorrectableBlocks, value);
+      check(value <= 1, $sformatf("UNCORRECTABLE_BLOCKS reads %0d after a counter_clear", value));
+      if (earliest != latest)
+        continue;
+      actual = int'((handshake + landing - earliest) / (2.0 * core_period));
+      foreach (offsets[n])
+        if ((offsets[n] < actual && outcomes[n] < value) || (offsets[n] > actual && outcomes[n] > value) ||
+            (offsets[n] == actual && outcomes[n] != value))
+          fail($sformatf("counter_clear %0d edges from the event leaves %0d, one %0d edges from it left %0d",
+                         actual, value, offsets[n], outcomes[n]));
+      offsets.push_back(actual);
+      outcomes.push_back(value);
+    end
+    $display("UNCORRECTABLE_BLOCKS after counter_clear at edges %p from the event: %p", offsets, outcomes);
+  endtask
+
+  // DR-13 and second review case 3: overhead bytes unchanged through the window, output descrambled
+  task automatic test_overhead();
+    realtime start;
+    line_ber = 1.0e-4;
+    start_line_and_reset();
+    // errors in overhead bytes other than the MFAS pass as received
+    for (int k = 2; k < 8; k++) begin
+      burst_t item;
+      item.block = k;
+      item.first = (k % 2) * FrameWords * 128 + 56;
+      item.length = 72;
+      bursts.push_back(item);
+      item.first = RowWords * 3 * 128;
+      item.length = 128;
+      bursts.push_back(item);
+    end
+    wait_block_start(0, start);
+    wait_block_done(lock_first_block + 3);
+    check(frames_seen >= 8, "fewer than four blocks read out");
+  endtask
+
+  // Prints the first two blocks for a comparison with the reference model
+  task automatic test_dump();
+    for (int k = 0; k < 2; k++) begin
+      string line = "";
+      void'(line_frame_word(longint'(k) * PeriodWords));
+      for (int n = 0; n < CarriedInformation; n += 4) begin
+        bit [3:0] nibble = '0;
+        for (int b = 0; b < 4 && n + b < CarriedInformation; b++)
+          nibble[3 - b] = clean_bit(k, information_row[n + b], information_column[n + b]);
+        line = {line, $sformatf("%h", nibble)};
+      end
+      $display("INFORMATION %0d %s", k, line);
+      for (int w = 0; w < PeriodWords; w++)
+        $display("WORD %0d %0d %h %h", k, w, clean_word[ring_index(2 * k + w / FrameWords, w % FrameWords)],
+                 line_frame_word(longint'(k) * PeriodWords + w));
+    end
+  endtask
+
+  // a block bit read back from the words of its period
+  function automatic bit clean_bit(int k, int row, int column);
+    int place = bit_place[row][column];
+    int index;
+    if (place < 0)
+      return 1'b0;
+    index = ring_index(2 * k + place / 128 / FrameWords, (place / 128) % FrameWords);
+    return clean_word[index][127 - place % 128];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench self-check at time zero
+  // ------------------------------------------------------------------
+
+  function automatic void self_check();
+    int degree = 0;
+    bit [30:0] syndrome;
+    for (int k = 0; k < 64; k++)
+      if (generator[k])
+        degree = k;
+    check(degree == 30, $sformatf("generator degree %0d", degree));
+
+    // every codeword of the first two blocks has a zero syndrome
+    for (int r = 0; r < Size; r++)
+      previous_block[r] = '0;
+    for (int block = 0; block < 2; block++) begin
+      bit [0:Size - 1] earlier[Size] = previous_block;
+      generate_block(block);
+      generated_blocks++;
+      for (int r = 0; r < Size; r++) begin
+        syndrome = '0;
+        for (int j = 0; j < Size; j++)
+          if (earlier[j][r])
+            syndrome ^= contribution[j];
+        for (int c = 0; c < Size; c++)
+          if (previous_block[r][c])
+            syndrome ^= contribution[Size + c];
+        if (syndrome != 0)
+          fail($sformatf("codeword %0d of block %0d has syndrome %h", r, block, syndrome));
+      end
+    end
+
+    // every check bit lies in the FEC area, and no two bits share a place
+    for (int r = 0; r < Size; r++)
+      for (int c = InformationColumns; c < Size; c++)
+        if (bit_place[r][c] / 128 % RowWords < FecFirst)
+          fail($sformatf("check bit (%0d, %0d) outside the FEC area", r, c));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Dispatch
+  // ------------------------------------------------------------------
+
+  real watchdog_ns = 1.5e6;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("slip=%d", slip));
+    void'($value$plusargs("ber=%f", ber));
+    void'($value$plusargs("period_ns=%f", core_period));
+    short_run = $test$plusargs("short");
+    dump_frames = $test$plusargs("dump");
+
+    build_tables();
+    random_seed(seed);
+    if (slip < 0)
+      slip = int'(random_below(StreamTest, 128));
+    slip = slip % 128;
+    rx_phase = real'(random_below(StreamTest, 11950)) / 1000.0;
+    mfas_start = 2 * int'(random_below(StreamTest, 128));
+    foreach (slot_frame[n])
+      slot_frame[n] = -1;
+    $display("test %s, seed %0d, slip %0d, BER %.2e, rx phase %.3f ns", test_name, seed, slip, ber, rx_phase);
+
+    self_check();
+    generated_blocks = 0;
+    for (int r = 0; r < Size; r++)
+      previous_block[r] = '0;
+    foreach (slot_frame[n])
+      slot_frame[n] = -1;
+
+    case (test_name)
+      // DR-08
+      "workload": test_workload();
+      // exact passthrough, nothing counted
+      "clean": test_clean();
+      // DR-05, DR-06, DR-11
+      "patterns": test_patterns();
+      // second review case 1 (DR-14)
+      "burst": test_burst();
+      // DR-01 and the reset rules
+      "resets": test_resets();
+      // DR-02, DR-03, second review case 2 (DR-15)
+      "los": test_los();
+      // register map and requests that meet
+      "axi": test_axi();
+      // DR-13, second review case 3 (DR-16)
+      "overhead": test_overhead();
+      // transmitter frames for the reference model, not a sign-off run
+      "dump": test_dump();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("frames %0d, locks %0d, latency %.1f to %.1f ns, worst %.1f ns", frames_seen, lock_count,
+             latency_min, latency_max, latency_worst);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d failures)", failures);
+    $finish;
+  endfunction
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule

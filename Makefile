@@ -1,0 +1,79 @@
+# Mariner-RXFEC build
+
+BLOCK ?= rxfec
+BUILD_DIR ?= build/$(BLOCK)
+DESIGN_JSON ?= design.json
+FLOW_THREADS ?= 8
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+FLOW_SETUP := flow/$(BLOCK)/setup.tcl
+export FLOW_SETUP BUILD_DIR DESIGN_JSON FLOW_THREADS
+
+OPENROAD_RUN := $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl
+FLOW_LIB := flow/lib/common.tcl
+
+.PHONY: all synth floorplan pdn place feed-points early fpcheck ci-flow ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the hash of the stage's inputs and is rewritten only when
+# that hash changes, so its date moves only then.
+define stamp
+@mkdir -p $(@D)/logs $(@D)/reports
+@sha1sum $(filter-out FORCE,$^) | sha1sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD_DIR)/1_synth.stamp: $(DESIGN_JSON) $(RTL_FILES) flow/lib/synth.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(YOSYS) -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/lib/synth.tcl
+	@cat $(BUILD_DIR)/reports/synth_size.txt
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/2_floorplan.log flow/lib/floorplan.tcl
+
+$(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb flow/lib/pdn.tcl flow/$(BLOCK)/pdn.tcl $(FLOW_LIB) $(FLOW_SETUP) FORCE
+	$(stamp)
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/3_pdn.log flow/lib/pdn.tcl
+
+$(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_place.log flow/lib/place.tcl
+
+# Supply feed points for the sign-off, from the power grid
+feed-points: $(BUILD_DIR)/3_pdn.odb flow/$(BLOCK)/feed_points.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/feed_points.log flow/$(BLOCK)/feed_points.tcl
+
+# Checks on the placed design
+early: $(BUILD_DIR)/4_place.odb
+	$(SIGNOFF) run signoff/$(BLOCK).toml --early $< --out build/signoff_early
+
+fpcheck: $(BUILD_DIR)/4_place.odb
+	CHECK_DB=$< $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/fpcheck.log flow/$(BLOCK)/check_floorplan.tcl
+
+# The part of CI that runs the flow through global placement
+ci-flow: place fpcheck early
+
+# Landing checks
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,186 @@
+==================
+rxfec floorplan
+==================
+
+The block is a portrait rectangle with the macros in four horizontal strips:
+bank 0, bank 1, the syndrome island and bank 2 from north to south. The line
+enters on the west edge and the corrected stream leaves on the east edge, so
+the logic that writes the banks sits in the west margin and the logic that
+reads them sits in the east margin. Each strip is a 2 x 2 block of macros
+whose two pairs face each other across a pin channel, and the channel holds
+the registers that drive and capture the macro pins. The channels open to
+both margins.
+
+The floorplan is made by ``flow/rxfec/floorplan.tcl`` from the numbers in
+``flow/rxfec/setup.tcl``, and ``make fpcheck`` holds the placed database to
+them.
+
+Outline
+=======
+
+The outline follows from the macro area and the standard-cell area at the
+starting utilization of 46%, which is taken over the core less the macros.
+
+==============================  =========================  ============
+Item                            Size                       Area (mm2)
+==============================  =========================  ============
+RM_IHPSG13_1P_1024x64, 12       784.48 x 336.46 um each    3.167
+RM_IHPSG13_2P_512x32, 4         685.49 x 219.77 um each    0.603
+Standard cells (estimate)       32,000 cells               0.64
+Free core area at 46%           0.64 / 0.46                1.391
+Core                            macros + free area         5.161
+==============================  =========================  ============
+
+At an aspect of 3:2 the core is 1.855 x 2.782 mm. Rounded to whole sites
+(0.48 um) and rows (3.78 um) it is 1860.48 x 2782.08 um (3876 sites by 736
+rows, 5.176 mm2), which leaves 1.406 mm2 for cells and holds 0.647 mm2 at
+46%. The die adds 10.08 um on the west and east sides and 11.34 um on the
+north and south sides for the pins, so it is 1880.64 x 2804.76 um and the
+core starts at (10.08, 11.34).
+
+The outline is fixed at RTL freeze from the measured cell area by the same
+steps. If the cells do not fit at 46%, the strips and channels are
+rearranged, and the utilization stays.
+
+Strips and channels
+===================
+
+Every macro has its signal pins on Metal2 along its south edge. The upper
+pair of a strip is therefore placed as is (R0) and the lower pair is
+mirrored about the x axis (MX), which brings its pins to its north edge, so
+that both rows of pins face the channel between them. The backs of two
+strips meet across a 7.56 um gap that holds no cells.
+
+A bank channel is 64.26 um (17 rows) high. It takes the bank's address, data
+and capture registers, and every DOUT bit lands in a flip-flop well within
+100 um of its pin. The island's channel is 105.84 um (28 rows) high and
+holds the decoders, the scheduler and the update units together with the
+margins beside the island, so that the syndrome update loop stays local.
+
+=============  ==============  ================  ==============  ================
+Strip          Upper row (R0)  Channel           Lower row (MX)  Then a gap of
+=============  ==============  ================  ==============  ================
+bank 0         2456.96-2793.42 2392.70-2456.96   2056.24-2392.70  7.56 um
+bank 1         1712.22-2048.68 1647.96-1712.22   1311.50-1647.96  7.56 um
+syndrome       1084.17-1303.94 978.33-1084.17    758.56-978.33    7.56 um
+bank 2         414.54-751.00   350.28-414.54     13.82-350.28     (core edge)
+=============  ==============  ================  ==============  ================
+
+All figures are y coordinates in um on the die. The stack takes
+3 x (2 x 336.46 + 64.26) + (2 x 219.77 + 105.84) + 3 x 7.56 = 2779.60 um of the
+2782.08 um core height, and the remaining 2.48 um lie at the south edge.
+
+Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip
+with macros 0 and 1 in the upper row and macros 2 and 3 in the lower row,
+west before east, and the syndrome memories follow the same rule. The two
+macros of a row are 20 um apart, which is too narrow for useful logic, so
+that gap is blocked. A bank strip is 2 x 784.48 + 20 = 1588.96 um wide and
+leaves margins of 135.36 um (west) and 136.16 um (east). The island is
+1390.98 um wide and leaves 234.72 and 235.15 um, which the decoders use.
+
+Every macro has a 2 um keep-out on all sides (the rows under it and its
+halo are cut).
+
+Routing
+=======
+
+Signals route on Metal2 to Metal5. Metal1 is left to the cells and their
+rails. The tracks are laid at 0.48 um across and 0.42 um up on Metal1 to
+Metal5, which is the cells' pin grid.
+
+The macros block Metal1 to Metal4, so signals cross a strip only on Metal5
+(horizontal), and all vertical traffic between strips runs in the margins.
+A bank margin is 282 tracks wide on each of Metal2 and Metal4. The flow's
+global route reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5, which leaves about 340 vertical tracks in each margin for the west
+write bus (128 bits), the east read bus (256 bits) and the control between
+the strips.
+
+Pins
+====
+
+=====  ===============================================  ======================================  ================
+Edge   Ports                                            Span                                    Layers
+=====  ===============================================  ======================================  ================
+west   ``clk_rx``, ``rst_rx_n``, ``rx_valid``,          y 900 to 1900 um, one group, bit 0      Metal3
+       ``rx_data[127:0]``                               northmost
+east   ``out_valid``, ``out_frame_start``,              y 900 to 1900 um, one group, bit 0      Metal3
+       ``out_status[3:0]``, ``out_data[127:0]``         northmost
+south  ``clk_core``, ``rst_core_n``, ``clk_axi``,       east margin                             Metal2, Metal4
+       ``rst_axi_n``, ``axi_*``, ``irq``
+north  ``test_mode``, ``scan_en``, ``scan_in[7:0]``,    west margin                             Metal2, Metal4
+       ``scan_out[7:0]``
+north  ``scan_in[15:8]``, ``scan_out[15:8]``            east margin                             Metal2, Metal4
+=====  ===============================================  ======================================  ================
+
+The register file sits at the south end of the east margin, beside its
+pins. Pins on the south and north edges keep 5 um from the macro edge, so
+that they leave into the margin and not over a macro.
+
+Power grid
+==========
+
+======================  =======  ======================================================
+Layer                   Width    Placement
+======================  =======  ======================================================
+Metal1                  0.44 um  rails along every row
+Metal5                  2.0 um   horizontal stripes over each SRAM, 20.16 um pitch per
+                                 net, crossing its Metal4 pins ``VDD!``, ``VDDARRAY!``
+                                 and ``VSS!``
+TopMetal1               2.2 um   vertical straps over the whole core, 75.6 um pitch per
+                                 net, VDD and VSS 37.8 um apart; block pins
+======================  =======  ======================================================
+
+The rails join the straps through via stacks at every crossing, and the
+SRAM stripes join the straps above them. ``VDDARRAY!`` is tied to VDD.
+
+The chip's TopMetal2 grid crosses the block east to west and lands on the
+TopMetal1 straps. We assume a TopMetal2 strap of each net every 100 um,
+VDD at y = 25 + 100 n um and VSS at y = 75 + 100 n um, and the sign-off's
+IR drop is fed only at those crossings (about 700 points a net), not at
+every strap end. ``make feed-points`` writes them to
+``signoff/rxfec_power.toml`` from the power grid. The 3% limit is the
+block's own, since the block is one flat level.
+
+Scan chains
+===========
+
+Scan flip-flops replace the plain ones at the floorplan, so that placement
+sees their size, and the 16 chains are stitched after global placement by
+OpenROAD's DFT, nearest neighbour first. ``scan_en`` drives every scan
+enable and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+A chain never mixes clock domains (``clk_core``, ``clk_rx`` and
+``clk_axi``), and the chains of one domain have nearly equal lengths. The
+flow counts the scan flip-flops of each domain and takes the shortest chain
+length L for which the domains, each cut into chains of at most L, need no
+more than 16 chains. With n flip-flops in a domain, that domain gets
+ceil(n / L) chains. For example, with 17,000 core, 1,100 rx and 300 register
+flip-flops, L is 1,215 and the domains get 14, 1 and 1 chains. Because the
+chain count of the small domains rounds up, the chains of different domains
+can differ in length, but within a domain they differ by a few cells.
+
+The flow stops if a chain ends on the first stage of a synchronizer,
+because that stage must feed its second stage alone.
+
+Checks
+======
+
+``make fpcheck`` runs ``flow/rxfec/check_floorplan.tcl`` on the placed
+database and fails on any of these:
+
+=============  ==========================================================
+Check          Holds
+=============  ==========================================================
+utilization    cell area over the core less macros within 5 points of 46%
+keep-outs      no cell within 2 um of a macro or inside a blockage
+pins           every port on its edge, south and north ports within the
+               margins, pins on Metal1 to Metal5
+orientation    every macro's pins face a macro whose pins face back across
+               a channel of 40 to 120 um
+scan           16 chains, each reaching its scan_out, within one clock
+               domain, not ending on a synchronizer's first stage, and
+               balanced to 5% within a domain
+layers         the flow's routing layers and any routed signal lie on
+               Metal1 to Metal5
+=============  ==========================================================

@@ -1,0 +1,97 @@
+# Placement stage: global placement, scan stitching, repair and legalization
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/common.tcl
+set report_dir $build_dir/reports
+set_thread_count $threads
+
+load_views
+read_db $build_dir/3_pdn.odb
+read_constraints $sdc_func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
+
+# Global placement
+global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1
+
+# Scan chains
+# Chains never mix clock domains, and each domain gets chains of about one
+# length: the shortest length whose chains over all domains fit the ports.
+set domain_sizes [scan_domain_sizes]
+set length [scan_chain_length $domain_sizes $scan_chains]
+puts "scan flip-flops by clock: $domain_sizes, chains of at most $length"
+set_dft_config -max_length $length -clock_mixing no_mix \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" \
+    -scan_out_name_pattern "scan_out\[{}\]"
+report_to $report_dir/scan_plan.txt {
+    report_dft_config
+    report_dft_plan -verbose
+}
+execute_dft_plan
+check_chain_ends $scan_chains $sync_first_stage
+
+# The chain ends take the clock of their chain, so the constraints are read
+# again now that the chains exist. Scan pins are open until this point, so
+# nothing could be judged unconstrained before.
+read_constraints $sdc_func
+check_constraints $report_dir/place_constraints.txt
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+write_db $build_dir/4_place.odb
+
+# Timing at both corners, with placement parasitics
+estimate_parasitics -placement
+report_to $report_dir/place_timing.txt {
+    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+    report_checks -path_delay min -corner fast -group_path_count 5
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+# Congestion, from a global route that is not kept
+foreach layer $route_layers adjustment $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+report_to $report_dir/place_route.txt {
+    global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+        -congestion_report_file $report_dir/place_congestion.rpt
+}
+set overflow NA
+set channel [open $report_dir/place_route.txt]
+foreach line [split [read $channel] \n] {
+    regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} $line -> overflow
+}
+close $channel
+
+# Summary and picture
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set channel [open $report_dir/place_summary.txt w]
+puts $channel [format "setup WNS %.3f ns, TNS %.1f ns (slow corner)" [worst_slack -max] [total_negative_slack -max]]
+puts $channel [format "hold WNS %.3f ns (fast corner)" [worst_slack -min]]
+puts $channel "global route overflow $overflow"
+puts $channel [format "cell area %.0f um2, utilization %.1f%% of the core less macros" \
+    $cell_area [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+close $channel
+puts [exec cat $report_dir/place_summary.txt]
+save_image -resolution 2.0 $build_dir/4_place.png

@@ -1,0 +1,94 @@
+# rxfec block settings, read by every stage of the flow
+
+set design_name rxfec
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rxfec"}]
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set syndrome_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters [list $bank_master $syndrome_master]
+set macro_lefs {}
+foreach master $macro_masters {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+}
+
+# The SRAM views stop at -55 C where the cells stop at -40 C, so each corner
+# names its own file ending for cells and macros.
+set corners {slow fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+foreach corner $corners {
+    set libs($corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+    foreach master $macro_masters {
+        lappend libs($corner) $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+    }
+}
+
+# Synthesis
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+set synth_period_ps 10000
+set synth_driver sg13g2_buf_4
+set synth_load_ff 10
+set planned_cells 32000
+set locked_cells 64000
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan, derived in the floorplan document
+set site CoreSite
+set core_width 1860.48
+set core_height 2782.08
+set core_offset_x 10.08
+set core_offset_y 11.34
+set target_utilization 0.46
+set utilization_tolerance 0.05
+set macro_column_gap 20.0
+set bank_channel 64.26
+set island_channel 105.84
+set strip_gap 7.56
+set channel_range_min 40.0
+set channel_range_max 120.0
+set macro_halo 2.0
+# The syndrome memories form one group, so their pattern has an empty first capture.
+set bank_macro_pattern {u_bank(\d)\.u_sram(\d)\.u_macro$}
+set syndrome_macro_pattern {u_syndrome_ram()(\d)\.(?:u_sram\.)?u_macro$}
+set pin_guard 5.0
+set pin_span_west {900 1900}
+set pin_span_east {900 1900}
+
+# Routing layers, on the tracks that the cells' pins lie on
+set signal_layers {Metal1 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set route_layers {Metal2 Metal3 Metal4 Metal5}
+set route_adjustments {0.65 0.5 0.15 0.15}
+
+# Power grid
+set rail_width 0.44
+set macro_stripe_width 2.0
+set macro_stripe_pitch 20.16
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+
+# The chip's TopMetal2 straps run east to west across the block, VDD and VSS
+# alternating every half pitch. They feed the block where they cross its
+# TopMetal1 straps.
+set chip_strap_pitch 100.0
+set chip_strap_offset(VDD) 25.0
+set chip_strap_offset(VSS) 75.0
+
+# Placement
+set place_density 0.60
+set scan_chains 16
+set sync_first_stage {*sync.stage*}
+set congestion_iterations 5

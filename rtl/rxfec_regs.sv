@@ -62,7 +62,8 @@ module rxfec_regs (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   // axi side
-  logic        accept_reset_n;
+  logic        core_running;
+  logic        ready_reset_n;
   logic        address_held;
   logic [7:0]  write_address;
   logic        data_held;
@@ -81,7 +82,9 @@ module rxfec_regs (
   logic        pending_next;
   logic        bvalid_next;
   logic        rvalid_next;
-  logic        idle_next;
+  logic        busy_next;
+  logic        write_open_next;
+  logic        read_turn;
 
   // core side
   logic        request_seen;
@@ -121,13 +124,18 @@ module rxfec_regs (
     return {1'b0, sum[31:0]};
   endfunction
 
-  rxfec_reset_sync u_accept_reset (
+  // core in reset, seen on clk_axi
+  rxfec_reset_sync u_core_running (
     .clk            (clk_axi),
-    .reset_n        (rst_core_n & axi_reset_n),
+    .reset_n        (rst_core_n),
     .test_mode      (test_mode),
     .test_reset_n   (axi_reset_n),
-    .synced_reset_n (accept_reset_n)
+    .synced_reset_n (core_running)
   );
+
+  // rst_core_n clears the readies asynchronously through the flag. A clear at the
+  // next clk_axi edge would come too late, because that edge would take a request.
+  assign ready_reset_n = axi_reset_n & core_running;
 
   // request state after this edge
   always_comb begin
@@ -147,27 +155,25 @@ module rxfec_regs (
         rvalid_next = 1'b1;
       end
     end else if (!response_pending && !axi_bvalid && !axi_rvalid) begin
-      // The write goes first when both were accepted together
       if (address_held && data_held) begin
         request_next = 1'b1;
         pending_next = 1'b1;
         address_held_next = 1'b0;
         data_held_next = 1'b0;
-      end else if (read_held && !address_held && !data_held) begin
+      end else if (read_held) begin
         request_next = 1'b1;
         pending_next = 1'b1;
         read_held_next = 1'b0;
       end
     end
 
-    idle_next = !pending_next && !bvalid_next && !rvalid_next && !read_held_next;
+    busy_next = pending_next || bvalid_next || rvalid_next || read_held_next;
+    write_open_next = address_held_next || data_held_next;
+    read_turn = !busy_next && !write_open_next && axi_arvalid && !axi_awvalid && !axi_wvalid;
   end
 
   always_ff @(posedge clk_axi or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
       address_held <= 1'b0;
@@ -176,9 +182,6 @@ module rxfec_regs (
       request <= 1'b0;
       response_pending <= 1'b0;
     end else begin
-      axi_awready <= accept_reset_n && idle_next && !address_held_next;
-      axi_wready <= accept_reset_n && idle_next && !data_held_next;
-      axi_arready <= accept_reset_n && idle_next && !address_held_next && !data_held_next;
       axi_bvalid <= bvalid_next;
       axi_rvalid <= rvalid_next;
       address_held <= address_held_next;
@@ -186,6 +189,20 @@ module rxfec_regs (
       read_held <= read_held_next;
       request <= request_next;
       response_pending <= pending_next;
+    end
+  end
+
+  // The readies are registers, so a read gets arready a cycle after it was seen
+  // with no write beside it. A write that arrives in the same cycle is taken first.
+  always_ff @(posedge clk_axi or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+      axi_awready <= !busy_next && !address_held_next && !read_turn;
+      axi_wready <= !busy_next && !data_held_next && !read_turn;
+      axi_arready <= read_turn;
     end
   end
 
@@ -330,10 +347,10 @@ module rxfec_regs (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      core_read_data <= '0;
-    end else if (access && !request_write) begin
+  // A read accepted before a core reset still completes, so this register has no
+  // reset and takes whatever the addressed register holds, also during the reset.
+  always_ff @(posedge clk_core) begin
+    if (access && !request_write) begin
       core_read_data <= read_value;
     end
   end

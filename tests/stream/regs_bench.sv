@@ -81,6 +81,49 @@ module regs_bench;
     end
   endtask
 
+  // one request open at a time, and the edges of the last handshakes
+  int   axi_edges = 0;
+  int   overlaps = 0;
+  int   read_accept_edge = 0;
+  int   write_response_edge = 0;
+  logic write_address_open = 1'b0;
+  logic write_data_open = 1'b0;
+  logic read_open = 1'b0;
+
+  always @(posedge clk_axi) begin
+    axi_edges++;
+    if (!axi_reset_n) begin
+      write_address_open = 1'b0;
+      write_data_open = 1'b0;
+      read_open = 1'b0;
+    end else begin
+      if (axi_awvalid && axi_awready && (write_address_open || read_open)) begin
+        overlaps++;
+      end
+      if (axi_wvalid && axi_wready && (write_data_open || read_open)) begin
+        overlaps++;
+      end
+      if (axi_arvalid && axi_arready && (read_open || write_address_open || write_data_open
+                                         || axi_awvalid && axi_awready || axi_wvalid && axi_wready)) begin
+        overlaps++;
+      end
+      write_address_open = write_address_open || (axi_awvalid && axi_awready);
+      write_data_open = write_data_open || (axi_wvalid && axi_wready);
+      read_open = read_open || (axi_arvalid && axi_arready);
+      if (axi_arvalid && axi_arready) begin
+        read_accept_edge = axi_edges;
+      end
+      if (axi_bvalid && axi_bready) begin
+        write_address_open = 1'b0;
+        write_data_open = 1'b0;
+        write_response_edge = axi_edges;
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_open = 1'b0;
+      end
+    end
+  end
+
   // AXI master, inputs change after the clk_axi edge
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
@@ -121,6 +164,27 @@ module regs_bench;
     response = axi_rresp;
     @(posedge clk_axi);
     #1 axi_rready = 1'b0;
+  endtask
+
+  // read accepted 1 ns before rst_core_n falls, so it is served in the core reset
+  task automatic read_into_core_reset(input logic [7:0] address, output logic [31:0] data,
+                                      output logic [1:0] response);
+    @(posedge clk_axi);
+    #1;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b1;
+    do @(posedge clk_axi); while (!axi_arready);
+    #1 axi_arvalid = 1'b0;
+    rst_core_n = 1'b0;
+    while (!axi_rvalid) @(posedge clk_axi);
+    data = axi_rdata;
+    response = axi_rresp;
+    @(posedge clk_axi);
+    #1 axi_rready = 1'b0;
+    repeat (8) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_axi);
   endtask
 
   // one-cycle core events
@@ -278,7 +342,7 @@ module regs_bench;
     axi_read(8'h0C, value, response);
     check("IRQ_STATUS clear with a new event stays set", value[0]);
 
-    // write and read valid in the same cycle: the read returns the new value
+    // write and read valid in the same cycle, the write response taken late
     @(posedge clk_axi);
     #1;
     axi_awvalid = 1'b1;
@@ -286,7 +350,6 @@ module regs_bench;
     axi_wvalid = 1'b1;
     axi_wdata = 32'h5;
     axi_wstrb = 4'h1;
-    axi_bready = 1'b1;
     axi_arvalid = 1'b1;
     axi_araddr = 8'h10;
     axi_rready = 1'b1;
@@ -300,6 +363,13 @@ module regs_bench;
         #1 axi_wvalid = 1'b0;
       end
       begin
+        do @(posedge clk_axi); while (!axi_bvalid);
+        repeat (2) @(posedge clk_axi);
+        #1 axi_bready = 1'b1;
+        @(posedge clk_axi);
+        #1 axi_bready = 1'b0;
+      end
+      begin
         do @(posedge clk_axi); while (!axi_arready);
         #1 axi_arvalid = 1'b0;
       end
@@ -309,9 +379,10 @@ module regs_bench;
       end
     join
     @(posedge clk_axi);
-    #1 axi_bready = 1'b0;
-    axi_rready = 1'b0;
+    #1 axi_rready = 1'b0;
     check("read in the same cycle as a write returns the written value", value == 32'h5);
+    check("read that met a write is accepted after the write response was taken",
+          read_accept_edge > write_response_edge);
 
     // write data before the write address
     @(posedge clk_axi);
@@ -353,10 +424,22 @@ module regs_bench;
     rst_axi_n = 1'b0;
     repeat (8) @(posedge clk_axi);
     check("irq low in axi reset", !irq && !axi_awready && !axi_arready);
-    rst_axi_n = 1'b1;
-    repeat (6) @(posedge clk_axi);
-    axi_read(8'h10, value, response);
-    check("registers keep their values over an axi reset", value == 32'hA);
+    @(posedge clk_axi);
+    #1 rst_axi_n = 1'b1;
+    edges = 0;
+    axi_arvalid = 1'b1;
+    axi_araddr = 8'h10;
+    do begin
+      @(posedge clk_axi);
+      edges++;
+    end while (!axi_arready);
+    check("request taken at the fourth clk_axi edge after the axi reset release", edges == 4);
+    #1 axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    while (!axi_rvalid) @(posedge clk_axi);
+    check("registers keep their values over an axi reset", axi_rdata == 32'hA);
+    @(posedge clk_axi);
+    #1 axi_rready = 1'b0;
 
     // core reset alone: no request taken, registers back to reset values
     rst_core_n = 1'b0;
@@ -367,6 +450,70 @@ module regs_bench;
     check("IRQ_ENABLE back to zero after a core reset", value == 32'h0);
     axi_read(8'h24, value, response);
     check("BLOCKS back to zero after a core reset", value == 32'h0);
+
+    // reads accepted just before a core reset
+    read_into_core_reset(8'h00, value, response);
+    check("read of ID accepted before a core reset returns ID", value == 32'h52584643 && response == 2'b00);
+    axi_write(8'h04, 32'h0, 4'h1, response);
+    read_into_core_reset(8'h04, value, response);
+    check("read of CONTROL accepted before a core reset returns its reset value",
+          value == 32'h1 && response == 2'b00);
+
+    // write waiting when rst_core_n falls
+    @(posedge clk_axi);
+    #1;
+    check("write readies high when idle", axi_awready && axi_wready);
+    rst_core_n = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = 8'h10;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h6;
+    axi_wstrb = 4'h1;
+    axi_bready = 1'b1;
+    @(posedge clk_axi);
+    check("no ready at the first clk_axi edge of a core reset", !axi_awready && !axi_wready && !axi_arready);
+    repeat (8) @(posedge clk_core);
+    @(posedge clk_axi);
+    #1 rst_core_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk_axi);
+      edges++;
+    end while (!axi_awready);
+    check("waiting write taken at the fourth clk_axi edge after the core reset release",
+          edges == 4 && axi_wready);
+    #1;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    while (!axi_bvalid) @(posedge clk_axi);
+    @(posedge clk_axi);
+    #1 axi_bready = 1'b0;
+    axi_read(8'h10, value, response);
+    check("write that waited over a core reset is done", value == 32'h6);
+
+    // read waiting with arready high when rst_core_n falls
+    @(posedge clk_axi);
+    #1;
+    axi_arvalid = 1'b1;
+    axi_araddr = 8'h10;
+    axi_rready = 1'b1;
+    while (!axi_arready) begin
+      @(posedge clk_axi);
+      #1;
+    end
+    rst_core_n = 1'b0;
+    @(posedge clk_axi);
+    check("no arready at the first clk_axi edge of a core reset", !axi_arready);
+    repeat (8) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    while (!axi_arready) @(posedge clk_axi);
+    #1 axi_arvalid = 1'b0;
+    while (!axi_rvalid) @(posedge clk_axi);
+    check("read that waited over a core reset returns the reset value", axi_rdata == 32'h0);
+    @(posedge clk_axi);
+    #1 axi_rready = 1'b0;
+
+    check("one request open at a time", overlaps == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -116,7 +116,7 @@ Test plan
      - Checks
      - Findings
    * - ``workload``
-     - Frames at the design BER (``+ber``, 4.0e-3 by default) for eight block
+     - Frames at the design BER (``+ber``, 1.0e-3 by default) for eight block
        periods, then a loss of signal in the middle of a block.
      - Every check above. ``ITERATIONS`` and the figures, the power windows,
        the flush and an idle east edge.

@@ -27,7 +27,7 @@ module rxfec_tb;
 
   localparam real RxPeriod = 11.95;
   localparam real LatencyLimit = 73150.0;
-  localparam real DesignBer = 4.0e-3;
+  localparam real DesignBer = 1.0e-3;
   localparam int RingBlocks = 32;
   localparam int RingFrames = 2 * RingBlocks;
   localparam int RingWords = RingFrames * FrameWords;

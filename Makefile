@@ -77,3 +77,34 @@ ci: ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Model, unit benches and the top-level testbench
+.PHONY: model-test design-ber decoder-test stream-test window-test banks-test unit-test bench ci
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+design-ber:
+	$(PYTHON) -m model --design-ber --jobs 3 --report build/model/design_ber.txt
+
+decoder-test:
+	verilator --binary --timing -j 4 --top-module rxfec_decoder_tb -Mdir build/decoder/obj -o rxfec_decoder_tb \
+	  rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_gf_log.sv rtl/rxfec_decoder.sv tests/decoder/rxfec_decoder_tb.sv
+	build/decoder/obj/rxfec_decoder_tb | tee build/decoder/run.log
+	@tail -1 build/decoder/run.log | grep -q "BENCH PASS"
+
+stream-test:
+	$(MAKE) -C tests/stream
+
+window-test:
+	sh tests/window/run.sh
+
+banks-test:
+	sh tests/banks/run.sh
+
+unit-test: decoder-test stream-test window-test banks-test
+
+bench:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench --out build/signoff_bench
+
+ci: model-test unit-test bench ci-flow

@@ -36,21 +36,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_rx", "period_ns": 11.95, "target_ns": 11.95},
-    {"port": "clk_axi", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 11.95,
+      "target_ns": 11.95
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "rst_axi_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rxfec_tb",
+    "files": [
+      "tb/rxfec_tb_pkg.sv",
+      "tb/rxfec_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=clean",
+      "+test=patterns",
+      "+test=burst",
+      "+test=resets",
+      "+test=los",
+      "+test=axi",
+      "+test=overhead",
+      "+test=workload +seed=7 +slip=77 +short"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rxfec/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/rxfec/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

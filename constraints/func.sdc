@@ -59,11 +59,11 @@ set_false_path -hold -from $resets
 # scan_in is held low in functional mode.
 set_case_analysis 0 [get_ports scan_in*]
 # scan_out is not defined in functional mode. It is still timed, against
-# the clock of its chain, with the shift budget.
+# the clock of its chain, with half the shift budget.
 source constraints/scan_chain.tcl
 foreach port [get_ports scan_out*] {
     foreach clock [chain_clock $port] {
-        set_output_delay {*}[at_mean_arrival $clock] -max 10.0 $port
+        set_output_delay {*}[at_mean_arrival $clock] -max 5.0 $port
         set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $port
     }
 }

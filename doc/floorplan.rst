@@ -42,6 +42,22 @@ The outline is fixed at RTL freeze from the measured cell area by the same
 steps. If the cells do not fit at 46%, the strips and channels are
 rearranged, and the utilization stays.
 
+The first synthesis of the full RTL does not fit this outline yet:
+
+==========================  ===========  =================
+Figure                      Estimate     First synthesis
+==========================  ===========  =================
+Logic cells                 32,000       143,037
+Flip-flops                               20,944
+Standard-cell area          0.64 mm2     2.12 mm2
+Core at 46%, same height    1860 um wide 3600 um wide
+==========================  ===========  =================
+
+The last row comes from a trial placement with a 3600.00 x 2782.08 um core,
+which reached 45.6% after scan replacement, tie cells and repair. Either
+the RTL shrinks toward the estimate or the arrangement and outline change
+before the outline is frozen.
+
 Strips and channels
 ===================
 
@@ -78,8 +94,9 @@ that gap is blocked. A bank strip is 2 x 784.48 + 20 = 1588.96 um wide and
 leaves margins of 135.36 um (west) and 136.16 um (east). The island is
 1390.98 um wide and leaves 234.72 and 235.15 um, which the decoders use.
 
-Every macro has a 2 um keep-out on all sides (the rows under it and its
-halo are cut).
+Every macro has a 2 um keep-out on all sides, where the rows are cut. The
+row pieces left in the column gaps and the strip gaps are removed as well,
+because their rails could reach no strap.
 
 Routing
 =======
@@ -155,8 +172,9 @@ A chain never mixes clock domains (``clk_core``, ``clk_rx`` and
 flow counts the scan flip-flops of each domain and takes the shortest chain
 length L for which the domains, each cut into chains of at most L, need no
 more than 16 chains. With n flip-flops in a domain, that domain gets
-ceil(n / L) chains. For example, with 17,000 core, 1,100 rx and 300 register
-flip-flops, L is 1,215 and the domains get 14, 1 and 1 chains. Because the
+ceil(n / L) chains. For example, the first full synthesis has 19,819 core,
+1,046 rx and 79 register flip-flops, so L is 1,416 and the domains get 14,
+1 and 1 chains (14 of about 1,416, one of 1,046 and one of 79). Because the
 chain count of the small domains rounds up, the chains of different domains
 can differ in length, but within a domain they differ by a few cells.
 

@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Functional-mode ports that the locked limits leave open: clocks, resets
 # and the test inputs have the common driver, and scan_out, which is not
-# defined in this mode, keeps the shift budget.
+# defined in this mode, gets half the shift budget.
 [[timing.port]]
 name = "clk_*"
 modes = ["func"]
@@ -42,7 +42,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -192,3 +192,23 @@ proc check_chain_ends {chains first_stage} {
         }
     }
 }
+
+# Row pieces that lie across a placement blockage, within its width, would
+# only carry rails that no strap reaches, so they are removed.
+proc remove_blocked_rows {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach blockage [$block getBlockages] {
+            set keep [$blockage getBBox]
+            if {[$box xMin] >= [$keep xMin] && [$box xMax] <= [$keep xMax]
+                && [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+                odb::dbRow_destroy $row
+                incr removed
+                break
+            }
+        }
+    }
+    puts "removed $removed rows inside blockages"
+}

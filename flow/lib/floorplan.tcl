@@ -30,6 +30,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source $block_dir/floorplan.tcl
 check_macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+remove_blocked_rows
 
 # One tie cell for each constant pin, so that placement puts it beside its pin
 repair_tie_fanout [join $tie_low /]

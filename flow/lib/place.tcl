@@ -87,8 +87,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 set channel [open $report_dir/place_summary.txt w]
-puts $channel [format "setup WNS %.3f ns, TNS %.1f ns (slow corner)" [worst_slack -max] [total_negative_slack -max]]
-puts $channel [format "hold WNS %.3f ns (fast corner)" [worst_slack -min]]
+puts $channel [format "setup WNS %.3f ns, TNS %.1f ns (slow corner)" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts $channel [format "hold WNS %.3f ns (slow corner), %.3f ns (fast corner)" \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 puts $channel "global route overflow $overflow"
 puts $channel [format "cell area %.0f um2, utilization %.1f%% of the core less macros" \
     $cell_area [expr {100 * $cell_area / ($core_area - $macro_area)}]]

@@ -89,6 +89,7 @@ module rxfec (
   logic         row_update_ready;
   logic [8:0]   row_update_index;
   logic [30:0]  row_update_value;
+  logic         row_update_last;
 
   logic [2:0]   corrected_count;
   logic [2:0]   decided_count;
@@ -184,6 +185,7 @@ module rxfec (
     .row_update_ready (row_update_ready),
     .row_update_index (row_update_index),
     .row_update_value (row_update_value),
+    .row_update_last  (row_update_last),
     .word_event       (word_event),
     .tile_valid       (tile_valid),
     .tile_block       (tile_block),
@@ -226,6 +228,7 @@ module rxfec (
     .row_update_ready  (row_update_ready),
     .row_update_index  (row_update_index),
     .row_update_value  (row_update_value),
+    .row_update_last   (row_update_last),
     .corrected_count   (corrected_count),
     .decided_count     (decided_count),
     .dropped_count     (dropped_count),

@@ -4,7 +4,7 @@
 // 16 accumulators for the information strips and 16 for the two check strips. The
 // last strip of a row strip moves the eight results into a queue of groups, which
 // is drained one row a cycle through a final constant multiply that aligns the
-// degrees, as exclusive-OR updates of build-set word 16 t + row.
+// degrees, as exclusive-OR updates of word 16 t + row of the block's set.
 module rxfec_row_syndrome
   import rxfec_code_pkg::*;
   import rxfec_stream_pkg::*;
@@ -15,6 +15,7 @@ module rxfec_row_syndrome
   input  logic         block_parity, // toggles with every block
   input  logic         block_abort,  // drop what is left of the block of block_parity
   input  logic         half_valid,
+  input  logic         half_block,   // parity of the block of the half tile
   input  logic         half_check,
   input  logic [4:0]   half_row_strip,
   input  logic [4:0]   half_column_strip,
@@ -23,7 +24,8 @@ module rxfec_row_syndrome
   output logic         update_valid,
   input  logic         update_ready,
   output logic [8:0]   update_index,
-  output logic [30:0]  update_value
+  output logic [30:0]  update_value,
+  output logic         update_last
 );
 
   localparam int GROUPS = 10;
@@ -38,6 +40,7 @@ module rxfec_row_syndrome
 
   typedef struct packed {
     logic       block;
+    logic       last;
     logic       check;
     logic [4:0] row_strip;
     logic       number;
@@ -69,6 +72,8 @@ module rxfec_row_syndrome
   logic         dropping;
   logic         dropped_block;
   logic         update_block;
+  logic         final_group;
+  logic         final_seen;
 
   // Syndrome of a 16-bit row segment, column c at degree 15 - c
   function automatic logic [30:0] segment_syndrome(logic [15:0] field_bits, logic parity);
@@ -120,6 +125,22 @@ module rxfec_row_syndrome
 
   // queue of finished groups
   assign queue_write = half_valid && last_strip;
+
+  // The last update of a block is marked, because it can leave well after the
+  // next block starts. A block ends with its two groups of row strip 31, half 1
+  // (information and check), and the gearboxes may finish them in either order.
+  assign final_group = queue_write && half_row_strip == 5'd31 && half_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_seen <= 1'b0;
+    end else if (block_abort) begin
+      final_seen <= 1'b0;
+    end else if (final_group) begin
+      final_seen <= !final_seen;
+    end
+  end
+
   assign queue_valid = used_groups != '0;
   // Groups of an aborted block leave the queue without an update
   assign skip = queue_valid && dropping && head_tag.block == dropped_block;
@@ -137,10 +158,12 @@ module rxfec_row_syndrome
     logic [30:0] values [8];
     group_tag_t  group_tag;
 
+    // The tag takes the half tile's own block, because the last half tiles of a
+    // block leave the gearbox after the next block has started
     always_ff @(posedge group_clock[group]) begin
       values <= result;
-      group_tag <= '{block: block_parity, check: half_check, row_strip: half_row_strip,
-                     number: half_number};
+      group_tag <= '{block: half_block, last: final_group && final_seen, check: half_check,
+                     row_strip: half_row_strip, number: half_number};
     end
 
     assign stored[group] = values;
@@ -174,7 +197,7 @@ module rxfec_row_syndrome
     end else if (block_abort) begin
       dropping <= 1'b1;
       dropped_block <= block_parity;
-    end else if (half_valid && block_parity != dropped_block) begin
+    end else if (half_valid && half_block != dropped_block) begin
       dropping <= 1'b0;
     end
   end
@@ -203,6 +226,7 @@ module rxfec_row_syndrome
       update_index <= {head_tag.row_strip, head_tag.number, read_row};
       update_block <= head_tag.block;
       update_value <= aligned;
+      update_last <= head_tag.last && read_row == head_rows;
     end
   end
 

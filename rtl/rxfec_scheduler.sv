@@ -5,7 +5,8 @@
 // and memory roles there. After a loss of signal, or when an expected block does
 // not start, a timer takes over the period boundaries until every complete block
 // has been read out. Within a period it runs up to four passes over the out and
-// in sets and stops the issue early enough for every write to land in time.
+// in sets, starting once the in set has its last row updates, and stops the issue
+// early enough for every write to land in time.
 module rxfec_scheduler
   import rxfec_code_pkg::*;
   import rxfec_window_pkg::*;
@@ -37,6 +38,9 @@ module rxfec_scheduler
   output logic             zero_enable,
   output logic [8:0]       zero_address,
   output logic             update_enable,
+  output logic             row_spill,
+  input  logic             row_last_taken,
+  input  logic             row_last_written,
   input  logic [3:0][9:0]  nonzero_count,
 
   // decoding
@@ -233,12 +237,42 @@ module rxfec_scheduler
   assign zero_enable = zeroing || clear_counter != 10'(ZERO_WORDS);
   assign zero_address = zeroing ? zero_counter[8:0] : clear_counter[8:0];
 
-  // Build-set updates stop for the last two cycles before a rotation, so that
-  // each one writes the set that it read
-  assign update_enable = (mode == MODE_RUN || mode == MODE_FLUSH)
-                      && start_countdown != 4'd1 && start_countdown != 4'd2
-                      && !(mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 2))
-                      && !(mode == MODE_RUN && period_cycle >= 12'(FLYWHEEL_CYCLES - 2));
+  assign update_enable = mode == MODE_RUN || mode == MODE_FLUSH;
+
+  // Row set. The rows of the block being received go to the build set, and rows
+  // still owed at the period start follow that set into the in role (row_spill)
+  // until the block's last row update. A loss of the block ends what it owes,
+  // because the stream then drops its rows too.
+  logic rows_owed;
+  logic rows_owed_next;
+  logic spill_writing;
+
+  assign rows_owed_next = rows_owed && !(row_last_taken && !row_spill) && !(mode == MODE_RUN && lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_owed <= 1'b0;
+      row_spill <= 1'b0;
+      spill_writing <= 1'b0;
+    end else if (zeroing) begin
+      rows_owed <= 1'b0;
+      row_spill <= 1'b0;
+      spill_writing <= 1'b0;
+    end else begin
+      if (period_start) begin
+        rows_owed <= start_pending && !(mode == MODE_RUN && lost);
+        row_spill <= rows_owed_next;
+      end else begin
+        rows_owed <= rows_owed_next;
+        row_spill <= row_spill && !row_last_taken;
+      end
+      if (row_spill && row_last_taken) begin
+        spill_writing <= 1'b1;
+      end else if (row_last_written) begin
+        spill_writing <= 1'b0;
+      end
+    end
+  end
 
   // Flip kinds by block position. Blocks before the first after lock were never
   // received and count as clean, so a flip into them drops its result. The first
@@ -265,7 +299,9 @@ module rxfec_scheduler
   logic       pass_running;
   logic       pass_may_start;
 
+  // Decoder 1 must not read the in set before its last row update is written
   assign pass_may_start = (mode == MODE_RUN || mode == MODE_FLUSH) && (|lane_enable)
+                       && !row_spill && !spill_writing
                        && passes_started != 3'(PASSES) && period_cycle <= 12'(PASS_START_LIMIT);
   assign issue_request = pass_running && decode_enable && flip_space && period_cycle < 12'(ISSUE_STOP);
 

@@ -31,6 +31,7 @@ module rxfec_syndrome
   input  logic         row_update_ready,
   output logic [8:0]   row_update_index,
   output logic [30:0]  row_update_value,
+  output logic         row_update_last,
   output logic         word_event,
   output logic         tile_valid,
   output logic         tile_block,
@@ -334,6 +335,7 @@ module rxfec_syndrome
     .block_parity      (block_parity),
     .block_abort       (block_abort),
     .half_valid        (tile_valid),
+    .half_block        (tile_block),
     .half_check        (tile_check),
     .half_row_strip    (tile_address[9:5]),
     .half_column_strip (tile_address[4:0]),
@@ -342,7 +344,8 @@ module rxfec_syndrome
     .update_valid      (row_update_valid),
     .update_ready      (row_update_ready),
     .update_index      (row_update_index),
-    .update_value      (row_update_value)
+    .update_value      (row_update_value),
+    .update_last       (row_update_last)
   );
 
 endmodule

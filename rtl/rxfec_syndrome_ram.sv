@@ -1,5 +1,5 @@
-// One syndrome set: the 512x32 macro, its ports chosen by the set's role, and
-// the count of its words with a nonzero syndrome
+// One syndrome set: the 512x32 macro, its ports chosen by the set's role and the
+// update unit, and the count of its words with a nonzero syndrome
 module rxfec_syndrome_ram
   import rxfec_window_pkg::*;
 (
@@ -23,7 +23,8 @@ module rxfec_syndrome_ram
   input  logic              build_b_enable,
   input  logic [8:0]        build_b_address,
   input  logic [31:0]       build_b_write_data,
-  input  logic [2:0][2:0]   count_delta,
+  input  logic [1:0][2:0]   set_count_delta,
+  input  logic [2:0]        build_count_delta,
   output logic [31:0]       a_read_data,
   output logic [31:0]       b_read_data,
   output logic [9:0]        nonzero_count
@@ -41,32 +42,26 @@ module rxfec_syndrome_ram
 
   assign zeroing = zero_enable && (zero_all || role == ROLE_CLEAR);
 
-  // Port A: issue reads and steals, or build reads
+  // Port A: update reads, or issue reads and steals. The update unit reaches the
+  // in set only while the first pass waits for the last row updates, so the two
+  // never meet.
   always_comb begin
     a_enable = 1'b0;
     a_write = 1'b0;
     a_address = '0;
     a_write_data = '0;
-    if (!zero_all) begin
-      case (role)
-        ROLE_OUT,
-        ROLE_IN: begin
-          a_enable = set_a_enable[role[0]];
-          a_write = set_a_write[role[0]];
-          a_address = set_a_address[role[0]];
-          a_write_data = set_a_write_data[role[0]];
-        end
-        ROLE_BUILD: begin
-          a_enable = build_a_enable;
-          a_address = build_a_address;
-        end
-        default: begin
-        end
-      endcase
+    if (!zero_all && build_a_enable) begin
+      a_enable = 1'b1;
+      a_address = build_a_address;
+    end else if (!zero_all && (role == ROLE_OUT || role == ROLE_IN)) begin
+      a_enable = set_a_enable[role[0]];
+      a_write = set_a_write[role[0]];
+      a_address = set_a_address[role[0]];
+      a_write_data = set_a_write_data[role[0]];
     end
   end
 
-  // Port B: retire reads and writes, build writes, zeroing
+  // Port B: zeroing, update writes, or retire reads and writes
   always_comb begin
     b_enable = 1'b0;
     b_write = 1'b0;
@@ -76,24 +71,16 @@ module rxfec_syndrome_ram
       b_enable = 1'b1;
       b_write = 1'b1;
       b_address = zero_address;
-    end else if (!zero_all) begin
-      case (role)
-        ROLE_OUT,
-        ROLE_IN: begin
-          b_enable = set_b_enable[role[0]];
-          b_write = set_b_write[role[0]];
-          b_address = set_b_address[role[0]];
-          b_write_data = set_b_write_data[role[0]];
-        end
-        ROLE_BUILD: begin
-          b_enable = build_b_enable;
-          b_write = build_b_enable;
-          b_address = build_b_address;
-          b_write_data = build_b_write_data;
-        end
-        default: begin
-        end
-      endcase
+    end else if (!zero_all && build_b_enable) begin
+      b_enable = 1'b1;
+      b_write = 1'b1;
+      b_address = build_b_address;
+      b_write_data = build_b_write_data;
+    end else if (!zero_all && (role == ROLE_OUT || role == ROLE_IN)) begin
+      b_enable = set_b_enable[role[0]];
+      b_write = set_b_write[role[0]];
+      b_address = set_b_address[role[0]];
+      b_write_data = set_b_write_data[role[0]];
     end
   end
 
@@ -114,9 +101,11 @@ module rxfec_syndrome_ram
   );
 
   // Nonzero count, held at zero while the set is cleared
-  logic [2:0] delta;
+  logic [2:0] set_delta;
+  logic [2:0] build_delta;
 
-  assign delta = (role == ROLE_CLEAR) ? 3'd0 : count_delta[role];
+  assign set_delta = (role == ROLE_OUT || role == ROLE_IN) ? set_count_delta[role[0]] : 3'd0;
+  assign build_delta = build_b_enable ? build_count_delta : 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +113,7 @@ module rxfec_syndrome_ram
     end else if (zero_all || role == ROLE_CLEAR) begin
       nonzero_count <= '0;
     end else begin
-      nonzero_count <= nonzero_count + {{7{delta[2]}}, delta};
+      nonzero_count <= nonzero_count + {{7{set_delta[2]}}, set_delta} + {{7{build_delta[2]}}, build_delta};
     end
   end
 

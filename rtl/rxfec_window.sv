@@ -2,8 +2,8 @@
 //
 // The scheduler rotates the roles at each period start and runs the passes, the
 // retire stage commits decoder results into the banks and the out and in sets,
-// and the update unit adds row, column and late crossing syndromes into the
-// build set.
+// and the update unit adds column and late crossing syndromes into the build set
+// and row syndromes into the set of the block that the stream is sending.
 module rxfec_window
   import rxfec_window_pkg::*;
 (
@@ -32,6 +32,7 @@ module rxfec_window
   output logic         row_update_ready,
   input  logic [8:0]   row_update_index,
   input  logic [30:0]  row_update_value,
+  input  logic         row_update_last,
   output logic [2:0]   corrected_count,
   output logic [2:0]   decided_count,
   output logic [1:0]   dropped_count,
@@ -68,6 +69,9 @@ module rxfec_window
   logic            zero_enable;
   logic [8:0]      zero_address;
   logic            update_enable;
+  logic            row_spill;
+  logic            row_last_taken;
+  logic            row_last_written;
   logic [3:0][9:0] nonzero_count;
   logic            flip_space;
   logic            issue_request;
@@ -105,6 +109,9 @@ module rxfec_window
     .zero_enable      (zero_enable),
     .zero_address     (zero_address),
     .update_enable    (update_enable),
+    .row_spill        (row_spill),
+    .row_last_taken   (row_last_taken),
+    .row_last_written (row_last_written),
     .nonzero_count    (nonzero_count),
     .flip_space       (flip_space),
     .issue_request    (issue_request),
@@ -231,36 +238,55 @@ module rxfec_window
     .corrected_newest     (corrected_newest)
   );
 
-  // Build-set updates
+  // Build-set and row-set updates
+  logic [1:0]  out_memory;
+  logic [1:0]  in_memory;
+  logic [1:0]  build_memory;
+  logic [1:0]  row_memory;
   logic        build_update_valid;
   logic        build_update_ready;
   logic [8:0]  build_update_index;
   logic [30:0] build_update_value;
   logic        build_a_enable;
+  logic [1:0]  build_a_memory;
   logic [8:0]  build_a_address;
   logic [30:0] build_a_read_data;
   logic        build_b_enable;
+  logic [1:0]  build_b_memory;
   logic [8:0]  build_b_address;
   logic [31:0] build_b_write_data;
   logic [2:0]  build_count_delta;
+
+  assign out_memory = rotation;
+  assign in_memory = rotation + 2'd1;
+  assign build_memory = rotation + 2'd2;
+  assign row_memory = row_spill ? in_memory : build_memory;
 
   rxfec_update u_update (
     .clk                (clk),
     .update_clk         (update_clk),
     .rst_n              (rst_n),
     .accept_enable      (update_enable),
+    .row_first          (row_spill),
+    .row_memory         (row_memory),
+    .build_memory       (build_memory),
     .row_update_valid   (row_update_valid),
     .row_update_ready   (row_update_ready),
     .row_update_index   (row_update_index),
     .row_update_value   (row_update_value),
+    .row_update_last    (row_update_last),
+    .row_last_taken     (row_last_taken),
+    .row_last_written   (row_last_written),
     .build_update_valid (build_update_valid),
     .build_update_ready (build_update_ready),
     .build_update_index (build_update_index),
     .build_update_value (build_update_value),
     .build_a_enable     (build_a_enable),
+    .build_a_memory     (build_a_memory),
     .build_a_address    (build_a_address),
     .build_a_read_data  (build_a_read_data),
     .build_b_enable     (build_b_enable),
+    .build_b_memory     (build_b_memory),
     .build_b_address    (build_b_address),
     .build_b_write_data (build_b_write_data),
     .count_delta        (build_count_delta),
@@ -270,18 +296,10 @@ module rxfec_window
   // Syndrome memories, memory m has role (m - rotation) mod 4
   logic [3:0][31:0] memory_a_read_data;
   logic [3:0][31:0] memory_b_read_data;
-  logic [2:0][2:0]  count_delta;
-  logic [1:0]       out_memory;
-  logic [1:0]       in_memory;
-  logic [1:0]       build_memory;
 
-  assign count_delta = {build_count_delta, set_count_delta[1], set_count_delta[0]};
-  assign out_memory = rotation;
-  assign in_memory = rotation + 2'd1;
-  assign build_memory = rotation + 2'd2;
   assign set_a_read_data = {memory_a_read_data[in_memory], memory_a_read_data[out_memory]};
   assign set_b_read_data = {memory_b_read_data[in_memory], memory_b_read_data[out_memory]};
-  assign build_a_read_data = memory_a_read_data[build_memory][30:0];
+  assign build_a_read_data = memory_a_read_data[build_b_memory][30:0];
 
   rxfec_syndrome_ram u_syndrome_ram0 (
     .clk                (clk),
@@ -299,12 +317,13 @@ module rxfec_window
     .set_b_write        (set_b_write),
     .set_b_address      (set_b_address),
     .set_b_write_data   (set_b_write_data),
-    .build_a_enable     (build_a_enable),
+    .build_a_enable     (build_a_enable && build_a_memory == 2'd0),
     .build_a_address    (build_a_address),
-    .build_b_enable     (build_b_enable),
+    .build_b_enable     (build_b_enable && build_b_memory == 2'd0),
     .build_b_address    (build_b_address),
     .build_b_write_data (build_b_write_data),
-    .count_delta        (count_delta),
+    .set_count_delta    (set_count_delta),
+    .build_count_delta  (build_count_delta),
     .a_read_data        (memory_a_read_data[0]),
     .b_read_data        (memory_b_read_data[0]),
     .nonzero_count      (nonzero_count[0])
@@ -326,12 +345,13 @@ module rxfec_window
     .set_b_write        (set_b_write),
     .set_b_address      (set_b_address),
     .set_b_write_data   (set_b_write_data),
-    .build_a_enable     (build_a_enable),
+    .build_a_enable     (build_a_enable && build_a_memory == 2'd1),
     .build_a_address    (build_a_address),
-    .build_b_enable     (build_b_enable),
+    .build_b_enable     (build_b_enable && build_b_memory == 2'd1),
     .build_b_address    (build_b_address),
     .build_b_write_data (build_b_write_data),
-    .count_delta        (count_delta),
+    .set_count_delta    (set_count_delta),
+    .build_count_delta  (build_count_delta),
     .a_read_data        (memory_a_read_data[1]),
     .b_read_data        (memory_b_read_data[1]),
     .nonzero_count      (nonzero_count[1])
@@ -353,12 +373,13 @@ module rxfec_window
     .set_b_write        (set_b_write),
     .set_b_address      (set_b_address),
     .set_b_write_data   (set_b_write_data),
-    .build_a_enable     (build_a_enable),
+    .build_a_enable     (build_a_enable && build_a_memory == 2'd2),
     .build_a_address    (build_a_address),
-    .build_b_enable     (build_b_enable),
+    .build_b_enable     (build_b_enable && build_b_memory == 2'd2),
     .build_b_address    (build_b_address),
     .build_b_write_data (build_b_write_data),
-    .count_delta        (count_delta),
+    .set_count_delta    (set_count_delta),
+    .build_count_delta  (build_count_delta),
     .a_read_data        (memory_a_read_data[2]),
     .b_read_data        (memory_b_read_data[2]),
     .nonzero_count      (nonzero_count[2])
@@ -380,12 +401,13 @@ module rxfec_window
     .set_b_write        (set_b_write),
     .set_b_address      (set_b_address),
     .set_b_write_data   (set_b_write_data),
-    .build_a_enable     (build_a_enable),
+    .build_a_enable     (build_a_enable && build_a_memory == 2'd3),
     .build_a_address    (build_a_address),
-    .build_b_enable     (build_b_enable),
+    .build_b_enable     (build_b_enable && build_b_memory == 2'd3),
     .build_b_address    (build_b_address),
     .build_b_write_data (build_b_write_data),
-    .count_delta        (count_delta),
+    .set_count_delta    (set_count_delta),
+    .build_count_delta  (build_count_delta),
     .a_read_data        (memory_a_read_data[3]),
     .b_read_data        (memory_b_read_data[3]),
     .nonzero_count      (nonzero_count[3])

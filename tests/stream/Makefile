@@ -11,7 +11,7 @@ INPUT := $(RTL)/rxfec_fifo.sv $(RTL)/rxfec_framer.sv $(RTL)/rxfec_gearbox.sv \
          $(RTL)/rxfec_row_syndrome.sv $(RTL)/rxfec_syndrome.sv
 OUTPUT := $(RTL)/rxfec_readout_gearbox.sv $(RTL)/rxfec_output.sv window_model.sv
 
-BENCHES := fifo regs framer input stream stream_long stream_slow
+BENCHES := fifo regs framer input input_abort stream stream_long stream_slow
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
@@ -46,6 +46,9 @@ framer: $(BUILD)/vectors8/line.hex
 
 input: $(BUILD)/vectors4/line.hex
 	$(call bench,input,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50,vectors4)
+
+input_abort: $(BUILD)/vectors4/line.hex
+	$(call bench,input_abort,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50 -GABORT_BLOCK=2,vectors4)
 
 stream: $(BUILD)/vectors6/line.hex
 	$(call bench,stream,stream_bench,$(PACKAGES) $(COMMON) $(INPUT) $(OUTPUT) stream_bench.sv,-GPERIOD_DELAY=8,vectors6)

@@ -1,7 +1,9 @@
 // Input chain bench: FIFO, framer and block input against model frames
 module input_bench #(
   // percent of cycles in which the window takes a row update
-  parameter int READY_PERCENT = 100
+  parameter int READY_PERCENT = 100,
+  // started block (0 for the first) that a loss of signal aborts, -1 for none
+  parameter int ABORT_BLOCK = -1
 );
 
   timeunit 1ns;
@@ -35,6 +37,7 @@ module input_bench #(
   int           queue_peak = 0;
   logic [8:0]   row_update_index;
   logic [30:0]  row_update_value;
+  logic         row_update_last;
   logic         word_event;
   logic         tile_valid;
   logic         tile_check;
@@ -84,7 +87,7 @@ module input_bench #(
     .window_enable (window_enable), .block_start (block_start), .block_abort (block_abort),
     .row_update_valid (row_update_valid), .row_update_ready (row_update_ready),
     .row_update_index (row_update_index), .row_update_value (row_update_value),
-    .word_event (word_event), .tile_valid (tile_valid), .tile_check (tile_check),
+    .row_update_last (row_update_last), .word_event (word_event), .tile_valid (tile_valid), .tile_check (tile_check),
     .tile_index (tile_index), .tile_address (tile_address), .tile_half (tile_half),
     .tile_protect (tile_protect), .tile_data (tile_data), .overhead_valid (overhead_valid),
     .overhead_index (overhead_index), .overhead_data (overhead_data)
@@ -108,10 +111,11 @@ module input_bench #(
     end
   end
 
-  // line
+  // line, cut by an rx reset for the abort run
   int line_position = 0;
+  bit aborting = 1'b0;
   always @(posedge clk_rx) begin
-    if (rst_rx_n && line_position < line_words) begin
+    if (rst_rx_n && line_position < line_words && !aborting) begin
       rx_valid <= 1'b1;
       rx_data <= line[line_position];
       line_position <= line_position + 1;
@@ -132,10 +136,20 @@ module input_bench #(
   int tile_errors = 0;
   longint last_start_time = 0;
   int overhead_errors = 0;
+  int starts = 0;
+  int block_updates = 0;
+  int last_errors = 0;
+  int lasts_seen = 0;
+  int updates_after_abort = 0;
+  bit abort_armed = 1'b0;
 
   always @(posedge clk_core) begin
     if (block_start) begin
       last_start_time = $time;
+      if (starts == ABORT_BLOCK) begin
+        abort_armed = 1'b1;
+      end
+      starts++;
     end
     if (overhead_valid) begin
       if (overhead_index == 0) begin
@@ -168,14 +182,24 @@ module input_bench #(
       halves_seen++;
     end
 
+    // The flag comes with the 1020th update of each block and with no other
     if (row_update_valid && row_update_ready) begin
       int number;
       number = block_of_start[update_block];
-      if (number < BLOCKS) begin
+      if (update_block == ABORT_BLOCK) begin
+        updates_after_abort++;
+      end else if (number < BLOCKS) begin
         row_sum[number][row_update_index] = row_sum[number][row_update_index] ^ row_update_value;
       end
+      if (row_update_last != (block_updates == 1019)) begin
+        last_errors++;
+        $display("row_update_last is %b on update %0d of a block", row_update_last, block_updates + 1);
+      end
       updates_seen++;
-      if (updates_seen % 1020 == 0) begin
+      block_updates++;
+      if (row_update_last) begin
+        lasts_seen++;
+        block_updates = 0;
         update_block++;
         if (update_block < block_count) begin
           $display("last row update of a block %0d cycles after the next block_start", int'(($time - last_start_time) / 10));
@@ -184,8 +208,30 @@ module input_bench #(
     end
   end
 
+  // Loss of signal about 20 cycles after the aborted block's start, once the
+  // previous block's last groups are queued
+  int abort_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (block_abort) begin
+      abort_cycles++;
+    end
+    if (abort_armed) begin
+      abort_armed = 1'b0;
+      fork
+        begin
+          repeat (20) @(posedge clk_core);
+          check("previous block's updates still queued at the abort", u_syndrome.u_rows.used_groups != 0);
+          aborting = 1'b1;
+          rst_rx_n = 1'b0;
+        end
+      join_none
+    end
+  end
+
   initial begin
     int lines_file;
+    int complete;
     $readmemh("vectors/line.hex", line);
     $readmemh("vectors/tiles.hex", tiles);
     $readmemh("vectors/rows.hex", rows);
@@ -203,20 +249,27 @@ module input_bench #(
     #37 rst_rx_n = 1'b1;
     #2000 window_enable = 1'b1;
 
-    wait (line_position == line_words);
+    wait (line_position == line_words || aborting);
     #30000;
 
+    complete = ABORT_BLOCK >= 0 ? ABORT_BLOCK : BLOCKS - 1;
     check("lock", locked || signal_lost);
-    check("blocks started", block_count >= BLOCKS - 1);
-    check("no abort before the line ends", 1'b1);
-    check("tiles", tile_errors == 0 && halves_seen >= (BLOCKS - 1) * 2048);
-    check("overhead", overhead_errors == 0 && overhead_seen >= (BLOCKS - 1) * 8);
+    check("blocks started", block_count >= complete);
+    check("tiles", tile_errors == 0 && halves_seen >= complete * 2048);
+    check("overhead", overhead_errors == 0 && overhead_seen >= complete * 8);
+    check("one flagged last update per complete block", last_errors == 0 && lasts_seen == complete);
+    if (ABORT_BLOCK >= 0) begin
+      check("one abort", abort_cycles == 1);
+      check("no update of the aborted block", updates_after_abort == 0);
+    end else begin
+      check("no abort before the line ends", abort_cycles == 0);
+    end
     for (int number = 0; number < BLOCKS; number++) begin
       int row_errors;
       logic started;
       started = 1'b0;
       for (int index = 0; index < block_count; index++) begin
-        started |= block_of_start[index] == number;
+        started |= block_of_start[index] == number && index != ABORT_BLOCK;
       end
       if (!started) begin
         continue;

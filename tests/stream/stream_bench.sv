@@ -46,6 +46,7 @@ module stream_bench #(
   logic         row_update_ready;
   logic [8:0]   row_update_index;
   logic [30:0]  row_update_value;
+  logic         row_update_last;
   logic         word_event;
   logic         tile_valid;
   logic         tile_block;
@@ -109,7 +110,8 @@ module stream_bench #(
     .window_enable (window_enable), .block_start (block_start), .block_abort (block_abort),
     .row_update_valid (row_update_valid), .row_update_ready (row_update_ready),
     .row_update_index (row_update_index), .row_update_value (row_update_value),
-    .word_event (word_event), .tile_valid (tile_valid), .tile_block (tile_block),
+    .row_update_last (row_update_last), .word_event (word_event), .tile_valid (tile_valid),
+    .tile_block (tile_block),
     .tile_check (tile_check), .tile_index (tile_index), .tile_address (tile_address),
     .tile_half (tile_half), .tile_protect (tile_protect), .tile_data (tile_data),
     .overhead_valid (overhead_valid), .overhead_block (overhead_block),
@@ -124,7 +126,7 @@ module stream_bench #(
     .inout_enable (inout_enable), .inout_write (inout_write), .inout_address (inout_address),
     .inout_write_data (inout_write_data), .inout_write_mask (inout_write_mask),
     .inout_read_data (inout_read_data), .row_update_valid (row_update_valid),
-    .row_update_ready (row_update_ready)
+    .row_update_ready (row_update_ready), .row_update_last (row_update_last)
   );
 
   rxfec_output #(.EMIT_DELAY(EMIT_DELAY), .WRITE_SLOTS(WRITE_SLOTS),
@@ -333,6 +335,8 @@ module stream_bench #(
                                     && emitted[4] == 1 && emitted[5] == 1);
     check("flushed blocks", flush_blocks == 3);
     check("block events", blocks_counted == emitted_blocks);
+    check("last row update flagged in every block", u_window.flag_errors == 0 && u_window.rows_flagged >= 5);
+    $display("%0d blocks sent their row updates with the last one flagged", u_window.rows_flagged);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

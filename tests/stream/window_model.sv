@@ -24,7 +24,8 @@ module window_model #(
   input  logic [255:0] inout_write_mask,
   output logic [255:0] inout_read_data,
   input  logic         row_update_valid,
-  output logic         row_update_ready
+  output logic         row_update_ready,
+  input  logic         row_update_last
 );
 
   timeunit 1ns;
@@ -43,6 +44,21 @@ module window_model #(
   logic [3:0]  read_valid;
 
   assign row_update_ready = 1'b1;
+
+  // Row updates of each block, the last one flagged
+  int row_updates = 0;
+  int rows_flagged = 0;
+  int flag_errors = 0;
+
+  always_ff @(posedge clk) begin
+    if (row_update_valid) begin
+      if (row_update_last != (row_updates == 1019)) begin
+        flag_errors <= flag_errors + 1;
+      end
+      row_updates <= row_update_last ? 0 : row_updates + 1;
+      rows_flagged <= rows_flagged + int'(row_update_last);
+    end
+  end
   assign zeroing = zero_count != 0;
   assign window_full = blocks >= 3;
 

@@ -25,6 +25,7 @@ module window_bench;
   logic         row_update_ready;
   logic [8:0]   row_update_index = '0;
   logic [30:0]  row_update_value = '0;
+  logic         row_update_last = 1'b0;
   logic [2:0]   corrected_count;
   logic [2:0]   decided_count;
   logic [1:0]   dropped_count;
@@ -59,6 +60,7 @@ module window_bench;
     .row_update_ready (row_update_ready),
     .row_update_index (row_update_index),
     .row_update_value (row_update_value),
+    .row_update_last  (row_update_last),
     .corrected_count  (corrected_count),
     .decided_count    (decided_count),
     .dropped_count    (dropped_count),
@@ -96,6 +98,7 @@ module window_bench;
   int  status_mask [MAX_BLOCKS];
   int  last_residual;
   int  block_count;
+  int  aborted_block = -1;
   int  period_number;
 
   function automatic logic [31:0] memory_word(int memory, int word);
@@ -116,6 +119,89 @@ module window_bench;
     endcase
   endfunction
 
+  // Bank contents, through the macro models. Grid bit (a, g) of a bank is bit
+  // 16 (a mod 4) + g mod 16 of macro (a mod 16) / 4 at address 32 (a / 16) + g / 16.
+  `define BANK_MACRO(bank, macro) u_window.u_banks.u_bank``bank.u_sram``macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+
+  function automatic logic [63:0] macro_word(int bank, int macro, int address);
+    case (4 * bank + macro)
+      0: return `BANK_MACRO(0, 0)[address];
+      1: return `BANK_MACRO(0, 1)[address];
+      2: return `BANK_MACRO(0, 2)[address];
+      3: return `BANK_MACRO(0, 3)[address];
+      4: return `BANK_MACRO(1, 0)[address];
+      5: return `BANK_MACRO(1, 1)[address];
+      6: return `BANK_MACRO(1, 2)[address];
+      7: return `BANK_MACRO(1, 3)[address];
+      8: return `BANK_MACRO(2, 0)[address];
+      9: return `BANK_MACRO(2, 1)[address];
+      10: return `BANK_MACRO(2, 2)[address];
+      default: return `BANK_MACRO(2, 3)[address];
+    endcase
+  endfunction
+
+  task automatic write_macro_word(int bank, int macro, int address, logic [63:0] value);
+    case (4 * bank + macro)
+      0: `BANK_MACRO(0, 0)[address] = value;
+      1: `BANK_MACRO(0, 1)[address] = value;
+      2: `BANK_MACRO(0, 2)[address] = value;
+      3: `BANK_MACRO(0, 3)[address] = value;
+      4: `BANK_MACRO(1, 0)[address] = value;
+      5: `BANK_MACRO(1, 1)[address] = value;
+      6: `BANK_MACRO(1, 2)[address] = value;
+      7: `BANK_MACRO(1, 3)[address] = value;
+      8: `BANK_MACRO(2, 0)[address] = value;
+      9: `BANK_MACRO(2, 1)[address] = value;
+      10: `BANK_MACRO(2, 2)[address] = value;
+      default: `BANK_MACRO(2, 3)[address] = value;
+    endcase
+  endtask
+
+  // Snapshot of the three banks; a set padding bit means a flip landed there
+  bit bank_copy [3][510][510];
+  int padding_errors;
+
+  task automatic read_banks();
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int address = 0; address < 1024; address++) begin
+        for (int macro = 0; macro < 4; macro++) begin
+          logic [63:0] word;
+          word = macro_word(bank, macro, address);
+          for (int position = 0; position < 64; position++) begin
+            int row;
+            int grid_column;
+            row = 16 * (address / 32) + 4 * macro + position / 16;
+            grid_column = 16 * (address % 32) + position % 16;
+            if (row < 510 && grid_column >= 1 && grid_column <= 510) begin
+              bank_copy[bank][row][grid_column - 1] = word[position];
+            end else if (word[position]) begin
+              padding_errors++;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic write_block(int bank, int number);
+    for (int address = 0; address < 1024; address++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        logic [63:0] word;
+        word = '0;
+        for (int position = 0; position < 64; position++) begin
+          int row;
+          int grid_column;
+          row = 16 * (address / 32) + 4 * macro + position / 16;
+          grid_column = 16 * (address % 32) + position % 16;
+          if (row < 510 && grid_column >= 1 && grid_column <= 510) begin
+            word[position] = sent[number][row][grid_column - 1];
+          end
+        end
+        write_macro_word(bank, macro, address, word);
+      end
+    end
+  endtask
+
   // The block read out is overwritten in its bank at the period start, so a copy is kept
   bit readout_copy [510][510];
 
@@ -126,7 +212,7 @@ module window_bench;
     if (number == period_number - 3) begin
       return readout_copy[row][column];
     end
-    return u_window.u_banks.block[bank_of[number]][row][column];
+    return bank_copy[bank_of[number]][row][column];
   endfunction
 
   // True syndrome of codeword r of set s from the banks' contents
@@ -155,11 +241,18 @@ module window_bench;
     return count;
   endfunction
 
-  // Every set in use must hold the true syndromes and a matching count
-  task automatic check_sets(string name);
+  // Row syndromes of a block (information and check columns apart), and what
+  // the build set's block has not sent yet
+  logic [30:0] information_value [MAX_BLOCKS][510];
+  logic [30:0] check_value [MAX_BLOCKS][510];
+  logic [30:0] withheld [510];
+
+  // Every set in use must hold the true syndromes and a matching count, the
+  // build set less the rows still held back, and the clear set must be zero
+  task automatic check_sets(string name, int roles);
     int rotation;
     rotation = int'(u_window.u_scheduler.rotation);
-    for (int role = 0; role < 3; role++) begin
+    for (int role = 0; role < roles; role++) begin
       int set;
       int memory;
       int mismatches;
@@ -173,12 +266,13 @@ module window_bench;
       nonzero = 0;
       for (int codeword = 0; codeword < 510; codeword++) begin
         logic [31:0] word;
+        logic [30:0] expected;
         word = memory_word(memory, codeword);
-        if (word[30:0] != true_syndrome(set, codeword)) begin
+        expected = true_syndrome(set, codeword) ^ (role == 2 ? withheld[codeword] : '0);
+        if (word[30:0] != expected) begin
           mismatches++;
           if (mismatches <= 3) begin
-            $display("  set %0d codeword %0d holds %h, true %h", set, codeword, word[30:0],
-                     true_syndrome(set, codeword));
+            $display("  set %0d codeword %0d holds %h, expected %h", set, codeword, word[30:0], expected);
           end
         end
         nonzero += int'(word[30:0] != '0);
@@ -187,25 +281,82 @@ module window_bench;
       check(nonzero == nonzero_count(memory), $sformatf("%s: set %0d nonzero count %0d, memory has %0d",
                                                         name, set, nonzero_count(memory), nonzero));
     end
-  endtask
-
-  // Row updates of the block being received
-  logic [39:0] row_queue [$];
-
-  task automatic queue_rows(int number);
-    for (int row = 0; row < 510; row++) begin
-      logic [30:0] value;
-      value = '0;
-      for (int column = 0; column < 510; column++) begin
-        if (sent[number][row][column]) begin
-          value = value ^ contribution[510 + column];
-        end
+    begin
+      int nonzero;
+      nonzero = 0;
+      for (int word = 0; word < 512; word++) begin
+        nonzero += int'(memory_word((rotation + 3) % 4, word) != '0);
       end
-      if (value != '0) begin
-        row_queue.push_back({9'(row), value});
-      end
+      check(nonzero == 0 && nonzero_count((rotation + 3) % 4) == 0, $sformatf("%s: clear set zeroed", name));
     end
   endtask
+
+  // Row updates timed as the stream sends them, 1020 a block: the information
+  // rows of a row strip every 76 cycles, and the check rows of four row strips in
+  // a burst every 305 cycles. The last row strip and the last burst (76 updates)
+  // are finished only at the end of the period. With late_rows set they are sent
+  // after the next period start, spread so that the last one is offered
+  // spill_last cycles after it, and otherwise before it. row_duty is the
+  // percentage of cycles that offer an update.
+  typedef struct {
+    int          earliest;
+    int          block;
+    bit          last;
+    logic [8:0]  index;
+    logic [30:0] value;
+  } row_update_t;
+
+  row_update_t row_queue [$];
+  bit late_rows = 1'b1;
+  int spill_last = 130;
+  int row_duty = 100;
+  int cycle = 0;
+
+  function automatic void row_values(int number);
+    for (int row = 0; row < 510; row++) begin
+      information_value[number][row] = '0;
+      check_value[number][row] = '0;
+      for (int column = 0; column < 510; column++) begin
+        if (sent[number][row][column] && column < 479) begin
+          information_value[number][row] ^= contribution[510 + column];
+        end
+        if (sent[number][row][column] && column >= 479) begin
+          check_value[number][row] ^= contribution[510 + column];
+        end
+      end
+    end
+  endfunction
+
+  // Updates of a block as the stream finishes them, from its period start, and
+  // the tail that the stream finishes only at the end of the period
+  function automatic void block_updates(int number, output row_update_t updates [$], output row_update_t tail [$]);
+    for (int strip = 0; strip < 32; strip++) begin
+      for (int row = 16 * strip; row < 16 * strip + 16 && row < 510; row++) begin
+        row_update_t update;
+        update = '{earliest: 76 * (strip + 1) - 7 + row % 16, block: number, last: 1'b0, index: 9'(row),
+                   value: information_value[number][row]};
+        if (strip == 31) begin
+          tail.push_back(update);
+        end else begin
+          updates.push_back(update);
+        end
+      end
+    end
+    for (int burst = 0; burst < 8; burst++) begin
+      for (int row = 64 * burst; row < 64 * burst + 64 && row < 510; row++) begin
+        row_update_t update;
+        update = '{earliest: 305 * (burst + 1) - 7 + row % 64, block: number, last: row == 509, index: 9'(row),
+                   value: check_value[number][row]};
+        if (burst == 7) begin
+          tail.push_back(update);
+        end else begin
+          updates.push_back(update);
+        end
+      end
+    end
+  endfunction
+
+  row_update_t tail_updates [$];
 
   always @(posedge clk) begin
     if (row_update_valid && row_update_ready) begin
@@ -214,34 +365,45 @@ module window_bench;
   end
 
   always @(negedge clk) begin
-    row_update_valid <= row_queue.size() != 0;
+    row_update_valid <= row_queue.size() != 0 && cycle >= row_queue[0].earliest
+                        && (row_duty == 100 || $urandom_range(99) < row_duty);
     if (row_queue.size() != 0) begin
-      row_update_index <= row_queue[0][39:31];
-      row_update_value <= row_queue[0][30:0];
+      row_update_index <= row_queue[0].index;
+      row_update_value <= row_queue[0].value;
+      row_update_last <= row_queue[0].last;
     end
   end
 
-  // Period starts: read-out check, then the new block goes into the in/out bank
+  // Period starts, seen at the falling edge so that every write of the ending
+  // period is in the macros: the sets are checked, the read-out block is checked,
+  // the new block goes into the in/out bank, and the rows are released.
   int readouts;
-  int missing_readout;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (period_start) begin
       int readout;
+      read_banks();
+      // After the last block only the out and in sets are in use, and after an
+      // abort none is checked
+      if (period_number >= 0 && period_number < block_count) begin
+        check_sets($sformatf("period %0d end", period_number), 3);
+      end else if (period_number == block_count && aborted_block < 0) begin
+        check_sets($sformatf("period %0d end", period_number), 2);
+      end
       period_number++;
       readout = period_number - 3;
       if (readout >= 0) begin
         for (int row = 0; row < 510; row++) begin
           for (int column = 0; column < 510; column++) begin
-            readout_copy[row][column] = readout < block_count ? u_window.u_banks.block[bank_of[readout]][row][column] : 1'b0;
+            readout_copy[row][column] = readout < block_count ? bank_copy[bank_of[readout]][row][column] : 1'b0;
           end
         end
       end
-      if (readout >= 0 && readout < block_count) begin
+      if (readout >= 0 && readout < block_count && readout != aborted_block) begin
         check(readout_enable, $sformatf("period %0d reads out block %0d", period_number, readout));
         check((readout_status & 4'(status_mask[readout])) == 4'(expected_status[readout]),
               $sformatf("block %0d status %b, expected %b", readout, readout_status, 4'(expected_status[readout])));
-        // The last block's columns are never decoded, so what it keeps is only reported
+        // A block whose columns are never decoded keeps errors, which are only reported
         if (expected_residual[readout] >= 0) begin
           check(block_errors(readout) == expected_residual[readout],
                 $sformatf("block %0d read out with %0d wrong bits, expected %0d", readout, block_errors(readout),
@@ -254,15 +416,52 @@ module window_bench;
       end else begin
         check(!readout_enable, $sformatf("period %0d has no block to read out", period_number));
       end
-      if (period_number < block_count) begin
-        bank_of[period_number] = int'(u_window.inout_bank);
-        for (int row = 0; row < 510; row++) begin
-          for (int column = 0; column < 510; column++) begin
-            u_window.u_banks.block[bank_of[period_number]][row][column] = sent[period_number][row][column];
-          end
-        end
-        queue_rows(period_number);
+
+      // the previous block's tail, then the new block's updates
+      for (int entry = 0; entry < tail_updates.size(); entry++) begin
+        row_update_t update;
+        update = tail_updates[entry];
+        update.earliest = cycle + spill_last * (entry + 1) / tail_updates.size();
+        withheld[update.index] ^= update.value;
+        row_queue.push_back(update);
       end
+      tail_updates.delete();
+      if (period_number < block_count) begin
+        row_update_t updates [$];
+        bank_of[period_number] = int'(u_window.inout_bank);
+        write_block(bank_of[period_number], period_number);
+        row_values(period_number);
+        block_updates(period_number, updates, tail_updates);
+        if (late_rows) begin
+          foreach (tail_updates[entry]) begin
+            withheld[tail_updates[entry].index] ^= tail_updates[entry].value;
+          end
+        end else begin
+          foreach (tail_updates[entry]) begin
+            tail_updates[entry].earliest = 2300 + entry;
+            updates.push_back(tail_updates[entry]);
+          end
+          tail_updates.delete();
+        end
+        updates.sort(entry) with (entry.earliest);
+        foreach (updates[entry]) begin
+          updates[entry].earliest += cycle;
+          row_queue.push_back(updates[entry]);
+        end
+      end
+    end
+  end
+
+  // An abort discards the rows of the block being received, as the stream does
+  always @(posedge clk) begin
+    if (block_abort) begin
+      for (int entry = row_queue.size() - 1; entry >= 0; entry--) begin
+        if (row_queue[entry].block == period_number) begin
+          withheld[row_queue[entry].index] ^= row_queue[entry].value;
+          row_queue.delete(entry);
+        end
+      end
+      tail_updates.delete();
     end
   end
 
@@ -273,6 +472,9 @@ module window_bench;
   int dropped_period [MAX_BLOCKS + 4];
   int corrected_period [MAX_BLOCKS + 4];
   int iteration_reports;
+  int four_iterations;
+  int fewer_iterations;
+  int fewest_iterations = 4;
   bit expect_four = 1'b1;
   int skid_overflows;
   int contribution_errors;
@@ -288,6 +490,11 @@ module window_bench;
       end
       if (iterations_valid) begin
         iteration_reports++;
+        four_iterations += int'(iterations_last == 4'd4);
+        fewer_iterations += int'(iterations_last != 4'd4);
+        if (int'(iterations_last) < fewest_iterations) begin
+          fewest_iterations = int'(iterations_last);
+        end
         check(!expect_four || iterations_last == 4'd4, $sformatf("period %0d completed %0d iterations", period_number,
                                                  iterations_last));
       end
@@ -321,10 +528,62 @@ module window_bench;
     steal_cycles_total += int'(|u_window.u_retire.steal_a_now || |u_window.u_retire.write_a_now);
   end
 
+  // Late rows: the last row update of a block taken after the period start, and
+  // the first issue read of the period, after which no update may write the in
+  // set. A period with a set to decode must not wait for rows for long.
+  int latest_row_cycle;
+  int first_issue_cycle;
+  int latest_first_issue;
+  int no_spill_issue;
+  int late_in_writes;
+  int stalled_periods;
+  int space_low_cycles;
+  int space_low_most;
+  int port_conflicts;
+  int clear_writes;
+
+  always @(posedge clk) begin
+    if (period_start) begin
+      first_issue_cycle = -1;
+      space_low_cycles = 0;
+    end
+    if (!u_window.flip_space && first_issue_cycle >= 0) begin
+      space_low_cycles++;
+      if (space_low_cycles > space_low_most) begin
+        space_low_most = space_low_cycles;
+      end
+    end
+    if (u_window.row_last_taken && u_window.row_spill && period_cycle_count > latest_row_cycle) begin
+      latest_row_cycle = period_cycle_count;
+    end
+    if (u_window.issue_fire && first_issue_cycle < 0) begin
+      first_issue_cycle = period_cycle_count;
+      if (first_issue_cycle > latest_first_issue) begin
+        latest_first_issue = first_issue_cycle;
+      end
+    end
+    if (u_window.build_b_enable && u_window.build_b_memory == u_window.in_memory && first_issue_cycle >= 0) begin
+      late_in_writes++;
+    end
+    if (period_cycle_count == 200 && first_issue_cycle < 0 && u_window.lane_enable != '0 && decode_enable) begin
+      stalled_periods++;
+      $display("period %0d has not issued 200 cycles after its start", period_number);
+    end
+
+    // the update unit and the retire stage never share a port, and nothing
+    // but the zeroing writes the clear set
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0] memory;
+      memory = lane == 0 ? u_window.out_memory : u_window.in_memory;
+      port_conflicts += int'(u_window.build_a_enable && u_window.build_a_memory == memory && u_window.set_a_enable[lane]);
+      port_conflicts += int'(u_window.build_b_enable && u_window.build_b_memory == memory && u_window.set_b_enable[lane]);
+    end
+    clear_writes += int'(u_window.build_b_enable && u_window.build_b_memory == u_window.out_memory - 2'd1);
+  end
+
   // Three-flip loop: issue read of in-set codeword 10 to the last crossing write
   int loop_issue = -1;
   int loop_last_write = -1;
-  int cycle = 0;
   bit loop_armed = 1'b0;
 
   always @(posedge clk) begin
@@ -378,9 +637,7 @@ module window_bench;
       block_start <= 1'b1;
       @(posedge clk);
       block_start <= 1'b0;
-      wait_cycles(PERIOD - 8 - 20);
-      check_sets($sformatf("%s period %0d end", name, number));
-      wait_cycles(27);
+      wait_cycles(PERIOD - 1);
     end
     // no further block: the flywheel starts the next period
     wait_cycles(300);
@@ -405,6 +662,11 @@ module window_bench;
       expected_status[number] = 0;
       status_mask[number] = 4'b1111;
     end
+    for (int row = 0; row < 510; row++) begin
+      withheld[row] = '0;
+    end
+    row_queue.delete();
+    tail_updates.delete();
     for (int p = 0; p < MAX_BLOCKS + 4; p++) begin
       dropped_period[p] = 0;
       corrected_period[p] = 0;
@@ -446,6 +708,7 @@ module window_bench;
     expected_status[4] = 4'b0100;
     expected_status[5] = 4'b0100;
 
+    late_rows = 1'b0;
     lock_and_wait_enable();
     loop_armed = 1'b0;
     fork
@@ -461,8 +724,13 @@ module window_bench;
     check(corrected_period[5] == 4, $sformatf("diagonal case commits %0d flips", corrected_period[5]));
     check(corrected_period[4] == 12, $sformatf("three-flip case commits %0d flips", corrected_period[4]));
     check(dropped_total == 1, $sformatf("directed run drops %0d results", dropped_total));
+    $display("directed run without late rows: first issue read at most %0d cycles after the period start",
+             latest_first_issue);
+    check(latest_row_cycle == 0, "no late rows in the directed run");
+    no_spill_issue = latest_first_issue;
 
-    // Random run at the design input BER after a new lock
+    // Random run at the design input BER after a new lock. The tail of each
+    // block is offered from the next period start on, as fast as it is taken.
     clear_blocks();
     block_count = 8;
     errors_sent = 0;
@@ -482,6 +750,11 @@ module window_bench;
     status_mask[block_count - 1] = 4'b1101;
     before_dropped = dropped_total;
     corrected_total = 0;
+    late_rows = 1'b1;
+    spill_last = 0;
+    latest_row_cycle = 0;
+    latest_first_issue = 0;
+    space_low_most = 0;
     lock_and_wait_enable();
     run_blocks("random");
     check(corrected_total == errors_sent - last_residual,
@@ -493,13 +766,85 @@ module window_bench;
     $display("fourth pass done at most %0d cycles after period start (issue stop %0d), %0d wait cycles, %0d A-port steals",
              latest_pass_cycle, rxfec_window_pkg::ISSUE_STOP, wait_cycles_total, steal_cycles_total);
     check(latest_pass_cycle < rxfec_window_pkg::ISSUE_STOP + 20, "every pass retires before the drain margin");
+    $display("random run: last row update taken up to %0d cycles after the period start, first issue read at %0d (%0d without late rows), flip_space low up to %0d cycles a period",
+             latest_row_cycle, latest_first_issue, no_spill_issue, space_low_most);
+    check(latest_row_cycle > 0 && latest_first_issue == latest_row_cycle + 4,
+          "random run: the first pass starts 4 cycles after the last row update");
+    check(latest_row_cycle <= 80, "random run: late rows go first, one a cycle");
+
+    // Late run at the design input BER. The last row update of every block comes
+    // 130 cycles after the next period start, while the column pass sends its
+    // updates. Block 7 is aborted 50 cycles into its period, while block 6's last
+    // rows still come into the in set. Blocks 5 and 6 are then decoded and read
+    // out in flush, and block 7 never is.
+    clear_blocks();
+    block_count = 8;
+    aborted_block = 7;
+    spill_last = 130;
+    latest_row_cycle = 0;
+    latest_first_issue = 0;
+    space_low_most = 0;
+    expect_four = 1'b0;
+    four_iterations = 0;
+    fewer_iterations = 0;
+    for (int number = 1; number < block_count; number++) begin
+      for (int row = 0; row < 510; row++) begin
+        for (int column = 0; column < 510; column++) begin
+          if ($urandom_range(0, 999_999) < 1000 && !(row == 509 && column >= 475 && column <= 478)) begin
+            sent[number][row][column] = 1'b1;
+          end
+        end
+      end
+      expected_status[number] = (number < aborted_block - 2) ? 4'b0001 : 4'b0101;
+    end
+    expected_status[0] = 4'b1000;
+    expected_residual[aborted_block - 1] = -1;
+    status_mask[aborted_block - 1] = 4'b1101;
+    lock_and_wait_enable();
+    period_number = -1;
+    readouts = 0;
+    for (int number = 0; number < block_count; number++) begin
+      block_start <= 1'b1;
+      @(posedge clk);
+      block_start <= 1'b0;
+      if (number < aborted_block) begin
+        wait_cycles(PERIOD - 1);
+      end
+    end
+    wait (period_number == aborted_block);
+    wait_cycles(50);
+    block_abort <= 1'b1;
+    @(posedge clk);
+    block_abort <= 1'b0;
+    wait_cycles(2);
+    check(flush, "abort: flush after the abort");
+    wait_cycles(8);
+    signal_lost <= 1'b1;
+    locked <= 1'b0;
+    wait (!flush);
+    wait_cycles(10);
+    check(readouts == block_count - 1, $sformatf("abort: %0d of %0d blocks read out", readouts, block_count - 1));
+    check(!window_enable && !zeroing, "abort: window idle after the flush");
+    signal_lost <= 1'b0;
+    aborted_block = -1;
+    $display("late run: last row update taken up to %0d cycles after the period start, first issue read at %0d, flip_space low up to %0d cycles a period, %0d periods with four passes and %0d with fewer",
+             latest_row_cycle, latest_first_issue, space_low_most, four_iterations, fewer_iterations);
+    check(latest_row_cycle >= spill_last && latest_first_issue == latest_row_cycle + 4,
+          "late run: the first pass starts 4 cycles after the last row update");
+
     // Stress run at four times the design BER: the retire stage waits and steals
     // often, and the sets must still hold the true syndromes at every period end
     clear_blocks();
     block_count = 6;
-    expect_four = 1'b0;
     wait_cycles_total = 0;
     steal_cycles_total = 0;
+    four_iterations = 0;
+    fewer_iterations = 0;
+    fewest_iterations = 4;
+    latest_row_cycle = 0;
+    latest_first_issue = 0;
+    space_low_most = 0;
+    row_duty = 50;
     for (int number = 1; number < block_count; number++) begin
       for (int row = 0; row < 510; row++) begin
         for (int column = 0; column < 510; column++) begin
@@ -518,13 +863,22 @@ module window_bench;
     expected_status[block_count - 1] = 4'b0100;
     lock_and_wait_enable();
     run_blocks("stress");
-    $display("stress run: %0d wait cycles, %0d A-port steals", wait_cycles_total, steal_cycles_total);
+    $display("stress run: %0d wait cycles, %0d A-port steals, %0d periods with four passes and %0d with fewer (at least %0d)",
+             wait_cycles_total, steal_cycles_total, four_iterations, fewer_iterations, fewest_iterations);
+    $display("stress run: last row update taken up to %0d cycles after the period start, first issue read at %0d, flip_space low up to %0d cycles a period",
+             latest_row_cycle, latest_first_issue, space_low_most);
+    check(latest_first_issue == latest_row_cycle + 4, "stress run: the first pass starts 4 cycles after the last row update");
     check(wait_cycles_total > 100 && steal_cycles_total > 100, "stress run exercises waits and steals");
 
     check(iteration_reports > 0, $sformatf("%0d iteration reports", iteration_reports));
     check(skid_overflows == 0, $sformatf("%0d skid overflows", skid_overflows));
     check(contribution_errors == 0, $sformatf("%0d stepped contributions wrong", contribution_errors));
-    check(u_window.u_banks.errors == 0, "no flip on padding");
+    check(padding_errors == 0, "no flip on padding");
+    check(late_in_writes == 0, $sformatf("%0d update writes into the in set after its first issue read", late_in_writes));
+    check(stalled_periods == 0, $sformatf("%0d periods waiting for rows 200 cycles after their start", stalled_periods));
+    check(port_conflicts == 0, $sformatf("%0d cycles with the update unit and the retire stage on one port",
+                                         port_conflicts));
+    check(clear_writes == 0, $sformatf("%0d updates into the clear set", clear_writes));
     check(u_window.u_syndrome_ram0.u_sram.u_macro.errors + u_window.u_syndrome_ram1.u_sram.u_macro.errors
           + u_window.u_syndrome_ram2.u_sram.u_macro.errors + u_window.u_syndrome_ram3.u_sram.u_macro.errors == 0,
           "no double writes and macro pins tied as required");

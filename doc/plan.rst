@@ -76,7 +76,80 @@ n is at most 2, and a failure when n is 3 (four errors detected). A failure
 flips nothing.
 
 The reference model finds the roots by trying all 1019 locations. The hardware
-solves the locator algebraically (see Decoder pipeline).
+solves the locator algebraically.
+
+Decoder pipeline
+----------------
+
+Each decoder (``rxfec_decoder``) takes one syndrome a cycle and gives its
+result four cycles later (``DECODER_LATENCY`` in ``rxfec_pkg``). It never
+stalls. Only the valid bits are reset, and the data registers run free.
+
+We solve the locator algebraically. With D = S1^3 + S3 and E = S1^5 + S5, the
+reciprocal locator z^3 + S1 z^2 + sigma2 z + sigma3 has the error locations as
+its roots. Substituting z = y + S1 gives y^3 + (E/D) y + D = 0, and scaling
+y = s w with s^2 = E/D gives w^3 + w + c = 0 with c^2 = D^5 / E^3. A root
+table indexed by log c holds the roots w, and the locations are
+z = S1 + s w. When E is zero the cubic is y^3 = D, so s is a cube root of D
+and w runs over the cube roots of unity.
+
+The two-error case needs no path of its own. When sigma3 is zero the cubic
+has the root z = 0, which is not a location, so the locator has degree 2
+exactly when one of the three roots is zero. The decoder therefore asks for
+three distinct roots and keeps the nonzero ones. D = 0 leaves a single error
+at S1 (or none when S1 = 0), which is accepted only with E = 0.
+
+Logarithms are never looked up in a 1024-entry table. An exponent L is carried
+as L mod 31 and L mod 33, and ``rxfec_gf_log`` finds both residues over the
+subfield GF(2^5). For x = a + b beta with a and b in the subfield, the norm
+x^33 = a^2 + ab + lambda b^2 lies in the subfield and gives L mod 31, and the
+ratio a / b gives L mod 33. Halving an exponent is a multiplication by 16 mod
+31 and by 17 mod 33. For example a single error at index j = 0 has
+X = alpha^1018, with residues 26 and 28, and the index is 1018 - L = 0.
+
+=====  ================================================  ============
+Stage  Computes                                          Worst delay
+=====  ================================================  ============
+1      S1^3, S1^5, D, E and the residues of log D and    3.3 ns
+       log E
+2      log s and log c in residues, s from two power     4.9 ns
+       tables, two roots w0 and w1 from the root table
+       (1 and alpha^341 when E = 0)
+3      z = S1 + s w for w0, w1 and w0 + w1, and the      6.4 ns
+       residues of the three logs
+4      indices j = 1018 - log z, range check, sorting,   5.1 ns
+       parity bit rule and the result registers
+=====  ================================================  ============
+
+The delays are data arrival times from yosys and abc with buffering, timed by
+OpenSTA at the slow corner (1.08 V, 125 C) with a 5% derate and no wires,
+against 9.5 ns available after the 0.3 ns uncertainty and the setup time.
+Stage 1 includes 0.45 ns for the syndrome capture flip-flop ahead of it.
+Without buffering (the synthesis flow's mapping) stage 2 shows 8.3 ns, most of
+it one unbuffered net that fans out into the root table, which placement
+repairs. One decoder is about 6,600 cells, 250 of them flip-flops, and each
+log unit is about 400.
+
+The result fails when the cubic has no three distinct roots (an empty root
+table entry, or log D not a multiple of 3 when E = 0), when a location lies at
+a degree of 1019 to 1022, or when three located errors disagree with P.
+
+All tables are built at elaboration by constant functions in ``rxfec_pkg``:
+
+===========================  =======  =====  =====================================
+Table                        Entries  Bits   Index
+===========================  =======  =====  =====================================
+cubic roots {w1, w0}         2048     20     {log c mod 33, log c mod 31}
+subfield log                 32       5      norm, in subfield coordinates
+subfield inverse             32       5      b, in subfield coordinates
+ratio log                    32       6      a / b, in subfield coordinates
+powers of alpha              31, 33   10     exponent mod 31, mod 33
+index addends                31, 33   10     log z mod 31, mod 33
+residue factors, cube root   31, 33   5, 6   residue, ten tables
+===========================  =======  =====  =====================================
+
+Only 170 of the 2048 root table entries are nonzero. The three subfield tables
+are repeated in each of the five log units.
 
 Staircase
 ---------
@@ -317,6 +390,69 @@ lock, is a loss of signal. A core clock timer of 2,438 cycles then takes over
 the period boundaries. The incomplete block is discarded, the complete blocks
 in the window are decoded and read out with the flush bit set in their frame
 status, and the decoders then stop. The next lock starts with an empty window.
+
+Design input BER
+================
+
+We find the design input BER with the reference model. Random errors are put
+on the scrambled line bits of a stream of encoded blocks, the receiver locks in
+mid-stream, so the second block of the stream is the first block after lock,
+and we count the blocks that are read out with any wrong bit. The measured
+blocks are the 20 blocks after the window has filled (blocks 3 to 22 after
+lock), for each of the seeds 1, 2 and 3. The run goes through the whole path:
+framing, scrambler, gearbox, and the window with four iterations a period and
+12 steps from a decoder's read to its commit. We ran every 2.5e-4 from 1e-3 to
+5e-3, and the table shows a selection.
+
+==========  ==============  ========  ===========  ===========  ===========
+Input BER   Blocks with     Wrong     Fresh set    Newest bank  Older bank
+            errors (of 60)  bits      corrected    flips a      flips a
+                                      in           period,      period,
+                                      iteration 1  mean / max   mean / max
+==========  ==============  ========  ===========  ===========  ===========
+1.00e-3     0               0         99%          258 / 310    5 / 24
+1.25e-3     1               3         99%          321 / 377    9 / 37
+1.50e-3     2               4         98%          377 / 423    19 / 54
+2.00e-3     6               9         95%          478 / 539    51 / 82
+2.50e-3     25              47        91%          565 / 638    108 / 196
+3.00e-3     48              193       86%          626 / 684    200 / 406
+3.50e-3     58              1,019     78%          650 / 723    356 / 754
+4.00e-3     60              7,822     64%          570 / 707    621 / 796
+4.50e-3     60              38,181    45%          339 / 431    661 / 860
+5.00e-3     60              59,679    34%          241 / 295    538 / 652
+==========  ==============  ========  ===========  ===========  ===========
+
+"Fresh set corrected in iteration 1" is the share of the in set's nonzero
+codewords, in the set's first period, whose result commits in the first
+iteration. The newest bank holds block i and the older bank block i-1.
+
+The design input BER is 1.0e-3, the highest BER at which every measured block
+is clean. This is well below the 3e-3 to 4.5e-3 that the architecture expected.
+At 1.0e-3, 99% of a fresh set corrects in iteration 1, the newest bank takes
+258 flips a period on average (310 at most), the older bank 5 (24 at most), and
+iteration 1 commits at most 311 flips. Because the correction path must keep up
+at any BER, note that the load peaks near 4e-3 at about 1,190 flips a period
+over both banks on average and up to 866 flips in iteration 1 alone.
+
+Two things limit the window. First, the columns of block i-1 are decoded only
+while their set is the in set, in one period of four iterations, before the
+block is frozen for read-out. Above about 2e-3 a block often keeps errors whose
+row and column codewords both still hold four or more errors at that point.
+Second, below that an error floor is left by miscorrections. A column codeword
+with five or more errors miscorrects into a clean row, the row decoder repairs
+the bit, and the column decoder repeats the miscorrection in the next
+iteration. Because both decoders walk their sets in lockstep, the one with the
+higher index acts last, and when that is the column codeword the wrong bit is
+read out. A longer run of 200 blocks (seeds 4 to 13) found 2 blocks with one
+wrong bit at 7.5e-4 and 4 blocks at 1.0e-3, all of them such miscorrections.
+The 1.0e-3 figure is therefore the edge of the workload we ran, and blocks
+with isolated wrong bits remain possible below it.
+
+With the reject rule of the first ECO (a result is dropped when one of its
+flips lands in a codeword decided with a zero syndrome) the floor gets worse,
+not better: 3 of 60 blocks keep errors at 1.0e-3. When the miscorrecting column
+codeword commits first, it is itself decided with a zero syndrome, and the row
+decoder's repair is the result that is rejected.
 
 Clocks and resets
 =================

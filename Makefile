@@ -18,7 +18,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl
 FLOW_LIB := flow/lib/common.tcl
 
-.PHONY: all synth floorplan pdn place feed-points early fpcheck ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place feed-points early fpcheck ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,9 +71,6 @@ fpcheck: $(BUILD_DIR)/4_place.odb
 
 # The part of CI that runs the flow through global placement
 ci-flow: place fpcheck early
-
-# Landing checks
-ci: ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

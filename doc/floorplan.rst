@@ -54,9 +54,14 @@ Core at 46%, same height    1860 um wide 3600 um wide
 ==========================  ===========  =================
 
 The last row comes from a trial placement with a 3600.00 x 2782.08 um core,
-which reached 45.6% after scan replacement, tie cells and repair. Either
-the RTL shrinks toward the estimate or the arrangement and outline change
-before the outline is frozen.
+which reached 45.6% after scan replacement, tie cells and repair. The flow
+now uses that core, keeping the height of the macro stack and widening both
+margins, so the cells are placed at the starting utilization. The die is
+3620.16 x 2804.76 um. This outline is landscape at about 1.3:1, not the 3:2
+portrait of the requirements, and it stays open: either the RTL shrinks
+toward the estimate, which brings back the portrait outline above, or the
+strips are rearranged for a portrait core of about 2.58 x 3.87 mm before
+the outline is frozen.
 
 Strips and channels
 ===================

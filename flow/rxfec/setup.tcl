@@ -45,7 +45,7 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan, derived in the floorplan document
 set site CoreSite
-set core_width 1860.48
+set core_width 3600.00
 set core_height 2782.08
 set core_offset_x 10.08
 set core_offset_y 11.34

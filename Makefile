@@ -85,6 +85,7 @@ design-ber:
 	$(PYTHON) -m model --design-ber --jobs 3 --report build/model/design_ber.txt
 
 decoder-test:
+	@mkdir -p build/decoder
 	verilator --binary --timing -j 4 --top-module rxfec_decoder_tb -Mdir build/decoder/obj -o rxfec_decoder_tb \
 	  rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_gf_log.sv rtl/rxfec_decoder.sv tests/decoder/rxfec_decoder_tb.sv
 	build/decoder/obj/rxfec_decoder_tb | tee build/decoder/run.log

@@ -47,11 +47,16 @@ module rxfec (
 );
 
   // The window starts a period PERIOD_DELAY cycles after block_start, and the
-  // stream units time the block start and the emission from it.
+  // block input times the block start from it.
   localparam int PERIOD_DELAY = rxfec_window_pkg::PERIOD_START_DELAY;
   localparam int START_WORDS_EARLY = rxfec_stream_pkg::start_words_early(PERIOD_DELAY);
   localparam int START_DELAY = rxfec_stream_pkg::start_delay(PERIOD_DELAY);
-  localparam int EMIT_DELAY = rxfec_stream_pkg::emit_delay(PERIOD_DELAY);
+
+  // The read-out of a block starts READOUT_WORDS words before the end of the
+  // incoming one, one cycle after that word, and its word 0 leaves READ_LEAD
+  // cycles later. 16 words put the latency about 50 ns under the limit.
+  localparam int READOUT_WORDS = 16;
+  localparam int EMIT_DELAY = 1 + rxfec_stream_pkg::READ_LEAD;
 
   logic         core_reset_n;
   logic         axi_reset_n;
@@ -74,6 +79,7 @@ module rxfec (
   logic         block_start;
   logic         block_abort;
   logic         period_start;
+  logic         readout_early;
   logic         flush;
   logic         readout_enable;
   logic [3:0]   readout_status;
@@ -84,6 +90,8 @@ module rxfec (
   logic [255:0] inout_write_data;
   logic [255:0] inout_write_mask;
   logic [255:0] inout_read_data;
+  logic [3:0]   ahead_enable;
+  logic [39:0]  ahead_address;
 
   logic         row_update_valid;
   logic         row_update_ready;
@@ -202,7 +210,9 @@ module rxfec (
   );
 
   // window: banks, syndrome memories and decoders
-  rxfec_window u_window (
+  rxfec_window #(
+    .READOUT_WORDS (READOUT_WORDS)
+  ) u_window (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
     .test_enable       (test_enable),
@@ -215,6 +225,7 @@ module rxfec (
     .block_start       (block_start),
     .block_abort       (block_abort),
     .period_start      (period_start),
+    .readout_early     (readout_early),
     .flush             (flush),
     .readout_enable    (readout_enable),
     .readout_status    (readout_status),
@@ -224,6 +235,8 @@ module rxfec (
     .inout_write_data  (inout_write_data),
     .inout_write_mask  (inout_write_mask),
     .inout_read_data   (inout_read_data),
+    .ahead_enable      (ahead_enable),
+    .ahead_address     (ahead_address),
     .row_update_valid  (row_update_valid),
     .row_update_ready  (row_update_ready),
     .row_update_index  (row_update_index),
@@ -237,7 +250,8 @@ module rxfec (
   );
 
   rxfec_output #(
-    .EMIT_DELAY (EMIT_DELAY)
+    .EMIT_DELAY    (EMIT_DELAY),
+    .READOUT_WORDS (READOUT_WORDS)
   ) u_output (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
@@ -245,6 +259,8 @@ module rxfec (
     .block_start         (block_start),
     .block_abort         (block_abort),
     .word_event          (word_event),
+    .word_position       (stream_word),
+    .word_frame_a        (stream_frame_a),
     .tile_valid          (tile_valid),
     .tile_block          (tile_block),
     .tile_check          (tile_check),
@@ -258,6 +274,7 @@ module rxfec (
     .overhead_index      (overhead_index),
     .overhead_data       (overhead_data),
     .period_start        (period_start),
+    .readout_early       (readout_early),
     .flush               (flush),
     .readout_enable      (readout_enable),
     .readout_status      (readout_status),
@@ -267,6 +284,8 @@ module rxfec (
     .inout_write_data    (inout_write_data),
     .inout_write_mask    (inout_write_mask),
     .inout_read_data     (inout_read_data),
+    .ahead_enable        (ahead_enable),
+    .ahead_address       (ahead_address),
     .out_data            (out_data),
     .out_valid           (out_valid),
     .out_frame_start     (out_frame_start),

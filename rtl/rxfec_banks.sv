@@ -4,8 +4,10 @@
 // after it in rotation order holds the older block and the one before it the
 // newest. Every bank picks the request channel of its role, and read data come
 // back through a select per role that follows the role of two cycles earlier,
-// when the read was made. The write-back and the column pass run on a root
-// clock gate that is open only while they have work.
+// when the read was made. The read-ahead port of the stream reads the bank that
+// was older at the last readout_early, which is final by then and becomes the
+// in/out bank at the next period_start. The write-back and the column pass run
+// on a root clock gate that is open only while they have work.
 module rxfec_banks
   import rxfec_bank_pkg::*;
 (
@@ -13,6 +15,7 @@ module rxfec_banks
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         period_start,
+  input  logic         readout_early,
   input  logic [1:0]   inout_bank,
   input  logic         pass_enable,
   input  logic [3:0]   inout_enable,
@@ -21,6 +24,8 @@ module rxfec_banks
   input  logic [255:0] inout_write_data,
   input  logic [255:0] inout_write_mask,
   output logic [255:0] inout_read_data,
+  input  logic [3:0]   ahead_enable,
+  input  logic [39:0]  ahead_address,
   input  logic [5:0]   flip_valid,
   input  logic [5:0]   flip_older,
   input  logic [59:0]  flip_address,
@@ -37,6 +42,16 @@ module rxfec_banks
 
   // Roles
   logic [2:0][1:0] role;
+  logic [2:0][1:0] port_role;
+  logic [2:0][3:0] bank_inout_enable;
+  logic [2:0][3:0] bank_inout_write;
+  logic [2:0][39:0] bank_inout_address;
+  logic [2:0]      ahead_select;
+  logic            ahead_active;
+  logic [1:0]      ahead_bank;
+  logic [1:0]      read_bank;
+  logic [1:0]      read_bank_delayed;
+  logic [1:0]      capture_read_bank;
   logic [1:0]      inout_bank_delayed;
   logic [1:0]      capture_inout_bank;
   logic [2:0]      inout_select;
@@ -47,9 +62,29 @@ module rxfec_banks
     return 2'((bank + 3 - int'(first)) % 3);
   endfunction
 
+  // Read-ahead bank. The stream's port registers lag its readout_early by one
+  // cycle, so the bank taken here is valid for its first read-ahead access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_bank <= '0;
+    end else if (readout_early) begin
+      ahead_bank <= inout_bank == 2'd2 ? 2'd0 : inout_bank + 2'd1;
+    end
+  end
+
+  assign ahead_active = ahead_enable != '0;
+  assign read_bank = ahead_active ? ahead_bank : inout_bank;
+
+  // A bank read ahead takes that port in place of its own role's channel, so
+  // the write-back must be idle while it is still the older bank.
   for (genvar bank = 0; bank < 3; bank++) begin : g_role
     assign role[bank] = role_of(bank, inout_bank);
-    assign inout_select[bank] = capture_inout_bank == 2'(bank);
+    assign ahead_select[bank] = ahead_active && ahead_bank == 2'(bank);
+    assign port_role[bank] = ahead_select[bank] ? ROLE_INOUT : role[bank];
+    assign bank_inout_enable[bank] = ahead_select[bank] ? ahead_enable : inout_enable;
+    assign bank_inout_write[bank] = ahead_select[bank] ? 4'd0 : inout_write;
+    assign bank_inout_address[bank] = ahead_select[bank] ? ahead_address : inout_address;
+    assign inout_select[bank] = capture_read_bank == 2'(bank);
     assign newest_select[bank] = role_of(bank, capture_inout_bank) == ROLE_NEWEST;
   end
 
@@ -58,11 +93,21 @@ module rxfec_banks
     if (!rst_n) begin
       inout_bank_delayed <= '0;
       capture_inout_bank <= '0;
+      read_bank_delayed <= '0;
+      capture_read_bank <= '0;
     end else begin
       inout_bank_delayed <= inout_bank;
       capture_inout_bank <= inout_bank_delayed;
+      read_bank_delayed <= read_bank;
+      capture_read_bank <= read_bank_delayed;
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ahead_active && role_of(int'(ahead_bank), inout_bank) == ROLE_OLDER |-> writeback_idle)
+    else $error("write-back busy while the older bank is read ahead");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Control clock
   logic control_clk;
@@ -171,10 +216,10 @@ module rxfec_banks
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
-    .role              (role[0]),
-    .inout_enable      (inout_enable),
-    .inout_write       (inout_write),
-    .inout_address     (inout_address),
+    .role              (port_role[0]),
+    .inout_enable      (bank_inout_enable[0]),
+    .inout_write       (bank_inout_write[0]),
+    .inout_address     (bank_inout_address[0]),
     .inout_write_data  (inout_write_data),
     .inout_write_mask  (inout_write_mask),
     .newest_enable     (newest_enable),
@@ -192,10 +237,10 @@ module rxfec_banks
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
-    .role              (role[1]),
-    .inout_enable      (inout_enable),
-    .inout_write       (inout_write),
-    .inout_address     (inout_address),
+    .role              (port_role[1]),
+    .inout_enable      (bank_inout_enable[1]),
+    .inout_write       (bank_inout_write[1]),
+    .inout_address     (bank_inout_address[1]),
     .inout_write_data  (inout_write_data),
     .inout_write_mask  (inout_write_mask),
     .newest_enable     (newest_enable),
@@ -213,10 +258,10 @@ module rxfec_banks
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
-    .role              (role[2]),
-    .inout_enable      (inout_enable),
-    .inout_write       (inout_write),
-    .inout_address     (inout_address),
+    .role              (port_role[2]),
+    .inout_enable      (bank_inout_enable[2]),
+    .inout_write       (bank_inout_write[2]),
+    .inout_address     (bank_inout_address[2]),
     .inout_write_data  (inout_write_data),
     .inout_write_mask  (inout_write_mask),
     .newest_enable     (newest_enable),

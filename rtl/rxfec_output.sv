@@ -1,16 +1,17 @@
 // Read-out of the in/out bank and the corrected frame stream.
-// From each period_start the read engine reads the block in the in/out bank half
-// tile by half tile in sequence order, and the outgoing overhead words piece by
-// piece, into small queues that feed two reverse gearboxes. In the same bank it
-// writes the incoming block's half tiles and overhead pieces, each only after the
-// read of the same place. The emitter sends one word for every word of the
-// incoming block, a fixed EMIT_DELAY cycles after it arrived, so the latency is
-// constant. Without an incoming block (after a loss of signal) a pacer sends the
-// nominal 2040 words per 2438 cycles instead.
+// The read engine starts READOUT_WORDS words before the end of the incoming block
+// (readout_early), while the banks send its reads to the bank that becomes in/out
+// at the next period_start. It reads the outgoing block half tile by half tile and
+// the overhead piece by piece into small queues that feed two reverse gearboxes,
+// and writes the incoming block's half tiles and overhead pieces, each only after
+// the read of the same place. The emitter sends one word for every incoming word,
+// EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
+// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead.
 module rxfec_output
   import rxfec_stream_pkg::*;
 #(
-  parameter int EMIT_DELAY = 13,
+  parameter int EMIT_DELAY = 8,
+  parameter int READOUT_WORDS = 16,
   parameter int INFORMATION_SLOTS = 8,
   parameter int CHECK_SLOTS = 8,
   parameter int WRITE_SLOTS = 14
@@ -21,6 +22,8 @@ module rxfec_output
   input  logic         block_start,
   input  logic         block_abort,
   input  logic         word_event,
+  input  logic [9:0]   word_position,
+  input  logic         word_frame_a,
   input  logic         tile_valid,
   input  logic         tile_block,
   input  logic         tile_check,
@@ -34,6 +37,7 @@ module rxfec_output
   input  logic [2:0]   overhead_index,
   input  logic [127:0] overhead_data,
   input  logic         period_start,
+  output logic         readout_early,
   input  logic         flush,
   input  logic         readout_enable,
   input  logic [3:0]   readout_status,
@@ -43,6 +47,8 @@ module rxfec_output
   output logic [255:0] inout_write_data,
   output logic [255:0] inout_write_mask,
   input  logic [255:0] inout_read_data,
+  output logic [3:0]   ahead_enable,
+  output logic [39:0]  ahead_address,
   output logic [127:0] out_data,
   output logic         out_valid,
   output logic         out_frame_start,
@@ -104,25 +110,45 @@ module rxfec_output
   // periods
 
   logic         reading;
+  logic         read_ahead;
+  logic         read_start;
+  logic         readout_mark;
   logic         writing;
   logic         write_parity;
   logic         started_parity;
   logic         start_pending;
 
+  // word 2040 - READOUT_WORDS of the incoming block
+  assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
+
+  // Reads start early when the block came in to its read-out word, and at
+  // period_start otherwise (timer periods after a loss of signal).
+  assign read_start = readout_early || (period_start && !read_ahead);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      readout_early <= 1'b0;
+      read_ahead <= 1'b0;
       reading <= 1'b0;
       writing <= 1'b0;
       write_parity <= 1'b0;
       started_parity <= 1'b0;
       start_pending <= 1'b0;
     end else begin
+      readout_early <= readout_mark;
+      if (readout_early) begin
+        read_ahead <= 1'b1;
+      end else if (period_start) begin
+        read_ahead <= 1'b0;
+      end
+      if (read_start) begin
+        reading <= readout_enable;
+      end
       if (block_start) begin
         started_parity <= !started_parity;
         start_pending <= 1'b1;
       end
       if (period_start) begin
-        reading <= readout_enable;
         // the block that started since the last period is written in this one
         writing <= start_pending && !flush;
         write_parity <= started_parity;
@@ -176,10 +202,12 @@ module rxfec_output
   end
 
   assign write_next = write_queue[write_head];
-  // a half tile is written after the read of the same half tile
+  // A half tile is written after the read of the same half tile. While reads run
+  // ahead, the last writes of the period go to a bank that is fully read.
   assign write_allowed = write_count != '0 && writing && write_next.block == write_parity
-                         && (!reading || (write_next.check ? {3'd0, check_issued} > write_next.index
-                                                           : information_issued > write_next.index));
+                         && (read_ahead || !reading
+                             || (write_next.check ? {3'd0, check_issued} > write_next.index
+                                                  : information_issued > write_next.index));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,7 +254,7 @@ module rxfec_output
 
   // an overhead piece is written after the read of the outgoing piece
   assign incoming_allowed = incoming_valid && writing && incoming_block == write_parity
-                            && (!reading || pieces_issued > {1'b0, incoming_word, incoming_piece});
+                            && (read_ahead || !reading || pieces_issued > {1'b0, incoming_word, incoming_piece});
 
   // --------------------------------------------------------------------------
   // read engine
@@ -267,6 +295,11 @@ module rxfec_output
   logic         piece_write;
   logic [9:0]   information_address;
   logic [9:0]   check_address;
+  logic         separate;
+
+  // While the reads run ahead they go to another bank on a port of their own,
+  // so the last writes of the period never wait for them.
+  assign separate = read_ahead || readout_early;
 
   // The next half of a sequence can be read on its own pair, and an even half
   // together with the odd half after it.
@@ -292,10 +325,10 @@ module rxfec_output
   // then reads ahead into free slots, then the later overhead words.
   assign piece_needed = pieces_more && (pieces_issued[1:0] != 2'd0 || !outgoing_busy);
   assign piece_first = pieces_issued < 6'd4;
-  // The first piece of overhead word 0 is read in the period_start cycle itself,
+  // The first piece of overhead word 0 is read in the read_start cycle itself,
   // because word 0 leaves first and its four pieces share one macro.
-  assign piece_start = period_start && readout_enable;
-  assign write_waiting = write_count != '0 && writing && write_next.block == write_parity && reading;
+  assign piece_start = read_start && readout_enable;
+  assign write_waiting = write_count != '0 && writing && write_next.block == write_parity && reading && !read_ahead;
   assign information_urgent = information_low
                               || (write_waiting && !write_next.check && information_issued <= write_next.index);
   assign check_urgent = check_low
@@ -316,7 +349,7 @@ module rxfec_output
       read_information_a = 1'b1;
     end else if (check_even && check_urgent) begin
       read_check_a = 1'b1;
-    end else if (write_allowed && !write_next.half) begin
+    end else if (write_allowed && !write_next.half && !separate) begin
       write_a = 1'b1;
     end else if (information_even) begin
       read_information_a = 1'b1;
@@ -335,7 +368,7 @@ module rxfec_output
       read_information_b = 1'b1;
     end else if (check_urgent && (read_check_a ? check_pair : check_odd)) begin
       read_check_b = 1'b1;
-    end else if (write_allowed && write_next.half) begin
+    end else if (write_allowed && write_next.half && !separate) begin
       write_b = 1'b1;
     end else if (read_information_a ? information_pair : information_odd) begin
       read_information_b = 1'b1;
@@ -343,8 +376,14 @@ module rxfec_output
       read_check_b = 1'b1;
     end else if (piece_needed) begin
       read_piece = 1'b1;
-    end else if (incoming_allowed) begin
+    end else if (incoming_allowed && !separate) begin
       piece_write = 1'b1;
+    end
+
+    if (separate) begin
+      write_a = write_allowed && !write_next.half;
+      write_b = write_allowed && write_next.half;
+      piece_write = incoming_allowed && !(write_allowed && write_next.half);
     end
   end
 
@@ -364,24 +403,35 @@ module rxfec_output
   logic         port_protect;
   logic [9:0]   port_address_a;
   logic [9:0]   port_address_b;
+  logic         ahead_a;
+  logic         ahead_b;
+  logic         ahead_piece;
+  logic [9:0]   ahead_address_a;
+  logic [9:0]   ahead_address_b;
   read_tag_t    tag_a [3];
   read_tag_t    tag_b [3];
   logic [9:0]   address_a;
   logic [9:0]   address_b;
+  logic [9:0]   read_address_a;
+  logic [9:0]   read_address_b;
 
   // an odd half read with the even half before it shares its tile address
   always_comb begin
-    address_a = write_a ? write_next.address : read_check_a ? check_address : information_address;
+    read_address_a = read_check_a ? check_address : information_address;
+    if (read_piece) begin
+      read_address_b = OVERHEAD_ADDRESS + (piece_start ? 10'd0 : {4'd0, pieces_issued});
+    end else if (read_check_b) begin
+      read_address_b = check_address;
+    end else begin
+      read_address_b = information_address;
+    end
+    address_a = write_a ? write_next.address : read_address_a;
     if (write_b) begin
       address_b = write_next.address;
     end else if (piece_write) begin
       address_b = OVERHEAD_ADDRESS + {5'd0, incoming_word, incoming_piece};
-    end else if (read_piece) begin
-      address_b = OVERHEAD_ADDRESS + (piece_start ? 10'd0 : {4'd0, pieces_issued});
-    end else if (read_check_b) begin
-      address_b = check_address;
     end else begin
-      address_b = information_address;
+      address_b = read_address_b;
     end
   end
 
@@ -392,18 +442,26 @@ module rxfec_output
       port_write_a <= 1'b0;
       port_write_b <= 1'b0;
       port_piece <= 1'b0;
+      ahead_a <= 1'b0;
+      ahead_b <= 1'b0;
+      ahead_piece <= 1'b0;
     end else begin
-      port_a <= write_a || read_information_a || read_check_a;
-      port_b <= write_b || piece_write || read_piece || read_information_b || read_check_b;
+      port_a <= write_a || (!separate && (read_information_a || read_check_a));
+      port_b <= write_b || piece_write || (!separate && (read_piece || read_information_b || read_check_b));
       port_write_a <= write_a;
       port_write_b <= write_b || piece_write;
-      port_piece <= read_piece || piece_write;
+      port_piece <= piece_write || (!separate && read_piece);
+      ahead_a <= separate && (read_information_a || read_check_a);
+      ahead_b <= separate && (read_piece || read_information_b || read_check_b);
+      ahead_piece <= separate && read_piece;
     end
   end
 
   always_ff @(posedge clk) begin
     port_address_a <= address_a;
     port_address_b <= address_b;
+    ahead_address_a <= read_address_a;
+    ahead_address_b <= read_address_b;
     port_protect <= write_b && write_next.protect;
     if (write_a) begin
       inout_write_data[127:0] <= write_next.data;
@@ -418,6 +476,8 @@ module rxfec_output
   assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
   assign inout_write = {port_write_b, port_write_b && !port_piece, port_write_a, port_write_a};
   assign inout_address = {port_address_b, port_address_b, port_address_a, port_address_a};
+  assign ahead_enable = {ahead_b, ahead_b && !ahead_piece, ahead_a, ahead_a};
+  assign ahead_address = {ahead_address_b, ahead_address_b, ahead_address_a, ahead_address_a};
   // rows 510 and 511 of row strip 31 hold the overhead, so a tile write leaves them
   assign inout_write_mask = {port_piece || !port_protect ? 32'hFFFF_FFFF : 32'h0,
                              {96{!port_piece}}, {128{1'b1}}};
@@ -549,7 +609,7 @@ module rxfec_output
       outgoing_busy <= 1'b0;
       outgoing_filled <= '0;
     end else begin
-      if (period_start) begin
+      if (read_start) begin
         information_issued <= '0;
         check_issued <= '0;
         pieces_issued <= 6'(piece_start);
@@ -677,7 +737,9 @@ module rxfec_output
   // emitter
 
   logic [EMIT_DELAY-1:0] word_delay;
+  logic [EMIT_DELAY-1:0] mark_delay;
   logic         input_trigger;
+  logic         input_start;
   logic [12:0]  pacer;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
@@ -700,12 +762,15 @@ module rxfec_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_delay <= '0;
+      mark_delay <= '0;
     end else begin
       word_delay <= {word_delay[EMIT_DELAY-2:0], word_event};
+      mark_delay <= {mark_delay[EMIT_DELAY-2:0], readout_mark};
     end
   end
 
   assign input_trigger = word_delay[EMIT_DELAY-1];
+  assign input_start = mark_delay[EMIT_DELAY-1];
 
   // Without incoming words the delay line runs empty, and the pacer takes over
   always_ff @(posedge clk or negedge rst_n) begin
@@ -713,7 +778,7 @@ module rxfec_output
       pacer <= '0;
       lead_wait <= '0;
     end else begin
-      if (period_start) begin
+      if (read_start) begin
         lead_wait <= 4'(READ_LEAD);
       end else if (lead_wait != '0) begin
         lead_wait <= lead_wait - 4'd1;
@@ -732,8 +797,10 @@ module rxfec_output
                          && pacer + PACER_WORDS >= PACER_CYCLES;
   assign trigger = input_trigger || pacer_trigger;
 
-  assign starting = trigger && !emitting && next_valid;
-  assign word_enabled = emitting ? emit_enabled : next_enabled;
+  // Word 0 leaves with the trigger of the read-out word, so the emission keeps
+  // its place against the input even when it has not run before.
+  assign starting = next_valid && (input_start || (pacer_trigger && !emitting));
+  assign word_enabled = starting ? next_enabled : emit_enabled;
 
   always_comb begin
     emit_overhead = starting || emit_row_word == '0;
@@ -782,7 +849,7 @@ module rxfec_output
       block_event <= 1'b0;
       uncorrectable_event <= 1'b0;
     end else begin
-      if (period_start) begin
+      if (read_start) begin
         next_valid <= 1'b1;
         next_enabled <= readout_enable;
         next_status <= readout_status;

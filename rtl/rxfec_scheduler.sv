@@ -6,11 +6,13 @@
 // not start, a timer takes over the period boundaries until every complete block
 // has been read out. Within a period it runs up to four passes over the out and
 // in sets, starting once the in set has its last row updates, and stops the issue
-// early enough for every write to land in time.
+// early enough for the older bank to be final when the stream reads it ahead.
 module rxfec_scheduler
   import rxfec_code_pkg::*;
   import rxfec_window_pkg::*;
-(
+#(
+  parameter int READOUT_WORDS = 16
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -299,11 +301,22 @@ module rxfec_scheduler
   logic       pass_running;
   logic       pass_may_start;
 
+  // Issue stop. The stream reads the older bank from READOUT_WORDS words before
+  // the block end, which is period cycle READOUT_CYCLE at the earliest, because
+  // the rotation follows word 0 by at most ROTATION + 1 cycles. By then the last
+  // codeword must have retired (11 cycles) and its flips drained (210 cycles in
+  // the worst case).
+  localparam int READOUT_CYCLE = rxfec_stream_pkg::word_cycles_least(rxfec_stream_pkg::PERIOD_WORDS - READOUT_WORDS)
+                                 + 1 - (rxfec_stream_pkg::ROTATION + 1);
+  localparam int DRAIN_CYCLES = 11 + 210;
+  localparam int READOUT_ISSUE_STOP = READOUT_CYCLE - DRAIN_CYCLES;
+  localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
+
   // Decoder 1 must not read the in set before its last row update is written
   assign pass_may_start = (mode == MODE_RUN || mode == MODE_FLUSH) && (|lane_enable)
                        && !row_spill && !spill_writing
-                       && passes_started != 3'(PASSES) && period_cycle <= 12'(PASS_START_LIMIT);
-  assign issue_request = pass_running && decode_enable && flip_space && period_cycle < 12'(ISSUE_STOP);
+                       && passes_started != 3'(PASSES) && period_cycle <= 12'(READOUT_PASS_LIMIT);
+  assign issue_request = pass_running && decode_enable && flip_space && period_cycle < 12'(READOUT_ISSUE_STOP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

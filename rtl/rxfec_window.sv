@@ -6,7 +6,9 @@
 // and row syndromes into the set of the block that the stream is sending.
 module rxfec_window
   import rxfec_window_pkg::*;
-(
+#(
+  parameter int READOUT_WORDS = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -19,6 +21,7 @@ module rxfec_window
   input  logic         block_start,
   input  logic         block_abort,
   output logic         period_start,
+  input  logic         readout_early,
   output logic         flush,
   output logic         readout_enable,
   output logic [3:0]   readout_status,
@@ -28,6 +31,8 @@ module rxfec_window
   input  logic [255:0] inout_write_data,
   input  logic [255:0] inout_write_mask,
   output logic [255:0] inout_read_data,
+  input  logic [3:0]   ahead_enable,
+  input  logic [39:0]  ahead_address,
   input  logic         row_update_valid,
   output logic         row_update_ready,
   input  logic [8:0]   row_update_index,
@@ -85,7 +90,9 @@ module rxfec_window
   logic            corrected_older;
   logic            corrected_newest;
 
-  rxfec_scheduler u_scheduler (
+  rxfec_scheduler #(
+    .READOUT_WORDS (READOUT_WORDS)
+  ) u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
     .decode_enable    (decode_enable),
@@ -426,6 +433,7 @@ module rxfec_window
     .rst_n              (rst_n),
     .test_enable        (test_enable),
     .period_start       (period_start),
+    .readout_early      (readout_early),
     .inout_bank         (inout_bank),
     .pass_enable        (pass_enable),
     .inout_enable       (inout_enable),
@@ -434,6 +442,8 @@ module rxfec_window
     .inout_write_data   (inout_write_data),
     .inout_write_mask   (inout_write_mask),
     .inout_read_data    (inout_read_data),
+    .ahead_enable       (ahead_enable),
+    .ahead_address      (ahead_address),
     .flip_valid         (flip_valid),
     .flip_older         (flip_older),
     .flip_address       (flip_address),

@@ -6,7 +6,10 @@ module banks_tb;
 
   localparam int PERIOD_CYCLES = 2438;
   localparam int RETIRE_LATENCY = 11;
-  localparam int ISSUE_STOP = PERIOD_CYCLES - 128;
+  // The stream reads the older bank ahead from READOUT_CYCLE, so issue stops
+  // early enough for the retire pipeline and the worst-case drain of 210 cycles.
+  localparam int READOUT_CYCLE = 2411;
+  localparam int ISSUE_STOP = READOUT_CYCLE - RETIRE_LATENCY - 210;
   localparam string TRACE_FILE = "tests/cases/bank_flip_trace.txt";
 
   typedef struct packed {
@@ -33,6 +36,7 @@ module banks_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         period_start = 1'b0;
+  logic         readout_early = 1'b0;
   logic [1:0]   inout_bank = 2'd0;
   logic         pass_enable = 1'b0;
   logic [3:0]   inout_enable = '0;
@@ -41,6 +45,8 @@ module banks_tb;
   logic [255:0] inout_write_data = '0;
   logic [255:0] inout_write_mask = '0;
   logic [255:0] inout_read_data;
+  logic [3:0]   ahead_enable = '0;
+  logic [39:0]  ahead_address = '0;
   logic [5:0]   flip_valid = '0;
   logic [5:0]   flip_older = '0;
   logic [59:0]  flip_address = '0;
@@ -59,6 +65,7 @@ module banks_tb;
     .rst_n              (rst_n),
     .test_enable        (1'b0),
     .period_start       (period_start),
+    .readout_early      (readout_early),
     .inout_bank         (inout_bank),
     .pass_enable        (pass_enable),
     .inout_enable       (inout_enable),
@@ -67,6 +74,8 @@ module banks_tb;
     .inout_write_data   (inout_write_data),
     .inout_write_mask   (inout_write_mask),
     .inout_read_data    (inout_read_data),
+    .ahead_enable       (ahead_enable),
+    .ahead_address      (ahead_address),
     .flip_valid         (flip_valid),
     .flip_older         (flip_older),
     .flip_address       (flip_address),
@@ -138,6 +147,8 @@ module banks_tb;
   int max_pass_end;
   int hold_violations;
   int readout_mismatches;
+  int ahead_reads;
+  int ahead_mismatches;
   int readout_tiles;
   int boundary_reads;
   int boundary_read_errors;
@@ -343,6 +354,40 @@ module banks_tb;
   // A read in the last cycle of a period returns in the next one
   logic [255:0] last_read_value;
 
+  // Read-ahead: from READOUT_CYCLE the older bank is read on its own port while
+  // the in/out port writes, and every word read must be the older bank's.
+  logic [255:0] ahead_expected [PERIOD_CYCLES];
+  bit           ahead_issued [PERIOD_CYCLES];
+
+  task automatic drive_ahead();
+    int tile;
+    readout_early = cycle == READOUT_CYCLE;
+    ahead_enable = '0;
+    ahead_issued[cycle] = 1'b0;
+    if (cycle > READOUT_CYCLE && cycle < PERIOD_CYCLES - 3 && bank_written[older_bank]) begin
+      tile = (37 * cycle) % 1024;
+      ahead_enable = 4'b1111;
+      ahead_address = {4{10'(tile)}};
+      ahead_expected[cycle] = mirror[older_bank][tile];
+      ahead_issued[cycle] = 1'b1;
+      tile = (cycle * 11) % 1024;
+      inout_enable = 4'b1111;
+      inout_write = 4'b1111;
+      inout_address = {4{10'(tile)}};
+      inout_write_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      mirror[inout_bank][tile] = inout_write_data;
+    end
+  endtask
+
+  task automatic check_ahead();
+    if (cycle >= 2 && cycle < PERIOD_CYCLES && ahead_issued[cycle - 2]) begin
+      ahead_reads++;
+      if (inout_read_data !== ahead_expected[cycle - 2]) begin
+        ahead_mismatches++;
+      end
+    end
+  endtask
+
   task automatic drive_inout();
     int tile;
     int previous;
@@ -532,6 +577,7 @@ module banks_tb;
     // The period
     repeat (PERIOD_CYCLES) begin
       drive_inout();
+      drive_ahead();
       drive_cycle();
       if (period_load == LOAD_BOUNDARY || period_load == LOAD_HEAVY || period_load == LOAD_RANDOM) begin
         build_update_ready = ($urandom_range(0, 7) != 0);
@@ -542,6 +588,7 @@ module banks_tb;
       period_start = 1'b0;
       cycle++;
       check_readout();
+      check_ahead();
       if (cycle == 1 && boundary_read_pending) begin
         boundary_reads++;
         boundary_read_errors += int'(inout_read_data !== last_read_value);
@@ -656,6 +703,8 @@ module banks_tb;
     max_pass_end = 0;
     hold_violations = 0;
     readout_mismatches = 0;
+    ahead_reads = 0;
+    ahead_mismatches = 0;
     readout_tiles = 0;
     boundary_reads = 0;
     boundary_read_errors = 0;
@@ -720,6 +769,7 @@ module banks_tb;
     check(hold_violations == 0, "no write into a strip while the pass reads it");
     check(boundary_reads > 10 && boundary_read_errors == 0, "a read in the last cycle of a period returns its own bank's word");
     check(readout_mismatches == 0 && readout_tiles > 10000, $sformatf("every tile read out equals the mirror (%0d tiles)", readout_tiles));
+    check(ahead_mismatches == 0 && ahead_reads > 200, $sformatf("every read ahead returns the older bank's word (%0d reads)", ahead_reads));
     $display("INFO largest result queues %0d and %0d of %0d, longest drain %0d cycles, latest pass end cycle %0d",
              max_queue_0, max_queue_1, QUEUE_DEPTH, max_drain, max_pass_end);
     $display("%0d passed, %0d failed", passed, failed);

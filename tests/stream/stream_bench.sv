@@ -15,7 +15,8 @@ module stream_bench #(
   localparam int LINE_WORDS_MAX = 16000;
   localparam int START_WORDS_EARLY = rxfec_stream_pkg::start_words_early(PERIOD_DELAY);
   localparam int START_DELAY = rxfec_stream_pkg::start_delay(PERIOD_DELAY);
-  localparam int EMIT_DELAY = rxfec_stream_pkg::emit_delay(PERIOD_DELAY);
+  localparam int READOUT_WORDS = 16;
+  localparam int EMIT_DELAY = 1 + rxfec_stream_pkg::READ_LEAD;
   localparam real RX_PERIOD = RX_PERIOD_PS / 1000.0;
 
   logic         clk_rx = 1'b0;
@@ -39,6 +40,7 @@ module stream_bench #(
   logic         block_start;
   logic         block_abort;
   logic         period_start;
+  logic         readout_early;
   logic         flush;
   logic         readout_enable;
   logic [3:0]   readout_status;
@@ -66,6 +68,8 @@ module stream_bench #(
   logic [255:0] inout_write_data;
   logic [255:0] inout_write_mask;
   logic [255:0] inout_read_data;
+  logic [3:0]   ahead_enable;
+  logic [39:0]  ahead_address;
   logic [127:0] out_data;
   logic         out_valid;
   logic         out_frame_start;
@@ -122,26 +126,30 @@ module stream_bench #(
     .clk (clk_core), .rst_n (core_reset_n), .locked (locked), .signal_lost (signal_lost),
     .window_enable (window_enable), .zeroing (zeroing), .window_full (window_full),
     .block_start (block_start), .block_abort (block_abort), .period_start (period_start),
+    .readout_early (readout_early),
     .flush (flush), .readout_enable (readout_enable), .readout_status (readout_status),
     .inout_enable (inout_enable), .inout_write (inout_write), .inout_address (inout_address),
     .inout_write_data (inout_write_data), .inout_write_mask (inout_write_mask),
-    .inout_read_data (inout_read_data), .row_update_valid (row_update_valid),
+    .inout_read_data (inout_read_data), .ahead_enable (ahead_enable), .ahead_address (ahead_address),
+    .row_update_valid (row_update_valid),
     .row_update_ready (row_update_ready), .row_update_last (row_update_last)
   );
 
-  rxfec_output #(.EMIT_DELAY(EMIT_DELAY), .WRITE_SLOTS(WRITE_SLOTS),
+  rxfec_output #(.EMIT_DELAY(EMIT_DELAY), .READOUT_WORDS(READOUT_WORDS), .WRITE_SLOTS(WRITE_SLOTS),
                  .INFORMATION_SLOTS(INFORMATION_SLOTS), .CHECK_SLOTS(CHECK_SLOTS)) u_output (
     .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0),
     .block_start (block_start), .block_abort (block_abort), .word_event (word_event),
-    .tile_valid (tile_valid), .tile_block (tile_block), .tile_check (tile_check),
+    .word_position (stream_word), .word_frame_a (stream_frame_a), .tile_valid (tile_valid), .tile_block (tile_block), .tile_check (tile_check),
     .tile_index (tile_index), .tile_address (tile_address), .tile_half (tile_half),
     .tile_protect (tile_protect), .tile_data (tile_data), .overhead_valid (overhead_valid),
     .overhead_block (overhead_block), .overhead_index (overhead_index),
-    .overhead_data (overhead_data), .period_start (period_start), .flush (flush),
+    .overhead_data (overhead_data), .period_start (period_start), .readout_early (readout_early),
+    .flush (flush),
     .readout_enable (readout_enable), .readout_status (readout_status),
     .inout_enable (inout_enable), .inout_write (inout_write), .inout_address (inout_address),
     .inout_write_data (inout_write_data), .inout_write_mask (inout_write_mask),
-    .inout_read_data (inout_read_data), .out_data (out_data), .out_valid (out_valid),
+    .inout_read_data (inout_read_data), .ahead_enable (ahead_enable), .ahead_address (ahead_address),
+    .out_data (out_data), .out_valid (out_valid),
     .out_frame_start (out_frame_start), .out_status (out_status), .block_event (block_event),
     .uncorrectable_event (uncorrectable_event)
   );
@@ -177,6 +185,7 @@ module stream_bench #(
   int   word_errors = 0;
   int   frame_errors = 0;
   int   flush_blocks = 0;
+  int   late_starts = 0;
   int   underflows = 0;
   int   overflows = 0;
   int   write_peak = 0;
@@ -192,6 +201,13 @@ module stream_bench #(
 
   always @(posedge clk_core) begin
     input_paced <= u_output.input_trigger;
+  end
+
+  // a block whose read-out starts after the loss of signal is read out as flushed
+  always @(posedge clk_core) begin
+    if (u_output.read_start && readout_enable && flush) begin
+      late_starts++;
+    end
   end
 
   always @(posedge clk_core) begin
@@ -254,7 +270,8 @@ module stream_bench #(
     end
   end
 
-  // every read and write of a block must be done before the roles rotate
+  // every write of a block must be done before the roles rotate, and every read
+  // before the read-out of the next block starts
   int unfinished = 0;
   always @(posedge clk_core) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
@@ -267,10 +284,10 @@ module stream_bench #(
                  u_output.information_issued, u_output.check_issued);
       end
     end
-    if (period_start && u_output.reading
+    if (u_output.read_start && u_output.reading
         && (u_output.information_issued != 1920 || u_output.check_issued != 128 || u_output.pieces_issued != 32)) begin
       unfinished++;
-      $display("reads unfinished at period_start %0t: %0d %0d %0d", $time, u_output.information_issued,
+      $display("reads unfinished at read start %0t: %0d %0d %0d", $time, u_output.information_issued,
                u_output.check_issued, u_output.pieces_issued);
     end
   end
@@ -327,13 +344,14 @@ module stream_bench #(
     check("frame starts", frame_errors == 0);
     check("no underflow", underflows == 0);
     check("no overflow", overflows == 0);
-    check("reads done before each period start", unfinished == 0);
+    check("reads and writes done in time", unfinished == 0);
     check("last write before each period start", rotation_slack >= 1);
     $display("cycles from the last write of a block to the period start: %0d", rotation_slack);
     check("latency within two core cycles", latency_max - latency_min <= 20.0);
     check("blocks 1 to 5 read out", emitted[1] == 1 && emitted[2] == 1 && emitted[3] == 1
                                     && emitted[4] == 1 && emitted[5] == 1);
-    check("flushed blocks", flush_blocks == 3);
+    check("flushed blocks", flush_blocks == late_starts && flush_blocks >= 2);
+    $display("%0d blocks read out after the loss of signal", late_starts);
     check("block events", blocks_counted == emitted_blocks);
     check("last row update flagged in every block", u_window.flag_errors == 0 && u_window.rows_flagged >= 5);
     $display("%0d blocks sent their row updates with the last one flagged", u_window.rows_flagged);

@@ -14,6 +14,7 @@ module window_model #(
   input  logic         block_start,
   input  logic         block_abort,
   output logic         period_start,
+  input  logic         readout_early,
   output logic         flush,
   output logic         readout_enable,
   output logic [3:0]   readout_status,
@@ -23,6 +24,8 @@ module window_model #(
   input  logic [255:0] inout_write_data,
   input  logic [255:0] inout_write_mask,
   output logic [255:0] inout_read_data,
+  input  logic [3:0]   ahead_enable,
+  input  logic [39:0]  ahead_address,
   input  logic         row_update_valid,
   output logic         row_update_ready,
   input  logic         row_update_last
@@ -42,6 +45,8 @@ module window_model #(
   int          timer;
   logic [255:0] read_stage;
   logic [3:0]  read_valid;
+  logic [1:0]  ahead_bank;
+  int          next_period;
 
   assign row_update_ready = 1'b1;
 
@@ -75,8 +80,6 @@ module window_model #(
       flush <= 1'b0;
       timer <= 0;
       period_start <= 1'b0;
-      readout_enable <= 1'b0;
-      readout_status <= '0;
     end else begin
       locked_previous <= locked;
       start_delay <= {start_delay[PERIOD_DELAY-2:0], block_start};
@@ -106,18 +109,29 @@ module window_model #(
         period_start <= 1'b1;
         timer <= 1;
         inout_bank <= inout_bank == 2 ? 0 : inout_bank + 1;
-        readout_enable <= period_number + 1 >= 3;
-        readout_status <= {period_number + 1 == 3, 1'b0, 2'(period_number + 1)};
         period_number <= period_number + 1;
         blocks <= blocks + 1;
       end else if (flush && timer >= PERIOD_CYCLES && period_number + 1 - 3 < complete) begin
         period_start <= 1'b1;
         timer <= 1;
         inout_bank <= inout_bank == 2 ? 0 : inout_bank + 1;
-        readout_enable <= period_number + 1 >= 3;
-        readout_status <= {period_number + 1 == 3, 1'b1, 2'(period_number + 1)};
         period_number <= period_number + 1;
       end
+    end
+  end
+
+  // The block read out next, valid from readout_early and in the period_start
+  // cycle, in which period_number already counts the new period
+  assign next_period = period_start ? period_number : period_number + 1;
+  assign readout_enable = next_period >= 3;
+  assign readout_status = {next_period == 3, flush, 2'(next_period)};
+
+  // the read-ahead port reads the bank that was older at readout_early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_bank <= '0;
+    end else if (readout_early) begin
+      ahead_bank <= inout_bank == 2 ? 0 : inout_bank + 1;
     end
   end
 
@@ -136,7 +150,10 @@ module window_model #(
           read_stage[64 * macro +: 64] <= memory[inout_bank][macro][inout_address[10 * macro +: 10]];
         end
       end
-      read_valid[macro] <= inout_enable[macro] && !inout_write[macro];
+      if (ahead_enable[macro]) begin
+        read_stage[64 * macro +: 64] <= memory[ahead_bank][macro][ahead_address[10 * macro +: 10]];
+      end
+      read_valid[macro] <= (inout_enable[macro] && !inout_write[macro]) || ahead_enable[macro];
       if (read_valid[macro]) begin
         inout_read_data[64 * macro +: 64] <= read_stage[64 * macro +: 64];
       end

@@ -7,7 +7,7 @@ SRAM="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$OUT"
 test -f "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" || { echo "missing SRAM models under $SRAM"; exit 1; }
 
-UNIT="rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_window_pkg.sv rtl/rxfec_clock_gate.sv
+UNIT="rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_stream_pkg.sv rtl/rxfec_window_pkg.sv rtl/rxfec_clock_gate.sv
       rtl/rxfec_gf_log.sv rtl/rxfec_decoder.sv rtl/rxfec_sram_512x32.sv rtl/rxfec_syndrome_ram.sv
       rtl/rxfec_update.sv rtl/rxfec_retire.sv rtl/rxfec_scheduler.sv rtl/rxfec_window.sv"
 BANKS="rtl/rxfec_bank_pkg.sv rtl/rxfec_sram_1024x64.sv rtl/rxfec_bank.sv rtl/rxfec_result_queue.sv

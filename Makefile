@@ -89,7 +89,7 @@ decoder-test:
 	verilator --binary --timing -j 4 --top-module rxfec_decoder_tb -Mdir build/decoder/obj -o rxfec_decoder_tb \
 	  rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_gf_log.sv rtl/rxfec_decoder.sv tests/decoder/rxfec_decoder_tb.sv
 	build/decoder/obj/rxfec_decoder_tb | tee build/decoder/run.log
-	@tail -1 build/decoder/run.log | grep -q "BENCH PASS"
+	@grep -q "^BENCH PASS" build/decoder/run.log && ! grep -q "BENCH FAIL" build/decoder/run.log
 
 stream-test:
 	$(MAKE) -C tests/stream

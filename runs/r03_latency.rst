@@ -29,3 +29,28 @@ enough to drain its write buffers lets its read-out start some 25 to 30 words
 before the block boundary, while the input still writes the tail of the
 current block into the other bank. The read-out then runs ahead of the input
 by a fixed number of words, which takes the latency under three periods.
+
+Result
+------
+
+The read-out of a block now starts one cycle after the input reaches word
+2024 of the incoming block (16 words before its end), on a read-ahead port
+into the bank that becomes the in/out bank. The writes of the ending block
+keep the in/out port, so the two never share a slot. The issue stop moved
+from cycle 2,310 to 2,190 of the period, which leaves 210 cycles for the
+write buffers to drain before the first read-ahead at cycle 2,411, and an
+assertion holds the bank's write-back idle while it is read ahead. Four
+iterations still complete in every period at the design BER.
+
+=========================  ====================  ====================
+Figure                     Before                After
+=========================  ====================  ====================
+Latency, workload run      73,344 to 73,361 ns   73,083 to 73,099 ns
+Iterations per block       4                     4
+Issue stop                 cycle 2,310           cycle 2,190
+Write queue peak           11 of 14              5 of 14
+Bench runs failing         9 of 9                2 of 9
+=========================  ====================  ====================
+
+The two runs that still fail do so on decoding, not on latency (signoff
+pending list).

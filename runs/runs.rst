@@ -11,6 +11,6 @@ Run    Stage reached              WNS     TNS        Hold    Overflow   DRC    C
 =====  =========================  ======  =========  ======  =========  =====  ==========  ================
 r01    synthesis                                                               2.12 mm2    first synthesis
 r02    top-level testbench                                                                 first bench
-r03    top-level testbench                                                                 latency
+r03    top-level testbench, early read-out                                                  latency
 r04    global placement, trial    -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
 =====  =========================  ======  =========  ======  =========  =====  ==========  ================

@@ -6,11 +6,11 @@ One row a run that decided something. Timing is at the slow corner for setup
 and the fast corner for hold, in ns. Records of each run are beside this
 table.
 
-=====  =========================  ======  =========  ======  =========  =====  ==========  ================
-Run    Stage reached              WNS     TNS        Hold    Overflow   DRC    Cell area   Record
-=====  =========================  ======  =========  ======  =========  =====  ==========  ================
-r01    synthesis                                                               2.12 mm2    first synthesis
-r02    top-level testbench                                                                 first bench
-r03    top-level testbench, early read-out                                                  latency
-r04    global placement, trial    -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
-=====  =========================  ======  =========  ======  =========  =====  ==========  ================
+=====  ===================================  ======  =========  ======  =========  =====  ==========  ================
+Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC    Cell area   Record
+=====  ===================================  ======  =========  ======  =========  =====  ==========  ================
+r01    synthesis                                                                         2.12 mm2    first synthesis
+r02    top-level testbench                                                                           first bench
+r03    top-level testbench, early read-out                                                           latency
+r04    global placement, trial              -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
+=====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -44,14 +44,14 @@ rearranged, and the utilization stays.
 
 The first synthesis of the full RTL does not fit this outline yet:
 
-==========================  ===========  =================
-Figure                      Estimate     First synthesis
-==========================  ===========  =================
-Logic cells                 32,000       143,037
-Flip-flops                               20,944
-Standard-cell area          0.64 mm2     2.12 mm2
-Core at 46%, same height    1860 um wide 3600 um wide
-==========================  ===========  =================
+==========================  ==============  =================
+Figure                      Estimate        First synthesis
+==========================  ==============  =================
+Logic cells                 32,000          143,037
+Flip-flops                                  20,944
+Standard-cell area          0.64 mm2        2.12 mm2
+Core at 46%, same height    1860 um wide    3600 um wide
+==========================  ==============  =================
 
 The last row comes from a trial placement with a 3600.00 x 2782.08 um core,
 which reached 45.6% after scan replacement, tie cells and repair. The flow
@@ -78,14 +78,14 @@ and capture registers, and every DOUT bit lands in a flip-flop well within
 holds the decoders, the scheduler and the update units together with the
 margins beside the island, so that the syndrome update loop stays local.
 
-=============  ==============  ================  ==============  ================
-Strip          Upper row (R0)  Channel           Lower row (MX)  Then a gap of
-=============  ==============  ================  ==============  ================
-bank 0         2456.96-2793.42 2392.70-2456.96   2056.24-2392.70  7.56 um
-bank 1         1712.22-2048.68 1647.96-1712.22   1311.50-1647.96  7.56 um
-syndrome       1084.17-1303.94 978.33-1084.17    758.56-978.33    7.56 um
-bank 2         414.54-751.00   350.28-414.54     13.82-350.28     (core edge)
-=============  ==============  ================  ==============  ================
+=============  ================  ================  ================  ================
+Strip          Upper row (R0)    Channel           Lower row (MX)    Then a gap of
+=============  ================  ================  ================  ================
+bank 0         2456.96-2793.42   2392.70-2456.96   2056.24-2392.70   7.56 um
+bank 1         1712.22-2048.68   1647.96-1712.22   1311.50-1647.96   7.56 um
+syndrome       1084.17-1303.94   978.33-1084.17    758.56-978.33     7.56 um
+bank 2         414.54-751.00     350.28-414.54     13.82-350.28      (core edge)
+=============  ================  ================  ================  ================
 
 All figures are y coordinates in um on the die. The stack takes
 3 x (2 x 336.46 + 64.26) + (2 x 219.77 + 105.84) + 3 x 7.56 = 2779.60 um of the

@@ -11,46 +11,46 @@ bit order are in the specification.
 Ports
 =====
 
-=====================  ====  =====  ===========  ==========================================
-Port                   Dir   Width  Clock        Function
-=====================  ====  =====  ===========  ==========================================
-``clk_rx``             in    1                   rx word clock, 83.66 MHz
-``rst_rx_n``           in    1      async        rx domain reset, active low
-``rx_data``            in    128    ``clk_rx``   line word, bit 127 first on the line
-``rx_valid``           in    1      ``clk_rx``   word valid, low means no signal
-``clk_core``           in    1                   core clock, 100 MHz
-``rst_core_n``         in    1      async        core reset, active low
-``out_data``           out   128    ``clk_core`` corrected, descrambled frame word
-``out_valid``          out   1      ``clk_core`` word valid
-``out_frame_start``    out   1      ``clk_core`` first word of a frame (overhead word 0)
-``out_status``         out   4      ``clk_core`` status of the frame, valid with
-                                                 ``out_frame_start``
-``clk_axi``            in    1                   register clock, 50 MHz, divided from
-                                                 ``clk_core`` with rising edges aligned
-``rst_axi_n``          in    1      async        register interface reset, active low
-``axi_awvalid``        in    1      ``clk_axi``  AXI4-Lite write address channel
+=====================  ====  =====  ============  ==========================================
+Port                   Dir   Width  Clock         Function
+=====================  ====  =====  ============  ==========================================
+``clk_rx``             in    1                    rx word clock, 83.66 MHz
+``rst_rx_n``           in    1      async         rx domain reset, active low
+``rx_data``            in    128    ``clk_rx``    line word, bit 127 first on the line
+``rx_valid``           in    1      ``clk_rx``    word valid, low means no signal
+``clk_core``           in    1                    core clock, 100 MHz
+``rst_core_n``         in    1      async         core reset, active low
+``out_data``           out   128    ``clk_core``  corrected, descrambled frame word
+``out_valid``          out   1      ``clk_core``  word valid
+``out_frame_start``    out   1      ``clk_core``  first word of a frame (overhead word 0)
+``out_status``         out   4      ``clk_core``  status of the frame, valid with
+                                                  ``out_frame_start``
+``clk_axi``            in    1                    register clock, 50 MHz, divided from
+                                                  ``clk_core`` with rising edges aligned
+``rst_axi_n``          in    1      async         register interface reset, active low
+``axi_awvalid``        in    1      ``clk_axi``   AXI4-Lite write address channel
 ``axi_awready``        out   1      ``clk_axi``
 ``axi_awaddr``         in    8      ``clk_axi``
-``axi_wvalid``         in    1      ``clk_axi``  write data channel
+``axi_wvalid``         in    1      ``clk_axi``   write data channel
 ``axi_wready``         out   1      ``clk_axi``
 ``axi_wdata``          in    32     ``clk_axi``
 ``axi_wstrb``          in    4      ``clk_axi``
-``axi_bvalid``         out   1      ``clk_axi``  write response channel
+``axi_bvalid``         out   1      ``clk_axi``   write response channel
 ``axi_bready``         in    1      ``clk_axi``
 ``axi_bresp``          out   2      ``clk_axi``
-``axi_arvalid``        in    1      ``clk_axi``  read address channel
+``axi_arvalid``        in    1      ``clk_axi``   read address channel
 ``axi_arready``        out   1      ``clk_axi``
 ``axi_araddr``         in    8      ``clk_axi``
-``axi_rvalid``         out   1      ``clk_axi``  read data channel
+``axi_rvalid``         out   1      ``clk_axi``   read data channel
 ``axi_rready``         in    1      ``clk_axi``
 ``axi_rdata``          out   32     ``clk_axi``
 ``axi_rresp``          out   2      ``clk_axi``
-``irq``                out   1      ``clk_axi``  interrupt, active high, level
-``test_mode``          in    1      static       test mode, low in functional mode
-``scan_en``            in    1      shift        scan shift enable
-``scan_in``            in    16     shift        scan chain inputs
-``scan_out``           out   16     shift        scan chain outputs
-=====================  ====  =====  ===========  ==========================================
+``irq``                out   1      ``clk_axi``   interrupt, active high, level
+``test_mode``          in    1      static        test mode, low in functional mode
+``scan_en``            in    1      shift         scan shift enable
+``scan_in``            in    16     shift         scan chain inputs
+``scan_out``           out   16     shift         scan chain outputs
+=====================  ====  =====  ============  ==========================================
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
@@ -86,16 +86,16 @@ periods).
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 
-====  ================  ===========================================================
-Bit   Name              Set when
-====  ================  ===========================================================
-0     ``corrected``     at least one bit of the frame's block was flipped
-1     ``uncorrectable`` the frame's block ended its last decoding period with a
-                        nonzero syndrome in one of its rows
-2     ``flush``         the frame was read out after a loss of signal
-3     ``frozen``        the frame belongs to the first block after lock, which is
-                        never corrected
-====  ================  ===========================================================
+====  =================  ===========================================================
+Bit   Name               Set when
+====  =================  ===========================================================
+0     ``corrected``      at least one bit of the frame's block was flipped
+1     ``uncorrectable``  the frame's block ended its last decoding period with a
+                         nonzero syndrome in one of its rows
+2     ``flush``          the frame was read out after a loss of signal
+3     ``frozen``         the frame belongs to the first block after lock, which is
+                         never corrected
+====  =================  ===========================================================
 
 Registers
 =========

@@ -7,15 +7,15 @@ checks everything that the ports show. It is written from the specification
 and the interface specification, not from the RTL, so that a shared
 misreading does not hide in both. It is made of two files:
 
-=====================  ======================================================
-File                   Contents
-=====================  ======================================================
-``tb/rxfec_tb_pkg.sv`` GF(2^10) tables, the generator polynomial, a decoder
-                       for building patterns, the tile order of the two
-                       sequences, the scrambler mask and the random streams
-``tb/rxfec_tb.sv``     clocks, the line transmitter, the output monitor, the
-                       AXI4-Lite master and its protocol checks, and the runs
-=====================  ======================================================
+========================  ======================================================
+File                      Contents
+========================  ======================================================
+``tb/rxfec_tb_pkg.sv``    GF(2^10) tables, the generator polynomial, a decoder
+                          for building patterns, the tile order of the two
+                          sequences, the scrambler mask and the random streams
+``tb/rxfec_tb.sv``        clocks, the line transmitter, the output monitor, the
+                          AXI4-Lite master and its protocol checks, and the runs
+========================  ======================================================
 
 Transmitter
 ===========

@@ -140,20 +140,25 @@ every counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
 Requests that meet
 ------------------
 
-==============================================  =============================================
-Case                                            Outcome
-==============================================  =============================================
-Write and read requests valid in the same cycle the write is done first, and the read returns
-                                                the value after the write
-Write address before write data, or after       both are accepted, the write is done when both
-                                                are held, then one response is given
-``IRQ_STATUS`` clear and a new event on the     the bit stays set
-same bit in the same cycle
-``counter_clear`` and a counted event in the    the counter reads zero afterwards, and the
-same cycle                                      event is not counted
-A counter read while it counts                  the value of some cycle within the read's
-                                                handshake is returned, and the order is free
-==============================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Write and read requests valid in the same cycle
+     - The write is done first, and the read returns the value after the
+       write.
+   * - Write address before write data, or after
+     - Both are accepted, the write is done when both are held, then one
+       response is given.
+   * - ``IRQ_STATUS`` clear and a new event on the same bit in the same cycle
+     - The bit stays set.
+   * - ``counter_clear`` and a counted event in the same cycle
+     - The counter reads zero afterwards, and the event is not counted.
+   * - A counter read while it counts
+     - The value of some cycle within the read's handshake is returned, and
+       the order is free.
 
 The slave takes one request at a time: a second read or write is accepted only
 after the response of the first has been taken.

@@ -454,6 +454,960 @@ not better: 3 of 60 blocks keep errors at 1.0e-3. When the miscorrecting column
 codeword commits first, it is itself decided with a zero syndrome, and the row
 decoder's repair is the result that is rejected.
 
+Stream units
+============
+
+The stream side takes the line words from the west edge, finds the frame,
+cuts each block period into half tiles for the in/out bank and the row
+syndromes for the build set, and reads the block that leaves the window back
+out as corrected frames on the east edge. It is made of the input FIFO
+(``rxfec_fifo``), the framer (``rxfec_framer``), the block input
+(``rxfec_syndrome`` with ``rxfec_gearbox`` and ``rxfec_row_syndrome``), the
+output (``rxfec_output`` with ``rxfec_readout_gearbox``) and the register file
+(``rxfec_regs``). Everything except the FIFO write side and the AXI protocol
+engine runs on ``clk_core``.
+
+Input FIFO and resets
+---------------------
+
+The FIFO holds eight words in flip-flops, one clock gate per entry. The write
+pointer crosses to the core in Gray code through a two-stage synchronizer, and
+the core reads every word as soon as it is visible, so at most the
+synchronizer delay of words (three) is ever waiting. Each side is reset by the
+AND of both reset pins, released through a synchronizer in its own domain, so
+either reset clears both pointers. The write side then waits three more
+``clk_rx`` edges, which gives the first word at the sixth edge after the later
+release and lets the core side leave reset first.
+
+``signal_lost`` is high while ``rst_rx_n`` is asserted (seen through a
+synchronizer in the core) and after 256 consecutive ``clk_rx`` cycles with
+``rx_valid`` low. It falls with the first valid word.
+
+Framer
+------
+
+Out of frame, every window of two words is searched at all 128 bit offsets
+for the first 16 FAS bits (``F6F6``). The lowest offset that matches is taken,
+and a cycle later the 32 FAS bits after it are compared at that offset. A
+confirmed candidate fixes the bit offset and the word position, and the FAS
+must be found again, exactly, at the same offset one frame (1020 words) later
+to lock. A false 16-bit match below the real FAS in the same window happens in
+about one window in a thousand and costs one frame of search.
+
+In frame, the FAS of every frame is compared with the aligned word. A frame
+with more than 3 of its 48 bits wrong is errored, and the fifth errored frame
+in a row loses the lock at that frame's word 0. A loss of signal also ends the
+lock at once.
+
+The aligned word is taken from the two-word window with a 128-bit shifter and
+descrambled with the frame-synchronous sequence. The scrambler state is reset
+to all ones at bit 48 of word 0 and advanced by 128 bits a word as a linear
+network. Word 0 tells frame A from frame B by bit 0 of the descrambled MFAS
+byte (bit 72 of the word).
+
+============  =========================================
+Stage         Core cycles from the FIFO's word register
+============  =========================================
+window        1
+aligned word  2
+stream word   3
+============  =========================================
+
+Block input and gearboxes
+-------------------------
+
+A block starts with word 0 of a frame A while ``window_enable`` is high. The
+payload words feed the information gearbox, and the FEC-area words feed the
+check gearbox. FEC word 123 of the period carries the last 66 check bits and
+the first 62 bits of the information tail, and the four FEC words after it
+carry the rest of the tail. The last four bits of the information sequence
+are the fill and are inserted as zero in the last half tile.
+
+Each gearbox shifts whole words (or the 66 or 62 bits of the split word) into
+a 256-bit register and takes a half tile from the top of the valid bits when
+enough have arrived. The half tile follows the sequence in tile order, and its
+shape sets the carried bits and the padding.
+
+============  ============  ===========================================
+Shape         Carried bits  Where
+============  ============  ===========================================
+full          128           8 rows of 16
+first, last   120           column strip 0 (column 0 padding), strip 31
+                            (column 15 padding)
+short         96            row strip 31, half 1 (rows 510 and 511)
+short first,  90            both at once
+short last
+fill          92            half tile (31, 29, 1), four fill bits
+============  ============  ===========================================
+
+One half tile leaves a cycle, the information gearbox first. A word that
+cannot enter its gearbox at once waits in a one-word register, and a model
+of the period timing (and the benches) show that one is enough. The first
+word of a block waits until the last half tile of the previous block has
+left. A half tile of row strip 31, half 1, is written with bits 63 to 32 of
+macro 3 masked, because those rows hold the overhead.
+
+Period timing
+-------------
+
+The roles rotate in the ``period_start`` cycle, so an in/out access in that
+cycle already goes to the new bank. The last half tiles of a block leave the
+gearbox up to about five cycles after word 0 of the next block, so we place
+the rotation ``ROTATION`` = 7 core cycles after word 0 arrives at the block
+input. ``block_start`` is sent so that ``period_start`` lands there. With the
+window's period start delay K, ``block_start`` goes out 7 - K cycles after
+word 0 when K is at most 6, and otherwise a few words before word 0 with the
+delay that covers the word spacing (one or two cycles a word). With K = 8 it
+goes out one cycle after word 2039, so the rotation lands 7 or 8 cycles after
+word 0. The benches measure at least one cycle between the last write of a
+block and the rotation.
+
+Row syndromes
+-------------
+
+Each half tile adds its eight row segments into eight accumulators with
+Horner's rule over the column strips (accumulator times alpha^16, alpha^48
+and alpha^80, plus the segment's own syndrome with column c at degree
+15 - c). There are 16 accumulators for the information strips and 16 for the
+two check strips. In strip 31 the parity column (tile column 14) counts only
+in the parity bit. The last strip of a row strip writes the eight results as
+a group into a queue, which drains one row a cycle through a final constant
+multiply that aligns the degrees (alpha^30 for the information rows, whose
+last column has degree 30, and alpha^-2 for the check rows), as an update of
+word 16 t + row of the block's set. A block sends 1020 updates, one
+information and one check update for each row, all of them before any update
+of the next block.
+
+The check sequence arrives in bursts of 16 FEC words, which finish four row
+strips, that is 64 check updates, in about 19 cycles. The queue therefore
+holds 10 groups of 8 rows (80 updates, 2480 bits). With the window taking an
+update every cycle the queue peaks at 8 groups, and with a ready on half the
+cycles at random it peaks at 10. The last four row strips of a block finish
+their check bits in the last 16 words of the period, so the last of the
+block's updates leaves 48 cycles after the next ``block_start`` with a ready
+on every cycle, and about 130 cycles after it with a ready on half the
+cycles. The window takes these late updates ahead of its other work, so the
+first figure applies.
+
+The last update of a block is marked with ``row_update_last``, which is high
+with that update's valid and ready. The window keeps writing the block's rows
+into the block's own set until it has taken the marked update. A block ends
+with its two groups of row strip 31, half 1 (information and check), which
+the two gearboxes can finish in either order, so the second of the two
+carries the mark.
+
+Each group is tagged with the block of its own half tile (``tile_block``),
+not with the block at the stream input, because the last half tiles of a
+block leave the gearbox a few cycles after word 0 of the next block. A
+``block_abort`` drops the queued groups and the pending update of the aborted
+block only, and that block sends no mark. The previous block's last groups
+still go out with their mark, so the window never waits for a mark that does
+not come. An abort that arrives before the next period start can also cut
+the previous block's tail in the gearbox, but the window then drops that
+block as well.
+
+Output
+------
+
+The in/out bank holds block i-2 for read-out and takes block i+1 over it.
+Every in/out access is one half tile on one pair of macros (half 0 on macros
+0 and 1, half 1 on macros 2 and 3), so the two pairs work independently, and
+an overhead piece takes macro 3 alone. The port is driven from registers.
+
+Per period each pair reads 1024 half tiles and writes 1024, and the pair of
+macros 2 and 3 also reads and writes the 32 overhead pieces.
+
+=====================  ======  =======  =======  ======  ==========
+Pair                   Reads   Writes   Pieces   Total   Of 2438
+=====================  ======  =======  =======  ======  ==========
+macros 0 and 1         1024    1024     0        2048    84.0 %
+macros 2 and 3         1024    1024     64       2112    86.6 %
+=====================  ======  =======  =======  ======  ==========
+
+The read-out of the next block starts before the period ends. One cycle after
+word 2,024 of the incoming block (16 words before its end) the output raises
+``readout_early``, and from then on its reads go on the read-ahead port to the
+bank that becomes the in/out bank at the next ``period_start``. That bank holds
+the older block, which the window has stopped decoding and whose flips have
+drained by then. The in/out port keeps writing the last half tiles of the
+incoming block into the current in/out bank until ``period_start``, so reads
+and writes never share a slot in this window, and those writes need no read
+before them because the block in that bank has been read in full. At
+``period_start`` the roles rotate as before and the reads continue on the
+in/out port in the same bank. In a timer period after a loss of signal no
+``readout_early`` comes, and the reads start at ``period_start``.
+
+From its start the read engine reads the information and check sequences and
+the outgoing overhead pieces in order into queues of 8 half tiles each and a
+128-bit overhead register. The incoming half tiles wait in a write queue of 14
+entries, and the incoming overhead word in a register of its own. After
+``period_start`` a half tile, or an overhead piece, is written only after the
+read of the same place. The slots of each pair go, in this order, to the first
+overhead piece (read in the start cycle itself), the first two information
+half tiles and the rest of overhead word 0, a read that the emitter needs soon
+or that the oldest waiting write needs, the waiting write, reads ahead into
+free queue slots, the later overhead pieces, and the incoming overhead pieces.
+Two reverse gearboxes of 384 bits turn the half tiles back into words.
+
+The emitter sends one word for every word of the incoming stream,
+``EMIT_DELAY`` = 8 cycles after the block input saw it. Word 0 of the outgoing
+block goes with the trigger of word 2,024, which is the cycle of
+``readout_early`` plus ``READ_LEAD`` = 7 cycles (the four overhead pieces of
+word 0 share macro 3, and the last goes straight from the bank to the output
+register). The emission therefore runs 16 words ahead of the input, and word w
+of block i-2 leaves while word w - 16 of block i+1 arrives. The read engine
+must have read the whole block before the next ``readout_early``, while the
+emitter still has about seven words of it to send.
+
+Without incoming words the delay line runs empty and a pacer sends 2040 words
+in 2438 cycles, starting ``READ_LEAD`` cycles after the read start. This
+covers the rest of the block being read out at a loss of signal and the timer
+periods that follow. ``out_status`` is taken from ``readout_status`` at the
+read start and holds for both frames of that block, so a block whose read-out
+started before a loss of signal is not marked flush. The ``BLOCKS`` and
+``UNCORRECTABLE_BLOCKS`` events pulse with word 0 of a block that is read out.
+
+Latency
+-------
+
+The delay of a word from its ``clk_rx`` edge to the ``clk_core`` edge that
+presents it is three block periods of words, less 16 words, plus the pipeline
+below.
+
+=================================  ===========
+Step                               Core cycles
+=================================  ===========
+FIFO write and pointer crossing    2 to 3
+FIFO read register                 1
+framer (window, aligned, stream)   3
+emission delay                     8
+output register                    1
+total                              15 to 16
+=================================  ===========
+
+At 11.95 ns a word, three block periods of words are 73,134 ns and 16 words
+are 191 ns, so the latency is about 73,083 to 73,100 ns, 50 ns under the
+limit of the interface specification. The stream benches measure 73,082.8 to
+73,092.8 ns at both period delays, and the top-level testbench 73,082.8 to
+73,099.4 ns. It varies by up to two core cycles, from the crossing of the FIFO
+pointer and from the 16 words taking 19 or 20 cycles.
+
+Registers
+---------
+
+The AXI engine runs on ``clk_axi`` and takes one request at a time. Its ready
+outputs are registered, so a write and a read valid in the same cycle are both
+taken, and the write is done first. A complete request goes to the core as a
+one-cycle signal on ``clk_axi``. Since ``clk_core`` has exactly one rising
+edge between two ``clk_axi`` edges, the core acts on the first core edge that
+sees the request, captures the read data, and the engine answers on the next
+``clk_axi`` edge. Both crossings are register-to-register paths of one core
+period.
+
+The register state and the counters are in the core domain and return to
+their reset values with ``rst_core_n``. The engine itself is reset only by
+``rst_axi_n``, so a request already taken completes during a core reset, and
+a synchronizer of the AND of both resets in the AXI domain keeps the readies
+low until the fourth ``clk_axi`` edge after the later release. ``irq`` is a
+``clk_axi`` flip-flop of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+Counters add the event counts of the cycle and stop at all ones, which sets
+``counter_saturated``. ``counter_clear`` takes precedence over an event in
+the same cycle, and a write of 1 to an ``IRQ_STATUS`` bit loses to an event on
+that bit in the same cycle. With ``decode_enable`` low only ``BLOCKS``
+counts. ``ITERATIONS`` bits 11:8 return to 15 on a counter clear and on each
+new lock.
+
+Size
+----
+
+The units were mapped with Yosys and ABC to the slow Liberty of the standard
+cells (flattened per unit, before placement and scan).
+
+==================  ======  ==========  ===============
+Unit                Cells   Of which    Area (um2)
+                            flip-flops
+==================  ======  ==========  ===============
+rxfec_fifo          2,419   1,193       73,151
+rxfec_framer        5,672   755         106,342
+rxfec_syndrome      19,130  4,777       400,852
+rxfec_output        23,594  5,863       519,112
+rxfec_regs          1,444   288         25,896
+total               52,259  12,876      1,125,353
+==================  ======  ==========  ===============
+
+The block input is mostly the row syndrome unit (9,304 cells, of which the
+update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
+The output is mostly its queues (2,048 bits of read queues, 14 write entries
+of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
+above the share of the stream side in the planned 32,000 cells. The two
+largest terms follow from the timing above: the output must hold about the
+emission delay of data in both sequences, and the row syndrome queue must
+hold the check bursts, because the build set takes one update a cycle.
+
+Benches
+-------
+
+``make -C tests/stream`` generates model frames under ``build/`` and runs the
+eight benches. Each bench was also run once on a bad input or a broken
+design to see it fail (a FIFO that writes one edge early, a register file
+that acts twice on a request, frames checked against another block's words,
+row groups tagged with the block at the stream input, a mark on both final
+groups).
+
+============  =============================================  ==========
+Bench         What it checks                                 Result
+============  =============================================  ==========
+fifo          order, sixth-edge release of either reset,     48 passed
+              each reset alone at 8 cycles, 255 and 256
+              idle cycles
+regs          reset values, strobes, SLVERR, W1C, requests   45 passed
+              that meet, saturation, both resets alone
+framer        lock on the second frame at bit offset 37,     5 passed
+              3 and 4 wrong FAS bits, loss after 5 errored
+              frames, relock, descrambled words
+input         half tiles, overhead words and the 1020 row    10 passed
+              updates of three blocks, ready on half the
+              cycles, the mark on each block's 1020th
+              update and on no other
+input_abort   the same with a loss of signal 20 cycles       11 passed
+              after the third block's start, while the
+              second block's last groups wait, so the
+              second block's rows complete with their
+              mark and none of the third block's go out
+stream        corrected words, frame starts, latency, no     11 passed
+              underflow or overflow, rotation margin, two
+              blocks read out with words and three in timer
+              periods after a loss of signal, the mark on
+              every block's last row update (K = 8)
+stream_long   the same with other frames, bit offset 101,    11 passed
+              K = 2
+stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     11 passed
+============  =============================================  ==========
+
+Window unit
+===========
+
+``rxfec_window`` holds the three banks (``u_banks``), the four syndrome
+memories (``u_syndrome_ram0`` to ``u_syndrome_ram3``, each with its macro at
+``u_sram.u_macro``), the two decoders (``u_decoder0`` on the out set,
+``u_decoder1`` on the in set) and the scheduler (``u_scheduler``). The retire
+stage (``u_retire``) commits decoder results, and the update unit
+(``u_update``) adds column and late crossing syndromes into the build set and
+row syndromes into the set of the block that the stream is sending, which we
+call the row set.
+
+Memory roles
+------------
+
+Memory m has the role (m - rotation) mod 4, and the rotation advances by one
+at every period start, so the build set becomes the in set, the in set the out
+set, the out set the clear set and the clear set the build set. The in/out bank
+advances in the same way, (inout_bank + 1) mod 3, and the banks see the new
+value and ``pass_enable`` already in the ``period_start`` cycle.
+
+=======  ===============================  ===============================
+Role     Port A                           Port B
+=======  ===============================  ===============================
+out      issue reads (decoder 0), steals  crossing reads and writes from
+         of the retire stage              decoder 1, decoder 0's
+                                          write-backs
+in       issue reads (decoder 1), steals  crossing reads and writes from
+         of the retire stage              decoder 0, decoder 1's
+                                          write-backs
+build    update reads                     update writes
+clear    unused                           zero writes, words 0 to 511 in
+                                          the 512 cycles after the period
+                                          start
+=======  ===============================  ===============================
+
+The update unit also reads and writes the in set while the previous block's
+last row updates come in (see Late row updates). The retire stage does not
+touch that set then, because no pass has started.
+
+Bit 31 of a word is the decided bit. A decoder's own write-back sets it and
+every crossing or build update writes it as zero. Every DOUT bit goes straight
+into a capture register in ``rxfec_sram_512x32``, clocked through its own gate
+only in the cycle after a read.
+
+Each memory keeps the count of its words with a nonzero syndrome (bits 30:0).
+The retire stage and the update unit know the old and the new word of every
+write they make, so the count follows each write, and it is held at zero while
+the memory has the clear role or all four are zeroed.
+
+Issue and retire pipeline
+-------------------------
+
+Both decoders read codeword r of their sets on port A in the same cycle. The
+retire stage takes one result pair (the two results of one index r) at a time
+and serializes it as decoder 0 first, then decoder 1. A result pair waits at the
+retire head until its port slots are free. While it waits, the decoders' clock
+stops, no new read is issued, and a one-word skid beside the capture registers
+holds a syndrome that was read but not yet taken by a decoder.
+
+The table shows the three-flip case with no waiting: decoder 1 flips three bits
+of block i-1 in its codeword r, so its three crossing words lie in the out set.
+Cycle 0 is the issue read.
+
+=====  ==========================================================
+Cycle  Step
+=====  ==========================================================
+0      issue read of word r on port A of the out and in memories
+1      macro access, DOUT into the capture registers
+2      zero check, decoder stage 1
+3      decoder stage 2
+4      decoder stage 3
+5      decoder stage 4, results registered
+6      flips classified: block, row, column, crossing address, fill
+       and frozen rules, into the retire head
+7      start: crossing reads on port B and port A (the steal)
+8      third crossing read on port B, kept syndrome computed
+9      first read words saved beside the capture registers
+10     commit decision, new words, first writes on port B and port A
+11     last write on port B, flips and counter events to the banks
+       and the register file
+=====  ==========================================================
+
+The loop from the issue read to the last write is 12 cycles (0 to 11), and the
+testbench measures exactly that for this case. A result with one crossing word
+reads in cycle 7 and writes in cycle 10.
+
+Port slots of one pair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Per memory, a pair needs the crossing reads of one decoder (0 to 3) and as many
+crossing writes, plus the other decoder's write-back (0 or 1). The k-th read
+takes the k-th free slot of B now, B next, A now, and the k-th write the k-th
+free slot of B in three cycles, B in four, A in three, A in four. A slot is
+busy when an earlier pair reserved it. An A slot is a steal: no issue read is
+made in that cycle. A pair starts only when all its slots are free and none of
+its crossing words has a write of an earlier pair still to land in the next
+four cycles, so a crossing read never needs forwarding from another pair.
+Within one pair, decoder 0's write-back of word r in the out set is forwarded
+into decoder 1's crossing of the same word (the diagonal bit's row), which then
+writes the merged word, and the write-back is not written by itself.
+
+Two rules keep one skid word enough. No issue read is made while the skid holds
+a syndrome, and a steal waits while a full skid would have to take another.
+
+In-flight codewords
+~~~~~~~~~~~~~~~~~~~
+
+A codeword is in flight from the cycle of its issue read to the end of its
+commit cycle. Every crossing write that lands on an in-flight codeword of the
+same set marks it, in a table of 16 entries indexed by r mod 16, after a range
+check against the issued indices. A write that lands in the cycle of the issue
+read marks it too, because the read data are then undefined. A marked result is
+dropped at its commit, and the second-cycle writes of the pair just ahead are
+checked in the commit cycle itself. At most 12 codewords are in flight.
+
+Crossing contributions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing of a result depends only on its own index r. Decoder 0's
+crossings into the in set add bit_syndrome(r), decoder 1's crossings into the
+out set add bit_syndrome(510 + r), and decoder 1's newest-block flips carry
+bit_syndrome(r) to the banks as ``flip_crossing``. Two registers in the commit
+stage step these by alpha^-1, alpha^-3 and alpha^-5 per index, reload at index
+0 and at every period start, and bit_syndrome(1019) is the parity bit alone.
+The syndrome kept for flips that do not commit is computed from the flip's row
+(below 510) with two small tables and one multiplier per field.
+
+Results
+-------
+
+Each flip of a result gets a kind from its block position, as in the table. A
+flip on a fill position drops the result in every kind.
+
+===============  =====================  ==========================================
+Decoder, index   Block                  Kind
+===============  =====================  ==========================================
+0, j < 510       i-2, read out          kept, or drop when block i-2 is clean
+0, j >= 510      i-1, older             commit with crossing into in word j - 510
+1, j < 510       i-1, older             commit with crossing into out word j
+1, j >= 510      i, newest              commit, crossing to the banks
+===============  =====================  ==========================================
+
+Block i-2 is clean when it was never received or when its own set ended its
+out-set period with every syndrome zero. A block i-1 or i that is the first
+block after lock is kept instead of committed, and one that was never received
+is clean. A result then
+
+* is dropped when a flip is a drop kind, when its codeword is marked in flight,
+  or, for decoder 1, when decoder 0's result of the same r commits a crossing
+  into word r of the in set (both flip bit (r, r) of block i-1),
+* commits otherwise: its committed flips go to the banks, their crossing words
+  are updated, and its own word is written with the decided bit and the XOR of
+  the kept flips' contributions (zero when all commit),
+* changes nothing when every flip is kept. This result is neither committed
+  nor dropped, and its word is not written.
+
+``decided_count`` counts committed crossings whose word, after the forwarded
+write-back, was decided with a zero syndrome. The term is one signal per
+crossing in the commit stage (``op_decided``), so a reject can be added on it.
+
+Schedule
+--------
+
+In normal operation ``period_start`` is ``block_start`` delayed by 8 cycles. A
+pass walks r from 0 to 509 in both sets. The scheduler starts up to four passes
+a period, back to back, the first one once the in set has its last row update,
+and starts a pass only up to cycle 1,680 after the period start. Issue stops at
+cycle 2,190 whatever the pass, so a pass still running then is cut and not
+counted. ``iterations_last`` is the number of passes
+whose index 509 committed, and ``iterations_valid`` pulses with the period
+start when the period ran with a full window. With ``decode_enable`` low
+nothing is issued, and a pass resumes where it stopped.
+
+The issue stop is set by the read-out, not by the period end. The stream
+starts reading the older bank (the next in/out bank) 16 words before the end
+of the incoming block, one cycle after word 2,024 (``readout_early``). Word
+2,024 comes at least 2,418 cycles after word 0, and the period starts at most 8
+cycles after word 0, so the read-out starts at period cycle 2,411 at the
+earliest. By then the last codeword must have retired (11 cycles after its
+issue) and the banks must have drained its flips (210 cycles in the worst case
+of the data banks), which gives 2,411 - 221 = 2,190. ``readout_enable`` and
+``readout_status`` are valid from that point, because decoding of the out set
+has ended and the bits change only at the next period start.
+
+The update unit takes one update a cycle, from a four-entry queue of row
+updates or from the banks, and the two alternate when both wait, except that
+late rows go first (below). It reads on port A, and writes on port B two cycles
+later, taking the value written by
+either of the two updates just ahead when they hit the same word of the same
+memory.
+
+Late row updates
+----------------
+
+The stream finishes the last row strip and the last check burst of a block in
+the last words of its period, so the last row updates of a block arrive after
+the next ``block_start``. The stream sends every update of a block before any
+of the next block's and marks the block's last update with ``row_update_last``.
+The rows of a block therefore go to the block's own set. That set is the build
+set while the block is received, and after the period start it stays the row
+set in its new role as the in set (``row_spill`` high) until the marked update
+has been taken. The column pass and the late crossings always update the build
+set of the moment. Every update carries the memory it reads through to its
+write, so an update that crosses a rotation still writes the word it read.
+
+While ``row_spill`` is high the update unit takes row updates ahead of the
+banks. The decoders are waiting for them then, and the column pass has just
+started with a slack of 982 cycles. The scheduler starts the first pass only
+after the marked update has been written, so decoder 1 never reads an in set
+that is still being built. The write comes two cycles after the update is
+taken, the pass starts in the next cycle and its first issue read one cycle
+later, so the first issue read is 4 cycles after the last row update is taken.
+Without late rows it is 1 cycle after the period start.
+
+With a ready on every cycle the stream's last update leaves at most 48 cycles
+after ``block_start``, that is 40 cycles after the period start, and the first
+pass then waits 44 cycles. Four passes without stalls need 2,040 cycles, so the
+issue stop at cycle 2,190 leaves the cycles in the table for stalls.
+
+================================  ==============  ==========  ===============
+Last row update taken, cycles     First issue     Four        Left for stalls
+after the period start            read            passes end  before 2,190
+================================  ==============  ==========  ===============
+before the period start           1               2,041       149
+40 (stream, ready every cycle)    44              2,084       106
+75 (bench, 76 updates at once)    79              2,119       71
+130 (bench, late run)             134             2,174       16
+================================  ==============  ==========  ===============
+
+The pass-start limit is cycle 1,680. It is the issue stop less one pass,
+the latest start from which a pass can still finish, so a later limit would
+only start passes that the issue stop cuts. At the design input BER, with the
+76 late updates offered at the period start, the first pass loses up to 35
+cycles through ``flip_space`` and four passes fit in every period. When the last row update comes 130 cycles after the period
+start, the first pass overlaps two check bursts of the next block, its newest
+flips wait longer for their late crossings, and ``flip_space`` is low for up
+to 218 cycles, so one period in four of that run completes three passes.
+
+A loss of signal, a loss of lock or ``block_abort`` during a period ends what
+the block being received owes, because the stream drops that block's remaining
+row updates and never marks its last one. Rows still owed by the previous
+block keep coming into the in set, since that block was complete at the period
+start, and the passes of the flush period wait for them. A row update of a
+block that the window has dropped is written into that block's set, which is
+never decoded and is zeroed before it is used again.
+
+Load at the design input BER
+----------------------------
+
+At 1.0e-3 the reference model reports on average 258 newest-bank and 5
+older-bank flips a period (310 and 24 at most). Only the older-bank flips need
+crossing reads and writes here, so nearly every pair needs one write-back slot
+on port B of each memory and nothing more. The unit testbench's run at 1.0e-3
+(seven blocks with errors) finishes the fourth pass at most 2,165 cycles after
+the period start, with 1 cycle of waiting and 13 steals in all. At 4.0e-3 the
+same bench counts 351 waiting cycles and 623 steals over five periods, and three
+passes complete a period.
+
+Start-up and loss of signal
+---------------------------
+
+After reset the four memories are zeroed in parallel on port B (512 cycles,
+``zeroing`` high), and then ``window_enable`` is high and the window waits for
+the first ``block_start``. The block that starts first is the first block after
+lock. Its own set 0 holds its rows and zero columns, and it is decoded like any
+set, with every flip into block 0 kept and every flip into the block before it
+dropped. ``window_full`` is high from the period in which the first block after
+lock is read out.
+
+When the signal is lost or lock is lost during a period (``signal_lost``,
+``!locked`` or ``block_abort``), the block being received is incomplete and its
+set is never decoded. The set is not zeroed then, but it is zeroed when it next
+has the clear role. When no ``block_start`` arrives within 2,454 cycles of the
+last period start, the next period starts from that timer, and its read-out is
+not marked flush. In both cases the window then enters flush, ``window_enable``
+falls and ``flush`` rises. From then on the periods start every 2,438 cycles.
+Every complete block is read out with the flush bit, and sets are decoded only
+while their block is complete, so the period after the last complete block
+decodes only the out set. The first period start at which no block is left has
+``readout_enable`` low, after which ``flush`` falls and the window is idle. The
+next lock zeroes all four memories again and starts with an empty window.
+
+``readout_status`` from ``readout_early`` on (or at a period start without one)
+describes the block entering read-out:
+frozen for the first block after lock, flush when the period start came in
+flush, uncorrectable when its own set ended its out-set period with a nonzero
+count (never for the first block after lock, whose set holds a block never
+received), and corrected when a flip committed into it.
+
+Timing and the reference model
+------------------------------
+
+Without waiting, a result commits 10 cycles after its issue read. Its first
+writes land at the end of that cycle, so a read 11 cycles after the issue read
+sees them, and second writes land one cycle later. The reference model's
+``--latency 10`` gives the same order as long as no pair waits, steals or needs
+a second write cycle in one memory. Each of these moves the retire stage
+against the issue, so the in-flight window of some results is shorter than in
+the model, and a dropped result can then be counted differently. At the
+design input BER that happens a few times a period at most.
+
+Testbench
+---------
+
+``tests/window/run.sh`` lints every window module with Verilator and runs
+``tests/window/window_bench.sv`` on the window with its real banks and the
+PDK's model of the 1024x64 macro. The bench uses its own model of the 512x32
+macro, which returns garbage when a read meets a write to the same word and
+flags two writes to one word. It writes each block's error pattern straight
+into the bank macros at the block's period start, and plays the stream side
+through the row update port as the stream times it: 1020 updates a block, the
+information rows of a row strip every 76 cycles and the check rows in a burst
+of 64 every 305 cycles. The last row strip and the last burst (76 updates) come
+after the next period start unless the run says otherwise, and the last update
+is marked.
+
+At every period end the bench checks each set in use against the true
+syndromes of the banks' contents and the nonzero counts (the build set less the
+updates still to come), and that the clear set is zero. At every period start
+it checks the read-out block's wrong bits and status. Monitors check that no
+update writes the in set after the first issue read of a period, that no period
+with a set to decode waits 200 cycles for rows, that the update unit and the
+retire stage never drive one port together, and that only the zeroing writes
+the clear set.
+
+===================  ==========================================================
+Run                  What is checked
+===================  ==========================================================
+directed             no late rows, block 0 frozen with its two errors, block 1
+                     uncorrectable from them, the three-flip case (12 cycles,
+                     12 flips), the diagonal case (4 flips, 1 result dropped),
+                     flush and idle, first issue read 1 cycle after the period
+                     start
+random at 1.0e-3     the 76 late updates offered from the period start, every
+                     error of blocks 1 to 6 corrected, four passes a period,
+                     statuses, the late rows taken one a cycle and the first
+                     issue read 4 cycles after the last
+late at 1.0e-3       the last row update 130 cycles after the period start
+                     while the column pass sends, block 7 aborted 50 cycles
+                     into its period while block 6's late rows come in, blocks
+                     5 and 6 decoded and read out in flush, block 7 never
+stress at 4.0e-3     late rows as in the late run, offered on half the cycles,
+                     true syndromes in every set under waiting and steals
+===================  ==========================================================
+
+The last run prints ``345 passed, 0 failed``, with these figures:
+
+=========  ===============  ===========  ==================  ====================
+Run        Last row update  First issue  ``flip_space``      Passes a period
+           taken (cycle)    read         low, worst period
+=========  ===============  ===========  ==================  ====================
+directed   before the       1            0                   4
+           period start
+random     75               79           35                  4, fourth pass done
+                                                             by cycle 2,165
+late       130              134          218                 4 in three periods,
+                                                             3 in one
+stress     157              161          482                 3
+=========  ===============  ===========  ==================  ====================
+
+The random run completes four passes in every period with the seeds 2 to 5 as
+well. With seed 3 it leaves 12 wrong bits in its last block and 6 flips more
+than errors. That seed gives the same result without late rows and with a
+behavioural model of the banks, so it is a miscorrection of the code at this
+BER and not of the schedule.
+
+Copies of the RTL with one fault each failed the bench: no wait for the late
+rows, a wait that ends when the last row update is taken rather than written,
+rows always into the build set, a loss that leaves the rows owed, late rows
+without priority, and a nonzero count that ignores updates into the in set. A
+merge that ignores the memory passes, because no traffic brings a late row and
+a column update of the same word within two cycles (the late rows are words
+446 to 509 while the column pass is still below word 64).
+
+Data banks
+==========
+
+The three banks sit in ``rxfec_banks`` inside the window unit. Each bank
+(``rxfec_bank``) has four ``rxfec_sram_1024x64`` wrappers, and macro k holds
+tile rows 4k to 4k+3 of the tile at address 32 t + s. Every macro has its own
+enable, address and bit mask, so the four macros of a bank can serve four
+different accesses in the same cycle. The write-back (``rxfec_writeback``) and
+the column pass (``rxfec_column_pass``) share one root clock gate that is open
+only while they have work.
+
+Roles and routing
+-----------------
+
+The roles rotate in the cycle in which ``period_start`` is high. From that
+cycle on, ``inout_bank`` names the in/out bank, and the role of bank b is its
+distance (b - ``inout_bank``) mod 3:
+
+========  ========  ====================================================
+Distance  Role      Requests
+========  ========  ====================================================
+0         in/out    the stream's port, passed through unchanged
+1         older     flip write-back of block i-1
+2         newest    column pass reads and flip write-back of block i
+========  ========  ====================================================
+
+Each bank picks the channel of its role with a select in its own channel, and
+the select sits between the request registers and the macro pins. The
+``inout_bank`` input must therefore change only in a ``period_start`` cycle and
+stay valid until the next one. ``pass_enable`` is sampled in the
+``period_start`` cycle.
+
+Every access has the same latency. A read made in cycle n reaches the wrapper's
+capture flops at the end of cycle n+1, so its word is at the port in cycle n+2,
+and it stays there until the next read of that macro. The read data of a role
+are selected by the role that the banks had in cycle n, not in cycle n+2, so a
+read in the last cycle of a period still returns the word of the bank it was
+made to. For example, a read of the in/out bank in the cycle before
+``period_start`` returns its data in the first cycle of the new period, while
+that bank has already become the newest.
+
+Note that the pass and the read-out need two separate 256-bit read paths,
+because both run for most of a period. The write-back does not need one: the
+write half of a read-modify-write takes its data from the macro's own capture
+flops, inverted, inside the bank's channel.
+
+Flip write-back
+---------------
+
+A flip is applied by read-modify-write of its macro word. The word is read,
+and two cycles later its inverse is written under a mask that holds only the
+flipped bits, so bits outside the mask are never rewritten from the capture
+flops. Reads of all four macros are issued in the same cycles and never in a
+cycle that has a write, which gives the pattern read, read, write, write per
+macro (two words in four cycles) and leaves whole cycles free for the pass.
+
+Committed flips go through two stages:
+
+* A result queue per decoder takes that decoder's flips of a cycle as one
+  entry. Decoder 0 walks the out set, so all of its committed flips are in the
+  older block. Decoder 1's entries also carry ``flip_crossing``.
+* A flip buffer per bank (newest and older) takes one queued result a cycle
+  when it has three free entries. Flips are merged by tile row (address and
+  tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
+  The flips of one result all lie in one row or one column of a block, and
+  those of a row share a tile row when they share a strip, which is where
+  nearly all merges come from. Merging the whole 64-bit word instead would
+  have cost about 5,000 cells more for a few percent fewer accesses (3,866
+  newest flips of a trace fell on 3,628 words and 3,802 tile rows).
+
+An entry takes further flips until its write is issued. A flip that arrives in
+the write cycle starts a new entry, whose read comes after that write.
+
+``flip_space`` is high while both result queues have at least 12 free entries
+(``RETIRE_DEPTH``). The scheduler must issue only in cycles in which
+``flip_space`` is high, and a codeword issued in cycle n must retire by cycle
+n+11, so at most 12 results per decoder can still arrive after ``flip_space``
+falls.
+
+Sizes
+~~~~~
+
+The design BER is 1.0e-3, at which the newest bank takes 258 flips a period on
+average (310 at most) and the older bank 5 (24 at most). The load peaks near
+4e-3 with about 570 newest and 620 older flips a period. We size the buffers so
+that the decoders never lose an issue slot at either load.
+
+=====================  =======  ===============================================
+Buffer                 Entries  Reason
+=====================  =======  ===============================================
+result queue, each     16       12 for the retire pipeline, 4 to work in
+newest flip buffer     10       rows r to r+3 share a macro, so one macro gets
+                                about 5 tile rows in 4 cycles in iteration 1
+older flip buffer      6        decoder 0's rows sweep the macros the same way
+late crossings         4        results waiting for the build-set port
+=====================  =======  ===============================================
+
+The sizes come from the unit testbench, which replays flips of the reference
+window (``tests/cases/bank_flip_trace.txt``) through a retire pipeline that
+issues only while ``flip_space`` is high:
+
+===================  ==============  ==============  ============  ============
+Flip buffers         Stall cycles    Stall cycles    Slots lost    Cells of
+(newest, older,      at 1.0e-3       at 4e-3         at 4e-3       the unit
+late)                (per period)    (per period)    (per period)
+===================  ==============  ==============  ============  ============
+8, 4, 2              12 to 18        369 to 493      211 to 335    23,291
+10, 6, 4             0 to 7          121 to 136      0             25,845
+12, 8, 4             0               27 to 45        0             28,052
+===================  ==============  ==============  ============  ============
+
+Draining
+~~~~~~~~
+
+Every flip must be in its bank before ``period_start``, because the older bank
+is then read out and the buffers are tied to roles, not to banks.
+``writeback_idle`` is high when both queues, both buffers and the late
+crossings are empty. Entries below the write-back threshold wait while the pass
+runs, so the drain counts from the later of the last retire and the pass's last
+read. In the worst case every queued flip is an older flip in one macro:
+32 results of 3 flips and 6 buffer entries are 102 tile rows at two cycles
+each, about 210 cycles. The testbench measured at most 96 cycles (six flips a
+cycle, all older flips in macro 0) and 0 to 10 cycles with the traces. With the
+window's issue stop 128 cycles before the period end every test drained in
+time, but the worst case needs 11 + 210 cycles.
+
+Column pass
+===========
+
+Schedule
+--------
+
+The pass reads the newest bank one tile a cycle, column strip s = 0 to 31 and
+row strip t = 0 to 31 within a strip, at address 32 t + s. A read granted in
+cycle n is made in cycle n+1, and its tile is added in cycle n+3 straight from
+the capture flops. For every tile column c the pass keeps a Horner sum
+
+    sum = sum * alpha^(16k) + sum over tile rows r of bit(r, c) alpha^(k (15 - r))
+
+for k = 1, 3 and 5, and the parity as a plain exclusive OR. After row strip 31
+a bit at block row a carries alpha^(k (511 - a)), and a final multiply by
+alpha^(507 k) turns that into ``bit_syndrome(a)``. Tile rows 14 and 15 of row
+strip 31 (grid rows 510 and 511, which hold the overhead) are left out.
+
+At the end of a strip the 16 sums move to output registers, and the next strip
+runs while they leave one a cycle, scaled on the way out, as build-set updates
+to word b = 16 s + c - 1. Column 0 of strip 0 and column 15 of strip 31 are
+padding and are not sent, so a pass sends exactly 510 updates. Late crossings
+(below) share the output, and the pass's own updates go first. The pass needs
+the build-set port to take its 16 updates before the next strip ends, that is
+16 updates in 32 cycles.
+
+``pass_done`` is high while no pass runs. It goes low in the cycle after a
+``period_start`` with ``pass_enable`` high and rises when the pass's last
+update has been taken.
+
+Deadline
+--------
+
+The pass must have read its last tile by cycle 2,048 after ``period_start``.
+That leaves 390 cycles for the last 16 updates, the late crossings still
+queued and the window's update pipeline before the build set becomes the in
+set. Write-back normally goes first while four or more entries wait or the
+newest buffer cannot take a result, and the pass takes the other cycles. A
+slack counter starts at 2,048 - 1,024 - 34 - 8 = 982, loses one each cycle and
+gains one with each read. When it turns negative the pass is urgent: it takes
+every cycle that has no write already due, and the newest buffer takes no new
+result, so the decoders stall through ``flip_space``. The 34 cycles cover the
+ten buffered tile rows at three cycles each and the 8 cycles the pipeline.
+
+=========================  ===========  ============  ==============
+Load                       Last read    Urgent from   Newest bank
+                           (cycle)      (cycle)       macro cycles
+=========================  ===========  ============  ==============
+no flips                   1,025        never         42%
+design BER, traced         1,209-1,273  never         46-47%
+4e-3, traced               1,458-1,486  never         52%
+newest bank saturated      2,017        1,415         66%
+=========================  ===========  ============  ==============
+
+The older bank used at most 14% of its macro cycles with the traces.
+
+Hold rule as built
+------------------
+
+The strip P of the pass is current from the grant of the last read of strip
+P-1 (from ``period_start`` for strip 0) until the grant of its own last read.
+A newest flip is classified when it enters the newest flip buffer:
+
+=================================  ==========================  ===============
+Flip into strip s                  Written                     Crossing sent
+=================================  ==========================  ===============
+s < P, or the pass has finished    any time                    yes
+s = P, merging into an unheld      with that entry, before     no
+entry that waits                   the pass reads strip P
+s = P, otherwise                   after strip P has been      yes
+                                   read (held)
+s > P                              before the pass reaches s   no
+no pass in this period             any time                    no
+=================================  ==========================  ===============
+
+The pass starts strip P only when no unheld entry of strip P waits in the
+buffer or waits for its write. A flip that is still in the result queue when
+the strip starts counts as new and is held. The crossing of a flip is sent at
+once, into word b with value ``flip_crossing``, rather than when the held
+entry is released. The build set is not read before the next period, so the
+sum is the same, and it equals the column syndromes of the corrected newest
+block.
+
+Testbench
+=========
+
+``tests/banks/run.sh`` lints the bank RTL with Verilator and runs
+``tests/banks/banks_tb.sv`` with the PDK's SRAM and clock gate models. The
+bench writes a random block into the in/out bank every period and reads the old
+one out, and retires flips through a pipeline of 11 cycles that issues only
+while ``flip_space`` is high. A mirror of the banks follows every write and
+flip. At each period end the exclusive OR of all build-set updates must equal
+the column syndromes of the mirror's newest block, every flip must be written,
+and every tile read out must equal the mirror. From cycle 2,411 of every period
+the bench pulses ``readout_early``, reads the older bank on the read-ahead port
+and writes the in/out bank in the same cycles, and every word read must equal
+the older bank's mirror. The bench issues flips up to cycle 2,190.
+
+==============================  ===============================================
+Period                          Flips
+==============================  ===============================================
+pass without flips              none
+random flips                    random results into both banks
+flips at strip boundaries       newest flips into the strip the pass reads and
+                                the next one
+trace periods 0 to 5            the reference window at 1.0e-3 and 4e-3
+six flips a cycle               three older flips in macro 0 and three newest
+                                flips with every result
+newest bank saturated           decoder 1 results every cycle
+flips without a pass            random results, no build-set update expected
+==============================  ===============================================
+
+A monitor also checks that no newest write lands in a strip between the
+pass's first and last read of it, and the bench checks the two-cycle read
+latency and a read made in the last cycle of a period. The last run gave
+"101 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+drain, no crossing for merged held flips, an undelayed read select, a wrong
+final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
+instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
+the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
+30 cycles before the period end (the assertion fires on the read-ahead port).
+
 Clocks and resets
 =================
 

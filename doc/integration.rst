@@ -1,0 +1,46 @@
+=================
+Integration notes
+=================
+
+``rxfec`` is placed as one hard block in the chip. These notes say what the
+chip must give it and what it gives the chip. The ports, registers and resets
+are specified in the interface specification.
+
+Clocks and resets
+=================
+
+``clk_axi`` must be ``clk_core`` divided by two at the chip's clock generator,
+with its rising edges aligned to those of ``clk_core``. The block times the
+two as related clocks and has no synchronizer between them. ``clk_rx`` comes
+from the deserializer and is asynchronous to both. In the scan shift mode all
+three clock ports are driven at 25 MHz by the tester.
+
+Each reset may be asserted alone, asynchronously, and must be held for at
+least 8 cycles of its own clock. The block synchronizes the release itself.
+
+Pins
+====
+
+The line input is on the west edge, the corrected stream on the east edge,
+the register port, clocks and resets on the south edge, and the test ports on
+the north edge. The deframer should sit east of the block and the
+deserializer west of it, because both buses are 128 bits wide.
+
+Power
+=====
+
+The block's grid has Metal5 stripes over the SRAMs and TopMetal1 straps
+running north to south. The chip's TopMetal2 straps must run east to west
+across the block and join every TopMetal1 strap where they cross it. The
+block's IR analysis feeds each net only at those crossings, with the chip's
+VDD and VSS straps alternating every 50 um, so each net has a strap every
+100 um. The block's static drop limit of 3% per rail is measured from those
+crossings, so the chip's own drop down to its TopMetal2 straps over the block
+is not part of it and must be held by the chip's budget separately.
+
+Status
+======
+
+The block is not signed off yet, and its outline is not frozen. The trial
+outline is a 3600.00 x 2782.08 um core in a 3620.16 x 2804.76 um die, and the
+README gives what is still open.

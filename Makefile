@@ -13,6 +13,9 @@ PYTHON ?= python3
 FLOW_SETUP := flow/$(BLOCK)/setup.tcl
 export FLOW_SETUP BUILD_DIR DESIGN_JSON FLOW_THREADS
 
+# Layout pictures are drawn without a display
+export QT_QPA_PLATFORM ?= offscreen
+
 OPENROAD_RUN := $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl

@@ -66,6 +66,8 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | `make early` | `signoff run --early` on the placed database |
 
 `make design-ber` repeats the design BER search of the reference model.
+A CI run takes about 55 minutes, most of it synthesis (6 minutes) and
+placement (about 35 minutes) of the full design.
 
 ## Tools
 

@@ -47,6 +47,18 @@ logic (the 128-bit write and 256-bit read buses and the row updates) must use
 the margins, which the cell count has filled. Fewer cells and a floorplan
 with the output and input logic split by strip are the two levers.
 
+The same scripts on the committed outline, run by ``make ci-flow`` from a
+clean checkout at a856025, repeat these figures closely:
+
+::
+
+    setup WNS -20.727 ns, TNS -22243.3 ns (slow corner)
+    hold WNS -0.559 ns (slow corner), -0.229 ns (fast corner)
+    global route overflow 402215
+    cell area 2844101 um2, utilization 45.5% of the core less macros
+    floorplan check passed
+    SIGNOFF PARTIAL rxfec (not signed off): 3 passed
+
 Not done
 --------
 

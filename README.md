@@ -28,9 +28,9 @@ Clock tree, routing, GDS and the full sign-off run have not been done yet.
 | West-to-east latency | at most 73,150 ns | 73,083 to 73,099 ns | every bench run, r03, efea78f |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (planned 64,000) | 143,037 at first synthesis (open) | r01, b6cab5f |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -20.6 ns after placement (open) | r04 |
-| Hold at slow and fast corners | slack at least 0 | -0.57 ns after placement, before repair | r04 |
-| Global route overflow | 0 | 463,904 (open) | r04 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -20.7 ns after placement (open) | `make ci-flow`, r04, a856025 |
+| Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before repair | `make ci-flow`, r04, a856025 |
+| Global route overflow | 0 | 402,215 (open) | `make ci-flow`, r04, a856025 |
 | Core-clock skew | at most 0.6 ns | not measured (no clock tree yet) | |
 | Idle power share | at most 15% of full load | not measured | |
 | Static IR drop | at most 3% a rail | not measured | |

@@ -14,7 +14,7 @@ module rxfec_output
   parameter int READOUT_WORDS = 16,
   parameter int INFORMATION_SLOTS = 8,
   parameter int CHECK_SLOTS = 8,
-  parameter int WRITE_SLOTS = 14
+  parameter int WRITE_SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -244,12 +244,19 @@ module rxfec_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (overhead_valid) begin
-      incoming_block <= overhead_block;
-      incoming_word <= overhead_index;
-      incoming_data <= overhead_data;
-    end
+  logic         incoming_clock;
+
+  rxfec_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (overhead_valid),
+    .test_enable (test_enable),
+    .gated_clk   (incoming_clock)
+  );
+
+  always_ff @(posedge incoming_clock) begin
+    incoming_block <= overhead_block;
+    incoming_word <= overhead_index;
+    incoming_data <= overhead_data;
   end
 
   // an overhead piece is written after the read of the outgoing piece
@@ -457,20 +464,49 @@ module rxfec_output
     end
   end
 
+  logic         write_clock_a;
+  logic         write_clock_b;
+  logic         write_clock_piece;
+
   always_ff @(posedge clk) begin
     port_address_a <= address_a;
     port_address_b <= address_b;
     ahead_address_a <= read_address_a;
     ahead_address_b <= read_address_b;
     port_protect <= write_b && write_next.protect;
-    if (write_a) begin
-      inout_write_data[127:0] <= write_next.data;
-    end
-    if (write_b) begin
-      inout_write_data[255:128] <= write_next.data;
-    end else if (piece_write) begin
-      inout_write_data[255:224] <= incoming_data[127 - 32 * incoming_piece -: 32];
-    end
+  end
+
+  rxfec_clock_gate u_write_gate_a (
+    .clk         (clk),
+    .enable      (write_a),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_a)
+  );
+
+  rxfec_clock_gate u_write_gate_b (
+    .clk         (clk),
+    .enable      (write_b),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_b)
+  );
+
+  rxfec_clock_gate u_write_gate_piece (
+    .clk         (clk),
+    .enable      (write_b || piece_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_piece)
+  );
+
+  always_ff @(posedge write_clock_a) begin
+    inout_write_data[127:0] <= write_next.data;
+  end
+
+  always_ff @(posedge write_clock_b) begin
+    inout_write_data[223:128] <= write_next.data[95:0];
+  end
+
+  always_ff @(posedge write_clock_piece) begin
+    inout_write_data[255:224] <= write_b ? write_next.data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
   assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
@@ -485,6 +521,9 @@ module rxfec_output
   // --------------------------------------------------------------------------
   // read data
 
+  // Even halves are read on macros 0 and 1 and odd halves on macros 2 and 3.
+  // Both sequences are a multiple of the (even) slot count long, so an even slot
+  // only ever takes the low half of the read data and needs no select.
   logic [INFORMATION_SLOTS-1:0] information_filled;
   logic [CHECK_SLOTS-1:0] check_filled;
   logic [127:0] information_slot [INFORMATION_SLOTS];
@@ -531,13 +570,13 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (from_a || from_b),
+      .enable      (slot % 2 == 0 ? from_a : from_b),
       .test_enable (test_enable),
       .gated_clk   (information_clock[slot])
     );
 
     always_ff @(posedge information_clock[slot]) begin
-      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+      value <= inout_read_data[128 * (slot % 2) +: 128];
     end
 
     assign information_slot[slot] = value;
@@ -555,13 +594,13 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (from_a || from_b),
+      .enable      (slot % 2 == 0 ? from_a : from_b),
       .test_enable (test_enable),
       .gated_clk   (check_clock[slot])
     );
 
     always_ff @(posedge check_clock[slot]) begin
-      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+      value <= inout_read_data[128 * (slot % 2) +: 128];
     end
 
     assign check_slot[slot] = value;
@@ -569,9 +608,18 @@ module rxfec_output
 
   assign piece_number = tag_b[2].slot[1:0];
 
-  always_ff @(posedge clk) begin
-    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
-      outgoing[127 - 32 * piece_number -: 32] <= inout_read_data[255:224];
+  for (genvar piece = 0; piece < 4; piece++) begin : g_outgoing_piece
+    logic piece_clock;
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_b[2].valid && tag_b[2].kind == READ_PIECE && piece_number == 2'(piece)),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clock)
+    );
+
+    always_ff @(posedge piece_clock) begin
+      outgoing[127 - 32 * piece -: 32] <= inout_read_data[255:224];
     end
   end
 
@@ -710,6 +758,7 @@ module rxfec_output
   rxfec_readout_gearbox #(.CHECK(1'b0)) u_information (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .flush       (1'b0),
     .push        (information_filled[information_head]),
     .push_half   (information_slot[information_head]),
@@ -723,6 +772,7 @@ module rxfec_output
   rxfec_readout_gearbox #(.CHECK(1'b1)) u_check (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .flush       (1'b0),
     .push        (check_filled[check_head]),
     .push_half   (check_slot[check_head]),
@@ -880,10 +930,20 @@ module rxfec_output
     end
   end
 
+  logic         out_clock;
+
+  rxfec_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (trigger && (emitting || starting) && word_enabled),
+    .test_enable (test_enable),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= emit_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (trigger && (emitting || starting) && word_enabled) begin
-      out_data <= emit_data;
-    end
     if (starting) begin
       out_status <= next_status;
     end

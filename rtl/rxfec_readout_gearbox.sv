@@ -12,6 +12,7 @@ module rxfec_readout_gearbox
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         flush,
   input  logic         push,
   input  logic [127:0] push_half,
@@ -23,24 +24,38 @@ module rxfec_readout_gearbox
 );
 
   localparam int PARTIAL_BITS = CHECK ? SPLIT_CHECK_BITS : SPLIT_INFORMATION_BITS;
+  localparam int PAIRS = BUFFER_BITS / 2;
 
+  // Every push and pop moves an even number of bits, so the fill level is
+  // counted in bit pairs and the read window needs one shift stage less.
   logic [BUFFER_BITS-1:0] buffer;
-  logic [8:0]   count;
-  logic [8:0]   pop_bits;
-  logic [8:0]   count_after_pop;
-  logic [7:0]   push_bits;
+  logic         buffer_clock;
+  logic         push_taken;
+  logic [7:0]   count;
+  logic [7:0]   pop_pairs;
+  logic [7:0]   count_after_pop;
+  logic [6:0]   push_pairs;
   logic [127:0] carried;
   logic [BUFFER_BITS-1:0] shifted;
-  logic [BUFFER_BITS+127:0] extended;
+  logic [BUFFER_BITS+127:0] window;
 
-  assign pop_bits = pop_partial ? 9'(PARTIAL_BITS) : 9'd128;
-  assign count_after_pop = pop ? count - pop_bits : count;
+  assign pop_pairs = pop_partial ? 8'(PARTIAL_BITS / 2) : 8'd64;
+  assign count_after_pop = pop ? count - pop_pairs : count;
 
-  assign push_bits = shape_bits(push_shape);
-  assign push_ready = {1'b0, count_after_pop} + {2'b00, push_bits} <= 10'(BUFFER_BITS);
+  assign push_pairs = 7'(shape_bits(push_shape) >> 1);
+  assign push_ready = {1'b0, count_after_pop} + {2'b00, push_pairs} <= 9'(PAIRS);
+  assign push_taken = push && push_ready;
 
-  assign extended = {buffer, 128'd0};
-  assign pop_data = extended[count + 9'd127 -: 128];
+  // read window, largest step first to keep the stages narrow
+  always_comb begin
+    window = {buffer, 128'd0};
+    for (int level = 7; level >= 0; level--) begin
+      if (count[level]) begin
+        window = window >> (2 << level);
+      end
+    end
+    pop_data = window[127:0];
+  end
 
   // carried bits right-aligned under the older ones
   assign carried = half_contract(push_half, push_shape);
@@ -55,10 +70,15 @@ module rxfec_readout_gearbox
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (push && push_ready) begin
-      buffer <= shifted;
-    end
+  rxfec_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (push_taken),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    buffer <= shifted;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,7 +87,7 @@ module rxfec_readout_gearbox
     end else if (flush) begin
       count <= '0;
     end else begin
-      count <= count_after_pop + (push && push_ready ? {1'b0, push_bits} : 9'd0);
+      count <= count_after_pop + (push_taken ? {1'b0, push_pairs} : 8'd0);
     end
   end
 

@@ -2,7 +2,7 @@
 // units with a behavioural window, against the model's frames
 module stream_bench #(
   parameter int PERIOD_DELAY = 2,
-  parameter int WRITE_SLOTS = 14,
+  parameter int WRITE_SLOTS = 8,
   parameter int INFORMATION_SLOTS = 8,
   parameter int CHECK_SLOTS = 8,
   parameter int RX_PERIOD_PS = 11950
@@ -191,6 +191,7 @@ module stream_bench #(
   int   write_peak = 0;
   int   information_peak = 0;
   int   check_peak = 0;
+  int   slot_errors = 0;
   int   blocks_counted = 0;
   real  latency_min = 1.0e9;
   real  latency_max = 0.0;
@@ -294,15 +295,22 @@ module stream_bench #(
 
   // data must be ready whenever the emitter takes it
   always @(posedge clk_core) begin
-    if (u_output.information_pop && u_output.u_information.count < (u_output.split_word ? 62 : 128)) begin
+    if (u_output.information_pop && 2 * int'(u_output.u_information.count) < (u_output.split_word ? 62 : 128)) begin
       underflows++;
     end
-    if (u_output.check_pop && u_output.u_check.count < (u_output.split_word ? 66 : 128)) begin
+    if (u_output.check_pop && 2 * int'(u_output.u_check.count) < (u_output.split_word ? 66 : 128)) begin
       underflows++;
     end
     if (u_output.outgoing_consumed && (u_output.outgoing_filled
         | (u_output.tag_b[2].valid && u_output.tag_b[2].kind == 2'd2 ? 4'b0001 << u_output.piece_number : 4'b0000)) != 4'b1111) begin
       underflows++;
+    end
+    // an even slot takes the low half of the read data, an odd slot the high half
+    if (u_output.tag_a[2].valid && u_output.tag_a[2].kind != 2'd2 && u_output.tag_a[2].slot[0]) begin
+      slot_errors++;
+    end
+    if (u_output.tag_b[2].valid && u_output.tag_b[2].kind != 2'd2 && !u_output.tag_b[2].slot[0]) begin
+      slot_errors++;
     end
     if (int'(u_output.write_count) > write_peak) write_peak = int'(u_output.write_count);
     if (int'(u_output.information_used) > information_peak) information_peak = int'(u_output.information_used);
@@ -344,6 +352,7 @@ module stream_bench #(
     check("frame starts", frame_errors == 0);
     check("no underflow", underflows == 0);
     check("no overflow", overflows == 0);
+    check("halves in slots of their parity", slot_errors == 0);
     check("reads and writes done in time", unfinished == 0);
     check("last write before each period start", rotation_slack >= 1);
     $display("cycles from the last write of a block to the period start: %0d", rotation_slack);

@@ -1,14 +1,16 @@
 // Gearbox from half tiles back to words for one sequence of the read-out block.
-// The carried bits of each half tile are shifted in at the bottom of a register,
-// and the emitter takes a word, or the 66 or 62 bits of the split FEC word, from
-// the top of the valid bits. A half tile goes in every cycle at most, so the
-// information register holds three words for a run of words in consecutive
-// cycles while the short half tiles of row strip 31 come in.
+// The carried bits of each half tile are shifted in behind the partial word in
+// the residue register, and every completed word moves to a small word queue,
+// from which the emitter takes whole words. The last half tile of the sequence
+// leaves a partial word (66 check or 62 information bits), which moves to the
+// queue one cycle later. The information words after the split FEC word are
+// offset by its 62 bits, so from the split word on they are taken from two
+// queued words.
 module rxfec_readout_gearbox
   import rxfec_stream_pkg::*;
 #(
   parameter bit CHECK = 1'b0,
-  parameter int BUFFER_BITS = 384
+  parameter int WORDS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,71 +25,151 @@ module rxfec_readout_gearbox
   output logic [127:0] pop_data     // first bit in bit 127
 );
 
-  localparam int PARTIAL_BITS = CHECK ? SPLIT_CHECK_BITS : SPLIT_INFORMATION_BITS;
-  localparam int PAIRS = BUFFER_BITS / 2;
+  localparam int POINTER = WORDS > 1 ? $clog2(WORDS) : 1;
+  localparam int TAIL_WORDS = 127 - SPLIT_FEC_WORD;
+  localparam int TAIL_SHIFT = WORD_BITS - SPLIT_INFORMATION_BITS;
 
-  // Every push and pop moves an even number of bits, so the fill level is
-  // counted in bit pairs and the read window needs one shift stage less.
-  logic [BUFFER_BITS-1:0] buffer;
-  logic         buffer_clock;
-  logic         push_taken;
-  logic [7:0]   count;
-  logic [7:0]   pop_pairs;
-  logic [7:0]   count_after_pop;
+  logic [127:0] residue;
+  logic [5:0]   residue_pairs;
+  logic         ending;
+  logic [127:0] words [WORDS];
+  logic [POINTER-1:0] head;
+  logic [POINTER-1:0] tail;
+  logic [POINTER:0] stored;
+  logic         shifted;
+  logic [2:0]   tail_pops;
+
+  logic         last_half;
   logic [6:0]   push_pairs;
+  logic [6:0]   total_pairs;
+  logic         complete;
+  logic         push_taken;
+  logic         word_done;
   logic [127:0] carried;
-  logic [BUFFER_BITS-1:0] shifted;
-  logic [BUFFER_BITS+127:0] window;
+  logic [255:0] spread;
+  logic [255:0] combined;
+  logic         residue_clock;
+  logic [1:0]   taken_words;
+  logic [POINTER:0] stored_after_pop;
+  logic         available;
+  logic [127:0] head_word;
+  logic [127:0] next_word;
 
-  assign pop_pairs = pop_partial ? 8'(PARTIAL_BITS / 2) : 8'd64;
-  assign count_after_pop = pop ? count - pop_pairs : count;
+  function automatic logic [POINTER-1:0] word_step(logic [POINTER-1:0] word, int count);
+    return POINTER'((int'(word) + count) % WORDS);
+  endfunction
 
+  // the shape of the last half tile occurs nowhere else in its sequence
+  assign last_half = CHECK ? push_shape == SHAPE_SHORT_LAST : push_shape == SHAPE_FILL;
   assign push_pairs = 7'(shape_bits(push_shape) >> 1);
-  assign push_ready = {1'b0, count_after_pop} + {2'b00, push_pairs} <= 9'(PAIRS);
-  assign push_taken = push && push_ready;
+  assign total_pairs = {1'b0, residue_pairs} + push_pairs;
+  assign complete = total_pairs[6];
 
-  // read window, largest step first to keep the stages narrow
+  // word queue
   always_comb begin
-    window = {buffer, 128'd0};
-    for (int level = 7; level >= 0; level--) begin
-      if (count[level]) begin
-        window = window >> (2 << level);
-      end
+    taken_words = 2'd0;
+    if (pop && !(!CHECK && pop_partial)) begin
+      taken_words = shifted && tail_pops == 3'(TAIL_WORDS - 1) ? 2'd2 : 2'd1;
     end
-    pop_data = window[127:0];
   end
 
-  // carried bits right-aligned under the older ones
-  assign carried = half_contract(push_half, push_shape);
+  assign stored_after_pop = stored - (POINTER + 1)'(taken_words);
+  assign push_ready = !ending && (!complete || stored_after_pop != (POINTER + 1)'(WORDS));
+  assign push_taken = push && push_ready;
+  // the partial last word moves on as soon as the queue has room
+  assign word_done = (push_taken && complete) || (ending && stored_after_pop != (POINTER + 1)'(WORDS));
 
-  always_comb begin
-    case (push_shape)
-      SHAPE_FULL: shifted = {buffer[BUFFER_BITS-129:0], carried};
-      SHAPE_FIRST, SHAPE_LAST: shifted = {buffer[BUFFER_BITS-121:0], carried[127:8]};
-      SHAPE_SHORT: shifted = {buffer[BUFFER_BITS-97:0], carried[127:32]};
-      SHAPE_SHORT_FIRST, SHAPE_SHORT_LAST: shifted = {buffer[BUFFER_BITS-91:0], carried[127:38]};
-      default: shifted = {buffer[BUFFER_BITS-93:0], carried[127:36]};
-    endcase
+  // The residue holds fewer than 128 bits and zeros behind them, so the new
+  // bits are ORed in. While ending, the half is masked and the residue leaves.
+  assign carried = ending ? '0 : half_contract(push_half, push_shape);
+
+  // Check half tiles before the last carry a multiple of 8 bits, so the
+  // residue of the check sequence is byte aligned when a half tile comes in.
+  if (CHECK) begin : g_check_spread
+    assign spread = {carried, 128'd0} >> {residue_pairs[5:2], 3'd0};
+  end else begin : g_information_spread
+    assign spread = {carried, 128'd0} >> {residue_pairs, 1'b0};
   end
 
-  rxfec_clock_gate u_gate (
+  assign combined = {residue, 128'd0} | spread;
+
+  rxfec_clock_gate u_residue_gate (
     .clk         (clk),
-    .enable      (push_taken),
+    .enable      (push_taken || word_done),
     .test_enable (test_enable),
-    .gated_clk   (buffer_clock)
+    .gated_clk   (residue_clock)
   );
 
-  always_ff @(posedge buffer_clock) begin
-    buffer <= shifted;
+  always_ff @(posedge residue_clock) begin
+    residue <= word_done ? combined[127:0] : combined[255:128];
   end
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    logic word_clock;
+    logic [127:0] value;
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_done && tail == POINTER'(word)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      value <= combined[255:128];
+    end
+
+    assign words[word] = value;
+  end
+
+  // read side
+  assign head_word = words[head];
+  assign next_word = words[word_step(head, 1)];
+  assign available = stored > (POINTER + 1)'(shifted);
+  assign pop_data = shifted ? {head_word[TAIL_SHIFT-1:0], next_word[127:TAIL_SHIFT]} : head_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      residue_pairs <= '0;
+      ending <= 1'b0;
+      head <= '0;
+      tail <= '0;
+      stored <= '0;
+      shifted <= 1'b0;
+      tail_pops <= '0;
     end else if (flush) begin
-      count <= '0;
+      residue_pairs <= '0;
+      ending <= 1'b0;
+      head <= '0;
+      tail <= '0;
+      stored <= '0;
+      shifted <= 1'b0;
+      tail_pops <= '0;
     end else begin
-      count <= count_after_pop + (push_taken ? {1'b0, push_pairs} : 8'd0);
+      if (word_done) begin
+        tail <= word_step(tail, 1);
+      end
+      head <= word_step(head, int'(taken_words));
+      stored <= stored_after_pop + (POINTER + 1)'(word_done);
+
+      if (ending) begin
+        if (word_done) begin
+          residue_pairs <= '0;
+          ending <= 1'b0;
+        end
+      end else if (push_taken) begin
+        residue_pairs <= 6'(total_pairs);
+        ending <= last_half;
+      end
+
+      // the split word leaves its last 66 bits in the queue for the next word
+      if (!CHECK && pop && pop_partial) begin
+        shifted <= 1'b1;
+        tail_pops <= '0;
+      end else if (pop && shifted) begin
+        shifted <= tail_pops != 3'(TAIL_WORDS - 1);
+        tail_pops <= tail_pops + 3'd1;
+      end
     end
   end
 

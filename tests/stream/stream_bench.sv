@@ -295,10 +295,10 @@ module stream_bench #(
 
   // data must be ready whenever the emitter takes it
   always @(posedge clk_core) begin
-    if (u_output.information_pop && 2 * int'(u_output.u_information.count) < (u_output.split_word ? 62 : 128)) begin
+    if (u_output.information_pop && !u_output.u_information.available) begin
       underflows++;
     end
-    if (u_output.check_pop && 2 * int'(u_output.u_check.count) < (u_output.split_word ? 66 : 128)) begin
+    if (u_output.check_pop && !u_output.u_check.available) begin
       underflows++;
     end
     if (u_output.outgoing_consumed && (u_output.outgoing_filled

@@ -15,7 +15,6 @@ module rxfec_readout_gearbox
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
-  input  logic         flush,
   input  logic         push,
   input  logic [127:0] push_half,
   input  shape_t       push_shape,
@@ -79,18 +78,42 @@ module rxfec_readout_gearbox
   // the partial last word moves on as soon as the queue has room
   assign word_done = (push_taken && complete) || (ending && stored_after_pop != (POINTER + 1)'(WORDS));
 
-  // The residue holds fewer than 128 bits and zeros behind them, so the new
-  // bits are ORed in. While ending, the half is masked and the residue leaves.
-  assign carried = ending ? '0 : half_contract(push_half, push_shape);
+  // one fixed wiring per shape, and nothing while the last word leaves
+  always_comb begin
+    carried = '0;
+    if (!ending) begin
+      if (CHECK) begin
+        case (push_shape)
+          SHAPE_LAST: carried = half_contract(push_half, SHAPE_LAST);
+          SHAPE_SHORT: carried = half_contract(push_half, SHAPE_SHORT);
+          SHAPE_SHORT_LAST: carried = half_contract(push_half, SHAPE_SHORT_LAST);
+          default: carried = half_contract(push_half, SHAPE_FULL);
+        endcase
+      end else begin
+        case (push_shape)
+          SHAPE_FIRST: carried = half_contract(push_half, SHAPE_FIRST);
+          SHAPE_SHORT: carried = half_contract(push_half, SHAPE_SHORT);
+          SHAPE_SHORT_FIRST: carried = half_contract(push_half, SHAPE_SHORT_FIRST);
+          SHAPE_FILL: carried = half_contract(push_half, SHAPE_FILL);
+          default: carried = half_contract(push_half, SHAPE_FULL);
+        endcase
+      end
+    end
+  end
 
-  // Check half tiles before the last carry a multiple of 8 bits, so the
-  // residue of the check sequence is byte aligned when a half tile comes in.
+  // Every half tile before the last of its sequence carries a multiple of 8
+  // bits, except the one of tile (31, 0) in the information sequence, which
+  // carries 90. The residue is therefore a multiple of 8 bits long when a half
+  // tile comes in, or 2 bits more in the information sequence, and the spread
+  // has no 4-bit stage.
   if (CHECK) begin : g_check_spread
     assign spread = {carried, 128'd0} >> {residue_pairs[5:2], 3'd0};
   end else begin : g_information_spread
-    assign spread = {carried, 128'd0} >> {residue_pairs, 1'b0};
+    assign spread = {carried, 128'd0} >> {residue_pairs[5:2], 1'b0, residue_pairs[0], 1'b0};
   end
 
+  // The residue holds fewer than 128 bits and zeros behind them, so the new
+  // bits are ORed in.
   assign combined = {residue, 128'd0} | spread;
 
   rxfec_clock_gate u_residue_gate (
@@ -100,8 +123,14 @@ module rxfec_readout_gearbox
     .gated_clk   (residue_clock)
   );
 
-  always_ff @(posedge residue_clock) begin
-    residue <= word_done ? combined[127:0] : combined[255:128];
+  // Unlike the other data registers the residue is reset, because the new bits
+  // are ORed into it.
+  always_ff @(posedge residue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      residue <= '0;
+    end else begin
+      residue <= word_done ? combined[127:0] : combined[255:128];
+    end
   end
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
@@ -130,14 +159,6 @@ module rxfec_readout_gearbox
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residue_pairs <= '0;
-      ending <= 1'b0;
-      head <= '0;
-      tail <= '0;
-      stored <= '0;
-      shifted <= 1'b0;
-      tail_pops <= '0;
-    end else if (flush) begin
       residue_pairs <= '0;
       ending <= 1'b0;
       head <= '0;

@@ -638,8 +638,11 @@ in/out port in the same bank. In a timer period after a loss of signal no
 ``readout_early`` comes, and the reads start at ``period_start``.
 
 From its start the read engine reads the information and check sequences and
-the outgoing overhead pieces in order into queues of 8 half tiles each and a
-128-bit overhead register. The incoming half tiles wait in a write queue of 14
+the outgoing overhead pieces in order into queues of 6 half tiles each and a
+128-bit overhead register. Even half tiles are read on macros 0 and 1 and odd
+ones on macros 2 and 3, and both sequences are a multiple of the queue length
+long, so an even slot always takes the low half of the read data and an odd
+slot the high half. The incoming half tiles wait in a write queue of 8
 entries, and the incoming overhead word in a register of its own. After
 ``period_start`` a half tile, or an overhead piece, is written only after the
 read of the same place. The slots of each pair go, in this order, to the first
@@ -647,7 +650,55 @@ overhead piece (read in the start cycle itself), the first two information
 half tiles and the rest of overhead word 0, a read that the emitter needs soon
 or that the oldest waiting write needs, the waiting write, reads ahead into
 free queue slots, the later overhead pieces, and the incoming overhead pieces.
-Two reverse gearboxes of 384 bits turn the half tiles back into words.
+
+Two reverse gearboxes turn the half tiles back into words. A gearbox shifts
+the carried bits of a half tile in behind the partial word held in a 128-bit
+residue register, and every completed word moves to a queue of two words,
+from which the emitter takes whole words. The residue keeps zeros behind its
+bits, so the new bits are ORed in, and for the same reason it is reset. Every
+half tile before the last of its sequence carries a multiple of 8 bits,
+except the 90 bits of tile (31, 0) in the information sequence, so the shift
+needs no 4-bit stage. The last half tile of a sequence leaves a partial word
+(66 check bits or 62 information bits), which moves to the queue one cycle
+later, and the next sequence waits for that cycle. The information words
+after the split FEC word are offset by its 62 bits. The split word therefore
+leaves its last 66 bits in the queue, and each of the four information words
+after it is taken from two queued words.
+
+The queues are sized as follows.
+
+==================  =======  ===========  ===========================================
+Queue               Entries  Stream       Bound
+                             bench peak
+==================  =======  ===========  ===========================================
+read, information   6        6            4 below which reads are urgent, 2 ahead
+read, check         6        6            2 below which reads are urgent, 4 ahead
+write               8        5            arrivals while both pairs are taken
+gearbox             2 words  2            runs of 8 words in consecutive cycles
+==================  =======  ===========  ===========================================
+
+A read queue below its urgent level takes the pair ahead of the waiting
+write, so the depth above that level is what the reads can run ahead. The 16
+FEC words of a row take about 17 check half tiles in 19 cycles. Before the
+burst the check queue and gearbox hold about 8 words of them, and both pairs
+can read a check half tile every cycle once the queue is below 2. With 4
+information slots the information reads are always urgent, the writes starve
+and the write queue overflows in the stream bench. With 6 slots the reads of
+a block end 5 cycles before the next read start (7 cycles with 8 slots), and
+the stream benches check that they always end before it.
+
+The write queue has no flow control back to the block input, so it must hold
+every half tile that arrives while its pair is taken by reads of higher
+priority. A half tile arrives at most once a cycle. The stream benches peak
+at 5 entries at both period delays and with the slow line clock, and 8
+entries leave three cycles of arrivals spare. This bound is measured, not
+derived, and a change of the read priorities must be checked against it.
+
+A gearbox refuses a half tile only when the word it completes finds both
+queue words taken, and then it holds at least 256 bits. That covers 8 words
+in consecutive cycles while half tiles of 128 and 96 bits alternate. At 2040
+words in 2438 cycles the words come in runs of at most 6 in consecutive
+cycles, and the other two cover the jitter of the clock crossing.
 
 The emitter sends one word for every word of the incoming stream,
 ``EMIT_DELAY`` = 8 cycles after the block input saw it. Word 0 of the outgoing

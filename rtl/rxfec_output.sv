@@ -12,8 +12,8 @@ module rxfec_output
 #(
   parameter int EMIT_DELAY = 8,
   parameter int READOUT_WORDS = 16,
-  parameter int INFORMATION_SLOTS = 8,
-  parameter int CHECK_SLOTS = 8,
+  parameter int INFORMATION_SLOTS = 6,
+  parameter int CHECK_SLOTS = 6,
   parameter int WRITE_SLOTS = 8
 ) (
   input  logic         clk,
@@ -630,7 +630,9 @@ module rxfec_output
   logic         check_push;
   logic         information_push_ready;
   logic         check_push_ready;
-  logic [10:0]  information_pushed;
+  logic [4:0]   information_push_row;
+  logic [4:0]   information_push_column;
+  logic         information_push_half;
   logic [7:0]   check_pushed;
   logic [1:0]   information_reads;
   logic [1:0]   check_reads;
@@ -733,8 +735,7 @@ module rxfec_output
   shape_t       check_shape;
 
   // shapes follow the sequence position of the half tile being pushed
-  assign information_shape = tile_shape(5'(information_pushed[10:1] / 10'd30),
-                                        5'(information_pushed[10:1] % 10'd30), information_pushed[0]);
+  assign information_shape = tile_shape(information_push_row, information_push_column, information_push_half);
   assign check_shape = tile_shape(check_pushed[6:2], {4'b1111, check_pushed[1]}, check_pushed[0]);
 
   assign information_push = information_filled[information_head] && information_push_ready;
@@ -742,12 +743,20 @@ module rxfec_output
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      information_pushed <= '0;
+      information_push_row <= '0;
+      information_push_column <= '0;
+      information_push_half <= 1'b0;
       check_pushed <= '0;
     end else begin
+      // the row strip wraps to 0 after the last tile of the block
       if (information_push) begin
-        information_pushed <= information_pushed == 11'(INFORMATION_HALVES - 1) ? '0
-                              : information_pushed + 11'd1;
+        information_push_half <= !information_push_half;
+        if (information_push_half) begin
+          information_push_column <= information_push_column == 5'd29 ? '0 : information_push_column + 5'd1;
+          if (information_push_column == 5'd29) begin
+            information_push_row <= information_push_row + 5'd1;
+          end
+        end
       end
       if (check_push) begin
         check_pushed <= check_pushed == 8'(CHECK_HALVES - 1) ? '0 : check_pushed + 8'd1;
@@ -862,11 +871,12 @@ module rxfec_output
   assign check_pop = trigger && (emitting || starting) && word_enabled && !emit_overhead && !emit_payload
                      && emit_fec_word <= 7'(SPLIT_FEC_WORD);
 
-  // a piece arriving from the bank this cycle goes straight out with the word
+  // The last piece of overhead word 0 arrives from the bank in the cycle the
+  // word leaves, so it goes straight out. Earlier pieces are always in place.
   always_comb begin
     outgoing_now = outgoing;
-    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
-      outgoing_now[127 - 32 * piece_number -: 32] = inout_read_data[255:224];
+    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE && piece_number == 2'd3) begin
+      outgoing_now[31:0] = inout_read_data[255:224];
     end
   end
 

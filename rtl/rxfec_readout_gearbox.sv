@@ -9,8 +9,7 @@
 module rxfec_readout_gearbox
   import rxfec_stream_pkg::*;
 #(
-  parameter bit CHECK = 1'b0,
-  parameter int WORDS = 2
+  parameter bit CHECK = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,17 +23,15 @@ module rxfec_readout_gearbox
   output logic [127:0] pop_data     // first bit in bit 127
 );
 
-  localparam int POINTER = WORDS > 1 ? $clog2(WORDS) : 1;
   localparam int TAIL_WORDS = 127 - SPLIT_FEC_WORD;
   localparam int TAIL_SHIFT = WORD_BITS - SPLIT_INFORMATION_BITS;
 
   logic [127:0] residue;
   logic [5:0]   residue_pairs;
   logic         ending;
-  logic [127:0] words [WORDS];
-  logic [POINTER-1:0] head;
-  logic [POINTER-1:0] tail;
-  logic [POINTER:0] stored;
+  logic [127:0] first_word;
+  logic [127:0] second_word;
+  logic [1:0]   stored;
   logic         shifted;
   logic [2:0]   tail_pops;
 
@@ -49,14 +46,11 @@ module rxfec_readout_gearbox
   logic [255:0] combined;
   logic         residue_clock;
   logic [1:0]   taken_words;
-  logic [POINTER:0] stored_after_pop;
+  logic [1:0]   stored_after_pop;
+  logic         advance;
   logic         available;
-  logic [127:0] head_word;
-  logic [127:0] next_word;
-
-  function automatic logic [POINTER-1:0] word_step(logic [POINTER-1:0] word, int count);
-    return POINTER'((int'(word) + count) % WORDS);
-  endfunction
+  logic         first_clock;
+  logic         second_clock;
 
   // the shape of the last half tile occurs nowhere else in its sequence
   assign last_half = CHECK ? push_shape == SHAPE_SHORT_LAST : push_shape == SHAPE_FILL;
@@ -72,11 +66,11 @@ module rxfec_readout_gearbox
     end
   end
 
-  assign stored_after_pop = stored - (POINTER + 1)'(taken_words);
-  assign push_ready = !ending && (!complete || stored_after_pop != (POINTER + 1)'(WORDS));
+  assign stored_after_pop = stored - taken_words;
+  assign push_ready = !ending && (!complete || stored_after_pop != 2'd2);
   assign push_taken = push && push_ready;
   // the partial last word moves on as soon as the queue has room
-  assign word_done = (push_taken && complete) || (ending && stored_after_pop != (POINTER + 1)'(WORDS));
+  assign word_done = (push_taken && complete) || (ending && stored_after_pop != 2'd2);
 
   // one fixed wiring per shape, and nothing while the last word leaves
   always_comb begin
@@ -133,45 +127,43 @@ module rxfec_readout_gearbox
     end
   end
 
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
-    logic word_clock;
-    logic [127:0] value;
+  // The first word is always the one to go, so the read side needs no select.
+  assign advance = taken_words == 2'd1 && stored == 2'd2;
 
-    rxfec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (word_done && tail == POINTER'(word)),
-      .test_enable (test_enable),
-      .gated_clk   (word_clock)
-    );
+  rxfec_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (advance || (word_done && stored_after_pop == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (first_clock)
+  );
 
-    always_ff @(posedge word_clock) begin
-      value <= combined[255:128];
-    end
+  rxfec_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (word_done && stored_after_pop == 2'd1),
+    .test_enable (test_enable),
+    .gated_clk   (second_clock)
+  );
 
-    assign words[word] = value;
+  always_ff @(posedge first_clock) begin
+    first_word <= advance ? second_word : combined[255:128];
   end
 
-  // read side
-  assign head_word = words[head];
-  assign next_word = words[word_step(head, 1)];
-  assign available = stored > (POINTER + 1)'(shifted);
-  assign pop_data = shifted ? {head_word[TAIL_SHIFT-1:0], next_word[127:TAIL_SHIFT]} : head_word;
+  always_ff @(posedge second_clock) begin
+    second_word <= combined[255:128];
+  end
+
+  assign available = stored > 2'(shifted);
+  assign pop_data = shifted ? {first_word[TAIL_SHIFT-1:0], second_word[127:TAIL_SHIFT]} : first_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residue_pairs <= '0;
       ending <= 1'b0;
-      head <= '0;
-      tail <= '0;
       stored <= '0;
       shifted <= 1'b0;
       tail_pops <= '0;
     end else begin
-      if (word_done) begin
-        tail <= word_step(tail, 1);
-      end
-      head <= word_step(head, int'(taken_words));
-      stored <= stored_after_pop + (POINTER + 1)'(word_done);
+      stored <= stored_after_pop + 2'(word_done);
 
       if (ending) begin
         if (word_done) begin

@@ -3,8 +3,8 @@
 module stream_bench #(
   parameter int PERIOD_DELAY = 2,
   parameter int WRITE_SLOTS = 8,
-  parameter int INFORMATION_SLOTS = 8,
-  parameter int CHECK_SLOTS = 8,
+  parameter int INFORMATION_SLOTS = 6,
+  parameter int CHECK_SLOTS = 6,
   parameter int RX_PERIOD_PS = 11950
 );
 
@@ -293,6 +293,22 @@ module stream_bench #(
     end
   end
 
+  // cycles from the last read of a block to the next read start
+  longint reads_done_cycle = -1;
+  longint read_slack = 1000000;
+  always @(posedge clk_core) begin
+    if (u_output.reading && reads_done_cycle < 0 && u_output.information_issued == 1920
+        && u_output.check_issued == 128 && u_output.pieces_issued == 32) begin
+      reads_done_cycle = cycle;
+    end
+    if (u_output.read_start) begin
+      if (reads_done_cycle >= 0 && cycle - reads_done_cycle < read_slack) begin
+        read_slack = cycle - reads_done_cycle;
+      end
+      reads_done_cycle = -1;
+    end
+  end
+
   // data must be ready whenever the emitter takes it
   always @(posedge clk_core) begin
     if (u_output.information_pop && !u_output.u_information.available) begin
@@ -302,7 +318,8 @@ module stream_bench #(
       underflows++;
     end
     if (u_output.outgoing_consumed && (u_output.outgoing_filled
-        | (u_output.tag_b[2].valid && u_output.tag_b[2].kind == 2'd2 ? 4'b0001 << u_output.piece_number : 4'b0000)) != 4'b1111) begin
+        | (u_output.tag_b[2].valid && u_output.tag_b[2].kind == 2'd2 && u_output.piece_number == 2'd3 ? 4'b1000 : 4'b0000))
+        != 4'b1111) begin
       underflows++;
     end
     // an even slot takes the low half of the read data, an odd slot the high half
@@ -356,6 +373,7 @@ module stream_bench #(
     check("reads and writes done in time", unfinished == 0);
     check("last write before each period start", rotation_slack >= 1);
     $display("cycles from the last write of a block to the period start: %0d", rotation_slack);
+    $display("cycles from the last read of a block to the next read start: %0d", read_slack);
     check("latency within two core cycles", latency_max - latency_min <= 20.0);
     check("blocks 1 to 5 read out", emitted[1] == 1 && emitted[2] == 1 && emitted[3] == 1
                                     && emitted[4] == 1 && emitted[5] == 1);

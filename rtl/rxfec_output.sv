@@ -764,30 +764,23 @@ module rxfec_output
     end
   end
 
-  rxfec_readout_gearbox #(.CHECK(1'b0)) u_information (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .push        (information_filled[information_head]),
-    .push_half   (information_slot[information_head]),
-    .push_shape  (information_shape),
-    .push_ready  (information_push_ready),
-    .pop         (information_pop),
-    .pop_partial (split_word),
-    .pop_data    (information_word)
-  );
-
-  rxfec_readout_gearbox #(.CHECK(1'b1)) u_check (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .push        (check_filled[check_head]),
-    .push_half   (check_slot[check_head]),
-    .push_shape  (check_shape),
-    .push_ready  (check_push_ready),
-    .pop         (check_pop),
-    .pop_partial (split_word),
-    .pop_data    (check_word)
+  rxfec_readout_gearbox u_gearbox (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .information_push  (information_filled[information_head]),
+    .information_half  (information_slot[information_head]),
+    .information_shape (information_shape),
+    .information_ready (information_push_ready),
+    .check_push        (check_filled[check_head]),
+    .check_half        (check_slot[check_head]),
+    .check_shape       (check_shape),
+    .check_ready       (check_push_ready),
+    .information_pop   (information_pop),
+    .check_pop         (check_pop),
+    .pop_partial       (split_word),
+    .information_data  (information_word),
+    .check_data        (check_word)
   );
 
   // --------------------------------------------------------------------------

@@ -1,187 +1,287 @@
-// Gearbox from half tiles back to words for one sequence of the read-out block.
-// The carried bits of each half tile are shifted in behind the partial word in
-// the residue register, and every completed word moves to a small word queue,
-// from which the emitter takes whole words. The last half tile of the sequence
-// leaves a partial word (66 check or 62 information bits), which moves to the
-// queue one cycle later. The information words after the split FEC word are
-// offset by its 62 bits, so from the split word on they are taken from two
-// queued words.
+// Gearbox from half tiles back to words for both sequences of the read-out block.
+// Each cycle one half tile is shifted in behind the partial word in the residue
+// register of its sequence, and every completed word moves to that sequence's
+// queue of two words, from which the emitter takes whole words. The sequences
+// share the shifter, and the one the emitter took a word from last goes first.
+// The last half tile of a sequence leaves a partial word (66 check or 62
+// information bits), which moves to the queue in a later turn. The information
+// words after the split FEC word are offset by its 62 bits, so from the split
+// word on they are taken from two queued words.
 module rxfec_readout_gearbox
   import rxfec_stream_pkg::*;
-#(
-  parameter bit CHECK = 1'b0
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
-  input  logic         push,
-  input  logic [127:0] push_half,
-  input  shape_t       push_shape,
-  output logic         push_ready,
-  input  logic         pop,
+  input  logic         information_push,
+  input  logic [127:0] information_half,
+  input  shape_t       information_shape,
+  output logic         information_ready,
+  input  logic         check_push,
+  input  logic [127:0] check_half,
+  input  shape_t       check_shape,
+  output logic         check_ready,
+  input  logic         information_pop,
+  input  logic         check_pop,
   input  logic         pop_partial,
-  output logic [127:0] pop_data     // first bit in bit 127
+  output logic [127:0] information_data,  // first bit in bit 127
+  output logic [127:0] check_data
 );
 
   localparam int TAIL_WORDS = 127 - SPLIT_FEC_WORD;
   localparam int TAIL_SHIFT = WORD_BITS - SPLIT_INFORMATION_BITS;
 
-  logic [127:0] residue;
-  logic [5:0]   residue_pairs;
-  logic         ending;
-  logic [127:0] first_word;
-  logic [127:0] second_word;
-  logic [1:0]   stored;
+  logic [127:0] information_residue;
+  logic [127:0] check_residue;
+  logic [5:0]   information_pairs;
+  logic [5:0]   check_pairs;
+  logic         information_ending;
+  logic         check_ending;
+  logic [127:0] information_first;
+  logic [127:0] information_second;
+  logic [127:0] check_first;
+  logic [127:0] check_second;
+  logic [1:0]   information_stored;
+  logic [1:0]   check_stored;
   logic         shifted;
   logic [2:0]   tail_pops;
+  logic         check_turn;
 
-  logic         last_half;
-  logic [6:0]   push_pairs;
-  logic [6:0]   total_pairs;
-  logic         complete;
-  logic         push_taken;
+  // --------------------------------------------------------------------------
+  // turns
+
+  logic [6:0]   information_total;
+  logic [6:0]   check_total;
+  logic         information_complete;
+  logic         check_complete;
+  logic [1:0]   information_taken;
+  logic [1:0]   check_taken;
+  logic [1:0]   information_after_pop;
+  logic [1:0]   check_after_pop;
+  logic         information_room;
+  logic         check_room;
+  logic         information_request;
+  logic         check_request;
+  logic         information_grant;
+  logic         check_grant;
+
+  assign information_total = {1'b0, information_pairs} + 7'(shape_bits(information_shape) >> 1);
+  assign check_total = {1'b0, check_pairs} + 7'(shape_bits(check_shape) >> 1);
+  assign information_complete = information_total[6];
+  assign check_complete = check_total[6];
+
+  // the split word leaves the information queue as it is
+  always_comb begin
+    information_taken = 2'd0;
+    if (information_pop && !pop_partial) begin
+      information_taken = shifted && tail_pops == 3'(TAIL_WORDS - 1) ? 2'd2 : 2'd1;
+    end
+  end
+
+  assign check_taken = 2'(check_pop);
+  assign information_after_pop = information_stored - information_taken;
+  assign check_after_pop = check_stored - check_taken;
+
+  // A half tile needs room for the word it completes. A partial last word
+  // needs a turn and room for itself.
+  assign information_room = !information_complete || information_after_pop != 2'd2;
+  assign check_room = !check_complete || check_after_pop != 2'd2;
+  assign information_request = information_ending ? information_after_pop != 2'd2
+                                                  : information_push && information_room;
+  assign check_request = check_ending ? check_after_pop != 2'd2 : check_push && check_room;
+
+  assign check_grant = check_request && (check_turn || !information_request);
+  assign information_grant = information_request && !check_grant;
+  assign information_ready = !information_ending && information_room && !check_grant;
+  assign check_ready = !check_ending && check_room && (check_turn || !information_request);
+
+  // --------------------------------------------------------------------------
+  // shared shifter
+
+  logic [127:0] half;
+  shape_t       shape;
+  logic         ending;
+  logic [127:0] residue;
+  logic [5:0]   pairs;
   logic         word_done;
   logic [127:0] carried;
   logic [255:0] spread;
   logic [255:0] combined;
-  logic         residue_clock;
-  logic [1:0]   taken_words;
-  logic [1:0]   stored_after_pop;
-  logic         advance;
-  logic         available;
-  logic         first_clock;
-  logic         second_clock;
+  logic [127:0] residue_next;
 
-  // the shape of the last half tile occurs nowhere else in its sequence
-  assign last_half = CHECK ? push_shape == SHAPE_SHORT_LAST : push_shape == SHAPE_FILL;
-  assign push_pairs = 7'(shape_bits(push_shape) >> 1);
-  assign total_pairs = {1'b0, residue_pairs} + push_pairs;
-  assign complete = total_pairs[6];
+  assign half = check_grant ? check_half : information_half;
+  assign shape = check_grant ? check_shape : information_shape;
+  assign ending = check_grant ? check_ending : information_ending;
+  assign residue = check_grant ? check_residue : information_residue;
+  assign pairs = check_grant ? check_pairs : information_pairs;
+  assign word_done = ending || (check_grant ? check_complete : information_complete);
 
-  // word queue
-  always_comb begin
-    taken_words = 2'd0;
-    if (pop && !(!CHECK && pop_partial)) begin
-      taken_words = shifted && tail_pops == 3'(TAIL_WORDS - 1) ? 2'd2 : 2'd1;
-    end
-  end
-
-  assign stored_after_pop = stored - taken_words;
-  assign push_ready = !ending && (!complete || stored_after_pop != 2'd2);
-  assign push_taken = push && push_ready;
-  // the partial last word moves on as soon as the queue has room
-  assign word_done = (push_taken && complete) || (ending && stored_after_pop != 2'd2);
-
-  // one fixed wiring per shape, and nothing while the last word leaves
+  // one fixed wiring per shape, and nothing while a partial last word leaves
   always_comb begin
     carried = '0;
     if (!ending) begin
-      if (CHECK) begin
-        case (push_shape)
-          SHAPE_LAST: carried = half_contract(push_half, SHAPE_LAST);
-          SHAPE_SHORT: carried = half_contract(push_half, SHAPE_SHORT);
-          SHAPE_SHORT_LAST: carried = half_contract(push_half, SHAPE_SHORT_LAST);
-          default: carried = half_contract(push_half, SHAPE_FULL);
-        endcase
-      end else begin
-        case (push_shape)
-          SHAPE_FIRST: carried = half_contract(push_half, SHAPE_FIRST);
-          SHAPE_SHORT: carried = half_contract(push_half, SHAPE_SHORT);
-          SHAPE_SHORT_FIRST: carried = half_contract(push_half, SHAPE_SHORT_FIRST);
-          SHAPE_FILL: carried = half_contract(push_half, SHAPE_FILL);
-          default: carried = half_contract(push_half, SHAPE_FULL);
-        endcase
-      end
+      case (shape)
+        SHAPE_FIRST: carried = half_contract(half, SHAPE_FIRST);
+        SHAPE_LAST: carried = half_contract(half, SHAPE_LAST);
+        SHAPE_SHORT: carried = half_contract(half, SHAPE_SHORT);
+        SHAPE_SHORT_FIRST: carried = half_contract(half, SHAPE_SHORT_FIRST);
+        SHAPE_SHORT_LAST: carried = half_contract(half, SHAPE_SHORT_LAST);
+        SHAPE_FILL: carried = half_contract(half, SHAPE_FILL);
+        default: carried = half_contract(half, SHAPE_FULL);
+      endcase
     end
   end
 
   // Every half tile before the last of its sequence carries a multiple of 8
-  // bits, except the one of tile (31, 0) in the information sequence, which
-  // carries 90. The residue is therefore a multiple of 8 bits long when a half
-  // tile comes in, or 2 bits more in the information sequence, and the spread
-  // has no 4-bit stage.
-  if (CHECK) begin : g_check_spread
-    assign spread = {carried, 128'd0} >> {residue_pairs[5:2], 3'd0};
-  end else begin : g_information_spread
-    assign spread = {carried, 128'd0} >> {residue_pairs[5:2], 1'b0, residue_pairs[0], 1'b0};
-  end
+  // bits, except the 90 bits of tile (31, 0) in the information sequence. A
+  // residue is therefore 8k or 8k + 2 bits long when a half tile comes in,
+  // and the shifter has no 4-bit stage.
+  assign spread = {carried, 128'd0} >> {pairs[5:2], 1'b0, pairs[0], 1'b0};
 
-  // The residue holds fewer than 128 bits and zeros behind them, so the new
+  // A residue holds fewer than 128 bits and zeros behind them, so the new
   // bits are ORed in.
   assign combined = {residue, 128'd0} | spread;
+  assign residue_next = word_done ? combined[127:0] : combined[255:128];
 
-  rxfec_clock_gate u_residue_gate (
+  // --------------------------------------------------------------------------
+  // residues and word queues
+
+  logic         information_residue_clock;
+  logic         check_residue_clock;
+  logic         information_advance;
+  logic         check_advance;
+  logic         information_first_clock;
+  logic         information_second_clock;
+  logic         check_first_clock;
+  logic         check_second_clock;
+  logic         information_available;
+  logic         check_available;
+
+  rxfec_clock_gate u_information_residue_gate (
     .clk         (clk),
-    .enable      (push_taken || word_done),
+    .enable      (information_grant),
     .test_enable (test_enable),
-    .gated_clk   (residue_clock)
+    .gated_clk   (information_residue_clock)
   );
 
-  // Unlike the other data registers the residue is reset, because the new bits
-  // are ORed into it.
-  always_ff @(posedge residue_clock or negedge rst_n) begin
+  rxfec_clock_gate u_check_residue_gate (
+    .clk         (clk),
+    .enable      (check_grant),
+    .test_enable (test_enable),
+    .gated_clk   (check_residue_clock)
+  );
+
+  // Unlike the other data registers the residues are reset, because the new
+  // bits are ORed into them.
+  always_ff @(posedge information_residue_clock or negedge rst_n) begin
     if (!rst_n) begin
-      residue <= '0;
+      information_residue <= '0;
     end else begin
-      residue <= word_done ? combined[127:0] : combined[255:128];
+      information_residue <= residue_next;
     end
   end
 
-  // The first word is always the one to go, so the read side needs no select.
-  assign advance = taken_words == 2'd1 && stored == 2'd2;
-
-  rxfec_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (advance || (word_done && stored_after_pop == 2'd0)),
-    .test_enable (test_enable),
-    .gated_clk   (first_clock)
-  );
-
-  rxfec_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (word_done && stored_after_pop == 2'd1),
-    .test_enable (test_enable),
-    .gated_clk   (second_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    first_word <= advance ? second_word : combined[255:128];
+  always_ff @(posedge check_residue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      check_residue <= '0;
+    end else begin
+      check_residue <= residue_next;
+    end
   end
 
-  always_ff @(posedge second_clock) begin
-    second_word <= combined[255:128];
+  // The first word of a queue is always the one to go, so the read side needs
+  // no select.
+  assign information_advance = information_taken == 2'd1 && information_stored == 2'd2;
+  assign check_advance = check_taken == 2'd1 && check_stored == 2'd2;
+
+  rxfec_clock_gate u_information_first_gate (
+    .clk         (clk),
+    .enable      (information_advance || (information_grant && word_done && information_after_pop == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (information_first_clock)
+  );
+
+  rxfec_clock_gate u_information_second_gate (
+    .clk         (clk),
+    .enable      (information_grant && word_done && information_after_pop == 2'd1),
+    .test_enable (test_enable),
+    .gated_clk   (information_second_clock)
+  );
+
+  rxfec_clock_gate u_check_first_gate (
+    .clk         (clk),
+    .enable      (check_advance || (check_grant && word_done && check_after_pop == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (check_first_clock)
+  );
+
+  rxfec_clock_gate u_check_second_gate (
+    .clk         (clk),
+    .enable      (check_grant && word_done && check_after_pop == 2'd1),
+    .test_enable (test_enable),
+    .gated_clk   (check_second_clock)
+  );
+
+  always_ff @(posedge information_first_clock) begin
+    information_first <= information_advance ? information_second : combined[255:128];
   end
 
-  assign available = stored > 2'(shifted);
-  assign pop_data = shifted ? {first_word[TAIL_SHIFT-1:0], second_word[127:TAIL_SHIFT]} : first_word;
+  always_ff @(posedge information_second_clock) begin
+    information_second <= combined[255:128];
+  end
+
+  always_ff @(posedge check_first_clock) begin
+    check_first <= check_advance ? check_second : combined[255:128];
+  end
+
+  always_ff @(posedge check_second_clock) begin
+    check_second <= combined[255:128];
+  end
+
+  assign information_available = information_stored > 2'(shifted);
+  assign check_available = check_stored != 2'd0;
+  assign information_data = shifted ? {information_first[TAIL_SHIFT-1:0], information_second[127:TAIL_SHIFT]}
+                                    : information_first;
+  assign check_data = check_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residue_pairs <= '0;
-      ending <= 1'b0;
-      stored <= '0;
+      information_pairs <= '0;
+      check_pairs <= '0;
+      information_ending <= 1'b0;
+      check_ending <= 1'b0;
+      information_stored <= '0;
+      check_stored <= '0;
       shifted <= 1'b0;
       tail_pops <= '0;
+      check_turn <= 1'b0;
     end else begin
-      stored <= stored_after_pop + 2'(word_done);
+      information_stored <= information_after_pop + 2'(information_grant && word_done);
+      check_stored <= check_after_pop + 2'(check_grant && word_done);
 
-      if (ending) begin
-        if (word_done) begin
-          residue_pairs <= '0;
-          ending <= 1'b0;
-        end
-      end else if (push_taken) begin
-        residue_pairs <= 6'(total_pairs);
-        ending <= last_half;
+      if (information_grant) begin
+        information_pairs <= information_ending ? '0 : 6'(information_total);
+        information_ending <= !information_ending && information_shape == SHAPE_FILL;
+      end
+      if (check_grant) begin
+        check_pairs <= check_ending ? '0 : 6'(check_total);
+        check_ending <= !check_ending && check_shape == SHAPE_SHORT_LAST;
       end
 
       // the split word leaves its last 66 bits in the queue for the next word
-      if (!CHECK && pop && pop_partial) begin
+      if (information_pop && pop_partial) begin
         shifted <= 1'b1;
         tail_pops <= '0;
-      end else if (pop && shifted) begin
+      end else if (information_pop && shifted) begin
         shifted <= tail_pops != 3'(TAIL_WORDS - 1);
         tail_pops <= tail_pops + 3'd1;
+      end
+
+      // the sequence the emitter works on goes first
+      if (information_pop) begin
+        check_turn <= 1'b0;
+      end else if (check_pop) begin
+        check_turn <= 1'b1;
       end
     end
   end

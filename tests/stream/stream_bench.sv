@@ -311,10 +311,10 @@ module stream_bench #(
 
   // data must be ready whenever the emitter takes it
   always @(posedge clk_core) begin
-    if (u_output.information_pop && !u_output.u_information.available) begin
+    if (u_output.information_pop && !u_output.u_gearbox.information_available) begin
       underflows++;
     end
-    if (u_output.check_pop && !u_output.u_check.available) begin
+    if (u_output.check_pop && !u_output.u_gearbox.check_available) begin
       underflows++;
     end
     if (u_output.outgoing_consumed && (u_output.outgoing_filled

@@ -651,19 +651,23 @@ half tiles and the rest of overhead word 0, a read that the emitter needs soon
 or that the oldest waiting write needs, the waiting write, reads ahead into
 free queue slots, the later overhead pieces, and the incoming overhead pieces.
 
-Two reverse gearboxes turn the half tiles back into words. A gearbox shifts
-the carried bits of a half tile in behind the partial word held in a 128-bit
-residue register, and every completed word moves to a queue of two words,
-from which the emitter takes whole words. The residue keeps zeros behind its
-bits, so the new bits are ORed in, and for the same reason it is reset. Every
-half tile before the last of its sequence carries a multiple of 8 bits,
-except the 90 bits of tile (31, 0) in the information sequence, so the shift
-needs no 4-bit stage. The last half tile of a sequence leaves a partial word
-(66 check bits or 62 information bits), which moves to the queue one cycle
-later, and the next sequence waits for that cycle. The information words
-after the split FEC word are offset by its 62 bits. The split word therefore
-leaves its last 66 bits in the queue, and each of the four information words
-after it is taken from two queued words.
+The reverse gearbox turns the half tiles of both sequences back into words.
+Each sequence has a 128-bit residue register for its partial word and a queue
+of two words, from which the emitter takes whole words. One half tile a cycle
+goes through the shared contraction and shifter, which place its carried bits
+behind the residue of its sequence, and a completed word moves to the queue.
+The sequence that the emitter took a word from last goes first, so the check
+sequence has the shifter during the FEC words and the information sequence
+during the payload. A residue keeps zeros behind its bits, so the new bits
+are ORed in, and for the same reason the residues are reset. Every half tile
+before the last of its sequence carries a multiple of 8 bits, except the 90
+bits of tile (31, 0) in the information sequence, so the shifter needs no
+4-bit stage. The last half tile of a sequence leaves a partial word (66 check
+bits or 62 information bits), which moves to the queue in a later turn of the
+shifter, and the next sequence of that kind waits for it. The information
+words after the split FEC word are offset by its 62 bits. The split word
+therefore leaves its last 66 bits in the queue, and each of the four
+information words after it is taken from two queued words.
 
 The queues are sized as follows.
 
@@ -674,7 +678,7 @@ Queue               Entries  Stream       Bound
 read, information   6        6            4 below which reads are urgent, 2 ahead
 read, check         6        6            2 below which reads are urgent, 4 ahead
 write               8        5            arrivals while both pairs are taken
-gearbox             2 words  2            runs of 8 words in consecutive cycles
+gearbox, each       2 words  2            runs of 8 words in consecutive cycles
 ==================  =======  ===========  ===========================================
 
 A read queue below its urgent level takes the pair ahead of the waiting
@@ -694,8 +698,9 @@ at 5 entries at both period delays and with the slow line clock, and 8
 entries leave three cycles of arrivals spare. This bound is measured, not
 derived, and a change of the read priorities must be checked against it.
 
-A gearbox refuses a half tile only when the word it completes finds both
-queue words taken, and then it holds at least 256 bits. That covers 8 words
+The gearbox refuses a half tile only when the word it completes finds both
+queue words of its sequence taken, and the sequence then holds at least 256
+bits. That covers 8 words
 in consecutive cycles while half tiles of 128 and 96 bits alternate. At 2040
 words in 2438 cycles the words come in runs of at most 6 in consecutive
 cycles, and the other two cover the jitter of the clock crossing.
@@ -782,16 +787,17 @@ Unit                Cells   Of which    Area (um2)
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
 rxfec_syndrome      19,130  4,777       400,852
-rxfec_output        23,594  5,863       519,112
+rxfec_output        13,403  4,460       299,686
 rxfec_regs          1,444   288         25,896
-total               52,259  12,876      1,125,353
+total               42,068  11,473      905,927
 ==================  ======  ==========  ===============
 
 The block input is mostly the row syndrome unit (9,304 cells, of which the
 update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
-The output is mostly its queues (2,048 bits of read queues, 14 write entries
-of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
-above the share of the stream side in the planned 32,000 cells. The two
+The output is mostly its queues (1,536 bits of read queues, 8 write entries
+of 152 bits) and the reverse gearbox (4,847 cells, of which 791 flip-flops).
+This is far above the share of the stream side in the planned 32,000 cells.
+The two
 largest terms follow from the timing above: the output must hold about the
 emission delay of data in both sequences, and the row syndrome queue must
 hold the check bursts, because the build set takes one update a cycle.
@@ -804,7 +810,7 @@ eight benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
-groups).
+groups, an odd number of read slots).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -826,14 +832,15 @@ input_abort   the same with a loss of signal 20 cycles       11 passed
               second block's last groups wait, so the
               second block's rows complete with their
               mark and none of the third block's go out
-stream        corrected words, frame starts, latency, no     11 passed
-              underflow or overflow, rotation margin, two
+stream        corrected words, frame starts, latency, no     12 passed
+              underflow or overflow, read slots of the
+              half's parity, rotation margin, two
               blocks read out with words and three in timer
               periods after a loss of signal, the mark on
               every block's last row update (K = 8)
-stream_long   the same with other frames, bit offset 101,    11 passed
+stream_long   the same with other frames, bit offset 101,    12 passed
               K = 2
-stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     11 passed
+stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     12 passed
 ============  =============================================  ==========
 
 Window unit

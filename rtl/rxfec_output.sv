@@ -2,7 +2,7 @@
 // The read engine starts READOUT_WORDS words before the end of the incoming block
 // (readout_early), while the banks send its reads to the bank that becomes in/out
 // at the next period_start. It reads the outgoing block half tile by half tile and
-// the overhead piece by piece into small queues that feed two reverse gearboxes,
+// the overhead piece by piece into small queues that feed the reverse gearbox,
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
 // EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
@@ -726,6 +726,9 @@ module rxfec_output
   // --------------------------------------------------------------------------
   // reverse gearboxes
 
+  logic         trigger;
+  logic         information_coming;
+  logic         check_coming;
   logic         information_pop;
   logic         check_pop;
   logic         split_word;
@@ -765,22 +768,24 @@ module rxfec_output
   end
 
   rxfec_readout_gearbox u_gearbox (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_enable       (test_enable),
-    .information_push  (information_filled[information_head]),
-    .information_half  (information_slot[information_head]),
-    .information_shape (information_shape),
-    .information_ready (information_push_ready),
-    .check_push        (check_filled[check_head]),
-    .check_half        (check_slot[check_head]),
-    .check_shape       (check_shape),
-    .check_ready       (check_push_ready),
-    .information_pop   (information_pop),
-    .check_pop         (check_pop),
-    .pop_partial       (split_word),
-    .information_data  (information_word),
-    .check_data        (check_word)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .information_push   (information_filled[information_head]),
+    .information_half   (information_slot[information_head]),
+    .information_shape  (information_shape),
+    .information_ready  (information_push_ready),
+    .check_push         (check_filled[check_head]),
+    .check_half         (check_slot[check_head]),
+    .check_shape        (check_shape),
+    .check_ready        (check_push_ready),
+    .information_coming (information_coming),
+    .check_coming       (check_coming),
+    .information_pop    (information_pop),
+    .check_pop          (check_pop),
+    .pop_partial        (split_word),
+    .information_data   (information_word),
+    .check_data         (check_word)
   );
 
   // --------------------------------------------------------------------------
@@ -791,9 +796,10 @@ module rxfec_output
   logic         input_trigger;
   logic         input_start;
   logic [12:0]  pacer;
+  logic [12:0]  pacer_next;
+  logic         pacer_due;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
-  logic         trigger;
   logic         emitting;
   logic         emit_enabled;
   logic         next_valid;
@@ -823,9 +829,23 @@ module rxfec_output
   assign input_start = mark_delay[EMIT_DELAY-1];
 
   // Without incoming words the delay line runs empty, and the pacer takes over
+  always_comb begin
+    pacer_next = pacer;
+    if (word_delay != '0 || !(emitting || next_valid)) begin
+      pacer_next = PACER_CYCLES - PACER_WORDS;
+    end else if (pacer_trigger) begin
+      pacer_next = pacer + PACER_WORDS - PACER_CYCLES;
+    end else if (emitting || lead_wait == '0) begin
+      pacer_next = pacer + PACER_WORDS;
+    end
+  end
+
+  // The pacer's compare is registered, because every pop of the gearbox
+  // waits for the trigger.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pacer <= '0;
+      pacer_due <= 1'b0;
       lead_wait <= '0;
     end else begin
       if (read_start) begin
@@ -833,18 +853,12 @@ module rxfec_output
       end else if (lead_wait != '0) begin
         lead_wait <= lead_wait - 4'd1;
       end
-      if (word_delay != '0 || !(emitting || next_valid)) begin
-        pacer <= PACER_CYCLES - PACER_WORDS;
-      end else if (pacer_trigger) begin
-        pacer <= pacer + PACER_WORDS - PACER_CYCLES;
-      end else if (emitting || lead_wait == '0) begin
-        pacer <= pacer + PACER_WORDS;
-      end
+      pacer <= pacer_next;
+      pacer_due <= pacer_next + PACER_WORDS >= PACER_CYCLES;
     end
   end
 
-  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0))
-                         && pacer + PACER_WORDS >= PACER_CYCLES;
+  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
   assign trigger = input_trigger || pacer_trigger;
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
@@ -863,6 +877,11 @@ module rxfec_output
                            && (emit_payload || emit_fec_word >= 7'(SPLIT_FEC_WORD));
   assign check_pop = trigger && (emitting || starting) && word_enabled && !emit_overhead && !emit_payload
                      && emit_fec_word <= 7'(SPLIT_FEC_WORD);
+
+  // the same from the word counters alone, for the gearbox's early turn
+  assign information_coming = trigger && emit_row_word != '0
+                              && (emit_row_word < 8'(FEC_FIRST) || emit_fec_word >= 7'(SPLIT_FEC_WORD));
+  assign check_coming = trigger && emit_row_word >= 8'(FEC_FIRST) && emit_fec_word <= 7'(SPLIT_FEC_WORD);
 
   // The last piece of overhead word 0 arrives from the bank in the cycle the
   // word leaves, so it goes straight out. Earlier pieces are always in place.

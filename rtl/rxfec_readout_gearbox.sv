@@ -21,6 +21,8 @@ module rxfec_readout_gearbox
   input  logic [127:0] check_half,
   input  shape_t       check_shape,
   output logic         check_ready,
+  input  logic         information_coming,  // a pop is possible this cycle
+  input  logic         check_coming,
   input  logic         information_pop,
   input  logic         check_pop,
   input  logic         pop_partial,
@@ -62,6 +64,9 @@ module rxfec_readout_gearbox
   logic         check_room;
   logic         information_request;
   logic         check_request;
+  logic         information_wants;
+  logic         check_wants;
+  logic         check_turn_now;
   logic         information_grant;
   logic         check_grant;
 
@@ -90,16 +95,25 @@ module rxfec_readout_gearbox
                                                   : information_push && information_room;
   assign check_request = check_ending ? check_after_pop != 2'd2 : check_push && check_room;
 
-  assign check_grant = check_request && (check_turn || !information_request);
-  assign information_grant = information_request && !check_grant;
-  assign information_ready = !information_ending && information_room && !check_grant;
-  assign check_ready = !check_ending && check_room && (check_turn || !information_request);
+  // The turn selects the shifter's inputs, so it is settled early. It counts
+  // a possible pop as a pop, because the pop itself comes late.
+  assign information_wants = information_ending ? information_stored != 2'd2 || information_coming
+                             : information_push && (!information_complete || information_stored != 2'd2
+                                                    || information_coming);
+  assign check_wants = check_ending ? check_stored != 2'd2 || check_coming
+                       : check_push && (!check_complete || check_stored != 2'd2 || check_coming);
+  assign check_turn_now = check_wants && (check_turn || !information_wants);
+
+  assign check_grant = check_turn_now && check_request;
+  assign information_grant = !check_turn_now && information_request;
+  assign information_ready = !information_ending && information_room && !check_turn_now;
+  assign check_ready = !check_ending && check_room && check_turn_now;
 
   // --------------------------------------------------------------------------
   // shared shifter
 
-  logic [127:0] half;
-  shape_t       shape;
+  logic [127:0] information_carried;
+  logic [127:0] check_carried;
   logic         ending;
   logic [127:0] residue;
   logic [5:0]   pairs;
@@ -109,28 +123,37 @@ module rxfec_readout_gearbox
   logic [255:0] combined;
   logic [127:0] residue_next;
 
-  assign half = check_grant ? check_half : information_half;
-  assign shape = check_grant ? check_shape : information_shape;
-  assign ending = check_grant ? check_ending : information_ending;
-  assign residue = check_grant ? check_residue : information_residue;
-  assign pairs = check_grant ? check_pairs : information_pairs;
-  assign word_done = ending || (check_grant ? check_complete : information_complete);
-
   // one fixed wiring per shape, and nothing while a partial last word leaves
   always_comb begin
-    carried = '0;
-    if (!ending) begin
-      case (shape)
-        SHAPE_FIRST: carried = half_contract(half, SHAPE_FIRST);
-        SHAPE_LAST: carried = half_contract(half, SHAPE_LAST);
-        SHAPE_SHORT: carried = half_contract(half, SHAPE_SHORT);
-        SHAPE_SHORT_FIRST: carried = half_contract(half, SHAPE_SHORT_FIRST);
-        SHAPE_SHORT_LAST: carried = half_contract(half, SHAPE_SHORT_LAST);
-        SHAPE_FILL: carried = half_contract(half, SHAPE_FILL);
-        default: carried = half_contract(half, SHAPE_FULL);
+    information_carried = '0;
+    if (!information_ending) begin
+      case (information_shape)
+        SHAPE_FIRST: information_carried = half_contract(information_half, SHAPE_FIRST);
+        SHAPE_SHORT: information_carried = half_contract(information_half, SHAPE_SHORT);
+        SHAPE_SHORT_FIRST: information_carried = half_contract(information_half, SHAPE_SHORT_FIRST);
+        SHAPE_FILL: information_carried = half_contract(information_half, SHAPE_FILL);
+        default: information_carried = half_contract(information_half, SHAPE_FULL);
       endcase
     end
   end
+
+  always_comb begin
+    check_carried = '0;
+    if (!check_ending) begin
+      case (check_shape)
+        SHAPE_LAST: check_carried = half_contract(check_half, SHAPE_LAST);
+        SHAPE_SHORT: check_carried = half_contract(check_half, SHAPE_SHORT);
+        SHAPE_SHORT_LAST: check_carried = half_contract(check_half, SHAPE_SHORT_LAST);
+        default: check_carried = half_contract(check_half, SHAPE_FULL);
+      endcase
+    end
+  end
+
+  assign carried = check_turn_now ? check_carried : information_carried;
+  assign ending = check_turn_now ? check_ending : information_ending;
+  assign residue = check_turn_now ? check_residue : information_residue;
+  assign pairs = check_turn_now ? check_pairs : information_pairs;
+  assign word_done = ending || (check_turn_now ? check_complete : information_complete);
 
   // Every half tile before the last of its sequence carries a multiple of 8
   // bits, except the 90 bits of tile (31, 0) in the information sequence. A

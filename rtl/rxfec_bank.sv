@@ -4,6 +4,8 @@
 // serve four different accesses in one cycle. A write on the newest or older
 // channel is the second half of a read-modify-write: it writes the inverse of
 // the word that the same macro read two cycles earlier, under the flip mask.
+// The write-back channels carry that mask as 16 flip bits and a one-hot tile
+// row per macro, and the bank spreads it over the macro word.
 module rxfec_bank
   import rxfec_bank_pkg::*;
 (
@@ -19,11 +21,13 @@ module rxfec_bank
   input  logic [3:0]   newest_enable,
   input  logic [3:0]   newest_write,
   input  logic [39:0]  newest_address,
-  input  logic [255:0] newest_write_mask,
+  input  logic [3:0][15:0] newest_write_bits,
+  input  logic [3:0][3:0]  newest_write_row,
   input  logic [3:0]   older_enable,
   input  logic [3:0]   older_write,
   input  logic [39:0]  older_address,
-  input  logic [255:0] older_write_mask,
+  input  logic [3:0][15:0] older_write_bits,
+  input  logic [3:0][3:0]  older_write_row,
   output logic [255:0] read_data
 );
 
@@ -35,6 +39,8 @@ module rxfec_bank
   logic [39:0]  macro_address;
   logic [255:0] macro_write_data;
   logic [255:0] macro_write_mask;
+  logic [3:0][15:0] flip_bits;
+  logic [3:0][3:0]  flip_row;
 
   // Role select
   assign inout_role = role == ROLE_INOUT;
@@ -44,7 +50,18 @@ module rxfec_bank
   assign macro_enable = ({4{inout_role}} & inout_enable) | ({4{newest_role}} & newest_enable) | ({4{older_role}} & older_enable);
   assign macro_write = ({4{inout_role}} & inout_write) | ({4{newest_role}} & newest_write) | ({4{older_role}} & older_write);
   assign macro_address = ({40{inout_role}} & inout_address) | ({40{newest_role}} & newest_address) | ({40{older_role}} & older_address);
-  assign macro_write_mask = ({256{inout_role}} & inout_write_mask) | ({256{newest_role}} & newest_write_mask) | ({256{older_role}} & older_write_mask);
+
+  // Flip mask of the write-back roles, zero in the in/out role
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign flip_bits[lane] = newest_role ? newest_write_bits[lane] : older_write_bits[lane];
+    assign flip_row[lane] = ({4{newest_role}} & newest_write_row[lane]) | ({4{older_role}} & older_write_row[lane]);
+
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      assign macro_write_mask[64 * lane + 16 * row +: 16] = ({16{inout_role}} & inout_write_mask[64 * lane + 16 * row +: 16])
+                                                          | ({16{flip_row[lane][row]}} & flip_bits[lane]);
+    end
+  end
+
   assign macro_write_data = inout_role ? inout_write_data : ~read_data;
 
   rxfec_sram_1024x64 u_sram0 (

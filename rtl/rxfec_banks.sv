@@ -141,11 +141,13 @@ module rxfec_banks
   logic [3:0]   newest_enable;
   logic [3:0]   newest_write;
   logic [39:0]  newest_address;
-  logic [255:0] newest_write_mask;
+  logic [3:0][15:0] newest_write_bits;
+  logic [3:0][3:0]  newest_write_row;
   logic [3:0]   older_enable;
   logic [3:0]   older_write;
   logic [39:0]  older_address;
-  logic [255:0] older_write_mask;
+  logic [3:0][15:0] older_write_bits;
+  logic [3:0][3:0]  older_write_row;
   logic [255:0] newest_read_data;
 
   rxfec_writeback u_writeback (
@@ -175,11 +177,13 @@ module rxfec_banks
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
-    .newest_write_mask (newest_write_mask),
+    .newest_write_bits (newest_write_bits),
+    .newest_write_row  (newest_write_row),
     .older_enable      (older_enable),
     .older_write       (older_write),
     .older_address     (older_address),
-    .older_write_mask  (older_write_mask)
+    .older_write_bits  (older_write_bits),
+    .older_write_row   (older_write_row)
   );
 
   rxfec_column_pass u_column_pass (
@@ -225,11 +229,13 @@ module rxfec_banks
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
-    .newest_write_mask (newest_write_mask),
+    .newest_write_bits (newest_write_bits),
+    .newest_write_row  (newest_write_row),
     .older_enable      (older_enable),
     .older_write       (older_write),
     .older_address     (older_address),
-    .older_write_mask  (older_write_mask),
+    .older_write_bits  (older_write_bits),
+    .older_write_row   (older_write_row),
     .read_data         (bank_read_data[0])
   );
 
@@ -246,11 +252,13 @@ module rxfec_banks
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
-    .newest_write_mask (newest_write_mask),
+    .newest_write_bits (newest_write_bits),
+    .newest_write_row  (newest_write_row),
     .older_enable      (older_enable),
     .older_write       (older_write),
     .older_address     (older_address),
-    .older_write_mask  (older_write_mask),
+    .older_write_bits  (older_write_bits),
+    .older_write_row   (older_write_row),
     .read_data         (bank_read_data[1])
   );
 
@@ -267,11 +275,13 @@ module rxfec_banks
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
-    .newest_write_mask (newest_write_mask),
+    .newest_write_bits (newest_write_bits),
+    .newest_write_row  (newest_write_row),
     .older_enable      (older_enable),
     .older_write       (older_write),
     .older_address     (older_address),
-    .older_write_mask  (older_write_mask),
+    .older_write_bits  (older_write_bits),
+    .older_write_row   (older_write_row),
     .read_data         (bank_read_data[2])
   );
 

@@ -34,7 +34,8 @@ module rxfec_flip_buffer
   output logic [3:0]   bank_enable,
   output logic [3:0]   bank_write,
   output logic [39:0]  bank_address,
-  output logic [255:0] bank_write_mask,
+  output logic [3:0][15:0] bank_write_bits,
+  output logic [3:0][3:0]  bank_write_row,
   output logic         idle
 );
 
@@ -317,7 +318,8 @@ module rxfec_flip_buffer
     assign bank_enable[lane] = pass_read_now | lane_read_now[lane] | lane_write_now[lane];
     assign bank_write[lane] = lane_write_now[lane];
     assign bank_address[10 * lane +: 10] = pass_read_now ? pass_read_address : entry_key[lane_entry[lane]][9:0];
-    assign bank_write_mask[64 * lane +: 64] = 64'(entry_mask[lane_entry[lane]]) << (16 * entry_key[lane_entry[lane]][11:10]);
+    assign bank_write_bits[lane] = entry_mask[lane_entry[lane]];
+    assign bank_write_row[lane] = 4'd1 << entry_key[lane_entry[lane]][11:10];
   end
 
 endmodule

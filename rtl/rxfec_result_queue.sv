@@ -1,4 +1,9 @@
 // Queue of retired decoder results with a reserve for the retire pipeline
+//
+// The head register holds the oldest result itself, not a copy, so the entries
+// behind it need only DEPTH - 1 places. A result pushed into an empty queue, or
+// into a queue whose only result leaves in the same cycle, goes straight to the
+// head. Every other push goes to the entries, and the head refills from there.
 module rxfec_result_queue #(
   parameter int WIDTH = 60,
   parameter int DEPTH = 16,
@@ -15,49 +20,60 @@ module rxfec_result_queue #(
   output logic             reserve_free
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] behind_head;
-  logic                    head_clk;
-  logic [POINTER_BITS:0]   count;
-  logic [POINTER_BITS:0]   next_count;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   next_count;
   logic                    do_pop;
-  logic [DEPTH-1:0]        entry_clk;
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic                    stored;
+  logic                    to_head;
+  logic                    to_store;
+  logic                    head_load;
+  logic                    head_clk;
+  logic [STORE-1:0]        entry_clk;
+  logic [STORE-1:0][WIDTH-1:0] entries;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+    return (pointer == POINTER_BITS'(STORE - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Results behind the head
   assign do_pop = pop & ~empty;
-  assign next_count = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(do_pop);
+  assign stored = count > COUNT_BITS'(1);
+  assign to_head = push & (empty | (do_pop & ~stored));
+  assign to_store = push & ~to_head;
+  assign head_load = to_head | (do_pop & stored);
+  assign next_count = count + COUNT_BITS'(push) - COUNT_BITS'(do_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      behind_head <= POINTER_BITS'(1);
+      read_pointer <= '0;
       count <= '0;
       empty <= 1'b1;
       reserve_free <= 1'b1;
     end else begin
-      if (push) begin
+      if (to_store) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (do_pop) begin
-        behind_head <= next_pointer(behind_head);
+      if (do_pop && stored) begin
+        read_pointer <= next_pointer(read_pointer);
       end
       count <= next_count;
       empty <= next_count == '0;
-      reserve_free <= next_count <= (POINTER_BITS + 1)'(DEPTH - RESERVE);
+      reserve_free <= next_count <= COUNT_BITS'(DEPTH - RESERVE);
     end
   end
 
   // One clock gate per entry
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
     rxfec_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_BITS'(entry)),
+      .enable      (to_store && write_pointer == POINTER_BITS'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[entry])
     );
@@ -71,25 +87,21 @@ module rxfec_result_queue #(
     assign entries[entry] = data;
   end
 
-  // The head is a register of its own, so that the consumer's logic does not start behind the read multiplexer
+  // Head
   rxfec_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (do_pop | (empty & push)),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (empty || count == (POINTER_BITS + 1)'(1)) begin
-      head <= push_data;
-    end else begin
-      head <= entries[behind_head];
-    end
+    head <= stored ? entries[read_pointer] : push_data;
   end
 
   // A push into a full queue means the scheduler ignored flip_space; the reset only disables the check
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !do_pop && count == (POINTER_BITS + 1)'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !do_pop && count == COUNT_BITS'(DEPTH)))
     else $error("result queue overflow");
   /* verilator lint_on SYNCASYNCNET */
 

@@ -34,25 +34,42 @@ module rxfec_writeback
   output logic [3:0]   newest_enable,
   output logic [3:0]   newest_write,
   output logic [39:0]  newest_address,
-  output logic [255:0] newest_write_mask,
+  output logic [3:0][15:0] newest_write_bits,
+  output logic [3:0][3:0]  newest_write_row,
   output logic [3:0]   older_enable,
   output logic [3:0]   older_write,
   output logic [39:0]  older_address,
-  output logic [255:0] older_write_mask
+  output logic [3:0][15:0] older_write_bits,
+  output logic [3:0][3:0]  older_write_row
 );
 
-  // Result queues: {older, valid, address, position}, decoder 1 adds the crossing
+  // Result queues. Decoder 0's flips all lie in one row of the older block, so
+  // its entries keep that row once: {valid, row, strip and column of each flip}.
+  // Decoder 1's entries are {crossing, older, valid, address, position}.
   logic        head_0_empty;
   logic        head_1_empty;
   logic        reserve_0;
   logic        reserve_1;
   logic        pop_0;
   logic        pop_1;
-  logic [59:0] head_0;
+  logic [38:0] head_0;
   logic [90:0] head_1;
+  logic [8:0]  push_row_0;
+  logic [26:0] push_columns_0;
+
+  always_comb begin
+    push_row_0 = '0;
+    for (int flip = 0; flip < 3; flip++) begin
+      push_row_0 = push_row_0 | ({9{flip_valid[flip]}} & {flip_address[10 * flip + 5 +: 5], flip_position[8 * flip + 4 +: 4]});
+    end
+  end
+
+  for (genvar flip = 0; flip < 3; flip++) begin : g_push_0
+    assign push_columns_0[9 * flip +: 9] = {flip_address[10 * flip +: 5], flip_position[8 * flip +: 4]};
+  end
 
   rxfec_result_queue #(
-    .WIDTH   (60),
+    .WIDTH   (39),
     .DEPTH   (QUEUE_DEPTH),
     .RESERVE (RETIRE_DEPTH)
   ) u_queue_0 (
@@ -60,7 +77,7 @@ module rxfec_writeback
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .push         (|flip_valid[2:0]),
-    .push_data    ({flip_older[2:0], flip_valid[2:0], flip_address[29:0], flip_position[23:0]}),
+    .push_data    ({flip_valid[2:0], push_row_0, push_columns_0}),
     .pop          (pop_0),
     .head         (head_0),
     .empty        (head_0_empty),
@@ -94,9 +111,12 @@ module rxfec_writeback
   logic [23:0] head_1_position;
   logic [30:0] head_1_crossing;
 
-  assign head_0_older_flips = head_0[59:57] & head_0[56:54] & {3{~head_0_empty}};
-  assign head_0_address = head_0[53:24];
-  assign head_0_position = head_0[23:0];
+  assign head_0_older_flips = head_0[38:36] & {3{~head_0_empty}};
+
+  for (genvar flip = 0; flip < 3; flip++) begin : g_head_0
+    assign head_0_address[10 * flip +: 10] = {head_0[35:31], head_0[9 * flip + 4 +: 5]};
+    assign head_0_position[8 * flip +: 8] = {head_0[30:27], head_0[9 * flip +: 4]};
+  end
   assign head_1_older_flips = head_1[59:57] & head_1[56:54] & {3{~head_1_empty}};
   assign head_1_newest_flips = ~head_1[59:57] & head_1[56:54] & {3{~head_1_empty}};
   assign head_1_address = head_1[53:24];
@@ -149,7 +169,8 @@ module rxfec_writeback
     .bank_enable     (older_enable),
     .bank_write      (older_write),
     .bank_address    (older_address),
-    .bank_write_mask (older_write_mask),
+    .bank_write_bits (older_write_bits),
+    .bank_write_row  (older_write_row),
     .idle            (older_idle)
   );
 
@@ -187,7 +208,8 @@ module rxfec_writeback
     .bank_enable     (newest_enable),
     .bank_write      (newest_write),
     .bank_address    (newest_address),
-    .bank_write_mask (newest_write_mask),
+    .bank_write_bits (newest_write_bits),
+    .bank_write_row  (newest_write_row),
     .idle            (newest_idle)
   );
 
@@ -289,12 +311,20 @@ module rxfec_writeback
   endfunction
 
   logic [5:0] padding_flips;
+  logic [2:0] off_row_0;
 
   for (genvar flip = 0; flip < 6; flip++) begin : g_padding
     assign padding_flips[flip] = flip_valid[flip] & padding(flip_address[10 * flip +: 10], flip_position[8 * flip +: 8]);
   end
 
+  for (genvar flip = 0; flip < 3; flip++) begin : g_row_0
+    assign off_row_0[flip] = flip_valid[flip] && {flip_address[10 * flip + 5 +: 5], flip_position[8 * flip + 4 +: 4]} != push_row_0;
+  end
+
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) off_row_0 == 3'd0)
+    else $error("decoder 0 flips of one result in different rows");
+
   assert property (@(posedge clk) disable iff (!rst_n) (flip_valid[2:0] & ~flip_older[2:0]) == 3'd0)
     else $error("decoder 0 flip into the newest block");
 

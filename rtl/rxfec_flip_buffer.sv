@@ -79,13 +79,12 @@ module rxfec_flip_buffer
   logic [INDEX_BITS:0]                eligible_count;
   logic                               writeback_first;
   logic [LANES-1:0]                   read_next;
-  logic [LANES-1:0][INDEX_BITS-1:0]   pick;
   logic [LANES-1:0]                   lane_read_now;
-  logic [LANES-1:0][INDEX_BITS-1:0]   lane_read_entry;
+  logic [ENTRIES-1:0]                 entry_reading;
+  logic [ENTRIES-1:0]                 entry_read;
+  logic [LANES-1:0][ENTRIES-1:0]      lane_member;
   logic [LANES-1:0]                   lane_read_previous;
-  logic [LANES-1:0][INDEX_BITS-1:0]   lane_previous_entry;
   logic [LANES-1:0]                   lane_write_now;
-  logic [LANES-1:0][INDEX_BITS-1:0]   lane_entry;
   logic                               pass_read_now;
   logic [9:0]                         pass_read_address;
   logic [ENTRIES-1:0]                 issue;
@@ -238,6 +237,10 @@ module rxfec_flip_buffer
 
     assign in_strip[entry] = HOLD & ({1'b0, entry_key[entry][4:0]} == pass_strip);
     assign eligible[entry] = entry_valid[entry] & ~entry_issued[entry] & ~entry_held[entry];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_member
+      assign lane_member[lane][entry] = entry_key[entry][13:12] == 2'(lane);
+    end
   end
 
   assign strip_waiting = |(entry_valid & ~entry_held & ~entry_writing & in_strip);
@@ -255,35 +258,18 @@ module rxfec_flip_buffer
   assign writeback_first = (eligible_count >= (INDEX_BITS + 1)'(WRITEBACK_THRESHOLD)) | ((|eligible) & result_valid & ~enough);
   assign pass_grant = HOLD & pass_request & ~(|lane_read_previous) & (pass_urgent | ~writeback_first);
 
-  // One entry a lane, entries of the pass's strip first
+  // One entry a lane, the lowest that waits, entries of the pass's strip first
   always_comb begin
     issue = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [ENTRIES-1:0] candidates;
       logic [ENTRIES-1:0] chosen;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        candidates[entry] = eligible[entry] & (entry_key[entry][13:12] == 2'(lane));
+        candidates[entry] = eligible[entry] & lane_member[lane][entry];
       end
       chosen = (|(candidates & in_strip)) ? (candidates & in_strip) : candidates;
-      pick[lane] = '0;
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (chosen[entry]) begin
-          pick[lane] = INDEX_BITS'(entry);
-        end
-      end
       read_next[lane] = (|candidates) & ~(|lane_read_previous) & ~pass_grant;
-      if (read_next[lane]) begin
-        issue[pick[lane]] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    start_write = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_read_previous[lane]) begin
-        start_write[lane_previous_entry[lane]] = 1'b1;
-      end
+      issue = issue | (lowest_one(chosen) & {ENTRIES{read_next[lane]}});
     end
   end
 
@@ -294,32 +280,50 @@ module rxfec_flip_buffer
       lane_read_previous <= '0;
       lane_write_now <= '0;
       pass_read_now <= 1'b0;
+      entry_reading <= '0;
+      entry_read <= '0;
     end else begin
       lane_read_now <= read_next;
       lane_read_previous <= lane_read_now;
       lane_write_now <= lane_read_previous;
       pass_read_now <= pass_grant;
+      entry_reading <= issue;
+      entry_read <= entry_reading;
     end
   end
 
-  // The entry of each lane's access, registered so that it selects the bank address and mask directly
+  assign start_write = entry_read;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_read_entry[lane] <= pick[lane];
-      lane_previous_entry[lane] <= lane_read_entry[lane];
-      lane_entry[lane] <= lane_read_previous[lane] ? lane_previous_entry[lane] : pick[lane];
-    end
-    if (pass_grant) begin
-      pass_read_address <= pass_address;
-    end
+    pass_read_address <= pass_address;
   end
 
+  // Reads and writes never share a cycle, so each lane has at most one entry
+  // in the macro at a time, and the bank channel is an OR over the entries.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [ENTRIES-1:0] access;
+    logic [9:0]         address;
+    logic [15:0]        bits;
+    logic [1:0]         row;
+
+    assign access = (entry_reading | entry_writing) & lane_member[lane];
+
+    always_comb begin
+      address = {10{pass_read_now}} & pass_read_address;
+      bits = '0;
+      row = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        address = address | ({10{access[entry]}} & entry_key[entry][9:0]);
+        bits = bits | ({16{access[entry]}} & entry_mask[entry]);
+        row = row | ({2{access[entry]}} & entry_key[entry][11:10]);
+      end
+    end
+
     assign bank_enable[lane] = pass_read_now | lane_read_now[lane] | lane_write_now[lane];
     assign bank_write[lane] = lane_write_now[lane];
-    assign bank_address[10 * lane +: 10] = pass_read_now ? pass_read_address : entry_key[lane_entry[lane]][9:0];
-    assign bank_write_bits[lane] = entry_mask[lane_entry[lane]];
-    assign bank_write_row[lane] = 4'd1 << entry_key[lane_entry[lane]][11:10];
+    assign bank_address[10 * lane +: 10] = address;
+    assign bank_write_bits[lane] = bits;
+    assign bank_write_row[lane] = 4'd1 << row;
   end
 
 endmodule

@@ -4,6 +4,7 @@
 // behind it need only DEPTH - 1 places. A result pushed into an empty queue, or
 // into a queue whose only result leaves in the same cycle, goes straight to the
 // head. Every other push goes to the entries, and the head refills from there.
+// Both ends of the entries are one-hot pointers that rotate.
 module rxfec_result_queue #(
   parameter int WIDTH = 60,
   parameter int DEPTH = 16,
@@ -21,11 +22,10 @@ module rxfec_result_queue #(
 );
 
   localparam int STORE = DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(STORE);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [STORE-1:0]        write_select;
+  logic [STORE-1:0]        read_select;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   next_count;
   logic                    do_pop;
@@ -37,10 +37,6 @@ module rxfec_result_queue #(
   logic [STORE-1:0]        entry_clk;
   logic [STORE-1:0][WIDTH-1:0] entries;
 
-  function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(STORE - 1)) ? '0 : pointer + 1'b1;
-  endfunction
-
   // Results behind the head
   assign do_pop = pop & ~empty;
   assign stored = count > COUNT_BITS'(1);
@@ -51,17 +47,17 @@ module rxfec_result_queue #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= STORE'(1);
+      read_select <= STORE'(1);
       count <= '0;
       empty <= 1'b1;
       reserve_free <= 1'b1;
     end else begin
       if (to_store) begin
-        write_pointer <= next_pointer(write_pointer);
+        write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
       end
       if (do_pop && stored) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
       end
       count <= next_count;
       empty <= next_count == '0;
@@ -73,7 +69,7 @@ module rxfec_result_queue #(
   for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
     rxfec_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (to_store && write_pointer == POINTER_BITS'(entry)),
+      .enable      (to_store & write_select[entry]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[entry])
     );
@@ -88,6 +84,15 @@ module rxfec_result_queue #(
   end
 
   // Head
+  logic [WIDTH-1:0] oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int entry = 0; entry < STORE; entry++) begin
+      oldest = oldest | ({WIDTH{read_select[entry]}} & entries[entry]);
+    end
+  end
+
   rxfec_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
@@ -96,7 +101,7 @@ module rxfec_result_queue #(
   );
 
   always_ff @(posedge head_clk) begin
-    head <= stored ? entries[read_pointer] : push_data;
+    head <= stored ? oldest : push_data;
   end
 
   // A push into a full queue means the scheduler ignored flip_space; the reset only disables the check

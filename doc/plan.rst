@@ -448,6 +448,16 @@ wrong bit at 7.5e-4 and 4 blocks at 1.0e-3, all of them such miscorrections.
 The 1.0e-3 figure is therefore the edge of the workload we ran, and blocks
 with isolated wrong bits remain possible below it.
 
+A block also depends on the block after it, because its columns are decoded
+in that block's set. When the next block holds far more errors than the code
+corrects, as in a burst or after the line BER rises, the column codewords
+miscorrect into the earlier block in the same way, and decoder 1 commits those
+flips as older-block flips. The earlier block can then be read out with wrong
+bits and marked uncorrectable although its own errors were few. A burst in
+block i can therefore leave wrong bits in block i-1 as well as in block i and
+the blocks after it, and the same holds for the last block before a rise of
+the BER.
+
 With the reject rule of the first ECO (a result is dropped when one of its
 flips lands in a codeword decided with a zero syndrome) the floor gets worse,
 not better: 3 of 60 blocks keep errors at 1.0e-3. When the miscorrecting column

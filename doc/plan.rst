@@ -1229,8 +1229,10 @@ macro (two words in four cycles) and leaves whole cycles free for the pass.
 Committed flips go through two stages:
 
 * A result queue per decoder takes that decoder's flips of a cycle as one
-  entry. Decoder 0 walks the out set, so all of its committed flips are in the
-  older block. Decoder 1's entries also carry ``flip_crossing``.
+  entry. Decoder 0 walks the out set, so all of its committed flips lie in one
+  row of the older block, and its queue keeps that row once (entries of 39
+  bits rather than 60). Decoder 1's entries hold every flip in full and also
+  carry ``flip_crossing`` (91 bits).
 * A flip buffer per bank (newest and older) takes one queued result a cycle
   when it has three free entries. Flips are merged by tile row (address and
   tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
@@ -1242,6 +1244,15 @@ Committed flips go through two stages:
 
 An entry takes further flips until its write is issued. A flip that arrives in
 the write cycle starts a new entry, whose read comes after that write.
+
+The head of a result queue is a register that holds the oldest result itself,
+so the 16 places of a queue are the head and 15 entries behind it, written and
+read under one-hot pointers that rotate. A flip buffer entry carries its own
+read and write stage flags, and because reads and writes never share a cycle,
+each macro's address, flip bits and tile row are an OR over the entries of that
+macro. The write-back channel of each role therefore reaches the banks as 16
+flip bits and a one-hot tile row per macro, and every bank spreads them over
+its 64-bit mask.
 
 ``flip_space`` is high while both result queues have at least 12 free entries
 (``RETIRE_DEPTH``). The scheduler must issue only in cycles in which

@@ -137,9 +137,9 @@ Test plan
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
-     - The burst block and the next two may be uncorrectable, every later
-       block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
-       its clear.
+     - The block before the burst, the burst block and the next two may be
+       uncorrectable, every later block is clean. ``UNCORRECTABLE_BLOCKS``,
+       ``IRQ_STATUS``, ``irq`` and its clear.
      - DR-14 (second review case 1)
    * - ``resets``
      - All three resets at their minimum from a random state, each reset alone
@@ -260,6 +260,9 @@ The bench takes these readings where the specification leaves room:
   not compared.
 * A block read out after a loss of signal may be marked uncorrectable, since
   the block after it was discarded.
+* The block before a burst, and the last block before the line rises to a BER
+  of 2e-2, may be marked uncorrectable. Their columns are decoded in the next
+  block's set, where miscorrections can flip them.
 * The flush bit may differ between the frames of a block whose frame A started
   before the loss of signal.
 * A read accepted before a core reset returns the register's value, so a read

@@ -1305,7 +1305,8 @@ module rxfec_tb;
     item.first = payload_word(600) * 128;
     item.length = 16 * 128 * 8;
     bursts.push_back(item);
-    for (int k = burst_block; k <= burst_block + 2; k++)
+    // the block before the burst too, because its columns are decoded with the burst rows
+    for (int k = burst_block - 1; k <= burst_block + 2; k++)
       planned_flag_allowed[k] = 1'b1;
     line_ber = ber;
     start_line_and_reset();
@@ -1683,7 +1684,8 @@ module rxfec_tb;
   endfunction
 
   function automatic realtime block_spacing(realtime first, realtime last);
-    int blocks = int'((last - first) / (PeriodWords * RxPeriod) + 0.5);
+    // a real-to-int cast already rounds to the nearest integer
+    int blocks = int'((last - first) / (PeriodWords * RxPeriod));
     return (blocks > 0) ? (last - first) / blocks : PeriodWords * RxPeriod;
   endfunction
 
@@ -1714,6 +1716,10 @@ module rxfec_tb;
 
     loose_from = generated_blocks;
     line_ber = 2.0e-2;
+    // Allow a flag on the last block before the rise as well. Its columns are
+    // decoded in the first set at 2e-2 and can take miscorrections there.
+    planned_flag_allowed[loose_from - 1] = 1'b1;
+    block_flag_allowed[(loose_from - 1) % RingBlocks] = 1'b1;
     write_register(RegIrqEnable, 32'h4);
     while (!(frame_open && frame_number / 2 >= loose_from && frame_number % 2 == 0))
       @(negedge clk_axi);

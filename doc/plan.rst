@@ -1421,13 +1421,19 @@ flips without a pass            random results, no build-set update expected
 
 A monitor also checks that no newest write lands in a strip between the
 pass's first and last read of it, and the bench checks the two-cycle read
-latency and a read made in the last cycle of a period. The last run gave
-"101 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+latency and a read made in the last cycle of a period. The result queue also
+runs on its own (``tests/banks/queue_tb.sv``) against a queue model, in phases
+that fill it to all 16 places, empty it and keep it in between, so that pushes
+go both to the entries and straight to the head. The last run gave
+"104 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
 drain, no crossing for merged held flips, an undelayed read select, a wrong
 final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
 instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
 the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
 30 cycles before the period end (the assertion fires on the read-ahead port).
+A queue whose head takes a push only when the queue is empty failed both
+benches, and decoder 0 flips of one result in two rows fire the assertion that
+guards the row kept once in decoder 0's queue.
 
 Clocks and resets
 =================

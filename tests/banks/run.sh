@@ -45,6 +45,25 @@ if [ "$status" -ne 0 ] || [ -z "$summary" ]; then
   echo "simulation ended with status $status"
   failed=$((failed + 1))
 fi
+
+# Result queue on its own, filled to its last place
+if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --timescale-override 1ns/1ps +define+FUNCTIONAL -Mdir "$work/queue_obj" \
+    $src/rxfec_clock_gate.sv $src/rxfec_result_queue.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
+    tests/banks/queue_tb.sv --top-module queue_tb > "$work/queue_build.log" 2>&1; then
+  "$work/queue_obj/Vqueue_tb" > "$work/queue_sim.log" 2>&1
+  grep "^PASS\|^FAIL\|^mismatch" "$work/queue_sim.log"
+  queue_summary=$(grep "passed, .* failed" "$work/queue_sim.log" | tail -1)
+  queue_passed=$(echo "$queue_summary" | sed -n 's/^\([0-9]*\) passed.*/\1/p')
+  queue_failed=$(echo "$queue_summary" | sed -n 's/.* \([0-9]*\) failed$/\1/p')
+  passed=$((passed + ${queue_passed:-0}))
+  failed=$((failed + ${queue_failed:-1}))
+else
+  tail -20 "$work/queue_build.log"
+  echo "FAIL queue bench build"
+  failed=$((failed + 1))
+fi
+
 if [ "$lint_ok" -eq 1 ]; then
   passed=$((passed + 1))
 else

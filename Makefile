@@ -21,7 +21,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl
 FLOW_LIB := flow/lib/common.tcl
 
-.PHONY: all synth floorplan pdn place feed-points early fpcheck ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route gds views feed-points early fpcheck ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -30,6 +30,9 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each stamp holds the hash of the stage's inputs and is rewritten only when
@@ -60,6 +63,60 @@ $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl $(FLOW_LIB
 	$(stamp)
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_place.log flow/lib/place.tcl
+
+$(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_cts.log flow/lib/cts.tcl
+
+$(BUILD_DIR)/6_route.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_route.log flow/lib/route.tcl
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+# GDS: the routed DEF merged with the kit's cell and SRAM layouts
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO_MASTERS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+LAYOUT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(BUILD_DIR)) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(abspath $<) -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD_DIR)/klayout.lyt) \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD_DIR)/logs/6_gds.log 2>&1
+
+# Own checks on the final database: utilization, keep-outs, pins and
+# chains (the floorplan check), and core-clock skew at both corners
+.PHONY: final-checks skew
+final-checks: $(BUILD_DIR)/6_final.odb skew
+	CHECK_DB=$< $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/final_fpcheck.log flow/$(BLOCK)/check_floorplan.tcl
+
+skew: $(BUILD_DIR)/6_final.odb
+	CHECK_DB=$< CHECK_CORNER=slow $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/skew_slow.log flow/$(BLOCK)/check_skew.tcl
+	CHECK_DB=$< CHECK_CORNER=fast $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/skew_fast.log flow/$(BLOCK)/check_skew.tcl
+
+# Everything from a clean checkout to GDS, the sign-off and the own checks.
+# The sign-off's verdict is kept, and the own checks run whatever it is.
+.PHONY: signoff
+signoff: views
+	$(SIGNOFF) run signoff/$(BLOCK).toml --out build/signoff; echo $$? > build/signoff.status
+	$(MAKE) final-checks
+	@test "$$(cat build/signoff.status)" = 0
+
+# Hand-off views: netlist, SDC, LEF, and SPEF and Liberty at each corner
+.PHONY: views
+views: $(BUILD_DIR)/6_final.gds
+	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/views_slow.log flow/lib/views.tcl
+	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/views_fast.log flow/lib/views.tcl
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(BLOCK).gds
 
 # Supply feed points for the sign-off, from the power grid
 feed-points: $(BUILD_DIR)/3_pdn.odb flow/$(BLOCK)/feed_points.tcl

@@ -23,7 +23,7 @@ set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } else {
+    } elseif {[[$inst getMaster] getType] ni {CORE_SPACER}} {
         lappend cells $inst
     }
 }

@@ -92,3 +92,25 @@ set place_density 0.60
 set scan_chains 16
 set sync_first_stage {*sync.stage*}
 set congestion_iterations 5
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set legalize_displacement {500 100}
+
+# Timing repair after the clock tree, with margins for the routed wires
+set setup_margin 0.10
+set hold_margin 0.05
+set repair_tns 100
+set repair_passes 10
+
+# Routing
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_iterations 64
+
+# Sign-off power: the bench run whose activity is the full load
+set power_workload test=workload

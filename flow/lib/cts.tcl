@@ -1,0 +1,57 @@
+# Clock tree stage: tree, setup and hold repair, legalization
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/common.tcl
+set block_dir [file dirname $::env(FLOW_SETUP)]
+set report_dir $build_dir/reports
+set_thread_count $threads
+
+load_views
+read_db $build_dir/4_place.odb
+read_constraints $sdc_func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
+set_dont_use $dont_use
+
+# Tree
+source $block_dir/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree puts some buffers over the macros, where the nearest free site
+# lies beyond the placer's default search window.
+detailed_placement -max_displacement $legalize_displacement
+report_to $report_dir/cts_skew.txt {
+    report_clock_skew -setup -corner slow
+    report_clock_skew -hold -corner fast
+}
+
+# Setup first, then hold at both corners, with a margin for the routed wires
+estimate_parasitics -placement
+report_to $report_dir/cts_repair.txt {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+detailed_placement -max_displacement $legalize_displacement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+write_db $build_dir/5_cts.odb
+
+estimate_parasitics -placement
+report_to $report_dir/cts_timing.txt {
+    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+    report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+set channel [open $report_dir/cts_summary.txt w]
+puts $channel [format "setup WNS %.3f ns, TNS %.1f ns (slow corner)" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts $channel [format "hold WNS %.3f ns (slow corner), %.3f ns (fast corner)" \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+close $channel
+puts [exec cat $report_dir/cts_summary.txt]
+save_image -resolution 2.0 $build_dir/5_cts.png

@@ -1,0 +1,65 @@
+# Routing stage: global route, repair, antennas, fill and detailed route
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/common.tcl
+set report_dir $build_dir/reports
+set_thread_count $threads
+
+load_views
+read_db $build_dir/5_cts.odb
+read_constraints $sdc_func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# Global route
+foreach layer $route_layers adjustment $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+report_to $report_dir/route_global.txt {
+    global_route -verbose -congestion_iterations $congestion_iterations \
+        -congestion_report_file $report_dir/route_congestion.rpt
+}
+write_db $build_dir/6_1_global_route.odb
+
+# Repair with global-route parasitics, then route the moved cells again
+estimate_parasitics -global_routing
+report_to $report_dir/route_repair.txt {
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# Antennas: diodes on the long nets, before the fill takes the free sites
+report_to $report_dir/route_antenna_repair.txt {
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+}
+detailed_placement
+check_placement -verbose
+
+# Fill cells only, because the kit's decap cells break a Metal1 rule
+filler_placement $fill_cells
+global_connect
+check_supplies {VDD VSS}
+
+# Detailed route
+estimate_parasitics -global_routing
+report_to $report_dir/route_grt_timing.txt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+}
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
+    -top_routing_layer [lindex $route_layers end] -verbose 1 -droute_end_iter $route_iterations
+report_to $report_dir/route_antenna.txt {
+    check_antennas
+}
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+save_image -resolution 2.0 $build_dir/6_final.png

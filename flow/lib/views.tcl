@@ -1,0 +1,30 @@
+# Hand-off views of the routed block for one corner: netlist, SDC, SPEF,
+# LEF and Liberty. Each corner runs in a session of its own, because with
+# several corners loaded the timing model of the fast corner would take
+# the slow corner's delays.
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/common.tcl
+set corner $::env(VIEW_CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+set_thread_count $threads
+
+foreach lib $libs($corner) {
+    read_liberty $lib
+}
+read_db $build_dir/6_final.odb
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# Parasitics from the kit's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $view_dir/$design_name.$corner.spef
+read_spef $view_dir/$design_name.$corner.spef
+
+write_timing_model -library_name ${design_name}_$corner $view_dir/$design_name.$corner.lib
+if {$corner eq "slow"} {
+    write_verilog $view_dir/$design_name.v
+    write_sdc $view_dir/$design_name.sdc
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+}

@@ -108,4 +108,20 @@ unit-test: decoder-test stream-test window-test banks-test
 bench:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench --out build/signoff_bench
 
+# Gate-level checks with Icarus Verilog. Either netlist can be replaced, for
+# example by the routed one, and FAULT runs a check on a broken copy.
+.PHONY: xprop scan-sim
+XPROP_NETLIST ?= $(BUILD_DIR)/1_synth.v
+SCAN_NETLIST ?= $(BUILD_DIR)/4_place.v
+
+xprop: $(XPROP_NETLIST)
+	NETLIST=$< FAULT=$(FAULT) sh tests/gates/xprop.sh
+
+scan-sim: $(SCAN_NETLIST)
+	NETLIST=$< FAULT=$(FAULT) sh tests/gates/scan.sh
+
+$(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb tests/gates/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 1 \
+	  -log $(BUILD_DIR)/logs/$*_netlist.log tests/gates/write_netlist.tcl
+
 ci: model-test unit-test bench ci-flow

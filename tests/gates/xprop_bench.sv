@@ -1,0 +1,342 @@
+// Four-state reset check of the rxfec netlist
+`timescale 1ns/1ps
+
+module xprop_bench;
+
+  localparam real CorePeriod = 10.0;
+  localparam real RxPeriod = 11.95;
+  localparam int ResetCycles = 8;
+  localparam int AxiTimeout = 200;
+  localparam int SettleCycles = 700;
+
+  // clocks, clk_axi divided from clk_core with aligned rising edges
+  logic clk_core = 1'b0;
+  logic clk_axi = 1'b0;
+  logic clk_rx = 1'b0;
+  int core_edges = 0;
+
+  initial begin
+    forever begin
+      #(CorePeriod / 2.0);
+      clk_core = 1'b1;
+      clk_axi = core_edges % 2 == 0;
+      core_edges++;
+      #(CorePeriod / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.0;
+    forever begin
+      #(RxPeriod / 2.0);
+      clk_rx = !clk_rx;
+    end
+  end
+
+  // ports
+  logic rst_rx_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+  logic [127:0] rx_data = '0;
+  logic rx_valid = 1'b0;
+  wire [127:0] out_data;
+  wire out_valid;
+  wire out_frame_start;
+  wire [3:0] out_status;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [7:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [7:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  rxfec dut (
+    .clk_rx(clk_rx),
+    .rst_rx_n(rst_rx_n),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_frame_start(out_frame_start),
+    .out_status(out_status),
+    .clk_axi(clk_axi),
+    .rst_axi_n(rst_axi_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Control outputs
+  localparam int Outputs = 12;
+  string names [Outputs] = '{"out_valid", "out_frame_start", "out_status", "irq",
+                             "axi_awready", "axi_wready", "axi_bvalid", "axi_arready",
+                             "axi_rvalid", "axi_bresp", "axi_rresp", "scan_out"};
+  logic [Outputs-1:0] unknown;
+  int unknown_samples [Outputs];
+  realtime first_unknown [Outputs];
+  string first_phase [Outputs];
+  bit checking = 1'b0;
+  string phase = "power-on reset";
+  int samples = 0;
+
+  assign unknown = {$isunknown(scan_out), $isunknown(axi_rresp), $isunknown(axi_bresp),
+                    $isunknown(axi_rvalid), $isunknown(axi_arready), $isunknown(axi_bvalid),
+                    $isunknown(axi_wready), $isunknown(axi_awready), $isunknown(irq),
+                    $isunknown(out_status), $isunknown(out_frame_start), $isunknown(out_valid)};
+
+  initial begin
+    foreach (unknown_samples[index]) begin
+      unknown_samples[index] = 0;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (checking) begin
+      samples++;
+      for (int index = 0; index < Outputs; index++) begin
+        if (unknown[index]) begin
+          if (unknown_samples[index] == 0) begin
+            first_unknown[index] = $realtime;
+            first_phase[index] = phase;
+          end
+          unknown_samples[index]++;
+        end
+      end
+    end
+  end
+
+  // Line words from a 31-bit LFSR, known from the first word
+  logic [30:0] lfsr = 31'h1234567;
+
+  always @(negedge clk_rx) begin
+    for (int part = 0; part < 4; part++) begin
+      for (int step = 0; step < 32; step++) begin
+        lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
+      end
+      rx_data[32*part +: 32] = {1'b0, lfsr};
+    end
+  end
+
+  // Register port, driven and sampled at falling edges of clk_axi
+  int read_failures = 0;
+  int reads = 0;
+  int timeouts = 0;
+
+  // A valid seen with its ready at a falling edge is taken at the next rising edge
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data);
+    bit address_take;
+    bit data_take;
+    bit response_take = 1'b0;
+    int cycle = 0;
+    @(negedge clk_axi);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    while ((axi_awvalid || axi_wvalid) && cycle < AxiTimeout) begin
+      address_take = axi_awvalid && axi_awready === 1'b1;
+      data_take = axi_wvalid && axi_wready === 1'b1;
+      @(negedge clk_axi);
+      cycle++;
+      if (address_take) begin
+        axi_awvalid = 1'b0;
+      end
+      if (data_take) begin
+        axi_wvalid = 1'b0;
+      end
+    end
+    axi_bready = 1'b1;
+    while (!response_take && cycle < AxiTimeout) begin
+      response_take = axi_bvalid === 1'b1;
+      @(negedge clk_axi);
+      cycle++;
+    end
+    axi_bready = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!response_take) begin
+      timeouts++;
+      $display("XPROP FAIL write 0x%02h: no response within %0d cycles (%s)", address, AxiTimeout, phase);
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] address);
+    bit address_take = 1'b0;
+    bit data_take = 1'b0;
+    logic [31:0] data = 'x;
+    logic [1:0] response = 'x;
+    int cycle = 0;
+    @(negedge clk_axi);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    while (!address_take && cycle < AxiTimeout) begin
+      address_take = axi_arready === 1'b1;
+      @(negedge clk_axi);
+      cycle++;
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    while (!data_take && cycle < AxiTimeout) begin
+      data_take = axi_rvalid === 1'b1;
+      data = axi_rdata;
+      response = axi_rresp;
+      @(negedge clk_axi);
+      cycle++;
+    end
+    axi_rready = 1'b0;
+    reads++;
+    if (!data_take) begin
+      timeouts++;
+      $display("XPROP FAIL read 0x%02h: no data within %0d cycles (%s)", address, AxiTimeout, phase);
+    end else if ($isunknown(data) || $isunknown(response)) begin
+      read_failures++;
+      $display("XPROP FAIL read 0x%02h: data %h response %b (%s)", address, data, response, phase);
+    end
+  endtask
+
+  task automatic read_all();
+    for (int address = 'h00; address <= 'h28; address += 4) begin
+      axi_read(address[7:0]);
+    end
+  endtask
+
+  // Resets are asserted at a falling edge of their own clock and held for
+  // ResetCycles rising edges.
+  task automatic pulse_reset(input int which);
+    case (which)
+      0: begin
+        @(negedge clk_rx);
+        rst_rx_n = 1'b0;
+        repeat (ResetCycles) @(posedge clk_rx);
+        @(negedge clk_rx);
+        rst_rx_n = 1'b1;
+      end
+      1: begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        repeat (ResetCycles) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      default: begin
+        @(negedge clk_axi);
+        rst_axi_n = 1'b0;
+        repeat (ResetCycles) @(posedge clk_axi);
+        @(negedge clk_axi);
+        rst_axi_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic exercise(input string name);
+    phase = name;
+    repeat (8) @(posedge clk_axi);
+    read_all();
+    axi_write(8'h10, 32'h0000000F);
+    repeat (SettleCycles) @(posedge clk_core);
+    read_all();
+  endtask
+
+  string reset_names [3] = '{"rst_rx_n", "rst_core_n", "rst_axi_n"};
+
+  initial begin
+    int failures;
+
+    // The resets are low from time zero and take hold at once. Checking starts
+    // after two core edges, when the clocks have left their unknown start.
+    fork
+      begin
+        repeat (ResetCycles) @(posedge clk_rx);
+        @(negedge clk_rx);
+        rst_rx_n = 1'b1;
+      end
+      begin
+        repeat (ResetCycles) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (ResetCycles) @(posedge clk_axi);
+        @(negedge clk_axi);
+        rst_axi_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge clk_core);
+        checking = 1'b1;
+      end
+    join
+    @(negedge clk_rx);
+    rx_valid = 1'b1;
+    exercise("after power-on reset");
+
+    for (int which = 0; which < 3; which++) begin
+      phase = {reset_names[which], " alone"};
+      pulse_reset(which);
+      exercise({"after ", reset_names[which], " alone"});
+    end
+    checking = 1'b0;
+
+    // Report
+    failures = timeouts + read_failures;
+    for (int index = 0; index < Outputs; index++) begin
+      if (unknown_samples[index] == 0) begin
+        $display("XPROP PASS %s known in all %0d samples", names[index], samples);
+      end else begin
+        failures++;
+        $display("XPROP FAIL %s unknown in %0d of %0d samples, first at %0.1f ns (%s)",
+                 names[index], unknown_samples[index], samples, first_unknown[index], first_phase[index]);
+      end
+    end
+    if (read_failures == 0 && timeouts == 0) begin
+      $display("XPROP PASS %0d register reads known", reads);
+    end
+    $display("%0d core cycles simulated", core_edges);
+    if (failures == 0) begin
+      $display("XPROP PASS");
+    end else begin
+      $display("XPROP FAIL %0d", failures);
+      $fatal(1, "four-state check failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -8,6 +8,7 @@ module xprop_bench;
   localparam int ResetCycles = 8;
   localparam int AxiTimeout = 200;
   localparam int SettleCycles = 700;
+  localparam int MinimumFrames = 4;
 
   // clocks, clk_axi divided from clk_core with aligned rising edges
   logic clk_core = 1'b0;
@@ -143,15 +144,49 @@ module xprop_bench;
     end
   end
 
-  // Line words from a 31-bit LFSR, known from the first word
+  // Line words from the model's stream, then from a 31-bit LFSR
+  localparam int MaxLineWords = 65536;
+  logic [127:0] line [MaxLineWords];
+  int line_words = 0;
+  int line_index = 0;
   logic [30:0] lfsr = 31'h1234567;
 
   always @(negedge clk_rx) begin
-    for (int part = 0; part < 4; part++) begin
-      for (int step = 0; step < 32; step++) begin
-        lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
+    if (rx_valid && line_index < line_words) begin
+      rx_data = line[line_index];
+      line_index++;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        for (int step = 0; step < 32; step++) begin
+          lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
+        end
+        rx_data[32*part +: 32] = {1'b0, lfsr};
       end
-      rx_data[32*part +: 32] = {1'b0, lfsr};
+    end
+  end
+
+  // Status of every frame that reaches the output
+  int frames = 0;
+  int frames_unknown = 0;
+
+  always @(negedge clk_core) begin
+    if (checking && out_frame_start === 1'b1) begin
+      frames++;
+      if ($isunknown(out_status)) begin
+        if (frames_unknown == 0) begin
+          $display("XPROP FAIL out_status %b at the frame start at %0.1f ns", out_status, $realtime);
+        end
+        frames_unknown++;
+      end
+    end
+  end
+
+  // Progress, every 10 us of simulated time
+  initial begin
+    forever begin
+      #10000.0;
+      $display("[%0.0f ns] %s, %0d line words, %0d frames out", $realtime, phase, line_index, frames);
+      $fflush();
     end
   end
 
@@ -280,6 +315,15 @@ module xprop_bench;
 
   initial begin
     int failures;
+    string line_path;
+
+    if ($value$plusargs("line=%s", line_path)) begin
+      $readmemh(line_path, line);
+      while (line_words < MaxLineWords && !$isunknown(line[line_words])) begin
+        line_words++;
+      end
+      $display("%0d line words from %s", line_words, line_path);
+    end
 
     // The resets are low from time zero and take hold at once. Checking starts
     // after two core edges, when the clocks have left their unknown start.
@@ -304,9 +348,17 @@ module xprop_bench;
         checking = 1'b1;
       end
     join
+    // The line stream locks in mid-stream, and its frames come out after the
+    // decoding latency.
     @(negedge clk_rx);
     rx_valid = 1'b1;
     exercise("after power-on reset");
+    phase = "line stream";
+    while (line_index < line_words) begin
+      @(posedge clk_core);
+    end
+    repeat (SettleCycles) @(posedge clk_core);
+    read_all();
 
     for (int which = 0; which < 3; which++) begin
       phase = {reset_names[which], " alone"};
@@ -325,6 +377,15 @@ module xprop_bench;
         $display("XPROP FAIL %s unknown in %0d of %0d samples, first at %0.1f ns (%s)",
                  names[index], unknown_samples[index], samples, first_unknown[index], first_phase[index]);
       end
+    end
+    if (frames < MinimumFrames) begin
+      failures++;
+      $display("XPROP FAIL only %0d frames reached the output, %0d needed", frames, MinimumFrames);
+    end else if (frames_unknown > 0) begin
+      failures++;
+      $display("XPROP FAIL out_status unknown at %0d of %0d frame starts", frames_unknown, frames);
+    end else begin
+      $display("XPROP PASS out_status known at all %0d frame starts", frames);
     end
     if (read_failures == 0 && timeouts == 0) begin
       $display("XPROP PASS %0d register reads known", reads);

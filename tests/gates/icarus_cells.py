@@ -8,7 +8,7 @@ import sys
 # A flip-flop behind a clock gate or a clock buffer sees its clock a few
 # zero-time events late and can take its neighbour's new value, which loses
 # bits in a scan shift. A small output delay keeps every capture ahead of it.
-FLOP_OUTPUT_DELAY = "0.1"
+FLOP_OUTPUT_DELAY = 0.1
 
 MODULE = re.compile(r"^module\s+(\w+)\s*\(.*?^endmodule", re.S | re.M)
 SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\s*$", re.S | re.M)
@@ -16,7 +16,7 @@ DELAYED = re.compile(r"\bdelayed_(\w+)\b")
 OUTPUT_BUFFER = re.compile(r"^(\s*)buf \((Q|Q_N), ", re.M)
 
 
-def convert(module):
+def convert(module, flop_delay):
     name = MODULE.match(module).group(1)
 
     # Icarus rejects the ifnone edge paths, and the timing is not wanted
@@ -32,7 +32,7 @@ def convert(module):
 
     # Flip-flop outputs only, latches stay at zero delay
     if re.match(r"sg13g2_s?df", name):
-        body, count = OUTPUT_BUFFER.subn(rf"\1buf #{FLOP_OUTPUT_DELAY} (\2, ", body)
+        body, count = OUTPUT_BUFFER.subn(rf"\1buf #{flop_delay} (\2, ", body)
         if count == 0:
             raise ValueError(f"{name}: no output buffer to delay")
     return name, body
@@ -43,6 +43,7 @@ def main():
     parser.add_argument("cells", help="the kit's sg13g2_stdcell.v")
     parser.add_argument("primitives", help="the kit's sg13g2_udp.v")
     parser.add_argument("output")
+    parser.add_argument("--flop-delay", type=float, default=FLOP_OUTPUT_DELAY, help="ns, default %(default)s")
     args = parser.parse_args()
 
     with open(args.cells) as channel:
@@ -52,7 +53,7 @@ def main():
 
     modules = []
     for match in MODULE.finditer(text):
-        modules.append(convert(match.group(0)))
+        modules.append(convert(match.group(0), args.flop_delay))
     if len(modules) < 80:
         sys.exit(f"only {len(modules)} cell modules found in {args.cells}")
 

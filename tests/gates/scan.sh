@@ -37,5 +37,5 @@ iverilog -g2012 -DFUNCTIONAL -o "$OUT/scan_bench.vvp" -s scan_bench \
   "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$NETLIST" tests/gates/scan_bench.sv > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; exit 1; }
-vvp -n "$OUT/scan_bench.vvp" +chains="$OUT/chains.txt" | tee "$OUT/run.log"
+vvp -n "$OUT/scan_bench.vvp" +chains="$OUT/chains.txt" $BENCH_ARGS | tee "$OUT/run.log"
 grep -q "^SCAN PASS$" "$OUT/run.log" && ! grep -q "SCAN FAIL" "$OUT/run.log"

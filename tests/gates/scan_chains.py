@@ -23,6 +23,12 @@ class Tracer:
         self.drivers, self.loads = netlist.connectivity(directions)
         self.clock_of_net = {}
 
+        # An output port may be joined to an internal net by an assign
+        self.scan_outputs = {}
+        for port in netlist.ports:
+            if port.startswith("scan_out["):
+                self.scan_outputs.setdefault(netlist.find(port), []).append(port)
+
     def cell(self, name):
         return self.netlist.instances[name][0]
 
@@ -39,8 +45,8 @@ class Tracer:
             if net in seen:
                 continue
             seen.add(net)
-            if net.startswith("scan_out["):
-                found.append(("port", net, parity))
+            for port in self.scan_outputs.get(net, []):
+                found.append(("port", port, parity))
             for name, pin in self.loads.get(net, []):
                 cell = self.cell(name)
                 if SCAN_FLOP.match(cell) and pin == "SCD":

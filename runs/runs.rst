@@ -14,4 +14,5 @@ r02    top-level testbench                                                      
 r03    top-level testbench, early read-out                                                           latency
 r04    global placement, trial              -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
 r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215           2.84 mm2    trial placement
+r07    gate-level simulation, placed                                                                 gate-level checks
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 NETLIST=${NETLIST:-build/rxfec/4_place.v}
-OUT=build/gates/scan${FAULT:+_$FAULT}
+OUT=build/gates/scan_$(basename "$NETLIST" .v)${FAULT:+_$FAULT}
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAM="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$OUT"

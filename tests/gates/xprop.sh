@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 NETLIST=${NETLIST:-build/rxfec/1_synth.v}
-OUT=build/gates/xprop${FAULT:+_fault}
+OUT=build/gates/xprop_$(basename "$NETLIST" .v)${FAULT:+_fault}
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAM="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$OUT"

@@ -66,6 +66,10 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | `make early` | `signoff run --early` on the placed database |
 
 `make design-ber` repeats the design BER search of the reference model.
+`make xprop` runs the four-state reset simulation of the synthesized netlist
+(about 22 minutes), and `make scan-sim` the scan shift through every chain of
+the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
+and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 A CI run takes about 55 minutes, most of it synthesis (6 minutes) and
 placement (about 35 minutes) of the full design.
 

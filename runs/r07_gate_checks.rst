@@ -110,7 +110,7 @@ The lengths agree with the DFT plan of the placement stage (19,879 core,
 names its chains in a different order (its ``chain_15`` of 79 cells is
 ``scan_in[7]``).
 
-Two faults were run. With ``FAULT=scan_en`` the bench holds ``scan_en`` low,
+Three faults were run. With ``FAULT=scan_en`` the bench holds ``scan_en`` low,
 and all 16 chains fail (the lead bit never reaches ``scan_out``). With
 ``FAULT=flop`` the scan enable of the middle flip-flop of chain 5
 (``u_output.g_information_slot[2].value[82]``) is tied low on a copy that the
@@ -118,6 +118,13 @@ trace still accepts, and chain 5 alone fails::
 
     SCAN FAIL chain 5: the lead bit never reached scan_out in 1464 edges (traced 1420)
     SCAN FAIL 1 of 16 chains
+
+With ``FAULT=clock`` the middle flip-flop of the first chain outside
+``clk_core`` is moved onto ``clk_core``, and the trace refuses the netlist
+before any simulation::
+
+    sg13g2_sdfrbpq_1 u_fifo.g_entry[4].stored[93]$_DFF_P_: CLK on clk_core, was \u_fifo.entry_clock[4]
+    SCAN FAIL chain 0 mixes clocks {'clk_rx': 1045, 'clk_core': 1}
 
 The first ``FAULT=scan_en`` run passed, because the script did not hand the
 bench its argument. That was fixed before the runs above.

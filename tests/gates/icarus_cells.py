@@ -22,7 +22,7 @@ def convert(module, flop_delay):
     # Icarus rejects the ifnone edge paths, and the timing is not wanted
     body = SPECIFY.sub("", module)
 
-    # Delayed nets from their pins
+    # The timing checks drove the delayed nets, so the pins drive them now
     pins = sorted(set(DELAYED.findall(body)))
     if pins:
         feeds = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in pins)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one pin of one instance tied to a constant"""
+"""Copy a netlist with one pin of one instance moved to another net or a constant"""
 
 import argparse
 import re
@@ -12,7 +12,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("instance", help="instance name as in the netlist, without escape")
     parser.add_argument("pin")
-    parser.add_argument("value", help="constant for the pin, for example 1'b1")
+    parser.add_argument("value", help="net or constant for the pin, for example 1'b1")
     args = parser.parse_args()
 
     with open(args.netlist) as channel:
@@ -35,7 +35,7 @@ def main():
 
     with open(args.output, "w") as channel:
         channel.write(text[:start] + edited + text[end:])
-    print(f"{matches[0].group(1)} {args.instance}: {args.pin} tied to {args.value}, was {connection.group(1)}")
+    print(f"{matches[0].group(1)} {args.instance}: {args.pin} on {args.value}, was {connection.group(1)}")
 
 
 if __name__ == "__main__":

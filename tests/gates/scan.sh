@@ -19,7 +19,8 @@ cat "$OUT/chains.log"
 
 # FAULT=scan_en holds scan_en low. FAULT=flop ties the scan enable of the
 # middle flip-flop of chain 5 low, on a copy of the netlist that the chain
-# trace still accepts.
+# trace still accepts. FAULT=clock moves the middle flip-flop of the first
+# chain outside clk_core onto clk_core, which the trace must refuse.
 BENCH_ARGS=""
 case "$FAULT" in
   "") ;;
@@ -29,8 +30,19 @@ case "$FAULT" in
     python3 tests/gates/netlist_fault.py "$NETLIST" "$OUT/netlist_fault.v" "$victim" SCE "1'b0"
     NETLIST="$OUT/netlist_fault.v"
     ;;
+  clock)
+    chain=$(awk '$4 != "clk_core" { print $1; exit }' "$OUT/chains.txt.flops")
+    victim=$(awk -v chain="$chain" '$1 == chain { flops[n++] = $3 } END { print flops[int(n / 2)] }' \
+      "$OUT/chains.txt.flops")
+    python3 tests/gates/netlist_fault.py "$NETLIST" "$OUT/netlist_fault.v" "$victim" CLK clk_core
+    NETLIST="$OUT/netlist_fault.v"
+    ;;
   *) echo "SCAN FAIL unknown fault $FAULT"; exit 1 ;;
 esac
+if [ "$NETLIST" = "$OUT/netlist_fault.v" ]; then
+  python3 tests/gates/scan_chains.py "$NETLIST" "$OUT/cells.v" "$OUT/chains.txt" > "$OUT/chains_fault.log" \
+    || { grep "SCAN" "$OUT/chains_fault.log"; exit 1; }
+fi
 
 iverilog -g2012 -DFUNCTIONAL -o "$OUT/scan_bench.vvp" -s scan_bench \
   "$OUT/cells.v" \

@@ -187,7 +187,7 @@ def main():
     with open(args.table + ".flops", "w") as channel:
         for index, flops, _, _ in chains:
             for position, name in enumerate(flops):
-                channel.write(f"{index} {position} {name}\n")
+                channel.write(f"{index} {position} {name} {tracer.flop_clock(name)}\n")
 
     for failure in failures:
         print(f"SCAN FAIL {failure}")

@@ -11,16 +11,18 @@ a few zero-time events late and can take its neighbour's new value. The
 placed netlist has no clock tree yet, and there the scan shift also passes
 with no delay. The delay is for the routed netlist.
 
-Both netlists were taken from ``make place`` at 656317e: ``1_synth.v`` as
-written by synthesis, and ``4_place.v`` written from ``4_place.odb`` by the
-new netlist rule.
+Both netlists come from a ``make place`` run on 656317e, whose setup file
+already held the settings of the later stages, which placement does not
+read: ``1_synth.v`` as written by synthesis, and ``4_place.v`` written from
+``4_place.odb`` by the new netlist rule.
 
 Four-state reset
 ----------------
 
 ``make xprop`` starts every flip-flop and every SRAM word at X. The three
 resets are held low from time zero for 8 cycles of their own clock, the
-minimum of the interface specification, and released at a falling edge. The
+minimum in the interface specification (section Resets), and released at a
+falling edge. The
 line then carries the model's stream (12 frames at a BER of 1e-3, the first
 frame left off, so the block locks in mid-stream), the register port reads
 all eleven registers and enables every interrupt. After the frames have come
@@ -43,8 +45,8 @@ Output                 Result on ``1_synth.v``
 =====================  =============================================
 ``out_valid``          known throughout
 ``out_frame_start``    known throughout
-``out_status``         unknown until the first frame, known at all
-                       4 frame starts
+``out_status``         unknown until the first read-out starts,
+                       known at all 4 frame starts
 ``irq``                known throughout
 ``axi_awready``        known throughout
 ``axi_wready``         known throughout
@@ -58,13 +60,26 @@ register reads         all 99 known
 =====================  =============================================
 
 The three misses are registers without a reset. ``out_status`` is loaded
-only with a frame, and ``axi_bresp`` and ``axi_rresp`` only with a response
+only when the read-out of a block starts (``rxfec_output``, here first at
+about 61 us), and ``axi_bresp`` and ``axi_rresp`` only with a response
 (``rxfec_regs``, bit 1 of each, since bit 0 is constant). The interface
 specification defines all three only together with their strobe or valid,
 so the bench does not see them, but the ports show X after reset until the
-first frame or response. Either the five flip-flops get a reset, or the
+first read-out or response. Either the six flip-flops get a reset, or the
 check is narrowed to the strobe, and that is open. The status after lock,
 which is what DR-02 is about, is known at every frame start.
+
+The same run on ``4_place.v`` (about 35 minutes on a loaded machine) gives
+the same figures and one more miss. After stitching, ``scan_out`` is driven
+by the last flip-flop of each chain, and several of those are data registers
+without a reset (``scan_out[0]`` ends on a FIFO word, for example)::
+
+    XPROP FAIL scan_out unknown in 11192 of 17254 samples, first at 20.0 ns (power-on reset)
+    XPROP FAIL 4
+
+The interface specification leaves ``scan_out`` undefined in functional
+mode, so this is a miss of the check, not of the specification. Gating
+``scan_out`` with ``test_mode`` would cost 16 cells, and that is open.
 
 With ``FAULT=1`` the script ties the reset of ``u_regs.irq_status[0]``
 (the ``lock_lost`` bit) high on a copy of the netlist. The check then finds
@@ -138,7 +153,5 @@ an unknown enable instead of corrupting the memory, so an X on an SRAM
 enable would go unseen. ``out_data`` and ``axi_rdata`` outside the reads are
 data and were not judged. The check needs at least 4 frames at the output,
 and the stream gives exactly 4, so a longer latency will make it fail until
-the stream is lengthened. The four-state run on ``4_place.v``, which also
-judges the stitched ``scan_out`` in functional mode, is listed below. The
-routed netlist does not exist yet. Both targets take it with
+the stream is lengthened. The routed netlist does not exist yet. Both targets take it with
 ``XPROP_NETLIST`` and ``SCAN_NETLIST``.

@@ -153,5 +153,5 @@ an unknown enable instead of corrupting the memory, so an X on an SRAM
 enable would go unseen. ``out_data`` and ``axi_rdata`` outside the reads are
 data and were not judged. The check needs at least 4 frames at the output,
 and the stream gives exactly 4, so a longer latency will make it fail until
-the stream is lengthened. The routed netlist does not exist yet. Both targets take it with
-``XPROP_NETLIST`` and ``SCAN_NETLIST``.
+the stream is lengthened. The routed netlist does not exist yet. Both
+targets take it with ``XPROP_NETLIST`` and ``SCAN_NETLIST``.

@@ -668,7 +668,10 @@ goes through the shared contraction and shifter, which place its carried bits
 behind the residue of its sequence, and a completed word moves to the queue.
 The sequence that the emitter took a word from last goes first, so the check
 sequence has the shifter during the FEC words and the information sequence
-during the payload. A residue keeps zeros behind its bits, so the new bits
+during the payload. A sequence whose queue is full gives its turn away unless
+the word counters show that the emitter may take a word from it in that
+cycle. The turn selects the shifter's inputs, so it does not wait for the
+pop itself, which comes late in the cycle. A residue keeps zeros behind its bits, so the new bits
 are ORed in, and for the same reason the residues are reset. Every half tile
 before the last of its sequence carries a multiple of 8 bits, except the 90
 bits of tile (31, 0) in the information sequence, so the shifter needs no
@@ -797,15 +800,15 @@ Unit                Cells   Of which    Area (um2)
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
 rxfec_syndrome      19,130  4,777       400,852
-rxfec_output        13,403  4,460       299,686
+rxfec_output        13,866  4,461       302,066
 rxfec_regs          1,444   288         25,896
-total               42,068  11,473      905,927
+total               42,531  11,474      908,307
 ==================  ======  ==========  ===============
 
 The block input is mostly the row syndrome unit (9,304 cells, of which the
 update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
 The output is mostly its queues (1,536 bits of read queues, 8 write entries
-of 152 bits) and the reverse gearbox (4,847 cells, of which 791 flip-flops).
+of 152 bits) and the reverse gearbox (5,233 cells, of which 791 flip-flops).
 This is far above the share of the stream side in the planned 32,000 cells.
 The two
 largest terms follow from the timing above: the output must hold about the

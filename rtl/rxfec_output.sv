@@ -963,8 +963,11 @@ module rxfec_output
     out_data <= emit_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (starting) begin
+  // Reset, so the status is known before the first block is read out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_status <= '0;
+    end else if (starting) begin
       out_status <= next_status;
     end
   end

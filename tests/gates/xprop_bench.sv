@@ -106,10 +106,12 @@ module xprop_bench;
   );
 
   // Control outputs
-  localparam int Outputs = 12;
+  // scan_out is left out: it is not defined in functional mode, and each
+  // chain ends on a data flip-flop that has no reset.
+  localparam int Outputs = 11;
   string names [Outputs] = '{"out_valid", "out_frame_start", "out_status", "irq",
                              "axi_awready", "axi_wready", "axi_bvalid", "axi_arready",
-                             "axi_rvalid", "axi_bresp", "axi_rresp", "scan_out"};
+                             "axi_rvalid", "axi_bresp", "axi_rresp"};
   logic [Outputs-1:0] unknown;
   int unknown_samples [Outputs];
   realtime first_unknown [Outputs];
@@ -118,7 +120,7 @@ module xprop_bench;
   string phase = "power-on reset";
   int samples = 0;
 
-  assign unknown = {$isunknown(scan_out), $isunknown(axi_rresp), $isunknown(axi_bresp),
+  assign unknown = {$isunknown(axi_rresp), $isunknown(axi_bresp),
                     $isunknown(axi_rvalid), $isunknown(axi_arready), $isunknown(axi_bvalid),
                     $isunknown(axi_wready), $isunknown(axi_awready), $isunknown(irq),
                     $isunknown(out_status), $isunknown(out_frame_start), $isunknown(out_valid)};

@@ -4,6 +4,8 @@ BLOCK ?= rxfec
 BUILD_DIR ?= build/$(BLOCK)
 DESIGN_JSON ?= design.json
 FLOW_THREADS ?= 8
+VERILATOR_JOBS ?= 4
+export VERILATOR_JOBS
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -146,7 +148,7 @@ design-ber:
 
 decoder-test:
 	@mkdir -p build/decoder
-	verilator --binary --timing -j 4 --top-module rxfec_decoder_tb -Mdir build/decoder/obj -o rxfec_decoder_tb \
+	verilator --binary --timing -j $(VERILATOR_JOBS) --top-module rxfec_decoder_tb -Mdir build/decoder/obj -o rxfec_decoder_tb \
 	  rtl/rxfec_code_pkg.sv rtl/rxfec_pkg.sv rtl/rxfec_gf_log.sv rtl/rxfec_decoder.sv tests/decoder/rxfec_decoder_tb.sv
 	build/decoder/obj/rxfec_decoder_tb | tee build/decoder/run.log
 	@grep -q "^BENCH PASS" build/decoder/run.log && ! grep -q "BENCH FAIL" build/decoder/run.log

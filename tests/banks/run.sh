@@ -25,7 +25,7 @@ if ! verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale-override 1ns/1ps te
   cat "$work/lint.log"
 fi
 
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+if ! verilator --binary --timing --assert -j ${VERILATOR_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale-override 1ns/1ps +define+FUNCTIONAL -Mdir "$work/obj" \
     $rtl $models ${BANKS_TB:-tests/banks/banks_tb.sv} --top-module banks_tb > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"

@@ -2,7 +2,8 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/stream/bench
 RTL := $(ROOT)/rtl
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
+VERILATOR_JOBS ?= 4
+VERILATOR := verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
 PYTHON ?= python3
 
 PACKAGES := $(RTL)/rxfec_code_pkg.sv $(RTL)/rxfec_stream_pkg.sv

@@ -21,7 +21,7 @@ for top in rxfec_sram_512x32 rxfec_syndrome_ram rxfec_update rxfec_retire rxfec_
     -Wno-DECLFILENAME -Wno-MULTITOP 2>&1 | grep "%" && exit 1 || true
 done
 
-verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style $FLAGS \
+verilator --binary --timing -j ${VERILATOR_JOBS:-4} --build-jobs ${VERILATOR_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style $FLAGS \
   --top-module window_bench -Mdir "$OUT/obj" -o window_bench \
   $MODELS $UNIT $BANKS tests/window/window_bench.sv > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
 "$OUT/obj/window_bench" +verilator+quiet | grep -v "Verilog \$finish" | tee "$OUT/run.log"

@@ -907,11 +907,18 @@ Crossing contributions
 Every crossing of a result depends only on its own index r. Decoder 0's
 crossings into the in set add bit_syndrome(r), decoder 1's crossings into the
 out set add bit_syndrome(510 + r), and decoder 1's newest-block flips carry
-bit_syndrome(r) to the banks as ``flip_crossing``. Two registers in the commit
-stage step these by alpha^-1, alpha^-3 and alpha^-5 per index, reload at index
-0 and at every period start, and bit_syndrome(1019) is the parity bit alone.
+bit_syndrome(r) to the banks as ``flip_crossing``. One register in the commit
+stage steps bit_syndrome(r) by alpha^-1, alpha^-3 and alpha^-5 per index and
+reloads at index 0 and at every period start. bit_syndrome(510 + r) is that
+value times the constants alpha^-510, alpha^-1530 and alpha^-2550, and
+bit_syndrome(1019) is the parity bit alone.
+
 The syndrome kept for flips that do not commit is computed from the flip's row
-(below 510) with two small tables and one multiplier per field.
+(below 510). A 32-entry table per field gives the contribution of the upper
+five bits of the row, and four constant multiplications, one for each set bit
+of the lower four, step it to the row. A written word holds at most two kept
+flips, so the first is added in the cycle after the start and the second in
+the cycle after that, each with its own table and steps.
 
 Results
 -------

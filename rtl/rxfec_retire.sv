@@ -6,7 +6,9 @@
 // write still pending in those slots targets a word it must read. While it waits,
 // the decoders' clock stops and nothing is issued. A started pair reads its
 // crossing words, decides its commit three cycles later, and writes in that cycle
-// and the next.
+// and the next. Within one memory the crossings of a pair are handled in rank
+// order: the q-th crossing takes the q-th free read slot and the q-th free write
+// slot, and the write-back takes the write slot after the last crossing.
 module rxfec_retire
   import rxfec_code_pkg::*;
   import rxfec_window_pkg::*;
@@ -64,16 +66,6 @@ module rxfec_retire
   output logic              corrected_older,
   output logic              corrected_newest
 );
-
-  // Read slots: B this cycle, B next cycle, A this cycle.
-  // Write slots: B in three cycles, B in four, A in three, A in four.
-  localparam logic [1:0] READ_B_NOW = 2'd0;
-  localparam logic [1:0] READ_B_NEXT = 2'd1;
-  localparam logic [1:0] READ_A_NOW = 2'd2;
-  localparam logic [1:0] WRITE_B_FIRST = 2'd0;
-  localparam logic [1:0] WRITE_B_SECOND = 2'd1;
-  localparam logic [1:0] WRITE_A_FIRST = 2'd2;
-  localparam logic [1:0] WRITE_A_SECOND = 2'd3;
 
   logic advance;
   logic start;
@@ -156,6 +148,7 @@ module rxfec_retire
 
   logic [DECODER_STAGES-1:0]      slot_valid;
   logic [DECODER_STAGES-1:0][8:0] slot_index;
+  logic [8:0]                     result_slot_index;
 
   always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,41 +162,75 @@ module rxfec_retire
     slot_index <= {slot_index[DECODER_STAGES-2:0], head_index};
   end
 
+  assign result_slot_index = slot_index[DECODER_STAGES-1];
+
   // Retire head: flip classification
+
+  // A flip at index j below 510 is row j, column r of the earlier block of the
+  // set, and from 510 on row r, column j - 510 of the later block. We keep the
+  // coordinate other than r and whether it is the row (low).
+  function automatic logic [8:0] flip_row(logic low, logic [8:0] other, logic [8:0] index);
+    return low ? other : index;
+  endfunction
+
+  function automatic logic [8:0] flip_column(logic low, logic [8:0] other, logic [8:0] index);
+    return low ? index : other;
+  endfunction
+
+  // Lane 0 crosses into the in set at its column, lane 1 into the out set at its row
+  function automatic logic [8:0] crossing_of(int lane, logic low, logic [8:0] other, logic [8:0] index);
+    return (lane == 0) ? flip_column(low, other, index) : flip_row(low, other, index);
+  endfunction
 
   logic       head_slot_valid;
   logic [8:0] head_slot_index;
   logic [1:0] head_result;
   logic [1:0][2:0] head_present;
   logic [1:0][2:0][1:0] head_kind;
-  logic [1:0][2:0][8:0] head_row;
-  logic [1:0][2:0][8:0] head_column;
+  logic [1:0][2:0] head_low;
+  logic [1:0][2:0][8:0] head_other;
+  logic [1:0][2:0] head_diagonal;
+  logic [1:0][2:0][8:0] head_crossing;
 
+  logic [1:0] classify_result;
   logic [1:0][2:0] classify_present;
   logic [1:0][2:0][1:0] classify_kind;
-  logic [1:0][2:0][8:0] classify_row;
-  logic [1:0][2:0][8:0] classify_column;
-  logic [1:0] classify_result;
+  logic [1:0][2:0] classify_low;
+  logic [1:0][2:0][8:0] classify_other;
+  logic [1:0][2:0] classify_diagonal;
+  logic [1:0][2:0][8:0] classify_crossing;
 
-  // Index j below 510 is row j, column r of the earlier block, and from 510 on
-  // row r, column j - 510 of the later block of the set.
+  // Fill bits at row 509, columns 475 to 478
+  localparam int FILL_ROW = 509;
+  localparam int FILL_FIRST = 475;
+  localparam int FILL_LAST = 478;
+
+  logic fill_row;
+  logic fill_column;
+
+  assign fill_row = result_slot_index == 9'(FILL_ROW);
+  assign fill_column = result_slot_index >= 9'(FILL_FIRST) && result_slot_index <= 9'(FILL_LAST);
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       classify_result[lane] = result_valid[lane] && !result_fail[lane] && result_count[lane] != 2'd0;
       for (int k = 0; k < 3; k++) begin
         logic [9:0] index;
-        logic       low;
+        logic       fill;
         index = result_index[lane][10 * k +: 10];
-        low = index < 10'(CODEWORDS);
+        classify_low[lane][k] = index < 10'(CODEWORDS);
+        classify_other[lane][k] = classify_low[lane][k] ? index[8:0] : 9'(index - 10'(CODEWORDS));
         classify_present[lane][k] = classify_result[lane] && 2'(k) < result_count[lane];
-        classify_row[lane][k] = low ? index[8:0] : slot_index[DECODER_STAGES-1];
-        classify_column[lane][k] = low ? slot_index[DECODER_STAGES-1] : 9'(index - 10'(CODEWORDS));
+        classify_crossing[lane][k] = crossing_of(lane, classify_low[lane][k], classify_other[lane][k], result_slot_index);
+        classify_diagonal[lane][k] = classify_crossing[lane][k] == result_slot_index;
+        fill = classify_low[lane][k] ? (index == 10'(FILL_ROW) && fill_column)
+                                     : (fill_row && index >= 10'(CODEWORDS + FILL_FIRST) && index <= 10'(CODEWORDS + FILL_LAST));
         if (lane == 0) begin
-          classify_kind[lane][k] = low ? readout_kind : older_kind;
+          classify_kind[lane][k] = classify_low[lane][k] ? readout_kind : older_kind;
         end else begin
-          classify_kind[lane][k] = low ? older_kind : newest_kind;
+          classify_kind[lane][k] = classify_low[lane][k] ? older_kind : newest_kind;
         end
-        if (is_fill(classify_row[lane][k], classify_column[lane][k])) begin
+        if (fill) begin
           classify_kind[lane][k] = KIND_DROP;
         end
       end
@@ -219,15 +246,17 @@ module rxfec_retire
   end
 
   always_ff @(posedge decoder_clk) begin
-    head_slot_index <= slot_index[DECODER_STAGES-1];
+    head_slot_index <= result_slot_index;
     head_result <= classify_result;
     head_present <= classify_present;
     head_kind <= classify_kind;
-    head_row <= classify_row;
-    head_column <= classify_column;
+    head_low <= classify_low;
+    head_other <= classify_other;
+    head_diagonal <= classify_diagonal;
+    head_crossing <= classify_crossing;
   end
 
-  // Retire head: port slots and start
+  // Retire head: drop rules and crossings
 
   logic [1:0] static_drop;
   logic [1:0] active;
@@ -249,10 +278,56 @@ module rxfec_retire
       active[lane] = head_result[lane] && !any_drop && any_commit;
       for (int k = 0; k < 3; k++) begin
         crossing[lane][k] = active[lane] && head_present[lane][k] && head_kind[lane][k] == KIND_OLDER;
-        crossing_address[lane][k] = (lane == 0) ? head_column[lane][k] : head_row[lane][k];
+        crossing_address[lane][k] = head_crossing[lane][k];
       end
     end
   end
+
+  // Ranks and slots
+
+  // Flip of a given rank among the set bits of a 3-bit mask, from its two lower bits
+  function automatic logic [1:0] rank_flip(logic [1:0] mask, int rank);
+    if (rank == 0) begin
+      return mask[0] ? 2'd0 : (mask[1] ? 2'd1 : 2'd2);
+    end else if (rank == 1) begin
+      return (mask[0] && mask[1]) ? 2'd1 : 2'd2;
+    end
+    return 2'd2;
+  endfunction
+
+  function automatic logic [1:0] count_of(logic [2:0] mask);
+    return 2'(mask[0]) + 2'(mask[1]) + 2'(mask[2]);
+  endfunction
+
+  // Read slots in order: B now, B next, A now. The rank that a free slot
+  // serves is the number of free slots before it.
+  localparam int READ_B_NOW = 0;
+  localparam int READ_B_NEXT = 1;
+  localparam int READ_A_NOW = 2;
+
+  function automatic logic [2:0][1:0] read_rank(logic [2:0] free);
+    logic [2:0][1:0] rank;
+    rank[READ_B_NOW] = 2'd0;
+    rank[READ_B_NEXT] = 2'(free[READ_B_NOW]);
+    rank[READ_A_NOW] = 2'(free[READ_B_NOW]) + 2'(free[READ_B_NEXT]);
+    return rank;
+  endfunction
+
+  // Write slots in order: B in three cycles, B in four, A in three, A in four.
+  // Only the two first-cycle slots can be busy.
+  localparam int WRITE_B_FIRST = 0;
+  localparam int WRITE_B_SECOND = 1;
+  localparam int WRITE_A_FIRST = 2;
+  localparam int WRITE_A_SECOND = 3;
+
+  function automatic logic [3:0][1:0] write_rank(logic b_busy, logic a_busy);
+    logic [3:0][1:0] rank;
+    rank[WRITE_B_FIRST] = 2'd0;
+    rank[WRITE_B_SECOND] = 2'(!b_busy);
+    rank[WRITE_A_FIRST] = 2'(!b_busy) + 2'd1;
+    rank[WRITE_A_SECOND] = 2'd3 - 2'(b_busy) - 2'(a_busy);
+    return rank;
+  endfunction
 
   // Pending writes by earlier pairs, index = cycles from now
   logic [1:0][3:0]      write_b_pending;
@@ -261,85 +336,66 @@ module rxfec_retire
   logic [1:0][3:0][8:0] write_a_pending_address;
   logic [1:0]           read_b_pending;
 
-  // Macro m holds the crossings of lane 1 - m and the write-back of lane m
-  logic [1:0][2:0][1:0] read_slot;
-  logic [1:0][3:0][1:0] write_slot;
+  // Memory m holds the crossings of lane 1 - m and the write-back of lane m
   logic [1:0][2:0]      read_free;
-  logic [1:0][3:0]      write_free;
-  logic [1:0]           fits;
-  logic [1:0]           conflict;
+  logic [1:0][1:0]      write_busy;
+  logic [1:0][1:0]      read_count;
   logic [1:0][2:0]      read_used;
   logic [1:0][3:0]      write_used;
-  logic [1:0][3:0]      write_op;
-
-  function automatic logic [1:0] nth_free(logic [3:0] free, int rank);
-    logic [1:0] slot;
-    int         seen;
-    slot = 2'd0;
-    seen = 0;
-    for (int candidate = 0; candidate < 4; candidate++) begin
-      if (free[candidate]) begin
-        if (seen == rank) begin
-          slot = 2'(candidate);
-        end
-        seen = seen + 1;
-      end
-    end
-    return slot;
-  endfunction
-
-  function automatic int free_count(logic [3:0] free);
-    return int'(free[0]) + int'(free[1]) + int'(free[2]) + int'(free[3]);
-  endfunction
+  logic [1:0][3:0][8:0] write_slot_address;
+  logic [1:0][8:0]      read_a_now_address;
+  logic [1:0]           fits;
+  logic [1:0]           conflict;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      logic [2:0] read_op;
-      int read_rank;
-      int write_rank;
-      read_free[m][READ_B_NOW] = !write_b_pending[m][0] && !read_b_pending[m];
-      read_free[m][READ_B_NEXT] = !write_b_pending[m][1];
-      read_free[m][READ_A_NOW] = !write_a_pending[m][0] && !(skid_valid && read_a_last && capture_valid);
-      write_free[m][WRITE_B_FIRST] = !write_b_pending[m][3];
-      write_free[m][WRITE_B_SECOND] = 1'b1;
-      write_free[m][WRITE_A_FIRST] = !write_a_pending[m][3];
-      write_free[m][WRITE_A_SECOND] = 1'b1;
-      read_op = crossing[1 - m];
-      write_op[m] = {active[m], crossing[1 - m]};
+      logic [2:0][1:0] read_slot_rank;
+      logic [3:0][1:0] write_slot_rank;
+      logic [2:0]      free;
+      logic [2:0]      write_count;
+      logic [3:0][8:0] rank_address;
 
-      // k-th op takes the k-th free slot in slot order
-      fits[m] = 1'b1;
-      read_used[m] = '0;
-      read_rank = 0;
-      for (int k = 0; k < 3; k++) begin
-        read_slot[m][k] = nth_free({1'b0, read_free[m]}, read_rank);
-        if (read_op[k]) begin
-          fits[m] = fits[m] && read_rank < free_count({1'b0, read_free[m]});
-          read_used[m][read_slot[m][k]] = 1'b1;
-          read_rank = read_rank + 1;
-        end
+      free[READ_B_NOW] = !write_b_pending[m][0] && !read_b_pending[m];
+      free[READ_B_NEXT] = !write_b_pending[m][1];
+      free[READ_A_NOW] = !write_a_pending[m][0] && !(skid_valid && read_a_last && capture_valid);
+      read_free[m] = free;
+      write_busy[m] = {write_a_pending[m][3], write_b_pending[m][3]};
+      read_count[m] = count_of(crossing[1 - m]);
+      write_count = 3'(read_count[m]) + 3'(active[m]);
+
+      fits[m] = 3'(read_count[m]) <= 3'(count_of(free)) && write_count <= 3'd4 - 3'(write_busy[m][0]) - 3'(write_busy[m][1]);
+
+      read_slot_rank = read_rank(free);
+      for (int slot = 0; slot < 3; slot++) begin
+        read_used[m][slot] = free[slot] && read_slot_rank[slot] < read_count[m];
       end
 
-      write_used[m] = '0;
-      write_rank = 0;
-      for (int k = 0; k < 4; k++) begin
-        write_slot[m][k] = nth_free(write_free[m], write_rank);
-        if (write_op[m][k]) begin
-          fits[m] = fits[m] && write_rank < free_count(write_free[m]);
-          write_used[m][write_slot[m][k]] = 1'b1;
-          write_rank = write_rank + 1;
-        end
+      for (int rank = 0; rank < 3; rank++) begin
+        rank_address[rank] = crossing_address[1 - m][rank_flip(crossing[1 - m][1:0], rank)];
       end
+      rank_address[3] = head_slot_index;
+      if (read_count[m] != 2'd3) begin
+        rank_address[read_count[m]] = head_slot_index;
+      end
+      read_a_now_address[m] = rank_address[read_slot_rank[READ_A_NOW]];
+
+      write_slot_rank = write_rank(write_busy[m][0], write_busy[m][1]);
+      for (int slot = 0; slot < 4; slot++) begin
+        write_used[m][slot] = 3'(write_slot_rank[slot]) < write_count;
+        write_slot_address[m][slot] = rank_address[write_slot_rank[slot]];
+      end
+      write_used[m][WRITE_B_FIRST] = write_used[m][WRITE_B_FIRST] && !write_busy[m][0];
+      write_used[m][WRITE_A_FIRST] = write_used[m][WRITE_A_FIRST] && !write_busy[m][1];
 
       // A crossing word must not be read before a pending write to it lands
       conflict[m] = 1'b0;
       for (int k = 0; k < 3; k++) begin
         for (int cycle = 0; cycle < 4; cycle++) begin
-          if (read_op[k] && write_b_pending[m][cycle]
+          if (crossing[1 - m][k] && write_b_pending[m][cycle]
               && write_b_pending_address[m][cycle] == crossing_address[1 - m][k]) begin
             conflict[m] = 1'b1;
           end
-          if (read_op[k] && write_a_pending[m][cycle]
+          if (crossing[1 - m][k] && write_a_pending[m][cycle]
               && write_a_pending_address[m][cycle] == crossing_address[1 - m][k]) begin
             conflict[m] = 1'b1;
           end
@@ -355,18 +411,6 @@ module rxfec_retire
   for (genvar m = 0; m < 2; m++) begin : g_steal
     assign steal_a_now[m] = start && read_used[m][READ_A_NOW];
     assign write_a_now[m] = write_a_pending[m][0];
-  end
-
-  // Write addresses of the new pair by write op
-  logic [1:0][3:0][8:0] write_op_address;
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      for (int k = 0; k < 3; k++) begin
-        write_op_address[m][k] = crossing_address[1 - m][k];
-      end
-      write_op_address[m][3] = head_slot_index;
-    end
   end
 
   // Reservations, shifted one cycle closer every cycle
@@ -388,43 +432,17 @@ module rxfec_retire
     end
   end
 
+  // A busy first slot still holds the second-cycle write of the pair ahead
   always_ff @(posedge retire_clk) begin
     for (int m = 0; m < 2; m++) begin
       write_b_pending_address[m][1:0] <= write_b_pending_address[m][2:1];
       write_a_pending_address[m][1:0] <= write_a_pending_address[m][2:1];
-      write_b_pending_address[m][2] <= write_b_pending_address[m][3];
-      write_a_pending_address[m][2] <= write_a_pending_address[m][3];
-      for (int k = 0; k < 4; k++) begin
-        if (start && write_op[m][k]) begin
-          case (write_slot[m][k])
-            WRITE_B_FIRST: write_b_pending_address[m][2] <= write_op_address[m][k];
-            WRITE_B_SECOND: write_b_pending_address[m][3] <= write_op_address[m][k];
-            WRITE_A_FIRST: write_a_pending_address[m][2] <= write_op_address[m][k];
-            default: write_a_pending_address[m][3] <= write_op_address[m][k];
-          endcase
-        end
-      end
-    end
-  end
-
-  // Read requests of the new pair
-  logic [1:0]      read_b_now;
-  logic [1:0][8:0] read_b_now_address;
-  logic [1:0][8:0] read_a_now_address;
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      read_b_now[m] = start && read_used[m][READ_B_NOW];
-      read_b_now_address[m] = '0;
-      read_a_now_address[m] = '0;
-      for (int k = 0; k < 3; k++) begin
-        if (crossing[1 - m][k] && read_slot[m][k] == READ_B_NOW) begin
-          read_b_now_address[m] = crossing_address[1 - m][k];
-        end
-        if (crossing[1 - m][k] && read_slot[m][k] == READ_A_NOW) begin
-          read_a_now_address[m] = crossing_address[1 - m][k];
-        end
-      end
+      write_b_pending_address[m][2] <= write_busy[m][0] ? write_b_pending_address[m][3]
+                                                        : write_slot_address[m][WRITE_B_FIRST];
+      write_a_pending_address[m][2] <= write_busy[m][1] ? write_a_pending_address[m][3]
+                                                        : write_slot_address[m][WRITE_A_FIRST];
+      write_b_pending_address[m][3] <= write_slot_address[m][WRITE_B_SECOND];
+      write_a_pending_address[m][3] <= write_slot_address[m][WRITE_A_SECOND];
     end
   end
 
@@ -437,11 +455,12 @@ module rxfec_retire
     logic [1:0]           active;
     logic [1:0][2:0]      present;
     logic [1:0][2:0][1:0] kind;
-    logic [1:0][2:0][8:0] row;
-    logic [1:0][2:0][8:0] column;
+    logic [1:0][2:0]      low;
+    logic [1:0][2:0][8:0] other;
+    logic [1:0][2:0]      diagonal;
     logic [1:0][2:0]      crossing;
-    logic [1:0][2:0][1:0] read_slot;
-    logic [1:0][3:0][1:0] write_slot;
+    logic [1:0][2:0]      read_free;
+    logic [1:0][1:0]      write_busy;
   } pair_t;
 
   pair_t      head_pair;
@@ -457,11 +476,12 @@ module rxfec_retire
     head_pair.active = active;
     head_pair.present = head_present;
     head_pair.kind = head_kind;
-    head_pair.row = head_row;
-    head_pair.column = head_column;
+    head_pair.low = head_low;
+    head_pair.other = head_other;
+    head_pair.diagonal = head_diagonal;
     head_pair.crossing = crossing;
-    head_pair.read_slot = read_slot;
-    head_pair.write_slot = write_slot;
+    head_pair.read_free = read_free;
+    head_pair.write_busy = write_busy;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -478,31 +498,41 @@ module rxfec_retire
     pair_3 <= pair_2;
   end
 
-  // Stage 1: second-cycle reads, and the syndrome kept for flips that do not commit
+  // Crossing address of a given rank in memory m, for a pair in the pipeline
+  function automatic logic [8:0] rank_crossing(int lane, logic [1:0] crossings, logic [2:0] low, logic [2:0][8:0] other,
+                                               logic [8:0] index, int rank);
+    logic [1:0] k;
+    k = rank_flip(crossings, rank);
+    return crossing_of(lane, low[k], other[k], index);
+  endfunction
+
+  // Stage 1: second-cycle reads
   logic [1:0]      read_b_next;
   logic [1:0][8:0] read_b_next_address;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      read_b_next[m] = 1'b0;
-      read_b_next_address[m] = '0;
-      for (int k = 0; k < 3; k++) begin
-        if (stage_valid[0] && pair_1.crossing[1 - m][k] && pair_1.read_slot[m][k] == READ_B_NEXT) begin
-          read_b_next[m] = 1'b1;
-          read_b_next_address[m] = address_of(1 - m, pair_1.row[1 - m][k], pair_1.column[1 - m][k]);
-        end
+      logic       b_now_free;
+      logic [1:0] rank;
+      b_now_free = pair_1.read_free[m][READ_B_NOW];
+      rank = 2'(b_now_free);
+      read_b_next[m] = stage_valid[0] && pair_1.read_free[m][READ_B_NEXT] && rank < count_of(pair_1.crossing[1 - m]);
+      read_b_next_address[m] = rank_crossing(1 - m, pair_1.crossing[1 - m][1:0], pair_1.low[1 - m], pair_1.other[1 - m],
+                                             pair_1.index, 0);
+      if (b_now_free) begin
+        read_b_next_address[m] = rank_crossing(1 - m, pair_1.crossing[1 - m][1:0], pair_1.low[1 - m], pair_1.other[1 - m],
+                                               pair_1.index, 1);
       end
     end
   end
 
-  // Lane 0 crosses into the in set at its column, lane 1 into the out set at its row
-  function automatic logic [8:0] address_of(int lane, logic [8:0] row, logic [8:0] column);
-    return (lane == 0) ? column : row;
-  endfunction
+  // Kept syndrome, for the flips of a committing result that are kept
 
   // Only one lane commits around kept flips in a period: lane 1 while the older
   // block is the first after lock, when lane 0 walks that block's own set and can
-  // only keep or drop, and lane 0 in every later period.
+  // only keep or drop, and lane 0 in every later period. Two kept flips at most
+  // go into a written word, so the first is added in stage 1 and the second in
+  // stage 2.
   localparam high_table_t S1_HIGH = contribution_high_table(1);
   localparam high_table_t S3_HIGH = contribution_high_table(3);
   localparam high_table_t S5_HIGH = contribution_high_table(5);
@@ -510,45 +540,83 @@ module rxfec_retire
   localparam low_table_t S3_LOW = contribution_low_table(3);
   localparam low_table_t S5_LOW = contribution_low_table(5);
 
+  typedef logic [31:0][9:0] kept_table_t;
+
+  // Contribution of index 16 h, from the tables of index 32 h
+  function automatic kept_table_t kept_table(high_table_t high, logic [9:0] step_16);
+    kept_table_t entries;
+    for (int half = 0; half < 32; half++) begin
+      entries[half] = (half % 2 == 0) ? high[half / 2] : gf_multiply(high[half / 2], step_16);
+    end
+    return entries;
+  endfunction
+
+  localparam kept_table_t S1_KEPT = kept_table(S1_HIGH, S1_LOW[16]);
+  localparam kept_table_t S3_KEPT = kept_table(S3_HIGH, S3_LOW[16]);
+  localparam kept_table_t S5_KEPT = kept_table(S5_HIGH, S5_LOW[16]);
+
+  // Table entry for the upper five bits, then one constant step per lower bit
+  typedef logic [3:0][9:0] kept_steps_t;
+
+  localparam kept_steps_t S1_STEPS = {S1_LOW[8], S1_LOW[4], S1_LOW[2], S1_LOW[1]};
+  localparam kept_steps_t S3_STEPS = {S3_LOW[8], S3_LOW[4], S3_LOW[2], S3_LOW[1]};
+  localparam kept_steps_t S5_STEPS = {S5_LOW[8], S5_LOW[4], S5_LOW[2], S5_LOW[1]};
+
+  function automatic logic [9:0] kept_field(logic [8:0] row, kept_table_t table_entries, kept_steps_t steps);
+    logic [9:0] value;
+    value = table_entries[row[8:4]];
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (row[bit_index]) begin
+        value = gf_multiply(value, steps[bit_index]);
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [30:0] kept_contribution(logic [8:0] row);
+    return {1'b1,
+            kept_field(row, S5_KEPT, S5_STEPS),
+            kept_field(row, S3_KEPT, S3_STEPS),
+            kept_field(row, S1_KEPT, S1_STEPS)};
+  endfunction
+
+  // The lane of the kept flips, and its first or second kept flip
+  function automatic logic [2:0] kept_flips(logic [2:0] present, logic [2:0][1:0] kind);
+    logic [2:0] kept;
+    for (int k = 0; k < 3; k++) begin
+      kept[k] = present[k] && kind[k] == KIND_KEPT;
+    end
+    return kept;
+  endfunction
+
+  // Row of the kept flip of a given rank, with a valid bit on top
+  function automatic logic [9:0] kept_row(logic [2:0] kept, logic [2:0] low, logic [2:0][8:0] other, logic [8:0] index,
+                                          int rank);
+    logic [1:0] k;
+    k = rank_flip(kept[1:0], rank);
+    return {count_of(kept) > 2'(rank), flip_row(low[k], other[k], index)};
+  endfunction
+
   logic        kept_lane;
+  logic [9:0]  kept_first;
   logic [30:0] kept_syndrome;
 
-  always_comb begin
-    logic [1:0] lane_kept;
-    int         lane;
-    int         found;
-    for (int l = 0; l < 2; l++) begin
-      lane_kept[l] = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        lane_kept[l] = lane_kept[l] || (pair_1.present[l][k] && pair_1.kind[l][k] == KIND_KEPT);
-      end
-    end
-    kept_lane = !(lane_kept[0] && pair_1.active[0]);
-    lane = kept_lane ? 1 : 0;
-    kept_syndrome = '0;
-    found = 0;
-    for (int k = 0; k < 3; k++) begin
-      if (pair_1.present[lane][k] && pair_1.kind[lane][k] == KIND_KEPT && found < 2) begin
-        kept_syndrome = kept_syndrome ^ low_contribution(pair_1.row[lane][k]);
-        found = found + 1;
-      end
-    end
-  end
-
-  function automatic logic [30:0] low_contribution(logic [8:0] index);
-    return {1'b1,
-            gf_multiply(S5_HIGH[index[8:5]], S5_LOW[index[4:0]]),
-            gf_multiply(S3_HIGH[index[8:5]], S3_LOW[index[4:0]]),
-            gf_multiply(S1_HIGH[index[8:5]], S1_LOW[index[4:0]])};
-  endfunction
+  assign kept_lane = !(|kept_flips(pair_1.present[0], pair_1.kind[0]) && pair_1.active[0]);
+  assign kept_first = kept_row(kept_flips(pair_1.present[kept_lane], pair_1.kind[kept_lane]), pair_1.low[kept_lane],
+                               pair_1.other[kept_lane], pair_1.index, 0);
+  assign kept_syndrome = kept_first[9] ? kept_contribution(kept_first[8:0]) : 31'd0;
 
   logic        kept_lane_2;
   logic [30:0] kept_syndrome_2;
+  logic [9:0]  kept_second;
 
   always_ff @(posedge retire_clk) begin
     kept_lane_2 <= kept_lane;
     kept_syndrome_2 <= kept_syndrome;
   end
+
+  assign kept_second = kept_row(kept_flips(pair_2.present[kept_lane_2], pair_2.kind[kept_lane_2]), pair_2.low[kept_lane_2],
+                                pair_2.other[kept_lane_2], pair_2.index, 1);
 
   // Stage 2: first-cycle read data
   logic [1:0][31:0] hold_b;
@@ -560,24 +628,32 @@ module rxfec_retire
     hold_b <= set_b_read_data;
     hold_a <= set_a_read_data;
     kept_lane_3 <= kept_lane_2;
-    kept_syndrome_3 <= kept_syndrome_2;
+    kept_syndrome_3 <= kept_second[9] ? kept_syndrome_2 ^ kept_contribution(kept_second[8:0]) : kept_syndrome_2;
   end
 
   // Stage 3: commit
 
-  // Contributions of index r and 510 + r for the pair in stage 3
+  // Contributions of index r and 510 + r for the pair in stage 3. The second is
+  // the first times alpha^-510, alpha^-1530 and alpha^-2550.
+  localparam logic [9:0] COLUMN_STEP_1 = gf_alpha_power(-510);
+  localparam logic [9:0] COLUMN_STEP_3 = gf_alpha_power(-1530);
+  localparam logic [9:0] COLUMN_STEP_5 = gf_alpha_power(-2550);
+
   logic [30:0] row_contribution;
   logic [30:0] column_contribution;
 
   always_ff @(posedge clk) begin
     if (period_start || (stage_valid[2] && pair_3.index == 9'(CODEWORDS - 1))) begin
       row_contribution <= ROW_CONTRIBUTION_FIRST;
-      column_contribution <= COLUMN_CONTRIBUTION_FIRST;
     end else if (stage_valid[2]) begin
       row_contribution <= next_contribution(row_contribution);
-      column_contribution <= next_contribution(column_contribution);
     end
   end
+
+  assign column_contribution = {row_contribution[30],
+                                gf_multiply(row_contribution[29:20], COLUMN_STEP_5),
+                                gf_multiply(row_contribution[19:10], COLUMN_STEP_3),
+                                gf_multiply(row_contribution[9:0], COLUMN_STEP_1)};
 
   // Index 1019 is the overall parity bit alone, off the stepped sequence
   logic [30:0] column_crossing;
@@ -612,13 +688,17 @@ module rxfec_retire
     end
   end
 
+  // Distance back from the last issued index, modulo 510: below it a plain
+  // difference, above it the difference less two.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       hit_mark[m] = '0;
       for (int write = 0; write < 4; write++) begin
-        if (land_valid[m][write]
-            && 5'(index_distance(range_last, land_address[m][write])) < range_count
-            && index_distance(range_last, land_address[m][write]) < 9'd16) begin
+        logic [9:0] difference;
+        logic [4:0] distance;
+        difference = {1'b0, range_last} - {1'b0, land_address[m][write]};
+        distance = difference[4:0] - (difference[9] ? 5'd2 : 5'd0);
+        if (land_valid[m][write] && difference[8:5] == '0 && !distance[4] && {1'b0, distance[3:0]} < range_count) begin
           hit_mark[m][land_address[m][write][3:0]] = 1'b1;
         end
       end
@@ -660,64 +740,79 @@ module rxfec_retire
         end
       end
     end
-    lane0_crosses_own = 1'b0;
-    for (int k = 0; k < 3; k++) begin
-      if (pair_3.crossing[0][k] && pair_3.column[0][k] == pair_3.index) begin
-        lane0_crosses_own = 1'b1;
-      end
-    end
+    lane0_crosses_own = |(pair_3.crossing[0] & pair_3.diagonal[0]);
     commit[0] = stage_valid[2] && pair_3.active[0] && !hit[0];
     commit[1] = stage_valid[2] && pair_3.active[1] && !hit[1] && !(commit[0] && lane0_crosses_own);
   end
 
-  // New words. Lane 0's write-back at index r goes into lane 1's crossing of the
-  // same word in the out set, and is not written by itself.
+  // New words by rank. Lane 0's write-back at index r goes into lane 1's
+  // crossing of the same word in the out set, and is not written by itself.
   logic [1:0][31:0]      write_back;
-  logic [1:0][3:0]       op_enable;
-  logic [1:0][3:0]       op_crossing;
-  logic [1:0][3:0][8:0]  op_address;
-  logic [1:0][3:0][31:0] op_data;
   logic [1:0][2:0]       op_decided;
   logic [1:0][2:0]       count_change;
+  logic [1:0][3:0]       rank_enable;
+  logic [1:0][3:0][8:0]  rank_address;
+  logic [1:0][3:0][31:0] rank_data;
+  logic [1:0][1:0]       count_3;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       write_back[lane] = {1'b1, (kept_lane_3 == 1'(lane)) ? kept_syndrome_3 : 31'd0};
     end
     for (int m = 0; m < 2; m++) begin
-      logic        merged;
-      logic [31:0] read_word;
-      logic [31:0] base;
-      logic [30:0] contribution;
-      logic [2:0]  change;
+      logic [2:0][31:0] read_word;
+      logic [2:0]       read_nonzero;
+      logic [2:0]       merge;
+      logic             merged;
+      logic [30:0]      contribution;
+      logic [2:0]       change;
+      logic [2:0]       free;
+      logic [2:0]       crossings;
+
+      free = pair_3.read_free[m];
+      crossings = pair_3.crossing[1 - m];
+      count_3[m] = count_of(crossings);
       contribution = (m == 0) ? column_crossing : row_contribution;
+
+      // The q-th crossing reads the q-th free read slot
+      read_word[0] = free[READ_B_NOW] ? hold_b[m] : (free[READ_B_NEXT] ? set_b_read_data[m] : hold_a[m]);
+      read_word[1] = (free[READ_B_NOW] && free[READ_B_NEXT]) ? set_b_read_data[m] : hold_a[m];
+      read_word[2] = hold_a[m];
+
       merged = 1'b0;
       change = 3'd0;
-      for (int k = 0; k < 3; k++) begin
-        case (pair_3.read_slot[m][k])
-          READ_B_NOW: read_word = hold_b[m];
-          READ_B_NEXT: read_word = set_b_read_data[m];
-          default: read_word = hold_a[m];
-        endcase
-        op_address[m][k] = address_of(1 - m, pair_3.row[1 - m][k], pair_3.column[1 - m][k]);
-        base = read_word;
-        if (m == 0 && commit[0] && op_address[m][k] == pair_3.index) begin
-          base = write_back[0];
-          merged = merged || (commit[1] && pair_3.crossing[1][k]);
-        end
-        op_enable[m][k] = commit[1 - m] && pair_3.crossing[1 - m][k];
-        op_crossing[m][k] = 1'b1;
-        op_data[m][k] = {1'b0, base[30:0] ^ contribution};
-        op_decided[m][k] = op_enable[m][k] && base[31] && base[30:0] == '0;
-        if (op_enable[m][k]) begin
-          change = change + 3'(op_data[m][k][30:0] != '0) - 3'(read_word[30:0] != '0);
+      for (int rank = 0; rank < 3; rank++) begin
+        logic [31:0] base;
+        logic        present;
+        logic        enable;
+        present = 2'(rank) < count_3[m];
+        enable = commit[1 - m] && present;
+        merge[rank] = (m == 0) && commit[0] && pair_3.diagonal[1][rank_flip(crossings[1:0], rank)];
+        base = merge[rank] ? write_back[0] : read_word[rank];
+        merged = merged || (merge[rank] && enable);
+        read_nonzero[rank] = read_word[rank][30:0] != '0;
+        rank_address[m][rank] = rank_crossing(1 - m, crossings[1:0], pair_3.low[1 - m], pair_3.other[1 - m], pair_3.index,
+                                              rank);
+        rank_data[m][rank] = {1'b0, base[30:0] ^ contribution};
+        rank_enable[m][rank] = enable;
+        op_decided[m][rank] = enable && base[31] && base[30:0] == '0;
+        if (enable) begin
+          change = change + 3'(rank_data[m][rank][30:0] != '0) - 3'(read_nonzero[rank]);
         end
       end
-      op_enable[m][3] = commit[m] && !merged;
-      op_crossing[m][3] = 1'b0;
-      op_address[m][3] = pair_3.index;
-      op_data[m][3] = write_back[m];
-      if (op_enable[m][3]) begin
+
+      // The write-back takes the rank after the last crossing
+      rank_enable[m][3] = 1'b0;
+      rank_address[m][3] = pair_3.index;
+      rank_data[m][3] = write_back[m];
+      for (int rank = 0; rank < 4; rank++) begin
+        if (2'(rank) >= count_3[m]) begin
+          rank_enable[m][rank] = 2'(rank) == count_3[m] && commit[m] && !merged;
+          rank_address[m][rank] = pair_3.index;
+          rank_data[m][rank] = write_back[m];
+        end
+      end
+      if (commit[m] && !merged) begin
         change = change + 3'(write_back[m][30:0] != '0) - 3'd1;
       end
       count_change[m] = change;
@@ -736,31 +831,23 @@ module rxfec_retire
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      first_enable[m] = '0;
-      first_crossing[m] = '0;
-      first_address[m] = '0;
-      first_data[m] = '0;
-      next_second_enable[m] = '0;
-      next_second_crossing[m] = '0;
-      next_second_address[m] = '0;
-      next_second_data[m] = '0;
-      for (int k = 0; k < 4; k++) begin
-        logic [1:0] slot;
-        logic       port_a;
-        slot = pair_3.write_slot[m][k];
-        port_a = slot[1];
-        if (op_enable[m][k] && !slot[0]) begin
-          first_enable[m][port_a] = 1'b1;
-          first_crossing[m][port_a] = op_crossing[m][k];
-          first_address[m][port_a] = op_address[m][k];
-          first_data[m][port_a] = op_data[m][k];
-        end
-        if (op_enable[m][k] && slot[0]) begin
-          next_second_enable[m][port_a] = 1'b1;
-          next_second_crossing[m][port_a] = op_crossing[m][k];
-          next_second_address[m][port_a] = op_address[m][k];
-          next_second_data[m][port_a] = op_data[m][k];
-        end
+      logic [3:0][1:0] slot_rank;
+      slot_rank = write_rank(pair_3.write_busy[m][0], pair_3.write_busy[m][1]);
+      for (int port = 0; port < 2; port++) begin
+        logic [1:0] first_rank;
+        logic [1:0] second_rank;
+        logic       busy;
+        first_rank = slot_rank[2 * port];
+        second_rank = slot_rank[2 * port + 1];
+        busy = pair_3.write_busy[m][port];
+        first_enable[m][port] = !busy && rank_enable[m][first_rank];
+        first_crossing[m][port] = 2'(first_rank) < count_3[m];
+        first_address[m][port] = rank_address[m][first_rank];
+        first_data[m][port] = rank_data[m][first_rank];
+        next_second_enable[m][port] = rank_enable[m][second_rank];
+        next_second_crossing[m][port] = 2'(second_rank) < count_3[m];
+        next_second_address[m][port] = rank_address[m][second_rank];
+        next_second_data[m][port] = rank_data[m][second_rank];
       end
     end
   end
@@ -791,39 +878,31 @@ module rxfec_retire
     end
   end
 
-  // Port requests
+  // Port requests. Address and data are left undefined while a port is idle.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       set_a_enable[m] = issue_fire || steal_a_now[m] || first_enable[m][1] || second_enable[m][1];
       set_a_write[m] = first_enable[m][1] || second_enable[m][1];
-      set_a_address[m] = issue_index;
-      set_a_write_data[m] = '0;
-      if (steal_a_now[m]) begin
-        set_a_address[m] = read_a_now_address[m];
-      end
+      set_a_address[m] = steal_a_now[m] ? read_a_now_address[m] : issue_index;
+      set_a_write_data[m] = second_enable[m][1] ? second_data[m][1] : first_data[m][1];
       if (first_enable[m][1]) begin
         set_a_address[m] = first_address[m][1];
-        set_a_write_data[m] = first_data[m][1];
       end
       if (second_enable[m][1]) begin
         set_a_address[m] = second_address[m][1];
-        set_a_write_data[m] = second_data[m][1];
       end
 
-      set_b_enable[m] = read_b_now[m] || read_b_next[m] || first_enable[m][0] || second_enable[m][0];
+      set_b_enable[m] = (start && read_used[m][READ_B_NOW]) || read_b_next[m] || first_enable[m][0]
+                        || second_enable[m][0];
       set_b_write[m] = first_enable[m][0] || second_enable[m][0];
-      set_b_address[m] = read_b_now_address[m];
-      set_b_write_data[m] = '0;
-      if (read_b_next[m]) begin
-        set_b_address[m] = read_b_next_address[m];
-      end
+      set_b_address[m] = read_b_next[m] ? read_b_next_address[m]
+                                         : crossing_address[1 - m][rank_flip(crossing[1 - m][1:0], 0)];
+      set_b_write_data[m] = second_enable[m][0] ? second_data[m][0] : first_data[m][0];
       if (first_enable[m][0]) begin
         set_b_address[m] = first_address[m][0];
-        set_b_write_data[m] = first_data[m][0];
       end
       if (second_enable[m][0]) begin
         set_b_address[m] = second_address[m][0];
-        set_b_write_data[m] = second_data[m][0];
       end
     end
   end
@@ -864,8 +943,8 @@ module rxfec_retire
                                && (pair_3.static_drop[lane] || (pair_3.active[lane] && !commit[lane])));
       end
       for (int m = 0; m < 2; m++) begin
-        for (int k = 0; k < 3; k++) begin
-          decided = decided + 3'(op_decided[m][k]);
+        for (int rank = 0; rank < 3; rank++) begin
+          decided = decided + 3'(op_decided[m][rank]);
         end
       end
       corrected_count <= corrected;
@@ -878,12 +957,21 @@ module rxfec_retire
     end
   end
 
+  // Bank word and position of a flip, the grid column being column + 1
+  logic [8:0] index_next;
+
+  assign index_next = pair_3.index + 9'd1;
+
   always_ff @(posedge retire_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int k = 0; k < 3; k++) begin
+        logic [8:0] row;
+        logic [8:0] grid_column;
+        row = flip_row(pair_3.low[lane][k], pair_3.other[lane][k], pair_3.index);
+        grid_column = pair_3.low[lane][k] ? index_next : pair_3.other[lane][k] + 9'd1;
         flip_older[3 * lane + k] <= pair_3.kind[lane][k] == KIND_OLDER;
-        flip_address[10 * (3 * lane + k) +: 10] <= tile_address(pair_3.row[lane][k], pair_3.column[lane][k]);
-        flip_position[8 * (3 * lane + k) +: 8] <= tile_position(pair_3.row[lane][k], pair_3.column[lane][k]);
+        flip_address[10 * (3 * lane + k) +: 10] <= {row[8:4], grid_column[8:4]};
+        flip_position[8 * (3 * lane + k) +: 8] <= {row[3:0], grid_column[3:0]};
       end
     end
     flip_crossing <= row_contribution;

@@ -44,45 +44,25 @@ module rxfec_syndrome_ram
 
   // Port A: update reads, or issue reads and steals. The update unit reaches the
   // in set only while the first pass waits for the last row updates, so the two
-  // never meet.
-  always_comb begin
-    a_enable = 1'b0;
-    a_write = 1'b0;
-    a_address = '0;
-    a_write_data = '0;
-    if (!zero_all && build_a_enable) begin
-      a_enable = 1'b1;
-      a_address = build_a_address;
-    end else if (!zero_all && (role == ROLE_OUT || role == ROLE_IN)) begin
-      a_enable = set_a_enable[role[0]];
-      a_write = set_a_write[role[0]];
-      a_address = set_a_address[role[0]];
-      a_write_data = set_a_write_data[role[0]];
-    end
-  end
+  // never meet. Address and data only matter while the port is enabled, and
+  // only the retire stage writes on port A.
+  logic decoding;
+
+  assign decoding = !zero_all && (role == ROLE_OUT || role == ROLE_IN);
+
+  assign a_enable = (!zero_all && build_a_enable) || (decoding && set_a_enable[role[0]]);
+  assign a_write = !build_a_enable && decoding && set_a_write[role[0]];
+  assign a_address = build_a_enable ? build_a_address : set_a_address[role[0]];
+  assign a_write_data = set_a_write_data[role[0]];
 
   // Port B: zeroing, update writes, or retire reads and writes
-  always_comb begin
-    b_enable = 1'b0;
-    b_write = 1'b0;
-    b_address = '0;
-    b_write_data = '0;
-    if (zeroing) begin
-      b_enable = 1'b1;
-      b_write = 1'b1;
-      b_address = zero_address;
-    end else if (!zero_all && build_b_enable) begin
-      b_enable = 1'b1;
-      b_write = 1'b1;
-      b_address = build_b_address;
-      b_write_data = build_b_write_data;
-    end else if (!zero_all && (role == ROLE_OUT || role == ROLE_IN)) begin
-      b_enable = set_b_enable[role[0]];
-      b_write = set_b_write[role[0]];
-      b_address = set_b_address[role[0]];
-      b_write_data = set_b_write_data[role[0]];
-    end
-  end
+  logic b_build;
+
+  assign b_build = !zero_all && build_b_enable;
+  assign b_enable = zeroing || b_build || (decoding && set_b_enable[role[0]]);
+  assign b_write = zeroing || b_build || (decoding && set_b_write[role[0]]);
+  assign b_address = zeroing ? zero_address : (b_build ? build_b_address : set_b_address[role[0]]);
+  assign b_write_data = zeroing ? 32'd0 : (b_build ? build_b_write_data : set_b_write_data[role[0]]);
 
   rxfec_sram_512x32 u_sram (
     .clk          (clk),
@@ -103,9 +83,11 @@ module rxfec_syndrome_ram
   // Nonzero count, held at zero while the set is cleared
   logic [2:0] set_delta;
   logic [2:0] build_delta;
+  logic [3:0] delta;
 
-  assign set_delta = (role == ROLE_OUT || role == ROLE_IN) ? set_count_delta[role[0]] : 3'd0;
+  assign set_delta = decoding ? set_count_delta[role[0]] : 3'd0;
   assign build_delta = build_b_enable ? build_count_delta : 3'd0;
+  assign delta = {set_delta[2], set_delta} + {build_delta[2], build_delta};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +95,7 @@ module rxfec_syndrome_ram
     end else if (zero_all || role == ROLE_CLEAR) begin
       nonzero_count <= '0;
     end else begin
-      nonzero_count <= nonzero_count + {{7{set_delta[2]}}, set_delta} + {{7{build_delta[2]}}, build_delta};
+      nonzero_count <= nonzero_count + {{6{delta[3]}}, delta};
     end
   end
 

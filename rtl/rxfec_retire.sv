@@ -222,7 +222,8 @@ module rxfec_retire
         classify_other[lane][k] = classify_low[lane][k] ? index[8:0] : 9'(index - 10'(CODEWORDS));
         classify_present[lane][k] = classify_result[lane] && 2'(k) < result_count[lane];
         classify_crossing[lane][k] = crossing_of(lane, classify_low[lane][k], classify_other[lane][k], result_slot_index);
-        classify_diagonal[lane][k] = classify_crossing[lane][k] == result_slot_index;
+        classify_diagonal[lane][k] = (lane == 0 ? classify_low[lane][k] : !classify_low[lane][k])
+                                     || classify_other[lane][k] == result_slot_index;
         fill = classify_low[lane][k] ? (index == 10'(FILL_ROW) && fill_column)
                                      : (fill_row && index >= 10'(CODEWORDS + FILL_FIRST) && index <= 10'(CODEWORDS + FILL_LAST));
         if (lane == 0) begin
@@ -597,13 +598,23 @@ module rxfec_retire
     return {count_of(kept) > 2'(rank), flip_row(low[k], other[k], index)};
   endfunction
 
-  logic        kept_lane;
+  // The rows are picked at the head
+  logic        head_kept_lane;
+  logic [2:0]  head_kept;
+  logic        kept_lane_1;
   logic [9:0]  kept_first;
+  logic [9:0]  kept_second_1;
   logic [30:0] kept_syndrome;
 
-  assign kept_lane = !(|kept_flips(pair_1.present[0], pair_1.kind[0]) && pair_1.active[0]);
-  assign kept_first = kept_row(kept_flips(pair_1.present[kept_lane], pair_1.kind[kept_lane]), pair_1.low[kept_lane],
-                               pair_1.other[kept_lane], pair_1.index, 0);
+  assign head_kept_lane = !(|kept_flips(head_present[0], head_kind[0]) && active[0]);
+  assign head_kept = kept_flips(head_present[head_kept_lane], head_kind[head_kept_lane]);
+
+  always_ff @(posedge retire_clk) begin
+    kept_lane_1 <= head_kept_lane;
+    kept_first <= kept_row(head_kept, head_low[head_kept_lane], head_other[head_kept_lane], head_slot_index, 0);
+    kept_second_1 <= kept_row(head_kept, head_low[head_kept_lane], head_other[head_kept_lane], head_slot_index, 1);
+  end
+
   assign kept_syndrome = kept_first[9] ? kept_contribution(kept_first[8:0]) : 31'd0;
 
   logic        kept_lane_2;
@@ -611,12 +622,10 @@ module rxfec_retire
   logic [9:0]  kept_second;
 
   always_ff @(posedge retire_clk) begin
-    kept_lane_2 <= kept_lane;
+    kept_lane_2 <= kept_lane_1;
     kept_syndrome_2 <= kept_syndrome;
+    kept_second <= kept_second_1;
   end
-
-  assign kept_second = kept_row(kept_flips(pair_2.present[kept_lane_2], pair_2.kind[kept_lane_2]), pair_2.low[kept_lane_2],
-                                pair_2.other[kept_lane_2], pair_2.index, 1);
 
   // Stage 2: first-cycle read data
   logic [1:0][31:0] hold_b;
@@ -668,8 +677,8 @@ module rxfec_retire
   logic [4:0]       range_count;
   logic [1:0][15:0] hit_table;
   logic [1:0][15:0] hit_mark;
-  logic [1:0][3:0]  land_valid;
-  logic [1:0][3:0][8:0] land_address;
+  logic [1:0][1:0]  land_valid;
+  logic [1:0][1:0][8:0] land_address;
 
   assign range_last = issue_fire ? issue_index : last_issued;
   assign range_count = inflight_count + 5'(issue_fire);
@@ -693,7 +702,7 @@ module rxfec_retire
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       hit_mark[m] = '0;
-      for (int write = 0; write < 4; write++) begin
+      for (int write = 0; write < 2; write++) begin
         logic [9:0] difference;
         logic [4:0] distance;
         difference = {1'b0, range_last} - {1'b0, land_address[m][write]};
@@ -866,14 +875,14 @@ module rxfec_retire
     second_data <= next_second_data;
   end
 
-  // Crossing writes that land in this cycle
+  // Crossing writes that land in this cycle. The slots never give a port a
+  // first and a second write in one cycle.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       for (int port = 0; port < 2; port++) begin
-        land_valid[m][port] = first_enable[m][port] && first_crossing[m][port];
-        land_address[m][port] = first_address[m][port];
-        land_valid[m][2 + port] = second_enable[m][port] && second_crossing[m][port];
-        land_address[m][2 + port] = second_address[m][port];
+        land_valid[m][port] = (first_enable[m][port] && first_crossing[m][port])
+                              || (second_enable[m][port] && second_crossing[m][port]);
+        land_address[m][port] = second_enable[m][port] ? second_address[m][port] : first_address[m][port];
       end
     end
   end

@@ -828,7 +828,9 @@ touch that set then, because no pass has started.
 Bit 31 of a word is the decided bit. A decoder's own write-back sets it and
 every crossing or build update writes it as zero. Every DOUT bit goes straight
 into a capture register in ``rxfec_sram_512x32``, clocked through its own gate
-only in the cycle after a read.
+only in the cycle after a read. The address of an idle port and the data of a
+port that does not write are left undefined, so the port selects in
+``rxfec_syndrome_ram`` do not clear them.
 
 Each memory keeps the count of its words with a nonzero syndrome (bits 30:0).
 The retire stage and the update unit know the old and the new word of every
@@ -900,6 +902,11 @@ check against the issued indices. A write that lands in the cycle of the issue
 read marks it too, because the read data are then undefined. A marked result is
 dropped at its commit, and the second-cycle writes of the pair just ahead are
 checked in the commit cycle itself. At most 12 codewords are in flight.
+
+A port never takes a first-cycle and a second-cycle write in the same cycle,
+because the first-cycle slot of a port is busy whenever the pair ahead holds
+its second-cycle slot. The range check therefore runs on the write of each of
+the four ports (two per set) rather than on each slot.
 
 Crossing contributions
 ~~~~~~~~~~~~~~~~~~~~~~

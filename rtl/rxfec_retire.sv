@@ -1,14 +1,13 @@
 // Issue front end and retire stage of the two decoders
 //
 // Both sets are read on port A at the same codeword index, and the syndromes go
-// through a one-word skid to the decoders. A result pair waits at the retire head
-// until the port slots that its crossing reads and writes need are free and no
-// write still pending in those slots targets a word it must read. While it waits,
-// the decoders' clock stops and nothing is issued. A started pair reads its
-// crossing words, decides its commit three cycles later, and writes in that cycle
-// and the next. Within one memory the crossings of a pair are handled in rank
-// order: the q-th crossing takes the q-th free read slot and the q-th free write
-// slot, and the write-back takes the write slot after the last crossing.
+// through a one-word skid to the decoders. A result pair waits at the retire
+// head, with the decoders' clock stopped and nothing issued, until the port
+// slots that its crossing reads and writes need are free and no pending write in
+// those slots targets a word it must read. A started pair reads its crossing
+// words, decides its commit three cycles later, and writes in that cycle and the
+// next. Within one memory the q-th crossing of a pair takes the q-th free read
+// slot and the q-th free write slot, and the write-back the write slot after.
 module rxfec_retire
   import rxfec_code_pkg::*;
   import rxfec_window_pkg::*;
@@ -80,6 +79,7 @@ module rxfec_retire
   logic       capture_valid;
   logic [8:0] capture_index;
   logic       skid_valid;
+  logic       skid_select;
   logic [8:0] skid_index;
   logic [1:0][30:0] skid_syndrome;
   logic       head_valid;
@@ -116,13 +116,23 @@ module rxfec_retire
   assign capture_taken = consume && !skid_valid;
   assign capture_moves = read_a_last && capture_valid && !capture_taken;
 
+  logic capture_valid_next;
+  logic skid_valid_next;
+
+  assign capture_valid_next = read_a_last ? issue_last : (capture_valid && !capture_taken);
+  assign skid_valid_next = (skid_valid && !consume) || capture_moves;
+
+  // The decoder input select is a copy of skid_valid that may differ while the
+  // head is empty. It keeps the wide data select off the issue decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b1;
     end else begin
-      capture_valid <= read_a_last ? issue_last : (capture_valid && !capture_taken);
-      skid_valid <= (skid_valid && !consume) || capture_moves;
+      capture_valid <= capture_valid_next;
+      skid_valid <= skid_valid_next;
+      skid_select <= skid_valid_next || !capture_valid_next;
     end
   end
 
@@ -139,7 +149,7 @@ module rxfec_retire
 
   // Decoder inputs, zero syndromes are not decoded
   for (genvar lane = 0; lane < 2; lane++) begin : g_decoder_input
-    assign decoder_syndrome[lane] = skid_valid ? skid_syndrome[lane] : set_a_read_data[lane][30:0];
+    assign decoder_syndrome[lane] = skid_select ? skid_syndrome[lane] : set_a_read_data[lane][30:0];
     assign decoder_valid[lane] = head_valid && lane_enable[lane] && (|decoder_syndrome[lane]);
   end
 

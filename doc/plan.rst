@@ -1111,6 +1111,35 @@ against the issue, so the in-flight window of some results is shorter than in
 the model, and a dropped result can then be counted differently. At the
 design input BER that happens a few times a period at most.
 
+Size
+----
+
+The counts come from the flow's synthesis (``make synth``, hierarchy kept,
+slow Liberty).
+
+=======================  ======  ==========
+Unit                     Cells   Of which
+                                 flip-flops
+=======================  ======  ==========
+rxfec_retire             10,503  1,477
+rxfec_update             1,533   346
+rxfec_syndrome_ram, each 409     10
+=======================  ======  ==========
+
+Four parts make up most of the retire stage, as measured by synthesizing it
+with one part tied off at a time: the kept syndrome (two evaluations of 30
+bits, about 2,100 cells), the commit data path with its slot and port selects
+(about 2,500), the start check (48 comparisons of a 9-bit crossing address
+with a pending write, about 1,400) and the in-flight marks (about 1,100). Each
+of them carries one of the rules above at one pair a cycle. For example, a
+second kept flip needs its own table and steps, because the next pair can
+start in the cycle after.
+
+The longest register path inside the retire stage is 7.6 ns at the slow
+corner with ideal wires, from the stage 3 pair register through the landing
+address and the in-flight range check into the hit table. The decoder input select has its own
+copy of ``skid_valid`` to keep that path short.
+
 Testbench
 ---------
 

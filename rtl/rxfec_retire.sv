@@ -231,11 +231,13 @@ module rxfec_retire
         classify_low[lane][k] = index < 10'(CODEWORDS);
         classify_other[lane][k] = classify_low[lane][k] ? index[8:0] : 9'(index - 10'(CODEWORDS));
         classify_present[lane][k] = classify_result[lane] && 2'(k) < result_count[lane];
-        classify_crossing[lane][k] = crossing_of(lane, classify_low[lane][k], classify_other[lane][k], result_slot_index);
+        classify_crossing[lane][k] = crossing_of(lane, classify_low[lane][k], classify_other[lane][k],
+                                                 result_slot_index);
         classify_diagonal[lane][k] = (lane == 0 ? classify_low[lane][k] : !classify_low[lane][k])
                                      || classify_other[lane][k] == result_slot_index;
         fill = classify_low[lane][k] ? (index == 10'(FILL_ROW) && fill_column)
-                                     : (fill_row && index >= 10'(CODEWORDS + FILL_FIRST) && index <= 10'(CODEWORDS + FILL_LAST));
+                                     : (fill_row && index >= 10'(CODEWORDS + FILL_FIRST)
+                                        && index <= 10'(CODEWORDS + FILL_LAST));
         if (lane == 0) begin
           classify_kind[lane][k] = classify_low[lane][k] ? readout_kind : older_kind;
         end else begin
@@ -374,7 +376,8 @@ module rxfec_retire
       read_count[m] = count_of(crossing[1 - m]);
       write_count = 3'(read_count[m]) + 3'(active[m]);
 
-      fits[m] = 3'(read_count[m]) <= 3'(count_of(free)) && write_count <= 3'd4 - 3'(write_busy[m][0]) - 3'(write_busy[m][1]);
+      fits[m] = 3'(read_count[m]) <= 3'(count_of(free))
+                && write_count <= 3'd4 - 3'(write_busy[m][0]) - 3'(write_busy[m][1]);
 
       read_slot_rank = read_rank(free);
       for (int slot = 0; slot < 3; slot++) begin
@@ -525,14 +528,15 @@ module rxfec_retire
     for (int m = 0; m < 2; m++) begin
       logic       b_now_free;
       logic [1:0] rank;
+      logic [1:0] crossings;
       b_now_free = pair_1.read_free[m][READ_B_NOW];
       rank = 2'(b_now_free);
+      crossings = pair_1.crossing[1 - m][1:0];
       read_b_next[m] = stage_valid[0] && pair_1.read_free[m][READ_B_NEXT] && rank < count_of(pair_1.crossing[1 - m]);
-      read_b_next_address[m] = rank_crossing(1 - m, pair_1.crossing[1 - m][1:0], pair_1.low[1 - m], pair_1.other[1 - m],
-                                             pair_1.index, 0);
+      read_b_next_address[m] = rank_crossing(1 - m, crossings, pair_1.low[1 - m], pair_1.other[1 - m], pair_1.index, 0);
       if (b_now_free) begin
-        read_b_next_address[m] = rank_crossing(1 - m, pair_1.crossing[1 - m][1:0], pair_1.low[1 - m], pair_1.other[1 - m],
-                                               pair_1.index, 1);
+        read_b_next_address[m] = rank_crossing(1 - m, crossings, pair_1.low[1 - m], pair_1.other[1 - m], pair_1.index,
+                                               1);
       end
     end
   end
@@ -754,7 +758,8 @@ module rxfec_retire
     for (int lane = 0; lane < 2; lane++) begin
       hit[lane] = hit_table[lane][pair_3.index[3:0]];
       for (int port = 0; port < 2; port++) begin
-        if (second_enable[lane][port] && second_crossing[lane][port] && second_address[lane][port] == pair_3.index) begin
+        if (second_enable[lane][port] && second_crossing[lane][port]
+            && second_address[lane][port] == pair_3.index) begin
           hit[lane] = 1'b1;
         end
       end
@@ -810,8 +815,8 @@ module rxfec_retire
         base = merge[rank] ? write_back[0] : read_word[rank];
         merged = merged || (merge[rank] && enable);
         read_nonzero[rank] = read_word[rank][30:0] != '0;
-        rank_address[m][rank] = rank_crossing(1 - m, crossings[1:0], pair_3.low[1 - m], pair_3.other[1 - m], pair_3.index,
-                                              rank);
+        rank_address[m][rank] = rank_crossing(1 - m, crossings[1:0], pair_3.low[1 - m], pair_3.other[1 - m],
+                                              pair_3.index, rank);
         rank_data[m][rank] = {1'b0, base[30:0] ^ contribution};
         rank_enable[m][rank] = enable;
         op_decided[m][rank] = enable && base[31] && base[30:0] == '0;

@@ -899,7 +899,9 @@ touch that set then, because no pass has started.
 Bit 31 of a word is the decided bit. A decoder's own write-back sets it and
 every crossing or build update writes it as zero. Every DOUT bit goes straight
 into a capture register in ``rxfec_sram_512x32``, clocked through its own gate
-only in the cycle after a read.
+only in the cycle after a read. The address of an idle port and the data of a
+port that does not write are left undefined, so the port selects in
+``rxfec_syndrome_ram`` do not clear them.
 
 Each memory keeps the count of its words with a nonzero syndrome (bits 30:0).
 The retire stage and the update unit know the old and the new word of every
@@ -972,17 +974,29 @@ read marks it too, because the read data are then undefined. A marked result is
 dropped at its commit, and the second-cycle writes of the pair just ahead are
 checked in the commit cycle itself. At most 12 codewords are in flight.
 
+A port never takes a first-cycle and a second-cycle write in the same cycle,
+because the first-cycle slot of a port is busy whenever the pair ahead holds
+its second-cycle slot. The range check therefore runs on the write of each of
+the four ports (two per set) rather than on each slot.
+
 Crossing contributions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing of a result depends only on its own index r. Decoder 0's
 crossings into the in set add bit_syndrome(r), decoder 1's crossings into the
 out set add bit_syndrome(510 + r), and decoder 1's newest-block flips carry
-bit_syndrome(r) to the banks as ``flip_crossing``. Two registers in the commit
-stage step these by alpha^-1, alpha^-3 and alpha^-5 per index, reload at index
-0 and at every period start, and bit_syndrome(1019) is the parity bit alone.
+bit_syndrome(r) to the banks as ``flip_crossing``. One register in the commit
+stage steps bit_syndrome(r) by alpha^-1, alpha^-3 and alpha^-5 per index and
+reloads at index 0 and at every period start. bit_syndrome(510 + r) is that
+value times the constants alpha^-510, alpha^-1530 and alpha^-2550, and
+bit_syndrome(1019) is the parity bit alone.
+
 The syndrome kept for flips that do not commit is computed from the flip's row
-(below 510) with two small tables and one multiplier per field.
+(below 510). A 32-entry table per field gives the contribution of the upper
+five bits of the row, and four constant multiplications, one for each set bit
+of the lower four, step it to the row. A written word holds at most two kept
+flips, so the first is added in the cycle after the start and the second in
+the cycle after that, each with its own table and steps.
 
 Results
 -------
@@ -1157,6 +1171,35 @@ a second write cycle in one memory. Each of these moves the retire stage
 against the issue, so the in-flight window of some results is shorter than in
 the model, and a dropped result can then be counted differently. At the
 design input BER that happens a few times a period at most.
+
+Size
+----
+
+The counts come from the flow's synthesis (``make synth``, hierarchy kept,
+slow Liberty).
+
+=======================  ======  ==========
+Unit                     Cells   Of which
+                                 flip-flops
+=======================  ======  ==========
+rxfec_retire             10,503  1,477
+rxfec_update             1,533   346
+rxfec_syndrome_ram, each 409     10
+=======================  ======  ==========
+
+Four parts make up most of the retire stage, as measured by synthesizing it
+with one part tied off at a time: the kept syndrome (two evaluations of 30
+bits, about 2,100 cells), the commit data path with its slot and port selects
+(about 2,500), the start check (48 comparisons of a 9-bit crossing address
+with a pending write, about 1,400) and the in-flight marks (about 1,100). Each
+of them carries one of the rules above at one pair a cycle. For example, a
+second kept flip needs its own table and steps, because the next pair can
+start in the cycle after.
+
+The longest register path inside the retire stage is 7.6 ns at the slow
+corner with ideal wires, from the stage 3 pair register through the landing
+address and the in-flight range check into the hit table. The decoder input select has its own
+copy of ``skid_valid`` to keep that path short.
 
 Testbench
 ---------

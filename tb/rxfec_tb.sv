@@ -1305,7 +1305,9 @@ module rxfec_tb;
     item.first = payload_word(600) * 128;
     item.length = 16 * 128 * 8;
     bursts.push_back(item);
-    for (int k = burst_block; k <= burst_block + 2; k++)
+    // The rows of the burst block share codewords with the columns of the block
+    // before it, and their miscorrections into it commit, so that block may fail too.
+    for (int k = burst_block - 1; k <= burst_block + 2; k++)
       planned_flag_allowed[k] = 1'b1;
     line_ber = ber;
     start_line_and_reset();
@@ -1629,6 +1631,7 @@ module rxfec_tb;
 
     // decode_enable low: frames pass uncorrected, counters other than BLOCKS stop
     disable_block = generated_blocks + 1;
+    $display("decoding disabled around blocks %0d to %0d", disable_block - 1, disable_block);
     // block k is decoded while blocks k+1 and k+2 arrive
     set_mode(disable_block - 2, ModeLoose);
     set_mode(disable_block - 1, ModePass);
@@ -1683,7 +1686,8 @@ module rxfec_tb;
   endfunction
 
   function automatic realtime block_spacing(realtime first, realtime last);
-    int blocks = int'((last - first) / (PeriodWords * RxPeriod) + 0.5);
+    // int' already rounds to the nearest integer
+    int blocks = int'((last - first) / (PeriodWords * RxPeriod));
     return (blocks > 0) ? (last - first) / blocks : PeriodWords * RxPeriod;
   endfunction
 
@@ -1712,7 +1716,10 @@ module rxfec_tb;
     bit [31:0] outcomes[$];
     int offsets[$];
 
+    // The columns of the last block before the high BER lie in the set of the first
+    // block at it, whose miscorrections can flip them, so it is loose as well.
     loose_from = generated_blocks;
+    set_mode(loose_from - 1, ModeLoose);
     line_ber = 2.0e-2;
     write_register(RegIrqEnable, 32'h4);
     while (!(frame_open && frame_number / 2 >= loose_from && frame_number % 2 == 0))

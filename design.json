@@ -88,6 +88,7 @@
       "+test=los",
       "+test=axi",
       "+test=overhead",
+      "+test=frame",
       "+test=workload +seed=7 +slip=77 +short"
     ]
   },

@@ -36,14 +36,16 @@ frame, and then the line errors. The frame stream is preceded by a number of
 random words and shifted by a bit offset (0 to 127) across the 128-bit words,
 so the design has to find the frame at any position.
 
-Line errors are drawn per bit, after scrambling, in three kinds:
+Line errors are drawn per bit, after scrambling, in four kinds:
 
 * random errors at a set BER, with geometric gaps between them (the MFAS byte
   is kept clean because the block boundary is read from its last bit),
 * directed errors at a block, row and column, placed through the same tile
   order, and
 * bursts, in which every bit of a range of the period is flipped with a
-  probability of one half.
+  probability of one half, and
+* an exact number of wrong FAS bits in chosen frames, spread over the 48 bits
+  and replacing any random errors there.
 
 Because the scrambler is additive, the bench keeps for every word the clean
 frame word and the error word, and the received word after descrambling is
@@ -137,7 +139,8 @@ Test plan
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
-     - The burst block and the next two may be uncorrectable, every later
+     - The block before the burst, the burst block and the next two may be
+       uncorrectable, every later
        block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
        its clear.
      - DR-14 (second review case 1)
@@ -165,6 +168,14 @@ Test plan
      - Random overhead bytes and errors in them over four blocks.
      - Every overhead word as received, descrambled.
      - DR-13, DR-16 (second review case 3)
+   * - ``frame``
+     - One wrong bit in the second FAS at start-up, runs of four errored
+       frames broken by frames with three wrong bits, then a fifth errored
+       frame at a frame B and, after the re-lock, at a frame A (frame 40).
+     - The first lock at block 2, the lock held through four errored frames
+       and lost at the fifth, ``STATUS``, ``IRQ_STATUS``, ``irq``, the flush
+       and the frames of each new lock.
+     - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER.
      - As ``workload``, without the loss of signal.
@@ -202,22 +213,23 @@ The sign-off command runs the bench once for each entry of its plusargs in
 
    signoff run signoff/rxfec.toml --only design,bench
 
-=================  =========================================================
-Plusarg            Use
-=================  =========================================================
-``+test=NAME``     the run (table above)
-``+seed=N``        seed of the data, error and test streams (default 1)
-``+slip=K``        bit offset of the frames on the words (default from seed)
-``+ber=X``         design BER of the workload, burst and los runs
-``+short``         workload without the loss of signal and the figures
-``+dump``          prints each frame's status as it is read out
-``+test=dump``     prints the first two blocks for the model comparison
-=================  =========================================================
+====================  ===================================================================
+Plusarg               Use
+====================  ===================================================================
+``+test=NAME``        the run (table above)
+``+seed=N``           seed of the data, error and test streams (default 1)
+``+slip=K``           bit offset of the frames on the words (default from seed)
+``+ber=X``            design BER of the workload, burst and los runs
+``+short``            workload without the loss of signal and the figures
+``+second_loss=F``    frame of the second loss of frame in the ``frame`` run (default 40)
+``+dump``             prints each frame's status as it is read out
+``+test=dump``        prints the first two blocks for the model comparison
+====================  ===================================================================
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time.
-The nine runs take about 13 s together on the RTL with Verilator.
+The ten runs take about 24 s together on the RTL with Verilator.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -260,6 +272,12 @@ The bench takes these readings where the specification leaves room:
   not compared.
 * A block read out after a loss of signal may be marked uncorrectable, since
   the block after it was discarded.
+* A block followed by a burst, or by a line far beyond the code, may be marked
+  uncorrectable and keep wrong bits. Its columns lie in the next block's set,
+  and miscorrections of that set into it commit while it is block i-1.
+* A loss of frame at word 0 of a frame A comes before the period start, so the
+  block before it may be dropped with the incomplete one (specification,
+  section Row syndromes), and the flush may end one block earlier.
 * The flush bit may differ between the frames of a block whose frame A started
   before the loss of signal.
 * A read accepted before a core reset returns the register's value, so a read

@@ -184,6 +184,7 @@ module rxfec_tb;
   bit planned_flag_allowed[int];
   directed_error_t directed_errors[$];
   burst_t bursts[$];
+  int fas_wrong[longint];
   real line_ber = 0.0;
   int loose_from = 1 << 30;
 
@@ -308,6 +309,15 @@ module rxfec_tb;
         error_word[index][127 - place % 128] ^= 1'b1;
       end
 
+    // an exact number of wrong FAS bits, spread over the 48
+    for (int f = 0; f < 2; f++)
+      if (fas_wrong.exists(first_frame + f)) begin
+        bit [47:0] wrong = '0;
+        for (int n = 0; n < fas_wrong[first_frame + f]; n++)
+          wrong[47 - n * 48 / fas_wrong[first_frame + f]] = 1'b1;
+        error_word[ring_index(first_frame + f, 0)][127:80] = wrong;
+      end
+
     foreach (bursts[n])
       if (bursts[n].block == k)
         for (int b = bursts[n].first; b < bursts[n].first + bursts[n].length; b++) begin
@@ -417,6 +427,7 @@ module rxfec_tb;
 
   // loss of signal bookkeeping
   bit los_pending = 1'b0;
+  bit los_earlier = 1'b0;
   int los_block = -1;
   realtime flush_clear_before = 1.0e18;
   realtime flush_set_after = 1.0e18;
@@ -488,7 +499,8 @@ module rxfec_tb;
       frame = find_frame(word);
       if (!expect_new_lock)
         fail($sformatf("frozen frame %0d without a loss of lock before it", frame));
-      if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1)
+      if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1 &&
+          !(los_earlier && last_frame == 2 * longint'(los_block) - 1))
         fail($sformatf("flush ended at frame %0d, expected frame B of block %0d",
                        last_frame, los_block));
       if (frame < 0) begin
@@ -675,6 +687,7 @@ module rxfec_tb;
 
   function automatic void note_loss_of_signal(realtime start, realtime detect);
     los_pending = 1'b1;
+    los_earlier = 1'b0;
     los_block = last_complete_block;
     expect_new_lock = 1'b1;
     flush_clear_before = start + detect - 200.0;
@@ -1526,6 +1539,85 @@ module rxfec_tb;
     check_block_counters("re-lock");
   endtask
 
+  // the frame that ends the second lock of the frame run (+second_loss)
+  longint second_loss_frame = 40;
+
+  // Frames with more than 3 of the 48 FAS bits wrong are errored, and the fifth
+  // errored frame in a row ends the lock at its word 0. A loss at word 0 of a frame A
+  // comes before the period start, so the block before it may be dropped as well.
+  task automatic lose_frame(longint frame);
+    realtime lost_time;
+    int lost_block;
+
+    while (!(line_index - pre_words > (frame - 1) * FrameWords + 100))
+      @(posedge clk_rx);
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("four errored frames before frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h1, 32'h0, $sformatf("four errored frames before frame %0d", frame));
+    check(irq == 1'b0, "irq high before the loss of frame");
+
+    // the fifth loses it
+    while (!(line_index - pre_words > frame * FrameWords))
+      @(posedge clk_rx);
+    lost_time = $realtime;
+    lost_block = last_complete_block;
+    check(lost_block == frame / 2 - 1, $sformatf("last complete block %0d at the loss of frame", lost_block));
+    // the first frame of the lock before may still be on its way out
+    while (expect_new_lock && $realtime < lost_time + 1000.0)
+      @(posedge clk_core);
+    note_loss_of_signal(lost_time, 0.0);
+    los_block = lost_block;
+    los_earlier = frame % 2 == 0;
+    wait_core(100);
+    expect_register(RegStatus, 32'h1, 32'h0, $sformatf("loss of frame at frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h1, 32'h1, $sformatf("loss of frame at frame %0d", frame));
+    check(irq == 1'b1, "irq low with lock_lost enabled");
+    write_register(RegIrqStatus, 32'h3);
+
+    // two frames later the frame is found again on the running line
+    while (!(line_index - pre_words > (frame + 3) * FrameWords))
+      @(posedge clk_rx);
+    expect_register(RegStatus, 32'h1, 32'h1, $sformatf("re-lock after frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h3, 32'h2, $sformatf("re-lock after frame %0d", frame));
+    write_register(RegIrqStatus, 32'h2);
+  endtask
+
+  // four errored frames ahead of frame, which is the fifth
+  function automatic void plan_lost_frame(longint frame);
+    int unsigned wrong[5] = '{4, 48, 6, 17, 4};
+    for (int n = 0; n < 5; n++)
+      fas_wrong[frame - 4 + n] = wrong[n];
+  endfunction
+
+  // The first loss comes at a frame B. The second comes at a frame A, where the next
+  // block has been announced to the block input, while the first block after the
+  // re-lock is read out.
+  task automatic test_frame();
+    realtime start;
+    int unsigned held_frames[$] = '{6, 7, 8, 9, 11, 12, 13, 14};
+    int unsigned held_wrong[$] = '{4, 48, 5, 4, 4, 10, 48, 4};
+
+    foreach (held_frames[n])
+      fas_wrong[held_frames[n]] = held_wrong[n];
+    for (int frame = 15; frame <= 22; frame++)
+      fas_wrong[frame] = 3;
+    fas_wrong[10] = 3;
+    plan_lost_frame(27);
+    plan_lost_frame(second_loss_frame);
+    // one wrong bit in the second FAS fails the first candidate, so the lock starts at block 2
+    fas_wrong[1] = 1;
+    line_ber = 1.0e-4;
+    start_line_and_reset();
+    write_register(RegIrqEnable, 32'h1);
+    wait_block_start(0, start);
+    check(lock_first_block == 2, $sformatf("first lock at block %0d, expected 2", lock_first_block));
+    write_register(RegIrqStatus, 32'h2);
+    lose_frame(27);
+    lose_frame(second_loss_frame);
+    wait_block_start(1, start, 3);
+    expect_register(RegStatus, 32'h3, 32'h1, "third lock");
+    check_block_counters("third lock");
+  endtask
+
   function automatic void set_mode(int block, int mode);
     planned_mode[block] = mode;
     if (block < generated_blocks)
@@ -1927,6 +2019,7 @@ module rxfec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("slip=%d", slip));
     void'($value$plusargs("ber=%f", ber));
+    void'($value$plusargs("second_loss=%d", second_loss_frame));
     void'($value$plusargs("period_ns=%f", core_period));
     short_run = $test$plusargs("short");
     dump_frames = $test$plusargs("dump");
@@ -1966,6 +2059,8 @@ module rxfec_tb;
       "axi": test_axi();
       // DR-13, second review case 3 (DR-16)
       "overhead": test_overhead();
+      // loss of frame by errored frame alignment
+      "frame": test_frame();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));

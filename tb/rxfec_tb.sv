@@ -1193,6 +1193,7 @@ module rxfec_tb;
   localparam int PatternSimpleBlock = 3;
   localparam int PatternDiagonalBlock = 5;
   localparam int PatternDecidedBlock = 7;
+  localparam int PatternFillBlock = 11;
   int expected_corrected = 0;
   int expected_decided = 0;
 
@@ -1284,11 +1285,55 @@ module rxfec_tb;
              w + 1, rows, w, flips[1], flips[2]);
   endfunction
 
+  // Five errors in row 509 whose syndrome is that of the fill bit (509, 475) and two
+  // other bits of the row. The row result flips the fill bit, so it is dropped whole
+  // in each of the four iterations of its first period. In the next period the
+  // columns correct the five errors before the out-set walk comes to row 509.
+  function automatic void plan_fill(int block);
+    int fill = Size + FillFirst;
+    int chosen[$];
+    int flips[$];
+    int errors[$];
+    int repair[$];
+    bit found = 1'b0;
+
+    for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
+      chosen = {fill};
+      while (chosen.size() < 5) begin
+        int index = Size + int'(random_below(StreamTest, FillFirst));
+        if (!(index inside {chosen}))
+          chosen.push_back(index);
+      end
+      if (!decode(syndrome_of(chosen), flips) || flips.size() != 3)
+        continue;
+      found = 1'b1;
+      foreach (flips[n])
+        if (flips[n] < Size || flips[n] >= Size + FillFirst || flips[n] inside {chosen})
+          found = 1'b0;
+      if (!found)
+        continue;
+      errors = {chosen[1], chosen[2], chosen[3], chosen[4], flips[0]};
+      found = decode(syndrome_of(errors), repair) && repair.size() == 3 && (fill inside {repair});
+    end
+    if (!found) begin
+      fail("no weight-8 codeword through the fill bit found");
+      return;
+    end
+    foreach (errors[n]) begin
+      errors[n] -= Size;
+      add_error(block, FillRow, errors[n]);
+    end
+    $display("fill pattern: row %0d, errors at columns %p", FillRow, errors);
+  endfunction
+
   task automatic test_patterns();
     bit [31:0] value;
+    bit [31:0] corrected;
+    bit [31:0] dropped;
     plan_simple_patterns(PatternSimpleBlock);
     plan_diagonal(PatternDiagonalBlock);
     plan_decided(PatternDecidedBlock);
+    plan_fill(PatternFillBlock);
     start_line_and_reset();
     check_reset_values("after reset");
     wait_block_start(0, load_start);
@@ -1305,6 +1350,19 @@ module rxfec_tb;
     check(value >= 2, $sformatf("DROPPED_RESULTS reads %0d, expected the diagonal and the in-flight drop",
                                 value));
     check_block_counters("patterns");
+
+    // the fill block is decoded from period 12 on, after these reads
+    dropped = value;
+    read_register(RegCorrectedBits, corrected);
+    wait_block_done(PatternFillBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == corrected + 5, $sformatf("CORRECTED_BITS grew by %0d over the fill block, expected 5",
+                                            value - corrected));
+    read_register(RegDroppedResults, value);
+    $display("DROPPED_RESULTS %0d after the directed blocks, %0d after the fill block", dropped, value);
+    check(value == dropped + 4, $sformatf("DROPPED_RESULTS grew by %0d over the fill block, expected 4",
+                                          value - dropped));
+    expect_register(RegDecidedFlips, '1, expected_decided, "after the fill block");
   endtask
 
   // second review case 1: a burst beyond the code, then recovery at the design BER
@@ -1467,6 +1525,22 @@ module rxfec_tb;
       rx_release_time = $realtime;
     end
 
+    // all three together in each core cycle of a register write, which is lost
+    for (int offset = 0; offset < 8; offset++) begin
+      write_register(RegIrqEnable, 32'h5);
+      start_background(1'b1, RegIrqEnable, 32'hA);
+      #(offset * core_period + 2.5);
+      axi_abort = 1'b1;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+      pulse_resets(1, 1, 1, 8, 8, 8);
+      check(!background_go, $sformatf("request still open after all resets in cycle %0d of a write", offset));
+      axi_abort = 1'b0;
+      read_after_release(RegIrqEnable, 32'h0, $sformatf("all resets in cycle %0d of a write", offset));
+      check_reset_values($sformatf("after all resets in cycle %0d of a write", offset));
+    end
+
     // all three together at their minimum, in a running window
     lock = lock_count + 1;
     wait_block_start(1, start, lock);
@@ -1578,6 +1652,7 @@ module rxfec_tb;
       @(posedge clk_rx);
     expect_register(RegStatus, 32'h1, 32'h1, $sformatf("re-lock after frame %0d", frame));
     expect_register(RegIrqStatus, 32'h3, 32'h2, $sformatf("re-lock after frame %0d", frame));
+    expect_register(RegIterations, 32'hF00, 32'hF00, $sformatf("re-lock after frame %0d", frame));
     write_register(RegIrqStatus, 32'h2);
   endtask
 

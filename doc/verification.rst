@@ -132,22 +132,26 @@ Test plan
    * - ``patterns``
      - Directed errors on a clean line: one, two and three errors in a row,
        the parity column, check columns, four errors that only the columns
-       correct, a diagonal bit left for the older period, and a pattern in
-       which both decoders touch one codeword in consecutive cycles.
+       correct, a diagonal bit left for the older period, a pattern in which
+       both decoders touch one codeword in consecutive cycles, and five
+       errors in row 509 that decode onto the fill bit (block 11).
      - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
-       at least two ``DROPPED_RESULTS``.
+       at least two ``DROPPED_RESULTS``. Over the fill block
+       ``CORRECTED_BITS`` grows by 5 and ``DROPPED_RESULTS`` by 4, one drop
+       in each iteration of the row's first period.
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
      - The block before the burst, the burst block and the next two may be
-       uncorrectable, every later
-       block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
+       uncorrectable, every later block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
        its clear.
      - DR-14 (second review case 1)
    * - ``resets``
      - All three resets at their minimum from a random state, each reset alone
        in mid-traffic with a request at its release, each reset swept over
-       eight cycles of a transfer, all three together in a running window.
+       eight cycles of a transfer, all three together in each of eight core
+       cycles of a register write, and all three together in a running
+       window.
      - Reset values, registers kept, the fourth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
      - DR-01
@@ -173,8 +177,9 @@ Test plan
        frames broken by frames with three wrong bits, then a fifth errored
        frame at a frame B and, after the re-lock, at a frame A (frame 40).
      - The first lock at block 2, the lock held through four errored frames
-       and lost at the fifth, ``STATUS``, ``IRQ_STATUS``, ``irq``, the flush
-       and the frames of each new lock.
+       and lost at the fifth, ``STATUS``, ``IRQ_STATUS``, ``irq``,
+       ``ITERATIONS`` bits 11:8 at 15 after each re-lock, the flush and the
+       frames of each new lock.
      - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER.

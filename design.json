@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=clean",
+      "+test=clean +slip=127",
       "+test=patterns",
       "+test=burst",
       "+test=resets",

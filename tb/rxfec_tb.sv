@@ -367,7 +367,7 @@ module rxfec_tb;
       index = ring_index(m / FrameWords, int'(m % FrameWords));
       slot = int'((m / PeriodWords) % RingBlocks);
       taken = bus_valid && (slip == 0 || previous_bus_valid) && rst_rx_n && rst_core_n &&
-              ($realtime - rx_release_time > 6.0 * RxPeriod);
+              ($realtime - rx_release_time > 5.0 * RxPeriod);
       word_time[index] = $realtime;
       word_taken[index] = taken;
       if (taken)
@@ -438,6 +438,7 @@ module rxfec_tb;
   int flagged_started = 0;
   int flagged_done = 0;
   int flagged_unexpected = 0;
+  longint corrected_floor = 0;
 
   function automatic longint find_frame(bit [127:0] word);
     for (int slot = 0; slot < RingFrames; slot++) begin
@@ -480,6 +481,8 @@ module rxfec_tb;
       blocks_done++;
       if (block_status[1])
         flagged_done++;
+      if (block_mode[slot] == ModeNormal && !flagged && !frozen)
+        corrected_floor += block_error_count[slot];
     end
     frame_open = 1'b0;
   endfunction
@@ -683,6 +686,7 @@ module rxfec_tb;
     blocks_done = 0;
     flagged_started = 0;
     flagged_done = 0;
+    corrected_floor = 0;
   endfunction
 
   function automatic void note_loss_of_signal(realtime start, realtime detect);
@@ -1033,8 +1037,11 @@ module rxfec_tb;
       if (axi && $realtime >= axi_end)
         rst_axi_n = 1'b1;
     end
-    if (core || rx)
-      rx_release_time = $realtime;
+    // the later of the rx and core releases starts the FIFO's count of edges
+    if (core && rx)
+      rx_release_time = (core_end > rx_end) ? core_end : rx_end;
+    else if (core || rx)
+      rx_release_time = core ? core_end : rx_end;
   endtask
 
   // A core reset pulse at a set time, for requests that run meanwhile
@@ -1098,7 +1105,9 @@ module rxfec_tb;
                      flagged, flagged_before, flagged_started));
   endtask
 
-  task automatic start_line_and_reset();
+  // With first_edge set, the line word that carries the first FAS is sampled at that
+  // clk_rx edge after the rx release, which comes after the core release.
+  task automatic start_line_and_reset(int first_edge = 0);
     clocks_running = 1'b1;
     #(2.0 * core_period + 0.3);
     rst_core_n = 1'b0;
@@ -1107,6 +1116,12 @@ module rxfec_tb;
     monitor_on = 1'b1;
     axi_monitor_on = 1'b1;
     #(20.0 * core_period);
+    if (first_edge > 0) begin
+      realtime rx_release = $realtime + 16.0 * RxPeriod;
+      // rising edge k of clk_rx comes at rx_phase + (k + 1/2) periods and samples line word k - 1
+      int edge_after = int'($floor((rx_release - rx_phase - RxPeriod / 2.0) / RxPeriod)) + 1;
+      pre_words = edge_after + first_edge - 2;
+    end
     pulse_resets(1, 1, 1, 16, 16, 16);
   endtask
 
@@ -1129,11 +1144,22 @@ module rxfec_tb;
     start_line_and_reset();
     check_reset_values("after reset");
 
-    wait_block_start(3, load_start);
-    wait_block_start(5, load_end);
+    // every error of a block read out clean was flipped at least once
+    for (int relative = 1; relative <= 5; relative++) begin
+      bit [31:0] earlier = corrected;
+      longint floor = corrected_floor;
+      wait_block_start(relative, start);
+      if (relative == 3)
+        load_start = start;
+      if (relative == 5)
+        load_end = start;
+      read_register(RegCorrectedBits, corrected);
+      check(corrected >= earlier, $sformatf("CORRECTED_BITS fell from %0d to %0d", earlier, corrected));
+      check(corrected >= floor, $sformatf("CORRECTED_BITS reads %0d, the clean blocks read out held %0d errors",
+                                          corrected, floor));
+    end
     rate = 4.0 * FrameWords * WordBits / (load_end - load_start) * 1000.0;
     read_register(RegIterations, iterations);
-    read_register(RegCorrectedBits, corrected);
     check(corrected > 0, "no bit corrected at the design BER");
     check_block_counters("steady state");
     expect_register(RegStatus, 32'hF, 32'h5, "steady state");
@@ -1171,11 +1197,13 @@ module rxfec_tb;
   task automatic test_clean();
     bit [31:0] status;
     bit [31:0] iterations;
-    start_line_and_reset();
+    start_line_and_reset(6);
     read_register(RegStatus, status);
     check(status[3], "STATUS.zeroing not set after reset");
     check_reset_values("after reset");
     wait_block_start(0, load_start);
+    check(lock_first_block == 1,
+          $sformatf("lock at block %0d with the first FAS in the first word taken, expected 1", lock_first_block));
     wait_block_done(lock_first_block + 3);
     expect_register(RegCorrectedBits, '1, 0, "clean line");
     expect_register(RegDecidedFlips, '1, 0, "clean line");
@@ -1323,6 +1351,9 @@ module rxfec_tb;
       errors[n] -= Size;
       add_error(block, FillRow, errors[n]);
     end
+    // single errors that the rows correct, which take CORRECTED_BITS past 64
+    for (int n = 0; n < 12; n++)
+      add_error(block, 20 * (n + 1), 3 + 37 * n);
     $display("fill pattern: row %0d, errors at columns %p", FillRow, errors);
   endfunction
 
@@ -1356,8 +1387,8 @@ module rxfec_tb;
     read_register(RegCorrectedBits, corrected);
     wait_block_done(PatternFillBlock);
     read_register(RegCorrectedBits, value);
-    check(value == corrected + 5, $sformatf("CORRECTED_BITS grew by %0d over the fill block, expected 5",
-                                            value - corrected));
+    check(value == corrected + 17, $sformatf("CORRECTED_BITS grew by %0d over the fill block, expected 17",
+                                             value - corrected));
     read_register(RegDroppedResults, value);
     $display("DROPPED_RESULTS %0d after the directed blocks, %0d after the fill block", dropped, value);
     check(value == dropped + 4, $sformatf("DROPPED_RESULTS grew by %0d over the fill block, expected 4",
@@ -1999,7 +2030,7 @@ module rxfec_tb;
   task automatic test_overhead();
     realtime start;
     line_ber = 1.0e-4;
-    start_line_and_reset();
+    start_line_and_reset(5);
     // errors in overhead bytes other than the MFAS pass as received
     for (int k = 2; k < 8; k++) begin
       burst_t item;
@@ -2012,6 +2043,8 @@ module rxfec_tb;
       bursts.push_back(item);
     end
     wait_block_start(0, start);
+    check(lock_first_block == 2,
+          $sformatf("lock at block %0d with the first FAS in a discarded word, expected 2", lock_first_block));
     wait_block_done(lock_first_block + 3);
     check(frames_seen >= 8, "fewer than four blocks read out");
   endtask

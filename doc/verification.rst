@@ -121,11 +121,15 @@ Test plan
      - Frames at the design BER (``+ber``, 1.0e-3 by default) for eight block
        periods, then a loss of signal in the middle of a block.
      - Every check above. ``ITERATIONS`` and the figures, the power windows,
-       the flush and an idle east edge.
+       the flush and an idle east edge. ``CORRECTED_BITS`` read at every block
+       start never falls and covers every line error of the clean blocks
+       read out.
      - DR-08, DR-17
-   * - ``clean``
-     - Error-free frames.
-     - Exact passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
+   * - ``clean`` ``+slip=127``
+     - Error-free frames at the highest bit offset, the first FAS in the word
+       of the sixth ``clk_rx`` edge after the release.
+     - The lock at block 1, since that word is the first one taken. Exact
+       passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
        ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
        ``IRQ_STATUS``.
      - DR-07
@@ -137,8 +141,9 @@ Test plan
        errors in row 509 that decode onto the fill bit (block 11).
      - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
        at least two ``DROPPED_RESULTS``. Over the fill block
-       ``CORRECTED_BITS`` grows by 5 and ``DROPPED_RESULTS`` by 4, one drop
-       in each iteration of the row's first period.
+       ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
+       ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
+       first period.
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
@@ -169,8 +174,10 @@ Test plan
        stopped, and the outcome of each meeting.
      - (interface)
    * - ``overhead``
-     - Random overhead bytes and errors in them over four blocks.
-     - Every overhead word as received, descrambled.
+     - Random overhead bytes and errors in them over four blocks, the first
+       FAS in the word of the fifth ``clk_rx`` edge after the release.
+     - Every overhead word as received, descrambled. The lock at block 2,
+       since that word is discarded.
      - DR-13, DR-16 (second review case 3)
    * - ``frame``
      - One wrong bit in the second FAS at start-up, runs of four errored

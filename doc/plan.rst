@@ -448,6 +448,16 @@ wrong bit at 7.5e-4 and 4 blocks at 1.0e-3, all of them such miscorrections.
 The 1.0e-3 figure is therefore the edge of the workload we ran, and blocks
 with isolated wrong bits remain possible below it.
 
+A block also depends on the block after it, because its columns are decoded
+in that block's set. When the next block holds far more errors than the code
+corrects, as in a burst or after the line BER rises, the column codewords
+miscorrect into the earlier block in the same way, and decoder 1 commits those
+flips as older-block flips. The earlier block can then be read out with wrong
+bits and marked uncorrectable although its own errors were few. A burst in
+block i can therefore leave wrong bits in block i-1 as well as in block i and
+the blocks after it, and the same holds for the last block before a rise of
+the BER.
+
 With the reject rule of the first ECO (a result is dropped when one of its
 flips lands in a codeword decided with a zero syndrome) the floor gets worse,
 not better: 3 of 60 blocks keep errors at 1.0e-3. When the miscorrecting column
@@ -638,8 +648,11 @@ in/out port in the same bank. In a timer period after a loss of signal no
 ``readout_early`` comes, and the reads start at ``period_start``.
 
 From its start the read engine reads the information and check sequences and
-the outgoing overhead pieces in order into queues of 8 half tiles each and a
-128-bit overhead register. The incoming half tiles wait in a write queue of 14
+the outgoing overhead pieces in order into queues of 6 half tiles each and a
+128-bit overhead register. Even half tiles are read on macros 0 and 1 and odd
+ones on macros 2 and 3, and both sequences are a multiple of the queue length
+long, so an even slot always takes the low half of the read data and an odd
+slot the high half. The incoming half tiles wait in a write queue of 8
 entries, and the incoming overhead word in a register of its own. After
 ``period_start`` a half tile, or an overhead piece, is written only after the
 read of the same place. The slots of each pair go, in this order, to the first
@@ -647,7 +660,63 @@ overhead piece (read in the start cycle itself), the first two information
 half tiles and the rest of overhead word 0, a read that the emitter needs soon
 or that the oldest waiting write needs, the waiting write, reads ahead into
 free queue slots, the later overhead pieces, and the incoming overhead pieces.
-Two reverse gearboxes of 384 bits turn the half tiles back into words.
+
+The reverse gearbox turns the half tiles of both sequences back into words.
+Each sequence has a 128-bit residue register for its partial word and a queue
+of two words, from which the emitter takes whole words. One half tile a cycle
+goes through the shared contraction and shifter, which place its carried bits
+behind the residue of its sequence, and a completed word moves to the queue.
+The sequence that the emitter took a word from last goes first, so the check
+sequence has the shifter during the FEC words and the information sequence
+during the payload. A sequence whose queue is full gives its turn away unless
+the word counters show that the emitter may take a word from it in that
+cycle. The turn selects the shifter's inputs, so it does not wait for the
+pop itself, which comes late in the cycle. A residue keeps zeros behind its bits, so the new bits
+are ORed in, and for the same reason the residues are reset. Every half tile
+before the last of its sequence carries a multiple of 8 bits, except the 90
+bits of tile (31, 0) in the information sequence, so the shifter needs no
+4-bit stage. The last half tile of a sequence leaves a partial word (66 check
+bits or 62 information bits), which moves to the queue in a later turn of the
+shifter, and the next sequence of that kind waits for it. The information
+words after the split FEC word are offset by its 62 bits. The split word
+therefore leaves its last 66 bits in the queue, and each of the four
+information words after it is taken from two queued words.
+
+The queues are sized as follows.
+
+==================  =======  ===========  ===========================================
+Queue               Entries  Stream       Bound
+                             bench peak
+==================  =======  ===========  ===========================================
+read, information   6        6            4 below which reads are urgent, 2 ahead
+read, check         6        6            2 below which reads are urgent, 4 ahead
+write               8        5            arrivals while both pairs are taken
+gearbox, each       2 words  2            runs of 8 words in consecutive cycles
+==================  =======  ===========  ===========================================
+
+A read queue below its urgent level takes the pair ahead of the waiting
+write, so the depth above that level is what the reads can run ahead. The 16
+FEC words of a row take about 17 check half tiles in 19 cycles. Before the
+burst the check queue and gearbox hold about 8 words of them, and both pairs
+can read a check half tile every cycle once the queue is below 2. With 4
+information slots the information reads are always urgent, the writes starve
+and the write queue overflows in the stream bench. With 6 slots the reads of
+a block end 5 cycles before the next read start (7 cycles with 8 slots), and
+the stream benches check that they always end before it.
+
+The write queue has no flow control back to the block input, so it must hold
+every half tile that arrives while its pair is taken by reads of higher
+priority. A half tile arrives at most once a cycle. The stream benches peak
+at 5 entries at both period delays and with the slow line clock, and 8
+entries leave three cycles of arrivals spare. This bound is measured, not
+derived, and a change of the read priorities must be checked against it.
+
+The gearbox refuses a half tile only when the word it completes finds both
+queue words of its sequence taken, and the sequence then holds at least 256
+bits. That covers 8 words
+in consecutive cycles while half tiles of 128 and 96 bits alternate. At 2040
+words in 2438 cycles the words come in runs of at most 6 in consecutive
+cycles, and the other two cover the jitter of the clock crossing.
 
 The emitter sends one word for every word of the incoming stream,
 ``EMIT_DELAY`` = 8 cycles after the block input saw it. Word 0 of the outgoing
@@ -731,16 +800,17 @@ Unit                Cells   Of which    Area (um2)
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
 rxfec_syndrome      19,130  4,777       400,852
-rxfec_output        23,594  5,863       519,112
+rxfec_output        13,866  4,461       302,066
 rxfec_regs          1,444   288         25,896
-total               52,259  12,876      1,125,353
+total               42,531  11,474      908,307
 ==================  ======  ==========  ===============
 
 The block input is mostly the row syndrome unit (9,304 cells, of which the
 update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
-The output is mostly its queues (2,048 bits of read queues, 14 write entries
-of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
-above the share of the stream side in the planned 32,000 cells. The two
+The output is mostly its queues (1,536 bits of read queues, 8 write entries
+of 152 bits) and the reverse gearbox (5,233 cells, of which 791 flip-flops).
+This is far above the share of the stream side in the planned 32,000 cells.
+The two
 largest terms follow from the timing above: the output must hold about the
 emission delay of data in both sequences, and the row syndrome queue must
 hold the check bursts, because the build set takes one update a cycle.
@@ -753,7 +823,7 @@ eight benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
-groups).
+groups, an odd number of read slots).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -775,14 +845,15 @@ input_abort   the same with a loss of signal 20 cycles       11 passed
               second block's last groups wait, so the
               second block's rows complete with their
               mark and none of the third block's go out
-stream        corrected words, frame starts, latency, no     11 passed
-              underflow or overflow, rotation margin, two
+stream        corrected words, frame starts, latency, no     12 passed
+              underflow or overflow, read slots of the
+              half's parity, rotation margin, two
               blocks read out with words and three in timer
               periods after a loss of signal, the mark on
               every block's last row update (K = 8)
-stream_long   the same with other frames, bit offset 101,    11 passed
+stream_long   the same with other frames, bit offset 101,    12 passed
               K = 2
-stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     11 passed
+stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     12 passed
 ============  =============================================  ==========
 
 Window unit
@@ -1219,8 +1290,10 @@ macro (two words in four cycles) and leaves whole cycles free for the pass.
 Committed flips go through two stages:
 
 * A result queue per decoder takes that decoder's flips of a cycle as one
-  entry. Decoder 0 walks the out set, so all of its committed flips are in the
-  older block. Decoder 1's entries also carry ``flip_crossing``.
+  entry. Decoder 0 walks the out set, so all of its committed flips lie in one
+  row of the older block, and its queue keeps that row once (entries of 39
+  bits rather than 60). Decoder 1's entries hold every flip in full and also
+  carry ``flip_crossing`` (91 bits).
 * A flip buffer per bank (newest and older) takes one queued result a cycle
   when it has three free entries. Flips are merged by tile row (address and
   tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
@@ -1232,6 +1305,15 @@ Committed flips go through two stages:
 
 An entry takes further flips until its write is issued. A flip that arrives in
 the write cycle starts a new entry, whose read comes after that write.
+
+The head of a result queue is a register that holds the oldest result itself,
+so the 16 places of a queue are the head and 15 entries behind it, written and
+read under one-hot pointers that rotate. A flip buffer entry carries its own
+read and write stage flags, and because reads and writes never share a cycle,
+each macro's address, flip bits and tile row are an OR over the entries of that
+macro. The write-back channel of each role therefore reaches the banks as 16
+flip bits and a one-hot tile row per macro, and every bank spreads them over
+its 64-bit mask.
 
 ``flip_space`` is high while both result queues have at least 12 free entries
 (``RETIRE_DEPTH``). The scheduler must issue only in cycles in which
@@ -1400,13 +1482,19 @@ flips without a pass            random results, no build-set update expected
 
 A monitor also checks that no newest write lands in a strip between the
 pass's first and last read of it, and the bench checks the two-cycle read
-latency and a read made in the last cycle of a period. The last run gave
-"101 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+latency and a read made in the last cycle of a period. The result queue also
+runs on its own (``tests/banks/queue_tb.sv``) against a queue model, in phases
+that fill it to all 16 places, empty it and keep it in between, so that pushes
+go both to the entries and straight to the head. The last run gave
+"104 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
 drain, no crossing for merged held flips, an undelayed read select, a wrong
 final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
 instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
 the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
 30 cycles before the period end (the assertion fires on the read-ahead port).
+A queue whose head takes a push only when the queue is empty failed both
+benches, and decoder 0 flips of one result in two rows fire the assertion that
+guards the row kept once in decoder 0's queue.
 
 Clocks and resets
 =================

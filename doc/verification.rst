@@ -148,8 +148,8 @@ Test plan
    * - ``burst``
      - A burst over 16 payload words at the design BER.
      - The block before the burst, the burst block and the next two may be
-       uncorrectable, every later block is clean. ``UNCORRECTABLE_BLOCKS``, ``IRQ_STATUS``, ``irq`` and
-       its clear.
+       uncorrectable, every later block is clean. ``UNCORRECTABLE_BLOCKS``,
+       ``IRQ_STATUS``, ``irq`` and its clear.
      - DR-14 (second review case 1)
    * - ``resets``
      - All three resets at their minimum from a random state, each reset alone
@@ -284,9 +284,9 @@ The bench takes these readings where the specification leaves room:
   not compared.
 * A block read out after a loss of signal may be marked uncorrectable, since
   the block after it was discarded.
-* A block followed by a burst, or by a line far beyond the code, may be marked
-  uncorrectable and keep wrong bits. Its columns lie in the next block's set,
-  and miscorrections of that set into it commit while it is block i-1.
+* The block before a burst, and the last block before the line rises to a BER
+  of 2e-2, may be marked uncorrectable. Their columns are decoded in the next
+  block's set, where miscorrections can flip them.
 * A loss of frame at word 0 of a frame A comes before the period start, so the
   block before it may be dropped with the incomplete one (specification,
   section Row syndromes), and the flush may end one block earlier.

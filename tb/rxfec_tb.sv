@@ -1407,8 +1407,7 @@ module rxfec_tb;
     item.first = payload_word(600) * 128;
     item.length = 16 * 128 * 8;
     bursts.push_back(item);
-    // The rows of the burst block share codewords with the columns of the block
-    // before it, and their miscorrections into it commit, so that block may fail too.
+    // the block before the burst too, because its columns are decoded with the burst rows
     for (int k = burst_block - 1; k <= burst_block + 2; k++)
       planned_flag_allowed[k] = 1'b1;
     line_ber = ber;
@@ -1884,7 +1883,7 @@ module rxfec_tb;
   endfunction
 
   function automatic realtime block_spacing(realtime first, realtime last);
-    // int' already rounds to the nearest integer
+    // a real-to-int cast already rounds to the nearest integer
     int blocks = int'((last - first) / (PeriodWords * RxPeriod));
     return (blocks > 0) ? (last - first) / blocks : PeriodWords * RxPeriod;
   endfunction
@@ -1914,11 +1913,12 @@ module rxfec_tb;
     bit [31:0] outcomes[$];
     int offsets[$];
 
-    // The columns of the last block before the high BER lie in the set of the first
-    // block at it, whose miscorrections can flip them, so it is loose as well.
     loose_from = generated_blocks;
-    set_mode(loose_from - 1, ModeLoose);
     line_ber = 2.0e-2;
+    // Allow a flag on the last block before the rise as well. Its columns are
+    // decoded in the first set at 2e-2 and can take miscorrections there.
+    planned_flag_allowed[loose_from - 1] = 1'b1;
+    block_flag_allowed[(loose_from - 1) % RingBlocks] = 1'b1;
     write_register(RegIrqEnable, 32'h4);
     while (!(frame_open && frame_number / 2 >= loose_from && frame_number % 2 == 0))
       @(negedge clk_axi);

@@ -36,14 +36,16 @@ frame, and then the line errors. The frame stream is preceded by a number of
 random words and shifted by a bit offset (0 to 127) across the 128-bit words,
 so the design has to find the frame at any position.
 
-Line errors are drawn per bit, after scrambling, in three kinds:
+Line errors are drawn per bit, after scrambling, in four kinds:
 
 * random errors at a set BER, with geometric gaps between them (the MFAS byte
   is kept clean because the block boundary is read from its last bit),
 * directed errors at a block, row and column, placed through the same tile
   order, and
 * bursts, in which every bit of a range of the period is flipped with a
-  probability of one half.
+  probability of one half, and
+* an exact number of wrong FAS bits in chosen frames, spread over the 48 bits
+  and replacing any random errors there.
 
 Because the scrambler is additive, the bench keeps for every word the clean
 frame word and the error word, and the received word after descrambling is
@@ -119,21 +121,29 @@ Test plan
      - Frames at the design BER (``+ber``, 1.0e-3 by default) for eight block
        periods, then a loss of signal in the middle of a block.
      - Every check above. ``ITERATIONS`` and the figures, the power windows,
-       the flush and an idle east edge.
+       the flush and an idle east edge. ``CORRECTED_BITS`` read at every block
+       start never falls and covers every line error of the clean blocks
+       read out.
      - DR-08, DR-17
-   * - ``clean``
-     - Error-free frames.
-     - Exact passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
+   * - ``clean`` ``+slip=127``
+     - Error-free frames at the highest bit offset, the first FAS in the word
+       of the sixth ``clk_rx`` edge after the release.
+     - The lock at block 1, since that word is the first one taken. Exact
+       passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
        ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
        ``IRQ_STATUS``.
      - DR-07
    * - ``patterns``
      - Directed errors on a clean line: one, two and three errors in a row,
        the parity column, check columns, four errors that only the columns
-       correct, a diagonal bit left for the older period, and a pattern in
-       which both decoders touch one codeword in consecutive cycles.
+       correct, a diagonal bit left for the older period, a pattern in which
+       both decoders touch one codeword in consecutive cycles, and five
+       errors in row 509 that decode onto the fill bit (block 11).
      - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
-       at least two ``DROPPED_RESULTS``.
+       at least two ``DROPPED_RESULTS``. Over the fill block
+       ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
+       ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
+       first period.
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
@@ -144,7 +154,9 @@ Test plan
    * - ``resets``
      - All three resets at their minimum from a random state, each reset alone
        in mid-traffic with a request at its release, each reset swept over
-       eight cycles of a transfer, all three together in a running window.
+       eight cycles of a transfer, all three together in each of eight core
+       cycles of a register write, and all three together in a running
+       window.
      - Reset values, registers kept, the fourth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
      - DR-01
@@ -162,9 +174,20 @@ Test plan
        stopped, and the outcome of each meeting.
      - (interface)
    * - ``overhead``
-     - Random overhead bytes and errors in them over four blocks.
-     - Every overhead word as received, descrambled.
+     - Random overhead bytes and errors in them over four blocks, the first
+       FAS in the word of the fifth ``clk_rx`` edge after the release.
+     - Every overhead word as received, descrambled. The lock at block 2,
+       since that word is discarded.
      - DR-13, DR-16 (second review case 3)
+   * - ``frame``
+     - One wrong bit in the second FAS at start-up, runs of four errored
+       frames broken by frames with three wrong bits, then a fifth errored
+       frame at a frame B and, after the re-lock, at a frame A (frame 40).
+     - The first lock at block 2, the lock held through four errored frames
+       and lost at the fifth, ``STATUS``, ``IRQ_STATUS``, ``irq``,
+       ``ITERATIONS`` bits 11:8 at 15 after each re-lock, the flush and the
+       frames of each new lock.
+     - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER.
      - As ``workload``, without the loss of signal.
@@ -202,22 +225,23 @@ The sign-off command runs the bench once for each entry of its plusargs in
 
    signoff run signoff/rxfec.toml --only design,bench
 
-=================  =========================================================
-Plusarg            Use
-=================  =========================================================
-``+test=NAME``     the run (table above)
-``+seed=N``        seed of the data, error and test streams (default 1)
-``+slip=K``        bit offset of the frames on the words (default from seed)
-``+ber=X``         design BER of the workload, burst and los runs
-``+short``         workload without the loss of signal and the figures
-``+dump``          prints each frame's status as it is read out
-``+test=dump``     prints the first two blocks for the model comparison
-=================  =========================================================
+====================  ===================================================================
+Plusarg               Use
+====================  ===================================================================
+``+test=NAME``        the run (table above)
+``+seed=N``           seed of the data, error and test streams (default 1)
+``+slip=K``           bit offset of the frames on the words (default from seed)
+``+ber=X``            design BER of the workload, burst and los runs
+``+short``            workload without the loss of signal and the figures
+``+second_loss=F``    frame of the second loss of frame in the ``frame`` run (default 40)
+``+dump``             prints each frame's status as it is read out
+``+test=dump``        prints the first two blocks for the model comparison
+====================  ===================================================================
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time.
-The nine runs take about 13 s together on the RTL with Verilator.
+The ten runs take about 24 s together on the RTL with Verilator.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -263,6 +287,9 @@ The bench takes these readings where the specification leaves room:
 * The block before a burst, and the last block before the line rises to a BER
   of 2e-2, may be marked uncorrectable. Their columns are decoded in the next
   block's set, where miscorrections can flip them.
+* A loss of frame at word 0 of a frame A comes before the period start, so the
+  block before it may be dropped with the incomplete one (specification,
+  section Row syndromes), and the flush may end one block earlier.
 * The flush bit may differ between the frames of a block whose frame A started
   before the loss of signal.
 * A read accepted before a core reset returns the register's value, so a read

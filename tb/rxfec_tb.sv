@@ -184,6 +184,7 @@ module rxfec_tb;
   bit planned_flag_allowed[int];
   directed_error_t directed_errors[$];
   burst_t bursts[$];
+  int fas_wrong[longint];
   real line_ber = 0.0;
   int loose_from = 1 << 30;
 
@@ -308,6 +309,15 @@ module rxfec_tb;
         error_word[index][127 - place % 128] ^= 1'b1;
       end
 
+    // an exact number of wrong FAS bits, spread over the 48
+    for (int f = 0; f < 2; f++)
+      if (fas_wrong.exists(first_frame + f)) begin
+        bit [47:0] wrong = '0;
+        for (int n = 0; n < fas_wrong[first_frame + f]; n++)
+          wrong[47 - n * 48 / fas_wrong[first_frame + f]] = 1'b1;
+        error_word[ring_index(first_frame + f, 0)][127:80] = wrong;
+      end
+
     foreach (bursts[n])
       if (bursts[n].block == k)
         for (int b = bursts[n].first; b < bursts[n].first + bursts[n].length; b++) begin
@@ -357,7 +367,7 @@ module rxfec_tb;
       index = ring_index(m / FrameWords, int'(m % FrameWords));
       slot = int'((m / PeriodWords) % RingBlocks);
       taken = bus_valid && (slip == 0 || previous_bus_valid) && rst_rx_n && rst_core_n &&
-              ($realtime - rx_release_time > 6.0 * RxPeriod);
+              ($realtime - rx_release_time > 5.0 * RxPeriod);
       word_time[index] = $realtime;
       word_taken[index] = taken;
       if (taken)
@@ -417,6 +427,7 @@ module rxfec_tb;
 
   // loss of signal bookkeeping
   bit los_pending = 1'b0;
+  bit los_earlier = 1'b0;
   int los_block = -1;
   realtime flush_clear_before = 1.0e18;
   realtime flush_set_after = 1.0e18;
@@ -427,6 +438,7 @@ module rxfec_tb;
   int flagged_started = 0;
   int flagged_done = 0;
   int flagged_unexpected = 0;
+  longint corrected_floor = 0;
 
   function automatic longint find_frame(bit [127:0] word);
     for (int slot = 0; slot < RingFrames; slot++) begin
@@ -469,6 +481,8 @@ module rxfec_tb;
       blocks_done++;
       if (block_status[1])
         flagged_done++;
+      if (block_mode[slot] == ModeNormal && !flagged && !frozen)
+        corrected_floor += block_error_count[slot];
     end
     frame_open = 1'b0;
   endfunction
@@ -488,7 +502,8 @@ module rxfec_tb;
       frame = find_frame(word);
       if (!expect_new_lock)
         fail($sformatf("frozen frame %0d without a loss of lock before it", frame));
-      if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1)
+      if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1 &&
+          !(los_earlier && last_frame == 2 * longint'(los_block) - 1))
         fail($sformatf("flush ended at frame %0d, expected frame B of block %0d",
                        last_frame, los_block));
       if (frame < 0) begin
@@ -671,10 +686,12 @@ module rxfec_tb;
     blocks_done = 0;
     flagged_started = 0;
     flagged_done = 0;
+    corrected_floor = 0;
   endfunction
 
   function automatic void note_loss_of_signal(realtime start, realtime detect);
     los_pending = 1'b1;
+    los_earlier = 1'b0;
     los_block = last_complete_block;
     expect_new_lock = 1'b1;
     flush_clear_before = start + detect - 200.0;
@@ -1020,8 +1037,11 @@ module rxfec_tb;
       if (axi && $realtime >= axi_end)
         rst_axi_n = 1'b1;
     end
-    if (core || rx)
-      rx_release_time = $realtime;
+    // the later of the rx and core releases starts the FIFO's count of edges
+    if (core && rx)
+      rx_release_time = (core_end > rx_end) ? core_end : rx_end;
+    else if (core || rx)
+      rx_release_time = core ? core_end : rx_end;
   endtask
 
   // A core reset pulse at a set time, for requests that run meanwhile
@@ -1085,7 +1105,9 @@ module rxfec_tb;
                      flagged, flagged_before, flagged_started));
   endtask
 
-  task automatic start_line_and_reset();
+  // With first_edge set, the line word that carries the first FAS is sampled at that
+  // clk_rx edge after the rx release, which comes after the core release.
+  task automatic start_line_and_reset(int first_edge = 0);
     clocks_running = 1'b1;
     #(2.0 * core_period + 0.3);
     rst_core_n = 1'b0;
@@ -1094,6 +1116,12 @@ module rxfec_tb;
     monitor_on = 1'b1;
     axi_monitor_on = 1'b1;
     #(20.0 * core_period);
+    if (first_edge > 0) begin
+      realtime rx_release = $realtime + 16.0 * RxPeriod;
+      // rising edge k of clk_rx comes at rx_phase + (k + 1/2) periods and samples line word k - 1
+      int edge_after = int'($floor((rx_release - rx_phase - RxPeriod / 2.0) / RxPeriod)) + 1;
+      pre_words = edge_after + first_edge - 2;
+    end
     pulse_resets(1, 1, 1, 16, 16, 16);
   endtask
 
@@ -1116,11 +1144,22 @@ module rxfec_tb;
     start_line_and_reset();
     check_reset_values("after reset");
 
-    wait_block_start(3, load_start);
-    wait_block_start(5, load_end);
+    // every error of a block read out clean was flipped at least once
+    for (int relative = 1; relative <= 5; relative++) begin
+      bit [31:0] earlier = corrected;
+      longint floor = corrected_floor;
+      wait_block_start(relative, start);
+      if (relative == 3)
+        load_start = start;
+      if (relative == 5)
+        load_end = start;
+      read_register(RegCorrectedBits, corrected);
+      check(corrected >= earlier, $sformatf("CORRECTED_BITS fell from %0d to %0d", earlier, corrected));
+      check(corrected >= floor, $sformatf("CORRECTED_BITS reads %0d, the clean blocks read out held %0d errors",
+                                          corrected, floor));
+    end
     rate = 4.0 * FrameWords * WordBits / (load_end - load_start) * 1000.0;
     read_register(RegIterations, iterations);
-    read_register(RegCorrectedBits, corrected);
     check(corrected > 0, "no bit corrected at the design BER");
     check_block_counters("steady state");
     expect_register(RegStatus, 32'hF, 32'h5, "steady state");
@@ -1158,11 +1197,13 @@ module rxfec_tb;
   task automatic test_clean();
     bit [31:0] status;
     bit [31:0] iterations;
-    start_line_and_reset();
+    start_line_and_reset(6);
     read_register(RegStatus, status);
     check(status[3], "STATUS.zeroing not set after reset");
     check_reset_values("after reset");
     wait_block_start(0, load_start);
+    check(lock_first_block == 1,
+          $sformatf("lock at block %0d with the first FAS in the first word taken, expected 1", lock_first_block));
     wait_block_done(lock_first_block + 3);
     expect_register(RegCorrectedBits, '1, 0, "clean line");
     expect_register(RegDecidedFlips, '1, 0, "clean line");
@@ -1180,6 +1221,7 @@ module rxfec_tb;
   localparam int PatternSimpleBlock = 3;
   localparam int PatternDiagonalBlock = 5;
   localparam int PatternDecidedBlock = 7;
+  localparam int PatternFillBlock = 11;
   int expected_corrected = 0;
   int expected_decided = 0;
 
@@ -1271,11 +1313,58 @@ module rxfec_tb;
              w + 1, rows, w, flips[1], flips[2]);
   endfunction
 
+  // Five errors in row 509 whose syndrome is that of the fill bit (509, 475) and two
+  // other bits of the row. The row result flips the fill bit, so it is dropped whole
+  // in each of the four iterations of its first period. In the next period the
+  // columns correct the five errors before the out-set walk comes to row 509.
+  function automatic void plan_fill(int block);
+    int fill = Size + FillFirst;
+    int chosen[$];
+    int flips[$];
+    int errors[$];
+    int repair[$];
+    bit found = 1'b0;
+
+    for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
+      chosen = {fill};
+      while (chosen.size() < 5) begin
+        int index = Size + int'(random_below(StreamTest, FillFirst));
+        if (!(index inside {chosen}))
+          chosen.push_back(index);
+      end
+      if (!decode(syndrome_of(chosen), flips) || flips.size() != 3)
+        continue;
+      found = 1'b1;
+      foreach (flips[n])
+        if (flips[n] < Size || flips[n] >= Size + FillFirst || flips[n] inside {chosen})
+          found = 1'b0;
+      if (!found)
+        continue;
+      errors = {chosen[1], chosen[2], chosen[3], chosen[4], flips[0]};
+      found = decode(syndrome_of(errors), repair) && repair.size() == 3 && (fill inside {repair});
+    end
+    if (!found) begin
+      fail("no weight-8 codeword through the fill bit found");
+      return;
+    end
+    foreach (errors[n]) begin
+      errors[n] -= Size;
+      add_error(block, FillRow, errors[n]);
+    end
+    // single errors that the rows correct, which take CORRECTED_BITS past 64
+    for (int n = 0; n < 12; n++)
+      add_error(block, 20 * (n + 1), 3 + 37 * n);
+    $display("fill pattern: row %0d, errors at columns %p", FillRow, errors);
+  endfunction
+
   task automatic test_patterns();
     bit [31:0] value;
+    bit [31:0] corrected;
+    bit [31:0] dropped;
     plan_simple_patterns(PatternSimpleBlock);
     plan_diagonal(PatternDiagonalBlock);
     plan_decided(PatternDecidedBlock);
+    plan_fill(PatternFillBlock);
     start_line_and_reset();
     check_reset_values("after reset");
     wait_block_start(0, load_start);
@@ -1292,6 +1381,19 @@ module rxfec_tb;
     check(value >= 2, $sformatf("DROPPED_RESULTS reads %0d, expected the diagonal and the in-flight drop",
                                 value));
     check_block_counters("patterns");
+
+    // the fill block is decoded from period 12 on, after these reads
+    dropped = value;
+    read_register(RegCorrectedBits, corrected);
+    wait_block_done(PatternFillBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == corrected + 17, $sformatf("CORRECTED_BITS grew by %0d over the fill block, expected 17",
+                                             value - corrected));
+    read_register(RegDroppedResults, value);
+    $display("DROPPED_RESULTS %0d after the directed blocks, %0d after the fill block", dropped, value);
+    check(value == dropped + 4, $sformatf("DROPPED_RESULTS grew by %0d over the fill block, expected 4",
+                                          value - dropped));
+    expect_register(RegDecidedFlips, '1, expected_decided, "after the fill block");
   endtask
 
   // second review case 1: a burst beyond the code, then recovery at the design BER
@@ -1453,6 +1555,22 @@ module rxfec_tb;
       rx_release_time = $realtime;
     end
 
+    // all three together in each core cycle of a register write, which is lost
+    for (int offset = 0; offset < 8; offset++) begin
+      write_register(RegIrqEnable, 32'h5);
+      start_background(1'b1, RegIrqEnable, 32'hA);
+      #(offset * core_period + 2.5);
+      axi_abort = 1'b1;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+      pulse_resets(1, 1, 1, 8, 8, 8);
+      check(!background_go, $sformatf("request still open after all resets in cycle %0d of a write", offset));
+      axi_abort = 1'b0;
+      read_after_release(RegIrqEnable, 32'h0, $sformatf("all resets in cycle %0d of a write", offset));
+      check_reset_values($sformatf("after all resets in cycle %0d of a write", offset));
+    end
+
     // all three together at their minimum, in a running window
     lock = lock_count + 1;
     wait_block_start(1, start, lock);
@@ -1523,6 +1641,86 @@ module rxfec_tb;
     wait_block_done(lock_first_block + 1);
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
+  endtask
+
+  // the frame that ends the second lock of the frame run (+second_loss)
+  longint second_loss_frame = 40;
+
+  // Frames with more than 3 of the 48 FAS bits wrong are errored, and the fifth
+  // errored frame in a row ends the lock at its word 0. A loss at word 0 of a frame A
+  // comes before the period start, so the block before it may be dropped as well.
+  task automatic lose_frame(longint frame);
+    realtime lost_time;
+    int lost_block;
+
+    while (!(line_index - pre_words > (frame - 1) * FrameWords + 100))
+      @(posedge clk_rx);
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("four errored frames before frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h1, 32'h0, $sformatf("four errored frames before frame %0d", frame));
+    check(irq == 1'b0, "irq high before the loss of frame");
+
+    // the fifth loses it
+    while (!(line_index - pre_words > frame * FrameWords))
+      @(posedge clk_rx);
+    lost_time = $realtime;
+    lost_block = last_complete_block;
+    check(lost_block == frame / 2 - 1, $sformatf("last complete block %0d at the loss of frame", lost_block));
+    // the first frame of the lock before may still be on its way out
+    while (expect_new_lock && $realtime < lost_time + 1000.0)
+      @(posedge clk_core);
+    note_loss_of_signal(lost_time, 0.0);
+    los_block = lost_block;
+    los_earlier = frame % 2 == 0;
+    wait_core(100);
+    expect_register(RegStatus, 32'h1, 32'h0, $sformatf("loss of frame at frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h1, 32'h1, $sformatf("loss of frame at frame %0d", frame));
+    check(irq == 1'b1, "irq low with lock_lost enabled");
+    write_register(RegIrqStatus, 32'h3);
+
+    // two frames later the frame is found again on the running line
+    while (!(line_index - pre_words > (frame + 3) * FrameWords))
+      @(posedge clk_rx);
+    expect_register(RegStatus, 32'h1, 32'h1, $sformatf("re-lock after frame %0d", frame));
+    expect_register(RegIrqStatus, 32'h3, 32'h2, $sformatf("re-lock after frame %0d", frame));
+    expect_register(RegIterations, 32'hF00, 32'hF00, $sformatf("re-lock after frame %0d", frame));
+    write_register(RegIrqStatus, 32'h2);
+  endtask
+
+  // four errored frames ahead of frame, which is the fifth
+  function automatic void plan_lost_frame(longint frame);
+    int unsigned wrong[5] = '{4, 48, 6, 17, 4};
+    for (int n = 0; n < 5; n++)
+      fas_wrong[frame - 4 + n] = wrong[n];
+  endfunction
+
+  // The first loss comes at a frame B. The second comes at a frame A, where the next
+  // block has been announced to the block input, while the first block after the
+  // re-lock is read out.
+  task automatic test_frame();
+    realtime start;
+    int unsigned held_frames[$] = '{6, 7, 8, 9, 11, 12, 13, 14};
+    int unsigned held_wrong[$] = '{4, 48, 5, 4, 4, 10, 48, 4};
+
+    foreach (held_frames[n])
+      fas_wrong[held_frames[n]] = held_wrong[n];
+    for (int frame = 15; frame <= 22; frame++)
+      fas_wrong[frame] = 3;
+    fas_wrong[10] = 3;
+    plan_lost_frame(27);
+    plan_lost_frame(second_loss_frame);
+    // one wrong bit in the second FAS fails the first candidate, so the lock starts at block 2
+    fas_wrong[1] = 1;
+    line_ber = 1.0e-4;
+    start_line_and_reset();
+    write_register(RegIrqEnable, 32'h1);
+    wait_block_start(0, start);
+    check(lock_first_block == 2, $sformatf("first lock at block %0d, expected 2", lock_first_block));
+    write_register(RegIrqStatus, 32'h2);
+    lose_frame(27);
+    lose_frame(second_loss_frame);
+    wait_block_start(1, start, 3);
+    expect_register(RegStatus, 32'h3, 32'h1, "third lock");
+    check_block_counters("third lock");
   endtask
 
   function automatic void set_mode(int block, int mode);
@@ -1630,6 +1828,7 @@ module rxfec_tb;
 
     // decode_enable low: frames pass uncorrected, counters other than BLOCKS stop
     disable_block = generated_blocks + 1;
+    $display("decoding disabled around blocks %0d to %0d", disable_block - 1, disable_block);
     // block k is decoded while blocks k+1 and k+2 arrive
     set_mode(disable_block - 2, ModeLoose);
     set_mode(disable_block - 1, ModePass);
@@ -1831,7 +2030,7 @@ module rxfec_tb;
   task automatic test_overhead();
     realtime start;
     line_ber = 1.0e-4;
-    start_line_and_reset();
+    start_line_and_reset(5);
     // errors in overhead bytes other than the MFAS pass as received
     for (int k = 2; k < 8; k++) begin
       burst_t item;
@@ -1844,6 +2043,8 @@ module rxfec_tb;
       bursts.push_back(item);
     end
     wait_block_start(0, start);
+    check(lock_first_block == 2,
+          $sformatf("lock at block %0d with the first FAS in a discarded word, expected 2", lock_first_block));
     wait_block_done(lock_first_block + 3);
     check(frames_seen >= 8, "fewer than four blocks read out");
   endtask
@@ -1926,6 +2127,7 @@ module rxfec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("slip=%d", slip));
     void'($value$plusargs("ber=%f", ber));
+    void'($value$plusargs("second_loss=%d", second_loss_frame));
     void'($value$plusargs("period_ns=%f", core_period));
     short_run = $test$plusargs("short");
     dump_frames = $test$plusargs("dump");
@@ -1965,6 +2167,8 @@ module rxfec_tb;
       "axi": test_axi();
       // DR-13, second review case 3 (DR-16)
       "overhead": test_overhead();
+      // loss of frame by errored frame alignment
+      "frame": test_frame();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));

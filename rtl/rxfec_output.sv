@@ -609,7 +609,8 @@ module rxfec_output
   assign piece_number = tag_b[2].slot[1:0];
 
   for (genvar piece = 0; piece < 4; piece++) begin : g_outgoing_piece
-    logic piece_clock;
+    logic        piece_clock;
+    logic [31:0] value;
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
@@ -618,10 +619,15 @@ module rxfec_output
       .gated_clk   (piece_clock)
     );
 
+    // One register a piece, since several processes writing parts of one
+    // vector are read differently by synthesis and simulation.
     always_ff @(posedge piece_clock) begin
-      outgoing[127 - 32 * piece -: 32] <= inout_read_data[255:224];
+      value <= inout_read_data[255:224];
     end
   end
+
+  assign outgoing = {g_outgoing_piece[0].value, g_outgoing_piece[1].value,
+                     g_outgoing_piece[2].value, g_outgoing_piece[3].value};
 
   // --------------------------------------------------------------------------
   // read bookkeeping

@@ -212,3 +212,11 @@ proc remove_blocked_rows {} {
     }
     puts "removed $removed rows inside blockages"
 }
+
+# The flow times the functional mode with the scan enable left free, so
+# that repair buffers the enable's large net and fixes hold on the chain
+# paths too. Sign-off holds the enable low in func and high in shift.
+proc read_flow_constraints {file} {
+    read_constraints $file
+    unset_case_analysis [get_ports scan_en]
+}

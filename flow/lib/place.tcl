@@ -11,7 +11,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 
 # Global placement
-global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1
+global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1 \
+    -timing_driven -routability_driven
 
 # Scan chains
 # Chains never mix clock domains, and each domain gets chains of about one
@@ -35,10 +36,14 @@ check_chain_ends $scan_chains $sync_first_stage
 # nothing could be judged unconstrained before.
 read_constraints $sdc_func
 check_constraints $report_dir/place_constraints.txt
+read_flow_constraints $sdc_func
 
 # Repair and legalization
 estimate_parasitics -placement
-repair_design
+report_to $report_dir/place_repair.txt {
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+}
 detailed_placement
 check_placement -verbose
 global_connect

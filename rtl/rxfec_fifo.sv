@@ -34,6 +34,8 @@ module rxfec_fifo (
   logic [3:0]   write_gray_core;
   logic [3:0]   read_pointer;
   logic [3:0]   read_gray;
+  logic [DEPTH-1:0] read_select;
+  logic         read_ready;
   logic [8:0]   idle_count;
   logic         idle_lost;
   logic         idle_lost_core;
@@ -143,24 +145,35 @@ module rxfec_fifo (
     .data_out (write_gray_core)
   );
 
-  assign read_gray = to_gray(read_pointer);
+  // The read pointer is also kept in Gray code and as a one-hot entry select,
+  // so that the compare and the word mux start at flip-flops.
+  assign read_ready = read_gray != write_gray_core;
 
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_pointer <= '0;
+      read_gray <= '0;
+      read_select <= DEPTH'(1);
       word_valid <= 1'b0;
     end else begin
-      word_valid <= read_gray != write_gray_core;
-      if (read_gray != write_gray_core) begin
+      word_valid <= read_ready;
+      if (read_ready) begin
         read_pointer <= read_pointer + 4'd1;
+        read_gray <= to_gray(read_pointer + 4'd1);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
 
-  assign read_word = entry[read_pointer[2:0]];
+  always_comb begin
+    read_word = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      read_word |= {128{read_select[index]}} & entry[index];
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    if (read_gray != write_gray_core) begin
+    if (read_ready) begin
       word_data <= read_word;
     end
   end

@@ -30,6 +30,7 @@ module rxfec_framer
   localparam int ERRORED_LIMIT = 5;
   localparam int ERROR_BITS_LIMIT = 3;
   localparam scrambler_step_t FIRST_STEP = scrambler_run(16'hFFFF, WORD_BITS - FAS_BITS);
+  localparam scrambler_matrix_t WORD_MATRIX = scrambler_matrix(WORD_BITS);
 
   frame_state_t state;
   logic         primed;
@@ -45,13 +46,13 @@ module rxfec_framer
   logic         search_valid;
   logic         search_found;
   logic [6:0]   search_offset;
-  logic [158:0] search_tail;
+  logic [127:0] tail_match;
+  logic [127:0] search_tail_match;
   logic         search_later;
   logic         confirm_valid;
   logic         confirmed;
   logic [6:0]   confirm_offset;
   logic [1:0]   confirm_later;
-  logic [31:0]  tail_bits;
 
   // aligned word
   logic         aligned_valid;
@@ -87,20 +88,27 @@ module rxfec_framer
     end
   end
 
-  // partial match at every offset, lowest offset first
+  // head and tail of the FAS at every offset
   for (genvar index = 0; index < 128; index++) begin : g_match
     assign head_match[index] = window[255 - index -: 16] == FAS[47:32];
+    assign tail_match[index] = window[239 - index -: 32] == FAS[31:0];
   end
 
+  // Lowest match by a tree of pairs, in place. After level k, entry n covers
+  // offsets n 2^k to (n + 1) 2^k - 1 and holds the low k bits of its lowest match.
   always_comb begin
-    head_found = 1'b0;
-    head_offset = '0;
-    for (int index = 127; index >= 0; index--) begin
-      if (head_match[index]) begin
-        head_found = 1'b1;
-        head_offset = 7'(index);
+    logic [127:0] found;
+    logic [6:0]   lowest [128];
+    found = head_match;
+    lowest = '{default: '0};
+    for (int level = 1; level < 8; level++) begin
+      for (int node = 0; node < (128 >> level); node++) begin
+        lowest[node] = found[2 * node] ? lowest[2 * node] : lowest[2 * node + 1] | 7'(1 << (level - 1));
+        found[node] = found[2 * node] || found[2 * node + 1];
       end
     end
+    head_found = found[0];
+    head_offset = lowest[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,15 +124,12 @@ module rxfec_framer
   always_ff @(posedge clk) begin
     search_found <= head_found;
     search_offset <= head_offset;
-    search_tail <= window[239:81];
+    search_tail_match <= tail_match;
     search_later <= word_valid;
-    confirmed <= search_found && tail_bits == FAS[31:0];
+    confirmed <= search_found && search_tail_match[search_offset];
     confirm_offset <= search_offset;
     confirm_later <= {1'b0, search_later} + {1'b0, word_valid};
   end
-
-  // the 32 bits after the partial match
-  assign tail_bits = search_tail[158 - search_offset -: 32];
 
   // frame position and lock
   assign lock_now = aligned_valid && aligned_position == '0;
@@ -203,7 +208,10 @@ module rxfec_framer
   assign fas_exact = fas_errors == '0;
 
   // descrambler, restarted after the FAS of every frame
-  assign word_step = scrambler_run(scrambler_state, WORD_BITS);
+  for (genvar index = 0; index < $bits(scrambler_step_t); index++) begin : g_word_step
+    localparam logic [15:0] TAPS = scrambler_taps(WORD_MATRIX, 8'(index));
+    assign word_step[index] = ^(scrambler_state & TAPS);
+  end
 
   always_ff @(posedge clk) begin
     if (aligned_valid) begin

@@ -186,4 +186,27 @@ package rxfec_stream_pkg;
     return step;
   endfunction
 
+  // The scrambler is linear in its state, so a run of `count` bits is the XOR of
+  // the runs from the single state bits. Entry j holds the run from state bit j.
+  // Callers keep the matrix in a localparam, because the runs are too long to
+  // unroll in logic.
+  typedef scrambler_step_t [15:0] scrambler_matrix_t;
+
+  function automatic scrambler_matrix_t scrambler_matrix(int count);
+    scrambler_matrix_t matrix;
+    for (int index = 0; index < 16; index++) begin
+      matrix[index] = scrambler_run(16'(1) << index, count);
+    end
+    return matrix;
+  endfunction
+
+  // State bits that output bit `position` of a run depends on
+  function automatic logic [15:0] scrambler_taps(scrambler_matrix_t matrix, logic [7:0] position);
+    logic [15:0] taps;
+    for (int index = 0; index < 16; index++) begin
+      taps[index] = matrix[index][position];
+    end
+    return taps;
+  endfunction
+
 endpackage

@@ -246,7 +246,10 @@ module rxfec_window
   );
 
   // Build-set and row-set updates
+  // The unit testbench follows the roles by out_memory.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  out_memory;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  in_memory;
   logic [1:0]  build_memory;
   logic [1:0]  row_memory;
@@ -304,15 +307,46 @@ module rxfec_window
   logic [3:0][31:0] memory_a_read_data;
   logic [3:0][31:0] memory_b_read_data;
 
-  assign set_a_read_data = {memory_a_read_data[in_memory], memory_a_read_data[out_memory]};
-  assign set_b_read_data = {memory_b_read_data[in_memory], memory_b_read_data[out_memory]};
+  // Role registers. They repeat the scheduler's rotation, which steps at every
+  // period start, as one-hot selects and as the role of each memory, so that
+  // the wide memory muxes start at flip-flops of their own.
+  logic [3:0]      out_select;
+  logic [3:0]      in_select;
+  logic [3:0][1:0] memory_role;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_select <= 4'b0001;
+      in_select <= 4'b0010;
+      for (int memory = 0; memory < 4; memory++) begin
+        memory_role[memory] <= 2'(memory);
+      end
+    end else if (period_start) begin
+      out_select <= {out_select[2:0], out_select[3]};
+      in_select <= {in_select[2:0], in_select[3]};
+      for (int memory = 0; memory < 4; memory++) begin
+        memory_role[memory] <= memory_role[memory] - 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    set_a_read_data = '0;
+    set_b_read_data = '0;
+    for (int memory = 0; memory < 4; memory++) begin
+      set_a_read_data[0] |= {32{out_select[memory]}} & memory_a_read_data[memory];
+      set_a_read_data[1] |= {32{in_select[memory]}} & memory_a_read_data[memory];
+      set_b_read_data[0] |= {32{out_select[memory]}} & memory_b_read_data[memory];
+      set_b_read_data[1] |= {32{in_select[memory]}} & memory_b_read_data[memory];
+    end
+  end
   assign build_a_read_data = memory_a_read_data[build_b_memory][30:0];
 
   rxfec_syndrome_ram u_syndrome_ram0 (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
-    .role               (2'd0 - rotation),
+    .role               (memory_role[0]),
     .zero_all           (zero_all),
     .zero_enable        (zero_enable),
     .zero_address       (zero_address),
@@ -340,7 +374,7 @@ module rxfec_window
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
-    .role               (2'd1 - rotation),
+    .role               (memory_role[1]),
     .zero_all           (zero_all),
     .zero_enable        (zero_enable),
     .zero_address       (zero_address),
@@ -368,7 +402,7 @@ module rxfec_window
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
-    .role               (2'd2 - rotation),
+    .role               (memory_role[2]),
     .zero_all           (zero_all),
     .zero_enable        (zero_enable),
     .zero_address       (zero_address),
@@ -396,7 +430,7 @@ module rxfec_window
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
-    .role               (2'd3 - rotation),
+    .role               (memory_role[3]),
     .zero_all           (zero_all),
     .zero_enable        (zero_enable),
     .zero_address       (zero_address),

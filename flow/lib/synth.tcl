@@ -26,9 +26,12 @@ hierarchy -check -top $top
 chformal -remove
 delete {t:$print} {t:$check}
 
-# Coarse synthesis, keeping the hierarchy for the count by module
-synth -top $top -run :fine
-synth -top $top -run fine:check -noabc
+# Coarse synthesis, keeping the hierarchy for the count by module.
+# Flip-flops are not merged into the read ports of constant tables, because
+# that moves a pipeline register from ahead of a table to behind it and so
+# shifts the decoder's stage boundaries.
+synth -top $top -nordff -run :fine
+synth -top $top -nordff -run fine:check -noabc
 
 # Flip-flops keep their register names, so that equivalence matches them
 # bit by bit.

@@ -46,32 +46,103 @@ module rxfec_decoder
   localparam logic [9:0] CUBE_ROOT_OF_UNITY = gf_alpha_power(341);
 
   // Stage 1: D, E and their logs
-  logic [9:0] syndrome_1;
-  logic [9:0] syndrome_3;
-  logic [9:0] syndrome_5;
-  logic [9:0] syndrome_1_square;
-  logic [9:0] cubic_term;
-  logic [9:0] fifth_term;
-  logic [4:0] cubic_log_31;
-  logic [5:0] cubic_log_33;
-  logic [4:0] fifth_log_31;
-  logic [5:0] fifth_log_33;
+  //
+  // D and E go straight to subfield coordinates. S1^3 and S1^5 are quadratic
+  // in the bits of S1, so every coordinate is one balanced XOR over the pair
+  // products of S1 and the bits of S3 or S5. Field products followed by the
+  // change of basis would map to XOR chains about twenty gates deep.
+  localparam int PAIR_TERMS = 45;
+  localparam int S1_TERMS = PAIR_TERMS + 10;
+
+  typedef logic [9:0][S1_TERMS-1:0] quadratic_form_t;
+
+  function automatic logic [9:0] power_coordinates(field_matrix_t rows, logic [9:0] value, int power);
+    logic [9:0] result;
+    result = 10'h001;
+    for (int step = 0; step < power; step++) begin
+      result = gf_multiply(result, value);
+    end
+    return apply_rows(rows, result);
+  endfunction
+
+  // Terms are the pair products S1[i] S1[j] for i < j, then the bits S1[i].
+  // The basis rows are built here rather than read from the package, for the
+  // same reason as in the package's table functions.
+  function automatic quadratic_form_t quadratic_form(int power);
+    quadratic_form_t form;
+    field_matrix_t rows;
+    logic [9:0] single [10];
+    logic [9:0] pair;
+    int term;
+    rows = invert_columns(subfield_basis());
+    for (int i = 0; i < 10; i++) begin
+      single[i] = power_coordinates(rows, 10'(1 << i), power);
+    end
+    term = 0;
+    for (int i = 0; i < 10; i++) begin
+      for (int j = i + 1; j < 10; j++) begin
+        pair = power_coordinates(rows, 10'((1 << i) | (1 << j)), power) ^ single[i] ^ single[j];
+        for (int bit_index = 0; bit_index < 10; bit_index++) begin
+          form[bit_index][term] = pair[bit_index];
+        end
+        term++;
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        form[bit_index][PAIR_TERMS + i] = single[i][bit_index];
+      end
+    end
+    return form;
+  endfunction
+
+  localparam quadratic_form_t CUBE_FORM = quadratic_form(3);
+  localparam quadratic_form_t FIFTH_POWER_FORM = quadratic_form(5);
+
+  logic [9:0]          syndrome_1;
+  logic [9:0]          syndrome_3;
+  logic [9:0]          syndrome_5;
+  logic [S1_TERMS-1:0] syndrome_1_terms;
+  logic [9:0]          cubic_coordinates;
+  logic [9:0]          fifth_coordinates;
+  logic [4:0]          cubic_log_31;
+  logic [5:0]          cubic_log_33;
+  logic [4:0]          fifth_log_31;
+  logic [5:0]          fifth_log_33;
 
   assign syndrome_1 = in_syndrome[9:0];
   assign syndrome_3 = in_syndrome[19:10];
   assign syndrome_5 = in_syndrome[29:20];
-  assign syndrome_1_square = gf_square(syndrome_1);
-  assign cubic_term = gf_multiply(syndrome_1_square, syndrome_1) ^ syndrome_3;
-  assign fifth_term = gf_multiply(gf_square(syndrome_1_square), syndrome_1) ^ syndrome_5;
 
-  rxfec_gf_log u_cubic_log (
-    .element    (cubic_term),
+  always_comb begin
+    int term;
+    term = 0;
+    for (int i = 0; i < 10; i++) begin
+      for (int j = i + 1; j < 10; j++) begin
+        syndrome_1_terms[term] = syndrome_1[i] & syndrome_1[j];
+        term++;
+      end
+    end
+    syndrome_1_terms[S1_TERMS-1:PAIR_TERMS] = syndrome_1;
+  end
+
+  for (genvar k = 0; k < 10; k++) begin : g_stage1_coordinates
+    assign cubic_coordinates[k] = ^({syndrome_1_terms, syndrome_3} & {CUBE_FORM[k], SUBFIELD_ROWS[k]});
+    assign fifth_coordinates[k] = ^({syndrome_1_terms, syndrome_5} & {FIFTH_POWER_FORM[k], SUBFIELD_ROWS[k]});
+  end
+
+  rxfec_gf_log #(
+    .COORDINATE_INPUT (1'b1)
+  ) u_cubic_log (
+    .element    (cubic_coordinates),
     .residue_31 (cubic_log_31),
     .residue_33 (cubic_log_33)
   );
 
-  rxfec_gf_log u_fifth_log (
-    .element    (fifth_term),
+  rxfec_gf_log #(
+    .COORDINATE_INPUT (1'b1)
+  ) u_fifth_log (
+    .element    (fifth_coordinates),
     .residue_31 (fifth_log_31),
     .residue_33 (fifth_log_33)
   );
@@ -88,8 +159,8 @@ module rxfec_decoder
   always_ff @(posedge clk) begin
     stage1_parity <= in_syndrome[30];
     stage1_syndrome_1 <= syndrome_1;
-    stage1_cubic_zero <= cubic_term == 10'h000;
-    stage1_fifth_zero <= fifth_term == 10'h000;
+    stage1_cubic_zero <= cubic_coordinates == 10'h000;
+    stage1_fifth_zero <= fifth_coordinates == 10'h000;
     stage1_cubic_31 <= cubic_log_31;
     stage1_cubic_33 <= cubic_log_33;
     stage1_fifth_31 <= fifth_log_31;

@@ -4,10 +4,13 @@
 // x^33 = a^2 + ab + lambda b^2 lies in the subfield, and its subfield log is
 // log x mod 31. The ratio a / b fixes x up to a subfield factor, whose log is
 // a multiple of 33, so a 32-entry table of log(a / b + beta) gives log x mod 33.
-// A zero input gives meaningless residues.
+// A zero input gives meaningless residues. With COORDINATE_INPUT set, the
+// input is already in coordinates {b, a}.
 module rxfec_gf_log
   import rxfec_pkg::*;
-(
+#(
+  parameter bit COORDINATE_INPUT = 1'b0
+) (
   input  logic [9:0] element,
   output logic [4:0] residue_31,
   output logic [5:0] residue_33
@@ -23,7 +26,7 @@ module rxfec_gf_log
   logic [4:0] norm;
   logic [4:0] ratio;
 
-  assign coordinates = to_coordinates(element);
+  assign coordinates = COORDINATE_INPUT ? element : to_coordinates(element);
   assign part_a = coordinates[4:0];
   assign part_b = coordinates[9:5];
 

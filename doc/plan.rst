@@ -448,6 +448,16 @@ wrong bit at 7.5e-4 and 4 blocks at 1.0e-3, all of them such miscorrections.
 The 1.0e-3 figure is therefore the edge of the workload we ran, and blocks
 with isolated wrong bits remain possible below it.
 
+A block also depends on the block after it, because its columns are decoded
+in that block's set. When the next block holds far more errors than the code
+corrects, as in a burst or after the line BER rises, the column codewords
+miscorrect into the earlier block in the same way, and decoder 1 commits those
+flips as older-block flips. The earlier block can then be read out with wrong
+bits and marked uncorrectable although its own errors were few. A burst in
+block i can therefore leave wrong bits in block i-1 as well as in block i and
+the blocks after it, and the same holds for the last block before a rise of
+the BER.
+
 With the reject rule of the first ECO (a result is dropped when one of its
 flips lands in a codeword decided with a zero syndrome) the floor gets worse,
 not better: 3 of 60 blocks keep errors at 1.0e-3. When the miscorrecting column
@@ -1219,8 +1229,10 @@ macro (two words in four cycles) and leaves whole cycles free for the pass.
 Committed flips go through two stages:
 
 * A result queue per decoder takes that decoder's flips of a cycle as one
-  entry. Decoder 0 walks the out set, so all of its committed flips are in the
-  older block. Decoder 1's entries also carry ``flip_crossing``.
+  entry. Decoder 0 walks the out set, so all of its committed flips lie in one
+  row of the older block, and its queue keeps that row once (entries of 39
+  bits rather than 60). Decoder 1's entries hold every flip in full and also
+  carry ``flip_crossing`` (91 bits).
 * A flip buffer per bank (newest and older) takes one queued result a cycle
   when it has three free entries. Flips are merged by tile row (address and
   tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
@@ -1232,6 +1244,15 @@ Committed flips go through two stages:
 
 An entry takes further flips until its write is issued. A flip that arrives in
 the write cycle starts a new entry, whose read comes after that write.
+
+The head of a result queue is a register that holds the oldest result itself,
+so the 16 places of a queue are the head and 15 entries behind it, written and
+read under one-hot pointers that rotate. A flip buffer entry carries its own
+read and write stage flags, and because reads and writes never share a cycle,
+each macro's address, flip bits and tile row are an OR over the entries of that
+macro. The write-back channel of each role therefore reaches the banks as 16
+flip bits and a one-hot tile row per macro, and every bank spreads them over
+its 64-bit mask.
 
 ``flip_space`` is high while both result queues have at least 12 free entries
 (``RETIRE_DEPTH``). The scheduler must issue only in cycles in which
@@ -1400,13 +1421,19 @@ flips without a pass            random results, no build-set update expected
 
 A monitor also checks that no newest write lands in a strip between the
 pass's first and last read of it, and the bench checks the two-cycle read
-latency and a read made in the last cycle of a period. The last run gave
-"101 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+latency and a read made in the last cycle of a period. The result queue also
+runs on its own (``tests/banks/queue_tb.sv``) against a queue model, in phases
+that fill it to all 16 places, empty it and keep it in between, so that pushes
+go both to the entries and straight to the head. The last run gave
+"104 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
 drain, no crossing for merged held flips, an undelayed read select, a wrong
 final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
 instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
 the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
 30 cycles before the period end (the assertion fires on the read-ahead port).
+A queue whose head takes a push only when the queue is empty failed both
+benches, and decoder 0 flips of one result in two rows fire the assertion that
+guards the row kept once in decoder 0's queue.
 
 Clocks and resets
 =================

@@ -48,8 +48,8 @@ opt
 
 # The mapping uses the flow's delay script (its ABC_AREA=0 choice), which
 # balances the logic by sum-of-products before it maps for delay and puts
-# buffers on high fanout. Against the area script it left both fewer cells
-# and far shallower logic in this design.
+# buffers on high fanout. Against the area script it leaves a fifth fewer
+# logic cells in this design, and its logic is no deeper.
 set constraints $build_dir/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $synth_driver"

@@ -59,15 +59,15 @@ Mapping scripts
 ---------------
 
 We tried the flow's two mapping scripts as three full syntheses, against the
-script the flow used (the area script without its buffering step). The delay
+script the flow uses (the area script without its buffering step). The delay
 script (``abc_speed.script``, the flow's ``ABC_AREA=0``) balances the logic by
 sum-of-products before it maps for delay. Without its buffering step it left
 nets of high fanout that dominate its paths. As the flow ships it, it left a
-fifth fewer logic cells, and only a few paths at the output unit's counters and
-the bank byte masks reach 7.5 ns. The area script with its buffering step shows
-that almost all of the earlier 20 to 50 ns paths were fanout, since it keeps
-the logic cells and its paths fall to the same level. The flow now uses the
-delay script as shipped.
+fifth fewer logic cells, and only a few paths at the output unit's counters
+and the bank byte masks reach 7.5 ns. The area script with its buffering step
+keeps the logic cells, and its paths fall to the same level, so almost all of
+the 20 to 50 ns paths of the flow's netlist are nets of high fanout that
+placement buffers, not logic.
 
 =========================================  ========  ======  ================================================
 Netlist                                    Logic     Worst,  Worst path, start and end
@@ -78,36 +78,50 @@ RTL fixes, area script, no buffers         141,688   50.7    same
 Delay script, no buffers                   111,034   78.1    ``u_output.check_pushed`` to ``u_check.count``
 Delay script as shipped                    111,314   7.8     ``u_output.information_pushed`` to itself
 Area script as shipped                     141,691   10.4    ``u_output.port_piece`` to a bank macro byte mask
-After: merged with main, delay script      110,844   9.9     ``u_output.port_piece`` to a bank macro byte mask
+After: merged with main, area script       138,814   50.7    same
 =========================================  ========  ======  ================================================
 
-The delay script without buffers was run on the RTL before the decoder change,
-the other tries on the final RTL. The delay script as shipped adds about
-17,000 buffers (127,996 cells in all after the merge) and makes synthesis
-take 14 to 15 minutes instead of 11. In the final netlist the worst
-register-to-register path is 7.84 ns (``u_output.information_pushed``).
+The delay script without buffers was run on the RTL before the decoder
+change, the other tries on the final RTL before the merge. The delay script as
+shipped adds about 17,000 buffers (127,996 cells in all on the merged RTL,
+with 110,844 logic cells) and makes synthesis take about 15 minutes instead
+of 11.
 
-In the files of this change the worst paths of the final netlist are:
+The flow keeps the area script for now. The four-state reset simulation
+(``make xprop``) of the merged netlist from the delay script fails 19 checks
+where the area netlist fails the 3 known ones of r07: ``out_status`` is
+unknown at all four frame starts, and the counters and the interrupt status
+read back unknown. We have not found whether the delay mapping only passes X
+more pessimistically (for example through a select built from exclusive ORs)
+or whether a register without a reset now reaches them.
+
+With buffers on high fanout (the area script as shipped), the framer, FIFO,
+decoders, scheduler, register file and window glue have no path over 7 ns. In
+the final netlist as mapped the worst paths there are:
 
 ==============================  ======  ==========================
 Endpoint                        ns      Start
 ==============================  ======  ==========================
-Decoder stage 1                 6.96    ``u_retire.skid_valid``
-Decoder stage 2                 5.23    ``stage1_cubic_33``
-Decoder stage 3                 6.75    ``stage2_scale``
-Decoder stage 4                 5.69    ``stage3_log_33``
-``u_framer.scrambler_state``    2.36    ``scrambler_state``
-``u_framer.stream_data``        2.88    ``scrambler_state``
-``u_framer.confirmed``          2.63    ``search_offset``
+Decoder stage 1                 9.07    ``u_retire.skid_valid``
+Decoder stage 2                 9.37    ``stage1_cubic_33``
+Decoder stage 3                 6.93    ``stage2_scale``
+Decoder stage 4                 6.61    ``stage3_log_33``
+``u_framer.scrambler_state``    7.18    ``aligned_valid``
+``u_framer.stream_data``        6.23    ``aligned_valid``
+``u_framer.confirmed``          3.61    ``search_offset``
+``u_framer.aligned``            11.82   ``offset``
+``u_framer.position``           10.47   ``u_fifo.word_valid``
 ==============================  ======  ==========================
 
-No other path in the framer, FIFO, scheduler, register file or window glue
-reaches 7 ns. The inputs of the register file show 10.1 ns, which is the 9 ns
-input delay of ``clk_axi`` against its 20 ns period.
+All of these are nets of high fanout as mapped: the retire stage's skid
+select, the root table's index, the framer's ``aligned_valid``, ``offset`` and
+the FIFO's ``word_valid`` enable. The register file's inputs show
+10.1 ns, which is the 9 ns input delay of ``clk_axi`` against its 20 ns
+period.
 
 Not checked
 -----------
 
-Placement, the equivalence check and the gate-level simulations were not run
-on the new netlist. The specification's stage table still gives the older
-stage delays (3.3, 4.9, 6.4 and 5.1 ns).
+Placement and the equivalence check were not run on the new netlist. The
+specification's stage table still gives the older stage delays (3.3, 4.9,
+6.4 and 5.1 ns).

@@ -46,17 +46,15 @@ set cell_lib [lindex $libs(slow) 0]
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
-# The mapping uses the flow's delay script (its ABC_AREA=0 choice), which
-# balances the logic by sum-of-products before it maps for delay and puts
-# buffers on high fanout. Against the area script it leaves a fifth fewer
-# logic cells in this design, and its logic is no deeper.
+# The mapping script sizes for delay without inserting buffers, because
+# placement repairs load and slew itself.
 set constraints $build_dir/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $synth_driver"
 puts $channel "set_load [expr {$synth_load_ff / 1000.0}]"
 close $channel
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $synth_period_ps \
-    -script $::env(FLOW_HOME)/scripts/abc_speed.script
+    -script {+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c}
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -221,12 +221,21 @@ module rxfec_regs (
       request_write <= address_held && data_held;
       request_address <= address_held && data_held ? write_address : read_address;
     end
-    if (request) begin
+    if (request && !request_write) begin
+      axi_rdata <= core_read_data;
+    end
+  end
+
+  // The responses take the reset, so they are known before the first transfer
+  always_ff @(posedge clk_axi or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      axi_bresp <= RESPONSE_OKAY;
+      axi_rresp <= RESPONSE_OKAY;
+    end else if (request) begin
       if (request_write) begin
         axi_bresp <= mapped(request_address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end else begin
         axi_rresp <= mapped(request_address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
-        axi_rdata <= core_read_data;
       end
     end
   end

@@ -13,6 +13,7 @@
     "rtl/rxfec_sram_512x32.sv",
     "rtl/rxfec_fifo.sv",
     "rtl/rxfec_framer.sv",
+    "rtl/rxfec_half_select.sv",
     "rtl/rxfec_gearbox.sv",
     "rtl/rxfec_row_syndrome.sv",
     "rtl/rxfec_syndrome.sv",

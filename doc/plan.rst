@@ -523,10 +523,19 @@ the first 62 bits of the information tail, and the four FEC words after it
 carry the rest of the tail. The last four bits of the information sequence
 are the fill and are inserted as zero in the last half tile.
 
-Each gearbox shifts whole words (or the 66 or 62 bits of the split word) into
-a 256-bit register and takes a half tile from the top of the valid bits when
-enough have arrived. The half tile follows the sequence in tile order, and its
-shape sets the carried bits and the padding.
+Each gearbox writes its words into a ring of two 128-bit slots and takes a
+half tile at the oldest valid bit when enough bits have arrived. The half tile
+follows the sequence in tile order, and its shape sets the carried bits and
+the padding. Words are never shifted on the way in. The split word is written
+whole into the check ring, of which only its first 66 bits count, and the
+information tail that follows it is written turned by 66 bits, so that it
+continues right after the 62 information bits of the split word. Because only
+one half tile leaves a cycle, the two gearboxes share a single read: the ring
+of the gearbox that is served is rotated to its read position and spread into
+the half tile by its shape. The read position is always a multiple of 8 bits,
+except in row strip 31, half 1, of the information sequence, where the short
+first half (90 bits) puts it 2 bits past one, so the rotator only has the steps
+of 128 to 8 bits and one of 2 bits.
 
 ============  ============  ===========================================
 Shape         Carried bits  Where

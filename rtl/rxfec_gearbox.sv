@@ -1,9 +1,10 @@
 // Gearbox from words to half tiles for one of the two sequences of a block.
-// Words are shifted in at the bottom of a 256-bit register, and a half tile is
-// taken from the top of the valid bits when enough of them have arrived. The
-// half tile walks the sequence in tile order (row strip, column strip, half) and
-// takes the carried bits of its shape. The first word of a block is only taken
-// once the last half tile of the previous block has left.
+// Words are written into a ring of two 128-bit slots, first bit at the top of
+// a slot, and a half tile is read at the oldest valid bit once enough bits have
+// arrived. The read itself (rotation and shape) is shared by both gearboxes in
+// rxfec_half_select, so this module only keeps the ring, the bit count and the
+// tile position. The first word of a block is only taken once the last half
+// tile of the previous block has left.
 module rxfec_gearbox
   import rxfec_stream_pkg::*;
 #(
@@ -11,16 +12,19 @@ module rxfec_gearbox
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         flush,
   input  logic         push,
   input  logic         push_first,   // first word of a block
   input  logic         push_block,   // parity of the block of the word
-  input  logic [127:0] push_data,    // right-aligned
+  input  logic [127:0] push_data,    // the whole line word
   input  logic         push_partial, // 66 (check) or 62 (information) bits
   output logic         push_ready,
   output logic         pop_valid,
   input  logic         pop_grant,
-  output logic [127:0] half_data,
+  output logic [255:0] ring,          // sequence position p in bit 255 - p
+  output logic [7:0]   read_position,
+  output shape_t       half_shape,
   output logic [4:0]   half_row_strip,
   output logic [4:0]   half_column_strip,
   output logic         half_number,
@@ -34,39 +38,107 @@ module rxfec_gearbox
   localparam logic [10:0] LAST_INDEX = 11'(CHECK ? CHECK_HALVES - 1 : INFORMATION_HALVES - 1);
 
   logic         done;
-  logic [255:0] buffer;
   logic [8:0]   count;
   logic [8:0]   count_after_pop;
   logic [8:0]   push_bits;
-  shape_t       shape;
   logic [7:0]   half_bits;
-  logic [383:0] extended;
-  logic [127:0] head;
+  logic         take;
 
-  assign shape = tile_shape(half_row_strip, half_column_strip, half_number);
-  assign half_bits = shape_bits(shape);
+  // Ring regions of a slot: top [127:66], middle [65:62], bottom [61:0]
+  logic         write_slot;
+  logic         write_odd;
+  logic         tail;
+  logic         rotate;
+  logic [127:0] write_data;
+  logic [1:0]   top_enable;
+  logic [1:0]   middle_enable;
+  logic [1:0]   bottom_enable;
+  logic [1:0]   top_clock;
+  logic [1:0]   middle_clock;
+  logic [1:0]   bottom_clock;
+  logic [127:0] slot [2];
+
+  assign half_shape = tile_shape(half_row_strip, half_column_strip, half_number);
+  assign half_bits = shape_bits(half_shape);
 
   assign pop_valid = !done && count >= {1'b0, half_bits};
   assign count_after_pop = pop_grant ? count - {1'b0, half_bits} : count;
   assign push_bits = push_partial ? 9'(PARTIAL_BITS) : 9'd128;
   assign push_ready = done ? push_first : !push_first && count_after_pop + push_bits <= 9'd256;
+  assign take = push && push_ready;
 
-  // the oldest valid bit is buffer[count - 1]
-  assign extended = {buffer, 128'd0};
-  assign head = extended[count + 9'd127 -: 128];
-  assign half_data = half_expand(head, shape);
+  // ring writes
+  // The information tail starts 66 bits into a slot, after the 62 bits of the
+  // split word, so it is written turned by 66 bits across two slots. The check
+  // sequence ends in the split word, whose bottom must not overwrite older bits.
+  assign tail = !done && write_odd;
+  assign rotate = !CHECK && (tail || push_partial);
+  assign write_data = rotate ? {push_data[61:0], push_data[127:62]} : push_data;
 
-  always_ff @(posedge clk) begin
-    if (push && push_ready) begin
-      buffer <= push_partial ? {buffer[255 - PARTIAL_BITS:0], push_data[PARTIAL_BITS - 1:0]}
-                             : {buffer[127:0], push_data};
+  always_comb begin
+    logic slot_now;
+    slot_now = done ? 1'b0 : write_slot;
+    top_enable = '0;
+    middle_enable = '0;
+    bottom_enable = '0;
+    if (take) begin
+      if (tail) begin
+        middle_enable[slot_now] = 1'b1;
+        bottom_enable[slot_now] = 1'b1;
+        top_enable[!slot_now] = 1'b1;
+      end else begin
+        top_enable[slot_now] = 1'b1;
+        middle_enable[slot_now] = CHECK || !push_partial;
+        bottom_enable[slot_now] = !push_partial;
+      end
     end
   end
 
+  for (genvar index = 0; index < 2; index++) begin : g_slot
+    rxfec_clock_gate u_top_gate (
+      .clk         (clk),
+      .enable      (top_enable[index]),
+      .test_enable (test_enable),
+      .gated_clk   (top_clock[index])
+    );
+
+    rxfec_clock_gate u_middle_gate (
+      .clk         (clk),
+      .enable      (middle_enable[index]),
+      .test_enable (test_enable),
+      .gated_clk   (middle_clock[index])
+    );
+
+    rxfec_clock_gate u_bottom_gate (
+      .clk         (clk),
+      .enable      (bottom_enable[index]),
+      .test_enable (test_enable),
+      .gated_clk   (bottom_clock[index])
+    );
+
+    always_ff @(posedge top_clock[index]) begin
+      slot[index][127:66] <= write_data[127:66];
+    end
+
+    always_ff @(posedge middle_clock[index]) begin
+      slot[index][65:62] <= write_data[65:62];
+    end
+
+    always_ff @(posedge bottom_clock[index]) begin
+      slot[index][61:0] <= write_data[61:0];
+    end
+  end
+
+  assign ring = {slot[0], slot[1]};
+
+  // count, read position and tile position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       done <= 1'b1;
+      read_position <= '0;
+      write_slot <= 1'b0;
+      write_odd <= 1'b0;
       half_row_strip <= '0;
       half_column_strip <= FIRST_STRIP;
       half_number <= 1'b0;
@@ -76,9 +148,12 @@ module rxfec_gearbox
       count <= '0;
       done <= 1'b1;
     end else if (done) begin
-      if (push && push_ready) begin
+      if (take) begin
         count <= push_bits;
         done <= 1'b0;
+        read_position <= '0;
+        write_slot <= 1'b1;
+        write_odd <= push_partial;
         half_block <= push_block;
         half_row_strip <= '0;
         half_column_strip <= FIRST_STRIP;
@@ -86,8 +161,13 @@ module rxfec_gearbox
         half_index <= '0;
       end
     end else begin
-      count <= count_after_pop + (push && push_ready ? push_bits : 9'd0);
+      count <= count_after_pop + (take ? push_bits : 9'd0);
+      if (take) begin
+        write_slot <= write_slot ^ !push_partial;
+        write_odd <= write_odd || push_partial;
+      end
       if (pop_grant) begin
+        read_position <= read_position + half_bits;
         half_index <= half_index + 11'd1;
         done <= half_index == LAST_INDEX;
         half_number <= !half_number;

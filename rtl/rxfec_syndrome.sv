@@ -90,8 +90,16 @@ module rxfec_syndrome
   logic         check_ready;
   logic         information_pop;
   logic         check_pop;
-  logic [127:0] information_half;
-  logic [127:0] check_half;
+  logic [255:0] information_ring;
+  logic [255:0] check_ring;
+  logic [7:0]   information_position;
+  logic [7:0]   check_position;
+  shape_t       information_shape;
+  shape_t       check_shape;
+  logic [255:0] selected_ring;
+  logic [7:0]   selected_position;
+  shape_t       selected_shape;
+  logic [127:0] half;
   logic [4:0]   information_row_strip;
   logic [4:0]   check_row_strip;
   logic [4:0]   information_column_strip;
@@ -224,10 +232,8 @@ module rxfec_syndrome
       if (fec_word < 7'(SPLIT_FEC_WORD)) begin
         check_in = '{valid: 1'b1, first: first_fec, block: block_parity, partial: 1'b0, data: stream_data};
       end else if (fec_word == 7'(SPLIT_FEC_WORD)) begin
-        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
-                     data: stream_data >> SPLIT_INFORMATION_BITS};
-        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
-                           data: stream_data & {{66{1'b0}}, {62{1'b1}}}};
+        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity, data: stream_data};
+        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity, data: stream_data};
       end else begin
         information_in = '{valid: 1'b1, first: 1'b0, block: block_parity, partial: 1'b0, data: stream_data};
       end
@@ -264,6 +270,7 @@ module rxfec_syndrome
   rxfec_gearbox #(.CHECK(1'b0)) u_information (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .flush             (flush),
     .push              (information_word.valid),
     .push_first        (information_word.first),
@@ -273,7 +280,9 @@ module rxfec_syndrome
     .push_ready        (information_ready),
     .pop_valid         (information_pop),
     .pop_grant         (information_grant),
-    .half_data         (information_half),
+    .ring              (information_ring),
+    .read_position     (information_position),
+    .half_shape        (information_shape),
     .half_row_strip    (information_row_strip),
     .half_column_strip (information_column_strip),
     .half_number       (information_number),
@@ -284,6 +293,7 @@ module rxfec_syndrome
   rxfec_gearbox #(.CHECK(1'b1)) u_check (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .flush             (flush),
     .push              (check_word.valid),
     .push_first        (check_word.first),
@@ -293,7 +303,9 @@ module rxfec_syndrome
     .push_ready        (check_ready),
     .pop_valid         (check_pop),
     .pop_grant         (check_grant),
-    .half_data         (check_half),
+    .ring              (check_ring),
+    .read_position     (check_position),
+    .half_shape        (check_shape),
     .half_row_strip    (check_row_strip),
     .half_column_strip (check_column_strip),
     .half_number       (check_number),
@@ -304,6 +316,18 @@ module rxfec_syndrome
   // One half tile a cycle, the information sequence first because it runs fuller
   assign information_grant = information_pop;
   assign check_grant = check_pop && !information_pop;
+
+  // both gearboxes share the read of the half tile
+  assign selected_ring = information_pop ? information_ring : check_ring;
+  assign selected_position = information_pop ? information_position : check_position;
+  assign selected_shape = information_pop ? information_shape : check_shape;
+
+  rxfec_half_select u_select (
+    .ring          (selected_ring),
+    .read_position (selected_position),
+    .shape         (selected_shape),
+    .half          (half)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,7 +347,7 @@ module rxfec_syndrome
       tile_half <= check_grant ? check_number : information_number;
       tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
                                   : information_row_strip == 5'd31 && information_number;
-      tile_data <= check_grant ? check_half : information_half;
+      tile_data <= half;
     end
   end
 

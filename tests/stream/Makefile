@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 PACKAGES := $(RTL)/rxfec_code_pkg.sv $(RTL)/rxfec_stream_pkg.sv
 COMMON := $(RTL)/rxfec_sync.sv $(RTL)/rxfec_reset_sync.sv $(RTL)/rxfec_clock_gate.sv cell_models.sv
-INPUT := $(RTL)/rxfec_fifo.sv $(RTL)/rxfec_framer.sv $(RTL)/rxfec_gearbox.sv \
+INPUT := $(RTL)/rxfec_fifo.sv $(RTL)/rxfec_framer.sv $(RTL)/rxfec_half_select.sv $(RTL)/rxfec_gearbox.sv \
          $(RTL)/rxfec_row_syndrome.sv $(RTL)/rxfec_syndrome.sv
 OUTPUT := $(RTL)/rxfec_readout_gearbox.sv $(RTL)/rxfec_output.sv window_model.sv
 

@@ -578,8 +578,11 @@ Each half tile adds its eight row segments into eight accumulators with
 Horner's rule over the column strips (accumulator times alpha^16, alpha^48
 and alpha^80, plus the segment's own syndrome with column c at degree
 15 - c). There are 16 accumulators for the information strips and 16 for the
-two check strips. In strip 31 the parity column (tile column 14) counts only
-in the parity bit. The last strip of a row strip writes the eight results as
+two check strips. Because halves 0 and 1 alternate within a sequence, each
+sequence keeps its 16 accumulators as a two-stage shift that moves on every
+half tile of that sequence, and the stage that is leaving always holds the
+same half of the previous strip. In strip 31 the parity column (tile column
+14) counts only in the parity bit. The last strip of a row strip writes the eight results as
 a group into a queue, which drains one row a cycle through a final constant
 multiply that aligns the degrees (alpha^30 for the information rows, whose
 last column has degree 30, and alpha^-2 for the check rows), as an update of
@@ -597,6 +600,18 @@ block's updates leaves 48 cycles after the next ``block_start`` with a ready
 on every cycle, and about 130 cycles after it with a ready on half the
 cycles. The window takes these late updates ahead of its other work, so the
 first figure applies.
+
+The queue is a chain of 10 entries in which a group moves one entry a cycle
+towards entry 0 whenever the entry ahead is free or being freed, and the
+drain reads only the first three entries (the window). A new group enters
+entry 2 when no group waits behind the window, and otherwise entry 9. In the
+second case the window is full, so at least three groups of six or more rows
+leave before the new group is the oldest, which takes at least 13 cycles,
+while it needs only 7 cycles to reach entry 2. Groups of an aborted block
+leave one a cycle, so they can empty the window faster than the chain
+refills it, but no other group follows them closely, because the next block
+starts only after the framer has locked again. The timing of every update is
+therefore the same as with a queue that is read at every entry.
 
 The last update of a block is marked with ``row_update_last``, which is high
 with that update's valid and ready. The window keeps writing the block's rows

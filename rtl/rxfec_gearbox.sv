@@ -56,7 +56,7 @@ module rxfec_gearbox
   logic [1:0]   top_clock;
   logic [1:0]   middle_clock;
   logic [1:0]   bottom_clock;
-  logic [127:0] slot [2];
+  logic [1:0][127:0] slot;
 
   assign half_shape = tile_shape(half_row_strip, half_column_strip, half_number);
   assign half_bits = shape_bits(half_shape);
@@ -116,17 +116,21 @@ module rxfec_gearbox
       .gated_clk   (bottom_clock[index])
     );
 
+    logic [127:0] stored;
+
     always_ff @(posedge top_clock[index]) begin
-      slot[index][127:66] <= write_data[127:66];
+      stored[127:66] <= write_data[127:66];
     end
 
     always_ff @(posedge middle_clock[index]) begin
-      slot[index][65:62] <= write_data[65:62];
+      stored[65:62] <= write_data[65:62];
     end
 
     always_ff @(posedge bottom_clock[index]) begin
-      slot[index][61:0] <= write_data[61:0];
+      stored[61:0] <= write_data[61:0];
     end
+
+    assign slot[index] = stored;
   end
 
   assign ring = {slot[0], slot[1]};

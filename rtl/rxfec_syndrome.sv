@@ -76,6 +76,9 @@ module rxfec_syndrome
   logic         abort_pending;
   logic         first_payload;
   logic         first_fec;
+  logic         overhead_word;
+  logic         overhead_clock;
+  logic         tile_clock;
 
   // gearboxes
   held_word_t   information_word;
@@ -84,6 +87,8 @@ module rxfec_syndrome
   held_word_t   check_wait;
   logic         information_held;
   logic         check_held;
+  logic         information_wait_clock;
+  logic         check_wait_clock;
   held_word_t   information_in;
   held_word_t   check_in;
   logic         information_ready;
@@ -209,16 +214,23 @@ module rxfec_syndrome
     if (!rst_n) begin
       overhead_valid <= 1'b0;
     end else begin
-      overhead_valid <= block_word && (new_block || row_word == '0);
+      overhead_valid <= overhead_word;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_word && (new_block || row_word == '0)) begin
-      overhead_index <= new_block ? '0 : row_number;
-      overhead_block <= new_block ? !block_parity : block_parity;
-      overhead_data <= stream_data;
-    end
+  assign overhead_word = block_word && (new_block || row_word == '0);
+
+  rxfec_clock_gate u_overhead_gate (
+    .clk         (clk),
+    .enable      (overhead_word),
+    .test_enable (test_enable),
+    .gated_clk   (overhead_clock)
+  );
+
+  always_ff @(posedge overhead_clock) begin
+    overhead_index <= new_block ? '0 : row_number;
+    overhead_block <= new_block ? !block_parity : block_parity;
+    overhead_data <= stream_data;
   end
 
   // words for the gearboxes, each held until its gearbox takes it
@@ -255,13 +267,26 @@ module rxfec_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (information_in.valid && (information_held || !information_ready)) begin
-      information_wait <= information_in;
-    end
-    if (check_in.valid && (check_held || !check_ready)) begin
-      check_wait <= check_in;
-    end
+  rxfec_clock_gate u_information_wait_gate (
+    .clk         (clk),
+    .enable      (information_in.valid && (information_held || !information_ready)),
+    .test_enable (test_enable),
+    .gated_clk   (information_wait_clock)
+  );
+
+  rxfec_clock_gate u_check_wait_gate (
+    .clk         (clk),
+    .enable      (check_in.valid && (check_held || !check_ready)),
+    .test_enable (test_enable),
+    .gated_clk   (check_wait_clock)
+  );
+
+  always_ff @(posedge information_wait_clock) begin
+    information_wait <= information_in;
+  end
+
+  always_ff @(posedge check_wait_clock) begin
+    check_wait <= check_in;
   end
 
   assign information_word = information_held ? information_wait : information_in;
@@ -337,18 +362,23 @@ module rxfec_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (information_grant || check_grant) begin
-      tile_check <= check_grant;
-      tile_block <= check_grant ? check_block : information_block;
-      tile_index <= check_grant ? check_index : information_index;
-      tile_address <= check_grant ? {check_row_strip, check_column_strip}
-                                  : {information_row_strip, information_column_strip};
-      tile_half <= check_grant ? check_number : information_number;
-      tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
-                                  : information_row_strip == 5'd31 && information_number;
-      tile_data <= half;
-    end
+  rxfec_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (information_grant || check_grant),
+    .test_enable (test_enable),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    tile_check <= check_grant;
+    tile_block <= check_grant ? check_block : information_block;
+    tile_index <= check_grant ? check_index : information_index;
+    tile_address <= check_grant ? {check_row_strip, check_column_strip}
+                                : {information_row_strip, information_column_strip};
+    tile_half <= check_grant ? check_number : information_number;
+    tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
+                                : information_row_strip == 5'd31 && information_number;
+    tile_data <= half;
   end
 
   // row syndromes

@@ -777,7 +777,7 @@ eight benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
-groups).
+groups, a row queue whose drain reads only its first entry).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -790,11 +790,12 @@ regs          reset values, strobes, SLVERR, W1C, requests   45 passed
 framer        lock on the second frame at bit offset 37,     5 passed
               3 and 4 wrong FAS bits, loss after 5 errored
               frames, relock, descrambled words
-input         half tiles, overhead words and the 1020 row    10 passed
+input         half tiles, overhead words and the 1020 row    11 passed
               updates of three blocks, ready on half the
               cycles, the mark on each block's 1020th
-              update and on no other
-input_abort   the same with a loss of signal 20 cycles       11 passed
+              update and on no other, every queued group
+              within the drain's reach
+input_abort   the same with a loss of signal 20 cycles       12 passed
               after the third block's start, while the
               second block's last groups wait, so the
               second block's rows complete with their

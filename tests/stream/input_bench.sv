@@ -35,6 +35,7 @@ module input_bench #(
   logic         row_update_valid;
   logic         row_update_ready = 1'b1;
   int           queue_peak = 0;
+  int           queue_late = 0;
   logic [8:0]   row_update_index;
   logic [30:0]  row_update_value;
   logic         row_update_last;
@@ -108,6 +109,10 @@ module input_bench #(
     row_update_ready <= $urandom_range(99) < READY_PERCENT;
     if (int'(u_syndrome.u_rows.used_groups) > queue_peak) begin
       queue_peak = int'(u_syndrome.u_rows.used_groups);
+    end
+    // a queued group that is not yet where the drain reads it
+    if (u_syndrome.u_rows.used_groups != 0 && !u_syndrome.u_rows.queue_valid && !u_syndrome.u_rows.dropping) begin
+      queue_late++;
     end
   end
 
@@ -287,6 +292,7 @@ module input_bench #(
       check($sformatf("row syndromes of block %0d", number), row_errors == 0);
     end
     check("row queue never overflows", queue_peak <= 10);
+    check("queued groups reach the drain in time", queue_late == 0);
     $display("blocks %0d, halves %0d, row updates %0d, row queue peak %0d groups", block_count, halves_seen,
              updates_seen, queue_peak);
     $display("%0d passed, %0d failed", passed, failed);

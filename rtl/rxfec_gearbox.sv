@@ -43,6 +43,12 @@ module rxfec_gearbox
   logic [8:0]   push_bits;
   logic [7:0]   half_bits;
   logic         take;
+  logic [8:0]   next_count;
+  logic         next_done;
+  logic [4:0]   next_row_strip;
+  logic [4:0]   next_column_strip;
+  logic         next_number;
+  logic [7:0]   next_bits;
 
   // Ring regions of a slot: top [127:66], middle [65:62], bottom [61:0]
   logic         write_slot;
@@ -61,7 +67,6 @@ module rxfec_gearbox
   assign half_shape = tile_shape(half_row_strip, half_column_strip, half_number);
   assign half_bits = shape_bits(half_shape);
 
-  assign pop_valid = !done && count >= {1'b0, half_bits};
   assign count_after_pop = pop_grant ? count - {1'b0, half_bits} : count;
   assign push_bits = push_partial ? 9'(PARTIAL_BITS) : 9'd128;
   assign push_ready = done ? push_first : !push_first && count_after_pop + push_bits <= 9'd256;
@@ -135,37 +140,80 @@ module rxfec_gearbox
 
   assign ring = {slot[0], slot[1]};
 
-  // count, read position and tile position
+  // count, tile position and the pop flag of the next cycle
+  // The pop flag is registered, because it selects the ring for the shared
+  // read and so drives about 270 loads.
+  always_comb begin
+    next_count = count;
+    next_done = done;
+    next_row_strip = half_row_strip;
+    next_column_strip = half_column_strip;
+    next_number = half_number;
+    if (flush) begin
+      next_count = '0;
+      next_done = 1'b1;
+    end else if (done) begin
+      if (take) begin
+        next_count = push_bits;
+        next_done = 1'b0;
+        next_row_strip = '0;
+        next_column_strip = FIRST_STRIP;
+        next_number = 1'b0;
+      end
+    end else begin
+      next_count = count_after_pop + (take ? push_bits : 9'd0);
+      if (pop_grant) begin
+        next_done = half_index == LAST_INDEX;
+        next_number = !half_number;
+        if (half_number) begin
+          if (half_column_strip == LAST_STRIP) begin
+            next_column_strip = FIRST_STRIP;
+            next_row_strip = half_row_strip + 5'd1;
+          end else begin
+            next_column_strip = half_column_strip + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign next_bits = shape_bits(tile_shape(next_row_strip, next_column_strip, next_number));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       done <= 1'b1;
-      read_position <= '0;
-      write_slot <= 1'b0;
-      write_odd <= 1'b0;
+      pop_valid <= 1'b0;
       half_row_strip <= '0;
       half_column_strip <= FIRST_STRIP;
       half_number <= 1'b0;
+    end else begin
+      count <= next_count;
+      done <= next_done;
+      pop_valid <= !next_done && next_count >= {1'b0, next_bits};
+      half_row_strip <= next_row_strip;
+      half_column_strip <= next_column_strip;
+      half_number <= next_number;
+    end
+  end
+
+  // read and write positions, block and index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_position <= '0;
+      write_slot <= 1'b0;
+      write_odd <= 1'b0;
       half_index <= '0;
       half_block <= 1'b0;
-    end else if (flush) begin
-      count <= '0;
-      done <= 1'b1;
-    end else if (done) begin
+    end else if (done && !flush) begin
       if (take) begin
-        count <= push_bits;
-        done <= 1'b0;
         read_position <= '0;
         write_slot <= 1'b1;
         write_odd <= push_partial;
         half_block <= push_block;
-        half_row_strip <= '0;
-        half_column_strip <= FIRST_STRIP;
-        half_number <= 1'b0;
         half_index <= '0;
       end
-    end else begin
-      count <= count_after_pop + (take ? push_bits : 9'd0);
+    end else if (!flush) begin
       if (take) begin
         write_slot <= write_slot ^ !push_partial;
         write_odd <= write_odd || push_partial;
@@ -173,16 +221,6 @@ module rxfec_gearbox
       if (pop_grant) begin
         read_position <= read_position + half_bits;
         half_index <= half_index + 11'd1;
-        done <= half_index == LAST_INDEX;
-        half_number <= !half_number;
-        if (half_number) begin
-          if (half_column_strip == LAST_STRIP) begin
-            half_column_strip <= FIRST_STRIP;
-            half_row_strip <= half_row_strip + 5'd1;
-          end else begin
-            half_column_strip <= half_column_strip + 5'd1;
-          end
-        end
       end
     end
   end

@@ -21,8 +21,6 @@ module rxfec_row_syndrome
   input  logic         half_check,
   input  logic [4:0]   half_row_strip,
   input  logic [4:0]   half_column_strip,
-  input  logic         half_first_strip,  // column strip 0 or 30
-  input  logic         half_last_strip,   // column strip 29 or 31
   input  logic         half_number,
   input  logic [127:0] half_data,
   output logic         update_valid,
@@ -104,8 +102,8 @@ module rxfec_row_syndrome
     return syndrome;
   endfunction
 
-  assign first_strip = half_first_strip;
-  assign last_strip = half_last_strip;
+  assign first_strip = half_column_strip == (half_check ? 5'd30 : 5'd0);
+  assign last_strip = half_column_strip == (half_check ? 5'd31 : 5'd29);
 
   // eight rows of the half tile
   for (genvar row = 0; row < 8; row++) begin : g_row

@@ -77,8 +77,6 @@ module rxfec_syndrome
   logic         first_payload;
   logic         first_fec;
   logic         overhead_word;
-  logic         tile_first_strip;
-  logic         tile_last_strip;
   logic         overhead_clock;
   logic         tile_clock;
 
@@ -381,8 +379,6 @@ module rxfec_syndrome
     tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
                                 : information_row_strip == 5'd31 && information_number;
     tile_data <= half;
-    tile_first_strip <= check_grant ? check_column_strip == 5'd30 : information_column_strip == 5'd0;
-    tile_last_strip <= check_grant ? check_column_strip == 5'd31 : information_column_strip == 5'd29;
   end
 
   // row syndromes
@@ -397,8 +393,6 @@ module rxfec_syndrome
     .half_check        (tile_check),
     .half_row_strip    (tile_address[9:5]),
     .half_column_strip (tile_address[4:0]),
-    .half_first_strip  (tile_first_strip),
-    .half_last_strip   (tile_last_strip),
     .half_number       (tile_half),
     .half_data         (tile_data),
     .update_valid      (row_update_valid),

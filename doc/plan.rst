@@ -764,14 +764,16 @@ Unit                Cells   Of which    Area (um2)
 ==================  ======  ==========  ===============
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
-rxfec_syndrome      19,130  4,777       400,852
+rxfec_syndrome      14,169  4,808       328,685
 rxfec_output        23,594  5,863       519,112
 rxfec_regs          1,444   288         25,896
-total               52,259  12,876      1,125,353
+total               47,298  12,907      1,053,186
 ==================  ======  ==========  ===============
 
-The block input is mostly the row syndrome unit (9,304 cells, of which the
-update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
+The block input is mostly the row syndrome unit (7,535 cells in the full
+synthesis, of which the group queue is 2,570 flip-flops and the accumulators
+992) and the shared half tile read (2,875 cells). The two gearboxes are 1,087
+and 778 cells, almost all of it their rings.
 The output is mostly its queues (2,048 bits of read queues, 14 write entries
 of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
 above the share of the stream side in the planned 32,000 cells. The two

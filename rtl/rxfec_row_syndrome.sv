@@ -72,7 +72,6 @@ module rxfec_row_syndrome
   logic [GROUPS-1:0] entry_clock;
   logic         to_window;
   logic         to_tail;
-  logic [4:0]   used_groups;
   logic [2:0]   read_row;
   logic         queue_write;
   logic         queue_read;
@@ -226,14 +225,12 @@ module rxfec_row_syndrome
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= '0;
-      used_groups <= '0;
       read_row <= '0;
     end else begin
       occupied <= (occupied & ~leaving) | load;
       if (skip || take) begin
         read_row <= queue_read ? '0 : read_row + 3'd1;
       end
-      used_groups <= used_groups + 5'(queue_write) - 5'(queue_read);
     end
   end
 

@@ -107,11 +107,11 @@ module input_bench #(
 
   always @(posedge clk_core) begin
     row_update_ready <= $urandom_range(99) < READY_PERCENT;
-    if (int'(u_syndrome.u_rows.used_groups) > queue_peak) begin
-      queue_peak = int'(u_syndrome.u_rows.used_groups);
+    if ($countones(u_syndrome.u_rows.occupied) > queue_peak) begin
+      queue_peak = $countones(u_syndrome.u_rows.occupied);
     end
     // a queued group that is not yet where the drain reads it
-    if (u_syndrome.u_rows.used_groups != 0 && !u_syndrome.u_rows.queue_valid && !u_syndrome.u_rows.dropping) begin
+    if (u_syndrome.u_rows.occupied != 0 && !u_syndrome.u_rows.queue_valid && !u_syndrome.u_rows.dropping) begin
       queue_late++;
     end
   end
@@ -226,7 +226,7 @@ module input_bench #(
       fork
         begin
           repeat (20) @(posedge clk_core);
-          check("previous block's updates still queued at the abort", u_syndrome.u_rows.used_groups != 0);
+          check("previous block's updates still queued at the abort", u_syndrome.u_rows.occupied != 0);
           aborting = 1'b1;
           rst_rx_n = 1'b0;
         end

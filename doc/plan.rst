@@ -1256,8 +1256,10 @@ macro (two words in four cycles) and leaves whole cycles free for the pass.
 Committed flips go through two stages:
 
 * A result queue per decoder takes that decoder's flips of a cycle as one
-  entry. Decoder 0 walks the out set, so all of its committed flips are in the
-  older block. Decoder 1's entries also carry ``flip_crossing``.
+  entry. Decoder 0 walks the out set, so all of its committed flips lie in one
+  row of the older block, and its queue keeps that row once (entries of 39
+  bits rather than 60). Decoder 1's entries hold every flip in full and also
+  carry ``flip_crossing`` (91 bits).
 * A flip buffer per bank (newest and older) takes one queued result a cycle
   when it has three free entries. Flips are merged by tile row (address and
   tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
@@ -1269,6 +1271,15 @@ Committed flips go through two stages:
 
 An entry takes further flips until its write is issued. A flip that arrives in
 the write cycle starts a new entry, whose read comes after that write.
+
+The head of a result queue is a register that holds the oldest result itself,
+so the 16 places of a queue are the head and 15 entries behind it, written and
+read under one-hot pointers that rotate. A flip buffer entry carries its own
+read and write stage flags, and because reads and writes never share a cycle,
+each macro's address, flip bits and tile row are an OR over the entries of that
+macro. The write-back channel of each role therefore reaches the banks as 16
+flip bits and a one-hot tile row per macro, and every bank spreads them over
+its 64-bit mask.
 
 ``flip_space`` is high while both result queues have at least 12 free entries
 (``RETIRE_DEPTH``). The scheduler must issue only in cycles in which
@@ -1437,13 +1448,19 @@ flips without a pass            random results, no build-set update expected
 
 A monitor also checks that no newest write lands in a strip between the
 pass's first and last read of it, and the bench checks the two-cycle read
-latency and a read made in the last cycle of a period. The last run gave
-"101 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+latency and a read made in the last cycle of a period. The result queue also
+runs on its own (``tests/banks/queue_tb.sv``) against a queue model, in phases
+that fill it to all 16 places, empty it and keep it in between, so that pushes
+go both to the entries and straight to the head. The last run gave
+"104 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
 drain, no crossing for merged held flips, an undelayed read select, a wrong
 final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
 instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
 the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
 30 cycles before the period end (the assertion fires on the read-ahead port).
+A queue whose head takes a push only when the queue is empty failed both
+benches, and decoder 0 flips of one result in two rows fire the assertion that
+guards the row kept once in decoder 0's queue.
 
 Clocks and resets
 =================

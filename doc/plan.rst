@@ -770,10 +770,10 @@ rxfec_regs          1,444   288         25,896
 total               47,298  12,907      1,053,186
 ==================  ======  ==========  ===============
 
-The block input is mostly the row syndrome unit (7,535 cells in the full
+The block input is mostly the row syndrome unit (7,524 cells in the full
 synthesis, of which the group queue is 2,570 flip-flops and the accumulators
-992) and the shared half tile read (2,875 cells). The two gearboxes are 1,087
-and 778 cells, almost all of it their rings.
+992) and the shared half tile read (2,928 cells). The two gearboxes are 1,087
+and 747 cells, of which 256 flip-flops each are their rings.
 The output is mostly its queues (2,048 bits of read queues, 14 write entries
 of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
 above the share of the stream side in the planned 32,000 cells. The two

@@ -82,13 +82,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=clean",
+      "+test=clean +slip=127",
       "+test=patterns",
       "+test=burst",
       "+test=resets",
       "+test=los",
       "+test=axi",
       "+test=overhead",
+      "+test=frame",
       "+test=workload +seed=7 +slip=77 +short"
     ]
   },

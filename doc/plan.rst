@@ -672,8 +672,11 @@ in/out port in the same bank. In a timer period after a loss of signal no
 ``readout_early`` comes, and the reads start at ``period_start``.
 
 From its start the read engine reads the information and check sequences and
-the outgoing overhead pieces in order into queues of 8 half tiles each and a
-128-bit overhead register. The incoming half tiles wait in a write queue of 14
+the outgoing overhead pieces in order into queues of 6 half tiles each and a
+128-bit overhead register. Even half tiles are read on macros 0 and 1 and odd
+ones on macros 2 and 3, and both sequences are a multiple of the queue length
+long, so an even slot always takes the low half of the read data and an odd
+slot the high half. The incoming half tiles wait in a write queue of 8
 entries, and the incoming overhead word in a register of its own. After
 ``period_start`` a half tile, or an overhead piece, is written only after the
 read of the same place. The slots of each pair go, in this order, to the first
@@ -681,7 +684,63 @@ overhead piece (read in the start cycle itself), the first two information
 half tiles and the rest of overhead word 0, a read that the emitter needs soon
 or that the oldest waiting write needs, the waiting write, reads ahead into
 free queue slots, the later overhead pieces, and the incoming overhead pieces.
-Two reverse gearboxes of 384 bits turn the half tiles back into words.
+
+The reverse gearbox turns the half tiles of both sequences back into words.
+Each sequence has a 128-bit residue register for its partial word and a queue
+of two words, from which the emitter takes whole words. One half tile a cycle
+goes through the shared contraction and shifter, which place its carried bits
+behind the residue of its sequence, and a completed word moves to the queue.
+The sequence that the emitter took a word from last goes first, so the check
+sequence has the shifter during the FEC words and the information sequence
+during the payload. A sequence whose queue is full gives its turn away unless
+the word counters show that the emitter may take a word from it in that
+cycle. The turn selects the shifter's inputs, so it does not wait for the
+pop itself, which comes late in the cycle. A residue keeps zeros behind its bits, so the new bits
+are ORed in, and for the same reason the residues are reset. Every half tile
+before the last of its sequence carries a multiple of 8 bits, except the 90
+bits of tile (31, 0) in the information sequence, so the shifter needs no
+4-bit stage. The last half tile of a sequence leaves a partial word (66 check
+bits or 62 information bits), which moves to the queue in a later turn of the
+shifter, and the next sequence of that kind waits for it. The information
+words after the split FEC word are offset by its 62 bits. The split word
+therefore leaves its last 66 bits in the queue, and each of the four
+information words after it is taken from two queued words.
+
+The queues are sized as follows.
+
+==================  =======  ===========  ===========================================
+Queue               Entries  Stream       Bound
+                             bench peak
+==================  =======  ===========  ===========================================
+read, information   6        6            4 below which reads are urgent, 2 ahead
+read, check         6        6            2 below which reads are urgent, 4 ahead
+write               8        5            arrivals while both pairs are taken
+gearbox, each       2 words  2            runs of 8 words in consecutive cycles
+==================  =======  ===========  ===========================================
+
+A read queue below its urgent level takes the pair ahead of the waiting
+write, so the depth above that level is what the reads can run ahead. The 16
+FEC words of a row take about 17 check half tiles in 19 cycles. Before the
+burst the check queue and gearbox hold about 8 words of them, and both pairs
+can read a check half tile every cycle once the queue is below 2. With 4
+information slots the information reads are always urgent, the writes starve
+and the write queue overflows in the stream bench. With 6 slots the reads of
+a block end 5 cycles before the next read start (7 cycles with 8 slots), and
+the stream benches check that they always end before it.
+
+The write queue has no flow control back to the block input, so it must hold
+every half tile that arrives while its pair is taken by reads of higher
+priority. A half tile arrives at most once a cycle. The stream benches peak
+at 5 entries at both period delays and with the slow line clock, and 8
+entries leave three cycles of arrivals spare. This bound is measured, not
+derived, and a change of the read priorities must be checked against it.
+
+The gearbox refuses a half tile only when the word it completes finds both
+queue words of its sequence taken, and the sequence then holds at least 256
+bits. That covers 8 words
+in consecutive cycles while half tiles of 128 and 96 bits alternate. At 2040
+words in 2438 cycles the words come in runs of at most 6 in consecutive
+cycles, and the other two cover the jitter of the clock crossing.
 
 The emitter sends one word for every word of the incoming stream,
 ``EMIT_DELAY`` = 8 cycles after the block input saw it. Word 0 of the outgoing
@@ -765,18 +824,19 @@ Unit                Cells   Of which    Area (um2)
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
 rxfec_syndrome      14,169  4,808       328,685
-rxfec_output        23,594  5,863       519,112
+rxfec_output        13,866  4,461       302,066
 rxfec_regs          1,444   288         25,896
-total               47,298  12,907      1,053,186
+total               37,570  11,505      836,140
 ==================  ======  ==========  ===============
 
 The block input is mostly the row syndrome unit (7,524 cells in the full
 synthesis, of which the group queue is 2,570 flip-flops and the accumulators
 992) and the shared half tile read (2,928 cells). The two gearboxes are 1,087
 and 747 cells, of which 256 flip-flops each are their rings.
-The output is mostly its queues (2,048 bits of read queues, 14 write entries
-of 152 bits) and the two reverse gearboxes (5,606 cells each). This is far
-above the share of the stream side in the planned 32,000 cells. The two
+The output is mostly its queues (1,536 bits of read queues, 8 write entries
+of 152 bits) and the reverse gearbox (5,233 cells, of which 791 flip-flops).
+This is far above the share of the stream side in the planned 32,000 cells.
+The two
 largest terms follow from the timing above: the output must hold about the
 emission delay of data in both sequences, and the row syndrome queue must
 hold the check bursts, because the build set takes one update a cycle.
@@ -789,7 +849,8 @@ eight benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
-groups, a row queue whose drain reads only its first entry).
+groups, an odd number of read slots, a row queue whose drain reads only its
+first entry).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -812,14 +873,15 @@ input_abort   the same with a loss of signal 20 cycles       12 passed
               second block's last groups wait, so the
               second block's rows complete with their
               mark and none of the third block's go out
-stream        corrected words, frame starts, latency, no     11 passed
-              underflow or overflow, rotation margin, two
+stream        corrected words, frame starts, latency, no     12 passed
+              underflow or overflow, read slots of the
+              half's parity, rotation margin, two
               blocks read out with words and three in timer
               periods after a loss of signal, the mark on
               every block's last row update (K = 8)
-stream_long   the same with other frames, bit offset 101,    11 passed
+stream_long   the same with other frames, bit offset 101,    12 passed
               K = 2
-stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     11 passed
+stream_slow   other frames, K = 8, ``clk_rx`` at 12.0 ns     12 passed
 ============  =============================================  ==========
 
 Window unit
@@ -865,7 +927,9 @@ touch that set then, because no pass has started.
 Bit 31 of a word is the decided bit. A decoder's own write-back sets it and
 every crossing or build update writes it as zero. Every DOUT bit goes straight
 into a capture register in ``rxfec_sram_512x32``, clocked through its own gate
-only in the cycle after a read.
+only in the cycle after a read. The address of an idle port and the data of a
+port that does not write are left undefined, so the port selects in
+``rxfec_syndrome_ram`` do not clear them.
 
 Each memory keeps the count of its words with a nonzero syndrome (bits 30:0).
 The retire stage and the update unit know the old and the new word of every
@@ -938,17 +1002,29 @@ read marks it too, because the read data are then undefined. A marked result is
 dropped at its commit, and the second-cycle writes of the pair just ahead are
 checked in the commit cycle itself. At most 12 codewords are in flight.
 
+A port never takes a first-cycle and a second-cycle write in the same cycle,
+because the first-cycle slot of a port is busy whenever the pair ahead holds
+its second-cycle slot. The range check therefore runs on the write of each of
+the four ports (two per set) rather than on each slot.
+
 Crossing contributions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing of a result depends only on its own index r. Decoder 0's
 crossings into the in set add bit_syndrome(r), decoder 1's crossings into the
 out set add bit_syndrome(510 + r), and decoder 1's newest-block flips carry
-bit_syndrome(r) to the banks as ``flip_crossing``. Two registers in the commit
-stage step these by alpha^-1, alpha^-3 and alpha^-5 per index, reload at index
-0 and at every period start, and bit_syndrome(1019) is the parity bit alone.
+bit_syndrome(r) to the banks as ``flip_crossing``. One register in the commit
+stage steps bit_syndrome(r) by alpha^-1, alpha^-3 and alpha^-5 per index and
+reloads at index 0 and at every period start. bit_syndrome(510 + r) is that
+value times the constants alpha^-510, alpha^-1530 and alpha^-2550, and
+bit_syndrome(1019) is the parity bit alone.
+
 The syndrome kept for flips that do not commit is computed from the flip's row
-(below 510) with two small tables and one multiplier per field.
+(below 510). A 32-entry table per field gives the contribution of the upper
+five bits of the row, and four constant multiplications, one for each set bit
+of the lower four, step it to the row. A written word holds at most two kept
+flips, so the first is added in the cycle after the start and the second in
+the cycle after that, each with its own table and steps.
 
 Results
 -------
@@ -1123,6 +1199,35 @@ a second write cycle in one memory. Each of these moves the retire stage
 against the issue, so the in-flight window of some results is shorter than in
 the model, and a dropped result can then be counted differently. At the
 design input BER that happens a few times a period at most.
+
+Size
+----
+
+The counts come from the flow's synthesis (``make synth``, hierarchy kept,
+slow Liberty).
+
+=======================  ======  ==========
+Unit                     Cells   Of which
+                                 flip-flops
+=======================  ======  ==========
+rxfec_retire             10,503  1,477
+rxfec_update             1,533   346
+rxfec_syndrome_ram, each 409     10
+=======================  ======  ==========
+
+Four parts make up most of the retire stage, as measured by synthesizing it
+with one part tied off at a time: the kept syndrome (two evaluations of 30
+bits, about 2,100 cells), the commit data path with its slot and port selects
+(about 2,500), the start check (48 comparisons of a 9-bit crossing address
+with a pending write, about 1,400) and the in-flight marks (about 1,100). Each
+of them carries one of the rules above at one pair a cycle. For example, a
+second kept flip needs its own table and steps, because the next pair can
+start in the cycle after.
+
+The longest register path inside the retire stage is 7.6 ns at the slow
+corner with ideal wires, from the stage 3 pair register through the landing
+address and the in-flight range check into the hit table. The decoder input select has its own
+copy of ``skid_valid`` to keep that path short.
 
 Testbench
 ---------

@@ -2,7 +2,7 @@
 // The read engine starts READOUT_WORDS words before the end of the incoming block
 // (readout_early), while the banks send its reads to the bank that becomes in/out
 // at the next period_start. It reads the outgoing block half tile by half tile and
-// the overhead piece by piece into small queues that feed two reverse gearboxes,
+// the overhead piece by piece into small queues that feed the reverse gearbox,
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
 // EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
@@ -12,9 +12,9 @@ module rxfec_output
 #(
   parameter int EMIT_DELAY = 8,
   parameter int READOUT_WORDS = 16,
-  parameter int INFORMATION_SLOTS = 8,
-  parameter int CHECK_SLOTS = 8,
-  parameter int WRITE_SLOTS = 14
+  parameter int INFORMATION_SLOTS = 6,
+  parameter int CHECK_SLOTS = 6,
+  parameter int WRITE_SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -244,12 +244,19 @@ module rxfec_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (overhead_valid) begin
-      incoming_block <= overhead_block;
-      incoming_word <= overhead_index;
-      incoming_data <= overhead_data;
-    end
+  logic         incoming_clock;
+
+  rxfec_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (overhead_valid),
+    .test_enable (test_enable),
+    .gated_clk   (incoming_clock)
+  );
+
+  always_ff @(posedge incoming_clock) begin
+    incoming_block <= overhead_block;
+    incoming_word <= overhead_index;
+    incoming_data <= overhead_data;
   end
 
   // an overhead piece is written after the read of the outgoing piece
@@ -457,20 +464,49 @@ module rxfec_output
     end
   end
 
+  logic         write_clock_a;
+  logic         write_clock_b;
+  logic         write_clock_piece;
+
   always_ff @(posedge clk) begin
     port_address_a <= address_a;
     port_address_b <= address_b;
     ahead_address_a <= read_address_a;
     ahead_address_b <= read_address_b;
     port_protect <= write_b && write_next.protect;
-    if (write_a) begin
-      inout_write_data[127:0] <= write_next.data;
-    end
-    if (write_b) begin
-      inout_write_data[255:128] <= write_next.data;
-    end else if (piece_write) begin
-      inout_write_data[255:224] <= incoming_data[127 - 32 * incoming_piece -: 32];
-    end
+  end
+
+  rxfec_clock_gate u_write_gate_a (
+    .clk         (clk),
+    .enable      (write_a),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_a)
+  );
+
+  rxfec_clock_gate u_write_gate_b (
+    .clk         (clk),
+    .enable      (write_b),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_b)
+  );
+
+  rxfec_clock_gate u_write_gate_piece (
+    .clk         (clk),
+    .enable      (write_b || piece_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock_piece)
+  );
+
+  always_ff @(posedge write_clock_a) begin
+    inout_write_data[127:0] <= write_next.data;
+  end
+
+  always_ff @(posedge write_clock_b) begin
+    inout_write_data[223:128] <= write_next.data[95:0];
+  end
+
+  always_ff @(posedge write_clock_piece) begin
+    inout_write_data[255:224] <= write_b ? write_next.data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
   assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
@@ -485,6 +521,9 @@ module rxfec_output
   // --------------------------------------------------------------------------
   // read data
 
+  // Even halves are read on macros 0 and 1 and odd halves on macros 2 and 3.
+  // Both sequences are a multiple of the (even) slot count long, so an even slot
+  // only ever takes the low half of the read data and needs no select.
   logic [INFORMATION_SLOTS-1:0] information_filled;
   logic [CHECK_SLOTS-1:0] check_filled;
   logic [127:0] information_slot [INFORMATION_SLOTS];
@@ -531,13 +570,13 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (from_a || from_b),
+      .enable      (slot % 2 == 0 ? from_a : from_b),
       .test_enable (test_enable),
       .gated_clk   (information_clock[slot])
     );
 
     always_ff @(posedge information_clock[slot]) begin
-      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+      value <= inout_read_data[128 * (slot % 2) +: 128];
     end
 
     assign information_slot[slot] = value;
@@ -555,13 +594,13 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (from_a || from_b),
+      .enable      (slot % 2 == 0 ? from_a : from_b),
       .test_enable (test_enable),
       .gated_clk   (check_clock[slot])
     );
 
     always_ff @(posedge check_clock[slot]) begin
-      value <= from_b ? inout_read_data[255:128] : inout_read_data[127:0];
+      value <= inout_read_data[128 * (slot % 2) +: 128];
     end
 
     assign check_slot[slot] = value;
@@ -569,11 +608,26 @@ module rxfec_output
 
   assign piece_number = tag_b[2].slot[1:0];
 
-  always_ff @(posedge clk) begin
-    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
-      outgoing[127 - 32 * piece_number -: 32] <= inout_read_data[255:224];
+  for (genvar piece = 0; piece < 4; piece++) begin : g_outgoing_piece
+    logic        piece_clock;
+    logic [31:0] value;
+
+    rxfec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_b[2].valid && tag_b[2].kind == READ_PIECE && piece_number == 2'(piece)),
+      .test_enable (test_enable),
+      .gated_clk   (piece_clock)
+    );
+
+    // One register a piece, since several processes writing parts of one
+    // vector are read differently by synthesis and simulation.
+    always_ff @(posedge piece_clock) begin
+      value <= inout_read_data[255:224];
     end
   end
+
+  assign outgoing = {g_outgoing_piece[0].value, g_outgoing_piece[1].value,
+                     g_outgoing_piece[2].value, g_outgoing_piece[3].value};
 
   // --------------------------------------------------------------------------
   // read bookkeeping
@@ -582,7 +636,9 @@ module rxfec_output
   logic         check_push;
   logic         information_push_ready;
   logic         check_push_ready;
-  logic [10:0]  information_pushed;
+  logic [4:0]   information_push_row;
+  logic [4:0]   information_push_column;
+  logic         information_push_half;
   logic [7:0]   check_pushed;
   logic [1:0]   information_reads;
   logic [1:0]   check_reads;
@@ -676,6 +732,9 @@ module rxfec_output
   // --------------------------------------------------------------------------
   // reverse gearboxes
 
+  logic         trigger;
+  logic         information_coming;
+  logic         check_coming;
   logic         information_pop;
   logic         check_pop;
   logic         split_word;
@@ -685,8 +744,7 @@ module rxfec_output
   shape_t       check_shape;
 
   // shapes follow the sequence position of the half tile being pushed
-  assign information_shape = tile_shape(5'(information_pushed[10:1] / 10'd30),
-                                        5'(information_pushed[10:1] % 10'd30), information_pushed[0]);
+  assign information_shape = tile_shape(information_push_row, information_push_column, information_push_half);
   assign check_shape = tile_shape(check_pushed[6:2], {4'b1111, check_pushed[1]}, check_pushed[0]);
 
   assign information_push = information_filled[information_head] && information_push_ready;
@@ -694,12 +752,20 @@ module rxfec_output
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      information_pushed <= '0;
+      information_push_row <= '0;
+      information_push_column <= '0;
+      information_push_half <= 1'b0;
       check_pushed <= '0;
     end else begin
+      // the row strip wraps to 0 after the last tile of the block
       if (information_push) begin
-        information_pushed <= information_pushed == 11'(INFORMATION_HALVES - 1) ? '0
-                              : information_pushed + 11'd1;
+        information_push_half <= !information_push_half;
+        if (information_push_half) begin
+          information_push_column <= information_push_column == 5'd29 ? '0 : information_push_column + 5'd1;
+          if (information_push_column == 5'd29) begin
+            information_push_row <= information_push_row + 5'd1;
+          end
+        end
       end
       if (check_push) begin
         check_pushed <= check_pushed == 8'(CHECK_HALVES - 1) ? '0 : check_pushed + 8'd1;
@@ -707,30 +773,25 @@ module rxfec_output
     end
   end
 
-  rxfec_readout_gearbox #(.CHECK(1'b0)) u_information (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .flush       (1'b0),
-    .push        (information_filled[information_head]),
-    .push_half   (information_slot[information_head]),
-    .push_shape  (information_shape),
-    .push_ready  (information_push_ready),
-    .pop         (information_pop),
-    .pop_partial (split_word),
-    .pop_data    (information_word)
-  );
-
-  rxfec_readout_gearbox #(.CHECK(1'b1)) u_check (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .flush       (1'b0),
-    .push        (check_filled[check_head]),
-    .push_half   (check_slot[check_head]),
-    .push_shape  (check_shape),
-    .push_ready  (check_push_ready),
-    .pop         (check_pop),
-    .pop_partial (split_word),
-    .pop_data    (check_word)
+  rxfec_readout_gearbox u_gearbox (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .information_push   (information_filled[information_head]),
+    .information_half   (information_slot[information_head]),
+    .information_shape  (information_shape),
+    .information_ready  (information_push_ready),
+    .check_push         (check_filled[check_head]),
+    .check_half         (check_slot[check_head]),
+    .check_shape        (check_shape),
+    .check_ready        (check_push_ready),
+    .information_coming (information_coming),
+    .check_coming       (check_coming),
+    .information_pop    (information_pop),
+    .check_pop          (check_pop),
+    .pop_partial        (split_word),
+    .information_data   (information_word),
+    .check_data         (check_word)
   );
 
   // --------------------------------------------------------------------------
@@ -741,9 +802,10 @@ module rxfec_output
   logic         input_trigger;
   logic         input_start;
   logic [12:0]  pacer;
+  logic [12:0]  pacer_next;
+  logic         pacer_due;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
-  logic         trigger;
   logic         emitting;
   logic         emit_enabled;
   logic         next_valid;
@@ -773,9 +835,23 @@ module rxfec_output
   assign input_start = mark_delay[EMIT_DELAY-1];
 
   // Without incoming words the delay line runs empty, and the pacer takes over
+  always_comb begin
+    pacer_next = pacer;
+    if (word_delay != '0 || !(emitting || next_valid)) begin
+      pacer_next = PACER_CYCLES - PACER_WORDS;
+    end else if (pacer_trigger) begin
+      pacer_next = pacer + PACER_WORDS - PACER_CYCLES;
+    end else if (emitting || lead_wait == '0) begin
+      pacer_next = pacer + PACER_WORDS;
+    end
+  end
+
+  // The pacer's compare is registered, because every pop of the gearbox
+  // waits for the trigger.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pacer <= '0;
+      pacer_due <= 1'b0;
       lead_wait <= '0;
     end else begin
       if (read_start) begin
@@ -783,18 +859,12 @@ module rxfec_output
       end else if (lead_wait != '0) begin
         lead_wait <= lead_wait - 4'd1;
       end
-      if (word_delay != '0 || !(emitting || next_valid)) begin
-        pacer <= PACER_CYCLES - PACER_WORDS;
-      end else if (pacer_trigger) begin
-        pacer <= pacer + PACER_WORDS - PACER_CYCLES;
-      end else if (emitting || lead_wait == '0) begin
-        pacer <= pacer + PACER_WORDS;
-      end
+      pacer <= pacer_next;
+      pacer_due <= pacer_next + PACER_WORDS >= PACER_CYCLES;
     end
   end
 
-  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0))
-                         && pacer + PACER_WORDS >= PACER_CYCLES;
+  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
   assign trigger = input_trigger || pacer_trigger;
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
@@ -814,11 +884,17 @@ module rxfec_output
   assign check_pop = trigger && (emitting || starting) && word_enabled && !emit_overhead && !emit_payload
                      && emit_fec_word <= 7'(SPLIT_FEC_WORD);
 
-  // a piece arriving from the bank this cycle goes straight out with the word
+  // the same from the word counters alone, for the gearbox's early turn
+  assign information_coming = trigger && emit_row_word != '0
+                              && (emit_row_word < 8'(FEC_FIRST) || emit_fec_word >= 7'(SPLIT_FEC_WORD));
+  assign check_coming = trigger && emit_row_word >= 8'(FEC_FIRST) && emit_fec_word <= 7'(SPLIT_FEC_WORD);
+
+  // The last piece of overhead word 0 arrives from the bank in the cycle the
+  // word leaves, so it goes straight out. Earlier pieces are always in place.
   always_comb begin
     outgoing_now = outgoing;
-    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE) begin
-      outgoing_now[127 - 32 * piece_number -: 32] = inout_read_data[255:224];
+    if (tag_b[2].valid && tag_b[2].kind == READ_PIECE && piece_number == 2'd3) begin
+      outgoing_now[31:0] = inout_read_data[255:224];
     end
   end
 
@@ -880,11 +956,24 @@ module rxfec_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (trigger && (emitting || starting) && word_enabled) begin
-      out_data <= emit_data;
-    end
-    if (starting) begin
+  logic         out_clock;
+
+  rxfec_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (trigger && (emitting || starting) && word_enabled),
+    .test_enable (test_enable),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= emit_data;
+  end
+
+  // Reset, so the status is known before the first block is read out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_status <= '0;
+    end else if (starting) begin
       out_status <= next_status;
     end
   end

@@ -76,6 +76,9 @@ module rxfec_syndrome
   logic         abort_pending;
   logic         first_payload;
   logic         first_fec;
+  logic         overhead_word;
+  logic         overhead_clock;
+  logic         tile_clock;
 
   // gearboxes
   held_word_t   information_word;
@@ -84,14 +87,24 @@ module rxfec_syndrome
   held_word_t   check_wait;
   logic         information_held;
   logic         check_held;
+  logic         information_wait_clock;
+  logic         check_wait_clock;
   held_word_t   information_in;
   held_word_t   check_in;
   logic         information_ready;
   logic         check_ready;
   logic         information_pop;
   logic         check_pop;
-  logic [127:0] information_half;
-  logic [127:0] check_half;
+  logic [255:0] information_ring;
+  logic [255:0] check_ring;
+  logic [7:0]   information_position;
+  logic [7:0]   check_position;
+  shape_t       information_shape;
+  shape_t       check_shape;
+  logic [255:0] selected_ring;
+  logic [7:0]   selected_position;
+  shape_t       selected_shape;
+  logic [127:0] half;
   logic [4:0]   information_row_strip;
   logic [4:0]   check_row_strip;
   logic [4:0]   information_column_strip;
@@ -201,16 +214,23 @@ module rxfec_syndrome
     if (!rst_n) begin
       overhead_valid <= 1'b0;
     end else begin
-      overhead_valid <= block_word && (new_block || row_word == '0);
+      overhead_valid <= overhead_word;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_word && (new_block || row_word == '0)) begin
-      overhead_index <= new_block ? '0 : row_number;
-      overhead_block <= new_block ? !block_parity : block_parity;
-      overhead_data <= stream_data;
-    end
+  assign overhead_word = block_word && (new_block || row_word == '0);
+
+  rxfec_clock_gate u_overhead_gate (
+    .clk         (clk),
+    .enable      (overhead_word),
+    .test_enable (test_enable),
+    .gated_clk   (overhead_clock)
+  );
+
+  always_ff @(posedge overhead_clock) begin
+    overhead_index <= new_block ? '0 : row_number;
+    overhead_block <= new_block ? !block_parity : block_parity;
+    overhead_data <= stream_data;
   end
 
   // words for the gearboxes, each held until its gearbox takes it
@@ -224,10 +244,8 @@ module rxfec_syndrome
       if (fec_word < 7'(SPLIT_FEC_WORD)) begin
         check_in = '{valid: 1'b1, first: first_fec, block: block_parity, partial: 1'b0, data: stream_data};
       end else if (fec_word == 7'(SPLIT_FEC_WORD)) begin
-        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
-                     data: stream_data >> SPLIT_INFORMATION_BITS};
-        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity,
-                           data: stream_data & {{66{1'b0}}, {62{1'b1}}}};
+        check_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity, data: stream_data};
+        information_in = '{valid: 1'b1, first: 1'b0, partial: 1'b1, block: block_parity, data: stream_data};
       end else begin
         information_in = '{valid: 1'b1, first: 1'b0, block: block_parity, partial: 1'b0, data: stream_data};
       end
@@ -249,13 +267,26 @@ module rxfec_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (information_in.valid && (information_held || !information_ready)) begin
-      information_wait <= information_in;
-    end
-    if (check_in.valid && (check_held || !check_ready)) begin
-      check_wait <= check_in;
-    end
+  rxfec_clock_gate u_information_wait_gate (
+    .clk         (clk),
+    .enable      (information_in.valid && (information_held || !information_ready)),
+    .test_enable (test_enable),
+    .gated_clk   (information_wait_clock)
+  );
+
+  rxfec_clock_gate u_check_wait_gate (
+    .clk         (clk),
+    .enable      (check_in.valid && (check_held || !check_ready)),
+    .test_enable (test_enable),
+    .gated_clk   (check_wait_clock)
+  );
+
+  always_ff @(posedge information_wait_clock) begin
+    information_wait <= information_in;
+  end
+
+  always_ff @(posedge check_wait_clock) begin
+    check_wait <= check_in;
   end
 
   assign information_word = information_held ? information_wait : information_in;
@@ -264,6 +295,7 @@ module rxfec_syndrome
   rxfec_gearbox #(.CHECK(1'b0)) u_information (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .flush             (flush),
     .push              (information_word.valid),
     .push_first        (information_word.first),
@@ -273,7 +305,9 @@ module rxfec_syndrome
     .push_ready        (information_ready),
     .pop_valid         (information_pop),
     .pop_grant         (information_grant),
-    .half_data         (information_half),
+    .ring              (information_ring),
+    .read_position     (information_position),
+    .half_shape        (information_shape),
     .half_row_strip    (information_row_strip),
     .half_column_strip (information_column_strip),
     .half_number       (information_number),
@@ -284,6 +318,7 @@ module rxfec_syndrome
   rxfec_gearbox #(.CHECK(1'b1)) u_check (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .flush             (flush),
     .push              (check_word.valid),
     .push_first        (check_word.first),
@@ -293,7 +328,9 @@ module rxfec_syndrome
     .push_ready        (check_ready),
     .pop_valid         (check_pop),
     .pop_grant         (check_grant),
-    .half_data         (check_half),
+    .ring              (check_ring),
+    .read_position     (check_position),
+    .half_shape        (check_shape),
     .half_row_strip    (check_row_strip),
     .half_column_strip (check_column_strip),
     .half_number       (check_number),
@@ -305,6 +342,18 @@ module rxfec_syndrome
   assign information_grant = information_pop;
   assign check_grant = check_pop && !information_pop;
 
+  // both gearboxes share the read of the half tile
+  assign selected_ring = information_pop ? information_ring : check_ring;
+  assign selected_position = information_pop ? information_position : check_position;
+  assign selected_shape = information_pop ? information_shape : check_shape;
+
+  rxfec_half_select u_select (
+    .ring          (selected_ring),
+    .read_position (selected_position),
+    .shape         (selected_shape),
+    .half          (half)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_valid <= 1'b0;
@@ -313,18 +362,23 @@ module rxfec_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (information_grant || check_grant) begin
-      tile_check <= check_grant;
-      tile_block <= check_grant ? check_block : information_block;
-      tile_index <= check_grant ? check_index : information_index;
-      tile_address <= check_grant ? {check_row_strip, check_column_strip}
-                                  : {information_row_strip, information_column_strip};
-      tile_half <= check_grant ? check_number : information_number;
-      tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
-                                  : information_row_strip == 5'd31 && information_number;
-      tile_data <= check_grant ? check_half : information_half;
-    end
+  rxfec_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (information_grant || check_grant),
+    .test_enable (test_enable),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    tile_check <= check_grant;
+    tile_block <= check_grant ? check_block : information_block;
+    tile_index <= check_grant ? check_index : information_index;
+    tile_address <= check_grant ? {check_row_strip, check_column_strip}
+                                : {information_row_strip, information_column_strip};
+    tile_half <= check_grant ? check_number : information_number;
+    tile_protect <= check_grant ? check_row_strip == 5'd31 && check_number
+                                : information_row_strip == 5'd31 && information_number;
+    tile_data <= half;
   end
 
   // row syndromes

@@ -80,6 +80,7 @@ clean-flow:
 
 # Model, unit benches and the top-level testbench
 .PHONY: model-test design-ber decoder-test stream-test window-test banks-test unit-test bench ci
+.PHONY: power-netlist idle-power
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -107,5 +108,21 @@ unit-test: decoder-test stream-test window-test banks-test
 
 bench:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench --out build/signoff_bench
+
+# Idle power share from the gate-level workload run, on the final netlist
+# unless another database and its netlist are given
+POWER_DB ?= $(BUILD_DIR)/6_final.odb
+POWER_NETLIST ?= $(BUILD_DIR)/6_final.v
+POWER_SPEF ?=
+POWER_WORK ?= final
+
+# Netlist of a database that the flow writes none for, such as the placed one
+power-netlist:
+	@mkdir -p $(dir $(POWER_NETLIST))
+	POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) $(OPENROAD) -exit -no_init -no_splash -threads 4 tests/power/write_netlist.tcl
+
+idle-power:
+	POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_WORK=$(POWER_WORK) \
+	  sh tests/power/run.sh
 
 ci: model-test unit-test bench ci-flow

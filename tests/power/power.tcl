@@ -45,9 +45,9 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 
 # Annotation, overall and on the clock pins of registers and clock gates
-set annotation [sta::with_output_to_variable text {
+sta::with_output_to_variable annotation {
     report_activity_annotation -report_unannotated
-}]
+}
 set unannotated {}
 set annotated 0
 set listing 0

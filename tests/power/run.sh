@@ -32,22 +32,35 @@ plusargs=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"
 [ "$plusargs" = "+test=workload" ] || fail "first bench run is $plusargs, not the workload"
 
 # Cell models
-python3 tests/power/liberty_cells.py "$liberty" tests/power/sequential_cells.sv "$work/cells.sv" \
+python3 tests/power/liberty_cells.py "$liberty" tests/power/sequential_cells.sv "$work/cells.new.sv" \
   || fail "cell models"
+if cmp -s "$work/cells.new.sv" "$work/cells.sv"; then
+  rm "$work/cells.new.sv"
+else
+  mv "$work/cells.new.sv" "$work/cells.sv"
+fi
 
-# Gate-level bench
-echo "building the gate-level bench from $netlist"
-verilator --binary --timing -j 2 --timescale 1ns/1ps --trace-saif --trace-underscore \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --output-split 20000 --output-split-cfuncs 1000 -CFLAGS -O1 \
-  --top-module rxfec_power_top -Mdir "$work/obj" -o rxfec_power \
-  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$work/cells.sv" tests/power/sequential_cells.sv "$netlist" \
-  tb/rxfec_tb_pkg.sv tb/rxfec_tb.sv tests/power/power_top.sv > "$work/build.log" 2>&1 \
-  || { tail -20 "$work/build.log"; fail "gate-level bench build, see $work/build.log"; }
-bench="$work/obj/rxfec_power +verilator+seed+1 $plusargs +period_ns=10"
+# Gate-level bench, built again only when an input has changed. The
+# tracing set-up is one long function a scope, which takes hours to compile
+# with optimization, so the slow code is compiled without it.
+sources="$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $work/cells.sv tests/power/sequential_cells.sv $netlist
+  tb/rxfec_tb_pkg.sv tb/rxfec_tb.sv tests/power/power_top.sv"
+binary="$work/obj/rxfec_power"
+if [ -x "$binary" ] && [ -z "$(find $sources tests/power/run.sh -newer "$binary")" ]; then
+  echo "gate-level bench is up to date"
+else
+  echo "building the gate-level bench from $netlist"
+  rm -rf "$work/obj"
+  verilator --binary --timing -j 2 --timescale 1ns/1ps --trace-saif --trace-underscore \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module rxfec_power_top -Mdir "$work/obj" -o rxfec_power $sources > "$work/build.log" 2>&1 \
+    || { tail -20 "$work/build.log"; fail "gate-level bench build, see $work/build.log"; }
+fi
+bench="$binary +verilator+seed+1 $plusargs +period_ns=10"
 
 # A first run gives the windows, and the bench must pass on the netlist
 echo "workload run for the windows"
@@ -91,10 +104,10 @@ for window in load idle; do
   grep -q "^POWER WINDOW START" "$work/$window.log" || fail "no dump in the $window run"
 done
 set -- $load_window
-python3 tests/power/saif_window.py "$work/load.raw.saif" "$work/load.saif" --start-ns "$1" --end-ns "$2" \
+python3 tests/power/saif_window.py "$work/load.raw.saif" "$work/load.saif" --start-ns "$1" --end-ns "$2" --scope $scope \
   || fail "load SAIF"
 set -- $idle_window
-python3 tests/power/saif_window.py "$work/idle.raw.saif" "$work/idle.saif" --start-ns "$1" --end-ns "$2" \
+python3 tests/power/saif_window.py "$work/idle.raw.saif" "$work/idle.saif" --start-ns "$1" --end-ns "$2" --scope $scope \
   || fail "idle SAIF"
 
 # Power of each window

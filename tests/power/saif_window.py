@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cut a Verilator SAIF down to the window that it was opened for"""
+"""Cut a Verilator SAIF down to the window that it was opened for and to the design's scope"""
 
 import argparse
 import re
@@ -16,6 +16,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--start-ns", type=float, required=True)
     parser.add_argument("--end-ns", type=float, required=True)
+    parser.add_argument("--scope", required=True, help="instance path of the design, divided by /")
     args = parser.parse_args()
 
     start = round(args.start_ns * 1000)
@@ -24,6 +25,10 @@ def main():
     bits = 0
     opening = 0
     timescale = False
+    scope = args.scope.split("/")
+    found = False
+    # Open groups, each an instance name or None for a net list, with whether it is kept
+    stack = []
 
     with open(args.saif) as source, open(args.output, "w") as target:
         for line in source:
@@ -39,6 +44,27 @@ def main():
                 if window <= 0:
                     sys.exit(f"{args.saif}: empty window {start} to {end} ps")
                 line = f"(DURATION {window})\n"
+            stripped = line.strip()
+            path = [name for name, _ in stack if name is not None]
+            if stripped.startswith("(INSTANCE "):
+                # Instances on the way to the scope and within it are kept,
+                # the bench's own scopes and packages are not.
+                path.append(stripped.split()[1])
+                keep = path[:len(scope)] == scope[:len(path)]
+                found |= path == scope
+                stack.append((path[-1], keep))
+                if not keep:
+                    continue
+            elif stripped == "(NET":
+                keep = path[:len(scope)] == scope
+                stack.append((None, keep))
+                if not keep:
+                    continue
+            elif stripped == ")" and stack:
+                if not stack.pop()[1]:
+                    continue
+            elif stack and not stack[-1][1]:
+                continue
             match = NET.match(line)
             if match:
                 if window is None:
@@ -60,6 +86,8 @@ def main():
 
     if not timescale:
         sys.exit(f"{args.saif}: time scale is not 1ps")
+    if not found:
+        sys.exit(f"{args.saif}: no instance {args.scope}")
     if window is None or bits == 0:
         sys.exit(f"{args.saif}: no duration or no nets")
     print(f"{args.output}: {bits} bits over {window / 1000:.1f} ns, opening rise dropped on {opening}")

@@ -15,4 +15,5 @@ r03    top-level testbench, early read-out                                      
 r04    global placement, trial              -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
 r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215           2.84 mm2    trial placement
 r05    top-level testbench, burst, axi                                                               bench fixes
+r08    idle power, trial placement                                                                   idle power
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

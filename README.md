@@ -32,7 +32,7 @@ Clock tree, routing, GDS and the full sign-off run have not been done yet.
 | Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before repair | `make ci-flow`, r04, a856025 |
 | Global route overflow | 0 | 402,215 (open) | `make ci-flow`, r04, a856025 |
 | Core-clock skew | at most 0.6 ns | not measured (no clock tree yet) | |
-| Idle power share | at most 15% of full load | not measured | |
+| Idle power share | at most 15% of full load | 22.5% on the trial placement's netlist (open) | `make idle-power`, r08 |
 | Static IR drop | at most 3% a rail | not measured | |
 
 What is closed:
@@ -64,6 +64,7 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | `make place` | synthesis, floorplan, power grid and placement into `build/rxfec/` |
 | `make fpcheck` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 
 `make design-ber` repeats the design BER search of the reference model.
 A CI run takes about 55 minutes, most of it synthesis (6 minutes) and

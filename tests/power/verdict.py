@@ -5,8 +5,8 @@ import argparse
 import sys
 
 MACROS = 16
-# Share of all cell pins that the SAIF must annotate. The rest are pins that
-# the bench cannot reach, such as the macros' BIST inputs.
+# Share of all pins that the SAIF must annotate, with a margin for top-level
+# ports and pins that a later netlist may add outside the traced cells
 ANNOTATED_SHARE = 0.95
 
 

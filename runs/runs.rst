@@ -17,4 +17,5 @@ r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215  
 r05    top-level testbench, burst, axi                                                               bench fixes
 r06    synthesis, logic depth                                                                        logic depth
 r07    gate-level simulation, placed                                                                 gate-level checks
+r08    idle power, trial placement                                                                   idle power
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

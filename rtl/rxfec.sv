@@ -163,6 +163,7 @@ module rxfec (
   rxfec_framer u_framer (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .signal_lost    (signal_lost),

@@ -30,12 +30,14 @@ module rxfec_fifo (
   logic         write_enable;
   logic         write;
   logic [3:0]   write_pointer;
+  logic [127:0] write_data;
   logic [3:0]   write_gray;
   logic [3:0]   write_gray_core;
   logic [3:0]   read_pointer;
   logic [3:0]   read_gray;
   logic [DEPTH-1:0] read_select;
   logic         read_ready;
+  logic         read_clock;
   logic [8:0]   idle_count;
   logic         idle_lost;
   logic         idle_lost_core;
@@ -96,6 +98,11 @@ module rxfec_fifo (
     end
   end
 
+  // The line word is held at zero while rx_valid is low, because the line
+  // keeps toggling through a loss of signal and would otherwise switch the
+  // data pins of all eight entries.
+  assign write_data = rx_valid ? rx_data : '0;
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     rxfec_clock_gate u_gate (
       .clk         (clk_rx),
@@ -107,7 +114,7 @@ module rxfec_fifo (
     logic [127:0] stored;
 
     always_ff @(posedge entry_clock[index]) begin
-      stored <= rx_data;
+      stored <= write_data;
     end
 
     assign entry[index] = stored;
@@ -172,10 +179,15 @@ module rxfec_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (read_ready) begin
-      word_data <= read_word;
-    end
+  rxfec_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (read_ready),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    word_data <= read_word;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module rxfec_framer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         word_valid,
   input  logic [127:0] word_data,
   input  logic         signal_lost,
@@ -67,11 +68,43 @@ module rxfec_framer
   logic [127:0] descrambled;
   logic         frame_a;
 
+  // clocks
+  logic         word_clock;
+  logic         window_clock;
+  logic         search_clock;
+  logic         aligned_clock;
+
+  rxfec_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  rxfec_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (test_enable),
+    .gated_clk   (window_clock)
+  );
+
+  rxfec_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_valid),
+    .test_enable (test_enable),
+    .gated_clk   (search_clock)
+  );
+
+  rxfec_clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (aligned_valid),
+    .test_enable (test_enable),
+    .gated_clk   (aligned_clock)
+  );
+
   // word window
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      window <= {window[127:0], word_data};
-    end
+  always_ff @(posedge word_clock) begin
+    window <= {window[127:0], word_data};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,11 +154,17 @@ module rxfec_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A search result is only read in the cycle after a valid window, and a
+  // confirmation in the cycle after a valid search, so each stage is clocked
+  // by the valid flag ahead of it.
+  always_ff @(posedge window_clock) begin
     search_found <= head_found;
     search_offset <= head_offset;
     search_tail_match <= tail_match;
     search_later <= word_valid;
+  end
+
+  always_ff @(posedge search_clock) begin
     confirmed <= search_found && search_tail_match[search_offset];
     confirm_offset <= search_offset;
     confirm_later <= {1'b0, search_later} + {1'b0, word_valid};
@@ -191,11 +230,9 @@ module rxfec_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      aligned <= window[255 - offset -: 128];
-      aligned_position <= position;
-    end
+  always_ff @(posedge window_clock) begin
+    aligned <= window[255 - offset -: 128];
+    aligned_position <= position;
   end
 
   always_comb begin
@@ -213,10 +250,8 @@ module rxfec_framer
     assign word_step[index] = ^(scrambler_state & TAPS);
   end
 
-  always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      scrambler_state <= aligned_position == '0 ? FIRST_STEP.state : word_step.state;
-    end
+  always_ff @(posedge aligned_clock) begin
+    scrambler_state <= aligned_position == '0 ? FIRST_STEP.state : word_step.state;
   end
 
   assign descrambled = aligned ^ (aligned_position == '0 ? FIRST_STEP.mask >> FAS_BITS : word_step.mask);
@@ -234,12 +269,10 @@ module rxfec_framer
 
   assign frame_a = aligned_position == '0 ? !descrambled[72] : stream_frame_a;
 
-  always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      stream_data <= descrambled;
-      stream_word <= aligned_position;
-      stream_frame_a <= frame_a;
-    end
+  always_ff @(posedge aligned_clock) begin
+    stream_data <= descrambled;
+    stream_word <= aligned_position;
+    stream_frame_a <= frame_a;
   end
 
 endmodule

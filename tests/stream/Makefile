@@ -43,7 +43,7 @@ regs:
 	$(call bench,regs,regs_bench,$(RTL)/rxfec_sync.sv $(RTL)/rxfec_reset_sync.sv $(RTL)/rxfec_regs.sv regs_bench.sv,,vectors6)
 
 framer: $(BUILD)/vectors8/line.hex
-	$(call bench,framer,framer_bench,$(PACKAGES) $(RTL)/rxfec_framer.sv framer_bench.sv,,vectors8)
+	$(call bench,framer,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,,vectors8)
 
 input: $(BUILD)/vectors4/line.hex
 	$(call bench,input,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50,vectors4)

@@ -102,7 +102,7 @@ module stream_bench #(
   );
 
   rxfec_framer u_framer (
-    .clk (clk_core), .rst_n (core_reset_n), .word_valid (word_valid), .word_data (word_data),
+    .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0), .word_valid (word_valid), .word_data (word_data),
     .signal_lost (signal_lost), .locked (locked), .stream_valid (stream_valid),
     .stream_data (stream_data), .stream_word (stream_word), .stream_frame_a (stream_frame_a)
   );

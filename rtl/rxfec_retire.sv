@@ -16,6 +16,7 @@ module rxfec_retire
   input  logic              decoder_clk,
   input  logic              retire_clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // schedule
   input  logic              period_start,
@@ -69,6 +70,12 @@ module rxfec_retire
   logic advance;
   logic start;
 
+  // clocks
+  logic issue_clock;
+  logic capture_clock;
+  logic skid_clock;
+  logic contribution_clock;
+
   // Issue and skid
 
   logic [1:0] steal_a_now;
@@ -100,10 +107,15 @@ module rxfec_retire
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_fire) begin
-      issue_last_index <= issue_index;
-    end
+  rxfec_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_fire),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_last_index <= issue_index;
   end
 
   // The capture registers are overwritten at the end of a cycle that follows an
@@ -136,15 +148,28 @@ module rxfec_retire
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_a_last) begin
-      capture_index <= issue_last_index;
-    end
-    if (capture_moves) begin
-      skid_index <= capture_index;
-      skid_syndrome[0] <= set_a_read_data[0][30:0];
-      skid_syndrome[1] <= set_a_read_data[1][30:0];
-    end
+  rxfec_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_a_last),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
+  rxfec_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (capture_moves),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture_index <= issue_last_index;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_index <= capture_index;
+    skid_syndrome[0] <= set_a_read_data[0][30:0];
+    skid_syndrome[1] <= set_a_read_data[1][30:0];
   end
 
   // Decoder inputs, zero syndromes are not decoded
@@ -665,10 +690,17 @@ module rxfec_retire
   logic [30:0] row_contribution;
   logic [30:0] column_contribution;
 
-  always_ff @(posedge clk) begin
-    if (period_start || (stage_valid[2] && pair_3.index == 9'(CODEWORDS - 1))) begin
+  rxfec_clock_gate u_contribution_gate (
+    .clk         (clk),
+    .enable      (period_start || stage_valid[2]),
+    .test_enable (test_enable),
+    .gated_clk   (contribution_clock)
+  );
+
+  always_ff @(posedge contribution_clock) begin
+    if (period_start || pair_3.index == 9'(CODEWORDS - 1)) begin
       row_contribution <= ROW_CONTRIBUTION_FIRST;
-    end else if (stage_valid[2]) begin
+    end else begin
       row_contribution <= next_contribution(row_contribution);
     end
   end
@@ -705,10 +737,8 @@ module rxfec_retire
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_fire) begin
-      last_issued <= issue_index;
-    end
+  always_ff @(posedge issue_clock) begin
+    last_issued <= issue_index;
   end
 
   // Distance back from the last issued index, modulo 510: below it a plain

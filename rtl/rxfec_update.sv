@@ -54,7 +54,8 @@ module rxfec_update (
   assign row_update_ready = queue_count != 3'(QUEUE_DEPTH);
   assign queue_push = row_update_valid && row_update_ready;
 
-  always_ff @(posedge clk) begin
+  // A push needs row_update_valid, which keeps the update clock running
+  always_ff @(posedge update_clk) begin
     if (queue_push) begin
       queue_index[queue_write] <= row_update_index;
       queue_value[queue_write] <= row_update_value;

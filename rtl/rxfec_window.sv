@@ -205,6 +205,7 @@ module rxfec_window
     .decoder_clk          (decoder_clk),
     .retire_clk           (update_clk),
     .rst_n                (rst_n),
+    .test_enable          (test_enable),
     .period_start         (period_start),
     .issue_request        (issue_request),
     .issue_index          (issue_index),

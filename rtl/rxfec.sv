@@ -303,6 +303,7 @@ module rxfec (
     .axi_reset_n         (axi_reset_n),
     .rst_core_n          (rst_core_n),
     .test_mode           (test_mode),
+    .test_enable         (test_enable),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),

@@ -11,6 +11,7 @@ module rxfec_regs (
   input  logic        axi_reset_n,
   input  logic        rst_core_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [7:0]  axi_awaddr,
@@ -109,6 +110,9 @@ module rxfec_regs (
   logic [3:0]  iterations_fewest;
   logic [4:0]  saturating;
   logic        counting;
+  logic        counter_enable;
+  logic        counter_clock;
+  logic        read_clock;
 
   function automatic logic mapped(logic [7:0] address);
     return address[1:0] == 2'b00 && address <= DROPPED_RESULTS_ADDRESS;
@@ -305,7 +309,20 @@ module rxfec_regs (
   assign saturating = {corrected_sum[32], decided_sum[32], dropped_sum[32],
                        uncorrectable_sum[32], blocks_sum[32]};
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  // The counter gate is also open in reset, so that the counters take their
+  // reset value in a simulation that starts with the reset already low.
+  assign counter_enable = !core_reset_n || counter_clear || block_event || lock_gained
+                          || (decode_enable && (corrected_count != '0 || decided_count != '0 || dropped_count != '0
+                                                || uncorrectable_event || iterations_valid));
+
+  rxfec_clock_gate u_counter_gate (
+    .clk         (clk_core),
+    .enable      (counter_enable),
+    .test_enable (test_enable),
+    .gated_clk   (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       corrected_bits <= '0;
       decided_flips <= '0;
@@ -358,10 +375,15 @@ module rxfec_regs (
 
   // A read accepted before a core reset still completes, so this register has no
   // reset and takes whatever the addressed register holds, also during the reset.
-  always_ff @(posedge clk_core) begin
-    if (access && !request_write) begin
-      core_read_data <= read_value;
-    end
+  rxfec_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (access && !request_write),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    core_read_data <= read_value;
   end
 
 endmodule

@@ -40,7 +40,7 @@ fifo:
 	$(call bench,fifo,fifo_bench,$(COMMON) $(RTL)/rxfec_fifo.sv fifo_bench.sv,,vectors6)
 
 regs:
-	$(call bench,regs,regs_bench,$(RTL)/rxfec_sync.sv $(RTL)/rxfec_reset_sync.sv $(RTL)/rxfec_regs.sv regs_bench.sv,,vectors6)
+	$(call bench,regs,regs_bench,$(COMMON) $(RTL)/rxfec_regs.sv regs_bench.sv,,vectors6)
 
 framer: $(BUILD)/vectors8/line.hex
 	$(call bench,framer,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,,vectors8)

@@ -38,6 +38,7 @@ module rxfec_fifo (
   logic [DEPTH-1:0] read_select;
   logic         read_ready;
   logic         read_clock;
+  logic         pointer_clock;
   logic [8:0]   idle_count;
   logic         idle_lost;
   logic         idle_lost_core;
@@ -158,17 +159,30 @@ module rxfec_fifo (
 
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      read_pointer <= '0;
-      read_gray <= '0;
-      read_select <= DEPTH'(1);
       word_valid <= 1'b0;
     end else begin
       word_valid <= read_ready;
-      if (read_ready) begin
-        read_pointer <= read_pointer + 4'd1;
-        read_gray <= to_gray(read_pointer + 4'd1);
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
+    end
+  end
+
+  // The pointer gate is also open in reset, so that the pointers take their
+  // reset value in a simulation that starts with the reset already low.
+  rxfec_clock_gate u_pointer_gate (
+    .clk         (clk_core),
+    .enable      (read_ready || !read_reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_select <= DEPTH'(1);
+    end else begin
+      read_pointer <= read_pointer + 4'd1;
+      read_gray <= to_gray(read_pointer + 4'd1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 

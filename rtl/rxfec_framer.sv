@@ -69,10 +69,26 @@ module rxfec_framer
   logic         frame_a;
 
   // clocks
+  logic         busy;
+  logic         control_clock;
   logic         word_clock;
   logic         window_clock;
   logic         search_clock;
   logic         aligned_clock;
+
+  // The control flip-flops only change on a word, a valid stage, or a loss of
+  // signal that still has to clear them. The gate is also open in reset, so
+  // that they take their reset value in a simulation that starts with the
+  // reset already low.
+  assign busy = !rst_n || word_valid || window_valid || search_valid || confirm_valid || aligned_valid
+                || stream_valid || (signal_lost && (primed || state != SEARCH || errored_frames != '0));
+
+  rxfec_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
 
   rxfec_clock_gate u_word_gate (
     .clk         (clk),
@@ -107,7 +123,7 @@ module rxfec_framer
     window <= {window[127:0], word_data};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
       primed <= '0;
@@ -144,7 +160,7 @@ module rxfec_framer
     head_offset = lowest[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       search_valid <= 1'b0;
       confirm_valid <= 1'b0;
@@ -174,7 +190,7 @@ module rxfec_framer
   assign lock_now = aligned_valid && aligned_position == '0;
 
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       offset <= '0;
@@ -222,7 +238,7 @@ module rxfec_framer
   assign locked = state == IN_FRAME;
 
   // alignment
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
     end else begin
@@ -256,7 +272,7 @@ module rxfec_framer
 
   assign descrambled = aligned ^ (aligned_position == '0 ? FIRST_STEP.mask >> FAS_BITS : word_step.mask);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
     end else begin

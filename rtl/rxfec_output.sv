@@ -467,8 +467,19 @@ module rxfec_output
   logic         write_clock_a;
   logic         write_clock_b;
   logic         write_clock_piece;
+  logic         address_clock;
 
-  always_ff @(posedge clk) begin
+  // The macros read an address only with their enable, which these same
+  // accesses set in the next cycle.
+  rxfec_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (write_a || write_b || piece_write || read_information_a || read_check_a
+                  || read_piece || read_information_b || read_check_b),
+    .test_enable (test_enable),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     port_address_a <= address_a;
     port_address_b <= address_b;
     ahead_address_a <= read_address_a;

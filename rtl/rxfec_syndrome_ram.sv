@@ -84,12 +84,22 @@ module rxfec_syndrome_ram
   logic [2:0] set_delta;
   logic [2:0] build_delta;
   logic [3:0] delta;
+  logic       count_clock;
 
   assign set_delta = decoding ? set_count_delta[role[0]] : 3'd0;
   assign build_delta = build_b_enable ? build_count_delta : 3'd0;
   assign delta = {set_delta[2], set_delta} + {build_delta[2], build_delta};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open in reset, so that the count takes its reset value
+  // in a simulation that starts with the reset already low.
+  rxfec_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || delta != '0 || ((zero_all || role == ROLE_CLEAR) && nonzero_count != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       nonzero_count <= '0;
     end else if (zero_all || role == ROLE_CLEAR) begin

@@ -1585,6 +1585,59 @@ cycles of its own clock. Either of ``rst_rx_n`` and ``rst_core_n`` clears both
 FIFO pointers, and the FIFO takes no word until both are released. The
 interface specification gives what each reset alone does at the ports.
 
+Clock gating
+------------
+
+Wide register groups on ``clk_core`` are clocked through a gate whose enable
+is the condition under which the group loads, so that the core clock reaches
+only a few hundred flip-flops once the line is idle. Most groups already load
+on a valid flag or a write select, and their gate takes that flag, so the
+gate changes nothing but the clock. A pipeline stage whose value is only read
+in the cycle after a valid flag is clocked by that flag as well, and it holds
+its last value instead of following an idle input. For example, the framer's
+search result is read only when ``search_valid`` is high, so the search stage
+loads only when ``window_valid`` is high the cycle before.
+
+Gated flip-flops normally have no reset. Where a gated group keeps its
+asynchronous reset, the reset is also part of the enable. The reset then
+works even in a simulation that starts with the reset already low, which
+gives the flip-flop no reset edge.
+
+The gates on the stream side and in the window, beyond the per-entry gates of
+the queues and the memory capture gates:
+
+=============================  ==========================================  ======================================
+Group                          Enable                                      Registers
+=============================  ==========================================  ======================================
+FIFO read word                 ``read_ready``                              ``word_data``
+FIFO read pointers             ``read_ready`` or reset                     read pointer, Gray copy, entry select
+Framer control                 a word, any valid stage, a loss of signal   state, offset, position, valid flags
+                               that still has to clear the state, reset
+Framer word window             ``word_valid``                              256-bit window
+Framer search stage            ``window_valid``                            head match, tail match, offset
+Framer confirm stage           ``search_valid``                            confirmation and its offset
+Framer aligned word            ``window_valid``                            aligned word and position
+Framer stream word             ``aligned_valid``                           ``stream_data``, word number, scrambler
+Output port addresses          any bank access of the output unit          in/out and read-ahead addresses
+Row update queue               update clock (``row_update_valid`` in it)   index, value and last flag
+Retire issue and capture       ``issue_fire``, the A read a cycle before   issued and captured indices
+Retire skid                    a capture word that must move to the skid   skid index and syndromes
+Retire row contribution        ``period_start`` or a pair in stage 3       row contribution
+Nonzero count                  a count change, a clear of a nonzero        count of each syndrome memory
+                               count, reset
+Register counters              a counter event, clear, lock or reset       the five counters and iterations
+Register read word             a read access                               ``core_read_data``
+=============================  ==========================================  ======================================
+
+The line word is held at zero in front of the FIFO entries while ``rx_valid``
+is low, because the line keeps toggling through a loss of signal.
+
+With the line idle and the window flushed, every gate is closed. What still
+runs on ``clk_core`` are the synchronizers and reset stages, the scheduler's
+period timer, the output emitter with its pacer, and the small control
+registers of the block input, the output and the window, about 660
+flip-flops in all.
+
 Modes
 =====
 

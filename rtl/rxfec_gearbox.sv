@@ -63,6 +63,7 @@ module rxfec_gearbox
   logic [1:0]   middle_clock;
   logic [1:0]   bottom_clock;
   logic [1:0][127:0] slot;
+  logic         control_clock;
 
   assign half_shape = tile_shape(half_row_strip, half_column_strip, half_number);
   assign half_bits = shape_bits(half_shape);
@@ -179,7 +180,17 @@ module rxfec_gearbox
 
   assign next_bits = shape_bits(tile_shape(next_row_strip, next_column_strip, next_number));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count and positions move only on a flush, a push or a pop. The gate is
+  // also open in reset, so that they take their reset value in a simulation
+  // that starts with the reset already low.
+  rxfec_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || flush || take || pop_grant),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       done <= 1'b1;
@@ -198,7 +209,7 @@ module rxfec_gearbox
   end
 
   // read and write positions, block and index
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_position <= '0;
       write_slot <= 1'b0;

@@ -572,6 +572,14 @@ goes out one cycle after word 2039, so the rotation lands 7 or 8 cycles after
 word 0. The benches measure at least one cycle between the last write of a
 block and the rotation.
 
+A block whose ``block_start`` has gone out before its word 0 still counts as
+started when word 0 does not come (the signal or the lock is lost first, or
+the word is not word 0 of a frame A). The block input then turns its block
+parity as word 0 would have and sends ``block_abort``, as for a block lost
+part way. This matters because the output turns its own parity with
+``block_start``, and the half tiles of the next lock would otherwise carry
+the other parity and not be written.
+
 Row syndromes
 -------------
 

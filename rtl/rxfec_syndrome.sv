@@ -153,13 +153,16 @@ module rxfec_syndrome
         expecting <= 1'b0;
       end
 
+      // The output turned its block parity with block_start, so a lost announced
+      // block turns it too and is aborted, even though the block before is complete.
       if (announced_lost) begin
         abort_pending <= 1'b1;
+        block_parity <= !block_parity;
       end
 
       if (receiving && lost) begin
         receiving <= 1'b0;
-        abort_pending <= !complete;
+        abort_pending <= !complete || announced_lost;
       end else if (new_block) begin
         receiving <= 1'b1;
         period_word <= 11'd1;

@@ -16,4 +16,5 @@ r04    global placement, trial              -20.6   -20,578    -0.57   463,904  
 r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215           2.84 mm2    trial placement
 r05    top-level testbench, burst, axi                                                               bench fixes
 r07    gate-level simulation, placed                                                                 gate-level checks
+r09    top-level testbench, frame                                                                    frame loss
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

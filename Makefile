@@ -139,6 +139,7 @@ clean-flow:
 
 # Model, unit benches and the top-level testbench
 .PHONY: model-test design-ber decoder-test stream-test window-test banks-test unit-test bench ci
+.PHONY: power-netlist idle-power
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -182,5 +183,16 @@ scan-sim: $(SCAN_NETLIST)
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb tests/gates/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 1 \
 	  -log $(BUILD_DIR)/logs/$*_netlist.log tests/gates/write_netlist.tcl
+
+# Idle power share from the gate-level workload run, on the final netlist
+# unless another database and its netlist are given
+POWER_DB ?= $(BUILD_DIR)/6_final.odb
+POWER_NETLIST ?= $(BUILD_DIR)/6_final.v
+POWER_SPEF ?=
+POWER_WORK ?= final
+
+idle-power: $(POWER_NETLIST)
+	POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_WORK=$(POWER_WORK) \
+	  sh tests/power/run.sh
 
 ci: model-test unit-test bench ci-flow

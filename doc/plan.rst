@@ -533,10 +533,19 @@ the first 62 bits of the information tail, and the four FEC words after it
 carry the rest of the tail. The last four bits of the information sequence
 are the fill and are inserted as zero in the last half tile.
 
-Each gearbox shifts whole words (or the 66 or 62 bits of the split word) into
-a 256-bit register and takes a half tile from the top of the valid bits when
-enough have arrived. The half tile follows the sequence in tile order, and its
-shape sets the carried bits and the padding.
+Each gearbox writes its words into a ring of two 128-bit slots and takes a
+half tile at the oldest valid bit when enough bits have arrived. The half tile
+follows the sequence in tile order, and its shape sets the carried bits and
+the padding. Words are never shifted on the way in. The split word is written
+whole into the check ring, of which only its first 66 bits count, and the
+information tail that follows it is written turned by 66 bits, so that it
+continues right after the 62 information bits of the split word. Because only
+one half tile leaves a cycle, the two gearboxes share a single read: the ring
+of the gearbox that is served is rotated to its read position and spread into
+the half tile by its shape. The read position is always a multiple of 8 bits,
+except in row strip 31, half 1, of the information sequence, where the short
+first half (90 bits) puts it 2 bits past one, so the rotator only has the steps
+of 128 to 8 bits and one of 2 bits.
 
 ============  ============  ===========================================
 Shape         Carried bits  Where
@@ -587,8 +596,11 @@ Each half tile adds its eight row segments into eight accumulators with
 Horner's rule over the column strips (accumulator times alpha^16, alpha^48
 and alpha^80, plus the segment's own syndrome with column c at degree
 15 - c). There are 16 accumulators for the information strips and 16 for the
-two check strips. In strip 31 the parity column (tile column 14) counts only
-in the parity bit. The last strip of a row strip writes the eight results as
+two check strips. Because halves 0 and 1 alternate within a sequence, each
+sequence keeps its 16 accumulators as a two-stage shift that moves on every
+half tile of that sequence, and the stage that is leaving always holds the
+same half of the previous strip. In strip 31 the parity column (tile column
+14) counts only in the parity bit. The last strip of a row strip writes the eight results as
 a group into a queue, which drains one row a cycle through a final constant
 multiply that aligns the degrees (alpha^30 for the information rows, whose
 last column has degree 30, and alpha^-2 for the check rows), as an update of
@@ -606,6 +618,18 @@ block's updates leaves 48 cycles after the next ``block_start`` with a ready
 on every cycle, and about 130 cycles after it with a ready on half the
 cycles. The window takes these late updates ahead of its other work, so the
 first figure applies.
+
+The queue is a chain of 10 entries in which a group moves one entry a cycle
+towards entry 0 whenever the entry ahead is free or being freed, and the
+drain reads only the first three entries (the window). A new group enters
+entry 2 when no group waits behind the window, and otherwise entry 9. In the
+second case the window is full, so at least three groups of six or more rows
+leave before the new group is the oldest, which takes at least 13 cycles,
+while it needs only 7 cycles to reach entry 2. Groups of an aborted block
+leave one a cycle, so they can empty the window faster than the chain
+refills it, but no other group follows them closely, because the next block
+starts only after the framer has locked again. The timing of every update is
+therefore the same as with a queue that is read at every entry.
 
 The last update of a block is marked with ``row_update_last``, which is high
 with that update's valid and ready. The window keeps writing the block's rows
@@ -807,14 +831,16 @@ Unit                Cells   Of which    Area (um2)
 ==================  ======  ==========  ===============
 rxfec_fifo          2,419   1,193       73,151
 rxfec_framer        5,672   755         106,342
-rxfec_syndrome      19,130  4,777       400,852
+rxfec_syndrome      14,169  4,808       328,685
 rxfec_output        13,866  4,461       302,066
 rxfec_regs          1,444   288         25,896
-total               42,531  11,474      908,307
+total               37,570  11,505      836,140
 ==================  ======  ==========  ===============
 
-The block input is mostly the row syndrome unit (9,304 cells, of which the
-update queue is 2,480 flip-flops) and the two gearboxes (3,605 cells each).
+The block input is mostly the row syndrome unit (7,524 cells in the full
+synthesis, of which the group queue is 2,570 flip-flops and the accumulators
+992) and the shared half tile read (2,928 cells). The two gearboxes are 1,087
+and 747 cells, of which 256 flip-flops each are their rings.
 The output is mostly its queues (1,536 bits of read queues, 8 write entries
 of 152 bits) and the reverse gearbox (5,233 cells, of which 791 flip-flops).
 This is far above the share of the stream side in the planned 32,000 cells.
@@ -831,7 +857,8 @@ eight benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
-groups, an odd number of read slots).
+groups, an odd number of read slots, a row queue whose drain reads only its
+first entry).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -844,11 +871,12 @@ regs          reset values, strobes, SLVERR, W1C, requests   45 passed
 framer        lock on the second frame at bit offset 37,     5 passed
               3 and 4 wrong FAS bits, loss after 5 errored
               frames, relock, descrambled words
-input         half tiles, overhead words and the 1020 row    10 passed
+input         half tiles, overhead words and the 1020 row    11 passed
               updates of three blocks, ready on half the
               cycles, the mark on each block's 1020th
-              update and on no other
-input_abort   the same with a loss of signal 20 cycles       11 passed
+              update and on no other, every queued group
+              within the drain's reach
+input_abort   the same with a loss of signal 20 cycles       12 passed
               after the third block's start, while the
               second block's last groups wait, so the
               second block's rows complete with their

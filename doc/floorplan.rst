@@ -20,48 +20,30 @@ Outline
 
 The outline follows from the macro area and the standard-cell area at the
 starting utilization of 46%, which is taken over the core less the macros.
+The estimate of 32,000 cells gave a core of 1.86 x 2.78 mm. The RTL is
+larger than that estimate, so the outline below is derived from the
+measured synthesis instead.
 
 ==============================  =========================  ============
 Item                            Size                       Area (mm2)
 ==============================  =========================  ============
 RM_IHPSG13_1P_1024x64, 12       784.48 x 336.46 um each    3.167
 RM_IHPSG13_2P_512x32, 4         685.49 x 219.77 um each    0.603
-Standard cells (estimate)       32,000 cells               0.64
-Free core area at 46%           0.64 / 0.46                1.391
-Core                            macros + free area         5.161
+Standard cells, placed          99,300 logic cells at      about 2.2
+                                synthesis, with scan and
+                                repair
+Free core area at 46%           2.2 / 0.46                 4.8
+Core                            macros + free area         8.5
 ==============================  =========================  ============
 
-At an aspect of 3:2 the core is 1.855 x 2.782 mm. Rounded to whole sites
-(0.48 um) and rows (3.78 um) it is 1860.48 x 2782.08 um (3876 sites by 736
-rows, 5.176 mm2), which leaves 1.406 mm2 for cells and holds 0.647 mm2 at
-46%. The die adds 10.08 um on the west and east sides and 11.34 um on the
-north and south sides for the pins, so it is 1880.64 x 2804.76 um and the
-core starts at (10.08, 11.34).
+At 3:2 (portrait) the core is 2.38 x 3.57 mm. Rounded to whole sites
+(0.48 um) and rows (3.78 um) it is 2380.32 x 3568.32 um (4959 sites by 944
+rows, 8.494 mm2). The die adds 10.08 um on the west and east sides and
+11.34 um on the north and south sides for the pins, so it is 2400.48 x
+3591.00 um and the core starts at (10.08, 11.34).
 
-The outline is fixed at RTL freeze from the measured cell area by the same
-steps. If the cells do not fit at 46%, the strips and channels are
-rearranged, and the utilization stays.
-
-The first synthesis of the full RTL does not fit this outline yet:
-
-==========================  ==============  =================
-Figure                      Estimate        First synthesis
-==========================  ==============  =================
-Logic cells                 32,000          143,037
-Flip-flops                                  20,944
-Standard-cell area          0.64 mm2        2.12 mm2
-Core at 46%, same height    1860 um wide    3600 um wide
-==========================  ==============  =================
-
-The last row comes from a trial placement with a 3600.00 x 2782.08 um core,
-which reached 45.6% after scan replacement, tie cells and repair. The flow
-now uses that core, keeping the height of the macro stack and widening both
-margins, so the cells are placed at the starting utilization. The die is
-3620.16 x 2804.76 um. This outline is landscape at about 1.3:1, not the 3:2
-portrait of the requirements, and it stays open: either the RTL shrinks
-toward the estimate, which brings back the portrait outline above, or the
-strips are rearranged for a portrait core of about 2.58 x 3.87 mm before
-the outline is frozen.
+The placed utilization is checked against 46% by ``make fpcheck``. The
+outline is fixed at RTL freeze from the measured cell area by these steps.
 
 Strips and channels
 ===================
@@ -72,32 +54,36 @@ mirrored about the x axis (MX), which brings its pins to its north edge, so
 that both rows of pins face the channel between them. The backs of two
 strips meet across a 7.56 um gap that holds no cells.
 
-A bank channel is 64.26 um (17 rows) high. It takes the bank's address, data
-and capture registers, and every DOUT bit lands in a flip-flop well within
-100 um of its pin. The island's channel is 105.84 um (28 rows) high and
-holds the decoders, the scheduler and the update units together with the
-margins beside the island, so that the syndrome update loop stays local.
+The extra height of the portrait core goes into the channels. A bank
+channel is 226.80 um (60 rows) high. It takes the bank's address, data,
+capture and select registers, and every DOUT bit lands in a flip-flop well
+within 100 um of its pin. The island's channel is 404.46 um (107 rows)
+high and holds the decoders, the scheduler, the retire stage and the update
+unit, so that the syndrome update loop stays local. The first placement
+with 64 um bank channels overflowed in the channels and over the macros,
+not in the margins: about 450 signals of a bank leave its channel east and
+west, more than a 64 um channel has tracks on Metal3 and Metal5.
 
 =============  ================  ================  ================  ================
 Strip          Upper row (R0)    Channel           Lower row (MX)    Then a gap of
 =============  ================  ================  ================  ================
-bank 0         2456.96-2793.42   2392.70-2456.96   2056.24-2392.70   7.56 um
-bank 1         1712.22-2048.68   1647.96-1712.22   1311.50-1647.96   7.56 um
-syndrome       1084.17-1303.94   978.33-1084.17    758.56-978.33     7.56 um
-bank 2         414.54-751.00     350.28-414.54     13.82-350.28      (core edge)
+bank 0         3243.20-3579.66   3016.40-3243.20   2679.94-3016.40   7.56 um
+bank 1         2335.92-2672.38   2109.12-2335.92   1772.66-2109.12   7.56 um
+syndrome       1545.33-1765.10   1140.87-1545.33   921.10-1140.87    7.56 um
+bank 2         577.08-913.54     350.28-577.08     13.82-350.28      (core edge)
 =============  ================  ================  ================  ================
 
 All figures are y coordinates in um on the die. The stack takes
-3 x (2 x 336.46 + 64.26) + (2 x 219.77 + 105.84) + 3 x 7.56 = 2779.60 um of the
-2782.08 um core height, and the remaining 2.48 um lie at the south edge.
+3 x (2 x 336.46 + 226.80) + (2 x 219.77 + 404.46) + 3 x 7.56 = 3565.84 um of
+the 3568.32 um core height, and the remaining 2.48 um lie at the south edge.
 
 Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip
 with macros 0 and 1 in the upper row and macros 2 and 3 in the lower row,
 west before east, and the syndrome memories follow the same rule. The two
 macros of a row are 20 um apart, which is too narrow for useful logic, so
 that gap is blocked. A bank strip is 2 x 784.48 + 20 = 1588.96 um wide and
-leaves margins of 135.36 um (west) and 136.16 um (east). The island is
-1390.98 um wide and leaves 234.72 and 235.15 um, which the decoders use.
+leaves margins of about 395 um on each side. The island is 1390.98 um wide
+and leaves about 495 um on each side, which the decoders use.
 
 Every macro has a 2 um keep-out on all sides, where the rows are cut. The
 row pieces left in the column gaps and the strip gaps are removed as well,
@@ -112,7 +98,7 @@ Metal5, which is the cells' pin grid.
 
 The macros block Metal1 to Metal4, so signals cross a strip only on Metal5
 (horizontal), and all vertical traffic between strips runs in the margins.
-A bank margin is 282 tracks wide on each of Metal2 and Metal4. The flow's
+A bank margin is about 820 tracks wide on each of Metal2 and Metal4. The flow's
 global route reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
 Metal5, which leaves about 340 vertical tracks in each margin for the west
 write bus (128 bits), the east read bus (256 bits) and the control between
@@ -124,9 +110,9 @@ Pins
 =====  ===============================================  ======================================  ================
 Edge   Ports                                            Span                                    Layers
 =====  ===============================================  ======================================  ================
-west   ``clk_rx``, ``rst_rx_n``, ``rx_valid``,          y 900 to 1900 um, one group, bit 0      Metal3
+west   ``clk_rx``, ``rst_rx_n``, ``rx_valid``,          y 1200 to 2400 um, one group, bit 0     Metal3
        ``rx_data[127:0]``                               northmost
-east   ``out_valid``, ``out_frame_start``,              y 900 to 1900 um, one group, bit 0      Metal3
+east   ``out_valid``, ``out_frame_start``,              y 1200 to 2400 um, one group, bit 0     Metal3
        ``out_status[3:0]``, ``out_data[127:0]``         northmost
 south  ``clk_core``, ``rst_core_n``, ``clk_axi``,       east margin                             Metal2, Metal4
        ``rst_axi_n``, ``axi_*``, ``irq``

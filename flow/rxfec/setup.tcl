@@ -45,25 +45,25 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan, derived in the floorplan document
 set site CoreSite
-set core_width 3600.00
-set core_height 2782.08
+set core_width 2380.32
+set core_height 3568.32
 set core_offset_x 10.08
 set core_offset_y 11.34
 set target_utilization 0.46
 set utilization_tolerance 0.05
 set macro_column_gap 20.0
-set bank_channel 64.26
-set island_channel 105.84
+set bank_channel 226.80
+set island_channel 404.46
 set strip_gap 7.56
 set channel_range_min 40.0
-set channel_range_max 120.0
+set channel_range_max 420.0
 set macro_halo 2.0
 # The syndrome memories form one group, so their pattern has an empty first capture.
 set bank_macro_pattern {u_bank(\d)\.u_sram(\d)\.u_macro$}
 set syndrome_macro_pattern {u_syndrome_ram()(\d)\.(?:u_sram\.)?u_macro$}
 set pin_guard 5.0
-set pin_span_west {900 1900}
-set pin_span_east {900 1900}
+set pin_span_west {1200 2400}
+set pin_span_east {1200 2400}
 
 # Routing layers, on the tracks that the cells' pins lie on
 set signal_layers {Metal1 Metal5}

@@ -10,29 +10,35 @@ four 512x32 two-port SRAMs.
 
 ![Placed layout](doc/rxfec_placed.png)
 
-The placed layout above is the trial placement of the full RTL (run r04, on
-the outline that the flow now uses). The
-three banks and the syndrome island sit in the middle, the input logic in the
-west margin and the output logic in the east margin.
+The placed layout above is run r10: the size-reduced RTL on the portrait
+outline of 2380 x 3568 um. The three banks and the syndrome island sit in
+the middle column with wide channels between the macro rows, the input
+logic in the west margin and the output logic in the east margin.
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through global placement are in place at full size.
-Clock tree, routing, GDS and the full sign-off run have not been done yet.
+testbench and the flow through placement are in place at full size, and
+the clock-tree, routing, GDS and view stages are written. Detailed routing,
+GDS and the full sign-off run have not been done yet, because placed timing
+and congestion are not yet good enough to route.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 | bench `test=workload`, r03, efea78f |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, r03, efea78f |
-| West-to-east latency | at most 73,150 ns | 73,083 to 73,099 ns | every bench run, r03, efea78f |
+| Iterations per block period | at least 4 | 4 | bench `test=workload`, 49983dd |
+| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 49983dd |
+| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 49983dd |
+| Top-level testbench | every run passes | 10 of 10 | signoff bench, 49983dd |
+| Coverage | 90% of lines and branches | 99.66% lines, 99.55% branches | signoff coverage, 49983dd |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | signoff mutants, 49983dd |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (planned 64,000) | 143,037 at first synthesis (open) | r01, b6cab5f |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -20.7 ns after placement (open) | `make ci-flow`, r04, a856025 |
-| Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before repair | `make ci-flow`, r04, a856025 |
-| Global route overflow | 0 | 402,215 (open) | `make ci-flow`, r04, a856025 |
-| Core-clock skew | at most 0.6 ns | not measured (no clock tree yet) | |
-| Idle power share | at most 15% of full load | 22.5% on the trial placement's netlist (open) | `make idle-power`, r08 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 99,303 at synthesis (open) | r10, e272454 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
+| Hold at slow and fast corners | slack at least 0 | -0.57 ns slow, -0.24 ns fast, before the tree | r10, 0c07443 |
+| Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
+| Utilization | 46% | 47.7% after placement | r10, 0c07443 |
+| Core-clock skew | at most 0.6 ns | not yet measured on a repaired tree | |
+| Idle power share | at most 15% of full load | 22.5% on the trial placement (open) | r08, f8142e1 |
 | Static IR drop | at most 3% a rail | not measured | |
 
 What is closed:
@@ -40,17 +46,22 @@ What is closed:
 - the specification, interface specification and design review table (doc/);
 - the reference model with its tests, and the design input BER from it;
 - the full RTL with its unit benches, which pass;
-- the top-level testbench, of whose nine runs seven pass; `burst` and `axi`
-  fail on decoding and are listed in `signoff/pending`;
+- the top-level testbench, whose ten runs all pass, with coverage above
+  99% of lines and branches;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain, floorplan, power grid and placement, with the floorplan
-  check and the early sign-off.
+  check and the early sign-off;
+- own gate-level checks: the scan shift simulation through all 16 chains
+  (passes on the placed netlist) and the four-state reset simulation (r07),
+  and the idle power check (r08).
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: the two failing bench runs, the design input BER of 1.0e-3 (well
+`runs/`: one mutant short of the bar, the design input BER of 1.0e-3 (well
 below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
-section Design input BER), the cell count (the data movement between line order and tile order), placed
-timing and congestion, then the clock tree, routing, GDS and sign-off.
+section Design input BER), the cell count (the data movement between line
+order and tile order), placed timing (the decoders' second stage) and
+congestion (r10), the idle power share, then the clock tree, routing, GDS
+and sign-off.
 
 ## Running it
 
@@ -60,10 +71,18 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | --- | --- |
 | `make model-test` | the reference model's tests |
 | `make unit-test` | decoder, stream, window and bank unit benches |
-| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench,mutants` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/rxfec/` |
 | `make fpcheck` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+
+Outside CI:
+
+| Target | What it runs |
+| --- | --- |
+| `make cts`, `make route`, `make gds`, `make views` | clock tree, routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
+| `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 
 `make design-ber` repeats the design BER search of the reference model.
@@ -71,8 +90,8 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of
 the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
-A CI run takes about 55 minutes, most of it synthesis (6 minutes) and
-placement (about 35 minutes) of the full design.
+A CI run takes about 75 minutes, most of it synthesis (about 11 minutes),
+placement with repair (about 45 minutes) and the mutants (about 7 minutes).
 
 ## Tools
 

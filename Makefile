@@ -111,6 +111,9 @@ skew: $(BUILD_DIR)/6_final.odb
 signoff: views
 	$(SIGNOFF) run signoff/$(BLOCK).toml --out build/signoff; echo $$? > build/signoff.status
 	$(MAKE) final-checks
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/6_final.v
+	$(MAKE) xprop XPROP_NETLIST=$(BUILD_DIR)/6_final.v
+	$(MAKE) idle-power
 	@test "$$(cat build/signoff.status)" = 0
 
 # Hand-off views: netlist, SDC, LEF, and SPEF and Liberty at each corner

@@ -1,0 +1,82 @@
+r11 Clock gating of the idle core
+=================================
+
+Run r08 found the idle standard-cell power at 22.5% of full load, against a
+limit of 15%. In its idle window all clock gates were closed, but 4,621
+flip-flops sat directly on ``clk_core`` and took 20.4 of the 22.7 mW, and the
+FIFO entries took another 1.9 mW because ``rx_data`` kept toggling at their
+data pins. That netlist was synthesized from the RTL of r04. The RTL of
+e272454, on which this work started, already had more gates, and it leaves
+2,100 flip-flops on the free clock.
+
+We put every wide group that holds still in idle behind a gate of its own,
+on the condition under which it loads (see the specification, section Clock
+gating). Most of these groups already loaded on a valid flag, so their gate
+only takes over the flag. Some stages loaded in every cycle and are only read
+after a valid flag, and they now load only with that flag. Where a gated
+group has an asynchronous reset, its gate is also open in reset. The line
+word is held at zero in front of the FIFO entries while ``rx_valid`` is low.
+The framer, the retire stage and the register file gained a ``test_enable``
+port for their gates, and the RTL now has 165 gate instances where it had
+145. Synthesis gives 97,242 logic cells, about 2,000 fewer than the 99,303 of
+r10, because a group that loads through its gate needs no hold multiplexer.
+
+Count
+-----
+
+We counted the flip-flops that still see the clock in the idle window, on
+the RTL rather than on a placed netlist. Yosys reads the RTL, flattens it and
+maps the memories to flip-flops, and the clock of every flip-flop is traced
+through the gates to its port. The workload run of the top-level testbench
+(Verilator, ``+test=workload``) dumps a SAIF of the idle window
+(320,475 to 330,475 ns), and a gate counts as open when its ``gated_clk``
+toggles there. A flip-flop is clocked in idle when it reaches ``clk_core``
+through no gate or through open gates only. Every flip-flop behind a gate is
+behind a closed one in the idle window, so the count below is the ungated
+flip-flops. As a check of the count, the load window
+(171,825 to 220,585 ns) of the final RTL gives 16,333 flip-flops behind open
+gates and 1,022 behind closed ones.
+
+==================================  ======================  =====
+Unit                                e272454                 Now
+==================================  ======================  =====
+Framer                              724                     0
+FIFO read side, core reset          161                     17
+Block input (syndrome, gearboxes)   143                     55
+Window (update, retire, scheduler)  565                     232
+Output                              296                     255
+Register file                       211                     11
+Total on ``clk_core``               2,100 of 17,925         570
+==================================  ======================  =====
+
+The largest groups were the framer's 256-bit word window, its 128-bit
+search, aligned and stream words, the FIFO's read word, the row update
+queue (164 bits), the retire skid (71 bits) and the five 32-bit counters
+of the register file.
+
+What still runs in idle is the synchronizers, the reset stages, the
+scheduler's period timer, the output emitter with its pacer, and the small
+control registers of the block input, the output and the window. The
+largest of these are the retire hit table (32 bits), the output's read tags
+(33 bits) and the pacer (13 bits). The emitter and the pacer keep counting
+through the idle periods by design, and gating them would change when the
+read-out starts after a new lock.
+
+Tests
+-----
+
+After the merge of main, ``make unit-test`` and ``make model-test`` pass, and
+the top-level testbench passes all its runs with the same figures
+(4 iterations a block, 10,710.4 Mb/s, latency 73,099 ns).
+
+Not checked
+-----------
+
+- The idle power itself. The count is a proxy, and ``make idle-power`` has not
+  been repeated on a netlist of this RTL.
+- At r08's rate of about 4.4 uW a flip-flop, the 570 would take about 2.5 mW,
+  but that rate is from a different netlist and includes no clock tree.
+- Data toggles are not in the count, for example the pacer's counter and the
+  FIFO's input, which now switches only the 128 zeroing gates.
+- The four-state reset simulation and the scan shift simulation have not
+  been run on the new netlist.

@@ -67,7 +67,14 @@ Tests
 
 After the merge of main, ``make unit-test`` and ``make model-test`` pass, and
 the top-level testbench passes all its runs with the same figures
-(4 iterations a block, 10,710.4 Mb/s, latency 73,099 ns).
+(4 iterations a block, 10,710.4 Mb/s, latency 73,099 ns). The four-state
+reset simulation (``make xprop``) passes on the synthesized netlist, so every
+gated group with a reset is reset and every gate enable is known after reset.
+
+Eight of the new gates take the synchronized core reset in their enable, so
+that reset net is now also timed to those gates. On the synthesized netlist
+with ideal wires they are the worst clock-gating paths, at about -46 ns like
+the recovery of the reset flip-flops, because the net is not buffered yet.
 
 Not checked
 -----------
@@ -78,5 +85,5 @@ Not checked
   but that rate is from a different netlist and includes no clock tree.
 - Data toggles are not in the count, for example the pacer's counter and the
   FIFO's input, which now switches only the 128 zeroing gates.
-- The four-state reset simulation and the scan shift simulation have not
-  been run on the new netlist.
+- The scan shift simulation has not been run, because it needs a placed
+  netlist.

@@ -71,8 +71,9 @@ the top-level testbench passes all its runs with the same figures
 reset simulation (``make xprop``) passes on the synthesized netlist, so every
 gated group with a reset is reset and every gate enable is known after reset.
 
-Eight of the new gates take the synchronized core reset in their enable, so
-that reset net is now also timed to those gates. On the synthesized netlist
+Nine of the new gates take a synchronized reset in their enable (eight the
+core reset, the FIFO pointer gate its read reset), so those reset nets are
+now also timed to the gates. On the synthesized netlist
 with ideal wires they are the worst clock-gating paths, at about -46 ns like
 the recovery of the reset flip-flops, because the net is not buffered yet.
 

@@ -90,6 +90,7 @@
       "+test=axi",
       "+test=overhead",
       "+test=frame",
+      "+test=offsets",
       "+test=workload +seed=7 +slip=77 +short"
     ]
   },

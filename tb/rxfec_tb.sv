@@ -1197,11 +1197,31 @@ module rxfec_tb;
   task automatic test_clean();
     bit [31:0] status;
     bit [31:0] iterations;
+    bit [31:0] early_value[$];
+    realtime early_time[$];
+    int late_reads = 0;
     start_line_and_reset(6);
     read_register(RegStatus, status);
     check(status[3], "STATUS.zeroing not set after reset");
     check_reset_values("after reset");
-    wait_block_start(0, load_start);
+
+    // No period runs with a full window before the first block is read out, so
+    // ITERATIONS keeps its reset value although the first sets are decoded.
+    while (lock_count == 0) begin
+      read_register(RegIterations, iterations);
+      early_value.push_back(iterations);
+      early_time.push_back($realtime);
+      wait_core(40);
+    end
+    foreach (early_value[n])
+      if (early_time[n] < frame_start_time - 1000.0) begin
+        if (early_time[n] > frame_start_time - PeriodWords * RxPeriod)
+          late_reads++;
+        if ((early_value[n] & 32'hF0F) != 32'hF00)
+          fail($sformatf("ITERATIONS reads %h at %.0f ns, before the first block is read out at %.0f ns",
+                         early_value[n], early_time[n], frame_start_time));
+      end
+    check(late_reads > 0, "no ITERATIONS read in the block period before the first read-out");
     check(lock_first_block == 1,
           $sformatf("lock at block %0d with the first FAS in the first word taken, expected 1", lock_first_block));
     wait_block_done(lock_first_block + 3);
@@ -1357,14 +1377,59 @@ module rxfec_tb;
     $display("fill pattern: row %0d, errors at columns %p", FillRow, errors);
   endfunction
 
+  // Rows 120 to 239 hold four errors each, so they fail while the block's set is the
+  // in set. In the next period decoder 1 walks the newer set, whose codewords hold
+  // the block's columns, and removes the early errors (columns below 90) long before
+  // decoder 0 reaches the row in the older set. Decoder 0 then finds the row's late
+  // errors (columns 270 to 508) alone, in decodes of one, two and three errors,
+  // before decoder 1 reaches their columns. Index 510 + c has the location
+  // alpha^(508 - c), so the late errors of the single-error rows take every residue
+  // modulo 31 and 33, and the others take them in random company.
+  localparam int PatternResidueBlock = 14;
+  localparam int ResidueFirstRow = 120;
+  localparam int ResidueRows = 120;
+  localparam int EarlyColumns = 90;
+  localparam int LateFirst = 270;
+  localparam int LateLast = 508;
+  int residue_errors = 0;
+
+  function automatic void plan_residues(int block);
+    int early = 0;
+    for (int n = 0; n < ResidueRows; n++) begin
+      int row = ResidueFirstRow + n;
+      int late[$];
+      // single errors on consecutive locations, then 20 rows of two and 67 of three
+      if (n < 33) begin
+        late = {420 + n};
+      end else begin
+        int count = (n < 53) ? 2 : 3;
+        while (late.size() < count) begin
+          int column = LateFirst + int'(random_below(StreamTest, LateLast - LateFirst + 1));
+          if (!(column inside {late}))
+            late.push_back(column);
+        end
+      end
+      foreach (late[m])
+        add_error(block, row, late[m]);
+      // at most three early errors in a column, so that decoder 1 corrects it whole
+      for (int m = late.size(); m < 4; m++) begin
+        add_error(block, row, early % EarlyColumns);
+        early++;
+      end
+      residue_errors += 4;
+    end
+  endfunction
+
   task automatic test_patterns();
     bit [31:0] value;
     bit [31:0] corrected;
     bit [31:0] dropped;
+    bit [31:0] decided;
     plan_simple_patterns(PatternSimpleBlock);
     plan_diagonal(PatternDiagonalBlock);
     plan_decided(PatternDecidedBlock);
     plan_fill(PatternFillBlock);
+    plan_residues(PatternResidueBlock);
     start_line_and_reset();
     check_reset_values("after reset");
     wait_block_start(0, load_start);
@@ -1394,6 +1459,18 @@ module rxfec_tb;
     check(value == dropped + 4, $sformatf("DROPPED_RESULTS grew by %0d over the fill block, expected 4",
                                           value - dropped));
     expect_register(RegDecidedFlips, '1, expected_decided, "after the fill block");
+
+    // every error of the residue block is flipped once, and no result is dropped
+    dropped = value;
+    read_register(RegCorrectedBits, corrected);
+    read_register(RegDecidedFlips, decided);
+    wait_block_done(PatternResidueBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == corrected + residue_errors,
+          $sformatf("CORRECTED_BITS grew by %0d over the residue block, expected %0d", value - corrected,
+                    residue_errors));
+    expect_register(RegDroppedResults, '1, dropped, "after the residue block");
+    expect_register(RegDecidedFlips, '1, decided, "after the residue block");
   endtask
 
   // second review case 1: a burst beyond the code, then recovery at the design BER
@@ -1737,6 +1814,7 @@ module rxfec_tb;
     bit [31:0] second;
     realtime start;
     int disable_block;
+    bit [31:0] iterations;
     bit [7:0] read_only[5] = '{RegId, RegStatus, RegCorrectedBits, RegIterations, RegBlocks};
 
     line_ber = 1.0e-4;
@@ -1838,11 +1916,15 @@ module rxfec_tb;
       @(posedge clk_rx);
     write_register(RegControl, 32'h0);
     read_register(RegCorrectedBits, first);
+    read_register(RegIterations, iterations);
+    check(iterations[3:0] == 4, $sformatf("ITERATIONS reads %h before decoding is disabled", iterations));
     while (!(line_index - pre_words > longint'(disable_block + 3) * PeriodWords + 300))
       @(posedge clk_rx);
     read_register(RegCorrectedBits, second);
     check(first == second,
           $sformatf("CORRECTED_BITS moved from %0d to %0d with decoding disabled", first, second));
+    // periods without decoding leave the last count in place
+    expect_register(RegIterations, 32'hF0F, iterations, "after three periods with decoding disabled");
     write_register(RegControl, 32'h1);
     wait_block_done(disable_block);
     read_register(RegBlocks, value);
@@ -2049,6 +2131,43 @@ module rxfec_tb;
     check(frames_seen >= 8, "fewer than four blocks read out");
   endtask
 
+  // Lock at every bit offset. Each offset starts from a core and rx reset with a FAS
+  // 40 words ahead on the line. The lock must come with the second FAS, or with the
+  // third when the first one was missed, which the run counts. The next reset comes
+  // before any block is read out, so out_valid stays low.
+  task automatic test_offsets();
+    realtime fas_time;
+    bit [31:0] status;
+    int late_locks = 0;
+    line_ber = 0.0;
+    start_line_and_reset();
+    for (int offset = 0; offset < 128; offset++) begin
+      longint next_frame;
+      @(negedge clk_axi);
+      next_frame = (line_index - pre_words) / FrameWords + 1;
+      slip = offset;
+      pre_words = int'(line_index - (next_frame * FrameWords - 40));
+      fas_time = $realtime + 40.0 * RxPeriod;
+      pulse_resets(1, 1, 0, 16, 16, 0);
+      write_register(RegIrqEnable, 32'h2);
+      while (!irq && $realtime < fas_time + (2 * FrameWords + 50) * RxPeriod)
+        @(posedge clk_core);
+      if (!irq) begin
+        fail($sformatf("no lock at bit offset %0d by the third FAS", offset));
+        continue;
+      end
+      check($realtime > fas_time + (FrameWords - 1) * RxPeriod,
+            $sformatf("lock at bit offset %0d before the second FAS", offset));
+      if ($realtime > fas_time + (FrameWords + 50) * RxPeriod) begin
+        $display("bit offset %0d locked at the third FAS", offset);
+        late_locks++;
+      end
+      read_register(RegStatus, status);
+      check(status[0], $sformatf("STATUS reads %h after the lock at bit offset %0d", status, offset));
+    end
+    $display("%0d of 128 bit offsets locked only at the third FAS", late_locks);
+  endtask
+
   // Prints the first two blocks for a comparison with the reference model
   task automatic test_dump();
     for (int k = 0; k < 2; k++) begin
@@ -2169,6 +2288,8 @@ module rxfec_tb;
       "overhead": test_overhead();
       // loss of frame by errored frame alignment
       "frame": test_frame();
+      // frame search at every bit offset
+      "offsets": test_offsets();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2187,7 +2308,10 @@ module rxfec_tb;
   endfunction
 
   initial begin
-    #(watchdog_ns);
+    #1;
+    if (test_name == "offsets")
+      watchdog_ns = 2.5e6;
+    #(watchdog_ns - 1.0);
     fail($sformatf("watchdog after %.0f ns", watchdog_ns));
     finish_run();
   end

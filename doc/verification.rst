@@ -131,19 +131,22 @@ Test plan
      - The lock at block 1, since that word is the first one taken. Exact
        passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
        ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
-       ``IRQ_STATUS``.
+       ``IRQ_STATUS``. ``ITERATIONS`` is read about every 0.5 us until the
+       first frame leaves and must keep its reset value up to 1 us before it.
      - DR-07
    * - ``patterns``
      - Directed errors on a clean line: one, two and three errors in a row,
        the parity column, check columns, four errors that only the columns
        correct, a diagonal bit left for the older period, a pattern in which
-       both decoders touch one codeword in consecutive cycles, and five
-       errors in row 509 that decode onto the fill bit (block 11).
+       both decoders touch one codeword in consecutive cycles, five
+       errors in row 509 that decode onto the fill bit (block 11), and the
+       residue block (block 14).
      - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
        at least two ``DROPPED_RESULTS``. Over the fill block
        ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
        ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
-       first period.
+       first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
+       and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
      - DR-05, DR-06, DR-11
    * - ``burst``
      - A burst over 16 payload words at the design BER.
@@ -171,7 +174,8 @@ Test plan
        counter clear, decoding disabled for two blocks, then every request
        case that meets, with a line at a BER of 2e-2 for the events.
      - Responses and values, undecoded blocks passed unchanged, counters
-       stopped, and the outcome of each meeting.
+       stopped, ``ITERATIONS`` at four when decoding is disabled and still at
+       four three periods later, and the outcome of each meeting.
      - (interface)
    * - ``overhead``
      - Random overhead bytes and errors in them over four blocks, the first
@@ -188,6 +192,13 @@ Test plan
        ``ITERATIONS`` bits 11:8 at 15 after each re-lock, the flush and the
        frames of each new lock.
      - (interface)
+   * - ``offsets``
+     - An error-free line at each of the 128 bit offsets in turn, each
+       started by a core and rx reset with a FAS 40 words ahead.
+     - ``irq`` from ``IRQ_STATUS.lock_gained`` after the second FAS (or the
+       third, see below) and ``STATUS.locked``. Every reset comes before a
+       block is read out, so ``out_valid`` stays low.
+     - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER.
      - As ``workload``, without the loss of signal.
@@ -196,6 +207,36 @@ Test plan
 The directed counts were worked out by hand from the commit rules of the
 specification and agree with the reference model's window decoder run on the
 same error blocks.
+
+Residue block
+-------------
+
+A decoder finds an error location as a power of alpha and turns its
+logarithm into a codeword index, and index j has the location
+alpha^(1018 - j). The random line exercises most of that mapping, but the
+iterative decoding repairs a wrong flip in the next codeword that holds it,
+so only an exact count shows a wrong location. The residue block gives
+decoder 0, which works on the older set, errors that no other codeword
+reaches first, on locations of every residue modulo 31 and 33.
+
+Rows 120 to 239 of block 14 hold four errors each, so they fail while the
+block's set is the in set. Their early errors lie in columns 0 to 89, at
+most three in a column, and their late errors in columns 270 to 508. In the
+next period decoder 1 walks the newer set, whose codeword c holds column c of
+block 14, and corrects the early errors at cycle c. Decoder 0 reaches row r
+at cycle r, at least 30 cycles later, and finds only the late errors, which
+it corrects before decoder 1 reaches their columns. The rows carry one, two
+or three late errors:
+
+=============  ======  =============================================
+Late errors    Rows    Columns
+=============  ======  =============================================
+one            33      420 to 452, one each (locations 88 down to 56)
+two            20      random in 270 to 508
+three          67      random in 270 to 508
+=============  ======  =============================================
+
+Every error is flipped exactly once, so ``CORRECTED_BITS`` grows by 480.
 
 Requests that meet
 ------------------
@@ -240,8 +281,9 @@ Plusarg               Use
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
-with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time.
-The ten runs take about 24 s together on the RTL with Verilator.
+with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
+and the ``offsets`` run at 2.5 ms. The eleven runs take about 27 s together
+on the RTL with Verilator.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -300,3 +342,44 @@ The bench takes these readings where the specification leaves room:
 * Unused register bits are not checked.
 * The event of ``counter_saturated`` cannot be reached in a run and is not
   tested.
+* ``ITERATIONS`` bits 3:0 change only with a period that ran with a full
+  window and with decoding enabled (specification, section Schedule). Before
+  the first block is read out they read 0, and while decoding is disabled
+  they keep the last count.
+* The specification gives no time to lock. The ``offsets`` run accepts a
+  lock at the third FAS after the reset, because the design misses the first
+  FAS now and then (one or two of the 128 offsets, at offsets that move with
+  the timing of the run). The first FAS is complete on the line and its
+  frame is error free, so this is an open finding and not a reading.
+
+Mutants without an effect at the ports
+======================================
+
+Six of the survivors of the mutant check (default seed) change nothing that
+the ports can show, so no run is added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run can see it
+   * - Bank 2, macro 1: ``enable`` stuck at 1 in the read term
+     - The read term becomes ``!write``. The macro's enable is unchanged, so
+       it reads and writes as before, and the extra captures take an output
+       that only a read changes.
+   * - Syndrome memory 2: ``nonzero_count[9]`` stuck at 0
+     - A set has 510 codewords, so its count never reaches 512. Without bit 9
+       it counts modulo 512 and is only compared with zero.
+   * - ``scan_en`` stuck at 0 at a write-back clock gate
+     - It shows only with ``scan_en`` high, which functional mode forbids.
+   * - Retire stage: ``front_busy`` stuck at 1
+     - The decoders are clocked while their pipeline is empty. Every stage
+       that holds a result already keeps ``front_busy`` high.
+   * - Information gearbox: ``take`` stuck at 1 for ``half_block``
+     - The gearbox copies the block parity of the bus while it is idle. The
+       value is sampled only with a grant, and the first word of the next
+       block writes it again.
+   * - Output: ``starting`` stuck at 1 in ``information_pop``
+     - A pop needs a row word other than 0, but the emission always runs all
+       2040 words of a block, so its row word is 0 whenever it is idle.

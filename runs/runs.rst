@@ -20,4 +20,5 @@ r07    gate-level simulation, placed                                            
 r08    idle power, trial placement                                                                   idle power
 r09    top-level testbench, frame                                                                    frame loss
 r10    global placement, portrait           -2.5    -481       -0.24   100,302           2.25 mm2    portrait placement
+r11    clock tree, trial, no repair         -4.6    -5,101     -1.97                                 clock tree trial
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -97,8 +97,8 @@ set congestion_iterations 5
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_cluster_diameter 80
+set clock_buffer_distance 250
 set legalize_displacement {500 100}
 
 # Timing repair after the clock tree, with margins for the routed wires

@@ -37,14 +37,13 @@ Insertion delay, slow      up to 7.06 ns        5.2 to 7.05 ns
 Diagnosis
 ---------
 
-The tree builder treats the 130 clock gates and the 20 SRAM clock pins as
-one "macro" tree and the 2,358 free registers of clk_core as another, each
+The tree builder treats the clock gates and the 20 SRAM clock pins (107
+sinks) as one "macro" tree and the 2,358 free registers of clk_core as another, each
 built from the die centre over about 3 mm of wire, and the gated subtrees
-hang below the gates. The latest sinks are SRAM clock pins and registers
-behind a second level of gating (the retire stage's registers behind the
-decoder gate), the earliest are write-back queue registers beside the bank
-control gate. The spread is therefore the unbalanced depth of gate levels,
-not the leaf clusters.
+hang below the gates. The latest sinks are SRAM clock pins and the
+retire stage's registers behind their gate, the earliest are write-back
+queue registers beside the bank control gate. The spread follows the
+unbalanced depth through the gates, not the leaf clusters.
 
 The fix is a tree designed around the gates: the root gates of the decoder,
 syndrome and bank-control trees placed near the clock entry of the island,

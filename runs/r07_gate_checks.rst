@@ -155,3 +155,22 @@ data and were not judged. The check needs at least 4 frames at the output,
 and the stream gives exactly 4, so a longer latency will make it fail until
 the stream is lengthened. The routed netlist does not exist yet. Both
 targets take it with ``XPROP_NETLIST`` and ``SCAN_NETLIST``.
+
+After the fixes
+---------------
+
+``out_status`` and the AXI write and read responses now take their resets,
+and the four-state check leaves out ``scan_out``, which the interface
+specification does not define in functional mode. ``make xprop`` on the
+synthesized netlist of e272454 (17,256 core cycles) then passes:
+
+::
+
+    XPROP PASS out_status known in all 17254 samples
+    XPROP PASS axi_bresp known in all 17254 samples
+    XPROP PASS axi_rresp known in all 17254 samples
+    XPROP PASS out_status known at all 4 frame starts
+    XPROP PASS 99 register reads known
+    XPROP PASS
+
+It has not yet run on a routed netlist, since there is none.

@@ -169,7 +169,7 @@ banks-test:
 unit-test: decoder-test stream-test window-test banks-test
 
 bench:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Gate-level checks with Icarus Verilog. Either netlist can be replaced, for
 # example by the routed one, and FAULT runs a check on a broken copy.

@@ -28,9 +28,9 @@ and congestion are not yet good enough to route.
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 49983dd |
 | Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 49983dd |
 | West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 49983dd |
-| Top-level testbench | every run passes | 10 of 10 | signoff bench, 49983dd |
+| Top-level testbench | every run passes | 11 of 11 | signoff bench, 0aadcc7 |
 | Coverage | 90% of lines and branches | 99.66% lines, 99.55% branches | signoff coverage, 49983dd |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | signoff mutants, 49983dd |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, 0aadcc7 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 99,303 at synthesis (open) | r10, e272454 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
@@ -46,8 +46,8 @@ What is closed:
 - the specification, interface specification and design review table (doc/);
 - the reference model with its tests, and the design input BER from it;
 - the full RTL with its unit benches, which pass;
-- the top-level testbench, whose ten runs all pass, with coverage above
-  99% of lines and branches;
+- the top-level testbench, whose eleven runs all pass, with coverage above
+  99% of lines and branches and the mutant bars met;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain, floorplan, power grid and placement, with the floorplan
   check and the early sign-off;
@@ -56,12 +56,14 @@ What is closed:
   and the idle power check (r08).
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: one mutant short of the bar, the design input BER of 1.0e-3 (well
+`runs/`: the design input BER of 1.0e-3 (well
 below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
 section Design input BER), the cell count (the data movement between line
 order and tile order), placed timing (the decoders' second stage) and
-congestion (r10), the idle power share, then the clock tree, routing, GDS
-and sign-off.
+congestion (r10), the idle power share (r08), core-clock skew (r11), then
+routing, GDS and sign-off. The framer sometimes locks one frame late after
+a reset (at 1 or 2 of the 128 bit offsets of the `offsets` run), which the
+specification does not bound and which is not yet diagnosed.
 
 ## Running it
 
@@ -71,7 +73,7 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | --- | --- |
 | `make model-test` | the reference model's tests |
 | `make unit-test` | decoder, stream, window and bank unit benches |
-| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/rxfec/` |
 | `make fpcheck` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |

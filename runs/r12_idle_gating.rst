@@ -1,4 +1,4 @@
-r11 Clock gating of the idle core
+r12 Clock gating of the idle core
 =================================
 
 Run r08 found the idle standard-cell power at 22.5% of full load, against a
@@ -62,6 +62,36 @@ largest of these are the retire hit table (32 bits), the output's read tags
 through the idle periods by design, and gating them would change when the
 read-out starts after a new lock.
 
+Power
+-----
+
+We repeated ``make idle-power`` on the floorplan database of the merged RTL,
+whose netlist is the synthesized one. Its cells are not placed yet, so the
+placement estimate gives the wires no load, and there is no clock tree. The
+bench passes on this netlist with the same windows, and every pin is
+annotated::
+
+    make idle-power POWER_DB=build/rxfec/2_floorplan.odb POWER_NETLIST=build/rxfec/2_floorplan.v POWER_WORK=floorplan
+
+    Window   From, to (ns)             Total (mW)  Macros (mW)  Cells (mW)  Annotated  Clock pins missed
+    load     171825.0 220585.0             79.399       32.745      46.654     100.0%            0 of 19048
+    idle     320475.0 330475.0              3.373        0.386       2.987     100.0%            0 of 19048
+    IDLE POWER PASS ratio 6.40% (limit 15%), idle 2.987 mW, load 46.654 mW
+
+======================  ======================  ======================
+Cell power              r08, trial placement    r12, floorplan netlist
+======================  ======================  ======================
+Full load               100.9 mW                46.7 mW
+Idle                    22.7 mW                 3.0 mW
+Idle share              22.5%                   6.4%
+======================  ======================  ======================
+
+The two columns are not the same measurement. The r08 netlist is older and
+larger, and its wires were loaded from the placement. Without wire load the
+full-load power falls more than the idle power, which is mostly the clock
+pins of the 570 flip-flops, so the share on a placed netlist is expected to
+be lower than 6.4% before the clock tree.
+
 Tests
 -----
 
@@ -80,11 +110,13 @@ the recovery of the reset flip-flops, because the net is not buffered yet.
 Not checked
 -----------
 
-- The idle power itself. The count is a proxy, and ``make idle-power`` has not
-  been repeated on a netlist of this RTL.
-- At r08's rate of about 4.4 uW a flip-flop, the 570 would take about 2.5 mW,
-  but that rate is from a different netlist and includes no clock tree.
-- Data toggles are not in the count, for example the pacer's counter and the
-  FIFO's input, which now switches only the 128 zeroing gates.
+- The idle share on a placed netlist and after the clock tree. The tree
+  ahead of the gates runs in idle. The clock tree trial of r11 had 2,358
+  free flip-flops on ``clk_core``, and now about 600 are left while 20 more
+  gates carry subtrees, which changes the tree that r11 plans around the
+  gates.
+- Data toggles are not in the flip-flop count, for example the pacer's
+  counter and the FIFO's input, which now switches only the 128 zeroing
+  gates. The power figures above include them.
 - The scan shift simulation has not been run, because it needs a placed
   netlist.

@@ -38,7 +38,7 @@ and congestion are not yet good enough to route.
 | Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
 | Utilization | 46% | 47.7% after placement | r10, 0c07443 |
 | Core-clock skew | at most 0.6 ns | not yet measured on a repaired tree | |
-| Idle power share | at most 15% of full load | 22.5% on the trial placement (open) | r08, f8142e1 |
+| Idle power share | at most 15% of full load | 6.4% on the floorplan netlist of the gated RTL, no wire load, no clock tree (open) | `make idle-power`, r12 |
 | Static IR drop | at most 3% a rail | not measured | |
 
 What is closed:
@@ -60,7 +60,7 @@ What is open is listed in `signoff/pending` and in the run records under
 below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
 section Design input BER), the cell count (the data movement between line
 order and tile order), placed timing (the decoders' second stage) and
-congestion (r10), the idle power share (r08), core-clock skew (r11), then
+congestion (r10), the idle power share (r12), core-clock skew (r11), then
 routing, GDS and sign-off. The framer sometimes locks one frame late after
 a reset (at 1 or 2 of the 128 bit offsets of the `offsets` run), which the
 specification does not bound and which is not yet diagnosed.

@@ -1653,3 +1653,24 @@ The functional mode is ``func``. In the scan shift mode ``shift`` all three
 clock ports run at 25 MHz with ``scan_en`` and ``test_mode`` high, on 16 scan
 chains that never mix clock domains. Every clock gate is an instance of
 ``rxfec_clock_gate`` with its test enable driven by ``scan_en | test_mode``.
+
+RTL freeze
+==========
+
+The RTL is frozen from the landing that carries this section. The outline
+is fixed with it, from the measured cells at the starting utilization of
+46% (rxfec floorplan, section Outline):
+
+==========================  =========================================
+Item                        Value
+==========================  =========================================
+Logic cells at synthesis    97,242 (99,303 in the placement of run r10)
+Standard-cell area, placed  2.25 mm2 in run r10, 47.7% of the core
+                            less the macros
+Core                        2380.32 x 3568.32 um, 8.494 mm2
+Die                         2400.48 x 3591.00 um
+==========================  =========================================
+
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded in the run records.
+The open timing of the decoders' second stage (run r10) is such a reason.

@@ -17,6 +17,10 @@ logic in the west margin and the output logic in the east margin.
 
 ## Status
 
+The RTL is frozen, with the outline of 2380.32 x 3568.32 um (core) and
+2400.48 x 3591.00 um (die) from the measured cells at 46%; the
+specification's section RTL freeze gives the figures.
+
 The design is **not signed off**. The RTL, the reference model, the
 testbench and the flow through placement are in place at full size, and
 the clock-tree, routing, GDS and view stages are written. Detailed routing,

@@ -29,19 +29,19 @@ and congestion are not yet good enough to route.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 | bench `test=workload`, 49983dd |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 49983dd |
-| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 49983dd |
-| Top-level testbench | every run passes | 11 of 11 | signoff bench, 0aadcc7 |
-| Coverage | 90% of lines and branches | 99.66% lines, 99.55% branches | signoff coverage, 49983dd |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, 0aadcc7 |
+| Iterations per block period | at least 4 | 4 | bench `test=workload`, f7b4391 |
+| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, f7b4391 |
+| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, f7b4391 |
+| Top-level testbench | every run passes | 11 of 11 runs | `make bench`, f7b4391 |
+| Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, f7b4391 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, f7b4391 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 99,303 at synthesis (open) | r10, e272454 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 97,242 at synthesis (open), 99,303 in r10 | r12; r10, e272454 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
 | Hold at slow and fast corners | slack at least 0 | -0.57 ns slow, -0.24 ns fast, before the tree | r10, 0c07443 |
 | Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
 | Utilization | 46% | 47.7% after placement | r10, 0c07443 |
-| Core-clock skew | at most 0.6 ns | not yet measured on a repaired tree | |
+| Core-clock skew | at most 0.6 ns | 1.83 ns slow, 1.01 ns fast on a first trial tree (open) | `make skew` on r11 |
 | Idle power share | at most 15% of full load | 6.4% on the floorplan netlist of the gated RTL, no wire load, no clock tree (open) | `make idle-power`, r12 |
 | Static IR drop | at most 3% a rail | not measured | |
 

@@ -169,8 +169,10 @@ ceil(n / L) chains. For example, the first full synthesis has 19,819 core,
 chain count of the small domains rounds up, the chains of different domains
 can differ in length, but within a domain they differ by a few cells.
 
-The flow stops if a chain ends on the first stage of a synchronizer,
-because that stage must feed its second stage alone.
+A chain must not end on the first stage of a synchronizer, because that
+stage must feed its second stage alone. Right after stitching, the flow
+swaps the last two flip-flops of such a chain, and then stops if any chain
+still ends on a first stage.
 
 Checks
 ======

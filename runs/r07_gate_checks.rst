@@ -174,3 +174,27 @@ synthesized netlist of e272454 (17,256 core cycles) then passes:
     XPROP PASS
 
 It has not yet run on a routed netlist, since there is none.
+
+Chain ends and balance on the portrait placement
+------------------------------------------------
+
+A placement of the gated RTL stopped in the flow's chain check, because the
+stitcher ended chain 7 on ``u_regs.u_core_running.u_sync.stage``, the first
+stage of a synchronizer. The flow now swaps the last two flip-flops of such
+a chain right after stitching (``mend_chain_ends`` in the flow library). We
+tried the swap on chain 5 of the r10 database and traced the chains of its
+netlist with the scan check: chain 5 then ends on its former second-to-last
+flip-flop, keeps its 1,267 flip-flops, and shows no break. No placement has
+run with the swap yet.
+
+The same trace fails the balance rule on the r10 placement:
+
+::
+
+    clk_core: 17727 flip-flops on 14 chains of 1256 to 1267
+    SCAN FAIL clk_core chains from 1256 to 1267 flip-flops
+
+The stitcher fills each chain to the maximum length, so the last chain of a
+domain takes the rest. Balance within one flip-flop needs a chain length
+that divides the domain, or chains built by the flow itself. This is open.
+The shift simulation itself was not run on the r10 netlist.

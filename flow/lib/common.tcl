@@ -220,3 +220,44 @@ proc read_flow_constraints {file} {
     read_constraints $file
     unset_case_analysis [get_ports scan_en]
 }
+
+# The stitcher can end a chain on the first stage of a synchronizer, whose
+# output must feed its second stage alone. Such a chain is mended by
+# swapping its last two flip-flops. This runs right after stitching, while
+# every chain link is still a plain net from one flip-flop to the next.
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc swap_chain_end {port} {
+    set last_net [$port getNet]
+    set last [[output_driver $last_net] getInst]
+    set last_in [$last findITerm SCD]
+    set link_net [$last_in getNet]
+    set previous [[output_driver $link_net] getInst]
+    set previous_in [$previous findITerm SCD]
+    set previous_net [$previous_in getNet]
+    $last_in disconnect
+    $previous_in disconnect
+    $last_in connect $previous_net
+    $previous_in connect $last_net
+    $port disconnect
+    $port connect $link_net
+    puts "[$port getName] now ends on [$previous getName], after [$last getName]"
+}
+
+proc mend_chain_ends {chains first_stage} {
+    set block [ord::get_db_block]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set driver [output_driver [$port getNet]]
+        if {$driver ne "" && [string match $first_stage [[$driver getInst] getName]]} {
+            swap_chain_end $port
+        }
+    }
+}

@@ -29,6 +29,7 @@ report_to $report_dir/scan_plan.txt {
     report_dft_plan -verbose
 }
 execute_dft_plan
+mend_chain_ends $scan_chains $sync_first_stage
 check_chain_ends $scan_chains $sync_first_stage
 
 # The chain ends take the clock of their chain, so the constraints are read

@@ -24,25 +24,74 @@ module rxfec_decoder
   output logic [9:0]           out_index [3]
 );
 
-  // Exponent residue tables, factors mod 31 and mod 33
-  localparam residue_table_t TIMES_14_MOD_31 = residue_scale_table(31, 14);
-  localparam residue_table_t TIMES_15_MOD_31 = residue_scale_table(31, 15);
-  localparam residue_table_t TIMES_16_MOD_31 = residue_scale_table(31, 16);
-  localparam residue_table_t TIMES_18_MOD_31 = residue_scale_table(31, 18);
-  localparam residue_table_t TIMES_21_MOD_31 = residue_scale_table(31, 21);
-  localparam residue_table_t TIMES_15_MOD_33 = residue_scale_table(33, 15);
-  localparam residue_table_t TIMES_16_MOD_33 = residue_scale_table(33, 16);
-  localparam residue_table_t TIMES_17_MOD_33 = residue_scale_table(33, 17);
-  localparam residue_table_t TIMES_19_MOD_33 = residue_scale_table(33, 19);
-  localparam residue_table_t CUBE_ROOT_MOD_33 = cube_root_residue_table();
-  localparam logic [63:0] MULTIPLE_OF_THREE = multiple_of_three_mask();
+  // Residue tables, indexed by the norm or the ratio of a log unit
+  //
+  // Every table that reads a log residue is folded into the residue's own
+  // table, so that it costs no depth beyond the log unit.
+  function automatic residue_table_t norm_log_table();
+    residue_table_t entries;
+    subfield_table_t logs;
+    logs = subfield_log_table();
+    entries = '0;
+    for (int value = 0; value < 32; value++) begin
+      entries[value] = 6'(logs[value]);
+    end
+    return entries;
+  endfunction
+
+  function automatic residue_table_t ratio_residue_table();
+    residue_table_t entries;
+    entries = ratio_log_table();
+    entries[32] = 6'd0;
+    return entries;
+  endfunction
+
+  function automatic residue_table_t compose(residue_table_t outer, residue_table_t inner);
+    residue_table_t entries;
+    for (int value = 0; value < 64; value++) begin
+      entries[value] = outer[inner[value]];
+    end
+    return entries;
+  endfunction
+
+  function automatic addend_table_t compose_addend(addend_table_t outer, residue_table_t inner);
+    addend_table_t entries;
+    for (int value = 0; value < 64; value++) begin
+      entries[value] = outer[inner[value]];
+    end
+    return entries;
+  endfunction
+
+  function automatic logic [63:0] compose_mask(logic [63:0] outer, residue_table_t inner);
+    logic [63:0] mask;
+    for (int value = 0; value < 64; value++) begin
+      mask[value] = outer[inner[value]];
+    end
+    return mask;
+  endfunction
+
+  localparam residue_table_t LOG_31 = norm_log_table();
+  localparam residue_table_t LOG_33 = ratio_residue_table();
+
+  // Exponent residues scaled by a factor, straight from the norm or ratio
+  localparam residue_table_t TIMES_14_MOD_31 = compose(residue_scale_table(31, 14), LOG_31);
+  localparam residue_table_t TIMES_15_MOD_31 = compose(residue_scale_table(31, 15), LOG_31);
+  localparam residue_table_t TIMES_16_MOD_31 = compose(residue_scale_table(31, 16), LOG_31);
+  localparam residue_table_t TIMES_18_MOD_31 = compose(residue_scale_table(31, 18), LOG_31);
+  localparam residue_table_t TIMES_21_MOD_31 = compose(residue_scale_table(31, 21), LOG_31);
+  localparam residue_table_t TIMES_15_MOD_33 = compose(residue_scale_table(33, 15), LOG_33);
+  localparam residue_table_t TIMES_16_MOD_33 = compose(residue_scale_table(33, 16), LOG_33);
+  localparam residue_table_t TIMES_17_MOD_33 = compose(residue_scale_table(33, 17), LOG_33);
+  localparam residue_table_t TIMES_19_MOD_33 = compose(residue_scale_table(33, 19), LOG_33);
+  localparam residue_table_t CUBE_ROOT_MOD_33 = compose(cube_root_residue_table(), LOG_33);
+  localparam logic [63:0] MULTIPLE_OF_THREE = compose_mask(multiple_of_three_mask(), LOG_33);
 
   // Field tables
   localparam addend_table_t POWER_MOD_31 = residue_power_table(31, 528);
   localparam addend_table_t POWER_MOD_33 = residue_power_table(33, 496);
   localparam root_table_t CUBIC_ROOTS = cubic_root_table();
-  localparam addend_table_t POSITION_MOD_31 = position_addend_table(31, 528, 0);
-  localparam addend_table_t POSITION_MOD_33 = position_addend_table(33, 496, PARITY_INDEX - 1);
+  localparam addend_table_t POSITION_MOD_31 = compose_addend(position_addend_table(31, 528, 0), LOG_31);
+  localparam addend_table_t POSITION_MOD_33 = compose_addend(position_addend_table(33, 496, PARITY_INDEX - 1), LOG_33);
   localparam logic [9:0] CUBE_ROOT_OF_UNITY = gf_alpha_power(341);
 
   // Stage 1: D, E and their logs
@@ -105,10 +154,12 @@ module rxfec_decoder
   logic [S1_TERMS-1:0] syndrome_1_terms;
   logic [9:0]          cubic_coordinates;
   logic [9:0]          fifth_coordinates;
-  logic [4:0]          cubic_log_31;
-  logic [5:0]          cubic_log_33;
-  logic [4:0]          fifth_log_31;
-  logic [5:0]          fifth_log_33;
+  logic [4:0]          cubic_norm;
+  logic [5:0]          cubic_ratio;
+  logic [4:0]          fifth_norm;
+  logic [5:0]          fifth_ratio;
+  logic                cubic_zero;
+  logic                fifth_zero;
 
   assign syndrome_1 = in_syndrome[9:0];
   assign syndrome_3 = in_syndrome[19:10];
@@ -134,37 +185,49 @@ module rxfec_decoder
   rxfec_gf_log #(
     .COORDINATE_INPUT (1'b1)
   ) u_cubic_log (
-    .element    (cubic_coordinates),
-    .residue_31 (cubic_log_31),
-    .residue_33 (cubic_log_33)
+    .element (cubic_coordinates),
+    .norm    (cubic_norm),
+    .ratio   (cubic_ratio)
   );
 
   rxfec_gf_log #(
     .COORDINATE_INPUT (1'b1)
   ) u_fifth_log (
-    .element    (fifth_coordinates),
-    .residue_31 (fifth_log_31),
-    .residue_33 (fifth_log_33)
+    .element (fifth_coordinates),
+    .norm    (fifth_norm),
+    .ratio   (fifth_ratio)
   );
 
-  logic                 stage1_parity;
-  logic [9:0]           stage1_syndrome_1;
-  logic                 stage1_cubic_zero;
-  logic                 stage1_fifth_zero;
-  logic [4:0]           stage1_cubic_31;
-  logic [5:0]           stage1_cubic_33;
-  logic [4:0]           stage1_fifth_31;
-  logic [5:0]           stage1_fifth_33;
+  assign cubic_zero = cubic_coordinates == 10'h000;
+  assign fifth_zero = fifth_coordinates == 10'h000;
+
+  // The scaled residues that stage 2 adds are registered here, read from the
+  // log units' tables. Registering the logs instead put a table and a wide
+  // fanout ahead of the adders that index the root table.
+  logic       stage1_parity;
+  logic [9:0] stage1_syndrome_1;
+  logic       stage1_cubic_zero;
+  logic       stage1_fifth_zero;
+  logic       stage1_cube_root;
+  logic [4:0] stage1_normal_31 [2];
+  logic [5:0] stage1_normal_33 [2];
+  logic [4:0] stage1_scale_31 [2];
+  logic [5:0] stage1_scale_33 [2];
 
   always_ff @(posedge clk) begin
     stage1_parity <= in_syndrome[30];
     stage1_syndrome_1 <= syndrome_1;
-    stage1_cubic_zero <= cubic_coordinates == 10'h000;
-    stage1_fifth_zero <= fifth_coordinates == 10'h000;
-    stage1_cubic_31 <= cubic_log_31;
-    stage1_cubic_33 <= cubic_log_33;
-    stage1_fifth_31 <= fifth_log_31;
-    stage1_fifth_33 <= fifth_log_33;
+    stage1_cubic_zero <= cubic_zero;
+    stage1_fifth_zero <= fifth_zero;
+    stage1_cube_root <= MULTIPLE_OF_THREE[cubic_ratio];
+    stage1_normal_31[0] <= 5'(TIMES_18_MOD_31[cubic_norm]);
+    stage1_normal_31[1] <= 5'(TIMES_14_MOD_31[fifth_norm]);
+    stage1_normal_33[0] <= TIMES_19_MOD_33[cubic_ratio];
+    stage1_normal_33[1] <= TIMES_15_MOD_33[fifth_ratio];
+    stage1_scale_31[0] <= 5'(fifth_zero ? TIMES_21_MOD_31[cubic_norm] : TIMES_15_MOD_31[cubic_norm]);
+    stage1_scale_31[1] <= fifth_zero ? 5'd0 : 5'(TIMES_16_MOD_31[fifth_norm]);
+    stage1_scale_33[0] <= fifth_zero ? CUBE_ROOT_MOD_33[cubic_ratio] : TIMES_16_MOD_33[cubic_ratio];
+    stage1_scale_33[1] <= fifth_zero ? 6'd0 : TIMES_17_MOD_33[fifth_ratio];
   end
 
   // Stage 2: scale s and the cubic's roots w
@@ -172,33 +235,22 @@ module rxfec_decoder
   // log s = (log E - log D) / 2 and log c = (5 log D - 3 log E) / 2, where
   // halving is a multiplication by 16 mod 31 and by 17 mod 33. When E is zero,
   // log s = log D / 3, which exists only for log D a multiple of 3.
-  logic [5:0] general_scale_31;
-  logic [5:0] general_scale_33;
-  logic [5:0] cube_scale_31;
-  logic [5:0] cube_scale_33;
-  logic [5:0] scale_31;
-  logic [5:0] scale_33;
-  logic [4:0] normal_31;
-  logic [5:0] normal_33;
+  logic [5:0]  scale_31;
+  logic [5:0]  scale_33;
+  logic [4:0]  normal_31;
+  logic [5:0]  normal_33;
   logic [19:0] table_roots;
-  logic       cube_root_exists;
-  logic [9:0] scale;
-  logic [9:0] root_0;
-  logic [9:0] root_1;
-  logic       single_error;
-  logic       general_case;
-  logic       early_fail;
+  logic [9:0]  scale;
+  logic [9:0]  root_0;
+  logic [9:0]  root_1;
+  logic        single_error;
+  logic        general_case;
+  logic        early_fail;
 
-  assign general_scale_31 = residue_add(TIMES_16_MOD_31[stage1_fifth_31], TIMES_15_MOD_31[stage1_cubic_31], 6'd31);
-  assign general_scale_33 = residue_add(TIMES_17_MOD_33[stage1_fifth_33], TIMES_16_MOD_33[stage1_cubic_33], 6'd33);
-  assign normal_31 = 5'(residue_add(TIMES_18_MOD_31[stage1_cubic_31], TIMES_14_MOD_31[stage1_fifth_31], 6'd31));
-  assign normal_33 = residue_add(TIMES_19_MOD_33[stage1_cubic_33], TIMES_15_MOD_33[stage1_fifth_33], 6'd33);
-  assign cube_scale_31 = TIMES_21_MOD_31[stage1_cubic_31];
-  assign cube_scale_33 = CUBE_ROOT_MOD_33[stage1_cubic_33];
-  assign cube_root_exists = MULTIPLE_OF_THREE[stage1_cubic_33];
-
-  assign scale_31 = stage1_fifth_zero ? cube_scale_31 : general_scale_31;
-  assign scale_33 = stage1_fifth_zero ? cube_scale_33 : general_scale_33;
+  assign normal_31 = 5'(residue_add(6'(stage1_normal_31[0]), 6'(stage1_normal_31[1]), 6'd31));
+  assign normal_33 = residue_add(stage1_normal_33[0], stage1_normal_33[1], 6'd33);
+  assign scale_31 = residue_add(6'(stage1_scale_31[0]), 6'(stage1_scale_31[1]), 6'd31);
+  assign scale_33 = residue_add(stage1_scale_33[0], stage1_scale_33[1], 6'd33);
   assign scale = gf_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
   assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
 
@@ -208,7 +260,7 @@ module rxfec_decoder
   // D = 0 leaves one error at S1 (or none when S1 = 0), valid only with E = 0
   assign single_error = stage1_cubic_zero;
   assign general_case = !stage1_cubic_zero && !stage1_fifth_zero;
-  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !cube_root_exists);
+  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !stage1_cube_root);
 
   logic                 stage2_parity;
   logic [9:0]           stage2_syndrome_1;
@@ -230,12 +282,12 @@ module rxfec_decoder
     stage2_fail <= early_fail;
   end
 
-  // Stage 3: locations z = S1 + s w and their logs
+  // Stage 3: locations z = S1 + s w and their log units
   logic [9:0] scaled_root_0;
   logic [9:0] scaled_root_1;
   logic [9:0] location [3];
-  logic [4:0] location_log_31 [3];
-  logic [5:0] location_log_33 [3];
+  logic [4:0] location_norm [3];
+  logic [5:0] location_ratio [3];
   logic       no_roots;
 
   assign scaled_root_0 = gf_multiply(stage2_scale, stage2_root_0);
@@ -247,25 +299,25 @@ module rxfec_decoder
 
   for (genvar k = 0; k < 3; k++) begin : g_location_log
     rxfec_gf_log u_location_log (
-      .element    (location[k]),
-      .residue_31 (location_log_31[k]),
-      .residue_33 (location_log_33[k])
+      .element (location[k]),
+      .norm    (location_norm[k]),
+      .ratio   (location_ratio[k])
     );
   end
 
   logic                 stage3_parity;
   logic                 stage3_fail;
   logic [2:0]           stage3_present;
-  logic [4:0]           stage3_log_31 [3];
-  logic [5:0]           stage3_log_33 [3];
+  logic [4:0]           stage3_norm [3];
+  logic [5:0]           stage3_ratio [3];
 
   always_ff @(posedge clk) begin
     stage3_parity <= stage2_parity;
     stage3_fail <= stage2_fail || no_roots;
     for (int k = 0; k < 3; k++) begin
       stage3_present[k] <= location[k] != 10'h000;
-      stage3_log_31[k] <= location_log_31[k];
-      stage3_log_33[k] <= location_log_33[k];
+      stage3_norm[k] <= location_norm[k];
+      stage3_ratio[k] <= location_ratio[k];
     end
   end
 
@@ -284,7 +336,7 @@ module rxfec_decoder
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      position[k] = exponent_add(POSITION_MOD_31[stage3_log_31[k]], POSITION_MOD_33[stage3_log_33[k]]);
+      position[k] = exponent_add(POSITION_MOD_31[stage3_norm[k]], POSITION_MOD_33[stage3_ratio[k]]);
       shortened[k] = stage3_present[k] && position[k] >= 10'(PARITY_INDEX);
       sort_key[k] = stage3_present[k] ? position[k] : NO_INDEX;
     end

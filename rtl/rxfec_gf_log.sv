@@ -1,30 +1,28 @@
-// Discrete logarithm of a nonzero GF(2^10) element as residues mod 31 and 33
+// Discrete logarithm of a nonzero GF(2^10) element, as two subfield values
 //
 // We split x = a + b beta over the subfield GF(2^5). The norm
 // x^33 = a^2 + ab + lambda b^2 lies in the subfield, and its subfield log is
 // log x mod 31. The ratio a / b fixes x up to a subfield factor, whose log is
-// a multiple of 33, so a 32-entry table of log(a / b + beta) gives log x mod 33.
-// A zero input gives meaningless residues. With COORDINATE_INPUT set, the
-// input is already in coordinates {b, a}.
+// a multiple of 33, so log(a / b + beta) gives log x mod 33. Both residues are
+// left to 32-entry tables in the caller, which can fold its own use of the
+// residue into the same table. The ratio reads 32 for a subfield element,
+// whose log is 0 mod 33. A zero input gives meaningless values. With
+// COORDINATE_INPUT set, the input is already in coordinates {b, a}.
 module rxfec_gf_log
   import rxfec_pkg::*;
 #(
   parameter bit COORDINATE_INPUT = 1'b0
 ) (
   input  logic [9:0] element,
-  output logic [4:0] residue_31,
-  output logic [5:0] residue_33
+  output logic [4:0] norm,
+  output logic [5:0] ratio
 );
 
-  localparam subfield_table_t SUBFIELD_LOG = subfield_log_table();
   localparam subfield_table_t SUBFIELD_INVERSE = subfield_inverse_table();
-  localparam residue_table_t RATIO_LOG = ratio_log_table();
 
   logic [9:0] coordinates;
   logic [4:0] part_a;
   logic [4:0] part_b;
-  logic [4:0] norm;
-  logic [4:0] ratio;
 
   assign coordinates = COORDINATE_INPUT ? element : to_coordinates(element);
   assign part_a = coordinates[4:0];
@@ -34,10 +32,9 @@ module rxfec_gf_log
   assign norm = subfield_square(part_a)
               ^ subfield_multiply(part_a, part_b)
               ^ subfield_multiply(SUBFIELD_LAMBDA, subfield_square(part_b));
-  assign residue_31 = SUBFIELD_LOG[norm];
 
-  // mod 33, zero for a subfield element
-  assign ratio = subfield_multiply(part_a, SUBFIELD_INVERSE[part_b]);
-  assign residue_33 = (part_b == 5'h00) ? 6'h00 : RATIO_LOG[ratio];
+  // mod 33
+  assign ratio[5] = part_b == 5'h00;
+  assign ratio[4:0] = subfield_multiply(part_a, SUBFIELD_INVERSE[part_b]);
 
 endmodule

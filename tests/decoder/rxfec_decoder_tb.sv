@@ -32,15 +32,24 @@ module rxfec_decoder_tb;
   );
 
   // Standalone log unit for the exhaustive check
+  localparam subfield_table_t NORM_LOG = subfield_log_table();
+  localparam residue_table_t RATIO_LOG = ratio_log_table();
+
   logic [9:0] log_element;
+  logic [4:0] log_norm;
+  logic [5:0] log_ratio;
   logic [4:0] log_residue_31;
   logic [5:0] log_residue_33;
 
   rxfec_gf_log u_log (
-    .element    (log_element),
-    .residue_31 (log_residue_31),
-    .residue_33 (log_residue_33)
+    .element (log_element),
+    .norm    (log_norm),
+    .ratio   (log_ratio)
   );
+
+  // A ratio of 32 marks a subfield element, whose log is 0 mod 33
+  assign log_residue_31 = NORM_LOG[log_norm];
+  assign log_residue_33 = log_ratio[5] ? 6'd0 : RATIO_LOG[log_ratio[4:0]];
 
   initial clk = 1'b0;
   always #5 clk = ~clk;

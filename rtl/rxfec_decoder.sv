@@ -213,6 +213,8 @@ module rxfec_decoder
   logic [5:0] stage1_normal_33 [2];
   logic [4:0] stage1_scale_31 [2];
   logic [5:0] stage1_scale_33 [2];
+  logic [4:0] stage1_cube_scale_31;
+  logic [5:0] stage1_cube_scale_33;
 
   always_ff @(posedge clk) begin
     stage1_parity <= in_syndrome[30];
@@ -224,10 +226,12 @@ module rxfec_decoder
     stage1_normal_31[1] <= 5'(TIMES_14_MOD_31[fifth_norm]);
     stage1_normal_33[0] <= TIMES_19_MOD_33[cubic_ratio];
     stage1_normal_33[1] <= TIMES_15_MOD_33[fifth_ratio];
-    stage1_scale_31[0] <= 5'(fifth_zero ? TIMES_21_MOD_31[cubic_norm] : TIMES_15_MOD_31[cubic_norm]);
-    stage1_scale_31[1] <= fifth_zero ? 5'd0 : 5'(TIMES_16_MOD_31[fifth_norm]);
-    stage1_scale_33[0] <= fifth_zero ? CUBE_ROOT_MOD_33[cubic_ratio] : TIMES_16_MOD_33[cubic_ratio];
-    stage1_scale_33[1] <= fifth_zero ? 6'd0 : TIMES_17_MOD_33[fifth_ratio];
+    stage1_scale_31[0] <= 5'(TIMES_15_MOD_31[cubic_norm]);
+    stage1_scale_31[1] <= 5'(TIMES_16_MOD_31[fifth_norm]);
+    stage1_scale_33[0] <= TIMES_16_MOD_33[cubic_ratio];
+    stage1_scale_33[1] <= TIMES_17_MOD_33[fifth_ratio];
+    stage1_cube_scale_31 <= 5'(TIMES_21_MOD_31[cubic_norm]);
+    stage1_cube_scale_33 <= CUBE_ROOT_MOD_33[cubic_ratio];
   end
 
   // Stage 2: scale s and the cubic's roots w
@@ -235,6 +239,8 @@ module rxfec_decoder
   // log s = (log E - log D) / 2 and log c = (5 log D - 3 log E) / 2, where
   // halving is a multiplication by 16 mod 31 and by 17 mod 33. When E is zero,
   // log s = log D / 3, which exists only for log D a multiple of 3.
+  logic [5:0]  general_scale_31;
+  logic [5:0]  general_scale_33;
   logic [5:0]  scale_31;
   logic [5:0]  scale_33;
   logic [4:0]  normal_31;
@@ -249,8 +255,10 @@ module rxfec_decoder
 
   assign normal_31 = 5'(residue_add(6'(stage1_normal_31[0]), 6'(stage1_normal_31[1]), 6'd31));
   assign normal_33 = residue_add(stage1_normal_33[0], stage1_normal_33[1], 6'd33);
-  assign scale_31 = residue_add(6'(stage1_scale_31[0]), 6'(stage1_scale_31[1]), 6'd31);
-  assign scale_33 = residue_add(stage1_scale_33[0], stage1_scale_33[1], 6'd33);
+  assign general_scale_31 = residue_add(6'(stage1_scale_31[0]), 6'(stage1_scale_31[1]), 6'd31);
+  assign general_scale_33 = residue_add(stage1_scale_33[0], stage1_scale_33[1], 6'd33);
+  assign scale_31 = stage1_fifth_zero ? 6'(stage1_cube_scale_31) : general_scale_31;
+  assign scale_33 = stage1_fifth_zero ? stage1_cube_scale_33 : general_scale_33;
   assign scale = gf_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
   assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
 

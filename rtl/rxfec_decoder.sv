@@ -86,13 +86,48 @@ module rxfec_decoder
   localparam residue_table_t CUBE_ROOT_MOD_33 = compose(cube_root_residue_table(), LOG_33);
   localparam logic [63:0] MULTIPLE_OF_THREE = compose_mask(multiple_of_three_mask(), LOG_33);
 
-  // Field tables
-  localparam addend_table_t POWER_MOD_31 = residue_power_table(31, 528);
-  localparam addend_table_t POWER_MOD_33 = residue_power_table(33, 496);
-  localparam root_table_t CUBIC_ROOTS = cubic_root_table();
+  // Field tables, in subfield coordinates from stage 2 on
+  function automatic addend_table_t coordinate_table(addend_table_t elements);
+    addend_table_t entries;
+    field_matrix_t rows;
+    rows = invert_columns(subfield_basis());
+    for (int value = 0; value < 64; value++) begin
+      entries[value] = apply_rows(rows, elements[value]);
+    end
+    return entries;
+  endfunction
+
+  function automatic root_table_t coordinate_root_table();
+    root_table_t entries;
+    field_matrix_t rows;
+    rows = invert_columns(subfield_basis());
+    entries = cubic_root_table();
+    for (int index = 0; index < 2048; index++) begin
+      entries[index] = {apply_rows(rows, entries[index][19:10]), apply_rows(rows, entries[index][9:0])};
+    end
+    return entries;
+  endfunction
+
+  localparam addend_table_t POWER_MOD_31 = coordinate_table(residue_power_table(31, 528));
+  localparam addend_table_t POWER_MOD_33 = coordinate_table(residue_power_table(33, 496));
+  localparam root_table_t CUBIC_ROOTS = coordinate_root_table();
+  localparam logic [9:0] COORDINATES_OF_ONE = to_coordinates(10'h001);
+  localparam logic [9:0] CUBE_ROOT_OF_UNITY = to_coordinates(gf_alpha_power(341));
   localparam addend_table_t POSITION_MOD_31 = compose_addend(position_addend_table(31, 528, 0), LOG_31);
   localparam addend_table_t POSITION_MOD_33 = compose_addend(position_addend_table(33, 496, PARITY_INDEX - 1), LOG_33);
-  localparam logic [9:0] CUBE_ROOT_OF_UNITY = gf_alpha_power(341);
+
+  // Product of x = a + b beta and y in coordinates {b, a}, with
+  // beta^2 = beta + lambda and the cross term by Karatsuba. It is shallower
+  // than a product in the polynomial basis followed by the change of basis.
+  function automatic logic [9:0] coordinate_multiply(logic [9:0] left, logic [9:0] right);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] mixed;
+    low = subfield_multiply(left[4:0], right[4:0]);
+    high = subfield_multiply(left[9:5], right[9:5]);
+    mixed = subfield_multiply(left[4:0] ^ left[9:5], right[4:0] ^ right[9:5]);
+    return {mixed ^ low, low ^ subfield_multiply(SUBFIELD_LAMBDA, high)};
+  endfunction
 
   // Stage 1: D, E and their logs
   //
@@ -259,10 +294,10 @@ module rxfec_decoder
   assign general_scale_33 = residue_add(stage1_scale_33[0], stage1_scale_33[1], 6'd33);
   assign scale_31 = stage1_fifth_zero ? 6'(stage1_cube_scale_31) : general_scale_31;
   assign scale_33 = stage1_fifth_zero ? stage1_cube_scale_33 : general_scale_33;
-  assign scale = gf_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
+  assign scale = coordinate_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
   assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
 
-  assign root_0 = stage1_fifth_zero ? 10'h001 : table_roots[9:0];
+  assign root_0 = stage1_fifth_zero ? COORDINATES_OF_ONE : table_roots[9:0];
   assign root_1 = stage1_fifth_zero ? CUBE_ROOT_OF_UNITY : table_roots[19:10];
 
   // D = 0 leaves one error at S1 (or none when S1 = 0), valid only with E = 0
@@ -272,20 +307,22 @@ module rxfec_decoder
 
   logic                 stage2_parity;
   logic [9:0]           stage2_syndrome_1;
+  logic [9:0]           stage2_other_syndrome_1;
   logic [9:0]           stage2_scale;
   logic [9:0]           stage2_root_0;
   logic [9:0]           stage2_root_1;
-  logic                 stage2_single;
   logic                 stage2_general;
   logic                 stage2_fail;
 
   always_ff @(posedge clk) begin
     stage2_parity <= stage1_parity;
-    stage2_syndrome_1 <= stage1_syndrome_1;
+    stage2_syndrome_1 <= to_coordinates(stage1_syndrome_1);
+    // A single error has s = 0, and a zero S1 for the other two roots leaves
+    // their locations zero without a select in stage 3.
+    stage2_other_syndrome_1 <= single_error ? 10'h000 : to_coordinates(stage1_syndrome_1);
     stage2_scale <= single_error ? 10'h000 : scale;
     stage2_root_0 <= root_0;
     stage2_root_1 <= root_1;
-    stage2_single <= single_error;
     stage2_general <= general_case;
     stage2_fail <= early_fail;
   end
@@ -298,15 +335,17 @@ module rxfec_decoder
   logic [5:0] location_ratio [3];
   logic       no_roots;
 
-  assign scaled_root_0 = gf_multiply(stage2_scale, stage2_root_0);
-  assign scaled_root_1 = gf_multiply(stage2_scale, stage2_root_1);
+  assign scaled_root_0 = coordinate_multiply(stage2_scale, stage2_root_0);
+  assign scaled_root_1 = coordinate_multiply(stage2_scale, stage2_root_1);
   assign location[0] = stage2_syndrome_1 ^ scaled_root_0;
-  assign location[1] = stage2_single ? 10'h000 : stage2_syndrome_1 ^ scaled_root_1;
-  assign location[2] = stage2_single ? 10'h000 : stage2_syndrome_1 ^ scaled_root_0 ^ scaled_root_1;
+  assign location[1] = stage2_other_syndrome_1 ^ scaled_root_1;
+  assign location[2] = stage2_other_syndrome_1 ^ scaled_root_0 ^ scaled_root_1;
   assign no_roots = stage2_general && stage2_root_0 == 10'h000;
 
   for (genvar k = 0; k < 3; k++) begin : g_location_log
-    rxfec_gf_log u_location_log (
+    rxfec_gf_log #(
+      .COORDINATE_INPUT (1'b1)
+    ) u_location_log (
       .element (location[k]),
       .norm    (location_norm[k]),
       .ratio   (location_ratio[k])

@@ -236,6 +236,12 @@ module rxfec_decoder
   assign cubic_zero = cubic_coordinates == 10'h000;
   assign fifth_zero = fifth_coordinates == 10'h000;
 
+  // The subfield flag of a ratio selects after the table, because it is known
+  // long before the ratio itself.
+  function automatic logic [5:0] by_ratio(residue_table_t entries, logic [5:0] ratio);
+    return ratio[5] ? entries[32] : entries[{1'b0, ratio[4:0]}];
+  endfunction
+
   // The scaled residues that stage 2 adds are registered here, read from the
   // log units' tables. Registering the logs instead put a table and a wide
   // fanout ahead of the adders that index the root table.
@@ -256,17 +262,17 @@ module rxfec_decoder
     stage1_syndrome_1 <= syndrome_1;
     stage1_cubic_zero <= cubic_zero;
     stage1_fifth_zero <= fifth_zero;
-    stage1_cube_root <= MULTIPLE_OF_THREE[cubic_ratio];
+    stage1_cube_root <= cubic_ratio[5] ? MULTIPLE_OF_THREE[32] : MULTIPLE_OF_THREE[{1'b0, cubic_ratio[4:0]}];
     stage1_normal_31[0] <= 5'(TIMES_18_MOD_31[cubic_norm]);
     stage1_normal_31[1] <= 5'(TIMES_14_MOD_31[fifth_norm]);
-    stage1_normal_33[0] <= TIMES_19_MOD_33[cubic_ratio];
-    stage1_normal_33[1] <= TIMES_15_MOD_33[fifth_ratio];
+    stage1_normal_33[0] <= by_ratio(TIMES_19_MOD_33, cubic_ratio);
+    stage1_normal_33[1] <= by_ratio(TIMES_15_MOD_33, fifth_ratio);
     stage1_scale_31[0] <= 5'(TIMES_15_MOD_31[cubic_norm]);
     stage1_scale_31[1] <= 5'(TIMES_16_MOD_31[fifth_norm]);
-    stage1_scale_33[0] <= TIMES_16_MOD_33[cubic_ratio];
-    stage1_scale_33[1] <= TIMES_17_MOD_33[fifth_ratio];
+    stage1_scale_33[0] <= by_ratio(TIMES_16_MOD_33, cubic_ratio);
+    stage1_scale_33[1] <= by_ratio(TIMES_17_MOD_33, fifth_ratio);
     stage1_cube_scale_31 <= 5'(TIMES_21_MOD_31[cubic_norm]);
-    stage1_cube_scale_33 <= CUBE_ROOT_MOD_33[cubic_ratio];
+    stage1_cube_scale_33 <= by_ratio(CUBE_ROOT_MOD_33, cubic_ratio);
   end
 
   // Stage 2: scale s and the cubic's roots w

@@ -100,56 +100,75 @@ three distinct roots and keeps the nonzero ones. D = 0 leaves a single error
 at S1 (or none when S1 = 0), which is accepted only with E = 0.
 
 Logarithms are never looked up in a 1024-entry table. An exponent L is carried
-as L mod 31 and L mod 33, and ``rxfec_gf_log`` finds both residues over the
-subfield GF(2^5). For x = a + b beta with a and b in the subfield, the norm
-x^33 = a^2 + ab + lambda b^2 lies in the subfield and gives L mod 31, and the
-ratio a / b gives L mod 33. Halving an exponent is a multiplication by 16 mod
-31 and by 17 mod 33. For example a single error at index j = 0 has
-X = alpha^1018, with residues 26 and 28, and the index is 1018 - L = 0.
+as L mod 31 and L mod 33, and ``rxfec_gf_log`` reduces an element to two
+subfield values. For x = a + b beta with a and b in the subfield GF(2^5), the
+norm x^33 = a^2 + ab + lambda b^2 lies in the subfield, and its subfield log is
+L mod 31. The ratio a / b gives L mod 33, and a subfield element (b = 0) has
+L mod 33 = 0. The 32-entry tables that turn the norm and the ratio into
+residues are in the decoder, merged with the next use of the residue where
+there is one: the constant factors of log E in stage 1 and the position tables
+of stage 4. Halving an
+exponent is a multiplication by 16 mod 31 and by 17 mod 33. For example a
+single error at index j = 0 has X = alpha^1018, with residues 26 and 28, and
+the index is 1018 - L = 0.
+
+The root table is indexed by log c / 18 mod 31 and log c / 19 mod 33, and the
+power tables by log s / 15 mod 31 and log s / 16 mod 33. These are the factors
+of log D in log c and log s, so log D is a plain operand of both adders, and
+stage 1 needs no table for it beyond the log.
+
+From stage 2 on, field elements are held in the subfield coordinates {b, a}.
+A product is then three GF(2^5) products (Karatsuba) and beta^2 = beta + lambda,
+and the log units of stage 3 need no change of basis.
 
 =====  ================================================  ============
 Stage  Computes                                          Worst delay
 =====  ================================================  ============
-1      S1^3, S1^5, D, E and the residues of log D and    3.3 ns
-       log E
-2      log s and log c in residues, s from two power     4.9 ns
-       tables, two roots w0 and w1 from the root table
-       (1 and alpha^341 when E = 0)
-3      z = S1 + s w for w0, w1 and w0 + w1, and the      6.4 ns
-       residues of the three logs
-4      indices j = 1018 - log z, range check, sorting,   5.1 ns
+1      S1^3 + S3 and S1^5 + S5 in coordinates, their     6.3 ns
+       norms and ratios, the residues of log D and
+       those of log E scaled for each adder of stage 2
+2      log s and log c by residue addition, s from two   9.7 ns
+       power tables, two roots w0 and w1 from the root
+       table (1 and alpha^341 when E = 0)
+3      z = S1 + s w for w0, w1 and w0 + w1, and the      5.9 ns
+       norms and ratios of the three locations
+4      indices j = 1018 - log z, range check, sorting,   5.9 ns
        parity bit rule and the result registers
 =====  ================================================  ============
 
-The delays are data arrival times from yosys and abc with buffering, timed by
-OpenSTA at the slow corner (1.08 V, 125 C) with a 5% derate and no wires,
-against 9.5 ns available after the 0.3 ns uncertainty and the setup time.
-Stage 1 includes 0.45 ns for the syndrome capture flip-flop ahead of it.
-Without buffering (the synthesis flow's mapping) stage 2 shows 8.3 ns, most of
-it one unbuffered net that fans out into the root table, which placement
-repairs. One decoder is about 6,600 cells, 250 of them flip-flops, and each
-log unit is about 400.
+The delays are data arrival times of ``rxfec_decoder`` synthesized alone by the
+synthesis flow, timed by OpenSTA at the slow corner (1.08 V, 125 C) with a 5%
+derate and no wires, against 9.5 ns available after the 0.3 ns uncertainty and
+the setup time. Stage 1 includes 0.45 ns for the syndrome capture flip-flop
+ahead of it. The flow's mapping does not buffer, and the root table's index
+bits drive about 100 loads each, so most of stage 2's 9.7 ns is those nets,
+which placement buffers. The scale register of stage 2 sees 5.8 ns. One
+decoder is about 5,800 cells, 240 of them flip-flops, and each log unit is
+about 220.
 
 The result fails when the cubic has no three distinct roots (an empty root
 table entry, or log D not a multiple of 3 when E = 0), when a location lies at
 a degree of 1019 to 1022, or when three located errors disagree with P.
 
-All tables are built at elaboration by constant functions in ``rxfec_pkg``:
+All tables are built at elaboration by constant functions in ``rxfec_pkg``.
+The decoder merges the tables that scale log E and the index addends with the
+subfield log or ratio log table that gives their residue, so the tables it
+uses are these:
 
-===========================  =======  =====  =====================================
+===========================  =======  =====  ========================================
 Table                        Entries  Bits   Index
-===========================  =======  =====  =====================================
-cubic roots {w1, w0}         2048     20     {log c mod 33, log c mod 31}
-subfield log                 32       5      norm, in subfield coordinates
+===========================  =======  =====  ========================================
+cubic roots {w1, w0}         2048     20     {log c / 19 mod 33, log c / 18 mod 31}
 subfield inverse             32       5      b, in subfield coordinates
-ratio log                    32       6      a / b, in subfield coordinates
-powers of alpha              31, 33   10     exponent mod 31, mod 33
-index addends                31, 33   10     log z mod 31, mod 33
-residue factors, cube root   31, 33   5, 6   residue, ten tables
-===========================  =======  =====  =====================================
+powers of alpha              31, 33   10     log s / 15 mod 31, log s / 16 mod 33
+log D, scaled log E          32, 33   5, 6   norm or ratio, six tables
+cube root of D               31, 33   5, 6   log D mod 31, mod 33
+index addends                32, 33   10     norm or ratio of z
+===========================  =======  =====  ========================================
 
-Only 170 of the 2048 root table entries are nonzero. The three subfield tables
-are repeated in each of the five log units.
+Only 170 of the 2048 root table entries are nonzero. The roots and the powers
+are held in subfield coordinates, and the subfield inverse is repeated in each
+of the five log units.
 
 Staircase
 ---------

@@ -62,29 +62,43 @@ module rxfec_decoder
     return entries;
   endfunction
 
-  function automatic logic [63:0] compose_mask(logic [63:0] outer, residue_table_t inner);
-    logic [63:0] mask;
-    for (int value = 0; value < 64; value++) begin
-      mask[value] = outer[inner[value]];
-    end
-    return mask;
-  endfunction
-
   localparam residue_table_t LOG_31 = norm_log_table();
   localparam residue_table_t LOG_33 = ratio_residue_table();
 
   // Exponent residues scaled by a factor, straight from the norm or ratio
-  localparam residue_table_t TIMES_14_MOD_31 = compose(residue_scale_table(31, 14), LOG_31);
-  localparam residue_table_t TIMES_15_MOD_31 = compose(residue_scale_table(31, 15), LOG_31);
-  localparam residue_table_t TIMES_16_MOD_31 = compose(residue_scale_table(31, 16), LOG_31);
-  localparam residue_table_t TIMES_18_MOD_31 = compose(residue_scale_table(31, 18), LOG_31);
-  localparam residue_table_t TIMES_21_MOD_31 = compose(residue_scale_table(31, 21), LOG_31);
-  localparam residue_table_t TIMES_15_MOD_33 = compose(residue_scale_table(33, 15), LOG_33);
-  localparam residue_table_t TIMES_16_MOD_33 = compose(residue_scale_table(33, 16), LOG_33);
-  localparam residue_table_t TIMES_17_MOD_33 = compose(residue_scale_table(33, 17), LOG_33);
-  localparam residue_table_t TIMES_19_MOD_33 = compose(residue_scale_table(33, 19), LOG_33);
-  localparam residue_table_t CUBE_ROOT_MOD_33 = compose(cube_root_residue_table(), LOG_33);
-  localparam logic [63:0] MULTIPLE_OF_THREE = compose_mask(multiple_of_three_mask(), LOG_33);
+  //
+  // The root table is indexed by log c / 18 mod 31 and log c / 19 mod 33, and
+  // the power tables by log s / 15 mod 31 and log s / 16 mod 33, which are the
+  // factors of log D. Both adders then take log D itself from one register.
+  function automatic int residue_inverse(int modulus, int factor);
+    int inverse;
+    inverse = 0;
+    for (int value = 1; value < modulus; value++) begin
+      if ((value * factor) % modulus == 1) begin
+        inverse = value;
+      end
+    end
+    return inverse;
+  endfunction
+
+  localparam int ROOT_STEP_31 = 18;
+  localparam int ROOT_STEP_33 = 19;
+  localparam int SCALE_STEP_31 = 15;
+  localparam int SCALE_STEP_33 = 16;
+  localparam int ROOT_FACTOR_31 = 14 * residue_inverse(31, ROOT_STEP_31) % 31;
+  localparam int ROOT_FACTOR_33 = 15 * residue_inverse(33, ROOT_STEP_33) % 33;
+  localparam int SCALE_FACTOR_31 = 16 * residue_inverse(31, SCALE_STEP_31) % 31;
+  localparam int SCALE_FACTOR_33 = 17 * residue_inverse(33, SCALE_STEP_33) % 33;
+  localparam int CUBE_FACTOR_31 = 21 * residue_inverse(31, SCALE_STEP_31) % 31;
+
+  localparam residue_table_t FIFTH_ROOT_MOD_31 = compose(residue_scale_table(31, ROOT_FACTOR_31), LOG_31);
+  localparam residue_table_t FIFTH_ROOT_MOD_33 = compose(residue_scale_table(33, ROOT_FACTOR_33), LOG_33);
+  localparam residue_table_t FIFTH_SCALE_MOD_31 = compose(residue_scale_table(31, SCALE_FACTOR_31), LOG_31);
+  localparam residue_table_t FIFTH_SCALE_MOD_33 = compose(residue_scale_table(33, SCALE_FACTOR_33), LOG_33);
+  localparam residue_table_t CUBE_SCALE_MOD_31 = residue_scale_table(31, CUBE_FACTOR_31);
+  localparam residue_table_t CUBE_SCALE_MOD_33 = compose(residue_scale_table(33, residue_inverse(33, SCALE_STEP_33)),
+                                                         cube_root_residue_table());
+  localparam logic [63:0] MULTIPLE_OF_THREE = multiple_of_three_mask();
 
   // Field tables, in subfield coordinates from stage 2 on
   function automatic addend_table_t coordinate_table(addend_table_t elements);
@@ -108,9 +122,32 @@ module rxfec_decoder
     return entries;
   endfunction
 
-  localparam addend_table_t POWER_MOD_31 = coordinate_table(residue_power_table(31, 528));
-  localparam addend_table_t POWER_MOD_33 = coordinate_table(residue_power_table(33, 496));
-  localparam root_table_t CUBIC_ROOTS = coordinate_root_table();
+  // Tables indexed by a residue times a step
+  function automatic addend_table_t stepped_table(addend_table_t elements, int modulus, int step);
+    addend_table_t entries;
+    entries = '0;
+    for (int value = 0; value < modulus; value++) begin
+      entries[value] = elements[(value * step) % modulus];
+    end
+    return entries;
+  endfunction
+
+  function automatic root_table_t stepped_root_table(root_table_t roots, int step_31, int step_33);
+    root_table_t entries;
+    for (int index = 0; index < 2048; index++) begin
+      entries[index] = '0;
+    end
+    for (int value_33 = 0; value_33 < 33; value_33++) begin
+      for (int value_31 = 0; value_31 < 31; value_31++) begin
+        entries[32 * value_33 + value_31] = roots[32 * ((value_33 * step_33) % 33) + (value_31 * step_31) % 31];
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam addend_table_t POWER_MOD_31 = stepped_table(coordinate_table(residue_power_table(31, 528)), 31, SCALE_STEP_31);
+  localparam addend_table_t POWER_MOD_33 = stepped_table(coordinate_table(residue_power_table(33, 496)), 33, SCALE_STEP_33);
+  localparam root_table_t CUBIC_ROOTS = stepped_root_table(coordinate_root_table(), ROOT_STEP_31, ROOT_STEP_33);
   localparam logic [9:0] COORDINATES_OF_ONE = to_coordinates(10'h001);
   localparam logic [9:0] CUBE_ROOT_OF_UNITY = to_coordinates(gf_alpha_power(341));
   localparam addend_table_t POSITION_MOD_31 = compose_addend(position_addend_table(31, 528, 0), LOG_31);
@@ -242,37 +279,31 @@ module rxfec_decoder
     return ratio[5] ? entries[32] : entries[{1'b0, ratio[4:0]}];
   endfunction
 
-  // The scaled residues that stage 2 adds are registered here, read from the
-  // log units' tables. Registering the logs instead put a table and a wide
-  // fanout ahead of the adders that index the root table.
+  // The operands of stage 2's adders are registered here: log D, and log E
+  // scaled for each adder. With log E registered alone, a table and a wide
+  // fanout came ahead of the adders that index the root table.
   logic       stage1_parity;
   logic [9:0] stage1_syndrome_1;
   logic       stage1_cubic_zero;
   logic       stage1_fifth_zero;
-  logic       stage1_cube_root;
-  logic [4:0] stage1_normal_31 [2];
-  logic [5:0] stage1_normal_33 [2];
-  logic [4:0] stage1_scale_31 [2];
-  logic [5:0] stage1_scale_33 [2];
-  logic [4:0] stage1_cube_scale_31;
-  logic [5:0] stage1_cube_scale_33;
+  logic [4:0] stage1_cubic_31;
+  logic [5:0] stage1_cubic_33;
+  logic [4:0] stage1_fifth_root_31;
+  logic [5:0] stage1_fifth_root_33;
+  logic [4:0] stage1_fifth_scale_31;
+  logic [5:0] stage1_fifth_scale_33;
 
   always_ff @(posedge clk) begin
     stage1_parity <= in_syndrome[30];
     stage1_syndrome_1 <= syndrome_1;
     stage1_cubic_zero <= cubic_zero;
     stage1_fifth_zero <= fifth_zero;
-    stage1_cube_root <= cubic_ratio[5] ? MULTIPLE_OF_THREE[32] : MULTIPLE_OF_THREE[{1'b0, cubic_ratio[4:0]}];
-    stage1_normal_31[0] <= 5'(TIMES_18_MOD_31[cubic_norm]);
-    stage1_normal_31[1] <= 5'(TIMES_14_MOD_31[fifth_norm]);
-    stage1_normal_33[0] <= by_ratio(TIMES_19_MOD_33, cubic_ratio);
-    stage1_normal_33[1] <= by_ratio(TIMES_15_MOD_33, fifth_ratio);
-    stage1_scale_31[0] <= 5'(TIMES_15_MOD_31[cubic_norm]);
-    stage1_scale_31[1] <= 5'(TIMES_16_MOD_31[fifth_norm]);
-    stage1_scale_33[0] <= by_ratio(TIMES_16_MOD_33, cubic_ratio);
-    stage1_scale_33[1] <= by_ratio(TIMES_17_MOD_33, fifth_ratio);
-    stage1_cube_scale_31 <= 5'(TIMES_21_MOD_31[cubic_norm]);
-    stage1_cube_scale_33 <= by_ratio(CUBE_ROOT_MOD_33, cubic_ratio);
+    stage1_cubic_31 <= 5'(LOG_31[cubic_norm]);
+    stage1_cubic_33 <= by_ratio(LOG_33, cubic_ratio);
+    stage1_fifth_root_31 <= 5'(FIFTH_ROOT_MOD_31[fifth_norm]);
+    stage1_fifth_root_33 <= by_ratio(FIFTH_ROOT_MOD_33, fifth_ratio);
+    stage1_fifth_scale_31 <= 5'(FIFTH_SCALE_MOD_31[fifth_norm]);
+    stage1_fifth_scale_33 <= by_ratio(FIFTH_SCALE_MOD_33, fifth_ratio);
   end
 
   // Stage 2: scale s and the cubic's roots w
@@ -294,12 +325,12 @@ module rxfec_decoder
   logic        general_case;
   logic        early_fail;
 
-  assign normal_31 = 5'(residue_add(6'(stage1_normal_31[0]), 6'(stage1_normal_31[1]), 6'd31));
-  assign normal_33 = residue_add(stage1_normal_33[0], stage1_normal_33[1], 6'd33);
-  assign general_scale_31 = residue_add(6'(stage1_scale_31[0]), 6'(stage1_scale_31[1]), 6'd31);
-  assign general_scale_33 = residue_add(stage1_scale_33[0], stage1_scale_33[1], 6'd33);
-  assign scale_31 = stage1_fifth_zero ? 6'(stage1_cube_scale_31) : general_scale_31;
-  assign scale_33 = stage1_fifth_zero ? stage1_cube_scale_33 : general_scale_33;
+  assign normal_31 = 5'(residue_add(6'(stage1_cubic_31), 6'(stage1_fifth_root_31), 6'd31));
+  assign normal_33 = residue_add(stage1_cubic_33, stage1_fifth_root_33, 6'd33);
+  assign general_scale_31 = residue_add(6'(stage1_cubic_31), 6'(stage1_fifth_scale_31), 6'd31);
+  assign general_scale_33 = residue_add(stage1_cubic_33, stage1_fifth_scale_33, 6'd33);
+  assign scale_31 = stage1_fifth_zero ? CUBE_SCALE_MOD_31[{1'b0, stage1_cubic_31}] : general_scale_31;
+  assign scale_33 = stage1_fifth_zero ? CUBE_SCALE_MOD_33[stage1_cubic_33] : general_scale_33;
   assign scale = coordinate_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
   assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
 
@@ -309,7 +340,7 @@ module rxfec_decoder
   // D = 0 leaves one error at S1 (or none when S1 = 0), valid only with E = 0
   assign single_error = stage1_cubic_zero;
   assign general_case = !stage1_cubic_zero && !stage1_fifth_zero;
-  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !stage1_cube_root);
+  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !MULTIPLE_OF_THREE[stage1_cubic_33]);
 
   logic                 stage2_parity;
   logic [9:0]           stage2_syndrome_1;

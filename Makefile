@@ -111,6 +111,9 @@ skew: $(BUILD_DIR)/6_final.odb
 signoff: views
 	$(SIGNOFF) run signoff/$(BLOCK).toml --out build/signoff; echo $$? > build/signoff.status
 	$(MAKE) final-checks
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/6_final.v
+	$(MAKE) xprop XPROP_NETLIST=$(BUILD_DIR)/6_final.v
+	$(MAKE) idle-power
 	@test "$$(cat build/signoff.status)" = 0
 
 # Hand-off views: netlist, SDC, LEF, and SPEF and Liberty at each corner
@@ -166,7 +169,7 @@ banks-test:
 unit-test: decoder-test stream-test window-test banks-test
 
 bench:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Gate-level checks with Icarus Verilog. Either netlist can be replaced, for
 # example by the routed one, and FAULT runs a check on a broken copy.

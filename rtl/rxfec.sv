@@ -163,6 +163,7 @@ module rxfec (
   rxfec_framer u_framer (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .signal_lost    (signal_lost),
@@ -302,6 +303,7 @@ module rxfec (
     .axi_reset_n         (axi_reset_n),
     .rst_core_n          (rst_core_n),
     .test_mode           (test_mode),
+    .test_enable         (test_enable),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),

@@ -30,12 +30,15 @@ module rxfec_fifo (
   logic         write_enable;
   logic         write;
   logic [3:0]   write_pointer;
+  logic [127:0] write_data;
   logic [3:0]   write_gray;
   logic [3:0]   write_gray_core;
   logic [3:0]   read_pointer;
   logic [3:0]   read_gray;
   logic [DEPTH-1:0] read_select;
   logic         read_ready;
+  logic         read_clock;
+  logic         pointer_clock;
   logic [8:0]   idle_count;
   logic         idle_lost;
   logic         idle_lost_core;
@@ -96,6 +99,11 @@ module rxfec_fifo (
     end
   end
 
+  // The line word is held at zero while rx_valid is low, because the line
+  // keeps toggling through a loss of signal and would otherwise switch the
+  // data pins of all eight entries.
+  assign write_data = rx_valid ? rx_data : '0;
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     rxfec_clock_gate u_gate (
       .clk         (clk_rx),
@@ -107,7 +115,7 @@ module rxfec_fifo (
     logic [127:0] stored;
 
     always_ff @(posedge entry_clock[index]) begin
-      stored <= rx_data;
+      stored <= write_data;
     end
 
     assign entry[index] = stored;
@@ -151,17 +159,30 @@ module rxfec_fifo (
 
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      read_pointer <= '0;
-      read_gray <= '0;
-      read_select <= DEPTH'(1);
       word_valid <= 1'b0;
     end else begin
       word_valid <= read_ready;
-      if (read_ready) begin
-        read_pointer <= read_pointer + 4'd1;
-        read_gray <= to_gray(read_pointer + 4'd1);
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
+    end
+  end
+
+  // The pointer gate is also open in reset, so that the pointers take their
+  // reset value in a simulation that starts with the reset already low.
+  rxfec_clock_gate u_pointer_gate (
+    .clk         (clk_core),
+    .enable      (read_ready || !read_reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_select <= DEPTH'(1);
+    end else begin
+      read_pointer <= read_pointer + 4'd1;
+      read_gray <= to_gray(read_pointer + 4'd1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
@@ -172,10 +193,15 @@ module rxfec_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (read_ready) begin
-      word_data <= read_word;
-    end
+  rxfec_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (read_ready),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    word_data <= read_word;
   end
 
 endmodule

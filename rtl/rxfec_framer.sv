@@ -11,6 +11,7 @@ module rxfec_framer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         word_valid,
   input  logic [127:0] word_data,
   input  logic         signal_lost,
@@ -67,14 +68,62 @@ module rxfec_framer
   logic [127:0] descrambled;
   logic         frame_a;
 
+  // clocks
+  logic         busy;
+  logic         control_clock;
+  logic         word_clock;
+  logic         window_clock;
+  logic         search_clock;
+  logic         aligned_clock;
+
+  // The control flip-flops only change on a word, a valid stage, or a loss of
+  // signal that still has to clear them. The gate is also open in reset, so
+  // that they take their reset value in a simulation that starts with the
+  // reset already low.
+  assign busy = !rst_n || word_valid || window_valid || search_valid || confirm_valid || aligned_valid
+                || stream_valid || (signal_lost && (primed || state != SEARCH || errored_frames != '0));
+
+  rxfec_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  rxfec_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  rxfec_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (test_enable),
+    .gated_clk   (window_clock)
+  );
+
+  rxfec_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_valid),
+    .test_enable (test_enable),
+    .gated_clk   (search_clock)
+  );
+
+  rxfec_clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (aligned_valid),
+    .test_enable (test_enable),
+    .gated_clk   (aligned_clock)
+  );
+
   // word window
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      window <= {window[127:0], word_data};
-    end
+  always_ff @(posedge word_clock) begin
+    window <= {window[127:0], word_data};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
       primed <= '0;
@@ -111,7 +160,7 @@ module rxfec_framer
     head_offset = lowest[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       search_valid <= 1'b0;
       confirm_valid <= 1'b0;
@@ -121,11 +170,17 @@ module rxfec_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A search result is only read in the cycle after a valid window, and a
+  // confirmation in the cycle after a valid search, so each stage is clocked
+  // by the valid flag ahead of it.
+  always_ff @(posedge window_clock) begin
     search_found <= head_found;
     search_offset <= head_offset;
     search_tail_match <= tail_match;
     search_later <= word_valid;
+  end
+
+  always_ff @(posedge search_clock) begin
     confirmed <= search_found && search_tail_match[search_offset];
     confirm_offset <= search_offset;
     confirm_later <= {1'b0, search_later} + {1'b0, word_valid};
@@ -135,7 +190,7 @@ module rxfec_framer
   assign lock_now = aligned_valid && aligned_position == '0;
 
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       offset <= '0;
@@ -183,7 +238,7 @@ module rxfec_framer
   assign locked = state == IN_FRAME;
 
   // alignment
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
     end else begin
@@ -191,11 +246,9 @@ module rxfec_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      aligned <= window[255 - offset -: 128];
-      aligned_position <= position;
-    end
+  always_ff @(posedge window_clock) begin
+    aligned <= window[255 - offset -: 128];
+    aligned_position <= position;
   end
 
   always_comb begin
@@ -213,15 +266,13 @@ module rxfec_framer
     assign word_step[index] = ^(scrambler_state & TAPS);
   end
 
-  always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      scrambler_state <= aligned_position == '0 ? FIRST_STEP.state : word_step.state;
-    end
+  always_ff @(posedge aligned_clock) begin
+    scrambler_state <= aligned_position == '0 ? FIRST_STEP.state : word_step.state;
   end
 
   assign descrambled = aligned ^ (aligned_position == '0 ? FIRST_STEP.mask >> FAS_BITS : word_step.mask);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
     end else begin
@@ -234,12 +285,10 @@ module rxfec_framer
 
   assign frame_a = aligned_position == '0 ? !descrambled[72] : stream_frame_a;
 
-  always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      stream_data <= descrambled;
-      stream_word <= aligned_position;
-      stream_frame_a <= frame_a;
-    end
+  always_ff @(posedge aligned_clock) begin
+    stream_data <= descrambled;
+    stream_word <= aligned_position;
+    stream_frame_a <= frame_a;
   end
 
 endmodule

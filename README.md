@@ -10,29 +10,39 @@ four 512x32 two-port SRAMs.
 
 ![Placed layout](doc/rxfec_placed.png)
 
-The placed layout above is the trial placement of the full RTL (run r04, on
-the outline that the flow now uses). The
-three banks and the syndrome island sit in the middle, the input logic in the
-west margin and the output logic in the east margin.
+The placed layout above is run r10: the size-reduced RTL on the portrait
+outline of 2380 x 3568 um. The three banks and the syndrome island sit in
+the middle column with wide channels between the macro rows, the input
+logic in the west margin and the output logic in the east margin.
 
 ## Status
 
+The RTL is frozen, with the outline of 2380.32 x 3568.32 um (core) and
+2400.48 x 3591.00 um (die) from the measured cells at 46%; the
+specification's section RTL freeze gives the figures.
+
 The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through global placement are in place at full size.
-Clock tree, routing, GDS and the full sign-off run have not been done yet.
+testbench and the flow through placement are in place at full size, and
+the clock-tree, routing, GDS and view stages are written. Detailed routing,
+GDS and the full sign-off run have not been done yet, because placed timing
+and congestion are not yet good enough to route.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 | bench `test=workload`, r03, efea78f |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, r03, efea78f |
-| West-to-east latency | at most 73,150 ns | 73,083 to 73,099 ns | every bench run, r03, efea78f |
+| Iterations per block period | at least 4 | 4 | bench `test=workload`, f7b4391 |
+| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, f7b4391 |
+| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, f7b4391 |
+| Top-level testbench | every run passes | 11 of 11 runs | `make bench`, f7b4391 |
+| Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, f7b4391 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, f7b4391 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (planned 64,000) | 143,037 at first synthesis (open) | r01, b6cab5f |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -20.7 ns after placement (open) | `make ci-flow`, r04, a856025 |
-| Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before repair | `make ci-flow`, r04, a856025 |
-| Global route overflow | 0 | 402,215 (open) | `make ci-flow`, r04, a856025 |
-| Core-clock skew | at most 0.6 ns | not measured (no clock tree yet) | |
-| Idle power share | at most 15% of full load | 22.5% on the trial placement's netlist (open) | `make idle-power`, r08 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 97,242 at synthesis (open), 99,303 in r10 | r12; r10, e272454 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
+| Hold at slow and fast corners | slack at least 0 | -0.57 ns slow, -0.24 ns fast, before the tree | r10, 0c07443 |
+| Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
+| Utilization | 46% | 47.7% after placement | r10, 0c07443 |
+| Core-clock skew | at most 0.6 ns | 1.83 ns slow, 1.01 ns fast on a first trial tree (open) | `make skew` on r11 |
+| Idle power share | at most 15% of full load | 6.4% on the floorplan netlist of the gated RTL, no wire load, no clock tree (open) | `make idle-power`, r12 |
 | Static IR drop | at most 3% a rail | not measured | |
 
 What is closed:
@@ -40,17 +50,24 @@ What is closed:
 - the specification, interface specification and design review table (doc/);
 - the reference model with its tests, and the design input BER from it;
 - the full RTL with its unit benches, which pass;
-- the top-level testbench, of whose nine runs seven pass; `burst` and `axi`
-  fail on decoding and are listed in `signoff/pending`;
+- the top-level testbench, whose eleven runs all pass, with coverage above
+  99% of lines and branches and the mutant bars met;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain, floorplan, power grid and placement, with the floorplan
-  check and the early sign-off.
+  check and the early sign-off;
+- own gate-level checks: the scan shift simulation through all 16 chains
+  (passes on the placed netlist) and the four-state reset simulation (r07),
+  and the idle power check (r08).
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: the two failing bench runs, the design input BER of 1.0e-3 (well
+`runs/`: the design input BER of 1.0e-3 (well
 below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
-section Design input BER), the cell count (the data movement between line order and tile order), placed
-timing and congestion, then the clock tree, routing, GDS and sign-off.
+section Design input BER), the cell count (the data movement between line
+order and tile order), placed timing (the decoders' second stage) and
+congestion (r10), the idle power share (r12), core-clock skew (r11), then
+routing, GDS and sign-off. The framer sometimes locks one frame late after
+a reset (at 1 or 2 of the 128 bit offsets of the `offsets` run), which the
+specification does not bound and which is not yet diagnosed.
 
 ## Running it
 
@@ -60,10 +77,18 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | --- | --- |
 | `make model-test` | the reference model's tests |
 | `make unit-test` | decoder, stream, window and bank unit benches |
-| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/rxfec/` |
 | `make fpcheck` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+
+Outside CI:
+
+| Target | What it runs |
+| --- | --- |
+| `make cts`, `make route`, `make gds`, `make views` | clock tree, routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
+| `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 
 `make design-ber` repeats the design BER search of the reference model.
@@ -71,8 +96,8 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of
 the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
-A CI run takes about 55 minutes, most of it synthesis (6 minutes) and
-placement (about 35 minutes) of the full design.
+A CI run takes about 75 minutes, most of it synthesis (about 11 minutes),
+placement with repair (about 45 minutes) and the mutants (about 7 minutes).
 
 ## Tools
 

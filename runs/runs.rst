@@ -22,4 +22,5 @@ r09    top-level testbench, frame                                               
 r10    global placement, portrait           -2.5    -481       -0.24   100,302           2.25 mm2    portrait placement
 r11    clock tree, trial, no repair         -4.6    -5,101     -1.97                                 clock tree trial
 r12    idle power, floorplan netlist                                                                 idle gating
+r13    global placement, decoder stages     -4.7    -493       -0.24   102,205           2.24 mm2    decoder stages
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -26,8 +26,8 @@ module rxfec_decoder
 
   // Residue tables, indexed by the norm or the ratio of a log unit
   //
-  // Every table that reads a log residue is folded into the residue's own
-  // table, so that it costs no depth beyond the log unit.
+  // The tables that scale log E and the position tables are folded into the
+  // residue's own table, so that they cost no depth beyond the log unit.
   function automatic residue_table_t norm_log_table();
     residue_table_t entries;
     subfield_table_t logs;

@@ -101,9 +101,14 @@ Stage  Decoder 0, r10  Decoder 0, now  Decoder 1, r10  Decoder 1, now
 4      1.03            0.30            1.11            0.03
 =====  ==============  ==============  ==============  ==============
 
-The last change cut those tables to the plain logs on log D, which put the
-unit placement's stage 1 back to its r10 level. A placement of the final RTL
-was started but had not finished when this record was written.
+The last change cut those tables to the plain logs on log D. A placement of
+the final, merged RTL (95,615 logic cells) gave setup WNS -3.62 ns (worst
+into ``u_syndrome.tile_data``), and for decoder 0 and 1 slacks of -1.72 and
+-1.80 in stage 1, -1.98 and -2.10 in stage 2, -0.04 in stage 3 of decoder 0
+and 0.15 in stage 4 of decoder 0. Stage 2 lost what it had gained, because
+the shared log D register now feeds both adders and the cube-root tables.
+The decoders' worst path improves only from -2.51 to -2.10 ns, far from the
+target of -0.5 ns.
 
 Not checked
 -----------

@@ -1233,14 +1233,14 @@ Size
 The counts come from the flow's synthesis (``make synth``, hierarchy kept,
 slow Liberty).
 
-=======================  ======  ==========
-Unit                     Cells   Of which
-                                 flip-flops
-=======================  ======  ==========
-rxfec_retire             10,503  1,477
-rxfec_update             1,533   346
-rxfec_syndrome_ram, each 409     10
-=======================  ======  ==========
+==========================  ======  ==========
+Unit                        Cells   Of which
+                                    flip-flops
+==========================  ======  ==========
+rxfec_retire                10,503  1,477
+rxfec_update                1,533   346
+rxfec_syndrome_ram, each    409     10
+==========================  ======  ==========
 
 Four parts make up most of the retire stage, as measured by synthesizing it
 with one part tied off at a time: the kept syndrome (two evaluations of 30

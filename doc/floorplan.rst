@@ -171,8 +171,8 @@ can differ in length, but within a domain they differ by a few cells.
 
 A chain must not end on the first stage of a synchronizer, because that
 stage must feed its second stage alone. Right after stitching, the flow
-swaps the last two flip-flops of such a chain, and then stops if any chain
-still ends on a first stage.
+moves the nearest flip-flop before such an end that is no first stage to
+the chain's end, and then stops if any chain still ends on a first stage.
 
 Checks
 ======

@@ -180,12 +180,15 @@ Chain ends and balance on the portrait placement
 
 A placement of the gated RTL stopped in the flow's chain check, because the
 stitcher ended chain 7 on ``u_regs.u_core_running.u_sync.stage``, the first
-stage of a synchronizer. The flow now swaps the last two flip-flops of such
-a chain right after stitching (``mend_chain_ends`` in the flow library). We
-tried the swap on chain 5 of the r10 database and traced the chains of its
-netlist with the scan check: chain 5 then ends on its former second-to-last
-flip-flop, keeps its 1,267 flip-flops, and shows no break. No placement has
-run with the swap yet.
+stage of a synchronizer. Swapping the last two flip-flops is not enough,
+because that chain ends on two first stages in a row (the AXI reset
+synchronizer before the core-running synchronizer). The flow now moves the
+nearest flip-flop before the end that is no first stage to the chain's end,
+right after stitching (``mend_chain_ends`` in the flow library). We tried
+the move on chain 5 of the r10 database, taking its third-to-last
+flip-flop, and traced the chains of its netlist with the scan check: chain
+5 then ends on that flip-flop, keeps its 1,267 flip-flops, and shows no
+break.
 
 The same trace fails the balance rule on the r10 placement:
 

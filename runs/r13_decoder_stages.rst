@@ -118,6 +118,6 @@ On the merged RTL, ``make place`` stops after global placement in the chain
 end check: chain 7 ends on ``u_regs.u_core_running.u_sync.stage``, a
 synchronizer that came with the merge. The measurement above skipped that
 check in a copy of the placement script that is not committed. The flow now
-swaps the last two flip-flops of such a chain (run r07). Equivalence against the previous
+mends such a chain end (run r07). Equivalence against the previous
 netlist, the mutant check and the four-state reset simulation were not run on
 the new RTL.

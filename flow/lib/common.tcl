@@ -222,9 +222,10 @@ proc read_flow_constraints {file} {
 }
 
 # The stitcher can end a chain on the first stage of a synchronizer, whose
-# output must feed its second stage alone. Such a chain is mended by
-# swapping its last two flip-flops. This runs right after stitching, while
-# every chain link is still a plain net from one flip-flop to the next.
+# output must feed its second stage alone. Such a chain is mended by moving
+# the nearest flip-flop before it that is no first stage to the chain's end.
+# This runs right after stitching, while every chain link is still a plain
+# net from one flip-flop to the next.
 proc output_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -234,21 +235,33 @@ proc output_driver {net} {
     return ""
 }
 
-proc swap_chain_end {port} {
+proc move_to_chain_end {port inst} {
+    set in [$inst findITerm SCD]
+    set in_net [$in getNet]
+    set out_net [[output_driver_of $inst] getNet]
+    set next_in ""
+    foreach iterm [$out_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next_in $iterm
+        }
+    }
     set last_net [$port getNet]
-    set last [[output_driver $last_net] getInst]
-    set last_in [$last findITerm SCD]
-    set link_net [$last_in getNet]
-    set previous [[output_driver $link_net] getInst]
-    set previous_in [$previous findITerm SCD]
-    set previous_net [$previous_in getNet]
-    $last_in disconnect
-    $previous_in disconnect
-    $last_in connect $previous_net
-    $previous_in connect $last_net
+    $next_in disconnect
+    $next_in connect $in_net
+    $in disconnect
+    $in connect $last_net
     $port disconnect
-    $port connect $link_net
-    puts "[$port getName] now ends on [$previous getName], after [$last getName]"
+    $port connect $out_net
+    puts "[$port getName] now ends on [$inst getName]"
+}
+
+proc output_driver_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] drives no net"
 }
 
 proc mend_chain_ends {chains first_stage} {
@@ -256,8 +269,13 @@ proc mend_chain_ends {chains first_stage} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set port [$block findBTerm "scan_out\[$chain\]"]
         set driver [output_driver [$port getNet]]
-        if {$driver ne "" && [string match $first_stage [[$driver getInst] getName]]} {
-            swap_chain_end $port
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        while {[string match $first_stage [$inst getName]]} {
+            set inst [[output_driver [[$inst findITerm SCD] getNet]] getInst]
+        }
+        if {$inst ne [$driver getInst]} {
+            move_to_chain_end $port $inst
         }
     }
 }

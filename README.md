@@ -17,7 +17,8 @@ logic in the west margin and the output logic in the east margin.
 
 ## Status
 
-The RTL is frozen, with the outline of 2380.32 x 3568.32 um (core) and
+The RTL is frozen (the decoder change of run r13 came after, for the placed
+timing of r10), with the outline of 2380.32 x 3568.32 um (core) and
 2400.48 x 3591.00 um (die) from the measured cells at 46%; the
 specification's section RTL freeze gives the figures.
 
@@ -29,14 +30,14 @@ and congestion are not yet good enough to route.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 | bench `test=workload`, f7b4391 |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, f7b4391 |
-| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, f7b4391 |
-| Top-level testbench | every run passes | 11 of 11 runs | `make bench`, f7b4391 |
-| Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, f7b4391 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, f7b4391 |
+| Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
+| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 37da2fa |
+| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 37da2fa |
+| Top-level testbench | every run passes | 11 of 11 runs | `make bench`, 37da2fa |
+| Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, 37da2fa |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, 37da2fa |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 97,242 at synthesis (open), 99,303 in r10 | r12; r10, e272454 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 95,677 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r13 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
 | Hold at slow and fast corners | slack at least 0 | -0.57 ns slow, -0.24 ns fast, before the tree | r10, 0c07443 |
 | Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
@@ -62,12 +63,15 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`: the design input BER of 1.0e-3 (well
 below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
-section Design input BER), the cell count (the data movement between line
-order and tile order), placed timing (the decoders' second stage) and
+section Design input BER), the cell count, three times the estimate (the data movement between
+line order and tile order, though under the sign-off bound now), placed timing (the decoders' second stage) and
 congestion (r10), the idle power share (r12), core-clock skew (r11), then
 routing, GDS and sign-off. The framer sometimes locks one frame late after
 a reset (at 1 or 2 of the 128 bit offsets of the `offsets` run), which the
 specification does not bound and which is not yet diagnosed.
+
+The locked planned size of 64,000 cells is twice the requirements'
+estimate of about 32,000 cells.
 
 ## Running it
 

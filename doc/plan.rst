@@ -1683,7 +1683,8 @@ is fixed with it, from the measured cells at the starting utilization of
 ==========================  =========================================
 Item                        Value
 ==========================  =========================================
-Logic cells at synthesis    97,242 (99,303 in the placement of run r10)
+Logic cells at synthesis    97,242 (99,303 in the placement of run r10,
+                            95,615 after the decoder change of run r13)
 Standard-cell area, placed  2.25 mm2 in run r10, 47.7% of the core
                             less the macros
 Core                        2380.32 x 3568.32 um, 8.494 mm2

@@ -134,8 +134,10 @@ early: $(BUILD_DIR)/4_place.odb
 fpcheck: $(BUILD_DIR)/4_place.odb
 	CHECK_DB=$< $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/fpcheck.log flow/$(BLOCK)/check_floorplan.tcl
 
-# The part of CI that runs the flow through global placement
-ci-flow: place fpcheck early
+# The part of CI that runs the flow through global placement, in a build
+# folder of its own, without the repair that only the full flow needs
+ci-flow:
+	$(MAKE) place fpcheck early BUILD_DIR=build/ci-flow PLACE_REPAIR=0
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

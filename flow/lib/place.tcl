@@ -39,11 +39,15 @@ read_constraints $sdc_func
 check_constraints $report_dir/place_constraints.txt
 read_flow_constraints $sdc_func
 
-# Repair and legalization
-estimate_parasitics -placement
-report_to $report_dir/place_repair.txt {
-    repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+# Repair and legalization. A landing check (PLACE_REPAIR=0) stops at the
+# legalized global placement, which is all that its checks read.
+set repair [expr {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)}]
+if {$repair} {
+    estimate_parasitics -placement
+    report_to $report_dir/place_repair.txt {
+        repair_design
+        repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+    }
 }
 detailed_placement
 check_placement -verbose
@@ -60,6 +64,10 @@ report_to $report_dir/place_timing.txt {
     report_tns -max
     report_worst_slack -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+if {!$repair} {
+    exit
 }
 
 # Congestion, from a global route that is not kept

@@ -70,7 +70,7 @@ set signal_layers {Metal1 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set route_layers {Metal2 Metal3 Metal4 Metal5}
-set route_adjustments {0.65 0.5 0.15 0.15}
+set route_adjustments {0.4 0.3 0.1 0.1}
 
 # Power grid
 set rail_width 0.44

@@ -54,7 +54,8 @@ proc place_quad {macros top channel} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     }
 
-    # The gap between the columns is too narrow to use, so no cell is placed in it.
+    # The gap between the columns beside the macros is a routing corridor
+    # between the channels, so no cell is placed in it.
     foreach y [list $upper $lower] {
         create_blockage -region [list [expr {$west + $width}] $y $east [expr {$y + $height}]]
     }

@@ -20,6 +20,8 @@ estimate_parasitics -placement
 # The tree puts some buffers over the macros, where the nearest free site
 # lies beyond the placer's default search window.
 detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
+source $block_dir/balance_clock.tcl
 report_to $report_dir/cts_skew.txt {
     report_clock_skew -setup -corner slow
     report_clock_skew -hold -corner fast

@@ -18,6 +18,3 @@ clock_tree_synthesis \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
 
-# The clock nets are routed on the upper signal layers with their own
-# estimate, so that placement-stage timing sees them as routed.
-set_wire_rc -clock -layer Metal4

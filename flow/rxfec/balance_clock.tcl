@@ -1,0 +1,161 @@
+# Core-clock balance after the tree
+#
+# The tree builder balances the gated subtrees against the free registers
+# only coarsely, so the sinks of some subtrees arrive over a nanosecond
+# before the latest. We walk the clk_core tree from the port down and put
+# a chain of buffers at the top of every subtree whose earliest sink lies
+# below the window, as long as its latest sink stays inside it. The slow
+# corner and the fast corner each set a window, and a few rounds correct
+# the estimate of a buffer's delay.
+
+proc clock_tree_children {net} {
+    global clock_children clock_sinks
+    set children {}
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            set child [get_nets -quiet -of_objects $output]
+            if {$child ne "" && $child ne "NULL"} {
+                lappend children $child
+            }
+        } elseif {[string match *lgcp* $master]} {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                set output [get_pins -of_objects $cell -filter "direction==output"]
+                lappend children [get_nets -of_objects $output]
+            }
+        } elseif {[get_property $pin is_clock]} {
+            lappend sinks $pin
+        }
+    }
+    set clock_children($net) $children
+    set clock_sinks($net) $sinks
+    foreach child $children {
+        clock_tree_children $child
+    }
+}
+
+# Late clock arrival at a sink, one corner
+proc clock_arrival {pin corner} {
+    sta::with_output_to_variable report [list report_arrival -scene $corner $pin]
+    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $report -> arrival]} {
+        error "no clk_core arrival at [get_full_name $pin] in corner $corner: $report"
+    }
+    return $arrival
+}
+
+# Earliest and latest sink arrival below each net, at each corner
+proc clock_tree_span {net} {
+    global clock_children clock_sinks clock_early clock_late corners
+    foreach corner $corners {
+        set early($corner) 1e9
+        set late($corner) -1e9
+    }
+    foreach pin $clock_sinks($net) {
+        foreach corner $corners {
+            set arrival [clock_arrival $pin $corner]
+            set early($corner) [expr {min($early($corner), $arrival)}]
+            set late($corner) [expr {max($late($corner), $arrival)}]
+        }
+    }
+    foreach child $clock_children($net) {
+        clock_tree_span $child
+        foreach corner $corners {
+            set early($corner) [expr {min($early($corner), $clock_early($child,$corner))}]
+            set late($corner) [expr {max($late($corner), $clock_late($child,$corner))}]
+        }
+    }
+    foreach corner $corners {
+        set clock_early($net,$corner) $early($corner)
+        set clock_late($net,$corner) $late($corner)
+    }
+}
+
+# Buffers to add at each net, top down, given what its ancestors add. A
+# subtree gets the buffers that its earliest sink needs at the worse
+# corner, but never so many that its latest sink leaves the window at
+# either corner.
+proc clock_tree_plan {net shift} {
+    global clock_children clock_early clock_late clock_plan corners
+    global balance_low balance_high balance_step
+    set needed 0
+    set allowed 1000000
+    foreach corner $corners {
+        if {$clock_early($net,$corner) > $clock_late($net,$corner)} {
+            return
+        }
+        set need [expr {$balance_low($corner) - ($clock_early($net,$corner) + [dict get $shift $corner])}]
+        set room [expr {$balance_high($corner) - ($clock_late($net,$corner) + [dict get $shift $corner])}]
+        set needed [expr {max($needed, int(ceil($need / $balance_step($corner) - 0.3)))}]
+        set allowed [expr {min($allowed, int(floor($room / $balance_step($corner))))}]
+    }
+    set count [expr {max(0, min($needed, $allowed))}]
+    if {$count > 0} {
+        set clock_plan($net) $count
+        foreach corner $corners {
+            dict set shift $corner [expr {[dict get $shift $corner] + $count * $balance_step($corner)}]
+        }
+    }
+    foreach child $clock_children($net) {
+        clock_tree_plan $child $shift
+    }
+}
+
+set balance_window 0.45
+set balance_rounds 4
+set balance_step(slow) 0.10
+set balance_step(fast) 0.055
+set block [ord::get_db_block]
+set root_net [get_nets clk_core]
+set inserted 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    array unset clock_children
+    array unset clock_sinks
+    array unset clock_early
+    array unset clock_late
+    array unset clock_plan
+    clock_tree_children $root_net
+    clock_tree_span $root_net
+    set shift {}
+    foreach corner $corners {
+        set balance_high($corner) $clock_late($root_net,$corner)
+        set balance_low($corner) [expr {$balance_high($corner) - $balance_window}]
+        dict set shift $corner 0.0
+        puts [format "clock balance round %d, %s corner: core-clock sinks arrive %.3f to %.3f ns" \
+            $round $corner $clock_early($root_net,$corner) $balance_high($corner)]
+    }
+    clock_tree_plan $root_net $shift
+    if {[array size clock_plan] == 0} {
+        break
+    }
+
+    # Each new buffer copies the driver's cell, sits on the driver and takes
+    # over its loads, so the driver itself now drives one short wire.
+    foreach net [array names clock_plan] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            set buffer_cell sg13g2_buf_16
+            set term [[$block findBTerm clk_core] getBBox]
+            set box $term
+        } else {
+            set driver_cell [get_cells -of_objects $driver]
+            set buffer_cell [get_property $driver_cell ref_name]
+            if {![regexp {^sg13g2_buf_} $buffer_cell]} {
+                set buffer_cell sg13g2_buf_8
+            }
+            set box [[sta::sta_to_db_inst $driver_cell] getBBox]
+        }
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        for {set index 0} {$index < $clock_plan($net)} {incr index} {
+            insert_buffer -net $net -buffer_cell $buffer_cell -location $location \
+                -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+            incr inserted
+        }
+    }
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
+puts "clock balance: $inserted buffers"

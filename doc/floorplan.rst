@@ -80,10 +80,11 @@ the 3568.32 um core height, and the remaining 2.48 um lie at the south edge.
 Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip
 with macros 0 and 1 in the upper row and macros 2 and 3 in the lower row,
 west before east, and the syndrome memories follow the same rule. The two
-macros of a row are 20 um apart, which is too narrow for useful logic, so
-that gap is blocked. A bank strip is 2 x 784.48 + 20 = 1588.96 um wide and
-leaves margins of about 395 um on each side. The island is 1390.98 um wide
-and leaves about 495 um on each side, which the decoders use.
+macros of a row are 160 um apart. Beside the macros that gap holds no cells
+and serves as a routing corridor between the channels (see Routing). A bank
+strip is 2 x 784.48 + 160 = 1728.96 um wide and leaves margins of about
+326 um on each side. The island is 1530.98 um wide and leaves about 425 um
+on each side, which the decoders use.
 
 Every macro has a 2 um keep-out on all sides, where the rows are cut. The
 row pieces left in the column gaps and the strip gaps are removed as well,
@@ -96,13 +97,19 @@ Signals route on Metal2 to Metal5. Metal1 is left to the cells and their
 rails. The tracks are laid at 0.48 um across and 0.42 um up on Metal1 to
 Metal5, which is the cells' pin grid.
 
-The macros block Metal1 to Metal4, so signals cross a strip only on Metal5
-(horizontal), and all vertical traffic between strips runs in the margins.
-A bank margin is about 820 tracks wide on each of Metal2 and Metal4. The flow's
-global route reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
-Metal5, which leaves about 340 vertical tracks in each margin for the west
-write bus (128 bits), the east read bus (256 bits) and the control between
-the strips.
+The macros block Metal1 to Metal3 and about 90% of Metal4, so signals
+cross a strip only on Metal5 (horizontal), and the vertical traffic between
+strips runs in the margins and in the corridor between the macro columns.
+About 2,000 nets cross each strip, and about 800 of them have every pin
+between the margins. With the margins alone (a 20 um gap between the
+columns) the placement's global route overflowed by 76,763, nearly all of
+it vertical over the macros. The 160 um corridor adds about 330 tracks on
+each of Metal2 and Metal4 in the middle of the die, and the overflow fell to
+8,945 (run r14).
+
+The flow's global route reserves 40% of Metal2, 30% of Metal3 and 10% of
+Metal4 and Metal5. Reserving 65% and 50% on Metal2 and Metal3 shortens
+detailed routing, but on this block it left the margins short of tracks.
 
 Pins
 ====

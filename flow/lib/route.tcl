@@ -17,8 +17,10 @@ foreach layer $route_layers adjustment $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+# Overflow left here is reported and left to the detailed router, whose
+# violations the sign-off then counts.
 report_to $report_dir/route_global.txt {
-    global_route -verbose -congestion_iterations $congestion_iterations \
+    global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
         -congestion_report_file $report_dir/route_congestion.rpt
 }
 write_db $build_dir/6_1_global_route.odb
@@ -27,12 +29,12 @@ write_db $build_dir/6_1_global_route.odb
 estimate_parasitics -global_routing
 report_to $report_dir/route_repair.txt {
     repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+    repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Antennas: diodes on the long nets, before the fill takes the free sites
 report_to $report_dir/route_antenna_repair.txt {

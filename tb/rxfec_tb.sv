@@ -2131,10 +2131,21 @@ module rxfec_tb;
     check(frames_seen >= 8, "fewer than four blocks read out");
   endtask
 
+  // Lowest offset at which F6F6 starts in the framer's search window of the FAS at
+  // frame word m, the window whose older word holds the FAS
+  function automatic int window_head(longint m);
+    bit [383:0] words = {line_frame_word(m - 1), line_frame_word(m), line_frame_word(m + 1)};
+    bit [255:0] window = words[255 + slip -: 256];
+    for (int index = 0; index < 128; index++)
+      if (window[255 - index -: 16] == 16'hF6F6)
+        return index;
+    return -1;
+  endfunction
+
   // Lock at every bit offset. Each offset starts from a core and rx reset with a FAS
   // 40 words ahead on the line. The lock must come with the second FAS, or with the
-  // third when the first one was missed, which the run counts. The next reset comes
-  // before any block is read out, so out_valid stays low.
+  // third exactly when the window of the first one has F6F6 at a lower offset. The
+  // next reset comes before any block is read out, so out_valid stays low.
   task automatic test_offsets();
     realtime fas_time;
     bit [31:0] status;
@@ -2143,6 +2154,8 @@ module rxfec_tb;
     start_line_and_reset();
     for (int offset = 0; offset < 128; offset++) begin
       longint next_frame;
+      int first_head;
+      bit late;
       @(negedge clk_axi);
       next_frame = (line_index - pre_words) / FrameWords + 1;
       slip = offset;
@@ -2158,10 +2171,18 @@ module rxfec_tb;
       end
       check($realtime > fas_time + (FrameWords - 1) * RxPeriod,
             $sformatf("lock at bit offset %0d before the second FAS", offset));
-      if ($realtime > fas_time + (FrameWords + 50) * RxPeriod) begin
-        $display("bit offset %0d locked at the third FAS", offset);
+      first_head = window_head(next_frame * FrameWords);
+      late = $realtime > fas_time + (FrameWords + 50) * RxPeriod;
+      if (late) begin
+        $display("bit offset %0d locked at the third FAS, F6F6 at offset %0d in the first window", offset,
+                 first_head);
         late_locks++;
       end
+      check(late == (first_head < offset),
+            $sformatf("lock at bit offset %0d with FAS %0d, F6F6 at offset %0d in the first window", offset,
+                      late ? 3 : 2, first_head));
+      check(!late || $realtime > fas_time + (2 * FrameWords - 1) * RxPeriod,
+            $sformatf("late lock at bit offset %0d before the third FAS", offset));
       read_register(RegStatus, status);
       check(status[0], $sformatf("STATUS reads %h after the lock at bit offset %0d", status, offset));
     end

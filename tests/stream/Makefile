@@ -12,7 +12,7 @@ INPUT := $(RTL)/rxfec_fifo.sv $(RTL)/rxfec_framer.sv $(RTL)/rxfec_half_select.sv
          $(RTL)/rxfec_row_syndrome.sv $(RTL)/rxfec_syndrome.sv
 OUTPUT := $(RTL)/rxfec_readout_gearbox.sv $(RTL)/rxfec_output.sv window_model.sv
 
-BENCHES := fifo regs framer input input_abort stream stream_long stream_slow
+BENCHES := fifo regs framer framer_head input input_abort stream stream_long stream_slow
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
@@ -44,6 +44,9 @@ regs:
 
 framer: $(BUILD)/vectors8/line.hex
 	$(call bench,framer,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,,vectors8)
+
+framer_head: $(BUILD)/vectors8/line.hex
+	$(call bench,framer_head,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GHEAD_BELOW=1,vectors8)
 
 input: $(BUILD)/vectors4/line.hex
 	$(call bench,input,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50,vectors4)

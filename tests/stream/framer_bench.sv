@@ -1,6 +1,8 @@
 // Framer bench: lock at an unaligned offset, descrambled words, FAS errors that
 // keep the lock (3 bits, or 4 errored frames in a row) and that lose it (5)
-module framer_bench;
+module framer_bench #(
+  parameter bit HEAD_BELOW = 1'b0
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -51,6 +53,15 @@ module framer_bench;
     for (int index = 0; index < count; index++) begin
       position = longint'(LEAD) * 128 + OFFSET + longint'(frame) * FRAME_BITS + 7 * index;
       line[position / 128][127 - position % 128] ^= 1'b1;
+    end
+  endtask
+
+  // F6 in the byte before the FAS of frame `frame`, so F6F6 also starts 8 bits lower
+  task automatic put_head_below(int frame);
+    longint position;
+    for (int index = 0; index < 8; index++) begin
+      position = longint'(LEAD) * 128 + OFFSET + longint'(frame) * FRAME_BITS - 8 + index;
+      line[position / 128][127 - position % 128] = 8'hF6 >> (7 - index);
     end
   endtask
 
@@ -123,16 +134,23 @@ module framer_bench;
       spoil_fas(frame, 5);
     end
 
+    // The first FAS searched after the loss is frame 13. With F6 before it the
+    // lowest head match is a false one, and the search takes one frame more.
+    if (HEAD_BELOW) begin
+      put_head_below(13);
+    end
+
     #100 rst_n = 1'b1;
     wait (position == line_words);
     #200;
 
     check("locked on the second frame", lock_frame[0] == 1);
     check("four errored frames keep the lock, five lose it", lock_losses == 1);
-    check("locked again on the second frame after the loss", lock_frame[1] == 14);
+    check("locked again on the second frame after the loss", lock_frame[1] == (HEAD_BELOW ? 15 : 14));
     check("descrambled words", word_errors == 0 && words_checked > 8000);
     check("frame A from MFAS bit 0", frame_a_errors == 0);
-    $display("locked at frame %0d, lock lost %0d time(s), %0d words checked", lock_frame[0], lock_losses, words_checked);
+    $display("locked at frame %0d, lock lost %0d time(s), locked again at frame %0d, %0d words checked", lock_frame[0],
+             lock_losses, lock_frame[1], words_checked);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -520,8 +520,7 @@ for the first 16 FAS bits (``F6F6``). The lowest offset that matches is taken,
 and a cycle later the 32 FAS bits after it are compared at that offset. A
 confirmed candidate fixes the bit offset and the word position, and the FAS
 must be found again, exactly, at the same offset one frame (1020 words) later
-to lock. A false 16-bit match below the real FAS in the same window happens in
-about one window in a thousand and costs one frame of search.
+to lock.
 
 In frame, the FAS of every frame is compared with the aligned word. A frame
 with more than 3 of its 48 bits wrong is errored, and the fifth errored frame
@@ -541,6 +540,27 @@ window        1
 aligned word  2
 stream word   3
 ============  =========================================
+
+Lock time
+~~~~~~~~~
+
+A FAS is searched in the one window whose older word holds its first bit, at
+the offset where it starts. The first FAS searched is the first one that
+starts in a word taken after a reset or a loss of signal, or the one after the
+frame that lost the lock. On an error-free line, ``locked`` rises and
+``IRQ_STATUS.lock_gained`` is set within 50 ``clk_rx`` cycles after word 0 of
+the second FAS searched arrives on the west edge, one frame (12.19 us) after
+the first.
+
+Every FAS searched whose window also holds ``F6F6`` at a lower offset adds one
+frame, because the search takes the lowest match and its 32-bit compare then
+fails. The FAS starts with three F6 bytes, so a byte F6 just before the FAS
+gives such a match 8 bits lower (1 in 256 at offsets 8 and above). A random
+``F6F6`` higher up in the older word adds 2^-16 for each offset at least 16
+below the FAS. Averaged over the offsets, about one FAS in 230 is missed, and
+none at offsets 0 to 7. For example, with the FAS at offset 68 and F6 in
+the byte before it, ``F6F6`` also matches at offset 60, and the lock comes
+one frame later, with the third FAS after a reset.
 
 Block input and gearboxes
 -------------------------

@@ -195,9 +195,11 @@ Test plan
    * - ``offsets``
      - An error-free line at each of the 128 bit offsets in turn, each
        started by a core and rx reset with a FAS 40 words ahead.
-     - ``irq`` from ``IRQ_STATUS.lock_gained`` after the second FAS (or the
-       third, see below) and ``STATUS.locked``. Every reset comes before a
-       block is read out, so ``out_valid`` stays low.
+     - ``irq`` from ``IRQ_STATUS.lock_gained`` after the second FAS, or
+       after the third exactly when the bench finds ``F6F6`` below the
+       first FAS in its search window (specification, section Lock time),
+       and ``STATUS.locked``. Every reset comes before a block is read out,
+       so ``out_valid`` stays low.
      - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER.
@@ -346,11 +348,12 @@ The bench takes these readings where the specification leaves room:
   window and with decoding enabled (specification, section Schedule). Before
   the first block is read out they read 0, and while decoding is disabled
   they keep the last count.
-* The specification gives no time to lock. The ``offsets`` run accepts a
-  lock at the third FAS after the reset, because the design misses the first
-  FAS now and then (one or two of the 128 offsets, at offsets that move with
-  the timing of the run). The first FAS is complete on the line and its
-  frame is error free, so this is an open finding and not a reading.
+* The ``offsets`` run sees a lock at the third FAS at one or two of the 128
+  offsets. Which offsets these are depends on the line data, because the
+  byte before the FAS is scrambled FEC parity. The bench predicts only the
+  first window, so if the second FAS window also held a lower ``F6F6``
+  (about 1 in 50,000 offsets) the run would fail with no lock by the third
+  FAS.
 
 Mutants without an effect at the ports
 ======================================

@@ -53,6 +53,9 @@ What is closed:
 - the full RTL with its unit benches, which pass;
 - the top-level testbench, whose eleven runs all pass, with coverage above
   99% of lines and branches and the mutant bars met;
+- the framer's lock time, which is one frame longer when the search window
+  also holds F6F6 below the FAS (about one FAS in 230), checked by the
+  `offsets` run;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain, floorplan, power grid and placement, with the floorplan
   check and the early sign-off;
@@ -66,9 +69,7 @@ below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
 section Design input BER), the cell count, three times the estimate (the data movement between
 line order and tile order, though under the sign-off bound now), placed timing (the decoders' second stage) and
 congestion (r10), the idle power share (r12), core-clock skew (r11), then
-routing, GDS and sign-off. The framer sometimes locks one frame late after
-a reset (at 1 or 2 of the 128 bit offsets of the `offsets` run), which the
-specification does not bound and which is not yet diagnosed.
+routing, GDS and sign-off.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.

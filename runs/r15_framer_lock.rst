@@ -1,5 +1,5 @@
-Framer lock one frame late
-==========================
+r15 Framer lock one frame late
+==============================
 
 The ``offsets`` run of the top-level testbench resets the block once for each
 of the 128 bit offsets and waits for ``lock_gained``. At one or two offsets the

@@ -5,10 +5,14 @@ design = "design.json"
 # clk_axi is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The flow's build folder; a trial build elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/rxfec"
+
 [files]
-synth = "build/rxfec/1_synth.v"
-odb = "build/rxfec/6_final.odb"
-gds = "build/rxfec/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

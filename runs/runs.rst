@@ -23,4 +23,7 @@ r10    global placement, portrait           -2.5    -481       -0.24   100,302  
 r11    clock tree, trial, no repair         -4.6    -5,101     -1.97                                 clock tree trial
 r12    idle power, floorplan netlist                                                                 idle gating
 r13    global placement, decoder stages     -4.7    -493       -0.24   102,205           2.24 mm2    decoder stages
+r14    global placement, 20 um gap          -4.0    -302       -0.23   76,763            2.22 mm2    corridor
+r14    global placement, 160 um corridor    -5.9    -3,963     -0.24   8,945             2.21 mm2    corridor
+r15    top-level testbench, offsets                                                                  framer lock
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -39,11 +39,38 @@ proc clock_tree_children {net} {
 
 # Late clock arrival at a sink, one corner
 proc clock_arrival {pin corner} {
+    global balance_clock
     sta::with_output_to_variable report [list report_arrival -scene $corner $pin]
-    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $report -> arrival]} {
-        error "no clk_core arrival at [get_full_name $pin] in corner $corner: $report"
+    if {![regexp "\\($balance_clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $report -> arrival]} {
+        error "no $balance_clock arrival at [get_full_name $pin] in corner $corner: $report"
     }
     return $arrival
+}
+
+# A chain of buffers between a net's driver and its loads. Each new buffer
+# copies the driver's cell, sits on the driver and takes over the loads, so
+# the driver itself now drives one short wire.
+proc insert_clock_chain {net port count} {
+    global clock_inserted
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+        set buffer_cell sg13g2_buf_16
+        set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    } else {
+        set driver_cell [get_cells -of_objects $driver]
+        set buffer_cell [get_property $driver_cell ref_name]
+        if {![regexp {^sg13g2_buf_} $buffer_cell]} {
+            set buffer_cell sg13g2_buf_8
+        }
+        set box [[sta::sta_to_db_inst $driver_cell] getBBox]
+    }
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net $net -buffer_cell $buffer_cell -location $location \
+            -buffer_name clock_balance_$clock_inserted -net_name clock_balance_net_$clock_inserted
+        incr clock_inserted
+    }
 }
 
 # Earliest and latest sink arrival below each net, at each corner
@@ -107,9 +134,11 @@ set balance_window 0.45
 set balance_rounds 4
 set balance_step(slow) 0.10
 set balance_step(fast) 0.055
-set block [ord::get_db_block]
+set clock_inserted 0
+
+# Core clock
+set balance_clock clk_core
 set root_net [get_nets clk_core]
-set inserted 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     array unset clock_children
     array unset clock_sinks
@@ -130,32 +159,35 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {[array size clock_plan] == 0} {
         break
     }
-
-    # Each new buffer copies the driver's cell, sits on the driver and takes
-    # over its loads, so the driver itself now drives one short wire.
     foreach net [array names clock_plan] {
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {$driver eq ""} {
-            set buffer_cell sg13g2_buf_16
-            set term [[$block findBTerm clk_core] getBBox]
-            set box $term
-        } else {
-            set driver_cell [get_cells -of_objects $driver]
-            set buffer_cell [get_property $driver_cell ref_name]
-            if {![regexp {^sg13g2_buf_} $buffer_cell]} {
-                set buffer_cell sg13g2_buf_8
-            }
-            set box [[sta::sta_to_db_inst $driver_cell] getBBox]
-        }
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-            [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        for {set index 0} {$index < $clock_plan($net)} {incr index} {
-            insert_buffer -net $net -buffer_cell $buffer_cell -location $location \
-                -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-            incr inserted
-        }
+        insert_clock_chain $net clk_core $clock_plan($net)
     }
     detailed_placement -max_displacement $legalize_displacement
     estimate_parasitics -placement
 }
-puts "clock balance: $inserted buffers"
+
+# Register clock. clk_axi is clk_core divided by two outside the block with
+# its rising edges aligned, and their registers talk to each other, so its
+# short tree is delayed at the root to the middle of the core-clock window.
+set balance_clock clk_axi
+set axi_net [get_nets clk_axi]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    array unset clock_children
+    array unset clock_sinks
+    array unset clock_early
+    array unset clock_late
+    clock_tree_children $axi_net
+    clock_tree_span $axi_net
+    set middle [expr {($clock_early($axi_net,slow) + $clock_late($axi_net,slow)) / 2}]
+    set target [expr {$balance_high(slow) - $balance_window / 2}]
+    puts [format "clock balance round %d: register-clock sinks arrive %.3f to %.3f ns (slow), %.3f to %.3f ns (fast)" \
+        $round $clock_early($axi_net,slow) $clock_late($axi_net,slow) $clock_early($axi_net,fast) $clock_late($axi_net,fast)]
+    set count [expr {int(round(($target - $middle) / $balance_step(slow)))}]
+    if {$count <= 0} {
+        break
+    }
+    insert_clock_chain $axi_net clk_axi $count
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+}
+puts "clock balance: $clock_inserted buffers"

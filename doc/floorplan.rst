@@ -154,25 +154,56 @@ Scan chains
 ===========
 
 Scan flip-flops replace the plain ones at the floorplan, so that placement
-sees their size, and the 16 chains are stitched after global placement by
-OpenROAD's DFT, nearest neighbour first. ``scan_en`` drives every scan
-enable and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+sees their size. After global placement the flow stitches the 16 chains
+itself (``stitch_scan_chains`` in the flow library). ``scan_en`` drives
+every scan enable, chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
+each link is a plain net from a flip-flop's Q to the next one's SCD.
 
 A chain never mixes clock domains (``clk_core``, ``clk_rx`` and
-``clk_axi``), and the chains of one domain have nearly equal lengths. The
-flow counts the scan flip-flops of each domain and takes the shortest chain
-length L for which the domains, each cut into chains of at most L, need no
-more than 16 chains. With n flip-flops in a domain, that domain gets
-ceil(n / L) chains. For example, the first full synthesis has 19,819 core,
-1,046 rx and 79 register flip-flops, so L is 1,416 and the domains get 14,
-1 and 1 chains (14 of about 1,416, one of 1,046 and one of 79). Because the
-chain count of the small domains rounds up, the chains of different domains
-can differ in length, but within a domain they differ by a few cells.
+``clk_axi``). The flow counts the scan flip-flops of each domain and takes
+the shortest chain length L for which the domains, each cut into chains of
+at most L, need no more than 16 chains. A domain of n flip-flops gets
+ceil(n / L) chains, and its flip-flops are shared out so that its chains
+differ by at most one. The frozen netlist gives L = 1,269, since at 1,268
+the core would need 15 chains:
 
-A chain must not end on the first stage of a synchronizer, because that
-stage must feed its second stage alone. Right after stitching, the flow
-moves the nearest flip-flop before such an end that is no first stage to
-the chain's end, and then stops if any chain still ends on a first stage.
+==========  ==========  ======  ==================================
+Domain      Flip-flops  Chains  Length
+==========  ==========  ======  ==================================
+clk_core    17,756      14      1,269 (4 chains) and 1,268 (10)
+clk_rx      1,046       1       1,046
+clk_axi     79          1       79
+==========  ==========  ======  ==================================
+
+Chains of different domains still differ in length, because a small
+domain rounds up to a whole chain.
+
+The order follows the placement. The flip-flops of a domain are swept in a
+serpentine over horizontal bands, from north to south, west to east in one
+band and back in the next, and the sweep is cut into the domain's chains in
+turn. Each core chain therefore covers a horizontal slab of the block. For
+n flip-flops whose bounding box has the area A, the band is sqrt(3 A / n)
+high, where the sweeps across the bands cost about as much as the zigzag
+inside them. For the core that is sqrt(3 x 8.5 mm2 / 17,756), about 38 um
+or ten rows.
+
+The chain ports all sit on the north edge, ports 0 to 7 over the west
+margin and 8 to 15 over the east margin. The chains take the ports in the
+west-to-east order of their two ends, so the ``clk_rx`` chain gets a port
+over the west margin and the ``clk_axi`` chain, whose register file sits at
+the south end of the east margin, one over the east margin. Note that a
+core chain in the south of the block runs up to 3.5 mm from its last
+flip-flop to its ``scan_out``, which repair then buffers.
+
+A chain must not end on the first stage of a synchronizer (a
+``*sync.stage*`` flip-flop), because that stage must feed its second stage
+alone. When a cut ends on one, the nearest flip-flop before it that is no
+first stage moves to the end of the chain, which keeps the lengths. The
+flow then traces every chain again and stops on a fork, a chain that
+misses its ``scan_out``, mixes clocks, ends on a first stage or takes its
+scan enable from another net, a scan flip-flop on no chain, or chains of
+one domain that differ by more than one. The chains are listed with their
+lengths and wire in ``reports/scan_chains.txt``.
 
 Checks
 ======

@@ -131,8 +131,8 @@ proc check_supplies {nets {stage placed}} {
 }
 
 # Scan flip-flops by the clock that reaches them
-proc scan_domain_sizes {} {
-    set sizes {}
+proc scan_flops_by_clock {} {
+    set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         set pin [get_pins [$inst getName]/CLK]
@@ -140,9 +140,9 @@ proc scan_domain_sizes {} {
         if {[llength $clocks] != 1} {
             error "[$inst getName] is reached by clocks {$clocks}"
         }
-        dict incr sizes [lindex $clocks 0]
+        dict lappend flops [lindex $clocks 0] $inst
     }
-    return $sizes
+    return $flops
 }
 
 # The shortest chain length at which the domains, each cut into chains of
@@ -169,27 +169,6 @@ proc report_to {file script} {
     utl::teeFileEnd
     if {$failed} {
         error $message
-    }
-}
-
-# Every chain is stitched, and none ends on the first stage of a
-# synchronizer, whose output must feed its second stage alone.
-proc check_chain_ends {chains first_stage} {
-    set block [ord::get_db_block]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set driver ""
-        foreach iterm [[$port getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [[$iterm getInst] getName]
-            }
-        }
-        if {$driver eq ""} {
-            error "scan_out\[$chain\] is not stitched"
-        }
-        if {[string match $first_stage $driver]} {
-            error "chain $chain ends on the synchronizer stage $driver"
-        }
     }
 }
 
@@ -221,61 +200,269 @@ proc read_flow_constraints {file} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# The stitcher can end a chain on the first stage of a synchronizer, whose
-# output must feed its second stage alone. Such a chain is mended by moving
-# the nearest flip-flop before it that is no first stage to the chain's end.
-# This runs right after stitching, while every chain link is still a plain
-# net from one flip-flop to the next.
-proc output_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc move_to_chain_end {port inst} {
-    set in [$inst findITerm SCD]
-    set in_net [$in getNet]
-    set out_net [[output_driver_of $inst] getNet]
-    set next_in ""
-    foreach iterm [$out_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set next_in $iterm
-        }
-    }
-    set last_net [$port getNet]
-    $next_in disconnect
-    $next_in connect $in_net
-    $in disconnect
-    $in connect $last_net
-    $port disconnect
-    $port connect $out_net
-    puts "[$port getName] now ends on [$inst getName]"
-}
-
-proc output_driver_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return $iterm
-        }
-    }
-    error "[$inst getName] drives no net"
-}
-
-proc mend_chain_ends {chains first_stage} {
+# Scan stitching by location. Each clock domain is swept in a serpentine
+# over horizontal bands, north to south, and the sweep is cut into chains
+# whose lengths differ by at most one. The chains then take the chain ports
+# in the west-to-east order of their ends, and every link is a plain net from
+# Q to the next SCD.
+proc stitch_scan_chains {flops length chains first_stage report} {
     set block [ord::get_db_block]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set driver [output_driver [$port getNet]]
-        if {$driver eq ""} continue
-        set inst [$driver getInst]
-        while {[string match $first_stage [$inst getName]]} {
-            set inst [[output_driver [[$inst findITerm SCD] getNet]] getInst]
+
+    # Chains of each domain
+    set stitched {}
+    dict for {clock members} $flops {
+        set count [expr {([llength $members] + $length - 1) / $length}]
+        foreach chain [cut_evenly [serpentine_order $members] $count] {
+            lappend stitched [list $clock [clear_chain_end $chain $first_stage]]
         }
-        if {$inst ne [$driver getInst]} {
-            move_to_chain_end $port $inst
+    }
+    if {[llength $stitched] != $chains} {
+        error "[llength $stitched] chains for $chains chain ports"
+    }
+
+    # Ports and chain ends, each in west-to-east order
+    set ports {}
+    for {set index 0} {$index < $chains} {incr index} {
+        lappend ports [list $index [box_center_x [[$block findBTerm "scan_in\[$index\]"] getBBox]]]
+    }
+    set ports [lsort -integer -index 1 $ports]
+    set stitched [lsort -integer -index 2 [lmap chain $stitched {
+        lassign $chain clock members
+        set first [box_center_x [[lindex $members 0] getBBox]]
+        set last [box_center_x [[lindex $members end] getBBox]]
+        list $clock $members [expr {$first + $last}]
+    }]]
+
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set channel [open $report w]
+    puts $channel [format "%5s  %-8s  %6s  %9s  %s" chain clock length "wire (mm)" "first, last"]
+    foreach port $ports chain $stitched {
+        set index [lindex $port 0]
+        lassign $chain clock members
+        connect_chain $index $members $scan_enable
+        set first [lindex $members 0]
+        set last [lindex $members end]
+        puts $channel [format "%5d  %-8s  %6d  %9.1f  %s, %s" $index $clock [llength $members] \
+            [expr {[chain_wire $index $members] / 1e3}] [$first getName] [$last getName]]
+    }
+    close $channel
+    puts [exec cat $report]
+}
+
+proc box_center_x {box} {
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc box_center_y {box} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The band height sqrt(3 A / n), for n flip-flops over an area A, is where
+# the sweeps across the bands cost about as much as the zigzag inside them.
+proc serpentine_order {flops} {
+    set points [lmap inst $flops {
+        set box [$inst getBBox]
+        list [box_center_x $box] [box_center_y $box] $inst
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set south [tcl::mathfunc::min {*}$ys]
+    set north [tcl::mathfunc::max {*}$ys]
+    set area [expr {double($east - $west + 1) * ($north - $south + 1)}]
+    set band [expr {max(1, round(sqrt(3.0 * $area / [llength $flops])))}]
+
+    set keyed [lmap point $points {
+        lassign $point x y inst
+        set row [expr {($north - $y) / $band}]
+        list $row [expr {$row % 2 ? -$x : $x}] $inst
+    }]
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    return [lmap point $keyed {lindex $point 2}]
+}
+
+# The first lengths take the remainder, so no two differ by more than one.
+proc cut_evenly {order count} {
+    set size [llength $order]
+    set parts {}
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+        set part_size [expr {$size / $count + ($index < $size % $count)}]
+        lappend parts [lrange $order $start [expr {$start + $part_size - 1}]]
+        incr start $part_size
+    }
+    return $parts
+}
+
+# A synchronizer's first stage must feed its second stage alone, so it may
+# not drive scan_out. The nearest flip-flop before it that is no first stage
+# moves to the end of the chain instead.
+proc clear_chain_end {members first_stage} {
+    set last [expr {[llength $members] - 1}]
+    set index $last
+    while {$index >= 0 && [string match $first_stage [[lindex $members $index] getName]]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "a chain holds synchronizer first stages alone"
+    }
+    if {$index == $last} {
+        return $members
+    }
+    set moved [lindex $members $index]
+    puts "[[lindex $members end] getName] ends a chain, so [$moved getName] moves to its end"
+    return [linsert [lreplace $members $index $index] end $moved]
+}
+
+proc connect_chain {index members scan_enable} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $port connect $net
+    }
+
+    foreach inst $members {
+        foreach pin {SCD SCE} {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
         }
+        [$inst findITerm SCD] connect $net
+        [$inst findITerm SCE] connect $scan_enable
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName] drives no net from Q"
+        }
+    }
+
+    # scan_out leaves its tie cell, which goes if it drives nothing else
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tie_net [$port getNet]
+    if {$tie_net ne "NULL"} {
+        $port disconnect
+        set iterms [$tie_net getITerms]
+        set tie [[lindex $iterms 0] getInst]
+        if {[llength $iterms] == 1 && [llength [$tie_net getBTerms]] == 0
+            && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    $port connect $net
+}
+
+# Manhattan length from scan_in through the flip-flops to scan_out
+proc chain_wire {index members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points [list [[$block findBTerm "scan_in\[$index\]"] getBBox]]
+    foreach inst $members {
+        lappend points [$inst getBBox]
+    }
+    lappend points [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    set wire 0
+    set previous ""
+    foreach box $points {
+        set x [box_center_x $box]
+        set y [box_center_y $box]
+        if {$previous ne ""} {
+            lassign $previous previous_x previous_y
+            incr wire [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+        }
+        set previous [list $x $y]
+    }
+    return [expr {double($wire) / $dbu}]
+}
+
+# Trace every chain from scan_in[k] along Q to SCD links and hold it to the
+# scan rules: it reaches scan_out[k], keeps to one clock, does not end on a
+# synchronizer's first stage, and takes its scan enable from scan_en. Every
+# scan flip-flop lies on one chain, and the chains of a clock differ in
+# length by at most one.
+proc check_scan_chains {flops chains first_stage} {
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set clock_of [dict create]
+    dict for {clock members} $flops {
+        foreach inst $members {
+            dict set clock_of [$inst getName] $clock
+        }
+    }
+
+    set faults {}
+    set seen [dict create]
+    set on_chains [dict create]
+    set lengths [dict create]
+    for {set index 0} {$index < $chains} {incr index} {
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set clocks {}
+        set length 0
+        set last ""
+        while 1 {
+            set next [lmap iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] ne "SCD"} continue
+                $iterm getInst
+            }]
+            if {[llength $next] == 0} break
+            if {[llength $next] > 1} {
+                lappend faults "chain $index forks after [expr {$last eq {} ? {scan_in} : $last}]"
+                break
+            }
+            set inst [lindex $next 0]
+            set last [$inst getName]
+            if {[dict exists $seen $last]} {
+                lappend faults "chain $index meets $last a second time"
+                break
+            }
+            dict set seen $last $index
+            incr length
+            if {![dict exists $clock_of $last]} {
+                lappend faults "chain $index holds $last, which is no scan flip-flop"
+            } else {
+                set clock [dict get $clock_of $last]
+                dict incr on_chains $clock
+                if {$clock ni $clocks} {
+                    lappend clocks $clock
+                }
+            }
+            if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+                lappend faults "$last takes its scan enable from another net"
+            }
+            set net [[$inst findITerm Q] getNet]
+        }
+        set ends [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {"scan_out\[$index\]" ni $ends} {
+            lappend faults "chain $index does not reach scan_out\[$index\]"
+        }
+        if {[llength $clocks] != 1} {
+            lappend faults "chain $index has clocks {$clocks}"
+        } else {
+            dict lappend lengths [lindex $clocks 0] $length
+        }
+        if {[string match $first_stage $last]} {
+            lappend faults "chain $index ends on the synchronizer stage $last"
+        }
+    }
+
+    dict for {clock members} $flops {
+        set missing [expr {[llength $members] - ([dict exists $on_chains $clock] ? [dict get $on_chains $clock] : 0)}]
+        if {$missing} {
+            lappend faults "$missing $clock flip-flops are on no chain"
+        }
+    }
+    dict for {clock sizes} $lengths {
+        set shortest [tcl::mathfunc::min {*}$sizes]
+        set longest [tcl::mathfunc::max {*}$sizes]
+        if {$longest - $shortest > 1} {
+            lappend faults "$clock chains from $shortest to $longest flip-flops"
+        }
+        puts "$clock: [llength $sizes] chains of $shortest to $longest flip-flops"
+    }
+    if {[llength $faults]} {
+        error "scan chains break the rules:\n[join [lrange $faults 0 9] \n]"
     }
 }

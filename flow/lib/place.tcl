@@ -15,22 +15,14 @@ global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1 \
     -timing_driven -routability_driven
 
 # Scan chains
-# Chains never mix clock domains, and each domain gets chains of about one
-# length: the shortest length whose chains over all domains fit the ports.
-set domain_sizes [scan_domain_sizes]
+# Chains never mix clock domains. The chain length L is the shortest at
+# which the domains, each cut into chains of at most L, fit the ports.
+set scan_flops [scan_flops_by_clock]
+set domain_sizes [dict map {clock members} $scan_flops {llength $members}]
 set length [scan_chain_length $domain_sizes $scan_chains]
 puts "scan flip-flops by clock: $domain_sizes, chains of at most $length"
-set_dft_config -max_length $length -clock_mixing no_mix \
-    -scan_enable_name_pattern scan_en \
-    -scan_in_name_pattern "scan_in\[{}\]" \
-    -scan_out_name_pattern "scan_out\[{}\]"
-report_to $report_dir/scan_plan.txt {
-    report_dft_config
-    report_dft_plan -verbose
-}
-execute_dft_plan
-mend_chain_ends $scan_chains $sync_first_stage
-check_chain_ends $scan_chains $sync_first_stage
+stitch_scan_chains $scan_flops $length $scan_chains $sync_first_stage $report_dir/scan_chains.txt
+check_scan_chains $scan_flops $scan_chains $sync_first_stage
 
 # The chain ends take the clock of their chain, so the constraints are read
 # again now that the chains exist. Scan pins are open until this point, so

@@ -157,7 +157,7 @@ Scan flip-flops replace the plain ones at the floorplan, so that placement
 sees their size. After global placement the flow stitches the 16 chains
 itself (``stitch_scan_chains`` in the flow library). ``scan_en`` drives
 every scan enable, chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
-each link is a plain net from a flip-flop's Q to the next one's SCD.
+each link starts as a plain net from a flip-flop's Q to the next one's SCD.
 
 A chain never mixes clock domains (``clk_core``, ``clk_rx`` and
 ``clk_axi``). The flow counts the scan flip-flops of each domain and takes
@@ -184,7 +184,7 @@ band and back in the next, and the sweep is cut into the domain's chains in
 turn. Each core chain therefore covers a horizontal slab of the block. For
 n flip-flops whose bounding box has the area A, the band is sqrt(3 A / n)
 high, where the sweeps across the bands cost about as much as the zigzag
-inside them. For the core that is sqrt(3 x 8.5 mm2 / 17,756), about 38 um
+inside them. For the core that is sqrt(3 x 8.4 mm2 / 17,756), about 38 um
 or ten rows.
 
 The chain ports all sit on the north edge, ports 0 to 7 over the west

@@ -192,8 +192,8 @@ margin and 8 to 15 over the east margin. The chains take the ports in the
 west-to-east order of their two ends, so the ``clk_rx`` chain gets a port
 over the west margin and the ``clk_axi`` chain, whose register file sits at
 the south end of the east margin, one over the east margin. Note that a
-core chain in the south of the block runs up to 3.5 mm from its last
-flip-flop to its ``scan_out``, which repair then buffers.
+core chain in the south of the block runs up to 3.5 mm between its ports
+and its flip-flops, so these wires are the first to break the slew limit.
 
 A chain must not end on the first stage of a synchronizer (a
 ``*sync.stage*`` flip-flop), because that stage must feed its second stage

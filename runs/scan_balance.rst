@@ -89,15 +89,43 @@ flip-flop moved from chain 0 to chain 4 (``from 1267 to 1270``), and with
 the chain-end move left out (``chain 7 ends on the synchronizer stage
 u_fifo.u_write_reset.u_sync.stage$_DFF_PN0_``).
 
+The full placement (``make place`` with repair) of the merged branch
+also passes the floorplan check and the scan shift simulation, with the
+same chain lengths, after repair has buffered the chain links. Its timing is
+worse than that of a full placement of the same RTL with
+``execute_dft_plan``:
+
+==========================  ====================  ====================
+Figure                      ``execute_dft_plan``  ``stitch_scan_chains``
+==========================  ====================  ====================
+WNS before setup repair     -17.98 ns             -17.96 ns
+Setup repair moves          5,000                 1,900
+Setup WNS, slow corner      -4.00 ns              -6.64 ns
+Setup TNS, slow corner      -302 ns               -2,939 ns
+Hold WNS, slow and fast     -0.56, -0.23 ns       -0.57, -0.24 ns
+Global route overflow       76,763                75,957
+Utilization                 47.1%                 46.9%
+==========================  ====================  ====================
+
+The worst path is functional, from ``u_window.u_scheduler.start_countdown``
+through chains of fanout buffers to the ``A_MEN`` pin of a bank 2 SRAM
+(-8.44 ns before legalization), and no scan link is among the worst paths.
+Setup repair gave up after 1,900 moves instead of running to 5,000. We have
+one run of each, so we cannot yet say whether the chain order caused this
+or whether repair is this sensitive to small changes in the nets. The slew
+violators on scan inputs moved from links inside chains (up to 8.94 ns) to
+the ``scan_in`` wires of the first flip-flops (up to 4.60 ns against the
+2.51 ns limit)::
+
+    u_output.g_write_slot[7].entry[106]$_DFF_P_/SCD    2.51    4.60   -2.10 (VIOLATED)
+
 Not checked
 -----------
 
-The full ``make place`` with repair was stopped in ``repair_design`` after
-23 minutes on a loaded machine, so placed timing, hold on the chain links
-and congestion after this change are not measured. Repair can buffer a
-chain link, which changes no length, and both traces follow buffers. A core
-chain in the south of the block runs up to about 3.5 mm from its last
-flip-flop to its ``scan_out`` on the north edge. Note that ``make fpcheck``
-still allows 5% plus one flip-flop between chains of a domain, which is
-looser than the scan shift check. The early sign-off and the shift-mode
-timing after the clock tree were not run.
+The timing loss above is not explained, and a second full placement of
+each stitcher is needed to judge it. A core chain in the south of the
+block runs up to about 3.5 mm from its last flip-flop to its
+``scan_out`` on the north edge. Note that ``make fpcheck`` still allows 5%
+plus one flip-flop between chains of a domain, which is looser than the
+scan shift check. The early sign-off and the shift-mode timing after the
+clock tree were not run.

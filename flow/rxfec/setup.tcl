@@ -51,7 +51,9 @@ set core_offset_x 10.08
 set core_offset_y 11.34
 set target_utilization 0.46
 set utilization_tolerance 0.05
-set macro_column_gap 20.0
+# A corridor between the macro columns carries the vertical traffic between
+# the strips, which the macros block on Metal2 to Metal4.
+set macro_column_gap 160.0
 set bank_channel 226.80
 set island_channel 404.46
 set strip_gap 7.56
@@ -107,10 +109,14 @@ set hold_margin 0.05
 set repair_tns 100
 set repair_passes 10
 
-# Routing
+# Routing. Setup repair at global route is slow, so it takes only the
+# worst paths there.
+set route_congestion_iterations 30
+set route_repair_tns 0
+set route_repair_passes 3
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-set route_iterations 64
+set route_iterations 40
 
 # Sign-off power: the bench run whose activity is the full load
 set power_workload test=workload

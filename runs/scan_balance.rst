@@ -89,6 +89,11 @@ flip-flop moved from chain 0 to chain 4 (``from 1267 to 1270``), and with
 the chain-end move left out (``chain 7 ends on the synchronizer stage
 u_fifo.u_write_reset.u_sync.stage$_DFF_PN0_``).
 
+After the last merge of main, the landing flow ran once more on another
+power grid database of the same RTL. It stitched 14 core chains of 1,268
+to 1,269 flip-flops with no chain-end move, and the floorplan check and
+the scan shift simulation passed on the result.
+
 The full placement (``make place`` with repair) of the merged branch
 also passes the floorplan check and the scan shift simulation, with the
 same chain lengths, after repair has buffered the chain links. Its timing is

@@ -1,6 +1,8 @@
 # Mariner-RXFEC sign-off, base revision
 include = ["signoff/rxfec.limits.toml", "signoff/rxfec_power.toml"]
 design = "design.json"
+# About 100,000 cells and 16 macros: every tool gets four times its usual time
+patience = 4
 
 # clk_axi is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]

@@ -1,5 +1,5 @@
-Scan chains balanced by location
-================================
+r17 Scan chains balanced by location
+====================================
 
 The flow now stitches the scan chains itself after global placement. Each
 clock domain is swept in a serpentine over horizontal bands and the sweep is

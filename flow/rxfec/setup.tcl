@@ -111,12 +111,12 @@ set repair_passes 10
 
 # Routing. Setup repair at global route is slow, so it takes only the
 # worst paths there.
-set route_congestion_iterations 30
+set route_congestion_iterations 5
 set route_repair_tns 0
 set route_repair_passes 3
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-set route_iterations 40
+set route_iterations 16
 
 # Sign-off power: the bench run whose activity is the full load
 set power_workload test=workload

@@ -51,11 +51,7 @@ module rxfec_banks
   logic [1:0]      ahead_bank;
   logic [1:0]      read_bank;
   logic [1:0]      read_bank_delayed;
-  logic [1:0]      capture_read_bank;
   logic [1:0]      inout_bank_delayed;
-  logic [1:0]      capture_inout_bank;
-  logic [2:0]      inout_select;
-  logic [2:0]      newest_select;
 
   // The role encoding is the bank's distance from the in/out bank
   function automatic logic [1:0] role_of(int bank, logic [1:0] first);
@@ -84,22 +80,50 @@ module rxfec_banks
     assign bank_inout_enable[bank] = ahead_select[bank] ? ahead_enable : inout_enable;
     assign bank_inout_write[bank] = ahead_select[bank] ? 4'd0 : inout_write;
     assign bank_inout_address[bank] = ahead_select[bank] ? ahead_address : inout_address;
-    assign inout_select[bank] = capture_read_bank == 2'(bank);
-    assign newest_select[bank] = role_of(bank, capture_inout_bank) == ROLE_NEWEST;
   end
 
   // The capture flops hold reads made two cycles ago, under the roles of that cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inout_bank_delayed <= '0;
-      capture_inout_bank <= '0;
       read_bank_delayed <= '0;
-      capture_read_bank <= '0;
     end else begin
       inout_bank_delayed <= inout_bank;
-      capture_inout_bank <= inout_bank_delayed;
       read_bank_delayed <= read_bank;
-      capture_read_bank <= read_bank_delayed;
+    end
+  end
+
+  // Read selects, one-hot by bank, one copy for each macro lane
+  //
+  // Each copy drives only the 64 data bits of its lane, since a single select
+  // register fanned out to 768 gates across the die. The keep on every block
+  // stops synthesis from merging the equal copies back into one.
+  logic [3:0][2:0] inout_select;
+  logic [3:0][2:0] newest_select;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        inout_select[lane] <= 3'b001;
+      end else begin
+        for (int bank = 0; bank < 3; bank++) begin
+          inout_select[lane][bank] <= read_bank_delayed == 2'(bank);
+        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int bank = 0; bank < 3; bank++) begin
+          newest_select[lane][bank] <= role_of(bank, 2'd0) == ROLE_NEWEST;
+        end
+      end else begin
+        for (int bank = 0; bank < 3; bank++) begin
+          newest_select[lane][bank] <= role_of(bank, inout_bank_delayed) == ROLE_NEWEST;
+        end
+      end
     end
   end
 
@@ -289,9 +313,11 @@ module rxfec_banks
   always_comb begin
     inout_read_data = '0;
     newest_read_data = '0;
-    for (int bank = 0; bank < 3; bank++) begin
-      inout_read_data = inout_read_data | (bank_read_data[bank] & {256{inout_select[bank]}});
-      newest_read_data = newest_read_data | (bank_read_data[bank] & {256{newest_select[bank]}});
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        inout_read_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{inout_select[lane][bank]}};
+        newest_read_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{newest_select[lane][bank]}};
+      end
     end
   end
 

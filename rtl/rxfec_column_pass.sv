@@ -39,7 +39,8 @@ module rxfec_column_pass
   logic [4:0]          row;
   logic signed [12:0]  slack;
   logic [2:0]          stage;
-  logic [2:0]          stage_first;
+  logic [1:0]          stage_first;
+  logic [7:0]          strip_first;
   logic [2:0]          stage_last;
   logic [4:0]          last_strip;
   logic                finished;
@@ -101,8 +102,22 @@ module rxfec_column_pass
       stage <= '0;
     end else begin
       stage <= {stage[1:0], pass_grant};
-      stage_first <= {stage_first[1:0], row == 5'd0};
+      stage_first <= {stage_first[0], row == 5'd0};
       stage_last <= {stage_last[1:0], row == 5'd31};
+    end
+  end
+
+  // The last stage of the first-row flag clears 496 sum bits, so it is held
+  // once for every two tile columns. The keep stops synthesis from merging
+  // the copies.
+  for (genvar group = 0; group < 8; group++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        strip_first[group] <= 1'b0;
+      end else if (!period_start) begin
+        strip_first[group] <= stage_first[1];
+      end
     end
   end
 
@@ -118,7 +133,7 @@ module rxfec_column_pass
       end
     end
 
-    assign sum_next[tile_column] = (stage_first[2] ? 31'd0 : strip_shift(sum[tile_column])) ^ column_contribution(column_bits);
+    assign sum_next[tile_column] = (strip_first[tile_column / 2] ? 31'd0 : strip_shift(sum[tile_column])) ^ column_contribution(column_bits);
   end
 
   rxfec_clock_gate u_sum_gate (

@@ -288,6 +288,8 @@ module rxfec_decoder
   logic       stage1_fifth_zero;
   logic [4:0] stage1_cubic_31;
   logic [5:0] stage1_cubic_33;
+  logic [4:0] stage1_scale_cubic_31;
+  logic [5:0] stage1_scale_cubic_33;
   logic [4:0] stage1_fifth_root_31;
   logic [5:0] stage1_fifth_root_33;
   logic [4:0] stage1_fifth_scale_31;
@@ -298,12 +300,25 @@ module rxfec_decoder
     stage1_syndrome_1 <= syndrome_1;
     stage1_cubic_zero <= cubic_zero;
     stage1_fifth_zero <= fifth_zero;
-    stage1_cubic_31 <= 5'(LOG_31[cubic_norm]);
-    stage1_cubic_33 <= by_ratio(LOG_33, cubic_ratio);
     stage1_fifth_root_31 <= 5'(FIFTH_ROOT_MOD_31[fifth_norm]);
     stage1_fifth_root_33 <= by_ratio(FIFTH_ROOT_MOD_33, fifth_ratio);
     stage1_fifth_scale_31 <= 5'(FIFTH_SCALE_MOD_31[fifth_norm]);
     stage1_fifth_scale_33 <= by_ratio(FIFTH_SCALE_MOD_33, fifth_ratio);
+  end
+
+  // Log D is held twice: stage1_cubic feeds only the root table's adders, and
+  // stage1_scale_cubic the scale adders and the tables of the E = 0 case. Both
+  // blocks are kept, because synthesis would otherwise merge the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage1_cubic_31 <= 5'(LOG_31[cubic_norm]);
+    stage1_cubic_33 <= by_ratio(LOG_33, cubic_ratio);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage1_scale_cubic_31 <= 5'(LOG_31[cubic_norm]);
+    stage1_scale_cubic_33 <= by_ratio(LOG_33, cubic_ratio);
   end
 
   // Stage 2: scale s and the cubic's roots w
@@ -327,10 +342,10 @@ module rxfec_decoder
 
   assign normal_31 = 5'(residue_add(6'(stage1_cubic_31), 6'(stage1_fifth_root_31), 6'd31));
   assign normal_33 = residue_add(stage1_cubic_33, stage1_fifth_root_33, 6'd33);
-  assign general_scale_31 = residue_add(6'(stage1_cubic_31), 6'(stage1_fifth_scale_31), 6'd31);
-  assign general_scale_33 = residue_add(stage1_cubic_33, stage1_fifth_scale_33, 6'd33);
-  assign scale_31 = stage1_fifth_zero ? CUBE_SCALE_MOD_31[{1'b0, stage1_cubic_31}] : general_scale_31;
-  assign scale_33 = stage1_fifth_zero ? CUBE_SCALE_MOD_33[stage1_cubic_33] : general_scale_33;
+  assign general_scale_31 = residue_add(6'(stage1_scale_cubic_31), 6'(stage1_fifth_scale_31), 6'd31);
+  assign general_scale_33 = residue_add(stage1_scale_cubic_33, stage1_fifth_scale_33, 6'd33);
+  assign scale_31 = stage1_fifth_zero ? CUBE_SCALE_MOD_31[{1'b0, stage1_scale_cubic_31}] : general_scale_31;
+  assign scale_33 = stage1_fifth_zero ? CUBE_SCALE_MOD_33[stage1_scale_cubic_33] : general_scale_33;
   assign scale = coordinate_multiply(POWER_MOD_31[scale_31], POWER_MOD_33[scale_33]);
   assign table_roots = CUBIC_ROOTS[{normal_33, normal_31}];
 
@@ -340,7 +355,7 @@ module rxfec_decoder
   // D = 0 leaves one error at S1 (or none when S1 = 0), valid only with E = 0
   assign single_error = stage1_cubic_zero;
   assign general_case = !stage1_cubic_zero && !stage1_fifth_zero;
-  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !MULTIPLE_OF_THREE[stage1_cubic_33]);
+  assign early_fail = stage1_cubic_zero ? !stage1_fifth_zero : (stage1_fifth_zero && !MULTIPLE_OF_THREE[stage1_scale_cubic_33]);
 
   logic                 stage2_parity;
   logic [9:0]           stage2_syndrome_1;

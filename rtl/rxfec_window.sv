@@ -309,24 +309,46 @@ module rxfec_window
   logic [3:0][31:0] memory_b_read_data;
 
   // Role registers. They repeat the scheduler's rotation, which steps at every
-  // period start, as one-hot selects and as the role of each memory, so that
+  // period start, as the role of each memory and as one-hot selects, so that
   // the wide memory muxes start at flip-flops of their own.
-  logic [3:0]      out_select;
-  logic [3:0]      in_select;
   logic [3:0][1:0] memory_role;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_select <= 4'b0001;
-      in_select <= 4'b0010;
       for (int memory = 0; memory < 4; memory++) begin
         memory_role[memory] <= 2'(memory);
       end
     end else if (period_start) begin
-      out_select <= {out_select[2:0], out_select[3]};
-      in_select <= {in_select[2:0], in_select[3]};
       for (int memory = 0; memory < 4; memory++) begin
         memory_role[memory] <= memory_role[memory] - 2'd1;
+      end
+    end
+  end
+
+  // Out and in selects, one copy for each read port
+  //
+  // A copy selects only the 32 bits of its port of each memory, so that the
+  // decoders' syndromes do not wait for a buffer tree spread over all four
+  // memories. The keep stops synthesis from merging the copies.
+  logic [1:0][3:0] out_select;
+  logic [1:0][3:0] in_select;
+
+  for (genvar port = 0; port < 2; port++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_select[port] <= 4'b0001;
+      end else if (period_start) begin
+        out_select[port] <= {out_select[port][2:0], out_select[port][3]};
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_select[port] <= 4'b0010;
+      end else if (period_start) begin
+        in_select[port] <= {in_select[port][2:0], in_select[port][3]};
       end
     end
   end
@@ -335,10 +357,10 @@ module rxfec_window
     set_a_read_data = '0;
     set_b_read_data = '0;
     for (int memory = 0; memory < 4; memory++) begin
-      set_a_read_data[0] |= {32{out_select[memory]}} & memory_a_read_data[memory];
-      set_a_read_data[1] |= {32{in_select[memory]}} & memory_a_read_data[memory];
-      set_b_read_data[0] |= {32{out_select[memory]}} & memory_b_read_data[memory];
-      set_b_read_data[1] |= {32{in_select[memory]}} & memory_b_read_data[memory];
+      set_a_read_data[0] |= {32{out_select[0][memory]}} & memory_a_read_data[memory];
+      set_a_read_data[1] |= {32{in_select[0][memory]}} & memory_a_read_data[memory];
+      set_b_read_data[0] |= {32{out_select[1][memory]}} & memory_b_read_data[memory];
+      set_b_read_data[1] |= {32{in_select[1][memory]}} & memory_b_read_data[memory];
     end
   end
   assign build_a_read_data = memory_a_read_data[build_b_memory][30:0];

@@ -115,7 +115,10 @@ the index is 1018 - L = 0.
 The root table is indexed by log c / 18 mod 31 and log c / 19 mod 33, and the
 power tables by log s / 15 mod 31 and log s / 16 mod 33. These are the factors
 of log D in log c and log s, so log D is a plain operand of both adders, and
-stage 1 needs no table for it beyond the log.
+stage 1 needs no table for it beyond the log. Stage 1 registers log D twice.
+One register feeds only the adders of the root table index, and the other
+feeds the scale adders and the tables of the E = 0 case, so each drives about
+half the loads.
 
 From stage 2 on, field elements are held in the subfield coordinates {b, a}.
 A product is then three GF(2^5) products (Karatsuba) and beta^2 = beta + lambda,
@@ -958,6 +961,12 @@ only in the cycle after a read. The address of an idle port and the data of a
 port that does not write are left undefined, so the port selects in
 ``rxfec_syndrome_ram`` do not clear them.
 
+The window picks the read words of the out and in sets with one-hot selects
+that rotate at every period start, next to the role registers. Each read port
+(A and B) has its own copy of the out and in selects, so that a select bit
+drives only the 32 bits of one port of one memory. The syndromes of decoder
+stage 1 pass through these selects.
+
 Each memory keeps the count of its words with a nonzero syndrome (bits 30:0).
 The retire stage and the update unit know the old and the new word of every
 write they make, so the count follows each write, and it is held at zero while
@@ -1370,6 +1379,11 @@ made to. For example, a read of the in/out bank in the cycle before
 ``period_start`` returns its data in the first cycle of the new period, while
 that bank has already become the newest.
 
+The two read selects (in/out and newest) are registered one-hot, with the
+bank of cycle n+1 as their input. Each of the four macro lanes has its own
+copy, so that a select bit drives the 64 data bits of one lane instead of all
+768 gates of a role's read path across the three banks.
+
 Note that the pass and the read-out need two separate 256-bit read paths,
 because both run for most of a period. The write-back does not need one: the
 write half of a read-modify-write takes its data from the macro's own capture
@@ -1482,7 +1496,9 @@ the capture flops. For every tile column c the pass keeps a Horner sum
 for k = 1, 3 and 5, and the parity as a plain exclusive OR. After row strip 31
 a bit at block row a carries alpha^(k (511 - a)), and a final multiply by
 alpha^(507 k) turns that into ``bit_syndrome(a)``. Tile rows 14 and 15 of row
-strip 31 (grid rows 510 and 511, which hold the overhead) are left out.
+strip 31 (grid rows 510 and 511, which hold the overhead) are left out. The
+flag that restarts the sums at row strip 0 is held in eight copies, one for
+every two tile columns, because it clears 496 sum bits.
 
 At the end of a strip the 16 sums move to output registers, and the next strip
 runs while they leave one a cycle, scaled on the way out, as build-set updates
@@ -1693,4 +1709,6 @@ Die                         2400.48 x 3591.00 um
 
 After freeze, an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in the run records.
-The open timing of the decoders' second stage (run r10) is such a reason.
+The open timing of the decoders' second stage (run r10) is such a reason, and
+so are the worst placed paths of run r13, which start at select and stage
+registers of high fanout (run record Select fanout).

@@ -21,6 +21,7 @@ module rxfec_gearbox
   input  logic         push_partial, // 66 (check) or 62 (information) bits
   output logic         push_ready,
   output logic         pop_valid,
+  output logic [8:0]   pop_select,   // copies of pop_valid for the shared read
   input  logic         pop_grant,
   output logic [255:0] ring,          // sequence position p in bit 255 - p
   output logic [7:0]   read_position,
@@ -49,6 +50,7 @@ module rxfec_gearbox
   logic [4:0]   next_column_strip;
   logic         next_number;
   logic [7:0]   next_bits;
+  logic         next_pop;
 
   // Ring regions of a slot: top [127:66], middle [65:62], bottom [61:0]
   logic         write_slot;
@@ -142,8 +144,6 @@ module rxfec_gearbox
   assign ring = {slot[0], slot[1]};
 
   // count, tile position and the pop flag of the next cycle
-  // The pop flag is registered, because it selects the ring for the shared
-  // read and so drives about 270 loads.
   always_comb begin
     next_count = count;
     next_done = done;
@@ -179,6 +179,7 @@ module rxfec_gearbox
   end
 
   assign next_bits = shape_bits(tile_shape(next_row_strip, next_column_strip, next_number));
+  assign next_pop = !next_done && next_count >= {1'b0, next_bits};
 
   // The count and positions move only on a flush, a push or a pop. The gate is
   // also open in reset, so that they take their reset value in a simulation
@@ -194,17 +195,47 @@ module rxfec_gearbox
     if (!rst_n) begin
       count <= '0;
       done <= 1'b1;
-      pop_valid <= 1'b0;
       half_row_strip <= '0;
       half_column_strip <= FIRST_STRIP;
       half_number <= 1'b0;
     end else begin
       count <= next_count;
       done <= next_done;
-      pop_valid <= !next_done && next_count >= {1'b0, next_bits};
       half_row_strip <= next_row_strip;
       half_column_strip <= next_column_strip;
       half_number <= next_number;
+    end
+  end
+
+  // pop flag and its copies
+  //
+  // The information flag selects the ring, position and shape of the shared
+  // half tile read, about 270 loads, so it is held in nine copies: one for
+  // each 32 bits of the ring and one for the position and shape. Every copy
+  // and the flag itself need a keep on their own block, because synthesis
+  // merges equal flip-flops otherwise. The check flag selects nothing wide,
+  // so its copies are plain wires.
+  (* keep *)
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+    end else begin
+      pop_valid <= next_pop;
+    end
+  end
+
+  if (CHECK) begin : g_pop_wire
+    assign pop_select = {9{pop_valid}};
+  end else begin : g_pop_copy
+    for (genvar copy = 0; copy < 9; copy++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge control_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          pop_select[copy] <= 1'b0;
+        end else begin
+          pop_select[copy] <= next_pop;
+        end
+      end
     end
   end
 

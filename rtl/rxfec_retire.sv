@@ -86,7 +86,7 @@ module rxfec_retire
   logic       capture_valid;
   logic [8:0] capture_index;
   logic       skid_valid;
-  logic       skid_select;
+  logic [1:0] skid_select;
   logic [8:0] skid_index;
   logic [1:0][30:0] skid_syndrome;
   logic       head_valid;
@@ -134,17 +134,28 @@ module rxfec_retire
   assign capture_valid_next = read_a_last ? issue_last : (capture_valid && !capture_taken);
   assign skid_valid_next = (skid_valid && !consume) || capture_moves;
 
-  // The decoder input select is a copy of skid_valid that may differ while the
-  // head is empty. It keeps the wide data select off the issue decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       skid_valid <= 1'b0;
-      skid_select <= 1'b1;
     end else begin
       capture_valid <= capture_valid_next;
       skid_valid <= skid_valid_next;
-      skid_select <= skid_valid_next || !capture_valid_next;
+    end
+  end
+
+  // The decoder input select is a copy of skid_valid that may differ while the
+  // head is empty. It keeps the wide data select off the issue decision. It is
+  // held once for each decoder, with a keep on each block so that synthesis
+  // does not merge the two.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_skid_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_select[lane] <= 1'b1;
+      end else begin
+        skid_select[lane] <= skid_valid_next || !capture_valid_next;
+      end
     end
   end
 
@@ -174,7 +185,7 @@ module rxfec_retire
 
   // Decoder inputs, zero syndromes are not decoded
   for (genvar lane = 0; lane < 2; lane++) begin : g_decoder_input
-    assign decoder_syndrome[lane] = skid_select ? skid_syndrome[lane] : set_a_read_data[lane][30:0];
+    assign decoder_syndrome[lane] = skid_select[lane] ? skid_syndrome[lane] : set_a_read_data[lane][30:0];
     assign decoder_valid[lane] = head_valid && lane_enable[lane] && (|decoder_syndrome[lane]);
   end
 

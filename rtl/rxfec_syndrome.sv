@@ -94,7 +94,12 @@ module rxfec_syndrome
   logic         information_ready;
   logic         check_ready;
   logic         information_pop;
+  logic [8:0]   information_select;
   logic         check_pop;
+  // the check flag selects no read, so its copies stay unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]   check_select;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0] information_ring;
   logic [255:0] check_ring;
   logic [7:0]   information_position;
@@ -307,6 +312,7 @@ module rxfec_syndrome
     .push_block        (information_word.block),
     .push_ready        (information_ready),
     .pop_valid         (information_pop),
+    .pop_select        (information_select),
     .pop_grant         (information_grant),
     .ring              (information_ring),
     .read_position     (information_position),
@@ -330,6 +336,7 @@ module rxfec_syndrome
     .push_block        (check_word.block),
     .push_ready        (check_ready),
     .pop_valid         (check_pop),
+    .pop_select        (check_select),
     .pop_grant         (check_grant),
     .ring              (check_ring),
     .read_position     (check_position),
@@ -346,9 +353,13 @@ module rxfec_syndrome
   assign check_grant = check_pop && !information_pop;
 
   // both gearboxes share the read of the half tile
-  assign selected_ring = information_pop ? information_ring : check_ring;
-  assign selected_position = information_pop ? information_position : check_position;
-  assign selected_shape = information_pop ? information_shape : check_shape;
+  for (genvar slice = 0; slice < 8; slice++) begin : g_ring_select
+    assign selected_ring[32*slice +: 32] = information_select[slice] ? information_ring[32*slice +: 32]
+                                                                     : check_ring[32*slice +: 32];
+  end
+
+  assign selected_position = information_select[8] ? information_position : check_position;
+  assign selected_shape = information_select[8] ? information_shape : check_shape;
 
   rxfec_half_select u_select (
     .ring          (selected_ring),

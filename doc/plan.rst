@@ -569,6 +569,13 @@ except in row strip 31, half 1, of the information sequence, where the short
 first half (90 bits) puts it 2 bits past one, so the rotator only has the steps
 of 128 to 8 bits and one of 2 bits.
 
+The information gearbox's pop flag picks the ring, position and shape of the
+shared read, which is about 270 loads. The gearbox therefore holds the flag in
+nine more copies (``pop_select``): eight each pick 32 bits of the ring, and
+the ninth picks the position and shape. The flag itself only drives the
+grants. The check gearbox's flag selects no read, so its ``pop_select`` is
+wired from the flag and left unused.
+
 ============  ============  ===========================================
 Shape         Carried bits  Where
 ============  ============  ===========================================
@@ -1263,7 +1270,8 @@ start in the cycle after.
 The longest register path inside the retire stage is 7.6 ns at the slow
 corner with ideal wires, from the stage 3 pair register through the landing
 address and the in-flight range check into the hit table. The decoder input select has its own
-copy of ``skid_valid`` to keep that path short.
+copy of ``skid_valid`` to keep that path short, and it is held once for each
+decoder, so each copy drives the 31 syndrome bits of one decoder.
 
 Testbench
 ---------

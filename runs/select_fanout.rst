@@ -12,8 +12,7 @@ the placed timing of r13.
 Cause
 -----
 
-Four registers in the files of the window, the banks, the column pass and the
-decoders stood at the start of the worst path families:
+Six registers stood at the start of the worst path families:
 
 - The banks' ``capture_inout_bank`` and ``capture_read_bank`` were binary
   bank numbers. Their decode selected the newest and the in/out read data,
@@ -26,6 +25,11 @@ decoders stood at the start of the worst path families:
   stage 1 pass through that select.
 - In each decoder, the log D register of stage 1 fed the adders of the root
   table index, the scale adders and the tables of the E = 0 case.
+- In the information gearbox, ``pop_valid`` picks the ring, read position and
+  shape of the half tile read that both gearboxes share (279 loads). Its path
+  into ``u_syndrome.tile_data`` was the worst of the design.
+- In the retire stage, ``skid_select`` picks the skid or the memory word for
+  the syndromes of both decoders (50 loads).
 
 The mapped netlist has no buffers, so the flow's logic depth report shows
 such nets as long paths. From the base netlist (RTL of b0e4027)::
@@ -33,6 +37,7 @@ such nets as long paths. From the base netlist (RTL of b0e4027)::
     12.13 u_window.u_banks.capture_inout_bank[0]$_DFF_PN0_/Q u_window.u_banks.u_column_pass.sum[278]$_DFF_P_/D
      9.24 u_window.u_decoder0.stage1_cubic_33[1]$_SDFF_PP0_/Q u_window.u_decoder0.stage2_root_0[6]$_SDFF_PP0_/D
     19.45 u_syndrome.u_information.pop_valid$_DFF_PN0_/Q u_syndrome.tile_data[43]$_DFF_P_/D
+     9.07 u_window.u_retire.skid_select$_DFF_PN1_/Q u_window.u_decoder0.stage1_fifth_root_33[2]$_SDFF_PP0_/D
 
 Fix
 ---
@@ -47,14 +52,24 @@ Fix
 - The window rotates a copy of the out and in selects for each read port.
 - Each decoder registers log D twice, once for the adders of the root table
   index and once for the scale adders and the E = 0 tables.
+- The information gearbox holds its pop flag in nine more copies on a new
+  port, ``pop_select``. Eight of them pick 32 ring bits each, and the ninth
+  picks the position and shape. ``rxfec_syndrome`` connects the port and
+  splits the ring select into eight slices. The flag itself is left with the
+  grants. The check gearbox wires ``pop_select`` from its flag and adds no
+  flip-flops.
+- The retire stage holds the skid select once for each decoder.
 
 Synthesis merges equal flip-flops. A ``(* keep *)`` on the declaration
 keeps only the wire name, and the copies were merged in a trial netlist.
 The attribute must go on the ``always_ff`` block, one block for each copy.
 In the first trial the decoder's original log D block had no attribute,
-and synthesis merged it into the kept copy. Every copy is now present in
-``1_synth.v`` (for example ``u_window.u_banks.newest_select[0]`` to ``[11]``
-and ``u_window.u_decoder1.stage1_scale_cubic_33[5]``).
+and synthesis merged it into the kept copy. The gearbox's own ``pop_valid``
+therefore has a kept block of its own as well. Every copy is now present in ``1_synth.v`` (for example
+``u_window.u_banks.newest_select[0]`` to ``[11]``,
+``u_window.u_decoder1.stage1_scale_cubic_33[5]``,
+``u_syndrome.u_information.pop_select[0]`` to ``[8]`` and
+``u_window.u_retire.skid_select[0]`` and ``[1]``).
 
 Results
 -------
@@ -68,25 +83,47 @@ figure after the slash counts the loads one gate further on.
 =================================  ==============  ==============
 Figure                             Before          After
 =================================  ==============  ==============
-Logic cells                        95,615          95,761
+Logic cells                        95,615          95,779
 Into the pass ``sum``, ``column``  12.13 ns        3.26 ns
 Into the read-out path, banks      9.39 ns         2.05 ns
 Decoder stage 2                    9.24 ns         7.86 ns
-Stage 1 from the out or in select  7.89 ns         7.55 ns
+Stage 1 from the out or in select  7.89 ns         7.52 ns
+Stage 1 from the skid select       9.07 ns         7.97 ns
+Into ``tile_data``                 19.45 ns        11.46 ns
 Bank read select fanout            3 / 768         64
 Column pass first-row flag         269 / 497       34 to 37
 Window select fanout               66              34
 Decoder log D, per bit             6 to 14         2 or 3 (root),
                                                    3 to 11 (scale)
+Gearbox pop flag fanout            279             32 (ring),
+                                                   9 (position),
+                                                   16 (grants)
+Retire skid select fanout          50              25 and 27
+Logic depth report, groups         174             138
 =================================  ==============  ==============
 
-The column pass no longer appears in the logic depth report, whose limit is
-7.0 ns. The cell count rises by 146, of which 57 are the added flip-flops
-and the rest are differences in mapping. The sign-off size check still
-passes (at most 96,000 cells). The decoder, window, banks and stream unit
-benches, the model tests, and the top-level bench with mutants and
-coverage pass, with the same figures of 4 iterations a block,
-10,710.4 Mb/s and 73,099.4 ns.
+The column pass and the 40 groups that started at the gearbox pop flag no
+longer appear in the logic depth report, whose limit is 7.0 ns. The cell
+count rises by 164, of which 67 are the added flip-flops and the rest are
+differences in mapping. The sign-off size check still passes at 95,841
+cells (at most 96,000).
+
+The path into ``tile_data`` still starts at the copy that picks the read
+position. That copy has only 9 loads, but each position bit it selects
+drives a step of the 256-bit rotator::
+
+     9    0.47    0.47 ^ u_syndrome.u_information.pop_select[8]$_DFF_PN0_/Q (sg13g2_dfrbpq_1)
+   312    4.89    5.36 ^ _089067_/X (sg13g2_mux2_1)
+   184    3.40    8.76 v _094268_/Y (sg13g2_inv_4)
+                 11.46   data arrival time
+
+The rest of stage 1 from the skid select is the decoder's own logic.
+
+The decoder, window, banks and stream unit benches and the model tests
+pass. The top-level bench passes all 11 runs with the same figures of 4
+iterations a block, 10,710.4 Mb/s and 73,099.4 ns. Coverage is 99.81% of
+lines and 99.55% of branches, and 28 of 30 mutants (17 of 20 in control)
+are killed.
 
 Not checked
 -----------
@@ -94,15 +131,11 @@ Not checked
 We did not place the new netlist. The effect on placed slack is therefore
 an estimate, and the target is a WNS no worse than -0.5 ns at placement.
 
-Two families of r13 remain because their registers are outside these
-files. ``u_syndrome.u_information.pop_valid`` drives 279 loads (the ring
-mux, position and shape of the shared half-tile read). Its path into
-``u_syndrome.tile_data`` is unchanged at 19.45 ns, and it needs copies of
-the pop flag inside ``rxfec_gearbox``. Decoder stage 1 now starts worst at
-``u_window.u_retire.skid_select`` (50 loads, 9.25 ns), which picks the skid
-or the memory word for both decoders in ``rxfec_retire``. The root table
-index of stage 2 still drives about 100 loads a bit, which placement must
-buffer.
+The selected read position still drives 312 loads a bit in the rotator of
+``rxfec_half_select``, which placement must buffer. Copies of the position
+for each rotator step would be the next change if that path stays open
+after placement. The root table index of stage 2 still drives about 100
+loads a bit.
 
 Equivalence against the previous netlist, the four-state reset simulation
 and the scan shift simulation were not run on this RTL.

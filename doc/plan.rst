@@ -569,13 +569,6 @@ except in row strip 31, half 1, of the information sequence, where the short
 first half (90 bits) puts it 2 bits past one, so the rotator only has the steps
 of 128 to 8 bits and one of 2 bits.
 
-The information gearbox's pop flag picks the ring, position and shape of the
-shared read, which is about 270 loads. The gearbox therefore holds the flag in
-nine more copies (``pop_select``): eight each pick 32 bits of the ring, and
-the ninth picks the position and shape. The flag itself only drives the
-grants. The check gearbox's flag selects no read, so its ``pop_select`` is
-wired from the flag and left unused.
-
 ============  ============  ===========================================
 Shape         Carried bits  Where
 ============  ============  ===========================================
@@ -594,6 +587,13 @@ of the period timing (and the benches) show that one is enough. The first
 word of a block waits until the last half tile of the previous block has
 left. A half tile of row strip 31, half 1, is written with bits 63 to 32 of
 macro 3 masked, because those rows hold the overhead.
+
+The information gearbox's pop flag picks the ring, position and shape of the
+shared read, which is about 270 loads. The gearbox therefore holds the flag in
+nine more copies (``pop_select``): eight each pick 32 bits of the ring, and
+the ninth picks the position and shape. The flag itself now drives only
+the grants. The check gearbox's flag selects no read, so its ``pop_select`` is
+wired from the flag and left unused.
 
 Period timing
 -------------

@@ -26,4 +26,7 @@ r13    global placement, decoder stages     -4.7    -493       -0.24   102,205  
 r14    global placement, 20 um gap          -4.0    -302       -0.23   76,763            2.22 mm2    corridor
 r14    global placement, 160 um corridor    -5.9    -3,963     -0.24   8,945             2.21 mm2    corridor
 r15    top-level testbench, offsets                                                                  framer lock
+r16    global placement, copied selects     -2.3    -147       -0.23   3,784             2.23 mm2    select fanout
+r17    global placement, own stitcher                                                                scan balance
+r18    clock tree, balance step                                                                      clock balance
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

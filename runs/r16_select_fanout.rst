@@ -1,5 +1,5 @@
-Select fanout
-=============
+r16 Select fanout
+=================
 
 The placement of the merged RTL after the decoder change (run r13) missed
 setup by up to 3.6 ns at the slow corner after repair. Most of its worst
@@ -125,11 +125,48 @@ iterations a block, 10,710.4 Mb/s and 73,099.4 ns. Coverage is 99.81% of
 lines and 99.55% of branches, and 28 of 30 mutants (17 of 20 in control)
 are killed.
 
+Placement
+---------
+
+The new RTL (95,779 logic cells) was placed with the flow of a071250 on
+the corridor floorplan of r14, at four threads, and compared with the
+frozen RTL on the same floorplan and with an intermediate state that had
+only the bank, column-pass, window and decoder copies:
+
+::
+
+    setup WNS -2.259 ns, TNS -147.3 ns (slow corner)
+    hold WNS -0.560 ns (slow corner), -0.230 ns (fast corner)
+    global route overflow 3784
+
+======================  ==============  ==============  ==============
+Figure                  Frozen RTL      First copies    All copies
+======================  ==============  ==============  ==============
+Setup WNS after repair  -8.49 ns        -4.91 ns        -3.00 ns
+Setup WNS, summary      -5.94 ns        -5.48 ns        -2.26 ns
+Setup TNS, summary      -3,963 ns       -1,516 ns       -147 ns
+Overflow                8,945           9,017           3,784
+======================  ==============  ==============  ==============
+
+The column pass has left the list of failing paths. The worst endpoints
+now are, with ideal clocks and placement parasitics:
+
+::
+
+    -2.965 u_syndrome.tile_data            <- u_syndrome.u_information.pop_select
+    -2.781 u_window.u_decoder1.stage1_*     <- u_window.in_select
+    -2.740 u_syndrome.u_information.pop_*   <- u_syndrome.start_pipe
+    -2.255 u_window.u_banks.u_writeback.u_queue_1.write_select
+                                           <- u_window.u_banks.u_column_pass.pass_strip
+    -2.105 u_window.u_decoder1.stage2_root_1 <- u_window.u_decoder1.stage1_fifth_root_31
+
+The window's selects reach decoder 1 late although each copy drives only
+34 loads, so that path is now distance, not fanout: decoder 1 sits far
+from the window's capture registers. The target of -0.5 ns at placement
+is still missed by 1.8 ns.
+
 Not checked
 -----------
-
-We did not place the new netlist. The effect on placed slack is therefore
-an estimate, and the target is a WNS no worse than -0.5 ns at placement.
 
 The selected read position still drives 312 loads a bit in the rotator of
 ``rxfec_half_select``, which placement must buffer. Copies of the position

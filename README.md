@@ -10,23 +10,27 @@ four 512x32 two-port SRAMs.
 
 ![Placed layout](doc/rxfec_placed.png)
 
-The placed layout above is run r10: the size-reduced RTL on the portrait
-outline of 2380 x 3568 um. The three banks and the syndrome island sit in
-the middle column with wide channels between the macro rows, the input
-logic in the west margin and the output logic in the east margin.
+The placed layout above is run r16: the RTL with the copied select
+registers, on the portrait outline of 2380 x 3568 um. The three banks and
+the syndrome island sit in the middle column, with wide channels between
+the macro rows and a 160 um routing corridor between the macro columns.
+The input logic is in the west margin and the output logic in the east
+margin.
 
 ## Status
 
-The RTL is frozen (the decoder change of run r13 came after, for the placed
-timing of r10), with the outline of 2380.32 x 3568.32 um (core) and
+The RTL is frozen with the outline of 2380.32 x 3568.32 um (core) and
 2400.48 x 3591.00 um (die) from the measured cells at 46%; the
-specification's section RTL freeze gives the figures.
+specification's section RTL freeze gives the figures. Two changes came
+after the freeze, each for a placed timing report: the decoder stages
+(run r13) and copies of high-fanout select and stage registers (run r16).
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through placement are in place at full size, and
-the clock-tree, routing, GDS and view stages are written. Detailed routing,
-GDS and the full sign-off run have not been done yet, because placed timing
-and congestion are not yet good enough to route.
+testbench and the flow through placement and the clock tree are in place
+at full size, and the routing, GDS and view stages are written. The first
+full pass (run r19) stopped in global routing, so no detailed route, GDS
+or full sign-off run exists yet. Placed timing is 1.8 ns short of the
+target of -0.5 ns.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -37,12 +41,12 @@ and congestion are not yet good enough to route.
 | Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, 37da2fa |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, 37da2fa |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 95,677 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r13 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.5 ns after placement repair (open) | r10, 0c07443 |
-| Hold at slow and fast corners | slack at least 0 | -0.57 ns slow, -0.24 ns fast, before the tree | r10, 0c07443 |
-| Global route overflow | 0 | 100,302 (open) | r10, 0c07443 |
-| Utilization | 46% | 47.7% after placement | r10, 0c07443 |
-| Core-clock skew | at most 0.6 ns | 1.83 ns slow, 1.01 ns fast on a first trial tree (open) | `make skew` on r11 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.26 ns, TNS -147 ns after placement repair (open) | r16, 06fc4eb |
+| Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before the tree | r16, 06fc4eb |
+| Global route overflow | 0 | 3,784 at placement (open) | r16, 06fc4eb |
+| Utilization | 46% | 47.1% after placement | r16, 06fc4eb |
+| Core-clock skew | at most 0.6 ns | 0.94 ns slow, 0.55 ns fast after the balance step, placement parasitics (open) | r18, 5e66812 |
 | Idle power share | at most 15% of full load | 6.4% on the floorplan netlist of the gated RTL, no wire load, no clock tree (open) | `make idle-power`, r12 |
 | Static IR drop | at most 3% a rail | not measured | |
 
@@ -57,19 +61,32 @@ What is closed:
   also holds F6F6 below the FAS (about one FAS in 230), checked by the
   `offsets` run;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
-  by clock domain, floorplan, power grid and placement, with the floorplan
-  check and the early sign-off;
+  by clock domain and by location, balanced to one flip-flop within a domain
+  (r17), floorplan with a routing corridor (r14), power grid and placement,
+  with the floorplan check and the early sign-off;
+- the clock tree with a balance step of our own for clk_core, and clk_axi
+  delayed to clk_core's window (r18);
 - own gate-level checks: the scan shift simulation through all 16 chains
   (passes on the placed netlist) and the four-state reset simulation (r07),
   and the idle power check (r08).
 
 What is open is listed in `signoff/pending` and in the run records under
-`runs/`: the design input BER of 1.0e-3 (well
-below the 3e-3 to 4.5e-3 the architecture expected, see the specification's
-section Design input BER), the cell count, three times the estimate (the data movement between
-line order and tile order, though under the sign-off bound now), placed timing (the decoders' second stage) and
-congestion (r10), the idle power share (r12), core-clock skew (r11), then
-routing, GDS and sign-off.
+`runs/`:
+
+- placed setup timing, -2.26 ns (r16), now at the syndrome input's read
+  position, the window's selects into decoder 1 (a distance, not a fanout)
+  and decoder stage 2;
+- congestion, 3,784 of overflow at placement (r16);
+- routing: the first pass stopped in global routing, where the router kept
+  taking the clock tree's non-default rules off its nets (r19); the tree is
+  next to be built without them;
+- core-clock skew (r18) and the clock insertion delay of about 7 ns;
+- the idle power share, not yet measured with wires and a clock tree (r12);
+- detailed routing, GDS, the hand-off views, IR drop, the full sign-off
+  and the own checks on a routed netlist, none of which have run;
+- the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
+  architecture expected (the specification's section Design input BER);
+- the cell count, three times the estimate, though under the sign-off bound.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -83,14 +100,13 @@ The checks of a landing are `bash .ci/run`, which calls `make ci`:
 | `make model-test` | the reference model's tests |
 | `make unit-test` | decoder, stream, window and bank unit benches |
 | `make bench` | `signoff run signoff/rxfec.toml --only lock,design,bench,mutants,coverage` |
-| `make place` | synthesis, floorplan, power grid and placement into `build/rxfec/` |
-| `make fpcheck` | the floorplan and scan check on the placed database |
-| `make early` | `signoff run --early` on the placed database |
+| `make ci-flow` | synthesis, floorplan, power grid and legalized global placement with scan stitching into `build/ci-flow/`, then `make fpcheck` (the floorplan and scan check) and `make early` (`signoff run --early`) on it |
 
 Outside CI:
 
 | Target | What it runs |
 | --- | --- |
+| `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
 | `make cts`, `make route`, `make gds`, `make views` | clock tree, routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
@@ -101,8 +117,9 @@ Outside CI:
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of
 the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
-A CI run takes about 75 minutes, most of it synthesis (about 11 minutes),
-placement with repair (about 45 minutes) and the mutants (about 7 minutes).
+CI runs the flow through the legalized global placement in its own build
+folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
+which takes about 40 minutes off a run. Its time has not been measured since.
 
 ## Tools
 

@@ -23,7 +23,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl
 FLOW_LIB := flow/lib/common.tcl
 
-.PHONY: all synth floorplan pdn place cts route gds views feed-points early fpcheck ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts global-route route gds views feed-points early fpcheck ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -33,6 +33,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+global-route: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -71,7 +72,12 @@ $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_cts.log flow/lib/cts.tcl
 
-$(BUILD_DIR)/6_route.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+$(BUILD_DIR)/6_1_grt.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_1_grt.log flow/lib/global_route.tcl
+
+$(BUILD_DIR)/6_route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/lib/route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_route.log flow/lib/route.tcl

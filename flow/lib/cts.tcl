@@ -22,16 +22,25 @@ estimate_parasitics -placement
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 source $block_dir/balance_clock.tcl
+
+# Port budgets count from the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_flow_constraints $sdc_func
+set_propagated_clock [all_clocks]
 report_to $report_dir/cts_skew.txt {
     report_clock_skew -setup -corner slow
     report_clock_skew -hold -corner fast
 }
 
-# Setup first, then hold at both corners, with a margin for the routed wires
+# Setup first, then hold at both corners, with a margin for the routed wires.
+# Setup repair over every violating endpoint took most of an hour in the
+# first pass, so this stage takes only the worst paths.
 estimate_parasitics -placement
+set cts_repair_tns 0
+set cts_repair_passes 3
 report_to $report_dir/cts_repair.txt {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 detailed_placement -max_displacement $legalize_displacement

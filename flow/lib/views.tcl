@@ -13,14 +13,29 @@ foreach lib $libs($corner) {
     read_liberty $lib
 }
 read_db $build_dir/6_final.odb
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
 
 # Parasitics from the kit's extraction rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $view_dir/$design_name.$corner.spef
 read_spef $view_dir/$design_name.$corner.spef
+
+# Without the input driving cell, which write_timing_model would count into
+# every arc from a port, the clock port's too, and so hide hold misses at
+# the chip's level. Port budgets count from the tree's mean arrival.
+set view_sdc $view_dir/$design_name.$corner.input.sdc
+set source [open $sdc_func]
+set target [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+set ::clock_tree_built 1
+read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design_name}_$corner $view_dir/$design_name.$corner.lib
 if {$corner eq "slow"} {

@@ -8,6 +8,10 @@
 #
 # The kit's Liberty limits every output to a fanout of 8, which binds the
 # tree too, so leaf clusters hold at most 8 sinks.
+#
+# The tree's nets get no non-default rule. With the builder's rules on,
+# global routing took them off again net by net to relieve congestion and
+# restarted each time, and never finished.
 
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
@@ -16,5 +20,6 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none \
     -repair_clock_nets
 

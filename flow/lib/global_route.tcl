@@ -1,0 +1,57 @@
+# Global routing stage: global route, repair, antennas and fill
+source $::env(FLOW_SETUP)
+source [file dirname [info script]]/common.tcl
+set report_dir $build_dir/reports
+set_thread_count $threads
+
+load_views
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints $sdc_func
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# Global route
+foreach layer $route_layers adjustment $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+# Overflow left here is reported and left to the detailed router, whose
+# violations the sign-off then counts.
+report_to $report_dir/route_global.txt {
+    global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $report_dir/route_congestion.rpt
+}
+
+# Repair with global-route parasitics, then route the moved cells again
+estimate_parasitics -global_routing
+report_to $report_dir/route_repair.txt {
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# Antennas: diodes on the long nets, before the fill takes the free sites
+report_to $report_dir/route_antenna_repair.txt {
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+}
+detailed_placement
+check_placement -verbose
+
+# Fill cells only, because the kit's decap cells break a Metal1 rule
+filler_placement $fill_cells
+global_connect
+check_supplies {VDD VSS}
+
+estimate_parasitics -global_routing
+report_to $report_dir/route_grt_timing.txt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+}
+write_db $build_dir/6_1_grt.odb

@@ -30,4 +30,6 @@ r16    global placement, copied selects     -2.3    -147       -0.23   3,784    
 r17    global placement, own stitcher                                                                scan balance
 r18    clock tree, balance step                                                                      clock balance
 r19    clock tree, global route stopped     -9.9    -5,417     0.03                                  first pass
+r20    global placement, first read regs    -5.2    -3,101     -0.23   4,576             2.23 mm2    placed timing
+r20    global placement, read registers     -6.1    -1,483     -0.23   4,118             2.22 mm2    placed timing
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -9,6 +9,103 @@
 # The kit's Liberty limits every output to a fanout of 8, which binds the
 # tree too, so leaf clusters hold at most 8 sinks.
 
+# Gate copies by location. A gate whose registers are spread over the block
+# gets a copy for each patch of them, placed in the middle of its patch, so
+# that the tree reaches every gate as a leaf and the gated nets stay short.
+# The copies share the gate's clock, enable and test enable.
+
+proc sink_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    return $points
+}
+
+# Halve a patch across its longer side until it is small enough. A patch
+# is never cut into halves smaller than a leaf cluster, so that a few
+# outlying registers do not each get a gate.
+proc split_patch {points span count least} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 * $least || ([llength $points] <= $count && max($width, $height) <= $span)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    return [concat [split_patch [lrange $points 0 [expr {$half - 1}]] $span $count $least] \
+        [split_patch [lrange $points $half end] $span $count $least]]
+}
+
+proc place_at_middle {inst points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set box [$inst getBBox]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Gates that drive other gates come after them, so each sees its loads moved
+proc gate_order {gate order_name} {
+    upvar 1 $order_name order
+    if {[dict exists $order $gate]} return
+    dict set order $gate pending
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            gate_order $inst order
+        }
+    }
+    dict unset order $gate
+    dict set order $gate done
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set order {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        gate_order $inst order
+    }
+}
+set copies 0
+foreach gate [dict keys $order] {
+    set net [[$gate findITerm GCLK] getNet]
+    set patches [split_patch [sink_points $net] [expr {int($clock_gate_span * $dbu)}] $clock_gate_sinks $clock_cluster_size]
+    place_at_middle $gate [lindex $patches 0]
+    foreach patch [lrange $patches 1 end] {
+        incr copies
+        set name [$gate getName]_copy$copies
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            set input [[$gate findITerm $pin] getNet]
+            if {$input ne "NULL"} {
+                [$copy findITerm $pin] connect $input
+            }
+        }
+        set gated [odb::dbNet_create $block [$net getName]_copy$copies]
+        $gated setSigType [$net getSigType]
+        [$copy findITerm GCLK] connect $gated
+        foreach point $patch {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        place_at_middle $copy $patch
+    }
+}
+puts "clock gates: [dict size $order], $copies copies added"
+detailed_placement -max_displacement $legalize_displacement
+
+# Tree
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \

@@ -101,6 +101,8 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 80
 set clock_buffer_distance 250
+set clock_gate_span 350
+set clock_gate_sinks 128
 set legalize_displacement {500 100}
 
 # Timing repair after the clock tree, with margins for the routed wires

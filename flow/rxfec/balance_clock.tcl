@@ -37,9 +37,14 @@ proc clock_tree_children {net} {
     }
 }
 
-# Late clock arrival at a sink, one corner
+# Late clock arrival at a sink, one corner. The pin's own arrival property
+# is the latest over all corners, which is the slow corner's, and it costs
+# far less than a report, so it stands in for the report there.
 proc clock_arrival {pin corner} {
     global balance_clock
+    if {$corner eq "slow"} {
+        return [get_property $pin arrival_max_rise]
+    }
     sta::with_output_to_variable report [list report_arrival -scene $corner $pin]
     if {![regexp "\\($balance_clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $report -> arrival]} {
         error "no $balance_clock arrival at [get_full_name $pin] in corner $corner: $report"
@@ -75,17 +80,20 @@ proc insert_clock_chain {net port count} {
 
 # Earliest and latest sink arrival below each net, at each corner
 proc clock_tree_span {net} {
-    global clock_children clock_sinks clock_early clock_late corners
+    global clock_children clock_sinks clock_early clock_late clock_points corners
     foreach corner $corners {
         set early($corner) 1e9
         set late($corner) -1e9
     }
     foreach pin $clock_sinks($net) {
+        set point {}
         foreach corner $corners {
             set arrival [clock_arrival $pin $corner]
             set early($corner) [expr {min($early($corner), $arrival)}]
             set late($corner) [expr {max($late($corner), $arrival)}]
+            lappend point [format %.2f $arrival]
         }
+        set clock_points($point) 1
     }
     foreach child $clock_children($net) {
         clock_tree_span $child
@@ -130,6 +138,38 @@ proc clock_tree_plan {net shift} {
     }
 }
 
+# Top of the fast-corner window. A chain moves a sink about 1.8 times as far
+# at the slow corner as at the fast one, so a sink whose delay is mostly wire
+# is late at the fast corner next to one whose delay is mostly cells. Taking
+# the latest fast arrival as the top would leave the wire-heavy sinks early
+# at the slow corner with no room to move. We try tops up to a nanosecond
+# later and take the one at which the worst sink misses its windows least.
+proc fast_window_top {high_slow} {
+    global clock_points balance_window balance_step
+    set latest -1e9
+    foreach point [array names clock_points] {
+        set latest [expr {max($latest, [lindex $point 1])}]
+    }
+    set best_top $latest
+    set best_miss 1e9
+    for {set index 0} {$index <= 100} {incr index} {
+        set top [expr {$latest + 0.01 * $index}]
+        set miss 0.0
+        foreach point [array names clock_points] {
+            lassign $point slow fast
+            set lowest [expr {max(0.0, ($high_slow - $balance_window - $slow) / $balance_step(slow),
+                ($top - $balance_window - $fast) / $balance_step(fast))}]
+            set highest [expr {min(($high_slow - $slow) / $balance_step(slow), ($top - $fast) / $balance_step(fast))}]
+            set miss [expr {max($miss, ($lowest - $highest) * $balance_step(fast))}]
+        }
+        if {$miss < $best_miss - 0.005} {
+            set best_miss $miss
+            set best_top $top
+        }
+    }
+    return $best_top
+}
+
 set balance_window 0.45
 set balance_rounds 4
 set balance_step(slow) 0.10
@@ -145,15 +185,17 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     array unset clock_early
     array unset clock_late
     array unset clock_plan
+    array unset clock_points
     clock_tree_children $root_net
     clock_tree_span $root_net
     set shift {}
+    set balance_high(slow) $clock_late($root_net,slow)
+    set balance_high(fast) [fast_window_top $balance_high(slow)]
     foreach corner $corners {
-        set balance_high($corner) $clock_late($root_net,$corner)
         set balance_low($corner) [expr {$balance_high($corner) - $balance_window}]
         dict set shift $corner 0.0
-        puts [format "clock balance round %d, %s corner: core-clock sinks arrive %.3f to %.3f ns" \
-            $round $corner $clock_early($root_net,$corner) $balance_high($corner)]
+        puts [format "clock balance round %d, %s corner: core-clock sinks arrive %.3f to %.3f ns, window top %.3f ns" \
+            $round $corner $clock_early($root_net,$corner) $clock_late($root_net,$corner) $balance_high($corner)]
     }
     clock_tree_plan $root_net $shift
     if {[array size clock_plan] == 0} {

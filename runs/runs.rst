@@ -29,4 +29,5 @@ r15    top-level testbench, offsets                                             
 r16    global placement, copied selects     -2.3    -147       -0.23   3,784             2.23 mm2    select fanout
 r17    global placement, own stitcher                                                                scan balance
 r18    clock tree, balance step                                                                      clock balance
+r21    clock tree, gate copies                                                                       clock skew
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -1,7 +1,7 @@
 # rxfec clock trees
 #
 # The clock gates are instances in the netlist (decoder, update, bank
-# control, column pass and the group gates), placed by the placer next to
+# control, column pass and the group gates), placed by the placer among
 # their registers. The builder makes one tree from each clock port to the
 # gates and leaf registers, and a tree below each gate, balanced together
 # so that gated and free leaves see the same insertion delay.

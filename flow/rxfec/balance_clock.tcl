@@ -78,13 +78,35 @@ proc insert_clock_chain {net port count} {
     }
 }
 
+# A chain in front of some of a net's sinks, which leaves the other loads
+# on the driver
+proc insert_sink_chain {net count pins} {
+    global clock_inserted
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set driver_cell [get_cells -of_objects $driver]
+    set buffer_cell [get_property $driver_cell ref_name]
+    if {![regexp {^sg13g2_buf_} $buffer_cell]} {
+        set buffer_cell sg13g2_buf_8
+    }
+    set box [[sta::sta_to_db_inst $driver_cell] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -buffer_cell $buffer_cell -location $location \
+            -buffer_name clock_balance_$clock_inserted -net_name clock_balance_net_$clock_inserted
+        incr clock_inserted
+    }
+}
+
 # Earliest and latest sink arrival below each net, at each corner
 proc clock_tree_span {net} {
-    global clock_children clock_sinks clock_early clock_late clock_points corners
+    global clock_children clock_sinks clock_early clock_late clock_points clock_sink_arrivals corners
     foreach corner $corners {
         set early($corner) 1e9
         set late($corner) -1e9
     }
+    set clock_sink_arrivals($net) {}
     foreach pin $clock_sinks($net) {
         set point {}
         foreach corner $corners {
@@ -94,6 +116,7 @@ proc clock_tree_span {net} {
             lappend point [format %.2f $arrival]
         }
         set clock_points($point) 1
+        lappend clock_sink_arrivals($net) [list $pin {*}$point]
     }
     foreach child $clock_children($net) {
         clock_tree_span $child
@@ -113,7 +136,7 @@ proc clock_tree_span {net} {
 # corner, but never so many that its latest sink leaves the window at
 # either corner.
 proc clock_tree_plan {net shift} {
-    global clock_children clock_early clock_late clock_plan corners
+    global clock_children clock_sinks clock_sink_arrivals clock_early clock_late clock_plan clock_sink_plan corners
     global balance_low balance_high balance_step
     set needed 0
     set allowed 1000000
@@ -135,6 +158,39 @@ proc clock_tree_plan {net shift} {
     }
     foreach child $clock_children($net) {
         clock_tree_plan $child $shift
+    }
+
+    # Sinks of one net can lie far apart, and the ones at the near end then
+    # arrive early. Those below the window get a chain of their own.
+    set early_pins {}
+    foreach corner $corners {
+        set low($corner) 1e9
+        set high($corner) -1e9
+    }
+    foreach sink $clock_sink_arrivals($net) {
+        lassign $sink pin slow fast
+        if {$slow + [dict get $shift slow] >= $balance_low(slow)
+            && $fast + [dict get $shift fast] >= $balance_low(fast)} continue
+        lappend early_pins $pin
+        set low(slow) [expr {min($low(slow), $slow)}]
+        set low(fast) [expr {min($low(fast), $fast)}]
+        set high(slow) [expr {max($high(slow), $slow)}]
+        set high(fast) [expr {max($high(fast), $fast)}]
+    }
+    if {[llength $early_pins] == 0 || [llength $early_pins] == [llength $clock_sinks($net)] && [llength $clock_children($net)] == 0} {
+        return
+    }
+    set needed 0
+    set allowed 1000000
+    foreach corner $corners {
+        set need [expr {$balance_low($corner) - ($low($corner) + [dict get $shift $corner])}]
+        set room [expr {$balance_high($corner) - ($high($corner) + [dict get $shift $corner])}]
+        set needed [expr {max($needed, int(ceil($need / $balance_step($corner) - 0.3)))}]
+        set allowed [expr {min($allowed, int(floor($room / $balance_step($corner))))}]
+    }
+    set count [expr {max(0, min($needed, $allowed))}]
+    if {$count > 0} {
+        set clock_sink_plan($net) [list $count $early_pins]
     }
 }
 
@@ -185,6 +241,8 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     array unset clock_early
     array unset clock_late
     array unset clock_plan
+    array unset clock_sink_plan
+    array unset clock_sink_arrivals
     array unset clock_points
     clock_tree_children $root_net
     clock_tree_span $root_net
@@ -198,8 +256,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             $round $corner $clock_early($root_net,$corner) $clock_late($root_net,$corner) $balance_high($corner)]
     }
     clock_tree_plan $root_net $shift
-    if {[array size clock_plan] == 0} {
+    if {[array size clock_plan] == 0 && [array size clock_sink_plan] == 0} {
         break
+    }
+    foreach net [array names clock_sink_plan] {
+        insert_sink_chain $net {*}$clock_sink_plan($net)
     }
     foreach net [array names clock_plan] {
         insert_clock_chain $net clk_core $clock_plan($net)

@@ -161,7 +161,8 @@ proc clock_tree_plan {net shift} {
     }
 
     # Sinks of one net can lie far apart, and the ones at the near end then
-    # arrive early. Those below the window get a chain of their own.
+    # arrive early. Those below the window get a chain of their own, if it
+    # has room at both corners.
     set early_pins {}
     foreach corner $corners {
         set low($corner) 1e9
@@ -171,6 +172,8 @@ proc clock_tree_plan {net shift} {
         lassign $sink pin slow fast
         if {$slow + [dict get $shift slow] >= $balance_low(slow)
             && $fast + [dict get $shift fast] >= $balance_low(fast)} continue
+        if {$slow + [dict get $shift slow] + $balance_step(slow) > $balance_high(slow)
+            || $fast + [dict get $shift fast] + $balance_step(fast) > $balance_high(fast)} continue
         lappend early_pins $pin
         set low(slow) [expr {min($low(slow), $slow)}]
         set low(fast) [expr {min($low(fast), $fast)}]

@@ -32,4 +32,5 @@ r18    clock tree, balance step                                                 
 r19    clock tree, global route stopped     -9.9    -5,417     0.03                                  first pass
 r20    global placement, first read regs    -5.2    -3,101     -0.23   4,576             2.23 mm2    placed timing
 r20    global placement, read registers     -6.1    -1,483     -0.23   4,118             2.22 mm2    placed timing
+r21    clock tree, gate copies                                                                       clock skew
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

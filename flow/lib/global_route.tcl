@@ -29,7 +29,9 @@ report_to $report_dir/route_global.txt {
 estimate_parasitics -global_routing
 report_to $report_dir/route_repair.txt {
     repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes
+    if {$route_setup_repair} {
+        repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes
+    }
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 global_route -start_incremental

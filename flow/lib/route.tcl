@@ -13,7 +13,11 @@ set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
-# Detailed route on the guides saved with the global route
+# Detailed route on the guides saved with the global route. A trial route
+# can stop after fewer passes of the router (ROUTE_ITERATIONS).
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set route_iterations $::env(ROUTE_ITERATIONS)
+}
 if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"
 }

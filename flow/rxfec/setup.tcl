@@ -111,9 +111,11 @@ set hold_margin 0.05
 set repair_tns 100
 set repair_passes 10
 
-# Routing. Setup repair at global route is slow, so it takes only the
-# worst paths there.
+# Routing. Setup repair at global route spent over 40 minutes on a single
+# endpoint in r22 without finishing, so it is left out until placed timing
+# is close, and the stage repairs slew, load and hold only.
 set route_congestion_iterations 5
+set route_setup_repair 0
 set route_repair_tns 0
 set route_repair_passes 3
 set antenna_margin 30

@@ -1,5 +1,5 @@
 r22 Second pass: placement, clock tree and global route of the r16 RTL
-=====================================================================
+======================================================================
 
 The r16 RTL went through the flow of 2baa802 with eight threads: the tree
 without non-default rules, port budgets counted from the tree's mean
@@ -81,14 +81,14 @@ Setup repair at global route is now off until placed timing is close
 Own checks on the tree's netlist
 --------------------------------
 
-============================  ===================================  ==========
-Check                         Netlist                              Result
-============================  ===================================  ==========
-Scan shift, all 16 chains     r22 clock tree (``5_cts.v``)         pass
-Scan shift, all 16 chains     landing placement (``ci-flow``)      pass
-Four-state reset              r16 synthesis (``1_synth.v``)        pass
-Idle power share              r22 clock tree, placement parasitics 15.82%, fails (15%)
-============================  ===================================  ==========
+============================  =========================================  ====================
+Check                         Netlist                                    Result
+============================  =========================================  ====================
+Scan shift, all 16 chains     r22 clock tree (``5_cts.v``)               pass
+Scan shift, all 16 chains     landing placement (``ci-flow``)            pass
+Four-state reset              r16 synthesis (``1_synth.v``)              pass
+Idle power share              r22 clock tree, placement parasitics       15.82%, fails (15%)
+============================  =========================================  ====================
 
 The idle power run read 189.4 mW at load (156.7 mW in cells) and 25.2 mW
 idle (24.8 mW in cells). The idle share in the cells rose from 6.4% on

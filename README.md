@@ -26,10 +26,11 @@ after the freeze, each for a placed timing report: the decoder stages
 (run r13) and copies of high-fanout select and stage registers (run r16).
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through placement and the clock tree are in place
-at full size, and the routing, GDS and view stages are written. The first
-full pass (run r19) stopped in global routing, so no detailed route, GDS
-or full sign-off run exists yet. Placed timing is 1.8 ns short of the
+testbench and the flow through placement, the clock tree and global routing
+are in place at full size, and the detailed routing, GDS and view stages are
+written. The second full pass (run r22, flow of 2baa802) routed every net
+globally and was stopped in the repair after it, so no detailed route, GDS
+or full sign-off run exists yet. Placed timing is 1.75 ns short of the
 target of -0.5 ns.
 
 | Target | Limit | Measured | Run, commit |
@@ -42,12 +43,12 @@ target of -0.5 ns.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, 37da2fa |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.26 ns, TNS -147 ns after placement repair (open) | r16, 06fc4eb |
-| Hold at slow and fast corners | slack at least 0 | -0.56 ns slow, -0.23 ns fast, before the tree | r16, 06fc4eb |
-| Global route overflow | 0 | 3,784 at placement (open) | r16, 06fc4eb |
-| Utilization | 46% | 47.1% after placement | r16, 06fc4eb |
-| Core-clock skew | at most 0.6 ns | 0.94 ns slow, 0.55 ns fast after the balance step, placement parasitics (open) | r18, 5e66812 |
-| Idle power share | at most 15% of full load | 6.4% on the floorplan netlist of the gated RTL, no wire load, no clock tree (open) | `make idle-power`, r12 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns, TNS -244 ns after placement repair; -4.29 ns, TNS -3,477 ns after the tree (open) | r22, 2baa802 |
+| Hold at slow and fast corners | slack at least 0 | -0.19 ns slow, -0.46 ns fast after the tree's hold repair | r22, 2baa802 |
+| Global route overflow | 0 | 30,296 after the tree (open) | r22, 2baa802 |
+| Utilization | 46% | 47.1% after placement | r22, 2baa802 |
+| Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.461 ns fast, tree only, placement parasitics; not yet routed (open) | r21, fdcd5a6 |
+| Idle power share | at most 15% of full load | 15.82% on the clock tree's netlist, placement parasitics (open) | `make idle-power`, r22 |
 | Static IR drop | at most 3% a rail | not measured | |
 
 What is closed:
@@ -64,26 +65,33 @@ What is closed:
   by clock domain and by location, balanced to one flip-flop within a domain
   (r17), floorplan with a routing corridor (r14), power grid and placement,
   with the floorplan check and the early sign-off;
-- the clock tree with a balance step of our own for clk_core, and clk_axi
-  delayed to clk_core's window (r18);
+- the clock tree with copies of spread clock gates by location and a
+  balance step of our own, with clk_axi delayed to clk_core's window
+  (r18, r21), and global routing without the tree's non-default rules (r22);
 - own gate-level checks: the scan shift simulation through all 16 chains
-  (passes on the placed netlist) and the four-state reset simulation (r07),
-  and the idle power check (r08).
+  (passes on the clock tree's netlist of r22, hold buffers included), the
+  four-state reset simulation (passes on the r16 synthesis netlist), and the
+  idle power check (r08).
 
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- placed setup timing, -2.26 ns (r16), now at the syndrome input's read
-  position, the window's selects into decoder 1 (a distance, not a fanout)
-  and decoder stage 2;
-- congestion, 3,784 of overflow at placement (r16);
-- routing: the first pass stopped in global routing, where the router kept
-  taking the clock tree's non-default rules off its nets (r19); the tree is
-  next to be built without them;
-- core-clock skew (r18) and the clock insertion delay of about 7 ns;
-- the idle power share, not yet measured with wires and a clock tree (r12);
-- detailed routing, GDS, the hand-off views, IR drop, the full sign-off
-  and the own checks on a routed netlist, none of which have run;
+- placed setup timing, -2.25 ns (r22), at the syndrome input's read
+  position and the window's selects into decoder 1, which is placed about
+  1 mm from the syndrome memories; RTL copies and a registered read position
+  (r20) shortened those paths but placed worse as a whole and were not
+  merged;
+- the clock tree of r22 was 7.8 ns deep and needed 9,679 hold buffers; the
+  tree of r21 (skew 0.48 ns at both corners, 251 balance buffers against
+  5,161) has not yet been routed;
+- congestion, 30,296 of overflow at global route after the r22 tree;
+- the idle power share, 15.82% on the r22 tree's netlist (r22);
+- detailed routing, GDS, the hand-off views, IR drop, the full sign-off in
+  both modes and the own checks on a routed netlist, none of which have run;
+- gaps of the top-level bench that mutants of the r20 RTL showed and that
+  hold for the current RTL too: the check gearbox never refuses a word, the
+  column pass never runs an urgent pass, and the older flip buffer never
+  merges into its entry 3;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound.
@@ -107,7 +115,7 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
-| `make cts`, `make route`, `make gds`, `make views` | clock tree, routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, antennas and fill, detailed routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |

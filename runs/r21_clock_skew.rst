@@ -147,3 +147,29 @@ checks) was not run on these trees. Every figure here is with placement
 parasitics only. The first r16 placement was not run again with the
 final step, and the net chains add a level to some leaves, which the
 routed wires may not treat as kindly as the estimate does.
+
+With the repair
+---------------
+
+After the merge (fdcd5a6) the whole clock tree stage ran on the r22
+placement, repair included, in a build of its own with four threads.
+Against the r18 tree of r22 on the same placement:
+
+==================================  ===============  ===============
+Figure                              r18 tree (r22)   r21 tree
+==================================  ===============  ===============
+Gate copies                         0                791 of 165 gates
+Balance buffers                     5,161            251
+Sinks, slow corner (ns)             7.11 to 7.76     5.83 to 6.31
+Sinks, fast corner (ns)             3.50 to 4.51     2.98 to 3.44
+Setup after its repair (ns)         -3.63            -3.33
+Hold endpoints before repair        11,570           5,061
+Hold buffers                        9,679            5,656
+Setup WNS, TNS after the stage      -4.29, -3,477    -3.90, -2,688
+Hold WNS slow, fast (ns)            -0.19, -0.46     0.02, -0.06
+==================================  ===============  ===============
+
+The ``rx_valid`` paths into the FIFO's entry gates, which missed by
+1.24 ns on the r18 tree, are met. The worst path is still
+``u_window.in_select`` into decoder 1's stage 1 (-3.90 ns). The tree has
+not yet been routed.

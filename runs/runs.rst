@@ -32,7 +32,7 @@ r18    clock tree, balance step                                                 
 r19    clock tree, global route stopped     -9.9    -5,417     0.03                                  first pass
 r20    global placement, first read regs    -5.2    -3,101     -0.23   4,576             2.23 mm2    placed timing
 r20    global placement, read registers     -6.1    -1,483     -0.23   4,118             2.22 mm2    placed timing
-r21    clock tree, gate copies                                                                       clock skew
+r21    clock tree, gate copies              -3.9    -2,688     -0.06                                 clock skew
 r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953             2.23 mm2    second pass
 r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                 second pass
 r22    global route, stopped in repair                                 30,296                        second pass

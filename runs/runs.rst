@@ -36,4 +36,5 @@ r21    clock tree, gate copies              -3.9    -2,688     -0.06            
 r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953             2.23 mm2    second pass
 r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                 second pass
 r22    global route, stopped in repair                                 30,296                        second pass
+r23    placement, decoder region, failed    -8.5    -3,650                                           decoder region
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

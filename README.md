@@ -43,8 +43,8 @@ target of -0.5 ns.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, 37da2fa |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns, TNS -244 ns after placement repair; -4.29 ns, TNS -3,477 ns after the tree (open) | r22, 2baa802 |
-| Hold at slow and fast corners | slack at least 0 | -0.19 ns slow, -0.46 ns fast after the tree's hold repair | r22, 2baa802 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns, TNS -244 ns after placement repair (r22, 2baa802); -3.90 ns, TNS -2,688 ns after the tree (r21, fdcd5a6) (open) | r22, r21 |
+| Hold at slow and fast corners | slack at least 0 | 0.02 ns slow, -0.06 ns fast after the tree's hold repair, 5,656 hold buffers | r21, fdcd5a6 |
 | Global route overflow | 0 | 30,296 after the tree (open) | r22, 2baa802 |
 | Utilization | 46% | 47.1% after placement | r22, 2baa802 |
 | Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.461 ns fast, tree only, placement parasitics; not yet routed (open) | r21, fdcd5a6 |
@@ -80,10 +80,12 @@ What is open is listed in `signoff/pending` and in the run records under
   position and the window's selects into decoder 1, which is placed about
   1 mm from the syndrome memories; RTL copies and a registered read position
   (r20) shortened those paths but placed worse as a whole and were not
-  merged;
+  merged, and a placement region for the decoders' flip-flops alone (r23)
+  made timing worse and failed legalization;
 - the clock tree of r22 was 7.8 ns deep and needed 9,679 hold buffers; the
   tree of r21 (skew 0.48 ns at both corners, 251 balance buffers against
-  5,161) has not yet been routed;
+  5,161, 5,656 hold buffers) has not yet been routed, and the sign-off's
+  equivalence check has not yet seen its gate copies;
 - congestion, 30,296 of overflow at global route after the r22 tree;
 - the idle power share, 15.82% on the r22 tree's netlist (r22);
 - detailed routing, GDS, the hand-off views, IR drop, the full sign-off in

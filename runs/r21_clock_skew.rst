@@ -171,5 +171,10 @@ Hold WNS slow, fast (ns)            -0.19, -0.46     0.02, -0.06
 
 The ``rx_valid`` paths into the FIFO's entry gates, which missed by
 1.24 ns on the r18 tree, are met. The worst path is still
-``u_window.in_select`` into decoder 1's stage 1 (-3.90 ns). The tree has
-not yet been routed.
+``u_window.in_select`` into decoder 1's stage 1 (-3.90 ns).
+
+Global routing of this tree, with the settings of r22, left 11,537 of
+overflow (Metal2 3,241, Metal3 2,991, Metal4 3,601, Metal5 1,704, at most
+18 a cell edge), against 30,296 on the r18 tree. We stopped that run after
+the route, before its repair, to land, so the tree has no detailed route
+yet.

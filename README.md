@@ -45,7 +45,7 @@ target of -0.5 ns.
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns, TNS -244 ns after placement repair (r22, 2baa802); -3.90 ns, TNS -2,688 ns after the tree (r21, fdcd5a6) (open) | r22, r21 |
 | Hold at slow and fast corners | slack at least 0 | 0.02 ns slow, -0.06 ns fast after the tree's hold repair, 5,656 hold buffers | r21, fdcd5a6 |
-| Global route overflow | 0 | 30,296 after the tree (open) | r22, 2baa802 |
+| Global route overflow | 0 | 11,537 on the r21 tree, 30,296 on the r18 tree of r22 (open) | r21, fdcd5a6 |
 | Utilization | 46% | 47.1% after placement | r22, 2baa802 |
 | Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.461 ns fast, tree only, placement parasitics; not yet routed (open) | r21, fdcd5a6 |
 | Idle power share | at most 15% of full load | 15.82% on the clock tree's netlist, placement parasitics (open) | `make idle-power`, r22 |
@@ -86,7 +86,8 @@ What is open is listed in `signoff/pending` and in the run records under
   tree of r21 (skew 0.48 ns at both corners, 251 balance buffers against
   5,161, 5,656 hold buffers) has not yet been routed, and the sign-off's
   equivalence check has not yet seen its gate copies;
-- congestion, 30,296 of overflow at global route after the r22 tree;
+- congestion, 11,537 of overflow at global route on the r21 tree (30,296 on
+  the r18 tree of r22);
 - the idle power share, 15.82% on the r22 tree's netlist (r22);
 - detailed routing, GDS, the hand-off views, IR drop, the full sign-off in
   both modes and the own checks on a routed netlist, none of which have run;

@@ -84,6 +84,7 @@
       "+test=workload",
       "+test=clean +slip=127",
       "+test=patterns",
+      "+test=load",
       "+test=burst",
       "+test=resets",
       "+test=los",

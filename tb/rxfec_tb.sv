@@ -1473,6 +1473,79 @@ module rxfec_tb;
     expect_register(RegDecidedFlips, '1, decided, "after the residue block");
   endtask
 
+  // Correction load. Block 4 makes decoder 0 and decoder 1 retire older flips
+  // into one macro of the older bank in consecutive cycles, so that the second
+  // flip of one tile row meets the first still waiting in the write-back. Block 7
+  // holds three errors in each of its first 400 rows, so the in-set walk sends
+  // three newest flips a row into one macro at a time and keeps the newest bank
+  // busy until the column pass is urgent.
+  localparam int LoadMergeBlock = 4;
+  localparam int LoadHeavyBlock = 7;
+  localparam int MergeRow = 200;
+  localparam int MergeCrossRow = 218;
+  localparam int HeavyRows = 400;
+
+  // Row 200 keeps four errors in its in-set period. In the next period decoder 1
+  // removes its early error with column 70, and decoder 0 then flips the three
+  // late ones at cycle 200, which take three write-back entries. Columns 200 and
+  // 201 hold the two errors of row 218 that share a tile row, and decoder 1 flips
+  // them at cycles 200 and 201. Row 218 lies in the macro of row 200, so its first
+  // flip waits behind decoder 0's and the second joins it.
+  function automatic void plan_merge(int block);
+    add_error(block, MergeRow, 70);
+    add_error(block, MergeRow, 300);
+    add_error(block, MergeRow, 350);
+    add_error(block, MergeRow, 400);
+    add_error(block, MergeCrossRow, 50);
+    add_error(block, MergeCrossRow, 60);
+    add_error(block, MergeCrossRow, 200);
+    add_error(block, MergeCrossRow, 201);
+  endfunction
+
+  // three errors a row, 170 columns apart, so that no column holds more than three
+  function automatic void plan_heavy(int block);
+    for (int row = 0; row < HeavyRows; row++)
+      for (int k = 0; k < 3; k++)
+        add_error(block, row, (row + 170 * k) % Size);
+  endfunction
+
+  task automatic test_load();
+    bit [31:0] value;
+    bit [31:0] corrected;
+    bit [31:0] dropped;
+    realtime start;
+    plan_merge(LoadMergeBlock);
+    plan_heavy(LoadHeavyBlock);
+    start_line_and_reset();
+    wait_block_start(0, start);
+    if (lock_first_block >= LoadMergeBlock - 1)
+      fail($sformatf("lock at block %0d, too late for the merge block", lock_first_block));
+
+    // the sets of the first block after lock are decoded by now
+    read_register(RegCorrectedBits, corrected);
+    read_register(RegDroppedResults, dropped);
+
+    // every error of the merge block is flipped once, and no result is dropped
+    wait_block_done(LoadMergeBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == corrected + 8,
+          $sformatf("CORRECTED_BITS grew by %0d over the merge block, expected 8", value - corrected));
+    expect_register(RegDroppedResults, '1, dropped, "after the merge block");
+    corrected = value;
+
+    // the heavy block and the clean block after it read out clean
+    wait_block_done(LoadHeavyBlock);
+    read_register(RegCorrectedBits, value);
+    check(value == corrected + 3 * HeavyRows,
+          $sformatf("CORRECTED_BITS grew by %0d over the heavy block, expected %0d", value - corrected,
+                    3 * HeavyRows));
+    read_register(RegDroppedResults, value);
+    $display("DROPPED_RESULTS grew by %0d over the heavy block", value - dropped);
+    expect_register(RegDecidedFlips, '1, 0, "after the heavy block");
+    wait_block_done(LoadHeavyBlock + 1);
+    check_block_counters("after the heavy block");
+  endtask
+
   // second review case 1: a burst beyond the code, then recovery at the design BER
   task automatic test_burst();
     burst_t item;
@@ -2297,6 +2370,8 @@ module rxfec_tb;
       "clean": test_clean();
       // DR-05, DR-06, DR-11
       "patterns": test_patterns();
+      // older write-back merges and an urgent column pass
+      "load": test_load();
       // second review case 1 (DR-14)
       "burst": test_burst();
       // DR-01 and the reset rules

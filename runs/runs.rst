@@ -37,4 +37,5 @@ r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953    
 r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                 second pass
 r22    global route, stopped in repair                                 30,296                        second pass
 r23    placement, decoder region, failed    -8.5    -3,650                                           decoder region
+r25    top-level testbench, load run                                                                 bench gaps
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

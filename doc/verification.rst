@@ -148,6 +148,17 @@ Test plan
        first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
        and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
      - DR-05, DR-06, DR-11
+   * - ``load``
+     - An error-free line with two directed blocks. Block 4 has four errors
+       in each of rows 200 and 218, placed so that a flip merges into entry
+       3 of the older flip buffer while it waits. Block 7 has three errors
+       in each of rows 0 to 399, which keeps the newest bank busy until the
+       column pass turns urgent (from about cycle 1,500 of its period).
+     - Block 4 reads out clean with ``CORRECTED_BITS`` grown by exactly 8 and
+       ``DROPPED_RESULTS`` unchanged. Blocks 7 and 8 read out clean and
+       unflagged, with ``CORRECTED_BITS`` grown by exactly 1,200 and
+       ``DECIDED_FLIPS`` at zero.
+     - (write-back, column pass)
    * - ``burst``
      - A burst over 16 payload words at the design BER.
      - The block before the burst, the burst block and the next two may be
@@ -284,7 +295,7 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-and the ``offsets`` run at 2.5 ms. The eleven runs take about 27 s together
+and the ``offsets`` run at 2.5 ms. The twelve runs take about 33 s together
 on the RTL with Verilator.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
@@ -380,9 +391,10 @@ the ports can show, so no run is added for them.
      - The decoders are clocked while their pipeline is empty. Every stage
        that holds a result already keeps ``front_busy`` high.
    * - Information gearbox: ``take`` stuck at 1 for ``half_block``
-     - The gearbox copies the block parity of the bus while it is idle. The
-       value is sampled only with a grant, and the first word of the next
-       block writes it again.
+     - The control registers are clocked only on a reset, a flush, a take or
+       a pop, and no pop is granted while the gearbox is idle. In the idle
+       branch the clock therefore runs only when ``take`` is high, so the
+       condition is always true where it is read.
    * - Output: ``starting`` stuck at 1 in ``information_pop``
      - A pop needs a row word other than 0, but the emission always runs all
        2040 words of a block, so its row word is 0 whenever it is idle.

@@ -38,15 +38,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
-# Antennas: diodes on the long nets, before the fill takes the free sites
-report_to $report_dir/route_antenna_repair.txt {
-    repair_antennas -iterations 5 -ratio_margin $antenna_margin
-}
-detailed_placement
+# Antennas and fill follow the detailed route. With overflow left here, the
+# antenna repair's incremental global route spent over 40 minutes finding
+# nets near the congestion (r24).
 check_placement -verbose
-
-# Fill cells only, because the kit's decap cells break a Metal1 rule
-filler_placement $fill_cells
 global_connect
 check_supplies {VDD VSS}
 

@@ -21,11 +21,28 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"
 }
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
-    -top_routing_layer [lindex $route_layers end] -verbose 1 -droute_end_iter $route_iterations
+set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
+    -top_routing_layer [lindex $route_layers end] -verbose 1 -droute_end_iter $route_iterations]
+detailed_route {*}$route_args
+write_db $build_dir/6_2_route.odb
+
+# Antennas: diodes on the routed wires, then the router again
+set pass 0
+check_antennas
+while {[ant::antenna_violation_count] > 0 && $pass < $antenna_route_passes} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+    check_antennas
+    incr pass
+}
 report_to $report_dir/route_antenna.txt {
     check_antennas
 }
+
+# Fill cells only, because the kit's decap cells break a Metal1 rule
+filler_placement $fill_cells
+global_connect
+check_supplies {VDD VSS}
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

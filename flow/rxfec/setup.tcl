@@ -119,6 +119,9 @@ set route_setup_repair 0
 set route_repair_tns 0
 set route_repair_passes 3
 set antenna_margin 30
+# One antenna pass, since each pass runs the detailed router again over
+# the whole block.
+set antenna_route_passes 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_iterations 16
 

@@ -118,7 +118,7 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
-| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, antennas and fill, detailed routing, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing with antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |

@@ -21,8 +21,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"
 }
-set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $route_layers 0] \
-    -top_routing_layer [lindex $route_layers end] -verbose 1 -droute_end_iter $route_iterations]
+set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route {*}$route_args
 write_db $build_dir/6_2_route.odb
 

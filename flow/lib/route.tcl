@@ -14,9 +14,13 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
 # Detailed route on the guides saved with the global route. A trial route
-# can stop after fewer passes of the router (ROUTE_ITERATIONS).
+# can stop after fewer passes of the router (ROUTE_ITERATIONS) and leave
+# out the antenna repair (ANTENNA_ROUTE_PASSES=0).
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_iterations $::env(ROUTE_ITERATIONS)
+}
+if {[info exists ::env(ANTENNA_ROUTE_PASSES)]} {
+    set antenna_route_passes $::env(ANTENNA_ROUTE_PASSES)
 }
 if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"

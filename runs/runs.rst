@@ -37,5 +37,7 @@ r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953    
 r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                 second pass
 r22    global route, stopped in repair                                 30,296                        second pass
 r23    placement, decoder region, failed    -8.5    -3,650                                           decoder region
+r24    global route, r21 tree               -4.35   -5,658     -0.34   11,537                        routed
+r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10                     2.71 mm2    routed
 r25    top-level testbench, load run                                                                 bench gaps
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

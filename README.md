@@ -8,14 +8,15 @@ errors) and sends the corrected frames to the OTN deframer. It is one flat
 block, `rxfec`, in IHP SG13G2 at 100 MHz, with twelve 1024x64 single-port and
 four 512x32 two-port SRAMs.
 
-![Placed layout](doc/rxfec_placed.png)
+![Routed layout](doc/rxfec_routed.png)
 
-The placed layout above is run r16: the RTL with the copied select
-registers, on the portrait outline of 2380 x 3568 um. The three banks and
-the syndrome island sit in the middle column, with wide channels between
-the macro rows and a 160 um routing corridor between the macro columns.
-The input logic is in the west margin and the output logic in the east
-margin.
+The routed layout above is run r24: the RTL with the copied select
+registers (r16), the clock tree with gate copies (r21), routed in four
+passes of the detailed router, on the portrait outline of 2380 x 3568 um.
+The three banks and the syndrome island sit in the middle column, with
+wide channels between the macro rows and a 160 um routing corridor between
+the macro columns. The input logic is in the west margin and the output
+logic in the east margin.
 
 ## Status
 
@@ -25,39 +26,48 @@ specification's section RTL freeze gives the figures. Two changes came
 after the freeze, each for a placed timing report: the decoder stages
 (run r13) and copies of high-fanout select and stage registers (run r16).
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through placement, the clock tree and global routing
-are in place at full size, and the detailed routing, GDS and view stages are
-written. The second full pass (run r22, flow of 2baa802) routed every net
-globally and was stopped in the repair after it, so no detailed route, GDS
-or full sign-off run exists yet. Placed timing is 1.75 ns short of the
-target of -0.5 ns.
+The design is **not signed off**. Run r24 took the whole flow to a routed
+database and GDS for the first time and ran the full `signoff run` on it in
+both modes (flow of commit 143b115, with the trial settings
+`ROUTE_ITERATIONS=3` and `ANTENNA_ROUTE_PASSES=0`). Every check but DRC
+and the project checks after it (goals, faults, record, levels) gave its
+result, seven of them failures; the kit's DRC deck was still running after
+an hour when the session ended, so the run gave no verdict and
+`runs/signoff.csv` was not recorded. The route is not finished: four passes of the detailed router
+left 19,627 violations where global routing overflowed by 11,537, so the
+GDS has shorts, and setup misses by 7 ns. Placed timing is 1.75 ns short of
+the target of -0.5 ns.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
 | Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 37da2fa |
 | West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 37da2fa |
-| Top-level testbench | every run passes | 11 of 11 runs | `make bench`, 37da2fa |
-| Coverage | 90% of lines and branches | 99.80% lines, 99.54% branches | `make bench`, 37da2fa |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make bench`, 37da2fa |
+| Top-level testbench | every run passes | 12 of 12 runs, on the RTL and (gatesim) on the synthesis and routed netlists | `signoff run`, r24, 143b115 |
+| Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `make bench`, r25, eb3bbac |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns, TNS -244 ns after placement repair (r22, 2baa802); -3.90 ns, TNS -2,688 ns after the tree (r21, fdcd5a6) (open) | r22, r21 |
-| Hold at slow and fast corners | slack at least 0 | 0.02 ns slow, -0.06 ns fast after the tree's hold repair, 5,656 hold buffers | r21, fdcd5a6 |
-| Global route overflow | 0 | 11,537 on the r21 tree, 30,296 on the r18 tree of r22 (open) | r21, fdcd5a6 |
-| Utilization | 46% | 47.1% after placement | r22, 2baa802 |
-| Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.461 ns fast, tree only, placement parasitics; not yet routed (open) | r21, fdcd5a6 |
-| Idle power share | at most 15% of full load | 15.82% on the clock tree's netlist, placement parasitics (open) | `make idle-power`, r22 |
-| Static IR drop | at most 3% a rail | not measured | |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns after placement (r22); -7.02 ns, TNS -13,040 ns routed (open) | r22 2baa802, r24 143b115 |
+| Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
+| Routing | no violation | 19,627 after four router passes; 343 shorts in LVS; 877 antenna nets (open) | r24, 143b115 |
+| DRC | no violation | not judged: the deck did not finish (open) | r24, 143b115 |
+| Utilization | 46% | 47.1% after placement; 57.3% after routing | r22 2baa802, r24 143b115 |
+| Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
+| Idle power share | at most 15% of full load | 24.75% on the routed netlist, extracted (open) | `make idle-power`, r24, 143b115 |
+| Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
 
 What is closed:
 
 - the specification, interface specification and design review table (doc/);
 - the reference model with its tests, and the design input BER from it;
 - the full RTL with its unit benches, which pass;
-- the top-level testbench, whose eleven runs all pass, with coverage above
-  99% of lines and branches and the mutant bars met;
+- the top-level testbench, whose twelve runs all pass, with coverage above
+  99% of lines and branches and the mutant bars met; the `load` run (r25)
+  reaches a merge into entry 3 of the older flip buffer and an urgent
+  column pass, and the five surviving mutants change nothing that the
+  ports show under legal stimulus (the verification document gives each
+  reason);
 - the framer's lock time, which is one frame longer when the search window
   also holds F6F6 below the FAS (about one FAS in 230), checked by the
   `offsets` run;
@@ -68,36 +78,37 @@ What is closed:
 - the clock tree with copies of spread clock gates by location and a
   balance step of our own, with clk_axi delayed to clk_core's window
   (r18, r21), and global routing without the tree's non-default rules (r22);
-- own gate-level checks: the scan shift simulation through all 16 chains
-  (passes on the clock tree's netlist of r22, hold buffers included), the
-  four-state reset simulation (passes on the r16 synthesis netlist), and the
-  idle power check (r08).
+- in the full sign-off of r24: lock, design, size, structure, bench,
+  coverage, mutants, gatesim, equiv, crossings, placement, macros, grid,
+  power, IR drop, corners, parasitics, sdc, constrained and exceptions;
+- own gate-level checks on the routed netlist of r24: the scan shift
+  simulation through all 16 chains and the four-state reset simulation
+  both pass.
 
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- placed setup timing, -2.25 ns (r22), at the syndrome input's read
-  position and the window's selects into decoder 1, which is placed about
-  1 mm from the syndrome memories; RTL copies and a registered read position
-  (r20) shortened those paths but placed worse as a whole and were not
-  merged, and a placement region for the decoders' flip-flops alone (r23)
-  made timing worse and failed legalization;
-- the clock tree of r22 was 7.8 ns deep and needed 9,679 hold buffers; the
-  tree of r21 (skew 0.48 ns at both corners, 251 balance buffers against
-  5,161, 5,656 hold buffers) has not yet been routed, and the sign-off's
-  equivalence check has not yet seen its gate copies;
-- congestion, 11,537 of overflow at global route on the r21 tree (30,296 on
-  the r18 tree of r22);
-- the idle power share, 15.82% on the r22 tree's netlist (r22);
-- detailed routing, GDS, the hand-off views, IR drop, the full sign-off in
-  both modes and the own checks on a routed netlist, none of which have run;
-- gaps of the top-level bench that mutants of the r20 RTL showed and that
-  hold for the current RTL too: the check gearbox never refuses a word, the
-  column pass never runs an urgent pass, and the older flip buffer never
-  merges into its entry 3;
+- congestion: global routing leaves 11,537 of overflow beside bank 1,
+  where the 128-bit buses enter the west and east edges, and the detailed
+  router could not clear it in four passes (r24), so routing, LVS, DRC and
+  the antennas fail;
+- setup, -2.25 ns after placement and -7.02 ns routed, at the syndrome
+  input's read position, the window's selects into decoder 1, which is
+  placed about 1 mm from the syndrome memories, and on the routed database
+  the bank address paths; RTL copies (r20) and a placement region for the
+  decoders' flip-flops (r23) made timing worse;
+- slew, capacitance and fanout, which no repair after the detailed route
+  has yet addressed, and 53 clock buffers of the gate copies at a fanout
+  of 32;
+- core-clock skew, 1.10 ns routed against 0.48 ns with placement
+  parasitics, and the idle power share, 24.75% routed;
+- the sign-off's rtl check, which finds 537 registers without a partner in
+  the RTL though its synthesis is current, equiv passes and the bench
+  passes on every netlist;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
-- the cell count, three times the estimate, though under the sign-off bound.
+- the cell count, three times the estimate, though under the sign-off bound;
+- the two ECO revisions, which need a signed-off base first.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -123,6 +134,9 @@ Outside CI:
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 
+`make route` takes `ROUTE_ITERATIONS` (the detailed router's last pass, counted from 0, 16 by
+default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
+trial route; run r24 used 3 and 0.
 `make design-ber` repeats the design BER search of the reference model.
 `make xprop` runs the four-state reset simulation of the synthesized netlist
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of

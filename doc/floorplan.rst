@@ -117,9 +117,9 @@ Pins
 =====  ===============================================  ======================================  ================
 Edge   Ports                                            Span                                    Layers
 =====  ===============================================  ======================================  ================
-west   ``clk_rx``, ``rst_rx_n``, ``rx_valid``,          y 1200 to 2400 um, one group, bit 0     Metal3
+west   ``clk_rx``, ``rst_rx_n``, ``rx_valid``,          y 600 to 1400 um, one group, bit 0      Metal3
        ``rx_data[127:0]``                               northmost
-east   ``out_valid``, ``out_frame_start``,              y 1200 to 2400 um, one group, bit 0     Metal3
+east   ``out_valid``, ``out_frame_start``,              y 2800 to 3500 um, one group, bit 0     Metal3
        ``out_status[3:0]``, ``out_data[127:0]``         northmost
 south  ``clk_core``, ``rst_core_n``, ``clk_axi``,       east margin                             Metal2, Metal4
        ``rst_axi_n``, ``axi_*``, ``irq``
@@ -127,6 +127,13 @@ north  ``test_mode``, ``scan_en``, ``scan_in[7:0]``,    west margin             
        ``scan_out[7:0]``
 north  ``scan_in[15:8]``, ``scan_out[15:8]``            east margin                             Metal2, Metal4
 =====  ===============================================  ======================================  ================
+
+The two buses enter beside the logic that takes them. The input FIFO and
+the framer settle in the south half of the west margin, and the output
+registers in the north of the east margin, because that is where their
+loads and sources are. With both buses at mid height (run r24) their 128-bit
+runs crossed the margins beside bank 1, where the margins are narrowest and
+global routing overflowed, so the spans follow the logic (run r26).
 
 The register file sits at the south end of the east margin, beside its
 pins. Pins on the south and north edges keep 5 um from the macro edge, so

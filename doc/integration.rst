@@ -21,9 +21,10 @@ least 8 cycles of its own clock. The block synchronizes the release itself.
 Pins
 ====
 
-The line input is on the west edge, the corrected stream on the east edge,
-the register port, clocks and resets on the south edge, and the test ports on
-the north edge. The deframer should sit east of the block and the
+The line input is on the west edge between 600 and 1400 um from the south
+edge of the die, the corrected stream on the east edge between 2800 and
+3500 um, the register port, clocks and resets on the south edge, and the
+test ports on the north edge. The deframer should sit east of the block and the
 deserializer west of it, because both buses are 128 bits wide.
 
 Power
@@ -41,6 +42,6 @@ is not part of it and must be held by the chip's budget separately.
 Status
 ======
 
-The block is not signed off yet, and its outline is not frozen. The trial
-outline is a 3600.00 x 2782.08 um core in a 3620.16 x 2804.76 um die, and the
-README gives what is still open.
+The block is not signed off yet. Its outline is frozen as a 2380.32 x
+3568.32 um core in a 2400.48 x 3591.00 um die, and the README gives what is
+still open.

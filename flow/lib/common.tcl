@@ -403,10 +403,7 @@ proc check_scan_chains {flops chains first_stage} {
         set length 0
         set last ""
         while 1 {
-            set next [lmap iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] ne "SCD"} continue
-                $iterm getInst
-            }]
+            set next [chain_loads $net]
             if {[llength $next] == 0} break
             if {[llength $next] > 1} {
                 lappend faults "chain $index forks after [expr {$last eq {} ? {scan_in} : $last}]"
@@ -429,12 +426,12 @@ proc check_scan_chains {flops chains first_stage} {
                     lappend clocks $clock
                 }
             }
-            if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+            if {![buffered_from [[$inst findITerm SCE] getNet] $scan_enable]} {
                 lappend faults "$last takes its scan enable from another net"
             }
             set net [[$inst findITerm Q] getNet]
         }
-        set ends [lmap bterm [$net getBTerms] {$bterm getName}]
+        set ends [chain_ports $net]
         if {"scan_out\[$index\]" ni $ends} {
             lappend faults "chain $index does not reach scan_out\[$index\]"
         }
@@ -465,4 +462,54 @@ proc check_scan_chains {flops chains first_stage} {
     if {[llength $faults]} {
         error "scan chains break the rules:\n[join [lrange $faults 0 9] \n]"
     }
+}
+
+# Once repair has run, a chain link or the scan enable can pass through
+# buffers and hold delay cells, so the chain check looks through them.
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc buffered_from {net source} {
+    while {$net ne "NULL" && $net ne $source} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$net eq $source}]
+}
+
+proc chain_ports {net} {
+    set found [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[chain_ports [$output getNet]]
+            }
+        }
+    }
+    return $found
 }

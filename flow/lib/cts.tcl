@@ -32,6 +32,9 @@ report_to $report_dir/cts_skew.txt {
     report_clock_skew -hold -corner fast
 }
 
+# The chains again, after the gate copies and the tree
+check_scan_chains [scan_flops_by_clock] $scan_chains $sync_first_stage
+
 # Setup first, then hold at both corners, with a margin for the routed wires.
 # Setup repair over every violating endpoint took most of an hour in the
 # first pass, so this stage takes only the worst paths.

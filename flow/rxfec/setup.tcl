@@ -64,8 +64,12 @@ set macro_halo 2.0
 set bank_macro_pattern {u_bank(\d)\.u_sram(\d)\.u_macro$}
 set syndrome_macro_pattern {u_syndrome_ram()(\d)\.(?:u_sram\.)?u_macro$}
 set pin_guard 5.0
-set pin_span_west {1200 2400}
-set pin_span_east {1200 2400}
+# The buses enter beside the logic that takes them. With both spans at mid
+# height (r24) the input FIFO settled about 1 mm south of its pins and the
+# output registers 1.4 mm north of theirs, and the 128-bit runs between
+# them crossed the margins beside bank 1, where global routing overflowed.
+set pin_span_west {600 1400}
+set pin_span_east {2800 3500}
 
 # Routing layers, on the tracks that the cells' pins lie on
 set signal_layers {Metal1 Metal5}

@@ -207,3 +207,6 @@ idle-power: $(POWER_NETLIST)
 	  sh tests/power/run.sh
 
 ci: model-test unit-test bench ci-flow
+
+# ECO revisions
+include eco/eco.mk

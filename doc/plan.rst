@@ -1741,3 +1741,12 @@ failing test, and the change and its reason are recorded in the run records.
 The open timing of the decoders' second stage (run r10) is such a reason, and
 so are the worst placed paths of run r13, which start at select and stage
 registers of high fanout (run r16).
+
+Late changes
+============
+
+Two functional changes came after the netlist freeze, as ECOs on the routed
+database of the base. Their RTL and bench changes are patches on a copy of
+the sources, so this document, the RTL and the bench describe the base. The
+ECO revisions document (Mariner-RXFEC ECO revisions) gives each revision,
+what its ports and registers show, and its cost.

@@ -109,3 +109,30 @@ def test_flush_after_loss_of_signal():
     flush = link.window.periods[count + 1]
     assert flush.in_set is None and flush.out_set == count - 1
     assert link.window.periods[count + 2].decodes == 0
+
+
+@pytest.mark.parametrize("reject_decided, corrected, decided, dropped", [
+    (False, 30, 2, "in flight"),
+    (True, 24, 1, "decided codeword"),
+])
+def test_bench_decided_pattern(reject_decided, corrected, decided, dropped):
+    # The decided-flip pattern of the testbench's patterns run, with the rows that
+    # its seed draws. Column 101 holds five errors that decode onto rows 100, 327
+    # and 417, and row 100 has just been decided with a zero syndrome. Without the
+    # reject rule the rows undo the miscorrection, and with it the miscorrection
+    # is rejected and the rows correct column 101 alone.
+    blocks = [np.zeros((staircase.SIZE, staircase.SIZE), dtype=np.uint8) for _ in range(10)]
+    pool = (10, 14, 18, 22, 26, 30, 34, 38)
+    for n, row in enumerate((141, 266, 330, 165, 319)):
+        blocks[6][row, 101] ^= 1
+        for k in range(3):
+            blocks[6][row, pool[(3 * n + k) % 8]] ^= 1
+    for column in (50, 60, 150, 170):
+        blocks[6][100, column] ^= 1
+    decoder = window.Window(reject_decided=reject_decided).run(blocks)
+
+    assert decoder.corrected_bits == corrected
+    assert decoder.decided_flips == decided
+    assert decoder.dropped_results == 1
+    assert sum(period.dropped[dropped] for period in decoder.periods) == 1
+    assert all(not decoder.blocks[number].any() for number in range(10))

@@ -1,0 +1,47 @@
+# ECO revisions, each a patched copy of the frozen sources under build/
+
+ECO_SOURCES := rtl tb model doc design.json
+ECO_INPUTS := design.json $(shell find rtl tb model doc -type f -not -name '*.pyc')
+BASE_SYNTH := build/rxfec/1_synth.v
+
+ECO1_PATCHES := eco/eco1.patch
+
+.PHONY: eco eco1 eco1-src eco1-bench eco1-synth eco1-cells base-synth
+
+eco: eco1
+eco1: eco1-bench eco1-cells
+
+eco1-src: build/eco1/src/design.json
+eco1-synth: build/eco1/1_synth.v
+
+# Copy, patch and point design.json at the copy
+build/eco1/src/design.json: $(ECO_INPUTS) $(ECO1_PATCHES) eco/copy_design.py
+	rm -rf build/eco1/src
+	mkdir -p build/eco1/src
+	cp -r $(ECO_SOURCES) build/eco1/src/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d build/eco1/src < $$patch || exit 1; done
+	$(PYTHON) eco/copy_design.py build/eco1/src
+
+# Top-level testbench on the copy, by the revision's own sign-off configuration
+eco1-bench: build/eco1/src/design.json
+	$(SIGNOFF) run signoff/rxfec_eco1.toml --only lock,design,bench --out build/so_eco1
+
+# The flow's own synthesis of the copy. The copy is made afresh whenever a
+# source or a patch changes, so the synthesis follows a hash of its RTL.
+build/eco1/1_synth.stamp: build/eco1/src/design.json flow/lib/synth.tcl $(FLOW_SETUP) FORCE
+	cat build/eco1/src/rtl/*.sv flow/lib/synth.tcl $(FLOW_SETUP) | sha1sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/eco1/1_synth.v: build/eco1/1_synth.stamp
+	mkdir -p build/eco1/logs build/eco1/reports
+	BUILD_DIR=build/eco1 DESIGN_JSON=build/eco1/src/design.json \
+	  $(YOSYS) -q -l build/eco1/logs/1_synth.log -c flow/lib/synth.tcl
+	@cat build/eco1/reports/synth_size.txt
+
+# The base synthesis is made only when it is missing, because its stamp also
+# follows the bench's plusargs in design.json.
+base-synth:
+	test -f $(BASE_SYNTH) || $(MAKE) synth
+
+eco1-cells: build/eco1/1_synth.v base-synth
+	$(PYTHON) eco/cell_delta.py build/rxfec build/eco1

@@ -4,17 +4,20 @@ Mariner-RXFEC ECO revisions
 
 Two functional changes came after the netlist freeze, and both revisions are
 delivered. ECO 1 rejects a decoder result that flips a bit of a codeword
-already decided with a zero syndrome. Each change is made by a script on the
-base's routed database, so the frozen RTL, its scripts and its documents stay
-as they are and ``make`` still rebuilds the base. The RTL, bench and document
-changes of a revision are kept as a patch that ``make`` applies to a copy of
-the sources under ``build/``.
+already decided with a zero syndrome. ECO 2 adds a register bit that stops the
+decoders' clock while every syndrome of the window is zero. ECO 2 is made on
+top of ECO 1, and its revision is the one delivered. Each change is made by a
+script on the base's routed database, so the frozen RTL, its scripts and its
+documents stay as they are and ``make`` still rebuilds the base. The RTL,
+bench and document changes of a revision are kept as a patch that ``make``
+applies to a copy of the sources under ``build/``.
 
-=========  =================  ==========================  =======================
-Revision   Patches            Copy                        Sign-off configuration
-=========  =================  ==========================  =======================
-ECO 1      ``eco1``           ``build/eco1/src``          ``rxfec_eco1``
-=========  =================  ==========================  =======================
+=========  ====================  ==================  ======================
+Revision   Patches               Copy                Sign-off configuration
+=========  ====================  ==================  ======================
+ECO 1      ``eco1``              ``build/eco1/src``  ``rxfec_eco1``
+ECO 2      ``eco1``, ``eco2``    ``build/eco2/src``  ``rxfec_eco2``
+=========  ====================  ==================  ======================
 
 Each ECO may add at most 150 cells and move at most 1% of the instances, and
 new flip-flops join existing clock leaves and scan chains.
@@ -36,6 +39,9 @@ Target                    What it does
 ``make eco1-cells``       the cells of that synthesis against the base's, in total
                           and by module
 ``make eco1``             the bench and the cell count
+``make eco2-...``         the same for ECO 2, in ``build/eco2`` and
+                          ``build/so_eco2``
+``make eco``              both revisions
 ========================  ========================================================
 
 The base synthesis (``build/rxfec/1_synth.v``) is made only when it is
@@ -91,20 +97,105 @@ Register            Base        ECO 1
 ``DECIDED_FLIPS``   2           1
 ==================  ==========  ==========
 
-The reference model gives the same counts for this pattern with and without
-its ``--reject-decided`` option (the model's test of the bench pattern), and
-the block reads out clean in both. The patched bench fails on the base RTL
+The reference model gives the same counts for this pattern, without its
+``--reject-decided`` option for the base and with it for ECO 1, and the block
+reads out clean in both (the model's test of the bench pattern). The patched bench fails on the base RTL
 with ``CORRECTED_BITS`` at 50 and ``DECIDED_FLIPS`` at 2.
 
-The synthesis of the ECO 1 copy has 95,879 cells against 95,857 in the base.
-The retire stage, the only changed module, went from 10,205 to 10,178 cells,
-because the reject reuses the zero checks of the crossing words that the
-nonzero count already needs, and the base's separate checks of the forwarded
-words are gone. The other 49 cells are the mapping noise of two unchanged
-modules (column pass and decoder 1). No flip-flop is added. The layout ECO
-adds the decision terms by hand: the decided term of each of the six crossing
-words, a zero check of decoder 0's kept syndrome for the forwarded word, and
-the OR and AND into each lane's commit, about 40 cells.
+ECO 1 adds no flip-flop. Its cost is given with that of ECO 2 (section Cost).
+
+ECO 2: decoder clock stop
+=========================
+
+In the base the scheduler runs four passes in every block period, and the
+decoders' root gate is open while a pass runs, even when every syndrome of
+the window is zero and no codeword is decoded. ECO 2 adds ``clean_stop``, bit
+2 of ``CONTROL``, which was free. The register port already holds bits 3 to 0
+of every write, so no port bit is added.
+
+With ``clean_stop`` set, the scheduler issues no read while the out set and
+the in set both have a zero count of nonzero syndromes. A set that is not
+decoded (a block that was never received or was dropped) does not count. The
+syndrome memories keep these counts for the uncorrectable status already, so
+the term is a zero check of the in set's count beside the existing one of the
+out set's. With no issue request the retire stage's front end empties in
+about seven cycles, its busy term falls, and the decoders' root gate
+(``u_decoder_clock_gate`` in the window unit) closes. The gate's enable is
+the front end's busy term, which now takes the issue request with the stop
+applied. Its test enable is untouched (``scan_en | test_mode``).
+
+Once a pass has started, only commits change the counts of the out and in
+sets, so a window that is clean stays clean for the rest of its period. A
+pass that stopped resumes where it stopped, as with ``decode_enable`` low. At
+the next period start the roles rotate, and a new in set that holds errors
+starts the decoders again with the first pass, which waits for the set's last
+row update as in the base. The decoders then run until the window is clean.
+With ``clean_stop`` clear the revision behaves as the base.
+
+==========================  ===============================  ==================================
+Item                        ``clean_stop`` clear (and base)  ``clean_stop`` set
+==========================  ===============================  ==================================
+``CONTROL`` bit 2           reads 0                          reads 1
+decoders' clock             runs while a pass runs, about    stops once the window is clean
+                            2,040 of 2,438 cycles a period   and the pipeline is empty
+``ITERATIONS`` bits 3:0     4 on a clean line                passes that ran to their end, 0
+                                                             on a clean line
+``ITERATIONS`` bits 11:8    fewest of those                  fewest of those, 0 once a period
+                                                             stopped early
+corrections, output,        unchanged                        unchanged
+other counters
+==========================  ===============================  ==================================
+
+The ``clean`` run covers the bit. After its own checks it sets ``clean_stop``
+and reads ``ITERATIONS`` shortly after each period start, from the read-out
+of the block two before the one whose set it shows. Row 130 of block 10 holds
+four errors, which its row codeword only detects, so set 10 stays nonzero
+while block 11 is received, and its columns correct them in the first pass
+of the next period.
+
+================================================  ====================
+Period                                            ``ITERATIONS`` 3:0
+================================================  ====================
+clean window, bit set                             0
+in set 10 with the row of four errors             4
+out set 10, the columns clear the row             0
+clean window, bit cleared                         4
+================================================  ====================
+
+``CORRECTED_BITS`` reads 4 after the third of these periods, and block 10
+reads out corrected. The case fails on the ECO 1 RTL, where ``CONTROL`` reads
+1 after the write of 5 and ``ITERATIONS`` reads 4 in every period. The other
+runs write ``CONTROL`` with bit 2 clear, and their reset checks now cover
+bit 2.
+
+Cost
+====
+
+The flow's synthesis of each copy against the base's, by module:
+
+========================  ========  ==========  ==========  ===============
+Module                    Base      ECO 1 copy  ECO 2 copy  RTL changed by
+========================  ========  ==========  ==========  ===============
+``rxfec_retire``          10,205    10,178      10,178      ECO 1
+``rxfec_scheduler``       474       474         525         ECO 2
+``rxfec_regs``            1,734     1,734       1,704       ECO 2
+decoder 1                 4,646     4,671       4,743       none
+``rxfec_column_pass``     5,670     5,694       5,694       none
+whole block               95,857    95,879      95,972
+flip-flops                18,948    18,948      18,949
+========================  ========  ==========  ==========  ===============
+
+Decoder 1 and the column pass have the same RTL in all three, and still move
+by up to 97 cells, so these counts do not measure the changes. We estimate
+the cells that the layout ECO adds from the logic itself. ECO 1 needs the
+decided term of each of the six crossing words, which reuses the nonzero
+checks that the count already has, the OR and AND into each lane's commit,
+and the diagonal term of decoder 1 on the new decision of decoder 0, about 20
+cells. ECO 2 needs the flip-flop with its write select, one term of the read
+select, the 10-bit select of the in set's count with its zero check and the
+stop term, about 45 cells. Together that is about 65 cells against the 150
+of the ``cells_added`` goal, which the frozen check counts on the ECO
+database itself.
 
 Sign-off
 ========
@@ -114,7 +205,8 @@ base's tables and a ``[frozen]`` table whose start is the base's routed
 database (``build/rxfec/6_final.odb``). Its goals bound ``cells_added`` at 150
 and ``cells_moved`` at 1,496, which is 1% of the 149,648 instances of the
 base's routed database of run r24 (149,632 standard cells and 16 macros,
-without its 439,424 fillers).
+without its 439,424 fillers). The ECO 2 database holds both changes, so its
+``cells_added`` counts both against the same 150.
 
 =============  ============================================================
 Kept           Why
@@ -123,8 +215,44 @@ ports          no port is added or removed
 pins,          the ECO moves no pin shape and no pin along its edge
 pin_order
 outline        the die and core stay
-clock_tree     ECO 1 adds no flip-flop, so the tree keeps its sinks
+clock_tree     ECO 1 only: it adds no flip-flop, so the tree keeps its sinks
 =============  ============================================================
 
 Placement is not kept, because the added cells need room and the cells that
-move for it are bounded by the ``cells_moved`` goal instead.
+move for it are bounded by the ``cells_moved`` goal instead. ECO 2's
+flip-flop (``u_regs.clean_stop``, with its reset to 0) joins the ungated
+``clk_core`` leaf of the register file, next to ``u_regs.decode_enable``, and
+the core domain's scan chain there, so the clock tree gains one sink.
+
+Note that the synthesis of the ECO 2 copy has 95,894 logic cells against the
+size check's bound of 96,000, so the mapping noise above leaves little room
+for a later change.
+
+The revisions' sign-off so far:
+
+====================  ==========================  ==========================
+Check                 ECO 1                       ECO 2
+====================  ==========================  ==========================
+lock, design          pass                        pass
+bench                 12 of 12 runs pass, 36.7 s  12 of 12 runs pass, 39.7 s
+                      of runs                     of runs on a loaded machine
+coverage              pass                        not yet run
+mutants               27 of 30 and 17 of 20       not yet run
+                      caught (pass)
+size                  95,801 logic cells (pass)   95,894 logic cells (pass)
+the other checks      not run                     not run
+====================  ==========================  ==========================
+
+The other checks need the ECO database (``build/ecoN/6_final.odb`` and its
+GDS), which the layout scripts are still to make, so gatesim, equiv, rtl,
+structure, crossings, frozen, the layout, deck and timing checks and the
+goals have not been run for either revision. Note also that the frozen start,
+``build/rxfec/6_final.odb``, is made by ``make route`` in the flow's own build
+folder. The routed database of run r24 lies in another folder and is given
+with ``-D base=FOLDER``.
+
+One survivor of the ECO 1 mutants (the result queue's ``stored`` stuck at 1
+in its head load) is the mutant that the base's run proved equivalent. Its
+proof did not finish in time on the loaded machine. The other survivors are
+those of the base, which the verification document explains (section
+Mutants without an effect at the ports).

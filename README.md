@@ -108,7 +108,12 @@ What is open is listed in `signoff/pending` and in the run records under
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
-- the two ECO revisions, which need a signed-off base first.
+- the layout side of the two ECO revisions. Their RTL and bench changes are
+  patches in `eco/` that make applies to copies under `build/`, and each has
+  its own sign-off configuration (`signoff/rxfec_eco1.toml`,
+  `signoff/rxfec_eco2.toml`), whose bench passes on its copy. The scripts on
+  the routed database, and with them the frozen, layout and timing checks of
+  the revisions, are still to come (ECO revisions document).
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -137,6 +142,9 @@ Outside CI:
 `make route` takes `ROUTE_ITERATIONS` (the detailed router's last pass, counted from 0, 16 by
 default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
 trial route; run r24 used 3 and 0.
+`make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
+run its bench through its sign-off configuration and compare the synthesis of
+the copy with the base's.
 `make design-ber` repeats the design BER search of the reference model.
 `make xprop` runs the four-state reset simulation of the synthesized netlist
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of

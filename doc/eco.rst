@@ -99,8 +99,9 @@ Register            Base        ECO 1
 
 The reference model gives the same counts for this pattern, without its
 ``--reject-decided`` option for the base and with it for ECO 1, and the block
-reads out clean in both (the model's test of the bench pattern). The patched bench fails on the base RTL
-with ``CORRECTED_BITS`` at 50 and ``DECIDED_FLIPS`` at 2.
+reads out clean in both (the model's test of the bench pattern). The patched
+bench fails on the base RTL with ``CORRECTED_BITS`` at 50 and
+``DECIDED_FLIPS`` at 2.
 
 ECO 1 adds no flip-flop. Its cost is given with that of ECO 2 (section Cost).
 
@@ -117,8 +118,8 @@ With ``clean_stop`` set, the scheduler issues no read while the out set and
 the in set both have a zero count of nonzero syndromes. A set that is not
 decoded (a block that was never received or was dropped) does not count. The
 syndrome memories keep these counts for the uncorrectable status already, so
-the term is a zero check of the in set's count beside the existing one of the
-out set's. With no issue request the retire stage's front end empties in
+the term is a select and zero check of the in set's count beside the existing
+ones of the out set's. With no issue request the retire stage's front end empties in
 about seven cycles, its busy term falls, and the decoders' root gate
 (``u_decoder_clock_gate`` in the window unit) closes. The gate's enable is
 the front end's busy term, which now takes the issue request with the stop
@@ -164,9 +165,36 @@ clean window, bit cleared                         4
 
 ``CORRECTED_BITS`` reads 4 after the third of these periods, and block 10
 reads out corrected. The case fails on the ECO 1 RTL, where ``CONTROL`` reads
-1 after the write of 5 and ``ITERATIONS`` reads 4 in every period. The other
+1 after the write of 5 and ``ITERATIONS`` reads 4 in every period, and on a
+copy whose stop looks at the out set alone, where the period with the row of
+four errors reads 0. The other
 runs write ``CONTROL`` with bit 2 clear, and their reset checks now cover
 bit 2.
+
+Timing
+======
+
+ECO 1 puts the crossing words' zero checks in front of the commit decision,
+which drives the syndrome memories' write enables and addresses and the
+in-flight marks in the same cycle. In the base the decision did not wait for
+the read data. We timed the synthesis of each copy with OpenSTA at the slow
+corner, with ideal clocks and wires, 5% late derate and 0.3 ns uncertainty,
+against the base's synthesis:
+
+================================================  ======  ======  ======
+Worst path, from a flip-flop to                   Base    ECO 1   ECO 2
+================================================  ======  ======  ======
+a syndrome memory's ``A_WEN``, arrival (ns)       5.74    7.92    7.92
+the same, slack (ns)                              3.22    1.04    1.04
+the in-flight marks (``hit_table``), slack (ns)   2.35    1.15    1.15
+the count change (``count_delta``), slack (ns)    2.90    1.29    1.29
+================================================  ======  ======  ======
+
+ECO 2 leaves these paths as they are, and its stop term adds 0.07 ns to the
+issue path, which keeps over 5 ns of slack. The placed paths of the retire
+stage have not been timed with the change, so about 2.2 ns less slack on the
+commit path is a risk that the layout ECO must check first, beside the
+base's own setup misses.
 
 Cost
 ====
@@ -236,10 +264,12 @@ Check                 ECO 1                       ECO 2
 lock, design          pass                        pass
 bench                 12 of 12 runs pass, 36.7 s  12 of 12 runs pass, 39.7 s
                       of runs                     of runs on a loaded machine
-coverage              pass                        not yet run
-mutants               27 of 30 and 17 of 20       not yet run
-                      caught (pass)
+coverage              pass                        pass
+mutants               27 of 30 and 17 of 20       28 of 30 and 17 of 20
+                      caught (pass)               caught (pass)
 size                  95,801 logic cells (pass)   95,894 logic cells (pass)
+early, on the copy's  lock, sdc, constrained and  lock, sdc, constrained and
+synthesis             exceptions pass             exceptions pass
 the other checks      not run                     not run
 ====================  ==========================  ==========================
 
@@ -253,6 +283,8 @@ with ``-D base=FOLDER``.
 
 One survivor of the ECO 1 mutants (the result queue's ``stored`` stuck at 1
 in its head load) is the mutant that the base's run proved equivalent. Its
-proof did not finish in time on the loaded machine. The other survivors are
-those of the base, which the verification document explains (section
-Mutants without an effect at the ports).
+proof did not finish in time on the loaded machine, and in the ECO 2 run it
+was proved again. The other survivors are those of the base, which the
+verification document explains (section Mutants without an effect at the
+ports). The ECO 2 draw holds ``clean_stop`` stuck at 0, which the ``clean``
+run catches.

@@ -196,6 +196,16 @@ stage have not been timed with the change, so about 2.2 ns less slack on the
 commit path is a risk that the layout ECO must check first, beside the
 base's own setup misses.
 
+Most of the loss is the 32-bit select of each crossing word in front of its
+zero check. We tried checking the three read slots' words before the select
+instead, so that the decision waits for a one-bit select. That gave 1.77 ns
+of slack at ``A_WEN``, 1.85 ns at the in-flight marks and 1.87 ns at the
+count change, but it needs six zero checks of its own where the patch reuses
+the count's checks (the retire stage synthesized to 10,222 cells against
+10,178). We keep the smaller form in the patch. The faster one is the
+fallback if the placed commit path fails, and we estimate that it costs
+about 70 more cells in the layout ECO.
+
 Cost
 ====
 
@@ -262,8 +272,8 @@ The revisions' sign-off so far:
 Check                 ECO 1                       ECO 2
 ====================  ==========================  ==========================
 lock, design          pass                        pass
-bench                 12 of 12 runs pass, 36.7 s  12 of 12 runs pass, 39.7 s
-                      of runs                     of runs on a loaded machine
+bench                 12 of 12 runs pass          12 of 12 runs pass
+run time              33.8 s (base 33.8 s)        32.8 s (base 31.5 s)
 coverage              pass                        pass
 mutants               27 of 30 and 17 of 20       28 of 30 and 17 of 20
                       caught (pass)               caught (pass)
@@ -272,6 +282,12 @@ early, on the copy's  lock, sdc, constrained and  lock, sdc, constrained and
 synthesis             exceptions pass             exceptions pass
 the other checks      not run                     not run
 ====================  ==========================  ==========================
+
+The run times are the sums over the twelve runs, four at a time, each
+measured next to the base's bench on the same machine. In the sign-off's own bench
+check, with the machine loaded by other runs, they came to 36.7 s for ECO 1
+and 39.7 s and 46.7 s for ECO 2, so the 40 s of all runs together leave
+little room on a busy machine.
 
 The other checks need the ECO database (``build/ecoN/6_final.odb`` and its
 GDS), which the layout scripts are still to make, so gatesim, equiv, rtl,

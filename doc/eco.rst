@@ -119,10 +119,10 @@ the in set both have a zero count of nonzero syndromes. A set that is not
 decoded (a block that was never received or was dropped) does not count. The
 syndrome memories keep these counts for the uncorrectable status already, so
 the term is a select and zero check of the in set's count beside the existing
-ones of the out set's. With no issue request the retire stage's front end empties in
-about seven cycles, its busy term falls, and the decoders' root gate
-(``u_decoder_clock_gate`` in the window unit) closes. The gate's enable is
-the front end's busy term, which now takes the issue request with the stop
+ones of the out set's. With no issue request the retire stage's front end
+empties in about seven cycles, its busy term falls, and the decoders' root
+gate (``u_decoder_clock_gate`` in the window unit) closes. The gate's enable
+is the front end's busy term, which now takes the issue request with the stop
 applied. Its test enable is untouched (``scan_en | test_mode``).
 
 Once a pass has started, only commits change the counts of the out and in
@@ -132,6 +132,10 @@ the next period start the roles rotate, and a new in set that holds errors
 starts the decoders again with the first pass, which waits for the set's last
 row update as in the base. The decoders then run until the window is clean.
 With ``clean_stop`` clear the revision behaves as the base.
+
+The bit saves the decoders' clock on a running line without errors. It does
+not change the idle power share, which is measured with the line idle, when
+the window has been flushed and the decoders' gate is closed in the base too.
 
 ==========================  ===============================  ==================================
 Item                        ``clean_stop`` clear (and base)  ``clean_stop`` set
@@ -167,9 +171,8 @@ clean window, bit cleared                         4
 reads out corrected. The case fails on the ECO 1 RTL, where ``CONTROL`` reads
 1 after the write of 5 and ``ITERATIONS`` reads 4 in every period, and on a
 copy whose stop looks at the out set alone, where the period with the row of
-four errors reads 0. The other
-runs write ``CONTROL`` with bit 2 clear, and their reset checks now cover
-bit 2.
+four errors reads 0. The other runs write ``CONTROL`` with bit 2 clear, and
+their reset checks now cover bit 2.
 
 Timing
 ======
@@ -280,22 +283,25 @@ mutants               27 of 30 and 17 of 20       28 of 30 and 17 of 20
 size                  95,801 logic cells (pass)   95,894 logic cells (pass)
 early, on the copy's  lock, sdc, constrained and  lock, sdc, constrained and
 synthesis             exceptions pass             exceptions pass
+gatesim               12 of 12 runs pass on the   12 of 12 runs pass on the
+                      synthesis from all four     synthesis from all four
+                      starts, no final netlist    starts, no final netlist
 the other checks      not run                     not run
 ====================  ==========================  ==========================
 
-The run times are the sums over the twelve runs, four at a time, each
-measured next to the base's bench on the same machine. In the sign-off's own bench
+The run times are the sums over the twelve runs, four at a time, each measured
+next to the base's bench on the same machine. In the sign-off's own bench
 check, with the machine loaded by other runs, they came to 36.7 s for ECO 1
-and 39.7 s and 46.7 s for ECO 2, so the 40 s of all runs together leave
-little room on a busy machine.
+and 39.7 s and 46.7 s for ECO 2, so the 40 s of all runs together leave little
+room on a busy machine.
 
 The other checks need the ECO database (``build/ecoN/6_final.odb`` and its
-GDS), which the layout scripts are still to make, so gatesim, equiv, rtl,
-structure, crossings, frozen, the layout, deck and timing checks and the
-goals have not been run for either revision. Note also that the frozen start,
-``build/rxfec/6_final.odb``, is made by ``make route`` in the flow's own build
-folder. The routed database of run r24 lies in another folder and is given
-with ``-D base=FOLDER``.
+GDS), which the layout scripts are still to make, so gatesim on the final
+netlist fails for want of it, and equiv, rtl, structure, crossings, frozen,
+the layout, deck and timing checks and the goals have not been run for either
+revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
+made by ``make route`` in the flow's own build folder. The routed database of
+run r24 lies in another folder and is given with ``-D base=FOLDER``.
 
 One survivor of the ECO 1 mutants (the result queue's ``stored`` stuck at 1
 in its head load) is the mutant that the base's run proved equivalent. Its

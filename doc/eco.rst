@@ -168,7 +168,8 @@ clean window, bit cleared                         4
 ================================================  ====================
 
 ``CORRECTED_BITS`` reads 4 after the third of these periods, and block 10
-reads out corrected. The case fails on the ECO 1 RTL, where ``CONTROL`` reads
+reads out corrected. The reference model with its ``--clean-stop`` option
+gives the same passes for these periods (the model's test of the clean stop). The case fails on the ECO 1 RTL, where ``CONTROL`` reads
 1 after the write of 5 and ``ITERATIONS`` reads 4 in every period, and on a
 copy whose stop looks at the out set alone, where the period with the row of
 four errors reads 0. The other runs write ``CONTROL`` with bit 2 clear, and

@@ -37,9 +37,11 @@ Test frames for the testbench are written with, for example::
 Further options are ``--first-block`` (the stream block that the receiver takes
 as its first block after lock, 1 by default), ``--skip-frames`` (frames left
 off the start, to lock on a frame B), ``--bit-offset`` (noise bits ahead of the
-first frame), ``--burst START:LENGTH`` in line bits, and ``--reject-decided``
-for the first ECO. The stream ends after the last frame, which the design sees
-as a loss of signal, so every complete block is read out.
+first frame), ``--burst START:LENGTH`` in line bits, ``--reject-decided``
+for the first ECO and ``--clean-stop`` for the second (nothing is issued once
+every decoded set is zero, so the pass that is running does not count). The
+stream ends after the last frame, which the design sees as a loss of signal,
+so every complete block is read out.
 
 =========================  ===================================================
 File                       Contents

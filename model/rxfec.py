@@ -12,7 +12,7 @@ from . import channel, frame, staircase, window
 
 class Link:
     def __init__(self, blocks, seed, ber=0.0, bursts=(), first_block=1,
-                 iterations=window.ITERATIONS, latency=window.LATENCY, reject_decided=False):
+                 iterations=window.ITERATIONS, latency=window.LATENCY, reject_decided=False, clean_stop=False):
         rng = np.random.default_rng(seed)
         self.first_block = first_block
 
@@ -37,7 +37,7 @@ class Link:
             self.received.append(block)
             self.overhead.append(overhead)
 
-        self.window = window.Window(iterations, latency, reject_decided).run(self.received)
+        self.window = window.Window(iterations, latency, reject_decided, clean_stop).run(self.received)
 
     def residual(self, number):
         """Wrong bits left in receiver block `number` (0 is the first block after lock)."""
@@ -62,7 +62,8 @@ def write_frames(arguments):
         sys.exit("--frames must be even, a block is two frames")
     bursts = [tuple(int(part) for part in text.split(":")) for text in arguments.burst]
     link = Link(arguments.frames // 2, arguments.seed, arguments.ber, bursts,
-                arguments.first_block, latency=arguments.latency, reject_decided=arguments.reject_decided)
+                arguments.first_block, latency=arguments.latency, reject_decided=arguments.reject_decided,
+                clean_stop=arguments.clean_stop)
     if arguments.skip_frames > 2 * arguments.first_block:
         sys.exit("--skip-frames must leave the first block after lock on the line")
     rng = np.random.default_rng(arguments.seed + 1)
@@ -85,7 +86,8 @@ def write_frames(arguments):
         f" --first-block {arguments.first_block} --skip-frames {arguments.skip_frames}"
         f" --bit-offset {arguments.bit_offset}"
         + "".join(f" --burst {text}" for text in arguments.burst)
-        + (" --reject-decided" if arguments.reject_decided else ""),
+        + (" --reject-decided" if arguments.reject_decided else "")
+        + (" --clean-stop" if arguments.clean_stop else ""),
         f"line_words {line.shape[0]}",
         f"line_bit_errors {line_errors}",
         f"first_block_after_lock {arguments.first_block}",
@@ -203,6 +205,8 @@ def main(argv=None):
     parser.add_argument("--latency", type=int, default=window.LATENCY, help="decoder steps from read to commit")
     parser.add_argument("--reject-decided", action="store_true",
                         help="reject a result with a flip into a decided word with zero syndrome (ECO 1)")
+    parser.add_argument("--clean-stop", action="store_true",
+                        help="issue nothing while every decoded set is zero (ECO 2, CONTROL.clean_stop)")
     parser.add_argument("--ber-from", type=float, default=1.0e-3)
     parser.add_argument("--ber-to", type=float, default=5.0e-3)
     parser.add_argument("--ber-step", type=float, default=2.5e-4)

@@ -41,10 +41,11 @@ class Period:
 class Window:
     """Receiver window after one lock. Block 0 is the first block after lock."""
 
-    def __init__(self, iterations=ITERATIONS, latency=LATENCY, reject_decided=False):
+    def __init__(self, iterations=ITERATIONS, latency=LATENCY, reject_decided=False, clean_stop=False):
         self.iterations = iterations
         self.latency = latency
         self.reject_decided = reject_decided
+        self.clean_stop = clean_stop
         self.blocks = {}
         self.syndromes = {}
         self.decided = {}
@@ -114,8 +115,9 @@ class Window:
         # retires a result exactly `latency` steps after its read and never stalls.
         pending = collections.deque()
         steps = self.iterations * SIZE
+        stopped = False
         for step in range(steps + self.latency + 1):
-            if step < steps:
+            if step < steps and not stopped:
                 codeword = step % SIZE
                 iteration = step // SIZE
                 for decoder, number in ((0, period.out_set), (1, period.in_set)):
@@ -140,7 +142,12 @@ class Window:
                 result = pending.popleft()
                 out_bits = self._retire(period, result, out_bits)
 
-            if step >= steps and not pending:
+            # With the clean stop nothing more is issued once every decoded set is
+            # zero, so the pass that is running is not completed (ECO 2).
+            if self.clean_stop and not stopped:
+                stopped = not any(any(self.syndromes[number]) for number in sets)
+
+            if (step >= steps or stopped) and not pending:
                 break
 
             # Nothing left to decode, so the remaining iterations change nothing.

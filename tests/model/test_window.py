@@ -136,3 +136,22 @@ def test_bench_decided_pattern(reject_decided, corrected, decided, dropped):
     assert decoder.dropped_results == 1
     assert sum(period.dropped[dropped] for period in decoder.periods) == 1
     assert all(not decoder.blocks[number].any() for number in range(10))
+
+
+@pytest.mark.parametrize("clean_stop, iterations", [
+    (False, [4, 4, 4, 4, 4]),
+    (True, [0, 0, 4, 0, 0]),
+])
+def test_clean_stop_iterations(clean_stop, iterations):
+    # The clean_stop case of the testbench's clean run: row 130 of block 9 (block
+    # 10 on the line) holds four errors that only its columns correct. Set 9 is
+    # the in set of period 10 and the out set of period 11, where the columns
+    # clear the row in the first pass.
+    blocks = [np.zeros((staircase.SIZE, staircase.SIZE), dtype=np.uint8) for _ in range(14)]
+    for column in (150, 250, 350, 450):
+        blocks[9][130, column] ^= 1
+    decoder = window.Window(clean_stop=clean_stop).run(blocks)
+
+    assert [decoder.periods[number].iterations for number in range(8, 13)] == iterations
+    assert decoder.corrected_bits == 4
+    assert all(not decoder.blocks[number].any() for number in range(14))

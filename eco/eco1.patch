@@ -78,17 +78,25 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -141,8 +141,8 @@
+@@ -141,12 +141,12 @@
         both decoders touch one codeword in consecutive cycles, five
         errors in row 509 that decode onto the fill bit (block 11), and the
         residue block (block 14).
 -     - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
 -       at least two ``DROPPED_RESULTS``. Over the fill block
+-       ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
+-       ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
+-       first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
+-       and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
 +     - Data bit for bit, ``CORRECTED_BITS`` at 44, ``DECIDED_FLIPS`` at 1
-+       (the rejected miscorrection) and at least two ``DROPPED_RESULTS``. Over the fill block
-        ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
-        ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
-        first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
++       (the rejected miscorrection) and at least two ``DROPPED_RESULTS``.
++       Over the fill block ``CORRECTED_BITS`` grows by 17 (with 12 single
++       row errors) and ``DROPPED_RESULTS`` by 4, one drop in each iteration
++       of the row's first period. Over the residue block ``CORRECTED_BITS``
++       grows by 480, and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
+      - DR-05, DR-06, DR-11
+    * - ``load``
+      - An error-free line with two directed blocks. Block 4 has four errors
 diff -ruN a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
 --- a/rtl/rxfec_retire.sv
 +++ b/rtl/rxfec_retire.sv

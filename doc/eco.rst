@@ -2,11 +2,11 @@
 Mariner-RXFEC ECO revisions
 ===========================
 
-Two functional changes came after the netlist freeze, and both revisions are
-delivered. ECO 1 rejects a decoder result that flips a bit of a codeword
-already decided with a zero syndrome. ECO 2 adds a register bit that stops the
-decoders' clock while every syndrome of the window is zero. ECO 2 is made on
-top of ECO 1, and its revision is the one delivered. Each change is made by a
+Two functional changes came after the netlist freeze. ECO 1 rejects a decoder
+result that flips a bit of a codeword already decided with a zero syndrome.
+ECO 2 adds a register bit that stops the decoders' clock while every syndrome
+of the window is zero. ECO 2 is made on top of ECO 1, and the ECO 2 revision,
+with both changes, is delivered beside the base. Each change is made by a
 script on the base's routed database, so the frozen RTL, its scripts and its
 documents stay as they are and ``make`` still rebuilds the base. The RTL,
 bench and document changes of a revision are kept as a patch that ``make``
@@ -228,16 +228,16 @@ flip-flops                18,948    18,948      18,949
 ========================  ========  ==========  ==========  ===============
 
 Decoder 1 and the column pass have the same RTL in all three, and still move
-by up to 97 cells, so these counts do not measure the changes. We estimate
-the cells that the layout ECO adds from the logic itself. ECO 1 needs the
-decided term of each of the six crossing words, which reuses the nonzero
-checks that the count already has, the OR and AND into each lane's commit,
-and the diagonal term of decoder 1 on the new decision of decoder 0, about 20
-cells. ECO 2 needs the flip-flop with its write select, one term of the read
-select, the 10-bit select of the in set's count with its zero check and the
-stop term, about 45 cells. Together that is about 65 cells against the 150
-of the ``cells_added`` goal, which the frozen check counts on the ECO
-database itself.
+by up to 97 cells, so these counts do not measure the changes. We estimate the
+cells that the layout ECO adds from the logic itself. ECO 1 needs the decided
+term of each of the six crossing words, which reuses the zero checks that the
+base already makes for the count and on the forwarded word, the OR and AND
+into each lane's commit, and the diagonal term of decoder 1 on the new
+decision of decoder 0, about 20 cells. ECO 2 needs the flip-flop with its
+write select, one term of the read select, the 10-bit select of the in set's
+count with its zero check and the stop term, about 45 cells. Together that is
+about 65 cells against the 150 of the ``cells_added`` goal, which the frozen
+check counts on the ECO database itself.
 
 Sign-off
 ========

@@ -80,8 +80,24 @@ decided, zero codeword
 ==========================  ===============================  ==================================
 
 The rule makes the miscorrection floor worse, not better (specification,
-section Design input BER). The testbench's workload runs still read out every
-block clean with ECO 1.
+section Design input BER). When a miscorrecting column codeword commits
+first, it is decided with a zero syndrome, and the row decoder's repair is
+the result that is rejected. The reference model's search of the design
+input BER (``make eco1-design-ber``, the same 20 blocks and seeds 1 to 3)
+gives 5.0e-4 for ECO 1 against 1.0e-3 for the base:
+
+==========  =============================  =============================
+Input BER   Base, blocks with errors       ECO 1, blocks with errors
+            (wrong bits)                   (wrong bits)
+==========  =============================  =============================
+5.0e-4      0                              0
+7.5e-4      0                              1 (7)
+1.0e-3      0                              3 (15)
+==========  =============================  =============================
+
+The testbench's two workload runs at 1.0e-3 still read out every block clean
+with ECO 1, but another seed can leave a wrong bit there, which the workload
+run does not allow.
 
 The ``patterns`` run covers the change with its decided-flip pattern. Decoder
 0 decides row 100 with a zero syndrome, and decoder 1 then miscorrects column

@@ -8,6 +8,7 @@ ECO1_PATCHES := eco/eco1.patch
 ECO2_PATCHES := eco/eco1.patch eco/eco2.patch
 
 .PHONY: eco eco1 eco2 eco1-src eco2-src eco1-bench eco2-bench eco1-synth eco2-synth eco1-cells eco2-cells base-synth
+.PHONY: eco1-design-ber
 
 eco: eco1 eco2
 eco1: eco1-bench eco1-cells
@@ -72,3 +73,9 @@ eco1-cells: build/eco1/1_synth.v base-synth
 
 eco2-cells: build/eco2/1_synth.v base-synth
 	$(PYTHON) eco/cell_delta.py build/rxfec build/eco2
+
+# Design input BER with ECO 1's reject rule, from the reference model. The
+# range starts lower than the base's, because 1.0e-3 is no longer clean.
+eco1-design-ber:
+	$(PYTHON) -m model --design-ber --reject-decided --ber-from 2.5e-4 --ber-to 1.0e-3 --ber-step 2.5e-4 \
+	  --jobs 3 --report build/eco1/design_ber.txt

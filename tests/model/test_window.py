@@ -109,3 +109,49 @@ def test_flush_after_loss_of_signal():
     flush = link.window.periods[count + 1]
     assert flush.in_set is None and flush.out_set == count - 1
     assert link.window.periods[count + 2].decodes == 0
+
+
+@pytest.mark.parametrize("reject_decided, corrected, decided, dropped", [
+    (False, 30, 2, "in flight"),
+    (True, 24, 1, "decided codeword"),
+])
+def test_bench_decided_pattern(reject_decided, corrected, decided, dropped):
+    # The decided-flip pattern of the testbench's patterns run, with the rows that
+    # its seed draws. Column 101 holds five errors that decode onto rows 100, 327
+    # and 417, and row 100 has just been decided with a zero syndrome. Without the
+    # reject rule the rows undo the miscorrection, and with it the miscorrection
+    # is rejected and the rows correct column 101 alone.
+    blocks = [np.zeros((staircase.SIZE, staircase.SIZE), dtype=np.uint8) for _ in range(10)]
+    pool = (10, 14, 18, 22, 26, 30, 34, 38)
+    for n, row in enumerate((141, 266, 330, 165, 319)):
+        blocks[6][row, 101] ^= 1
+        for k in range(3):
+            blocks[6][row, pool[(3 * n + k) % 8]] ^= 1
+    for column in (50, 60, 150, 170):
+        blocks[6][100, column] ^= 1
+    decoder = window.Window(reject_decided=reject_decided).run(blocks)
+
+    assert decoder.corrected_bits == corrected
+    assert decoder.decided_flips == decided
+    assert decoder.dropped_results == 1
+    assert sum(period.dropped[dropped] for period in decoder.periods) == 1
+    assert all(not decoder.blocks[number].any() for number in range(10))
+
+
+@pytest.mark.parametrize("clean_stop, iterations", [
+    (False, [4, 4, 4, 4, 4]),
+    (True, [0, 0, 4, 0, 0]),
+])
+def test_clean_stop_iterations(clean_stop, iterations):
+    # The clean_stop case of the testbench's clean run: row 130 of block 9 (block
+    # 10 on the line) holds four errors that only its columns correct. Set 9 is
+    # the in set of period 10 and the out set of period 11, where the columns
+    # clear the row in the first pass.
+    blocks = [np.zeros((staircase.SIZE, staircase.SIZE), dtype=np.uint8) for _ in range(14)]
+    for column in (150, 250, 350, 450):
+        blocks[9][130, column] ^= 1
+    decoder = window.Window(clean_stop=clean_stop).run(blocks)
+
+    assert [decoder.periods[number].iterations for number in range(8, 13)] == iterations
+    assert decoder.corrected_bits == 4
+    assert all(not decoder.blocks[number].any() for number in range(14))

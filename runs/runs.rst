@@ -40,4 +40,6 @@ r23    placement, decoder region, failed    -8.5    -3,650                      
 r24    global route, r21 tree               -4.35   -5,658     -0.34   11,537                        routed
 r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10                     2.71 mm2    routed
 r25    top-level testbench, load run                                                                 bench gaps
+r26    global placement, buses by logic     -2.29   -193       -0.23   2,786             2.22 mm2    pins
+r26    global route                         -4.50   -5,432     -0.22   9,372                         pins
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -113,3 +113,24 @@ runs of 4       53 mm                 about 185
 A later capture here is a link whose capture clock comes more than 50 ps
 after its launch clock at the slow corner.
 
+Region for the row-syndrome queue, not placed (r28)
+---------------------------------------------------
+
+Run r28 tried to hold the row-syndrome queue together beside the syndrome
+island, on r26's grid database, with an inclusive region in the west margin
+(10 to 430 um east, 925 to 1,765 um north, 0.353 mm2, clear of every
+macro) and a group of the queue's 2,570 flip-flops (0.163 mm2). The global
+placer counted 448,269 um2 of fixed instances inside the region, which
+holds none, and stopped:
+
+::
+
+    [INFO GPL-0015] Region area:                352732.800 um^2
+    [INFO GPL-0017] Fixed instances area:       448269.293 um^2
+    [INFO GPL-0019] Utilization:                  -162.939 %
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+Larger boxes that reached past the macros' edges (and so did hold some of
+them) and the whole unit's 3,621 flip-flops stopped with GPL-0301
+(utilization 380% and 442%). The same fixed area appeared for every box,
+so it is not the macros inside the box. No region is in the flow.

@@ -42,4 +42,5 @@ r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10            
 r25    top-level testbench, load run                                                                 bench gaps
 r26    global placement, buses by logic     -2.29   -193       -0.23   2,786             2.22 mm2    pins
 r26    global route                         -4.50   -5,432     -0.22   9,372                         pins
+r28    global placement, region, stopped                                                             pins
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

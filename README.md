@@ -27,16 +27,22 @@ after the freeze, each for a placed timing report: the decoder stages
 (run r13) and copies of high-fanout select and stage registers (run r16).
 
 The design is **not signed off**. Run r24 took the whole flow to a routed
-database and GDS for the first time and ran the full `signoff run` on it in
-both modes (flow of commit 143b115, with the trial settings
-`ROUTE_ITERATIONS=3` and `ANTENNA_ROUTE_PASSES=0`). Every check but DRC
-and the project checks after it (goals, faults, record, levels) gave its
-result, seven of them failures; the kit's DRC deck was still running after
-an hour when the session ended, so the run gave no verdict and
-`runs/signoff.csv` was not recorded. The route is not finished: four passes of the detailed router
-left 19,627 violations where global routing overflowed by 11,537, so the
-GDS has shorts, and setup misses by 7 ns. Placed timing is 1.75 ns short of
-the target of -0.5 ns.
+database and GDS and ran the full `signoff run` on it in both modes (flow
+of commit 143b115, with the trial settings `ROUTE_ITERATIONS=3` and
+`ANTENNA_ROUTE_PASSES=0`). The route is not finished: four passes of the
+detailed router left 19,627 violations where global routing overflowed by
+11,537, so the GDS has shorts, and setup misses by 7 ns. The run was
+repeated with `--record` in this revision's pending list, whose keys now
+name the sign-off checks (`rxfec:CHECK`) as sign-off reads them; see the
+table for what it reached.
+
+Run r26 (commit 3ac9abe) moved the 128-bit buses beside the logic that
+takes them, which cut the overflow at global route to 9,372, with setup at
+-4.50 ns there. The rest lies beside bank 1, where the correction
+write-back's buses, the banks' read data and the spread row-syndrome unit
+meet in the narrowest part of the margins, so it was not routed in detail.
+Placed timing is -2.29 ns against the target of -0.5 ns, which three
+attempts aimed at it (r16, r20, r23) did not reach.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -48,11 +54,11 @@ the target of -0.5 ns.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.25 ns after placement (r22); -7.02 ns, TNS -13,040 ns routed (open) | r22 2baa802, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -2.29 ns after placement and -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | 19,627 after four router passes; 343 shorts in LVS; 877 antenna nets (open) | r24, 143b115 |
+| Routing | no violation | global route overflow 9,372 (r26); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r26 3ac9abe, r24 143b115 |
 | DRC | no violation | not judged: the deck did not finish (open) | r24, 143b115 |
-| Utilization | 46% | 47.1% after placement; 57.3% after routing | r22 2baa802, r24 143b115 |
+| Utilization | 46% | 47.1% after placement (r22, r26); 57.3% after routing (r24) | r26 3ac9abe, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
 | Idle power share | at most 15% of full load | 24.75% on the routed netlist, extracted (open) | `make idle-power`, r24, 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
@@ -88,10 +94,15 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- congestion: global routing leaves 11,537 of overflow beside bank 1,
-  where the 128-bit buses enter the west and east edges, and the detailed
-  router could not clear it in four passes (r24), so routing, LVS, DRC and
-  the antennas fail;
+- congestion: global routing leaves 9,372 of overflow beside bank 1 (r26),
+  in the west margin and along the bank's channel, where the write-back's
+  buses to banks 0 and 2, the banks' read data and the row-syndrome unit
+  (spread over the whole west margin) cross the narrowest part of the
+  margins; the detailed router could not clear the 11,537 of r24 in four
+  passes, so routing, LVS, DRC and the antennas fail; a placement region
+  for the row-syndrome queue stopped the global placer (r28), and ordering
+  the scan chains by clock arrival, to save the 3,380 hold buffers on chain
+  links, cost more chain wire than it saved (r26);
 - setup, -2.25 ns after placement and -7.02 ns routed, at the syndrome
   input's read position, the window's selects into decoder 1, which is
   placed about 1 mm from the syndrome memories, and on the routed database

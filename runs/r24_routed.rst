@@ -164,6 +164,30 @@ routed tree; the earliest sinks are in the output unit's piece registers
 and the latest in its information slots. The idle share rose from 15.82%
 on the r22 netlist, with the gate copies' tree now extracted.
 
+Second full run, with the record
+--------------------------------
+
+The full run was repeated on the same database, GDS and netlists with
+``--record``, after the pending list's keys were renamed to
+``rxfec:CHECK``, which is how sign-off reads its own checks (rows without a
+colon are the project's own). It ran at ``-j 6`` beside other work and took
+4.4 hours, of which the DRC deck's largest rule table took over 3. The
+results equal the first run's where both finished, but for rtl, whose
+random runs found 1,458 different registers this time against 550.
+
+::
+
+    FAIL  drc     2,288 marks of 9 rules: M2.b 937, M4.b 767, M5.b 227, M4.e 219,
+                  M3.b 60, V4.b 44, M2.a 23, M5.e 9, V2.a 2 (density not checked)
+    FAIL  record  nothing fails under the pending row rxfec:record: remove the row
+    SIGNOFF FAIL rxfec (not signed off): 21 passed; failed: record; open: rtl,
+                  routing, antenna, drc, lvs, slack, clocks, electrical
+
+Every failure but the record's was on the pending list. The record row had
+been written while no record existed, and the run wrote
+``runs/signoff.csv``, so the row is removed. The DRC marks lie where the
+router's violations are, beside bank 1 and along its channel.
+
 What follows
 ------------
 

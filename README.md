@@ -32,9 +32,13 @@ of commit 143b115, with the trial settings `ROUTE_ITERATIONS=3` and
 `ANTENNA_ROUTE_PASSES=0`). The route is not finished: four passes of the
 detailed router left 19,627 violations where global routing overflowed by
 11,537, so the GDS has shorts, and setup misses by 7 ns. The run was
-repeated with `--record` in this revision's pending list, whose keys now
-name the sign-off checks (`rxfec:CHECK`) as sign-off reads them; see the
-table for what it reached.
+repeated with `--record` (commit 99a039e), with the pending list's keys
+now naming the sign-off checks (`rxfec:CHECK`) as sign-off reads them, and
+finished in 4.4 hours, most of it the DRC deck. It passed 21 checks, and
+rtl, routing, antenna, drc, lvs, slack, clocks and electrical failed, each
+on a pending row. Its verdict was SIGNOFF FAIL only because the pending row
+for the record, written while no record existed, no longer failed; that
+row is removed. `runs/signoff.csv` holds the run's figures.
 
 Run r26 (commit 3ac9abe) moved the 128-bit buses beside the logic that
 takes them, which cut the overflow at global route to 9,372, with setup at
@@ -57,7 +61,7 @@ attempts aimed at it (r16, r20, r23) did not reach.
 | Setup at the slow corner, 5% OCV | slack at least 0 | -2.29 ns after placement and -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
 | Routing | no violation | global route overflow 9,372 (r26); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r26 3ac9abe, r24 143b115 |
-| DRC | no violation | not judged: the deck did not finish (open) | r24, 143b115 |
+| DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.1% after placement (r22, r26); 57.3% after routing (r24) | r26 3ac9abe, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
 | Idle power share | at most 15% of full load | 24.75% on the routed netlist, extracted (open) | `make idle-power`, r24, 143b115 |
@@ -84,9 +88,10 @@ What is closed:
 - the clock tree with copies of spread clock gates by location and a
   balance step of our own, with clk_axi delayed to clk_core's window
   (r18, r21), and global routing without the tree's non-default rules (r22);
-- in the full sign-off of r24: lock, design, size, structure, bench,
+- the full sign-off of r24, recorded in `runs/signoff.csv`, with every
+  failure on the pending list; it passed lock, design, size, structure, bench,
   coverage, mutants, gatesim, equiv, crossings, placement, macros, grid,
-  power, IR drop, corners, parasitics, sdc, constrained and exceptions;
+  power, IR drop, corners, parasitics, sdc, constrained, exceptions and goals;
 - own gate-level checks on the routed netlist of r24: the scan shift
   simulation through all 16 chains and the four-state reset simulation
   both pass.

@@ -210,3 +210,4 @@ ci: model-test unit-test bench ci-flow
 
 # ECO revisions
 include eco/eco.mk
+include eco/eco_layout.mk

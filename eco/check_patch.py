@@ -17,7 +17,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"], help="inputs held at 0")
     parser.add_argument("--inserted", nargs="*", default=["scan_out"], help="outputs that the layout adds")
-    parser.add_argument("--edit", help="edit list to apply to the netlist first")
+    parser.add_argument("--edit", nargs="*", default=[], help="edit lists to apply to the netlist first")
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -25,8 +25,8 @@ def main():
     cells = nl.read_liberty(args.liberty)
     revision = nl.Netlist(args.revision, cells)
     database = nl.Netlist(args.database, cells)
-    if args.edit:
-        database.apply_edit(args.edit)
+    for edit in args.edit:
+        database.apply_edit(edit)
     revision_points = endpoints(revision)
     database_points = endpoints(database)
     inserted = [key for key in revision_points if key[0] == "port" and key[1].split("[")[0] in args.inserted]

@@ -5,7 +5,10 @@ ECO_BASE_BUILD ?= build/r24a
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACRO_MASTERS),$(ECO_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-ECO_ROUTE_ITERATIONS ?= 1
+# One pass of the router (iteration 0) and no antenna repair: the base itself
+# was routed in four trial passes, and each pass here takes about 14 minutes
+# on four threads.
+ECO_ROUTE_ITERATIONS ?= 0
 ECO_ANTENNA_PASSES ?= 0
 
 ECO1_LAYOUT := build/eco1_layout
@@ -57,10 +60,17 @@ eco$(1)-equiv:
 	$$(SIGNOFF) run signoff/rxfec_eco$(1).toml --only equiv -D build=$$(ECO$(1)_LAYOUT) \
 	  -D base=$$(ECO_BASE_BUILD) --out build/so_eco$(1)_layout
 
-# The routed DEF is made by the round above, so make must not try the flow's own route for it
+# The routed DEF is made by the round above, so make must not try the flow's
+# own route for it. The stream-out exits with the number of LEF cells that have
+# no layout, and the SRAM kit's LEF names 16 bit-cell pieces that the design
+# never places (as in r24), so its status is ignored and those are the only
+# errors allowed.
 eco$(1)-gds:
 	rm -f $$(ECO$(1)_LAYOUT)/6_final.gds
-	$$(MAKE) -o $$(ECO$(1)_LAYOUT)/6_final.def $$(ECO$(1)_LAYOUT)/6_final.gds BUILD_DIR=$$(ECO$(1)_LAYOUT)
+	$$(MAKE) -i -o $$(ECO$(1)_LAYOUT)/6_final.def $$(ECO$(1)_LAYOUT)/6_final.gds BUILD_DIR=$$(ECO$(1)_LAYOUT)
+	test -s $$(ECO$(1)_LAYOUT)/6_final.gds
+	grep -q "No orphan cells" $$(ECO$(1)_LAYOUT)/logs/6_gds.log
+	! grep "ERROR" $$(ECO$(1)_LAYOUT)/logs/6_gds.log | grep -v "LEF Cell 'RM_IHPSG13_[12]P_BITKIT_"
 endef
 
 $(eval $(call eco_layout,1))

@@ -176,7 +176,7 @@ proc join_clock {name neighbour leaves} {
     touch $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts "$name joins clock leaf [$net getName] at [expr {[lindex $best 0] / $dbu}] um from $neighbour"
+    puts "$name joins clock leaf [$net getName] at [expr {[lindex $best 0] / $::dbu}] um from $neighbour"
 }
 
 source $eco_edit

@@ -69,6 +69,7 @@ def is_buffer(netlist, name):
 class Patch:
     def __init__(self, args, cells):
         self.prefix = args.prefix
+        self.force = args.force
         self.signatures = nl.Signatures(blocks=args.blocks, fixed={f"port:{port}": 0 for port in args.hold})
         self.base = nl.Netlist(args.base, cells)
         self.revision = nl.Netlist(args.revision, cells)
@@ -261,6 +262,17 @@ class Patch:
             if key not in database:
                 raise SystemExit(f"endpoint {key} is not in the database")
             changed.append((key, net, database[key]))
+
+        # Registers that a proof found different while simulation did not
+        self.forced = set()
+        for name in self.force:
+            keys = [key for key in revision if key[0] == "reg" and key[2] == "D"
+                    and key[1].replace("\\", "") == name]
+            if not keys:
+                raise SystemExit(f"no register {name} to force")
+            self.forced.add(keys[0])
+            if keys[0] not in [key for key, net, pins in changed]:
+                changed.append((keys[0], revision[keys[0]][0][2], database[keys[0]]))
         return changed
 
     def derive(self):
@@ -303,10 +315,19 @@ class Patch:
         self.index()
         targets = {}
         for key, net, pins in self.changed:
-            if key in self.fixed:
+            if key in self.fixed and key not in self.forced:
                 continue
             before = len(self.cells)
+            if key in self.forced:
+                # Its present logic agrees with the revision on every pattern tried,
+                # so the gates that feed this register alone may not stand for the
+                # revision's nets.
+                self.forbidden = self.exclusive_cone(pins)
+                self.index()
             target = self.resolve(net)
+            if key in self.forced:
+                self.forbidden = set()
+                self.index()
             self.costs.append((" ".join(key[1:]), "its whole cone,", net, len(self.cells) - before))
             for name, pin, old in pins:
                 targets[(name, pin)] = target
@@ -581,6 +602,38 @@ class Patch:
             queue.extend(pins[p] for p in self.revision.cells[master].inputs if p in pins)
         return count, seen
 
+    def exclusive_cone(self, pins):
+        """Nets of the database that reach nothing but the given pins."""
+        ends = {(name, pin) for name, pin, net in pins}
+        cone = {self.net_of(name, pin) for name, pin, net in pins}
+        queue = list(cone)
+        while queue:
+            net = queue.pop()
+            driver = self.database.driver.get(net, (None, None))[0]
+            if driver is None or self.database.kind(driver) != "comb":
+                continue
+            master, pins_of = self.database.instances[driver]
+            cell = self.database.cells[master]
+            for pin in cell.inputs:
+                source = pins_of.get(pin)
+                if source is None or source in cone:
+                    continue
+                inside = True
+                for load, load_pin in self.database.loads.get(source, ()):
+                    if (load, load_pin) in ends:
+                        continue
+                    if load is None or self.database.kind(load) != "comb":
+                        inside = False
+                        break
+                    load_master, load_pins = self.database.instances[load]
+                    if not all(load_pins.get(o) in cone for o in self.database.cells[load_master].outputs):
+                        inside = False
+                        break
+                if inside:
+                    cone.add(source)
+                    queue.append(source)
+        return cone
+
     def database_cone(self, nets):
         """Logic nets of the database in the fan-in of the given nets, without buffers' outputs."""
         seen = set()
@@ -757,6 +810,7 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"], help="inputs held at 0")
     parser.add_argument("--after", nargs="*", default=[], help="edit lists already applied to the database")
+    parser.add_argument("--force", nargs="*", default=[], help="registers that take their whole cone")
     parser.add_argument("--blocks", type=int, default=512, help="stimulus blocks of 64 patterns")
     parser.add_argument("--edit", required=True)
     parser.add_argument("--report", required=True)

@@ -20,6 +20,9 @@ ECO2_LAYOUT := build/eco2_layout
 ECO2_START := $(ECO1_LAYOUT)
 ECO2_FROM := $(ECO1_TO)
 ECO2_TO := build/eco2/1_synth.v
+# The proof of ECO 1 found this counter bit different where simulation did not
+# (it needs four decided flips in one cycle), so ECO 2 gives it its whole cone.
+ECO2_FORCE := u_window.u_retire.decided_count[2]
 
 .PHONY: eco-layout eco1-layout eco2-layout
 
@@ -40,6 +43,7 @@ $$(ECO$(1)_LAYOUT)/edit.tcl: eco/cone_patch.py eco/netlist.py
 	ln -sf $$(abspath $$(ECO$(1)_TO)) $$(ECO$(1)_LAYOUT)/1_synth.v
 	PYTHONHASHSEED=0 $$(PYTHON) eco/cone_patch.py --base $$(ECO$(1)_FROM) --revision $$(ECO$(1)_TO) \
 	  --database $$(ECO$(1)_START)/6_final.v --liberty $$(ECO_LIBERTY) --prefix eco$(1) \
+	  --force $$(foreach name,$$(ECO$(1)_FORCE),'$$(name)') \
 	  --edit $$@.new --report $$(ECO$(1)_LAYOUT)/reports/eco_patch.txt
 	mv $$@.new $$@
 

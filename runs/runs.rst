@@ -40,4 +40,6 @@ r23    placement, decoder region, failed    -8.5    -3,650                      
 r24    global route, r21 tree               -4.35   -5,658     -0.34   11,537                        routed
 r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10                     2.71 mm2    routed
 r25    top-level testbench, load run                                                                 bench gaps
+r27    ECO 1 on r24, 122 cells, routed                                                               eco layout
+r27    ECO 2 on ECO 1, 64 cells, routed                                                              eco layout
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

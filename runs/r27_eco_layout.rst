@@ -172,7 +172,29 @@ ran one pass:
 
 Our comparison finds no endpoint different over 4 x 8,192 patterns.
 
-EQUIV2
+The sign-off's proof and the frozen and goal checks were run on the ECO 2
+database (``signoff run signoff/rxfec_eco2.toml --only equiv,frozen,goals
+-D build=build/eco2_layout -D base=build/r24a``):
+
+::
+
+    PASS  frozen       4 of 4 items passed, 412 s
+    FAIL  equiv        5 of 6 items passed, 448 s
+            fail registers: 32 of 18949 registers' next states differ from the
+            synthesised netlist: u_window.u_retire.hit_table[0], ... and 27 more
+    FAIL  goals        1 of 5 items passed, 0 s
+            fail cells_added: 186 (at most 150)
+
+``decided_count[2]`` now proves, and ``cells_moved`` is 0 (the goal's
+only pass). The three bench figures of the goals were not measured by a
+run limited to these checks. All 32 failing registers are the retire
+stage's in-flight table (``hit_table``), which is set when a codeword is
+issued. With ``clean_stop`` set and both nonzero counts zero the revision
+issues nothing, and the patterns rarely reached two zero 10-bit counts
+together, so the table's next state looked unchanged and kept the base's
+issue term. Forcing them as the counter bit was gives each its own copy
+of the issue logic, 305 cells in a trial derivation, so the fix must move
+the table's shared issue term instead. No such round was made.
 
 ======================  ==================  ==================
 Figure                  ECO 1               ECO 2
@@ -185,7 +207,7 @@ nets rerouted           181                 181 + 198
 router passes           2                   1
 router violations       20,287              22,112
 antenna nets            878                 882
-equivalence proof       fails on one bit    EQUIVRES
+equivalence proof       fails on one bit    fails on 32 bits
 GDS                     written             written
 ======================  ==================  ==================
 
@@ -203,6 +225,12 @@ The following is open or was not run:
   checks (two-input resubstitution) was tried and took too long to finish.
 * The ECO 1 database fails the proof on ``decided_count[2]`` and was not
   made again. The fix is in the ECO 2 round.
+* The ECO 2 database fails the proof on the 32 bits of ``hit_table``, and
+  forcing them costs 305 cells. The patch must reach the table's issue term
+  before ECO 2 is routed again.
+* The stimulus decides which endpoints count as changed, so an endpoint
+  whose change needs several rare conditions at once is missed until the
+  proof finds it. Both misses in this run were of that kind.
 * Both rounds ran the router for at most two passes and without antenna
   repair, so the routing, antenna, LVS and DRC checks would fail as in r24.
   Timing, the other layout checks, the gate-level runs and the full

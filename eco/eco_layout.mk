@@ -1,7 +1,9 @@
 # Layout ECOs: each revision patched into a routed database, ECO 1 into the
 # base's, ECO 2 into ECO 1's
 
-ECO_BASE_BUILD ?= build/r24a
+# The base's routed database comes from the flow's build folder; run r27
+# took it from the routed trial of r24 with ECO_BASE_BUILD=build/r24a.
+ECO_BASE_BUILD ?= $(BUILD_DIR)
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACRO_MASTERS),$(ECO_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)

@@ -124,12 +124,17 @@ What is open is listed in `signoff/pending` and in the run records under
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
-- the layout side of the two ECO revisions. Their RTL and bench changes are
-  patches in `eco/` that make applies to copies under `build/`, and each has
-  its own sign-off configuration (`signoff/rxfec_eco1.toml`,
-  `signoff/rxfec_eco2.toml`), whose bench passes on its copy. The scripts on
-  the routed database, and with them the frozen, layout and timing checks of
-  the revisions, are still to come (ECO revisions document).
+- the two ECO revisions. Their RTL and bench changes are patches in `eco/`
+  that make applies to copies under `build/`, each with its own sign-off
+  configuration (`signoff/rxfec_eco1.toml`, `signoff/rxfec_eco2.toml`),
+  whose bench, coverage and mutants pass on its copy. The layout stage
+  (`flow/lib/eco.tcl`, `make eco1-layout`, `make eco2-layout`) patched both
+  into the routed database of r24 with no instance moved (r27), but the
+  sign-off's equivalence proof fails on both (one counter bit in ECO 1, 32
+  bits of the retire stage's hit table in ECO 2), the two add 186 cells
+  against 150, and their layout, deck and timing checks were not run. ECO 1
+  also lowers the design input BER by the reference model from 1.0e-3 to
+  5.0e-4 (ECO revisions document).
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -160,7 +165,11 @@ default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
 trial route; run r24 used 3 and 0.
 `make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
 run its bench through its sign-off configuration and compare the synthesis of
-the copy with the base's.
+the copy with the base's. `make eco1-layout` and `make eco2-layout` derive
+each revision's patch from the two syntheses and apply it to the routed
+database in `ECO_BASE_BUILD` (the flow's build folder by default; r27 used
+`build/r24a`), and `make eco1-equiv` and `make eco1-gds` (or `eco2-`) prove
+and stream out the result.
 `make design-ber` repeats the design BER search of the reference model.
 `make xprop` runs the four-state reset simulation of the synthesized netlist
 (about 22 minutes), and `make scan-sim` the scan shift through every chain of

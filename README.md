@@ -16,7 +16,9 @@ passes of the detailed router, on the portrait outline of 2380 x 3568 um.
 The three banks and the syndrome island sit in the middle column, with
 wide channels between the macro rows and a 160 um routing corridor between
 the macro columns. The input logic is in the west margin and the output
-logic in the east margin.
+logic in the east margin. The picture's bus pins sit at mid height on the
+west and east edges; the current floorplan (r26) moves them beside the
+input FIFO and the output registers.
 
 ## Status
 
@@ -134,7 +136,8 @@ What is open is listed in `signoff/pending` and in the run records under
   bits of the retire stage's hit table in ECO 2), the two add 186 cells
   against 150, and their layout, deck and timing checks were not run. ECO 1
   also lowers the design input BER by the reference model from 1.0e-3 to
-  5.0e-4 (ECO revisions document).
+  5.0e-4 (ECO revisions document). The layout figures are from run r27,
+  commit 7e2b0c1.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.

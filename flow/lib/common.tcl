@@ -200,6 +200,23 @@ proc read_flow_constraints {file} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# Setup repair in rounds. A call of repair_timing ends by itself once TNS
+# stops falling at the rate it expects, and on this block that happens with
+# worst paths left that a fresh call still fixes (run r29). Calls repeat
+# until one gains less than 20 ps of worst slack or the rounds run out.
+proc repair_setup_rounds {margin tns passes rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set before [worst_slack -max]
+        repair_timing -setup -setup_margin $margin -repair_tns $tns -max_passes $passes
+        set after [worst_slack -max]
+        puts [format "setup repair round %d: worst slack %.3f to %.3f ns, TNS %.1f ns" \
+            $round $before $after [total_negative_slack -max]]
+        if {$after >= $margin || $after - $before < 0.02} {
+            break
+        }
+    }
+}
+
 # Scan stitching by location. Each clock domain is swept in a serpentine
 # over horizontal bands, north to south, and the sweep is cut into chains
 # whose lengths differ by at most one. The chains then take the chain ports

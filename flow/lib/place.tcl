@@ -38,7 +38,21 @@ if {$repair} {
     estimate_parasitics -placement
     report_to $report_dir/place_repair.txt {
         repair_design
-        repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_passes $repair_passes
+        repair_setup_rounds 0 $repair_tns $repair_passes $repair_rounds
+    }
+
+    # Legalization moves the buffers that the repair puts over the macros by
+    # up to 360 um, which cost 0.4 ns on the paths through them in r30. So
+    # the repair goes on in passes on the legal placement. Each pass inserts
+    # fewer buffers, and from the second one on legalization moves none of
+    # them more than about 10 um.
+    report_to $report_dir/place_repair_legal.txt {
+        for {set pass 1} {$pass <= $legal_repair_passes} {incr pass} {
+            detailed_placement
+            estimate_parasitics -placement
+            repair_design
+            repair_setup_rounds 0 $repair_tns $repair_passes 1
+        }
     }
 }
 detailed_placement

@@ -109,11 +109,13 @@ set clock_gate_span 350
 set clock_gate_sinks 128
 set legalize_displacement {500 100}
 
-# Timing repair after the clock tree, with margins for the routed wires
+# Timing repair. The margins apply after the clock tree, for the routed wires.
 set setup_margin 0.10
 set hold_margin 0.05
 set repair_tns 100
 set repair_passes 10
+set repair_rounds 4
+set legal_repair_passes 3
 
 # Routing. Setup repair at global route spent over 40 minutes on a single
 # endpoint in r22 without finishing, so it is left out until placed timing

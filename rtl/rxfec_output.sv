@@ -164,10 +164,11 @@ module rxfec_output
 
   write_entry_t write_queue [WRITE_SLOTS];
   logic [WRITE_SLOTS-1:0] write_clock;
-  logic [WRITE_POINTER-1:0] write_head;
+  logic [1:0][WRITE_POINTER-1:0] write_head;
   logic [WRITE_POINTER-1:0] write_tail;
   logic [WRITE_POINTER:0] write_count;
   write_entry_t write_next;
+  logic [127:0] write_next_data;
   logic         write_allowed;
   logic         write_taken;
 
@@ -201,7 +202,8 @@ module rxfec_output
     assign write_queue[slot] = entry;
   end
 
-  assign write_next = write_queue[write_head];
+  assign write_next = write_queue[write_head[0]];
+  assign write_next_data = write_queue[write_head[1]].data;
   // A half tile is written after the read of the same half tile. While reads run
   // ahead, the last writes of the period go to a bank that is fully read.
   assign write_allowed = write_count != '0 && writing && write_next.block == write_parity
@@ -211,21 +213,33 @@ module rxfec_output
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_head <= '0;
       write_tail <= '0;
       write_count <= '0;
     end else if (block_abort) begin
-      write_head <= '0;
       write_tail <= '0;
       write_count <= '0;
     end else begin
       if (tile_valid) begin
         write_tail <= write_tail == WRITE_LAST ? '0 : write_tail + WRITE_POINTER'(1);
       end
-      if (write_taken) begin
-        write_head <= write_head == WRITE_LAST ? '0 : write_head + WRITE_POINTER'(1);
-      end
       write_count <= write_count + (WRITE_POINTER + 1)'(tile_valid) - (WRITE_POINTER + 1)'(write_taken);
+    end
+  end
+
+  // The head pointer is held twice. Copy 0 selects the control fields and the
+  // address of the head entry, copy 1 its 128 data bits. One register driving
+  // both had about 1,200 loads, and its buffer tree put 3 ns ahead of
+  // write_allowed. The keep on each block stops synthesis from merging them.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_write_head
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_head[copy] <= '0;
+      end else if (block_abort) begin
+        write_head[copy] <= '0;
+      end else if (write_taken) begin
+        write_head[copy] <= write_head[copy] == WRITE_LAST ? '0 : write_head[copy] + WRITE_POINTER'(1);
+      end
     end
   end
 
@@ -509,15 +523,15 @@ module rxfec_output
   );
 
   always_ff @(posedge write_clock_a) begin
-    inout_write_data[127:0] <= write_next.data;
+    inout_write_data[127:0] <= write_next_data;
   end
 
   always_ff @(posedge write_clock_b) begin
-    inout_write_data[223:128] <= write_next.data[95:0];
+    inout_write_data[223:128] <= write_next_data[95:0];
   end
 
   always_ff @(posedge write_clock_piece) begin
-    inout_write_data[255:224] <= write_b ? write_next.data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
+    inout_write_data[255:224] <= write_b ? write_next_data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
   assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};

@@ -277,11 +277,11 @@ module stream_bench #(
   always @(posedge clk_core) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
       if (period_start && slot < int'(u_output.write_count)
-          && u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].block == u_output.write_parity) begin
+          && u_output.write_queue[(int'(u_output.write_head[0]) + slot) % WRITE_SLOTS].block == u_output.write_parity) begin
         unfinished++;
         $display("write left over at period_start %0t: %0d/%0d, reads %0d %0d", $time,
-                 u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].check,
-                 u_output.write_queue[(int'(u_output.write_head) + slot) % WRITE_SLOTS].index,
+                 u_output.write_queue[(int'(u_output.write_head[0]) + slot) % WRITE_SLOTS].check,
+                 u_output.write_queue[(int'(u_output.write_head[0]) + slot) % WRITE_SLOTS].index,
                  u_output.information_issued, u_output.check_issued);
       end
     end

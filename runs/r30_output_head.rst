@@ -1,0 +1,99 @@
+r30 Head pointer copies in the output's write queue
+===================================================
+
+After the repair rounds of r29, the worst paths that the repair could not
+shorten were in the output unit, all from the head pointer of its write
+queue. Run r30 holds that pointer twice and places the new netlist with
+repair passes on the legal placement. Placed timing at the slow corner is
+-0.34 ns with placement parasitics, against the target of -0.5 ns. The
+change comes after the RTL freeze, and its reason is this placed timing.
+
+Cause
+-----
+
+On a trial of three repair calls on r26's database, 17 of the 25 worst
+endpoint groups were in ``u_output`` (``port_address_b``,
+``inout_write_data``, ``check_issued``, ``tag_b`` and others). Each path
+started at ``write_head``, which selects one of the eight write slots:
+the control fields that ``write_allowed`` compares with the read engine's
+progress, and the 128 data bits of the half tile. About 1,200 loads hung on
+three flip-flops, and the buffer tree put 3.2 ns between them and the
+first gate of the compare.
+
+::
+
+    0.49    0.49 ^ u_output.write_head[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    ...     (nine buf_16 of the fanout tree)
+    0.31    3.23 v fanout32232/X (sg13g2_buf_16)
+    0.35    3.57 ^ _077541_/Y (sg13g2_o21ai_1)
+    ...
+           10.02   data arrival time    -0.69   slack (VIOLATED)
+
+Fix
+---
+
+``write_head`` is held in two copies, each in a block with a keep so that
+synthesis does not merge them. Copy 0 selects the control fields and the
+address of the head entry, copy 1 only the data. The stream unit bench
+reads the queue through copy 0.
+
+Synthesis gives 95,909 logic cells (95,779 before). The stream unit bench
+passes its 12 cases, and `signoff run --only lock,design,bench,mutants,coverage`
+passes: the bench's 12 runs, coverage, and the mutants with 28 of 30 and
+17 of 20 caught, the same five survivors as before.
+
+Placement
+---------
+
+The placement stage ran with 6 threads on a new floorplan and grid of the
+new netlist (same outline, macros and pins), with the four repair rounds of
+r29 and one round on the legal placement.
+
+::
+
+    setup repair round 1: worst slack -13.172 to -4.130 ns, TNS -935.4 ns
+    setup repair round 2: worst slack -4.130 to -0.999 ns, TNS -3.7 ns
+    setup repair round 3: worst slack -0.999 to -0.545 ns, TNS -1.1 ns
+    setup repair round 4: worst slack -0.545 to -0.490 ns, TNS -1.0 ns
+    max displacement          362.7 u
+    setup repair round 1: worst slack -0.930 to -0.721 ns, TNS -1.5 ns
+    max displacement          305.6 u
+    worst slack max -0.74
+    tns max -1.68
+
+The worst path after the last legalization (``build_update_value`` of the
+column pass, -0.74 ns) held three gates of size 1 with 1.2 to 2.0 ns each,
+driving wires to buffers that legalization had moved. Two more passes of
+load repair, one round and legalization, run by a trial script on this
+database, moved no cell more than 10 um and left one endpoint:
+
+::
+
+    setup repair round 1: worst slack -0.740 to -0.513 ns, TNS -1.3 ns
+    max displacement            9.2 u
+    setup repair round 1: worst slack -0.515 to -0.342 ns, TNS -0.3 ns
+    max displacement           10.3 u
+    END WNS -0.342 TNS -0.342
+
+The placement stage now runs three such passes (``legal_repair_passes``),
+of which the stage of r30 ran the first.
+
+=======================================  ==========  ==========  ==========
+Placement, slow corner                   r26         r29         r30
+=======================================  ==========  ==========  ==========
+Setup WNS, placement parasitics (ns)     -2.96       -1.12       -0.34
+Setup TNS, placement parasitics (ns)     -835        -56         -0.34
+Setup WNS, after the stage's route (ns)  -2.29       -2.08       -1.54
+Setup TNS, after the stage's route (ns)  -193        -164        -132
+Global route overflow                    2,786       2,768       3,201
+Utilization                              47.1%       47.3%       47.3%
+=======================================  ==========  ==========  ==========
+
+The r30 figures after the stage's route are from the stage's own summary,
+before the two extra passes.
+
+Not checked
+-----------
+
+Equivalence of the new netlist with the RTL, the four-state reset
+simulation and the scan shift simulation were not run on this netlist.

@@ -1729,7 +1729,9 @@ Item                        Value
 ==========================  =========================================
 Logic cells at synthesis    97,242 (99,303 in the placement of run r10,
                             95,615 after the decoder change of run r13,
-                            95,779 after the register copies of run r16)
+                            95,779 after the register copies of run r16,
+                            95,909 after the head pointer copies of
+                            run r30)
 Standard-cell area, placed  2.25 mm2 in run r10, 47.7% of the core
                             less the macros
 Core                        2380.32 x 3568.32 um, 8.494 mm2
@@ -1740,7 +1742,9 @@ After freeze, an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in the run records.
 The open timing of the decoders' second stage (run r10) is such a reason, and
 so are the worst placed paths of run r13, which start at select and stage
-registers of high fanout (run r16).
+registers of high fanout (run r16), and the output's write queue head
+pointer, which led the worst placed paths once the repair ran in rounds
+(run r30).
 
 Late changes
 ============

@@ -63,8 +63,28 @@ of the leaf before cut that to 60 to 84 mm. The chain wire is still twice
 that of the serpentine over the block (0.53 m), because the leaves of
 different gates overlap.
 
-Not checked
------------
+Scan shift simulation
+---------------------
 
-The scan shift simulation has not been run on a netlist with the second
-order. The tree stage's chain check passed on all 16 chains.
+The tree stage's chain check passed on all 16 chains, but the scan shift
+simulation on the netlist written from the tree stage's database failed:
+
+::
+
+    SCAN FAIL chain 5: after u_fifo.u_write_reset.u_sync.data_out$_DFF_PN0_: 2 successors
+        u_fifo.write_gray[0]$_DFFE_PN0P_, scan_out[5]
+    SCAN FAIL 4885 scan flip-flops on no chain, for example u_fifo.read_gray[0]$_DFF_PN0_
+
+At placement the repair had buffered the old chain ends, and the net that
+drove ``scan_out[5]`` (a buffer after ``data_out``, with functional loads
+as well) carried the port's name. The second stitching moved the port to
+the new chain end, but the old net kept the name, and the netlist writer
+printed it as ``scan_out[5]``, which joined it to the port again. Six
+ports were affected. The database itself was right, which is why the
+chain check in the flow passed.
+
+The stitching now renames such a net (``rename_stale_port_nets``). With
+that applied to this database, the simulation passes on all 16 chains
+(1,318 shift edges at 40 ns). The tree stage's database of this run and
+of r30's placement were made before the fix, so their netlists need the
+rename too.

@@ -264,6 +264,27 @@ proc stitch_scan_chains {flops length chains first_stage report {order serpentin
     }
     close $channel
     puts [exec cat $report]
+    rename_stale_port_nets
+}
+
+# A net that kept a chain port's name after the port moved to another net
+# is renamed. It still carries functional loads after a second stitching,
+# and the netlist writer would print it under the port's own name, joining
+# it to the port.
+proc rename_stale_port_nets {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match scan_* $name]} continue
+        set named [$block findNet $name]
+        if {$named eq "NULL" || $named eq [$bterm getNet]} continue
+        set suffix 0
+        while {[$block findNet "${name}_old$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        $named rename "${name}_old$suffix"
+        puts "net $name renamed ${name}_old$suffix, since the port has left it"
+    }
 }
 
 proc box_center_x {box} {

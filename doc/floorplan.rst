@@ -219,18 +219,6 @@ scan enable from another net, a scan flip-flop on no chain, or chains of
 one domain that differ by more than one. The chains are listed with their
 lengths and wire in ``reports/scan_chains.txt``.
 
-Once the clock tree is built, the chains are stitched a second time in the
-same lengths, now in the order of the clock leaves (``leaf_order`` in the
-flow library). A link between two flip-flops of one leaf sees almost no
-skew, while a link between two leaves often needs a hold buffer, because
-the capturing leaf can be later than the launching one. The leaves are
-swept in a serpentine by the middle of their flip-flops, and inside a leaf
-the chain goes from the flip-flop nearest the previous one to the nearest
-one left. On the r26 netlist this cut the hold buffers of the tree stage
-from 5,689 to 3,682 and doubled the chain wire, from 0.53 to 1.07 m in
-all (run r32). The second order is listed in ``reports/scan_chains_cts.txt``,
-and the chain check runs again after it.
-
 Checks
 ======
 

@@ -2,9 +2,11 @@ r32 Scan chains in clock leaf order
 ===================================
 
 The tree stage of r26 inserted 5,689 hold buffers, and 3,380 of the 7,127
-of r24 drove a scan input directly. Run r32 stitches the chains a second
-time once the tree is built, in the order of the clock leaves, and runs
-the tree stage on a copy of r26's placement. Hold buffers fell to 3,682.
+of r24 drove a scan input directly. Run r32 stitched the chains a second
+time once the tree was built, in the order of the clock leaves, and ran
+the tree stage and global route on a copy of r26's placement. Hold
+buffers fell to 3,682, but the doubled chain wire raised the overflow of
+global routing from 9,372 to 11,490, so the change is not kept.
 
 Cause
 -----
@@ -16,12 +18,11 @@ which has no logic, misses hold at the fast corner and gets a buffer. The
 order by clock arrival tried in r26 kept those links on the early side,
 but it scattered the chains over the block.
 
-Fix
----
+Change
+------
 
-After the balance step, the tree stage stitches every domain again with
-the same chain lengths (``leaf_order`` and ``stitch_scan_chains`` in the
-flow library):
+After the balance step, the tree stage stitched every domain again with
+the same chain lengths:
 
 - the leaves (the nets on the flip-flops' clock pins) are swept in a
   serpentine by the middle of their flip-flops, with the band height of
@@ -29,9 +30,9 @@ flow library):
 - inside a leaf, the chain starts at the flip-flop nearest the last one
   and goes on to the nearest one left.
 
-A second stitching keeps the repair buffers on the scan enable, and the
+A second stitching kept the repair buffers on the scan enable, and the
 buffers that the placement's repair had put on the old links, 64 of them,
-are removed once they drive nothing. The chain check then runs on the new
+were removed once they drove nothing. The chain check then ran on the new
 chains, as before.
 
 Results
@@ -39,7 +40,7 @@ Results
 
 The run took r26's placement with one more call of the setup repair
 (``build/ana2/rep_A.odb``, -0.77 ns with placement parasitics) through the
-committed tree stage with 4 threads, against r26's own tree stage:
+tree stage of commit 6ac3fb0 with 4 threads, against r26's own tree stage:
 
 ==============================  ==========  ==========
 Tree stage, r26 netlist         r26         r32
@@ -50,6 +51,8 @@ Hold buffers                    5,689       3,682
 Setup WNS after the stage (ns)  -3.90       -2.31
 Setup TNS after the stage (ns)  -2,722      -1,942
 Hold WNS slow, fast (ns)        0.02, -0.06 -0.05, -0.05
+Global route overflow           9,372       11,490
+Global route usage              47.9%       49.3%
 ==============================  ==========  ==========
 
 The tree itself is the same (791 gate copies, core-clock sinks at 5.83 to
@@ -83,8 +86,27 @@ printed it as ``scan_out[5]``, which joined it to the port again. Six
 ports were affected. The database itself was right, which is why the
 chain check in the flow passed.
 
-The stitching now renames such a net (``rename_stale_port_nets``). With
-that applied to this database, the simulation passes on all 16 chains
-(1,318 shift edges at 40 ns). The tree stage's database of this run and
-of r30's placement were made before the fix, so their netlists need the
-rename too.
+Renaming such a net fixed it (commit a414d94). With the rename applied to
+this database, the simulation passed on all 16 chains (1,318 shift edges
+at 40 ns).
+
+Outcome
+-------
+
+Global routing of this tree stage's database, with the stage of the flow
+and 4 threads, overflowed by 11,490 against r26's 9,372, on every layer:
+
+::
+
+    Metal2          781169        510664           65.37%             1 /  4 / 2803
+    Metal3         1021755        583660           57.12%             9 /  1 / 3371
+    Metal4         1142249        563434           49.33%             1 /  6 / 3433
+    Metal5         1371738        468505           34.15%             8 /  1 / 1883
+    Total          4316911       2126263           49.25%            19 / 12 / 11490
+
+The demand rose by about 57,000 gcell edges, which matches the 0.54 m of
+extra chain wire, while the 2,000 hold buffers saved little wire. Since
+the overflow is what stops the route, the tree stage goes back to the
+placement's order (commit of this record), and the second stitching with
+its rename is taken out. A chain order that keeps the leaves together
+without lengthening the chains is still open.

@@ -222,14 +222,14 @@ proc repair_setup_rounds {margin tns passes rounds} {
 # whose lengths differ by at most one. The chains then take the chain ports
 # in the west-to-east order of their ends, and every link is a plain net from
 # Q to the next SCD.
-proc stitch_scan_chains {flops length chains first_stage report {order serpentine_order}} {
+proc stitch_scan_chains {flops length chains first_stage report} {
     set block [ord::get_db_block]
 
     # Chains of each domain
     set stitched {}
     dict for {clock members} $flops {
         set count [expr {([llength $members] + $length - 1) / $length}]
-        foreach chain [cut_evenly [$order $members] $count] {
+        foreach chain [cut_evenly [serpentine_order $members] $count] {
             lappend stitched [list $clock [clear_chain_end $chain $first_stage]]
         }
     }
@@ -264,27 +264,6 @@ proc stitch_scan_chains {flops length chains first_stage report {order serpentin
     }
     close $channel
     puts [exec cat $report]
-    rename_stale_port_nets
-}
-
-# A net that kept a chain port's name after the port moved to another net
-# is renamed. It still carries functional loads after a second stitching,
-# and the netlist writer would print it under the port's own name, joining
-# it to the port.
-proc rename_stale_port_nets {} {
-    set block [ord::get_db_block]
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {![string match scan_* $name]} continue
-        set named [$block findNet $name]
-        if {$named eq "NULL" || $named eq [$bterm getNet]} continue
-        set suffix 0
-        while {[$block findNet "${name}_old$suffix"] ne "NULL"} {
-            incr suffix
-        }
-        $named rename "${name}_old$suffix"
-        puts "net $name renamed ${name}_old$suffix, since the port has left it"
-    }
 }
 
 proc box_center_x {box} {
@@ -298,13 +277,10 @@ proc box_center_y {box} {
 # The band height sqrt(3 A / n), for n flip-flops over an area A, is where
 # the sweeps across the bands cost about as much as the zigzag inside them.
 proc serpentine_order {flops} {
-    return [serpentine_points [lmap inst $flops {
+    set points [lmap inst $flops {
         set box [$inst getBBox]
         list [box_center_x $box] [box_center_y $box] $inst
-    }]]
-}
-
-proc serpentine_points {points} {
+    }]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set west [tcl::mathfunc::min {*}$xs]
@@ -312,7 +288,7 @@ proc serpentine_points {points} {
     set south [tcl::mathfunc::min {*}$ys]
     set north [tcl::mathfunc::max {*}$ys]
     set area [expr {double($east - $west + 1) * ($north - $south + 1)}]
-    set band [expr {max(1, round(sqrt(3.0 * $area / [llength $points])))}]
+    set band [expr {max(1, round(sqrt(3.0 * $area / [llength $flops])))}]
 
     set keyed [lmap point $points {
         lassign $point x y inst
@@ -321,76 +297,6 @@ proc serpentine_points {points} {
     }]
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     return [lmap point $keyed {lindex $point 2}]
-}
-
-# Scan order once the clock tree exists. The flip-flops of one clock leaf
-# arrive together, so links inside a leaf need no hold repair, while a link
-# between two leaves often does. The leaves are swept in a serpentine by
-# the middle of their flip-flops. Inside a leaf the chain starts at the
-# flip-flop nearest the end of the leaf before and goes on to the nearest
-# one left each time.
-proc leaf_order {flops} {
-    set leaves [dict create]
-    foreach inst $flops {
-        set box [$inst getBBox]
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] \
-            [list [box_center_x $box] [box_center_y $box] $inst]
-    }
-    set points {}
-    dict for {leaf members} $leaves {
-        set xs [lmap member $members {lindex $member 0}]
-        set ys [lmap member $members {lindex $member 1}]
-        lappend points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members]
-    }
-    set order {}
-    set last ""
-    foreach members [serpentine_points $points] {
-        if {$last eq ""} {
-            set last [lrange [lindex $members 0] 0 1]
-        }
-        while {[llength $members] > 0} {
-            lassign $last last_x last_y
-            set nearest 0
-            set nearest_distance Inf
-            set index 0
-            foreach member $members {
-                set distance [expr {abs([lindex $member 0] - $last_x) + abs([lindex $member 1] - $last_y)}]
-                if {$distance < $nearest_distance} {
-                    set nearest $index
-                    set nearest_distance $distance
-                }
-                incr index
-            }
-            set member [lindex $members $nearest]
-            lappend order [lindex $member 2]
-            set last [lrange $member 0 1]
-            set members [lreplace $members $nearest $nearest]
-        }
-    }
-    return $order
-}
-
-# Buffers that a second stitching leaves without loads, on the old links
-proc remove_unloaded_buffers {} {
-    set block [ord::get_db_block]
-    set removed 0
-    set found 1
-    while {$found} {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm X] getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-            set found 1
-        }
-    }
-    puts "buffers without loads removed: $removed"
 }
 
 # The first lengths take the remainder, so no two differ by more than one.
@@ -435,20 +341,15 @@ proc connect_chain {index members scan_enable} {
         $port connect $net
     }
 
-    # A second stitching keeps the scan enable's repair buffers
     foreach inst $members {
-        set scan_data [$inst findITerm SCD]
-        if {[$scan_data getNet] ne "NULL"} {
-            $scan_data disconnect
-        }
-        $scan_data connect $net
-        set enable [$inst findITerm SCE]
-        if {![buffered_from [$enable getNet] $scan_enable]} {
-            if {[$enable getNet] ne "NULL"} {
-                $enable disconnect
+        foreach pin {SCD SCE} {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
             }
-            $enable connect $scan_enable
         }
+        [$inst findITerm SCD] connect $net
+        [$inst findITerm SCE] connect $scan_enable
         set net [[$inst findITerm Q] getNet]
         if {$net eq "NULL"} {
             error "[$inst getName] drives no net from Q"

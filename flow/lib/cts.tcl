@@ -23,12 +23,6 @@ detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 source $block_dir/balance_clock.tcl
 
-# Chains again, in the order of the clock leaves (see leaf_order)
-set scan_flops [scan_flops_by_clock]
-set length [scan_chain_length [dict map {clock members} $scan_flops {llength $members}] $scan_chains]
-stitch_scan_chains $scan_flops $length $scan_chains $sync_first_stage $report_dir/scan_chains_cts.txt leaf_order
-remove_unloaded_buffers
-
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func

@@ -30,8 +30,8 @@ same stop.
 
 Note that the figures that the runs table gave for placement (-2.25 ns in
 r22 and -2.29 ns in r26) are from the stage's summary line, which is
-written after the stage's global route for congestion. Those use the
-parasitics of that route. The stage's timing report, with placement
+written after the stage's global route for congestion, without a new
+estimate of the parasitics. The stage's timing report, with placement
 parasitics, read -2.96 ns and TNS -835 ns for r26. From this run on, the
 table gives both.
 

@@ -78,19 +78,45 @@ database, moved no cell more than 10 um and left one endpoint:
 The placement stage now runs three such passes (``legal_repair_passes``),
 of which the stage of r30 ran the first.
 
-=======================================  ==========  ==========  ==========
-Placement, slow corner                   r26         r29         r30
-=======================================  ==========  ==========  ==========
-Setup WNS, placement parasitics (ns)     -2.96       -1.12       -0.34
-Setup TNS, placement parasitics (ns)     -835        -56         -0.34
-Setup WNS, after the stage's route (ns)  -2.29       -2.08       -1.54
-Setup TNS, after the stage's route (ns)  -193        -164        -132
-Global route overflow                    2,786       2,768       3,201
-Utilization                              47.1%       47.3%       47.3%
-=======================================  ==========  ==========  ==========
+Run r31 then ran the committed placement stage, with its three passes,
+on the same netlist, floorplan and grid with 8 threads. It gave the same
+figures round for round and pass for pass, and ended at -0.34 ns.
+
+=======================================  ==========  ==========  ==========  ==========
+Placement, slow corner                   r26         r29         r30         r31
+=======================================  ==========  ==========  ==========  ==========
+Setup WNS, placement parasitics (ns)     -2.96       -1.12       -0.34       -0.34
+Setup TNS, placement parasitics (ns)     -835        -56         -0.34       -0.34
+Setup WNS, after the stage's route (ns)  -2.29       -2.08       -1.54       -1.74
+Setup TNS, after the stage's route (ns)  -193        -164        -132        -113
+Global route overflow                    2,786       2,768       3,201       2,747
+Utilization                              47.1%       47.3%       47.3%       47.3%
+=======================================  ==========  ==========  ==========  ==========
 
 The r30 figures after the stage's route are from the stage's own summary,
 before the two extra passes.
+
+The placed target of -0.5 ns is met with placement parasitics only. A full
+estimate with the parasitics of a global route (the stage's own settings,
+``estimate_parasitics -global_routing``) on r31's placed database gives
+-3.62 ns and TNS -1,464 ns over 2,395 endpoints:
+
+::
+
+    -3.620   u_syndrome.u_check.pop_valid
+    -2.836   u_syndrome.u_check.count[] (8)
+    -2.423   u_window.u_banks.u_bank2.u_sram2.u_macro/A_ADDR[] (10)
+    -2.159   u_window.u_banks.u_bank0.u_sram0.u_macro/A_BM[] (64)
+    -2.072   u_syndrome.tile_data[] (66)
+    -1.746   u_window.u_banks.u_writeback.u_older.g_entry[].key[] (84)
+    -1.719   u_window.u_banks.u_writeback.u_older.g_entry[].mask[] (96)
+
+The placement estimate takes each net's Steiner tree straight over the
+macros, while the route has to go round them, since the macros block
+Metal2 to Metal4. These paths reach the banks and the syndrome memories
+or cross the macro strips, and the repair at placement cannot see their
+detours. The global route stage repairs only hold and loads so far, and
+its setup repair with these parasitics is the next step.
 
 Not checked
 -----------

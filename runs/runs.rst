@@ -4,7 +4,12 @@ Runs
 
 One row a run that decided something. Timing is at the slow corner for setup
 and the fast corner for hold, in ns. Records of each run are beside this
-table.
+table. The placement stage writes its summary line after its global route
+for congestion, without a new estimate of the parasitics, and the rows of
+r22 and r26 are taken from it (the timing report of r26, with placement
+parasitics, read -2.96 ns). From r29 on, the placement
+row gives the timing with placement parasitics and a second row the
+summary line's.
 
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================
 Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC    Cell area   Record
@@ -45,4 +50,12 @@ r26    global route                         -4.50   -5,432     -0.22   9,372    
 r27    ECO 1 on r24, 122 cells, routed                                                               eco layout
 r27    ECO 2 on ECO 1, 64 cells, routed                                                              eco layout
 r28    global placement, region, stopped                                                             pins
+r29    placement, repair rounds             -1.12   -56        -0.23   2,768             2.24 mm2    repair rounds
+r29    same, after the stage's route        -2.08   -164                                             repair rounds
+r30    placement, output head copies        -0.34   -0.34      -0.23   3,201             2.23 mm2    output head
+r30    same, after the stage's route        -1.54   -132                                             output head
+r31    placement, committed flow, r30 RTL   -0.34   -0.34      -0.23   2,747             2.23 mm2    output head
+r31    same, after the stage's route        -1.74   -113                                             output head
+r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
+r32    global route, stopped in repair                                 11,490                        leaf chains
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -24,9 +24,10 @@ input FIFO and the output registers.
 
 The RTL is frozen with the outline of 2380.32 x 3568.32 um (core) and
 2400.48 x 3591.00 um (die) from the measured cells at 46%; the
-specification's section RTL freeze gives the figures. Two changes came
+specification's section RTL freeze gives the figures. Three changes came
 after the freeze, each for a placed timing report: the decoder stages
-(run r13) and copies of high-fanout select and stage registers (run r16).
+(run r13), copies of high-fanout select and stage registers (run r16), and
+two copies of the output's write queue head pointer (run r30).
 
 The design is **not signed off**. Run r24 took the whole flow to a routed
 database and GDS and ran the full `signoff run` on it in both modes (flow
@@ -47,8 +48,21 @@ takes them, which cut the overflow at global route to 9,372, with setup at
 -4.50 ns there. The rest lies beside bank 1, where the correction
 write-back's buses, the banks' read data and the spread row-syndrome unit
 meet in the narrowest part of the margins, so it was not routed in detail.
-Placed timing is -2.29 ns against the target of -0.5 ns, which three
-attempts aimed at it (r16, r20, r23) did not reach.
+
+Placed timing now meets its target of -0.5 ns with placement parasitics:
+-0.34 ns, with one endpoint failing (run r31, flow of commit e3e4095 and
+RTL of commit a4862b1). It took two changes. The placement stage calls the
+setup repair in rounds, because one call stops by itself with paths left
+that a second call still fixes, and then repairs and legalizes in passes,
+because legalization moved the repair's buffers off the macros by up to
+360 um (r29). The output's write queue head pointer is held twice, which
+took 3.2 ns of fanout buffers off the worst paths that were left (r30).
+The stage's summary line, written after its own global route, gives
+-1.74 ns, and earlier runs gave only that line's figure for placement
+(-2.25 ns in r22, -2.29 ns in r26; r26 was -2.96 ns with placement
+parasitics). A full estimate with global-route parasitics on the same
+database gives -3.62 ns over 2,395 endpoints, on nets that the route takes
+round the macros, so routed setup is still far off (r30 record).
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -59,12 +73,12 @@ attempts aimed at it (r16, r20, r23) did not reach.
 | Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `make bench`, r25, eb3bbac |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate | `signoff --only size`, r16 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -2.29 ns after placement and -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r26 3ac9abe, r24 143b115 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate; the flow's synthesis counts 95,909 logic cells | `signoff --only size`, r16 and a4862b1 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 9,372 (r26); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r26 3ac9abe, r24 143b115 |
+| Routing | no violation | placement's global route overflow 2,747 (r31); global route overflow 9,372 (r26); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r31 e3e4095, r26 3ac9abe, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
-| Utilization | 46% | 47.1% after placement (r22, r26); 57.3% after routing (r24) | r26 3ac9abe, r24 143b115 |
+| Utilization | 46% | 47.3% after placement (r31); 57.3% after routing (r24) | r31 e3e4095, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
 | Idle power share | at most 15% of full load | 24.75% on the routed netlist, extracted (open) | `make idle-power`, r24, 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
@@ -87,6 +101,9 @@ What is closed:
   by clock domain and by location, balanced to one flip-flop within a domain
   (r17), floorplan with a routing corridor (r14), power grid and placement,
   with the floorplan check and the early sign-off;
+- placed timing with placement parasitics, -0.34 ns against the target of
+  -0.5 ns, with setup repair in rounds and in passes on the legal
+  placement (r29, r31) and the output's head pointer copies (r30);
 - the clock tree with copies of spread clock gates by location and a
   balance step of our own, with clk_axi delayed to clk_core's window
   (r18, r21), and global routing without the tree's non-default rules (r22);
@@ -108,13 +125,18 @@ What is open is listed in `signoff/pending` and in the run records under
   margins; the detailed router could not clear the 11,537 of r24 in four
   passes, so routing, LVS, DRC and the antennas fail; a placement region
   for the row-syndrome queue stopped the global placer (r28), and ordering
-  the scan chains by clock arrival, to save the 3,380 hold buffers on chain
-  links, cost more chain wire than it saved (r26);
-- setup, -2.25 ns after placement and -7.02 ns routed, at the syndrome
-  input's read position, the window's selects into decoder 1, which is
-  placed about 1 mm from the syndrome memories, and on the routed database
-  the bank address paths; RTL copies (r20) and a placement region for the
-  decoders' flip-flops (r23) made timing worse;
+  the scan chains by clock arrival (r26) or by clock leaf (r32), to save
+  the hold buffers on chain links, cost more chain wire than it saved (the
+  leaf order cut the hold buffers from 5,689 to 3,682 but raised the
+  overflow from 9,372 to 11,490);
+- setup after the clock tree and on the routed database: before the tree
+  stage's repair the worst path ends at a clock gate's enable (-4.78 ns),
+  since a gate's clock pin comes earlier in the tree than the registers
+  that launch its enable, and after that repair, which takes only the
+  worst path, the bank macros' data and address inputs (-2.31 ns) and gate
+  enables (-2.25 ns) lead (r32); at placement, global-route parasitics give
+  -3.62 ns against -0.34 ns with placement parasitics (r31), and the
+  global route stage has no setup repair yet;
 - slew, capacitance and fanout, which no repair after the detailed route
   has yet addressed, and 53 clock buffers of the gate copies at a fanout
   of 32;

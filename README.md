@@ -202,9 +202,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On the RTL of run r16, `make ci-flow`
-took 20 minutes at eight threads and `make bench` 13 minutes, so a landing
-takes about 35 minutes.
+which takes about 40 minutes off a run. On commit d8ad587, `bash .ci/run`
+with an empty `HOME` passed in 22 minutes beside two flow runs.
 
 ## Tools
 

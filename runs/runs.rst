@@ -58,4 +58,5 @@ r31    placement, committed flow, r30 RTL   -0.34   -0.34      -0.23   2,747    
 r31    same, after the stage's route        -1.74   -113                                             output head
 r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
 r32    global route, stopped in repair                                 11,490                        leaf chains
+r33    placement, global-route repair trial -1.04   -62                                              route parasitics
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -4,14 +4,25 @@ r33 Setup repair with global-route parasitics, trial
 Run r31's placement meets the placed target with placement parasitics
 (-0.34 ns), but a full estimate with the parasitics of a global route on
 the same database gives -3.62 ns and TNS -1,464 ns over 2,395 endpoints
-(r30 record). Run r33 is a trial script (``build/ana2/grrepair.tcl``, not
-part of the flow) that repairs r31's placed database with those
-parasitics, to see whether the flow's global route stage could close the
-gap with a setup repair of its own. It ran with 4 threads.
+(r30 record). Run r33 is a trial script, not part of the flow, that
+repairs r31's placed database with those parasitics, to see whether the
+flow's global route stage could close the gap with a setup repair of its
+own. It ran with 4 threads, from the top of the repository, after the
+placement stage's reading of the views, database, constraints and layer
+settings:
 
-The script routes globally with the placement stage's settings, estimates
-the parasitics from that route, repairs loads and then setup in rounds,
-legalizes, and routes again for the figures after it.
+::
+
+    foreach layer $route_layers adjustment $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -congestion_iterations $congestion_iterations
+    estimate_parasitics -global_routing
+    repair_design
+    repair_setup_rounds 0 100 10 3
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations $congestion_iterations
+    estimate_parasitics -global_routing
 
 ::
 

@@ -74,7 +74,7 @@ Global route overflow                    2,786       2,768
 Utilization                              47.1%       47.3%
 =======================================  ==========  ==========
 
-The placement took about 90 minutes, the first repair call most of it.
+The placement stage took 93 minutes, about 45 of them in the load repair before the first round. On the r30 netlist the whole stage took 60 minutes.
 The worst families left were the output's read engine (the head pointer of
 its write queue, see r30) and the retire stage's ``decided_count``.
 

@@ -1,5 +1,5 @@
 r27 Layout ECOs on the routed database
-=====================================
+======================================
 
 Run r27 applies the two functional revisions to the routed database of r24
 (``build/r24a/6_final.odb``), ECO 1 to the base and ECO 2 to the result, each

@@ -123,3 +123,40 @@ Not checked
 
 Equivalence of the new netlist with the RTL, the four-state reset
 simulation and the scan shift simulation were not run on this netlist.
+
+Clock tree and global route of r31
+----------------------------------
+
+The committed tree stage (placement's chain order) and global route stage
+ran on r31's placement with 8 threads.
+
+=============================  ============  ============
+After the stage                r26           r31
+=============================  ============  ============
+Gate copies                    791           787
+Hold buffers                   5,689         5,939
+Setup WNS, tree stage (ns)     -3.90         -2.04
+Setup TNS, tree stage (ns)     -2,722        -842
+Hold WNS slow, fast (ns)       0.02, -0.06   -0.05, 0.04
+Global route overflow          9,372         9,514
+Global route usage             47.9%         48.9%
+=============================  ============  ============
+
+::
+
+    Metal2          781169        503703           64.48%             1 /  4 / 1505
+    Metal3         1021755        573360           56.12%             7 /  1 / 3472
+    Metal4         1142249        561363           49.15%             2 /  5 / 2414
+    Metal5         1371738        470584           34.31%             8 /  1 / 2123
+    Total          4316911       2109010           48.85%            18 / 11 / 9514
+
+The overflow moved. Beside bank 1 in the west margin (1,600 to 2,400 um)
+the congestion report of r26 summed 1,509 and r31's sums 28, while bank 1's
+channel and the macro edges around it (2,000 to 2,400 um, between the
+margins) went from 5,108 to 5,662. The channel holds bank 1's own
+registers and the correction write-back, whose buses to banks 0 and 2
+start there. After the tree the worst setup paths end at the register
+file's ``uncorrectable_blocks`` counter and decoder 0's first stage
+(-2.03 ns). The widest setup skew that the stage reports is between
+``u_window.u_scheduler.mode[2]`` (6.73 ns) and the clock pin of a gate copy
+of the bank control (3.65 ns), which its enable path loses.

@@ -42,18 +42,18 @@ The run took r26's placement with one more call of the setup repair
 (``build/ana2/rep_A.odb``, -0.77 ns with placement parasitics) through the
 tree stage of commit 6ac3fb0 with 4 threads, against r26's own tree stage:
 
-==============================  ==========  ==========
-Tree stage, r26 netlist         r26         r32
-==============================  ==========  ==========
-Chain wire, all 16 chains       0.53 m      1.07 m
-Hold endpoints before repair    5,115       2,938
-Hold buffers                    5,689       3,682
-Setup WNS after the stage (ns)  -3.90       -2.31
-Setup TNS after the stage (ns)  -2,722      -1,942
-Hold WNS slow, fast (ns)        0.02, -0.06 -0.05, -0.05
-Global route overflow           9,372       11,490
-Global route usage              47.9%       49.3%
-==============================  ==========  ==========
+==============================  ============  ============
+Tree stage, r26 netlist         r26           r32
+==============================  ============  ============
+Chain wire, all 16 chains       0.53 m        1.07 m
+Hold endpoints before repair    5,115         2,938
+Hold buffers                    5,689         3,682
+Setup WNS after the stage (ns)  -3.90         -2.31
+Setup TNS after the stage (ns)  -2,722        -1,942
+Hold WNS slow, fast (ns)        0.02, -0.06   -0.05, -0.05
+Global route overflow           9,372         11,490
+Global route usage              47.9%         49.3%
+==============================  ============  ============
 
 The tree itself is the same (791 gate copies, core-clock sinks at 5.83 to
 6.31 ns slow and 2.98 to 3.44 ns fast). The setup figures do not compare

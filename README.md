@@ -74,9 +74,9 @@ round the macros, so routed setup is still far off (r30 record).
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate; the flow's synthesis counts 95,909 logic cells | `signoff --only size`, r16 and a4862b1 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | placement's global route overflow 2,747 (r31); global route overflow 9,372 (r26); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r31 e3e4095, r26 3ac9abe, r24 143b115 |
+| Routing | no violation | global route overflow 2,747 at placement and 9,514 after the tree (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r31 e3e4095, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.3% after placement (r31); 57.3% after routing (r24) | r31 e3e4095, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
@@ -118,12 +118,13 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- congestion: global routing leaves 9,372 of overflow beside bank 1 (r26),
-  in the west margin and along the bank's channel, where the write-back's
-  buses to banks 0 and 2, the banks' read data and the row-syndrome unit
-  (spread over the whole west margin) cross the narrowest part of the
-  margins; the detailed router could not clear the 11,537 of r24 in four
-  passes, so routing, LVS, DRC and the antennas fail; a placement region
+- congestion: after the tree, global routing leaves 9,514 of overflow
+  (r31; 9,372 in r26). The west margin beside bank 1 is now nearly clear,
+  and most of what is left lies in bank 1's channel and at the macro edges
+  around it, where bank 1's registers and the correction write-back with
+  its buses to banks 0 and 2 sit; the detailed router could not clear the
+  11,537 of r24 in four passes, so routing, LVS, DRC and the antennas
+  fail; a placement region
   for the row-syndrome queue stopped the global placer (r28), and ordering
   the scan chains by clock arrival (r26) or by clock leaf (r32), to save
   the hold buffers on chain links, cost more chain wire than it saved (the

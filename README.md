@@ -62,7 +62,11 @@ The stage's summary line, written after its own global route, gives
 (-2.25 ns in r22, -2.29 ns in r26; r26 was -2.96 ns with placement
 parasitics). A full estimate with global-route parasitics on the same
 database gives -3.62 ns over 2,395 endpoints, on nets that the route takes
-round the macros, so routed setup is still far off (r30 record).
+round the macros, so routed setup is still far off (r30 record). A trial
+repair with those parasitics took that to -1.04 ns (r33), and the global
+route stage, which has no setup repair yet, is where it belongs. After the
+tree of r31, global routing overflows by 9,514, most of it now in bank 1's
+channel rather than the west margin.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |

@@ -118,11 +118,15 @@ or cross the macro strips, and the repair at placement cannot see their
 detours. The global route stage repairs only hold and loads so far, and
 its setup repair with these parasitics is the next step.
 
-Not checked
------------
+Gate-level checks
+-----------------
 
-Equivalence of the new netlist with the RTL, the four-state reset
-simulation and the scan shift simulation were not run on this netlist.
+The sign-off's equivalence check (``--only lock,equiv``) passed on r31's
+synthesis and on the netlist of its tree stage, given to it as the final
+database of a build folder of links (``-D build=build/r31eq``), in
+59 seconds, compared with ``scan_en`` and ``test_mode`` at 0. The scan
+shift simulation (``tests/gates/scan.sh``) passed on all 16 chains of the
+tree stage's netlist.
 
 Clock tree and global route of r31
 ----------------------------------

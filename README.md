@@ -107,7 +107,9 @@ What is closed:
   with the floorplan check and the early sign-off;
 - placed timing with placement parasitics, -0.34 ns against the target of
   -0.5 ns, with setup repair in rounds and in passes on the legal
-  placement (r29, r31) and the output's head pointer copies (r30);
+  placement (r29, r31) and the output's head pointer copies (r30); with
+  global-route parasitics the same database gives -3.62 ns, which stays
+  open below;
 - the clock tree with copies of spread clock gates by location and a
   balance step of our own, with clk_axi delayed to clk_core's window
   (r18, r21), and global routing without the tree's non-default rules (r22);
@@ -128,12 +130,11 @@ What is open is listed in `signoff/pending` and in the run records under
   around it, where bank 1's registers and the correction write-back with
   its buses to banks 0 and 2 sit; the detailed router could not clear the
   11,537 of r24 in four passes, so routing, LVS, DRC and the antennas
-  fail; a placement region
-  for the row-syndrome queue stopped the global placer (r28), and ordering
-  the scan chains by clock arrival (r26) or by clock leaf (r32), to save
-  the hold buffers on chain links, cost more chain wire than it saved (the
-  leaf order cut the hold buffers from 5,689 to 3,682 but raised the
-  overflow from 9,372 to 11,490);
+  fail; a placement region for the row-syndrome queue stopped the global
+  placer (r28), and ordering the scan chains by clock arrival (r26) or by
+  clock leaf (r32), to save the hold buffers on chain links, cost more
+  chain wire than it saved (the leaf order cut the hold buffers from 5,689
+  to 3,682 but raised the overflow from 9,372 to 11,490);
 - setup after the clock tree and on the routed database: before the tree
   stage's repair the worst path ends at a clock gate's enable (-4.78 ns),
   since a gate's clock pin comes earlier in the tree than the registers

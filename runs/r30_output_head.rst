@@ -126,7 +126,8 @@ synthesis and on the netlist of its tree stage, given to it as the final
 database of a build folder of links (``-D build=build/r31eq``), in
 59 seconds, compared with ``scan_en`` and ``test_mode`` at 0. The scan
 shift simulation (``tests/gates/scan.sh``) passed on all 16 chains of the
-tree stage's netlist.
+tree stage's netlist, and the four-state reset simulation
+(``tests/gates/xprop.sh``) on the synthesis netlist.
 
 Clock tree and global route of r31
 ----------------------------------

@@ -145,7 +145,13 @@ Setup TNS, tree stage (ns)     -2,722        -842
 Hold WNS slow, fast (ns)       0.02, -0.06   -0.05, 0.04
 Global route overflow          9,372         9,514
 Global route usage             47.9%         48.9%
+Setup WNS, route stage (ns)    -4.50         -4.65
+Setup TNS, route stage (ns)    -5,432        -4,487
+Hold WNS, route stage (ns)     -0.22         -0.14
 =============================  ============  ============
+
+The route stage's figures use global-route parasitics after its load and
+hold repair (279 and 8 buffers); it has no setup repair yet (r33).
 
 ::
 

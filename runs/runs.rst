@@ -57,7 +57,7 @@ r30    same, after the stage's route        -1.54   -132                        
 r31    placement, committed flow, r30 RTL   -0.34   -0.34      -0.23   2,747             2.23 mm2    output head
 r31    same, after the stage's route        -1.74   -113                                             output head
 r31    clock tree, r30 RTL                  -2.04   -842       0.04                                  output head
-r31    global route                                                    9,514                         output head
+r31    global route                         -4.65   -4,487     -0.14   9,514                         output head
 r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
 r32    global route, stopped in repair                                 11,490                        leaf chains
 r33    placement, repair on route RC        -1.04   -62                                              route parasitics

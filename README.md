@@ -78,7 +78,7 @@ channel rather than the west margin.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate; the flow's synthesis counts 95,909 logic cells | `signoff --only size`, r16 and a4862b1 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree, -4.65 ns at global route (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
 | Routing | no violation | global route overflow 2,747 at placement and 9,514 after the tree (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r31 e3e4095, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
@@ -208,8 +208,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit d8ad587, `bash .ci/run`
-with an empty `HOME` passed in 22 minutes beside two flow runs.
+which takes about 40 minutes off a run. On commit 562fd07, `bash .ci/run`
+with an empty `HOME` passed in 18 minutes beside one flow run.
 
 ## Tools
 

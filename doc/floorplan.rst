@@ -111,6 +111,16 @@ The flow's global route reserves 40% of Metal2, 30% of Metal3 and 10% of
 Metal4 and Metal5. Reserving 65% and 50% on Metal2 and Metal3 shortens
 detailed routing, but on this block it left the margins short of tracks.
 
+The global router blocks its top layer over any macro whose obstructions
+reach the layer below. With Metal5 as its top layer it therefore saw no
+track at all over the strips, and every net along a strip had to stay in
+the channels, though only the power stripes use Metal5 over the macros.
+The flow's global routes read TopMetal1 as well, at no capacity, so Metal5
+is open over the macros and no signal is given a TopMetal1 track. The
+detailed router stops at Metal5. On the tree of run r31 this took the
+overflow from 9,198 to 6,064, and nearly all of what is left is vertical,
+over the macros between the channels of banks 0 and 1 (run r34).
+
 Pins
 ====
 

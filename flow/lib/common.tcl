@@ -200,6 +200,17 @@ proc read_flow_constraints {file} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# Global routing layers: the signal layers with their adjustments, and the
+# guard layer above them at no capacity
+proc set_global_routing_layers {} {
+    global route_layers route_adjustments route_guard_layer
+    set_routing_layers -signal [lindex $route_layers 0]-$route_guard_layer
+    foreach layer $route_layers adjustment $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment $route_guard_layer 1.0
+}
+
 # Setup repair in rounds. A call of repair_timing ends by itself once TNS
 # stops falling at the rate it expects, and on this block that happens with
 # worst paths left that a fresh call still fixes (run r29). Calls repeat

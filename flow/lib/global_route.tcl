@@ -9,15 +9,15 @@ read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
 # Global route
-foreach layer $route_layers adjustment $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Pin access stops at the signal layers, since the guard layer takes no
+# signal.
+set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 pin_access
+set_global_routing_layers
 # Overflow left here is reported and left to the detailed router, whose
 # violations the sign-off then counts.
 report_to $report_dir/route_global.txt {
@@ -29,9 +29,7 @@ report_to $report_dir/route_global.txt {
 estimate_parasitics -global_routing
 report_to $report_dir/route_repair.txt {
     repair_design
-    if {$route_setup_repair} {
-        repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_passes $route_repair_passes
-    }
+    repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 global_route -start_incremental
@@ -47,6 +45,8 @@ check_supplies {VDD VSS}
 
 estimate_parasitics -global_routing
 report_to $report_dir/route_grt_timing.txt {
+    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+    report_checks -path_delay min -corner fast -group_path_count 5
     report_worst_slack -max
     report_tns -max
     report_worst_slack -min

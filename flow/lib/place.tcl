@@ -77,9 +77,7 @@ if {!$repair} {
 }
 
 # Congestion, from a global route that is not kept
-foreach layer $route_layers adjustment $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_global_routing_layers
 report_to $report_dir/place_route.txt {
     global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
         -congestion_report_file $report_dir/place_congestion.rpt

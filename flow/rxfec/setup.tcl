@@ -78,6 +78,13 @@ set track_pitch_y 0.42
 set route_layers {Metal2 Metal3 Metal4 Metal5}
 set route_adjustments {0.4 0.3 0.1 0.1}
 
+# The global router blocks its top layer over a macro whose obstructions
+# reach the layer below, so with Metal5 on top it kept every net across a
+# bank strip inside the channels, though the macros leave Metal5 free. It
+# therefore also reads TopMetal1, at no capacity, which gives it Metal5 over
+# the macros and no track on TopMetal1. The detailed router stops at Metal5.
+set route_guard_layer TopMetal1
+
 # Power grid
 set rail_width 0.44
 set macro_stripe_width 2.0
@@ -117,13 +124,13 @@ set repair_passes 10
 set repair_rounds 4
 set legal_repair_passes 3
 
-# Routing. Setup repair at global route spent over 40 minutes on a single
-# endpoint in r22 without finishing, so it is left out until placed timing
-# is close, and the stage repairs slew, load and hold only.
+# Routing. Setup is repaired in rounds with global-route parasitics, where
+# nets round the macros are longer than the placement's estimate (run r33).
+# Thirty congestion iterations took 76 minutes on one thread (run r34).
 set route_congestion_iterations 5
-set route_setup_repair 0
-set route_repair_tns 0
-set route_repair_passes 3
+set route_repair_tns 100
+set route_repair_passes 10
+set route_repair_rounds 3
 set antenna_margin 30
 # One antenna pass, since each pass runs the detailed router again over
 # the whole block.

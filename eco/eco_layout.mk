@@ -17,14 +17,14 @@ ECO1_LAYOUT := build/eco1_layout
 ECO1_START := $(ECO_BASE_BUILD)
 ECO1_FROM := $(BASE_SYNTH)
 ECO1_TO := build/eco1/1_synth.v
+# The proof found this counter bit different where simulation did not: it
+# changes only with four decided flips in one cycle.
+ECO1_FORCE := u_window.u_retire.decided_count[2]
 
 ECO2_LAYOUT := build/eco2_layout
 ECO2_START := $(ECO1_LAYOUT)
 ECO2_FROM := $(ECO1_TO)
 ECO2_TO := build/eco2/1_synth.v
-# The proof of ECO 1 found this counter bit different where simulation did not
-# (it needs four decided flips in one cycle), so ECO 2 gives it its whole cone.
-ECO2_FORCE := u_window.u_retire.decided_count[2]
 
 .PHONY: eco-layout eco1-layout eco2-layout
 

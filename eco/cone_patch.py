@@ -8,9 +8,10 @@ two syntheses are the changed ones. The patch is then chosen greedily: a
 database net takes the function of a revision net, a gate gains an AND or OR
 term, or one gate input moves, whichever puts right the most endpoints for the
 fewest cells and breaks none. The revision's gates for those nets are copied
-back to the first nets that the database already has, endpoints that are still
-wrong take their whole cone, and database gates that then drive nothing are
-removed. The result is a Tcl edit list for flow/lib/eco.tcl.
+back to the first nets that the database already has, or to a single two-input
+gate on database nets with the same function. Endpoints that are still wrong
+take their whole cone, and database gates that then drive nothing are removed.
+The result is a Tcl edit list for flow/lib/eco.tcl.
 """
 
 import argparse
@@ -97,6 +98,7 @@ class Patch:
         self.costs = []
         self.taken = set()
         self.forbidden = set()
+        self.region = set()
 
     def informative(self, value):
         ones = bin(value).count("1")
@@ -111,6 +113,7 @@ class Patch:
     def new_net(self, revision_net):
         name = self.unique(f"{self.prefix}_{revision_net.replace(chr(92), '').replace('[', '_').replace(']', '_')}")
         self.nets.append(name)
+        self.region.add(name)
         self.values[name] = self.revision_values[revision_net]
         return name
 
@@ -175,6 +178,15 @@ class Patch:
             output = self.new_net(net)
             self.add_cell(self.unique(f"{self.prefix}_inv"), "sg13g2_inv_1", {"A": self.by_value[inverse], "Y": output})
             return output
+        if not cheap and self.informative(value):
+            found = self.resubstitute(value)
+            if found is not None:
+                master, pins = found
+                output = self.new_net(net)
+                pins = dict(pins)
+                pins[next(iter(self.database.cells[master].outputs))] = output
+                self.add_cell(self.unique(f"{self.prefix}_resub_{net.strip('_')}"), master, pins)
+                return output
         output = self.new_net(net)
         self.resolved[net] = output
         connections = {pin: output}
@@ -183,6 +195,60 @@ class Patch:
                 connections[input_pin] = self.resolve(pins[input_pin])
         self.add_cell(self.unique(f"{self.prefix}_{name.strip('_')}"), master, connections)
         return output
+
+    def resubstitute(self, value):
+        """A two-input gate on database nets with the given signature, or None."""
+        if self.pool is None:
+            self.pool = [(known, net) for known, net in self.by_value.items()
+                         if net in self.region and self.informative(known)]
+        mask = self.mask
+
+        # An exclusive OR of two nets
+        for known, net in self.pool:
+            other = self.by_value.get(value ^ known)
+            if other is not None and other != net:
+                return "sg13g2_xor2_1", {"A": net, "B": other}
+            other = self.by_value.get(value ^ known ^ mask)
+            if other is not None and other != net:
+                return "sg13g2_xnor2_1", {"A": net, "B": other}
+
+        # An AND of two literals, of the signature or of its inverse: each literal
+        # covers the target, and the pair leaves nothing else
+        for inverted in (False, True):
+            target = value ^ mask if inverted else value
+            covers = []
+            for known, net in self.pool:
+                if target & ~known & mask == 0 and known != target:
+                    covers.append((bin(known).count("1"), known, net, False))
+                if target & known == 0 and known ^ mask != target:
+                    covers.append((bin(known ^ mask).count("1"), known ^ mask, net, True))
+            covers.sort(key=lambda item: item[0])
+            covers = covers[:400]
+            for first in range(len(covers)):
+                _, a, a_net, a_inverted = covers[first]
+                for second in range(first + 1, len(covers)):
+                    _, b, b_net, b_inverted = covers[second]
+                    if a & b != target or a_net == b_net:
+                        continue
+                    return self.and_cell(a_net, a_inverted, b_net, b_inverted, inverted)
+        return None
+
+    @staticmethod
+    def and_cell(a, a_inverted, b, b_inverted, inverted):
+        """The cell for (a' & b'), or its inverse, where a' and b' may be inverted."""
+        if a_inverted and not b_inverted:
+            a, b, a_inverted, b_inverted = b, a, b_inverted, a_inverted
+        if not inverted:
+            if not a_inverted and not b_inverted:
+                return "sg13g2_and2_1", {"A": a, "B": b}
+            if a_inverted and b_inverted:
+                return "sg13g2_nor2_1", {"A": a, "B": b}
+            return "sg13g2_nor2b_1", {"A": b, "B_N": a}
+        if not a_inverted and not b_inverted:
+            return "sg13g2_nand2_1", {"A": a, "B": b}
+        if a_inverted and b_inverted:
+            return "sg13g2_or2_1", {"A": a, "B": b}
+        return "sg13g2_nand2b_1", {"A_N": b, "B": a}
 
     def available(self, net):
         known = self.resolved.get(net)
@@ -198,6 +264,7 @@ class Patch:
         """A new gate on database nets, with the function given by its signature."""
         output = self.unique(f"{self.prefix}_term")
         self.nets.append(output)
+        self.region.add(output)
         self.values[output] = value
         pins = dict(pins)
         pins[next(iter(self.database.cells[master].outputs))] = output
@@ -277,6 +344,7 @@ class Patch:
 
     def derive(self):
         self.changed = self.changed_endpoints()
+        self.region = set(self.database_cone([net for key, net, pins in self.changed for name, pin, net in pins]))
         self.substitutions = self.rectify()
 
         # Each substituted net hands its loads to the copied function, which may use
@@ -342,6 +410,7 @@ class Patch:
 
     def index(self):
         """Database nets by signature, preferring a gate's own output to a buffered copy."""
+        self.pool = None
         self.by_value = {}
         for net, value in self.values.items():
             if net in self.forbidden:

@@ -4,14 +4,15 @@
 Every net of the three netlists is simulated with the same random stimulus,
 keyed by register, port and macro pin names. The endpoints (register and
 clock-gate inputs, macro inputs and outputs) whose function differs between the
-two syntheses are the changed ones. The patch is then chosen greedily: a
-database net takes the function of a revision net, a gate gains an AND or OR
-term, or one gate input moves, whichever puts right the most endpoints for the
-fewest cells and breaks none. The revision's gates for those nets are copied
-back to the first nets that the database already has, or to a single two-input
-gate on database nets with the same function. Endpoints that are still wrong
-take their whole cone, and database gates that then drive nothing are removed.
-The result is a Tcl edit list for flow/lib/eco.tcl.
+two syntheses are the changed ones. Nets named with --point take the
+revision's function of the same name first. The rest of the patch is then
+chosen greedily: a database net takes the function of a revision net, a gate
+gains an AND or OR term, or one gate input moves, whichever puts right the most
+endpoints for the fewest cells and breaks none. The revision's gates for those
+nets are copied back to the first nets that the database already has, or to a
+single two-input gate on database nets with the same function. Endpoints that
+are still wrong take their whole cone, and database gates that then drive
+nothing are removed. The result is a Tcl edit list for flow/lib/eco.tcl.
 """
 
 import argparse
@@ -71,6 +72,7 @@ class Patch:
     def __init__(self, args, cells):
         self.prefix = args.prefix
         self.force = args.force
+        self.points = args.point
         self.signatures = nl.Signatures(blocks=args.blocks, fixed={f"port:{port}": 0 for port in args.hold})
         self.base = nl.Netlist(args.base, cells)
         self.revision = nl.Netlist(args.revision, cells)
@@ -531,9 +533,23 @@ class Patch:
             return {key for key, target in targets.items()
                     if any(view(net) != target for name, pin, net in database_points[key])}
 
-        wrong = wrong_keys(lambda net: values[net])
         chosen = []
         built = set()
+
+        # Named points first: a database net takes the function of the revision
+        # net of the same name
+        for name in self.points:
+            x = self.database.find(name)
+            y = self.revision.find(name)
+            if x not in self.database.driver or y not in self.revision.driver:
+                raise SystemExit(f"no net {name} in both the database and the revision")
+            changed = self.propagate(values, {x: self.revision_values[y]})
+            values = dict(values)
+            values.update(changed)
+            chosen.append((x, y, False))
+            print(f"{x} takes the function of {y} by name")
+
+        wrong = wrong_keys(lambda net: values[net])
         while wrong:
             difference = 0
             for key in sorted(wrong):
@@ -880,6 +896,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"], help="inputs held at 0")
     parser.add_argument("--after", nargs="*", default=[], help="edit lists already applied to the database")
     parser.add_argument("--force", nargs="*", default=[], help="registers that take their whole cone")
+    parser.add_argument("--point", nargs="*", default=[], help="nets that take the revision's function of the same name")
     parser.add_argument("--blocks", type=int, default=512, help="stimulus blocks of 64 patterns")
     parser.add_argument("--edit", required=True)
     parser.add_argument("--report", required=True)

@@ -25,6 +25,11 @@ ECO2_LAYOUT := build/eco2_layout
 ECO2_START := $(ECO1_LAYOUT)
 ECO2_FROM := $(ECO1_TO)
 ECO2_TO := build/eco2/1_synth.v
+# The issue request takes the stop by name. The in-flight table behind it
+# differs only with the stop set, both counts zero and an issue that would
+# fire, which simulation meets a few times at most, so the greedy choice
+# alone can leave the table on the old request.
+ECO2_POINTS := u_window.issue_request
 
 .PHONY: eco-layout eco1-layout eco2-layout
 
@@ -45,7 +50,7 @@ $$(ECO$(1)_LAYOUT)/edit.tcl: eco/cone_patch.py eco/netlist.py
 	ln -sf $$(abspath $$(ECO$(1)_TO)) $$(ECO$(1)_LAYOUT)/1_synth.v
 	PYTHONHASHSEED=0 $$(PYTHON) eco/cone_patch.py --base $$(ECO$(1)_FROM) --revision $$(ECO$(1)_TO) \
 	  --database $$(ECO$(1)_START)/6_final.v --liberty $$(ECO_LIBERTY) --prefix eco$(1) \
-	  --force $$(foreach name,$$(ECO$(1)_FORCE),'$$(name)') \
+	  --force $$(foreach name,$$(ECO$(1)_FORCE),'$$(name)') --point $$(ECO$(1)_POINTS) \
 	  --edit $$@.new --report $$(ECO$(1)_LAYOUT)/reports/eco_patch.txt
 	mv $$@.new $$@
 

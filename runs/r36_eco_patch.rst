@@ -18,10 +18,10 @@ The sign-off's equivalence check exports the netlist from
 no wire, so the edit-only stage (``make ecoN-edit``, ``ECO_ROUTE=0``), which
 writes the database with the new cells legalized and the touched wires
 removed, serves it as well as a routed round does. An edit-only round takes
-11 to 14 minutes on four threads, against about 70 for a routed one, and
-we used it for every proof below. Its database has no fill, which the
-frozen check does not count (``cells_removed`` 76 below is the patches'
-own 67 and 9).
+11 to 14 minutes on four threads, against 52 for the routed round below,
+so we iterated on edit-only databases. Their fill is removed, which the
+frozen check does not count (``cells_removed`` is the patches' own 67 and
+9).
 
 ECO 1
 -----
@@ -57,11 +57,11 @@ to 63 cells:
       u_window.u_retire.decided_count\[1\] D takes its whole cone, _058327_: 9
       u_window.u_retire.decided_count\[2\] D takes its whole cone, _058325_: 2
 
-The first three points (40 cells) are the two lanes' commit decisions with
-the reject term, and the last three (23 cells) are the counter bits. The
-hit select, the address compares and the kept syndrome's zero check now
-come from resubstituted gates. The largest copy left is the zero check of
-lane 1's ``hold_a`` word (bits 62 to 32, 14 cells), for which the base
+The first three points (40 cells) are the commit decisions with the reject
+term, and the last three (23 cells) are the counter bits. The hit select,
+the address compares and the kept syndrome's zero check now come from
+resubstituted gates. The largest copy left is the decided and zero check of
+the upper ``hold_a`` word (bits 63 to 32, 13 cells), for which the base
 keeps no net that one more gate would complete.
 
 ECO 2
@@ -71,10 +71,11 @@ The in-flight table's next state differs between the ECO 1 and ECO 2
 syntheses only when ``clean_stop`` is set, both nonzero counts are zero (or
 their lanes off), an issue would fire, the entry is set and the issue index
 selects it. Over 32,768 patterns 22 of the 32 bits differ, each in 1 to 6
-patterns. The greedy choice in r27 put those few patterns right through
-other nets and left the table on the old request. A trial that gave the
-constant buses a bias of their own (every bit 0 or every bit 1 in a block)
-changed little, from 22 to 20 bits seen.
+patterns. In r27 the greedy choice patched another net of the issue
+logic, which agreed with the revision on those few patterns, and left the
+table on the old request. A trial stimulus with two more biases (every bit
+of a bus 0, or every bit 1, in a block) showed 20 bits instead of 22, so
+more patterns alone would not settle it.
 
 In the database the table's cone reaches the named net
 ``u_window.issue_request``, which drives a single inverter into the issue
@@ -89,20 +90,44 @@ the request patched, only the ``CONTROL`` read-back of the new bit is left:
       u_window.issue_request takes the function of u_window.issue_request: 32
       _015672_ takes the function of _015672_: 7
 
-The 32 cells are the new register, the select of the in set's count and its
-zero check beside the out set's, and the stop term. The register joins the
-clock leaf and chain of r27:
+The 32 cells hold the new register and the stop term with the in set's
+count select and zero check. The register joins the clock leaf and chain of
+r27:
 
 ::
 
     u_regs.clean_stop$_DFFE_PN0P_ joins clock leaf clknet_leaf_112_clk_core_regs at 26 um from u_regs.decode_enable$_DFFE_PN1P_
 
+Routed round of ECO 1
+---------------------
+
+The final ECO 1 list was routed by ``make eco1-layout`` with one router
+pass (``ECO_ROUTE_ITERATIONS=0``) and no antenna repair, in 52 minutes on
+four threads:
+
+::
+
+    cells added: 63
+    cells removed: 67
+    instances moved: 0 (0.000%)
+    nets rerouted: 173
+    open input pins: 0 before the edit, 0 after
+    [INFO DRT-0199]   Number of violations = 21847.
+    [INFO ANT-0002] Found 881 net violations.
+
+The largest legalization move of a new cell is 315 um. The violations are
+again those of the base's unfinished route (19,627 after its four trial
+passes, and 23,800 after r27's first pass). ECO 2 was then derived from
+this database's netlist, which gave the same edit list as from the
+edit-only one, and made as an edit-only round on it.
+
 Results
 -------
 
-Our comparison (``make ecoN-check``) finds no endpoint different in either
-database over 4 x 8,192 patterns. The sign-off's runs on the edit-only
-databases:
+Our comparison (``make ecoN-check``) finds no endpoint different in any
+of the databases over 4 x 8,192 patterns. The sign-off's runs, the first
+two on the edit-only databases and the last two on the routed ECO 1 and
+the ECO 2 edit on it:
 
 ::
 
@@ -116,12 +141,31 @@ databases:
     PASS  frozen       4 of 4 items passed, 361 s
     OPEN  goals        2 of 5 items passed, 0 s
 
-Every proof item passes in both (ports, 176 outputs, 18,948 and 18,949
-registers' next states, clocks and resets, 4,680 macro inputs). The one
-failing item is the pending list's, whose rows for the two proofs no longer
-cover a failure. The goals give ``cells_added`` 102 (at most 150) and
-``cells_moved`` 0. The three bench figures of the goals are not measured by
-a run limited to these checks.
+    signoff run signoff/rxfec_eco1.toml --only equiv,frozen,goals -D build=build/eco1_layout -D base=build/r24a --out build/so_eco1_route -j 4
+    FAIL  equiv        6 of 7 items passed, 173 s
+            fail pending/*: nothing fails under the pending row rxfec_eco1:equiv: remove the row
+    PASS  frozen       5 of 5 items passed, 355 s
+    ERROR goals        2 of 5 items passed, 0 s
+
+    signoff run signoff/rxfec_eco2.toml --only equiv,frozen,goals -D build=build/eco2_layout -D base=build/r24a --out build/so_eco2_final -j 4
+    FAIL  equiv        6 of 7 items passed, 141 s
+            fail pending/*: nothing fails under the pending row rxfec_eco2:equiv: remove the row
+    PASS  frozen       4 of 4 items passed, 287 s
+    OPEN  goals        2 of 5 items passed, 0 s
+
+Every proof item passes in all of them (ports, 176 outputs, 18,948 and
+18,949 registers' next states, clocks and resets, 4,680 macro inputs). The
+one failing item is the pending list's, whose rows for the two proofs no
+longer cover a failure. The goals give ``cells_added`` 63 for ECO 1 and 102
+from the base for ECO 2 (at most 150), and ``cells_moved`` 0 for both. The
+three bench figures of the goals are not measured by a run limited to these
+checks. The ECO 2 configuration has a pending row for its goals, so they
+are open there, and the ECO 1 configuration has none, so they are an error.
+The ECO 1 frozen check also keeps the clock tree.
+
+The first edit-only ECO 1 round used the derivation's list from before the
+resubstituted gates were named after their nets. The committed derivation
+gives the same list with other cell names, and that list is the routed one.
 
 ======================  ==================  ==================  ==================  ==================
 Figure                  ECO 1, r27          ECO 1, r36          ECO 2, r27          ECO 2, r36
@@ -130,16 +174,19 @@ changed endpoints       211                 212                 54              
 cells added             122                 63                  64 (186 from base)  39 (102 from base)
 cells removed           49                  67                  76                  9
 instances moved         0                   0                   0                   0
+round                   routed, 2 passes    routed, 1 pass      routed, 1 pass      edit only
+router violations       20,287              21,847              22,112              not routed
 equivalence proof       fails on one bit    passes              fails on 32 bits    passes
 ======================  ==================  ==================  ==================  ==================
 
 Open
 ----
 
-* The proofs above were made on edit-only databases. The routed rounds
-  and the checks that need them (routing, antenna, LVS, DRC, timing, the
-  layout checks, the gate-level runs) were not run for either revision,
-  and neither was the scan shift simulation of the new register's chain.
+* ECO 2 was not routed, and its GDS was not written. ECO 1 was routed in
+  one pass without antenna repair, so its routing and antenna checks would
+  fail as in r24, and its GDS was not written either. The layout, deck and
+  timing checks, the gate-level runs and the scan shift simulation of the
+  new register's chain were not run for either revision.
 * The pending rows ``rxfec_eco1:equiv`` and ``rxfec_eco2:equiv`` no longer
   cover a failure, and the ``cells_added`` reason of ``rxfec_eco2:goals``
   is out of date. The bench figures of the goals are still not measured.

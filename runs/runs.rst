@@ -61,6 +61,6 @@ r31    global route                         -4.65   -4,487     -0.14   9,514    
 r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
 r32    global route, stopped in repair                                 11,490                        leaf chains
 r33    placement, repair on route RC        -1.04   -62                                              route parasitics
-r36    ECO 1 on r24, 63 cells, edit only                                                             eco patch
+r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

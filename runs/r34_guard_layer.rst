@@ -100,3 +100,44 @@ The first try ran thirty congestion iterations, which took 76 minutes on
 one thread, and then stopped because the stage's report folder did not
 exist in the trial's build folder, so its result was lost. The stage went
 back to five iterations.
+
+The second try, with the committed stage (commit 2c66cff) on 8 threads,
+took 14 minutes for pin access and 5 for the global route:
+
+::
+
+    Metal2          781169        499109           63.89%             0 /  3 / 286
+    Metal3         1021755        560959           54.90%             3 /  1 / 325
+    Metal4         1142249        552909           48.41%             1 /  8 / 4186
+    Metal5         1850598        493111           26.65%             5 /  1 / 848
+    TopMetal1            0             0            0.00%             0 /  0 /  0
+    Total          4795771       2106088           43.92%             9 / 13 / 5645
+    [INFO GRT-0018] Total wirelength: 18443476 um
+
+=============================  ==============  ==============
+Tree of r31, global route      r31             r34
+=============================  ==============  ==============
+overflow, Metal2               1,505           286
+overflow, Metal3               3,472           325
+overflow, Metal4               2,414           4,186
+overflow, Metal5               2,123           848
+overflow, total                9,514           5,645
+wire length                    18.49 m         18.44 m
+=============================  ==============  ==============
+
+By region, 2,554 of the overflow is vertical over bank 0's lower row and
+bank 1's upper row, 622 over bank 1's lower row and 419 over bank 2's
+upper row, and 715 is horizontal in bank 1's channel. The load repair then
+fixed 136 slew and 85 capacitance violations with 224 buffers, and the
+setup repair began at -4.05 ns (TNS -3,395 ns, 3,826 endpoints), worst at
+the enable of the syndrome check's control gate
+(``u_syndrome.u_check.u_control_gate``). The first round had not ended 35
+minutes later, when this record was written, so the stage's setup, hold
+and routed-again figures are not in it.
+
+Not done
+--------
+
+The placement and tree were not made again with the guard layer, no
+detailed route was made on r34's global route, and the stage's own timing
+after its repair was not yet read.

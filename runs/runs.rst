@@ -9,7 +9,8 @@ for congestion, without a new estimate of the parasitics, and the rows of
 r22 and r26 are taken from it (the timing report of r26, with placement
 parasitics, read -2.96 ns). From r29 on, the placement
 row gives the timing with placement parasitics and a second row the
-summary line's.
+summary line's. The global route row of r34 gives the timing with
+global-route parasitics at the start of the stage's setup repair.
 
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================
 Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC    Cell area   Record
@@ -61,6 +62,9 @@ r31    global route                         -4.65   -4,487     -0.14   9,514    
 r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
 r32    global route, stopped in repair                                 11,490                        leaf chains
 r33    placement, repair on route RC        -1.04   -62                                              route parasitics
+r34    placement, route RC, Metal5 open     -2.25   -218                                             guard layer
+r34    global route, 30 iterations, lost                                                             guard layer
+r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645                         guard layer
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

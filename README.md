@@ -68,6 +68,17 @@ route stage, which has no setup repair yet, is where it belongs. After the
 tree of r31, global routing overflows by 9,514, most of it now in bank 1's
 channel rather than the west margin.
 
+Most of that overflow came from the global router itself, which blocks its
+top layer over a macro whose obstructions reach the layer below, so with
+Metal5 on top it saw no track over the strips. The flow's global routes now
+read TopMetal1 at no capacity, which opens Metal5 over the macros and puts
+no signal on TopMetal1 (commit 2c66cff). On r31's tree the stage's global
+route now overflows by 5,645, nearly all of it vertical, over the macros
+between the channels of banks 0 and 1 (run r34). The stage also repairs
+setup in rounds with global-route parasitics now. On r34 that repair
+started at -4.05 ns over 3,826 endpoints, worst at a clock gate's enable,
+and its result was not read in this session.
+
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
@@ -78,9 +89,9 @@ channel rather than the west margin.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate; the flow's synthesis counts 95,909 logic cells | `signoff --only size`, r16 and a4862b1 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree, -4.65 ns at global route (r31); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree, -4.65 ns at global route (r31); -4.05 ns at global route on r31's tree with Metal5 open, before the stage's setup repair (r34); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r34 2c66cff, r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 2,747 at placement and 9,514 after the tree (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r31 e3e4095, r24 143b115 |
+| Routing | no violation | global route overflow 5,645 after the tree with Metal5 open over the macros (r34); 2,747 at placement and 9,514 after the tree before that (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r34 2c66cff, r31 e3e4095, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.3% after placement (r31); 57.3% after routing (r24) | r31 e3e4095, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
@@ -120,29 +131,40 @@ What is closed:
 - own gate-level checks on the routed netlist of r24: the scan shift
   simulation through all 16 chains and the four-state reset simulation
   both pass.
+- the global router's view of Metal5 over the macros, opened by a guard
+  layer at no capacity (r34);
+- the ECO patches' equivalence to their revisions, proved by the sign-off
+  on the r24 base with 102 cells added from the base (r36).
 
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- congestion: after the tree, global routing leaves 9,514 of overflow
-  (r31; 9,372 in r26). The west margin beside bank 1 is now nearly clear,
-  and most of what is left lies in bank 1's channel and at the macro edges
-  around it, where bank 1's registers and the correction write-back with
-  its buses to banks 0 and 2 sit; the detailed router could not clear the
-  11,537 of r24 in four passes, so routing, LVS, DRC and the antennas
-  fail; a placement region for the row-syndrome queue stopped the global
-  placer (r28), and ordering the scan chains by clock arrival (r26) or by
-  clock leaf (r32), to save the hold buffers on chain links, cost more
-  chain wire than it saved (the leaf order cut the hold buffers from 5,689
-  to 3,682 but raised the overflow from 9,372 to 11,490);
+- congestion: after the tree, global routing leaves 5,645 of overflow
+  (r34, with Metal5 open over the macros; 9,514 before in r31), nearly all
+  of it vertical over the macros between the channels of banks 0 and 1,
+  where the output unit's 256-bit write data to banks 1 and 2, their read
+  data and leaf clock nets of the output's gate copies cross, and the
+  margins and corridor beside them are full; no detailed route was made on
+  it yet, and the detailed router could not clear the 11,537 of r24 in four
+  passes, so routing, LVS, DRC and the antennas fail; a placement region
+  for the row-syndrome queue stopped the global placer (r28), and ordering
+  the scan chains by clock arrival (r26) or by clock leaf (r32), to save
+  the hold buffers on chain links, cost more chain wire than it saved (the
+  leaf order cut the hold buffers from 5,689 to 3,682 but raised the
+  overflow from 9,372 to 11,490);
 - setup after the clock tree and on the routed database: before the tree
   stage's repair the worst path ends at a clock gate's enable (-4.78 ns),
   since a gate's clock pin comes earlier in the tree than the registers
   that launch its enable, and after that repair, which takes only the
   worst path, the bank macros' data and address inputs (-2.31 ns) and gate
   enables (-2.25 ns) lead (r32); at placement, global-route parasitics give
-  -3.62 ns against -0.34 ns with placement parasitics (r31), and the
-  global route stage has no setup repair yet;
+  -3.62 ns against -0.34 ns with placement parasitics (r31), and -2.75 ns
+  with Metal5 open over the macros; the global route stage now repairs
+  setup in rounds, from -4.05 ns on r31's tree (r34), with no result read
+  yet; a repair with global-route parasitics at placement did worse with
+  Metal5 open (-2.25 ns) than without it (-1.04 ns, r33), because its
+  buffers along the nets over the macros were legalized up to 339 um away
+  (r34), so the placement stage was not changed;
 - slew, capacitance and fanout, which no repair after the detailed route
   has yet addressed, and 53 clock buffers of the gate copies at a fanout
   of 32;
@@ -159,13 +181,15 @@ What is open is listed in `signoff/pending` and in the run records under
   configuration (`signoff/rxfec_eco1.toml`, `signoff/rxfec_eco2.toml`),
   whose bench, coverage and mutants pass on its copy. The layout stage
   (`flow/lib/eco.tcl`, `make eco1-layout`, `make eco2-layout`) patched both
-  into the routed database of r24 with no instance moved (r27), but the
-  sign-off's equivalence proof fails on both (one counter bit in ECO 1, 32
-  bits of the retire stage's hit table in ECO 2), the two add 186 cells
-  against 150, and their layout, deck and timing checks were not run. ECO 1
-  also lowers the design input BER by the reference model from 1.0e-3 to
-  5.0e-4 (ECO revisions document). The layout figures are from run r27,
-  commit 7e2b0c1.
+  into the routed database of r24 with no instance moved (r27). Since run
+  r36 (commit 8a55e9e) the sign-off's equivalence proof passes on both, and
+  the two add 102 cells from the base (ECO 1 63, ECO 2 39) against 150,
+  with no instance moved. ECO 1 was routed in one pass of the router on
+  r24's unfinished route, ECO 2 was made without routing, and the layout,
+  deck and timing checks of both revisions were not run. ECO 1 also lowers
+  the design input BER by the reference model from 1.0e-3 to 5.0e-4 (ECO
+  revisions document). The revisions must be made again on the next routed
+  base.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -208,7 +232,9 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit 562fd07, `bash .ci/run`
+which takes about 40 minutes off a run. On commit 2c66cff, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 35 minutes, beside a global
+route run and an ECO derivation. On commit 562fd07, `bash .ci/run`
 with an empty `HOME` passed in 18 minutes beside one flow run.
 
 ## Tools

@@ -135,6 +135,27 @@ the enable of the syndrome check's control gate
 minutes later, when this record was written, so the stage's setup, hold
 and routed-again figures are not in it.
 
+Vertical reserve
+----------------
+
+Two more global routes of r31's tree with the guard layer (five
+iterations, no pin access, as in the trials above) show how close the
+vertical capacity is:
+
+===========================  ==========  ==========  ==========
+Adjustment                   flow        Metal2 0.3  Metal4 0.0
+===========================  ==========  ==========  ==========
+overflow, Metal2             314         73          73
+overflow, Metal4             4,715       3,058       2,011
+overflow, total              6,064       4,182       3,096
+===========================  ==========  ==========  ==========
+
+Giving back the router's reserve of 10% on Metal4 halves the overflow, so
+the vertical deficit between the two channels is about a tenth of the
+tracks there. A wider corridor between the macro columns, taken from the
+margins, adds such tracks on Metal2 and Metal4 where no cell uses them:
+80 um more is about 166 tracks on each layer. It was not tried.
+
 Not done
 --------
 

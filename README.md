@@ -144,7 +144,9 @@ What is open is listed in `signoff/pending` and in the run records under
   of it vertical over the macros between the channels of banks 0 and 1,
   where the output unit's 256-bit write data to banks 1 and 2, their read
   data and leaf clock nets of the output's gate copies cross, and the
-  margins and corridor beside them are full; no detailed route was made on
+  margins and corridor beside them are full (without the router's 10%
+  reserve on Metal4 the overflow halves, so a wider corridor is the next
+  trial); no detailed route was made on
   it yet, and the detailed router could not clear the 11,537 of r24 in four
   passes, so routing, LVS, DRC and the antennas fail; a placement region
   for the row-syndrome queue stopped the global placer (r28), and ordering

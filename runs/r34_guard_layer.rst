@@ -131,9 +131,15 @@ upper row, and 715 is horizontal in bank 1's channel. The load repair then
 fixed 136 slew and 85 capacitance violations with 224 buffers, and the
 setup repair began at -4.05 ns (TNS -3,395 ns, 3,826 endpoints), worst at
 the enable of the syndrome check's control gate
-(``u_syndrome.u_check.u_control_gate``). The first round had not ended 35
-minutes later, when this record was written, so the stage's setup, hold
-and routed-again figures are not in it.
+(``u_syndrome.u_check.u_control_gate``). The first round took 95 minutes:
+
+::
+
+    setup repair round 1: worst slack -4.047 to -2.331 ns, TNS -142.1 ns
+
+The later rounds, the hold repair and the route of the moved cells had not
+ended when this record was written, so the stage's final figures are not
+in it.
 
 Vertical reserve
 ----------------
@@ -161,4 +167,4 @@ Not done
 
 The placement and tree were not made again with the guard layer, no
 detailed route was made on r34's global route, and the stage's own timing
-after its repair was not yet read.
+after all its rounds was not yet read.

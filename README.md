@@ -75,9 +75,9 @@ read TopMetal1 at no capacity, which opens Metal5 over the macros and puts
 no signal on TopMetal1 (commit 2c66cff). On r31's tree the stage's global
 route now overflows by 5,645, nearly all of it vertical, over the macros
 between the channels of banks 0 and 1 (run r34). The stage also repairs
-setup in rounds with global-route parasitics now. On r34 that repair
-started at -4.05 ns over 3,826 endpoints, worst at a clock gate's enable,
-and its result was not read in this session.
+setup in rounds with global-route parasitics now. On r34 its first round
+took the worst slack from -4.05 to -2.33 ns and TNS from -3,395 to -142 ns
+in 95 minutes, and the later rounds' result was not read in this session.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |

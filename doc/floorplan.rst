@@ -80,10 +80,10 @@ the 3568.32 um core height, and the remaining 2.48 um lie at the south edge.
 Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip
 with macros 0 and 1 in the upper row and macros 2 and 3 in the lower row,
 west before east, and the syndrome memories follow the same rule. The two
-macros of a row are 160 um apart. Beside the macros that gap holds no cells
+macros of a row are 240 um apart. Beside the macros that gap holds no cells
 and serves as a routing corridor between the channels (see Routing). A bank
-strip is 2 x 784.48 + 160 = 1728.96 um wide and leaves margins of about
-326 um on each side. The island is 1530.98 um wide and leaves about 425 um
+strip is 2 x 784.48 + 240 = 1808.96 um wide and leaves margins of about
+286 um on each side. The island is 1610.98 um wide and leaves about 385 um
 on each side, which the decoders use.
 
 Every macro has a 2 um keep-out on all sides, where the rows are cut. The
@@ -103,9 +103,13 @@ strips runs in the margins and in the corridor between the macro columns.
 About 2,000 nets cross each strip, and about 800 of them have every pin
 between the margins. With the margins alone (a 20 um gap between the
 columns) the placement's global route overflowed by 76,763, nearly all of
-it vertical over the macros. The 160 um corridor adds about 330 tracks on
+it vertical over the macros. A 160 um corridor added about 330 tracks on
 each of Metal2 and Metal4 in the middle of the die, and the overflow fell to
-8,945 (run r14).
+8,945 (run r14). Once Metal5 was open over the macros (below), what was
+left lay over the macros between the channels of banks 0 and 1, so the
+corridor was widened to 240 um, taken from the margins. At placement this
+took the overflow from 2,411 to 2,012 and the Metal4 part from 2,080 to
+985 (run r37).
 
 The flow's global route reserves 40% of Metal2, 30% of Metal3 and 10% of
 Metal4 and Metal5. Reserving 65% and 50% on Metal2 and Metal3 shortens

@@ -65,6 +65,8 @@ r33    placement, repair on route RC        -1.04   -62                         
 r34    placement, route RC, Metal5 open     -2.25   -218                                             guard layer
 r34    global route, 30 iterations, lost                                                             guard layer
 r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645                         guard layer
+r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012             2.23 mm2    corridor
+r37    same, after the stage's route        -2.11   -141                                             corridor
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -53,7 +53,7 @@ set target_utilization 0.46
 set utilization_tolerance 0.05
 # A corridor between the macro columns carries the vertical traffic between
 # the strips, which the macros block on Metal2 to Metal4.
-set macro_column_gap 160.0
+set macro_column_gap 240.0
 set bank_channel 226.80
 set island_channel 404.46
 set strip_gap 7.56

@@ -17,8 +17,9 @@ The three banks and the syndrome island sit in the middle column, with
 wide channels between the macro rows and a 160 um routing corridor between
 the macro columns. The input logic is in the west margin and the output
 logic in the east margin. The picture's bus pins sit at mid height on the
-west and east edges; the current floorplan (r26) moves them beside the
-input FIFO and the output registers.
+west and east edges; the current floorplan moves them beside the input
+FIFO and the output registers (r26) and widens the corridor to 240 um
+(r37).
 
 ## Status
 
@@ -79,6 +80,13 @@ setup in rounds with global-route parasitics now. On r34 its first round
 took the worst slack from -4.05 to -2.33 ns and TNS from -3,395 to -142 ns
 in 95 minutes, and the later rounds' result was not read in this session.
 
+Run r37 widened the corridor between the macro columns from 160 to 240 um,
+taken from the margins, and placed the same netlist again. The placement's
+global route overflows by 2,012 (2,411 on r31's placement with Metal5
+open), with the Metal4 part down from 2,080 to 985, and placed timing is
+-0.03 ns with placement parasitics. The tree and routing were not run on
+it.
+
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
@@ -89,11 +97,11 @@ in 95 minutes, and the later rounds' result was not read in this session.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,841 by the sign-off size check, 3.0 times the estimate; the flow's synthesis counts 95,909 logic cells | `signoff --only size`, r16 and a4862b1 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -0.34 ns after placement with placement parasitics, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree, -4.65 ns at global route (r31); -4.05 ns at global route on r31's tree with Metal5 open, before the stage's setup repair (r34); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r34 2c66cff, r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.03 ns after placement with placement parasitics (r37); -0.34 ns in r31, -3.62 ns on the same database with global-route parasitics, -2.04 ns after the tree, -4.65 ns at global route (r31); -4.05 ns at global route on r31's tree with Metal5 open, before the stage's setup repair (r34); -4.50 ns at global route (r26); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r37 53d5e02, r34 2c66cff, r31 e3e4095 and a4862b1, r26 3ac9abe, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 5,645 after the tree with Metal5 open over the macros (r34); 2,747 at placement and 9,514 after the tree before that (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r34 2c66cff, r31 e3e4095, r24 143b115 |
+| Routing | no violation | global route overflow 2,012 at placement with a 240 um corridor (r37); 5,645 after r31's tree with Metal5 open over the macros (r34); 2,747 at placement and 9,514 after the tree before that (r31); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r37 53d5e02, r34 2c66cff, r31 e3e4095, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
-| Utilization | 46% | 47.3% after placement (r31); 57.3% after routing (r24) | r31 e3e4095, r24 143b115 |
+| Utilization | 46% | 47.2% after placement (r37); 57.3% after routing (r24) | r37 53d5e02, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 1.100 ns slow, 0.861 ns fast, routed, extracted (open) | `make skew`, r24, 143b115 |
 | Idle power share | at most 15% of full load | 24.75% on the routed netlist, extracted (open) | `make idle-power`, r24, 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
@@ -116,7 +124,8 @@ What is closed:
   by clock domain and by location, balanced to one flip-flop within a domain
   (r17), floorplan with a routing corridor (r14), power grid and placement,
   with the floorplan check and the early sign-off;
-- placed timing with placement parasitics, -0.34 ns against the target of
+- placed timing with placement parasitics, -0.03 ns with the 240 um
+  corridor (r37) and -0.34 ns before it (r31) against the target of
   -0.5 ns, with setup repair in rounds and in passes on the legal
   placement (r29, r31) and the output's head pointer copies (r30); with
   global-route parasitics the same database gives -3.62 ns, which stays

@@ -136,10 +136,11 @@ the enable of the syndrome check's control gate
 ::
 
     setup repair round 1: worst slack -4.047 to -2.331 ns, TNS -142.1 ns
+    setup repair round 2: worst slack -2.331 to -2.159 ns, TNS -48.1 ns
+    setup repair round 3: worst slack -2.159 to -2.173 ns, TNS -38.8 ns
 
-The later rounds, the hold repair and the route of the moved cells had not
-ended when this record was written, so the stage's final figures are not
-in it.
+The hold repair and the route of the moved cells had not ended when this
+record was written, so the stage's final figures are not in it.
 
 Vertical reserve
 ----------------

@@ -78,7 +78,9 @@ route now overflows by 5,645, nearly all of it vertical, over the macros
 between the channels of banks 0 and 1 (run r34). The stage also repairs
 setup in rounds with global-route parasitics now. On r34 its first round
 took the worst slack from -4.05 to -2.33 ns and TNS from -3,395 to -142 ns
-in 95 minutes, and the later rounds' result was not read in this session.
+in 95 minutes, the next two reached -2.16 and -2.17 ns (TNS -48 and
+-39 ns), and the stage's hold repair and final figures were not read in
+this session.
 
 Run r37 widened the corridor between the macro columns from 160 to 240 um,
 taken from the margins, and placed the same netlist again. The placement's
@@ -243,10 +245,9 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit 2c66cff, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 35 minutes, beside a global
-route run and an ECO derivation. On commit 562fd07, `bash .ci/run`
-with an empty `HOME` passed in 18 minutes beside one flow run.
+which takes about 40 minutes off a run. On commit 8b753d8, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 27 minutes beside one
+global route run (35 minutes on 2c66cff beside two other runs).
 
 ## Tools
 

@@ -26,12 +26,40 @@ hierarchy -check -top $top
 chformal -remove
 delete {t:$print} {t:$check}
 
-# Coarse synthesis, keeping the hierarchy for the count by module.
+# Coarse synthesis, keeping the hierarchy for the count by module. These are
+# the steps of Yosys's synth script, with -keepdc on each optimization so
+# that every RTL register stays a flip-flop of its own. Without it, two
+# registers with the same next state are merged (u_output.reading into
+# next_enabled, u_retire.issue_last_index into last_issued), a register that
+# only ever loads one value is tied off (bit 30 of u_retire.row_contribution),
+# and the rtl sign-off check finds no partner for either.
 # Flip-flops are not merged into the read ports of constant tables, because
 # that moves a pipeline register from ahead of a table to behind it and so
-# shifts the decoder's stage boundaries.
-synth -top $top -nordff -run :fine
-synth -top $top -nordff -run fine:check -noabc
+# shifts the decoder's stage boundaries. The write ports of a register array
+# are not widened either, which would pack the decoder's stage3_ratio[0..2]
+# into one word named stage3_ratio[0] and lose the names of the others.
+yosys proc
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff -nowiden
+opt_clean
+
+# Fine synthesis, up to the cell mapping below
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 
 # Flip-flops keep their register names, so that equivalence matches them
 # bit by bit.

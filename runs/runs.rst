@@ -67,6 +67,8 @@ r34    global route, 30 iterations, lost                                        
 r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645                         guard layer
 r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012             2.23 mm2    corridor
 r37    same, after the stage's route        -2.11   -141                                             corridor
+r37    clock tree, r30 RTL                  -3.78   -1,924     0.02                                  tree buffers
+r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                 tree buffers
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

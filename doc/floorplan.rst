@@ -178,6 +178,38 @@ every strap end. ``make feed-points`` writes them to
 ``signoff/rxfec_power.toml`` from the power grid. The 3% limit is the
 block's own, since the block is one flat level.
 
+Clock tree
+==========
+
+Every core-clock register sits behind a clock gate. The RTL has 165 gates,
+and the registers that no enable gates, together with the 20 SRAM clock
+pins, are put behind one more gate whose enable is tied high
+(``clock_free_gate``). A gate whose sinks are spread over the block is
+copied once for each patch of at most 128 sinks within 350 um, and each
+copy is placed in the middle of its patch, so that the gated nets stay
+short. The tree from ``clk_core`` then reaches only gate copies (about 750),
+and each copy drives a small tree of its own.
+
+With the free registers on the trunk, as the flow had them until run r40,
+the tree builder balanced them against the gated branches with a chain of
+delay buffers (2.9 ns and 28 buffers on r31's tree). Such a chain scales
+with the corner unlike the wire-heavy gated branches, so at the fast
+corner the free registers were clocked up to 0.9 ns before their gated
+neighbours, and the hold repair filled the gap with buffers that then
+cost setup (run r39). Behind a gate of their own they have the same kind
+of path as every other register.
+
+The tree is built of ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaf
+buffers. The builder copies its root buffer for every subtree root, inner
+level and delay buffer, so the root buffer sets most of the tree's power.
+Leaf clusters hold at most 8 sinks within 80 um, because the kit's Liberty
+limits every output to a fanout of 8. After the builder, the flow's own
+balance (``flow/rxfec/balance_clock.tcl``) puts short buffer chains on the
+earliest subtrees until every core-clock sink arrives within a 0.45 ns
+window at both corners, which leaves 0.15 ns of the 0.6 ns skew target
+for the routed wires. ``clk_axi`` is delayed at its root to the middle of
+that window, because it is ``clk_core`` divided outside the block.
+
 Scan chains
 ===========
 

@@ -69,6 +69,8 @@ r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012    
 r37    same, after the stage's route        -2.11   -141                                             corridor
 r37    clock tree, r30 RTL                  -3.78   -1,924     0.02                                  tree buffers
 r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                 tree buffers
+r41b   tree only, root buf_8, r37 place                        -1.26                                 open gate
+r41    tree only, open gate, r37 place                         -0.92                                 open gate
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

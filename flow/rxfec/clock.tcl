@@ -2,9 +2,10 @@
 #
 # The clock gates are instances in the netlist (decoder, update, bank
 # control, column pass and the group gates), placed by the placer among
-# their registers. The builder makes one tree from each clock port to the
-# gates and leaf registers, and a tree below each gate, balanced together
-# so that gated and free leaves see the same insertion delay.
+# their registers. The core clock's free registers and the SRAM clock pins
+# join them behind a gate that is always open. The builder makes one tree
+# from each clock port to the gates, and a tree below each gate, balanced
+# together so that every leaf sees the same insertion delay.
 #
 # The kit's Liberty limits every output to a fanout of 8, which binds the
 # tree too, so leaf clusters hold at most 8 sinks.
@@ -74,6 +75,35 @@ proc gate_order {gate order_name} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Free core-clock sinks behind an open gate. The registers that no enable
+# gates and the SRAM clock pins hang on a gate whose enable is tied high, so
+# that every core-clock sink sits below a gate and its subtree. The tree
+# then has gate copies alone to balance, and no long chain of delay buffers
+# leads to the free registers, whose delay would scale with the corner
+# unlike the gated branches.
+set core_net [[$block findBTerm clk_core] getNet]
+set free_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match *lgcp* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^sg13g2_s?d[fl]} [$master getName]]} {
+        lappend free_sinks $iterm
+    }
+}
+set gate_master [[ord::get_db] findMaster [lindex $free_gate_cell 0]]
+set free_gate [odb::dbInst_create $block $gate_master clock_free_gate]
+[$free_gate findITerm CLK] connect $core_net
+set free_clock [odb::dbNet_create $block clock_free]
+$free_clock setSigType CLOCK
+[$free_gate findITerm GCLK] connect $free_clock
+foreach iterm $free_sinks {
+    $iterm disconnect
+    $iterm connect $free_clock
+}
+puts "free core-clock sinks behind clock_free_gate: [llength $free_sinks]"
+
 set order {}
 foreach inst [$block getInsts] {
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
@@ -107,12 +137,31 @@ foreach gate [dict keys $order] {
     }
 }
 puts "clock gates: [dict size $order], $copies copies added"
+
+# Each copy of the open gate takes its own tie cell, so that no constant
+# net runs across the block
+set tie_master [[ord::get_db] findMaster [lindex $tie_high 0]]
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match clock_free_gate* [$inst getName]]} continue
+    set tie [odb::dbInst_create $block $tie_master [$inst getName]_tie]
+    set high [odb::dbNet_create $block [$inst getName]_enable]
+    [$tie findITerm [lindex $tie_high 1]] connect $high
+    [$inst findITerm GATE] connect $high
+    [$inst findITerm SCE] connect $high
+    set box [$inst getBBox]
+    $tie setLocation [$box xMax] [$box yMin]
+    $tie setPlacementStatus PLACED
+    incr ties
+}
+puts "open gate copies tied high: $ties"
 detailed_placement -max_displacement $legalize_displacement
 
 # Tree
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \

@@ -107,8 +107,10 @@ set sync_first_stage {*sync.stage*}
 set congestion_iterations 5
 
 # Clock tree
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_4
+set free_gate_cell {sg13g2_slgcp_1}
 set clock_cluster_size 8
 set clock_cluster_diameter 80
 set clock_buffer_distance 250

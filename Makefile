@@ -79,9 +79,15 @@ $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.stamp
 
 $(BUILD_DIR)/6_route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/lib/route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.stamp
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_route.log flow/lib/route.tcl
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+# Repair with extracted parasitics, antennas and fill on the routed database
+$(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/6_2_route.odb flow/lib/route_repair.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_repair.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_repair.log flow/lib/route_repair.tcl
+$(BUILD_DIR)/6_3_repair.odb $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 
 # GDS: the routed DEF merged with the kit's cell and SRAM layouts
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

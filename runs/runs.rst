@@ -10,7 +10,9 @@ r22 and r26 are taken from it (the timing report of r26, with placement
 parasitics, read -2.96 ns). From r29 on, the placement
 row gives the timing with placement parasitics and a second row the
 summary line's. The global route row of r34 gives the timing with
-global-route parasitics at the start of the stage's setup repair.
+global-route parasitics at the start of the stage's setup repair. The r38
+rows read the route repair stage's own extraction, and its second row
+the repair's view before the changed nets are routed again.
 
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================
 Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC    Cell area   Record
@@ -69,4 +71,6 @@ r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012    
 r37    same, after the stage's route        -2.11   -141                                             corridor
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
+r38    route repair on r24, own extraction  -6.14   -10,247    -0.18                                 route repair
+r38    same, repaired, before its route     -3.24   -1,649     0.05                                  route repair
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

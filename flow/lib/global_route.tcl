@@ -27,7 +27,7 @@ report_to $report_dir/route_global.txt {
 
 # Repair with global-route parasitics, then route the moved cells again
 estimate_parasitics -global_routing
-report_to $report_dir/route_repair.txt {
+report_to $report_dir/route_grt_repair.txt {
     repair_design
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

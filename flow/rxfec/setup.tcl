@@ -137,6 +137,12 @@ set antenna_margin 30
 set antenna_route_passes 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_iterations 16
+# Repair after the detailed route, with extracted parasitics. Setup repair
+# is a single call of three passes, not rounds, since one round took 95
+# minutes at global route (run r34) and the single call 42 minutes on r24's
+# route (run r38).
+set routed_repair_tns 100
+set routed_repair_passes 3
 
 # Sign-off power: the bench run whose activity is the full load
 set power_workload test=workload

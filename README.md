@@ -178,9 +178,13 @@ What is open is listed in `signoff/pending` and in the run records under
   Metal5 open (-2.25 ns) than without it (-1.04 ns, r33), because its
   buffers along the nets over the macros were legalized up to 339 um away
   (r34), so the placement stage was not changed;
-- slew, capacitance and fanout, which no repair after the detailed route
-  has yet addressed, and 53 clock buffers of the gate copies at a fanout
-  of 32;
+- slew, capacitance and fanout on the routed database: the route stage
+  now repairs them, and setup and hold, with extracted parasitics and
+  routes the changed nets again; on r24's route it took slew misses from
+  1,406 to 177, capacitance misses from 499 to 304, setup from -6.14 to
+  -3.24 ns and hold from -0.18 to 0.05 ns in its own view before that
+  route, which did not end in the trial (r38); 53 clock buffers of the
+  gate copies stay at a fanout of 32;
 - core-clock skew, 1.10 ns routed against 0.48 ns with placement
   parasitics, and the idle power share, 24.75% routed;
 - the sign-off's rtl check, which finds 537 registers without a partner in
@@ -223,14 +227,19 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
-| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing with antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, then repair with extracted parasitics, antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 
 `make route` takes `ROUTE_ITERATIONS` (the detailed router's last pass, counted from 0, 16 by
 default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
-trial route; run r24 used 3 and 0.
+trial route; run r24 used 3 and 0. It runs in two steps: `flow/lib/route.tcl`
+writes the detailed route as `6_2_route.odb`, and `flow/lib/route_repair.tcl`
+repairs slew, capacitance, fanout, setup and hold on it with extracted
+parasitics, routes the changed nets again (`6_3_repair.odb`, with
+`reports/route_repair.txt`), and adds the antenna diodes and fill for
+`6_final.odb`. Both steps read `ROUTE_ITERATIONS`.
 `make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
 run its bench through its sign-off configuration and compare the synthesis of
 the copy with the base's. `make eco1-layout` and `make eco2-layout` derive

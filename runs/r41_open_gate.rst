@@ -45,9 +45,20 @@ same split read 33.03, 3.60 and 42.54 mW. In r41 the subtrees of the open
 gate run with the line idle as well, so its idle tree is the first two
 rows plus that part, which this split does not separate.
 
+The idle power share was then measured on both trees with ``make
+idle-power``'s script (``tests/power/run.sh``): the gate-level workload on
+the tree's netlist, typical corner, placement parasitics. r37's tree is
+the full tree stage with its repairs and hold buffers, r41's the tree
+alone.
+
+::
+
+    r37 tree: load 142.534 mW, idle 38.161 mW (cells)  IDLE POWER FAIL ratio 26.77% over 15%
+    r41 tree: load 112.516 mW, idle 21.879 mW (cells)  IDLE POWER FAIL ratio 19.45% over 15%
+
 Insertion falls by 0.9 ns and the worst hold miss before repair by
 0.34 ns. Both trees still spread over about 0.65 ns at the fast corner
 between gate copies of one register group (``u_output.g_write_slot``),
-so the hold repair will still add buffers. The setup repair, the hold
-repair and the idle power were not run on these trees. The flow now
-builds the tree as in r41, from run r40 on.
+so the hold repair will still add buffers. The setup and hold repairs
+were not run on these trees, and the idle share is still 4.45 points over
+its limit. The flow builds the tree as in r41 from run r40 on.

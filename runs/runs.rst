@@ -70,9 +70,13 @@ r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645    
 r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012             2.23 mm2    corridor
 r37    same, after the stage's route        -2.11   -141                                             corridor
 r37    clock tree, r30 RTL                  -3.78   -1,924     0.02                                  tree buffers
+r37    global route, one repair round       -2.42   -453       -0.28   6,178                         corridor
 r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                 tree buffers
 r41b   tree only, root buf_8, r37 place                        -1.26                                 open gate
 r41    tree only, open gate, r37 place                         -0.92                                 open gate
+r40    placement, keepdc synthesis          0.00    0.00       -0.54   2,145             2.23 mm2    register names
+r40    same, after the stage's route        -3.67   -126                                             register names
+r40    clock tree, open gate, buf_8 root    -3.14   -327       -0.01                                 register names
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 r38    route repair on r24, own extraction  -6.14   -10,247    -0.18                                 route repair

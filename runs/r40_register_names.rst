@@ -1,0 +1,66 @@
+r40 Every register kept, and the new tree
+=========================================
+
+The sign-off's rtl check had failed since the first routed run, on 550
+registers and 1,700 macro inputs of r24's routed netlist, while equiv
+passed and the bench passed on every netlist. Runs of the check alone
+(``--only rtl``) on r37's databases found the cause in synthesis. Yosys
+merged five RTL registers into twins with the same next state, and tied two
+unreset bits that only ever load a 1:
+
+==================================  ===================
+RTL register dropped                Kept as
+==================================  ===================
+``u_output.reading``                ``next_enabled``
+``u_output.readout_early``          ``mark_delay[0]``
+``u_retire.issue_last_index[8:0]``  ``last_issued``
+``u_fifo.read_gray[3]``             ``read_pointer[3]``
+``u_fifo.write_pointer[3]``         ``write_gray[3]``
+``u_retire.row_contribution[30]``   constant 1
+``u_retire.flip_crossing[30]``      constant 1
+==================================  ===================
+
+On the synthesized netlist the check matched the merged registers by
+behaviour and failed only on the two tied bits (26 registers, 8 macro
+inputs). On the placed database it failed on 550 registers and 1,700 macro
+inputs, because the registers without a partner pulled in those that read
+them. The check starts unreset registers at 0, so the tied bits are a real
+difference in its model. Synthesis now runs its steps with ``-keepdc`` and
+without widening array ports, and the check proves the scan-stitched
+netlist of that synthesis in full:
+
+::
+
+    so_rtl (r37 placed)      550 of 18,933 registers, 1,700 of 4,680 macro inputs differ
+    so_rtl_scan_keepdc       18,991 of 18,991 registers, 4,680 of 4,680 macro inputs proved
+
+The response bits ``axi_bresp[0]`` and ``axi_rresp[0]`` now come from their
+flip-flops, so the structure check's allowance for them as constant
+outputs was removed.
+
+Run r40 takes that synthesis through the flow of commit 1b224fe with 8
+threads: floorplan, power grid, placement, and the tree of r41 (root buffer
+``sg13g2_buf_8``, free registers and SRAM clock pins behind an open gate).
+The global route stage's setup repair was cut to one round for time.
+
+=======================================  ================  ================
+Figure                                   r37               r40
+=======================================  ================  ================
+logic cells (synthesis)                  95,779            95,503
+placed WNS, placement parasitics         -0.03 ns          0.00 ns
+placement overflow                       2,012             2,145
+utilization after placement              47.2%             47.2%
+tree's setup repair, start               -3.97 ns          -3.21 ns
+after setup repair                       -1.70 / -646      -0.92 / -532
+hold endpoints before hold repair        5,801             2,718
+hold buffers                             6,241             3,415
+after the tree stage                     -3.78 / -1,924    -3.14 / -327
+core-clock arrival, slow (placement RC)  6.35 to 6.83 ns   5.25 to 5.73 ns
+core-clock skew, slow / fast             0.479 / not run   0.479 / 0.335
+=======================================  ================  ================
+
+The worst path after the tree, from ``u_scheduler.start_countdown`` to
+``u_bank1.u_sram0.read_issued``, still carries six hold buffers (about
+4 ns), put on nets that it shares with short paths, and its capture clock
+is 0.52 ns earlier than its launch. The hold repair may break setup, and
+that remains the main cost of the tree stage.

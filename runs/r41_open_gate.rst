@@ -62,3 +62,14 @@ between gate copies of one register group (``u_output.g_write_slot``),
 so the hold repair will still add buffers. The setup and hold repairs
 were not run on these trees, and the idle share is still 4.45 points over
 its limit. The flow builds the tree as in r41 from run r40 on.
+
+A third tree, r41c, took the root buffer down to ``sg13g2_buf_4`` as well.
+Its idle share read 17.49% (same method), but its insertion rose to
+7.09 ns at the slow corner with 574 balance buffers, and after four rounds
+the balance still left a spread of 0.525 ns, over its 0.45 ns window. The
+flow keeps ``sg13g2_buf_8``.
+
+::
+
+    clock balance round 3, slow corner: core-clock sinks arrive 6.562 to 7.087 ns, window top 7.087 ns
+    IDLE POWER FAIL ratio 17.49% over 15%

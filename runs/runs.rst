@@ -74,6 +74,7 @@ r37    global route, one repair round       -2.42   -453       -0.28   6,178    
 r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                 tree buffers
 r41b   tree only, root buf_8, r37 place                        -1.26                                 open gate
 r41    tree only, open gate, r37 place                         -0.92                                 open gate
+r41c   tree only, root buf_4, r37 place                                                              open gate
 r40    placement, keepdc synthesis          0.00    0.00       -0.54   2,145             2.23 mm2    register names
 r40    same, after the stage's route        -3.67   -126                                             register names
 r40    clock tree, open gate, buf_8 root    -3.14   -327       -0.01                                 register names

@@ -64,3 +64,22 @@ The worst path after the tree, from ``u_scheduler.start_countdown`` to
 4 ns), put on nets that it shares with short paths, and its capture clock
 is 0.52 ns earlier than its launch. The hold repair may break setup, and
 that remains the main cost of the tree stage.
+
+Global routing after this tree overflows by 3,989, against 6,178 after
+r37's tree:
+
+::
+
+    Metal3         1028030        546856           53.19%             7 /  1 / 664
+    Metal4         1145128        556281           48.58%             1 /  8 / 2048
+    Metal5         1851780        497409           26.86%             7 /  1 / 1195
+    Total          4808068       2081305           43.29%            16 / 12 / 3989
+
+Of the 3,989, 1,462 lie in bank 1's channel and 1,966 over bank 1's
+macros next to it. Of those 3,428, 2,015 lie within 100 um of the
+corridor's two edges (x 1,000 to 1,100 and 1,300 to 1,400 um) and 1,214
+along the two rows of macro pins that face the channel. The corridor itself and the other channels
+have almost none. Bank 1's channel is where the channel's signals turn
+into the corridor, so its mouths, not the corridor, are what to widen or
+relieve next. The stage's setup repair was still running at this commit,
+and the database was not routed in detail.

@@ -62,9 +62,15 @@ Since then the flow has changed in five ways, each with its run record:
   repair took setup from -6.14 to -3.24 ns and slew misses from 1,406 to
   177 before its own route, which did not finish in the trial.
 
-Run r40 takes the current flow from synthesis: placed timing meets with
-placement parasitics (0.00 ns), and its overflow at placement is 2,145.
-Its tree and global route were not finished at this commit.
+Run r40 takes the current flow from synthesis. Placed timing meets with
+placement parasitics (0.00 ns), and the overflow at placement is 2,145.
+The tree stage's hold repair now adds 3,415 buffers (6,241 on r37's
+tree), and the stage ends at -3.14 ns, TNS -327 ns, with a skew of
+0.479 ns slow and 0.335 ns fast (placement parasitics). Global routing
+after the tree overflows by 3,989, and 3,428 of that lies in and beside
+bank 1's channel, at its mouths on the corridor and along its macro pin
+rows. The global route stage's repair was still running at this commit,
+so no database of the current flow has been routed in detail.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -76,12 +82,12 @@ Its tree and global route were not finished at this commit.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | 0.00 ns after placement with placement parasitics (r40); -3.78 ns after r37's tree, -4.55 ns at its global route before repair (r37); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | 0.00 ns after placement with placement parasitics, -3.14 ns after the tree (r40); -3.78 ns after r37's tree, -4.55 ns at its global route before repair (r37); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 2,145 at placement (r40), 6,178 after r37's tree (r37); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
+| Routing | no violation | global route overflow 2,145 at placement and 3,989 after the tree (r40), 6,178 after r37's tree (r37); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.2% after placement (r40); 57.3% after routing (r24) | r40 1b224fe, r24 143b115 |
-| Core-clock skew | at most 0.6 ns | 0.479 ns slow after r37's tree with placement parasitics; 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r37 53d5e02, r24 143b115 |
+| Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.335 ns fast after the tree with placement parasitics (r40); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r40 1b224fe, r24 143b115 |
 | Idle power share | at most 15% of full load | 19.45% on the current tree with placement parasitics (r41); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r41 1b224fe, r24 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
 
@@ -113,10 +119,10 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- congestion after the clock tree: the tree stage's hold repair adds about
-  6,000 buffers, many in the bank channels, and global routing then
-  overflows by about 6,000 (r37), so no database since r24 was routed in
-  detail;
+- congestion after the clock tree: global routing overflows by 3,989
+  after the current tree (r40) and by 6,178 after r37's, mostly in and
+  beside bank 1's channel, where about 2,100 of r37's hold buffers sat,
+  so no database since r24 was routed in detail;
 - setup after the tree: the hold repair may break setup, and on r37's tree
   it put eight hold buffers (about 5 ns) on the worst setup path, because
   at the fast corner the tree spreads over about 0.9 ns while the balance

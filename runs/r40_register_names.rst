@@ -59,6 +59,15 @@ core-clock arrival, slow (placement RC)  6.35 to 6.83 ns   5.25 to 5.73 ns
 core-clock skew, slow / fast             0.479 / not run   0.479 / 0.335
 =======================================  ================  ================
 
+The idle power share after the tree stage, from the gate-level workload
+with placement parasitics (``tests/power/run.sh``), is 18.57%:
+
+::
+
+    load     171825.0 220585.0            146.073       32.748     113.325     100.0%            0 of 19915
+    idle     320475.0 330475.0             21.433        0.386      21.047     100.0%            0 of 19915
+    IDLE POWER FAIL ratio 18.57% over 15%
+
 The worst path after the tree, from ``u_scheduler.start_countdown`` to
 ``u_bank1.u_sram0.read_issued``, still carries six hold buffers (about
 4 ns), put on nets that it shares with short paths, and its capture clock

@@ -88,7 +88,7 @@ so no database of the current flow has been routed in detail.
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.2% after placement (r40); 57.3% after routing (r24) | r40 1b224fe, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.335 ns fast after the tree with placement parasitics (r40); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r40 1b224fe, r24 143b115 |
-| Idle power share | at most 15% of full load | 19.45% on the current tree with placement parasitics (r41); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r41 1b224fe, r24 143b115 |
+| Idle power share | at most 15% of full load | 18.57% after the current tree stage with placement parasitics (r40); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r40 1b224fe, r24 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
 
 What is closed:

@@ -84,11 +84,17 @@ r37's tree:
     Metal5         1851780        497409           26.86%             7 /  1 / 1195
     Total          4808068       2081305           43.29%            16 / 12 / 3989
 
-Of the 3,989, 1,462 lie in bank 1's channel and 1,966 over bank 1's
-macros next to it. Of those 3,428, 2,015 lie within 100 um of the
-corridor's two edges (x 1,000 to 1,100 and 1,300 to 1,400 um) and 1,214
-along the two rows of macro pins that face the channel. The corridor itself and the other channels
-have almost none. Bank 1's channel is where the channel's signals turn
-into the corridor, so its mouths, not the corridor, are what to widen or
-relieve next. The stage's setup repair was still running at this commit,
+Of the 3,989, 1,462 lie in bank 1's channel and 1,966 over bank 1's macros
+next to it. Of those 3,428, 2,015 lie within 100 um of the corridor's two
+edges (x 1,000 to 1,100 and 1,300 to 1,400 um) and 1,214 along the two rows
+of macro pins that face the channel. The corridor itself and the other
+channels have almost none. The 906 overflow markers at the corridor's edges
+name 7,436 nets that the repairs created (``netN``, behind fanout, wire and
+hold buffers), 3,441 logic nets, and then the banks' buses
+(``bank_read_data`` 800, the write data and write bits about 1,500,
+addresses about 800) and 655 clock nets. After the tree, the cells within
+those two 100 um strips beside bank 1 are 1,231 logic cells, 248 fanout, 84
+wire and 122 hold buffers. So the load repair's buffer trees on the nets
+that pass the channel's mouths, more than the hold buffers there, are what
+to look at next. The stage's setup repair was still running at this commit,
 and the database was not routed in detail.

@@ -72,6 +72,10 @@ bank 1's channel, at its mouths on the corridor and along its macro pin
 rows. The global route stage's repair was still running at this commit,
 so no database of the current flow has been routed in detail.
 
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+86cf5e8 in 36 minutes, beside the flow runs; the commits after it change
+only this file, the run records and the pending list.
+
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |

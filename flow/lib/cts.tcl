@@ -37,13 +37,17 @@ check_scan_chains [scan_flops_by_clock] $scan_chains $sync_first_stage
 
 # Setup first, then hold at both corners, with a margin for the routed wires.
 # Setup repair over every violating endpoint took most of an hour in the
-# first pass, so this stage takes only the worst paths.
+# first pass, so this stage takes only the worst paths. The hold repair runs
+# first within the setup slack, which fixed every hold miss of r41's tree
+# at less cost in TNS, and only then, for what is left, at any cost to
+# setup (run r42).
 estimate_parasitics -placement
 set cts_repair_tns 0
 set cts_repair_passes 3
 report_to $report_dir/cts_repair.txt {
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+    repair_timing -hold -hold_margin $hold_margin
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 detailed_placement -max_displacement $legalize_displacement

@@ -127,11 +127,12 @@ What is open is listed in `signoff/pending` and in the run records under
   after the current tree (r40) and by 6,178 after r37's, mostly in and
   beside bank 1's channel, where about 2,100 of r37's hold buffers sat,
   so no database since r24 was routed in detail;
-- setup after the tree: the hold repair may break setup, and on r37's tree
-  it put eight hold buffers (about 5 ns) on the worst setup path, because
-  at the fast corner the tree spreads over about 0.9 ns while the balance
-  holds 0.45 ns at the slow corner (r39); the current tree narrows that
-  (r41), but the tree stage's repairs were not run on it yet;
+- setup after the tree: on r37's tree the hold repair, which may break
+  setup, put eight hold buffers (about 5 ns) on the worst setup path (r39);
+  the tree stage now repairs hold within the setup slack first, which
+  fixed every hold miss of the current tree at 7 ns of TNS instead of 37
+  (r42), and the rest of r40's loss, -0.92 to -3.14 ns, comes from
+  legalizing the hold buffers, which no setup repair follows yet;
 - slew, capacitance and fanout, which the route repair stage (r38) now
   addresses but has not finished on a routed database, and 53 clock
   buffers of the gate copies at a fanout of 32;

@@ -33,6 +33,14 @@ The larger loss in r40's tree stage, from -0.92 ns after its setup repair
 to -3.14 ns at its end, therefore comes later, from the legalization after
 the 3,415 hold buffers: it moved cells by up to 356.7 um and added 1.8% of
 wire length. A setup repair after that legalization, as the placement
-stage does in passes, is not yet in the tree stage. The trials' last step,
-a second setup repair, had not finished at this commit, and the order was
-not tried in the global route and route repair stages.
+stage does in passes, is not yet in the tree stage. A second setup repair after
+the hold repair, the trials' last step, took (a) to -1.045 ns, TNS
+-45.4 ns with hold at -0.108 ns at the fast corner, and (b) to -1.088 ns,
+TNS -44.9 ns with hold at -0.002 ns, so it undoes some hold fixes in both
+and more of the old order's. The order was not tried in the global route
+and route repair stages.
+
+::
+
+    a: FIG setup_again setup -1.045 tns -45.4 hold_fast -0.108 hold_slow 0.055 holdbufs 3629
+    b: FIG setup_again setup -1.088 tns -44.9 hold_fast -0.002 hold_slow 0.055 holdbufs 3635

@@ -96,5 +96,32 @@ addresses about 800) and 655 clock nets. After the tree, the cells within
 those two 100 um strips beside bank 1 are 1,231 logic cells, 248 fanout, 84
 wire and 122 hold buffers. So the load repair's buffer trees on the nets
 that pass the channel's mouths, more than the hold buffers there, are what
-to look at next. The stage's setup repair was still running at this commit,
-and the database was not routed in detail.
+to look at next.
+
+The global route stage then ran one setup repair round (the flow has
+three; one was kept for time), the hold repair and its incremental route:
+
+::
+
+    setup repair round 1: worst slack -4.431 to -2.317 ns, TNS -26.0 ns
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    max displacement          356.4 u
+    worst slack max -2.36
+    tns max -103.68
+    worst slack min -0.58
+
+=======================================  ================  ================
+Global route stage, slow corner          r37 tree          r40 tree
+=======================================  ================  ================
+overflow after the tree                  6,178             3,989
+setup at the start of the repair         -4.55 / -1,618    -4.43 / -1,012
+after the first round                    -2.78 / -134      -2.32 / -26
+stage's final report                     -2.42 / -453      -2.36 / -104
+hold, stage's final report               -0.28 ns          -0.58 ns
+overflow markers after the stage         7,056             4,579
+=======================================  ================  ================
+
+As in the tree stage, the legalization after the repair moved cells by up
+to 356 um, and the stage's final report is worse than its repair left it,
+in hold too. The database was not routed in detail.

@@ -79,6 +79,7 @@ r40    placement, keepdc synthesis          0.00    0.00       -0.54   2,145    
 r40    same, after the stage's route        -3.67   -126                                             register names
 r40    clock tree, open gate, buf_8 root    -3.14   -327       -0.01                                 register names
 r40    global route, before its repair                                 3,989                         register names
+r40    global route, one repair round       -2.36   -104       -0.58   4,579                         register names
 r42    tree repairs, r41 tree, old order    -1.47   -119       0.05                                  hold order
 r42    same, hold within setup slack        -1.47   -89        0.05                                  hold order
 r36    ECO 1 on r24, 63 cells, routed                                                                eco patch

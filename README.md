@@ -69,8 +69,10 @@ tree), and the stage ends at -3.14 ns, TNS -327 ns, with a skew of
 0.479 ns slow and 0.335 ns fast (placement parasitics). Global routing
 after the tree overflows by 3,989, and 3,428 of that lies in and beside
 bank 1's channel, at its mouths on the corridor and along its macro pin
-rows. The global route stage's repair was still running at this commit,
-so no database of the current flow has been routed in detail.
+rows. One round of the global route stage's setup repair (the flow has three)
+took it from -4.43 to -2.32 ns, TNS -26 ns, and after the legalization
+and incremental route the stage ends at -2.36 ns, TNS -104 ns, with hold
+at -0.58 ns. No database of the current flow has been routed in detail.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 86cf5e8 in 36 minutes, beside the flow runs; the commits after it change
@@ -86,7 +88,7 @@ only this file, the run records and the pending list.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | 0.00 ns after placement with placement parasitics, -3.14 ns after the tree (r40); -3.78 ns after r37's tree, -4.55 ns at its global route before repair (r37); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | 0.00 ns after placement with placement parasitics, -3.14 ns after the tree, -2.36 ns after one round of the global route stage's repair (r40); -3.78 ns after r37's tree, -4.55 ns at its global route before repair (r37); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
 | Routing | no violation | global route overflow 2,145 at placement and 3,989 after the tree (r40), 6,178 after r37's tree (r37); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |

@@ -75,7 +75,7 @@ and incremental route the stage ends at -2.36 ns, TNS -104 ns, with hold
 at -0.58 ns. No database of the current flow has been routed in detail.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-86cf5e8 in 36 minutes, beside the flow runs; the commits after it change
+021d573 in 33 minutes, beside the flow runs; the commits after it change
 only this file, the run records and the pending list.
 
 | Target | Limit | Measured | Run, commit |

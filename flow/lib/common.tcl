@@ -228,6 +228,14 @@ proc repair_setup_rounds {margin tns passes rounds} {
     }
 }
 
+# Hold repair within the setup slack first, which fixed every hold miss of
+# r41's tree at a fifth of the TNS cost, and only then, for what is left, at
+# any cost to setup (run r42)
+proc repair_hold_ordered {margin} {
+    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+}
+
 # Scan stitching by location. Each clock domain is swept in a serpentine
 # over horizontal bands, north to south, and the sweep is cut into chains
 # whose lengths differ by at most one. The chains then take the chain ports

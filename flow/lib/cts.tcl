@@ -37,20 +37,35 @@ check_scan_chains [scan_flops_by_clock] $scan_chains $sync_first_stage
 
 # Setup first, then hold at both corners, with a margin for the routed wires.
 # Setup repair over every violating endpoint took most of an hour in the
-# first pass, so this stage takes only the worst paths. The hold repair runs
-# first within the setup slack, which fixed every hold miss of r41's tree
-# at less cost in TNS, and only then, for what is left, at any cost to
-# setup (run r42).
+# first pass, so this stage takes only the worst paths.
 estimate_parasitics -placement
 set cts_repair_tns 0
 set cts_repair_passes 3
 report_to $report_dir/cts_repair.txt {
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
-    repair_timing -hold -hold_margin $hold_margin
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_hold_ordered $hold_margin
 }
 detailed_placement -max_displacement $legalize_displacement
+
+# Legalization moved r40's hold buffers off the macros by up to 356 um and
+# took the stage from -0.92 to -3.14 ns. So setup and hold are repaired
+# again on the legal placement, in passes as in the placement stage, and
+# each pass places fewer new cells for legalization to move.
+set cts_legal_passes 2
+report_to $report_dir/cts_repair_legal.txt {
+    for {set pass 1} {$pass <= $cts_legal_passes} {incr pass} {
+        estimate_parasitics -placement
+        puts [format "legal pass %d start: setup %.3f ns, TNS %.1f ns, hold %.3f ns fast" $pass \
+            [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+        repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement -max_displacement $legalize_displacement
+    }
+    estimate_parasitics -placement
+    puts [format "legal passes end: setup %.3f ns, TNS %.1f ns, hold %.3f ns fast" \
+        [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_to $report_dir/route_grt_repair.txt {
     repair_design
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_hold_ordered $hold_margin
 }
 global_route -start_incremental
 detailed_placement

@@ -126,7 +126,7 @@ report_to $report_dir/route_repair_log.txt {
     step_done "electrical repair"
     repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes
     step_done "setup repair"
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_hold_ordered $hold_margin
     step_done "hold repair"
 }
 lappend columns repaired [figures repaired]

@@ -126,13 +126,15 @@ set repair_passes 10
 set repair_rounds 4
 set legal_repair_passes 3
 
-# Routing. Setup is repaired in rounds with global-route parasitics, where
-# nets round the macros are longer than the placement's estimate (run r33).
+# Routing. Setup is repaired with global-route parasitics, where nets round
+# the macros are longer than the placement's estimate (run r33). One round
+# took r40 from -4.43 to -2.32 ns, and each round takes over an hour, so the
+# flow from synthesis to a routed database fits in a working day with one.
 # Thirty congestion iterations took 76 minutes on one thread (run r34).
 set route_congestion_iterations 5
 set route_repair_tns 100
 set route_repair_passes 10
-set route_repair_rounds 3
+set route_repair_rounds 1
 set antenna_margin 30
 # One antenna pass, since each pass runs the detailed router again over
 # the whole block.

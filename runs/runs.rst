@@ -86,4 +86,9 @@ r36    ECO 1 on r24, 63 cells, routed                                           
 r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
 r38    route repair on r24, own extraction  -6.14   -10,247    -0.18                                 route repair
 r38    same, repaired, before its route     -3.24   -1,649     0.05                                  route repair
+r43    placement, as r40                    0.00    0.00       -0.54   2,145             2.23 mm2    legal passes
+r43    clock tree, legal repair passes      -0.44   -16.5      0.05                                  legal passes
+r43b   global route, no repair (probe)      -4.44   -1,670     -0.86   3,985                         legal passes
+r43b   detailed route, pass 4, stopped                                            6,330              legal passes
+r43    global route, one repair round       -0.92   -60.2      -0.58   3,985                         legal passes
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -67,7 +67,7 @@ $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl $(FLOW_LIB
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_place.log flow/lib/place.tcl
 
-$(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/balance_clock.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+$(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/balance_clock.tcl flow/$(BLOCK)/gate_delays.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_cts.log flow/lib/cts.tcl

@@ -210,6 +210,20 @@ window at both corners, which leaves 0.15 ns of the 0.6 ns skew target
 for the routed wires. ``clk_axi`` is delayed at its root to the middle of
 that window, because it is ``clk_core`` divided outside the block.
 
+The builder sometimes leaves a subtree's root buffer driving 16 or 32
+buffers. Such a buffer gets copies on its own input net, and its loads are
+shared among them by location, at most 8 each.
+
+The builder balances the subtrees of the gates with chains of delay
+buffers above the gates, and those would toggle while the gates are
+closed. With the input idle that is about a fifth of the standard-cell
+power. So the flow (``flow/rxfec/gate_delays.tcl``) moves every delay
+buffer that feeds only enable-driven gates, at most 20 of them, to below
+each of those gates, and then adds or drops a buffer in each gate's chain
+until its loads arrive as before at both corners. A moved gate's own clock
+pin then arrives earlier, by about 0.3 ns and up to 1.8 ns, which the
+enable paths must absorb (run r45).
+
 Scan chains
 ===========
 

@@ -91,4 +91,7 @@ r43    clock tree, legal repair passes      -0.44   -16.5      0.05             
 r43b   global route, no repair (probe)      -4.44   -1,670     -0.86   3,985                         legal passes
 r43b   detailed route, pass 4, stopped                                            6,330              legal passes
 r43    global route, one repair round       -0.92   -60.2      -0.58   3,985                         legal passes
+r44    clock tree, fanout split             -0.50   -15.1      0.05                                  gate delays
+r44    global route, one repair round       -1.79   -48.8      -0.60                                 gate delays
+r45    clock tree, gate delays              -0.55   -14.7      0.05                                  gate delays
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

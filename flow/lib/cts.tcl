@@ -22,6 +22,7 @@ estimate_parasitics -placement
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 source $block_dir/balance_clock.tcl
+source $block_dir/gate_delays.tcl
 
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -169,3 +169,37 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Clock buffers over the fanout limit. The builder leaves the root buffer of
+# some gate subtrees driving 16 or 32 buffers (63 in run r43), which breaks
+# the kit's fanout limit of 8. Each such buffer gets copies on its own input
+# net, and its loads are shared out among them by location, at most 8 each.
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [sink_points $net]] > $clock_cluster_size} {
+        lappend split_nets $net
+    }
+}
+set split_copies 0
+foreach net $split_nets {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set groups [split_patch [sink_points $net] [expr {1 << 30}] $clock_cluster_size 1]
+    foreach group [lrange $groups 1 end] {
+        incr split_copies
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$split_copies]
+        [$copy findITerm A] connect $input
+        set output [odb::dbNet_create $block [$net getName]_split$split_copies]
+        $output setSigType CLOCK
+        [$copy findITerm X] connect $output
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_at_middle $copy $group
+    }
+}
+puts "clock buffers over the fanout limit: [llength $split_nets], $split_copies copies added"

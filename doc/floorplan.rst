@@ -55,26 +55,36 @@ that both rows of pins face the channel between them. The backs of two
 strips meet across a 7.56 um gap that holds no cells.
 
 The extra height of the portrait core goes into the channels. A bank
-channel is 226.80 um (60 rows) high. It takes the bank's address, data,
-capture and select registers, and every DOUT bit lands in a flip-flop well
-within 100 um of its pin. The island's channel is 404.46 um (107 rows)
-high and holds the decoders, the scheduler, the retire stage and the update
-unit, so that the syndrome update loop stays local. The first placement
-with 64 um bank channels overflowed in the channels and over the macros,
-not in the margins: about 450 signals of a bank leave its channel east and
-west, more than a 64 um channel has tracks on Metal3 and Metal5.
+channel takes the bank's address, data, capture and select registers, and
+every DOUT bit lands in a flip-flop well within 100 um of its pin. The
+island's channel holds the decoders, the scheduler, the retire stage and
+the update unit, so that the syndrome update loop stays local. The first
+placement with 64 um bank channels overflowed in the channels and over the
+macros, not in the margins: about 450 signals of a bank leave its channel
+east and west, more than a 64 um channel has tracks on Metal3 and Metal5.
+
+Bank 1's channel carries more than its own bank. On r43's placement
+1,585 nets left the west half of that channel, about 600 of them to the
+north or south, many to the output unit's write slots, and those turn
+into the corridor at the channel's west end. With all three bank channels at 226.80 um (60 rows)
+and the island's at 404.46 um (107 rows), the placement's global route
+overflowed by 2,145, about 1,000 of it at the corridor's west edge in bank
+1's channel (run r43), while bank 0's channel and the island had almost
+none. Bank 1's channel is therefore 302.40 um (80 rows), bank 0's 181.44 um
+(48 rows), bank 2's 226.80 um (60 rows) and the island's 374.22 um (99
+rows). At placement that took the overflow to 836 (run r46).
 
 =============  ================  ================  ================  ================
 Strip          Upper row (R0)    Channel           Lower row (MX)    Then a gap of
 =============  ================  ================  ================  ================
-bank 0         3243.20-3579.66   3016.40-3243.20   2679.94-3016.40   7.56 um
-bank 1         2335.92-2672.38   2109.12-2335.92   1772.66-2109.12   7.56 um
-syndrome       1545.33-1765.10   1140.87-1545.33   921.10-1140.87    7.56 um
+bank 0         3243.20-3579.66   3061.76-3243.20   2725.30-3061.76   7.56 um
+bank 1         2381.28-2717.74   2078.88-2381.28   1742.42-2078.88   7.56 um
+syndrome       1515.09-1734.86   1140.87-1515.09   921.10-1140.87    7.56 um
 bank 2         577.08-913.54     350.28-577.08     13.82-350.28      (core edge)
 =============  ================  ================  ================  ================
 
 All figures are y coordinates in um on the die. The stack takes
-3 x (2 x 336.46 + 226.80) + (2 x 219.77 + 404.46) + 3 x 7.56 = 3565.84 um of
+3 x 2 x 336.46 + 710.64 + (2 x 219.77 + 374.22) + 3 x 7.56 = 3565.84 um of
 the 3568.32 um core height, and the remaining 2.48 um lie at the south edge.
 
 Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip

@@ -94,4 +94,5 @@ r43    global route, one repair round       -0.92   -60.2      -0.58   3,985    
 r44    clock tree, fanout split             -0.50   -15.1      0.05                                  gate delays
 r44    global route, one repair round       -1.79   -48.8      -0.60                                 gate delays
 r45    clock tree, gate delays              -0.55   -14.7      0.05                                  gate delays
+r46    placement, bank 1 channel 302 um     -0.44   -0.86      -0.53   836               2.24 mm2    bank1 channel
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -66,7 +66,7 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 set strips {}
 set top $core_top
 foreach macros [list [dict get $banks 0] [dict get $banks 1] $syndrome_macros [dict get $banks 2]] \
-    channel [list $bank_channel $bank_channel $island_channel $bank_channel] {
+    channel [list {*}[lrange $bank_channels 0 1] $island_channel [lindex $bank_channels 2]] {
     set extent [place_quad $macros $top $channel]
     lappend strips $extent
     set top [expr {[lindex $extent 2] - $strip_gap}]

@@ -1,0 +1,41 @@
+r46 A taller channel for bank 1
+===============================
+
+After r43's tree, global routing overflowed by 3,985, and at placement by
+2,145. The overflow sat in and beside bank 1's channel, mostly at the
+corridor's west edge (x 1,000 to 1,100 um), across the whole channel height:
+
+::
+
+    horizontal overflow in 20 um columns, summed over y 2,050 to 2,400 um (r43 placement)
+     x  1000 1020 1040 1060 1080 1100 ... 1300 1320 1340
+            30  195  220  238  101    8      38  114   27
+
+The channel's horizontal tracks there are what runs short. On r43's placed
+database 1,585 nets had a pin in the channel's west half and another
+outside it: 420 to the south, 131 to the north and 420 to the east. The
+loads that they reach most are the output unit's write slots (464 to the
+north, 443 to the south) and the write buffers' entries. Bank 0's channel
+and the island's had almost no overflow.
+
+Run r46 keeps the outline, the stack and the corridor and moves rows
+between the channels: bank 0's channel goes from 60 to 48 rows, bank 1's
+from 60 to 80, and the island's from 107 to 99. It runs the flow of commit
+428316a from the floorplan with 4 threads.
+
+=========================================  ================  ================
+Placement                                  r43               r46
+=========================================  ================  ================
+channels, banks 0, 1, 2 and island (um)    227, 227, 227,    181, 302, 227,
+                                           404               374
+placement overflow                         2,145             836
+Metal3 / Metal4 / Metal5 overflow          not kept          87 / 488 / 254
+utilization                                47.2%             47.4%
+setup, placement parasitics                0.00 / 0.00       -0.44 / -0.86
+setup, the stage's summary line            -3.67 / -126      -2.17 / -82
+=========================================  ================  ================
+
+The placement still meets its target of -0.5 ns with placement
+parasitics, and with the summary line's global-route parasitics it is 1.5
+ns better. The tree and global route stages of r46 had not finished when
+this record was written.

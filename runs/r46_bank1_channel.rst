@@ -21,7 +21,7 @@ and the island's had almost no overflow.
 Run r46 keeps the outline, the stack and the corridor and moves rows
 between the channels: bank 0's channel goes from 60 to 48 rows, bank 1's
 from 60 to 80, and the island's from 107 to 99. It runs the flow of commit
-428316a from the floorplan with 4 threads.
+7bc6ebb from the floorplan with 4 threads.
 
 =========================================  ================  ================
 Placement                                  r43               r46

@@ -8,18 +8,16 @@ errors) and sends the corrected frames to the OTN deframer. It is one flat
 block, `rxfec`, in IHP SG13G2 at 100 MHz, with twelve 1024x64 single-port and
 four 512x32 two-port SRAMs.
 
-![Routed layout](doc/rxfec_routed.png)
+![Placed layout](doc/rxfec_placed.png)
 
-The routed layout above is run r24: the RTL with the copied select
-registers (r16), the clock tree with gate copies (r21), routed in four
-passes of the detailed router, on the portrait outline of 2380 x 3568 um.
-The three banks and the syndrome island sit in the middle column, with
-wide channels between the macro rows and a 160 um routing corridor between
-the macro columns. The input logic is in the west margin and the output
-logic in the east margin. The picture's bus pins sit at mid height on the
-west and east edges; the current floorplan moves them beside the input
-FIFO and the output registers (r26) and widens the corridor to 240 um
-(r37).
+The picture is the placement of run r46, the current floorplan, on the
+portrait outline of 2380 x 3568 um. The three banks and the syndrome
+island sit in the middle column, each as two rows of macros whose pins
+face the channel between them, with a 240 um routing corridor between the
+macro columns. Bank 1's channel, the second from the top, is the tallest
+of the bank channels. The input logic is in the west margin beside the
+line input pins, and the output logic in the east margin beside the
+output pins. The vertical lines are the power grid's TopMetal1 straps.
 
 ## Status
 
@@ -35,48 +33,35 @@ commit 143b115, recorded in `runs/signoff.csv`) was on a route that four
 passes of the detailed router left with 19,627 violations where global
 routing overflowed by 11,537. It passed 21 checks, and rtl, routing,
 antenna, drc, lvs, slack, clocks and electrical failed, each on a pending
-row. No later database has been routed in detail.
+row. No later database has been routed to the end.
 
-Since then the flow has changed in five ways, each with its run record:
+The current flow (commit 7bc6ebb) differs from r24's in the synthesis,
+which keeps every RTL register (r40), the tree, the repairs and the
+floorplan:
 
-- Global routing sees Metal5 over the macros, through a guard layer at no
-  capacity (r34), and the global route stage repairs setup with
-  global-route parasitics in rounds (r34).
-- The corridor between the macro columns is 240 um (r37). Placement
-  overflow fell from 2,411 to 2,012, but after r37's clock tree and its
-  6,241 hold buffers global routing overflows by 6,178 again, mostly in
-  bank 1's channel (Metal4 2,953, Metal5 2,040).
-- Synthesis keeps every RTL register (`-keepdc`, no widened array ports).
-  The sign-off's rtl check had failed because synthesis merged five RTL
-  registers into twins with the same next state and tied two unreset bits
-  to 1. On the scan-stitched netlist of the new synthesis the check proves
-  18,991 of 18,991 registers and 4,680 of 4,680 macro inputs; no layout of
-  it has been checked yet.
-- The clock tree uses `sg13g2_buf_8` as root buffer, whose copies are the
-  tree's inner levels and delay buffers, and the free core-clock registers
-  and SRAM clock pins sit behind a gate that is always open (r39, r41).
-  On r37's placement this cut the tree's insertion by 0.9 ns and the idle
-  power share, with placement parasitics, from 26.77% to 19.45%.
-- The route stage repairs slew, capacitance, fanout, setup and hold on the
-  routed database with extracted parasitics (r38). On r24's route the
-  repair took setup from -6.14 to -3.24 ns and slew misses from 1,406 to
-  177 before its own route, which did not finish in the trial.
+- The tree stage repairs hold within the setup slack first and then
+  repairs setup and hold again in two passes on the legal placement. On
+  r40's placement it ends at -0.44 ns, TNS -16.5 ns, hold +0.05 ns with
+  placement parasitics, where r40 ended at -3.14 ns (run r43).
+- Every clock buffer over the kit's fanout of 8 gets copies (run r44), and
+  the delay buffers that the tree builder puts above enable-driven gates
+  move below them, so that they stop with the gate. That took the idle
+  power share from 18.57% to 14.60% with placement parasitics, with a skew
+  of 0.512 ns slow and 0.426 ns fast (run r45).
+- Bank 1's channel is 302 um high, taken from bank 0's channel and the
+  island's. The placement's global route then overflows by 836 instead of
+  2,145 (run r46).
 
-Run r40 takes the current flow from synthesis. Placed timing meets with
-placement parasitics (0.00 ns), and the overflow at placement is 2,145.
-The tree stage's hold repair now adds 3,415 buffers (6,241 on r37's
-tree), and the stage ends at -3.14 ns, TNS -327 ns, with a skew of
-0.479 ns slow and 0.335 ns fast (placement parasitics). Global routing
-after the tree overflows by 3,989, and 3,428 of that lies in and beside
-bank 1's channel, at its mouths on the corridor and along its macro pin
-rows. One round of the global route stage's setup repair (the flow has three)
-took it from -4.43 to -2.32 ns, TNS -26 ns, and after the legalization
-and incremental route the stage ends at -2.36 ns, TNS -104 ns, with hold
-at -0.58 ns. No database of the current flow has been routed in detail.
+On r43 (the floorplan and tree of commit fc8e20b) global routing after the
+tree overflowed by 3,985, and the global route stage ended at -0.92 ns,
+TNS -60 ns, hold -0.58 ns with global-route parasitics. Its detailed route
+went from 100,755 violations to 6,085 in ten passes and then fell by about
+250 a pass, so it had not finished at this commit. The tree and global
+route stages of r46's floorplan had not finished either. That the overflow
+left after the tree routes in detail is therefore still not shown.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-021d573 in 33 minutes, beside the flow runs; the commits after it change
-only this file, the run records and the pending list.
+7bc6ebb in 20 minutes, beside the flow runs.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -88,13 +73,13 @@ only this file, the run records and the pending list.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | 0.00 ns after placement with placement parasitics, -3.14 ns after the tree, -2.36 ns after one round of the global route stage's repair (r40); -3.78 ns after r37's tree, -4.55 ns at its global route before repair (r37); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -0.44 ns after the tree stage with placement parasitics, -0.92 ns, TNS -60 ns after the global route stage with global-route parasitics (r43); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r43 fc8e20b, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 2,145 at placement and 3,989 after the tree (r40), 6,178 after r37's tree (r37); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r40 1b224fe, r37 53d5e02, r24 143b115 |
+| Routing | no violation | global route overflow 836 at placement (r46); 3,985 after the tree, and a detailed route at 6,085 violations after ten passes, unfinished (r43); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
-| Utilization | 46% | 47.2% after placement (r40); 57.3% after routing (r24) | r40 1b224fe, r24 143b115 |
-| Core-clock skew | at most 0.6 ns | 0.479 ns slow, 0.335 ns fast after the tree with placement parasitics (r40); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r40 1b224fe, r24 143b115 |
-| Idle power share | at most 15% of full load | 18.57% after the current tree stage with placement parasitics (r40); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r40 1b224fe, r24 143b115 |
+| Utilization | 46% | 47.4% after placement (r46); 57.3% after routing (r24) | r46 7bc6ebb, r24 143b115 |
+| Core-clock skew | at most 0.6 ns | 0.512 ns slow, 0.426 ns fast after the tree stage with placement parasitics (r45); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r45 428316a, r24 143b115 |
+| Idle power share | at most 15% of full load | 14.60% after the tree stage with placement parasitics (r45); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r45 428316a, r24 143b115 |
 | Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
 
 What is closed:
@@ -108,9 +93,11 @@ What is closed:
   verification document gives each reason);
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain and by location, balanced to one flip-flop within a domain
-  (r17), floorplan with a 240 um routing corridor (r37), power grid and
+  (r17), floorplan with a 240 um routing corridor (r37) and a 302 um
+  channel for bank 1 (r46), power grid and
   placement, with the floorplan check and the early sign-off;
-- placed timing with placement parasitics, 0.00 ns (r40) against the
+- placed timing with placement parasitics, -0.44 ns on the current
+  floorplan (r46) and 0.00 ns on the previous one (r40), against the
   target of -0.5 ns;
 - the full sign-off of r24, with every failure on the pending list; it
   passed lock, design, size, structure, bench, coverage, mutants, gatesim,
@@ -125,20 +112,15 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- congestion after the clock tree: global routing overflows by 3,989
-  after the current tree (r40) and by 6,178 after r37's, mostly in and
-  beside bank 1's channel, where about 2,100 of r37's hold buffers sat,
-  so no database since r24 was routed in detail;
-- setup after the tree: on r37's tree the hold repair, which may break
-  setup, put eight hold buffers (about 5 ns) on the worst setup path (r39);
-  the tree stage now repairs hold within the setup slack first, which
-  fixed every hold miss of the current tree at 7 ns of TNS instead of 37
-  (r42), and the rest of r40's loss, -0.92 to -3.14 ns, comes from
-  legalizing the hold buffers, which no setup repair follows yet;
-- slew, capacitance and fanout, which the route repair stage (r38) now
-  addresses but has not finished on a routed database, and 53 clock
-  buffers of the gate copies at a fanout of 32;
-- core-clock skew and the idle power share (above);
+- a finished detailed route of the current flow: r43's route (the old
+  channels) was at 6,085 violations after ten passes and falling slowly,
+  and the taller bank 1 channel (r46) has not been routed in detail;
+- setup and hold with extracted parasitics, which no database of the
+  current flow has yet; global-route parasitics read about twice the
+  placement estimate on nets that change macro rows (r43);
+- slew and capacitance, which the route repair stage (r38) addresses but
+  has not finished on a routed database;
+- core-clock skew and the idle power share on a routed database (above);
 - the sign-off's rtl check, on a layout of the synthesis that keeps every
   register;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the

@@ -73,7 +73,11 @@ so the step is what makes the difference. The margin is small (0.4
 points), the figures rest on placement parasitics, and the routed tree
 was not measured.
 
-At global route r44 reads -1.79 ns, TNS -48.8 ns, hold -0.60 ns after its
-repair round (r43: -0.92, -60.2, -0.58). Its setup at the start of the
-repair was -3.20 ns against r43's -4.54, so the two trees differ in which
-paths the global router detours, more than in their quality.
+At the end of the global route stage r44 reads -1.79 ns, TNS -48.8 ns,
+hold -0.60 ns, and r45 -0.60 ns, TNS -38.7 ns, hold -0.25 ns (r43: -0.92,
+-60.2, -0.58), with global-route parasitics. Setup at the start of the
+repair round was -3.20 ns in r44, -5.12 ns in r45 and -4.54 ns in r43, so
+the trees differ more in which paths the global router detours than in
+their quality, and the gate delays cost nothing that the stage's repair
+does not recover. Global routing after r45's tree overflows by 4,054
+(r43: 3,985).

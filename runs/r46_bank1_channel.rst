@@ -37,5 +37,28 @@ setup, the stage's summary line            -3.67 / -126      -2.17 / -82
 
 The placement still meets its target of -0.5 ns with placement
 parasitics, and with the summary line's global-route parasitics it is 1.5
-ns better. The tree and global route stages of r46 had not finished when
-this record was written.
+ns better.
+
+The tree stage (with the fanout split and the gate delays of r44 and r45)
+ends at -1.00 ns, TNS -102 ns, hold +0.05 ns, worse than r43's -0.44 ns.
+Its worst path runs through 35 ``rebuffer`` cells (4.8 ns), most of them
+small buffers of about 0.12 ns each in series, which a setup repair had
+put in front of a side load. The placed database of r46 holds such chains of 72,
+34, 32, 29 and 28 cells (r43's: one of 69). Taking every chain of four or
+more out of r46's tree stage database (239 cells) moves its worst slack
+from -1.00 to -0.85 ns but its TNS from -102 to -255 ns, and one repair
+pass then gives -0.76 ns, TNS -169 ns.
+
+Global routing after r46's tree overflows by 1,956, against 3,985 after
+r43's tree. Of that, Metal4 holds 1,104 and Metal5 471. What is left lies
+at the corridor's edges in bank 1's channel (about 400), along the pin rows
+of the narrower bank 0 channel, and in the east margin beside bank 0.
+
+=========================================  ================  ================
+After the tree                             r43               r46
+=========================================  ================  ================
+tree stage, placement parasitics           -0.44 / -16.5     -1.00 / -102
+global route overflow                      3,985             1,956
+Metal2 / Metal3 / Metal4 / Metal5          65 / 579 /        181 / 200 /
+                                           2,086 / 1,255     1,104 / 471
+=========================================  ================  ================

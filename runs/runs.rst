@@ -95,4 +95,7 @@ r44    clock tree, fanout split             -0.50   -15.1      0.05             
 r44    global route, one repair round       -1.79   -48.8      -0.60                                 gate delays
 r45    clock tree, gate delays              -0.55   -14.7      0.05                                  gate delays
 r46    placement, bank 1 channel 302 um     -0.44   -0.86      -0.53   836               2.24 mm2    bank1 channel
+r45    global route, one repair round       -0.60   -38.7      -0.25   4,054                         gate delays
+r46    clock tree, rebuffer chains          -1.00   -102       0.05                                  bank1 channel
+r46    global route, before its repair                                 1,956                         bank1 channel
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

@@ -56,9 +56,12 @@ On r43 (the floorplan and tree of commit fc8e20b) global routing after the
 tree overflowed by 3,985, and the global route stage ended at -0.92 ns,
 TNS -60 ns, hold -0.58 ns with global-route parasitics. Its detailed route
 went from 100,755 violations to 6,085 in ten passes and then fell by about
-250 a pass, so it had not finished at this commit. The tree and global
-route stages of r46's floorplan had not finished either. That the overflow
-left after the tree routes in detail is therefore still not shown.
+250 a pass, so it had not finished at this commit.
+
+On r46's floorplan global routing after the tree overflows by 1,956, half
+of r43's, but its tree stage ends at -1.00 ns, held back by chains of
+rebuffer cells that a setup repair strung in series. That the overflow
+left after the tree routes in detail is still not shown.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 7bc6ebb in 20 minutes, beside the flow runs.
@@ -75,7 +78,7 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -0.44 ns after the tree stage with placement parasitics, -0.92 ns, TNS -60 ns after the global route stage with global-route parasitics (r43); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r43 fc8e20b, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 836 at placement (r46); 3,985 after the tree, and a detailed route at 6,085 violations after ten passes, unfinished (r43); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
+| Routing | no violation | global route overflow 836 at placement and 1,956 after the tree (r46); 3,985 after the tree, and a detailed route at 6,085 violations after ten passes, unfinished (r43); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
 | Utilization | 46% | 47.4% after placement (r46); 57.3% after routing (r24) | r46 7bc6ebb, r24 143b115 |
 | Core-clock skew | at most 0.6 ns | 0.512 ns slow, 0.426 ns fast after the tree stage with placement parasitics (r45); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r45 428316a, r24 143b115 |

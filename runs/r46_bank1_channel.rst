@@ -46,8 +46,24 @@ small buffers of about 0.12 ns each in series, which a setup repair had
 put in front of a side load. The placed database of r46 holds such chains of 72,
 34, 32, 29 and 28 cells (r43's: one of 69). Taking every chain of four or
 more out of r46's tree stage database (239 cells) moves its worst slack
-from -1.00 to -0.85 ns but its TNS from -102 to -255 ns, and one repair
-pass then gives -0.76 ns, TNS -169 ns.
+from -1.00 to -0.85 ns but its TNS from -102 to -255 ns. Three passes of
+the tree stage's repair (setup on the worst paths, hold, legalization)
+then give:
+
+=========================  ================  ================
+After pass                 chains kept       chains removed
+=========================  ================  ================
+start                      -1.001 / -101.7   -0.854 / -255.4
+1                          -1.062 / -101.4   -0.758 / -169.4
+2                          -1.001 / -100.5   -0.721 / -167.0
+3                          -1.062 / -101.3   -0.691 / -166.8
+=========================  ================  ================
+
+With the chains kept the repair cannot move the worst path at all. Without
+them it gains 0.37 ns of worst slack, but the chains also kept side loads
+off many other paths, which now cost 65 ns of TNS that a repair of the
+worst paths does not win back. So the flow does not take the chains out
+yet; a removal limited to chains on failing paths is the next step.
 
 Global routing after r46's tree overflows by 1,956, against 3,985 after
 r43's tree. Of that, Metal4 holds 1,104 and Metal5 471. What is left lies

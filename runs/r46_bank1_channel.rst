@@ -77,4 +77,16 @@ tree stage, placement parasitics           -0.44 / -16.5     -1.00 / -102
 global route overflow                      3,985             1,956
 Metal2 / Metal3 / Metal4 / Metal5          65 / 579 /        181 / 200 /
                                            2,086 / 1,255     1,104 / 471
+global route stage, start of the repair    -4.54             -2.04
+after its setup round                      -2.43 / -45.5     -1.30 / -838
+stage's final report                       -0.92 / -60.2     -1.46 / -1,163
+hold, stage's final report                 -0.58             -0.41
 =========================================  ================  ================
+
+So the taller channel halves the overflow after the tree, but the global
+route stage ends with far more TNS. Its worst paths now run in the output
+unit's gearbox (``information_push_row`` to ``check_first`` and
+``information_first``), in the east margin beside bank 0, where the
+narrower bank 0 channel left new overflow. The floorplan is kept for its
+routability, and the split of rows between bank 0's channel and the
+island's is the next thing to try.

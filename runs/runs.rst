@@ -98,4 +98,5 @@ r46    placement, bank 1 channel 302 um     -0.44   -0.86      -0.53   836      
 r45    global route, one repair round       -0.60   -38.7      -0.25   4,054                         gate delays
 r46    clock tree, rebuffer chains          -1.00   -102       0.05                                  bank1 channel
 r46    global route, before its repair                                 1,956                         bank1 channel
+r46    global route, one repair round       -1.46   -1,163     -0.41   1,956                         bank1 channel
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

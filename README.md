@@ -60,8 +60,11 @@ went from 100,755 violations to 6,085 in ten passes and then fell by about
 
 On r46's floorplan global routing after the tree overflows by 1,956, half
 of r43's, but its tree stage ends at -1.00 ns, held back by chains of
-rebuffer cells that a setup repair strung in series. That the overflow
-left after the tree routes in detail is still not shown.
+rebuffer cells that a setup repair strung in series, and its global route
+stage ends at -1.46 ns, TNS -1,163 ns, hold -0.41 ns, with the worst paths
+in the output gearbox in the east margin beside bank 0, whose channel gave
+up the rows. That the overflow left after the tree routes in detail is
+still not shown.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 7bc6ebb in 20 minutes, beside the flow runs.

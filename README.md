@@ -79,7 +79,7 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -0.44 ns after the tree stage with placement parasitics, -0.92 ns, TNS -60 ns after the global route stage with global-route parasitics (r43); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r43 fc8e20b, r24 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -1.46 ns, TNS -1,163 ns after the global route stage on the current floorplan (r46); -0.44 ns after the tree stage with placement parasitics, -0.92 ns, TNS -60 ns after the global route stage with global-route parasitics (r43); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
 | Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
 | Routing | no violation | global route overflow 836 at placement and 1,956 after the tree (r46); 3,985 after the tree, and a detailed route at 6,085 violations after ten passes, unfinished (r43); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
 | DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |

@@ -231,6 +231,44 @@ proc repair_setup_rounds {margin tns passes rounds} {
 # Hold repair within the setup slack first, which fixed every hold miss of
 # r41's tree at a fifth of the TNS cost, and only then, for what is left, at
 # any cost to setup (run r42)
+# Setup repair can put a side load behind a long chain of rebuffer cells,
+# which later repairs cannot shorten once that load is critical (run r46).
+# Chains on failing paths are taken out, so that the next repair buffers
+# those loads afresh. The list is checked, because remove_buffers with no
+# argument takes out every buffer, the clock tree's too.
+proc remove_failing_chains {min_length max_paths} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0] {
+        set order {}
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] == 0} continue
+            set name [get_full_name $cell]
+            if {[lindex $order end] ne $name} {
+                lappend order $name
+            }
+        }
+        lappend order ""
+        set chain {}
+        foreach name $order {
+            if {[string match rebuffer* $name]} {
+                lappend chain $name
+                continue
+            }
+            if {[llength $chain] >= $min_length} {
+                foreach buffer $chain {
+                    dict set names $buffer 1
+                }
+            }
+            set chain {}
+        }
+    }
+    puts "rebuffer cells in chains on failing paths: [dict size $names]"
+    if {[dict size $names] > 0} {
+        remove_buffers {*}[dict keys $names]
+    }
+}
+
 proc repair_hold_ordered {margin} {
     repair_timing -hold -hold_margin $margin
     repair_timing -hold -hold_margin $margin -allow_setup_violations

@@ -42,8 +42,12 @@ check_scan_chains [scan_flops_by_clock] $scan_chains $sync_first_stage
 estimate_parasitics -placement
 set cts_repair_tns 0
 set cts_repair_passes 3
+set chain_length 4
+set chain_paths 2000
 report_to $report_dir/cts_repair.txt {
     repair_design
+    remove_failing_chains $chain_length $chain_paths
+    estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
     repair_hold_ordered $hold_margin
 }

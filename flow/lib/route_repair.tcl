@@ -112,124 +112,133 @@ proc cell_state {} {
     }
     return $state
 }
-set before [cell_state]
-step_done "cell list"
 
-# Repair inside an incremental global route. With no parasitics source set,
-# repair_timing could not buffer (RSZ-0075) and then stopped on a journal
-# assertion, so the nets that the repair changes are estimated from their
-# Steiner trees. Every other net keeps its extracted parasitics.
-global_route -start_incremental
-est::set_parasitics_src placement
-report_to $report_dir/route_repair_log.txt {
-    repair_design
-    step_done "electrical repair"
-    repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes
-    step_done "setup repair"
-    repair_hold_ordered $hold_margin
-    step_done "hold repair"
-}
-lappend columns repaired [figures repaired]
+# Trial routes can skip the repair (ROUTED_REPAIR=0) and go straight to
+# antennas and fill. After a repair the router works over the whole block
+# again, which took hours on r24's route (run r38).
+set routed_repair [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : 1}]
+set route_args [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+if {$routed_repair} {
+    set before [cell_state]
+    step_done "cell list"
 
-# New, resized and moved cells, and the nets of their pins before and after
-set after [cell_state]
-set changed [dict create]
-set touched [dict create]
-set added 0
-set resized 0
-dict for {name state} $after {
-    if {![dict exists $before $name]} {
-        incr added
-        dict set changed $name 1
-    } elseif {[dict get $before $name] ne $state} {
-        if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-            incr resized
-        }
-        dict set changed $name 1
-        foreach {pin net} [lindex [dict get $before $name] 3] {
-            dict set touched $net 1
-        }
-    } else {
-        continue
+    # Repair inside an incremental global route. With no parasitics source set,
+    # repair_timing could not buffer (RSZ-0075) and then stopped on a journal
+    # assertion, so the nets that the repair changes are estimated from their
+    # Steiner trees. Every other net keeps its extracted parasitics.
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    report_to $report_dir/route_repair_log.txt {
+        repair_design
+        step_done "electrical repair"
+        repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes
+        step_done "setup repair"
+        repair_hold_ordered $hold_margin
+        step_done "hold repair"
     }
-    foreach {pin net} [lindex $state 3] {
-        dict set touched $net 1
-    }
-}
-set removed 0
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        incr removed
+    lappend columns repaired [figures repaired]
+
+    # New, resized and moved cells, and the nets of their pins before and after
+    set after [cell_state]
+    set changed [dict create]
+    set touched [dict create]
+    set added 0
+    set resized 0
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            incr added
+            dict set changed $name 1
+        } elseif {[dict get $before $name] ne $state} {
+            if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+                incr resized
+            }
+            dict set changed $name 1
+            foreach {pin net} [lindex [dict get $before $name] 3] {
+                dict set touched $net 1
+            }
+        } else {
+            continue
+        }
         foreach {pin net} [lindex $state 3] {
             dict set touched $net 1
         }
     }
-}
-
-# Legalize the changed cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Cells that legalization moved, then the wires of every touched net
-set moved 0
-foreach name [dict keys $changed] {
-    set inst [$block findInst $name]
-    if {[list [$inst getLocation] [$inst getOrient]] ne [lrange [dict get $after $name] 1 2]} {
-        incr moved
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set touched [$net getName] 1
+    set removed 0
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            incr removed
+            foreach {pin net} [lindex $state 3] {
+                dict set touched $net 1
             }
         }
     }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+
+    # Legalize the changed cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Cells that legalization moved, then the wires of every touched net
+    set moved 0
+    foreach name [dict keys $changed] {
+        set inst [$block findInst $name]
+        if {[list [$inst getLocation] [$inst getOrient]] ne [lrange [dict get $after $name] 1 2]} {
+            incr moved
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+    }
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    set cell_lines [list "" \
+        "cells added: $added" \
+        "cells removed: $removed" \
+        "cells resized: $resized" \
+        "cells changed, moved by legalization: [dict size $changed], $moved" \
+        "nets touched: [dict size $touched]" \
+        "wires destroyed: $rerouted"]
+    write_figures $columns
+    puts [exec cat $report_dir/route_repair.txt]
+    step_done legalization
+
+    # Without its own count the incremental route takes 50 congestion iterations
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $report_dir/route_repair_congestion.rpt
+    step_done "global route"
+
+    detailed_route {*}$route_args
+    step_done "detailed route"
+
+    extract_routed $build_dir/6_3_repair.spef
+    lappend columns "routed again" [figures final]
+    step_done "extraction and timing"
+    write_figures $columns
+    puts [exec cat $report_dir/route_repair.txt]
+    write_db $build_dir/6_3_repair.odb
+} else {
+    write_db $build_dir/6_3_repair.odb
 }
-set cell_lines [list "" \
-    "cells added: $added" \
-    "cells removed: $removed" \
-    "cells resized: $resized" \
-    "cells changed, moved by legalization: [dict size $changed], $moved" \
-    "nets touched: [dict size $touched]" \
-    "wires destroyed: $rerouted"]
-write_figures $columns
-puts [exec cat $report_dir/route_repair.txt]
-step_done legalization
-
-# Without its own count the incremental route takes 50 congestion iterations
-global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
-    -congestion_report_file $report_dir/route_repair_congestion.rpt
-step_done "global route"
-
-set route_args [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
-detailed_route {*}$route_args
-step_done "detailed route"
-
-extract_routed $build_dir/6_3_repair.spef
-lappend columns "routed again" [figures final]
-step_done "extraction and timing"
-write_figures $columns
-puts [exec cat $report_dir/route_repair.txt]
-write_db $build_dir/6_3_repair.odb
 
 # Antennas: diodes on the routed wires, then the router again
 set pass 0

@@ -101,11 +101,17 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(BUILD_DIR)) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The stream-out exits with the number of LEF cells that have no layout. The
+# SRAM kit's LEF names 16 bit-cell pieces that the design never places, so
+# its status is not used, and those are the only errors allowed.
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(abspath $<) -rd in_files="$(LAYOUT_GDS)" \
 	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD_DIR)/klayout.lyt) \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(BUILD_DIR)/logs/6_gds.log 2>&1
+	  > $(BUILD_DIR)/logs/6_gds.log 2>&1 || true
+	test -s $@
+	grep -q "No orphan cells" $(BUILD_DIR)/logs/6_gds.log
+	! grep "ERROR" $(BUILD_DIR)/logs/6_gds.log | grep -v "LEF Cell 'RM_IHPSG13_[12]P_BITKIT_"
 
 # Own checks on the final database: utilization, keep-outs, pins and
 # chains (the floorplan check), and core-clock skew at both corners

@@ -269,6 +269,32 @@ proc remove_failing_chains {min_length max_paths} {
     }
 }
 
+# The detailed router cannot read back some of its own wires to the SRAM
+# pins and the ports, which lie off its grid, and stops with DRT-1010 on
+# the jog beside the pin. Before it runs again on a routed database, the
+# wires of those nets are removed, and it routes them again along their
+# guides.
+proc remove_offgrid_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set offgrid [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set offgrid 1
+            }
+        }
+        if {$offgrid} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "wires removed from $count nets on SRAM pins and ports"
+    return $count
+}
+
 proc repair_hold_ordered {margin} {
     repair_timing -hold -hold_margin $margin
     repair_timing -hold -hold_margin $margin -allow_setup_violations

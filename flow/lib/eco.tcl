@@ -262,6 +262,7 @@ foreach name [dict keys $touched] {
 puts "wires destroyed on $rerouted of [dict size $touched] touched nets"
 
 if {$eco_route} {
+    remove_offgrid_wires
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
     set route_args [list -output_drc $report_dir/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
     detailed_route {*}$route_args
@@ -269,6 +270,7 @@ if {$eco_route} {
     check_antennas
     while {[ant::antenna_violation_count] > 0 && $pass < $antenna_route_passes} {
         repair_antennas -ratio_margin $antenna_margin
+        remove_offgrid_wires
         detailed_route {*}$route_args
         check_antennas
         incr pass

@@ -223,6 +223,7 @@ if {$routed_repair} {
     step_done legalization
 
     # Without its own count the incremental route takes 50 congestion iterations
+    remove_offgrid_wires
     global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
         -congestion_report_file $report_dir/route_repair_congestion.rpt
     step_done "global route"
@@ -245,6 +246,7 @@ set pass 0
 check_antennas
 while {[ant::antenna_violation_count] > 0 && $pass < $antenna_route_passes} {
     repair_antennas -ratio_margin $antenna_margin
+    remove_offgrid_wires
     detailed_route {*}$route_args
     check_antennas
     incr pass

@@ -25,3 +25,9 @@ if {![grt::have_routes]} {
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route {*}$route_args
 write_db $build_dir/6_2_route.odb
+
+# Routed parasitics for the repair. Extraction takes the router's patches
+# off the wires, so it runs after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/6_2_route.spef

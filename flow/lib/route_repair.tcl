@@ -38,17 +38,24 @@ set block [ord::get_db_block]
 step_done load
 
 # Routed parasitics. The kit's rules hold one process corner, which both
-# timing corners read.
+# timing corners read. Extraction takes the router's patches (the Metal2 to
+# Metal4 pieces that meet the minimum area) off the wires, which left r46's
+# final database with 28,477 minimum-area violations. So the stage reads
+# the route stage's SPEF and extracts only after the final database is
+# written.
 define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $spef
+proc read_routed {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
 }
-extract_routed $build_dir/6_2_route.spef
-step_done extraction
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_routed $spef
+}
+read_routed $build_dir/6_2_route.spef
+step_done "routed parasitics"
 
 # Slack and rule counts over both corners. The fanout count crashes
 # (signal 11) until report_check_types has checked fanout once, so the
@@ -231,11 +238,6 @@ if {$routed_repair} {
     detailed_route {*}$route_args
     step_done "detailed route"
 
-    extract_routed $build_dir/6_3_repair.spef
-    lappend columns "routed again" [figures final]
-    step_done "extraction and timing"
-    write_figures $columns
-    puts [exec cat $report_dir/route_repair.txt]
     write_db $build_dir/6_3_repair.odb
 } else {
     write_db $build_dir/6_3_repair.odb
@@ -266,4 +268,9 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 save_image -resolution 2.0 $build_dir/6_final.png
 step_done "fill and views"
+
+extract_routed $build_dir/6_final.spef
+lappend columns final [figures final]
+step_done "extraction and timing"
 write_figures $columns
+puts [exec cat $report_dir/route_repair.txt]

@@ -303,6 +303,10 @@ synthesis             exceptions pass             exceptions pass
 gatesim               12 of 12 runs pass on the   12 of 12 runs pass on the
                       synthesis from all four     synthesis from all four
                       starts, no final netlist    starts, no final netlist
+equiv, frozen, on     pass, 47 cells added,       pass, 106 cells added
+r46's routed base     none moved                  with ECO 1's, none moved
+goals                 cells pass, bench figures   cells pass, bench figures
+                      not measured                not measured
 the other checks      not run                     not run
 ====================  ==========================  ==========================
 
@@ -312,11 +316,12 @@ check, with the machine loaded by other runs, they came to 36.7 s for ECO 1
 and 39.7 s and 46.7 s for ECO 2, so the 40 s of all runs together leave little
 room on a busy machine.
 
-The other checks need the ECO database (``build/ecoN/6_final.odb`` and its
-GDS), which the layout scripts are still to make, so gatesim on the final
-netlist fails for want of it, and equiv, rtl, structure, crossings, frozen,
-the layout, deck and timing checks and the goals have not been run for either
-revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
+The equivalence, frozen and goal rows come from edit-only databases
+(``make ecoN-edit``) on r46's routed base (run r49), since the router's
+first pass on that base did not finish. The other checks need a routed ECO
+database and its GDS, so gatesim on the final netlist, rtl, structure,
+crossings and the layout, deck and timing checks have not been run for
+either revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
 made by ``make route`` in the flow's own build folder. The routed database of
 run r24 lies in another folder and is given with ``-D base=FOLDER``.
 

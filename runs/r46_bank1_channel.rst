@@ -90,3 +90,74 @@ unit's gearbox (``information_push_row`` to ``check_first`` and
 narrower bank 0 channel left new overflow. The floorplan is kept for its
 routability, and the split of rows between bank 0's channel and the
 island's is the next thing to try.
+
+Detailed route
+--------------
+
+r46's global route stage database was routed in detail with 8 threads and
+ten passes of the router after the first (``ROUTE_ITERATIONS=10``), which
+took 2 h 25 min. The violations fell quickly in the first four passes and
+then by about 3% a pass:
+
+=====  ==========  =======
+Pass   violations  minutes
+=====  ==========  =======
+0      94,323      15
+1      37,070      15
+2      34,480      15
+3      6,143       11
+4      4,273       6
+5      3,991       6
+6      3,815       5
+7      3,695       4
+8      3,590       8
+9      3,453       31
+10     3,329       30
+=====  ==========  =======
+
+r43's route, with twice the overflow, stood at 9,441 after pass 3 and
+6,085 after pass 10.
+
+Of the 3,329 violations left, 2,878 are shorts, 416 spacing and 35 cut
+spacing. 2,041 lie on Metal4 and 1,967 of those are shorts between a
+signal and VDD or VSS, inside a macro, within 5 to 90 um of its pin row
+(for example ``inout_write_data[161]`` over ``VSS!`` of bank 1's upper west
+macro, 18 um in from its pin edge). Over an SRAM, Metal4 holds the
+macro's supply pins (2.81 um wide, 5.62 um apart) and obstructions in
+between, which leave gaps of 0.26 um and no track. The LEF draws the
+supply pins as pins, not obstructions: at mid height its obstructions
+cover 42% of the macro's width on Metal4, and pins and obstructions
+together 91%.
+
+The global router already counts Metal4 over the macros as blocked. A
+trial (r48) that added an obstruction on Metal4 over every macro after the
+power grid gave the same Metal4 capacity (1,331,463 before and 1,145,516
+after the layer adjustments) and the same placement, overflow and timing
+as r46, so it was dropped. The guides of r46 hold 1,988 Metal4 boxes whose
+centre lies over a macro, and only 30 of them more than 80 um from its
+edge: they are global routing cells that straddle a pin edge. Our reading
+is that a net reaching such a cell on Metal5, which is open over the
+macros, drops to Metal4 inside the guide where it lies over the macro and
+runs down to the channel across the supply pins. This was not traced net
+by net.
+
+The routed database was then taken to antennas, fill and views without
+the repair (``ROUTED_REPAIR=0``, ``ANTENNA_ROUTE_PASSES=0``), because the
+router's pass over the whole block after a repair takes hours (run r38).
+With parasitics extracted from the routed wires:
+
+=================================  ==============
+setup WNS, slow (ns)               -3.674
+setup TNS (ns)                     -3,170.9
+setup endpoints failing            3,797
+hold WNS, fast (ns)                -0.326
+hold WNS, both corners (ns)        -0.598
+hold endpoints failing             197
+pins over slew limit               1,235
+pins over capacitance limit        505
+antenna nets / pins                810 / 990
+=================================  ==============
+
+So the routed setup slack is 2.2 ns worse than the global route stage's
+estimate of -1.46 ns, and the slew misses (up to 4.29 ns against 2.51 ns)
+show long detours that the global router did not foresee.

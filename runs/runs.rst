@@ -99,4 +99,10 @@ r45    global route, one repair round       -0.60   -38.7      -0.25   4,054    
 r46    clock tree, rebuffer chains          -1.00   -102       0.05                                  bank1 channel
 r46    global route, before its repair                                 1,956                         bank1 channel
 r46    global route, one repair round       -1.46   -1,163     -0.41   1,956                         bank1 channel
+r46    detailed route, ten passes                                                 3,329              bank1 channel
+r46    routed, extracted, no repair         -3.67   -3,171     -0.33              3,329  2.59 mm2    bank1 channel
+r46    sign-off (--only), routed            -4.72   -4,971     -0.19              3,329  2.59 mm2    bank1 channel
+r47    placement, bank 0 channel 227 um     -0.43   -1.20      -0.55   1,249             2.23 mm2    bank0 channel
+r47    clock tree, chains on failing paths  -1.74   -31.4      0.05                                  bank0 channel
+r47    global route, one repair round       -1.37   -35.0      -0.06   2,993                         bank0 channel
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

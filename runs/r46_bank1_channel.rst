@@ -161,3 +161,69 @@ antenna nets / pins                810 / 990
 So the routed setup slack is 2.2 ns worse than the global route stage's
 estimate of -1.46 ns, and the slew misses (up to 4.29 ns against 2.51 ns)
 show long detours that the global router did not foresee.
+
+Sign-off
+--------
+
+Two sign-off runs with ``--only`` covered every check but drc, bench,
+coverage and mutants (``-D build=build/r46``, ``-j 6``). The first showed
+28,477 minimum-area marks on Metal2 to Metal4 with the note:
+
+::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The final stage had extracted the parasitics before it wrote
+``6_final.odb``, so the router's patches were gone. Commit 9f8341b moves
+the extraction to the route stage, after its database is written, and to
+the end of the final stage. The final stage was run again on r46's routed
+database, and the second sign-off run repeated the layout and timing
+checks on it:
+
+::
+
+    PASS  rtl          6 of 6 items passed, 749 s
+    OPEN  slack        31 of 39 items passed, 1007 s
+            fail setup/func/slow_1p08V_125C: -4.7232 ns (at least 0), u_window.u_banks.u_writeback.u_newest.g_entry[8].key[13]$_DFFE_PP_/Q to u_window.u_banks.u_bank0.u_sram1.u_macro/A_BM[60]; 4537 of 40800 endpoints miss
+            fail recovery/func/slow_1p08V_125C: -1.5942 ns (at least 0), u_core_reset.u_sync.data_out$_DFF_PN0_/Q to u_window.u_banks.u_writeback.u_older.entry_read[5]$_DFF_PN0_/RESET_B; 165 of 1535 endpoints miss
+    OPEN  lvs          10 of 11 items passed, 1413 s
+            fail shorts: 37 shorts: VDD [_068688_/VDD (1092.96, 353.43)] with VSS [_068688_/VSS (1092.96, 353.43)] ...
+    OPEN  routing      4 of 14 items passed, 1700 s
+            fail rules/Short/Metal4: 2189: VDD and _001409_ at 1344.000 1140.720 um
+            fail shorts: 1037 shorts
+
+=====================  ================================================
+Check                  r46, both runs
+=====================  ================================================
+pass                   lock, design, size, structure, equiv, gatesim,
+                       rtl, grid, power, ir (0.19% VDD, 0.20% VSS),
+                       crossings, placement, macros, parasitics,
+                       corners, sdc, constrained, exceptions
+slack                  setup -4.72 ns (TNS -4,971 ns), hold -0.64 ns
+                       slow, -0.19 ns fast, shift hold -0.65 ns
+electrical             2,161 slew and 662 capacitance misses, slow
+clocks                 434 clock pins over 150 ps, typical corner
+antenna                811 nets
+lvs                    37 shorts, one of them VDD to VSS
+routing                3,483 rule marks, 1,037 shorted nets
+goals, record          bench figures not measured; r24's recorded
+                       figures differ
+not run                drc, bench, coverage, mutants
+=====================  ================================================
+
+The rtl check passes on a routed layout for the first time: every
+register of the synthesis that keeps them all (r40) is matched to the
+RTL. The recovery path runs from the core reset synchronizer through a
+tree of single-strength buffers on long routed wires (1.52 ns for one
+``buf_1`` driving 283 fF), which the route repair stage's load repair is
+meant to fix.
+
+Own checks on r46's routed netlist: the scan shift simulation passes
+through all 16 chains, and the four-state reset simulation passes. The
+core-clock skew is 1.920 ns slow and 0.836 ns fast (``make skew`` with the
+routed SPEF). The latest sinks sit behind
+``u_output.g_write_slot[0]``'s gate copy 165, which placement put 600 um
+from its leaf buffer; its single-strength output drives 0.30 pF, 1.53 ns
+at the slow corner. The idle power share on the routed netlist with its
+extracted parasitics is 15.35%, over the limit of 15% (14.60% with
+placement parasitics in r45).

@@ -105,4 +105,8 @@ r46    sign-off (--only), routed            -4.72   -4,971     -0.19            
 r47    placement, bank 0 channel 227 um     -0.43   -1.20      -0.55   1,249             2.23 mm2    bank0 channel
 r47    clock tree, chains on failing paths  -1.74   -31.4      0.05                                  bank0 channel
 r47    global route, one repair round       -1.37   -35.0      -0.06   2,993                         bank0 channel
+r48    placement, Metal4 over macros        -0.44   -0.86      -0.53   836               2.24 mm2    tree chains
+r48    clock tree, chains on failing paths  -0.88   -93.7      0.05                                  tree chains
+r48    global route, before its repair                                 1,896                         tree chains
+r49    ECO 1 and ECO 2 edits on r46                                                                  eco r46
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

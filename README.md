@@ -8,16 +8,18 @@ errors) and sends the corrected frames to the OTN deframer. It is one flat
 block, `rxfec`, in IHP SG13G2 at 100 MHz, with twelve 1024x64 single-port and
 four 512x32 two-port SRAMs.
 
-![Placed layout](doc/rxfec_placed.png)
+![Routed layout](doc/rxfec_routed.png)
 
-The picture is the placement of run r46, the current floorplan, on the
+The picture is the routed layout of run r46, the current floorplan, on the
 portrait outline of 2380 x 3568 um. The three banks and the syndrome
 island sit in the middle column, each as two rows of macros whose pins
 face the channel between them, with a 240 um routing corridor between the
 macro columns. Bank 1's channel, the second from the top, is the tallest
 of the bank channels. The input logic is in the west margin beside the
 line input pins, and the output logic in the east margin beside the
-output pins. The vertical lines are the power grid's TopMetal1 straps.
+output pins. The horizontal Metal5 wires (red) cross the macros and
+bundle in the channels, the vertical lines are the power grid's TopMetal1
+straps, and the diamonds mark the grid's pins on them.
 
 ## Status
 
@@ -28,65 +30,74 @@ after the freeze, each for a placed timing report: the decoder stages
 (run r13), copies of high-fanout select and stage registers (run r16), and
 two copies of the output's write queue head pointer (run r30).
 
-The design is **not signed off**. The last full `signoff run` (run r24,
-commit 143b115, recorded in `runs/signoff.csv`) was on a route that four
-passes of the detailed router left with 19,627 violations where global
-routing overflowed by 11,537. It passed 21 checks, and rtl, routing,
-antenna, drc, lvs, slack, clocks and electrical failed, each on a pending
-row. No later database has been routed to the end.
+The design is **not signed off**. Run r46 is the first database of the
+current flow that was routed to the end and checked: the flow of commit
+7bc6ebb to the global route stage, ten passes of the detailed router
+(3,329 violations left), then the final stage of commit ad15830 without the
+repair on the routed wires (`ROUTED_REPAIR=0`) and without antenna repair.
+Two `signoff run`s with `--only` (so no verdict) covered every check but
+drc, bench, coverage and mutants on it. The second ran on the final
+database made again with the router's patches (commit 9f8341b), which the
+first had lost, and repeated the layout and timing checks:
 
-The current flow (commit 7bc6ebb) differs from r24's in the synthesis,
-which keeps every RTL register (r40), the tree, the repairs and the
-floorplan:
+- pass: lock, design, size, structure, equiv, gatesim (24 of 24 runs on
+  the synthesized and routed netlists), rtl (every register matched to the
+  RTL, for the first time on a routed layout), grid, power, ir, crossings,
+  placement, macros, parasitics, corners, sdc, constrained, exceptions;
+- open, each on a pending row: slack (setup -4.72 ns), electrical, clocks,
+  antenna, lvs (37 shorts) and routing (3,483 rule marks and 1,037
+  shorted nets).
 
-- The tree stage repairs hold within the setup slack first and then
-  repairs setup and hold again in two passes on the legal placement. On
-  r40's placement it ends at -0.44 ns, TNS -16.5 ns, hold +0.05 ns with
-  placement parasitics, where r40 ended at -3.14 ns (run r43).
-- Every clock buffer over the kit's fanout of 8 gets copies (run r44), and
-  the delay buffers that the tree builder puts above enable-driven gates
-  move below them, so that they stop with the gate. That took the idle
-  power share from 18.57% to 14.60% with placement parasitics, with a skew
-  of 0.512 ns slow and 0.426 ns fast (run r45).
-- Bank 1's channel is 302 um high, taken from bank 0's channel and the
-  island's. The placement's global route then overflows by 836 instead of
-  2,145 (run r46).
+The bench, coverage and mutants ran in CI on commits ad15830 and 9f8341b
+and passed.
+drc was left out, since the deck took 4.4 hours on r24's GDS and r46's GDS
+keeps the router's violations.
 
-On r43 (the floorplan and tree of commit fc8e20b) global routing after the
-tree overflowed by 3,985, and the global route stage ended at -0.92 ns,
-TNS -60 ns, hold -0.58 ns with global-route parasitics. Its detailed route
-went from 100,755 violations to 6,085 in ten passes and then fell by about
-250 a pass, so it had not finished at this commit.
+The routed timing of r46 is about 3 ns worse than its global route stage
+estimated (-1.46 ns), and the slew misses (up to 4.8 ns) show the detours
+of nets round the crowded pin rows of the macros. Most of the router's
+violations (1,967 of 3,329) are Metal4 shorts between signals and the
+SRAMs' own supply pins, 5 to 90 um inside the macros beside their pin
+rows (runs/r46). Routed skew is 1.92 ns, from clock gate copies that
+drive long routed nets, and the idle power share is 15.35%, against 14.60%
+with placement parasitics.
 
-On r46's floorplan global routing after the tree overflows by 1,956, half
-of r43's, but its tree stage ends at -1.00 ns, held back by chains of
-rebuffer cells that a setup repair strung in series, and its global route
-stage ends at -1.46 ns, TNS -1,163 ns, hold -0.41 ns, with the worst paths
-in the output gearbox in the east margin beside bank 0, whose channel gave
-up the rows. That the overflow left after the tree routes in detail is
-still not shown.
+Runs r47 and r48 tried the next steps before the detailed route:
+
+- r47 gave bank 0's channel its rows back (from bank 2). The global route
+  stage then ends at -1.37 ns, TNS -35 ns (r46: -1.46 ns, TNS -1,163 ns),
+  but the overflow after the tree rises from 1,956 to 2,993, in the west
+  half of bank 1's channel. It is not adopted.
+- The tree stage now takes out chains of rebuffer cells on failing paths
+  (commit ad15830): on r46's tree database that gains 0.37 ns of WNS for
+  13 ns of TNS. In the flow, on r46's placement (r48), it took out 131
+  rebuffer cells, and the tree stage ended at -0.875 ns, TNS -94 ns
+  (r46: -1.00 ns, TNS -102 ns), with an overflow after the tree of 1,896.
+- r48 also showed that an obstruction on Metal4 over the macros changes
+  nothing in global routing, which already counts that layer as blocked,
+  so it is not in the flow.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-7bc6ebb in 20 minutes, beside the flow runs.
+9f8341b in 18 minutes, beside the flow runs.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
 | Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 37da2fa |
 | West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 37da2fa |
-| Top-level testbench | every run passes | 12 of 12 runs, on the RTL and (gatesim) on the synthesis and routed netlists | `signoff run`, r24, 143b115 |
+| Top-level testbench | every run passes | 12 of 12 runs on the RTL; on the synthesis and routed netlists (gatesim) | CI, 9f8341b; `signoff run --only`, r46 |
 | Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `make bench`, r25, eb3bbac |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -1.46 ns, TNS -1,163 ns after the global route stage on the current floorplan (r46); -0.44 ns after the tree stage with placement parasitics, -0.92 ns, TNS -60 ns after the global route stage with global-route parasitics (r43); -7.02 ns, TNS -13,040 ns routed (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
-| Hold at slow and fast corners | slack at least 0 | -0.05 ns slow, -0.10 ns fast in `func`; -0.30 ns in `shift` at the scan inputs (open) | r24, 143b115 |
-| Routing | no violation | global route overflow 836 at placement and 1,956 after the tree (r46); 3,985 after the tree, and a detailed route at 6,085 violations after ten passes, unfinished (r43); 19,627 after four router passes, 343 shorts in LVS, 877 antenna nets (r24) (open) | r46 7bc6ebb, r43 fc8e20b, r24 143b115 |
-| DRC | no violation | 2,288 marks of 9 rules, beside bank 1 (open) | `signoff run`, r24, 143b115 |
-| Utilization | 46% | 47.4% after placement (r46); 57.3% after routing (r24) | r46 7bc6ebb, r24 143b115 |
-| Core-clock skew | at most 0.6 ns | 0.512 ns slow, 0.426 ns fast after the tree stage with placement parasitics (r45); 1.100 ns slow, 0.861 ns fast, routed, extracted (r24) (open) | `make skew`, r45 428316a, r24 143b115 |
-| Idle power share | at most 15% of full load | 14.60% after the tree stage with placement parasitics (r45); 24.75% on the routed netlist, extracted (r24) (open) | `make idle-power`, r45 428316a, r24 143b115 |
-| Static IR drop | at most 3% a rail | 0.23% VDD, 0.19% VSS, fed at the chip's strap crossings | `signoff run`, r24, 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns routed and extracted, no repair after the route (open) | `signoff run --only`, r46 |
+| Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run --only`, r46 |
+| Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router passes, 37 shorts in LVS, 811 antenna nets (open) | `signoff run --only`, r46 |
+| DRC | no violation | not run on r46; 2,288 marks of 9 rules on r24 (open) | `signoff run`, r24, 143b115 |
+| Utilization | 46% | 47.4% after placement, 54.7% after routing | r46 |
+| Core-clock skew | at most 0.6 ns | 1.920 ns slow, 0.836 ns fast, routed, extracted (open) | `make skew`, r46 |
+| Idle power share | at most 15% of full load | 15.35%, routed, extracted (open) | `make idle-power`, r46 |
+| Static IR drop | at most 3% a rail | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run --only`, r46 |
 
 What is closed:
 
@@ -103,44 +114,39 @@ What is closed:
   channel for bank 1 (r46), power grid and
   placement, with the floorplan check and the early sign-off;
 - placed timing with placement parasitics, -0.44 ns on the current
-  floorplan (r46) and 0.00 ns on the previous one (r40), against the
-  target of -0.5 ns;
-- the full sign-off of r24, with every failure on the pending list; it
-  passed lock, design, size, structure, bench, coverage, mutants, gatesim,
-  equiv, crossings, placement, macros, grid, power, IR drop, corners,
-  parasitics, sdc, constrained, exceptions and goals;
-- own gate-level checks on the routed netlist of r24: the scan shift
-  simulation through all 16 chains and the four-state reset simulation
-  both pass;
-- the ECO patches' equivalence to their revisions, proved by the sign-off
-  on the r24 base with 102 cells added from the base (r36).
+  floorplan (r46), against the target of -0.5 ns;
+- on r46's routed layout: equivalence to the synthesis, the rtl check,
+  gatesim, crossings, the power grid and IR drop;
+- own gate-level checks on the routed netlist of r46: the scan shift
+  simulation through all 16 chains (`make scan-sim`) and the four-state
+  reset simulation (`make xprop`) both pass.
 
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- a finished detailed route of the current flow: r43's route (the old
-  channels) was at 6,085 violations after ten passes and falling slowly,
-  and the taller bank 1 channel (r46) has not been routed in detail;
-- setup and hold with extracted parasitics, which no database of the
-  current flow has yet; global-route parasitics read about twice the
-  placement estimate on nets that change macro rows (r43);
-- slew and capacitance, which the route repair stage (r38) addresses but
-  has not finished on a routed database;
-- core-clock skew and the idle power share on a routed database (above);
-- the sign-off's rtl check, on a layout of the synthesis that keeps every
-  register;
+- a clean detailed route: r46's router left 3,329 violations, most of
+  them Metal4 shorts inside the macros beside their pin rows;
+- setup and hold with extracted parasitics, and the slew and capacitance
+  misses, which the route repair stage addresses but which was not run on
+  r46, since its pass of the router over the whole block takes hours;
+- the antenna repair, left out for the same reason;
+- core-clock skew and the idle power share on the routed database (above);
+- the DRC deck on a routed GDS of the current flow;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
 - the two ECO revisions. Their RTL and bench changes are patches in `eco/`
   that make applies to copies under `build/`, each with its own sign-off
   configuration (`signoff/rxfec_eco1.toml`, `signoff/rxfec_eco2.toml`),
-  whose bench, coverage and mutants pass on its copy. The layout stage
-  (`flow/lib/eco.tcl`) patched both into the routed database of r24 (r27),
-  and since r36 the sign-off's equivalence proof passes on both, with 102
-  cells added from the base (ECO 1 63, ECO 2 39) against 150 and no
-  instance moved. Their layout, deck and timing checks were not run, and
-  the revisions must be made again on the next routed base.
+  whose bench, coverage and mutants pass on its copy. On r46's routed
+  database the layout stage (`flow/lib/eco.tcl`) makes both as edits,
+  with 106 cells added from the base (ECO 1 47, ECO 2 59) against 150 and
+  no instance moved, and the sign-off's equivalence proof passes on both
+  (run r49). The edited nets were not routed: the router's first pass on
+  r46 stopped with DRT-1010 on its own off-grid wires at the SRAM pins,
+  and, once those wires were removed, counted 810,322 violations at 30% of
+  the block and was stopped. So the revisions' layout, deck and timing
+  checks were not run.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells.
@@ -173,13 +179,15 @@ writes the detailed route as `6_2_route.odb`, and `flow/lib/route_repair.tcl`
 repairs slew, capacitance, fanout, setup and hold on it with extracted
 parasitics, routes the changed nets again (`6_3_repair.odb`, with
 `reports/route_repair.txt`), and adds the antenna diodes and fill for
-`6_final.odb`. Both steps read `ROUTE_ITERATIONS`.
+`6_final.odb`. Both steps read `ROUTE_ITERATIONS`, and `ROUTED_REPAIR=0`
+takes the second step from the routed wires straight to antennas and fill
+(run r46).
 `make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
 run its bench through its sign-off configuration and compare the synthesis of
 the copy with the base's. `make eco1-layout` and `make eco2-layout` derive
 each revision's patch from the two syntheses and apply it to the routed
-database in `ECO_BASE_BUILD` (the flow's build folder by default; r27 used
-`build/r24a`), and `make eco1-equiv` and `make eco1-gds` (or `eco2-`) prove
+database in `ECO_BASE_BUILD` (the flow's build folder by default; r49 used `build/r46`, r27
+used `build/r24a`), and `make eco1-equiv` and `make eco1-gds` (or `eco2-`) prove
 and stream out the result.
 `make design-ber` repeats the design BER search of the reference model.
 `make xprop` runs the four-state reset simulation of the synthesized netlist

@@ -149,7 +149,8 @@ What is open is listed in `signoff/pending` and in the run records under
   checks were not run.
 
 The locked planned size of 64,000 cells is twice the requirements'
-estimate of about 32,000 cells.
+estimate of about 32,000 cells, which the pending list records
+(`planned_cells`).
 
 ## Running it
 

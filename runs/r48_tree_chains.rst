@@ -20,7 +20,8 @@ rebuffer cells taken out                   none              131
 tree stage, placement parasitics           -1.00 / -102      -0.875 / -93.7
 hold, tree stage                           0.05              0.05
 global route overflow after the tree       1,956             1,896
-global route stage, final report           -1.46 / -1,163    not finished
+global route stage, final report           -1.46 / -1,163    -1.24 / -251
+hold, global route stage                   -0.41             -0.43
 =========================================  ================  ================
 
 On the same placement the chain step gains 0.13 ns of WNS and 8 ns of TNS
@@ -28,6 +29,7 @@ in the tree stage, less than on r46's own tree database (runs/r47), where
 the three passes ran after the chains were taken out of a finished tree
 stage.
 
-r48's global route stage had not finished when this record was written,
-so its timing with global-route parasitics is not given, and r48 was not
-routed in detail.
+The global route stage keeps the gain: it ends at -1.24 ns, TNS -251 ns
+(r46: -1.46 ns, TNS -1,163 ns), after its setup round took it from
+-2.23 to -1.38 ns. Its worst paths were not read. r48 was not routed in
+detail.

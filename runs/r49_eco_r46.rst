@@ -76,6 +76,28 @@ final database of r46, whose wires had lost the router's patches
 gave the count was not found.
 
 The ECO revisions were then made again as edits only on r46's second final
-database, which keeps the patches. Their layout (route, antennas, fill,
-GDS), deck and timing checks were not run, and the revisions remain
-unrouted.
+database, which keeps the patches (the figures above).
+
+A third routed round of ECO 1, on that database and with 8 threads
+(``make eco1-layout ECO1_LAYOUT=build/eco1_route``), finished in 17
+minutes. With the off-grid wires removed and the patches kept, the
+router's one pass ends at
+
+::
+
+    [INFO DRT-0199]   Number of violations = 11559.
+    [INFO ANT-0002] Found 808 net violations.
+
+against the base's 3,329, so the 810,322 of the second attempt came from
+the base that had lost its patches. One pass (``ECO_ROUTE_ITERATIONS=0``)
+leaves the violations of the 6,073 rerouted nets in the crowded pin rows.
+A sign-off run of the routed ECO 1 limited to lock, equiv, frozen, goals,
+routing, lvs and antenna (``-D build=build/eco1_route -D base=build/r46``)
+passes equiv (6 of 6) and frozen (5 of 5). Its routing check finds 8,024
+rule marks (2,582 Metal4, 1,908 Metal5, 1,199 Metal2 and 823 Metal3
+shorts, 1,478 spacing marks) and 2,990 shorted nets, against the base's
+3,483 and 1,037, and its antenna check 808 nets. LVS finds 634 shorts (the base: 37), so
+the revision needs more router passes than the one that the ECO stage
+gives it.
+
+ECO 2 was not routed.

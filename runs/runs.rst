@@ -108,5 +108,7 @@ r47    global route, one repair round       -1.37   -35.0      -0.06   2,993    
 r48    placement, Metal4 over macros        -0.44   -0.86      -0.53   836               2.24 mm2    tree chains
 r48    clock tree, chains on failing paths  -0.88   -93.7      0.05                                  tree chains
 r48    global route, before its repair                                 1,896                         tree chains
+r48    global route, one repair round       -1.24   -251       -0.43   1,896                         tree chains
 r49    ECO 1 and ECO 2 edits on r46                                                                  eco r46
+r49    ECO 1 routed, one pass, on r46                                             11,559              eco r46
 =====  ===================================  ======  =========  ======  =========  =====  ==========  ================

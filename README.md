@@ -73,6 +73,8 @@ Runs r47 and r48 tried the next steps before the detailed route:
   13 ns of TNS. In the flow, on r46's placement (r48), it took out 131
   rebuffer cells, and the tree stage ended at -0.875 ns, TNS -94 ns
   (r46: -1.00 ns, TNS -102 ns), with an overflow after the tree of 1,896.
+- The global route stage of r48 ends at -1.24 ns, TNS -251 ns, hold
+  -0.43 ns (r46: -1.46 ns, TNS -1,163 ns).
 - r48 also showed that an obstruction on Metal4 over the macros changes
   nothing in global routing, which already counts that layer as blocked,
   so it is not in the flow.
@@ -142,11 +144,13 @@ What is open is listed in `signoff/pending` and in the run records under
   database the layout stage (`flow/lib/eco.tcl`) makes both as edits,
   with 106 cells added from the base (ECO 1 47, ECO 2 59) against 150 and
   no instance moved, and the sign-off's equivalence proof passes on both
-  (run r49). The edited nets were not routed: the router's first pass on
-  r46 stopped with DRT-1010 on its own off-grid wires at the SRAM pins,
-  and, once those wires were removed, counted 810,322 violations at 30% of
-  the block and was stopped. So the revisions' layout, deck and timing
-  checks were not run.
+  (run r49). ECO 1 was also routed, with one pass of the router (11,559
+  violations, 8,024 routing marks in the sign-off against the base's
+  3,483, and 634 LVS shorts against 37) after the stage removes the router's off-grid wires at the SRAM
+  pins and ports, which had stopped it with DRT-1010; its equivalence and
+  frozen checks pass on the routed database. ECO 2 was made as an edit
+  only and not routed, and neither revision's timing or deck checks were
+  run.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells, which the pending list records

@@ -146,11 +146,11 @@ What is open is listed in `signoff/pending` and in the run records under
   no instance moved, and the sign-off's equivalence proof passes on both
   (run r49). ECO 1 was also routed, with one pass of the router (11,559
   violations, 8,024 routing marks in the sign-off against the base's
-  3,483, and 634 LVS shorts against 37) after the stage removes the router's off-grid wires at the SRAM
-  pins and ports, which had stopped it with DRT-1010; its equivalence and
-  frozen checks pass on the routed database. ECO 2 was made as an edit
-  only and not routed, and neither revision's timing or deck checks were
-  run.
+  3,483, and 634 LVS shorts against 37) after the stage removes the
+  router's off-grid wires at the SRAM pins and ports, which had stopped
+  it with DRT-1010; its equivalence and frozen checks pass on the routed
+  database. ECO 2 was made as an edit only and not routed, and neither
+  revision's timing or deck checks were run.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells, which the pending list records

@@ -14,101 +14,103 @@ global-route parasitics at the start of the stage's setup repair. The r38
 rows read the route repair stage's own extraction, and its second row
 the repair's view before the changed nets are routed again.
 
-=====  ===================================  ======  =========  ======  =========  =====  ==========  ================
-Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC    Cell area   Record
-=====  ===================================  ======  =========  ======  =========  =====  ==========  ================
-r01    synthesis                                                                         2.12 mm2    first synthesis
-r02    top-level testbench                                                                           first bench
-r03    top-level testbench, early read-out                                                           latency
-r04    global placement, trial              -20.6   -20,578    -0.57   463,904           2.85 mm2    trial placement
-r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215           2.84 mm2    trial placement
-r05    top-level testbench, burst, axi                                                               bench fixes
-r06    synthesis, logic depth                                                                        logic depth
-r07    gate-level simulation, placed                                                                 gate-level checks
-r08    idle power, trial placement                                                                   idle power
-r09    top-level testbench, frame                                                                    frame loss
-r10    global placement, portrait           -2.5    -481       -0.24   100,302           2.25 mm2    portrait placement
-r11    clock tree, trial, no repair         -4.6    -5,101     -1.97                                 clock tree trial
-r12    idle power, floorplan netlist                                                                 idle gating
-r13    global placement, decoder stages     -4.7    -493       -0.24   102,205           2.24 mm2    decoder stages
-r14    global placement, 20 um gap          -4.0    -302       -0.23   76,763            2.22 mm2    corridor
-r14    global placement, 160 um corridor    -5.9    -3,963     -0.24   8,945             2.21 mm2    corridor
-r15    top-level testbench, offsets                                                                  framer lock
-r16    global placement, copied selects     -2.3    -147       -0.23   3,784             2.23 mm2    select fanout
-r17    global placement, own stitcher                                                                scan balance
-r18    clock tree, balance step                                                                      clock balance
-r19    clock tree, global route stopped     -9.9    -5,417     0.03                                  first pass
-r20    global placement, first read regs    -5.2    -3,101     -0.23   4,576             2.23 mm2    placed timing
-r20    global placement, read registers     -6.1    -1,483     -0.23   4,118             2.22 mm2    placed timing
-r21    clock tree, gate copies              -3.9    -2,688     -0.06                                 clock skew
-r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953             2.23 mm2    second pass
-r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                 second pass
-r22    global route, stopped in repair                                 30,296                        second pass
-r23    placement, decoder region, failed    -8.5    -3,650                                           decoder region
-r24    global route, r21 tree               -4.35   -5,658     -0.34   11,537                        routed
-r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10                     2.71 mm2    routed
-r25    top-level testbench, load run                                                                 bench gaps
-r26    global placement, buses by logic     -2.29   -193       -0.23   2,786             2.22 mm2    pins
-r26    global route                         -4.50   -5,432     -0.22   9,372                         pins
-r27    ECO 1 on r24, 122 cells, routed                                                               eco layout
-r27    ECO 2 on ECO 1, 64 cells, routed                                                              eco layout
-r28    global placement, region, stopped                                                             pins
-r29    placement, repair rounds             -1.12   -56        -0.23   2,768             2.24 mm2    repair rounds
-r29    same, after the stage's route        -2.08   -164                                             repair rounds
-r30    placement, output head copies        -0.34   -0.34      -0.23   3,201             2.23 mm2    output head
-r30    same, after the stage's route        -1.54   -132                                             output head
-r31    placement, committed flow, r30 RTL   -0.34   -0.34      -0.23   2,747             2.23 mm2    output head
-r31    same, after the stage's route        -1.74   -113                                             output head
-r31    clock tree, r30 RTL                  -2.04   -842       0.04                                  output head
-r31    global route                         -4.65   -4,487     -0.14   9,514                         output head
-r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                 leaf chains
-r32    global route, stopped in repair                                 11,490                        leaf chains
-r33    placement, repair on route RC        -1.04   -62                                              route parasitics
-r34    placement, route RC, Metal5 open     -2.25   -218                                             guard layer
-r34    global route, 30 iterations, lost                                                             guard layer
-r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645                         guard layer
-r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012             2.23 mm2    corridor
-r37    same, after the stage's route        -2.11   -141                                             corridor
-r37    clock tree, r30 RTL                  -3.78   -1,924     0.02                                  tree buffers
-r37    global route, one repair round       -2.42   -453       -0.28   6,178                         corridor
-r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                 tree buffers
-r41b   tree only, root buf_8, r37 place                        -1.26                                 open gate
-r41    tree only, open gate, r37 place                         -0.92                                 open gate
-r41c   tree only, root buf_4, r37 place                                                              open gate
-r40    placement, keepdc synthesis          0.00    0.00       -0.54   2,145             2.23 mm2    register names
-r40    same, after the stage's route        -3.67   -126                                             register names
-r40    clock tree, open gate, buf_8 root    -3.14   -327       -0.01                                 register names
-r40    global route, before its repair                                 3,989                         register names
-r40    global route, one repair round       -2.36   -104       -0.58   4,579                         register names
-r42    tree repairs, r41 tree, old order    -1.47   -119       0.05                                  hold order
-r42    same, hold within setup slack        -1.47   -89        0.05                                  hold order
-r36    ECO 1 on r24, 63 cells, routed                                                                eco patch
-r36    ECO 2 on ECO 1, 39 cells, edit only                                                           eco patch
-r38    route repair on r24, own extraction  -6.14   -10,247    -0.18                                 route repair
-r38    same, repaired, before its route     -3.24   -1,649     0.05                                  route repair
-r43    placement, as r40                    0.00    0.00       -0.54   2,145             2.23 mm2    legal passes
-r43    clock tree, legal repair passes      -0.44   -16.5      0.05                                  legal passes
-r43b   global route, no repair (probe)      -4.44   -1,670     -0.86   3,985                         legal passes
-r43b   detailed route, pass 4, stopped                                            6,330              legal passes
-r43    global route, one repair round       -0.92   -60.2      -0.58   3,985                         legal passes
-r44    clock tree, fanout split             -0.50   -15.1      0.05                                  gate delays
-r44    global route, one repair round       -1.79   -48.8      -0.60                                 gate delays
-r45    clock tree, gate delays              -0.55   -14.7      0.05                                  gate delays
-r46    placement, bank 1 channel 302 um     -0.44   -0.86      -0.53   836               2.24 mm2    bank1 channel
-r45    global route, one repair round       -0.60   -38.7      -0.25   4,054                         gate delays
-r46    clock tree, rebuffer chains          -1.00   -102       0.05                                  bank1 channel
-r46    global route, before its repair                                 1,956                         bank1 channel
-r46    global route, one repair round       -1.46   -1,163     -0.41   1,956                         bank1 channel
-r46    detailed route, ten passes                                                 3,329              bank1 channel
-r46    routed, extracted, no repair         -3.67   -3,171     -0.33              3,329  2.59 mm2    bank1 channel
-r46    sign-off (--only), routed            -4.72   -4,971     -0.19              3,329  2.59 mm2    bank1 channel
-r47    placement, bank 0 channel 227 um     -0.43   -1.20      -0.55   1,249             2.23 mm2    bank0 channel
-r47    clock tree, chains on failing paths  -1.74   -31.4      0.05                                  bank0 channel
-r47    global route, one repair round       -1.37   -35.0      -0.06   2,993                         bank0 channel
-r48    placement, Metal4 over macros        -0.44   -0.86      -0.53   836               2.24 mm2    tree chains
-r48    clock tree, chains on failing paths  -0.88   -93.7      0.05                                  tree chains
-r48    global route, before its repair                                 1,896                         tree chains
-r48    global route, one repair round       -1.24   -251       -0.43   1,896                         tree chains
-r49    ECO 1 and ECO 2 edits on r46                                                                  eco r46
-r49    ECO 1 routed, one pass, on r46                                             11,559              eco r46
-=====  ===================================  ======  =========  ======  =========  =====  ==========  ================
+=====  ===================================  ======  =========  ======  =========  ======  ==========  ================
+Run    Stage reached                        WNS     TNS        Hold    Overflow   DRC     Cell area   Record
+=====  ===================================  ======  =========  ======  =========  ======  ==========  ================
+r01    synthesis                                                                          2.12 mm2    first synthesis
+r02    top-level testbench                                                                            first bench
+r03    top-level testbench, early read-out                                                            latency
+r04    global placement, trial              -20.6   -20,578    -0.57   463,904            2.85 mm2    trial placement
+r04    global placement, ``make ci-flow``   -20.7   -22,243    -0.56   402,215            2.84 mm2    trial placement
+r05    top-level testbench, burst, axi                                                                bench fixes
+r06    synthesis, logic depth                                                                         logic depth
+r07    gate-level simulation, placed                                                                  gate-level checks
+r08    idle power, trial placement                                                                    idle power
+r09    top-level testbench, frame                                                                     frame loss
+r10    global placement, portrait           -2.5    -481       -0.24   100,302            2.25 mm2    portrait placement
+r11    clock tree, trial, no repair         -4.6    -5,101     -1.97                                  clock tree trial
+r12    idle power, floorplan netlist                                                                  idle gating
+r13    global placement, decoder stages     -4.7    -493       -0.24   102,205            2.24 mm2    decoder stages
+r14    global placement, 20 um gap          -4.0    -302       -0.23   76,763             2.22 mm2    corridor
+r14    global placement, 160 um corridor    -5.9    -3,963     -0.24   8,945              2.21 mm2    corridor
+r15    top-level testbench, offsets                                                                   framer lock
+r16    global placement, copied selects     -2.3    -147       -0.23   3,784              2.23 mm2    select fanout
+r17    global placement, own stitcher                                                                 scan balance
+r18    clock tree, balance step                                                                       clock balance
+r19    clock tree, global route stopped     -9.9    -5,417     0.03                                   first pass
+r20    global placement, first read regs    -5.2    -3,101     -0.23   4,576              2.23 mm2    placed timing
+r20    global placement, read registers     -6.1    -1,483     -0.23   4,118              2.22 mm2    placed timing
+r21    clock tree, gate copies              -3.9    -2,688     -0.06                                  clock skew
+r22    global placement, r16 RTL again      -2.2    -244       -0.23   3,953              2.23 mm2    second pass
+r22    clock tree, 9,679 hold buffers       -4.3    -3,477     -0.46                                  second pass
+r22    global route, stopped in repair                                 30,296                         second pass
+r23    placement, decoder region, failed    -8.5    -3,650                                            decoder region
+r24    global route, r21 tree               -4.35   -5,658     -0.34   11,537                         routed
+r24    detailed route, 4 passes, sign-off   -7.02   -13,040    -0.10                      2.71 mm2    routed
+r25    top-level testbench, load run                                                                  bench gaps
+r26    global placement, buses by logic     -2.29   -193       -0.23   2,786              2.22 mm2    pins
+r26    global route                         -4.50   -5,432     -0.22   9,372                          pins
+r27    ECO 1 on r24, 122 cells, routed                                                                eco layout
+r27    ECO 2 on ECO 1, 64 cells, routed                                                               eco layout
+r28    global placement, region, stopped                                                              pins
+r29    placement, repair rounds             -1.12   -56        -0.23   2,768              2.24 mm2    repair rounds
+r29    same, after the stage's route        -2.08   -164                                              repair rounds
+r30    placement, output head copies        -0.34   -0.34      -0.23   3,201              2.23 mm2    output head
+r30    same, after the stage's route        -1.54   -132                                              output head
+r31    placement, committed flow, r30 RTL   -0.34   -0.34      -0.23   2,747              2.23 mm2    output head
+r31    same, after the stage's route        -1.74   -113                                              output head
+r31    clock tree, r30 RTL                  -2.04   -842       0.04                                   output head
+r31    global route                         -4.65   -4,487     -0.14   9,514                          output head
+r32    clock tree, leaf order, r26 RTL      -2.31   -1,942     -0.05                                  leaf chains
+r32    global route, stopped in repair                                 11,490                         leaf chains
+r33    placement, repair on route RC        -1.04   -62                                               route parasitics
+r34    placement, route RC, Metal5 open     -2.25   -218                                              guard layer
+r34    global route, 30 iterations, lost                                                              guard layer
+r34    global route, Metal5 open, r31 tree  -4.05   -3,395             5,645                          guard layer
+r37    placement, 240 um corridor           -0.03   -0.03      -0.24   2,012              2.23 mm2    corridor
+r37    same, after the stage's route        -2.11   -141                                              corridor
+r37    clock tree, r30 RTL                  -3.78   -1,924     0.02                                   tree buffers
+r37    global route, one repair round       -2.42   -453       -0.28   6,178                          corridor
+r39    clock tree, buf_4 and buf_8 list     -2.99   -1,527     -0.02                                  tree buffers
+r41b   tree only, root buf_8, r37 place                        -1.26                                  open gate
+r41    tree only, open gate, r37 place                         -0.92                                  open gate
+r41c   tree only, root buf_4, r37 place                                                               open gate
+r40    placement, keepdc synthesis          0.00    0.00       -0.54   2,145              2.23 mm2    register names
+r40    same, after the stage's route        -3.67   -126                                              register names
+r40    clock tree, open gate, buf_8 root    -3.14   -327       -0.01                                  register names
+r40    global route, before its repair                                 3,989                          register names
+r40    global route, one repair round       -2.36   -104       -0.58   4,579                          register names
+r42    tree repairs, r41 tree, old order    -1.47   -119       0.05                                   hold order
+r42    same, hold within setup slack        -1.47   -89        0.05                                   hold order
+r36    ECO 1 on r24, 63 cells, routed                                                                 eco patch
+r36    ECO 2 on ECO 1, 39 cells, edit only                                                            eco patch
+r38    route repair on r24, own extraction  -6.14   -10,247    -0.18                                  route repair
+r38    same, repaired, before its route     -3.24   -1,649     0.05                                   route repair
+r43    placement, as r40                    0.00    0.00       -0.54   2,145              2.23 mm2    legal passes
+r43    clock tree, legal repair passes      -0.44   -16.5      0.05                                   legal passes
+r43b   global route, no repair (probe)      -4.44   -1,670     -0.86   3,985                          legal passes
+r43b   detailed route, pass 4, stopped                                            6,330               legal passes
+r43    global route, one repair round       -0.92   -60.2      -0.58   3,985                          legal passes
+r44    clock tree, fanout split             -0.50   -15.1      0.05                                   gate delays
+r44    global route, one repair round       -1.79   -48.8      -0.60                                  gate delays
+r45    clock tree, gate delays              -0.55   -14.7      0.05                                   gate delays
+r46    placement, bank 1 channel 302 um     -0.44   -0.86      -0.53   836                2.24 mm2    bank1 channel
+r45    global route, one repair round       -0.60   -38.7      -0.25   4,054                          gate delays
+r46    clock tree, rebuffer chains          -1.00   -102       0.05                                   bank1 channel
+r46    global route, before its repair                                 1,956                          bank1 channel
+r46    global route, one repair round       -1.46   -1,163     -0.41   1,956                          bank1 channel
+r46    detailed route, ten passes                                                 3,329               bank1 channel
+r46    routed, extracted, no repair         -3.67   -3,171     -0.33              3,329   2.59 mm2    bank1 channel
+r46    sign-off (--only), routed            -4.72   -4,971     -0.19              3,329   2.59 mm2    bank1 channel
+r47    placement, bank 0 channel 227 um     -0.43   -1.20      -0.55   1,249              2.23 mm2    bank0 channel
+r47    clock tree, chains on failing paths  -1.74   -31.4      0.05                                   bank0 channel
+r47    global route, one repair round       -1.37   -35.0      -0.06   2,993                          bank0 channel
+r48    placement, Metal4 over macros        -0.44   -0.86      -0.53   836                2.24 mm2    tree chains
+r48    clock tree, chains on failing paths  -0.88   -93.7      0.05                                   tree chains
+r48    global route, before its repair                                 1,896                          tree chains
+r48    global route, one repair round       -1.24   -251       -0.43   1,896                          tree chains
+r49    ECO 1 and ECO 2 edits on r46                                                                   eco r46
+r49    ECO 1 routed, one pass, on r46                                             11,559               eco r46
+r51    global route only, on r48's tree                                1,940                          macro escape
+r51    same, Metal5 blocked at pin edges                               2,279                          macro escape
+=====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -16,6 +16,11 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# The deck's main rules, as a release of this size runs them. With the extra
+# rules the deck took 4.4 hours on r24's GDS.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

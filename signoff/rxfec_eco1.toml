@@ -36,6 +36,10 @@ max = 150
 figure = "cells_moved"
 max = 1496
 
+# The deck's main rules, as a release of this size runs them
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

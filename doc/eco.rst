@@ -305,8 +305,9 @@ gatesim               12 of 12 runs pass on the   12 of 12 runs pass on the
                       starts, no final netlist    starts, no final netlist
 equiv, frozen, on     pass, 47 cells added,       pass, 106 cells added
 r46's routed base     none moved                  with ECO 1's, none moved
-goals                 cells pass, bench figures   cells pass, bench figures
-                      not measured                not measured
+goals                 pass: 47 cells, 4           pass: 106 cells, 4
+                      iterations, 10,710 Mb/s,    iterations, 10,710 Mb/s,
+                      73,099 ns                   73,099 ns
 the other checks      not run                     not run
 ====================  ==========================  ==========================
 
@@ -318,7 +319,8 @@ room on a busy machine.
 
 The equivalence, frozen and goal rows come from edit-only databases
 (``make ecoN-edit``) on r46's routed base (run r49), since the router's
-first pass on that base did not finish. The other checks need a routed ECO
+first pass on that base did not finish. The goals were judged with the bench
+in a run of ``--only bench,goals,frozen`` on each revision. The other checks need a routed ECO
 database and its GDS, so gatesim on the final netlist, rtl, structure,
 crossings and the layout, deck and timing checks have not been run for
 either revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is

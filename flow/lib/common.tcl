@@ -241,8 +241,9 @@ proc remove_failing_chains {min_length max_paths} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0] {
         set order {}
         foreach pin [[$path_end path] pins] {
+            # A port's pin gives no cell or the cells on its net
             set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] == 0} continue
+            if {[llength $cell] != 1} continue
             set name [get_full_name $cell]
             if {[lindex $order end] ne $name} {
                 lappend order $name

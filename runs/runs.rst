@@ -113,4 +113,7 @@ r49    ECO 1 and ECO 2 edits on r46                                             
 r49    ECO 1 routed, one pass, on r46                                             11,559               eco r46
 r51    global route only, on r48's tree                                1,940                          macro escape
 r51    same, Metal5 blocked at pin edges                               2,279                          macro escape
+r52    placement, bank 1 channel 340 um     -0.86   -6.22      -0.53   874                2.23 mm2    bank2 channel
+r52    clock tree, bank 1 channel 340 um    -2.15   -265       0.05                                   bank2 channel
+r52    global route, before its repair                                 3,817                          bank2 channel
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -111,6 +111,9 @@ r48    global route, before its repair                                 1,896    
 r48    global route, one repair round       -1.24   -251       -0.43   1,896                          tree chains
 r49    ECO 1 and ECO 2 edits on r46                                                                   eco r46
 r49    ECO 1 routed, one pass, on r46                                             11,559               eco r46
+r50    route repair on r46, its estimate    -1.96   -156       0.05                                   route repair
+r50    same, 11 router iterations                                                 6,719               route repair
+r50b   r50 without antennas, extracted      -11.6   -15,955    -0.14              6,719               route repair
 r51    global route only, on r48's tree                                1,940                          macro escape
 r51    same, Metal5 blocked at pin edges                               2,279                          macro escape
 r52    placement, bank 1 channel 340 um     -0.86   -6.22      -0.53   874                2.23 mm2    bank2 channel

@@ -120,10 +120,10 @@ proc cell_state {} {
     return $state
 }
 
-# Trial routes can skip the repair (ROUTED_REPAIR=0) and go straight to
-# antennas and fill. After a repair the router works over the whole block
-# again, which took hours on r24's route (run r38).
-set routed_repair [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : 1}]
+# The repair is off unless ROUTED_REPAIR=1. On r46's route it strung
+# rebuffer chains and moved 2,683 cells, and after the router's eleven
+# iterations the block read -11.6 ns instead of -3.7 ns (run r50).
+set routed_repair [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : 0}]
 set route_args [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 if {$routed_repair} {
     set before [cell_state]

@@ -181,12 +181,12 @@ Outside CI:
 default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
 trial route; run r24 used 3 and 0. It runs in two steps: `flow/lib/route.tcl`
 writes the detailed route as `6_2_route.odb`, and `flow/lib/route_repair.tcl`
-repairs slew, capacitance, fanout, setup and hold on it with extracted
-parasitics, routes the changed nets again (`6_3_repair.odb`, with
-`reports/route_repair.txt`), and adds the antenna diodes and fill for
-`6_final.odb`. Both steps read `ROUTE_ITERATIONS`, and `ROUTED_REPAIR=0`
-takes the second step from the routed wires straight to antennas and fill
-(run r46).
+adds the antenna diodes and fill for `6_final.odb` and extracts it. With
+`ROUTED_REPAIR=1` it first repairs slew, capacitance, fanout, setup and hold
+with the routed parasitics and routes the changed nets again
+(`6_3_repair.odb`, with `reports/route_repair.txt`). That repair is off by
+default, because on r46's route it made timing worse (run r50). Both steps
+read `ROUTE_ITERATIONS`.
 `make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
 run its bench through its sign-off configuration and compare the synthesis of
 the copy with the base's. `make eco1-layout` and `make eco2-layout` derive

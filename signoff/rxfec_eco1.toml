@@ -92,11 +92,6 @@ names = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wd
   "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "every writable register bit lies in bits 3 to 0, so the upper data bits and byte strobes are never read"
 
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the register port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always low"
-
 # rx FIFO, clk_rx to clk_core
 [[crossing]]
 scheme = "synchroniser"

@@ -119,4 +119,8 @@ r51    same, Metal5 blocked at pin edges                               2,279    
 r52    placement, bank 1 channel 340 um     -0.86   -6.22      -0.53   874                2.23 mm2    bank2 channel
 r52    clock tree, bank 1 channel 340 um    -2.15   -265       0.05                                   bank2 channel
 r52    global route, before its repair                                 3,817                          bank2 channel
+r53    placement, island channel 336 um     0.00    0.00       -0.54   729                2.23 mm2    island channel
+r53    clock tree, island channel 336 um    -0.85   -69.3      0.05                                   island channel
+r53    global route, before its repair                                 2,010                          island channel
+r53    global route, one repair round       -1.67   -145       -0.25   2,010                          island channel
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

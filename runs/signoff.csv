@@ -6,16 +6,16 @@ rxfec,bench_latency_ns,73099.4
 rxfec,bench_line_rate_mbps,10710.4
 rxfec,bench_load_end_ns,220585
 rxfec,bench_load_start_ns,171825
-rxfec,cell_area_um2,2.70544e+06
+rxfec,cell_area_um2,2.58507e+06
 rxfec,core_area_um2,8.49374e+06
 rxfec,die_area_um2,8.62012e+06
-rxfec,excepted_endpoints,3806
+rxfec,excepted_endpoints,3846
 rxfec,exceptions,21
-rxfec,hold_slack_ns,-0.304504
+rxfec,hold_slack_ns,-0.645918
 rxfec,max_delays_ns,10
 rxfec,period_ns,10
-rxfec,power_mw,134.918
-rxfec,setup_slack_ns,-7.01856
-rxfec,synth_cells,95841
-rxfec,timed_endpoints,85151
-rxfec,wire_length_um,1.53571e+07
+rxfec,power_mw,111.325
+rxfec,setup_slack_ns,-4.72322
+rxfec,synth_cells,95568
+rxfec,timed_endpoints,85065
+rxfec,wire_length_um,1.50495e+07

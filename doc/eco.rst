@@ -300,15 +300,23 @@ mutants               27 of 30 and 17 of 20       28 of 30 and 17 of 20
 size                  95,801 logic cells (pass)   95,894 logic cells (pass)
 early, on the copy's  lock, sdc, constrained and  lock, sdc, constrained and
 synthesis             exceptions pass             exceptions pass
-gatesim               12 of 12 runs pass on the   12 of 12 runs pass on the
-                      synthesis from all four     synthesis from all four
-                      starts, no final netlist    starts, no final netlist
+gatesim               12 of 12 runs pass on the   24 of 24 pass on the
+                      synthesis from all four     synthesis and on r54's
+                      starts, no final netlist    routed netlist
 equiv, frozen, on     pass, 47 cells added,       pass, 106 cells added
 r46's routed base     none moved                  with ECO 1's, none moved
 goals                 pass: 47 cells, 4           pass: 106 cells, 4
                       iterations, 10,710 Mb/s,    iterations, 10,710 Mb/s,
                       73,099 ns                   73,099 ns
-the other checks      not run                     not run
+layout and deck       not run                     on r54's routed round:
+checks                                            structure, crossings,
+                                                  placement, grid, macros,
+                                                  power, ir pass; routing,
+                                                  antenna, lvs, drc open
+timing checks         not run                     rtl, corners, sdc,
+                                                  constrained, exceptions
+                                                  pass; slack (-36.35 ns),
+                                                  electrical, clocks open
 ====================  ==========================  ==========================
 
 The run times are the sums over the twelve runs, four at a time, each measured
@@ -320,10 +328,12 @@ room on a busy machine.
 The equivalence, frozen and goal rows come from edit-only databases
 (``make ecoN-edit``) on r46's routed base (run r49), since the router's
 first pass on that base did not finish. The goals were judged with the bench
-in a run of ``--only bench,goals,frozen`` on each revision. The other checks need a routed ECO
-database and its GDS, so gatesim on the final netlist, rtl, structure,
-crossings and the layout, deck and timing checks have not been run for
-either revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
+in a run of ``--only bench,goals,frozen`` on each revision. ECO 2's
+layout, deck and timing rows come from its routed round of run r54, where
+ECO 1's own cells, placed without sizing or buffering, set the worst setup
+path. ECO 1's routed round was not checked beyond equiv and frozen, so the
+layout, deck and timing checks have not been run for
+that revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
 made by ``make route`` in the flow's own build folder. The routed database of
 run r24 lies in another folder and is given with ``-D base=FOLDER``.
 

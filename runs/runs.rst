@@ -123,4 +123,6 @@ r53    placement, island channel 336 um     0.00    0.00       -0.54   729      
 r53    clock tree, island channel 336 um    -0.85   -69.3      0.05                                   island channel
 r53    global route, before its repair                                 2,010                          island channel
 r53    global route, one repair round       -1.67   -145       -0.25   2,010                          island channel
+r54    ECO 2 routed on ECO 1, 2 iterations                                        5,486               eco2 route
+r54    same, sign-off (--only)              -36.35  -15,470    -0.20              5,529               eco2 route
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -19,3 +19,13 @@ rxfec,setup_slack_ns,-4.72322
 rxfec,synth_cells,95568
 rxfec,timed_endpoints,85065
 rxfec,wire_length_um,1.50495e+07
+rxfec_eco2,excepted_endpoints,3846
+rxfec_eco2,exceptions,21
+rxfec_eco2,hold_slack_ns,-0.673687
+rxfec_eco2,max_delays_ns,10
+rxfec_eco2,period_ns,10
+rxfec_eco2,power_mw,111.389
+rxfec_eco2,setup_slack_ns,-36.3511
+rxfec_eco2,synth_cells,95688
+rxfec_eco2,timed_endpoints,85071
+rxfec_eco2,wire_length_um,1.51137e+07

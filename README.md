@@ -30,76 +30,76 @@ after the freeze, each for a placed timing report: the decoder stages
 (run r13), copies of high-fanout select and stage registers (run r16), and
 two copies of the output's write queue head pointer (run r30).
 
-The design is **not signed off**. Run r46 is the first database of the
-current flow that was routed to the end and checked: the flow of commit
-7bc6ebb to the global route stage, ten passes of the detailed router
-(3,329 violations left), then the final stage of commit ad15830 without the
-repair on the routed wires (`ROUTED_REPAIR=0`) and without antenna repair.
-Two `signoff run`s with `--only` (so no verdict) covered every check but
-drc, bench, coverage and mutants on it. The second ran on the final
-database made again with the router's patches (commit 9f8341b), which the
-first had lost, and repeated the layout and timing checks:
+The design is **not signed off**. The base of record is run r46: the flow
+of commit 7bc6ebb to the global route stage, ten iterations of the
+detailed router (3,329 violations left), then the final stage without the
+repair on the routed wires and without antenna repair. The full
+`signoff run signoff/rxfec.toml -D build=build/r46` of commit 0b7258e
+ends SIGNOFF OPEN, with every miss on the pending list:
 
-- pass: lock, design, size, structure, equiv, gatesim (24 of 24 runs on
-  the synthesized and routed netlists), rtl (every register matched to the
-  RTL, for the first time on a routed layout), grid, power, ir, crossings,
-  placement, macros, parasitics, corners, sdc, constrained, exceptions;
+- pass: lock, design, size, structure, bench, coverage, mutants, equiv,
+  gatesim (24 of 24 runs on the synthesized and routed netlists), rtl,
+  crossings, placement, macros, grid, power, ir, parasitics, corners, sdc,
+  constrained, exceptions, goals;
 - open, each on a pending row: slack (setup -4.72 ns), electrical, clocks,
-  antenna, lvs (37 shorts) and routing (3,483 rule marks and 1,037
-  shorted nets).
+  antenna (811 nets), lvs (37 shorts), routing (3,483 rule marks and 1,037
+  shorted nets) and drc (234 marks of 7 rules).
 
-The bench, coverage and mutants ran in CI on commits ad15830 and 9f8341b
-and passed.
-drc was left out, since the deck took 4.4 hours on r24's GDS and r46's GDS
-keeps the router's violations.
+The drc check now runs the deck's main rules, as a release of this size
+does, which took 19 minutes on r46's GDS instead of the 4.4 hours of the
+full deck on r24's.
 
-The routed timing of r46 is about 3 ns worse than its global route stage
-estimated (-1.46 ns), and the slew misses (up to 4.8 ns) show the detours
-of nets round the crowded pin rows of the macros. Most of the router's
-violations (1,967 of 3,329) are Metal4 shorts between signals and the
-SRAMs' own supply pins, 5 to 90 um inside the macros beside their pin
-rows (runs/r46). Routed skew is 1.92 ns, from clock gate copies that
-drive long routed nets, and the idle power share is 15.35%, against 14.60%
-with placement parasitics.
+Most of the router's violations (1,880 of 3,329) are Metal4 shorts between
+signals and the SRAMs' supply pins inside the macros, up to 100 um from
+their pin edges. Run r51 traced them to the global route: the channels are
+short of horizontal tracks next to the corridor, so the global router
+climbs to Metal5 over the macros and comes down through gcells that have
+no Metal4 capacity (1,250 of r46's 1,956 overflow units). With Metal5
+blocked along the pin edges, the horizontal overflow at the corridor
+doubles instead. The routed timing of r46 is about 3 ns worse than its
+global route stage estimated (-1.46 ns), from the detours round the pin
+rows, and its slew misses (up to 4.8 ns) are weak gates on those long
+nets. Routed skew is 1.92 ns, from clock gate copies that drive long
+routed nets, and the idle power share is 15.35%.
 
-Runs r47 and r48 tried the next steps before the detailed route:
+Runs since r46, none adopted:
 
-- r47 gave bank 0's channel its rows back (from bank 2). The global route
-  stage then ends at -1.37 ns, TNS -35 ns (r46: -1.46 ns, TNS -1,163 ns),
-  but the overflow after the tree rises from 1,956 to 2,993, in the west
-  half of bank 1's channel. It is not adopted.
-- The tree stage now takes out chains of rebuffer cells on failing paths
-  (commit ad15830): on r46's tree database that gains 0.37 ns of WNS for
-  13 ns of TNS. In the flow, on r46's placement (r48), it took out 131
-  rebuffer cells, and the tree stage ended at -0.875 ns, TNS -94 ns
-  (r46: -1.00 ns, TNS -102 ns), with an overflow after the tree of 1,896.
-- The global route stage of r48 ends at -1.24 ns, TNS -251 ns, hold
-  -0.43 ns (r46: -1.46 ns, TNS -1,163 ns).
-- r48 also showed that an obstruction on Metal4 over the macros changes
-  nothing in global routing, which already counts that layer as blocked,
-  so it is not in the flow.
+- r47, r52 and r53 moved rows between the channels (bank 0's or bank 2's
+  or the island's rows to bank 1). Each traded overflow from one place to
+  another at about the same total (2,993, 3,817 and 2,010 against r48's
+  1,896), and the west side of the corridor in bank 1's channel stays
+  short in every variant.
+- r48 is the committed tree stage on r46's placement. Taking out rebuffer
+  chains on failing paths (commit ad15830) brings the tree stage to
+  -0.875 ns and the global route stage to -1.24 ns, TNS -251 ns (r46:
+  -1.46 ns, TNS -1,163 ns).
+- r50 ran the route repair stage on r46's route. Its estimate reached
+  -1.96 ns, but its rebuffer chains and the 2,683 cells that legalization
+  moved read -11.6 ns once routed again (6,719 router violations) and
+  extracted. The repair on routed wires is therefore off by default
+  (`ROUTED_REPAIR=1` turns it on).
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-9f8341b in 18 minutes, beside the flow runs.
+0b7258e in 20 minutes, beside the sign-off runs.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 | bench `test=workload`, 37da2fa |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | bench `test=workload`, 37da2fa |
-| West-to-east latency | at most 73,150 ns | 73,099 ns | bench `test=workload`, 37da2fa |
-| Top-level testbench | every run passes | 12 of 12 runs on the RTL; on the synthesis and routed netlists (gatesim) | CI, 9f8341b; `signoff run --only`, r46 |
-| Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `make bench`, r25, eb3bbac |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r24, 143b115 |
+| Iterations per block period | at least 4 | 4 | `signoff run` bench (`test=workload`), 0b7258e |
+| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 0b7258e |
+| West-to-east latency | at most 73,150 ns | 73,099 ns | `signoff run` bench (`test=workload`), 0b7258e |
+| Top-level testbench | every run passes | 12 of 12 runs on the RTL; on the synthesis and routed netlists (gatesim) | `signoff run`, r46, 0b7258e |
+| Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `signoff run`, r46, 0b7258e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, r46, 0b7258e |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,503 logic cells by the flow's synthesis, 3.0 times the estimate | r40, 1547b48 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns routed and extracted, no repair after the route (open) | `signoff run --only`, r46 |
-| Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run --only`, r46 |
-| Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router passes, 37 shorts in LVS, 811 antenna nets (open) | `signoff run --only`, r46 |
-| DRC | no violation | not run on r46; 2,288 marks of 9 rules on r24 (open) | `signoff run`, r24, 143b115 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns routed and extracted, no repair after the route (open) | `signoff run`, r46, 0b7258e |
+| Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run`, r46, 0b7258e |
+| Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router iterations, 37 shorts in LVS, 811 antenna nets (open) | `signoff run`, r46, 0b7258e |
+| DRC | no violation | 234 marks of 7 rules, the deck's main rules, density not checked (open) | `signoff run`, r46, 0b7258e |
 | Utilization | 46% | 47.4% after placement, 54.7% after routing | r46 |
 | Core-clock skew | at most 0.6 ns | 1.920 ns slow, 0.836 ns fast, routed, extracted (open) | `make skew`, r46 |
 | Idle power share | at most 15% of full load | 15.35%, routed, extracted (open) | `make idle-power`, r46 |
-| Static IR drop | at most 3% a rail | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run --only`, r46 |
+| Static IR drop | at most 3% a rail | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run`, r46, 0b7258e |
 
 What is closed:
 
@@ -118,7 +118,11 @@ What is closed:
 - placed timing with placement parasitics, -0.44 ns on the current
   floorplan (r46), against the target of -0.5 ns;
 - on r46's routed layout: equivalence to the synthesis, the rtl check,
-  gatesim, crossings, the power grid and IR drop;
+  gatesim, crossings, the power grid and IR drop, and every other check
+  that the list of passes above names;
+- both ECO revisions as edits on r46 with their goals: 106 cells added
+  against 150, none moved, and the bench's figures (4 iterations,
+  10,710 Mb/s, 73,099 ns) on each revision's RTL;
 - own gate-level checks on the routed netlist of r46: the scan shift
   simulation through all 16 chains (`make scan-sim`) and the four-state
   reset simulation (`make xprop`) both pass.
@@ -127,30 +131,32 @@ What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
 - a clean detailed route: r46's router left 3,329 violations, most of
-  them Metal4 shorts inside the macros beside their pin rows;
+  them Metal4 shorts inside the macros beside their pin rows, where the
+  global router escapes the full channels (r51); the floorplan has to give
+  the west side of the corridor in bank 1's channel more horizontal
+  tracks, which moving rows between channels did not (r47, r52, r53);
 - setup and hold with extracted parasitics, and the slew and capacitance
-  misses, which the route repair stage addresses but which was not run on
-  r46, since its pass of the router over the whole block takes hours;
-- the antenna repair, left out for the same reason;
+  misses; the route repair stage made them worse on r46 (r50);
+- the antenna repair, left out because each of its passes runs the router
+  again;
 - core-clock skew and the idle power share on the routed database (above);
-- the DRC deck on a routed GDS of the current flow;
+- DRC (234 marks of 7 rules) and LVS (37 shorts), from the router's
+  violations;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
-- the two ECO revisions. Their RTL and bench changes are patches in `eco/`
-  that make applies to copies under `build/`, each with its own sign-off
-  configuration (`signoff/rxfec_eco1.toml`, `signoff/rxfec_eco2.toml`),
-  whose bench, coverage and mutants pass on its copy. On r46's routed
-  database the layout stage (`flow/lib/eco.tcl`) makes both as edits,
-  with 106 cells added from the base (ECO 1 47, ECO 2 59) against 150 and
-  no instance moved, and the sign-off's equivalence proof passes on both
-  (run r49). ECO 1 was also routed, with one pass of the router (11,559
-  violations, 8,024 routing marks in the sign-off against the base's
-  3,483, and 634 LVS shorts against 37) after the stage removes the
-  router's off-grid wires at the SRAM pins and ports, which had stopped
-  it with DRT-1010; its equivalence and frozen checks pass on the routed
-  database. ECO 2 was made as an edit only and not routed, and neither
-  revision's timing or deck checks were run.
+- the two ECO revisions' layouts. Their RTL and bench changes are patches
+  in `eco/` that make applies to copies under `build/`, each with its own
+  sign-off configuration (`signoff/rxfec_eco1.toml`,
+  `signoff/rxfec_eco2.toml`), whose bench, coverage and mutants pass on
+  its copy. On r46's routed database the layout stage (`flow/lib/eco.tcl`)
+  makes both (run r49), and the sign-off's equivalence proof passes on
+  both. ECO 1 was routed with one router iteration (11,559 violations) and
+  ECO 2 on top of it with two (5,486 violations, run r54). The sign-off
+  of ECO 2's routed revision finds setup at -36.35 ns, in ECO 1's own
+  cells, which the ECO stage places without sizing or buffering, and
+  5,529 routing marks, 260 LVS shorts and 541 DRC marks; its other
+  checks pass as in the base (signoff/pending).
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells, which the pending list records
@@ -172,7 +178,7 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
-| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, then repair with extracted parasitics, antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | everything to the views, the full `signoff run`, and the own checks on the final database |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
@@ -201,9 +207,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit 8b753d8, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 27 minutes beside one
-global route run (35 minutes on 2c66cff beside two other runs).
+which takes about 40 minutes off a run. On commit 0b7258e, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 20 minutes.
 
 ## Tools
 

@@ -125,4 +125,6 @@ r53    global route, before its repair                                 2,010    
 r53    global route, one repair round       -1.67   -145       -0.25   2,010                          island channel
 r54    ECO 2 routed on ECO 1, 2 iterations                                        5,486               eco2 route
 r54    same, sign-off (--only)              -36.35  -15,470    -0.20              5,529               eco2 route
+r55    placement, macros on the core edges  -0.61   -1.22      -0.53   45,648             2.22 mm2    edge columns
+r56    r46 routed, six more iterations                                            3,185               more iterations
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -120,28 +120,26 @@ proc cell_state {} {
     return $state
 }
 
-# The repair is off unless ROUTED_REPAIR=1. On r46's route it strung
-# rebuffer chains and moved 2,683 cells, and after the router's eleven
-# iterations the block read -11.6 ns instead of -3.7 ns (run r50).
+# The repair is off unless ROUTED_REPAIR=1, and it only resizes cells for
+# setup. Buffering on r46's route strung rebuffer chains and moved 2,683
+# cells, and after the router's eleven iterations the block read -11.6 ns
+# instead of -3.7 ns (run r50). Sizing alone took it to -2.84 ns (run r58).
 set routed_repair [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : 0}]
 set route_args [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 if {$routed_repair} {
     set before [cell_state]
     step_done "cell list"
 
-    # Repair inside an incremental global route. With no parasitics source set,
-    # repair_timing could not buffer (RSZ-0075) and then stopped on a journal
-    # assertion, so the nets that the repair changes are estimated from their
-    # Steiner trees. Every other net keeps its extracted parasitics.
+    # Repair inside an incremental global route. With no parasitics source
+    # set, repair_timing stopped on a journal assertion, so the nets that the
+    # repair changes are estimated from their Steiner trees. Every other net
+    # keeps its extracted parasitics.
     global_route -start_incremental
     est::set_parasitics_src placement
     report_to $report_dir/route_repair_log.txt {
-        repair_design
-        step_done "electrical repair"
-        repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes
-        step_done "setup repair"
-        repair_hold_ordered $hold_margin
-        step_done "hold repair"
+        repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+        step_done "setup repair, sizing only"
     }
     lappend columns repaired [figures repaired]
 

@@ -76,8 +76,21 @@ Runs since r46, none adopted:
 - r50 ran the route repair stage on r46's route. Its estimate reached
   -1.96 ns, but its rebuffer chains and the 2,683 cells that legalization
   moved read -11.6 ns once routed again (6,719 router violations) and
-  extracted. The repair on routed wires is therefore off by default
-  (`ROUTED_REPAIR=1` turns it on).
+  extracted.
+- r55 put both macro columns flush with the core edges, so that the
+  margins and the corridor became one logic column. The placement's
+  global route overflowed by 45,648 (r46: 836), nearly all of it vertical
+  over the macros, because the outer halves of the channels lost their
+  vertical paths.
+- r56 ran six more router iterations on r46's route: 3,329 violations fell
+  to 3,185, and the shorts into the macros stayed.
+- r58 ran the route repair stage on r46's route with setup repair by
+  sizing alone (1,561 cells resized, none added) and eleven router
+  iterations. With the stage's own extraction the final database reads
+  -2.84 ns, TNS -1,156 ns, and 3,194 router violations, against r46's
+  -3.67 ns, TNS -3,171 ns and 3,329. The route repair stage now sizes
+  only, and stays off by default (`ROUTED_REPAIR=1` turns it on) until a
+  sign-off run has judged r58; none has run on it yet.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
 0b7258e in 20 minutes, beside the sign-off runs.
@@ -188,11 +201,11 @@ default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
 trial route; run r24 used 3 and 0. It runs in two steps: `flow/lib/route.tcl`
 writes the detailed route as `6_2_route.odb`, and `flow/lib/route_repair.tcl`
 adds the antenna diodes and fill for `6_final.odb` and extracts it. With
-`ROUTED_REPAIR=1` it first repairs slew, capacitance, fanout, setup and hold
-with the routed parasitics and routes the changed nets again
+`ROUTED_REPAIR=1` it first resizes cells for setup with the routed
+parasitics, adding none, and routes the changed nets again
 (`6_3_repair.odb`, with `reports/route_repair.txt`). That repair is off by
-default, because on r46's route it made timing worse (run r50). Both steps
-read `ROUTE_ITERATIONS`.
+default until a sign-off run has judged it (run r58). Both steps read
+`ROUTE_ITERATIONS`.
 `make eco1` and `make eco2` patch a copy of the sources for each ECO revision,
 run its bench through its sign-off configuration and compare the synthesis of
 the copy with the base's. `make eco1-layout` and `make eco2-layout` derive

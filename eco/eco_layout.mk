@@ -7,10 +7,11 @@ ECO_BASE_BUILD ?= $(BUILD_DIR)
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACRO_MASTERS),$(ECO_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-# One pass of the router (iteration 0) and no antenna repair: the base itself
-# was routed in four trial passes, and each pass here takes about 14 minutes
-# on four threads.
-ECO_ROUTE_ITERATIONS ?= 0
+# The round's router reroutes some 6,000 nets at the SRAM pins and ports, whose
+# off-grid wires the stage removes. Iterations 0 to 8 took ECO 1 from 11,559
+# violations to about 3,100 in under an hour on eight threads, and the tenth
+# iteration alone took 25 minutes for four fewer (run r57). No antenna repair.
+ECO_ROUTE_ITERATIONS ?= 8
 ECO_ANTENNA_PASSES ?= 0
 
 ECO1_LAYOUT := build/eco1_layout

@@ -127,6 +127,10 @@ r54    ECO 2 routed on ECO 1, 2 iterations                                      
 r54    same, sign-off (--only)              -36.35  -15,470    -0.20              5,529               eco2 route
 r55    placement, macros on the core edges  -0.61   -1.22      -0.53   45,648             2.22 mm2    edge columns
 r56    r46 routed, six more iterations                                            3,185               more iterations
+r57    ECO 1 on r46, nine iterations                                              3,081               eco iterations
+r57    same, sign-off                       -35.82  -15,070    -0.23              3,241   2.58 mm2    eco iterations
+r57    ECO 2 on ECO 1, nine iterations                                            3,012               eco iterations
+r57    same, sign-off                       -35.98  -15,280    -0.23              3,175   2.59 mm2    eco iterations
 r58    route repair by sizing, estimate     -2.37   -737       -0.33                                   sizing repair
 r58    same, 11 router iterations, final    -2.84   -1,156     -0.39              3,194               sizing repair
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

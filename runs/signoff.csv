@@ -39,13 +39,23 @@ rxfec_eco1,setup_slack_ns,-35.8165
 rxfec_eco1,synth_cells,95566
 rxfec_eco1,timed_endpoints,85065
 rxfec_eco1,wire_length_um,1.50981e+07
+rxfec_eco2,bench_idle_end_ns,330475
+rxfec_eco2,bench_idle_start_ns,320475
+rxfec_eco2,bench_iterations_per_block,4
+rxfec_eco2,bench_latency_ns,73099.4
+rxfec_eco2,bench_line_rate_mbps,10710.4
+rxfec_eco2,bench_load_end_ns,220585
+rxfec_eco2,bench_load_start_ns,171825
+rxfec_eco2,cell_area_um2,2.58527e+06
+rxfec_eco2,core_area_um2,8.49374e+06
+rxfec_eco2,die_area_um2,8.62012e+06
 rxfec_eco2,excepted_endpoints,3846
 rxfec_eco2,exceptions,21
-rxfec_eco2,hold_slack_ns,-0.673687
+rxfec_eco2,hold_slack_ns,-0.682661
 rxfec_eco2,max_delays_ns,10
 rxfec_eco2,period_ns,10
-rxfec_eco2,power_mw,111.389
-rxfec_eco2,setup_slack_ns,-36.3511
+rxfec_eco2,power_mw,111.393
+rxfec_eco2,setup_slack_ns,-35.9785
 rxfec_eco2,synth_cells,95688
 rxfec_eco2,timed_endpoints,85071
-rxfec_eco2,wire_length_um,1.51137e+07
+rxfec_eco2,wire_length_um,1.51119e+07

@@ -11,6 +11,8 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_iterations $::env(ROUTE_ITERATIONS)
 }
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+set eco_repair_rounds 3
 if {[info exists ::env(ANTENNA_ROUTE_PASSES)]} {
     set antenna_route_passes $::env(ANTENNA_ROUTE_PASSES)
 }
@@ -264,6 +266,86 @@ puts "wires destroyed on $rerouted of [dict size $touched] touched nets"
 if {$eco_route} {
     remove_offgrid_wires
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+    # Repair of the edit's own nets with their global routes. The edit's
+    # cells come at the revision's synthesis sizes, and in r57 an inv_1 of
+    # ECO 1 drove 559 fF round two macro rows. A Steiner estimate crosses
+    # the macros and finds no violation there. Every net that the edit left
+    # alone is held, so only the drivers of the edit's nets are resized and
+    # only its nets buffered. Cells are not held, because buffering stops
+    # (RSZ-3006) at a held load pin.
+    if {$eco_repair} {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+            estimate_parasitics -global_routing
+            report_to $report_dir/eco_timing_$round.txt {
+                report_worst_slack -max
+                report_check_types -max_slew -max_capacitance -violators -max_count 10
+            }
+            set held_nets {}
+            foreach net [$block getNets] {
+                if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+                    $net setDoNotTouch 1
+                    lappend held_nets $net
+                }
+            }
+            global_route -start_incremental
+            est::set_parasitics_src placement
+            report_to $report_dir/eco_repair_$round.txt {
+                repair_design
+
+                # Setup by sizing the edit's own cells on the worst paths
+                set held_cells {}
+                foreach inst [$block getInsts] {
+                    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+                        $inst setDoNotTouch 1
+                        lappend held_cells $inst
+                    }
+                }
+                repair_timing -setup -setup_margin 0 -repair_tns 1 -max_passes 3 \
+                    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+                foreach inst $held_cells {
+                    $inst setDoNotTouch 0
+                }
+            }
+            foreach net $held_nets {
+                $net setDoNotTouch 0
+            }
+
+            # Unchanged cells stay where they are
+            set locked {}
+            set resized 0
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {![dict exists $masters $name]} continue
+                if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+                    incr resized
+                    continue
+                }
+                if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            puts "repair round $round of the edit's nets: $resized cells resized so far"
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            check_placement -verbose
+            global_route -end_incremental -allow_congestion \
+                -congestion_report_file $report_dir/eco_congestion_repair_$round.rpt
+        }
+        estimate_parasitics -global_routing
+        report_to $report_dir/eco_timing_repaired.txt {
+            report_worst_slack -max
+            report_check_types -max_slew -max_capacitance -violators -max_count 10
+        }
+    }
+
     set route_args [list -output_drc $report_dir/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
     detailed_route {*}$route_args
     set pass 0

@@ -336,8 +336,8 @@ if {$eco_route} {
                 $inst setPlacementStatus PLACED
             }
             check_placement -verbose
-            global_route -end_incremental -allow_congestion \
-                -congestion_report_file $report_dir/eco_congestion_repair_$round.rpt
+            # A congestion report named here came out under a garbled file name
+            global_route -end_incremental -allow_congestion
         }
         estimate_parasitics -global_routing
         report_to $report_dir/eco_timing_repaired.txt {

@@ -282,8 +282,8 @@ flip-flop (``u_regs.clean_stop``, with its reset to 0) joins the ungated
 ``clk_core`` leaf of the register file, next to ``u_regs.decode_enable``, and
 the core domain's scan chain there, so the clock tree gains one sink.
 
-Note that the synthesis of the ECO 2 copy has 95,894 logic cells against the
-size check's bound of 96,000, so the mapping noise above leaves little room
+Note that the synthesis of the ECO 2 copy has 95,623 logic cells by the size
+check (r57), against its bound of 96,000, so the mapping noise above leaves little room
 for a later change.
 
 The revisions' sign-off so far:
@@ -295,28 +295,29 @@ lock, design          pass                        pass
 bench                 12 of 12 runs pass          12 of 12 runs pass
 run time              33.8 s (base 33.8 s)        32.8 s (base 31.5 s)
 coverage              pass                        pass
-mutants               27 of 30 and 17 of 20       28 of 30 and 17 of 20
+mutants               28 of 30 and 17 of 20       28 of 30 and 17 of 20
                       caught (pass)               caught (pass)
-size                  95,801 logic cells (pass)   95,894 logic cells (pass)
+size                  95,501 logic cells (pass)   95,623 logic cells (pass)
 early, on the copy's  lock, sdc, constrained and  lock, sdc, constrained and
 synthesis             exceptions pass             exceptions pass
-gatesim               12 of 12 runs pass on the   24 of 24 pass on the
-                      synthesis from all four     synthesis and on r54's
-                      starts, no final netlist    routed netlist
+gatesim               24 of 24 pass on the        24 of 24 pass on the
+                      synthesis and on r57's      synthesis and on r57's
+                      routed netlist              routed netlist
 equiv, frozen, on     pass, 47 cells added,       pass, 106 cells added
 r46's routed base     none moved                  with ECO 1's, none moved
 goals                 pass: 47 cells, 4           pass: 106 cells, 4
                       iterations, 10,710 Mb/s,    iterations, 10,710 Mb/s,
                       73,099 ns                   73,099 ns
-layout and deck       not run                     on r54's routed round:
-checks                                            structure, crossings,
-                                                  placement, grid, macros,
-                                                  power, ir pass; routing,
-                                                  antenna, lvs, drc open
-timing checks         not run                     rtl, corners, sdc,
-                                                  constrained, exceptions
-                                                  pass; slack (-36.35 ns),
-                                                  electrical, clocks open
+layout and deck       on r57's routed round:      on r57's routed round:
+checks                structure, crossings,       structure, crossings,
+                      placement, grid, macros,    placement, grid, macros,
+                      power, ir pass; routing     power, ir pass; routing
+                      (3,241 marks), antenna,     (3,175 marks), antenna,
+                      lvs (23), drc (173) open    lvs (21), drc (161) open
+timing checks         rtl, corners, sdc,          rtl, corners, sdc,
+                      constrained, exceptions     constrained, exceptions
+                      pass; slack (-35.82 ns),    pass; slack (-35.98 ns),
+                      electrical, clocks open     electrical, clocks open
 ====================  ==========================  ==========================
 
 The run times are the sums over the twelve runs, four at a time, each measured
@@ -325,15 +326,13 @@ check, with the machine loaded by other runs, they came to 36.7 s for ECO 1
 and 39.7 s and 46.7 s for ECO 2, so the 40 s of all runs together leave little
 room on a busy machine.
 
-The equivalence, frozen and goal rows come from edit-only databases
-(``make ecoN-edit``) on r46's routed base (run r49), since the router's
-first pass on that base did not finish. The goals were judged with the bench
-in a run of ``--only bench,goals,frozen`` on each revision. ECO 2's
-layout, deck and timing rows come from its routed round of run r54, where
-ECO 1's own cells, placed without sizing or buffering, set the worst setup
-path. ECO 1's routed round was not checked beyond equiv and frozen, so the
-layout, deck and timing checks have not been run for
-that revision. Note also that the frozen start, ``build/rxfec/6_final.odb``, is
+Every row from equiv down comes from the full sign-off run of each
+revision's routed round of run r57, made on r46's routed base with router
+iterations 0 to 8. ECO 1's own cells, placed at their synthesis sizes,
+set the worst setup path in both revisions. The ECO stage has since
+gained a repair of the edit's own nets with global-route parasitics, and
+the rounds have not yet been made again with it.
+Note also that the frozen start, ``build/rxfec/6_final.odb``, is
 made by ``make route`` in the flow's own build folder. The routed database of
 run r24 lies in another folder and is given with ``-D base=FOLDER``.
 

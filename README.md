@@ -133,9 +133,9 @@ What is closed:
 - on r46's routed layout: equivalence to the synthesis, the rtl check,
   gatesim, crossings, the power grid and IR drop, and every other check
   that the list of passes above names;
-- both ECO revisions as edits on r46 with their goals: 106 cells added
-  against 150, none moved, and the bench's figures (4 iterations,
-  10,710 Mb/s, 73,099 ns) on each revision's RTL;
+- both ECO revisions on r46 with their goals: 106 cells added against
+  150, none moved, and the bench's figures (4 iterations, 10,710 Mb/s,
+  73,099 ns) on each revision, in their full sign-off runs of r57;
 - own gate-level checks on the routed netlist of r46: the scan shift
   simulation through all 16 chains (`make scan-sim`) and the four-state
   reset simulation (`make xprop`) both pass.
@@ -161,15 +161,22 @@ What is open is listed in `signoff/pending` and in the run records under
 - the two ECO revisions' layouts. Their RTL and bench changes are patches
   in `eco/` that make applies to copies under `build/`, each with its own
   sign-off configuration (`signoff/rxfec_eco1.toml`,
-  `signoff/rxfec_eco2.toml`), whose bench, coverage and mutants pass on
-  its copy. On r46's routed database the layout stage (`flow/lib/eco.tcl`)
-  makes both (run r49), and the sign-off's equivalence proof passes on
-  both. ECO 1 was routed with one router iteration (11,559 violations) and
-  ECO 2 on top of it with two (5,486 violations, run r54). The sign-off
-  of ECO 2's routed revision finds setup at -36.35 ns, in ECO 1's own
-  cells, which the ECO stage places without sizing or buffering, and
-  5,529 routing marks, 260 LVS shorts and 541 DRC marks; its other
-  checks pass as in the base (signoff/pending).
+  `signoff/rxfec_eco2.toml`). The layout stage (`flow/lib/eco.tcl`) makes
+  ECO 1 on r46's routed database and ECO 2 on ECO 1's, with router
+  iterations 0 to 8 in each round (run r57). Both were signed off in full
+  on commit 90f363a's flow: each passes 23 checks (bench, coverage,
+  mutants, equiv, frozen, goals, gatesim, power and ir among them), and
+  ECO 2's run ends SIGNOFF OPEN. Their routing (3,241 and 3,175 marks), LVS
+  (23 and 21 shorts) and DRC (173 and 161 marks) come out below the base's,
+  because the rounds' router iterations mend some of the base's own
+  violations too. Setup is -35.82 and -35.98 ns, in ECO 1's own cells,
+  which that stage placed at their synthesis sizes on nets that run round
+  two macro rows. The ECO stage now sizes and buffers the edit's nets with
+  their global route's parasitics (a trial took the estimate from -22.0 to
+  -7.9 ns), and the routed rounds and their sign-off have to be made again
+  with it;
+- a buffer at each port: 325 ports meet logic directly, in the base and
+  in both revisions, because the flow inserts no port buffers.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells, which the pending list records

@@ -93,7 +93,7 @@ Runs since r46, none adopted:
   sign-off run has judged r58; none has run on it yet.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-0b7258e in 20 minutes, beside the sign-off runs.
+c9181fe in 18 minutes, beside an ECO round.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -227,8 +227,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit 0b7258e, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 20 minutes.
+which takes about 40 minutes off a run. On commit c9181fe, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 18 minutes.
 
 ## Tools
 

@@ -133,4 +133,6 @@ r57    ECO 2 on ECO 1, nine iterations                                          
 r57    same, sign-off                       -35.98  -15,280    -0.23              3,175   2.59 mm2    eco iterations
 r58    route repair by sizing, estimate     -2.37   -737       -0.33                                   sizing repair
 r58    same, 11 router iterations, final    -2.84   -1,156     -0.39              3,194               sizing repair
+r59    ECO 1 with the ECO repair, 5 it.                                           3,179               eco repair
+r59    same, slack and electrical only      -17.54  -8,923     -0.23              3,179               eco repair
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -172,9 +172,10 @@ What is open is listed in `signoff/pending` and in the run records under
   violations too. Setup is -35.82 and -35.98 ns, in ECO 1's own cells,
   which that stage placed at their synthesis sizes on nets that run round
   two macro rows. The ECO stage now sizes and buffers the edit's nets with
-  their global route's parasitics (a trial took the estimate from -22.0 to
-  -7.9 ns), and the routed rounds and their sign-off have to be made again
-  with it;
+  their global route's parasitics. ECO 1 routed with it (run r59, slack
+  and electrical checks only) reads -17.54 ns, so the repair halves the
+  miss and does not close it, and the routed rounds and their sign-off
+  have to be made again;
 - a buffer at each port: 325 ports meet logic directly, in the base and
   in both revisions, because the flow inserts no port buffers.
 

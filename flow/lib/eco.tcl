@@ -265,7 +265,9 @@ puts "wires destroyed on $rerouted of [dict size $touched] touched nets"
 
 if {$eco_route} {
     remove_offgrid_wires
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+    # A congestion report named on an incremental global route comes out
+    # under a garbled file name in the working folder, so none is asked for
+    global_route -end_incremental -allow_congestion
 
     # Repair of the edit's own nets with their global routes. The edit's
     # cells come at the revision's synthesis sizes, and in r57 an inv_1 of
@@ -336,7 +338,6 @@ if {$eco_route} {
                 $inst setPlacementStatus PLACED
             }
             check_placement -verbose
-            # A congestion report named here came out under a garbled file name
             global_route -end_incremental -allow_congestion
         }
         estimate_parasitics -global_routing

@@ -123,16 +123,39 @@ skew: $(BUILD_DIR)/6_final.odb
 	CHECK_DB=$< CHECK_CORNER=slow $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/skew_slow.log flow/$(BLOCK)/check_skew.tcl
 	CHECK_DB=$< CHECK_CORNER=fast $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/skew_fast.log flow/$(BLOCK)/check_skew.tcl
 
-# Everything from a clean checkout to GDS, the sign-off and the own checks.
-# The sign-off's verdict is kept, and the own checks run whatever it is.
-.PHONY: signoff
-signoff: views
-	$(SIGNOFF) run signoff/$(BLOCK).toml --out build/signoff; echo $$? > build/signoff.status
-	$(MAKE) final-checks
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/6_final.v
-	$(MAKE) xprop XPROP_NETLIST=$(BUILD_DIR)/6_final.v
-	$(MAKE) idle-power
-	@test "$$(cat build/signoff.status)" = 0
+# Everything from a clean checkout to GDS for the base and both ECO
+# revisions, with the hand-off views, the sign-off and the own checks of
+# each. Every check runs whatever the others give, and each level's
+# statuses are kept in build/signoff_LEVEL.status, one line a check.
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2
+	@cat build/signoff_base.status build/signoff_eco1.status build/signoff_eco2.status
+	@! grep -v " 0$$" build/signoff_base.status build/signoff_eco1.status build/signoff_eco2.status
+
+# One level: its sign-off configuration and arguments, its layout folder,
+# its bench folder and design description
+define level_checks
+	rm -f build/signoff_$(1).status
+	$(SIGNOFF) run signoff/$(2).toml $(3) --out build/signoff_$(1); echo "signoff $$$$?" >> build/signoff_$(1).status
+	$(MAKE) final-checks BUILD_DIR=$(4) -o $(4)/6_final.odb; echo "final-checks $$$$?" >> build/signoff_$(1).status
+	$(MAKE) scan-sim SCAN_NETLIST=$(4)/6_final.v -o $(4)/6_final.v; echo "scan-sim $$$$?" >> build/signoff_$(1).status
+	$(MAKE) xprop XPROP_NETLIST=$(4)/6_final.v -o $(4)/6_final.v; echo "xprop $$$$?" >> build/signoff_$(1).status
+	$(MAKE) idle-power POWER_DB=$(4)/6_final.odb POWER_NETLIST=$(4)/6_final.v POWER_WORK=$(1) \
+	  POWER_BENCH=$(5) POWER_DESIGN=$(6) -o $(4)/6_final.v; echo "idle-power $$$$?" >> build/signoff_$(1).status
+endef
+
+signoff-base: views
+	$(call level_checks,base,$(BLOCK),,$(BUILD_DIR),tb,design.json)
+
+signoff-eco1: signoff-base eco1-synth
+	$(MAKE) eco1-patch eco1-layout eco1-gds
+	$(MAKE) views BUILD_DIR=$(ECO1_LAYOUT) -o $(ECO1_LAYOUT)/6_final.gds
+	$(call level_checks,eco1,$(BLOCK)_eco1,-D build=$(ECO1_LAYOUT) -D base=$(BUILD_DIR),$(ECO1_LAYOUT),build/eco1/src/tb,build/eco1/src/design.json)
+
+signoff-eco2: signoff-eco1 eco2-synth
+	$(MAKE) eco2-patch eco2-layout eco2-gds
+	$(MAKE) views BUILD_DIR=$(ECO2_LAYOUT) -o $(ECO2_LAYOUT)/6_final.gds
+	$(call level_checks,eco2,$(BLOCK)_eco2,-D build=$(ECO2_LAYOUT) -D base=$(ECO1_LAYOUT),$(ECO2_LAYOUT),build/eco2/src/tb,build/eco2/src/design.json)
 
 # Hand-off views: netlist, SDC, LEF, and SPEF and Liberty at each corner
 .PHONY: views

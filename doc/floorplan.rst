@@ -185,8 +185,9 @@ TopMetal1 straps. We assume a TopMetal2 strap of each net every 100 um,
 VDD at y = 25 + 100 n um and VSS at y = 75 + 100 n um, and the sign-off's
 IR drop is fed only at those crossings (about 700 points a net), not at
 every strap end. ``make feed-points`` writes them to
-``signoff/rxfec_power.toml`` from the power grid. The 3% limit is the
-block's own, since the block is one flat level.
+``signoff/rxfec_power.toml`` from the power grid. The block's limit is
+1.5% per rail from those crossings, half of the requirements' 3%, because
+the chip's drop down to its TopMetal2 straps adds to it.
 
 Clock tree
 ==========

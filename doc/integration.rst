@@ -35,9 +35,10 @@ running north to south. The chip's TopMetal2 straps must run east to west
 across the block and join every TopMetal1 strap where they cross it. The
 block's IR analysis feeds each net only at those crossings, with the chip's
 VDD and VSS straps alternating every 50 um, so each net has a strap every
-100 um. The block's static drop limit of 3% per rail is measured from those
-crossings, so the chip's own drop down to its TopMetal2 straps over the block
-is not part of it and must be held by the chip's budget separately.
+100 um. The requirements' 3% static drop per rail is shared between the
+block and the chip, because the two drops add. The block is held to 1.5% per
+rail, measured from the strap crossings, and the chip's grid must hold its
+own drop down to its TopMetal2 straps over the block to the other 1.5%.
 
 Status
 ======

@@ -8,6 +8,9 @@ netlist=${POWER_NETLIST:-build/rxfec/6_final.v}
 db=${POWER_DB:-build/rxfec/6_final.odb}
 spef=${POWER_SPEF:-}
 work=build/power/${POWER_WORK:-final}
+# An ECO revision runs its own patched bench and design description
+bench_dir=${POWER_BENCH:-tb}
+design=${POWER_DESIGN:-design.json}
 limit=15
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -27,8 +30,8 @@ done
 for tool in verilator openroad python3; do
   command -v $tool > /dev/null || fail "missing $tool"
 done
-plusargs=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][0])') \
-  || fail "no bench plusargs in design.json"
+plusargs=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["bench"]["plusargs"][0])') \
+  || fail "no bench plusargs in $design"
 [ "$plusargs" = "+test=workload" ] || fail "first bench run is $plusargs, not the workload"
 
 # Cell models
@@ -46,7 +49,7 @@ fi
 sources="$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   $work/cells.sv tests/power/sequential_cells.sv $netlist
-  tb/rxfec_tb_pkg.sv tb/rxfec_tb.sv tests/power/power_top.sv"
+  $bench_dir/rxfec_tb_pkg.sv $bench_dir/rxfec_tb.sv tests/power/power_top.sv"
 binary="$work/obj/rxfec_power"
 if [ -x "$binary" ] && [ -z "$(find $sources tests/power/run.sh -newer "$binary")" ]; then
   echo "gate-level bench is up to date"

@@ -98,7 +98,7 @@ c9181fe in 18 minutes, beside an ECO round.
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 | `signoff run` bench (`test=workload`), 0b7258e |
-| Line rate | at least 10,700 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 0b7258e |
+| Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 0b7258e |
 | West-to-east latency | at most 73,150 ns | 73,099 ns | `signoff run` bench (`test=workload`), 0b7258e |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL; on the synthesis and routed netlists (gatesim) | `signoff run`, r46, 0b7258e |
 | Coverage | 90% of lines and branches | 99.81% lines, 99.55% branches | `signoff run`, r46, 0b7258e |
@@ -112,7 +112,7 @@ c9181fe in 18 minutes, beside an ECO round.
 | Utilization | 46% | 47.4% after placement, 54.7% after routing | r46 |
 | Core-clock skew | at most 0.6 ns | 1.920 ns slow, 0.836 ns fast, routed, extracted (open) | `make skew`, r46 |
 | Idle power share | at most 15% of full load | 15.35%, routed, extracted (open) | `make idle-power`, r46 |
-| Static IR drop | at most 3% a rail | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run`, r46, 0b7258e |
+| Static IR drop | at most 1.5% a rail, the block's share of 3% | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run`, r46, 0b7258e |
 
 What is closed:
 

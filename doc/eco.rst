@@ -60,7 +60,8 @@ crossing word before it writes any and forwards decoder 0's write-back of
 word r into decoder 1's crossing of the same word, so the rule is one more
 term in the commit decision of stage 3. A crossing word whose decided bit is
 set and whose syndrome is zero marks its result, and a marked result does not
-commit. Decoder 1's crossing into word r of the out set sees decoder 0's
+commit. A flip that is kept reads no crossing word, so a result whose flips
+are all kept is never rejected. Decoder 1's crossing into word r of the out set sees decoder 0's
 write-back only when decoder 0 commits, so decoder 1's decision now waits for
 decoder 0's in the same cycle. The counter keeps its term, so it counts the
 flips that cause a reject.

@@ -80,9 +80,10 @@ the line order of the frame: overhead words unchanged, the OPU payload and the
 FEC area corrected. ``out_frame_start`` marks overhead word 0 of each frame.
 Words leave at the average rate at which they arrived, so ``out_valid`` has
 gaps. The delay from a word's ``clk_rx`` edge on the west edge to the
-``clk_core`` edge that presents it on the east edge is the same for every word
-of a lock within two core clock cycles, and is at most 73,150 ns (three block
-periods).
+``clk_core`` edge that presents it on the east edge, measured from the
+``clk_rx`` edge of the line word that holds the frame word's first bit, is the
+same for every word of a lock within two core clock cycles, and is at most
+73,150 ns (three block periods).
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 
@@ -115,7 +116,9 @@ Offset   Register                  Access  Reset        Contents
 0x08     ``STATUS``                RO      0x00000000   bit 0 ``locked``, bit 1 ``loss_of_signal``,
                                                         bit 2 ``window_full``, bit 3 ``zeroing``
 0x0C     ``IRQ_STATUS``            W1C     0x00000000   bit 0 ``lock_lost``, bit 1 ``lock_gained``,
-                                                        bit 2 ``uncorrectable``, bit 3
+                                                        bit 2 ``uncorrectable`` (set with each
+                                                        block counted in
+                                                        ``UNCORRECTABLE_BLOCKS``), bit 3
                                                         ``counter_saturated``
 0x10     ``IRQ_ENABLE``            RW      0x00000000   the same bits
 0x14     ``CORRECTED_BITS``        RO      0            flips committed to the banks
@@ -130,12 +133,15 @@ Offset   Register                  Access  Reset        Contents
 0x28     ``DROPPED_RESULTS``       RO      0            decoder results dropped whole
 =======  ========================  ======  ===========  ==========================================
 
+Undefined bits read 0 and ignore writes.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in
 ``IRQ_ENABLE``.
 
 With ``decode_enable`` low the decoders issue nothing, so frames pass
-uncorrected, and counters other than ``BLOCKS`` stop. ``counter_clear`` clears
-every counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
+uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
+then read 0 and bits 11:8 keep their value. ``counter_clear`` clears every
+counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
 
 Requests that meet
 ------------------

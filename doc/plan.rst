@@ -336,8 +336,9 @@ build    i+1 (columns of block i, rows of    row syndromes of block i+1 from the
 clear    i+2                                 zeroed for the next period
 =======  ==================================  =====================================
 
-After a reset and at every new lock, all four memories are zeroed in parallel
-(512 cycles) before the first block is written.
+After a reset, and at every lock but the first after a reset, all four
+memories are zeroed in parallel (512 cycles) before the first block is
+written.
 
 Window schedule
 ===============
@@ -846,8 +847,8 @@ Registers
 ---------
 
 The AXI engine runs on ``clk_axi`` and takes one request at a time. Its ready
-outputs are registered, so a write and a read valid in the same cycle are both
-taken, and the write is done first. A complete request goes to the core as a
+outputs are registered, so a write and a read valid in the same cycle are
+taken one after the other, the write first. A complete request goes to the core as a
 one-cycle signal on ``clk_axi``. Since ``clk_core`` has exactly one rising
 edge between two ``clk_axi`` edges, the core acts on the first core edge that
 sees the request, captures the read data, and the engine answers on the next

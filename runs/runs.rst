@@ -135,4 +135,5 @@ r58    route repair by sizing, estimate     -2.37   -737       -0.33            
 r58    same, 11 router iterations, final    -2.84   -1,156     -0.39              3,194               sizing repair
 r59    ECO 1 with the ECO repair, 5 it.                                           3,179               eco repair
 r59    same, slack and electrical only      -17.54  -8,923     -0.23              3,179               eco repair
+r60    placement, port buffers, 4 threads   -1.20   -2.6       -0.24   830                2.24 mm2    port buffers
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -31,6 +31,23 @@ read_constraints $sdc_func
 check_constraints $report_dir/place_constraints.txt
 read_flow_constraints $sdc_func
 
+# Port buffers
+# Every port that switches gets a buffer of its own next to its pin, so the
+# chip sees one small load or driver at each pin. The chains are stitched
+# first, so the scan ports are buffered too.
+buffer_ports -inputs -outputs
+
+# buffer_ports leaves out the inputs that the functional mode holds
+# constant, and the scan inputs and test_mode switch in the shift mode
+set index 0
+foreach port [get_ports {test_mode scan_in*}] {
+    set name [get_full_name $port]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets $name] \
+        -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+}
+detailed_placement
+
 # Repair and legalization. A landing check (PLACE_REPAIR=0) stops at the
 # legalized global placement, which is all that its checks read.
 set repair [expr {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)}]

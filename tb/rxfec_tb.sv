@@ -171,7 +171,7 @@ module rxfec_tb;
 
   bit [127:0] clean_word[RingWords];
   bit [127:0] error_word[RingWords];
-  realtime word_time[RingWords];
+  realtime word_first_time[RingWords];
   bit word_taken[RingWords];
   longint slot_frame[RingFrames];
   int slot_block[RingBlocks];
@@ -185,7 +185,9 @@ module rxfec_tb;
   directed_error_t directed_errors[$];
   burst_t bursts[$];
   int fas_wrong[longint];
+  bit mfas_wrong[longint];
   real line_ber = 0.0;
+  real planned_ber[int];
   int loose_from = 1 << 30;
 
   bit [0:Size-1] previous_block[Size];
@@ -195,6 +197,8 @@ module rxfec_tb;
 
   int pre_words = 100;
   bit line_on = 1'b1;
+  int pause_cycles = 0;
+  bit bus_holds_word = 1'b1;
   longint line_index = -1;
   bit bus_valid = 1'b0;
   bit previous_bus_valid = 1'b0;
@@ -288,8 +292,8 @@ module rxfec_tb;
       for (int w = 0; w < FrameWords; w++)
         error_word[ring_index(first_frame + f, w)] = '0;
 
-    if (line_ber > 0.0) begin
-      real step = $ln(1.0 - line_ber);
+    if (planned_ber.exists(k) ? planned_ber[k] > 0.0 : line_ber > 0.0) begin
+      real step = $ln(1.0 - (planned_ber.exists(k) ? planned_ber[k] : line_ber));
       longint position = longint'($floor($ln(random_unit(StreamErrors)) / step));
       while (position < 2 * FrameBits) begin
         int f = int'(position / FrameBits);
@@ -316,6 +320,13 @@ module rxfec_tb;
         for (int n = 0; n < fas_wrong[first_frame + f]; n++)
           wrong[47 - n * 48 / fas_wrong[first_frame + f]] = 1'b1;
         error_word[ring_index(first_frame + f, 0)][127:80] = wrong;
+      end
+
+    // the least significant bit of the MFAS byte, which tells frame A from frame B
+    for (int f = 0; f < 2; f++)
+      if (mfas_wrong.exists(first_frame + f)) begin
+        int index = ring_index(first_frame + f, 0);
+        error_word[index][72] ^= 1'b1;
       end
 
     foreach (bursts[n])
@@ -363,12 +374,13 @@ module rxfec_tb;
 
     g = line_index - pre_words;
     m = (slip == 0) ? g : g - 1;
-    if (line_index >= 0 && m >= 0) begin
+    if (bus_holds_word && line_index >= 0 && g >= 0)
+      word_first_time[ring_index(g / FrameWords, int'(g % FrameWords))] = $realtime;
+    if (bus_holds_word && line_index >= 0 && m >= 0) begin
       index = ring_index(m / FrameWords, int'(m % FrameWords));
       slot = int'((m / PeriodWords) % RingBlocks);
       taken = bus_valid && (slip == 0 || previous_bus_valid) && rst_rx_n && rst_core_n &&
               ($realtime - rx_release_time > 5.0 * RxPeriod);
-      word_time[index] = $realtime;
       word_taken[index] = taken;
       if (taken)
         block_taken_count[slot]++;
@@ -376,25 +388,34 @@ module rxfec_tb;
         last_complete_block = int'(m / PeriodWords);
     end
 
-    previous_bus_valid = bus_valid;
-    line_index++;
-    g = line_index - pre_words;
-    if (g < 0) begin
-      word = random_word();
+    // A pause holds the line: rx_valid is low and the next word waits.
+    if (pause_cycles > 0) begin
+      pause_cycles--;
+      bus_holds_word = 1'b0;
+      rx_valid <= 1'b0;
+      rx_data <= random_word();
     end else begin
-      current = line_frame_word(g);
-      if (slip == 0)
-        word = current;
-      else if (g == 0)
-        word = (random_word() << (128 - slip)) | (current >> slip);
-      else
-        word = (previous_frame_word << (128 - slip)) | (current >> slip);
-      previous_frame_word = current;
-    end
+      bus_holds_word = 1'b1;
+      previous_bus_valid = bus_valid;
+      line_index++;
+      g = line_index - pre_words;
+      if (g < 0) begin
+        word = random_word();
+      end else begin
+        current = line_frame_word(g);
+        if (slip == 0)
+          word = current;
+        else if (g == 0)
+          word = (random_word() << (128 - slip)) | (current >> slip);
+        else
+          word = (previous_frame_word << (128 - slip)) | (current >> slip);
+        previous_frame_word = current;
+      end
 
-    bus_valid = line_on;
-    rx_valid <= line_on;
-    rx_data <= line_on ? word : random_word();
+      bus_valid = line_on;
+      rx_valid <= line_on;
+      rx_data <= line_on ? word : random_word();
+    end
   end
 
   // ------------------------------------------------------------------
@@ -424,6 +445,14 @@ module rxfec_tb;
   bit latency_seen = 1'b0;
   bit latency_reported = 1'b0;
   longint frames_seen = 0;
+
+  // phase options
+  bit flush_latency = 1'b0;
+  bit strict_flush = 1'b0;
+  bit latency_hold = 1'b0;
+  bit [3:0] frame_log[longint];
+  realtime block_latency_min[longint];
+  realtime block_latency_max[longint];
 
   // loss of signal bookkeeping
   bit los_pending = 1'b0;
@@ -457,7 +486,7 @@ module rxfec_tb;
     int slot = int'(block % RingBlocks);
     longint relative = block - lock_first_block;
     // a flushed block has lost the block after it, which its columns need
-    if (block_mode[slot] != ModeNormal || block_flag_allowed[slot] || flush)
+    if (block_mode[slot] != ModeNormal || block_flag_allowed[slot] || (flush && !strict_flush))
       return 1'b1;
     // rows of the two blocks after the frozen one share codewords with its errors
     if (relative >= 1 && relative <= 2 &&
@@ -560,6 +589,7 @@ module rxfec_tb;
     linked = 1'b1;
     last_frame = frame;
     frames_seen++;
+    frame_log[frame] = status;
 
     // status
     if (frame % 2 == 1) begin
@@ -619,10 +649,15 @@ module rxfec_tb;
                        frame_word_index, expected, word));
     end
 
-    if (!frame_status[2]) begin
+    latency = core_rise_time - word_first_time[index];
+    if (!block_latency_min.exists(block) || latency < block_latency_min[block])
+      block_latency_min[block] = latency;
+    if (!block_latency_max.exists(block) || latency > block_latency_max[block])
+      block_latency_max[block] = latency;
+
+    if ((!frame_status[2] || flush_latency) && !latency_hold) begin
       if (!word_taken[index])
         fail($sformatf("frame %0d word %0d was never taken from the line", frame_number, frame_word_index));
-      latency = core_rise_time - word_time[index];
       if (!latency_seen) begin
         latency_min = latency;
         latency_max = latency;
@@ -1168,6 +1203,8 @@ module rxfec_tb;
     // the short run checks another seed and offset and gives no figures
     if (short_run) begin
       wait_block_done(lock_first_block + 5);
+      if ($test$plusargs("timer"))
+        timer_phases();
     end else begin
       // loss of signal in the middle of a block
       k = generated_blocks;
@@ -1235,6 +1272,8 @@ module rxfec_tb;
     check_block_counters("clean line");
     check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
           "clean blocks marked uncorrectable");
+    if ($test$plusargs("mfas"))
+      mfas_phases();
   endtask
 
   // directed patterns; block indices are transmitted blocks, the lock starts at block 1
@@ -1544,6 +1583,8 @@ module rxfec_tb;
     expect_register(RegDecidedFlips, '1, 0, "after the heavy block");
     wait_block_done(LoadHeavyBlock + 1);
     check_block_counters("after the heavy block");
+    if ($test$plusargs("iterations"))
+      iteration_phases("all");
   endtask
 
   // second review case 1: a burst beyond the code, then recovery at the design BER
@@ -1733,6 +1774,8 @@ module rxfec_tb;
     lock = lock_count + 1;
     wait_block_start(1, start, lock);
     check_block_counters("after all resets together");
+    if ($test$plusargs("reset_edge"))
+      reset_edge_phases();
   endtask
 
   // DR-02, DR-03 and second review case 2
@@ -1791,6 +1834,391 @@ module rxfec_tb;
     wait_block_done(lock_first_block + 1);
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Timer periods, late losses, MFAS errors and passes at load
+  // ------------------------------------------------------------------
+
+  localparam real BlockPeriod = PeriodWords * RxPeriod;
+
+  // Returns at the falling clk_rx edge before the rising edge that presents line
+  // word g of the frame stream, so a change made now acts on that word.
+  task automatic wait_line_word(longint g);
+    while (line_index - pre_words < g - 1)
+      @(negedge clk_rx);
+  endtask
+
+  task automatic wait_done_by(longint block, realtime deadline, string what);
+    while (!(blocks_done > 0 && last_frame >= 2 * block + 1 && !frame_open) && $realtime < deadline)
+      @(posedge clk_core);
+    if ($realtime >= deadline)
+      fail($sformatf("%s: block %0d not read out by %.0f ns (last frame %0d)", what, block, deadline,
+                     last_frame));
+  endtask
+
+  // block relative of lock number lock read out
+  task automatic wait_lock_done_by(int lock, int relative, realtime deadline, string what);
+    while (!(lock_count >= lock && last_frame >= 2 * (lock_first_block + relative) + 1 && !frame_open) &&
+           $realtime < deadline)
+      @(posedge clk_core);
+    if ($realtime >= deadline)
+      fail($sformatf("%s: block %0d of lock %0d not read out by %.0f ns (%0d locks, last frame %0d)", what,
+                     relative, lock, deadline, lock_count, last_frame));
+  endtask
+
+  // both frames of a block read out with exactly this status
+  function automatic void check_block_status(longint block, bit [3:0] status, string what);
+    for (int f = 0; f < 2; f++) begin
+      longint frame = 2 * block + f;
+      if (!frame_log.exists(frame))
+        fail($sformatf("%s: frame %0d of block %0d not read out", what, frame, block));
+      else if (frame_log[frame] != status)
+        fail($sformatf("%s: frame %0d of block %0d has status %b, expected %b", what, frame, block,
+                       frame_log[frame], status));
+    end
+  endfunction
+
+  function automatic void check_block_absent(longint block, string what);
+    if (frame_log.exists(2 * block) || frame_log.exists(2 * block + 1))
+      fail($sformatf("%s: block %0d read out", what, block));
+  endfunction
+
+  // Waits until the window holds only blocks generated after this call, on an
+  // error-free line.
+  task automatic clean_window();
+    int first = generated_blocks;
+    line_ber = 0.0;
+    while (generated_blocks < first + 4)
+      @(posedge clk_core);
+  endtask
+
+  // A pause of rx_valid shorter than a loss of signal. The line stops with it, so
+  // no word is lost. After a pause of 8 cycles the next frame A comes before the
+  // period timer and the window goes on. A pause of 100 cycles takes the next
+  // frame A past the timer, which then reads out the two complete blocks with the
+  // flush bit and drops the block still arriving. The window starts again at a
+  // later frame A while the lock holds.
+  task automatic gap_phases();
+    realtime pause_time;
+    int k;
+    int lock = lock_count;
+
+    strict_flush = 1'b1;
+    clean_window();
+    write_register(RegIrqStatus, 32'hF);
+
+    // 8 cycles: nothing flushed, the latency is printed but not checked
+    k = generated_blocks;
+    wait_line_word(longint'(k) * PeriodWords + 1000);
+    pause_cycles = 8;
+    latency_hold = 1'b1;
+    $display("[%0t] pause of 8 cycles at word 1000 of block %0d", $realtime, k);
+    wait_done_by(k, $realtime + 4.0 * BlockPeriod, "8-cycle pause");
+    for (int b = k - 3; b <= k; b++)
+      if (block_latency_min.exists(b))
+        $display("8-cycle pause: block %0d words leave %.2f to %.2f ns after their clk_rx edge", b,
+                 block_latency_min[b], block_latency_max[b]);
+    latency_seen = 1'b0;
+    latency_hold = 1'b0;
+    wait_done_by(k + 1, $realtime + 2.0 * BlockPeriod, "8-cycle pause");
+    if (block_latency_min.exists(k + 1))
+      $display("8-cycle pause: block %0d words leave %.2f to %.2f ns after their clk_rx edge", k + 1,
+               block_latency_min[k + 1], block_latency_max[k + 1]);
+    check(lock_count == lock, "a new window after the 8-cycle pause");
+    expect_register(RegIrqStatus, 32'h1, 32'h0, "8-cycle pause");
+
+    // 100 cycles: blocks k-2 and k-1 leave with the flush bit, block k never
+    k = generated_blocks;
+    wait_line_word(longint'(k) * PeriodWords + 1000);
+    pause_cycles = 100;
+    pause_time = $realtime;
+    latency_hold = 1'b1;
+    los_pending = 1'b1;
+    los_earlier = 1'b0;
+    los_block = k - 1;
+    expect_new_lock = 1'b1;
+    // the timer period comes about 12.6 us after the pause starts
+    flush_clear_before = pause_time + 5000.0;
+    flush_set_after = pause_time + 14000.0;
+    $display("[%0t] pause of 100 cycles at word 1000 of block %0d", $realtime, k);
+    wait_core(300);
+    expect_register(RegStatus, 32'h3, 32'h1, "100-cycle pause");
+    expect_register(RegIrqStatus, 32'h1, 32'h0, "100-cycle pause");
+    lock = lock_count + 1;
+    wait_done_by(k - 1, pause_time + 4.0 * BlockPeriod, "flush after the 100-cycle pause");
+    check_block_status(k - 2, 4'b0100, "100-cycle pause");
+    check_block_status(k - 1, 4'b0100, "100-cycle pause");
+    latency_hold = 1'b0;
+    wait_lock_done_by(lock, 3, pause_time + 12.0 * BlockPeriod, "window after the 100-cycle pause");
+    check_block_absent(k, "100-cycle pause");
+    check(lock_count != lock || lock_first_block > k,
+          $sformatf("window after the 100-cycle pause starts at block %0d", lock_first_block));
+    expect_register(RegStatus, 32'h3, 32'h1, "window after the 100-cycle pause");
+    expect_register(RegIrqStatus, 32'h1, 32'h0, "window after the 100-cycle pause");
+  endtask
+
+  // rx_valid falls at a word of a block of a locked, error-free line for a number
+  // of cycles. The block is cut and never read out, the two blocks before it leave
+  // with the flush bit only, the east edge then stays idle, and the next lock reads
+  // out blocks again.
+  int fall_word = 1800;
+  int fall_cycles = 4000;
+
+  task automatic fall_once(int word, int cycles);
+    realtime fall_time;
+    realtime return_time;
+    realtime quiet_end;
+    int k;
+    int lock;
+
+    k = generated_blocks;
+    wait_line_word(longint'(k) * PeriodWords + word);
+    line_on = 1'b0;
+    fall_time = $realtime;
+    note_loss_of_signal(fall_time, 256 * RxPeriod);
+    // the period timer may read out a block before the loss is declared
+    flush_clear_before = fall_time;
+    latency_hold = 1'b1;
+    check(los_block == k - 1, $sformatf("last complete block %0d at a fall in block %0d", los_block, k));
+    $display("[%0t] rx_valid low from word %0d of block %0d for %0d cycles", $realtime, word, k, cycles);
+    lock = lock_count + 1;
+
+    repeat (cycles) @(negedge clk_rx);
+    line_on = 1'b1;
+    return_time = $realtime;
+
+    wait_done_by(k - 1, fall_time + 4.0 * BlockPeriod, $sformatf("flush after a fall at word %0d", word));
+    check_block_status(k - 2, 4'b0100, $sformatf("fall at word %0d", word));
+    check_block_status(k - 1, 4'b0100, $sformatf("fall at word %0d", word));
+    latency_hold = 1'b0;
+
+    // no lock can read out a block before three periods after the line returns
+    quiet_end = return_time + 2.5 * BlockPeriod;
+    if (lock_count < lock && $realtime + 1000.0 < quiet_end) begin
+      wait_core(100);
+      expect_quiet = 1'b1;
+      while ($realtime < quiet_end)
+        @(posedge clk_core);
+      expect_quiet = 1'b0;
+    end
+    wait_lock_done_by(lock, 2, return_time + 10.0 * BlockPeriod, $sformatf("lock after a fall at word %0d", word));
+    check_block_absent(k, $sformatf("fall at word %0d", word));
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("lock after a fall at word %0d", word));
+  endtask
+
+  // The pauses, then a fall that the period timer meets before the loss of signal
+  // (word 1,857) and one whose loss comes just after the period end (word 1,800).
+  // A fall that fails ends the list, since the window may not recover from it.
+  task automatic timer_phases();
+    int words[$] = '{1857, 1800};
+    int failures_before;
+    gap_phases();
+    foreach (words[n]) begin
+      failures_before = failures;
+      fall_once(words[n], words[n] == 1857 ? 1250 : 4000);
+      if (failures > failures_before)
+        break;
+    end
+  endtask
+
+  // rst_rx_n for 9 clk_rx cycles while word 13 of block k is on the line. The core
+  // sees the loss in the cycle of block k's period start, so blocks k-2 and k-1
+  // are complete and leave exactly as sent with the flush bit. One word earlier the
+  // loss comes before that period start, and block k-1 is discarded.
+  task automatic reset_at_word(int word, bit discard);
+    realtime start;
+    int k;
+    int lock;
+    string what = $sformatf("rx reset at word %0d", word);
+
+    k = generated_blocks;
+    wait_line_word(longint'(k) * PeriodWords + word + 1);
+    rst_rx_n = 1'b0;
+    start = $realtime;
+    note_loss_of_signal(start, 0.0);
+    check(los_block == k - 1, $sformatf("%s: last complete block %0d", what, los_block));
+    if (discard)
+      los_block = k - 2;
+    $display("[%0t] %s of block %0d", $realtime, what, k);
+    #(9.0 * RxPeriod);
+    rst_rx_n = 1'b1;
+    rx_release_time = $realtime;
+    lock = lock_count + 1;
+
+    wait_done_by(los_block, start + 4.0 * BlockPeriod, what);
+    check_block_status(k - 2, 4'b0100, what);
+    if (discard)
+      check_block_absent(k - 1, what);
+    else
+      check_block_status(k - 1, 4'b0100, what);
+    wait_lock_done_by(lock, 2, start + 10.0 * BlockPeriod, $sformatf("lock after the %s", what));
+  endtask
+
+  task automatic reset_edge_phases();
+    strict_flush = 1'b1;
+    clean_window();
+    reset_at_word(13, 1'b0);
+    reset_at_word(12, 1'b1);
+  endtask
+
+  // One wrong line bit, the least significant bit of the MFAS byte, in frame A of
+  // one block and in frame B of the block four later. The lock holds and the window
+  // goes on.
+  task automatic mfas_phases();
+    int first = generated_blocks + 1;
+    int last = first + 6;
+    int lock = lock_count;
+    mfas_wrong[2 * first] = 1'b1;
+    mfas_wrong[2 * (first + 4) + 1] = 1'b1;
+    $display("MFAS errors in frames %0d and %0d", 2 * first, 2 * (first + 4) + 1);
+    wait_done_by(last, $realtime + 12.0 * BlockPeriod, "MFAS errors");
+    check(lock_count == lock, $sformatf("%0d windows on a line with two MFAS errors", lock_count - lock + 1));
+    for (int b = first - 2; b <= last; b++)
+      check_block_status(b, 4'b0000, "MFAS errors");
+    expect_register(RegStatus, 32'h3, 32'h1, "MFAS errors");
+  endtask
+
+  // ITERATIONS bits 3:0 read every 200 core cycles under three loads in turn, each
+  // on load_periods blocks: 275 errors a block with at most three in any codeword,
+  // 237 errors a block packed into two small regions, and random errors at the
+  // design BER. With the window full every read must show four passes.
+  int load_periods = 12;
+  int spread_columns[Size];
+
+  function automatic void plan_spread(int block);
+    int rows[Size];
+    int columns[Size];
+    bit used[int];
+    int placed = 0;
+    rows = '{default: 0};
+    columns = '{default: 0};
+    // row codeword r holds column r of the block before and row r of this one
+    while (placed < 275) begin
+      int r = int'(random_below(StreamTest, Size));
+      int c = int'(random_below(StreamTest, Size));
+      if (is_fill(r, c) || used.exists(r * Size + c) || rows[r] + spread_columns[r] >= 3 || columns[c] >= 3)
+        continue;
+      add_error(block, r, c);
+      used[r * Size + c] = 1'b1;
+      rows[r]++;
+      columns[c]++;
+      placed++;
+    end
+    spread_columns = columns;
+  endfunction
+
+  function automatic void shuffle(ref int order[$], input int length);
+    order = {};
+    for (int n = 0; n < length; n++)
+      order.push_back(n);
+    for (int n = length - 1; n > 0; n--) begin
+      int m = int'(random_below(StreamTest, n + 1));
+      int held = order[n];
+      order[n] = order[m];
+      order[m] = held;
+    end
+  endfunction
+
+  // 144 errors in the 3 x 3 tiles of rows 96 to 143 and columns 191 to 238, and 93
+  // in 31 of the rows 288 to 319 of the 31 check columns. Each region row and column
+  // holds exactly three, in random order.
+  function automatic void plan_packed(int block);
+    int first_rows[2] = '{96, 288};
+    int first_columns[2] = '{191, 479};
+    int heights[2] = '{48, 32};
+    int widths[2] = '{48, 31};
+    for (int region = 0; region < 2; region++) begin
+      int rows[$];
+      int columns[$];
+      int width = widths[region];
+      shuffle(rows, heights[region]);
+      shuffle(columns, width);
+      for (int j = 0; j < width; j++)
+        for (int t = 0; t < 3; t++)
+          add_error(block, first_rows[region] + rows[j],
+                    first_columns[region] + columns[(j + t * (width / 3)) % width]);
+    end
+  endfunction
+
+  task automatic read_passes(realtime checked_from, realtime checked_until, string what);
+    realtime next_read = $realtime;
+    bit [31:0] value;
+    int reads = 0;
+    int short_reads = 0;
+    while ($realtime < checked_until) begin
+      while ($realtime < next_read)
+        @(posedge clk_core);
+      next_read += 200.0 * core_period;
+      read_register(RegIterations, value);
+      if ($realtime > checked_from) begin
+        reads++;
+        if (value[3:0] != 4) begin
+          short_reads++;
+          fail($sformatf("%s: ITERATIONS reads %h while block %0d is read out", what, value, frame_number / 2));
+        end
+      end
+    end
+    read_register(RegDroppedResults, value);
+    $display("%s: %0d of %0d ITERATIONS reads with fewer than four passes, DROPPED_RESULTS %0d", what,
+             short_reads, reads, value);
+    check(reads > 0, $sformatf("%s: no ITERATIONS read with a full window", what));
+  endtask
+
+  // the three loads on the blocks from first on, then a clean line
+  function automatic void plan_loads(int first, string kind);
+    int blocks = (kind == "all") ? 3 * load_periods : load_periods;
+    for (int n = 0; n < blocks; n++) begin
+      string this_kind = (kind != "all") ? kind : (n < load_periods) ? "spread" :
+                         (n < 2 * load_periods) ? "packed" : "random";
+      case (this_kind)
+        "random": planned_ber[first + n] = DesignBer;
+        "spread": plan_spread(first + n);
+        "packed": plan_packed(first + n);
+        default: fail($sformatf("unknown error kind %s", this_kind));
+      endcase
+    end
+    for (int n = blocks; n < blocks + 8; n++)
+      planned_ber[first + n] = 0.0;
+  endfunction
+
+  task automatic iteration_phases(string kind);
+    int first = generated_blocks + 1;
+    int blocks = (kind == "all") ? 3 * load_periods : load_periods;
+    int lock = lock_count;
+    plan_loads(first, kind);
+    $display("%s errors on blocks %0d to %0d", kind, first, first + blocks - 1);
+    // every read while the window holds a loaded block
+    read_passes($realtime, $realtime + (blocks + 3) * BlockPeriod, $sformatf("%s load", kind));
+    check(lock_count == lock, "a new window at load");
+  endtask
+
+  // the added phases alone, from a lock on an error-free line
+  string error_kind = "all";
+
+  task automatic test_alone();
+    realtime start;
+    line_ber = 0.0;
+    start_line_and_reset();
+    wait_block_start(2, start);
+    case (test_name)
+      "gap": gap_phases();
+      "fall":
+        if ($test$plusargs("sweep")) begin
+          for (int word = 1796; word <= 1806; word++) begin
+            int failures_before = failures;
+            fall_once(word, fall_cycles);
+            if (failures > failures_before)
+              break;
+          end
+        end else begin
+          fall_once(fall_word, fall_cycles);
+        end
+      "reset_edge": reset_edge_phases();
+      "mfas": mfas_phases();
+      "iterations": iteration_phases(error_kind);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
   endtask
 
   // the frame that ends the second lock of the frame run (+second_loss)
@@ -2342,6 +2770,11 @@ module rxfec_tb;
     void'($value$plusargs("ber=%f", ber));
     void'($value$plusargs("second_loss=%d", second_loss_frame));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fall=%d", fall_word));
+    void'($value$plusargs("fall_cycles=%d", fall_cycles));
+    void'($value$plusargs("periods=%d", load_periods));
+    void'($value$plusargs("errors=%s", error_kind));
+    flush_latency = $test$plusargs("flush_latency");
     short_run = $test$plusargs("short");
     dump_frames = $test$plusargs("dump");
 
@@ -2386,6 +2819,8 @@ module rxfec_tb;
       "frame": test_frame();
       // frame search at every bit offset
       "offsets": test_offsets();
+      // phases of other runs, alone
+      "gap", "fall", "reset_edge", "mfas", "iterations": test_alone();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2407,6 +2842,12 @@ module rxfec_tb;
     #1;
     if (test_name == "offsets")
       watchdog_ns = 2.5e6;
+    if (test_name == "fall" && $test$plusargs("sweep"))
+      watchdog_ns = 3.5e6;
+    if ($test$plusargs("timer"))
+      watchdog_ns = 3.0e6;
+    if ($test$plusargs("iterations") || test_name == "iterations")
+      watchdog_ns = watchdog_ns + 3 * load_periods * BlockPeriod;
     #(watchdog_ns - 1.0);
     fail($sformatf("watchdog after %.0f ns", watchdog_ns));
     finish_run();

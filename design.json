@@ -82,17 +82,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=clean +slip=127",
+      "+test=clean +slip=127 +mfas",
       "+test=patterns",
-      "+test=load",
+      "+test=load +iterations",
       "+test=burst",
-      "+test=resets",
-      "+test=los",
+      "+test=resets +reset_edge",
+      "+test=los +flush_latency",
       "+test=axi",
       "+test=overhead",
       "+test=frame",
       "+test=offsets",
-      "+test=workload +seed=7 +slip=77 +short"
+      "+test=workload +seed=7 +slip=77 +short +timer"
     ]
   },
   "spec": "doc/plan.rst",

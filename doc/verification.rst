@@ -36,7 +36,7 @@ frame, and then the line errors. The frame stream is preceded by a number of
 random words and shifted by a bit offset (0 to 127) across the 128-bit words,
 so the design has to find the frame at any position.
 
-Line errors are drawn per bit, after scrambling, in four kinds:
+Line errors are drawn per bit, after scrambling, in five kinds:
 
 * random errors at a set BER, with geometric gaps between them (the MFAS byte
   is kept clean because the block boundary is read from its last bit),
@@ -45,12 +45,21 @@ Line errors are drawn per bit, after scrambling, in four kinds:
 * bursts, in which every bit of a range of the period is flipped with a
   probability of one half, and
 * an exact number of wrong FAS bits in chosen frames, spread over the 48 bits
-  and replacing any random errors there.
+  and replacing any random errors there, and
+* one wrong bit at the least significant bit of the MFAS byte (row 1, column 7)
+  of chosen frames.
+
+A run can also give each block a BER of its own, which takes the place of the
+line BER for that block.
 
 Because the scrambler is additive, the bench keeps for every word the clean
 frame word and the error word, and the received word after descrambling is
 their exclusive OR. A ring of 32 block periods holds them, with the
-``clk_rx`` edge at which each word was taken.
+``clk_rx`` edge of the line word that holds the first bit of each frame word.
+
+With ``rx_valid`` low the transmitter either runs on, so that the words of
+those cycles are lost as at a real loss of signal, or pauses. In a pause no
+word is lost, and the line resumes with the word after the last one sent.
 
 ``clk_core`` runs at ``+period_ns``, ``clk_axi`` toggles in the same time step
 as every rising edge of ``clk_core``, and ``clk_rx`` runs at 11.95 ns with a
@@ -78,7 +87,8 @@ payload and FEC area       the clean word, or the received word in the frozen
                            block that had errors, in flushed blocks and in the
                            blocks that a run plans to fail
 ``out_status[2]``          clear before a loss of signal, set on frames that
-                           start after it
+                           start after it or after a period that the timer
+                           started
 frame B status             bits 0, 1 and 3 equal to those of frame A
 latency                    at most 73,150 ns, and within two core cycles of
                            every other word of the lock
@@ -86,8 +96,9 @@ latency                    at most 73,150 ns, and within two core cycles of
 
 A block marked uncorrectable where that is allowed is not compared with the
 clean data. The latency of a word runs from the ``clk_rx`` edge that took the
-line word holding its last bit to the ``clk_core`` edge that presents it.
-Frames read out with the flush bit are left out of the latency.
+line word holding its first bit to the ``clk_core`` edge that presents it.
+Frames read out with the flush bit are left out of the latency, except with
+``+flush_latency``.
 
 After a loss of signal the frames must continue in order up to frame B of the
 last block that was complete, and the next frame must be the frozen first
@@ -125,15 +136,20 @@ Test plan
        start never falls and covers every line error of the clean blocks
        read out.
      - DR-08, DR-17
-   * - ``clean`` ``+slip=127``
+   * - ``clean`` ``+slip=127`` ``+mfas``
      - Error-free frames at the highest bit offset, the first FAS in the word
-       of the sixth ``clk_rx`` edge after the release.
+       of the sixth ``clk_rx`` edge after the release. Then one wrong bit at
+       the least significant bit of the MFAS byte of frame A of a block and of
+       frame B of the block four later.
      - The lock at block 1, since that word is the first one taken. Exact
        passthrough, ``zeroing`` after reset, ``CORRECTED_BITS`` and
        ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
        ``IRQ_STATUS``. ``ITERATIONS`` is read about every 0.5 us until the
        first frame leaves and must keep its reset value up to 1 us before it.
-     - DR-07
+       Through the MFAS errors the window goes on: every block up to two
+       after the second error leaves in order with status 0, and ``STATUS``
+       stays locked.
+     - DR-07, (block alignment)
    * - ``patterns``
      - Directed errors on a clean line: one, two and three errors in a row,
        the parity column, check columns, four errors that only the columns
@@ -148,37 +164,50 @@ Test plan
        first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
        and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
      - DR-05, DR-06, DR-11
-   * - ``load``
+   * - ``load`` ``+iterations``
      - An error-free line with two directed blocks. Block 4 has four errors
        in each of rows 200 and 218, placed so that a flip merges into entry
        3 of the older flip buffer while it waits. Block 7 has three errors
        in each of rows 0 to 399, which keeps the newest bank busy until the
        column pass turns urgent (from about cycle 1,500 of its period).
+       Then three loads of 12 blocks each: 275 errors a block with at most
+       three in any codeword, 237 errors a block packed into the 3 x 3 tiles
+       of rows 96 to 143 and columns 191 to 238 and into 31 of the rows 288
+       to 319 of the check columns (three in every row and column of a
+       region), and the design BER.
      - Block 4 reads out clean with ``CORRECTED_BITS`` grown by exactly 8 and
        ``DROPPED_RESULTS`` unchanged. Blocks 7 and 8 read out clean and
        unflagged, with ``CORRECTED_BITS`` grown by exactly 1,200 and
-       ``DECIDED_FLIPS`` at zero.
-     - (write-back, column pass)
+       ``DECIDED_FLIPS`` at zero. Under the three loads ``ITERATIONS`` bits
+       3:0, read every 200 core cycles, show four passes every time, and
+       every block leaves corrected.
+     - (write-back, column pass, passes at load)
    * - ``burst``
      - A burst over 16 payload words at the design BER.
      - The block before the burst, the burst block and the next two may be
        uncorrectable, every later block is clean. ``UNCORRECTABLE_BLOCKS``,
        ``IRQ_STATUS``, ``irq`` and its clear.
      - DR-14 (second review case 1)
-   * - ``resets``
+   * - ``resets`` ``+reset_edge``
      - All three resets at their minimum from a random state, each reset alone
        in mid-traffic with a request at its release, each reset swept over
        eight cycles of a transfer, all three together in each of eight core
        cycles of a register write, and all three together in a running
-       window.
+       window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
+       cycles while word 13 of a block is on the line, and after the re-lock
+       while word 12 is.
      - Reset values, registers kept, the fourth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
-     - DR-01
-   * - ``los``
+       At word 13 the two blocks before leave exactly as sent with status 4.
+       At word 12 the block before is discarded and the one before it leaves
+       with status 4. Each time the next lock reads out three blocks.
+     - DR-01, (late row updates)
+   * - ``los`` ``+flush_latency``
      - First lock on a frame B at the design BER, a loss of signal of more
        than three periods in the middle of a block, re-lock on a frame A.
      - The frozen block unflipped, recovery, the first block of each lock,
-       the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``.
+       the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``. The latency rule
+       holds for the flushed frames as well.
      - DR-02, DR-03, DR-15 (second review case 2)
    * - ``axi``
      - The register map, unmapped addresses, strobes, W1C, the interrupt,
@@ -212,10 +241,23 @@ Test plan
        and ``STATUS.locked``. Every reset comes before a block is read out,
        so ``out_valid`` stays low.
      - (interface)
-   * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short``
-     - Another seed, bit offset and ``clk_rx`` phase at the design BER.
-     - As ``workload``, without the loss of signal.
-     - DR-08
+   * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short`` ``+timer``
+     - Another seed, bit offset and ``clk_rx`` phase at the design BER. Then,
+       on an error-free line, ``rx_valid`` pauses for 8 cycles at word 1,000
+       of a block and later for 100 cycles at word 1,000 of another. After
+       that it falls at word 1,857 of a block for 1,250 cycles, and at word
+       1,800 for 4,000 cycles.
+     - As ``workload``, without the loss of signal. After the 8-cycle pause
+       every block leaves as sent without the flush bit in the same window,
+       and the latency of the blocks around the pause is printed. After the
+       100-cycle pause ``STATUS`` and ``IRQ_STATUS`` show no loss of signal
+       or lock, the two blocks before the paused one leave exactly as sent
+       with status 4, the paused one is never read out, and a new window
+       starts at a later frame A with a frozen block. After each fall the two
+       blocks before the cut one leave with status 4 and the cut one never,
+       the east edge stays idle until 2.5 block periods after the line
+       returns, and the next lock reads out three blocks.
+     - DR-08, (timer periods)
 
 The directed counts were worked out by hand from the commit rules of the
 specification and agree with the reference model's window decoder run on the
@@ -288,6 +330,19 @@ Plusarg               Use
 ``+ber=X``            design BER of the workload, burst and los runs
 ``+short``            workload without the loss of signal and the figures
 ``+second_loss=F``    frame of the second loss of frame in the ``frame`` run (default 40)
+``+mfas``             the MFAS phase of the ``clean`` run
+``+iterations``       the load phases of the ``load`` run
+``+periods=N``        blocks of each load (default 12)
+``+reset_edge``       the rx reset phases of the ``resets`` run
+``+flush_latency``    the latency rule on flushed frames too
+``+timer``            the pause and fall phases of the short ``workload`` run
+``+test=NAME``        for ``gap``, ``fall``, ``reset_edge``, ``mfas`` and ``iterations``,
+                      one group of those phases alone, from a lock on an error-free line
+``+fall=W``           word of the fall in ``+test=fall`` (default 1800)
+``+fall_cycles=N``    its length in ``clk_rx`` cycles (default 4000)
+``+sweep``            falls at words 1796 to 1806 in turn in ``+test=fall``
+``+errors=K``         load of ``+test=iterations``: ``spread``, ``packed``, ``random``
+                      or ``all`` (default)
 ``+dump``             prints each frame's status as it is read out
 ``+test=dump``        prints the first two blocks for the model comparison
 ====================  ===================================================================
@@ -295,8 +350,11 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-and the ``offsets`` run at 2.5 ms. The twelve runs take about 33 s together
-on the RTL with Verilator.
+the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 3 ms and
+``+test=fall +sweep`` at 3.5 ms. The load phases add their own length to it.
+Every phase also waits for each block it expects only up to a deadline, so a
+window that stops reading out fails with a line naming that block. The twelve
+runs take about 33 s together on the RTL with Verilator.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -359,6 +417,27 @@ The bench takes these readings where the specification leaves room:
   window and with decoding enabled (specification, section Schedule). Before
   the first block is read out they read 0, and while decoding is disabled
   they keep the last count.
+* A pause of ``rx_valid`` shorter than 256 cycles holds the line, so no word
+  is lost. A word that arrives before the pause and leaves after it is late
+  by the length of the pause, so the latency rule is not applied from the
+  pause until the paused block has been read out (8 cycles) or until the
+  next lock (100 cycles).
+* A period that the timer starts reads out its block with the flush bit, as
+  does every later period of that flush. Because the timer can come before
+  a loss of signal is declared, the fall phases allow the flush bit from the
+  fall on.
+* Nothing can be flipped on an error-free line, so in the phases on such a
+  line the flushed blocks must leave exactly as sent with status 4, and
+  the uncorrectable bit is not allowed on them.
+* An rx reset while word 13 of block k is on the line reaches the core in
+  the cycle of block k's period start, so block k-1 is complete. One word
+  earlier it arrives before that period start, and block k-1 is discarded.
+* Once the frame is locked, frame A and frame B alternate with the frame
+  count, so a wrong MFAS bit moves neither the block boundary nor the window.
+* ``ITERATIONS`` bits 3:0 describe the last period, so the load phases read
+  it while the loaded blocks are in a window that is already full.
+  ``DROPPED_RESULTS`` is only printed there, since the specification gives
+  no value for it at load.
 * The ``offsets`` run sees a lock at the third FAS at one or two of the 128
   offsets. Which offsets these are depends on the line data, because the
   byte before the FAS is scrambled FEC parity. The bench predicts only the

@@ -162,7 +162,17 @@ module rxfec_column_pass
   end
 
   // Build-set output; padding columns 0 of strip 0 and 15 of strip 31 are skipped
-  assign late_ready = (~build_update_valid | build_update_ready) & ~output_pending;
+  //
+  // Late crossings go ahead of the strip's own updates unless the pass is
+  // urgent. A full late queue stops the newest flip buffer and with it the
+  // decoders, while the pass only waits for its output at the end of a strip
+  // and has slack to spare.
+  logic output_slot;
+  logic output_turn;
+
+  assign output_slot = ~build_update_valid | build_update_ready;
+  assign output_turn = output_pending & (pass_urgent | ~late_valid);
+  assign late_ready = output_slot & ~output_turn;
   assign output_last = (output_strip == 5'd31) ? (output_column == 4'd14) : (output_column == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,23 +187,23 @@ module rxfec_column_pass
         output_pending <= 1'b1;
         output_column <= (last_strip == 5'd0) ? 4'd1 : 4'd0;
         output_strip <= last_strip;
-      end else if (output_pending && (!build_update_valid || build_update_ready)) begin
+      end else if (output_turn && output_slot) begin
         output_column <= output_column + 1'b1;
         if (output_last) begin
           output_pending <= 1'b0;
         end
       end
 
-      if (!build_update_valid || build_update_ready) begin
+      if (output_slot) begin
         build_update_valid <= output_pending | late_valid;
-        update_from_pass <= output_pending;
+        update_from_pass <= output_turn;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!build_update_valid || build_update_ready) begin
-      if (output_pending) begin
+    if (output_slot) begin
+      if (output_turn) begin
         build_update_index <= 9'({output_strip, output_column} - 1);
         build_update_value <= final_shift(column[output_column]);
       end else begin

@@ -174,14 +174,21 @@ module rxfec_writeback
     .idle            (older_idle)
   );
 
-  // Newest bank: decoder 1 only, while a late crossing can be queued and the pass is not urgent
+  // Newest bank: decoder 1 only, while the pass is not urgent. A full late
+  // queue stops only results with a flip into a strip that the pass has reached.
   logic        late_space;
+  logic [2:0]  head_1_reached;
   logic        newest_result_valid;
   logic        newest_taken;
   logic [2:0]  newest_crossing;
   logic        newest_idle;
 
-  assign newest_result_valid = (|head_1_newest_flips) & ~newest_done_1 & late_space & ~pass_urgent;
+  for (genvar flip = 0; flip < 3; flip++) begin : g_reached
+    assign head_1_reached[flip] = head_1_newest_flips[flip] & pass_active
+                                & ({1'b0, head_1_address[10 * flip +: 5]} <= pass_strip);
+  end
+
+  assign newest_result_valid = (|head_1_newest_flips) & ~newest_done_1 & (late_space | ~(|head_1_reached)) & ~pass_urgent;
 
   rxfec_flip_buffer #(
     .HOLD    (1'b1),

@@ -129,9 +129,14 @@ module rxfec_flip_buffer
     return vector & (~vector + 1'b1);
   endfunction
 
-  assign free_first = lowest_one(~entry_valid);
-  assign free_second = lowest_one(~entry_valid & ~free_first);
-  assign free_third = lowest_one(~entry_valid & ~free_first & ~free_second);
+  // An entry is free again in its write cycle, because its key and mask are
+  // only replaced at the end of that cycle
+  logic [ENTRIES-1:0] entry_free;
+
+  assign entry_free = ~entry_valid | entry_writing;
+  assign free_first = lowest_one(entry_free);
+  assign free_second = lowest_one(entry_free & ~free_first);
+  assign free_third = lowest_one(entry_free & ~free_first & ~free_second);
 
   always_comb begin
     allocation[0] = new_group[0] ? free_first : '0;
@@ -149,8 +154,11 @@ module rxfec_flip_buffer
     end
   end
 
-  // Three free entries take any result, which keeps the match logic out of the queue's pop path
-  assign enough = |free_third;
+  // A result needs a free entry for each of its groups. Counting groups rather
+  // than new groups keeps the match logic out of the queue's pop path.
+  assign enough = (~(|leader) | (|free_first))
+                & (~((leader[0] & leader[1]) | (leader[0] & leader[2]) | (leader[1] & leader[2])) | (|free_second))
+                & (~(&leader) | (|free_third));
   assign accept = result_valid & enough;
   assign result_ready = accept;
 

@@ -11,6 +11,13 @@ package rxfec_bank_pkg;
   localparam int LANES = 4;
   localparam int TILES = 1024;
 
+  // Macro and slot {macro, slot} of a tile row. Neighbouring rows of a half go
+  // to the two macros of its pair, so the flips of consecutive codewords spread
+  // over two macros, and grid rows 510 and 511 stay in slots 2 and 3 of macro 3.
+  function automatic logic [3:0] macro_slot(logic [3:0] tile_row);
+    return tile_row >= 4'd12 ? {1'b1, tile_row[1], 1'b1, tile_row[0]} : {tile_row[3], tile_row[0], tile_row[2:1]};
+  endfunction
+
   // Results per decoder that can still retire once flip_space falls
   localparam int RETIRE_DEPTH = 12;
   localparam int QUEUE_DEPTH = 16;

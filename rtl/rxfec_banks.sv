@@ -237,8 +237,21 @@ module rxfec_banks
     .busy               (pass_busy)
   );
 
-  // Banks
+  // Banks, with the tile rows placed by macro_slot
   logic [2:0][255:0] bank_read_data;
+  logic [255:0]      bank_write_data;
+  logic [255:0]      bank_write_mask;
+  logic [255:0]      inout_macro_data;
+  logic [255:0]      newest_macro_data;
+
+  for (genvar tile_row = 0; tile_row < 16; tile_row++) begin : g_place
+    localparam int PLACE = 16 * int'(macro_slot(4'(tile_row)));
+
+    assign bank_write_data[PLACE +: 16] = inout_write_data[16 * tile_row +: 16];
+    assign bank_write_mask[PLACE +: 16] = inout_write_mask[16 * tile_row +: 16];
+    assign inout_read_data[16 * tile_row +: 16] = inout_macro_data[PLACE +: 16];
+    assign newest_read_data[16 * tile_row +: 16] = newest_macro_data[PLACE +: 16];
+  end
 
   rxfec_bank u_bank0 (
     .clk               (clk),
@@ -248,8 +261,8 @@ module rxfec_banks
     .inout_enable      (bank_inout_enable[0]),
     .inout_write       (bank_inout_write[0]),
     .inout_address     (bank_inout_address[0]),
-    .inout_write_data  (inout_write_data),
-    .inout_write_mask  (inout_write_mask),
+    .inout_write_data  (bank_write_data),
+    .inout_write_mask  (bank_write_mask),
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
@@ -271,8 +284,8 @@ module rxfec_banks
     .inout_enable      (bank_inout_enable[1]),
     .inout_write       (bank_inout_write[1]),
     .inout_address     (bank_inout_address[1]),
-    .inout_write_data  (inout_write_data),
-    .inout_write_mask  (inout_write_mask),
+    .inout_write_data  (bank_write_data),
+    .inout_write_mask  (bank_write_mask),
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
@@ -294,8 +307,8 @@ module rxfec_banks
     .inout_enable      (bank_inout_enable[2]),
     .inout_write       (bank_inout_write[2]),
     .inout_address     (bank_inout_address[2]),
-    .inout_write_data  (inout_write_data),
-    .inout_write_mask  (inout_write_mask),
+    .inout_write_data  (bank_write_data),
+    .inout_write_mask  (bank_write_mask),
     .newest_enable     (newest_enable),
     .newest_write      (newest_write),
     .newest_address    (newest_address),
@@ -311,12 +324,12 @@ module rxfec_banks
 
   // Read data of each role
   always_comb begin
-    inout_read_data = '0;
-    newest_read_data = '0;
+    inout_macro_data = '0;
+    newest_macro_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < 3; bank++) begin
-        inout_read_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{inout_select[lane][bank]}};
-        newest_read_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{newest_select[lane][bank]}};
+        inout_macro_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{inout_select[lane][bank]}};
+        newest_macro_data[64 * lane +: 64] |= bank_read_data[bank][64 * lane +: 64] & {64{newest_select[lane][bank]}};
       end
     end
   end

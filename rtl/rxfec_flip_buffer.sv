@@ -41,7 +41,7 @@ module rxfec_flip_buffer
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
-  // Entries, keyed by {tile row, address}
+  // Entries, keyed by {macro and slot of the tile row, address}
   logic [ENTRIES-1:0]                 entry_valid;
   logic [ENTRIES-1:0]                 entry_held;
   logic [ENTRIES-1:0]                 entry_issued;

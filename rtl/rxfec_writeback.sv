@@ -45,7 +45,9 @@ module rxfec_writeback
 
   // Result queues. Decoder 0's flips all lie in one row of the older block, so
   // its entries keep that row once: {valid, row, strip and column of each flip}.
-  // Decoder 1's entries are {crossing, older, valid, address, position}.
+  // Decoder 1's entries are {crossing, older, valid, address, position}. The
+  // tile row of a position is queued as its macro and slot, which is all that
+  // the flip buffers need of it.
   logic        head_0_empty;
   logic        head_1_empty;
   logic        reserve_0;
@@ -55,7 +57,9 @@ module rxfec_writeback
   logic [38:0] head_0;
   logic [90:0] head_1;
   logic [8:0]  push_row_0;
+  logic [8:0]  push_place_0;
   logic [26:0] push_columns_0;
+  logic [23:0] push_position_1;
 
   always_comb begin
     push_row_0 = '0;
@@ -64,8 +68,11 @@ module rxfec_writeback
     end
   end
 
-  for (genvar flip = 0; flip < 3; flip++) begin : g_push_0
+  assign push_place_0 = {push_row_0[8:4], macro_slot(push_row_0[3:0])};
+
+  for (genvar flip = 0; flip < 3; flip++) begin : g_push
     assign push_columns_0[9 * flip +: 9] = {flip_address[10 * flip +: 5], flip_position[8 * flip +: 4]};
+    assign push_position_1[8 * flip +: 8] = {macro_slot(flip_position[8 * (flip + 3) + 4 +: 4]), flip_position[8 * (flip + 3) +: 4]};
   end
 
   rxfec_result_queue #(
@@ -77,7 +84,7 @@ module rxfec_writeback
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .push         (|flip_valid[2:0]),
-    .push_data    ({flip_valid[2:0], push_row_0, push_columns_0}),
+    .push_data    ({flip_valid[2:0], push_place_0, push_columns_0}),
     .pop          (pop_0),
     .head         (head_0),
     .empty        (head_0_empty),
@@ -93,7 +100,7 @@ module rxfec_writeback
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .push         (|flip_valid[5:3]),
-    .push_data    ({flip_crossing, flip_older[5:3], flip_valid[5:3], flip_address[59:30], flip_position[47:24]}),
+    .push_data    ({flip_crossing, flip_older[5:3], flip_valid[5:3], flip_address[59:30], push_position_1}),
     .pop          (pop_1),
     .head         (head_1),
     .empty        (head_1_empty),

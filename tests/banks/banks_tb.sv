@@ -265,7 +265,7 @@ module banks_tb;
     slot_t slot;
     flip_t flips [3];
     int row;
-    row = 16 * $urandom_range(0, 31) + $urandom_range(0, 3);
+    row = 16 * $urandom_range(0, 31) + 2 * $urandom_range(0, 3);
     if (row > 509) begin
       row = 0;
     end

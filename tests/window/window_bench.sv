@@ -123,7 +123,16 @@ module window_bench;
   endfunction
 
   // Bank contents, through the macro models. Grid bit (a, g) of a bank is bit
-  // 16 (a mod 4) + g mod 16 of macro (a mod 16) / 4 at address 32 (a / 16) + g / 16.
+  // 16 m + g mod 16 of macro k at address 32 (a / 16) + g / 16, where slot m of
+  // macro k holds tile row a mod 16. Macros 0 and 1 take the even and odd rows
+  // of half 0, macros 2 and 3 those of rows 8 to 11, and rows 12 to 15 fill
+  // slots 2 and 3 of macros 2 and 3 in order.
+  function automatic int tile_row_of(int macro, int slot);
+    if (macro >= 2 && slot >= 2)
+      return 12 + 2 * (macro - 2) + slot - 2;
+    return 8 * (macro / 2) + 2 * slot + macro % 2;
+  endfunction
+
   `define BANK_MACRO(bank, macro) u_window.u_banks.u_bank``bank.u_sram``macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
 
   function automatic logic [63:0] macro_word(int bank, int macro, int address);
@@ -173,7 +182,7 @@ module window_bench;
           for (int position = 0; position < 64; position++) begin
             int row;
             int grid_column;
-            row = 16 * (address / 32) + 4 * macro + position / 16;
+            row = 16 * (address / 32) + tile_row_of(macro, position / 16);
             grid_column = 16 * (address % 32) + position % 16;
             if (row < 510 && grid_column >= 1 && grid_column <= 510) begin
               bank_copy[bank][row][grid_column - 1] = word[position];
@@ -194,7 +203,7 @@ module window_bench;
         for (int position = 0; position < 64; position++) begin
           int row;
           int grid_column;
-          row = 16 * (address / 32) + 4 * macro + position / 16;
+          row = 16 * (address / 32) + tile_row_of(macro, position / 16);
           grid_column = 16 * (address % 32) + position % 16;
           if (row < 510 && grid_column >= 1 && grid_column <= 510) begin
             word[position] = sent[number][row][grid_column - 1];

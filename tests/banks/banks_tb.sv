@@ -11,6 +11,9 @@ module banks_tb;
   localparam int READOUT_CYCLE = 2411;
   localparam int ISSUE_STOP = READOUT_CYCLE - RETIRE_LATENCY - 210;
   localparam string TRACE_FILE = "tests/cases/bank_flip_trace.txt";
+  // The packed rows may take at most 60 of the about 100 cycles that four passes
+  // leave for stalls at the top level
+  localparam int PACKED_STALL_LIMIT = 60;
 
   typedef struct packed {
     logic       valid;
@@ -29,7 +32,8 @@ module banks_tb;
     LOAD_BOUNDARY,
     LOAD_TRACE,
     LOAD_BURST,
-    LOAD_HEAVY
+    LOAD_HEAVY,
+    LOAD_PACKED
   } load_t;
 
   // Ports
@@ -172,6 +176,15 @@ module banks_tb;
     return flip;
   endfunction
 
+  function automatic flip_t flip_at(bit older, int row, int column);
+    flip_t flip;
+    flip.valid = 1'b1;
+    flip.older = older;
+    flip.address = 10'(32 * (row / 16) + (column + 1) / 16);
+    flip.position = 8'(16 * (row % 16) + (column + 1) % 16);
+    return flip;
+  endfunction
+
   // One result of up to three flips in one row, distinct bits
   function automatic void random_result(output flip_t flips [3], input bit older, input int count, input int row);
     for (int k = 0; k < 3; k++) begin
@@ -280,6 +293,32 @@ module banks_tb;
     return slot;
   endfunction
 
+  // Errors packed into two regions of the newest block, 48 rows by 48 columns
+  // and 31 rows by 32 columns, three in every row, found in the first pass
+  function automatic slot_t packed_slot(int slot_index);
+    slot_t slot;
+    int first_column;
+    int width;
+    int columns [3];
+    slot = '0;
+    if (slot_index >= 100 && slot_index < 148) begin
+      first_column = 250;
+      width = 48;
+    end else if (slot_index >= 300 && slot_index < 331) begin
+      first_column = 400;
+      width = 32;
+    end else begin
+      return slot;
+    end
+    columns[0] = $urandom_range(0, width - 1);
+    do columns[1] = $urandom_range(0, width - 1); while (columns[1] == columns[0]);
+    do columns[2] = $urandom_range(0, width - 1); while (columns[2] == columns[0] || columns[2] == columns[1]);
+    for (int k = 0; k < 3; k++) begin
+      slot.flips[3 + k] = flip_at(1'b0, slot_index, first_column + columns[k]);
+    end
+    return slot;
+  endfunction
+
   function automatic slot_t next_slot(int slot_index);
     case (load)
       LOAD_RANDOM: return random_slot(20, 40);
@@ -287,6 +326,7 @@ module banks_tb;
       LOAD_TRACE: return (slot_index < 2040) ? trace[trace_period][slot_index] : '0;
       LOAD_BURST: return burst_slot();
       LOAD_HEAVY: return random_slot(0, 100);
+      LOAD_PACKED: return packed_slot(slot_index);
       default: return '0;
     endcase
   endfunction
@@ -759,12 +799,14 @@ module banks_tb;
       trace_period = period;
       run_period((2 + period) % 3, 1'b1, LOAD_TRACE, $sformatf("trace period %0d (%s)", period, period < 3 ? "design BER" : "4e-3"));
     end
-    run_period(2, 1'b1, LOAD_BURST, "six flips a cycle");
-    run_period(0, 1'b1, LOAD_HEAVY, "newest bank saturated");
-    run_period(1, 1'b0, LOAD_RANDOM, "flips without a pass");
-    run_period(2, 1'b1, LOAD_NONE, "read-out 1");
-    run_period(0, 1'b1, LOAD_NONE, "read-out 2");
-    run_period(1, 1'b1, LOAD_NONE, "read-out 3");
+    run_period(2, 1'b1, LOAD_PACKED, "packed rows");
+    check(stall_cycles <= PACKED_STALL_LIMIT, $sformatf("packed rows: %0d stall cycles, at most %0d", stall_cycles, PACKED_STALL_LIMIT));
+    run_period(0, 1'b1, LOAD_BURST, "six flips a cycle");
+    run_period(1, 1'b1, LOAD_HEAVY, "newest bank saturated");
+    run_period(2, 1'b0, LOAD_RANDOM, "flips without a pass");
+    run_period(0, 1'b1, LOAD_NONE, "read-out 1");
+    run_period(1, 1'b1, LOAD_NONE, "read-out 2");
+    run_period(2, 1'b1, LOAD_NONE, "read-out 3");
 
     check(hold_violations == 0, "no write into a strip while the pass reads it");
     check(boundary_reads > 10 && boundary_read_errors == 0, "a read in the last cycle of a period returns its own bank's word");

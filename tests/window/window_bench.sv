@@ -843,6 +843,7 @@ module window_bench;
              latest_row_cycle, latest_first_issue, space_low_most, four_iterations, fewer_iterations);
     check(latest_row_cycle >= spill_last && latest_first_issue == latest_row_cycle + 4,
           "late run: the first pass starts 4 cycles after the last row update");
+    check(four_iterations > 0 && fewer_iterations == 0, "late run: four passes in every period");
 
     // Stress run at four times the design BER: the retire stage waits and steals
     // often, and the sets must still hold the true syndromes at every period end

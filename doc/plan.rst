@@ -288,10 +288,25 @@ Data banks
 ----------
 
 Three banks of four RM_IHPSG13_1P_1024x64 macros hold the window's blocks. A
-bank word is one tile (256 bits) at address 32 t + s. Macro k of a bank holds
-tile rows 4k to 4k+3 (bit 16 m + c of macro k is tile row 4k + m, tile column
-c). The input writes a tile in two beats of 128 bits (macros 0 and 1, then
-macros 2 and 3). Reads are 256 bits wide.
+bank word is one tile (256 bits) at address 32 t + s. Each macro holds four
+tile rows of the tile, one in each 16-bit slot (bit 16 m + c of a macro is
+slot m, tile column c):
+
+=====  =======================
+Macro  Tile rows, slots 0 to 3
+=====  =======================
+0      0, 2, 4, 6
+1      1, 3, 5, 7
+2      8, 10, 12, 13
+3      9, 11, 14, 15
+=====  =======================
+
+Rows 0 to 11 alternate between the two macros of their pair, so the flips of
+consecutive codewords, which walk the rows, mostly reach two macros rather
+than one (see Flip write-back). Rows 14 and 15 hold the overhead and keep
+slots 2 and 3 of macro 3, and rows 12 and 13 fill those of macro 2. The input
+writes a tile in two beats of 128 bits (macros 0 and 1, then macros 2 and 3).
+Reads are 256 bits wide.
 
 The eight overhead words of a block period are stored in the padding rows of
 row strip 31. Grid rows 510 and 511 of tile (31, s) are bits 32 to 63 of macro 3
@@ -1194,11 +1209,19 @@ before the period start           1               2,041       149
 The pass-start limit is cycle 1,680. It is the issue stop less one pass,
 the latest start from which a pass can still finish, so a later limit would
 only start passes that the issue stop cuts. At the design input BER, with the
-76 late updates offered at the period start, the first pass loses up to 35
-cycles through ``flip_space`` and four passes fit in every period. When the last row update comes 130 cycles after the period
-start, the first pass overlaps two check bursts of the next block, its newest
-flips wait longer for their late crossings, and ``flip_space`` is low for up
-to 218 cycles, so one period in four of that run completes three passes.
+76 late updates offered at the period start, no pass loses a cycle through
+``flip_space``. When the last row update comes 130 cycles after the period
+start, the first pass overlaps two check bursts of the next block, and its
+newest flips wait longer for their late crossings. Those crossings go ahead of
+the column pass's updates and a full late queue stops only the newest flips
+that need one, so ``flip_space`` stays high in that run as well.
+
+Errors packed into a few rows are the heavier case, because each of their
+codewords commits three newest flips in consecutive cycles and the newest bank
+writes at most two tile rows a cycle. In the banks testbench, three errors in
+each row of a 48-row and a 31-row band cost 50 cycles of ``flip_space``, which
+leaves the other 56 of the 106 cycles in the table for the retire stage's
+waits and steals.
 
 A loss of signal, a loss of lock or ``block_abort`` during a period ends what
 the block being received owes, because the stream drops that block's remaining
@@ -1215,9 +1238,9 @@ At 1.0e-3 the reference model reports on average 258 newest-bank and 5
 older-bank flips a period (310 and 24 at most). Only the older-bank flips need
 crossing reads and writes here, so nearly every pair needs one write-back slot
 on port B of each memory and nothing more. The unit testbench's run at 1.0e-3
-(seven blocks with errors) finishes the fourth pass at most 2,165 cycles after
+(seven blocks with errors) finishes the fourth pass at most 2,132 cycles after
 the period start, with 1 cycle of waiting and 13 steals in all. At 4.0e-3 the
-same bench counts 351 waiting cycles and 623 steals over five periods, and three
+same bench counts 346 waiting cycles and 702 steals over five periods, and three
 passes complete a period.
 
 Start-up and loss of signal
@@ -1330,14 +1353,15 @@ random at 1.0e-3     the 76 late updates offered from the period start, every
                      statuses, the late rows taken one a cycle and the first
                      issue read 4 cycles after the last
 late at 1.0e-3       the last row update 130 cycles after the period start
-                     while the column pass sends, block 7 aborted 50 cycles
-                     into its period while block 6's late rows come in, blocks
-                     5 and 6 decoded and read out in flush, block 7 never
+                     while the column pass sends, four passes in every
+                     period, block 7 aborted 50 cycles into its period while
+                     block 6's late rows come in, blocks 5 and 6 decoded and
+                     read out in flush, block 7 never
 stress at 4.0e-3     late rows as in the late run, offered on half the cycles,
                      true syndromes in every set under waiting and steals
 ===================  ==========================================================
 
-The last run prints ``345 passed, 0 failed``, with these figures:
+The last run prints ``346 passed, 0 failed``, with these figures:
 
 =========  ===============  ===========  ==================  ====================
 Run        Last row update  First issue  ``flip_space``      Passes a period
@@ -1345,11 +1369,10 @@ Run        Last row update  First issue  ``flip_space``      Passes a period
 =========  ===============  ===========  ==================  ====================
 directed   before the       1            0                   4
            period start
-random     75               79           35                  4, fourth pass done
-                                                             by cycle 2,165
-late       130              134          218                 4 in three periods,
-                                                             3 in one
-stress     157              161          482                 3
+random     75               79           0                   4, fourth pass done
+                                                             by cycle 2,132
+late       130              134          0                   4
+stress     157              161          308                 3
 =========  ===============  ===========  ==================  ====================
 
 The random run completes four passes in every period with the seeds 2 to 5 as
@@ -1361,7 +1384,9 @@ BER and not of the schedule.
 Copies of the RTL with one fault each failed the bench: no wait for the late
 rows, a wait that ends when the last row update is taken rather than written,
 rows always into the build set, a loss that leaves the rows owed, late rows
-without priority, and a nonzero count that ignores updates into the in set. A
+without priority, a nonzero count that ignores updates into the in set, and a
+column pass whose own updates go ahead of the late crossings (three periods of
+the late run with fewer than four passes). A
 merge that ignores the memory passes, because no traffic brings a late row and
 a column update of the same word within two cycles (the late rows are words
 446 to 509 while the column pass is still below word 64).
@@ -1370,8 +1395,12 @@ Data banks
 ==========
 
 The three banks sit in ``rxfec_banks`` inside the window unit. Each bank
-(``rxfec_bank``) has four ``rxfec_sram_1024x64`` wrappers, and macro k holds
-tile rows 4k to 4k+3 of the tile at address 32 t + s. Every macro has its own
+(``rxfec_bank``) has four ``rxfec_sram_1024x64`` wrappers, which hold the
+tile at address 32 t + s with its rows placed as in the table of section
+Memories. ``rxfec_banks`` places the rows by wiring (``macro_slot`` in
+``rxfec_bank_pkg``), so the stream's port and the column pass see the tile in
+grid order, and the result queues carry a flip's tile row as its macro and
+slot. Every macro has its own
 enable, address and bit mask, so the four macros of a bank can serve four
 different accesses in the same cycle. The write-back (``rxfec_writeback``) and
 the column pass (``rxfec_column_pass``) share one root clock gate that is open
@@ -1435,7 +1464,8 @@ Committed flips go through two stages:
   bits rather than 60). Decoder 1's entries hold every flip in full and also
   carry ``flip_crossing`` (91 bits).
 * A flip buffer per bank (newest and older) takes one queued result a cycle
-  when it has three free entries. Flips are merged by tile row (address and
+  when it has a free entry for each tile row that the result's flips touch.
+  Flips are merged by tile row (address and
   tile row, 16 bits) with an exclusive OR, so a bit flipped twice cancels.
   The flips of one result all lie in one row or one column of a block, and
   those of a row share a tile row when they share a strip, which is where
@@ -1444,7 +1474,14 @@ Committed flips go through two stages:
   newest flips of a trace fell on 3,628 words and 3,802 tile rows).
 
 An entry takes further flips until its write is issued. A flip that arrives in
-the write cycle starts a new entry, whose read comes after that write.
+the write cycle starts a new entry, whose read comes after that write. An entry
+is free again in its own write cycle, because its key and mask change only at
+the end of that cycle.
+
+The newest buffer takes no result while the late crossings are full, unless
+none of the result's flips lies in a strip that the pass has reached. Only
+such flips can need a crossing, so the others go on while the build-set port
+is busy.
 
 The head of a result queue is a register that holds the oldest result itself,
 so the 16 places of a queue are the head and 15 entries behind it, written and
@@ -1473,10 +1510,11 @@ that the decoders never lose an issue slot at either load.
 Buffer                 Entries  Reason
 =====================  =======  ===============================================
 result queue, each     16       12 for the retire pipeline, 4 to work in
-newest flip buffer     10       rows r to r+3 share a macro, so one macro gets
-                                about 5 tile rows in 4 cycles in iteration 1
+newest flip buffer     10       rows r and r+1 lie in the two macros of a pair,
+                                each of which writes a tile row in two cycles
 older flip buffer      6        decoder 0's rows sweep the macros the same way
-late crossings         4        results waiting for the build-set port
+late crossings         4        results waiting for the build-set port, which
+                                they take ahead of the pass's own updates
 =====================  =======  ===============================================
 
 The sizes come from the unit testbench, which replays flips of the reference
@@ -1489,9 +1527,13 @@ Flip buffers         Stall cycles    Stall cycles    Slots lost    Cells of
 late)                (per period)    (per period)    (per period)
 ===================  ==============  ==============  ============  ============
 8, 4, 2              12 to 18        369 to 493      211 to 335    23,291
-10, 6, 4             0 to 7          121 to 136      0             25,845
+10, 6, 4             0               4 to 28         0             25,845
 12, 8, 4             0               27 to 45        0             28,052
 ===================  ==============  ==============  ============  ============
+
+The 8, 4, 2 and 12, 8, 4 rows were measured with the earlier schedule, in
+which the pass's updates went ahead of the late crossings, a buffer took a
+result only with three free entries and macro k held tile rows 4k to 4k+3.
 
 Draining
 ~~~~~~~~
@@ -1532,9 +1574,11 @@ At the end of a strip the 16 sums move to output registers, and the next strip
 runs while they leave one a cycle, scaled on the way out, as build-set updates
 to word b = 16 s + c - 1. Column 0 of strip 0 and column 15 of strip 31 are
 padding and are not sent, so a pass sends exactly 510 updates. Late crossings
-(below) share the output, and the pass's own updates go first. The pass needs
-the build-set port to take its 16 updates before the next strip ends, that is
-16 updates in 32 cycles.
+(below) share the output and go first, unless the pass is urgent. A full late
+queue stops the newest buffer and with it the decoders, while the pass only
+waits at the end of a strip whose output has not left yet, and its slack
+counter covers that wait. The pass needs the build-set port to take its 16
+updates before the next strip ends, that is 16 updates in 32 cycles.
 
 ``pass_done`` is high while no pass runs. It goes low in the cycle after a
 ``period_start`` with ``pass_enable`` high and rises when the pass's last
@@ -1550,8 +1594,9 @@ set. Write-back normally goes first while four or more entries wait or the
 newest buffer cannot take a result, and the pass takes the other cycles. A
 slack counter starts at 2,048 - 1,024 - 34 - 8 = 982, loses one each cycle and
 gains one with each read. When it turns negative the pass is urgent: it takes
-every cycle that has no write already due, and the newest buffer takes no new
-result, so the decoders stall through ``flip_space``. The 34 cycles cover the
+every cycle that has no write already due, its updates go ahead of the late
+crossings, and the newest buffer takes no new result, so the decoders stall
+through ``flip_space``. The 34 cycles cover the
 ten buffered tile rows at three cycles each and the 8 cycles the pipeline.
 
 =========================  ===========  ============  ==============
@@ -1559,9 +1604,10 @@ Load                       Last read    Urgent from   Newest bank
                            (cycle)      (cycle)       macro cycles
 =========================  ===========  ============  ==============
 no flips                   1,025        never         42%
-design BER, traced         1,209-1,273  never         46-47%
-4e-3, traced               1,458-1,486  never         52%
-newest bank saturated      2,017        1,415         66%
+design BER, traced         1,213-1,255  never         46-47%
+4e-3, traced               1,412-1,452  never         52%
+packed rows                1,152        never         45%
+newest bank saturated      2,016        1,217         68%
 =========================  ===========  ============  ==============
 
 The older bank used at most 14% of its macro cycles with the traces.
@@ -1616,6 +1662,9 @@ random flips                    random results into both banks
 flips at strip boundaries       newest flips into the strip the pass reads and
                                 the next one
 trace periods 0 to 5            the reference window at 1.0e-3 and 4e-3
+packed rows                     three newest flips in each row of a 48-row and
+                                a 31-row band in the first pass, at most 60
+                                stall cycles
 six flips a cycle               three older flips in macro 0 and three newest
                                 flips with every result
 newest bank saturated           decoder 1 results every cycle
@@ -1628,12 +1677,14 @@ latency and a read made in the last cycle of a period. The result queue also
 runs on its own (``tests/banks/queue_tb.sv``) against a queue model, in phases
 that fill it to all 16 places, empty it and keep it in between, so that pushes
 go both to the entries and straight to the head. The last run gave
-"104 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
+"111 passed, 0 failed". Copies of the RTL with one fault each (no hold, no
 drain, no crossing for merged held flips, an undelayed read select, a wrong
 final constant, a read-ahead port routed to the in/out bank, padding rows summed, a write without inversion, merging by OR
 instead of exclusive OR, no urgent mode, a retire reserve of 6) each failed
 the bench, and so did flips into padding, a newest flip from decoder 0, and an issue stop
 30 cycles before the period end (the assertion fires on the read-ahead port).
+A copy that places tile rows 4k to 4k+3 in macro k failed the packed rows'
+bound with 75 stall cycles.
 A queue whose head takes a push only when the queue is empty failed both
 benches, and decoder 0 flips of one result in two rows fire the assertion that
 guards the row kept once in decoder 0's queue.

@@ -2,10 +2,12 @@
 // Out of frame, every window of two words is searched at all 128 bit offsets for
 // the first 16 bits of the FAS, and the lowest match is confirmed against the
 // other 32 bits a cycle later. A confirmed candidate must show the exact FAS at
-// the same position one frame later to lock. In frame, a frame whose FAS has more
-// than 3 wrong bits is errored, and 5 errored frames in a row lose the lock. The
-// aligned words are descrambled and leave with their word number in the frame and
-// the frame A flag (MFAS bit 0 clear).
+// the same position one frame later, with the other value of MFAS bit 0, to lock.
+// The frame A flag is then taken from that MFAS and alternates from frame to
+// frame. In frame, a frame is errored when its FAS has more than 3 wrong bits or
+// its MFAS bit 0 contradicts the flag, and 5 errored frames in a row lose the
+// lock. The aligned words are descrambled and leave with their word number in the
+// frame and the flag.
 module rxfec_framer
   import rxfec_stream_pkg::*;
 (
@@ -32,6 +34,7 @@ module rxfec_framer
   localparam int ERROR_BITS_LIMIT = 3;
   localparam scrambler_step_t FIRST_STEP = scrambler_run(16'hFFFF, WORD_BITS - FAS_BITS);
   localparam scrambler_matrix_t WORD_MATRIX = scrambler_matrix(WORD_BITS);
+  localparam logic MFAS_MASK = FIRST_STEP.mask[120];
 
   frame_state_t state;
   logic         primed;
@@ -47,13 +50,15 @@ module rxfec_framer
   logic         search_valid;
   logic         search_found;
   logic [6:0]   search_offset;
-  logic [127:0] tail_match;
-  logic [127:0] search_tail_match;
+  logic [166:0] search_window;
   logic         search_later;
+  logic [39:0]  search_tail;
   logic         confirm_valid;
+  logic         confirm_taken;
   logic         confirmed;
   logic [6:0]   confirm_offset;
   logic [1:0]   confirm_later;
+  logic         confirm_odd;
 
   // aligned word
   logic         aligned_valid;
@@ -61,6 +66,9 @@ module rxfec_framer
   logic [9:0]   aligned_position;
   logic [5:0]   fas_errors;
   logic         fas_exact;
+  logic         mfas_odd;
+  logic         alternates;
+  logic         frame_errored;
   logic         lock_now;
   logic [2:0]   errored_frames;
   logic [15:0]  scrambler_state;
@@ -106,7 +114,7 @@ module rxfec_framer
 
   rxfec_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_valid),
+    .enable      (search_valid && state == SEARCH && !confirm_taken),
     .test_enable (test_enable),
     .gated_clk   (search_clock)
   );
@@ -137,10 +145,9 @@ module rxfec_framer
     end
   end
 
-  // head and tail of the FAS at every offset
+  // head of the FAS at every offset
   for (genvar index = 0; index < 128; index++) begin : g_match
     assign head_match[index] = window[255 - index -: 16] == FAS[47:32];
-    assign tail_match[index] = window[239 - index -: 32] == FAS[31:0];
   end
 
   // Lowest match by a tree of pairs, in place. After level k, entry n covers
@@ -172,23 +179,44 @@ module rxfec_framer
 
   // A search result is only read in the cycle after a valid window, and a
   // confirmation in the cycle after a valid search, so each stage is clocked
-  // by the valid flag ahead of it.
+  // by the valid flag ahead of it. The search keeps the part of the window
+  // that holds the FAS tail and the MFAS at any offset (bits 239 to 73).
   always_ff @(posedge window_clock) begin
     search_found <= head_found;
     search_offset <= head_offset;
-    search_tail_match <= tail_match;
+    search_window <= window[239:73];
     search_later <= word_valid;
   end
 
+  // FAS tail and MFAS at the head offset, window bits 239 - offset down to
+  // 200 - offset. The largest step comes first, so that each step is narrower.
+  always_comb begin
+    logic [166:0] shifted;
+    shifted = search_window;
+    for (int level = 6; level >= 0; level--) begin
+      if (!search_offset[level]) begin
+        shifted = shifted >> (1 << level);
+      end
+    end
+    search_tail = shifted[39:0];
+  end
+
+  // The confirm stage holds from the cycle that takes a candidate, so that its
+  // MFAS bit is still there for the lock one frame later. Searches of the
+  // windows that were already in flight are not confirmed.
+  assign confirm_taken = confirm_valid && confirmed;
+
   always_ff @(posedge search_clock) begin
-    confirmed <= search_found && search_tail_match[search_offset];
+    confirmed <= search_found && search_tail[39:8] == FAS[31:0];
     confirm_offset <= search_offset;
     confirm_later <= {1'b0, search_later} + {1'b0, word_valid};
+    confirm_odd <= search_tail[0] ^ MFAS_MASK;
   end
 
   // frame position and lock
   assign lock_now = aligned_valid && aligned_position == '0;
-
+  assign alternates = mfas_odd != confirm_odd;
+  assign frame_errored = fas_errors > 6'(ERROR_BITS_LIMIT) || mfas_odd != stream_frame_a;
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +235,7 @@ module rxfec_framer
 
       case (state)
         SEARCH: begin
-          if (confirm_valid && confirmed) begin
+          if (confirm_taken) begin
             state <= CANDIDATE;
             offset <= confirm_offset;
             // the candidate window is word 0, and the windows since count on
@@ -216,12 +244,12 @@ module rxfec_framer
         end
         CANDIDATE: begin
           if (lock_now) begin
-            state <= fas_exact ? IN_FRAME : SEARCH;
+            state <= fas_exact && alternates ? IN_FRAME : SEARCH;
           end
         end
         default: begin
           if (lock_now) begin
-            if (fas_errors <= 6'(ERROR_BITS_LIMIT)) begin
+            if (!frame_errored) begin
               errored_frames <= '0;
             end else if (errored_frames == 3'(ERRORED_LIMIT - 1)) begin
               state <= SEARCH;
@@ -259,6 +287,7 @@ module rxfec_framer
   end
 
   assign fas_exact = fas_errors == '0;
+  assign mfas_odd = descrambled[72];
 
   // descrambler, restarted after the FAS of every frame
   for (genvar index = 0; index < $bits(scrambler_step_t); index++) begin : g_word_step
@@ -277,13 +306,15 @@ module rxfec_framer
       stream_valid <= 1'b0;
     end else begin
       stream_valid <= aligned_valid && !signal_lost
-                      && (state == IN_FRAME || (state == CANDIDATE && lock_now && fas_exact))
-                      && !(state == IN_FRAME && lock_now && fas_errors > 6'(ERROR_BITS_LIMIT)
+                      && (state == IN_FRAME || (state == CANDIDATE && lock_now && fas_exact && alternates))
+                      && !(state == IN_FRAME && lock_now && frame_errored
                            && errored_frames == 3'(ERRORED_LIMIT - 1));
     end
   end
 
-  assign frame_a = aligned_position == '0 ? !descrambled[72] : stream_frame_a;
+  // In frame the flag only alternates, so that an MFAS with a line error
+  // never moves a block boundary.
+  assign frame_a = aligned_position != '0 ? stream_frame_a : state == IN_FRAME ? !stream_frame_a : !mfas_odd;
 
   always_ff @(posedge aligned_clock) begin
     stream_data <= descrambled;

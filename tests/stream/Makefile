@@ -12,7 +12,7 @@ INPUT := $(RTL)/rxfec_fifo.sv $(RTL)/rxfec_framer.sv $(RTL)/rxfec_half_select.sv
          $(RTL)/rxfec_row_syndrome.sv $(RTL)/rxfec_syndrome.sv
 OUTPUT := $(RTL)/rxfec_readout_gearbox.sv $(RTL)/rxfec_output.sv window_model.sv
 
-BENCHES := fifo regs framer framer_head input input_abort stream stream_long stream_slow
+BENCHES := fifo regs framer framer_head framer_mfas input input_abort stream stream_long stream_slow
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
@@ -26,6 +26,8 @@ $(BUILD)/vectors6b/line.hex: make_vectors.py
 	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 6 --seed 7 --offset 101 --lead 333
 $(BUILD)/vectors8/line.hex: make_vectors.py
 	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 8
+$(BUILD)/vectors12/line.hex: make_vectors.py
+	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 12
 
 # build (top module, sources, parameters), then run in a folder that holds the vectors
 define bench
@@ -47,6 +49,9 @@ framer: $(BUILD)/vectors8/line.hex
 
 framer_head: $(BUILD)/vectors8/line.hex
 	$(call bench,framer_head,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GHEAD_BELOW=1,vectors8)
+
+framer_mfas: $(BUILD)/vectors12/line.hex
+	$(call bench,framer_mfas,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GMFAS_ERRORS=1 -GBLOCKS=12,vectors12)
 
 input: $(BUILD)/vectors4/line.hex
 	$(call bench,input,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50,vectors4)

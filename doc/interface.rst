@@ -68,9 +68,13 @@ Frame lock
 While out of frame, the block searches every bit offset for the 48-bit frame
 alignment signal (F6 F6 F6 28 28 28). A candidate becomes the frame position
 when the signal is found again at the same position one frame (130,560 bits)
-later. In frame, a frame whose alignment signal has more than 3 of its 48 bits
-wrong is errored, and 5 errored frames in a row cause loss of frame. Lock and
-loss of lock are reported in ``STATUS`` and ``IRQ_STATUS``.
+later and the least significant MFAS bits of the two frames differ. The MFAS
+of that second frame tells whether it is the first frame of a block (even
+MFAS) or the second, and from then on the two kinds alternate, whatever the
+MFAS bytes carry. In frame, a frame is errored when its alignment signal has
+more than 3 of its 48 bits wrong or its least significant MFAS bit breaks the
+alternation, and 5 errored frames in a row cause loss of frame. Lock and loss
+of lock are reported in ``STATUS`` and ``IRQ_STATUS``.
 
 Corrected output
 ================

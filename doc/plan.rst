@@ -228,6 +228,28 @@ This is agreed with the transmit block. After frame lock the window starts only
 at a frame A, so the receiver never pairs the second frame of one block with
 the first frame of the next.
 
+The MFAS counts up by one every frame, so once the frame is locked the receiver
+knows the alternation and no longer reads it from each frame. It is found at
+lock from two consecutive frames, the candidate and the frame that confirms its
+FAS. Their MFAS bits 0 must differ, and the second frame's bit then tells
+whether it is a frame A or a frame B. From there on frame A and frame B
+alternate, whatever the MFAS bytes carry. An MFAS with a line error is passed
+to the east edge as received and moves no block boundary.
+
+When the two bits at lock are equal, one of the two MFAS bytes is wrong, and
+we cannot tell which. The framer then drops the candidate and searches again
+from the next FAS, which delays the lock by two frames and the window start by
+one block. For example, with an error in the MFAS of frame 1 and the candidate
+at frame 0, the search takes frame 2 as the candidate and locks at frame 3. A
+wrong alternation would need both bits wrong, which happens at about one lock
+in a million at the design input BER.
+
+In frame, a frame whose MFAS bit 0 contradicts the alternation counts as an
+errored frame of the frame lock (section Framer). Single errors are thus
+absorbed, while a lasting disagreement, such as a wrong alternation taken at
+lock, loses the lock after five frames, and the next lock finds the
+alternation again.
+
 Scrambling
 ----------
 
@@ -520,21 +542,28 @@ Framer
 
 Out of frame, every window of two words is searched at all 128 bit offsets
 for the first 16 FAS bits (``F6F6``). The lowest offset that matches is taken,
-and a cycle later the 32 FAS bits after it are compared at that offset. A
-confirmed candidate fixes the bit offset and the word position, and the FAS
-must be found again, exactly, at the same offset one frame (1020 words) later
-to lock.
+and a cycle later the 32 FAS bits after it are compared at that offset. For
+this the search stage keeps bits 239 to 73 of the window, which hold the rest
+of the FAS and the MFAS at any offset, and the confirm stage shifts them by the
+registered offset, the 64-bit step first so that each step is narrower. The
+same shift gives bit 0 of the candidate's MFAS, which the lock needs because
+the candidate's word 0 never reaches the aligned word. The confirm stage
+therefore holds from the cycle that takes a candidate until the search starts
+again. A confirmed candidate fixes the bit offset and the word position, and
+the FAS must be found again, exactly, at the same offset one frame (1020 words)
+later, with the other value of MFAS bit 0 (section Block alignment), to lock.
+Otherwise the search starts again with the next FAS.
 
 In frame, the FAS of every frame is compared with the aligned word. A frame
-with more than 3 of its 48 bits wrong is errored, and the fifth errored frame
-in a row loses the lock at that frame's word 0. A loss of signal also ends the
-lock at once.
+with more than 3 of its 48 FAS bits wrong, or whose MFAS bit 0 contradicts the
+alternation, is errored, and the fifth errored frame in a row loses the lock
+at that frame's word 0. A loss of signal also ends the lock at once.
 
 The aligned word is taken from the two-word window with a 128-bit shifter and
 descrambled with the frame-synchronous sequence. The scrambler state is reset
 to all ones at bit 48 of word 0 and advanced by 128 bits a word as a linear
-network. Word 0 tells frame A from frame B by bit 0 of the descrambled MFAS
-byte (bit 72 of the word).
+network. At lock, bit 0 of the descrambled MFAS byte (bit 72 of word 0) tells
+frame A from frame B, and the flag then changes with every frame.
 
 ============  =========================================
 Stage         Core cycles from the FIFO's word register
@@ -563,7 +592,8 @@ gives such a match 8 bits lower (1 in 256 at offsets 8 and above). A random
 below the FAS. Averaged over the offsets, about one FAS in 230 is missed, and
 none at offsets 0 to 7. For example, with the FAS at offset 68 and F6 in
 the byte before it, ``F6F6`` also matches at offset 60, and the lock comes
-one frame later, with the third FAS after a reset.
+one frame later, with the third FAS after a reset. An MFAS error in the
+candidate or in the frame after it adds two frames.
 
 Block input and gearboxes
 -------------------------
@@ -902,12 +932,12 @@ Benches
 -------
 
 ``make -C tests/stream`` generates model frames under ``build/`` and runs the
-eight benches. Each bench was also run once on a bad input or a broken
+ten benches. Each bench was also run once on a bad input or a broken
 design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
 groups, an odd number of read slots, a row queue whose drain reads only its
-first entry).
+first entry, a framer that takes the frame A flag from every MFAS).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -919,7 +949,16 @@ regs          reset values, strobes, SLVERR, W1C, requests   45 passed
               that meet, saturation, both resets alone
 framer        lock on the second frame at bit offset 37,     5 passed
               3 and 4 wrong FAS bits, loss after 5 errored
-              frames, relock, descrambled words
+              frames, relock, descrambled words, frame A
+              on every even frame
+framer_head   the same with F6 before the first FAS          5 passed
+              searched after the loss, relock one frame
+              later
+framer_mfas   MFAS bit 0 errors on 12 blocks: at the lock    5 passed
+              frame (lock two frames later), in two single
+              frames (flag and lock held), in five frames
+              in a row (loss of lock) and at the relock
+              candidate (relock two frames later)
 input         half tiles, overhead words and the 1020 row    11 passed
               updates of three blocks, ready on half the
               cycles, the mark on each block's 1020th
@@ -1685,8 +1724,9 @@ FIFO read pointers             ``read_ready`` or reset                     read 
 Framer control                 a word, any valid stage, a loss of signal   state, offset, position, valid flags
                                that still has to clear the state, reset
 Framer word window             ``word_valid``                              256-bit window
-Framer search stage            ``window_valid``                            head match, tail match, offset
-Framer confirm stage           ``search_valid``                            confirmation and its offset
+Framer search stage            ``window_valid``                            head match, offset, window bits 239 to 73
+Framer confirm stage           ``search_valid`` in search, until a         confirmation, its offset, candidate's
+                               candidate is taken                          MFAS bit 0
 Framer aligned word            ``window_valid``                            aligned word and position
 Framer stream word             ``aligned_valid``                           ``stream_data``, word number, scrambler
 Output port addresses          any bank access of the output unit          in/out and read-ahead addresses

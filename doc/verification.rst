@@ -39,7 +39,7 @@ so the design has to find the frame at any position.
 Line errors are drawn per bit, after scrambling, in four kinds:
 
 * random errors at a set BER, with geometric gaps between them (the MFAS byte
-  is kept clean because the block boundary is read from its last bit),
+  is kept clean because an error in it at lock delays the lock by two frames),
 * directed errors at a block, row and column, placed through the same tile
   order, and
 * bursts, in which every bit of a range of the period is flipped with a

@@ -216,6 +216,9 @@ module rxfec_framer
   // frame position and lock
   assign lock_now = aligned_valid && aligned_position == '0;
   assign alternates = mfas_odd != confirm_odd;
+
+  // At word 0 the flag still holds the previous frame's, which is the MFAS bit 0
+  // that this frame should carry.
   assign frame_errored = fas_errors > 6'(ERROR_BITS_LIMIT) || mfas_odd != stream_frame_a;
 
   always_ff @(posedge control_clock or negedge rst_n) begin

@@ -937,7 +937,8 @@ design to see it fail (a FIFO that writes one edge early, a register file
 that acts twice on a request, frames checked against another block's words,
 row groups tagged with the block at the stream input, a mark on both final
 groups, an odd number of read slots, a row queue whose drain reads only its
-first entry, a framer that takes the frame A flag from every MFAS).
+first entry, a framer that takes the frame A flag from every MFAS, a confirm
+stage that takes in a search still in flight at a candidate).
 
 ============  =============================================  ==========
 Bench         What it checks                                 Result
@@ -958,7 +959,8 @@ framer_mfas   MFAS bit 0 errors on 12 blocks: at the lock    5 passed
               frame (lock two frames later), in two single
               frames (flag and lock held), in five frames
               in a row (loss of lock) and at the relock
-              candidate (relock two frames later)
+              candidate (relock two frames later), with a
+              search in flight when each candidate is taken
 input         half tiles, overhead words and the 1020 row    11 passed
               updates of three blocks, ready on half the
               cycles, the mark on each block's 1020th

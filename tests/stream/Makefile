@@ -27,7 +27,7 @@ $(BUILD)/vectors6b/line.hex: make_vectors.py
 $(BUILD)/vectors8/line.hex: make_vectors.py
 	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 8
 $(BUILD)/vectors12/line.hex: make_vectors.py
-	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 12
+	$(PYTHON) make_vectors.py --out $(dir $@) --blocks 12 --lead 704
 
 # build (top module, sources, parameters), then run in a folder that holds the vectors
 define bench
@@ -50,8 +50,10 @@ framer: $(BUILD)/vectors8/line.hex
 framer_head: $(BUILD)/vectors8/line.hex
 	$(call bench,framer_head,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GHEAD_BELOW=1,vectors8)
 
+# A lead of 704 words puts the gap cycles so that a search is still in flight
+# when each candidate is taken, which the confirm stage must not take in.
 framer_mfas: $(BUILD)/vectors12/line.hex
-	$(call bench,framer_mfas,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GMFAS_ERRORS=1 -GBLOCKS=12,vectors12)
+	$(call bench,framer_mfas,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GMFAS_ERRORS=1 -GBLOCKS=12 -GLEAD=704,vectors12)
 
 input: $(BUILD)/vectors4/line.hex
 	$(call bench,input,input_bench,$(PACKAGES) $(COMMON) $(INPUT) input_bench.sv,-GREADY_PERCENT=50,vectors4)

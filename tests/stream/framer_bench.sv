@@ -4,13 +4,13 @@
 module framer_bench #(
   parameter bit HEAD_BELOW = 1'b0,
   parameter bit MFAS_ERRORS = 1'b0,
-  parameter int BLOCKS = 8
+  parameter int BLOCKS = 8,
+  parameter int LEAD = 700
 );
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LEAD = 700;
   localparam int OFFSET = 37;
   localparam int LINE_WORDS_MAX = BLOCKS * 2040 + LEAD + 1;
   localparam int FRAME_BITS = 130560;

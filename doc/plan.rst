@@ -1708,7 +1708,7 @@ gate changes nothing but the clock. A pipeline stage whose value is only read
 in the cycle after a valid flag is clocked by that flag as well, and it holds
 its last value instead of following an idle input. For example, the framer's
 search result is read only when ``search_valid`` is high, so the search stage
-loads only when ``window_valid`` is high the cycle before.
+loads only when ``window_valid`` is high in search the cycle before.
 
 Gated flip-flops normally have no reset. Where a gated group keeps its
 asynchronous reset, the reset is also part of the enable. The reset then
@@ -1726,7 +1726,7 @@ FIFO read pointers             ``read_ready`` or reset                     read 
 Framer control                 a word, any valid stage, a loss of signal   state, offset, position, valid flags
                                that still has to clear the state, reset
 Framer word window             ``word_valid``                              256-bit window
-Framer search stage            ``window_valid``                            head match, offset, window bits 239 to 73
+Framer search stage            ``window_valid`` in search                  head match, offset, window bits 239 to 73
 Framer confirm stage           ``search_valid`` in search, until a         confirmation, its offset, candidate's
                                candidate is taken                          MFAS bit 0
 Framer aligned word            ``window_valid``                            aligned word and position

@@ -81,6 +81,7 @@ module rxfec_framer
   logic         control_clock;
   logic         word_clock;
   logic         window_clock;
+  logic         head_clock;
   logic         search_clock;
   logic         aligned_clock;
 
@@ -110,6 +111,15 @@ module rxfec_framer
     .enable      (window_valid),
     .test_enable (test_enable),
     .gated_clk   (window_clock)
+  );
+
+  // The kept window bits would follow the line in frame, so the search stage
+  // loads only in search.
+  rxfec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (window_valid && state == SEARCH),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
   );
 
   rxfec_clock_gate u_search_gate (
@@ -181,7 +191,7 @@ module rxfec_framer
   // confirmation in the cycle after a valid search, so each stage is clocked
   // by the valid flag ahead of it. The search keeps the part of the window
   // that holds the FAS tail and the MFAS at any offset (bits 239 to 73).
-  always_ff @(posedge window_clock) begin
+  always_ff @(posedge head_clock) begin
     search_found <= head_found;
     search_offset <= head_offset;
     search_window <= window[239:73];

@@ -50,7 +50,7 @@ framer: $(BUILD)/vectors8/line.hex
 framer_head: $(BUILD)/vectors8/line.hex
 	$(call bench,framer_head,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GHEAD_BELOW=1,vectors8)
 
-# A lead of 704 words puts the gap cycles so that a search is still in flight
+# 704 noise words ahead of the frames put the gap cycles so that a search is still in flight
 # when each candidate is taken, which the confirm stage must not take in.
 framer_mfas: $(BUILD)/vectors12/line.hex
 	$(call bench,framer_mfas,framer_bench,$(PACKAGES) $(COMMON) $(RTL)/rxfec_framer.sv framer_bench.sv,-GMFAS_ERRORS=1 -GBLOCKS=12 -GLEAD=704,vectors12)

@@ -220,6 +220,12 @@ idle-power: $(POWER_NETLIST)
 
 ci: model-test unit-test bench ci-flow
 
+# Reset-domain crossings of the RTL
+.PHONY: reset-check
+
+reset-check:
+	$(PYTHON) tests/resets/check_resets.py --work $(BUILD_DIR)/resets
+
 # ECO revisions
 include eco/eco.mk
 include eco/eco_layout.mk

@@ -174,9 +174,10 @@ domain, and the other domains see it through their own synchronizers.
 Reset alone     What the ports see
 ==============  ===================================================================
 ``rst_rx_n``    No word is taken while it is asserted. Both FIFO pointers are
-                cleared. The core sees a loss of signal: lock is lost, the complete
-                blocks in the window are read out with ``flush`` set, and the
-                registers keep their values.
+                cleared. From the first or second ``clk_core`` edge after the
+                assertion the core sees a loss of signal: lock is lost, the
+                complete blocks in the window are read out with ``flush`` set, and
+                the registers keep their values.
 ``rst_core_n``  ``out_valid`` is low, every register returns to its reset value,
                 the FIFO takes no word, and the register port accepts no request
                 (``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the

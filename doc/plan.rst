@@ -505,15 +505,22 @@ Input FIFO and resets
 The FIFO holds eight words in flip-flops, one clock gate per entry. The write
 pointer crosses to the core in Gray code through a two-stage synchronizer, and
 the core reads every word as soon as it is visible, so at most the
-synchronizer delay of words (three) is ever waiting. Each side is reset by the
-AND of both reset pins, released through a synchronizer in its own domain, so
-either reset clears both pointers. The write side then waits three more
+synchronizer delay of words (three) is ever waiting. Either reset clears both
+pointers. The write side is reset by the AND of both reset pins, released
+through a synchronizer on ``clk_rx``. The read side is reset by the core reset
+and by ``rx_running``, which is ``rst_rx_n`` seen through a two-stage
+synchronizer on ``clk_core`` (``u_rx_sync``), so it enters and leaves reset on
+a core edge like the logic it feeds. The write side then waits three more
 ``clk_rx`` edges, which gives the first word at the sixth edge after the later
-release and lets the core side leave reset first.
+release and lets the read side leave reset first. From a core release the
+read side needs four core edges (40 ns), against at least 59.75 ns for the
+first word.
 
-``signal_lost`` is high while ``rst_rx_n`` is asserted (seen through a
-synchronizer in the core) and after 256 consecutive ``clk_rx`` cycles with
-``rx_valid`` low. It falls with the first valid word.
+``signal_lost`` is high while ``rx_running`` is low and after 256 consecutive
+``clk_rx`` cycles with ``rx_valid`` low. It falls with the first valid word.
+No core register takes data from a flip-flop that ``rst_rx_n`` clears, so the
+loss reaches the core one or two core edges after the pin falls, never between
+edges.
 
 Framer
 ------

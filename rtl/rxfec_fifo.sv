@@ -1,9 +1,11 @@
 // Line input FIFO, eight words from clk_rx to clk_core.
-// Either reset clears both pointers, because each side is reset by the AND of
-// both reset pins, released through its own synchronizer. The write side then
-// waits three more clk_rx edges so that the core side has left reset before the
-// first word, and the core side reads every word as soon as its Gray write
-// pointer has passed the two-stage synchronizer.
+// Either reset clears both pointers. The write side is reset by the AND of both
+// reset pins through its own synchronizer, and the read side by the core reset
+// and by rst_rx_n as seen through a synchronizer on clk_core, so it enters and
+// leaves reset on core edges. The write side waits three more clk_rx edges after
+// its release so that the read side has left reset before the first word, and
+// the read side takes every word as soon as its Gray write pointer has passed
+// the two-stage synchronizer.
 module rxfec_fifo (
   input  logic         clk_rx,
   input  logic         rst_rx_n,
@@ -25,7 +27,7 @@ module rxfec_fifo (
   logic         both_reset_n;
   logic         write_reset_n;
   logic         read_reset_n;
-  logic         rx_alive;
+  logic         rx_running;
   logic [2:0]   write_startup;
   logic         write_enable;
   logic         write;
@@ -61,21 +63,16 @@ module rxfec_fifo (
     .synced_reset_n (write_reset_n)
   );
 
-  rxfec_reset_sync u_read_reset (
-    .clk            (clk_core),
-    .reset_n        (both_reset_n),
-    .test_mode      (test_mode),
-    .test_reset_n   (rst_core_n),
-    .synced_reset_n (read_reset_n)
+  // rst_rx_n reaches the core side only through this synchronizer, so that the
+  // loss and the read side's reset start on a core edge.
+  rxfec_sync #(.WIDTH(1)) u_rx_sync (
+    .clk      (clk_core),
+    .rst_n    (core_reset_n),
+    .data_in  (rst_rx_n),
+    .data_out (rx_running)
   );
 
-  rxfec_reset_sync u_rx_alive (
-    .clk            (clk_core),
-    .reset_n        (rst_rx_n),
-    .test_mode      (test_mode),
-    .test_reset_n   (rst_core_n),
-    .synced_reset_n (rx_alive)
-  );
+  assign read_reset_n = test_mode ? rst_core_n : rx_running;
 
   // write side
   always_ff @(posedge clk_rx or negedge write_reset_n) begin
@@ -143,7 +140,7 @@ module rxfec_fifo (
     .data_out (idle_lost_core)
   );
 
-  assign signal_lost = !rx_alive || idle_lost_core;
+  assign signal_lost = !rx_running || idle_lost_core;
 
   // read side
   rxfec_sync #(.WIDTH(4)) u_pointer_sync (

@@ -178,13 +178,16 @@ Reset alone     What the ports see
                 assertion the core sees a loss of signal: lock is lost, the
                 complete blocks in the window are read out with ``flush`` set, and
                 the registers keep their values.
-``rst_core_n``  ``out_valid`` is low, every register returns to its reset value,
-                the FIFO takes no word, and the register port accepts no request
-                (``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the
-                core has left reset. A request already accepted completes.
+``rst_core_n``  ``out_valid`` and ``irq`` are low, every register returns to its
+                reset value, the FIFO takes no word, and the register port accepts
+                no request (``axi_awready``, ``axi_wready`` and ``axi_arready`` low)
+                until the core has left reset. A request already accepted
+                completes.
 ``rst_axi_n``   The register port is idle with every valid low and ``irq`` low. The
                 registers keep their values and the core runs on. A request that
-                was in progress is lost.
+                was in progress is lost: it gets no response, and a request whose
+                address and data were both taken may still be done by the core up
+                to the second ``clk_axi`` edge after the assertion.
 ==============  ===================================================================
 
 After release, the FIFO takes words from the sixth ``clk_rx`` edge after the

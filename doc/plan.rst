@@ -866,7 +866,27 @@ their reset values with ``rst_core_n``. The engine itself is reset only by
 ``rst_axi_n``, so a request already taken completes during a core reset, and
 a synchronizer of the AND of both resets in the AXI domain keeps the readies
 low until the fourth ``clk_axi`` edge after the later release. ``irq`` is a
-``clk_axi`` flip-flop of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+``clk_axi`` flip-flop of ``IRQ_STATUS`` and ``IRQ_ENABLE``, cleared by either
+reset.
+
+The core samples the engine's request registers, so the engine must never
+change between edges. It is reset by ``engine_reset_n``, which is
+``rst_axi_n`` sampled by a two-stage synchronizer on ``clk_axi``
+(``u_engine_sync``) and so asserts one or two edges after the pin and is
+released at the same edge as the rest of the AXI side. Only the response
+valids, the responses and ``irq`` are cleared at once by ``rst_axi_n``, and
+the engine never reads them. It keeps its own record of an open response in
+``response_pending``, which covers the request cycle and the response until
+it is taken. A request that the engine passes on in the one or two cycles
+before it is reset is still done by the core, without a response.
+
+The readies are the exception. The interface lets no transfer in once
+``rst_core_n`` is asserted, so ``u_core_running`` clears them at once, and
+the engine samples them at the next ``clk_axi`` edge. If the core reset falls
+within a setup window of that edge while a valid is high, the master and the
+engine can disagree on the handshake. Removing this crossing needs the
+readies to fall on a ``clk_axi`` edge after the pin, which the interface's
+rule for ``rst_core_n`` forbids.
 
 Counters add the event counts of the cycle and stop at all ones, which sets
 ``counter_saturated``. ``counter_clear`` takes precedence over an event in
@@ -1662,6 +1682,25 @@ a two-stage synchronizer in their own domain. Each reset's minimum length is 8
 cycles of its own clock. Either of ``rst_rx_n`` and ``rst_core_n`` clears both
 FIFO pointers, and the FIFO takes no word until both are released. The
 interface specification gives what each reset alone does at the ports.
+
+A register that a reset clears at once is read only by registers that the same
+reset clears, or by the first stage of a synchronizer. Other domains see the
+reset through a synchronizer of their own and enter it on their own edge:
+
+==============  ========================================  ==============================================
+Reset           Cleared at once                           Seen through a synchronizer
+==============  ========================================  ==============================================
+``rst_rx_n``    FIFO write side                           ``u_fifo.u_rx_sync`` on ``clk_core``: the loss
+                                                          of signal and the FIFO read side
+``rst_core_n``  core logic, FIFO write side, ``irq``,     ``u_regs.u_core_running`` on ``clk_axi``: the
+                register port readies                     readies' release
+``rst_axi_n``   response valids, responses, ``irq``       ``u_regs.u_engine_sync`` on ``clk_axi``: the
+                                                          AXI engine
+==============  ========================================  ==============================================
+
+The readies are the one exception, described with the registers.
+``tests/resets/check_resets.py`` (``make reset-check``) checks the rule on the
+elaborated RTL and lists every register that breaks it.
 
 Clock gating
 ------------

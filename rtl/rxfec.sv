@@ -301,6 +301,7 @@ module rxfec (
     .core_reset_n        (core_reset_n),
     .clk_axi             (clk_axi),
     .axi_reset_n         (axi_reset_n),
+    .rst_axi_n           (rst_axi_n),
     .rst_core_n          (rst_core_n),
     .test_mode           (test_mode),
     .test_enable         (test_enable),

@@ -4,11 +4,14 @@
 // side performs on the first clk_core edge that sees it, and it takes the read
 // data and sends the response on the next clk_axi edge. clk_axi is divided from
 // clk_core with aligned rising edges, so both crossings are plain register paths.
+// The engine, whose request the core samples, enters reset from a synchronized
+// copy of rst_axi_n, and only the response valids and irq are cleared at once.
 module rxfec_regs (
   input  logic        clk_core,
   input  logic        core_reset_n,
   input  logic        clk_axi,
   input  logic        axi_reset_n,
+  input  logic        rst_axi_n,
   input  logic        rst_core_n,
   input  logic        test_mode,
   input  logic        test_enable,
@@ -63,8 +66,11 @@ module rxfec_regs (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   // axi side
+  logic        engine_released;
+  logic        engine_reset_n;
   logic        core_running;
   logic        ready_reset_n;
+  logic        irq_reset_n;
   logic        address_held;
   logic [7:0]  write_address;
   logic        data_held;
@@ -80,9 +86,8 @@ module rxfec_regs (
   logic        data_held_next;
   logic        read_held_next;
   logic        request_next;
+  logic        response_taken;
   logic        pending_next;
-  logic        bvalid_next;
-  logic        rvalid_next;
   logic        busy_next;
   logic        write_open_next;
   logic        read_turn;
@@ -128,37 +133,41 @@ module rxfec_regs (
     return {1'b0, sum[31:0]};
   endfunction
 
+  // engine reset, asserted and released on clk_axi edges
+  rxfec_sync #(.WIDTH(1)) u_engine_sync (
+    .clk      (clk_axi),
+    .rst_n    (1'b1),
+    .data_in  (rst_axi_n),
+    .data_out (engine_released)
+  );
+
+  assign engine_reset_n = test_mode ? rst_axi_n : engine_released;
+
   // core in reset, seen on clk_axi
   rxfec_reset_sync u_core_running (
     .clk            (clk_axi),
     .reset_n        (rst_core_n),
     .test_mode      (test_mode),
-    .test_reset_n   (axi_reset_n),
+    .test_reset_n   (engine_reset_n),
     .synced_reset_n (core_running)
   );
 
   // rst_core_n clears the readies asynchronously through the flag. A clear at the
   // next clk_axi edge would come too late, because that edge would take a request.
-  assign ready_reset_n = axi_reset_n & core_running;
+  assign ready_reset_n = engine_reset_n & core_running;
 
-  // request state after this edge
+  // request state after this edge. The engine never reads the response valids,
+  // which rst_axi_n clears at once, so response_pending also covers the response
+  // until it is taken.
   always_comb begin
     address_held_next = address_held || (axi_awvalid && axi_awready);
     data_held_next = data_held || (axi_wvalid && axi_wready);
     read_held_next = read_held || (axi_arvalid && axi_arready);
     request_next = 1'b0;
-    pending_next = response_pending;
-    bvalid_next = axi_bvalid && !axi_bready;
-    rvalid_next = axi_rvalid && !axi_rready;
+    response_taken = !request && (request_write ? axi_bready : axi_rready);
+    pending_next = response_pending && !response_taken;
 
-    if (request) begin
-      pending_next = 1'b0;
-      if (request_write) begin
-        bvalid_next = 1'b1;
-      end else begin
-        rvalid_next = 1'b1;
-      end
-    end else if (!response_pending && !axi_bvalid && !axi_rvalid) begin
+    if (!response_pending) begin
       if (address_held && data_held) begin
         request_next = 1'b1;
         pending_next = 1'b1;
@@ -171,28 +180,35 @@ module rxfec_regs (
       end
     end
 
-    busy_next = pending_next || bvalid_next || rvalid_next || read_held_next;
+    busy_next = pending_next || read_held_next;
     write_open_next = address_held_next || data_held_next;
     read_turn = !busy_next && !write_open_next && axi_arvalid && !axi_awvalid && !axi_wvalid;
   end
 
-  always_ff @(posedge clk_axi or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+  always_ff @(posedge clk_axi or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       read_held <= 1'b0;
       request <= 1'b0;
       response_pending <= 1'b0;
     end else begin
-      axi_bvalid <= bvalid_next;
-      axi_rvalid <= rvalid_next;
       address_held <= address_held_next;
       data_held <= data_held_next;
       read_held <= read_held_next;
       request <= request_next;
       response_pending <= pending_next;
+    end
+  end
+
+  // response valids
+  always_ff @(posedge clk_axi or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      axi_bvalid <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      axi_bvalid <= (request && request_write) || (axi_bvalid && !axi_bready);
+      axi_rvalid <= (request && !request_write) || (axi_rvalid && !axi_rready);
     end
   end
 
@@ -244,8 +260,11 @@ module rxfec_regs (
     end
   end
 
-  always_ff @(posedge clk_axi or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
+  // irq samples core registers, so the core reset clears it with them
+  assign irq_reset_n = axi_reset_n & core_running;
+
+  always_ff @(posedge clk_axi or negedge irq_reset_n) begin
+    if (!irq_reset_n) begin
       irq <= 1'b0;
     end else begin
       irq <= |(irq_status & irq_enable);

@@ -94,7 +94,7 @@ reason = "test mode bypasses the reset synchronisers, so the resets are static d
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n", "rst_axi_n"]
-reason = "each reset is asserted asynchronously and released through two-stage synchronisers in every domain that it clears"
+reason = "each reset is asserted asynchronously and released through two-stage synchronisers in every domain that it clears; the core samples rst_rx_n, and the register engine rst_axi_n, through two-stage synchronisers"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
 """Reset-domain crossing check of the RTL.
 
-We elaborate the RTL with Yosys in functional mode (test_mode and scan_en tied
-low), then find, for every reset port, the flip-flops that it clears
-asynchronously: through logic onto their reset pins, or through the reset pins
-of flip-flops that it clears. A flip-flop that takes data (D, enable or clock
-gate) from one of them must be cleared by the same port, unless it is the
-first stage of an rxfec_sync or rxfec_reset_sync instance. A flip-flop without
-any reset on a clock of the source's group is a data register that is reloaded
-after the reset: it is not reported, but what it feeds is judged as if it were
-the source. Clocks that the sign-off configuration lists as related form one
-group. Unreset registers read across unrelated clocks are the crossings that
-sign-off judges, so they are left to it.
+We elaborate the RTL in functional mode and find, for every reset port, the
+flip-flops that it clears asynchronously, through logic or through other
+flip-flops' reset pins. Every register that takes data (D, enable or clock
+gate) from one of them must be cleared by the same port, unless it is the first
+stage of an rxfec_sync or rxfec_reset_sync instance. A register without a reset
+on a related clock is followed through as a data register, and unreset data
+read across unrelated clocks is left to sign-off's crossing check.
 """
 
 import argparse

@@ -220,11 +220,16 @@ idle-power: $(POWER_NETLIST)
 
 ci: model-test unit-test bench ci-flow
 
-# Reset-domain crossings of the RTL
-.PHONY: reset-check
+# Reset-domain crossings of the RTL, and the clk_axi phase tolerance in the
+# constraints on the synthesized netlist
+.PHONY: reset-check axi-phase-check
+STA ?= sta
 
 reset-check:
 	$(PYTHON) tests/resets/check_resets.py --work $(BUILD_DIR)/resets
+
+axi-phase-check: $(BUILD_DIR)/1_synth.v
+	PHASE_NETLIST=$< $(STA) -exit tests/resets/axi_phase.tcl
 
 # ECO revisions
 include eco/eco.mk

@@ -9,6 +9,14 @@ create_clock -name clk_rx -period 11.95 [get_ports clk_rx]
 create_clock -name clk_axi -period 20.0 [get_ports clk_axi]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip may deliver clk_axi to its pin up to 0.5 ns before or after
+# clk_core reaches its own (integration notes, section Clocks and resets).
+# Every path between the two clocks carries that difference on top of the
+# uncertainty above, in both directions and for setup and hold.
+set_clock_uncertainty -setup 0.8 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.8 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold 0.55 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.55 -from [get_clocks clk_core] -to [get_clocks clk_axi]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

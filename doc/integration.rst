@@ -11,9 +11,13 @@ Clocks and resets
 
 ``clk_axi`` must be ``clk_core`` divided by two at the chip's clock generator,
 with its rising edges aligned to those of ``clk_core``. The block times the
-two as related clocks and has no synchronizer between them. ``clk_rx`` comes
-from the deserializer and is asynchronous to both. In the scan shift mode all
-three clock ports are driven at 25 MHz by the tester.
+two as related clocks and has no synchronizer between them, and it balances
+its own trees from the pins. ``clk_axi`` must therefore reach its pin within
+0.5 ns of ``clk_core`` reaching its own, early or late, at both corners. The
+block's constraints time every path between the two clocks with that
+difference added to the clock uncertainty. ``clk_rx`` comes from the
+deserializer and is asynchronous to both. In the scan shift mode all three
+clock ports are driven at 25 MHz by the tester.
 
 Each reset may be asserted alone, asynchronously, and must be held for at
 least 8 cycles of its own clock. The block synchronizes the release itself.

@@ -1677,6 +1677,14 @@ Clock          Period    Use
                          outside the block with rising edges aligned
 =============  ========  =============================================
 
+``clk_axi`` and ``clk_core`` are timed together, and the block balances its
+trees from the pins. The chip may deliver ``clk_axi`` to its pin up to 0.5 ns
+before or after ``clk_core``, so every path between the two clocks is timed
+with that difference on top of the clock uncertainty, 0.8 ns for setup and
+0.55 ns for hold. ``tests/resets/axi_phase.tcl`` (``make axi-phase-check``)
+reads these from the crossing paths of the synthesized netlist and fails if
+they fall short of the integration notes' figure.
+
 The three resets are active low, asserted asynchronously and released through
 a two-stage synchronizer in their own domain. Each reset's minimum length is 8
 cycles of its own clock. Either of ``rst_rx_n`` and ``rst_core_n`` clears both

@@ -513,8 +513,8 @@ synchronizer on ``clk_core`` (``u_rx_sync``), so it enters and leaves reset on
 a core edge like the logic it feeds. The write side then waits three more
 ``clk_rx`` edges, which gives the first word at the sixth edge after the later
 release and lets the read side leave reset first. From a core release the
-read side needs four core edges (40 ns), against at least 59.75 ns for the
-first word.
+read side needs four core edges, or five if the core reset's synchronizer
+resolves late (at most 50 ns), against at least 59.75 ns for the first word.
 
 ``signal_lost`` is high while ``rx_running`` is low and after 256 consecutive
 ``clk_rx`` cycles with ``rx_valid`` low. It falls with the first valid word.

@@ -60,7 +60,7 @@ module regs_bench;
 
   rxfec_regs u_regs (
     .clk_core (clk_core), .core_reset_n (core_reset_n), .clk_axi (clk_axi), .axi_reset_n (axi_reset_n),
-    .rst_core_n (rst_core_n), .test_mode (1'b0), .test_enable (1'b0),
+    .rst_core_n (rst_core_n), .rst_axi_n (rst_axi_n), .test_mode (1'b0), .test_enable (1'b0),
     .axi_awvalid (axi_awvalid), .axi_awready (axi_awready), .axi_awaddr (axi_awaddr),
     .axi_wvalid (axi_wvalid), .axi_wready (axi_wready), .axi_wdata (axi_wdata), .axi_wstrb (axi_wstrb),
     .axi_bvalid (axi_bvalid), .axi_bready (axi_bready), .axi_bresp (axi_bresp),

@@ -178,7 +178,7 @@ fpcheck: $(BUILD_DIR)/4_place.odb
 # The part of CI that runs the flow through global placement, in a build
 # folder of its own, without the repair that only the full flow needs
 ci-flow:
-	$(MAKE) place fpcheck early BUILD_DIR=build/ci-flow PLACE_REPAIR=0
+	$(MAKE) place fpcheck early axi-phase-check BUILD_DIR=build/ci-flow PLACE_REPAIR=0
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -241,7 +241,7 @@ idle-power: $(POWER_NETLIST)
 	POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_WORK=$(POWER_WORK) \
 	  sh tests/power/run.sh
 
-ci: model-test unit-test bench ci-flow
+ci: model-test unit-test reset-check bench ci-flow
 
 # Reset-domain crossings of the RTL, and the clk_axi phase tolerance in the
 # constraints on the synthesized netlist

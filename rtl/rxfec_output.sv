@@ -171,6 +171,8 @@ module rxfec_output
   logic [127:0] write_next_data;
   logic         write_allowed;
   logic         write_taken;
+  logic         write_wanted;
+  logic         write_push;
 
   logic         incoming_valid;
   logic         incoming_block;
@@ -189,7 +191,7 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tile_valid && write_tail == WRITE_POINTER'(slot)),
+      .enable      (write_push && write_tail == WRITE_POINTER'(slot)),
       .test_enable (test_enable),
       .gated_clk   (write_clock[slot])
     );
@@ -201,6 +203,18 @@ module rxfec_output
 
     assign write_queue[slot] = entry;
   end
+
+  // The half tiles of a block whose writing has ended stay out of the queue, so
+  // the tail of a dropped block never fills it. A full queue takes nothing.
+  assign write_wanted = tile_valid && (writing || tile_block != write_parity);
+  assign write_push = write_wanted && write_count != (WRITE_POINTER + 1)'(WRITE_SLOTS);
+
+  // The depth of 8 is measured, so a refused half tile means the read priorities
+  // starve the writes; the reset only disables the check
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_wanted && write_count == (WRITE_POINTER + 1)'(WRITE_SLOTS)))
+    else $error("half tile refused by a full write queue");
+  /* verilator lint_on SYNCASYNCNET */
 
   assign write_next = write_queue[write_head[0]];
   assign write_next_data = write_queue[write_head[1]].data;
@@ -219,10 +233,10 @@ module rxfec_output
       write_tail <= '0;
       write_count <= '0;
     end else begin
-      if (tile_valid) begin
+      if (write_push) begin
         write_tail <= write_tail == WRITE_LAST ? '0 : write_tail + WRITE_POINTER'(1);
       end
-      write_count <= write_count + (WRITE_POINTER + 1)'(tile_valid) - (WRITE_POINTER + 1)'(write_taken);
+      write_count <= write_count + (WRITE_POINTER + 1)'(write_push) - (WRITE_POINTER + 1)'(write_taken);
     end
   end
 
@@ -422,6 +436,8 @@ module rxfec_output
   logic         port_write_b;
   logic         port_piece;
   logic         port_protect;
+  logic         write_cancel_a;
+  logic         write_cancel_b;
   logic [9:0]   port_address_a;
   logic [9:0]   port_address_b;
   logic         ahead_a;
@@ -534,8 +550,16 @@ module rxfec_output
     inout_write_data[255:224] <= write_b ? write_next_data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
-  assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
-  assign inout_write = {port_write_b, port_write_b && !port_piece, port_write_a, port_write_a};
+  // A write presented in a period_start cycle would already reach the new in/out
+  // bank, so it is cancelled. The rotation margin keeps the writes of a complete
+  // block out of that cycle, and only a flywheel start meets one, of the block
+  // it drops.
+  assign write_cancel_a = period_start && port_write_a;
+  assign write_cancel_b = period_start && port_write_b;
+  assign inout_enable = {port_b && !write_cancel_b, port_b && !port_piece && !write_cancel_b,
+                         port_a && !write_cancel_a, port_a && !write_cancel_a};
+  assign inout_write = {port_write_b && !write_cancel_b, port_write_b && !port_piece && !write_cancel_b,
+                        port_write_a && !write_cancel_a, port_write_a && !write_cancel_a};
   assign inout_address = {port_address_b, port_address_b, port_address_a, port_address_a};
   assign ahead_enable = {ahead_b, ahead_b && !ahead_piece, ahead_a, ahead_a};
   assign ahead_address = {ahead_address_b, ahead_address_b, ahead_address_a, ahead_address_a};

@@ -3,8 +3,9 @@
 // It zeroes the syndrome memories after reset and at each new lock, starts a
 // period PERIOD_START_DELAY cycles after each block start, and rotates the bank
 // and memory roles there. After a loss of signal, or when an expected block does
-// not start, a timer takes over the period boundaries until every complete block
-// has been read out. Within a period it runs up to four passes over the out and
+// not start in time, which drops the block still arriving as a loss would, a
+// timer takes over the period boundaries until every complete block has been
+// read out. Within a period it runs up to four passes over the out and
 // in sets, starting once the in set has its last row updates, and stops the issue
 // early enough for the older bank to be final when the stream reads it ahead.
 module rxfec_scheduler
@@ -75,14 +76,31 @@ module rxfec_scheduler
   logic        flywheel_start;
   logic        delayed_start;
   logic        lost;
+  logic        dropped;
 
   assign lost = signal_lost || !locked || block_abort;
 
-  // Period boundaries
+  // Issue stop. The stream reads the older bank from READOUT_WORDS words before
+  // the block end, which is period cycle READOUT_CYCLE at the earliest, because
+  // the rotation follows word 0 by at most ROTATION + 1 cycles. By then the last
+  // codeword must have retired (11 cycles) and its flips drained (210 cycles in
+  // the worst case).
+  localparam int READOUT_CYCLE = rxfec_stream_pkg::word_cycles_least(rxfec_stream_pkg::PERIOD_WORDS - READOUT_WORDS)
+                                 + 1 - (rxfec_stream_pkg::ROTATION + 1);
+  localparam int DRAIN_CYCLES = 11 + 210;
+  localparam int READOUT_ISSUE_STOP = READOUT_CYCLE - DRAIN_CYCLES;
+  localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
+
+  // Period boundaries. A flush can begin after the timer's cycle, so the timer
+  // compares with at least rather than equal.
   assign delayed_start = start_countdown == 4'd1;
-  assign timer_start = mode == MODE_FLUSH && period_cycle == 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
-  assign flywheel_start = mode == MODE_RUN && period_cycle == 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0;
+  assign timer_start = mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
+  assign flywheel_start = mode == MODE_RUN && period_cycle >= 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0
+                          && !block_start;
   assign period_start = delayed_start || timer_start || flywheel_start;
+
+  // The flywheel start ends the block still arriving as a loss would
+  assign dropped = mode == MODE_RUN && (lost || flywheel_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,10 +138,12 @@ module rxfec_scheduler
   localparam int OLDER = 1;
 
   logic       ends_flush;
+  logic       completed;
   logic [2:0] next_exists;
   logic [9:0] out_count;
 
-  assign next_exists = {block_exists[OLDER], block_exists[NEWEST], receiving};
+  assign completed = receiving && !flywheel_start;
+  assign next_exists = {block_exists[OLDER], block_exists[NEWEST], completed};
   assign ends_flush = mode == MODE_FLUSH && next_exists == 3'b000;
   assign out_count = nonzero_count[rotation];
 
@@ -175,7 +195,7 @@ module rxfec_scheduler
       endcase
 
       // A block starts at a period start that follows its block_start, and is
-      // complete at the next period start unless the signal is lost first
+      // complete at the next period start unless it is dropped first
       if (block_start && window_enable) begin
         start_pending <= 1'b1;
         start_pending_first <= first_pending;
@@ -183,20 +203,20 @@ module rxfec_scheduler
       end else if (period_start) begin
         start_pending <= 1'b0;
       end
-      if (mode == MODE_RUN && lost) begin
+      if (dropped) begin
         start_pending <= 1'b0;
       end
 
       if (period_start) begin
         block_exists <= next_exists;
-        block_first <= {block_first[OLDER], block_first[NEWEST], receiving && receiving_first};
+        block_first <= {block_first[OLDER], block_first[NEWEST], completed && receiving_first};
         block_corrected <= {block_corrected[NEWEST] || corrected_newest, 1'b0};
         readout_clean <= !block_exists[OLDER] || out_count == '0;
         rotation <= rotation + 2'd1;
         inout_bank_current <= inout_bank;
-        receiving <= start_pending && !(mode == MODE_RUN && lost);
+        receiving <= start_pending && !dropped;
         receiving_first <= start_pending_first;
-      end else if (mode == MODE_RUN && lost) begin
+      end else if (dropped) begin
         receiving <= 1'b0;
       end
       if (!period_start) begin
@@ -208,7 +228,7 @@ module rxfec_scheduler
   // Block entering read-out, valid with period_start
   assign readout_enable = block_exists[OLDER];
   assign readout_status = {block_first[OLDER],
-                           mode == MODE_FLUSH,
+                           mode == MODE_FLUSH || flywheel_start,
                            block_exists[OLDER] && !block_first[OLDER] && out_count != '0,
                            block_corrected[OLDER] || corrected_older};
 
@@ -221,7 +241,7 @@ module rxfec_scheduler
 
   assign inout_bank = period_start ? ((inout_bank_current == 2'd2) ? 2'd0 : inout_bank_current + 2'd1)
                                    : inout_bank_current;
-  assign pass_enable = period_start ? receiving : block_exists[NEWEST];
+  assign pass_enable = period_start ? completed : block_exists[NEWEST];
 
   // Zero address, all four memories while zeroing, else the clear set after each period start
   logic [9:0] clear_counter;
@@ -243,13 +263,16 @@ module rxfec_scheduler
 
   // Row set. The rows of the block being received go to the build set, and rows
   // still owed at the period start follow that set into the in role (row_spill)
-  // until the block's last row update. A loss of the block ends what it owes,
-  // because the stream then drops its rows too.
+  // until the block's last row update. A drop of the block ends what it owes,
+  // because the stream then drops its rows too. A loss in the period start
+  // cycle cuts the next block, not the one that completes there.
   logic rows_owed;
+  logic rows_kept;
   logic rows_owed_next;
   logic spill_writing;
 
-  assign rows_owed_next = rows_owed && !(row_last_taken && !row_spill) && !(mode == MODE_RUN && lost);
+  assign rows_kept = rows_owed && !(row_last_taken && !row_spill);
+  assign rows_owed_next = rows_kept && !dropped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,8 +285,8 @@ module rxfec_scheduler
       spill_writing <= 1'b0;
     end else begin
       if (period_start) begin
-        rows_owed <= start_pending && !(mode == MODE_RUN && lost);
-        row_spill <= rows_owed_next;
+        rows_owed <= start_pending && !dropped;
+        row_spill <= rows_kept && !flywheel_start;
       end else begin
         rows_owed <= rows_owed_next;
         row_spill <= row_spill && !row_last_taken;
@@ -300,17 +323,6 @@ module rxfec_scheduler
   logic [2:0] passes_done;
   logic       pass_running;
   logic       pass_may_start;
-
-  // Issue stop. The stream reads the older bank from READOUT_WORDS words before
-  // the block end, which is period cycle READOUT_CYCLE at the earliest, because
-  // the rotation follows word 0 by at most ROTATION + 1 cycles. By then the last
-  // codeword must have retired (11 cycles) and its flips drained (210 cycles in
-  // the worst case).
-  localparam int READOUT_CYCLE = rxfec_stream_pkg::word_cycles_least(rxfec_stream_pkg::PERIOD_WORDS - READOUT_WORDS)
-                                 + 1 - (rxfec_stream_pkg::ROTATION + 1);
-  localparam int DRAIN_CYCLES = 11 + 210;
-  localparam int READOUT_ISSUE_STOP = READOUT_CYCLE - DRAIN_CYCLES;
-  localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
 
   // Decoder 1 must not read the in set before its last row update is written
   assign pass_may_start = (mode == MODE_RUN || mode == MODE_FLUSH) && (|lane_enable)

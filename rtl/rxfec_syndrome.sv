@@ -127,7 +127,9 @@ module rxfec_syndrome
   // block control
   // period_word is the position of the word on the stream, 2040 once the period is complete
   assign complete = period_word == 11'(PERIOD_WORDS);
-  assign lost = signal_lost || !locked;
+  // The window leaves the run state when its flywheel starts a period, and the
+  // block still arriving is then lost here as well
+  assign lost = signal_lost || !locked || !window_enable;
 
   // a block is announced on the frame before its frame A
   if (START_WORDS_EARLY == 0) begin : g_at_start

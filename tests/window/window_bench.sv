@@ -51,6 +51,7 @@ module window_bench;
     .flush            (flush),
     .readout_enable   (readout_enable),
     .readout_status   (readout_status),
+    .readout_timer    (),
     .inout_enable     (4'd0),
     .inout_write      (4'd0),
     .inout_address    (40'd0),
@@ -631,25 +632,34 @@ module window_bench;
     end
   endtask
 
-  // Runs block_count periods, then stops the blocks as at the end of the stream,
-  // and loses the signal a little later; the window flushes and goes idle.
-  task automatic run_blocks(string name);
+  // Runs block_count periods and loses the signal a little after the start of
+  // one more block, as at the end of the stream; the window flushes and goes
+  // idle. With flywheel set, no further block starts, so the flywheel starts
+  // the next period and drops the last block.
+  task automatic run_blocks(string name, bit flywheel = 1'b0);
+    int complete;
     period_number = -1;
     readouts = 0;
+    complete = flywheel ? block_count - 1 : block_count;
     for (int number = 0; number < block_count; number++) begin
       block_start <= 1'b1;
       @(posedge clk);
       block_start <= 1'b0;
       wait_cycles(PERIOD - 1);
     end
-    // no further block: the flywheel starts the next period
+    if (!flywheel) begin
+      block_start <= 1'b1;
+      @(posedge clk);
+      block_start <= 1'b0;
+    end
     wait_cycles(300);
     signal_lost <= 1'b1;
     locked <= 1'b0;
+    wait_cycles(2);
     check(flush, $sformatf("%s: flush after the loss of signal", name));
     wait (!flush);
     wait_cycles(10);
-    check(readouts == block_count, $sformatf("%s: %0d of %0d blocks read out", name, readouts, block_count));
+    check(readouts == complete, $sformatf("%s: %0d of %0d blocks read out", name, readouts, complete));
     check(!window_enable && !zeroing, $sformatf("%s: window idle after the flush", name));
     signal_lost <= 1'b0;
   endtask
@@ -688,7 +698,8 @@ module window_bench;
     // them and block 1 is reported uncorrectable. Block 2 holds rows 100, 200 and
     // 300 with four errors each, one of them in column 10: codeword 10 of set 3
     // then flips three bits whose crossings lie in the out set. Block 3 holds the
-    // diagonal case of row 100 (columns 10, 20, 30, 100).
+    // diagonal case of row 100 (columns 10, 20, 30, 100). No block follows block
+    // 5, so the flywheel drops it and blocks 3 and 4 are read out in flush.
     clear_blocks();
     block_count = 6;
     sent[0][5][7] = 1'b1;
@@ -707,9 +718,9 @@ module window_bench;
     expected_status[0] = 4'b1000;
     expected_status[1] = 4'b0010;
     expected_status[2] = 4'b0001;
-    expected_status[3] = 4'b0001;
+    expected_status[3] = 4'b0101;
     expected_status[4] = 4'b0100;
-    expected_status[5] = 4'b0100;
+    aborted_block = 5;
 
     late_rows = 1'b0;
     lock_and_wait_enable();
@@ -720,7 +731,8 @@ module window_bench;
         loop_armed = 1'b1;
       end
     join_none
-    run_blocks("directed");
+    run_blocks("directed", 1'b1);
+    aborted_block = -1;
     check(loop_issue >= 0 && loop_last_write - loop_issue + 1 == 12,
           $sformatf("three-flip loop takes %0d cycles from issue read to last write", loop_last_write - loop_issue + 1));
     check(dropped_period[5] == 1, $sformatf("diagonal case drops %0d results", dropped_period[5]));

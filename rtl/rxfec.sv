@@ -83,6 +83,7 @@ module rxfec (
   logic         flush;
   logic         readout_enable;
   logic [3:0]   readout_status;
+  logic         readout_timer;
 
   logic [3:0]   inout_enable;
   logic [3:0]   inout_write;
@@ -230,6 +231,7 @@ module rxfec (
     .flush             (flush),
     .readout_enable    (readout_enable),
     .readout_status    (readout_status),
+    .readout_timer     (readout_timer),
     .inout_enable      (inout_enable),
     .inout_write       (inout_write),
     .inout_address     (inout_address),
@@ -279,6 +281,7 @@ module rxfec (
     .flush               (flush),
     .readout_enable      (readout_enable),
     .readout_status      (readout_status),
+    .readout_timer       (readout_timer),
     .inout_enable        (inout_enable),
     .inout_write         (inout_write),
     .inout_address       (inout_address),

@@ -6,7 +6,8 @@
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
 // EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
-// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead.
+// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead,
+// and the window's timer marks where the read-outs start.
 module rxfec_output
   import rxfec_stream_pkg::*;
 #(
@@ -41,6 +42,7 @@ module rxfec_output
   input  logic         flush,
   input  logic         readout_enable,
   input  logic [3:0]   readout_status,
+  input  logic         readout_timer,
   output logic [3:0]   inout_enable,
   output logic [3:0]   inout_write,
   output logic [39:0]  inout_address,
@@ -66,6 +68,9 @@ module rxfec_output
   localparam logic [9:0] OVERHEAD_ADDRESS = 10'd992;
   localparam logic [12:0] PACER_WORDS = 13'd2040;
   localparam logic [12:0] PACER_CYCLES = 13'd2438;
+  // A pacer that takes over from the input starts with half a word of credit,
+  // so that its words leave on average with the delay of the input's
+  localparam logic [12:0] PACER_START = PACER_CYCLES - PACER_WORDS / 2;
 
   // slot rings of any length
   function automatic logic [INFORMATION_POINTER-1:0] information_step(
@@ -117,29 +122,36 @@ module rxfec_output
   logic         write_parity;
   logic         started_parity;
   logic         start_pending;
+  logic         early_cadence;
 
   // word 2040 - READOUT_WORDS of the incoming block
   assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
 
-  // Reads start early when the block came in to its read-out word, and at
-  // period_start otherwise (timer periods after a loss of signal).
+  // Reads start early when the block came in to its read-out word or the
+  // window's timer marks that point, and at period_start otherwise. The timer's
+  // mark counts only while the read-out of the period started early, because
+  // after a late start the emitter is still sending the last block then.
   assign read_start = readout_early || (period_start && !read_ahead);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_early <= 1'b0;
       read_ahead <= 1'b0;
+      early_cadence <= 1'b0;
       reading <= 1'b0;
       writing <= 1'b0;
       write_parity <= 1'b0;
       started_parity <= 1'b0;
       start_pending <= 1'b0;
     end else begin
-      readout_early <= readout_mark;
+      readout_early <= readout_mark || (readout_timer && early_cadence);
       if (readout_early) begin
         read_ahead <= 1'b1;
       end else if (period_start) begin
         read_ahead <= 1'b0;
+      end
+      if (period_start) begin
+        early_cadence <= read_ahead;
       end
       if (read_start) begin
         reading <= readout_enable;
@@ -887,7 +899,7 @@ module rxfec_output
   always_comb begin
     pacer_next = pacer;
     if (word_delay != '0 || !(emitting || next_valid)) begin
-      pacer_next = PACER_CYCLES - PACER_WORDS;
+      pacer_next = PACER_START;
     end else if (pacer_trigger) begin
       pacer_next = pacer + PACER_WORDS - PACER_CYCLES;
     end else if (emitting || lead_wait == '0) begin

@@ -30,6 +30,7 @@ module rxfec_scheduler
   output logic             flush,
   output logic             readout_enable,
   output logic [3:0]       readout_status,
+  output logic             readout_timer,
   output logic             iterations_valid,
   output logic [3:0]       iterations_last,
 
@@ -225,12 +226,18 @@ module rxfec_scheduler
     end
   end
 
-  // Block entering read-out, valid with period_start
+  // Block entering read-out, valid from READOUT_CYCLE on and with period_start.
+  // In flush the timer marks the read-out so that the output's readout_early
+  // comes in cycle READOUT_CYCLE - 1 (period_cycle is one less than the cycle
+  // number, and the output registers the mark). One cycle ahead of the stream's
+  // earliest keeps the paced blocks within two cycles of the lock's delay, and
+  // their first read-ahead access still comes after the drain.
   assign readout_enable = block_exists[OLDER];
   assign readout_status = {block_first[OLDER],
                            mode == MODE_FLUSH || flywheel_start,
                            block_exists[OLDER] && !block_first[OLDER] && out_count != '0,
                            block_corrected[OLDER] || corrected_older};
+  assign readout_timer = mode == MODE_FLUSH && period_cycle == 12'(READOUT_CYCLE - 3);
 
   assign zeroing = mode == MODE_ZERO;
   assign zero_all = zeroing;

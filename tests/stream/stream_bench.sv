@@ -44,6 +44,7 @@ module stream_bench #(
   logic         flush;
   logic         readout_enable;
   logic [3:0]   readout_status;
+  logic         readout_timer;
   logic         row_update_valid;
   logic         row_update_ready;
   logic [8:0]   row_update_index;
@@ -128,6 +129,7 @@ module stream_bench #(
     .block_start (block_start), .block_abort (block_abort), .period_start (period_start),
     .readout_early (readout_early),
     .flush (flush), .readout_enable (readout_enable), .readout_status (readout_status),
+    .readout_timer (readout_timer),
     .inout_enable (inout_enable), .inout_write (inout_write), .inout_address (inout_address),
     .inout_write_data (inout_write_data), .inout_write_mask (inout_write_mask),
     .inout_read_data (inout_read_data), .ahead_enable (ahead_enable), .ahead_address (ahead_address),
@@ -145,7 +147,7 @@ module stream_bench #(
     .overhead_block (overhead_block), .overhead_index (overhead_index),
     .overhead_data (overhead_data), .period_start (period_start), .readout_early (readout_early),
     .flush (flush),
-    .readout_enable (readout_enable), .readout_status (readout_status),
+    .readout_enable (readout_enable), .readout_status (readout_status), .readout_timer (readout_timer),
     .inout_enable (inout_enable), .inout_write (inout_write), .inout_address (inout_address),
     .inout_write_data (inout_write_data), .inout_write_mask (inout_write_mask),
     .inout_read_data (inout_read_data), .ahead_enable (ahead_enable), .ahead_address (ahead_address),

@@ -18,6 +18,7 @@ module window_model #(
   output logic         flush,
   output logic         readout_enable,
   output logic [3:0]   readout_status,
+  output logic         readout_timer,
   input  logic [3:0]   inout_enable,
   input  logic [3:0]   inout_write,
   input  logic [39:0]  inout_address,
@@ -125,6 +126,10 @@ module window_model #(
   assign next_period = period_start ? period_number : period_number + 1;
   assign readout_enable = next_period >= 3;
   assign readout_status = {next_period == 3, flush, 2'(next_period)};
+
+  // the window's mark for a read-out in flush, at cycle 2410 of a period that
+  // a timer period with a block to read out follows
+  assign readout_timer = flush && timer == PERIOD_CYCLES - 28 && period_number + 1 - 3 < complete;
 
   // the read-ahead port reads the bank that was older at readout_early
   always_ff @(posedge clk or negedge rst_n) begin

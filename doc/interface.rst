@@ -59,7 +59,17 @@ Line input
 
 The deserializer presents one word on every ``clk_rx`` edge with ``rx_valid``
 high. The port has no back pressure. ``rx_valid`` low for 256 consecutive
-cycles is a loss of signal. The word stream need not be aligned to words,
+cycles is a loss of signal.
+
+A shorter gap is no loss of signal, but its words are missing from the frame.
+The frame alignment signals after it are then out of place, and the lock ends
+at the fifth errored frame. If the gap delays the start of the next frame A by
+more than about 20 words (24 core cycles), the block that holds the gap is
+discarded and the complete blocks are read out as after a loss of signal.
+Otherwise that block goes on, and the words that leave after the gap leave
+later, as given under Corrected output.
+
+The word stream need not be aligned to words,
 bytes or frames: the block finds the frame alignment signal at any bit offset.
 
 Frame lock
@@ -82,7 +92,18 @@ Words leave at the average rate at which they arrived, so ``out_valid`` has
 gaps. The delay from a word's ``clk_rx`` edge on the west edge to the
 ``clk_core`` edge that presents it on the east edge is the same for every word
 of a lock within two core clock cycles, and is at most 73,150 ns (three block
-periods).
+periods). This includes the blocks read out after a loss of signal, a loss of
+frame or an rx reset in the middle of a block. Two cases leave later:
+
+* The blocks that the period timer reads out after a late frame A leave up to
+  470 ns later, at most 73,570 ns (73,552 ns measured). So do the blocks read
+  out after a loss that cuts a block before its word 2,024 but reaches the core
+  less than about two words ahead of that word or later, as when ``rx_valid``
+  falls for good between about words 1,770 and 2,024 of a block.
+* After a gap in ``rx_valid`` shorter than 256 cycles, the words that leave
+  after the gap in the same lock leave later by up to the length of the gap
+  (73,385 ns measured for a gap of 24 cycles). The blocks then read out by the
+  period timer add the delay of the first case.
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 
@@ -92,7 +113,9 @@ Bit   Name               Set when
 0     ``corrected``      at least one bit of the frame's block was flipped
 1     ``uncorrectable``  the frame's block ended its last decoding period with a
                          nonzero syndrome in one of its rows
-2     ``flush``          the frame was read out after a loss of signal
+2     ``flush``          the frame's block was read out by the period timer, after
+                         a loss of signal, a loss of frame, an rx reset or a late
+                         frame A
 3     ``frozen``         the frame belongs to the first block after lock, which is
                          never corrected
 ====  =================  ===========================================================
@@ -175,8 +198,8 @@ Reset alone     What the ports see
 ==============  ===================================================================
 ``rst_rx_n``    No word is taken while it is asserted. Both FIFO pointers are
                 cleared. The core sees a loss of signal: lock is lost, the complete
-                blocks in the window are read out with ``flush`` set, and the
-                registers keep their values.
+                blocks in the window are read out corrected with ``flush`` set and
+                with the delay of the lock, and the registers keep their values.
 ``rst_core_n``  ``out_valid`` is low, every register returns to its reset value,
                 the FIFO takes no word, and the register port accepts no request
                 (``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the

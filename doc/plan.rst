@@ -413,6 +413,13 @@ the period boundaries. The incomplete block is discarded, the complete blocks
 in the window are decoded and read out with the flush bit set in their frame
 status, and the decoders then stop. The next lock starts with an empty window.
 
+The same timer also starts a period when the next frame A comes too late (a
+flywheel start), for example after a short gap in ``rx_valid``. The block
+still arriving then counts as lost in the same way: it is discarded, the
+complete blocks are read out with the flush bit, and the window zeroes its
+memories and starts again at the next frame A. The framer keeps its lock if
+it has it.
+
 Design input BER
 ================
 
@@ -568,8 +575,9 @@ one frame later, with the third FAS after a reset.
 Block input and gearboxes
 -------------------------
 
-A block starts with word 0 of a frame A while ``window_enable`` is high. The
-payload words feed the information gearbox, and the FEC-area words feed the
+A block starts with word 0 of a frame A while ``window_enable`` is high, and a
+fall of ``window_enable`` before its last word ends it as a loss of signal
+would. The payload words feed the information gearbox, and the FEC-area words feed the
 check gearbox. FEC word 123 of the period carries the last 66 check bits and
 the first 62 bits of the information tail, and the four FEC words after it
 carry the rest of the tail. The last four bits of the information sequence
@@ -631,8 +639,8 @@ word 0. The benches measure at least one cycle between the last write of a
 block and the rotation.
 
 A block whose ``block_start`` has gone out before its word 0 still counts as
-started when word 0 does not come (the signal or the lock is lost first, or
-the word is not word 0 of a frame A). The block input then turns its block
+started when word 0 does not come (the signal or the lock is lost first,
+``window_enable`` falls, or the word is not word 0 of a frame A). The block input then turns its block
 parity as word 0 would have and sends ``block_abort``, as for a block lost
 part way. This matters because the output turns its own parity with
 ``block_start``, and the half tiles of the next lock would otherwise carry
@@ -725,8 +733,13 @@ incoming block into the current in/out bank until ``period_start``, so reads
 and writes never share a slot in this window, and those writes need no read
 before them because the block in that bank has been read in full. At
 ``period_start`` the roles rotate as before and the reads continue on the
-in/out port in the same bank. In a timer period after a loss of signal no
-``readout_early`` comes, and the reads start at ``period_start``.
+in/out port in the same bank. In flush no incoming word marks this point, so
+the window's ``readout_timer`` marks it instead, and the output raises
+``readout_early`` from it one cycle ahead of the stream's earliest. It does so
+only when the read-out of the current period started early as well. After a
+read-out that started at ``period_start`` (below) the emitter is still
+sending that block at the mark, so the next reads start at ``period_start``
+too.
 
 From its start the read engine reads the information and check sequences and
 the outgoing overhead pieces in order into queues of 6 half tiles each and a
@@ -790,7 +803,17 @@ every half tile that arrives while its pair is taken by reads of higher
 priority. A half tile arrives at most once a cycle. The stream benches peak
 at 5 entries at both period delays and with the slow line clock, and 8
 entries leave three cycles of arrivals spare. This bound is measured, not
-derived, and a change of the read priorities must be checked against it.
+derived, and a change of the read priorities must be checked against it. An
+assertion fires when a half tile finds the queue full, and the queue then
+takes nothing. The half tiles of a block whose writing has ended (``writing``
+low, and the block of the last period start) are not taken either. These are
+the tail of a block that the window drops at a flywheel start, which the
+stream goes on sending until the block input aborts it.
+
+A write is cancelled when it reaches the port in a ``period_start`` cycle,
+because it would already go to the new in/out bank. The rotation margin keeps
+the writes of a complete block out of that cycle, so only a flywheel start
+meets such a write, and it belongs to the block that is dropped.
 
 The gearbox refuses a half tile only when the word it completes finds both
 queue words of its sequence taken, and the sequence then holds at least 256
@@ -810,12 +833,31 @@ must have read the whole block before the next ``readout_early``, while the
 emitter still has about seven words of it to send.
 
 Without incoming words the delay line runs empty and a pacer sends 2040 words
-in 2438 cycles, starting ``READ_LEAD`` cycles after the read start. This
-covers the rest of the block being read out at a loss of signal and the timer
-periods that follow. ``out_status`` is taken from ``readout_status`` at the
-read start and holds for both frames of that block, so a block whose read-out
-started before a loss of signal is not marked flush. The ``BLOCKS`` and
-``UNCORRECTABLE_BLOCKS`` events pulse with word 0 of a block that is read out.
+in 2438 cycles. It takes over in the cycle after the last incoming word has
+left, with half a word of credit, so that its words leave on average with the
+delay of the input's, and it runs on from one block to the next as long as
+the next read-out has started. This covers the rest of the block being read out at a
+loss of signal and the timer periods that follow. A read-out that finds the
+emitter idle sends word 0 ``READ_LEAD`` cycles after the read start.
+
+After a loss of signal in the middle of a block, every read-out starts at the
+timer's mark, so the flushed blocks keep the cadence of the lock. Measured on
+the top-level testbench's line, which runs at 11.95 ns a word, they leave
+73,078 to 73,099 ns after their ``clk_rx`` edge, while the other words of the
+same locks leave after 73,081 to 73,095 ns. This includes the pacer falling
+behind that line by about 1 ns a frame.
+
+A read-out that starts at ``period_start`` leaves later by the cycles from the
+mark to that period start. This happens at a flywheel start (cycle 2,454) and
+when the flush begins after the mark, so that the flush timer starts the period
+at cycle 2,438, or at once when the flush begins after that. On the same line
+these blocks leave after 73,359 to 73,552 ns, the latest after a flywheel
+start.
+
+``out_status`` is taken from ``readout_status`` at the read start and holds
+for both frames of that block, so a block whose read-out started before a loss
+of signal is not marked flush. The ``BLOCKS`` and ``UNCORRECTABLE_BLOCKS``
+events pulse with word 0 of a block that is read out.
 
 Latency
 -------
@@ -1202,11 +1244,15 @@ to 218 cycles, so one period in four of that run completes three passes.
 
 A loss of signal, a loss of lock or ``block_abort`` during a period ends what
 the block being received owes, because the stream drops that block's remaining
-row updates and never marks its last one. Rows still owed by the previous
-block keep coming into the in set, since that block was complete at the period
-start, and the passes of the flush period wait for them. A row update of a
-block that the window has dropped is written into that block's set, which is
-never decoded and is zeroed before it is used again.
+row updates and never marks its last one. A flywheel start does the same for
+the block that it drops. Rows still owed by the previous block keep coming
+into the in set, since that block was complete at the period start, and the
+passes of the flush period wait for them. This holds for a loss in the period
+start cycle itself, which cuts the block that starts there: ``row_spill``
+takes the rows owed at that period start without the loss. A row update of a
+block that the window has dropped is written into that block's set, or into
+the build set once its rows no longer spill. Neither is decoded, and both are
+zeroed before they are used again.
 
 Load at the design input BER
 ----------------------------
@@ -1234,22 +1280,37 @@ lock is read out.
 When the signal is lost or lock is lost during a period (``signal_lost``,
 ``!locked`` or ``block_abort``), the block being received is incomplete and its
 set is never decoded. The set is not zeroed then, but it is zeroed when it next
-has the clear role. When no ``block_start`` arrives within 2,454 cycles of the
-last period start, the next period starts from that timer, and its read-out is
-not marked flush. In both cases the window then enters flush, ``window_enable``
-falls and ``flush`` rises. From then on the periods start every 2,438 cycles.
-Every complete block is read out with the flush bit, and sets are decoded only
-while their block is complete, so the period after the last complete block
-decodes only the out set. The first period start at which no block is left has
-``readout_enable`` low, after which ``flush`` falls and the window is idle. The
-next lock zeroes all four memories again and starts with an empty window.
+has the clear role. A loss in the cycle of a period start cuts the block that
+starts there, and the block that completes there is kept.
+
+When no ``block_start`` has arrived by cycle 2,454 after the last period start
+(the flywheel point), the timer starts the next period, and the block still
+arriving is dropped as at a loss. Its column pass does not run, and its late
+rows no longer spill into the in set. The block input sees ``window_enable``
+fall and aborts the block, so its half tiles and row updates stop within a few
+cycles. A ``block_start`` in the flywheel cycle itself starts its period as
+usual instead.
+
+In every case the window then enters flush, ``window_enable`` falls and
+``flush`` rises. The flush timer starts a period once ``period_cycle`` has
+reached 2,437, that is 2,438 cycles after the last one, or at once when the
+flush begins later than that. Every complete block is read out with the flush
+bit, and sets are decoded only while their block is complete, so the period
+after the last complete block decodes only the out set. The first period
+start at which no block is left has ``readout_enable`` low, after which
+``flush`` falls and the window is idle. An idle window with the framer locked
+zeroes all four memories again and starts with an empty window at the next
+frame A.
 
 ``readout_status`` from ``readout_early`` on (or at a period start without one)
 describes the block entering read-out:
-frozen for the first block after lock, flush when the period start came in
-flush, uncorrectable when its own set ended its out-set period with a nonzero
-count (never for the first block after lock, whose set holds a block never
-received), and corrected when a flip committed into it.
+frozen for the first block after lock, flush when the period timer starts the
+read-out (in flush or at the flywheel point), uncorrectable when its own set
+ended its out-set period with a nonzero count (never for the first block after
+lock, whose set holds a block never received), and corrected when a flip
+committed into it. In flush, ``readout_timer`` is high in cycle 2,409 of every
+period, after the issue stop and the drain, so that the output can start the
+next read-out where the stream would have (see Output).
 
 Timing and the reference model
 ------------------------------
@@ -1323,8 +1384,9 @@ Run                  What is checked
 directed             no late rows, block 0 frozen with its two errors, block 1
                      uncorrectable from them, the three-flip case (12 cycles,
                      12 flips), the diagonal case (4 flips, 1 result dropped),
-                     flush and idle, first issue read 1 cycle after the period
-                     start
+                     no block after block 5, so the flywheel drops it and
+                     blocks 3 and 4 leave in flush, idle, first issue read 1
+                     cycle after the period start
 random at 1.0e-3     the 76 late updates offered from the period start, every
                      error of blocks 1 to 6 corrected, four passes a period,
                      statuses, the late rows taken one a cycle and the first
@@ -1337,7 +1399,9 @@ stress at 4.0e-3     late rows as in the late run, offered on half the cycles,
                      true syndromes in every set under waiting and steals
 ===================  ==========================================================
 
-The last run prints ``345 passed, 0 failed``, with these figures:
+The runs other than the directed one end with one more ``block_start`` and a
+loss of signal 300 cycles later, so their last block is complete. The last run
+prints ``337 passed, 0 failed``, with these figures:
 
 =========  ===============  ===========  ==================  ====================
 Run        Last row update  First issue  ``flip_space``      Passes a period

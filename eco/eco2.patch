@@ -127,7 +127,7 @@ diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
 diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
 --- a/rtl/rxfec_scheduler.sv
 +++ b/rtl/rxfec_scheduler.sv
-@@ -18,6 +18,7 @@
+@@ -19,6 +19,7 @@
  
    // control and status
    input  logic             decode_enable,
@@ -135,22 +135,23 @@ diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
    input  logic             locked,
    input  logic             signal_lost,
    output logic             window_enable,
-@@ -122,10 +123,12 @@
-   logic       ends_flush;
+@@ -142,11 +143,13 @@
+   logic       completed;
    logic [2:0] next_exists;
    logic [9:0] out_count;
 +  logic [9:0] in_count;
  
-   assign next_exists = {block_exists[OLDER], block_exists[NEWEST], receiving};
+   assign completed = receiving && !flywheel_start;
+   assign next_exists = {block_exists[OLDER], block_exists[NEWEST], completed};
    assign ends_flush = mode == MODE_FLUSH && next_exists == 3'b000;
    assign out_count = nonzero_count[rotation];
 +  assign in_count = nonzero_count[rotation + 2'd1];
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -312,11 +315,20 @@
-   localparam int READOUT_ISSUE_STOP = READOUT_CYCLE - DRAIN_CYCLES;
-   localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
+@@ -331,11 +334,20 @@
+   logic       pass_running;
+   logic       pass_may_start;
  
 +  // With clean_stop set, nothing is issued while every set that is decoded has
 +  // a zero count, so the decoders' root gate closes once their pipeline is

@@ -6,7 +6,8 @@
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
 // EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
-// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead.
+// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead,
+// and the window's timer marks where the read-outs start.
 module rxfec_output
   import rxfec_stream_pkg::*;
 #(
@@ -41,6 +42,7 @@ module rxfec_output
   input  logic         flush,
   input  logic         readout_enable,
   input  logic [3:0]   readout_status,
+  input  logic         readout_timer,
   output logic [3:0]   inout_enable,
   output logic [3:0]   inout_write,
   output logic [39:0]  inout_address,
@@ -66,6 +68,9 @@ module rxfec_output
   localparam logic [9:0] OVERHEAD_ADDRESS = 10'd992;
   localparam logic [12:0] PACER_WORDS = 13'd2040;
   localparam logic [12:0] PACER_CYCLES = 13'd2438;
+  // A pacer that takes over from the input starts with half a word of credit,
+  // so that its words leave on average with the delay of the input's
+  localparam logic [12:0] PACER_START = PACER_CYCLES - PACER_WORDS / 2;
 
   // slot rings of any length
   function automatic logic [INFORMATION_POINTER-1:0] information_step(
@@ -117,29 +122,36 @@ module rxfec_output
   logic         write_parity;
   logic         started_parity;
   logic         start_pending;
+  logic         early_cadence;
 
   // word 2040 - READOUT_WORDS of the incoming block
   assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
 
-  // Reads start early when the block came in to its read-out word, and at
-  // period_start otherwise (timer periods after a loss of signal).
+  // Reads start early when the block came in to its read-out word or the
+  // window's timer marks that point, and at period_start otherwise. The timer's
+  // mark counts only while the read-out of the period started early, because
+  // after a late start the emitter is still sending the last block then.
   assign read_start = readout_early || (period_start && !read_ahead);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_early <= 1'b0;
       read_ahead <= 1'b0;
+      early_cadence <= 1'b0;
       reading <= 1'b0;
       writing <= 1'b0;
       write_parity <= 1'b0;
       started_parity <= 1'b0;
       start_pending <= 1'b0;
     end else begin
-      readout_early <= readout_mark;
+      readout_early <= readout_mark || (readout_timer && early_cadence);
       if (readout_early) begin
         read_ahead <= 1'b1;
       end else if (period_start) begin
         read_ahead <= 1'b0;
+      end
+      if (period_start) begin
+        early_cadence <= read_ahead;
       end
       if (read_start) begin
         reading <= readout_enable;
@@ -171,6 +183,8 @@ module rxfec_output
   logic [127:0] write_next_data;
   logic         write_allowed;
   logic         write_taken;
+  logic         write_wanted;
+  logic         write_push;
 
   logic         incoming_valid;
   logic         incoming_block;
@@ -189,7 +203,7 @@ module rxfec_output
 
     rxfec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tile_valid && write_tail == WRITE_POINTER'(slot)),
+      .enable      (write_push && write_tail == WRITE_POINTER'(slot)),
       .test_enable (test_enable),
       .gated_clk   (write_clock[slot])
     );
@@ -201,6 +215,18 @@ module rxfec_output
 
     assign write_queue[slot] = entry;
   end
+
+  // The half tiles of a block whose writing has ended stay out of the queue, so
+  // the tail of a dropped block never fills it. A full queue takes nothing.
+  assign write_wanted = tile_valid && (writing || tile_block != write_parity);
+  assign write_push = write_wanted && write_count != (WRITE_POINTER + 1)'(WRITE_SLOTS);
+
+  // The depth of 8 is measured, so a refused half tile means the read priorities
+  // starve the writes; the reset only disables the check
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_wanted && write_count == (WRITE_POINTER + 1)'(WRITE_SLOTS)))
+    else $error("half tile refused by a full write queue");
+  /* verilator lint_on SYNCASYNCNET */
 
   assign write_next = write_queue[write_head[0]];
   assign write_next_data = write_queue[write_head[1]].data;
@@ -219,10 +245,10 @@ module rxfec_output
       write_tail <= '0;
       write_count <= '0;
     end else begin
-      if (tile_valid) begin
+      if (write_push) begin
         write_tail <= write_tail == WRITE_LAST ? '0 : write_tail + WRITE_POINTER'(1);
       end
-      write_count <= write_count + (WRITE_POINTER + 1)'(tile_valid) - (WRITE_POINTER + 1)'(write_taken);
+      write_count <= write_count + (WRITE_POINTER + 1)'(write_push) - (WRITE_POINTER + 1)'(write_taken);
     end
   end
 
@@ -422,6 +448,8 @@ module rxfec_output
   logic         port_write_b;
   logic         port_piece;
   logic         port_protect;
+  logic         write_cancel_a;
+  logic         write_cancel_b;
   logic [9:0]   port_address_a;
   logic [9:0]   port_address_b;
   logic         ahead_a;
@@ -534,8 +562,16 @@ module rxfec_output
     inout_write_data[255:224] <= write_b ? write_next_data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
-  assign inout_enable = {port_b, port_b && !port_piece, port_a, port_a};
-  assign inout_write = {port_write_b, port_write_b && !port_piece, port_write_a, port_write_a};
+  // A write presented in a period_start cycle would already reach the new in/out
+  // bank, so it is cancelled. The rotation margin keeps the writes of a complete
+  // block out of that cycle, and only a flywheel start meets one, of the block
+  // it drops.
+  assign write_cancel_a = period_start && port_write_a;
+  assign write_cancel_b = period_start && port_write_b;
+  assign inout_enable = {port_b && !write_cancel_b, port_b && !port_piece && !write_cancel_b,
+                         port_a && !write_cancel_a, port_a && !write_cancel_a};
+  assign inout_write = {port_write_b && !write_cancel_b, port_write_b && !port_piece && !write_cancel_b,
+                        port_write_a && !write_cancel_a, port_write_a && !write_cancel_a};
   assign inout_address = {port_address_b, port_address_b, port_address_a, port_address_a};
   assign ahead_enable = {ahead_b, ahead_b && !ahead_piece, ahead_a, ahead_a};
   assign ahead_address = {ahead_address_b, ahead_address_b, ahead_address_a, ahead_address_a};
@@ -863,7 +899,7 @@ module rxfec_output
   always_comb begin
     pacer_next = pacer;
     if (word_delay != '0 || !(emitting || next_valid)) begin
-      pacer_next = PACER_CYCLES - PACER_WORDS;
+      pacer_next = PACER_START;
     end else if (pacer_trigger) begin
       pacer_next = pacer + PACER_WORDS - PACER_CYCLES;
     end else if (emitting || lead_wait == '0) begin

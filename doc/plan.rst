@@ -1494,7 +1494,7 @@ stress at 4.0e-3     late rows as in the late run, offered on half the cycles,
 
 The runs other than the directed one end with one more ``block_start`` and a
 loss of signal 300 cycles later, so their last block is complete. The last run
-prints ``337 passed, 0 failed``, with these figures:
+prints ``338 passed, 0 failed``, with these figures:
 
 =========  ===============  ===========  ==================  ====================
 Run        Last row update  First issue  ``flip_space``      Passes a period

@@ -212,7 +212,10 @@ Reset alone     What the ports see
                 assertion the core sees a loss of signal: lock is lost, the
                 complete blocks in the window are read out corrected with
                 ``flush`` set and with the delay of the lock, and the registers
-                keep their values.
+                keep their values. A block counts as complete from the period
+                start after its last word, 13 line words after word 0 of the
+                next frame A on the west edge; a loss before then discards it
+                as well.
 ``rst_core_n``  ``out_valid`` and ``irq`` are low, every register returns to its
                 reset value, the FIFO takes no word, and the register port accepts
                 no request (``axi_awready``, ``axi_wready`` and ``axi_arready`` low)

@@ -450,6 +450,12 @@ lock, is a loss of signal. A core clock timer of 2,438 cycles then takes over
 the period boundaries. The incomplete block is discarded, the complete blocks
 in the window are decoded and read out with the flush bit set in their frame
 status, and the decoders then stop. The next lock starts with an empty window.
+A lock that comes during a flush waits for the flush to end. The memories are
+then zeroed and the window starts at the next frame A.
+
+A block counts as complete from the period start after its last word, 13 line
+words after word 0 of the next frame A on the west edge; a loss before then
+discards it as well.
 
 The same timer also starts a period when the next frame A comes too late (a
 flywheel start), for example after a short gap in ``rx_valid``. The block

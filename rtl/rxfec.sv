@@ -58,6 +58,12 @@ module rxfec (
   localparam int READOUT_WORDS = 16;
   localparam int EMIT_DELAY = 1 + rxfec_stream_pkg::READ_LEAD;
 
+  // The core enters reset at the 11th clk_core edge after rst_core_n falls. The
+  // register port takes its last request at the third clk_axi edge after the
+  // fall, or the fourth if its synchronizer resolves late, and the core does
+  // that request by its 10th edge, so no request meets a core in reset.
+  localparam int CORE_ENTRY_EDGES = 11;
+
   logic         core_reset_n;
   logic         axi_reset_n;
   logic         test_enable;
@@ -123,7 +129,7 @@ module rxfec (
   logic         uncorrectable_event;
 
   // resets and test
-  rxfec_reset_sync u_core_reset (
+  rxfec_reset_sync #(.ENTRY_EDGES(CORE_ENTRY_EDGES)) u_core_reset (
     .clk            (clk_core),
     .reset_n        (rst_core_n),
     .test_mode      (test_mode),

@@ -6,6 +6,8 @@
 // clk_core with aligned rising edges, so both crossings are plain register paths.
 // The engine, whose request the core samples, enters reset from a synchronized
 // copy of rst_axi_n, and only the response valids and irq are cleared at once.
+// The readies fall on a clk_axi edge from a synchronized copy of rst_core_n,
+// ahead of the core's own delayed entry into reset.
 module rxfec_regs (
   input  logic        clk_core,
   input  logic        core_reset_n,
@@ -69,7 +71,7 @@ module rxfec_regs (
   logic        engine_released;
   logic        engine_reset_n;
   logic        core_running;
-  logic        ready_reset_n;
+  logic        irq_core_reset_n;
   logic        irq_reset_n;
   logic        address_held;
   logic [7:0]  write_address;
@@ -143,18 +145,13 @@ module rxfec_regs (
 
   assign engine_reset_n = test_mode ? rst_axi_n : engine_released;
 
-  // core in reset, seen on clk_axi
-  rxfec_reset_sync u_core_running (
-    .clk            (clk_axi),
-    .reset_n        (rst_core_n),
-    .test_mode      (test_mode),
-    .test_reset_n   (engine_reset_n),
-    .synced_reset_n (core_running)
+  // core reset seen on clk_axi, for the readies
+  rxfec_sync #(.WIDTH(1)) u_core_running (
+    .clk      (clk_axi),
+    .rst_n    (1'b1),
+    .data_in  (rst_core_n),
+    .data_out (core_running)
   );
-
-  // rst_core_n clears the readies asynchronously through the flag. A clear at the
-  // next clk_axi edge would come too late, because that edge would take a request.
-  assign ready_reset_n = engine_reset_n & core_running;
 
   // request state after this edge. The engine never reads the response valids,
   // which rst_axi_n clears at once, so response_pending also covers the response
@@ -214,15 +211,15 @@ module rxfec_regs (
 
   // The readies are registers, so a read gets arready a cycle after it was seen
   // with no write beside it. A write that arrives in the same cycle is taken first.
-  always_ff @(posedge clk_axi or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge clk_axi or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      axi_awready <= !busy_next && !address_held_next && !read_turn;
-      axi_wready <= !busy_next && !data_held_next && !read_turn;
-      axi_arready <= read_turn;
+      axi_awready <= core_running && !busy_next && !address_held_next && !read_turn;
+      axi_wready <= core_running && !busy_next && !data_held_next && !read_turn;
+      axi_arready <= core_running && read_turn;
     end
   end
 
@@ -260,8 +257,16 @@ module rxfec_regs (
     end
   end
 
-  // irq samples core registers, so the core reset clears it with them
-  assign irq_reset_n = axi_reset_n & core_running;
+  // irq samples core registers, so rst_core_n clears it at once, ahead of them
+  rxfec_reset_sync u_irq_reset (
+    .clk            (clk_axi),
+    .reset_n        (rst_core_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (engine_reset_n),
+    .synced_reset_n (irq_core_reset_n)
+  );
+
+  assign irq_reset_n = axi_reset_n & irq_core_reset_n;
 
   always_ff @(posedge clk_axi or negedge irq_reset_n) begin
     if (!irq_reset_n) begin

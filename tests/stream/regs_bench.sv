@@ -4,6 +4,10 @@ module regs_bench;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // the core's reset entry as the block builds it, and the minimum rst_core_n
+  localparam int CoreEntryEdges = 11;
+  localparam int CoreResetCycles = 16;
+
   logic        clk_core = 1'b0;
   logic        clk_axi = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -48,7 +52,7 @@ module regs_bench;
   always #5 clk_core = !clk_core;
   always @(posedge clk_core) clk_axi <= !clk_axi;
 
-  rxfec_reset_sync u_core_reset (
+  rxfec_reset_sync #(.ENTRY_EDGES(CoreEntryEdges)) u_core_reset (
     .clk (clk_core), .reset_n (rst_core_n), .test_mode (1'b0), .test_reset_n (rst_core_n),
     .synced_reset_n (core_reset_n)
   );
@@ -182,9 +186,129 @@ module regs_bench;
     response = axi_rresp;
     @(posedge clk_axi);
     #1 axi_rready = 1'b0;
-    repeat (8) @(posedge clk_core);
+    repeat (CoreResetCycles) @(posedge clk_core);
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_axi);
+  endtask
+
+  // rst_core_n falls 1 ns after a clk_axi edge (phase 0) or 11 ns after it
+  // (phase 1), and is released after its minimum length
+  task automatic fall_and_hold(input int phase);
+    @(posedge clk_axi);
+    #(1 + 10 * phase);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        repeat (CoreResetCycles) @(posedge clk_core);
+        #1 rst_core_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // With the port idle the readies are high up to the third clk_axi edge after
+  // the fall and low from the fourth, and the core enters reset at its 11th edge.
+  task automatic reset_edges(input int phase);
+    logic readies_high = 1'b1;
+    logic readies_low = 1'b1;
+    logic running = 1'b1;
+    fall_and_hold(phase);
+    fork
+      for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+        @(posedge clk_axi);
+        if (edge_count <= 3) begin
+          readies_high &= axi_awready && axi_wready;
+        end else begin
+          readies_low &= !axi_awready && !axi_wready && !axi_arready;
+        end
+      end
+      for (int edge_count = 1; edge_count <= CoreEntryEdges; edge_count++) begin
+        @(posedge clk_core);
+        #1;
+        if (edge_count < CoreEntryEdges) begin
+          running &= core_reset_n;
+        end else begin
+          check($sformatf("core in reset after the 11th clk_core edge, phase %0d", phase), !core_reset_n);
+        end
+      end
+    join
+    check($sformatf("readies high up to the third clk_axi edge after the fall, phase %0d", phase),
+          readies_high);
+    check($sformatf("no ready from the fourth clk_axi edge after the fall, phase %0d", phase), readies_low);
+    check($sformatf("core out of reset up to the 10th clk_core edge, phase %0d", phase), running);
+    wait (rst_core_n);
+    repeat (4) @(posedge clk_axi);
+  endtask
+
+  // A write or read taken at the third clk_axi edge after the fall is done by the
+  // core before its reset and answered as usual. The write sets IRQ_ENABLE to 0xA,
+  // and the read finds the 0x9 written before.
+  task automatic last_transfer(input logic write, input int phase);
+    logic        taken;
+    logic [3:0]  enable_before_reset;
+    logic        running;
+    logic [31:0] data;
+    logic [1:0]  answer;
+    logic        answered;
+    fall_and_hold(phase);
+    fork
+      begin
+        @(posedge clk_axi);
+        if (!write) begin
+          #1;
+          axi_arvalid = 1'b1;
+          axi_araddr = 8'h10;
+          axi_rready = 1'b1;
+        end
+        @(posedge clk_axi);
+        if (write) begin
+          #1;
+          axi_awvalid = 1'b1;
+          axi_awaddr = 8'h10;
+          axi_wvalid = 1'b1;
+          axi_wdata = 32'hA;
+          axi_wstrb = 4'h1;
+          axi_bready = 1'b1;
+        end
+        @(posedge clk_axi);
+        taken = write ? axi_awready && axi_wready : axi_arready;
+        #1;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        // an untaken request gets no response, so the wait is bounded
+        for (int cycle = 0; cycle < 20 && !(write ? axi_bvalid : axi_rvalid); cycle++) begin
+          @(posedge clk_axi);
+        end
+        data = axi_rdata;
+        answer = write ? axi_bresp : axi_rresp;
+        answered = write ? axi_bvalid : axi_rvalid;
+        @(posedge clk_axi);
+        #1;
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+      end
+      begin
+        repeat (CoreEntryEdges - 1) @(posedge clk_core);
+        #1;
+        enable_before_reset = u_regs.irq_enable;
+        running = core_reset_n;
+      end
+    join
+    if (write) begin
+      check($sformatf("write taken at the third clk_axi edge after the fall, phase %0d", phase), taken);
+      check($sformatf("write taken before the readies fell is done before the core reset, phase %0d", phase),
+            running && enable_before_reset == 4'hA);
+      check($sformatf("write taken before the readies fell answered OKAY, phase %0d", phase),
+            answered && answer == 2'b00);
+    end else begin
+      check($sformatf("read taken at the third clk_axi edge after the fall, phase %0d", phase), taken);
+      check($sformatf("read taken before the readies fell returns the value before the reset, phase %0d", phase),
+            answered && data == 32'h9 && answer == 2'b00);
+    end
+    wait (rst_core_n);
+    repeat (4) @(posedge clk_axi);
+    axi_read(8'h10, data, answer);
+    check($sformatf("IRQ_ENABLE back to zero after the last transfer, phase %0d", phase), data == 32'h0);
   endtask
 
   // one-cycle core events
@@ -443,7 +567,7 @@ module regs_bench;
 
     // core reset alone: no request taken, registers back to reset values
     rst_core_n = 1'b0;
-    repeat (8) @(posedge clk_core);
+    repeat (CoreResetCycles) @(posedge clk_core);
     check("no request taken in core reset", !axi_awready && !axi_wready && !axi_arready);
     rst_core_n = 1'b1;
     axi_read(8'h10, value, response);
@@ -451,29 +575,43 @@ module regs_bench;
     axi_read(8'h24, value, response);
     check("BLOCKS back to zero after a core reset", value == 32'h0);
 
-    // reads accepted just before a core reset
+    // reads accepted just before a core reset see the registers before it
     read_into_core_reset(8'h00, value, response);
     check("read of ID accepted before a core reset returns ID", value == 32'h52584643 && response == 2'b00);
     axi_write(8'h04, 32'h0, 4'h1, response);
     read_into_core_reset(8'h04, value, response);
-    check("read of CONTROL accepted before a core reset returns its reset value",
-          value == 32'h1 && response == 2'b00);
+    check("read of CONTROL accepted before a core reset returns its value before the reset",
+          value == 32'h0 && response == 2'b00);
+    axi_read(8'h04, value, response);
+    check("CONTROL back to its reset value after a core reset", value == 32'h1);
 
-    // write waiting when rst_core_n falls
+    // edges after the assertion, in both halves of the clk_axi period
+    for (int phase = 0; phase < 2; phase++) begin
+      reset_edges(phase);
+    end
+
+    // write and read taken at the last edge before the readies fall
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_write(8'h10, 32'h0, 4'h1, response);
+      last_transfer(1'b1, phase);
+      axi_write(8'h10, 32'h9, 4'h1, response);
+      last_transfer(1'b0, phase);
+    end
+
+    // write offered once the readies are low waits over the core reset
     @(posedge clk_axi);
+    #1 rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_axi);
     #1;
-    check("write readies high when idle", axi_awready && axi_wready);
-    rst_core_n = 1'b0;
     axi_awvalid = 1'b1;
     axi_awaddr = 8'h10;
     axi_wvalid = 1'b1;
     axi_wdata = 32'h6;
     axi_wstrb = 4'h1;
     axi_bready = 1'b1;
+    repeat (CoreResetCycles) @(posedge clk_core);
     @(posedge clk_axi);
-    check("no ready at the first clk_axi edge of a core reset", !axi_awready && !axi_wready && !axi_arready);
-    repeat (8) @(posedge clk_core);
-    @(posedge clk_axi);
+    check("write offered in a core reset not taken", !u_regs.address_held && !u_regs.data_held);
     #1 rst_core_n = 1'b1;
     edges = 0;
     do begin
@@ -491,20 +629,16 @@ module regs_bench;
     axi_read(8'h10, value, response);
     check("write that waited over a core reset is done", value == 32'h6);
 
-    // read waiting with arready high when rst_core_n falls
+    // read offered once the readies are low waits over the core reset
     @(posedge clk_axi);
+    #1 rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_axi);
     #1;
     axi_arvalid = 1'b1;
     axi_araddr = 8'h10;
     axi_rready = 1'b1;
-    while (!axi_arready) begin
-      @(posedge clk_axi);
-      #1;
-    end
-    rst_core_n = 1'b0;
-    @(posedge clk_axi);
-    check("no arready at the first clk_axi edge of a core reset", !axi_arready);
-    repeat (8) @(posedge clk_core);
+    repeat (CoreResetCycles) @(posedge clk_core);
+    check("read offered in a core reset not taken", !u_regs.read_held && !axi_rvalid);
     rst_core_n = 1'b1;
     while (!axi_arready) @(posedge clk_axi);
     #1 axi_arvalid = 1'b0;

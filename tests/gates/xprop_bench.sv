@@ -6,6 +6,8 @@ module xprop_bench;
   localparam real CorePeriod = 10.0;
   localparam real RxPeriod = 11.95;
   localparam int ResetCycles = 8;
+  localparam int CoreResetCycles = 16;
+  localparam int CoreEntryEdges = 11;
   localparam int AxiTimeout = 200;
   localparam int SettleCycles = 700;
   localparam int MinimumFrames = 4;
@@ -277,7 +279,7 @@ module xprop_bench;
   endtask
 
   // Resets are asserted at a falling edge of their own clock and held for
-  // ResetCycles rising edges.
+  // their minimum length in rising edges.
   task automatic pulse_reset(input int which);
     case (which)
       0: begin
@@ -290,7 +292,7 @@ module xprop_bench;
       1: begin
         @(negedge clk_core);
         rst_core_n = 1'b0;
-        repeat (ResetCycles) @(posedge clk_core);
+        repeat (CoreResetCycles) @(posedge clk_core);
         @(negedge clk_core);
         rst_core_n = 1'b1;
       end
@@ -327,8 +329,8 @@ module xprop_bench;
       $display("%0d line words from %s", line_words, line_path);
     end
 
-    // The resets are low from time zero and take hold at once. Checking starts
-    // after two core edges, when the clocks have left their unknown start.
+    // The resets are low from time zero. The core's takes hold at its 11th
+    // edge, and checking starts at the falling edge after it.
     fork
       begin
         repeat (ResetCycles) @(posedge clk_rx);
@@ -336,7 +338,7 @@ module xprop_bench;
         rst_rx_n = 1'b1;
       end
       begin
-        repeat (ResetCycles) @(posedge clk_core);
+        repeat (CoreResetCycles) @(posedge clk_core);
         @(negedge clk_core);
         rst_core_n = 1'b1;
       end
@@ -346,7 +348,7 @@ module xprop_bench;
         rst_axi_n = 1'b1;
       end
       begin
-        repeat (2) @(posedge clk_core);
+        repeat (CoreEntryEdges) @(posedge clk_core);
         checking = 1'b1;
       end
     join

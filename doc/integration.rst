@@ -20,7 +20,9 @@ deserializer and is asynchronous to both. In the scan shift mode all three
 clock ports are driven at 25 MHz by the tester.
 
 Each reset may be asserted alone, asynchronously, and must be held for at
-least 8 cycles of its own clock. The block synchronizes the release itself.
+least 8 cycles of its own clock, and ``rst_core_n`` for at least 16 cycles of
+``clk_core`` with the clock running, also at power-on. The block synchronizes
+the release itself.
 
 Pins
 ====

@@ -177,8 +177,9 @@ Resets
 ======
 
 Each reset is asserted asynchronously and must be held for at least 8 cycles of
-its own clock. It is released through a two-stage synchronizer in its own
-domain, and the other domains see it through their own synchronizers.
+its own clock, and ``rst_core_n`` for at least 16 ``clk_core`` cycles. It is
+released through a two-stage synchronizer in its own domain, and the other
+domains see it through their own synchronizers.
 
 ==============  ===================================================================
 Reset alone     What the ports see
@@ -188,17 +189,26 @@ Reset alone     What the ports see
                 assertion the core sees a loss of signal: lock is lost, the
                 complete blocks in the window are read out with ``flush`` set, and
                 the registers keep their values.
-``rst_core_n``  ``out_valid`` and ``irq`` are low, every register returns to its
-                reset value, the FIFO takes no word, and the register port accepts
-                no request (``axi_awready``, ``axi_wready`` and ``axi_arready`` low)
-                until the core has left reset. A request already accepted
-                completes.
+``rst_core_n``  ``irq`` is low and the FIFO takes no word from the assertion on.
+                ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the
+                third ``clk_axi`` edge after the assertion, so a handshake can
+                still complete at that edge and none completes from the fourth
+                edge until the core has left reset. A request accepted by then
+                completes with its normal response, and a read returns the
+                register's value before the reset. The core runs up to the 11th
+                ``clk_core`` edge after the assertion and is in reset right after
+                it, so ``out_valid`` is low at the 12th edge and later, and every
+                register has returned to its reset value.
 ``rst_axi_n``   The register port is idle with every valid low and ``irq`` low. The
                 registers keep their values and the core runs on. A request that
                 was in progress is lost: it gets no response, and a request whose
                 address and data were both taken may still be done by the core up
                 to the second ``clk_axi`` edge after the assertion.
 ==============  ===================================================================
+
+Edges are counted from the first edge of each clock after the assertion. When
+``rst_core_n`` falls within a setup time of an edge, either count can start one
+edge later.
 
 After release, the FIFO takes words from the sixth ``clk_rx`` edge after the
 later of ``rst_rx_n`` and ``rst_core_n`` is released, and the register port

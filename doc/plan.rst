@@ -553,6 +553,10 @@ a core edge like the logic it feeds. The write side then waits three more
 release and lets the read side leave reset first. From a core release the
 read side needs four core edges, or five if the core reset's synchronizer
 resolves late (at most 50 ns), against at least 59.75 ns for the first word.
+Note that ``rst_core_n`` clears the write side at once but the read side only
+with the core, at its 11th edge. In between, the read side sees the write
+pointer jump back to zero and can read a few stale entries, which reach the
+framer only and are discarded by the core's reset.
 
 ``signal_lost`` is high while ``rx_running`` is low and after 256 consecutive
 ``clk_rx`` cycles with ``rx_valid`` low. It falls with the first valid word.
@@ -909,11 +913,10 @@ period.
 
 The register state and the counters are in the core domain and return to
 their reset values with ``rst_core_n``. The engine itself is reset only by
-``rst_axi_n``, so a request already taken completes during a core reset, and
-a synchronizer of the AND of both resets in the AXI domain keeps the readies
-low until the fourth ``clk_axi`` edge after the later release. ``irq`` is a
-``clk_axi`` flip-flop of ``IRQ_STATUS`` and ``IRQ_ENABLE``, cleared by either
-reset.
+``rst_axi_n``, so a request already taken completes over a core reset. ``irq``
+is a ``clk_axi`` flip-flop of ``IRQ_STATUS`` and ``IRQ_ENABLE``, cleared at
+once by either reset, by ``rst_core_n`` through a reset synchronizer of its own
+(``u_irq_reset``).
 
 The core samples the engine's request registers, so the engine must never
 change between edges. It is reset by ``engine_reset_n``, which is
@@ -926,13 +929,48 @@ the engine never reads them. It keeps its own record of an open response in
 it is taken. A request that the engine passes on in the one or two cycles
 before it is reset is still done by the core, without a response.
 
-The readies are the exception. The interface lets no transfer in once
-``rst_core_n`` is asserted, so ``u_core_running`` clears them at once, and
-the engine samples them at the next ``clk_axi`` edge. If the core reset falls
-within a setup window of that edge while a valid is high, the master and the
-engine can disagree on the handshake. Removing this crossing needs the
-readies to fall on a ``clk_axi`` edge after the pin, which the interface's
-rule for ``rst_core_n`` forbids.
+The master and the engine both sample the readies, so they too change only
+on ``clk_axi`` edges. They take ``rst_core_n`` as data through a plain
+two-stage synchronizer on ``clk_axi`` (``u_core_running``), and only the engine
+reset clears them. They therefore fall at the third ``clk_axi`` edge after the
+assertion, or the fourth if the synchronizer resolves late, and rise at the
+third edge after the release, which gives the fourth-edge rule. A request
+taken at the last edge goes to the core at the next ``clk_axi`` edge, and the
+core does it at the core edge after that. The core must not be in reset by
+then, because the port would otherwise have taken a request into a core in
+reset, so the core enters reset from its own synchronized copy of
+``rst_core_n`` at a fixed edge. The table counts the edges from the assertion,
+as a simulation sees them, for a fall in the first half of a ``clk_axi``
+period (the first core edge lies between two ``clk_axi`` edges) and in the
+second half (the first core edge is a ``clk_axi`` edge):
+
+====================================================  ==========  ===========
+Step                                                  First half  Second half
+====================================================  ==========  ===========
+readies fall, last request taken (``clk_axi`` edge)   3           3
+request to the core (``clk_axi`` edge)                4           4
+request done (core edge)                              9           8
+core enters reset (core edge)                         11          11
+====================================================  ==========  ===========
+
+The ``clk_axi`` synchronizer can resolve late only when the pin falls just
+before a ``clk_axi`` edge, which is the second half, and it then moves the
+request by one ``clk_axi`` edge, to the 10th core edge. The 0.5 ns arrival
+difference between the two clocks at the pins moves no request past that
+edge either. The core thus enters reset one edge after the latest request, at its 11th edge, or the
+12th if its own synchronizer resolves late. ``u_core_reset`` does this with a
+chain of 11 flip-flops that fills with ones while ``rst_core_n`` is low and is
+cleared at once when it rises. Its last stage clears the two-stage reset
+synchronizer of the core, so the release still reaches that synchronizer
+straight from the pin and keeps its timing.
+
+The chain needs ``rst_core_n`` low until its last stage has set, which is at
+most 12 core edges or 120 ns after the assertion. A shorter pulse leaves the
+core running while the FIFO write side, which ``rst_core_n`` clears at once,
+restarts, and a pulse that ends as the chain sets can cut the core's reset
+short. The minimum length of ``rst_core_n`` is therefore 16 core cycles, 40 ns
+more than the chain needs. At power-on, too, the core is in reset only from
+its 11th edge with ``rst_core_n`` low and the clock running.
 
 Counters add the event counts of the cycle and stop at all ones, which sets
 ``counter_saturated``. ``counter_clear`` takes precedence over an event in
@@ -989,8 +1027,12 @@ Bench         What it checks                                 Result
 fifo          order, sixth-edge release of either reset,     48 passed
               each reset alone at 8 cycles, 255 and 256
               idle cycles
-regs          reset values, strobes, SLVERR, W1C, requests   45 passed
-              that meet, saturation, both resets alone
+regs          reset values, strobes, SLVERR, W1C, requests   67 passed
+              that meet, saturation, both resets alone,
+              the edges of the readies and of the core's
+              entry after ``rst_core_n`` in both halves of
+              a ``clk_axi`` period, the last transfers
+              before the readies fall
 framer        lock on the second frame at bit offset 37,     5 passed
               3 and 4 wrong FAS bits, loss after 5 errored
               frames, relock, descrambled words, frame A
@@ -1779,10 +1821,13 @@ reads these from the crossing paths of the synthesized netlist and fails if
 they fall short of the integration notes' figure.
 
 The three resets are active low, asserted asynchronously and released through
-a two-stage synchronizer in their own domain. Each reset's minimum length is 8
-cycles of its own clock. Either of ``rst_rx_n`` and ``rst_core_n`` clears both
-FIFO pointers, and the FIFO takes no word until both are released. The
-interface specification gives what each reset alone does at the ports.
+a two-stage synchronizer in their own domain. The core domain also enters
+reset from a synchronized copy of ``rst_core_n``, at its 11th edge after the
+pin (section Registers). The minimum length of ``rst_rx_n`` and ``rst_axi_n``
+is 8 cycles of their own clock, and of ``rst_core_n`` 16 core cycles. Either of
+``rst_rx_n`` and ``rst_core_n`` clears both FIFO pointers, and the FIFO takes no
+word until both are released. The interface specification gives what each
+reset alone does at the ports.
 
 A register that a reset clears at once is read only by registers that the same
 reset clears, or by the first stage of a synchronizer. Other domains see the
@@ -1793,13 +1838,13 @@ Reset           Cleared at once                           Seen through a synchro
 ==============  ========================================  ==============================================
 ``rst_rx_n``    FIFO write side                           ``u_fifo.u_rx_sync`` on ``clk_core``: the loss
                                                           of signal and the FIFO read side
-``rst_core_n``  core logic, FIFO write side, ``irq``,     ``u_regs.u_core_running`` on ``clk_axi``: the
-                register port readies                     readies' release
+``rst_core_n``  FIFO write side, ``irq``                  ``u_core_reset`` on ``clk_core``, entered at the
+                                                          11th edge: the core logic. ``u_regs.u_core_running``
+                                                          on ``clk_axi``: the readies
 ``rst_axi_n``   response valids, responses, ``irq``       ``u_regs.u_engine_sync`` on ``clk_axi``: the
                                                           AXI engine
 ==============  ========================================  ==============================================
 
-The readies are the one exception, described with the registers.
 ``tests/resets/check_resets.py`` (``make reset-check``) checks the rule on the
 elaborated RTL and lists every register that breaks it.
 

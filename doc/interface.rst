@@ -240,7 +240,7 @@ edge later.
 
 After release, the FIFO takes words from the sixth ``clk_rx`` edge after the
 later of ``rst_rx_n`` and ``rst_core_n`` is released, and the register port
-accepts requests from the fourth ``clk_axi`` edge after the later of
+accepts requests from the sixth ``clk_axi`` edge after the later of
 ``rst_axi_n`` and ``rst_core_n`` is released. Earlier words are discarded and
 earlier requests wait.
 

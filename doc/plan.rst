@@ -559,9 +559,11 @@ the core reads every word as soon as it is visible, so at most the
 synchronizer delay of words (three) is ever waiting. Either reset clears both
 pointers. The write side is reset by the AND of both reset pins, released
 through a synchronizer on ``clk_rx``. The read side is reset by the core reset
-and by ``rx_running``, which is ``rst_rx_n`` seen through a two-stage
-synchronizer on ``clk_core`` (``u_rx_sync``), so it enters and leaves reset on
-a core edge like the logic it feeds. The write side then waits three more
+and by ``rx_running``. ``rst_rx_n`` clears a reset synchronizer on
+``clk_core`` (``u_rx_alive``) at once, and ``rx_running`` is its output seen
+through a two-stage synchronizer (``u_rx_sync``), so the read side enters and
+leaves reset on a core edge like the logic it feeds. After a release of
+``rst_rx_n`` it needs four core edges (at most 50 ns). The write side then waits three more
 ``clk_rx`` edges, which gives the first word at the sixth edge after the later
 release and lets the read side leave reset first. From a core release the
 read side needs four core edges, or five if the core reset's synchronizer
@@ -967,10 +969,12 @@ once by either reset, by ``rst_core_n`` through a reset synchronizer of its own
 (``u_irq_reset``).
 
 The core samples the engine's request registers, so the engine must never
-change between edges. It is reset by ``engine_reset_n``, which is
-``rst_axi_n`` sampled by a two-stage synchronizer on ``clk_axi``
-(``u_engine_sync``) and so asserts one or two edges after the pin and is
-released at the same edge as the rest of the AXI side. Only the response
+change between edges. It is reset by ``engine_reset_n``. ``rst_axi_n``
+clears a reset synchronizer on ``clk_axi`` (``u_engine_alive``) at once, and
+its output is sampled again by a two-stage synchronizer (``u_engine_sync``),
+so ``engine_reset_n`` asserts one or two edges after the pin and is released
+at the fourth edge after the pin. No reset port drives a data pin, because
+the timer could then give that pin no clocked start. Only the response
 valids, the responses and ``irq`` are cleared at once by ``rst_axi_n``, and
 the engine never reads them. It keeps its own record of an open response in
 ``response_pending``, which covers the request cycle and the response until
@@ -978,11 +982,12 @@ it is taken. A request that the engine passes on in the one or two cycles
 before it is reset is still done by the core, without a response.
 
 The master and the engine both sample the readies, so they too change only
-on ``clk_axi`` edges. They take ``rst_core_n`` as data through a plain
-two-stage synchronizer on ``clk_axi`` (``u_core_running``), and only the engine
-reset clears them. They therefore fall at the third ``clk_axi`` edge after the
-assertion, or the fourth if the synchronizer resolves late, and rise at the
-third edge after the release, which gives the fourth-edge rule. A request
+on ``clk_axi`` edges. ``rst_core_n`` clears a reset synchronizer on
+``clk_axi`` (``u_core_alive``) at once, the readies take its output as data
+through a plain two-stage synchronizer (``u_core_running``), and only the
+engine reset clears them. They therefore fall at the third ``clk_axi`` edge
+after the assertion, or the fourth if the synchronizer resolves late, and
+rise at the fifth edge after the release, which gives the sixth-edge rule. A request
 taken at the last edge goes to the core at the next ``clk_axi`` edge, and the
 core does it at the core edge after that. The core must not be in reset by
 then, because the port would otherwise have taken a request into a core in
@@ -1906,13 +1911,13 @@ reset through a synchronizer of their own and enter it on their own edge:
 ==============  ========================================  ==============================================
 Reset           Cleared at once                           Seen through a synchronizer
 ==============  ========================================  ==============================================
-``rst_rx_n``    FIFO write side                           ``u_fifo.u_rx_sync`` on ``clk_core``: the loss
+``rst_rx_n``    FIFO write side, ``u_fifo.u_rx_alive``    ``u_fifo.u_rx_sync`` on ``clk_core``: the loss
                                                           of signal and the FIFO read side
-``rst_core_n``  FIFO write side, ``irq``                  ``u_core_reset`` on ``clk_core``, entered at the
-                                                          11th edge: the core logic. ``u_regs.u_core_running``
+``rst_core_n``  FIFO write side, ``irq``,                 ``u_core_reset`` on ``clk_core``, entered at the
+                ``u_regs.u_core_alive``                   11th edge: the core logic. ``u_regs.u_core_running``
                                                           on ``clk_axi``: the readies
-``rst_axi_n``   response valids, responses, ``irq``       ``u_regs.u_engine_sync`` on ``clk_axi``: the
-                                                          AXI engine
+``rst_axi_n``   response valids, responses, ``irq``,      ``u_regs.u_engine_sync`` on ``clk_axi``: the
+                ``u_regs.u_engine_alive``                 AXI engine
 ==============  ========================================  ==============================================
 
 ``tests/resets/check_resets.py`` (``make reset-check``) checks the rule on the

@@ -196,7 +196,7 @@ Test plan
        window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
        cycles while word 13 of a block is on the line, and after the re-lock
        while word 12 is.
-     - Reset values, registers kept, the fourth-edge rule, the lost and the
+     - Reset values, registers kept, the sixth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
        At word 13 the two blocks before leave exactly as sent with status 4.
        At word 12 the block before is discarded and the one before it leaves

@@ -27,6 +27,7 @@ module rxfec_fifo (
   logic         both_reset_n;
   logic         write_reset_n;
   logic         read_reset_n;
+  logic         rx_alive;
   logic         rx_running;
   logic [2:0]   write_startup;
   logic         write_enable;
@@ -63,12 +64,22 @@ module rxfec_fifo (
     .synced_reset_n (write_reset_n)
   );
 
-  // rst_rx_n reaches the core side only through this synchronizer, so that the
-  // loss and the read side's reset start on a core edge.
+  // rst_rx_n clears only u_rx_alive at once, and reaches the rest of the core
+  // side through u_rx_sync, so that the loss and the read side's reset start on
+  // a core edge. The port feeds no data pin, which would leave that pin
+  // without a clocked start for the timer.
+  rxfec_reset_sync u_rx_alive (
+    .clk            (clk_core),
+    .reset_n        (rst_rx_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (1'b1),
+    .synced_reset_n (rx_alive)
+  );
+
   rxfec_sync #(.WIDTH(1)) u_rx_sync (
     .clk      (clk_core),
     .rst_n    (core_reset_n),
-    .data_in  (rst_rx_n),
+    .data_in  (rx_alive),
     .data_out (rx_running)
   );
 

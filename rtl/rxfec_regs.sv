@@ -68,7 +68,9 @@ module rxfec_regs (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   // axi side
+  logic        engine_alive;
   logic        engine_released;
+  logic        core_alive;
   logic        engine_reset_n;
   logic        core_running;
   logic        irq_core_reset_n;
@@ -136,20 +138,38 @@ module rxfec_regs (
   endfunction
 
   // engine reset, asserted and released on clk_axi edges
+  // Each reset port clears only a reset synchronizer at once, whose output is
+  // synchronized again, so that no port feeds a data pin.
+  rxfec_reset_sync u_engine_alive (
+    .clk            (clk_axi),
+    .reset_n        (rst_axi_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (1'b1),
+    .synced_reset_n (engine_alive)
+  );
+
   rxfec_sync #(.WIDTH(1)) u_engine_sync (
     .clk      (clk_axi),
     .rst_n    (1'b1),
-    .data_in  (rst_axi_n),
+    .data_in  (engine_alive),
     .data_out (engine_released)
   );
 
   assign engine_reset_n = test_mode ? rst_axi_n : engine_released;
 
   // core reset seen on clk_axi, for the readies
+  rxfec_reset_sync u_core_alive (
+    .clk            (clk_axi),
+    .reset_n        (rst_core_n),
+    .test_mode      (test_mode),
+    .test_reset_n   (1'b1),
+    .synced_reset_n (core_alive)
+  );
+
   rxfec_sync #(.WIDTH(1)) u_core_running (
     .clk      (clk_axi),
     .rst_n    (1'b1),
-    .data_in  (rst_core_n),
+    .data_in  (core_alive),
     .data_out (core_running)
   );
 

@@ -324,7 +324,7 @@ module regs_bench;
   int          edges;
 
   initial begin
-    // first request from the fourth clk_axi edge after the later release
+    // first request from the sixth clk_axi edge after the later release
     #200;
     rst_axi_n = 1'b1;
     #100;
@@ -337,7 +337,7 @@ module regs_bench;
       @(posedge clk_axi);
       edges++;
     end while (!axi_arready);
-    check("request taken at the fourth clk_axi edge after the core reset release", edges == 4);
+    check("request taken at the sixth clk_axi edge after the core reset release", edges == 6);
     #1 axi_arvalid = 1'b0;
     axi_rready = 1'b1;
     while (!axi_rvalid) @(posedge clk_axi);
@@ -557,7 +557,7 @@ module regs_bench;
       @(posedge clk_axi);
       edges++;
     end while (!axi_arready);
-    check("request taken at the fourth clk_axi edge after the axi reset release", edges == 4);
+    check("request taken at the sixth clk_axi edge after the axi reset release", edges == 6);
     #1 axi_arvalid = 1'b0;
     axi_rready = 1'b1;
     while (!axi_rvalid) @(posedge clk_axi);
@@ -618,8 +618,8 @@ module regs_bench;
       @(posedge clk_axi);
       edges++;
     end while (!axi_awready);
-    check("waiting write taken at the fourth clk_axi edge after the core reset release",
-          edges == 4 && axi_wready);
+    check("waiting write taken at the sixth clk_axi edge after the core reset release",
+          edges == 6 && axi_wready);
     #1;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;

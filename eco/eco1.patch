@@ -1,7 +1,8 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 9111ae5..ef8844f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -120,14 +120,15 @@
+@@ -151,14 +151,15 @@ Offset   Register                  Access  Reset        Contents
  0x10     ``IRQ_ENABLE``            RW      0x00000000   the same bits
  0x14     ``CORRECTED_BITS``        RO      0            flips committed to the banks
  0x18     ``UNCORRECTABLE_BLOCKS``  RO      0            blocks read out with ``uncorrectable`` set
@@ -19,11 +20,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                                                        a decided flip included
  =======  ========================  ======  ===========  ==========================================
  
- ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in
-diff -ruN a/doc/plan.rst b/doc/plan.rst
+ Undefined bits read 0 and ignore writes.
+diff --git a/doc/plan.rst b/doc/plan.rst
+index f26727f..06cbb1f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -370,7 +370,9 @@
+@@ -408,7 +408,9 @@ A result is dropped (nothing commits) when
  * a flip lands on a padding position or a fill bit,
  * a flip lands in block i-2 (the block being read out, or the first block
    after lock) and that block's own set ended its last decoding period with
@@ -34,7 +36,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * decoder 1 retires a flip of the same bit as decoder 0 in the same cycle
    (codeword k of the out set and codeword k of the in set share bit (k, k) of
    block i-1). The out-set result commits and the in-set result is dropped.
-@@ -381,10 +383,10 @@
+@@ -419,10 +421,11 @@ whose predecessor holds errors could not be repaired, because nearly every
  column codeword of the first block after lock also touches a block that was
  never received.
  
@@ -45,11 +47,12 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +Every flip that lands in a codeword decided with a zero syndrome is counted in
 +the decided-flip counter, and its result is dropped. The retire stage reads all
 +crossing words before it writes any, so the count and the drop see the same
-+state.
++state. A flip that is kept reads no crossing word, so a result whose flips
++are all kept is never rejected.
  
  Column pass
  -----------
-@@ -1110,17 +1112,20 @@
+@@ -1289,17 +1292,20 @@ block after lock is kept instead of committed, and one that was never received
  is clean. A result then
  
  * is dropped when a flip is a drop kind, when its codeword is marked in flight,
@@ -75,10 +78,11 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Schedule
  --------
-diff -ruN a/doc/verification.rst b/doc/verification.rst
+diff --git a/doc/verification.rst b/doc/verification.rst
+index 6a0ecb6..ea15263 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -141,12 +141,12 @@
+@@ -157,12 +157,12 @@ Test plan
         both decoders touch one codeword in consecutive cycles, five
         errors in row 509 that decode onto the fill bit (block 11), and the
         residue block (block 14).
@@ -95,12 +99,13 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +       of the row's first period. Over the residue block ``CORRECTED_BITS``
 +       grows by 480, and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
       - DR-05, DR-06, DR-11
-    * - ``load``
+    * - ``load`` ``+iterations``
       - An error-free line with two directed blocks. Block 4 has four errors
-diff -ruN a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
+diff --git a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
+index f3c0355..bf212ea 100644
 --- a/rtl/rxfec_retire.sv
 +++ b/rtl/rxfec_retire.sv
-@@ -791,10 +791,32 @@
+@@ -791,10 +791,32 @@ module rxfec_retire
    logic [1:0][1:0][8:0]  second_address;
    logic [1:0][1:0][31:0] second_data;
  
@@ -133,7 +138,7 @@ diff -ruN a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
    always_comb begin
      for (int lane = 0; lane < 2; lane++) begin
        hit[lane] = hit_table[lane][pair_3.index[3:0]];
-@@ -806,8 +828,24 @@
+@@ -806,8 +828,24 @@ module rxfec_retire
        end
      end
      lane0_crosses_own = |(pair_3.crossing[0] & pair_3.diagonal[0]);
@@ -160,7 +165,7 @@ diff -ruN a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
    end
  
    // New words by rank. Lane 0's write-back at index r goes into lane 1's
-@@ -825,44 +863,34 @@
+@@ -825,44 +863,34 @@ module rxfec_retire
        write_back[lane] = {1'b1, (kept_lane_3 == 1'(lane)) ? kept_syndrome_3 : 31'd0};
      end
      for (int m = 0; m < 2; m++) begin
@@ -210,10 +215,11 @@ diff -ruN a/rtl/rxfec_retire.sv b/rtl/rxfec_retire.sv
          end
        end
  
-diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
+diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
+index 004ddbf..da12e44 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1288,8 +1288,9 @@
+@@ -1327,8 +1327,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -225,7 +231,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1327,8 +1328,8 @@
+@@ -1366,8 +1367,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -236,7 +242,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1443,7 +1444,7 @@
+@@ -1482,7 +1483,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

@@ -1,7 +1,8 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
+diff --git a/doc/interface.rst b/doc/interface.rst
+index ef8844f..5529825 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -111,7 +111,8 @@
+@@ -140,7 +140,8 @@ Offset   Register                  Access  Reset        Contents
  =======  ========================  ======  ===========  ==========================================
  0x00     ``ID``                    RO      0x52584643   block identifier
  0x04     ``CONTROL``               RW      0x00000001   bit 0 ``decode_enable``, bit 1
@@ -11,9 +12,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x08     ``STATUS``                RO      0x00000000   bit 0 ``locked``, bit 1 ``loss_of_signal``,
                                                          bit 2 ``window_full``, bit 3 ``zeroing``
  0x0C     ``IRQ_STATUS``            W1C     0x00000000   bit 0 ``lock_lost``, bit 1 ``lock_gained``,
-@@ -138,6 +139,13 @@
- uncorrected, and counters other than ``BLOCKS`` stop. ``counter_clear`` clears
- every counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
+@@ -172,6 +173,13 @@ uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
+ then read 0 and bits 11:8 keep their value. ``counter_clear`` clears every
+ counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
  
 +With ``clean_stop`` set the decoders issue nothing while every syndrome of the
 +window is zero, and their clock stops. A block that brings errors starts them
@@ -25,10 +26,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Requests that meet
  ------------------
  
-diff -ruN a/doc/plan.rst b/doc/plan.rst
+diff --git a/doc/plan.rst b/doc/plan.rst
+index 06cbb1f..454a75e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1138,7 +1138,13 @@
+@@ -1318,7 +1318,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
  counted. ``iterations_last`` is the number of passes
  whose index 509 committed, and ``iterations_valid`` pulses with the period
  start when the period ran with a full window. With ``decode_enable`` low
@@ -43,10 +45,11 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
-diff -ruN a/doc/verification.rst b/doc/verification.rst
+diff --git a/doc/verification.rst b/doc/verification.rst
+index ea15263..bcf42a8 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -133,6 +133,10 @@
+@@ -146,6 +146,10 @@ Test plan
         ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
         ``IRQ_STATUS``. ``ITERATIONS`` is read about every 0.5 us until the
         first frame leaves and must keep its reset value up to 1 us before it.
@@ -54,13 +57,14 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +       4 for the period in which block 10 keeps a row of four errors, and 0
 +       again once its columns clear the row in the first pass, with
 +       ``CORRECTED_BITS`` at 4. Cleared, it reads 4 again.
-      - DR-07
-    * - ``patterns``
-      - Directed errors on a clean line: one, two and three errors in a row,
-diff -ruN a/rtl/rxfec.sv b/rtl/rxfec.sv
+        Through the MFAS errors the window goes on: every block up to two
+        after the second error leaves in order with status 0, and ``STATUS``
+        stays locked.
+diff --git a/rtl/rxfec.sv b/rtl/rxfec.sv
+index 99fd620..b35707f 100644
 --- a/rtl/rxfec.sv
 +++ b/rtl/rxfec.sv
-@@ -73,6 +73,7 @@
+@@ -79,6 +79,7 @@ module rxfec (
    logic         stream_frame_a;
  
    logic         decode_enable;
@@ -68,7 +72,7 @@ diff -ruN a/rtl/rxfec.sv b/rtl/rxfec.sv
    logic         window_enable;
    logic         zeroing;
    logic         window_full;
-@@ -218,6 +219,7 @@
+@@ -225,6 +226,7 @@ module rxfec (
      .rst_n             (core_reset_n),
      .test_enable       (test_enable),
      .decode_enable     (decode_enable),
@@ -76,7 +80,7 @@ diff -ruN a/rtl/rxfec.sv b/rtl/rxfec.sv
      .locked            (locked),
      .signal_lost       (signal_lost),
      .window_enable     (window_enable),
-@@ -333,7 +335,8 @@
+@@ -343,7 +345,8 @@ module rxfec (
      .iterations_last     (iterations_last),
      .block_event         (block_event),
      .uncorrectable_event (uncorrectable_event),
@@ -86,10 +90,11 @@ diff -ruN a/rtl/rxfec.sv b/rtl/rxfec.sv
    );
  
  endmodule
-diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
+diff --git a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
+index 533d579..64007b9 100644
 --- a/rtl/rxfec_regs.sv
 +++ b/rtl/rxfec_regs.sv
-@@ -44,7 +44,8 @@
+@@ -49,7 +49,8 @@ module rxfec_regs (
    input  logic [3:0]  iterations_last,
    input  logic        block_event,
    input  logic        uncorrectable_event,
@@ -99,7 +104,7 @@ diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
  );
  
    localparam logic [7:0] ID_ADDRESS = 8'h00;
-@@ -279,6 +280,7 @@
+@@ -323,6 +324,7 @@ module rxfec_regs (
    always_ff @(posedge clk_core or negedge core_reset_n) begin
      if (!core_reset_n) begin
        decode_enable <= 1'b1;
@@ -107,7 +112,7 @@ diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
        locked_previous <= 1'b0;
        irq_status <= '0;
        irq_enable <= '0;
-@@ -287,6 +289,7 @@
+@@ -331,6 +333,7 @@ module rxfec_regs (
        irq_status <= (irq_status & ~irq_clear) | irq_events;
        if (access_write && request_address == CONTROL_ADDRESS && write_strobe) begin
          decode_enable <= write_data[0];
@@ -115,7 +120,7 @@ diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
        end
        if (access_write && request_address == IRQ_ENABLE_ADDRESS && write_strobe) begin
          irq_enable <= write_data[3:0];
-@@ -359,7 +362,7 @@
+@@ -403,7 +406,7 @@ module rxfec_regs (
    always_comb begin
      case (request_address)
        ID_ADDRESS: read_value = ID_VALUE;
@@ -124,10 +129,11 @@ diff -ruN a/rtl/rxfec_regs.sv b/rtl/rxfec_regs.sv
        STATUS_ADDRESS: read_value = {28'd0, zeroing, window_full, signal_lost, locked};
        IRQ_STATUS_ADDRESS: read_value = {28'd0, irq_status};
        IRQ_ENABLE_ADDRESS: read_value = {28'd0, irq_enable};
-diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
+diff --git a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
+index 7139adf..27d3993 100644
 --- a/rtl/rxfec_scheduler.sv
 +++ b/rtl/rxfec_scheduler.sv
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,7 @@ module rxfec_scheduler
  
    // control and status
    input  logic             decode_enable,
@@ -135,7 +141,7 @@ diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
    input  logic             locked,
    input  logic             signal_lost,
    output logic             window_enable,
-@@ -142,11 +143,13 @@
+@@ -142,11 +143,13 @@ module rxfec_scheduler
    logic       completed;
    logic [2:0] next_exists;
    logic [9:0] out_count;
@@ -149,7 +155,7 @@ diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -331,11 +334,20 @@
+@@ -331,11 +334,20 @@ module rxfec_scheduler
    logic       pass_running;
    logic       pass_may_start;
  
@@ -171,10 +177,11 @@ diff -ruN a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-diff -ruN a/rtl/rxfec_window.sv b/rtl/rxfec_window.sv
+diff --git a/rtl/rxfec_window.sv b/rtl/rxfec_window.sv
+index 9eaceea..304805b 100644
 --- a/rtl/rxfec_window.sv
 +++ b/rtl/rxfec_window.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,7 @@ module rxfec_window
    input  logic         rst_n,
    input  logic         test_enable,
    input  logic         decode_enable,
@@ -182,7 +189,7 @@ diff -ruN a/rtl/rxfec_window.sv b/rtl/rxfec_window.sv
    input  logic         locked,
    input  logic         signal_lost,
    output logic         window_enable,
-@@ -96,6 +97,7 @@
+@@ -97,6 +98,7 @@ module rxfec_window
      .clk              (clk),
      .rst_n            (rst_n),
      .decode_enable    (decode_enable),
@@ -190,10 +197,11 @@ diff -ruN a/rtl/rxfec_window.sv b/rtl/rxfec_window.sv
      .locked           (locked),
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
-diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
+diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
+index da12e44..d7c164d 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1062,7 +1062,7 @@
+@@ -1097,7 +1097,7 @@ module rxfec_tb;
  
    task automatic check_reset_values(string when);
      expect_register(RegId, '1, IdValue, when);
@@ -202,7 +210,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
      expect_register(RegIrqEnable, 32'hF, 32'h0, when);
      expect_register(RegCorrectedBits, '1, 0, when);
      expect_register(RegUncorrectableBlocks, '1, 0, when);
-@@ -1193,6 +1193,52 @@
+@@ -1230,6 +1230,52 @@ module rxfec_tb;
      end
    endtask
  
@@ -255,7 +263,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
    // error-free frames pass exactly, and nothing is counted
    task automatic test_clean();
      bit [31:0] status;
-@@ -1200,6 +1246,8 @@
+@@ -1237,6 +1283,8 @@ module rxfec_tb;
      bit [31:0] early_value[$];
      realtime early_time[$];
      int late_reads = 0;
@@ -264,15 +272,15 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
      start_line_and_reset(6);
      read_register(RegStatus, status);
      check(status[3], "STATUS.zeroing not set after reset");
-@@ -1235,6 +1283,7 @@
+@@ -1272,6 +1320,7 @@ module rxfec_tb;
      check_block_counters("clean line");
      check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
            "clean blocks marked uncorrectable");
 +    test_clean_stop();
+     if ($test$plusargs("mfas"))
+       mfas_phases();
    endtask
- 
-   // directed patterns; block indices are transmitted blocks, the lock starts at block 1
-@@ -1690,7 +1739,7 @@
+@@ -1731,7 +1780,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
        check(value[3:0] == 4'h0 || value[3:0] == 4'hF,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
@@ -281,7 +289,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -1905,7 +1954,7 @@
+@@ -2333,7 +2382,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -290,7 +298,7 @@ diff -ruN a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -1968,7 +2017,7 @@
+@@ -2396,7 +2445,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

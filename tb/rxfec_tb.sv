@@ -2022,44 +2022,93 @@ module rxfec_tb;
     end
   endtask
 
-  // rst_rx_n for 9 clk_rx cycles while word 13 of block k is on the line. The core
-  // sees the loss in the cycle of block k's period start, so blocks k-2 and k-1
-  // are complete and leave exactly as sent with the flush bit. One word earlier the
-  // loss comes before that period start, and block k-1 is discarded.
-  task automatic reset_at_word(int word, bit discard);
-    realtime start;
+  // rst_rx_n for 9 clk_rx cycles in the first words of block k, asserted in the
+  // middle of core cycle `cycle` counted from the first core edge after the
+  // clk_rx edge that puts word 0 on the line. We use only blocks whose clk_rx
+  // edges that take word 2039 and word 0 come at least half a nanosecond from a
+  // core edge. The period start then falls in the same core cycle of that count
+  // on every lock, so consecutive points reach the core in consecutive cycles
+  // and one of them meets the period start exactly.
+  //
+  // Block k-1 is complete only from block k's period start on, so it is either
+  // discarded or read out. Block k-2 is complete either way. On an error-free
+  // line both leave exactly as sent with status 4.
+  task automatic reset_in_cycle(int cycle, output bit kept, output real position);
+    realtime word_edge;
+    realtime phase;
     int k;
     int lock;
-    string what = $sformatf("rx reset at word %0d", word);
+    string what;
 
+    // three blocks of the last lock read out first
     k = generated_blocks;
-    wait_line_word(longint'(k) * PeriodWords + word + 1);
+    if (k < lock_first_block + 4)
+      k = int'(lock_first_block) + 4;
+    forever begin
+      wait_line_word(longint'(k) * PeriodWords);
+      @(posedge clk_rx);
+      word_edge = $realtime;
+      @(posedge clk_core);
+      phase = $realtime - word_edge;
+      if (phase > RxPeriod - core_period + 0.5 && phase < core_period - 0.5)
+        break;
+      k++;
+    end
+    #((cycle + 0.5) * core_period);
+    position = ($realtime - word_edge) / RxPeriod;
+    what = $sformatf("rx reset in core cycle %0d (word %.2f)", cycle, position);
     rst_rx_n = 1'b0;
-    start = $realtime;
-    note_loss_of_signal(start, 0.0);
+    note_loss_of_signal($realtime, 0.0);
     check(los_block == k - 1, $sformatf("%s: last complete block %0d", what, los_block));
-    if (discard)
-      los_block = k - 2;
+    los_earlier = 1'b1;
     $display("[%0t] %s of block %0d", $realtime, what, k);
     #(9.0 * RxPeriod);
     rst_rx_n = 1'b1;
     rx_release_time = $realtime;
     lock = lock_count + 1;
 
-    wait_done_by(los_block, start + 4.0 * BlockPeriod, what);
+    wait_lock_done_by(lock, 0, word_edge + 10.0 * BlockPeriod, $sformatf("lock after the %s", what));
     check_block_status(k - 2, 4'b0100, what);
-    if (discard)
-      check_block_absent(k - 1, what);
-    else
+    kept = frame_log.exists(2 * longint'(k) - 2) || frame_log.exists(2 * longint'(k) - 1);
+    if (kept)
       check_block_status(k - 1, 4'b0100, what);
-    wait_lock_done_by(lock, 2, start + 10.0 * BlockPeriod, $sformatf("lock after the %s", what));
   endtask
 
+  // One lock for each core cycle from 9 to 20, that is from about word 8 to word
+  // 18, or with +reset_sweep from 3 to 26. The sweep must contain the period
+  // start, so the block before the reset is discarded at its first points and
+  // kept from one point on. A point that fails ends the sweep.
+  int reset_first = 9;
+  int reset_last = 20;
+
   task automatic reset_edge_phases();
+    int failures_before;
+    int points[2] = '{0, 0};
+    string outcomes = "";
+    real position;
+    bit kept;
+    bit swept = 1'b1;
+
     strict_flush = 1'b1;
     clean_window();
-    reset_at_word(13, 1'b0);
-    reset_at_word(12, 1'b1);
+    for (int cycle = reset_first; cycle <= reset_last; cycle++) begin
+      failures_before = failures;
+      reset_in_cycle(cycle, kept, position);
+      check(kept || points[1] == 0,
+            $sformatf("rx reset in core cycle %0d discarded the block that earlier points kept", cycle));
+      points[kept]++;
+      outcomes = {outcomes, $sformatf(" %.2f:%s", position, kept ? string'("kept") : string'("discarded"))};
+      if (failures > failures_before) begin
+        swept = 1'b0;
+        break;
+      end
+    end
+    wait_lock_done_by(lock_count, 2, $realtime + 6.0 * BlockPeriod, "lock after the last rx reset");
+    $display("rx reset sweep, block before the reset at word%s", outcomes);
+    $display("rx reset sweep: %0d points discarded the block before the reset, %0d kept it", points[0],
+             points[1]);
+    if (swept)
+      check(points[0] > 0 && points[1] > 0, "rx reset sweep does not contain the period start");
   endtask
 
   // One wrong line bit, the least significant bit of the MFAS byte, in frame A of
@@ -2776,6 +2825,10 @@ module rxfec_tb;
     void'($value$plusargs("errors=%s", error_kind));
     flush_latency = $test$plusargs("flush_latency");
     short_run = $test$plusargs("short");
+    if ($test$plusargs("reset_sweep")) begin
+      reset_first = 3;
+      reset_last = 26;
+    end
     dump_frames = $test$plusargs("dump");
 
     build_tables();
@@ -2848,6 +2901,8 @@ module rxfec_tb;
       watchdog_ns = 3.0e6;
     if ($test$plusargs("iterations") || test_name == "iterations")
       watchdog_ns = watchdog_ns + 3 * load_periods * BlockPeriod;
+    if ($test$plusargs("reset_edge") || test_name == "reset_edge")
+      watchdog_ns = watchdog_ns + 10 * (reset_last - reset_first + 1) * BlockPeriod;
     #(watchdog_ns - 1.0);
     fail($sformatf("watchdog after %.0f ns", watchdog_ns));
     finish_run();

@@ -194,13 +194,15 @@ Test plan
        eight cycles of a transfer, all three together in each of eight core
        cycles of a register write, and all three together in a running
        window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
-       cycles while word 13 of a block is on the line, and after the re-lock
-       while word 12 is.
+       cycles in the first words of a block, one lock for each core cycle
+       from the 9th to the 20th after word 0 is put on the line (about words
+       8 to 18).
      - Reset values, registers kept, the fourth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
-       At word 13 the two blocks before leave exactly as sent with status 4.
-       At word 12 the block before is discarded and the one before it leaves
-       with status 4. Each time the next lock reads out three blocks.
+       After each rx reset the second block before it leaves exactly as sent
+       with status 4, and the block before it either the same way or not at
+       all. That block is discarded up to some point of the sweep and kept
+       from there on. Each lock reads out three blocks before the next reset.
      - DR-01, (late row updates)
    * - ``los`` ``+flush_latency``
      - First lock on a frame B at the design BER, a loss of signal of more
@@ -334,6 +336,7 @@ Plusarg               Use
 ``+iterations``       the load phases of the ``load`` run
 ``+periods=N``        blocks of each load (default 12)
 ``+reset_edge``       the rx reset phases of the ``resets`` run
+``+reset_sweep``      the rx reset sweep over core cycles 3 to 26 (about words 3 to 23)
 ``+flush_latency``    the latency rule on flushed frames too
 ``+timer``            the pause and fall phases of the short ``workload`` run
 ``+test=NAME``        for ``gap``, ``fall``, ``reset_edge``, ``mfas`` and ``iterations``,
@@ -351,10 +354,11 @@ A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
 the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 3 ms and
-``+test=fall +sweep`` at 3.5 ms. The load phases add their own length to it.
-Every phase also waits for each block it expects only up to a deadline, so a
-window that stops reading out fails with a line naming that block. The twelve
-runs take about 33 s together on the RTL with Verilator.
+``+test=fall +sweep`` at 3.5 ms. The load phases and the rx reset sweep add
+their own length to it. Every phase also waits for each block it expects only
+up to a deadline, so a window that stops reading out fails with a line naming
+that block. The twelve runs take about 23 s together on the RTL with
+Verilator, 6 s of them in the ``resets`` run.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -429,9 +433,17 @@ The bench takes these readings where the specification leaves room:
 * Nothing can be flipped on an error-free line, so in the phases on such a
   line the flushed blocks must leave exactly as sent with status 4, and
   the uncorrectable bit is not allowed on them.
-* An rx reset while word 13 of block k is on the line reaches the core in
-  the cycle of block k's period start, so block k-1 is complete. One word
-  earlier it arrives before that period start, and block k-1 is discarded.
+* A block counts as complete from the next block's period start, and the
+  rx reset reaches the core one or two core edges after it is asserted.
+  Neither specification gives the line word at which that period start
+  falls, so the rx reset sweep accepts either outcome for the block before
+  the reset and only requires the outcome to change once within the sweep.
+  The sweep counts core cycles from the first core edge after word 0 is put
+  on the line, and uses only blocks whose words 2039 and 0 are taken at
+  least 0.5 ns from a core edge. The period start then falls in the same
+  cycle of that count on every lock, so the first point that keeps the block
+  reaches the core exactly in the period start cycle, whatever the delay of
+  the synchronizer.
 * Once the frame is locked, frame A and frame B alternate with the frame
   count, so a wrong MFAS bit moves neither the block boundary nor the window.
 * ``ITERATIONS`` bits 3:0 describe the last period, so the load phases read

@@ -193,6 +193,11 @@ Requests that meet
    * - A counter read while it counts
      - The value of some cycle within the read's handshake is returned, and
        the order is free.
+   * - Write address taken by the third ``clk_axi`` edge after ``rst_core_n``
+       falls, write data later
+     - The data waits until the port takes requests again after the release.
+       The write is then done in the core out of reset, with an ``OKAY``
+       response.
 
 The slave takes one request at a time: a second read or write is accepted only
 after the response of the first has been taken.
@@ -209,14 +214,14 @@ domains see it through their own synchronizers.
 Reset alone     What the ports see
 ==============  ===================================================================
 ``rst_rx_n``    No word is taken while it is asserted. Both FIFO pointers are
-                cleared. From the first or second ``clk_core`` edge after the
+                cleared. From the second or third ``clk_core`` edge after the
                 assertion the core sees a loss of signal: lock is lost, the
                 complete blocks in the window are read out corrected with
                 ``flush`` set and with the delay of the lock, and the registers
                 keep their values. A block counts as complete from the period
-                start after its last word, 13 line words after word 0 of the
-                next frame A on the west edge; a loss before then discards it
-                as well.
+                start after its last word, 12 to 13 line words after word 0 of
+                the next frame A on the west edge with the clock phases; a loss
+                that reaches the core before then discards it as well.
 ``rst_core_n``  ``irq`` is low and the FIFO takes no word from the assertion on.
                 ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the
                 third ``clk_axi`` edge after the assertion, so a handshake can

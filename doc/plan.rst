@@ -453,9 +453,9 @@ status, and the decoders then stop. The next lock starts with an empty window.
 A lock that comes during a flush waits for the flush to end. The memories are
 then zeroed and the window starts at the next frame A.
 
-A block counts as complete from the period start after its last word, 13 line
-words after word 0 of the next frame A on the west edge; a loss before then
-discards it as well.
+A block counts as complete from the period start after its last word, 12 to
+13 line words after word 0 of the next frame A on the west edge with the clock
+phases; a loss that reaches the core before then discards it as well.
 
 The same timer also starts a period when the next frame A comes too late (a
 flywheel start), for example after a short gap in ``rx_valid``. The block
@@ -1732,9 +1732,9 @@ runs, so the drain counts from the later of the last retire and the pass's last
 read. In the worst case every queued flip is an older flip in one macro:
 32 results of 3 flips and 6 buffer entries are 102 tile rows at two cycles
 each, about 210 cycles. The testbench measured at most 96 cycles (six flips a
-cycle, all older flips in macro 0) and 0 to 10 cycles with the traces. With the
-window's issue stop 128 cycles before the period end every test drained in
-time, but the worst case needs 11 + 210 cycles.
+cycle, all older flips in macro 0) and 0 to 10 cycles with the traces. The
+window's issue stop at cycle 2,190 leaves the last retire (11 cycles) and this
+worst-case drain (210 cycles) before the read-ahead starts at cycle 2,411.
 
 Column pass
 ===========

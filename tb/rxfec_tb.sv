@@ -689,13 +689,49 @@ module rxfec_tb;
       close_frame();
   endfunction
 
+  // core reset as the ports see it
+  localparam int CoreResetCycles = 16;
+  localparam real SetupMargin = 0.5;
+  realtime core_fall_time = 0.0;
+  int core_fall_edges = 0;
+  int core_entry_edge = 11;
+  bit core_entered = 1'b0;
+  int axi_fall_edges = 0;
+  int ready_last_edge = 3;
+  int port_release_edges = 0;
+
+  // The fall time is recorded in the same step as the pin, so an edge in that step
+  // finds both or neither.
+  function automatic void set_core_reset(bit asserted);
+    rst_core_n = !asserted;
+    if (asserted) begin
+      core_fall_time = $realtime;
+      core_fall_edges = 0;
+      axi_fall_edges = 0;
+      core_entered = 1'b0;
+    end
+  endfunction
+
+  // The core runs up to its 11th edge after the fall, so words up to there belong
+  // to their frame, and a frame cut there ends without an error.
   always @(negedge clk_core) begin
+    if (!rst_core_n && core_rise_time >= core_fall_time) begin
+      core_fall_edges++;
+      if (core_fall_edges == 1)
+        core_entry_edge = (core_rise_time - core_fall_time <= SetupMargin) ? 12 : 11;
+      if (core_fall_edges == core_entry_edge) begin
+        core_entered = 1'b1;
+        expect_core_restart();
+      end
+    end
+
     if (monitor_on) begin
-      if (!rst_core_n && out_valid)
-        fail("out_valid high in core reset");
-      if (out_valid && expect_quiet)
-        fail("out_valid high after the window was flushed");
-      if (out_valid) begin
+      if (out_valid && core_entered && !rst_core_n) begin
+        fail($sformatf("out_valid high in core reset, at core edge %0d after the assertion",
+                       core_fall_edges + 1));
+      end else if (out_valid) begin
+        if (expect_quiet)
+          fail("out_valid high after the window was flushed");
         if (out_frame_start) begin
           open_frame(out_data, out_status);
           if (frame_open)
@@ -978,7 +1014,20 @@ module rxfec_tb;
   bit [1:0] previous_rresp = '0;
   bit axi_monitor_on = 1'b0;
 
+  // The readies may stay up to the third edge after rst_core_n falls, or the fourth
+  // when the fall is within SetupMargin of the first, and stay low up to the fifth
+  // edge after the later release of rst_core_n and rst_axi_n.
   always @(posedge clk_axi) begin
+    if (!rst_core_n && $realtime >= core_fall_time) begin
+      axi_fall_edges++;
+      if (axi_fall_edges == 1)
+        ready_last_edge = ($realtime - core_fall_time <= SetupMargin) ? 4 : 3;
+    end
+    if (!(rst_core_n && rst_axi_n))
+      port_release_edges = 0;
+    else if (port_release_edges < 1000)
+      port_release_edges++;
+
     if (axi_monitor_on) begin
       if (!rst_axi_n) begin
         if (axi_bvalid || axi_rvalid || irq)
@@ -987,8 +1036,15 @@ module rxfec_tb;
         write_data_held = 1'b0;
         read_held = 1'b0;
       end else begin
-        if (!rst_core_n && (axi_awready || axi_wready || axi_arready))
-          fail("register port ready in core reset");
+        if (!rst_core_n && irq)
+          fail("irq high in core reset");
+        if (axi_awready || axi_wready || axi_arready) begin
+          if (!rst_core_n && axi_fall_edges > ready_last_edge)
+            fail($sformatf("register port ready in core reset, at clk_axi edge %0d after the assertion",
+                           axi_fall_edges));
+          else if (rst_core_n && port_release_edges < 6)
+            fail($sformatf("register port ready at clk_axi edge %0d after the release", port_release_edges));
+        end
         if (axi_awvalid && axi_awready) begin
           if (write_address_held || read_held)
             fail("write address accepted before the previous response was taken");
@@ -1048,10 +1104,8 @@ module rxfec_tb;
     realtime core_end = start + core_cycles * core_period;
     realtime rx_end = start + rx_cycles * RxPeriod;
     realtime axi_end = start + axi_cycles * 2.0 * core_period;
-    if (core) begin
-      rst_core_n = 1'b0;
-      expect_core_restart();
-    end
+    if (core)
+      set_core_reset(1'b1);
     if (rx)
       rst_rx_n = 1'b0;
     if (axi)
@@ -1066,7 +1120,7 @@ module rxfec_tb;
         next = axi_end;
       #(next - $realtime);
       if (core && $realtime >= core_end)
-        rst_core_n = 1'b1;
+        set_core_reset(1'b0);
       if (rx && $realtime >= rx_end)
         rst_rx_n = 1'b1;
       if (axi && $realtime >= axi_end)
@@ -1086,10 +1140,9 @@ module rxfec_tb;
     forever begin
       wait (core_pulse_time >= 0.0);
       #(core_pulse_time - $realtime);
-      rst_core_n = 1'b0;
-      expect_core_restart();
-      #(8.0 * core_period);
-      rst_core_n = 1'b1;
+      set_core_reset(1'b1);
+      #(CoreResetCycles * core_period);
+      set_core_reset(1'b0);
       rx_release_time = $realtime;
       core_pulse_time = -1.0;
     end
@@ -1145,11 +1198,9 @@ module rxfec_tb;
   task automatic start_line_and_reset(int first_edge = 0);
     clocks_running = 1'b1;
     #(2.0 * core_period + 0.3);
-    rst_core_n = 1'b0;
+    set_core_reset(1'b1);
     rst_rx_n = 1'b0;
     rst_axi_n = 1'b0;
-    monitor_on = 1'b1;
-    axi_monitor_on = 1'b1;
     #(20.0 * core_period);
     if (first_edge > 0) begin
       realtime rx_release = $realtime + 16.0 * RxPeriod;
@@ -1157,7 +1208,9 @@ module rxfec_tb;
       int edge_after = int'($floor((rx_release - rx_phase - RxPeriod / 2.0) / RxPeriod)) + 1;
       pre_words = edge_after + first_edge - 2;
     end
-    pulse_resets(1, 1, 1, 16, 16, 16);
+    pulse_resets(1, 1, 1, CoreResetCycles, 16, 16);
+    monitor_on = 1'b1;
+    axi_monitor_on = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -1618,7 +1671,7 @@ module rxfec_tb;
   endtask
 
   // DR-01 and the reset rules: each reset alone, all three together, and a sweep of the assertion cycle
-  // The request is valid from the release on, and must wait for the fourth clk_axi edge.
+  // The request is valid from the release on, and must be taken at exactly the sixth clk_axi edge.
   task automatic read_after_release(input bit [7:0] address, input bit [31:0] expected, input string what);
     int first = axi_edge_count;
     bit [31:0] data;
@@ -1627,10 +1680,86 @@ module rxfec_tb;
     int accepted;
     axi_transfer(1'b0, '0, '0, '0, 0, 0, 1'b1, address, 0, 0, 1'b1, unused_response, data, response);
     accepted = read_edge - first;
-    if (accepted < 4 || accepted > 6)
+    if (accepted != 6)
       fail($sformatf("%s: request accepted at clk_axi edge %0d after release", what, accepted));
     if (data != expected || response != RespOkay)
       fail($sformatf("%s: read of %h gave %h (%b), expected %h", what, address, data, response, expected));
+  endtask
+
+  // Falls of rst_core_n after a clk_axi edge, in ns. Those 0.25 ns before a clk_core
+  // or clk_axi edge take the allowance of a fall within a setup time.
+  real core_reset_phases[10] = '{0.25, 2.5, 5.0, 7.5, 9.75, 10.25, 12.5, 15.0, 17.5, 19.75};
+
+  // A request to IRQ_ENABLE, which holds 5, driven from the falling clk_axi edge
+  // before edge offer, where edge 0 is the last one before rst_core_n falls. It
+  // must be taken by the last edge that the readies may stay up, with its normal
+  // response, or else at exactly the sixth edge after the release. When both write
+  // readies are up at edge 0 they stay up to the third edge, so a write driven up
+  // to then is taken at once.
+  int offers_in_window = 0;
+  int offers_after_release = 0;
+
+  task automatic offer_around_core_reset(real phase, bit write, int offer);
+    int fall_edge = 0;
+    int release_edge = 0;
+    int taken;
+    bit in_window;
+    bit ready_offered = 1'b0;
+    bit [1:0] write_response;
+    bit [1:0] read_response;
+    bit [31:0] data;
+    string what = $sformatf("%s driven before clk_axi edge %0d, rst_core_n %.2f ns after edge 0",
+                            write ? "write" : "read", offer, phase);
+
+    write_register(RegIrqEnable, 32'h5);
+    @(negedge clk_axi);
+    fork
+      begin
+        #(3.0 * core_period + phase);
+        fall_edge = axi_edge_count;
+        set_core_reset(1'b1);
+        #(CoreResetCycles * core_period);
+        @(negedge clk_axi);
+        #(0.25 * core_period);
+        set_core_reset(1'b0);
+        rx_release_time = $realtime;
+        release_edge = axi_edge_count;
+      end
+      begin
+        @(negedge clk_axi);
+        #0.05;
+        ready_offered = axi_awready && axi_wready;
+      end
+      begin
+        repeat (offer) @(negedge clk_axi);
+        axi_transfer(write, RegIrqEnable, 32'hA, 4'hF, 0, 0, !write, RegIrqEnable, 0, 0, 1'b0,
+                     write_response, data, read_response);
+      end
+    join
+
+    taken = write ? ((address_edge > data_edge) ? address_edge : data_edge) : read_edge;
+    in_window = taken <= fall_edge + ready_last_edge;
+    if (in_window) begin
+      offers_in_window++;
+      if (write && write_response != RespOkay)
+        fail($sformatf("%s: taken at edge %0d, answered %b", what, taken - fall_edge, write_response));
+      if (!write && (read_response != RespOkay || data != 32'h5))
+        fail($sformatf("%s: taken at edge %0d, returned %h (%b), the value before the reset is 5", what,
+                       taken - fall_edge, data, read_response));
+    end else begin
+      offers_after_release++;
+      if (taken != release_edge + 6)
+        fail($sformatf("%s: taken at edge %0d after the fall and %0d after the release", what,
+                       taken - fall_edge, taken - release_edge));
+      if (write && write_response != RespOkay)
+        fail($sformatf("%s: taken after the release, answered %b", what, write_response));
+      if (!write && (read_response != RespOkay || data != 32'h0))
+        fail($sformatf("%s: taken after the release, returned %h (%b), expected the reset value 0", what,
+                       data, read_response));
+    end
+    if (write && ready_offered && offer <= 3 && taken != fall_edge + offer)
+      fail($sformatf("%s: readies up before the fall, taken at edge %0d", what, taken - fall_edge));
+    expect_register(RegIrqEnable, 32'hF, (write && !in_window) ? 32'hA : 32'h0, what);
   endtask
 
   task automatic test_resets();
@@ -1649,9 +1778,9 @@ module rxfec_tb;
     axi_araddr = 8'(random64(StreamTest));
     axi_wdata = 32'(random64(StreamTest));
     #(3.0 * core_period + 0.4);
+    pulse_resets(1, 1, 1, CoreResetCycles, 8, 8);
     monitor_on = 1'b1;
     axi_monitor_on = 1'b1;
-    pulse_resets(1, 1, 1, 8, 8, 8);
     line_ber = 1.0e-4;
     check_reset_values("after the minimum resets");
     write_register(RegIrqEnable, 32'h5);
@@ -1701,34 +1830,44 @@ module rxfec_tb;
 
     // core reset alone in mid-traffic, with a request already accepted
     edge_mark = read_edge;
-    start_background(1'b0, RegId, '0);
+    start_background(1'b0, RegIrqEnable, '0);
     while (read_edge == edge_mark)
       @(negedge clk_axi);
     #(0.25 * core_period);
-    rst_core_n = 1'b0;
-    expect_core_restart();
+    set_core_reset(1'b1);
     while (background_go)
       @(negedge clk_axi);
-    check(background_data == IdValue && background_response == RespOkay,
-          $sformatf("read of ID accepted before the core reset returned %h (%b)", background_data,
+    check(background_data == 32'h5 && background_response == RespOkay,
+          $sformatf("read of IRQ_ENABLE accepted before the core reset returned %h (%b)", background_data,
                     background_response));
     #(0.25 * core_period);
-    #(16.0 * core_period);
-    rst_core_n = 1'b1;
+    #(CoreResetCycles * core_period);
+    set_core_reset(1'b0);
     rx_release_time = $realtime;
     read_after_release(RegIrqEnable, 32'h0, "core reset alone");
     check_reset_values("after the core reset");
 
-    // core reset in each core cycle of a register write
+    // a request offered at each clk_axi phase around the assertion
+    for (int phase = 0; phase < 10; phase++)
+      for (int offer = 0; offer < 5; offer++) begin
+        offer_around_core_reset(core_reset_phases[phase], 1'b0, offer);
+        offer_around_core_reset(core_reset_phases[phase], 1'b1, offer);
+      end
+    $display("[%0t] around the core reset %0d requests taken before the readies fell, %0d after the release",
+             $realtime, offers_in_window, offers_after_release);
+
+    // core reset in each core cycle of a register write, which is taken before the fall
     for (int offset = 0; offset < 8; offset++) begin
       bit [1:0] response;
       @(posedge clk_axi);
       core_pulse_time = $realtime + (offset + 2) * core_period + 0.25 * core_period;
       axi_write(RegIrqEnable, 32'hF, 4'hF, response);
+      check(response == RespOkay,
+            $sformatf("write answered %b with a core reset in cycle %0d of it", response, offset));
       while (core_pulse_time >= 0.0)
         @(posedge clk_core);
       read_register(RegIrqEnable, value);
-      check(value[3:0] == 4'h0 || value[3:0] == 4'hF,
+      check(value[3:0] == 4'h0,
             $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
       expect_register(RegControl, 32'h3, 32'h1, "after a core reset during a write");
     end
@@ -1755,7 +1894,7 @@ module rxfec_tb;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_bready = 1'b0;
-      pulse_resets(1, 1, 1, 8, 8, 8);
+      pulse_resets(1, 1, 1, CoreResetCycles, 8, 8);
       check(!background_go, $sformatf("request still open after all resets in cycle %0d of a write", offset));
       axi_abort = 1'b0;
       read_after_release(RegIrqEnable, 32'h0, $sformatf("all resets in cycle %0d of a write", offset));
@@ -1769,7 +1908,7 @@ module rxfec_tb;
     while (!(line_index - pre_words > longint'(k) * PeriodWords + 700 + random_below(StreamTest, 200)))
       @(posedge clk_rx);
     #(real'(random_below(StreamTest, 10000)) / 1000.0);
-    pulse_resets(1, 1, 1, 8, 8, 8);
+    pulse_resets(1, 1, 1, CoreResetCycles, 8, 8);
     check_reset_values("after all resets together");
     lock = lock_count + 1;
     wait_block_start(1, start, lock);
@@ -2662,7 +2801,7 @@ module rxfec_tb;
       slip = offset;
       pre_words = int'(line_index - (next_frame * FrameWords - 40));
       fas_time = $realtime + 40.0 * RxPeriod;
-      pulse_resets(1, 1, 0, 16, 16, 0);
+      pulse_resets(1, 1, 0, CoreResetCycles, 16, 0);
       write_register(RegIrqEnable, 32'h2);
       while (!irq && $realtime < fas_time + (2 * FrameWords + 50) * RxPeriod)
         @(posedge clk_core);

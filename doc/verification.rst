@@ -107,11 +107,23 @@ requires ``out_valid`` to stay low afterwards.
 
 The register port is checked on every ``clk_axi`` edge: one request at a time,
 no response without its request, responses held until taken, ``OKAY`` or
-``SLVERR`` only, no ready while the core is in reset, and every valid and
-``irq`` low while the register port is in reset. The counters ``BLOCKS`` and
-``UNCORRECTABLE_BLOCKS`` are compared with the bench's own count of blocks
-read out, and ``CORRECTED_BITS`` and ``DECIDED_FLIPS`` with the counts that the
-directed patterns must give.
+``SLVERR`` only, and every valid and ``irq`` low while the register port is in
+reset. While ``rst_core_n`` is asserted ``irq`` must be low. The readies may
+stay high up to the third ``clk_axi`` edge after ``rst_core_n`` falls, and
+they must be low from the fourth edge up to the fifth edge after the later
+release of ``rst_core_n`` and ``rst_axi_n``.
+
+The core runs up to its 11th ``clk_core`` edge after the fall, so the words it
+sends until then are checked as part of their frame, and a frame that the
+reset cuts there may end early. From the 12th edge until the release
+``out_valid`` must be low. When the fall comes within 0.5 ns before the first
+edge of a clock, the count for that clock may start one edge later, as the
+interface allows for a fall within a setup time. Nothing is judged before the
+resets are first released, because a gate-level run starts from random state.
+
+The counters ``BLOCKS`` and ``UNCORRECTABLE_BLOCKS`` are compared with the
+bench's own count of blocks read out, and ``CORRECTED_BITS`` and
+``DECIDED_FLIPS`` with the counts that the directed patterns must give.
 
 The master drives and samples the port at falling edges of ``clk_axi``. A task
 resumed on a rising edge can see the slave's new outputs in the simulator, so
@@ -189,14 +201,22 @@ Test plan
        ``IRQ_STATUS``, ``irq`` and its clear.
      - DR-14 (second review case 1)
    * - ``resets`` ``+reset_edge``
-     - All three resets at their minimum from a random state, each reset alone
-       in mid-traffic with a request at its release, each reset swept over
+     - All three resets at their minimum from a random state (16 core cycles
+       for ``rst_core_n``, 8 cycles for the others), each reset alone in
+       mid-traffic with a request at its release, a read and a write driven
+       before each of the five ``clk_axi`` edges around a core reset at ten
+       phases of the ``clk_axi`` period, each reset swept over
        eight cycles of a transfer, all three together in each of eight core
        cycles of a register write, and all three together in a running
        window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
        cycles while word 13 of a block is on the line, and after the re-lock
        while word 12 is.
-     - Reset values, registers kept, the sixth-edge rule, the lost and the
+     - A request around the core reset is taken by the third edge with its
+       normal response (a read returns 5, the value before the reset), or
+       else at the sixth edge after the release with the reset value, and a
+       write offered with both readies high up to the third edge is taken at
+       once. Reset values, registers kept, the sixth-edge rule (a request
+       valid from a release is taken at exactly that edge), the lost and the
        completed request, the flush after the rx reset and clean re-locks.
        At word 13 the two blocks before leave exactly as sent with status 4.
        At word 12 the block before is discarded and the one before it leaves

@@ -111,7 +111,12 @@ no response without its request, responses held until taken, ``OKAY`` or
 reset. While ``rst_core_n`` is asserted ``irq`` must be low. The readies may
 stay high up to the third ``clk_axi`` edge after ``rst_core_n`` falls, and
 they must be low from the fourth edge up to the fifth edge after the later
-release of ``rst_core_n`` and ``rst_axi_n``.
+release of ``rst_core_n`` and ``rst_axi_n``. A request taken up to that third
+edge completes with its normal response, and a read returns the register's
+value before the reset. A later request waits, and a request that is valid
+from a release must be taken at exactly the sixth edge after it. When both
+write readies are high before the fall, a write driven up to the third edge
+is taken at once.
 
 The core runs up to its 11th ``clk_core`` edge after the fall, so the words it
 sends until then are checked as part of their frame, and a frame that the
@@ -211,12 +216,7 @@ Test plan
        window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
        cycles while word 13 of a block is on the line, and after the re-lock
        while word 12 is.
-     - A request around the core reset is taken by the third edge with its
-       normal response (a read returns 5, the value before the reset), or
-       else at the sixth edge after the release with the reset value, and a
-       write offered with both readies high up to the third edge is taken at
-       once. Reset values, registers kept, the sixth-edge rule (a request
-       valid from a release is taken at exactly that edge), the lost and the
+     - Reset values, registers kept, the sixth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
        At word 13 the two blocks before leave exactly as sent with status 4.
        At word 12 the block before is discarded and the one before it leaves

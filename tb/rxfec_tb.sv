@@ -1709,7 +1709,7 @@ module rxfec_tb;
     bit [1:0] read_response;
     bit [31:0] data;
     string what = $sformatf("%s driven before clk_axi edge %0d, rst_core_n %.2f ns after edge 0",
-                            write ? "write" : "read", offer, phase);
+                            write ? string'("write") : string'("read"), offer, phase);
 
     write_register(RegIrqEnable, 32'h5);
     @(negedge clk_axi);

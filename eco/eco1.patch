@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9111ae5..ef8844f 100644
+index bdb8091..0c2a93e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -151,14 +151,15 @@ Offset   Register                  Access  Reset        Contents
@@ -22,7 +22,7 @@ index 9111ae5..ef8844f 100644
  
  Undefined bits read 0 and ignore writes.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f26727f..06cbb1f 100644
+index f8ff36a..b2350fa 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -408,7 +408,9 @@ A result is dropped (nothing commits) when
@@ -79,10 +79,10 @@ index f26727f..06cbb1f 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6a0ecb6..ea15263 100644
+index ada9c70..bac6685 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -157,12 +157,12 @@ Test plan
+@@ -174,12 +174,12 @@ Test plan
         both decoders touch one codeword in consecutive cycles, five
         errors in row 509 that decode onto the fill bit (block 11), and the
         residue block (block 14).
@@ -216,10 +216,10 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 004ddbf..da12e44 100644
+index 627976f..8a53ded 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1327,8 +1327,9 @@ module rxfec_tb;
+@@ -1380,8 +1380,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -231,7 +231,7 @@ index 004ddbf..da12e44 100644
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1366,8 +1367,8 @@ module rxfec_tb;
+@@ -1419,8 +1420,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -242,7 +242,7 @@ index 004ddbf..da12e44 100644
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1482,7 +1483,7 @@ module rxfec_tb;
+@@ -1535,7 +1536,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ef8844f..5529825 100644
+index 0c2a93e..f6228a1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -140,7 +140,8 @@ Offset   Register                  Access  Reset        Contents
@@ -27,7 +27,7 @@ index ef8844f..5529825 100644
  ------------------
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 06cbb1f..454a75e 100644
+index b2350fa..fce26f8 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -1318,7 +1318,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
@@ -46,10 +46,10 @@ index 06cbb1f..454a75e 100644
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
 diff --git a/doc/verification.rst b/doc/verification.rst
-index ea15263..bcf42a8 100644
+index bac6685..987b294 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -146,6 +146,10 @@ Test plan
+@@ -163,6 +163,10 @@ Test plan
         ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
         ``IRQ_STATUS``. ``ITERATIONS`` is read about every 0.5 us until the
         first frame leaves and must keep its reset value up to 1 us before it.
@@ -198,10 +198,10 @@ index 9eaceea..304805b 100644
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index da12e44..d7c164d 100644
+index 8a53ded..51edc89 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1097,7 +1097,7 @@ module rxfec_tb;
+@@ -1150,7 +1150,7 @@ module rxfec_tb;
  
    task automatic check_reset_values(string when);
      expect_register(RegId, '1, IdValue, when);
@@ -210,7 +210,7 @@ index da12e44..d7c164d 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, when);
      expect_register(RegCorrectedBits, '1, 0, when);
      expect_register(RegUncorrectableBlocks, '1, 0, when);
-@@ -1230,6 +1230,52 @@ module rxfec_tb;
+@@ -1283,6 +1283,52 @@ module rxfec_tb;
      end
    endtask
  
@@ -263,7 +263,7 @@ index da12e44..d7c164d 100644
    // error-free frames pass exactly, and nothing is counted
    task automatic test_clean();
      bit [31:0] status;
-@@ -1237,6 +1283,8 @@ module rxfec_tb;
+@@ -1290,6 +1336,8 @@ module rxfec_tb;
      bit [31:0] early_value[$];
      realtime early_time[$];
      int late_reads = 0;
@@ -272,7 +272,7 @@ index da12e44..d7c164d 100644
      start_line_and_reset(6);
      read_register(RegStatus, status);
      check(status[3], "STATUS.zeroing not set after reset");
-@@ -1272,6 +1320,7 @@ module rxfec_tb;
+@@ -1325,6 +1373,7 @@ module rxfec_tb;
      check_block_counters("clean line");
      check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
            "clean blocks marked uncorrectable");
@@ -280,16 +280,16 @@ index da12e44..d7c164d 100644
      if ($test$plusargs("mfas"))
        mfas_phases();
    endtask
-@@ -1731,7 +1780,7 @@ module rxfec_tb;
+@@ -1870,7 +1919,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
-       check(value[3:0] == 4'h0 || value[3:0] == 4'hF,
+       check(value[3:0] == 4'h0,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
 -      expect_register(RegControl, 32'h3, 32'h1, "after a core reset during a write");
 +      expect_register(RegControl, 32'h7, 32'h1, "after a core reset during a write");
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -2333,7 +2382,7 @@ module rxfec_tb;
+@@ -2521,7 +2570,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -298,7 +298,7 @@ index da12e44..d7c164d 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -2396,7 +2445,7 @@ module rxfec_tb;
+@@ -2584,7 +2633,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

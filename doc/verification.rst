@@ -245,20 +245,18 @@ Test plan
      - (interface)
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short`` ``+timer``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER. Then,
-       on an error-free line, ``rx_valid`` pauses for 8 cycles at word 1,000
-       of a block and later for 100 cycles at word 1,000 of another. After
-       that it falls at word 1,857 of a block for 1,250 cycles, and at word
-       1,800 for 4,000 cycles.
-     - As ``workload``, without the loss of signal. After the 8-cycle pause
-       every block leaves as sent without the flush bit in the same window,
-       and the latency of the blocks around the pause is printed. After the
-       100-cycle pause ``STATUS`` and ``IRQ_STATUS`` show no loss of signal
-       or lock, the two blocks before the paused one leave exactly as sent
-       with status 4, the paused one is never read out, and a new window
-       starts at a later frame A with a frozen block. After each fall the two
-       blocks before the cut one leave with status 4 and the cut one never,
-       the east edge stays idle until 2.5 block periods after the line
-       returns, and the next lock reads out three blocks.
+       on an error-free line, ``rx_valid`` pauses at word 1,000 of a block
+       for 8, 20, 25, 30, 35, 45 and 100 cycles, one block at a time, and
+       for 30 cycles at words 2,000 and 2,030. After that it falls at word
+       1,857 of a block for 1,250 cycles, and at word 1,800 for 4,000
+       cycles.
+     - As ``workload``, without the loss of signal. Each pause ends in one
+       of the two outcomes of section Line pauses, with the latency given
+       there, and ``STATUS`` and ``IRQ_STATUS`` show no loss of signal or
+       lock. After each fall the two blocks before the cut one leave with
+       status 4 and the cut one never, the east edge stays idle until 2.5
+       block periods after the line returns, and the next lock reads out
+       three blocks.
      - DR-08, (timer periods)
 
 The directed counts were worked out by hand from the commit rules of the
@@ -294,6 +292,48 @@ three          67      random in 270 to 508
 =============  ======  =============================================
 
 Every error is flipped exactly once, so ``CORRECTED_BITS`` grows by 480.
+
+Line pauses
+-----------
+
+A pause holds the line, so it delays every later word, and with it the next
+frame A, by its own length. The bench places each pause at a word of block k
+on an error-free line, and the pause then ends in one of two ways:
+
+==============  ==============================================================
+Outcome         Blocks read out
+==============  ==============================================================
+window goes on  blocks k-3 to k+1 exactly as sent with status 0, in the same
+                window
+new window      block k-3 with status 0, blocks k-2 and k-1 exactly as sent
+                with status 4, block k never, then a frozen frame A of a later
+                block and three more blocks with status 0
+==============  ==============================================================
+
+A pause shorter than 10 cycles must let the window go on, and one longer
+than 40 cycles must start a new window. The specification gives the limit
+only as about 20 words, so for 10 to 40 cycles either outcome is accepted.
+The lock holds in both.
+
+The latency is checked per block against the latency of the lock before the
+pause. For a pause of 30 cycles the extra delay is 358.5 ns.
+
+=================================  ===========================================
+Blocks                             Latency
+=================================  ===========================================
+k-3 to k+1 of the same window      not below the lock's, later by at most the
+                                   pause, at most 73,150 ns plus the pause
+k-2 and k-1 in a new window        later by at most 470 ns plus the pause, at
+                                   most 73,570 ns plus the pause
+the first four of the new window   at most 73,150 ns, within two core cycles
+=================================  ===========================================
+
+With ``+test=gap`` the bench runs the same list from a lock, ``+pause=N`` and
+``+pause_word=W`` give a single pause instead, and ``+pause_sweep`` pauses
+for 9 to 45 cycles in turn at word 1,000 (or ``+pause_word``). In the sweep
+no pause may let the window go on after a shorter one has started a new
+window. A pause that fails ends the list, because the window may not recover
+from it.
 
 Requests that meet
 ------------------
@@ -341,6 +381,9 @@ Plusarg               Use
 ``+timer``            the pause and fall phases of the short ``workload`` run
 ``+test=NAME``        for ``gap``, ``fall``, ``reset_edge``, ``mfas`` and ``iterations``,
                       one group of those phases alone, from a lock on an error-free line
+``+pause=N``          a single pause of N cycles in ``+test=gap``
+``+pause_word=W``     its word (default 1000)
+``+pause_sweep``      pauses of 9 to 45 cycles in turn in ``+test=gap``
 ``+fall=W``           word of the fall in ``+test=fall`` (default 1800)
 ``+fall_cycles=N``    its length in ``clk_rx`` cycles (default 4000)
 ``+sweep``            falls at words 1796 to 1806 in turn in ``+test=fall``
@@ -353,8 +396,8 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 3 ms and
-``+test=fall +sweep`` at 3.5 ms. The load phases and the rx reset sweep add
+the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 5 ms,
+``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
 their own length to it. Every phase also waits for each block it expects only
 up to a deadline, so a window that stops reading out fails with a line naming
 that block. The twelve runs take about 23 s together on the RTL with
@@ -422,10 +465,9 @@ The bench takes these readings where the specification leaves room:
   the first block is read out they read 0, and while decoding is disabled
   they keep the last count.
 * A pause of ``rx_valid`` shorter than 256 cycles holds the line, so no word
-  is lost. A word that arrives before the pause and leaves after it is late
-  by the length of the pause, so the latency rule is not applied from the
-  pause until the paused block has been read out (8 cycles) or until the
-  next lock (100 cycles).
+  is lost. The words that leave after a pause in the same window may be
+  late by up to its length, so the bench starts the two-cycle latency band
+  again after block k+1 of a pause has been read out.
 * A period that the timer starts reads out its block with the flush bit, as
   does every later period of that flush. Because the timer can come before
   a loss of signal is declared, the fall phases allow the flush bit from the

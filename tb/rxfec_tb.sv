@@ -1893,69 +1893,210 @@ module rxfec_tb;
       @(posedge clk_core);
   endtask
 
-  // A pause of rx_valid shorter than a loss of signal. The line stops with it, so
-  // no word is lost. After a pause of 8 cycles the next frame A comes before the
-  // period timer and the window goes on. A pause of 100 cycles takes the next
-  // frame A past the timer, which then reads out the two complete blocks with the
-  // flush bit and drops the block still arriving. The window starts again at a
-  // later frame A while the lock holds.
-  task automatic gap_phases();
+  // A pause of rx_valid shorter than a loss of signal holds the line, so no word
+  // is lost. It delays the next frame A by its length. A short delay lets the
+  // block go on, and every block after the pause leaves later by up to the pause
+  // length. A long one lets the period timer start the next period: the block
+  // still arriving is dropped, the two complete blocks before it leave with the
+  // flush bit, and the window starts again at a later frame A while the lock
+  // holds. The limit is given only as about 20 words, so pauses of 10 to 40
+  // cycles may take either way, and the bench checks that the outcome is one of
+  // the two, whole.
+  localparam int PauseGoesOn = 0;
+  localparam int PauseFlywheel = 1;
+  localparam int PauseEither = 2;
+  localparam real TimerLatencyLimit = 73570.0;
+  localparam real TimerLatencyExtra = 470.0;
+
+  int pause_word = 1000;
+  int pause_length = 0;
+  int pause_outcome[int];
+
+  function automatic int pause_expected(int cycles);
+    if (cycles < 10)
+      return PauseGoesOn;
+    if (cycles > 40)
+      return PauseFlywheel;
+    return PauseEither;
+  endfunction
+
+  // words of a block that leave between low and high ns after their clk_rx edge
+  function automatic void check_block_latency(longint block, realtime low, realtime high, string what);
+    if (!block_latency_min.exists(block)) begin
+      fail($sformatf("%s: no latency of block %0d", what, block));
+      return;
+    end
+    $display("%s: block %0d words leave %.2f to %.2f ns after their clk_rx edge", what, block,
+             block_latency_min[block], block_latency_max[block]);
+    if (block_latency_min[block] < low - 0.01 || block_latency_max[block] > high + 0.01)
+      fail($sformatf("%s: block %0d words leave %.2f to %.2f ns after their clk_rx edge, expected %.2f to %.2f",
+                     what, block, block_latency_min[block], block_latency_max[block], low, high));
+  endfunction
+
+  task automatic pause_once(int word, int cycles, output bit flywheel);
+    int expected = pause_expected(cycles);
+    string what = $sformatf("%0d-cycle pause at word %0d", cycles, word);
+    realtime delay = cycles * RxPeriod;
+    realtime band_low;
+    realtime band_high;
+    realtime low;
+    realtime normal_high;
+    realtime timer_high;
     realtime pause_time;
+    realtime deadline;
+    realtime window_low;
+    realtime window_high;
     int k;
     int lock = lock_count;
+
+    k = generated_blocks;
+    wait_line_word(longint'(k) * PeriodWords + word);
+    check(latency_seen, $sformatf("%s: no latency of the lock before it", what));
+    band_low = latency_min;
+    band_high = latency_max;
+    pause_cycles = cycles;
+    pause_time = $realtime;
+    latency_hold = 1'b1;
+    $display("[%0t] pause of %0d cycles at word %0d of block %0d", $realtime, cycles, word, k);
+
+    // any flush bit from here on, since the statuses are checked block by block below
+    if (expected != PauseGoesOn) begin
+      expect_new_lock = 1'b1;
+      flush_clear_before = pause_time;
+    end
+    if (expected == PauseFlywheel) begin
+      los_pending = 1'b1;
+      los_earlier = 1'b0;
+      los_block = k - 1;
+    end
+
+    wait_core(300);
+    expect_register(RegStatus, 32'h3, 32'h1, what);
+    expect_register(RegIrqStatus, 32'h1, 32'h0, what);
+
+    // block k+1 of the same window, or three blocks of a new one
+    deadline = pause_time + 12.0 * BlockPeriod;
+    while (!(!frame_open && lock_count == lock && last_frame >= 2 * longint'(k) + 3) &&
+           !(!frame_open && lock_count > lock && last_frame >= 2 * (lock_first_block + 3) + 1) &&
+           $realtime < deadline)
+      @(posedge clk_core);
+    flywheel = lock_count > lock;
+    if ($realtime >= deadline)
+      fail($sformatf("%s: neither block %0d nor a new window read out by %.0f ns (%0d locks, last frame %0d)",
+                     what, k + 1, deadline, lock_count, last_frame));
+    else if (expected == PauseGoesOn && flywheel)
+      fail($sformatf("%s: the window starts again at block %0d", what, lock_first_block));
+    else if (expected == PauseFlywheel && !flywheel)
+      fail($sformatf("%s: the window goes on through block %0d", what, k));
+    if (flywheel)
+      $display("[%0t] %s: new window at block %0d", $realtime, what, lock_first_block);
+    else
+      $display("[%0t] %s: the window goes on", $realtime, what);
+
+    // words that leave after the pause are late by up to its length
+    low = band_high - 2.0 * core_period;
+    normal_high = (band_low + 2.0 * core_period < LatencyLimit ? band_low + 2.0 * core_period : LatencyLimit) + delay;
+    timer_high = (band_low + 2.0 * core_period + TimerLatencyExtra < TimerLatencyLimit ?
+                  band_low + 2.0 * core_period + TimerLatencyExtra : TimerLatencyLimit) + delay;
+    check_block_status(k - 3, 4'b0000, what);
+    check_block_latency(k - 3, low, normal_high, what);
+    if (!flywheel) begin
+      for (int b = k - 2; b <= k + 1; b++) begin
+        check_block_status(b, 4'b0000, what);
+        check_block_latency(b, low, normal_high, what);
+      end
+    end else begin
+      longint first = lock_first_block;
+      for (int b = k - 2; b <= k - 1; b++) begin
+        check_block_status(b, 4'b0100, what);
+        check_block_latency(b, low, timer_high, what);
+      end
+      check_block_absent(k, what);
+      check(lock_count == lock + 1, $sformatf("%s: %0d new windows", what, lock_count - lock));
+      check(first > k, $sformatf("%s: new window starts at block %0d", what, first));
+      for (int f = 0; f < 2; f++)
+        if (frame_log.exists(2 * first + f) && (frame_log[2 * first + f] & 4'b1101) != 4'b1000)
+          fail($sformatf("%s: frame %0d of the frozen block has status %b", what, 2 * first + f,
+                         frame_log[2 * first + f]));
+      for (longint b = first + 1; b <= first + 3; b++)
+        check_block_status(b, 4'b0000, what);
+
+      // the new window keeps one latency within two core cycles
+      window_low = 1.0e18;
+      window_high = 0.0;
+      for (longint b = first; b <= first + 3; b++)
+        if (block_latency_min.exists(b)) begin
+          if (block_latency_min[b] < window_low)
+            window_low = block_latency_min[b];
+          if (block_latency_max[b] > window_high)
+            window_high = block_latency_max[b];
+        end
+      if (window_high > LatencyLimit || window_high - window_low > 2.0 * core_period + 0.01)
+        fail($sformatf("%s: new window words leave %.2f to %.2f ns after their clk_rx edge", what,
+                       window_low, window_high));
+    end
+
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("after the %s", what));
+    expect_register(RegIrqStatus, 32'h1, 32'h0, $sformatf("after the %s", what));
+    expect_new_lock = 1'b0;
+    los_pending = 1'b0;
+    flush_clear_before = 1.0e18;
+    flush_set_after = 1.0e18;
+    latency_seen = 1'b0;
+    latency_hold = 1'b0;
+  endtask
+
+  // Pauses at word 1,000 from 8 to 100 cycles, then 30 cycles near the end of a
+  // block, before and after word 2,024. A pause that fails ends the list, since
+  // the window may not recover from it.
+  task automatic gap_phases();
+    int lengths[$] = '{8, 20, 25, 30, 35, 45, 100};
+    int words[$];
+    int failures_before;
+    bit flywheel;
 
     strict_flush = 1'b1;
     clean_window();
     write_register(RegIrqStatus, 32'hF);
 
-    // 8 cycles: nothing flushed, the latency is printed but not checked
-    k = generated_blocks;
-    wait_line_word(longint'(k) * PeriodWords + 1000);
-    pause_cycles = 8;
-    latency_hold = 1'b1;
-    $display("[%0t] pause of 8 cycles at word 1000 of block %0d", $realtime, k);
-    wait_done_by(k, $realtime + 4.0 * BlockPeriod, "8-cycle pause");
-    for (int b = k - 3; b <= k; b++)
-      if (block_latency_min.exists(b))
-        $display("8-cycle pause: block %0d words leave %.2f to %.2f ns after their clk_rx edge", b,
-                 block_latency_min[b], block_latency_max[b]);
-    latency_seen = 1'b0;
-    latency_hold = 1'b0;
-    wait_done_by(k + 1, $realtime + 2.0 * BlockPeriod, "8-cycle pause");
-    if (block_latency_min.exists(k + 1))
-      $display("8-cycle pause: block %0d words leave %.2f to %.2f ns after their clk_rx edge", k + 1,
-               block_latency_min[k + 1], block_latency_max[k + 1]);
-    check(lock_count == lock, "a new window after the 8-cycle pause");
-    expect_register(RegIrqStatus, 32'h1, 32'h0, "8-cycle pause");
+    if (pause_length > 0) begin
+      lengths = '{pause_length};
+      words = '{pause_word};
+    end else if ($test$plusargs("pause_sweep")) begin
+      lengths.delete();
+      for (int n = 9; n <= 45; n++)
+        lengths.push_back(n);
+      foreach (lengths[n])
+        words.push_back(pause_word);
+    end else begin
+      foreach (lengths[n])
+        words.push_back(1000);
+      lengths.push_back(30);
+      words.push_back(2000);
+      lengths.push_back(30);
+      words.push_back(2030);
+    end
 
-    // 100 cycles: blocks k-2 and k-1 leave with the flush bit, block k never
-    k = generated_blocks;
-    wait_line_word(longint'(k) * PeriodWords + 1000);
-    pause_cycles = 100;
-    pause_time = $realtime;
-    latency_hold = 1'b1;
-    los_pending = 1'b1;
-    los_earlier = 1'b0;
-    los_block = k - 1;
-    expect_new_lock = 1'b1;
-    // the timer period comes about 12.6 us after the pause starts
-    flush_clear_before = pause_time + 5000.0;
-    flush_set_after = pause_time + 14000.0;
-    $display("[%0t] pause of 100 cycles at word 1000 of block %0d", $realtime, k);
-    wait_core(300);
-    expect_register(RegStatus, 32'h3, 32'h1, "100-cycle pause");
-    expect_register(RegIrqStatus, 32'h1, 32'h0, "100-cycle pause");
-    lock = lock_count + 1;
-    wait_done_by(k - 1, pause_time + 4.0 * BlockPeriod, "flush after the 100-cycle pause");
-    check_block_status(k - 2, 4'b0100, "100-cycle pause");
-    check_block_status(k - 1, 4'b0100, "100-cycle pause");
-    latency_hold = 1'b0;
-    wait_lock_done_by(lock, 3, pause_time + 12.0 * BlockPeriod, "window after the 100-cycle pause");
-    check_block_absent(k, "100-cycle pause");
-    check(lock_count != lock || lock_first_block > k,
-          $sformatf("window after the 100-cycle pause starts at block %0d", lock_first_block));
-    expect_register(RegStatus, 32'h3, 32'h1, "window after the 100-cycle pause");
-    expect_register(RegIrqStatus, 32'h1, 32'h0, "window after the 100-cycle pause");
+    foreach (lengths[n]) begin
+      failures_before = failures;
+      pause_once(words[n], lengths[n], flywheel);
+      if (failures > failures_before)
+        break;
+      pause_outcome[lengths[n]] = flywheel;
+    end
+
+    // a longer pause never lets the block go on where a shorter one did not
+    if ($test$plusargs("pause_sweep")) begin
+      int first_flywheel = 0;
+      foreach (pause_outcome[cycles])
+        if (pause_outcome[cycles] && first_flywheel == 0)
+          first_flywheel = cycles;
+        else if (!pause_outcome[cycles] && first_flywheel > 0)
+          fail($sformatf("the window goes on after a pause of %0d cycles, but not after %0d", cycles,
+                         first_flywheel));
+      if (first_flywheel > 0)
+        $display("pause sweep: the window first starts again after a pause of %0d cycles", first_flywheel);
+    end
   endtask
 
   // rx_valid falls at a word of a block of a locked, error-free line for a number
@@ -2821,6 +2962,8 @@ module rxfec_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("fall=%d", fall_word));
     void'($value$plusargs("fall_cycles=%d", fall_cycles));
+    void'($value$plusargs("pause=%d", pause_length));
+    void'($value$plusargs("pause_word=%d", pause_word));
     void'($value$plusargs("periods=%d", load_periods));
     void'($value$plusargs("errors=%s", error_kind));
     flush_latency = $test$plusargs("flush_latency");
@@ -2898,7 +3041,9 @@ module rxfec_tb;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
     if ($test$plusargs("timer"))
-      watchdog_ns = 3.0e6;
+      watchdog_ns = 5.0e6;
+    if (test_name == "gap" && $test$plusargs("pause_sweep"))
+      watchdog_ns = 1.2e7;
     if ($test$plusargs("iterations") || test_name == "iterations")
       watchdog_ns = watchdog_ns + 3 * load_periods * BlockPeriod;
     if ($test$plusargs("reset_edge") || test_name == "reset_edge")

@@ -246,10 +246,9 @@ Test plan
    * - ``workload`` ``+seed=7`` ``+slip=77`` ``+short`` ``+timer``
      - Another seed, bit offset and ``clk_rx`` phase at the design BER. Then,
        on an error-free line, ``rx_valid`` pauses at word 1,000 of a block
-       for 8, 20, 25, 30, 35, 45 and 100 cycles, one block at a time, and
-       for 30 cycles at words 2,000 and 2,030. After that it falls at word
-       1,857 of a block for 1,250 cycles, and at word 1,800 for 4,000
-       cycles.
+       for 8, 20, 25, 30, 35, 45 and 100 cycles in turn, and for 30 cycles
+       at words 2,000 and 2,030. After that it falls at word 1,857 of a
+       block for 1,250 cycles, and at word 1,800 for 4,000 cycles.
      - As ``workload``, without the loss of signal. Each pause ends in one
        of the two outcomes of section Line pauses, with the latency given
        there, and ``STATUS`` and ``IRQ_STATUS`` show no loss of signal or
@@ -315,18 +314,20 @@ than 40 cycles must start a new window. The specification gives the limit
 only as about 20 words, so for 10 to 40 cycles either outcome is accepted.
 The lock holds in both.
 
-The latency is checked per block against the latency of the lock before the
-pause. For a pause of 30 cycles the extra delay is 358.5 ns.
+The latency is checked per block against that of block k-4, which has left
+before the pause. For a pause of 30 cycles the extra delay is 358.5 ns.
 
-=================================  ===========================================
-Blocks                             Latency
-=================================  ===========================================
-k-3 to k+1 of the same window      not below the lock's, later by at most the
-                                   pause, at most 73,150 ns plus the pause
-k-2 and k-1 in a new window        later by at most 470 ns plus the pause, at
-                                   most 73,570 ns plus the pause
-the first four of the new window   at most 73,150 ns, within two core cycles
-=================================  ===========================================
+=========================================  ===================================
+Blocks                                     Latency
+=========================================  ===================================
+k-3, and k-2 to k+1 if the window goes on  within two core cycles of block
+                                           k-4 or later by up to the pause, at
+                                           most 73,150 ns plus the pause
+k-2 and k-1 if a new window starts         the same with 470 ns more, at most
+                                           73,570 ns plus the pause
+the first four blocks of the new window    at most 73,150 ns, within two core
+                                           cycles of each other
+=========================================  ===================================
 
 With ``+test=gap`` the bench runs the same list from a lock, ``+pause=N`` and
 ``+pause_word=W`` give a single pause instead, and ``+pause_sweep`` pauses
@@ -400,8 +401,10 @@ the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 5 ms,
 ``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
 their own length to it. Every phase also waits for each block it expects only
 up to a deadline, so a window that stops reading out fails with a line naming
-that block. The twelve runs take about 23 s together on the RTL with
-Verilator, 6 s of them in the ``resets`` run.
+that block. With Verilator the twelve runs take about 30 s together when
+every pause of the ``+timer`` run passes, 7 s of them in the ``resets`` run
+and 7 s in the ``+timer`` run. A pause that fails ends that run's pauses
+early.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference

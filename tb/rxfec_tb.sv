@@ -1946,14 +1946,20 @@ module rxfec_tb;
     realtime deadline;
     realtime window_low;
     realtime window_high;
-    int k;
+    longint k;
     int lock = lock_count;
 
-    k = generated_blocks;
+    // the block on the line if it has not reached the word yet, else the next
+    k = generated_blocks - 1;
+    if (line_index - pre_words + 10 > longint'(k) * PeriodWords + word)
+      k++;
     wait_line_word(longint'(k) * PeriodWords + word);
-    check(latency_seen, $sformatf("%s: no latency of the lock before it", what));
-    band_low = latency_min;
-    band_high = latency_max;
+    if (!block_latency_min.exists(k - 4)) begin
+      fail($sformatf("%s: block %0d not read out before it", what, k - 4));
+      return;
+    end
+    band_low = block_latency_min[k - 4];
+    band_high = block_latency_max[k - 4];
     pause_cycles = cycles;
     pause_time = $realtime;
     latency_hold = 1'b1;
@@ -1967,7 +1973,7 @@ module rxfec_tb;
     if (expected == PauseFlywheel) begin
       los_pending = 1'b1;
       los_earlier = 1'b0;
-      los_block = k - 1;
+      los_block = int'(k) - 1;
     end
 
     wait_core(300);
@@ -1976,7 +1982,7 @@ module rxfec_tb;
 
     // block k+1 of the same window, or three blocks of a new one
     deadline = pause_time + 12.0 * BlockPeriod;
-    while (!(!frame_open && lock_count == lock && last_frame >= 2 * longint'(k) + 3) &&
+    while (!(!frame_open && lock_count == lock && last_frame >= 2 * k + 3) &&
            !(!frame_open && lock_count > lock && last_frame >= 2 * (lock_first_block + 3) + 1) &&
            $realtime < deadline)
       @(posedge clk_core);
@@ -2001,13 +2007,13 @@ module rxfec_tb;
     check_block_status(k - 3, 4'b0000, what);
     check_block_latency(k - 3, low, normal_high, what);
     if (!flywheel) begin
-      for (int b = k - 2; b <= k + 1; b++) begin
+      for (longint b = k - 2; b <= k + 1; b++) begin
         check_block_status(b, 4'b0000, what);
         check_block_latency(b, low, normal_high, what);
       end
     end else begin
       longint first = lock_first_block;
-      for (int b = k - 2; b <= k - 1; b++) begin
+      for (longint b = k - 2; b <= k - 1; b++) begin
         check_block_status(b, 4'b0100, what);
         check_block_latency(b, low, timer_high, what);
       end

@@ -806,6 +806,26 @@ read-out that started at ``period_start`` (below) the emitter is still
 sending that block at the mark, so the next reads start at ``period_start``
 too.
 
+The timer's mark also waits until the emitter will be at word 2,033 of the
+block it is sending in the read start cycle, which is where a mark on the
+cadence finds it, because reads that start earlier take the queue slots of
+the words still to be sent. This matters after a line pause of about 20 to 41
+cycles. The stream's own mark then comes late by the pause, and the flywheel
+starts the flush before the next frame A, so at the timer's mark in cycle
+2,409 of that flush period the emitter still has up to 31 words to send.
+The wait puts the next read start 2,436 to 2,438 cycles after the late one,
+with 6 or 7 words left, and the later flushed blocks keep that cadence. A
+mark still waiting at ``period_start`` gives way to the read start there.
+
+The stream's mark counts only outside flush and outside a ``period_start``
+cycle. The last words of a block that a flywheel start drops can carry the
+mark in the ``period_start`` cycle or in the cycle after it, and the read-out
+then starts at ``period_start`` alone. A mark in the cycle before raises
+``readout_early`` in the ``period_start`` cycle. The banks then take the new
+in/out bank, not the one after it, for the read-ahead port, only the reads of
+that cycle go ahead, and the read-out goes on as one that started at
+``period_start``.
+
 From its start the read engine reads the information and check sequences and
 the outgoing overhead pieces in order into queues of 6 half tiles each and a
 128-bit overhead register. Even half tiles are read on macros 0 and 1 and odd
@@ -875,10 +895,12 @@ low, and the block of the last period start) are not taken either. These are
 the tail of a block that the window drops at a flywheel start, which the
 stream goes on sending until the block input aborts it.
 
-A write is cancelled when it reaches the port in a ``period_start`` cycle,
-because it would already go to the new in/out bank. The rotation margin keeps
-the writes of a complete block out of that cycle, so only a flywheel start
-meets such a write, and it belongs to the block that is dropped.
+A write is cancelled when it reaches the port in a ``period_start`` cycle or
+in the cycle after it, because it would already go to the new in/out bank. A
+write chosen in the ``period_start`` cycle reaches the port one cycle later,
+so the cancel covers both cycles. The rotation margin keeps the writes of a
+complete block out of them, so only a flywheel start meets such a write, and
+it belongs to the block that is dropped.
 
 The gearbox refuses a half tile only when the word it completes finds both
 queue words of its sequence taken, and the sequence then holds at least 256
@@ -903,14 +925,22 @@ left, with half a word of credit, so that its words leave on average with the
 delay of the input's, and it runs on from one block to the next as long as
 the next read-out has started. This covers the rest of the block being read out at a
 loss of signal and the timer periods that follow. A read-out that finds the
-emitter idle sends word 0 ``READ_LEAD`` cycles after the read start.
+emitter idle sends word 0 with the first trigger from ``READ_LEAD`` cycles
+after the read start on. At a flywheel start that trigger can still be a word
+of the dropped block in the delay line, so the emitter does not wait for the
+delay line to run empty and the block keeps its place on the cadence.
 
 After a loss of signal in the middle of a block, every read-out starts at the
 timer's mark, so the flushed blocks keep the cadence of the lock. Measured on
 the top-level testbench's line, which runs at 11.95 ns a word, they leave
 73,078 to 73,099 ns after their ``clk_rx`` edge, while the other words of the
 same locks leave after 73,081 to 73,095 ns. This includes the pacer falling
-behind that line by about 1 ns a frame.
+behind that line by about 1 ns a frame. When ``rx_valid`` falls for good
+after word 2,024 of a block, that block's mark has already come, and the
+flywheel starts the flush at cycle 2,454 before the loss is declared. The
+timer's mark of that flush period then comes about 15 cycles behind the
+cadence, and on the same line the next block leaves after 73,247 to
+73,258 ns.
 
 A read-out that starts at ``period_start`` leaves later by the cycles from the
 mark to that period start. This happens at a flywheel start (cycle 2,454) and
@@ -1455,7 +1485,8 @@ ended its out-set period with a nonzero count (never for the first block after
 lock, whose set holds a block never received), and corrected when a flip
 committed into it. In flush, ``readout_timer`` is high in cycle 2,409 of every
 period, after the issue stop and the drain, so that the output can start the
-next read-out where the stream would have (see Output).
+next read-out where the stream would have. The output holds that mark while
+the block it is sending started late (see Output).
 
 Timing and the reference model
 ------------------------------

@@ -59,10 +59,14 @@ module rxfec_banks
   endfunction
 
   // Read-ahead bank. The stream's port registers lag its readout_early by one
-  // cycle, so the bank taken here is valid for its first read-ahead access.
+  // cycle, so the bank taken here is valid for its first read-ahead access. A
+  // readout_early in the period_start cycle, from a mark just before a
+  // flywheel start, reads the block that has just taken the in/out role.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_bank <= '0;
+    end else if (readout_early && period_start) begin
+      ahead_bank <= inout_bank;
     end else if (readout_early) begin
       ahead_bank <= inout_bank == 2'd2 ? 2'd0 : inout_bank + 2'd1;
     end

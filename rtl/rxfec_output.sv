@@ -71,6 +71,7 @@ module rxfec_output
   // A pacer that takes over from the input starts with half a word of credit,
   // so that its words leave on average with the delay of the input's
   localparam logic [12:0] PACER_START = PACER_CYCLES - PACER_WORDS / 2;
+  localparam int READ_EMIT_WORD = 2033;
 
   // slot rings of any length
   function automatic logic [INFORMATION_POINTER-1:0] information_step(
@@ -123,6 +124,13 @@ module rxfec_output
   logic         started_parity;
   logic         start_pending;
   logic         early_cadence;
+  logic         timer_waiting;
+  logic         emit_ready;
+  logic         timer_start;
+  logic         mark_start;
+  logic         emitting;
+  logic [10:0]  emit_word;
+  logic         trigger;
 
   // word 2040 - READOUT_WORDS of the incoming block
   assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
@@ -133,19 +141,42 @@ module rxfec_output
   // after a late start the emitter is still sending the last block then.
   assign read_start = readout_early || (period_start && !read_ahead);
 
+  // A line pause before a flywheel start delays the stream's mark, so the
+  // read-out in progress is still being sent at the timer's mark. The mark then
+  // waits until the emitter reaches READ_EMIT_WORD of that block in the read
+  // start cycle, as on the cadence, because reads that start earlier take the
+  // slots of the words still to be sent. A mark still waiting at period_start
+  // gives way to the start there.
+  assign emit_ready = !emitting || emit_word >= 11'(READ_EMIT_WORD)
+                      || (emit_word == 11'(READ_EMIT_WORD - 1) && trigger);
+  assign timer_start = (readout_timer || timer_waiting) && early_cadence && emit_ready && !period_start;
+
+  // The last words of a block that a flywheel start drops can still carry the
+  // stream's mark in the period_start cycle or the one after, and the read-out
+  // then starts at period_start alone. A mark in the cycle before reads ahead
+  // only in the period_start cycle itself, on the new in/out bank, and goes on
+  // as a start at period_start.
+  assign mark_start = readout_mark && !flush && !period_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_early <= 1'b0;
       read_ahead <= 1'b0;
       early_cadence <= 1'b0;
+      timer_waiting <= 1'b0;
       reading <= 1'b0;
       writing <= 1'b0;
       write_parity <= 1'b0;
       started_parity <= 1'b0;
       start_pending <= 1'b0;
     end else begin
-      readout_early <= readout_mark || (readout_timer && early_cadence);
-      if (readout_early) begin
+      readout_early <= mark_start || timer_start;
+      if (period_start || timer_start) begin
+        timer_waiting <= 1'b0;
+      end else if (readout_timer && early_cadence) begin
+        timer_waiting <= 1'b1;
+      end
+      if (readout_early && !period_start) begin
         read_ahead <= 1'b1;
       end else if (period_start) begin
         read_ahead <= 1'b0;
@@ -450,6 +481,7 @@ module rxfec_output
   logic         port_protect;
   logic         write_cancel_a;
   logic         write_cancel_b;
+  logic         port_stale;
   logic [9:0]   port_address_a;
   logic [9:0]   port_address_b;
   logic         ahead_a;
@@ -491,6 +523,7 @@ module rxfec_output
       port_write_a <= 1'b0;
       port_write_b <= 1'b0;
       port_piece <= 1'b0;
+      port_stale <= 1'b0;
       ahead_a <= 1'b0;
       ahead_b <= 1'b0;
       ahead_piece <= 1'b0;
@@ -500,6 +533,7 @@ module rxfec_output
       port_write_a <= write_a;
       port_write_b <= write_b || piece_write;
       port_piece <= piece_write || (!separate && read_piece);
+      port_stale <= period_start;
       ahead_a <= separate && (read_information_a || read_check_a);
       ahead_b <= separate && (read_piece || read_information_b || read_check_b);
       ahead_piece <= separate && read_piece;
@@ -562,12 +596,13 @@ module rxfec_output
     inout_write_data[255:224] <= write_b ? write_next_data[127:96] : incoming_data[127 - 32 * incoming_piece -: 32];
   end
 
-  // A write presented in a period_start cycle would already reach the new in/out
-  // bank, so it is cancelled. The rotation margin keeps the writes of a complete
-  // block out of that cycle, and only a flywheel start meets one, of the block
-  // it drops.
-  assign write_cancel_a = period_start && port_write_a;
-  assign write_cancel_b = period_start && port_write_b;
+  // A write presented in a period_start cycle, or chosen in it and presented in
+  // the next, would already reach the new in/out bank, so it is cancelled. The
+  // rotation margin keeps the writes of a complete block out of both cycles,
+  // and only a flywheel start meets one, of the block it drops. The cancel
+  // acts on the port rather than on write_allowed, which is timing critical.
+  assign write_cancel_a = (period_start || port_stale) && port_write_a;
+  assign write_cancel_b = (period_start || port_stale) && port_write_b;
   assign inout_enable = {port_b && !write_cancel_b, port_b && !port_piece && !write_cancel_b,
                          port_a && !write_cancel_a, port_a && !write_cancel_a};
   assign inout_write = {port_write_b && !write_cancel_b, port_write_b && !port_piece && !write_cancel_b,
@@ -793,7 +828,6 @@ module rxfec_output
   // --------------------------------------------------------------------------
   // reverse gearboxes
 
-  logic         trigger;
   logic         information_coming;
   logic         check_coming;
   logic         information_pop;
@@ -867,14 +901,12 @@ module rxfec_output
   logic         pacer_due;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
-  logic         emitting;
   logic         emit_enabled;
   logic         next_valid;
   logic         next_enabled;
   logic [3:0]   next_status;
   logic         starting;
   logic         word_enabled;
-  logic [10:0]  emit_word;
   logic [7:0]   emit_row_word;
   logic [6:0]   emit_fec_word;
   logic         emit_overhead;
@@ -929,8 +961,10 @@ module rxfec_output
   assign trigger = input_trigger || pacer_trigger;
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
-  // its place against the input even when it has not run before.
-  assign starting = next_valid && (input_start || (pacer_trigger && !emitting));
+  // its place against the input even when it has not run before. A read-out
+  // that starts at a flywheel start takes the first trigger after the lead,
+  // which may still be a word of the dropped block.
+  assign starting = next_valid && (input_start || (trigger && !emitting && lead_wait == '0));
   assign word_enabled = starting ? next_enabled : emit_enabled;
 
   always_comb begin

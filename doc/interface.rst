@@ -105,7 +105,10 @@ cases leave later:
   470 ns later, at most 73,570 ns (73,552 ns measured). So do the blocks read
   out after a loss that cuts a block before its word 2,024 but reaches the core
   less than about two words ahead of that word or later, as when ``rx_valid``
-  falls for good between about words 1,770 and 2,024 of a block.
+  falls for good between about words 1,770 and 2,024 of a block. When it
+  falls for good after word 2,024, the block read out next by the period
+  timer leaves up to 16 core clock cycles later, at most 73,310 ns (73,259 ns
+  measured).
 * After a gap in ``rx_valid`` shorter than 256 cycles, the words that leave
   after the gap in the same lock leave later by up to the length of the gap
   (73,385 ns measured for a gap of 24 cycles). The blocks then read out by the

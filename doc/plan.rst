@@ -809,7 +809,7 @@ too.
 The timer's mark also waits until the emitter will be at word 2,033 of the
 block it is sending in the read start cycle, which is where a mark on the
 cadence finds it, because reads that start earlier take the queue slots of
-the words still to be sent. This matters after a line pause of about 20 to 41
+the words still to be sent. This matters after a line pause of about 21 to 35
 cycles. The stream's own mark then comes late by the pause, and the flywheel
 starts the flush before the next frame A, so at the timer's mark in cycle
 2,409 of that flush period the emitter still has up to 31 words to send.

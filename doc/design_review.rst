@@ -166,3 +166,78 @@ Second review
        new ones are held until the strip is read, then released with their
        crossing updates.
      - Bank unit test of the hold rule at a strip boundary. ``workload``.
+
+Third review
+============
+
+The repairs of the timer periods, the frame alternation, the write-back at
+load, the reset order and the ``clk_axi`` arrival tolerance were reviewed in
+the same way, from the requirements and the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A pause of ``rx_valid`` of 25 cycles at word 1,000 delays the stream
+       past the flywheel point after the stream's own read start has come.
+       The flush period's read mark then starts the next read-out while the
+       previous block still has about 19 words to send, and the output is
+       wrong from then on, into the next window (seen with pauses of 22 to
+       35 cycles).
+     - serious
+     - A timer read mark waits until the emitter nears the end of the block
+       in progress, a stream mark in the period-start cycle starts no second
+       read-out, and a write chosen in the cycle after the period start is
+       cancelled as well. Scratch sweeps of pauses of 1 to 255 cycles at
+       five words of a block left no wrong word.
+     - ``workload ... +timer``: pauses of 20 to 45 cycles at word 1,000 and
+       of 30 cycles near the end of a block.
+   * - DR-19
+     - A pause of 50 cycles or more would keep the reads of block n-3 going
+       past the flywheel rotation, if the read-out were late by the whole
+       pause.
+     - serious
+     - None needed. The read-out resumes at most 8 cycles late, so the
+       interface's delay of up to the pause's length is a bound, not the
+       delay. Pauses of 50 and 200 cycles left every word right.
+     - ``workload ... +timer``: the 100-cycle pause.
+   * - DR-20
+     - The blocks that the period timer reads out after a late frame A leave
+       up to 73,570 ns after their input, those after a fall past word 2,024
+       up to 73,310 ns, and the words after a pause of nearly 256 cycles up to
+       about 76,150 ns, beyond three block periods.
+     - serious
+     - None yet. The interface states the bounds as exceptions, and the
+       pending list keeps the latency as a miss.
+     - Open.
+   * - DR-21
+     - The block completeness rule gave 13 words as a fixed point, but the
+       period start lands 12 to 13 words after word 0 with the clock
+       phases, and the rx reset reaches the core at the second or third
+       core edge, not the first or second.
+     - minor
+     - The documents give the window and the edge counts.
+     - ``resets +reset_edge``: the sweep of the rx reset over core cycles 9
+       to 20, with the boundary between cycles 12 and 13.
+   * - DR-22
+     - The write-back's drain budget named an issue stop 128 cycles before
+       the period end, with which the worst-case drain would end 120 cycles
+       after the read-ahead starts.
+     - minor
+     - The specification gives the issue stop at cycle 2,190, which leaves
+       11 + 210 cycles before cycle 2,411.
+     - Bank unit test: six flips a cycle, all into one macro, drain in 96
+       cycles.
+   * - DR-23
+     - A write whose address is taken at the last edge before a core reset
+       and whose data comes later had no stated outcome.
+     - minor
+     - The interface states that the data waits for the release and the
+       write is then done with an ``OKAY`` response.
+     - Open: no run drives this case yet.

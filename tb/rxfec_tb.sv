@@ -451,6 +451,7 @@ module rxfec_tb;
   bit strict_flush = 1'b0;
   bit latency_hold = 1'b0;
   bit [3:0] frame_log[longint];
+  bit frame_exact[longint];
   realtime block_latency_min[longint];
   realtime block_latency_max[longint];
 
@@ -506,6 +507,7 @@ module rxfec_tb;
         fail($sformatf("frame %0d (block %0d, status %b): %0d words differ, first %s",
                        frame_number, block, frame_status, frame_mismatches, frame_first_mismatch));
     end
+    frame_exact[frame_number] = frame_mismatches == 0;
     if (frame_number % 2 == 1) begin
       blocks_done++;
       if (block_status[1])
@@ -2018,6 +2020,55 @@ module rxfec_tb;
     end
   endfunction
 
+  // Who starts a block's read-out, and so whether its frames carry the flush bit
+  localparam int ReadByStream = 0;
+  localparam int ReadByTimer = 1;
+  localparam int ReadByEither = 2;
+  localparam real FlywheelCycle = 2454.0;
+
+  // Both frames of a block exactly as sent, with status 4 if the period timer
+  // started its read-out and 0 if the stream did. Near the flywheel point either
+  // is taken, as long as the two frames agree.
+  function automatic void check_block_reader(longint block, int reader, string what);
+    for (int f = 0; f < 2; f++) begin
+      longint frame = 2 * block + f;
+      if (!frame_log.exists(frame) || !frame_exact.exists(frame)) begin
+        fail($sformatf("%s: frame %0d of block %0d not read out whole", what, frame, block));
+        return;
+      end
+      if (!frame_exact[frame])
+        fail($sformatf("%s: frame %0d of block %0d differs from the line", what, frame, block));
+    end
+    if (reader == ReadByEither) begin
+      if (frame_log[2 * block] != 4'b0000 && frame_log[2 * block] != 4'b0100)
+        fail($sformatf("%s: frame %0d of block %0d has status %b, expected 0000 or 0100", what,
+                       2 * block, block, frame_log[2 * block]));
+      if (frame_log[2 * block + 1] != frame_log[2 * block])
+        fail($sformatf("%s: frames of block %0d have status %b and %b", what, block,
+                       frame_log[2 * block], frame_log[2 * block + 1]));
+      $display("%s: block %0d read out near the flywheel point with status %b", what, block,
+               frame_log[2 * block]);
+    end else begin
+      check_block_status(block, reader == ReadByTimer ? 4'b0100 : 4'b0000, what);
+    end
+  endfunction
+
+  // The stream's mark for block k-2 comes one cycle after word 2,024 of block k
+  // reaches the window. The period starts 0 to 8 cycles after word 0, and we
+  // allow 2 cycles more either way for the clock crossing, so a mark within
+  // that range of the flywheel point may go either way.
+  function automatic int pause_reader(longint k);
+    realtime span = word_first_time[ring_index(2 * k + 1, 2024 - FrameWords)] -
+                    word_first_time[ring_index(2 * k, 0)];
+    real latest = span / core_period + 1.0 + 2.0;
+    real earliest = span / core_period + 1.0 - 8.0 - 2.0;
+    if (latest < FlywheelCycle)
+      return ReadByStream;
+    if (earliest >= FlywheelCycle)
+      return ReadByTimer;
+    return ReadByEither;
+  endfunction
+
   function automatic void check_block_absent(longint block, string what);
     if (frame_log.exists(2 * block) || frame_log.exists(2 * block + 1))
       fail($sformatf("%s: block %0d read out", what, block));
@@ -2036,10 +2087,10 @@ module rxfec_tb;
   // is lost. It delays the next frame A by its length. A short delay lets the
   // block go on, and every block after the pause leaves later by up to the pause
   // length. A long one lets the period timer start the next period: the block
-  // still arriving is dropped, the two complete blocks before it leave with the
-  // flush bit, and the window starts again at a later frame A while the lock
-  // holds. The limit is given only as about 20 words, so pauses of 10 to 40
-  // cycles may take either way, and the bench checks that the outcome is one of
+  // still arriving is dropped, the two complete blocks before it leave, the later
+  // one with the flush bit, and the window starts again at a later frame A while
+  // the lock holds. The limit is given only as about 20 words, so pauses of 10 to
+  // 40 cycles may take either way, and the bench checks that the outcome is one of
   // the two, whole.
   localparam int PauseGoesOn = 0;
   localparam int PauseFlywheel = 1;
@@ -2152,10 +2203,13 @@ module rxfec_tb;
       end
     end else begin
       longint first = lock_first_block;
-      for (longint b = k - 2; b <= k - 1; b++) begin
-        check_block_status(b, 4'b0100, what);
+      if (generated_blocks - k >= RingBlocks - 1)
+        fail($sformatf("%s: send times of block %0d overwritten", what, k));
+      else
+        check_block_reader(k - 2, pause_reader(k), what);
+      check_block_reader(k - 1, ReadByTimer, what);
+      for (longint b = k - 2; b <= k - 1; b++)
         check_block_latency(b, low, timer_high, what);
-      end
       check_block_absent(k, what);
       check(lock_count == lock + 1, $sformatf("%s: %0d new windows", what, lock_count - lock));
       check(first > k, $sformatf("%s: new window starts at block %0d", what, first));
@@ -2245,8 +2299,9 @@ module rxfec_tb;
   endtask
 
   // rx_valid falls at a word of a block of a locked, error-free line for a number
-  // of cycles. The block is cut and never read out, the two blocks before it leave
-  // with the flush bit only, the east edge then stays idle, and the next lock reads
+  // of cycles. The block is cut and never read out, the two blocks before it leave,
+  // the later one with the flush bit and the earlier one with it unless the fall
+  // comes after word 2,024, the east edge then stays idle, and the next lock reads
   // out blocks again.
   int fall_word = 1800;
   int fall_cycles = 4000;
@@ -2275,8 +2330,10 @@ module rxfec_tb;
     return_time = $realtime;
 
     wait_done_by(k - 1, fall_time + 4.0 * BlockPeriod, $sformatf("flush after a fall at word %0d", word));
-    check_block_status(k - 2, 4'b0100, $sformatf("fall at word %0d", word));
-    check_block_status(k - 1, 4'b0100, $sformatf("fall at word %0d", word));
+    // the mark of block k-2 comes with word 2,024 of block k, or never
+    check_block_reader(k - 2, word > 2026 ? ReadByStream : word < 2024 ? ReadByTimer : ReadByEither,
+                       $sformatf("fall at word %0d", word));
+    check_block_reader(k - 1, ReadByTimer, $sformatf("fall at word %0d", word));
     latency_hold = 1'b0;
 
     // no lock can read out a block before three periods after the line returns

@@ -324,15 +324,29 @@ Outcome         Blocks read out
 ==============  ==============================================================
 window goes on  blocks k-3 to k+1 exactly as sent with status 0, in the same
                 window
-new window      block k-3 with status 0, blocks k-2 and k-1 exactly as sent
-                with status 4, block k never, then a frozen frame A of a later
-                block and three more blocks with status 0
+new window      block k-3 with status 0, blocks k-2 and k-1 exactly as sent,
+                k-2 with status 0 or 4 (below) and k-1 with status 4, block k
+                never, then a frozen frame A of a later block and three more
+                blocks with status 0
 ==============  ==============================================================
 
 A pause shorter than 10 cycles must let the window go on, and one longer
 than 40 cycles must start a new window. The specification gives the limit
 only as about 20 words, so for 10 to 40 cycles either outcome is accepted.
 The lock holds in both.
+
+In a new window, block k-2 leaves with status 0 when its read-out starts at
+the stream's mark, one cycle after word 2,024 of block k reaches the window,
+and that mark comes before the flywheel point (period cycle 2,454).
+Otherwise the period timer starts it at the flywheel point and it leaves
+with status 4. The bench takes the time from word 0 to word 2,024 of block k
+on the line, in core cycles, and adds the cycle of the mark. The period
+starts 0 to 8 cycles after word 0, and we allow 2 more cycles either way for
+the clock crossing. A mark that can fall within that range of the flywheel
+point may give either status, but both frames of the block must carry the
+same one. On the bench's line this band holds pauses of 28 to 37 cycles at
+words 1,000 and 2,000, and a pause at word 2,030 comes after the mark, so
+block k-2 then leaves with status 0.
 
 The latency is checked per block against that of block k-4, which has left
 before the pause. For a pause of 30 cycles the extra delay is 358.5 ns.
@@ -494,7 +508,10 @@ The bench takes these readings where the specification leaves room:
 * A period that the timer starts reads out its block with the flush bit, as
   does every later period of that flush. Because the timer can come before
   a loss of signal is declared, the fall phases allow the flush bit from the
-  fall on.
+  fall on. A fall at word 2,027 or later of block k comes after the stream's
+  mark for block k-2, which then leaves with status 0, and one up to word
+  2,023 leaves that block to the timer and status 4. For a fall at words
+  2,024 to 2,026 either is accepted, the same on both frames.
 * Nothing can be flipped on an error-free line, so in the phases on such a
   line the flushed blocks must leave exactly as sent with status 4, and
   the uncorrectable bit is not allowed on them.

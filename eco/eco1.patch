@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index bdb8091..0c2a93e 100644
+index 47f4566..ef902b7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -151,14 +151,15 @@ Offset   Register                  Access  Reset        Contents
+@@ -154,14 +154,15 @@ Offset   Register                  Access  Reset        Contents
  0x10     ``IRQ_ENABLE``            RW      0x00000000   the same bits
  0x14     ``CORRECTED_BITS``        RO      0            flips committed to the banks
  0x18     ``UNCORRECTABLE_BLOCKS``  RO      0            blocks read out with ``uncorrectable`` set
@@ -22,7 +22,7 @@ index bdb8091..0c2a93e 100644
  
  Undefined bits read 0 and ignore writes.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f8ff36a..b2350fa 100644
+index 761dafa..91954c1 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -408,7 +408,9 @@ A result is dropped (nothing commits) when
@@ -52,7 +52,7 @@ index f8ff36a..b2350fa 100644
  
  Column pass
  -----------
-@@ -1289,17 +1292,20 @@ block after lock is kept instead of committed, and one that was never received
+@@ -1319,17 +1322,20 @@ block after lock is kept instead of committed, and one that was never received
  is clean. A result then
  
  * is dropped when a flip is a drop kind, when its codeword is marked in flight,
@@ -79,7 +79,7 @@ index f8ff36a..b2350fa 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index ada9c70..bac6685 100644
+index 815b185..5faba8a 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -174,12 +174,12 @@ Test plan
@@ -216,10 +216,10 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 627976f..8a53ded 100644
+index 9ed813a..91518eb 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1380,8 +1380,9 @@ module rxfec_tb;
+@@ -1382,8 +1382,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -231,7 +231,7 @@ index 627976f..8a53ded 100644
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1419,8 +1420,8 @@ module rxfec_tb;
+@@ -1421,8 +1422,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -242,7 +242,7 @@ index 627976f..8a53ded 100644
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1535,7 +1536,7 @@ module rxfec_tb;
+@@ -1537,7 +1538,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0c2a93e..f6228a1 100644
+index ef902b7..2467cbc 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -140,7 +140,8 @@ Offset   Register                  Access  Reset        Contents
+@@ -143,7 +143,8 @@ Offset   Register                  Access  Reset        Contents
  =======  ========================  ======  ===========  ==========================================
  0x00     ``ID``                    RO      0x52584643   block identifier
  0x04     ``CONTROL``               RW      0x00000001   bit 0 ``decode_enable``, bit 1
@@ -12,7 +12,7 @@ index 0c2a93e..f6228a1 100644
  0x08     ``STATUS``                RO      0x00000000   bit 0 ``locked``, bit 1 ``loss_of_signal``,
                                                          bit 2 ``window_full``, bit 3 ``zeroing``
  0x0C     ``IRQ_STATUS``            W1C     0x00000000   bit 0 ``lock_lost``, bit 1 ``lock_gained``,
-@@ -172,6 +173,13 @@ uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
+@@ -175,6 +176,13 @@ uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
  then read 0 and bits 11:8 keep their value. ``counter_clear`` clears every
  counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
  
@@ -27,10 +27,10 @@ index 0c2a93e..f6228a1 100644
  ------------------
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b2350fa..fce26f8 100644
+index 91954c1..aefb648 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1318,7 +1318,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
+@@ -1348,7 +1348,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
  counted. ``iterations_last`` is the number of passes
  whose index 509 committed, and ``iterations_valid`` pulses with the period
  start when the period ran with a full window. With ``decode_enable`` low
@@ -46,7 +46,7 @@ index b2350fa..fce26f8 100644
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
 diff --git a/doc/verification.rst b/doc/verification.rst
-index bac6685..987b294 100644
+index 5faba8a..75d543f 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -163,6 +163,10 @@ Test plan
@@ -198,10 +198,10 @@ index 9eaceea..304805b 100644
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 8a53ded..51edc89 100644
+index 91518eb..8e3db12 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1150,7 +1150,7 @@ module rxfec_tb;
+@@ -1152,7 +1152,7 @@ module rxfec_tb;
  
    task automatic check_reset_values(string when);
      expect_register(RegId, '1, IdValue, when);
@@ -210,7 +210,7 @@ index 8a53ded..51edc89 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, when);
      expect_register(RegCorrectedBits, '1, 0, when);
      expect_register(RegUncorrectableBlocks, '1, 0, when);
-@@ -1283,6 +1283,52 @@ module rxfec_tb;
+@@ -1285,6 +1285,52 @@ module rxfec_tb;
      end
    endtask
  
@@ -263,7 +263,7 @@ index 8a53ded..51edc89 100644
    // error-free frames pass exactly, and nothing is counted
    task automatic test_clean();
      bit [31:0] status;
-@@ -1290,6 +1336,8 @@ module rxfec_tb;
+@@ -1292,6 +1338,8 @@ module rxfec_tb;
      bit [31:0] early_value[$];
      realtime early_time[$];
      int late_reads = 0;
@@ -272,7 +272,7 @@ index 8a53ded..51edc89 100644
      start_line_and_reset(6);
      read_register(RegStatus, status);
      check(status[3], "STATUS.zeroing not set after reset");
-@@ -1325,6 +1373,7 @@ module rxfec_tb;
+@@ -1327,6 +1375,7 @@ module rxfec_tb;
      check_block_counters("clean line");
      check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
            "clean blocks marked uncorrectable");
@@ -280,7 +280,7 @@ index 8a53ded..51edc89 100644
      if ($test$plusargs("mfas"))
        mfas_phases();
    endtask
-@@ -1870,7 +1919,7 @@ module rxfec_tb;
+@@ -1872,7 +1921,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
        check(value[3:0] == 4'h0,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
@@ -289,7 +289,7 @@ index 8a53ded..51edc89 100644
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -2521,7 +2570,7 @@ module rxfec_tb;
+@@ -2725,7 +2774,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -298,7 +298,7 @@ index 8a53ded..51edc89 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -2584,7 +2633,7 @@ module rxfec_tb;
+@@ -2788,7 +2837,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

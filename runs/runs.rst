@@ -136,4 +136,7 @@ r58    same, 11 router iterations, final    -2.84   -1,156     -0.39            
 r59    ECO 1 with the ECO repair, 5 it.                                           3,179               eco repair
 r59    same, slack and electrical only      -17.54  -8,923     -0.23              3,179               eco repair
 r60    placement, port buffers, 4 threads   -1.20   -2.6       -0.24   830                2.24 mm2    port buffers
+r61    top-level testbench, repairs                                                                   port repairs
+r62    placement, repaired RTL              -2.61   -99.8      -0.52   614                2.24 mm2    repaired layout
+r62    same, tree stage                     -1.665  -253.2     0.050                                  repaired layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

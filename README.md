@@ -10,7 +10,8 @@ four 512x32 two-port SRAMs.
 
 ![Routed layout](doc/rxfec_routed.png)
 
-The picture is the routed layout of run r46, the current floorplan, on the
+The picture is the routed layout of run r46 (of the RTL before the repairs
+below), the current floorplan, on the
 portrait outline of 2380 x 3568 um. The three banks and the syndrome
 island sit in the middle column, each as two rows of macros whose pins
 face the channel between them, with a 240 um routing corridor between the
@@ -218,8 +219,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit c9181fe, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 18 minutes.
+which takes about 40 minutes off a run. On commit d12304a, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s).
 
 ## Tools
 

@@ -130,6 +130,10 @@ What is closed:
   stimulus (the verification document gives each reason);
 - the reset-domain crossing check (`make reset-check`) and the `clk_axi`
   arrival check (`make axi-phase-check`), both in CI;
+- on the final repaired RTL (r63, commit d002f29): the four-state reset
+  simulation of its synthesized netlist and the scan shift simulation
+  through all 16 chains of its placed netlist (`make xprop`, `make
+  scan-sim`) pass;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain and by location, balanced to one flip-flop within a domain
   (r17), floorplan with a 240 um routing corridor (r37) and a 302 um

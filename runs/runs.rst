@@ -139,4 +139,8 @@ r60    placement, port buffers, 4 threads   -1.20   -2.6       -0.24   830      
 r61    top-level testbench, repairs                                                                   port repairs
 r62    placement, repaired RTL              -2.61   -99.8      -0.52   614                2.24 mm2    repaired layout
 r62    same, tree stage                     -1.665  -253.2     0.050                                  repaired layout
+r62    same, global route stage             -1.62   -405.3     -0.40   2,810                          repaired layout
+r63    placement, final repaired RTL        -0.34   -0.6       -0.54   906                2.23 mm2    repaired layout
+r63    same, summary line                   -2.06   -36.9      -0.29                                  repaired layout
+r63    same, tree stage                     -1.639  -154.7     0.050                                  repaired layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -29,8 +29,9 @@ record for eight faults that driving the ports and reading the constraints
 found (run r61), so the routed base of record, r46, and its ECO rounds
 (r57) are of the RTL before the repairs, and the repaired design has not
 been routed yet. Run r62 took the repaired RTL of commit d560d98 through
-the clock tree stage (setup -1.665 ns, hold met), and r63 started the flow
-on the final RTL of commit d002f29. Neither has been routed or signed off.
+the global route stage (setup -1.62 ns, TNS -405 ns, overflow 2,810), and
+r63 took the final RTL of commit d002f29 through the clock tree stage
+(setup -1.639 ns, hold met). Neither has been routed or signed off.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:
@@ -110,7 +111,7 @@ edges, more router iterations, repair on the routed wires and ECO repair
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, 14f8149 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,244 logic cells by the flow's synthesis, 3.0 times the estimate | r63, d002f29 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the repaired RTL's r62: -1.665 ns, TNS -253 ns after the tree stage, not routed | `signoff run`, r46, 0b7258e; r62, d560d98 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the final repaired RTL's r63: -1.639 ns, TNS -155 ns after the tree stage, not routed | `signoff run`, r46, 0b7258e; r63, d002f29 |
 | Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run`, r46, 0b7258e |
 | Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router iterations, 37 shorts in LVS, 811 antenna nets (open) | `signoff run`, r46, 0b7258e |
 | DRC | no violation | 234 marks of 7 rules, the deck's main rules, density not checked (open) | `signoff run`, r46, 0b7258e |

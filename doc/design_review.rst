@@ -240,4 +240,6 @@ the same way, from the requirements and the documents alone.
      - minor
      - The interface states that the data waits for the release and the
        write is then done with an ``OKAY`` response.
-     - Open: no run drives this case yet.
+     - ``resets``: a write to ``IRQ_ENABLE`` with its address taken at the
+       second or third ``clk_axi`` edge after the fall, and its data in the
+       reset, from the release or after the port takes requests again.

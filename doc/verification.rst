@@ -210,7 +210,10 @@ Test plan
        for ``rst_core_n``, 8 cycles for the others), each reset alone in
        mid-traffic with a request at its release, a read and a write driven
        before each of the five ``clk_axi`` edges around a core reset at ten
-       phases of the ``clk_axi`` period, each reset swept over
+       phases of the ``clk_axi`` period, a write whose address is taken at
+       the second or third ``clk_axi`` edge after a core reset falls and whose
+       data follows in the reset, from the release or two edges after the
+       port takes requests again, each reset swept over
        eight cycles of a transfer, all three together in each of eight core
        cycles of a register write, and all three together in a running
        window. Then, on an error-free line, ``rst_rx_n`` for 9 ``clk_rx``
@@ -219,11 +222,15 @@ Test plan
        8 to 18).
      - Reset values, registers kept, the sixth-edge rule, the lost and the
        completed request, the flush after the rx reset and clean re-locks.
-       After each rx reset the second block before it leaves exactly as sent
-       with status 4, and the block before it either the same way or not at
+       The data of a write across a core reset is taken at the later of its
+       own edge and the sixth edge after the release, the write gets exactly
+       one ``OKAY`` response, and ``IRQ_ENABLE`` then holds the written value
+       while every other register keeps its reset value. After each rx
+       reset the second block before it leaves exactly as sent with status
+       4, and the block before it either the same way or not at
        all. That block is discarded up to some point of the sweep and kept
        from there on. Each lock reads out three blocks before the next reset.
-     - DR-01, (late row updates)
+     - DR-01, DR-23, (late row updates)
    * - ``los`` ``+flush_latency``
      - First lock on a frame B at the design BER, a loss of signal of more
        than three periods in the middle of a block, re-lock on a frame A.

@@ -1015,6 +1015,7 @@ module rxfec_tb;
   bit [31:0] previous_rdata = '0;
   bit [1:0] previous_rresp = '0;
   bit axi_monitor_on = 1'b0;
+  int write_responses = 0;
 
   // The readies may stay up to the third edge after rst_core_n falls, or the fourth
   // when the fall is within SetupMargin of the first, and stay low up to the fifth
@@ -1064,6 +1065,8 @@ module rxfec_tb;
         end
         if (axi_bvalid && !(write_address_held && write_data_held))
           fail("write response without a write");
+        if (axi_bvalid && !(previous_bvalid && !previous_bready))
+          write_responses++;
         if (axi_rvalid && !read_held)
           fail("read response without a read");
         if (axi_bvalid && !(axi_bresp inside {RespOkay, RespSlverr}))
@@ -1150,10 +1153,10 @@ module rxfec_tb;
     end
   end
 
-  task automatic check_reset_values(string when);
+  task automatic check_reset_values(string when, bit [31:0] irq_enable = 32'h0);
     expect_register(RegId, '1, IdValue, when);
     expect_register(RegControl, 32'h3, 32'h1, when);
-    expect_register(RegIrqEnable, 32'hF, 32'h0, when);
+    expect_register(RegIrqEnable, 32'hF, irq_enable, when);
     expect_register(RegCorrectedBits, '1, 0, when);
     expect_register(RegUncorrectableBlocks, '1, 0, when);
     expect_register(RegDecidedFlips, '1, 0, when);
@@ -1764,6 +1767,60 @@ module rxfec_tb;
     expect_register(RegIrqEnable, 32'hF, (write && !in_window) ? 32'hA : 32'h0, what);
   endtask
 
+  // DR-23: a write to IRQ_ENABLE whose address is taken at edge address_offer after
+  // rst_core_n falls, counted as in offer_around_core_reset, and whose data is driven
+  // from the falling edge before edge data_offer. The data must be taken at the later
+  // of that edge and the sixth edge after the release, with one OKAY response, and the
+  // core out of reset must hold the value.
+  // The fall comes midway between clk_core edges and the release 16 core cycles
+  // later, between edges 8 and 9, so the port takes requests again at edge 14.
+  int address_offers[2] = '{2, 3};
+  int data_offers[3] = '{4, 9, 16};
+
+  task automatic write_across_core_reset(int address_offer, int data_offer);
+    int fall_edge = 0;
+    int release_edge = 0;
+    int responses;
+    int expected_edge;
+    bit [1:0] response;
+    bit [31:0] unused_data;
+    bit [1:0] unused_response;
+    string what = $sformatf("write address driven before clk_axi edge %0d after the fall, data before edge %0d",
+                            address_offer, data_offer);
+
+    write_register(RegIrqEnable, 32'h5);
+    responses = write_responses;
+    @(negedge clk_axi);
+    fork
+      begin
+        #(3.5 * core_period);
+        fall_edge = axi_edge_count;
+        set_core_reset(1'b1);
+        #(CoreResetCycles * core_period);
+        set_core_reset(1'b0);
+        rx_release_time = $realtime;
+        release_edge = axi_edge_count;
+      end
+      begin
+        repeat (address_offer) @(negedge clk_axi);
+        axi_transfer(1'b1, RegIrqEnable, 32'h6, 4'hF, 0, data_offer - address_offer, 1'b0, '0, 0, 0, 1'b0,
+                     response, unused_data, unused_response);
+      end
+    join
+
+    if (address_edge != fall_edge + address_offer)
+      fail($sformatf("%s: address taken at edge %0d", what, address_edge - fall_edge));
+    expected_edge = (fall_edge + data_offer > release_edge + 6) ? fall_edge + data_offer : release_edge + 6;
+    if (data_edge != expected_edge)
+      fail($sformatf("%s: data taken at clk_axi edge %0d after the release, expected at edge %0d", what,
+                     data_edge - release_edge, expected_edge - release_edge));
+    if (response != RespOkay)
+      fail($sformatf("%s: answered %b", what, response));
+    check_reset_values(what, 32'h6);
+    if (write_responses - responses != 1)
+      fail($sformatf("%s: %0d write responses", what, write_responses - responses));
+  endtask
+
   task automatic test_resets();
     int edge_mark;
     bit [31:0] value;
@@ -1857,6 +1914,11 @@ module rxfec_tb;
       end
     $display("[%0t] around the core reset %0d requests taken before the readies fell, %0d after the release",
              $realtime, offers_in_window, offers_after_release);
+
+    // write address at the second and third edge, data in the reset, from the release and after it
+    foreach (address_offers[a])
+      foreach (data_offers[d])
+        write_across_core_reset(address_offers[a], data_offers[d]);
 
     // core reset in each core cycle of a register write, which is taken before the fall
     for (int offset = 0; offset < 8; offset++) begin

@@ -79,7 +79,7 @@ index 761dafa..91954c1 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 815b185..5faba8a 100644
+index 6ec54f1..98b7887 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -174,12 +174,12 @@ Test plan
@@ -216,10 +216,10 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 9ed813a..91518eb 100644
+index 8730bb5..58495a5 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1382,8 +1382,9 @@ module rxfec_tb;
+@@ -1385,8 +1385,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -231,7 +231,7 @@ index 9ed813a..91518eb 100644
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1421,8 +1422,8 @@ module rxfec_tb;
+@@ -1424,8 +1425,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -242,7 +242,7 @@ index 9ed813a..91518eb 100644
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1537,7 +1538,7 @@ module rxfec_tb;
+@@ -1540,7 +1541,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

@@ -46,7 +46,7 @@ index 91954c1..aefb648 100644
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 5faba8a..75d543f 100644
+index 98b7887..068d4cf 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -163,6 +163,10 @@ Test plan
@@ -198,19 +198,19 @@ index 9eaceea..304805b 100644
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 91518eb..8e3db12 100644
+index 58495a5..5c0fd23 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1152,7 +1152,7 @@ module rxfec_tb;
+@@ -1155,7 +1155,7 @@ module rxfec_tb;
  
-   task automatic check_reset_values(string when);
+   task automatic check_reset_values(string when, bit [31:0] irq_enable = 32'h0);
      expect_register(RegId, '1, IdValue, when);
 -    expect_register(RegControl, 32'h3, 32'h1, when);
 +    expect_register(RegControl, 32'h7, 32'h1, when);
-     expect_register(RegIrqEnable, 32'hF, 32'h0, when);
+     expect_register(RegIrqEnable, 32'hF, irq_enable, when);
      expect_register(RegCorrectedBits, '1, 0, when);
      expect_register(RegUncorrectableBlocks, '1, 0, when);
-@@ -1285,6 +1285,52 @@ module rxfec_tb;
+@@ -1288,6 +1288,52 @@ module rxfec_tb;
      end
    endtask
  
@@ -263,7 +263,7 @@ index 91518eb..8e3db12 100644
    // error-free frames pass exactly, and nothing is counted
    task automatic test_clean();
      bit [31:0] status;
-@@ -1292,6 +1338,8 @@ module rxfec_tb;
+@@ -1295,6 +1341,8 @@ module rxfec_tb;
      bit [31:0] early_value[$];
      realtime early_time[$];
      int late_reads = 0;
@@ -272,7 +272,7 @@ index 91518eb..8e3db12 100644
      start_line_and_reset(6);
      read_register(RegStatus, status);
      check(status[3], "STATUS.zeroing not set after reset");
-@@ -1327,6 +1375,7 @@ module rxfec_tb;
+@@ -1330,6 +1378,7 @@ module rxfec_tb;
      check_block_counters("clean line");
      check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
            "clean blocks marked uncorrectable");
@@ -280,7 +280,7 @@ index 91518eb..8e3db12 100644
      if ($test$plusargs("mfas"))
        mfas_phases();
    endtask
-@@ -1872,7 +1921,7 @@ module rxfec_tb;
+@@ -1934,7 +1983,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
        check(value[3:0] == 4'h0,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
@@ -289,7 +289,7 @@ index 91518eb..8e3db12 100644
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -2725,7 +2774,7 @@ module rxfec_tb;
+@@ -2787,7 +2836,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -298,7 +298,7 @@ index 91518eb..8e3db12 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -2788,7 +2837,7 @@ module rxfec_tb;
+@@ -2850,7 +2899,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

@@ -4,7 +4,7 @@ r64 Cells kept out of the corridor's crossing of each channel
 r63's global route stage started from an overflow of 3,677 (Metal4 1,838,
 Metal5 838, Metal2 590, Metal3 411). Binned by 200 um, most of it sits
 where the 240 um corridor between the macro columns crosses a channel
-(bank 1's channel at x 1,200 to 1,400 um alone holds about 770 units, bank
+(bank 1's channel at x 1,200 to 1,400 um alone holds about 820 units, bank
 0's about 420), at the east margin beside bank 0's lower pair, and at the
 west mouth of bank 2's channel. In those crossings the placer puts logic
 between the vertical corridor traffic and the channel's horizontal buses,

@@ -143,6 +143,7 @@ r62    same, global route stage             -1.62   -405.3     -0.40   2,810    
 r63    placement, final repaired RTL        -0.34   -0.6       -0.54   906                2.23 mm2    repaired layout
 r63    same, summary line                   -2.06   -36.9      -0.29                                  repaired layout
 r63    same, tree stage                     -1.639  -154.7     0.050                                  repaired layout
-r63    same, global route stage             -1.47   -598.7     -0.72   3,677                          repaired layout
+r63    same, global route stage             -1.47   -598.7     -0.72   3,677                          final rtl route
+r63    same, detailed route, pass 9                                               6,088               final rtl route
 r64    placement, corridor crossings free   -4.35   -212.1     -0.29   1,166              2.26 mm2    corridor mouths
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -27,11 +27,13 @@ straps, and the diamonds mark the grid's pins on them.
 The design is **not signed off**. The RTL was repaired after the layout of
 record for eight faults that driving the ports and reading the constraints
 found (run r61), so the routed base of record, r46, and its ECO rounds
-(r57) are of the RTL before the repairs, and the repaired design has not
-been routed yet. Run r62 took the repaired RTL of commit d560d98 through
-the global route stage (setup -1.62 ns, TNS -405 ns, overflow 2,810), and
-r63 took the final RTL of commit d002f29 through the clock tree stage
-(setup -1.639 ns, hold met). Neither has been routed or signed off.
+(r57) are of the RTL before the repairs. Run r63 takes the final repaired
+RTL of commit d002f29 through the committed flow: the tree stage ended at
+setup -1.639 ns with hold met, the global route stage at setup -1.47 ns,
+hold -0.72 ns and an overflow of 3,677, and the detailed router had 6,088
+violations after ten of its eleven passes (runs/r63_final_rtl_route.rst).
+Its route repair stage, GDS and sign-off, and the ECO rounds on it, have
+not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:
@@ -111,9 +113,9 @@ edges, more router iterations, repair on the routed wires and ECO repair
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, 14f8149 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,244 logic cells by the flow's synthesis, 3.0 times the estimate | r63, d002f29 |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the final repaired RTL's r63: -1.639 ns, TNS -155 ns after the tree stage, not routed | `signoff run`, r46, 0b7258e; r63, d002f29 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the final repaired RTL's r63: -1.639 ns, TNS -155 ns after the tree stage, -1.47 ns, TNS -599 ns at the global route stage, not yet extracted | `signoff run`, r46, 0b7258e; r63, d002f29 |
 | Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run`, r46, 0b7258e |
-| Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router iterations, 37 shorts in LVS, 811 antenna nets (open) | `signoff run`, r46, 0b7258e |
+| Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router iterations, 37 shorts in LVS, 811 antenna nets (open); r63: 6,088 router violations after ten passes | `signoff run`, r46, 0b7258e; r63's router, d002f29 |
 | DRC | no violation | 234 marks of 7 rules, the deck's main rules, density not checked (open) | `signoff run`, r46, 0b7258e |
 | Utilization | 46% | 47.4% after placement (r46 and r62), 54.7% after routing (r46) | r46, r62 |
 | Core-clock skew | at most 0.6 ns | 1.920 ns slow, 0.836 ns fast, routed, extracted (open) | `make skew`, r46 |
@@ -152,11 +154,13 @@ What is open is listed in `signoff/pending` and in the run records under
 - the layout of the repaired RTL to GDS and its full sign-off, then both
   ECO rounds on it with their sign-off, views and own checks
   (`make signoff`, which now builds and checks all three levels);
-- a clean detailed route: r46's router left 3,329 violations, most of
-  them Metal4 shorts inside the macros beside their pin rows, where the
-  global router escapes the full channels (r51); the floorplan has to give
-  the west side of the corridor in bank 1's channel more horizontal
-  tracks, which moving rows between channels did not (r47, r52, r53);
+- a clean detailed route: r46's router left 3,329 violations and r63's
+  6,088 after ten passes, most of them Metal4 and Metal5 shorts inside the
+  macros beside their pin rows, where the global router escapes the full
+  channels (r51); the floorplan has to give the corridor's crossings of the
+  channels more horizontal tracks, which moving rows between channels did
+  not (r47, r52, r53), and keeping cells out of the crossings only moved
+  the overflow into the east margin (r64);
 - setup and hold with extracted parasitics, and the slew and capacitance
   misses; the route repair stage made them worse on r46 (r50), and sizing
   alone helped (r58, not signed off);
@@ -168,8 +172,6 @@ What is open is listed in `signoff/pending` and in the run records under
 - the latency of the blocks that the period timer reads out after a late
   frame A or a late loss (up to 73,570 ns), and of the words after a line
   pause (later by up to the pause), both beyond three block periods;
-- a write whose data comes after a core reset has a stated outcome but no
-  run yet;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound.
@@ -225,7 +227,9 @@ and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
 which takes about 40 minutes off a run. On commit d12304a, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s).
+in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s). On
+commit d942ac4 it passed in 26 minutes with `FLOW_THREADS=2` and
+`VERILATOR_JOBS=2`, beside a detailed route on 12 threads.
 
 ## Tools
 

@@ -2,7 +2,8 @@
 
 ECO_SOURCES := rtl tb model doc design.json
 ECO_INPUTS := design.json $(shell find rtl tb model doc -type f -not -name '*.pyc')
-BASE_SYNTH := build/rxfec/1_synth.v
+# The base's synthesis is the one that its routed database was made from
+BASE_SYNTH ?= $(BUILD_DIR)/1_synth.v
 
 ECO1_PATCHES := eco/eco1.patch
 ECO2_PATCHES := eco/eco1.patch eco/eco2.patch
@@ -69,10 +70,10 @@ base-synth:
 	test -f $(BASE_SYNTH) || $(MAKE) synth
 
 eco1-cells: build/eco1/1_synth.v base-synth
-	$(PYTHON) eco/cell_delta.py build/rxfec build/eco1
+	$(PYTHON) eco/cell_delta.py $(BUILD_DIR) build/eco1
 
 eco2-cells: build/eco2/1_synth.v base-synth
-	$(PYTHON) eco/cell_delta.py build/rxfec build/eco2
+	$(PYTHON) eco/cell_delta.py $(BUILD_DIR) build/eco2
 
 # Design input BER with ECO 1's reject rule, from the reference model. The
 # range starts lower than the base's, because 1.0e-3 is no longer clean.

@@ -217,7 +217,8 @@ run its bench through its sign-off configuration and compare the synthesis of
 the copy with the base's. `make eco1-layout` and `make eco2-layout` derive
 each revision's patch from the two syntheses and apply it to the routed
 database in `ECO_BASE_BUILD` (the flow's build folder by default; r49 used `build/r46`, r27
-used `build/r24a`), and `make eco1-equiv` and `make eco1-gds` (or `eco2-`) prove
+used `build/r24a`), against the base's synthesis in `BUILD_DIR`, so both name
+the same layout (for r63, `BUILD_DIR=build/r63 ECO_BASE_BUILD=build/r63`), and `make eco1-equiv` and `make eco1-gds` (or `eco2-`) prove
 and stream out the result.
 `make design-ber` repeats the design BER search of the reference model.
 `make xprop` runs the four-state reset simulation of the synthesized netlist

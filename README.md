@@ -229,7 +229,7 @@ CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
 which takes about 40 minutes off a run. On commit d12304a, `bash .ci/run`
 in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s). On
-commit d942ac4 it passed in 26 minutes with `FLOW_THREADS=2` and
+commit a70777b it passed in 25 minutes with `FLOW_THREADS=2` and
 `VERILATOR_JOBS=2`, beside a detailed route on 12 threads.
 
 ## Tools

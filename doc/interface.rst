@@ -14,7 +14,7 @@ Ports
 =====================  ====  =====  ============  ==========================================
 Port                   Dir   Width  Clock         Function
 =====================  ====  =====  ============  ==========================================
-``clk_rx``             in    1                    rx word clock, 83.66 MHz
+``clk_rx``             in    1                    rx word clock, 83.66 MHz within 20 ppm
 ``rst_rx_n``           in    1      async         rx domain reset, active low
 ``rx_data``            in    128    ``clk_rx``    line word, bit 127 first on the line
 ``rx_valid``           in    1      ``clk_rx``    word valid, low means no signal
@@ -96,8 +96,9 @@ Words leave at the average rate at which they arrived, so ``out_valid`` has
 gaps. The delay from a word's ``clk_rx`` edge on the west edge to the
 ``clk_core`` edge that presents it on the east edge, measured from the
 ``clk_rx`` edge of the line word that holds the frame word's first bit, is the
-same for every word of a lock within two core clock cycles, and is at most
-73,150 ns (three block periods). This includes the blocks read out after a
+same for every word of a lock within two core clock cycles, and within three
+for the words of the blocks read out after a loss of signal, a loss of frame or
+an rx reset, and is at most 73,150 ns (three block periods). This includes the blocks read out after a
 loss of signal, a loss of frame or an rx reset in the middle of a block. Two
 cases leave later:
 

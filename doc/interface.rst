@@ -98,22 +98,13 @@ gaps. The delay from a word's ``clk_rx`` edge on the west edge to the
 ``clk_rx`` edge of the line word that holds the frame word's first bit, is the
 same for every word of a lock within two core clock cycles, and within three
 for the words of the blocks read out after a loss of signal, a loss of frame or
-an rx reset, and is at most 73,150 ns (three block periods). This includes the blocks read out after a
-loss of signal, a loss of frame or an rx reset in the middle of a block. Two
-cases leave later:
-
-* The blocks that the period timer reads out after a late frame A leave up to
-  470 ns later, at most 73,570 ns (73,552 ns measured). So do the blocks read
-  out after a loss that cuts a block before its word 2,024 but reaches the core
-  less than about two words ahead of that word or later, as when ``rx_valid``
-  falls for good between about words 1,770 and 2,024 of a block. When it
-  falls for good after word 2,024, the block read out next by the period
-  timer leaves up to 16 core clock cycles later, at most 73,310 ns (73,259 ns
-  measured).
-* After a gap in ``rx_valid`` shorter than 256 cycles, the words that leave
-  after the gap in the same lock leave later by up to the length of the gap
-  (73,385 ns measured for a gap of 24 cycles). The blocks then read out by the
-  period timer add the delay of the first case.
+an rx reset, and is at most 73,150 ns (three block periods). This holds for
+every word, the blocks that the period timer reads out after a loss of signal,
+a loss of frame, an rx reset or a late frame A included, at whatever word of a
+block the line is lost, except after a gap in ``rx_valid`` shorter than 256
+cycles that the block goes on through. The words received before such a gap
+that leave after it leave later by up to the length of the gap (73,356 ns
+measured for a gap of 21 cycles).
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 

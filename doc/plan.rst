@@ -798,24 +798,40 @@ incoming block into the current in/out bank until ``period_start``, so reads
 and writes never share a slot in this window, and those writes need no read
 before them because the block in that bank has been read in full. At
 ``period_start`` the roles rotate as before and the reads continue on the
-in/out port in the same bank. In flush no incoming word marks this point, so
-the window's ``readout_timer`` marks it instead, and the output raises
-``readout_early`` from it one cycle ahead of the stream's earliest. It does so
-only when the read-out of the current period started early as well. After a
-read-out that started at ``period_start`` (below) the emitter is still
-sending that block at the mark, so the next reads start at ``period_start``
-too.
+in/out port in the same bank.
 
-The timer's mark also waits until the emitter will be at word 2,033 of the
+The window's ``readout_timer`` marks cycle 2,409 of every period, the earliest
+at which the older bank is final, and the output holds the mark until
+``period_start``. In flush no incoming word marks the read-out point, so the
+output raises ``readout_early`` from the timer's mark, one cycle ahead of the
+stream's earliest. Outside flush it does so only when waiting for the stream's
+mark would break the cadence, that is when the line has stopped (no word for
+two cycles, where the line leaves at most one cycle between words) or when
+the incoming block had not reached word 2,005 at the timer's mark. A block
+that far behind needs 35 more words, about 42 cycles, to reach its end, so
+the flywheel may drop it. The read-out then starts one block period after
+the previous one, where the stream's mark would have started it, whether the
+flush has begun or not, and a stream mark that comes later starts nothing.
+
+Such a read-out leaves with the flush bit when the block's own mark can no
+longer come before the flywheel point, or when the line had stopped and the
+mark has not come by the time word 0 of the block leaves. The first holds
+when the incoming block had not reached word 1,987 at the timer's mark, since
+the 38 words to word 2,024 take at least 45 cycles. A block whose mark can
+still come in time leaves without the flush bit, as it would have after its
+mark. For example, a line pause of 25 cycles in the middle of a block leaves
+the incoming block about 25 words behind at the timer's mark. Its read-out
+starts there, its mark still comes before the flywheel point, and it leaves
+with status 0 while the flywheel drops the block being received.
+
+The timer's read-out also waits until the emitter will be at word 2,033 of the
 block it is sending in the read start cycle, which is where a mark on the
 cadence finds it, because reads that start earlier take the queue slots of
-the words still to be sent. This matters after a line pause of about 21 to 35
-cycles. The stream's own mark then comes late by the pause, and the flywheel
-starts the flush before the next frame A, so at the timer's mark in cycle
-2,409 of that flush period the emitter still has up to 31 words to send.
-The wait puts the next read start 2,436 to 2,438 cycles after the late one,
-with 6 or 7 words left, and the later flushed blocks keep that cadence. A
-mark still waiting at ``period_start`` gives way to the read start there.
+the words still to be sent. The emitter is behind the cadence only after a
+read-out that a late stream mark started, as after a line pause that the
+block goes on through, and the next timer read-out then follows that one by a
+block period. A mark still waiting at ``period_start`` gives way to the read
+start there.
 
 The stream's mark counts only outside flush and outside a ``period_start``
 cycle. The last words of a block that a flywheel start drops can carry the
@@ -922,37 +938,40 @@ emitter still has about seven words of it to send.
 Without incoming words the delay line runs empty and a pacer sends 2040 words
 in 2438 cycles. It takes over in the cycle after the last incoming word has
 left, with half a word of credit, so that its words leave on average with the
-delay of the input's, and it runs on from one block to the next as long as
-the next read-out has started. This covers the rest of the block being read out at a
-loss of signal and the timer periods that follow. A read-out that finds the
-emitter idle sends word 0 with the first trigger from ``READ_LEAD`` cycles
-after the read start on. At a flywheel start that trigger can still be a word
-of the dropped block in the delay line, so the emitter does not wait for the
-delay line to run empty and the block keeps its place on the cadence.
+delay of the input's, and it runs on from one block to the next as long as the
+next read-out has started. This covers the rest of the block being read out at
+a loss of signal and the timer periods that follow. When the line comes back
+after a pause, the pacer sends on until the first incoming word reaches the
+end of the delay line, so the block in progress keeps its delay through the
+pause. The pacer's half word of credit has then already sent that word
+whenever its credit is below its start value, and the word is no trigger. A
+read-out that finds the emitter idle sends word 0 with the first trigger from
+``READ_LEAD`` cycles after the read start on. At a flywheel start that trigger
+can still be a word of the dropped block in the delay line, so the emitter
+does not wait for the delay line to run empty and the block keeps its place on
+the cadence.
 
-After a loss of signal in the middle of a block, every read-out starts at the
-timer's mark, so the flushed blocks keep the cadence of the lock. Measured on
-the top-level testbench's line, which runs at 11.95 ns a word, they leave
-73,078 to 73,099 ns after their ``clk_rx`` edge, while the other words of the
-same locks leave after 73,081 to 73,095 ns. This includes the pacer falling
-behind that line by about 1 ns a frame. When ``rx_valid`` falls for good
-after word 2,024 of a block, that block's mark has already come, and the
-flywheel starts the flush at cycle 2,454 before the loss is declared. The
-timer's mark of that flush period then comes about 15 cycles behind the
-cadence, and on the same line the next block leaves after 73,247 to
-73,258 ns.
+After a loss of signal, and after a line pause that lets the flywheel drop the
+block being received, every read-out keeps the cadence of the lock. Measured
+on the top-level testbench's line, which runs at 11.95 ns a word, with
+``rx_valid`` low for good from one of 189 words between 38 and 2,039 of a
+block, error-free and with up to 100 errors a block, the flushed blocks leave
+73,088 to 73,123 ns after their ``clk_rx`` edge, while the other words of the
+same locks leave after 73,095 to 73,105 ns. The latest are the falls at words
+2,024 and 2,025, where the line stops a word or two before the block's
+read-out word, and the two quiet cycles that show it delay the read start by
+up to two cycles. This includes the pacer falling behind that line by about 1
+ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
+1,000, 1,500, 2,000 and 2,030 of a block, the blocks read out in windows that
+the flywheel ends leave after at most 73,124 ns. In a window that goes on
+through a pause, the words received before the pause that leave after it are
+late by up to the pause, 73,356 ns for a pause of 21 cycles.
 
-A read-out that starts at ``period_start`` leaves later by the cycles from the
-mark to that period start. This happens at a flywheel start (cycle 2,454) and
-when the flush begins after the mark, so that the flush timer starts the period
-at cycle 2,438, or at once when the flush begins after that. On the same line
-these blocks leave after 73,359 to 73,552 ns, the latest after a flywheel
-start.
-
-``out_status`` is taken from ``readout_status`` at the read start and holds
-for both frames of that block, so a block whose read-out started before a loss
-of signal is not marked flush. The ``BLOCKS`` and ``UNCORRECTABLE_BLOCKS``
-events pulse with word 0 of a block that is read out.
+``out_status`` is taken from ``readout_status`` at the read start, with the
+flush bit of a timer read-out outside flush added when word 0 leaves, and
+holds for both frames of that block, so a block whose read-out the stream's
+mark started before a loss of signal is not marked flush. The ``BLOCKS`` and
+``UNCORRECTABLE_BLOCKS`` events pulse with word 0 of a block that is read out.
 
 Latency
 -------
@@ -1469,13 +1488,19 @@ usual instead.
 In every case the window then enters flush, ``window_enable`` falls and
 ``flush`` rises. The flush timer starts a period once ``period_cycle`` has
 reached 2,437, that is 2,438 cycles after the last one, or at once when the
-flush begins later than that. Every complete block is read out with the flush
-bit, and sets are decoded only while their block is complete, so the period
-after the last complete block decodes only the out set. The first period
-start at which no block is left has ``readout_enable`` low, after which
-``flush`` falls and the window is idle. An idle window with the framer locked
-zeroes all four memories again and starts with an empty window at the next
-frame A.
+flush begins later than that. A period that the flywheel starts, or that the
+flush timer starts late, counts its cycles from the cycle at which the lock's
+next period was due (16 cycles back at a flywheel start), so the issue stop,
+the pass limit and the timer's read-out mark of the flush keep the lock's
+grid. This needs a read-out of the period that started by cycle 2,438, because
+the bank it reads stays the in/out bank only up to the next period start, a
+block period later. After a later read-out the count starts at 0. Every
+complete block is read out with the flush bit, and sets are decoded only while
+their block is complete, so the period after the last complete block decodes
+only the out set. The first period start at which no block is left has
+``readout_enable`` low, after which ``flush`` falls and the window is idle. An
+idle window with the framer locked zeroes all four memories again and starts
+with an empty window at the next frame A.
 
 ``readout_status`` from ``readout_early`` on (or at a period start without one)
 describes the block entering read-out:
@@ -1483,10 +1508,12 @@ frozen for the first block after lock, flush when the period timer starts the
 read-out (in flush or at the flywheel point), uncorrectable when its own set
 ended its out-set period with a nonzero count (never for the first block after
 lock, whose set holds a block never received), and corrected when a flip
-committed into it. In flush, ``readout_timer`` is high in cycle 2,409 of every
-period, after the issue stop and the drain, so that the output can start the
-next read-out where the stream would have. The output holds that mark while
-the block it is sending started late (see Output).
+committed into it. ``readout_timer`` is high in cycle 2,409 of every period
+of the run and flush modes, after the issue stop and the drain. The output
+starts the next read-out from it in flush, where the stream would have, and
+outside flush when the stream's mark would come late, and then adds the
+flush bit itself when the block's own mark can no longer come in time (see
+Output).
 
 Timing and the reference model
 ------------------------------

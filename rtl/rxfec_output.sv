@@ -72,6 +72,12 @@ module rxfec_output
   // so that its words leave on average with the delay of the input's
   localparam logic [12:0] PACER_START = PACER_CYCLES - PACER_WORDS / 2;
   localparam int READ_EMIT_WORD = 2033;
+  // The window's timer mark comes 45 cycles before the flywheel point. A block
+  // that is then 38 words or more from its read-out word takes at least 45
+  // cycles to reach it, and one that is 35 words or more from its last word
+  // may miss the flywheel point.
+  localparam int LATE_WORD = PERIOD_WORDS - READOUT_WORDS - 37;
+  localparam int DROP_WORD = PERIOD_WORDS - 35;
 
   // slot rings of any length
   function automatic logic [INFORMATION_POINTER-1:0] information_step(
@@ -123,10 +129,18 @@ module rxfec_output
   logic         write_parity;
   logic         started_parity;
   logic         start_pending;
-  logic         early_cadence;
-  logic         timer_waiting;
+  logic         timer_armed;
+  logic         timer_flush;
+  logic         line_quiet;
+  logic         late_reached;
+  logic         drop_reached;
+  logic         late_held;
+  logic         drop_held;
+  logic         late;
+  logic         drop;
   logic         emit_ready;
   logic         timer_start;
+  logic         mark_counts;
   logic         mark_start;
   logic         emitting;
   logic [10:0]  emit_word;
@@ -136,34 +150,64 @@ module rxfec_output
   assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
 
   // Reads start early when the block came in to its read-out word or the
-  // window's timer marks that point, and at period_start otherwise. The timer's
-  // mark counts only while the read-out of the period started early, because
-  // after a late start the emitter is still sending the last block then.
+  // window's timer marks that point, and at period_start otherwise.
   assign read_start = readout_early || (period_start && !read_ahead);
 
-  // A line pause before a flywheel start delays the stream's mark, so the
-  // read-out in progress is still being sent at the timer's mark. The mark then
-  // waits until the emitter reaches READ_EMIT_WORD of that block in the read
-  // start cycle, as on the cadence, because reads that start earlier take the
-  // slots of the words still to be sent. A mark still waiting at period_start
-  // gives way to the start there.
+  // The window marks the earliest read-out cycle of every period, and the mark
+  // holds until period_start. Outside flush the timer starts the read-out when
+  // the stream's mark would not keep the cadence: the line has stopped (no word
+  // for two cycles, where the line leaves at most one between words), or the
+  // incoming block has not reached DROP_WORD at the mark, so the flywheel may
+  // drop it. The block leaves with the flush bit when its own mark can no
+  // longer come before the flywheel point, or when the line has stopped and
+  // the mark has not come by the time its word 0 leaves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_reached <= 1'b0;
+      drop_reached <= 1'b0;
+      late_held <= 1'b0;
+      drop_held <= 1'b0;
+    end else begin
+      if (word_event) begin
+        late_reached <= !word_frame_a && (late_reached || word_position >= 10'(LATE_WORD - FRAME_WORDS));
+        drop_reached <= !word_frame_a && (drop_reached || word_position >= 10'(DROP_WORD - FRAME_WORDS));
+      end
+      if (readout_timer) begin
+        late_held <= !late_reached;
+        drop_held <= !drop_reached;
+      end
+    end
+  end
+
+  assign late = readout_timer ? !late_reached : late_held;
+  assign drop = readout_timer ? !drop_reached : drop_held;
+
+  // After a read-out that a late stream mark started, the emitter is still
+  // sending that block at the timer's mark. The timer then waits until the
+  // emitter reaches READ_EMIT_WORD of that block in the read start cycle, as on
+  // the cadence, because reads that start earlier take the slots of the words
+  // still to be sent. A timer still waiting at period_start gives way to the
+  // start there.
   assign emit_ready = !emitting || emit_word >= 11'(READ_EMIT_WORD)
                       || (emit_word == 11'(READ_EMIT_WORD - 1) && trigger);
-  assign timer_start = (readout_timer || timer_waiting) && early_cadence && emit_ready && !period_start;
+  assign timer_start = (readout_timer || timer_armed) && (flush || line_quiet || drop) && emit_ready
+                       && !period_start && !read_ahead && !readout_early;
 
   // The last words of a block that a flywheel start drops can still carry the
   // stream's mark in the period_start cycle or the one after, and the read-out
   // then starts at period_start alone. A mark in the cycle before reads ahead
   // only in the period_start cycle itself, on the new in/out bank, and goes on
-  // as a start at period_start.
-  assign mark_start = readout_mark && !flush && !period_start;
+  // as a start at period_start. A mark after the timer's start is late and
+  // starts nothing.
+  assign mark_counts = readout_mark && !flush && !period_start;
+  assign mark_start = mark_counts && !read_ahead && !readout_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_early <= 1'b0;
       read_ahead <= 1'b0;
-      early_cadence <= 1'b0;
-      timer_waiting <= 1'b0;
+      timer_armed <= 1'b0;
+      timer_flush <= 1'b0;
       reading <= 1'b0;
       writing <= 1'b0;
       write_parity <= 1'b0;
@@ -171,18 +215,16 @@ module rxfec_output
       start_pending <= 1'b0;
     end else begin
       readout_early <= mark_start || timer_start;
-      if (period_start || timer_start) begin
-        timer_waiting <= 1'b0;
-      end else if (readout_timer && early_cadence) begin
-        timer_waiting <= 1'b1;
+      timer_flush <= timer_start && !mark_start && (line_quiet || late);
+      if (period_start) begin
+        timer_armed <= 1'b0;
+      end else if (readout_timer) begin
+        timer_armed <= 1'b1;
       end
       if (readout_early && !period_start) begin
         read_ahead <= 1'b1;
       end else if (period_start) begin
         read_ahead <= 1'b0;
-      end
-      if (period_start) begin
-        early_cadence <= read_ahead;
       end
       if (read_start) begin
         reading <= readout_enable;
@@ -899,12 +941,15 @@ module rxfec_output
   logic [12:0]  pacer;
   logic [12:0]  pacer_next;
   logic         pacer_due;
+  logic         paced;
+  logic         pacing;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
   logic         emit_enabled;
   logic         next_valid;
   logic         next_enabled;
   logic [3:0]   next_status;
+  logic         next_timer;
   logic         starting;
   logic         word_enabled;
   logic [7:0]   emit_row_word;
@@ -925,12 +970,20 @@ module rxfec_output
   end
 
   assign input_trigger = word_delay[EMIT_DELAY-1];
+  assign line_quiet = !word_event && !word_delay[0];
   assign input_start = mark_delay[EMIT_DELAY-1];
 
-  // Without incoming words the delay line runs empty, and the pacer takes over
+  // Without incoming words the delay line runs empty, and the pacer takes over.
+  // When the line comes back the pacer keeps sending until the first incoming
+  // word reaches the end of the delay line, so the words of the block in
+  // progress keep their delay through a line pause. The pacer's half word of
+  // credit has then sent one word more than the line's count whenever its
+  // credit is below PACER_START, and the first incoming word is not a trigger.
+  assign pacing = (word_delay == '0 || paced) && !input_trigger;
+
   always_comb begin
     pacer_next = pacer;
-    if (word_delay != '0 || !(emitting || next_valid)) begin
+    if (!pacing || !(emitting || next_valid)) begin
       pacer_next = PACER_START;
     end else if (pacer_trigger) begin
       pacer_next = pacer + PACER_WORDS - PACER_CYCLES;
@@ -945,8 +998,10 @@ module rxfec_output
     if (!rst_n) begin
       pacer <= '0;
       pacer_due <= 1'b0;
+      paced <= 1'b0;
       lead_wait <= '0;
     end else begin
+      paced <= pacing && (emitting || next_valid);
       if (read_start) begin
         lead_wait <= 4'(READ_LEAD);
       end else if (lead_wait != '0) begin
@@ -957,8 +1012,8 @@ module rxfec_output
     end
   end
 
-  assign pacer_trigger = word_delay == '0 && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
-  assign trigger = input_trigger || pacer_trigger;
+  assign pacer_trigger = pacing && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
+  assign trigger = (input_trigger && !(paced && pacer < PACER_START)) || pacer_trigger;
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
   // its place against the input even when it has not run before. A read-out
@@ -1012,6 +1067,7 @@ module rxfec_output
       next_valid <= 1'b0;
       next_enabled <= 1'b0;
       next_status <= '0;
+      next_timer <= 1'b0;
       emit_word <= '0;
       emit_row_word <= '0;
       emit_fec_word <= '0;
@@ -1026,6 +1082,11 @@ module rxfec_output
         next_status <= readout_status;
       end else if (starting) begin
         next_valid <= 1'b0;
+      end
+      if (read_start) begin
+        next_timer <= timer_flush;
+      end else if (mark_counts) begin
+        next_timer <= 1'b0;
       end
 
       if (starting) begin
@@ -1069,7 +1130,7 @@ module rxfec_output
     if (!rst_n) begin
       out_status <= '0;
     end else if (starting) begin
-      out_status <= next_status;
+      out_status <= next_status | {1'b0, next_timer && !mark_counts, 2'b00};
     end
   end
 

@@ -31,6 +31,7 @@ module rxfec_scheduler
   output logic             readout_enable,
   output logic [3:0]       readout_status,
   output logic             readout_timer,
+  input  logic             readout_early,
   output logic             iterations_valid,
   output logic [3:0]       iterations_last,
 
@@ -76,6 +77,8 @@ module rxfec_scheduler
   logic        timer_start;
   logic        flywheel_start;
   logic        delayed_start;
+  logic [11:0] grid_cycle;
+  logic        read_on_grid;
   logic        lost;
   logic        dropped;
 
@@ -100,6 +103,26 @@ module rxfec_scheduler
                           && !block_start;
   assign period_start = delayed_start || timer_start || flywheel_start;
 
+  // A period that the flywheel or a late flush starts counts on from the cycle
+  // at which the lock's next period was due, so the issue stop and the timer's
+  // read-out mark keep the lock's cadence. This needs a read-out that started
+  // by that cycle, because the bank it reads stays in/out only up to the next
+  // period start. After a later read-out, or before the first period of a
+  // window, the count starts over. Such a period starts at most 17 cycles late,
+  // so the low five bits of the count give the offset.
+  assign grid_cycle = (delayed_start || !read_on_grid)
+                      ? '0 : 12'(period_cycle[4:0] - 5'(PERIOD_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_on_grid <= 1'b0;
+    end else if (period_start) begin
+      read_on_grid <= 1'b0;
+    end else if (readout_early && period_cycle <= 12'(PERIOD_CYCLES - 1)) begin
+      read_on_grid <= 1'b1;
+    end
+  end
+
   // The flywheel start ends the block still arriving as a loss would
   assign dropped = mode == MODE_RUN && (lost || flywheel_start);
 
@@ -117,7 +140,7 @@ module rxfec_scheduler
     if (!rst_n) begin
       period_cycle <= '0;
     end else if (period_start) begin
-      period_cycle <= '0;
+      period_cycle <= grid_cycle;
     end else if (period_cycle != 12'hfff) begin
       period_cycle <= period_cycle + 12'd1;
     end
@@ -227,9 +250,11 @@ module rxfec_scheduler
   end
 
   // Block entering read-out, valid from READOUT_CYCLE on and with period_start.
-  // In flush the timer marks the read-out so that the output's readout_early
-  // comes in cycle READOUT_CYCLE - 1 (period_cycle is one less than the cycle
-  // number, and the output registers the mark). One cycle ahead of the stream's
+  // The timer marks the earliest read-out in every period, so that the output's
+  // readout_early can come from cycle READOUT_CYCLE - 1 on (period_cycle is one
+  // less than the cycle number, and the output registers the mark). The output
+  // uses the mark in flush, and before the flush when the line has stopped or
+  // the flywheel may drop the incoming block. One cycle ahead of the stream's
   // earliest keeps the paced blocks within two cycles of the lock's delay, and
   // their first read-ahead access still comes after the drain.
   assign readout_enable = block_exists[OLDER];
@@ -237,7 +262,7 @@ module rxfec_scheduler
                            mode == MODE_FLUSH || flywheel_start,
                            block_exists[OLDER] && !block_first[OLDER] && out_count != '0,
                            block_corrected[OLDER] || corrected_older};
-  assign readout_timer = mode == MODE_FLUSH && period_cycle == 12'(READOUT_CYCLE - 3);
+  assign readout_timer = (mode == MODE_RUN || mode == MODE_FLUSH) && period_cycle == 12'(READOUT_CYCLE - 3);
 
   assign zeroing = mode == MODE_ZERO;
   assign zero_all = zeroing;

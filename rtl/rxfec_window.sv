@@ -109,6 +109,7 @@ module rxfec_window
     .readout_enable   (readout_enable),
     .readout_status   (readout_status),
     .readout_timer    (readout_timer),
+    .readout_early    (readout_early),
     .iterations_valid (iterations_valid),
     .iterations_last  (iterations_last),
     .rotation         (rotation),

@@ -429,8 +429,10 @@ Column pass
 
 The column pass reads the newest bank column strip by column strip, row strip
 0 to 31 within a strip, and adds the 16 column syndromes of the strip into the
-build set. A correction to the newest block updates its crossing syndrome in
-the build set only when its tile has already been read by the pass.
+build set. It starts once the first decoding pass of the period has committed,
+so it reads the newest block with the corrections of that pass. A later
+correction to the newest block updates its crossing syndrome in the build set
+only when its tile has already been read by the pass.
 
 Before the pass starts a strip, new flips into that strip are held and the
 flips into it that are already retired or waiting in a write buffer are
@@ -1377,8 +1379,8 @@ set of the moment. Every update carries the memory it reads through to its
 write, so an update that crosses a rotation still writes the word it read.
 
 While ``row_spill`` is high the update unit takes row updates ahead of the
-banks. The decoders are waiting for them then, and the column pass has just
-started with a slack of 982 cycles. The scheduler starts the first pass only
+banks. The decoders are waiting for them then, and the column pass has not
+started yet. The scheduler starts the first pass only
 after the marked update has been written, so decoder 1 never reads an in set
 that is still being built. The write comes two cycles after the update is
 taken, the pass starts in the next cycle and its first issue read one cycle
@@ -1402,20 +1404,41 @@ before the period start           1               2,041       149
 
 The pass-start limit is cycle 1,680. It is the issue stop less one pass,
 the latest start from which a pass can still finish, so a later limit would
-only start passes that the issue stop cuts. At the design input BER, with the
-76 late updates offered at the period start, no pass loses a cycle through
-``flip_space``. When the last row update comes 130 cycles after the period
-start, the first pass overlaps two check bursts of the next block, and its
-newest flips wait longer for their late crossings. Those crossings go ahead of
-the column pass's updates and a full late queue stops only the newest flips
-that need one, so ``flip_space`` stays high in that run as well.
+only start passes that the issue stop cuts. The column pass waits until the
+first pass of a period that runs four passes has committed (section Column
+pass), so only the few newest flips of the later passes cross late into the
+build set. At the design input BER, with the 76 late updates offered at the
+period start, no pass loses a cycle through ``flip_space``, and neither does
+one when the last row update comes 130 cycles after the period start.
 
-Errors packed into a few rows are the heavier case, because each of their
-codewords commits three newest flips in consecutive cycles and the newest bank
-writes at most two tile rows a cycle. In the banks testbench, three errors in
-each row of a 48-row and a 31-row band cost 50 cycles of ``flip_space``, which
-leaves the other 56 of the 106 cycles in the table for the retire stage's
-waits and steals.
+Errors packed into a few rows are the heavier case. Each of their codewords
+commits up to three newest flips in one row, and the tile rows of a row all lie
+in one macro of a pair (rows 0 to 7 of a tile in macros 0 and 1, rows 8 to 15
+in macros 2 and 3). A macro writes a tile row in two cycles, so consecutive
+packed rows drain at about one tile row a cycle while the decoders offer up to
+three. The worst case that a 48-row and a 31-row band allow puts the three
+errors of every row of the first band into three different strips and the
+second band, in the check strips, right after it with two tile rows a row.
+That is 206 tile rows for 79 codewords, and the newest flip buffer and the
+result queue hold only part of the difference. The first pass of the top-level
+testbench starts at cycle 48, which leaves 1,680 - 48 - 3 x 510 = 102 cycles
+for stalls. On that testbench's line, with the bands at random row offsets
+within a tile over 12 seeds of 12 blocks, this worst case gives:
+
+==========================  ========================  ===================
+Newest flip buffer entries  ``flip_space`` low,       Fourth pass start,
+                            worst period (cycles)     latest (cycle)
+==========================  ========================  ===================
+10                          101                       1,680
+11                          89                        1,667
+12                          82                        1,660
+==========================  ========================  ===================
+
+We use 11 entries, which leave 13 of the 102 cycles. A twelfth entry would cost
+about 740 more cells. The same bands at random places (a 48 x 48 region and 32
+rows of the check columns, at most three errors in any codeword) cost at most
+59 cycles of ``flip_space``, and the packed load of the top-level testbench at
+most 60.
 
 A loss of signal, a loss of lock or ``block_abort`` during a period ends what
 the block being received owes, because the stream drops that block's remaining
@@ -1438,7 +1461,7 @@ crossing reads and writes here, so nearly every pair needs one write-back slot
 on port B of each memory and nothing more. The unit testbench's run at 1.0e-3
 (seven blocks with errors) finishes the fourth pass at most 2,132 cycles after
 the period start, with 1 cycle of waiting and 13 steals in all. At 4.0e-3 the
-same bench counts 346 waiting cycles and 702 steals over five periods, and three
+same bench counts 342 waiting cycles and 636 steals over five periods, and three
 passes complete a period.
 
 Start-up and loss of signal
@@ -1589,7 +1612,7 @@ directed   before the       1            0                   4
 random     75               79           0                   4, fourth pass done
                                                              by cycle 2,132
 late       130              134          0                   4
-stress     157              161          308                 3
+stress     158              162          57                  3
 =========  ===============  ===========  ==================  ====================
 
 The random run completes four passes in every period with the seeds 2 to 5 as
@@ -1727,11 +1750,14 @@ that the decoders never lose an issue slot at either load.
 Buffer                 Entries  Reason
 =====================  =======  ===============================================
 result queue, each     16       12 for the retire pipeline, 4 to work in
-newest flip buffer     10       rows r and r+1 lie in the two macros of a pair,
-                                each of which writes a tile row in two cycles
+newest flip buffer     11       rows r and r+1 lie in the two macros of a pair,
+                                each of which writes a tile row in two cycles,
+                                and packed rows need the eleventh (section Late
+                                row updates)
 older flip buffer      6        decoder 0's rows sweep the macros the same way
-late crossings         4        results waiting for the build-set port, which
-                                they take ahead of the pass's own updates
+late crossings         2        results of the later passes waiting for the
+                                build-set port, which they take ahead of the
+                                pass's own updates
 =====================  =======  ===============================================
 
 The sizes come from the unit testbench, which replays flips of the reference
@@ -1745,12 +1771,18 @@ late)                (per period)    (per period)    (per period)
 ===================  ==============  ==============  ============  ============
 8, 4, 2              12 to 18        369 to 493      211 to 335    23,291
 10, 6, 4             0               4 to 28         0             25,845
+11, 6, 2             0               1 to 28         0             25,640
 12, 8, 4             0               27 to 45        0             28,052
 ===================  ==============  ==============  ============  ============
 
 The 8, 4, 2 and 12, 8, 4 rows were measured with the earlier schedule, in
 which the pass's updates went ahead of the late crossings, a buffer took a
-result only with three free entries and macro k held tile rows 4k to 4k+3.
+result only with three free entries and macro k held tile rows 4k to 4k+3. The
+10, 6, 4 row has the column pass starting at the period start, and the 11, 6, 2
+row, which is built, starts it at cycle 672. The later start leaves the late
+crossings only the flips of the later passes, 33 to 42 a period at 4e-3 and
+none at the design BER, so two entries serve them. Its cells are those of the
+10, 6, 4 row less the 203 by which the flow's synthesis of the two differs.
 
 Draining
 ~~~~~~~~
@@ -1772,6 +1804,15 @@ Column pass
 
 Schedule
 --------
+
+The pass starts at cycle 672 after ``period_start`` (``PASS_START``). In a
+period that runs four passes, the fourth starts by the pass-start limit of
+cycle 1,680 and the second and third take 510 cycles each, so the first pass
+issues its last codeword by cycle 659 and commits it by cycle 670. Its newest
+flips are then in the newest buffer or the bank, and the buffer writes them
+before the pass reads their strip, so they need no late crossing. Until its
+start the pass is not active, and the buffer holds no flip back and sends no
+crossing.
 
 The pass reads the newest bank one tile a cycle, column strip s = 0 to 31 and
 row strip t = 0 to 31 within a strip, at address 32 t + s. A read granted in
@@ -1809,22 +1850,23 @@ That leaves 390 cycles for the last 16 updates, the late crossings still
 queued and the window's update pipeline before the build set becomes the in
 set. Write-back normally goes first while four or more entries wait or the
 newest buffer cannot take a result, and the pass takes the other cycles. A
-slack counter starts at 2,048 - 1,024 - 34 - 8 = 982, loses one each cycle and
-gains one with each read. When it turns negative the pass is urgent: it takes
+slack counter starts at 2,048 - 1,024 - 37 - 8 = 979 at ``period_start``,
+loses one each cycle and gains one with each read, so it holds 307 when the
+pass starts. When it turns negative the pass is urgent: it takes
 every cycle that has no write already due, its updates go ahead of the late
 crossings, and the newest buffer takes no new result, so the decoders stall
-through ``flip_space``. The 34 cycles cover the
-ten buffered tile rows at three cycles each and the 8 cycles the pipeline.
+through ``flip_space``. The 37 cycles cover the
+eleven buffered tile rows at three cycles each and the 8 cycles the pipeline.
 
 =========================  ===========  ============  ==============
 Load                       Last read    Urgent from   Newest bank
                            (cycle)      (cycle)       macro cycles
 =========================  ===========  ============  ==============
-no flips                   1,025        never         42%
-design BER, traced         1,213-1,255  never         46-47%
-4e-3, traced               1,412-1,452  never         52%
-packed rows                1,152        never         45%
-newest bank saturated      2,016        1,217         68%
+no flips                   1,698        never         42%
+design BER, traced         1,698-1,701  never         46-47%
+4e-3, traced               1,752-1,775  never         52%
+packed rows                1,698        never         45%
+newest bank saturated      2,014        1,050         67%
 =========================  ===========  ============  ==============
 
 The older bank used at most 14% of its macro cycles with the traces.
@@ -1833,7 +1875,7 @@ Hold rule as built
 ------------------
 
 The strip P of the pass is current from the grant of the last read of strip
-P-1 (from ``period_start`` for strip 0) until the grant of its own last read.
+P-1 (from the pass's start for strip 0) until the grant of its own last read.
 A newest flip is classified when it enters the newest flip buffer:
 
 =================================  ==========================  ===============
@@ -1845,7 +1887,7 @@ entry that waits                   the pass reads strip P
 s = P, otherwise                   after strip P has been      yes
                                    read (held)
 s > P                              before the pass reaches s   no
-no pass in this period             any time                    no
+no pass yet in this period         any time                    no
 =================================  ==========================  ===============
 
 The pass starts strip P only when no unheld entry of strip P waits in the

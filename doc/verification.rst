@@ -186,7 +186,7 @@ Test plan
        in each of rows 200 and 218, placed so that a flip merges into entry
        3 of the older flip buffer while it waits. Block 7 has three errors
        in each of rows 0 to 399, which keeps the newest bank busy until the
-       column pass turns urgent (from about cycle 1,500 of its period).
+       column pass turns urgent (from about cycle 1,000 of its period).
        Then three loads of 12 blocks each: 275 errors a block with at most
        three in any codeword, 237 errors a block packed into the 3 x 3 tiles
        of rows 96 to 143 and columns 191 to 238 and into 31 of the rows 288

@@ -23,15 +23,20 @@ package rxfec_bank_pkg;
   localparam int QUEUE_DEPTH = 16;
 
   // Tile rows in each flip buffer, and the count at which write-back goes ahead of the pass
-  localparam int NEWEST_ENTRIES = 10;
+  localparam int NEWEST_ENTRIES = 11;
   localparam int OLDER_ENTRIES = 6;
   localparam int WRITEBACK_THRESHOLD = 4;
 
   // Newest results whose crossings wait for the build-set port
-  localparam int LATE_ENTRIES = 4;
+  localparam int LATE_ENTRIES = 2;
 
-  // Column pass schedule, in cycles from period_start. Once urgent, the pass
-  // takes no new newest flips, so only the buffered tile rows still drain.
+  // Column pass schedule, in cycles from period_start. The pass waits until
+  // the first decoding pass of any period that still runs four passes has
+  // committed (last issue by cycle 659, commit 11 cycles later), so the newest
+  // flips of that pass are in the bank before their strips are read and need no
+  // late crossing. Once urgent, the pass takes no new newest flips, so only the
+  // buffered tile rows still drain.
+  localparam int PASS_START = 672;
   localparam int PASS_DEADLINE = 2048;
   localparam int URGENT_DRAIN_CYCLES = 3 * NEWEST_ENTRIES + 4;
   localparam int PASS_PIPELINE_CYCLES = 8;

@@ -5,8 +5,9 @@
 // by alpha^16 (alpha^48, alpha^80 for S3, S5) and adds the tile's 16 rows. At
 // the end of a strip the 16 sums move to output registers and leave one a cycle,
 // scaled to codeword indices, as build-set updates, and late crossings from the
-// write-back share that output. A slack counter makes the pass urgent when it
-// could otherwise miss its deadline.
+// write-back share that output. The pass starts PASS_START cycles into the
+// period, once the first decoding pass has committed, and a slack counter makes
+// it urgent when it could otherwise miss its deadline.
 module rxfec_column_pass
   import rxfec_bank_pkg::*;
 (
@@ -37,6 +38,7 @@ module rxfec_column_pass
 );
 
   logic [4:0]          row;
+  logic                waiting;
   logic signed [12:0]  slack;
   logic [2:0]          stage;
   logic [1:0]          stage_first;
@@ -66,17 +68,24 @@ module rxfec_column_pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      waiting <= 1'b0;
       pass_active <= 1'b0;
       pass_strip <= '0;
       row <= '0;
       slack <= '0;
       last_strip <= '0;
     end else if (period_start) begin
-      pass_active <= pass_enable;
+      waiting <= pass_enable;
+      pass_active <= 1'b0;
       pass_strip <= '0;
       row <= '0;
       slack <= 13'(PASS_SLACK);
     end else begin
+      if (waiting && slack == 13'(PASS_SLACK - PASS_START)) begin
+        waiting <= 1'b0;
+        pass_active <= 1'b1;
+      end
+
       if (pass_grant) begin
         row <= row + 1'b1;
       end
@@ -86,7 +95,7 @@ module rxfec_column_pass
       end
 
       // Slack to the deadline, less the worst case still to come
-      if (pass_active && !pass_strip[5]) begin
+      if (waiting || (pass_active && !pass_strip[5])) begin
         slack <= slack - 13'sd1 + (pass_grant ? 13'sd1 : 13'sd0);
       end
     end
@@ -215,8 +224,8 @@ module rxfec_column_pass
 
   // Status
   assign finished = pass_strip[5] & ~(|stage) & ~output_pending & ~(build_update_valid & update_from_pass);
-  assign pass_done = ~pass_active | finished;
-  assign busy = (pass_active & ~finished) | build_update_valid;
+  assign pass_done = ~(waiting | pass_active) | finished;
+  assign busy = waiting | (pass_active & ~finished) | build_update_valid;
 
   // Every pass is over before the roles rotate; the reset only disables the check
   /* verilator lint_off SYNCASYNCNET */

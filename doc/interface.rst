@@ -121,6 +121,13 @@ Bit   Name               Set when
                          never corrected
 ====  =================  ===========================================================
 
+A late frame A sets ``flush`` only when the stream could not have marked the
+read-out in time: the block being received had not reached its word 1,987 at
+cycle 2,409 of the period, or the line had stopped and that block had not
+reached its word 2,024, where the stream marks the read-out, when word 0 of the
+read-out left. A read-out that the period timer starts while the mark can still
+come in time leaves with ``flush`` clear, as after the mark.
+
 Registers
 =========
 

@@ -1,4 +1,4 @@
-# rxfec floorplan: banks 0 and 1, the syndrome island and bank 2 from north to south
+# rxfec floorplan: three strips of bank lane rows, then the syndrome island in the south
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,10 +63,19 @@ proc place_quad {macros top channel} {
 }
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
+# Strips are built from macro rows of one lane pair each, so that a lane's
+# three banks lie close together: lanes 0 and 1 of banks 0 to 2 in the north,
+# lanes 2 and 3 below them, and the syndrome island in the south.
+proc lanes {bank first} {
+    global banks
+    return [lrange [dict get $banks $bank] $first [expr {$first + 1}]]
+}
+set strip_macros [list [concat [lanes 0 0] [lanes 1 0]] [concat [lanes 2 0] [lanes 0 2]] \
+    [concat [lanes 1 2] [lanes 2 2]] $syndrome_macros]
 set strips {}
 set top $core_top
-foreach macros [list [dict get $banks 0] [dict get $banks 1] $syndrome_macros [dict get $banks 2]] \
-    channel [list {*}[lrange $bank_channels 0 1] $island_channel [lindex $bank_channels 2]] {
+foreach macros $strip_macros \
+    channel [list {*}$bank_channels $island_channel] {
     set extent [place_quad $macros $top $channel]
     lappend strips $extent
     set top [expr {[lindex $extent 2] - $strip_gap}]

@@ -54,12 +54,14 @@ set utilization_tolerance 0.05
 # A corridor between the macro columns carries the vertical traffic between
 # the strips, which the macros block on Metal2 to Metal4.
 set macro_column_gap 240.0
-# Channels of banks 0 to 2 and of the island. Bank 1's channel is where the
-# write buffers and the output's write slots turn into the corridor, and at
-# 226.80 um, like the others, it overflowed at both corridor edges (runs
-# r40, r43). It takes rows from bank 0's channel and the island's (run r46).
-set bank_channels {181.44 302.40 226.80}
-set island_channel 374.22
+# Channels of the three bank strips from north to south, then the island's.
+# The strips hold lane rows, so each channel serves two banks' rows. The
+# second and third channels carry the write-back's lane traffic and the
+# island's way north, and at 226.80 um the third overflowed at the
+# corridor's west edge (run r66), so both take 302.40 um and the island,
+# now at the south edge with margins on three sides, gives up 75.60 um.
+set bank_channels {181.44 302.40 302.40}
+set island_channel 298.62
 set strip_gap 7.56
 set channel_range_min 40.0
 set channel_range_max 420.0

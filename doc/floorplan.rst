@@ -2,14 +2,19 @@
 rxfec floorplan
 ==================
 
-The block is a portrait rectangle with the macros in four horizontal strips:
-bank 0, bank 1, the syndrome island and bank 2 from north to south. The line
-enters on the west edge and the corrected stream leaves on the east edge, so
-the logic that writes the banks sits in the west margin and the logic that
-reads them sits in the east margin. Each strip is a 2 x 2 block of macros
-whose two pairs face each other across a pin channel, and the channel holds
-the registers that drive and capture the macro pins. The channels open to
-both margins.
+The block is a portrait rectangle with the macros in four horizontal strips,
+three of bank macros and the syndrome island in the south. The line enters on
+the west edge and the corrected stream leaves on the east edge, so the logic
+that writes the banks sits in the west margin and the logic that reads them
+sits in the east margin. Each strip is a 2 x 2 block of macros whose two rows
+face each other across a pin channel, and the channel holds the registers that
+drive and capture the macro pins. The channels open to both margins.
+
+A bank row holds one lane pair of one bank, and the rows are ordered by lane,
+not by bank. Every multiplexer between the banks works lane by lane (the read
+selects of the in/out and newest roles, and each bank's choice of address and
+write data by role), so a lane's three macros lie within two neighbouring
+strips and those multiplexers stay beside them.
 
 The floorplan is made by ``flow/rxfec/floorplan.tcl`` from the numbers in
 ``flow/rxfec/setup.tcl``, and ``make fpcheck`` holds the placed database to
@@ -63,33 +68,43 @@ placement with 64 um bank channels overflowed in the channels and over the
 macros, not in the margins: about 450 signals of a bank leave its channel
 east and west, more than a 64 um channel has tracks on Metal3 and Metal5.
 
-Bank 1's channel carries more than its own bank. On r43's placement
-1,585 nets left the west half of that channel, about 600 of them to the
-north or south, many to the output unit's write slots, and those turn
-into the corridor at the channel's west end. With all three bank channels at 226.80 um (60 rows)
-and the island's at 404.46 um (107 rows), the placement's global route
-overflowed by 2,145, about 1,000 of it at the corridor's west edge in bank
-1's channel (run r43), while bank 0's channel and the island had almost
-none. Bank 1's channel is therefore 302.40 um (80 rows), bank 0's 181.44 um
-(48 rows), bank 2's 226.80 um (60 rows) and the island's 374.22 um (99
-rows). At placement that took the overflow to 836 (run r46).
+With each bank in a strip of its own, lane k of the three banks lay in
+three strips up to 2.9 mm apart, and the read selects and role multiplexers
+pulled 256-bit buses from banks 0 and 2 toward the middle of the core. They
+crossed the strips on the few vertical tracks of the margins and the
+corridor, and the tree stage's first global route overflowed by 3,677, most
+of it vertical over the macros and at the corridor's crossings of the
+channels (run r63). Ordered by lane, the same netlist placed with 8% less
+wire, and the first global route after the tree stage overflowed by 1,422
+(run r66). The island went to the south edge, beside the row syndromes
+near the west pins. With the island in the middle instead, a lane pair's
+rows lay on both sides of it and the write-back, which serves every lane,
+could not meet timing between them (run r65).
+
+The second and third channels each serve two banks and carry the
+write-back's lane traffic. At 226.80 um (60 rows) the third overflowed at
+the corridor's west edge, and giving it the second channel's rows moved the
+overflow there (runs r66, r67). Both therefore take 302.40 um (80 rows),
+the first 181.44 um (48 rows) and the island's 298.62 um (79 rows).
 
 =============  ================  ================  ================  ================
 Strip          Upper row (R0)    Channel           Lower row (MX)    Then a gap of
 =============  ================  ================  ================  ================
-bank 0         3243.20-3579.66   3061.76-3243.20   2725.30-3061.76   7.56 um
-bank 1         2381.28-2717.74   2078.88-2381.28   1742.42-2078.88   7.56 um
-syndrome       1515.09-1734.86   1140.87-1515.09   921.10-1140.87    7.56 um
-bank 2         577.08-913.54     350.28-577.08     13.82-350.28      (core edge)
+first          3243.20-3579.66   3061.76-3243.20   2725.30-3061.76   7.56 um
+second         2381.28-2717.74   2078.88-2381.28   1742.42-2078.88   7.56 um
+third          1398.40-1734.86   1096.00-1398.40   759.54-1096.00    7.56 um
+syndrome       532.21-751.98     233.59-532.21     13.82-233.59      (core edge)
 =============  ================  ================  ================  ================
 
 All figures are y coordinates in um on the die. The stack takes
-3 x 2 x 336.46 + 710.64 + (2 x 219.77 + 374.22) + 3 x 7.56 = 3565.84 um of
+3 x 2 x 336.46 + 786.24 + (2 x 219.77 + 298.62) + 3 x 7.56 = 3565.84 um of
 the 3568.32 um core height, and the remaining 2.48 um lie at the south edge.
 
-Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) sits in the bank's strip
-with macros 0 and 1 in the upper row and macros 2 and 3 in the lower row,
-west before east, and the syndrome memories follow the same rule. The two
+Macro k of bank b (``u_bank<b>.u_sram<k>.u_macro``) holds lane k, and a row
+holds macros 0 and 1 or macros 2 and 3 of one bank, west before east. From
+north to south the rows are banks 0, 1 and 2 of lanes 0 and 1, then banks 0,
+1 and 2 of lanes 2 and 3. The syndrome memories keep memories 0 and 1 in the
+upper row and 2 and 3 in the lower row. The two
 macros of a row are 240 um apart. Beside the macros that gap holds no cells
 and serves as a routing corridor between the channels (see Routing). A bank
 strip is 2 x 784.48 + 240 = 1808.96 um wide and leaves margins of about

@@ -146,4 +146,12 @@ r63    same, tree stage                     -1.639  -154.7     0.050            
 r63    same, global route stage             -1.47   -598.7     -0.72   3,677                          final rtl route
 r63    same, detailed route, pass 9                                               6,088               final rtl route
 r64    placement, corridor crossings free   -4.35   -212.1     -0.29   1,166              2.26 mm2    corridor mouths
+r65    placement, lane rows, island middle  -1.78                                                     lane rows middle
+r66    placement, lane rows, island south   -0.70   -2.37      -0.29   1,018              2.23 mm2    lane rows south
+r66    same, summary line                   -1.75   -10.7      -0.29                                  lane rows south
+r66    same, tree stage                     -1.41   -54.6      0.050                                  lane rows south
+r66    same, first global route                                        1,422                          lane rows south
+r67    placement, middle channels swapped   -2.85   -370.1     -0.30   1,374              2.24 mm2    channel swap
+r68    placement, middle channels 302 um    -0.69   -5.87      -0.28   187                2.23 mm2    channel heights
+r68    same, summary line                   -1.73   -10.0      -0.28                                  channel heights
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -91,7 +91,8 @@ payload and FEC area       the clean word, or the received word in the frozen
                            started
 frame B status             bits 0, 1 and 3 equal to those of frame A
 latency                    at most 73,150 ns, and within two core cycles of
-                           every other word of the lock
+                           every other word of the lock, three where a frame
+                           with the flush bit takes part
 =========================  ===================================================
 
 A block marked uncorrectable where that is allowed is not compared with the
@@ -234,9 +235,18 @@ Test plan
    * - ``los`` ``+flush_latency``
      - First lock on a frame B at the design BER, a loss of signal of more
        than three periods in the middle of a block, re-lock on a frame A.
+       Then, on a line with 0 to 100 errors a block and at most three in any
+       codeword, ``rx_valid`` falls for good at word 1,788 of a block, at a
+       word drawn from 1,818 to 2,021 and at word 2,028 or 2,035, each after
+       three blocks of a lock and each followed by a new lock, and last it
+       pauses for 45 cycles at word 1,000.
      - The frozen block unflipped, recovery, the first block of each lock,
        the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``. The latency rule
-       holds for the flushed frames as well.
+       holds for the flushed frames as well. After each late fall in block
+       k, blocks k-2 and k-1 leave with the flush bit, k-2 without it after
+       word 2,024. After the pause in block k the words of block k-3 may be
+       late by the pause, blocks k-2 and k-1 leave with the flush bit within
+       three core cycles of the lock, and block k never.
      - DR-02, DR-03, DR-15 (second review case 2)
    * - ``axi``
      - The register map, unmapped addresses, strobes, W1C, the interrupt,
@@ -438,7 +448,7 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-the ``offsets`` run at 2.5 ms, a run with ``+timer`` at 5 ms,
+the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` at 5 ms,
 ``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
 their own length to it. Every phase also waits for each block it expects only
 up to a deadline, so a window that stops reading out fails with a line naming
@@ -512,6 +522,12 @@ The bench takes these readings where the specification leaves room:
   is lost. The words that leave after a pause in the same window may be
   late by up to its length, so the bench starts the two-cycle latency band
   again after block k+1 of a pause has been read out.
+* The period timer keeps the cadence of the lock's read-outs (specification,
+  section Output). When a pause makes the timer start the read-outs of both
+  blocks k-2 and k-1, their words must therefore keep the lock's latency
+  within three core cycles, although they leave after the pause. The ``los``
+  run checks this with a pause of 45 cycles at word 1,000. The pause phases
+  of the ``+timer`` run allow these blocks the pause length and 470 ns more.
 * A period that the timer starts reads out its block with the flush bit, as
   does every later period of that flush. Because the timer can come before
   a loss of signal is declared, the fall phases allow the flush bit from the

@@ -441,9 +441,12 @@ module rxfec_tb;
   longint lock_first_block = -1;
   realtime latency_min = 0.0;
   realtime latency_max = 0.0;
+  realtime steady_min = 0.0;
+  realtime steady_max = 0.0;
   realtime latency_worst = 0.0;
   bit latency_seen = 1'b0;
   bit latency_reported = 1'b0;
+  bit spread_reported = 1'b0;
   longint frames_seen = 0;
 
   // phase options
@@ -663,19 +666,31 @@ module rxfec_tb;
       if (!latency_seen) begin
         latency_min = latency;
         latency_max = latency;
+        steady_min = 1.0e18;
+        steady_max = 0.0;
+        spread_reported = 1'b0;
         latency_seen = 1'b1;
       end
-      if (latency > latency_max) begin
-        latency_max = latency;
-        if (latency_max - latency_min > 2.0 * core_period + 0.01)
-          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
-                         latency, frame_number, frame_word_index, latency_min));
+      // two core cycles across the lock, three where a frame with the flush bit takes part
+      if (latency > latency_max || latency < latency_min) begin
+        if ((latency > latency_min ? latency - latency_min : latency_max - latency) > 3.0 * core_period + 0.01 &&
+            !spread_reported) begin
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words of the lock %.2f to %.2f ns",
+                         latency, frame_number, frame_word_index, latency_min, latency_max));
+          spread_reported = 1'b1;
+        end
+        latency_max = (latency > latency_max) ? latency : latency_max;
+        latency_min = (latency < latency_min) ? latency : latency_min;
       end
-      if (latency < latency_min) begin
-        latency_min = latency;
-        if (latency_max - latency_min > 2.0 * core_period + 0.01)
-          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
-                         latency, frame_number, frame_word_index, latency_max));
+      if (!frame_status[2] && (latency > steady_max || latency < steady_min)) begin
+        if (steady_max > 0.0 && !spread_reported &&
+            (latency > steady_min ? latency - steady_min : steady_max - latency) > 2.0 * core_period + 0.01) begin
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f to %.2f ns",
+                         latency, frame_number, frame_word_index, steady_min, steady_max));
+          spread_reported = 1'b1;
+        end
+        steady_max = (latency > steady_max) ? latency : steady_max;
+        steady_min = (latency < steady_min) ? latency : steady_min;
       end
       if (latency > latency_worst)
         latency_worst = latency;
@@ -2037,6 +2052,7 @@ module rxfec_tb;
     wait_block_done(lock_first_block + 1);
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
+    late_losses();
   endtask
 
   // ------------------------------------------------------------------
@@ -2427,6 +2443,102 @@ module rxfec_tb;
     end
   endtask
 
+  // rx_valid low for good late in a block, where the flywheel point or the flush
+  // timer meets the read-out cadence, and a pause that delays the next frame A
+  // past the flywheel point. Each comes after three blocks of a lock, on a line
+  // with 0 to 100 errors a block and at most three in any codeword. Every word of
+  // the blocks that leave after it is checked by the monitor.
+  task automatic late_losses();
+    int first = generated_blocks;
+    int words[$];
+    words.push_back(1788);
+    words.push_back(1818 + int'(random_below(StreamTest, 204)));
+    words.push_back(random_below(StreamTest, 2) ? 2035 : 2028);
+    column_errors = '{default: 0};
+    for (int b = first; b < first + 40; b++)
+      plan_spread(b, int'(random_below(StreamTest, 101)));
+
+    wait_lock_done_by(lock_count, 2, $realtime + 3.0 * BlockPeriod, "before the late falls");
+    foreach (words[n])
+      late_fall(words[n]);
+    flywheel_pause(1000, 45);
+  endtask
+
+  // the latest delay within a number of core cycles of a lock's earliest word
+  function automatic realtime latency_ceiling(realtime earliest, real cycles);
+    return earliest + cycles * core_period < LatencyLimit ? earliest + cycles * core_period : LatencyLimit;
+  endfunction
+
+  function automatic void check_flush_bit(longint block, bit flush, string what);
+    for (int f = 0; f < 2; f++)
+      if (!frame_log.exists(2 * block + f))
+        fail($sformatf("%s: frame %0d of block %0d not read out", what, 2 * block + f, block));
+      else if (frame_log[2 * block + f][2] != flush)
+        fail($sformatf("%s: frame %0d of block %0d has status %b, expected the flush bit %b", what,
+                       2 * block + f, block, frame_log[2 * block + f], flush));
+  endfunction
+
+  task automatic late_fall(int word);
+    string what = $sformatf("fall for good at word %0d", word);
+    int lock = lock_count;
+    int k = generated_blocks;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    realtime fall_time;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    line_on = 1'b0;
+    fall_time = $realtime;
+    note_loss_of_signal(fall_time, 256 * RxPeriod);
+    // the period timer may read out a block before the loss is declared
+    flush_clear_before = fall_time;
+    check(los_block == k - 1, $sformatf("%s: last complete block %0d in block %0d", what, los_block, k));
+    $display("[%0t] rx_valid low for good from word %0d of block %0d", $realtime, word, k);
+
+    // the line returns at the first frame A after the loss is declared
+    repeat (300) @(negedge clk_rx);
+    wait_line_word(longint'(generated_blocks) * PeriodWords - 12);
+    line_on = 1'b1;
+
+    wait_done_by(k - 1, fall_time + 4.0 * BlockPeriod, what);
+    if (word < 2024 || word > 2026)
+      check_flush_bit(k - 2, word < 2024, what);
+    check_flush_bit(k - 1, 1'b1, what);
+    for (int b = k - 2; b < k; b++)
+      check_block_latency(b, band_high - 3.0 * core_period, latency_ceiling(band_low, 3.0), what);
+    wait_lock_done_by(lock + 1, 2, fall_time + 12.0 * BlockPeriod, $sformatf("lock after the %s", what));
+  endtask
+
+  // The blocks before the pause leave as after a loss. Words of block k-3 that
+  // leave after the pause are late by up to its length, while the timer starts
+  // the read-outs of blocks k-2 and k-1 on the cadence of the lock.
+  task automatic flywheel_pause(int word, int cycles);
+    string what = $sformatf("%0d-cycle pause at word %0d", cycles, word);
+    realtime delay = cycles * RxPeriod;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    int k = generated_blocks;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    pause_cycles = cycles;
+    latency_hold = 1'b1;
+    expect_new_lock = 1'b1;
+    flush_clear_before = $realtime;
+    los_pending = 1'b1;
+    los_earlier = 1'b0;
+    los_block = k - 1;
+    $display("[%0t] pause of %0d cycles at word %0d of block %0d", $realtime, cycles, word, k);
+
+    wait_done_by(k - 1, $realtime + 4.0 * BlockPeriod, what);
+    check_block_latency(k - 3, band_high - 2.0 * core_period, latency_ceiling(band_low, 2.0) + delay, what);
+    for (int b = k - 2; b < k; b++) begin
+      check_flush_bit(b, 1'b1, what);
+      check_block_latency(b, band_high - 3.0 * core_period, latency_ceiling(band_low, 3.0), what);
+    end
+    wait_core(500);
+    check_block_absent(k, what);
+  endtask
+
   // rst_rx_n for 9 clk_rx cycles in the first words of block k, asserted in the
   // middle of core cycle `cycle` counted from the first core edge after the
   // clk_rx edge that puts word 0 on the line. We use only blocks whose clk_rx
@@ -2538,20 +2650,22 @@ module rxfec_tb;
   // 237 errors a block packed into two small regions, and random errors at the
   // design BER. With the window full every read must show four passes.
   int load_periods = 12;
-  int spread_columns[Size];
 
-  function automatic void plan_spread(int block);
+  // errors in each column of the block planned last, which share codeword r with
+  // row r of the next block
+  int column_errors[Size];
+
+  function automatic void plan_spread(int block, int count = 275);
     int rows[Size];
     int columns[Size];
     bit used[int];
     int placed = 0;
     rows = '{default: 0};
     columns = '{default: 0};
-    // row codeword r holds column r of the block before and row r of this one
-    while (placed < 275) begin
+    while (placed < count) begin
       int r = int'(random_below(StreamTest, Size));
       int c = int'(random_below(StreamTest, Size));
-      if (is_fill(r, c) || used.exists(r * Size + c) || rows[r] + spread_columns[r] >= 3 || columns[c] >= 3)
+      if (is_fill(r, c) || used.exists(r * Size + c) || rows[r] + column_errors[r] >= 3 || columns[c] >= 3)
         continue;
       add_error(block, r, c);
       used[r * Size + c] = 1'b1;
@@ -2559,7 +2673,7 @@ module rxfec_tb;
       columns[c]++;
       placed++;
     end
-    spread_columns = columns;
+    column_errors = columns;
   endfunction
 
   function automatic void shuffle(ref int order[$], input int length);
@@ -3300,7 +3414,7 @@ module rxfec_tb;
 
   initial begin
     #1;
-    if (test_name == "offsets")
+    if (test_name == "offsets" || test_name == "los")
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;

@@ -192,13 +192,19 @@ Test plan
        three in any codeword, 237 errors a block packed into the 3 x 3 tiles
        of rows 96 to 143 and columns 191 to 238 and into 31 of the rows 288
        to 319 of the check columns (three in every row and column of a
-       region), and the design BER.
+       region), and the design BER. Last, a loss of signal and a new lock
+       with clustered errors in every block from the one before its first
+       (section Clustered errors).
      - Block 4 reads out clean with ``CORRECTED_BITS`` grown by exactly 8 and
        ``DROPPED_RESULTS`` unchanged. Blocks 7 and 8 read out clean and
        unflagged, with ``CORRECTED_BITS`` grown by exactly 1,200 and
        ``DECIDED_FLIPS`` at zero. Under the three loads ``ITERATIONS`` bits
        3:0, read every 200 core cycles, show four passes every time, and
-       every block leaves corrected.
+       every block leaves corrected. Under the clustered load
+       ``DROPPED_RESULTS`` grows by eight times the results that set 0
+       drops, bits 3:0 show four passes in the first four periods with a
+       full window, bits 11:8 read 4 after them, and every block after the
+       frozen one leaves exactly corrected.
      - (write-back, column pass, passes at load)
    * - ``burst``
      - A burst over 16 payload words at the design BER.
@@ -387,6 +393,32 @@ no pause may let the window go on after a shorter one has started a new
 window. A pause that fails ends the list, because the window may not recover
 from it.
 
+Clustered errors
+----------------
+
+The clustered load puts each block's errors into one 48 x 48 region of the
+information columns and a 32-row band of the check columns, both placed at
+random, with 74 to 226 errors in all. Each error is drawn from the free places
+of both areas that keep its row codeword, and the column codeword that it
+shares with the next block, at three errors or fewer. The region starts at row
+160 or later, and its first column is below half its first row less 28. Its
+columns then lie in strips that the column pass has read when decoder 1
+reaches the region's rows in the first pass, so every flip in it needs a late
+crossing, and each of its rows commits three newest flips in consecutive
+cycles.
+
+The load starts with a new lock, because only there do the specification's
+rules fix the number of dropped results. Set 0 holds the rows of the first block
+and zero columns, so its codewords carry the syndromes of the columns of the
+block before, which the window never received. A result with a flip into that
+block or onto a fill bit is dropped, and every other result flips only the
+first block, which is kept. Nothing commits into set 0, so each pass drops
+the same results. The bench decodes set 0 with its own decoder, and
+``DROPPED_RESULTS`` must grow by eight times the count over the two periods
+that decode set 0 (as in set, then as out set), one for each of their four
+passes. ``ITERATIONS`` does not show these periods, because the window is not
+yet full.
+
 Requests that meet
 ------------------
 
@@ -426,7 +458,8 @@ Plusarg               Use
 ``+second_loss=F``    frame of the second loss of frame in the ``frame`` run (default 40)
 ``+mfas``             the MFAS phase of the ``clean`` run
 ``+iterations``       the load phases of the ``load`` run
-``+periods=N``        blocks of each load (default 12)
+``+periods=N``        blocks of each load (default 12), or the periods with a full
+                      window of the clustered load alone
 ``+reset_edge``       the rx reset phases of the ``resets`` run
 ``+reset_sweep``      the rx reset sweep over core cycles 3 to 26 (about words 3 to 23)
 ``+flush_latency``    the latency rule on flushed frames too
@@ -439,8 +472,8 @@ Plusarg               Use
 ``+fall=W``           word of the fall in ``+test=fall`` (default 1800)
 ``+fall_cycles=N``    its length in ``clk_rx`` cycles (default 4000)
 ``+sweep``            falls at words 1796 to 1806 in turn in ``+test=fall``
-``+errors=K``         load of ``+test=iterations``: ``spread``, ``packed``, ``random``
-                      or ``all`` (default)
+``+errors=K``         load of ``+test=iterations``: ``spread``, ``packed``, ``random``,
+                      ``clustered`` or ``all`` (default)
 ``+dump``             prints each frame's status as it is read out
 ``+test=dump``        prints the first two blocks for the model comparison
 ====================  ===================================================================
@@ -452,10 +485,10 @@ the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` at 5 ms,
 ``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
 their own length to it. Every phase also waits for each block it expects only
 up to a deadline, so a window that stops reading out fails with a line naming
-that block. With Verilator the twelve runs take about 30 s together when
-every pause of the ``+timer`` run passes, 7 s of them in the ``resets`` run
-and 7 s in the ``+timer`` run. A pause that fails ends that run's pauses
-early.
+that block. With Verilator the twelve runs take about 32 s together when
+every pause of the ``+timer`` run passes, 7 s of them in the ``resets`` run,
+7 s in the ``+timer`` run and about 3 s each in the ``load`` and ``los``
+runs. A pause that fails ends that run's pauses early.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -553,8 +586,9 @@ The bench takes these readings where the specification leaves room:
   count, so a wrong MFAS bit moves neither the block boundary nor the window.
 * ``ITERATIONS`` bits 3:0 describe the last period, so the load phases read
   it while the loaded blocks are in a window that is already full.
-  ``DROPPED_RESULTS`` is only printed there, since the specification gives
-  no value for it at load.
+  ``DROPPED_RESULTS`` is only printed in the first three loads, since the
+  specification gives no value for it at load, and checked at the lock of
+  the clustered load.
 * The ``offsets`` run sees a lock at the third FAS at one or two of the 128
   offsets. Which offsets these are depends on the line data, because the
   byte before the FAS is scrambled FEC parity. The bench predicts only the

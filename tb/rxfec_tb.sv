@@ -2709,6 +2709,103 @@ module rxfec_tb;
     end
   endfunction
 
+  // 74 to 226 errors at random in one 48 x 48 region of the information columns
+  // and in a 32-row band of the check columns, at most three in any codeword.
+  // Each codeword of such a row commits three newest flips in consecutive cycles.
+  // The region lies in column strips that the column pass has read before decoder 1
+  // reaches its rows in the first pass, so every flip in it needs a late crossing.
+  localparam int RegionSize = 48;
+  localparam int RegionFirstRow = 160;
+  localparam int BandRows = 32;
+  localparam int CheckColumns = Size - InformationColumns;
+  localparam int ClusterCells = RegionSize * RegionSize + BandRows * CheckColumns;
+
+  int cell_row[ClusterCells];
+  int cell_column[ClusterCells];
+  bit cell_used[ClusterCells];
+  int row_errors[Size];
+  int next_column_errors[Size];
+
+  function automatic bit cell_open(int n);
+    return !cell_used[n] && !is_fill(cell_row[n], cell_column[n]) &&
+           row_errors[cell_row[n]] + column_errors[cell_row[n]] < 3 && next_column_errors[cell_column[n]] < 3;
+  endfunction
+
+  function automatic int plan_clustered(int block);
+    int region_row = RegionFirstRow + int'(random_below(StreamTest, Size - RegionSize - RegionFirstRow + 1));
+    int region_column = int'(random_below(StreamTest, region_row / 2 - 28));
+    int band_row = int'(random_below(StreamTest, Size - BandRows + 1));
+    int target = 74 + int'(random_below(StreamTest, 153));
+    int placed = 0;
+    row_errors = '{default: 0};
+    next_column_errors = '{default: 0};
+    cell_used = '{default: 0};
+
+    for (int n = 0; n < ClusterCells; n++) begin
+      int m = n - RegionSize * RegionSize;
+      cell_row[n] = (m < 0) ? region_row + n / RegionSize : band_row + m / CheckColumns;
+      cell_column[n] = (m < 0) ? region_column + n % RegionSize : InformationColumns + m % CheckColumns;
+    end
+
+    // each error at a cell that keeps every codeword at three, drawn at random
+    // and from the list of open cells once few are left
+    while (placed < target) begin
+      int pick = -1;
+      for (int attempt = 0; attempt < 64 && pick < 0; attempt++) begin
+        int n = int'(random_below(StreamTest, ClusterCells));
+        if (cell_open(n))
+          pick = n;
+      end
+      if (pick < 0) begin
+        int open_cells[$];
+        for (int n = 0; n < ClusterCells; n++)
+          if (cell_open(n))
+            open_cells.push_back(n);
+        if (open_cells.size() == 0)
+          break;
+        pick = open_cells[random_below(StreamTest, open_cells.size())];
+      end
+      cell_used[pick] = 1'b1;
+      add_error(block, cell_row[pick], cell_column[pick]);
+      row_errors[cell_row[pick]]++;
+      next_column_errors[cell_column[pick]]++;
+      placed++;
+    end
+    column_errors = next_column_errors;
+    return placed;
+  endfunction
+
+  function automatic bit received_bit(longint k, int row, int column);
+    int place = bit_place[row][column];
+    int index;
+    if (place < 0)
+      return 1'b0;
+    index = ring_index(2 * k + place / 128 / FrameWords, (place / 128) % FrameWords);
+    return clean_word[index][127 - place % 128] ^ error_word[index][127 - place % 128];
+  endfunction
+
+  // Set 0 of a lock holds the rows of its first block and zero columns, so its
+  // codewords decode onto the block before, which the window never received.
+  // Such a result is dropped in every pass, and nothing commits into set 0.
+  function automatic int set_zero_drops(longint block);
+    int drops = 0;
+    for (int r = 0; r < Size; r++) begin
+      bit [30:0] syndrome = '0;
+      int flips[$];
+      for (int c = 0; c < Size; c++)
+        if (received_bit(block, r, c))
+          syndrome ^= contribution[Size + c];
+      if (syndrome == 0 || !decode(syndrome, flips))
+        continue;
+      foreach (flips[n])
+        if (flips[n] < Size || (r == FillRow && flips[n] - Size >= FillFirst && flips[n] - Size <= FillLast)) begin
+          drops++;
+          break;
+        end
+    end
+    return drops;
+  endfunction
+
   task automatic read_passes(realtime checked_from, realtime checked_until, string what);
     realtime next_read = $realtime;
     bit [31:0] value;
@@ -2750,15 +2847,80 @@ module rxfec_tb;
       planned_ber[first + n] = 0.0;
   endfunction
 
+  // A loss of signal, then a new lock with clustered errors in every block from the
+  // one before its first, for at least `periods` periods with a full window.
+  // Nothing commits into set 0, so with four passes in each of the two periods
+  // that decode it DROPPED_RESULTS grows by eight times the results it drops.
+  int clustered_periods = 4;
+
+  task automatic clustered_phase(int periods);
+    int lock = lock_count + 1;
+    int first;
+    int last;
+    int drops;
+    int fewest = 1 << 30;
+    int most = 0;
+    bit [31:0] dropped;
+    bit [31:0] value;
+    realtime start;
+
+    // the line returns at the first frame A after the loss is declared
+    line_on = 1'b0;
+    note_loss_of_signal($realtime, 256 * RxPeriod);
+    repeat (300) @(negedge clk_rx);
+    first = generated_blocks;
+    last = first + periods + 6;
+    column_errors = '{default: 0};
+    for (int b = first; b <= last; b++) begin
+      int placed = plan_clustered(b);
+      fewest = placed < fewest ? placed : fewest;
+      most = placed > most ? placed : most;
+    end
+    $display("clustered errors on blocks %0d to %0d, %0d to %0d a block", first, last, fewest, most);
+    wait_line_word(longint'(first) * PeriodWords - 12);
+    line_on = 1'b1;
+    wait_done_by(los_block, $realtime + 4.0 * BlockPeriod, "loss before the clustered load");
+    read_register(RegDroppedResults, dropped);
+
+    wait_block_start(0, start, lock);
+    check(lock_first_block > first && lock_first_block <= first + 3,
+          $sformatf("clustered load: lock at block %0d, errors from block %0d", lock_first_block, first));
+    drops = set_zero_drops(lock_first_block);
+    read_register(RegDroppedResults, value);
+    $display("clustered load: set 0 drops %0d results a pass, DROPPED_RESULTS grew by %0d", drops,
+             value - dropped);
+    check(value - dropped == 8 * drops,
+          $sformatf("clustered load: DROPPED_RESULTS grew by %0d over the periods that decode set 0, four passes drop %0d",
+                    value - dropped, 8 * drops));
+
+    // block n is the newest one in period n + 1, whose count shows from the start
+    // of period n + 2, when block n - 1 is read out
+    read_passes(start, start + periods * BlockPeriod + 400.0 * core_period, "clustered load");
+    read_register(RegIterations, value);
+    check(value[11:8] == 4, $sformatf("clustered load: ITERATIONS reads %h at the end", value));
+    wait_done_by(lock_first_block + periods - 1, $realtime + BlockPeriod, "clustered load");
+    for (longint b = lock_first_block + 1; b < lock_first_block + periods; b++)
+      for (int f = 0; f < 2; f++)
+        if (!frame_exact.exists(2 * b + f) || !frame_exact[2 * b + f])
+          fail($sformatf("clustered load: frame %0d of block %0d not read out corrected", 2 * b + f, b));
+    check(lock_count == lock, "clustered load: a new window at load");
+  endtask
+
   task automatic iteration_phases(string kind);
     int first = generated_blocks + 1;
     int blocks = (kind == "all") ? 3 * load_periods : load_periods;
     int lock = lock_count;
+    if (kind == "clustered") begin
+      clustered_phase(load_periods);
+      return;
+    end
     plan_loads(first, kind);
     $display("%s errors on blocks %0d to %0d", kind, first, first + blocks - 1);
     // every read while the window holds a loaded block
     read_passes($realtime, $realtime + (blocks + 3) * BlockPeriod, $sformatf("%s load", kind));
     check(lock_count == lock, "a new window at load");
+    if (kind == "all")
+      clustered_phase(clustered_periods);
   endtask
 
   // the added phases alone, from a lock on an error-free line
@@ -3423,7 +3585,7 @@ module rxfec_tb;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;
     if ($test$plusargs("iterations") || test_name == "iterations")
-      watchdog_ns = watchdog_ns + 3 * load_periods * BlockPeriod;
+      watchdog_ns = watchdog_ns + (3 * load_periods + clustered_periods + 12) * BlockPeriod;
     if ($test$plusargs("reset_edge") || test_name == "reset_edge")
       watchdog_ns = watchdog_ns + 10 * (reset_last - reset_first + 1) * BlockPeriod;
     #(watchdog_ns - 1.0);

@@ -441,9 +441,12 @@ module rxfec_tb;
   longint lock_first_block = -1;
   realtime latency_min = 0.0;
   realtime latency_max = 0.0;
+  realtime steady_min = 0.0;
+  realtime steady_max = 0.0;
   realtime latency_worst = 0.0;
   bit latency_seen = 1'b0;
   bit latency_reported = 1'b0;
+  bit spread_reported = 1'b0;
   longint frames_seen = 0;
 
   // phase options
@@ -663,19 +666,31 @@ module rxfec_tb;
       if (!latency_seen) begin
         latency_min = latency;
         latency_max = latency;
+        steady_min = 1.0e18;
+        steady_max = 0.0;
+        spread_reported = 1'b0;
         latency_seen = 1'b1;
       end
-      if (latency > latency_max) begin
-        latency_max = latency;
-        if (latency_max - latency_min > 2.0 * core_period + 0.01)
-          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
-                         latency, frame_number, frame_word_index, latency_min));
+      // two core cycles across the lock, three where a frame with the flush bit takes part
+      if (latency > latency_max || latency < latency_min) begin
+        if ((latency > latency_min ? latency - latency_min : latency_max - latency) > 3.0 * core_period + 0.01 &&
+            !spread_reported) begin
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words of the lock %.2f to %.2f ns",
+                         latency, frame_number, frame_word_index, latency_min, latency_max));
+          spread_reported = 1'b1;
+        end
+        latency_max = (latency > latency_max) ? latency : latency_max;
+        latency_min = (latency < latency_min) ? latency : latency_min;
       end
-      if (latency < latency_min) begin
-        latency_min = latency;
-        if (latency_max - latency_min > 2.0 * core_period + 0.01)
-          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f ns",
-                         latency, frame_number, frame_word_index, latency_max));
+      if (!frame_status[2] && (latency > steady_max || latency < steady_min)) begin
+        if (steady_max > 0.0 && !spread_reported &&
+            (latency > steady_min ? latency - steady_min : steady_max - latency) > 2.0 * core_period + 0.01) begin
+          fail($sformatf("latency %.2f ns of frame %0d word %0d, earlier words %.2f to %.2f ns",
+                         latency, frame_number, frame_word_index, steady_min, steady_max));
+          spread_reported = 1'b1;
+        end
+        steady_max = (latency > steady_max) ? latency : steady_max;
+        steady_min = (latency < steady_min) ? latency : steady_min;
       end
       if (latency > latency_worst)
         latency_worst = latency;
@@ -2037,6 +2052,7 @@ module rxfec_tb;
     wait_block_done(lock_first_block + 1);
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
+    late_losses();
   endtask
 
   // ------------------------------------------------------------------
@@ -2427,6 +2443,102 @@ module rxfec_tb;
     end
   endtask
 
+  // rx_valid low for good late in a block, where the flywheel point or the flush
+  // timer meets the read-out cadence, and a pause that delays the next frame A
+  // past the flywheel point. Each comes after three blocks of a lock, on a line
+  // with 0 to 100 errors a block and at most three in any codeword. Every word of
+  // the blocks that leave after it is checked by the monitor.
+  task automatic late_losses();
+    int first = generated_blocks;
+    int words[$];
+    words.push_back(1788);
+    words.push_back(1818 + int'(random_below(StreamTest, 204)));
+    words.push_back(random_below(StreamTest, 2) ? 2035 : 2028);
+    column_errors = '{default: 0};
+    for (int b = first; b < first + 40; b++)
+      plan_spread(b, int'(random_below(StreamTest, 101)));
+
+    wait_lock_done_by(lock_count, 2, $realtime + 3.0 * BlockPeriod, "before the late falls");
+    foreach (words[n])
+      late_fall(words[n]);
+    flywheel_pause(1000, 45);
+  endtask
+
+  // the latest delay within a number of core cycles of a lock's earliest word
+  function automatic realtime latency_ceiling(realtime earliest, real cycles);
+    return earliest + cycles * core_period < LatencyLimit ? earliest + cycles * core_period : LatencyLimit;
+  endfunction
+
+  function automatic void check_flush_bit(longint block, bit flush, string what);
+    for (int f = 0; f < 2; f++)
+      if (!frame_log.exists(2 * block + f))
+        fail($sformatf("%s: frame %0d of block %0d not read out", what, 2 * block + f, block));
+      else if (frame_log[2 * block + f][2] != flush)
+        fail($sformatf("%s: frame %0d of block %0d has status %b, expected the flush bit %b", what,
+                       2 * block + f, block, frame_log[2 * block + f], flush));
+  endfunction
+
+  task automatic late_fall(int word);
+    string what = $sformatf("fall for good at word %0d", word);
+    int lock = lock_count;
+    int k = generated_blocks;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    realtime fall_time;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    line_on = 1'b0;
+    fall_time = $realtime;
+    note_loss_of_signal(fall_time, 256 * RxPeriod);
+    // the period timer may read out a block before the loss is declared
+    flush_clear_before = fall_time;
+    check(los_block == k - 1, $sformatf("%s: last complete block %0d in block %0d", what, los_block, k));
+    $display("[%0t] rx_valid low for good from word %0d of block %0d", $realtime, word, k);
+
+    // the line returns at the first frame A after the loss is declared
+    repeat (300) @(negedge clk_rx);
+    wait_line_word(longint'(generated_blocks) * PeriodWords - 12);
+    line_on = 1'b1;
+
+    wait_done_by(k - 1, fall_time + 4.0 * BlockPeriod, what);
+    if (word < 2024 || word > 2026)
+      check_flush_bit(k - 2, word < 2024, what);
+    check_flush_bit(k - 1, 1'b1, what);
+    for (int b = k - 2; b < k; b++)
+      check_block_latency(b, band_high - 3.0 * core_period, latency_ceiling(band_low, 3.0), what);
+    wait_lock_done_by(lock + 1, 2, fall_time + 12.0 * BlockPeriod, $sformatf("lock after the %s", what));
+  endtask
+
+  // The blocks before the pause leave as after a loss. Words of block k-3 that
+  // leave after the pause are late by up to its length, while the timer starts
+  // the read-outs of blocks k-2 and k-1 on the cadence of the lock.
+  task automatic flywheel_pause(int word, int cycles);
+    string what = $sformatf("%0d-cycle pause at word %0d", cycles, word);
+    realtime delay = cycles * RxPeriod;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    int k = generated_blocks;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    pause_cycles = cycles;
+    latency_hold = 1'b1;
+    expect_new_lock = 1'b1;
+    flush_clear_before = $realtime;
+    los_pending = 1'b1;
+    los_earlier = 1'b0;
+    los_block = k - 1;
+    $display("[%0t] pause of %0d cycles at word %0d of block %0d", $realtime, cycles, word, k);
+
+    wait_done_by(k - 1, $realtime + 4.0 * BlockPeriod, what);
+    check_block_latency(k - 3, band_high - 2.0 * core_period, latency_ceiling(band_low, 2.0) + delay, what);
+    for (int b = k - 2; b < k; b++) begin
+      check_flush_bit(b, 1'b1, what);
+      check_block_latency(b, band_high - 3.0 * core_period, latency_ceiling(band_low, 3.0), what);
+    end
+    wait_core(500);
+    check_block_absent(k, what);
+  endtask
+
   // rst_rx_n for 9 clk_rx cycles in the first words of block k, asserted in the
   // middle of core cycle `cycle` counted from the first core edge after the
   // clk_rx edge that puts word 0 on the line. We use only blocks whose clk_rx
@@ -2538,20 +2650,22 @@ module rxfec_tb;
   // 237 errors a block packed into two small regions, and random errors at the
   // design BER. With the window full every read must show four passes.
   int load_periods = 12;
-  int spread_columns[Size];
 
-  function automatic void plan_spread(int block);
+  // errors in each column of the block planned last, which share codeword r with
+  // row r of the next block
+  int column_errors[Size];
+
+  function automatic void plan_spread(int block, int count = 275);
     int rows[Size];
     int columns[Size];
     bit used[int];
     int placed = 0;
     rows = '{default: 0};
     columns = '{default: 0};
-    // row codeword r holds column r of the block before and row r of this one
-    while (placed < 275) begin
+    while (placed < count) begin
       int r = int'(random_below(StreamTest, Size));
       int c = int'(random_below(StreamTest, Size));
-      if (is_fill(r, c) || used.exists(r * Size + c) || rows[r] + spread_columns[r] >= 3 || columns[c] >= 3)
+      if (is_fill(r, c) || used.exists(r * Size + c) || rows[r] + column_errors[r] >= 3 || columns[c] >= 3)
         continue;
       add_error(block, r, c);
       used[r * Size + c] = 1'b1;
@@ -2559,7 +2673,7 @@ module rxfec_tb;
       columns[c]++;
       placed++;
     end
-    spread_columns = columns;
+    column_errors = columns;
   endfunction
 
   function automatic void shuffle(ref int order[$], input int length);
@@ -2593,6 +2707,103 @@ module rxfec_tb;
           add_error(block, first_rows[region] + rows[j],
                     first_columns[region] + columns[(j + t * (width / 3)) % width]);
     end
+  endfunction
+
+  // 74 to 226 errors at random in one 48 x 48 region of the information columns
+  // and in a 32-row band of the check columns, at most three in any codeword.
+  // Each codeword of such a row commits three newest flips in consecutive cycles.
+  // The region lies in column strips that the column pass has read before decoder 1
+  // reaches its rows in the first pass, so every flip in it needs a late crossing.
+  localparam int RegionSize = 48;
+  localparam int RegionFirstRow = 160;
+  localparam int BandRows = 32;
+  localparam int CheckColumns = Size - InformationColumns;
+  localparam int ClusterCells = RegionSize * RegionSize + BandRows * CheckColumns;
+
+  int cell_row[ClusterCells];
+  int cell_column[ClusterCells];
+  bit cell_used[ClusterCells];
+  int row_errors[Size];
+  int next_column_errors[Size];
+
+  function automatic bit cell_open(int n);
+    return !cell_used[n] && !is_fill(cell_row[n], cell_column[n]) &&
+           row_errors[cell_row[n]] + column_errors[cell_row[n]] < 3 && next_column_errors[cell_column[n]] < 3;
+  endfunction
+
+  function automatic int plan_clustered(int block);
+    int region_row = RegionFirstRow + int'(random_below(StreamTest, Size - RegionSize - RegionFirstRow + 1));
+    int region_column = int'(random_below(StreamTest, region_row / 2 - 28));
+    int band_row = int'(random_below(StreamTest, Size - BandRows + 1));
+    int target = 74 + int'(random_below(StreamTest, 153));
+    int placed = 0;
+    row_errors = '{default: 0};
+    next_column_errors = '{default: 0};
+    cell_used = '{default: 0};
+
+    for (int n = 0; n < ClusterCells; n++) begin
+      int m = n - RegionSize * RegionSize;
+      cell_row[n] = (m < 0) ? region_row + n / RegionSize : band_row + m / CheckColumns;
+      cell_column[n] = (m < 0) ? region_column + n % RegionSize : InformationColumns + m % CheckColumns;
+    end
+
+    // each error at a cell that keeps every codeword at three, drawn at random
+    // and from the list of open cells once few are left
+    while (placed < target) begin
+      int pick = -1;
+      for (int attempt = 0; attempt < 64 && pick < 0; attempt++) begin
+        int n = int'(random_below(StreamTest, ClusterCells));
+        if (cell_open(n))
+          pick = n;
+      end
+      if (pick < 0) begin
+        int open_cells[$];
+        for (int n = 0; n < ClusterCells; n++)
+          if (cell_open(n))
+            open_cells.push_back(n);
+        if (open_cells.size() == 0)
+          break;
+        pick = open_cells[random_below(StreamTest, open_cells.size())];
+      end
+      cell_used[pick] = 1'b1;
+      add_error(block, cell_row[pick], cell_column[pick]);
+      row_errors[cell_row[pick]]++;
+      next_column_errors[cell_column[pick]]++;
+      placed++;
+    end
+    column_errors = next_column_errors;
+    return placed;
+  endfunction
+
+  function automatic bit received_bit(longint k, int row, int column);
+    int place = bit_place[row][column];
+    int index;
+    if (place < 0)
+      return 1'b0;
+    index = ring_index(2 * k + place / 128 / FrameWords, (place / 128) % FrameWords);
+    return clean_word[index][127 - place % 128] ^ error_word[index][127 - place % 128];
+  endfunction
+
+  // Set 0 of a lock holds the rows of its first block and zero columns, so its
+  // codewords decode onto the block before, which the window never received.
+  // Such a result is dropped in every pass, and nothing commits into set 0.
+  function automatic int set_zero_drops(longint block);
+    int drops = 0;
+    for (int r = 0; r < Size; r++) begin
+      bit [30:0] syndrome = '0;
+      int flips[$];
+      for (int c = 0; c < Size; c++)
+        if (received_bit(block, r, c))
+          syndrome ^= contribution[Size + c];
+      if (syndrome == 0 || !decode(syndrome, flips))
+        continue;
+      foreach (flips[n])
+        if (flips[n] < Size || (r == FillRow && flips[n] - Size >= FillFirst && flips[n] - Size <= FillLast)) begin
+          drops++;
+          break;
+        end
+    end
+    return drops;
   endfunction
 
   task automatic read_passes(realtime checked_from, realtime checked_until, string what);
@@ -2636,15 +2847,80 @@ module rxfec_tb;
       planned_ber[first + n] = 0.0;
   endfunction
 
+  // A loss of signal, then a new lock with clustered errors in every block from the
+  // one before its first, for at least `periods` periods with a full window.
+  // Nothing commits into set 0, so with four passes in each of the two periods
+  // that decode it DROPPED_RESULTS grows by eight times the results it drops.
+  int clustered_periods = 4;
+
+  task automatic clustered_phase(int periods);
+    int lock = lock_count + 1;
+    int first;
+    int last;
+    int drops;
+    int fewest = 1 << 30;
+    int most = 0;
+    bit [31:0] dropped;
+    bit [31:0] value;
+    realtime start;
+
+    // the line returns at the first frame A after the loss is declared
+    line_on = 1'b0;
+    note_loss_of_signal($realtime, 256 * RxPeriod);
+    repeat (300) @(negedge clk_rx);
+    first = generated_blocks;
+    last = first + periods + 6;
+    column_errors = '{default: 0};
+    for (int b = first; b <= last; b++) begin
+      int placed = plan_clustered(b);
+      fewest = placed < fewest ? placed : fewest;
+      most = placed > most ? placed : most;
+    end
+    $display("clustered errors on blocks %0d to %0d, %0d to %0d a block", first, last, fewest, most);
+    wait_line_word(longint'(first) * PeriodWords - 12);
+    line_on = 1'b1;
+    wait_done_by(los_block, $realtime + 4.0 * BlockPeriod, "loss before the clustered load");
+    read_register(RegDroppedResults, dropped);
+
+    wait_block_start(0, start, lock);
+    check(lock_first_block > first && lock_first_block <= first + 3,
+          $sformatf("clustered load: lock at block %0d, errors from block %0d", lock_first_block, first));
+    drops = set_zero_drops(lock_first_block);
+    read_register(RegDroppedResults, value);
+    $display("clustered load: set 0 drops %0d results a pass, DROPPED_RESULTS grew by %0d", drops,
+             value - dropped);
+    check(value - dropped == 8 * drops,
+          $sformatf("clustered load: DROPPED_RESULTS grew by %0d over the periods that decode set 0, four passes drop %0d",
+                    value - dropped, 8 * drops));
+
+    // block n is the newest one in period n + 1, whose count shows from the start
+    // of period n + 2, when block n - 1 is read out
+    read_passes(start, start + periods * BlockPeriod + 400.0 * core_period, "clustered load");
+    read_register(RegIterations, value);
+    check(value[11:8] == 4, $sformatf("clustered load: ITERATIONS reads %h at the end", value));
+    wait_done_by(lock_first_block + periods - 1, $realtime + BlockPeriod, "clustered load");
+    for (longint b = lock_first_block + 1; b < lock_first_block + periods; b++)
+      for (int f = 0; f < 2; f++)
+        if (!frame_exact.exists(2 * b + f) || !frame_exact[2 * b + f])
+          fail($sformatf("clustered load: frame %0d of block %0d not read out corrected", 2 * b + f, b));
+    check(lock_count == lock, "clustered load: a new window at load");
+  endtask
+
   task automatic iteration_phases(string kind);
     int first = generated_blocks + 1;
     int blocks = (kind == "all") ? 3 * load_periods : load_periods;
     int lock = lock_count;
+    if (kind == "clustered") begin
+      clustered_phase(load_periods);
+      return;
+    end
     plan_loads(first, kind);
     $display("%s errors on blocks %0d to %0d", kind, first, first + blocks - 1);
     // every read while the window holds a loaded block
     read_passes($realtime, $realtime + (blocks + 3) * BlockPeriod, $sformatf("%s load", kind));
     check(lock_count == lock, "a new window at load");
+    if (kind == "all")
+      clustered_phase(clustered_periods);
   endtask
 
   // the added phases alone, from a lock on an error-free line
@@ -3300,7 +3576,7 @@ module rxfec_tb;
 
   initial begin
     #1;
-    if (test_name == "offsets")
+    if (test_name == "offsets" || test_name == "los")
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
@@ -3309,7 +3585,7 @@ module rxfec_tb;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;
     if ($test$plusargs("iterations") || test_name == "iterations")
-      watchdog_ns = watchdog_ns + 3 * load_periods * BlockPeriod;
+      watchdog_ns = watchdog_ns + (3 * load_periods + clustered_periods + 12) * BlockPeriod;
     if ($test$plusargs("reset_edge") || test_name == "reset_edge")
       watchdog_ns = watchdog_ns + 10 * (reset_last - reset_first + 1) * BlockPeriod;
     #(watchdog_ns - 1.0);

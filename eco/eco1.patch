@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 47f4566..ef902b7 100644
+index c5c3c50..475fd05 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -154,14 +154,15 @@ Offset   Register                  Access  Reset        Contents
+@@ -153,14 +153,15 @@ Offset   Register                  Access  Reset        Contents
  0x10     ``IRQ_ENABLE``            RW      0x00000000   the same bits
  0x14     ``CORRECTED_BITS``        RO      0            flips committed to the banks
  0x18     ``UNCORRECTABLE_BLOCKS``  RO      0            blocks read out with ``uncorrectable`` set
@@ -22,7 +22,7 @@ index 47f4566..ef902b7 100644
  
  Undefined bits read 0 and ignore writes.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 761dafa..91954c1 100644
+index cbd16fe..b55987c 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -408,7 +408,9 @@ A result is dropped (nothing commits) when
@@ -52,7 +52,7 @@ index 761dafa..91954c1 100644
  
  Column pass
  -----------
-@@ -1319,17 +1322,20 @@ block after lock is kept instead of committed, and one that was never received
+@@ -1340,17 +1343,20 @@ block after lock is kept instead of committed, and one that was never received
  is clean. A result then
  
  * is dropped when a flip is a drop kind, when its codeword is marked in flight,
@@ -79,10 +79,10 @@ index 761dafa..91954c1 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6ec54f1..98b7887 100644
+index 787fbba..f4babf4 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -174,12 +174,12 @@ Test plan
+@@ -175,12 +175,12 @@ Test plan
         both decoders touch one codeword in consecutive cycles, five
         errors in row 509 that decode onto the fill bit (block 11), and the
         residue block (block 14).
@@ -216,10 +216,10 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 8730bb5..58495a5 100644
+index 33c6f41..a5d406e 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1385,8 +1385,9 @@ module rxfec_tb;
+@@ -1400,8 +1400,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -231,7 +231,7 @@ index 8730bb5..58495a5 100644
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1424,8 +1425,8 @@ module rxfec_tb;
+@@ -1439,8 +1440,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -242,7 +242,7 @@ index 8730bb5..58495a5 100644
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1540,7 +1541,7 @@ module rxfec_tb;
+@@ -1555,7 +1556,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

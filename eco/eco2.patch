@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ef902b7..2467cbc 100644
+index 475fd05..5e7ee22 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -143,7 +143,8 @@ Offset   Register                  Access  Reset        Contents
+@@ -142,7 +142,8 @@ Offset   Register                  Access  Reset        Contents
  =======  ========================  ======  ===========  ==========================================
  0x00     ``ID``                    RO      0x52584643   block identifier
  0x04     ``CONTROL``               RW      0x00000001   bit 0 ``decode_enable``, bit 1
@@ -12,7 +12,7 @@ index ef902b7..2467cbc 100644
  0x08     ``STATUS``                RO      0x00000000   bit 0 ``locked``, bit 1 ``loss_of_signal``,
                                                          bit 2 ``window_full``, bit 3 ``zeroing``
  0x0C     ``IRQ_STATUS``            W1C     0x00000000   bit 0 ``lock_lost``, bit 1 ``lock_gained``,
-@@ -175,6 +176,13 @@ uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
+@@ -174,6 +175,13 @@ uncorrected, and counters other than ``BLOCKS`` stop. ``ITERATIONS`` bits 3:0
  then read 0 and bits 11:8 keep their value. ``counter_clear`` clears every
  counter and sets ``ITERATIONS`` bits 11:8 back to 0xF.
  
@@ -27,10 +27,10 @@ index ef902b7..2467cbc 100644
  ------------------
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 91954c1..aefb648 100644
+index b55987c..88dfb16 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1348,7 +1348,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
+@@ -1369,7 +1369,13 @@ cycle 2,190 whatever the pass, so a pass still running then is cut and not
  counted. ``iterations_last`` is the number of passes
  whose index 509 committed, and ``iterations_valid`` pulses with the period
  start when the period ran with a full window. With ``decode_enable`` low
@@ -46,10 +46,10 @@ index 91954c1..aefb648 100644
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 98b7887..068d4cf 100644
+index f4babf4..f49b9ac 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -163,6 +163,10 @@ Test plan
+@@ -164,6 +164,10 @@ Test plan
         ``DECIDED_FLIPS`` zero, ``ITERATIONS`` at four, ``STATUS`` and
         ``IRQ_STATUS``. ``ITERATIONS`` is read about every 0.5 us until the
         first frame leaves and must keep its reset value up to 1 us before it.
@@ -130,7 +130,7 @@ index 533d579..64007b9 100644
        IRQ_STATUS_ADDRESS: read_value = {28'd0, irq_status};
        IRQ_ENABLE_ADDRESS: read_value = {28'd0, irq_enable};
 diff --git a/rtl/rxfec_scheduler.sv b/rtl/rxfec_scheduler.sv
-index 7139adf..27d3993 100644
+index b7a6eaf..db7145a 100644
 --- a/rtl/rxfec_scheduler.sv
 +++ b/rtl/rxfec_scheduler.sv
 @@ -19,6 +19,7 @@ module rxfec_scheduler
@@ -141,7 +141,7 @@ index 7139adf..27d3993 100644
    input  logic             locked,
    input  logic             signal_lost,
    output logic             window_enable,
-@@ -142,11 +143,13 @@ module rxfec_scheduler
+@@ -165,11 +166,13 @@ module rxfec_scheduler
    logic       completed;
    logic [2:0] next_exists;
    logic [9:0] out_count;
@@ -155,7 +155,7 @@ index 7139adf..27d3993 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -331,11 +334,20 @@ module rxfec_scheduler
+@@ -356,11 +359,20 @@ module rxfec_scheduler
    logic       pass_running;
    logic       pass_may_start;
  
@@ -178,7 +178,7 @@ index 7139adf..27d3993 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff --git a/rtl/rxfec_window.sv b/rtl/rxfec_window.sv
-index 9eaceea..304805b 100644
+index f7b7e63..1dd61b5 100644
 --- a/rtl/rxfec_window.sv
 +++ b/rtl/rxfec_window.sv
 @@ -13,6 +13,7 @@ module rxfec_window
@@ -198,10 +198,10 @@ index 9eaceea..304805b 100644
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 58495a5..5c0fd23 100644
+index a5d406e..9408706 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1155,7 +1155,7 @@ module rxfec_tb;
+@@ -1170,7 +1170,7 @@ module rxfec_tb;
  
    task automatic check_reset_values(string when, bit [31:0] irq_enable = 32'h0);
      expect_register(RegId, '1, IdValue, when);
@@ -210,7 +210,7 @@ index 58495a5..5c0fd23 100644
      expect_register(RegIrqEnable, 32'hF, irq_enable, when);
      expect_register(RegCorrectedBits, '1, 0, when);
      expect_register(RegUncorrectableBlocks, '1, 0, when);
-@@ -1288,6 +1288,52 @@ module rxfec_tb;
+@@ -1303,6 +1303,52 @@ module rxfec_tb;
      end
    endtask
  
@@ -263,7 +263,7 @@ index 58495a5..5c0fd23 100644
    // error-free frames pass exactly, and nothing is counted
    task automatic test_clean();
      bit [31:0] status;
-@@ -1295,6 +1341,8 @@ module rxfec_tb;
+@@ -1310,6 +1356,8 @@ module rxfec_tb;
      bit [31:0] early_value[$];
      realtime early_time[$];
      int late_reads = 0;
@@ -272,7 +272,7 @@ index 58495a5..5c0fd23 100644
      start_line_and_reset(6);
      read_register(RegStatus, status);
      check(status[3], "STATUS.zeroing not set after reset");
-@@ -1330,6 +1378,7 @@ module rxfec_tb;
+@@ -1345,6 +1393,7 @@ module rxfec_tb;
      check_block_counters("clean line");
      check(flagged_started == 0 || (flagged_started == 1 && flagged_done == 1),
            "clean blocks marked uncorrectable");
@@ -280,7 +280,7 @@ index 58495a5..5c0fd23 100644
      if ($test$plusargs("mfas"))
        mfas_phases();
    endtask
-@@ -1934,7 +1983,7 @@ module rxfec_tb;
+@@ -1949,7 +1998,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
        check(value[3:0] == 4'h0,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
@@ -289,7 +289,7 @@ index 58495a5..5c0fd23 100644
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -2787,7 +2836,7 @@ module rxfec_tb;
+@@ -3063,7 +3112,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -298,7 +298,7 @@ index 58495a5..5c0fd23 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -2850,7 +2899,7 @@ module rxfec_tb;
+@@ -3126,7 +3175,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

@@ -401,11 +401,10 @@ information columns and a 32-row band of the check columns, both placed at
 random, with 74 to 226 errors in all. Each error is drawn from the free places
 of both areas that keep its row codeword, and the column codeword that it
 shares with the next block, at three errors or fewer. The region starts at row
-160 or later, and its first column is below half its first row less 28. Its
-columns then lie in strips that the column pass has read when decoder 1
-reaches the region's rows in the first pass, so every flip in it needs a late
-crossing, and each of its rows commits three newest flips in consecutive
-cycles.
+160 or later, and its first column is below half its first row less 28, so
+decoder 1 reaches the region late in the first pass, in column strips that
+lie early in the column pass, and each of its rows commits three newest flips
+in consecutive cycles.
 
 The load starts with a new lock, because only there do the specification's
 rules fix the number of dropped results. Set 0 holds the rows of the first block

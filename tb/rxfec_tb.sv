@@ -2712,8 +2712,8 @@ module rxfec_tb;
   // 74 to 226 errors at random in one 48 x 48 region of the information columns
   // and in a 32-row band of the check columns, at most three in any codeword.
   // Each codeword of such a row commits three newest flips in consecutive cycles.
-  // The region lies in column strips that the column pass has read before decoder 1
-  // reaches its rows in the first pass, so every flip in it needs a late crossing.
+  // Decoder 1 reaches the region late in its first pass, in column strips that
+  // come early in the column pass.
   localparam int RegionSize = 48;
   localparam int RegionFirstRow = 160;
   localparam int BandRows = 32;

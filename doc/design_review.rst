@@ -213,9 +213,16 @@ the same way, from the requirements and the documents alone.
        up to 73,310 ns, and the words after a pause of nearly 256 cycles up to
        about 76,150 ns, beyond three block periods.
      - serious
-     - None yet. The interface states the bounds as exceptions, and the
-       pending list keeps the latency as a miss.
-     - Open.
+     - A read-out that the period timer starts keeps the lock's cadence, one
+       block period after the previous read-out start, whether the flush has
+       begun or not, and periods that the flywheel or a late flush starts keep
+       the lock's grid. The words received before a gap in ``rx_valid`` that
+       the window goes on through still leave later by up to the gap (73,356
+       ns for 21 cycles), which the interface states and the pending list
+       keeps as a miss.
+     - ``los +flush_latency`` (falls at words 1,788, 1,818 to 2,021 and
+       2,028 or 2,035, and a 45-cycle pause past the flywheel point). The
+       gap case stays open.
    * - DR-21
      - The block completeness rule gave 13 words as a fixed point, but the
        period start lands 12 to 13 words after word 0 with the clock

@@ -10,30 +10,35 @@ four 512x32 two-port SRAMs.
 
 ![Routed layout](doc/rxfec_routed.png)
 
-The picture is the routed layout of run r46 (of the RTL before the repairs
-below), the current floorplan, on the
-portrait outline of 2380 x 3568 um. The three banks and the syndrome
-island sit in the middle column, each as two rows of macros whose pins
-face the channel between them, with a 240 um routing corridor between the
-macro columns. Bank 1's channel, the second from the top, is the tallest
-of the bank channels. The input logic is in the west margin beside the
-line input pins, and the output logic in the east margin beside the
-output pins. The horizontal Metal5 wires (red) cross the macros and
+The picture is the routed layout of run r46, of the RTL before the repairs
+below and of the former floorplan, which gave each bank a strip of its own,
+on the portrait outline of 2380 x 3568 um. The macros sit in the middle
+column as strips of two rows whose pins face the channel between them, with
+a 240 um routing corridor between the macro columns. The current floorplan
+(doc/floorplan.rst) orders the bank rows by lane instead, so that each
+lane's three macros lie in neighbouring strips, and puts the syndrome island
+at the south edge; it has no routed layout yet. The input logic is in the
+west margin beside the line input pins, and the output logic in the east
+margin beside the output pins. The horizontal Metal5 wires (red) cross the macros and
 bundle in the channels, the vertical lines are the power grid's TopMetal1
 straps, and the diamonds mark the grid's pins on them.
 
 ## Status
 
 The design is **not signed off**. The RTL was repaired after the layout of
-record for eight faults that driving the ports and reading the constraints
-found (run r61), so the routed base of record, r46, and its ECO rounds
-(r57) are of the RTL before the repairs. Run r63 takes the final repaired
-RTL of commit d002f29 through the committed flow: the tree stage ended at
-setup -1.639 ns with hold met, the global route stage at setup -1.47 ns,
-hold -0.72 ns and an overflow of 3,677, and the detailed router had 6,088
-violations after ten of its eleven passes (runs/r63_final_rtl_route.rst).
-Its route repair stage, GDS and sign-off, and the ECO rounds on it, have
-not run yet.
+record for faults that driving the ports and reading the constraints found
+(runs r61 and r63), so the routed base of record, r46, and its ECO rounds
+(r57) are of the RTL before the repairs. r63 took the RTL of commit
+d002f29 to a global route overflow of 3,677 and 6,088 router violations
+after ten passes, and was not finished, because two more repairs followed
+(the read-out timer's cadence and the column pass's start) and the
+floorplan changed. Ordering the bank rows by lane cut the tree stage's
+first global route overflow on r63's netlist from 3,677 to 1,422 (r66),
+and with taller middle channels the placement's from 906 to 187 (r68).
+Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
+placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
+overflow of 224, and it was in its tree stage at this writing. Its route,
+GDS and sign-off, and the ECO rounds on it, have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:
@@ -48,11 +53,16 @@ it and passes now:
 - once locked, frame A and frame B alternate with the frame count, so one
   MFAS bit error no longer aborts the window (`clean +mfas`);
 - the blocks flushed after a loss of signal leave on the lock's cadence,
-  73,078 to 73,098.5 ns after their input (`los +flush_latency`);
-- four passes in every period at the design load, with late crossings ahead
-  of the column pass's own updates, flip buffers that take a result with one
-  free entry per tile row, and neighbouring tile rows in the two macros of a
-  pair (`load +iterations`);
+  and every read-out that the period timer starts, in flush or before it,
+  comes one block period after the previous one, so the blocks read out
+  after a late loss, a late frame A or a pause past the flywheel point leave
+  within 73,150 ns (`los +flush_latency`, falls at words 1,788, 1,818 to
+  2,021 and 2,028 or 2,035, and a 45-cycle pause);
+- four passes in every period at the design load and with errors packed
+  into a 48 x 48 region and a 32-row check band: the column pass starts at
+  cycle 672, after the first decoding pass has committed, so that pass's
+  newest flips need no late crossing, and flip buffers take a result with
+  one free entry per tile row (`load +iterations`, its clustered phase);
 - no reset port clears a register that another domain samples: each domain
   enters reset from a synchronized copy, the core at its 11th edge after
   `rst_core_n` falls and after the register port's readies have fallen
@@ -64,11 +74,13 @@ it and passes now:
 
 The review of these changes (the design review's third table) found a
 corruption of the output after line pauses of 21 to 35 cycles, which is
-repaired (DR-18), and that the timer cases' stated delays exceed three
-block periods, which stays open.
+repaired (DR-18), and that the timer cases' delays exceed three block
+periods (DR-20), which the timer repair closes except for the words
+received before a short gap in `rx_valid`, which still leave later by up
+to the gap.
 
-The RTL of commit d002f29 synthesizes to 95,244 logic cells by the flow
-(the sign-off bound is 96,000). Its full top-level testbench, coverage and
+The RTL of commit 6bb80b2 synthesizes to 95,204 logic cells by the flow
+(r69; the sign-off bound is 96,000). Its full top-level testbench, coverage and
 mutant checks pass (`signoff run --only lock,design,bench,mutants,coverage`
 on commit 14f8149: 12 of 12 runs, 99.72% of lines and 99.22% of branches,
 28 of 30 and 17 of 20 mutants). Both ECO revisions' patches apply to the
@@ -105,19 +117,19 @@ edges, more router iterations, repair on the routed wires and ECO repair
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Iterations per block period | at least 4 | 4 in every period of the bench's load phases on the repaired RTL; 3 in some periods before the repair (open until the repaired design is signed off) | `signoff run` bench, 14f8149; before: 4620024 |
+| Iterations per block period | at least 4 | 4 in every period of the bench's load phases on the repaired RTL, the clustered phase included; 3 in some periods of it before the repair (open until the repaired design is signed off) | `signoff run` bench, 50007ce; before: 189e027 |
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 14f8149 |
-| West-to-east latency | at most 73,150 ns | 73,106 ns in the workload; flushed blocks 73,078 to 73,098.5 ns (73,370 ns before the repair); up to 73,570 ns in the timer cases that the interface lists (open) | `signoff run` bench, 14f8149; before: 4620024 |
-| Top-level testbench | every run passes | 12 of 12 runs on the RTL; gate-level runs not yet made on the repaired design | `signoff run`, 14f8149 |
+| West-to-east latency | at most 73,150 ns | 73,106 ns in the workload; every block that the period timer reads out within 73,150 ns in the `los` run (73,552 ns before the repair); words received before a short gap in `rx_valid` later by up to the gap, 73,356 ns for 21 cycles (open) | `signoff run` bench, 50007ce; before: 189e027; gap: scratch sweep on e98cea5 |
+| Top-level testbench | every run passes | 12 of 12 runs on the RTL; gate-level runs not yet made on the repaired design | `signoff run`, 50007ce |
 | Coverage | 90% of lines and branches | 99.72% lines, 99.22% branches | `signoff run`, 14f8149 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, 14f8149 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 95,244 logic cells by the flow's synthesis, 3.0 times the estimate | r63, d002f29 |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 95,204 logic cells by the flow's synthesis, 3.0 times the estimate | r69, 6bb80b2 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the final repaired RTL's r63: -1.639 ns, TNS -155 ns after the tree stage, -1.47 ns, TNS -599 ns at the global route stage, not yet extracted | `signoff run`, r46, 0b7258e; r63, d002f29 |
 | Hold at slow and fast corners | slack at least 0 | -0.64 ns slow, -0.19 ns fast in `func`; -0.65 ns in `shift` at the scan inputs (open) | `signoff run`, r46, 0b7258e |
 | Routing | no violation | 3,483 rule marks and 1,037 shorted nets after ten router iterations, 37 shorts in LVS, 811 antenna nets (open); r63: 6,088 router violations after ten passes | `signoff run`, r46, 0b7258e; r63's router, d002f29 |
 | DRC | no violation | 234 marks of 7 rules, the deck's main rules, density not checked (open) | `signoff run`, r46, 0b7258e |
-| Utilization | 46% | 47.4% after placement (r46 and r62), 54.7% after routing (r46) | r46, r62 |
+| Utilization | 46% | 47.0% after placement (r69), 54.7% after routing (r46) | r69, r46 |
 | Core-clock skew | at most 0.6 ns | 1.920 ns slow, 0.836 ns fast, routed, extracted (open) | `make skew`, r46 |
 | Idle power share | at most 15% of full load | 15.35%, routed, extracted (open) | `make idle-power`, r46 |
 | Static IR drop | at most 1.5% a rail, the block's share of 3% | 0.19% VDD, 0.20% VSS, fed at the chip's strap crossings | `signoff run`, r46, 0b7258e |
@@ -133,15 +145,16 @@ What is closed:
   stimulus (the verification document gives each reason);
 - the reset-domain crossing check (`make reset-check`) and the `clk_axi`
   arrival check (`make axi-phase-check`), both in CI;
-- on the final repaired RTL (r63, commit d002f29): the four-state reset
-  simulation of its synthesized netlist and the scan shift simulation
-  through all 16 chains of its placed netlist (`make xprop`, `make
-  scan-sim`) pass;
+- on the RTL of commit d002f29 (r63), before the last two repairs: the
+  four-state reset simulation of its synthesized netlist and the scan shift
+  simulation through all 16 chains of its placed netlist (`make xprop`,
+  `make scan-sim`) pass;
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain and by location, balanced to one flip-flop within a domain
-  (r17), floorplan with a 240 um routing corridor (r37) and a 302 um
-  channel for bank 1 (r46), power grid and placement with port buffers,
-  with the floorplan check and the early sign-off;
+  (r17), floorplan with a 240 um routing corridor (r37) and bank rows
+  ordered by lane with the island at the south edge (r66, r68), power grid
+  and placement with port buffers, with the floorplan check (passing on
+  r69's placement) and the early sign-off;
 - on r46's routed layout, of the RTL before the repairs: equivalence to the
   synthesis, the rtl check, gatesim, crossings, the power grid and IR drop,
   and every other check that the list of passes above names, and the scan
@@ -157,10 +170,9 @@ What is open is listed in `signoff/pending` and in the run records under
 - a clean detailed route: r46's router left 3,329 violations and r63's
   6,088 after ten passes, most of them Metal4 and Metal5 shorts inside the
   macros beside their pin rows, where the global router escapes the full
-  channels (r51); the floorplan has to give the corridor's crossings of the
-  channels more horizontal tracks, which moving rows between channels did
-  not (r47, r52, r53), and keeping cells out of the crossings only moved
-  the overflow into the east margin (r64);
+  channels (r51); the lane-ordered floorplan cut the global route's
+  overflow (r66, r68), and whether its detailed route comes out clean is
+  the next run (r69);
 - setup and hold with extracted parasitics, and the slew and capacitance
   misses; the route repair stage made them worse on r46 (r50), and sizing
   alone helped (r58, not signed off);
@@ -169,9 +181,9 @@ What is open is listed in `signoff/pending` and in the run records under
 - core-clock skew and the idle power share on the routed database (above);
 - DRC (234 marks of 7 rules) and LVS (37 shorts), from the router's
   violations;
-- the latency of the blocks that the period timer reads out after a late
-  frame A or a late loss (up to 73,570 ns), and of the words after a line
-  pause (later by up to the pause), both beyond three block periods;
+- the latency of the words received before a gap in `rx_valid` shorter
+  than 256 cycles, which leave later by up to the gap (73,356 ns for 21
+  cycles), beyond three block periods;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound.

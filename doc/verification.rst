@@ -380,8 +380,8 @@ Blocks                                     Latency
 k-3, and k-2 to k+1 if the window goes on  within two core cycles of block
                                            k-4 or later by up to the pause, at
                                            most 73,150 ns plus the pause
-k-2 and k-1 if a new window starts         the same with 470 ns more, at most
-                                           73,570 ns plus the pause
+k-2 and k-1 if a new window starts         within three core cycles of block
+                                           k-4, at most 73,150 ns
 the first four blocks of the new window    at most 73,150 ns, within two core
                                            cycles of each other
 =========================================  ===================================
@@ -558,8 +558,8 @@ The bench takes these readings where the specification leaves room:
   section Output). When a pause makes the timer start the read-outs of both
   blocks k-2 and k-1, their words must therefore keep the lock's latency
   within three core cycles, although they leave after the pause. The ``los``
-  run checks this with a pause of 45 cycles at word 1,000. The pause phases
-  of the ``+timer`` run allow these blocks the pause length and 470 ns more.
+  run checks this with a pause of 45 cycles at word 1,000, and the pause
+  phases of the ``+timer`` run with every pause that starts a new window.
 * A period that the timer starts reads out its block with the flush bit, as
   does every later period of that flush. Because the timer can come before
   a loss of signal is declared, the fall phases allow the flush bit from the

@@ -2173,8 +2173,6 @@ module rxfec_tb;
   localparam int PauseGoesOn = 0;
   localparam int PauseFlywheel = 1;
   localparam int PauseEither = 2;
-  localparam real TimerLatencyLimit = 73570.0;
-  localparam real TimerLatencyExtra = 470.0;
 
   int pause_word = 1000;
   int pause_length = 0;
@@ -2270,8 +2268,7 @@ module rxfec_tb;
     // words that leave after the pause are late by up to its length
     low = band_high - 2.0 * core_period;
     normal_high = (band_low + 2.0 * core_period < LatencyLimit ? band_low + 2.0 * core_period : LatencyLimit) + delay;
-    timer_high = (band_low + 2.0 * core_period + TimerLatencyExtra < TimerLatencyLimit ?
-                  band_low + 2.0 * core_period + TimerLatencyExtra : TimerLatencyLimit) + delay;
+    timer_high = band_low + 3.0 * core_period < LatencyLimit ? band_low + 3.0 * core_period : LatencyLimit;
     check_block_status(k - 3, 4'b0000, what);
     check_block_latency(k - 3, low, normal_high, what);
     if (!flywheel) begin
@@ -3580,7 +3577,7 @@ module rxfec_tb;
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
-    if ($test$plusargs("timer"))
+    if ($test$plusargs("timer") || test_name == "gap")
       watchdog_ns = 5.0e6;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;

@@ -79,7 +79,7 @@ index cbd16fe..b55987c 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 787fbba..f4babf4 100644
+index cd98df6..d811053 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -175,12 +175,12 @@ Test plan
@@ -216,7 +216,7 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 33c6f41..a5d406e 100644
+index e5cbde5..2ba4389 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
 @@ -1400,8 +1400,9 @@ module rxfec_tb;

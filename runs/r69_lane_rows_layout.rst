@@ -1,0 +1,26 @@
+r69 Layout of the final RTL on the lane-ordered floorplan
+=========================================================
+
+r69 takes the RTL of commit 6bb80b2 (the read-out timer and column pass
+repairs of r70) through the committed flow on the floorplan of r68, with
+the bank rows ordered by lane and the island at the south edge, on 8
+threads. Synthesis gave 95,204 logic cells.
+
+======================================  ==========  ==========  ==========
+                                        r63         r68         r69
+======================================  ==========  ==========  ==========
+netlist                                 d002f29     d002f29     6bb80b2
+placement, setup (placement parasitics) -0.34       -0.69       -0.32
+placement, summary line setup and TNS   -2.06/-36.9 -1.73/-10.0 -1.92/-10.5
+hold, slow and fast                     -0.56/-0.29 -0.57/-0.28 -0.59/-0.29
+placement's global route overflow       906         187         224
+utilization                             47.3%       47.2%       47.0%
+======================================  ==========  ==========  ==========
+
+The floorplan and scan check (``make fpcheck``) passes on r69's placement:
+utilization 47.0%, no cell in a keep-out, every pin on its side, every
+macro facing a channel, chains of 1,274 flip-flops on ``clk_core``.
+
+Not run yet: the tree stage was still running when this record was
+written, and the global route stage, the detailed route, the sign-off and
+both ECO rounds follow.

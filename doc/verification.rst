@@ -172,10 +172,11 @@ Test plan
      - Directed errors on a clean line: one, two and three errors in a row,
        the parity column, check columns, four errors that only the columns
        correct, a diagonal bit left for the older period, a pattern in which
-       both decoders touch one codeword in consecutive cycles, five
-       errors in row 509 that decode onto the fill bit (block 11), and the
-       residue block (block 14).
-     - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
+       both decoders touch one codeword in consecutive cycles, two late
+       crossings into one build-set word (block 9), five errors in row 509
+       that decode onto the fill bit (block 11), and the residue block
+       (block 14).
+     - Data bit for bit, ``CORRECTED_BITS`` at 60, ``DECIDED_FLIPS`` at 2 and
        at least two ``DROPPED_RESULTS``. Over the fill block
        ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
        ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
@@ -334,6 +335,28 @@ three          67      random in 270 to 508
 =============  ======  =============================================
 
 Every error is flipped exactly once, so ``CORRECTED_BITS`` grows by 480.
+
+Late crossing pair
+------------------
+
+The update unit merges an update with the write made two cycles before it
+when the cycle between writes another word. At the bench's loads the second
+decoding pass seldom flips a bit behind the column pass, so block 9 brings
+this about on purpose. Rows 300 and 302 of block 9 hold three errors each,
+in column 5 and in columns 400 to 460, and row 360 of block 8 holds errors
+in columns 20, 30, 300 and 302. In the first pass of block 9's in-set period
+codewords 300 and 302 have four errors each. Decoder 1 corrects columns 20
+and 30, and decoder 0 then corrects row 360 at cycle 360, which leaves
+codewords 300 and 302 with three errors for the second pass.
+
+The second pass reaches row 300 near cycle 890, long after the column pass
+has read strip 0, so both flips in column 5 need a late crossing into word 5
+of the build set. The two results retire two cycles apart, and so do their
+crossings. The flips in strips 25 and 28 are written back before the pass
+reads them. The first crossing leaves word 5 at ``bit_syndrome(302)``, whose
+bit 19 is 0, and the second must clear it. A wrong merge leaves set 10 with
+a nonzero word, so block 10 is marked uncorrectable. ``CORRECTED_BITS`` grows
+by 10 for the pair.
 
 Line pauses
 -----------

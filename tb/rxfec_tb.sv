@@ -1353,6 +1353,7 @@ module rxfec_tb;
   localparam int PatternSimpleBlock = 3;
   localparam int PatternDiagonalBlock = 5;
   localparam int PatternDecidedBlock = 7;
+  localparam int PatternLateBlock = 9;
   localparam int PatternFillBlock = 11;
   int expected_corrected = 0;
   int expected_decided = 0;
@@ -1443,6 +1444,28 @@ module rxfec_tb;
     expected_decided += 2;
     $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
              w + 1, rows, w, flips[1], flips[2]);
+  endfunction
+
+  // Rows 300 and 302 of the block hold four errors each in the in-set walk's first
+  // pass, one of them in the block before at row 360, which decoder 0 corrects at
+  // cycle 360 once decoder 1 has removed that row's errors in columns 20 and 30.
+  // The second pass then flips both rows after the column pass has read strip 0,
+  // so their flips in column 5 send two late crossings into build-set word 5, two
+  // cycles apart. The second one must take the first one's value from the update
+  // unit's merge, whose bit 19 (S3 bit 9) is 0 there. The other flips lie in strips
+  // 25 and 28, which the column pass reads after their write-back.
+  function automatic void plan_late_pair(int block);
+    add_error(block - 1, 360, 20);
+    add_error(block - 1, 360, 30);
+    add_error(block - 1, 360, 300);
+    add_error(block - 1, 360, 302);
+    add_error(block, 300, 5);
+    add_error(block, 300, 400);
+    add_error(block, 300, 450);
+    add_error(block, 302, 5);
+    add_error(block, 302, 410);
+    add_error(block, 302, 460);
+    expected_corrected += 10;
   endfunction
 
   // Five errors in row 509 whose syndrome is that of the fill bit (509, 475) and two
@@ -1540,6 +1563,7 @@ module rxfec_tb;
     plan_simple_patterns(PatternSimpleBlock);
     plan_diagonal(PatternDiagonalBlock);
     plan_decided(PatternDecidedBlock);
+    plan_late_pair(PatternLateBlock);
     plan_fill(PatternFillBlock);
     plan_residues(PatternResidueBlock);
     start_line_and_reset();

@@ -621,8 +621,9 @@ The bench takes these readings where the specification leaves room:
 Mutants without an effect at the ports
 ======================================
 
-Six of the survivors of the mutant check (default seed) change nothing that
-the ports can show, so no run is added for them.
+The survivors of the mutant check (default seed), on this RTL and on earlier
+ones, change nothing that the ports can show, so no run is added for them.
+On this RTL they are the first row and the last four.
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,10 @@ What is closed:
 - the top-level testbench, whose twelve runs all pass on the repaired RTL,
   with coverage above 99% of lines and branches and the mutant bars met;
   the five surviving mutants change nothing that the ports show under legal
-  stimulus (the verification document gives each reason);
+  stimulus (the verification document gives each reason), and a sixth that
+  survived the first run on the repaired RTL (a bit of the update unit's
+  merge with the write two cycles ahead) is killed by a directed case in
+  the `patterns` run;
 - the reset-domain crossing check (`make reset-check`) and the `clk_axi`
   arrival check (`make axi-phase-check`), both in CI;
 - on the RTL of commit d002f29 (r63), before the last two repairs: the

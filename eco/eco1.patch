@@ -79,20 +79,20 @@ index cbd16fe..b55987c 100644
  Schedule
  --------
 diff --git a/doc/verification.rst b/doc/verification.rst
-index cd98df6..d811053 100644
+index 53a708d..3f392ff 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -175,12 +175,12 @@ Test plan
-        both decoders touch one codeword in consecutive cycles, five
-        errors in row 509 that decode onto the fill bit (block 11), and the
-        residue block (block 14).
--     - Data bit for bit, ``CORRECTED_BITS`` at 50, ``DECIDED_FLIPS`` at 2 and
+@@ -176,12 +176,12 @@ Test plan
+        crossings into one build-set word (block 9), five errors in row 509
+        that decode onto the fill bit (block 11), and the residue block
+        (block 14).
+-     - Data bit for bit, ``CORRECTED_BITS`` at 60, ``DECIDED_FLIPS`` at 2 and
 -       at least two ``DROPPED_RESULTS``. Over the fill block
 -       ``CORRECTED_BITS`` grows by 17 (with 12 single row errors) and
 -       ``DROPPED_RESULTS`` by 4, one drop in each iteration of the row's
 -       first period. Over the residue block ``CORRECTED_BITS`` grows by 480,
 -       and ``DROPPED_RESULTS`` and ``DECIDED_FLIPS`` stay.
-+     - Data bit for bit, ``CORRECTED_BITS`` at 44, ``DECIDED_FLIPS`` at 1
++     - Data bit for bit, ``CORRECTED_BITS`` at 54, ``DECIDED_FLIPS`` at 1
 +       (the rejected miscorrection) and at least two ``DROPPED_RESULTS``.
 +       Over the fill block ``CORRECTED_BITS`` grows by 17 (with 12 single
 +       row errors) and ``DROPPED_RESULTS`` by 4, one drop in each iteration
@@ -216,10 +216,10 @@ index f3c0355..bf212ea 100644
        end
  
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index e5cbde5..2ba4389 100644
+index 315e459..497c321 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
-@@ -1400,8 +1400,9 @@ module rxfec_tb;
+@@ -1401,8 +1401,9 @@ module rxfec_tb;
  
    // Decoder 0 decides row w at cycle w, and decoder 1 miscorrects column w+1 at
    // cycle w+1 into bit (w, w+1), a flip into a codeword whose own write-back is
@@ -231,7 +231,7 @@ index e5cbde5..2ba4389 100644
    function automatic void plan_decided(int block);
      int w = 100;
      int codeword[$];
-@@ -1439,8 +1440,8 @@ module rxfec_tb;
+@@ -1440,8 +1441,8 @@ module rxfec_tb;
      add_error(block, w, 60);
      add_error(block, w, 150);
      add_error(block, w, 170);
@@ -242,7 +242,7 @@ index e5cbde5..2ba4389 100644
      $display("decided-flip pattern: column %0d errors at rows %p, miscorrection at rows %0d %0d %0d",
               w + 1, rows, w, flips[1], flips[2]);
    endfunction
-@@ -1555,7 +1556,7 @@ module rxfec_tb;
+@@ -1579,7 +1580,7 @@ module rxfec_tb;
      check(value == expected_decided,
            $sformatf("DECIDED_FLIPS reads %0d, expected %0d", value, expected_decided));
      read_register(RegDroppedResults, value);

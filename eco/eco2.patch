@@ -46,7 +46,7 @@ index b55987c..88dfb16 100644
  The issue stop is set by the read-out, not by the period end. The stream
  starts reading the older bank (the next in/out bank) 16 words before the end
 diff --git a/doc/verification.rst b/doc/verification.rst
-index d811053..cbbd07d 100644
+index 3f392ff..49a5ffa 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -164,6 +164,10 @@ Test plan
@@ -198,7 +198,7 @@ index f7b7e63..1dd61b5 100644
      .signal_lost      (signal_lost),
      .window_enable    (window_enable),
 diff --git a/tb/rxfec_tb.sv b/tb/rxfec_tb.sv
-index 2ba4389..34b141b 100644
+index 497c321..a10eb54 100644
 --- a/tb/rxfec_tb.sv
 +++ b/tb/rxfec_tb.sv
 @@ -1170,7 +1170,7 @@ module rxfec_tb;
@@ -280,7 +280,7 @@ index 2ba4389..34b141b 100644
      if ($test$plusargs("mfas"))
        mfas_phases();
    endtask
-@@ -1949,7 +1998,7 @@ module rxfec_tb;
+@@ -1973,7 +2022,7 @@ module rxfec_tb;
        read_register(RegIrqEnable, value);
        check(value[3:0] == 4'h0,
              $sformatf("IRQ_ENABLE reads %h after a core reset in cycle %0d of its write", value, offset));
@@ -289,7 +289,7 @@ index 2ba4389..34b141b 100644
      end
  
      // rx reset in each cycle of the first words after the line returns
-@@ -3060,7 +3109,7 @@ module rxfec_tb;
+@@ -3084,7 +3133,7 @@ module rxfec_tb;
          check(response == RespSlverr, $sformatf("write of unmapped %h answered %b", address, response));
        end
      end
@@ -298,7 +298,7 @@ index 2ba4389..34b141b 100644
      expect_register(RegIrqEnable, 32'hF, 32'h0, "after unmapped writes");
  
      // read-only registers ignore writes
-@@ -3123,7 +3172,7 @@ module rxfec_tb;
+@@ -3147,7 +3196,7 @@ module rxfec_tb;
      check(second >= first, "BLOCKS went back");
      check_block_counters("while counting");
      write_register(RegControl, 32'h3);

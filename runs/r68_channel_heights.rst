@@ -23,3 +23,21 @@ utilization                             47.3%       47.3%       47.2%
 The placement's overflow fell to a fifth of r63's, with no bin over 30
 units. The floorplan was adopted. The first layout of the final RTL on it
 is r69.
+
+The tree stage and the global route stage's first global route then ran on
+4 threads:
+
+======================================  ==========  ==========  ==========
+                                        r63         r66         r68
+======================================  ==========  ==========  ==========
+tree stage, setup and TNS               -1.64/-155  -1.41/-54.6 -0.94/-49.9
+tree stage, hold slow and fast          0.05/0.05   0.05/0.05   0.06/0.05
+global route stage, first overflow      3,677       1,422       535
+  Metal2, Metal3, Metal4, Metal5        590, 411,   2, 221,     5, 48,
+                                        1,838, 838  790, 409    367, 115
+  Metal4 usage                          48.6%       38.4%       37.3%
+======================================  ==========  ==========  ==========
+
+The largest 200 um bin holds 59 units, at the second channel's crossing of
+the corridor. Not run on r68: the global route stage's repair (still
+running when this record was written) and the detailed route.

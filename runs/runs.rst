@@ -154,6 +154,8 @@ r66    same, first global route                                        1,422    
 r67    placement, middle channels swapped   -2.85   -370.1     -0.30   1,374              2.24 mm2    channel swap
 r68    placement, middle channels 302 um    -0.69   -5.87      -0.28   187                2.23 mm2    channel heights
 r68    same, summary line                   -1.73   -10.0      -0.28                                  channel heights
+r68    same, tree stage, 4 threads          -0.935  -49.9      0.050                                  channel heights
+r68    same, first global route                                        535                            channel heights
 r69    placement, lane rows, final RTL      -0.32   -0.65      -0.29   224                2.22 mm2    lane rows layout
 r69    same, summary line                   -1.92   -10.5      -0.29                                  lane rows layout
 r70    top-level testbench, repairs                                                                   timer cadence

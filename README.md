@@ -32,9 +32,10 @@ record for faults that driving the ports and reading the constraints found
 d002f29 to a global route overflow of 3,677 and 6,088 router violations
 after ten passes, and was not finished, because two more repairs followed
 (the read-out timer's cadence and the column pass's start) and the
-floorplan changed. Ordering the bank rows by lane cut the tree stage's
-first global route overflow on r63's netlist from 3,677 to 1,422 (r66),
-and with taller middle channels the placement's from 906 to 187 (r68).
+floorplan changed. Ordering the bank rows by lane, with the island at the
+south edge and taller middle channels, cut the tree stage's first global
+route overflow on r63's netlist from 3,677 to 535 and its setup from
+-1.64 to -0.94 ns (r66, r68).
 Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
 placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, and it was in its tree stage at this writing. Its route,
@@ -173,9 +174,9 @@ What is open is listed in `signoff/pending` and in the run records under
 - a clean detailed route: r46's router left 3,329 violations and r63's
   6,088 after ten passes, most of them Metal4 and Metal5 shorts inside the
   macros beside their pin rows, where the global router escapes the full
-  channels (r51); the lane-ordered floorplan cut the global route's
-  overflow (r66, r68), and whether its detailed route comes out clean is
-  the next run (r69);
+  channels (r51); the lane-ordered floorplan cut the tree stage's first
+  global route overflow from 3,677 to 535 (r68), and whether its detailed
+  route comes out clean is the next run (r69);
 - setup and hold with extracted parasitics, and the slew and capacitance
   misses; the route repair stage made them worse on r46 (r50), and sizing
   alone helped (r58, not signed off);

@@ -83,8 +83,8 @@ to the gap.
 The RTL of commit 6bb80b2 synthesizes to 95,204 logic cells by the flow
 (r69; the sign-off bound is 96,000). Its full top-level testbench, coverage and
 mutant checks pass (`signoff run --only lock,design,bench,mutants,coverage`
-in CI on commit 886a3a8: 12 of 12 runs, 99.72% of lines and 99.13% of
-branches, 27 of 30 and 17 of 20 mutants). Both ECO revisions' patches apply to the
+in CI on commit cc0300e: 12 of 12 runs, 99.72% of lines and 99.13% of
+branches, 28 of 30 and 17 of 20 mutants). Both ECO revisions' patches apply to the
 repaired sources, and their benches pass.
 
 The flow now puts a buffer on every switching port (r60).
@@ -122,8 +122,8 @@ edges, more router iterations, repair on the routed wires and ECO repair
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 14f8149 |
 | West-to-east latency | at most 73,150 ns | 73,106 ns in the workload; every block that the period timer reads out within 73,150 ns in the `los` run (73,552 ns before the repair); words received before a short gap in `rx_valid` later by up to the gap, 73,356 ns for 21 cycles (open) | `signoff run` bench, 50007ce; before: 189e027; gap: scratch sweep on e98cea5 |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL; gate-level runs not yet made on the repaired design | `signoff run`, 50007ce |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.13% branches | `signoff run` in CI, 886a3a8 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run` in CI, 886a3a8 |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.13% branches | `signoff run` in CI, cc0300e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run` in CI, cc0300e |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,204 logic cells by the flow's synthesis, 3.0 times the estimate | r69, 6bb80b2 |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -4.72 ns, TNS -4,971 ns on r46, routed and extracted (open); the final repaired RTL's r63: -1.639 ns, TNS -155 ns after the tree stage, -1.47 ns, TNS -599 ns at the global route stage, not yet extracted | `signoff run`, r46, 0b7258e; r63, d002f29 |
@@ -245,8 +245,9 @@ CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
 which takes about 40 minutes off a run. On commit d12304a, `bash .ci/run`
 in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s). On
-commit a70777b it passed in 25 minutes with `FLOW_THREADS=2` and
-`VERILATOR_JOBS=2`, beside a detailed route on 12 threads.
+commit cc0300e it passed in 25 minutes with `FLOW_THREADS=3` and
+`VERILATOR_JOBS=3`, beside a tree stage on 8 threads and a global route
+stage on 4.
 
 ## Tools
 

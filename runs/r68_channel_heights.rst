@@ -39,5 +39,8 @@ global route stage, first overflow      3,677       1,422       535
 ======================================  ==========  ==========  ==========
 
 The largest 200 um bin holds 59 units, at the second channel's crossing of
-the corridor. Not run on r68: the global route stage's repair (still
-running when this record was written) and the detailed route.
+the corridor. The stage's repair then found 762 hold endpoints (r63: 1,932)
+and ended at setup -0.81 ns (TNS -10.7 ns) and hold -0.13 ns with
+global-route parasitics, against r63's -1.47 ns (TNS -599 ns) and -0.72 ns.
+Not run on r68: the detailed route, since r69 lays out the final RTL on the
+same floorplan.

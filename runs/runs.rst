@@ -156,6 +156,7 @@ r68    placement, middle channels 302 um    -0.69   -5.87      -0.28   187      
 r68    same, summary line                   -1.73   -10.0      -0.28                                  channel heights
 r68    same, tree stage, 4 threads          -0.935  -49.9      0.050                                  channel heights
 r68    same, first global route                                        535                            channel heights
+r68    same, global route stage             -0.81   -10.7      -0.13   535                            channel heights
 r69    placement, lane rows, final RTL      -0.32   -0.65      -0.29   224                2.22 mm2    lane rows layout
 r69    same, summary line                   -1.92   -10.5      -0.29                                  lane rows layout
 r70    top-level testbench, repairs                                                                   timer cadence

@@ -34,8 +34,9 @@ after ten passes, and was not finished, because two more repairs followed
 (the read-out timer's cadence and the column pass's start) and the
 floorplan changed. Ordering the bank rows by lane, with the island at the
 south edge and taller middle channels, cut the tree stage's first global
-route overflow on r63's netlist from 3,677 to 535 and its setup from
--1.64 to -0.94 ns (r66, r68).
+route overflow on r63's netlist from 3,677 to 535, and the global route
+stage's setup estimate from -1.47 to -0.81 ns and its hold from -0.72 to
+-0.13 ns (r66, r68).
 Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
 placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, and it was in its tree stage at this writing. Its route,

@@ -21,6 +21,9 @@ The floorplan and scan check (``make fpcheck``) passes on r69's placement:
 utilization 47.0%, no cell in a keep-out, every pin on its side, every
 macro facing a channel, chains of 1,274 flip-flops on ``clk_core``.
 
-Not run yet: the tree stage was still running when this record was
-written, and the global route stage, the detailed route, the sign-off and
-both ECO rounds follow.
+The tree stage ended at setup -1.028 ns (TNS -109.5 ns) with hold met at
+both corners (0.057 ns slow, 0.050 ns fast), against -1.639 ns and
+-154.7 ns for r63 and -0.935 ns and -49.9 ns for r68 on r63's netlist.
+
+Not run yet: the global route stage was running when this record was
+written, and the detailed route, the sign-off and both ECO rounds follow.

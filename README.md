@@ -39,7 +39,8 @@ stage's setup estimate from -1.47 to -0.81 ns and its hold from -0.72 to
 -0.13 ns (r66, r68).
 Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
 placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
-overflow of 224, and it was in its tree stage at this writing. Its route,
+overflow of 224, its tree stage at setup -1.028 ns (TNS -109.5 ns) with
+hold met, and it was in its global route stage at this writing. Its route,
 GDS and sign-off, and the ECO rounds on it, have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before

@@ -25,5 +25,11 @@ The tree stage ended at setup -1.028 ns (TNS -109.5 ns) with hold met at
 both corners (0.057 ns slow, 0.050 ns fast), against -1.639 ns and
 -154.7 ns for r63 and -0.935 ns and -49.9 ns for r68 on r63's netlist.
 
-Not run yet: the global route stage was running when this record was
-written, and the detailed route, the sign-off and both ECO rounds follow.
+The global route stage's first global route overflowed by 693 (Metal2 5,
+Metal3 73, Metal4 400, Metal5 215), against 3,677 for r63 on the former
+floorplan. The largest 200 um bins lie at the third channel's west corridor
+edge (95) and the second channel's crossing of the corridor (75).
+
+Not run yet: the global route stage's repair was running when this record
+was written, and the detailed route, the sign-off and both ECO rounds
+follow.

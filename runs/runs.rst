@@ -160,5 +160,6 @@ r68    same, global route stage             -0.81   -10.7      -0.13   535      
 r69    placement, lane rows, final RTL      -0.32   -0.65      -0.29   224                2.22 mm2    lane rows layout
 r69    same, summary line                   -1.92   -10.5      -0.29                                  lane rows layout
 r69    same, tree stage                     -1.028  -109.5     0.050                                  lane rows layout
+r69    same, first global route                                        693                            lane rows layout
 r70    top-level testbench, repairs                                                                   timer cadence
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -40,7 +40,8 @@ stage's setup estimate from -1.47 to -0.81 ns and its hold from -0.72 to
 Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
 placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, its tree stage at setup -1.028 ns (TNS -109.5 ns) with
-hold met, and it was in its global route stage at this writing. Its route,
+hold met, and its first global route overflowed by 693 (r63: 3,677); the
+stage's repair was running at this writing. Its route,
 GDS and sign-off, and the ECO rounds on it, have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before

@@ -30,6 +30,44 @@ Metal3 73, Metal4 400, Metal5 215), against 3,677 for r63 on the former
 floorplan. The largest 200 um bins lie at the third channel's west corridor
 edge (95) and the second channel's crossing of the corridor (75).
 
-Not run yet: the global route stage's repair was running when this record
-was written, and the detailed route, the sign-off and both ECO rounds
-follow.
+The global route stage then ran on 12 threads in 42 minutes. Its setup
+repair took the estimate from -1.833 ns (TNS -728.5 ns, 1,791 endpoints)
+to -0.565 ns with 519 buffers and 543 upsized gates, and its hold repair
+inserted 142 buffers for 448 endpoints. After the incremental global route
+of those cells the stage reports, with global-route parasitics::
+
+    worst slack max -0.79
+    tns max -5.81
+    worst slack min -0.06
+
+The worst setup paths end at bank 0's macro 3 and at the write-back
+queues' ``reserve_free`` flip-flops, against -0.81 ns (TNS -10.7 ns) and
+hold -0.13 ns for r68 on r63's netlist.
+
+The detailed route ran on 12 threads with the flow's 16 router
+iterations. The violation count fell fast in the first iterations and
+then flattened, while each late iteration took longer, most of it in a
+few workers on one thread:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          76,187      13.9
+1          29,122      12.0
+2          26,480      11.6
+3          2,857       5.9
+4          1,743       1.6
+8          1,392       2.4
+10         1,254       25.5
+12         1,103       22.0
+13         1,058       58.9
+=========  ==========  =======
+
+After iteration 12 the marks were 831 Metal4 shorts, 171 Metal5 shorts,
+12 Metal2 and Metal3 shorts, 75 spacing marks and 14 Via4 cut spacing
+marks. Metal4 shorts are still the main kind, as on r46 (2,189 marks on
+its final database, most of them beside the SRAMs' pin rows), at about
+two fifths of r46's count. Where r69's lie has not been read yet, since
+the router writes its report at the end. Iteration 14 was running when this record was
+written. The route repair, the GDS, the sign-off and both ECO rounds
+have not run on r69.

@@ -40,9 +40,13 @@ stage's setup estimate from -1.47 to -0.81 ns and its hold from -0.72 to
 Run r69 lays out the final RTL of commit 6bb80b2 on that floorplan: its
 placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, its tree stage at setup -1.028 ns (TNS -109.5 ns) with
-hold met, and its first global route overflowed by 693 (r63: 3,677); the
-stage's repair was running at this writing. Its route,
-GDS and sign-off, and the ECO rounds on it, have not run yet.
+hold met, and its first global route overflowed by 693 (r63: 3,677). The
+global route stage ended at setup -0.79 ns (TNS -5.81 ns) and hold
+-0.06 ns with global-route parasitics. The detailed router had 1,058
+violations after its 14th iteration (831 Metal4 shorts after the 13th;
+r63: 6,088 after ten), and its last iterations were running at this
+writing. The route repair, GDS and sign-off of r69, and the ECO rounds on
+it, have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:

@@ -30,6 +30,11 @@ Metal3 73, Metal4 400, Metal5 215), against 3,677 for r63 on the former
 floorplan. The largest 200 um bins lie at the third channel's west corridor
 edge (95) and the second channel's crossing of the corridor (75).
 
+The scan shift simulation through the 16 chains of the tree stage's
+netlist (``make scan-sim SCAN_NETLIST=build/r69/5_cts.v``) and the
+four-state reset simulation of the synthesized netlist (``make xprop``)
+both pass.
+
 The global route stage then ran on 12 threads in 42 minutes. Its setup
 repair took the estimate from -1.833 ns (TNS -728.5 ns, 1,791 endpoints)
 to -0.565 ns with 519 buffers and 543 upsized gates, and its hold repair

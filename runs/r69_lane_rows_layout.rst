@@ -49,8 +49,8 @@ The worst setup paths end at bank 0's macro 3 and at the write-back
 queues' ``reserve_free`` flip-flops, against -0.81 ns (TNS -10.7 ns) and
 hold -0.13 ns for r68 on r63's netlist.
 
-The detailed route ran on 12 threads with the flow's 16 router
-iterations. The violation count fell fast in the first iterations and
+The detailed route ran on 12 threads with the flow's setting of 16, which
+runs router iterations 0 to 16. The violation count fell fast in the first iterations and
 then flattened, while each late iteration took longer, most of it in a
 few workers on one thread:
 
@@ -66,6 +66,8 @@ iteration  violations  minutes
 10         1,254       25.5
 12         1,103       22.0
 13         1,058       58.9
+14         1,025       17.2
+15         889         about 24
 =========  ==========  =======
 
 After iteration 12 the marks were 831 Metal4 shorts, 171 Metal5 shorts,
@@ -73,6 +75,6 @@ After iteration 12 the marks were 831 Metal4 shorts, 171 Metal5 shorts,
 marks. Metal4 shorts are still the main kind, as on r46 (2,189 marks on
 its final database, most of them beside the SRAMs' pin rows), at about
 two fifths of r46's count. Where r69's lie has not been read yet, since
-the router writes its report at the end. Iteration 14 was running when this record was
-written. The route repair, the GDS, the sign-off and both ECO rounds
+the router writes its report at the end. The last iteration, 16, had
+run for over 55 minutes when this record was written. The route repair, the GDS, the sign-off and both ECO rounds
 have not run on r69.

@@ -42,9 +42,9 @@ placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, its tree stage at setup -1.028 ns (TNS -109.5 ns) with
 hold met, and its first global route overflowed by 693 (r63: 3,677). The
 global route stage ended at setup -0.79 ns (TNS -5.81 ns) and hold
--0.06 ns with global-route parasitics. The detailed router had 1,058
-violations after its 14th iteration (831 Metal4 shorts after the 13th;
-r63: 6,088 after ten), and its last iterations were running at this
+-0.06 ns with global-route parasitics. The detailed router had 889
+violations after its 16th iteration (831 Metal4 shorts of 1,103 after the
+13th; r63: 6,088 after ten), and its last iteration was running at this
 writing. The route repair, GDS and sign-off of r69, and the ECO rounds on
 it, have not run yet.
 

@@ -68,13 +68,19 @@ iteration  violations  minutes
 13         1,058       58.9
 14         1,025       17.2
 15         889         about 24
+16         886         89.0
 =========  ==========  =======
 
-After iteration 12 the marks were 831 Metal4 shorts, 171 Metal5 shorts,
-12 Metal2 and Metal3 shorts, 75 spacing marks and 14 Via4 cut spacing
-marks. Metal4 shorts are still the main kind, as on r46 (2,189 marks on
-its final database, most of them beside the SRAMs' pin rows), at about
-two fifths of r46's count. Where r69's lie has not been read yet, since
-the router writes its report at the end. The last iteration, 16, had
-run for over 55 minutes when this record was written. The route repair, the GDS, the sign-off and both ECO rounds
-have not run on r69.
+The router's report (``route_drc.rpt``) holds the 886 marks of the last
+iteration: 726 Metal4 shorts, 81 Metal5 shorts, 68 spacing marks and 11
+Via4 cut spacing marks. 771 of them name VDD or VSS (VSS 453, VDD 318),
+and the densest 200 um bins lie in the macro column (x 600 to 1,000 um),
+the largest at (800, 1,400) with 136 marks. So shorts between signals and
+supply shapes on Metal4 are still the main kind, as on r46 (2,189 Metal4
+shorts on its final database, most of them into the SRAMs' supply pins
+beside their pin rows), at a third of r46's count. Whether r69's lie on
+the SRAMs' own pins or on the grid has not been read yet.
+
+The detailed route wrote ``6_2_route.odb`` at 17:21, and the route repair
+stage had just started when this record was written. The route repair,
+the GDS, the sign-off and both ECO rounds have not run on r69.

@@ -162,6 +162,6 @@ r69    same, summary line                   -1.92   -10.5      -0.29            
 r69    same, tree stage                     -1.028  -109.5     0.050                                  lane rows layout
 r69    same, first global route                                        693                            lane rows layout
 r69    same, global route stage             -0.79   -5.81      -0.06                                  lane rows layout
-r69    same, router iteration 13                                                  1,058               lane rows layout
+r69    same, detailed route                                                       886                 lane rows layout
 r70    top-level testbench, repairs                                                                   timer cadence
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -42,10 +42,9 @@ placement ended at setup -1.92 ns (summary line, TNS -10.5 ns) with an
 overflow of 224, its tree stage at setup -1.028 ns (TNS -109.5 ns) with
 hold met, and its first global route overflowed by 693 (r63: 3,677). The
 global route stage ended at setup -0.79 ns (TNS -5.81 ns) and hold
--0.06 ns with global-route parasitics. The detailed router had 889
-violations after its 16th iteration (831 Metal4 shorts of 1,103 after the
-13th; r63: 6,088 after ten), and its last iteration was running at this
-writing. The route repair, GDS and sign-off of r69, and the ECO rounds on
+-0.06 ns with global-route parasitics. The detailed router ended its 17
+iterations with 886 violations (726 Metal4 shorts, 771 of the marks with
+a supply net; r63: 6,088 after ten iterations, r46: 3,329). The route repair, GDS and sign-off of r69, and the ECO rounds on
 it, have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before

@@ -78,8 +78,30 @@ and the densest 200 um bins lie in the macro column (x 600 to 1,000 um),
 the largest at (800, 1,400) with 136 marks. So shorts between signals and
 supply shapes on Metal4 are still the main kind, as on r46 (2,189 Metal4
 shorts on its final database, most of them into the SRAMs' supply pins
-beside their pin rows), at a third of r46's count. Whether r69's lie on
-the SRAMs' own pins or on the grid has not been read yet.
+beside their pin rows), at a third of r46's count.
+
+Every one of the 886 marks lies inside a macro outline. The SRAMs cover
+their whole area on Metal4 with supply pins (``VDDARRAY!``, ``VSS!``) and
+obstruction stripes, with gaps of 0.26 um, so a signal has no legal way
+across a macro on a vertical layer. 711 Metal4 shorts are with a supply
+net: 376 in the 46 um pin zone next to a macro's pin edge and 335 further
+in. Two nets account for 431 marks. Each runs north to south across a pair
+of macros that lie back to back (``net41188`` from a buffer at y = 1,372 um
+to four gates at y = 2,086 um, over bank 1's macro 2 and bank 0's macro 2),
+and the router left them shorted over the macros. The other 455 marks are
+spread over 91 nets, most of them bank data and write-data nets next to the
+pin rows at y = 1,407, 1,091, 2,073, 2,390 and 3,059 um.
+
+The global route put them there. The stage's first global route ended
+with an overflow of 693, and its congestion report places the vertical
+overflow in the same bins over the macros (28 units in each of the
+bins at x = 600 um, y = 1,400, 1,800, 2,400 and 2,800 um, 67 at
+(800, 1,400)). The global router ran only five congestion iterations
+(``route_congestion_iterations``), a setting taken when thirty took 76
+minutes (r34); on r69 the first global route took 1 minute 56 seconds.
+So the overflow left by the global route is what the detailed router
+could not clear, and the next run raises the congestion iterations until
+the global route ends without overflow before the detailed router starts.
 
 The detailed route wrote ``6_2_route.odb`` at 17:21, and the route repair
 stage had just started when this record was written. The route repair,

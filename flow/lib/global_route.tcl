@@ -12,33 +12,54 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
-# Global route
+# Global route. A trial run on an older tree stage can set its own count of
+# congestion iterations (ROUTE_CONGESTION_ITERATIONS).
+if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
+    set route_congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+}
+
 # Pin access stops at the signal layers, since the guard layer takes no
 # signal.
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 pin_access
 set_global_routing_layers
-# Overflow left here is reported and left to the detailed router, whose
-# violations the sign-off then counts.
 report_to $report_dir/route_global.txt {
     global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
         -congestion_report_file $report_dir/route_congestion.rpt
 }
 
-# Repair with global-route parasitics, then route the moved cells again
+# Repair with global-route parasitics, then legalize the new and moved cells
 estimate_parasitics -global_routing
 report_to $report_dir/route_grt_repair.txt {
     repair_design
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_hold_ordered $hold_margin
 }
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
-# Antennas and fill follow the detailed route. With overflow left here, the
-# antenna repair's incremental global route spent over 40 minutes finding
-# nets near the congestion (r24).
+# The guides for the detailed router come from a full route of the repaired
+# placement. Overflow that the global route leaves becomes shorts over the
+# macros that the detailed router never clears (r69), so the route stage
+# starts only from a route without overflow.
+report_to $report_dir/route_global_final.txt {
+    global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $report_dir/route_congestion_final.rpt
+}
+set overflow ""
+set channel [open $report_dir/route_global_final.txt]
+foreach line [split [read $channel] "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow
+}
+close $channel
+if {$overflow eq ""} {
+    error "no total overflow in $report_dir/route_global_final.txt"
+}
+set channel [open $report_dir/route_overflow.txt w]
+puts $channel "global route overflow $overflow"
+close $channel
+puts "global route overflow $overflow"
+
+# Antennas and fill follow the detailed route
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -22,6 +22,16 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"
 }
+set channel [open $report_dir/route_overflow.txt]
+set overflow_line [gets $channel]
+close $channel
+if {![regexp {^global route overflow (\d+)$} $overflow_line -> overflow]} {
+    error "unreadable overflow line: $overflow_line"
+}
+set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
+if {$overflow > 0 && !$allow_overflow} {
+    error "the global route left an overflow of $overflow; ROUTE_ALLOW_OVERFLOW=1 routes it anyway"
+}
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route {*}$route_args
 write_db $build_dir/6_2_route.odb

@@ -136,8 +136,9 @@ set legal_repair_passes 3
 # the macros are longer than the placement's estimate (run r33). One round
 # took r40 from -4.43 to -2.32 ns, and each round takes over an hour, so the
 # flow from synthesis to a routed database fits in a working day with one.
-# Thirty congestion iterations took 76 minutes on one thread (run r34).
-set route_congestion_iterations 5
+# The global route of r69's tree stage needed 22 congestion iterations
+# (12.5 minutes) to end without overflow, so the count leaves room.
+set route_congestion_iterations 60
 set route_repair_tns 100
 set route_repair_passes 10
 set route_repair_rounds 1

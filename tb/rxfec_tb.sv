@@ -458,6 +458,18 @@ module rxfec_tb;
   realtime block_latency_min[longint];
   realtime block_latency_max[longint];
 
+  // A gap of rx_valid whose words are missing from the line. The framer counts on
+  // through it, so every later word of its frame position comes from gap_length
+  // words further down the line, until the frame is found again.
+  longint gap_word = -1;
+  int gap_length = 0;
+  realtime gap_time = 0.0;
+  bit gap_aligned = 1'b0;
+  realtime before_gap_low[2];
+  realtime before_gap_high[2];
+  longint before_gap_words[2];
+  realtime after_gap_high = 0.0;
+
   // loss of signal bookkeeping
   bit los_pending = 1'b0;
   bit los_earlier = 1'b0;
@@ -472,6 +484,37 @@ module rxfec_tb;
   int flagged_done = 0;
   int flagged_unexpected = 0;
   longint corrected_floor = 0;
+
+  // Ring index of the line word behind word `word` of an output frame. At a nonzero
+  // bit offset the word just before the gap takes its last bits from after it, so
+  // it has no source (-1).
+  function automatic int source_index(longint frame, int word, bit aligned);
+    longint n = frame * FrameWords + word;
+    if (!aligned || gap_word < 0 || n < gap_word - (slip != 0 ? 1 : 0))
+      return ring_index(frame, word);
+    if (n < gap_word)
+      return -1;
+    n += gap_length;
+    return ring_index(n / FrameWords, int'(n % FrameWords));
+  endfunction
+
+  // a received word descrambled at word `word` of its output frame
+  function automatic bit [127:0] received_word(int index, int word);
+    return clean_word[index] ^ error_word[index] ^ scrambler_mask[index % FrameWords] ^ scrambler_mask[word];
+  endfunction
+
+  function automatic longint find_frame_after_gap(bit [127:0] word);
+    longint first = (gap_word + FrameWords - 1) / FrameWords;
+    if (gap_word < 0)
+      return -1;
+    for (longint frame = first; frame < first + 16; frame++) begin
+      if (frame / 2 >= generated_blocks || slot_frame[frame % RingFrames] != frame)
+        break;
+      if (received_word(source_index(frame, 0, 1'b1), 0) == word)
+        return frame;
+    end
+    return -1;
+  endfunction
 
   function automatic longint find_frame(bit [127:0] word);
     for (int slot = 0; slot < RingFrames; slot++) begin
@@ -534,6 +577,11 @@ module rxfec_tb;
     new_lock = status[3] && !(linked && last_frame % 2 == 0 && block_status[3]);
     if (new_lock) begin
       frame = find_frame(word);
+      gap_aligned = 1'b0;
+      if (frame < 0) begin
+        frame = find_frame_after_gap(word);
+        gap_aligned = frame >= 0;
+      end
       if (!expect_new_lock)
         fail($sformatf("frozen frame %0d without a loss of lock before it", frame));
       if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1 &&
@@ -551,7 +599,8 @@ module rxfec_tb;
       lock_first_block = frame / 2;
       latency_seen = 1'b0;
       latency_reported = 1'b0;
-      expect_new_lock = 1'b0;
+      // a window on the frame position of a gap ends at a loss of frame
+      expect_new_lock = gap_aligned;
       los_pending = 1'b0;
       flush_clear_before = 1.0e18;
       flush_set_after = 1.0e18;
@@ -565,10 +614,10 @@ module rxfec_tb;
           return;
         end
       end else begin
-        int index = ring_index(last_frame + 1, 0);
+        int index = source_index(last_frame + 1, 0, gap_aligned);
         frame = last_frame + 1;
-        if (slot_frame[(last_frame + 1) % RingFrames] != frame ||
-            (clean_word[index] ^ error_word[index]) != word) begin
+        if (slot_frame[(last_frame + 1) % RingFrames] != frame || index < 0 ||
+            received_word(index, 0) != word) begin
           longint found = find_frame(word);
           fail($sformatf("frame after %0d is %0d, expected %0d", last_frame, found, frame));
           if (found < 0) begin
@@ -637,12 +686,21 @@ module rxfec_tb;
   function automatic void check_word(bit [127:0] word);
     longint block = frame_number / 2;
     int slot = int'(block % RingBlocks);
-    int index = ring_index(frame_number, frame_word_index);
-    bit [127:0] received = clean_word[index] ^ error_word[index];
+    int index = source_index(frame_number, frame_word_index, gap_aligned);
+    bit [127:0] received;
     bit overhead = (frame_word_index % RowWords) == 0;
+    bit after_gap = gap_aligned && gap_word >= 0 && frame_number * FrameWords + frame_word_index >= gap_word;
     bit [127:0] expected;
     realtime latency;
 
+    if (index < 0) begin
+      frame_word_index++;
+      if (frame_word_index == FrameWords)
+        close_frame();
+      return;
+    end
+
+    received = received_word(index, frame_word_index);
     expected = (overhead || frame_status[3] || block_mode[slot] == ModePass) ? received : clean_word[index];
     if (word != expected) begin
       if (frame_mismatches == 0)
@@ -655,6 +713,24 @@ module rxfec_tb;
     end
 
     latency = core_rise_time - word_first_time[index];
+
+    // words received after a gap come from the wrong frame position, so only their delay is noted
+    if (after_gap) begin
+      if (latency > after_gap_high)
+        after_gap_high = latency;
+      frame_word_index++;
+      if (frame_word_index == FrameWords)
+        close_frame();
+      return;
+    end
+    if (gap_aligned && gap_word >= 0 && core_rise_time > gap_time) begin
+      if (before_gap_words[frame_status[2]] == 0 || latency < before_gap_low[frame_status[2]])
+        before_gap_low[frame_status[2]] = latency;
+      if (before_gap_words[frame_status[2]] == 0 || latency > before_gap_high[frame_status[2]])
+        before_gap_high[frame_status[2]] = latency;
+      before_gap_words[frame_status[2]]++;
+    end
+
     if (!block_latency_min.exists(block) || latency < block_latency_min[block])
       block_latency_min[block] = latency;
     if (!block_latency_max.exists(block) || latency > block_latency_max[block])

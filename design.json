@@ -92,7 +92,8 @@
       "+test=overhead",
       "+test=frame",
       "+test=offsets",
-      "+test=workload +seed=7 +slip=77 +short +timer"
+      "+test=workload +seed=7 +slip=77 +short +timer",
+      "+test=lost_words"
     ]
   },
   "spec": "doc/plan.rst",

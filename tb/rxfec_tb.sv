@@ -3020,6 +3020,153 @@ module rxfec_tb;
       clustered_phase(clustered_periods);
   endtask
 
+  // ------------------------------------------------------------------
+  // Gaps with missing words
+  // ------------------------------------------------------------------
+
+  // rx_valid low for a number of cycles from a word of block k of a locked line,
+  // with the words of those cycles lost. The framer counts on, so its frame
+  // alignment signals come early from then on and the fifth errored frame ends
+  // the lock. A gap of up to about 20 words lets block k go on, and the words
+  // received before the gap keep the latency of the lock.
+  task automatic gap_once(int cycles, int word);
+    string what = $sformatf("%0d-cycle gap at word %0d", cycles, word);
+    int lock = lock_count;
+    int k = generated_blocks;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    realtime deadline;
+    realtime lost_time;
+    longint lost_frame;
+    longint last_block;
+    longint last_seen = -1;
+    bit goes_on;
+
+    // block k and later no longer follow the line, and block k-1 has its columns decoded with them
+    for (int b = k; b < k + 4; b++)
+      set_mode(b, ModeLoose);
+    block_flag_allowed[(k - 1) % RingBlocks] = 1'b1;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    line_on = 1'b0;
+    gap_time = $realtime;
+    gap_word = longint'(k) * PeriodWords + word;
+    gap_length = cycles;
+    gap_aligned = 1'b1;
+    before_gap_words = '{0, 0};
+    after_gap_high = 0.0;
+    expect_new_lock = 1'b1;
+    flush_clear_before = gap_time;
+    $display("[%0t] rx_valid low for %0d cycles from word %0d of block %0d, the words lost", $realtime,
+             cycles, word, k);
+    repeat (cycles) @(negedge clk_rx);
+    line_on = 1'b1;
+
+    // four errored frames hold the lock, the fifth ends it at its word 0
+    lost_frame = (gap_word + FrameWords - 1) / FrameWords + 4;
+    last_block = lost_frame / 2 - 1;
+    wait_line_word(lost_frame * FrameWords + cycles - 150);
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("%s, four errored frames", what));
+    expect_register(RegIrqStatus, 32'h1, 32'h0, $sformatf("%s, four errored frames", what));
+    wait_line_word(lost_frame * FrameWords + cycles);
+    lost_time = $realtime;
+    flush_set_after = lost_time + 600.0;
+    wait_core(100);
+    expect_register(RegStatus, 32'h3, 32'h0, $sformatf("%s, fifth errored frame", what));
+    expect_register(RegIrqStatus, 32'h1, 32'h1, $sformatf("%s, fifth errored frame", what));
+    write_register(RegIrqStatus, 32'h3);
+
+    // the frame found again, and three blocks after the frozen one
+    deadline = gap_time + 14.0 * BlockPeriod;
+    while (!(lock_count > lock && !gap_aligned && !frame_open && last_frame >= 2 * (lock_first_block + 3) + 1) &&
+           $realtime < deadline)
+      @(posedge clk_core);
+    if ($realtime >= deadline) begin
+      fail($sformatf("%s: no new lock with four blocks read out by %.0f ns (%0d locks, last frame %0d)", what,
+                     deadline, lock_count, last_frame));
+      return;
+    end
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("lock after the %s", what));
+    expect_register(RegIrqStatus, 32'h3, 32'h2, $sformatf("lock after the %s", what));
+    write_register(RegIrqStatus, 32'h3);
+
+    // block k goes on, or is dropped with the blocks before it read out as after a loss
+    goes_on = frame_log.exists(2 * longint'(k));
+    for (longint frame = 2 * longint'(k); frame < 2 * longint'(k) + 8; frame++)
+      if (frame_log.exists(frame))
+        last_seen = frame;
+    check_flush_bit(k - 3, 1'b0, what);
+    if (goes_on) begin
+      $display("%s: block %0d goes on, frames up to %0d read out before the lock ends", what, k, last_seen);
+      for (int b = k - 2; b < k; b++)
+        check_flush_bit(b, 1'b0, what);
+      check(last_seen == 2 * last_block + 1 || (lost_frame % 2 == 0 && last_seen == 2 * last_block - 1),
+            $sformatf("%s: lock lost at frame %0d, last frame read out %0d", what, lost_frame, last_seen));
+    end else begin
+      $display("%s: block %0d dropped", what, k);
+      check(cycles >= 10, $sformatf("%s: block %0d dropped", what, k));
+      check_flush_bit(k - 1, 1'b1, what);
+      check(last_seen <= 2 * last_block + 1,
+            $sformatf("%s: lock lost at frame %0d, frame %0d read out", what, lost_frame, last_seen));
+    end
+
+    // every word received before the gap keeps the latency of the lock
+    $display("%s: the lock's words before it leave %.2f to %.2f ns after their clk_rx edge", what, band_low,
+             band_high);
+    for (int flush = 0; flush < 2; flush++)
+      if (before_gap_words[flush] > 0) begin
+        real cycles_allowed = flush ? 3.0 : 2.0;
+        $display("%s: %0d words received before it leave after it%s, %.2f to %.2f ns after their clk_rx edge",
+                 what, before_gap_words[flush], flush ? string'(" with the flush bit") : string'(""), before_gap_low[flush],
+                 before_gap_high[flush]);
+        if (before_gap_high[flush] > latency_ceiling(band_low, cycles_allowed) + 0.01 ||
+            before_gap_low[flush] < band_high - cycles_allowed * core_period - 0.01)
+          fail($sformatf("%s: words received before it leave %.2f to %.2f ns after their clk_rx edge, expected %.2f to %.2f",
+                         what, before_gap_low[flush], before_gap_high[flush],
+                         band_high - cycles_allowed * core_period, latency_ceiling(band_low, cycles_allowed)));
+      end
+    check(before_gap_words[0] > 0, $sformatf("%s: no word received before it left after it", what));
+    if (after_gap_high > 0.0)
+      $display("%s: words received after it leave up to %.2f ns after their clk_rx edge", what, after_gap_high);
+  endtask
+
+  // Gaps of 2, 6, 12 and 18 cycles and one more, each at a word from the seed and
+  // after four blocks of a lock, on a line with 0 to 100 errors a block and at
+  // most three in any codeword.
+  int gap_cycles = 0;
+  int gap_at = 0;
+
+  task automatic test_lost_words();
+    int lengths[$] = '{2, 6, 12, 18};
+    int order[$];
+    realtime start;
+
+    lengths.push_back(1 + int'(random_below(StreamTest, 18)));
+    if (gap_cycles > 0)
+      lengths = '{gap_cycles};
+    shuffle(order, lengths.size());
+    column_errors = '{default: 0};
+    for (int b = 0; b < 120; b++)
+      plan_spread(b, int'(random_below(StreamTest, 101)));
+    flush_latency = 1'b1;
+
+    start_line_and_reset();
+    wait_block_start(0, start);
+    wait_lock_done_by(lock_count, 3, $realtime + 6.0 * BlockPeriod, "first lock");
+    foreach (order[n]) begin
+      int word;
+      // a gap from word 1,021 puts the FAS of frame B into the word that straddles it
+      do
+        word = 40 + int'(random_below(StreamTest, 1941));
+      while (word == FrameWords + 1);
+      if (gap_at > 0)
+        word = gap_at;
+      gap_once(lengths[order[n]], word);
+      if (gap_aligned)
+        break;
+    end
+  endtask
+
   // the added phases alone, from a lock on an error-free line
   string error_kind = "all";
 
@@ -3601,6 +3748,8 @@ module rxfec_tb;
     void'($value$plusargs("fall_cycles=%d", fall_cycles));
     void'($value$plusargs("pause=%d", pause_length));
     void'($value$plusargs("pause_word=%d", pause_word));
+    void'($value$plusargs("gap=%d", gap_cycles));
+    void'($value$plusargs("gap_word=%d", gap_at));
     void'($value$plusargs("periods=%d", load_periods));
     void'($value$plusargs("errors=%s", error_kind));
     flush_latency = $test$plusargs("flush_latency");
@@ -3654,6 +3803,8 @@ module rxfec_tb;
       "offsets": test_offsets();
       // phases of other runs, alone
       "gap", "fall", "reset_edge", "mfas", "iterations": test_alone();
+      // gaps of rx_valid whose words are missing from the line
+      "lost_words": test_lost_words();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));
@@ -3677,7 +3828,7 @@ module rxfec_tb;
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
-    if ($test$plusargs("timer") || test_name == "gap")
+    if ($test$plusargs("timer") || test_name == "gap" || test_name == "lost_words")
       watchdog_ns = 5.0e6;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;

@@ -58,8 +58,9 @@ their exclusive OR. A ring of 32 block periods holds them, with the
 ``clk_rx`` edge of the line word that holds the first bit of each frame word.
 
 With ``rx_valid`` low the transmitter either runs on, so that the words of
-those cycles are lost as at a real loss of signal, or pauses. In a pause no
-word is lost, and the line resumes with the word after the last one sent.
+those cycles are lost as in a gap or at a real loss of signal, or pauses. In
+a pause no word is lost, and the line resumes with the word after the last
+one sent.
 
 ``clk_core`` runs at ``+period_ns``, ``clk_axi`` toggles in the same time step
 as every rising edge of ``clk_core``, and ``clk_rx`` runs at 11.95 ns with a
@@ -100,6 +101,16 @@ clean data. The latency of a word runs from the ``clk_rx`` edge that took the
 line word holding its first bit to the ``clk_core`` edge that presents it.
 Frames read out with the flush bit are left out of the latency, except with
 ``+flush_latency``.
+
+The words of a gap in ``rx_valid`` are missing, and the framer counts on
+through it. Every later word of that frame position is therefore the line word
+that many words further on, descrambled at its place in the output frame,
+until the frame is found again. The monitor takes the expected word from there,
+so frame order and overhead words are still checked exactly. The payload of
+the block that holds the gap and of the blocks after it is not compared, and
+the latency of the words received after the gap is only printed. At a nonzero
+bit offset the word just before the gap takes its last bits from after it and
+is skipped.
 
 After a loss of signal the frames must continue in order up to frame B of the
 last block that was complete, and the next frame must be the frozen first
@@ -301,6 +312,24 @@ Test plan
        block periods after the line returns, and the next lock reads out
        three blocks.
      - DR-08, (timer periods)
+   * - ``lost_words``
+     - On a line with 0 to 100 errors a block and at most three in any
+       codeword, ``rx_valid`` is low for g cycles from word w of block k,
+       and the words of those cycles are lost. Each gap comes after four
+       blocks of a lock have been read out. The gaps last 2, 6, 12, 18 and
+       1 to 18 cycles, in an order and at words from 40 to 1,980 drawn from
+       the seed (not 1,021).
+     - Every word received before the gap that leaves after it is within two
+       core cycles of the lock's earlier words (three with the flush bit) and
+       at most 73,150 ns. Block k goes on, or is dropped with block k-1 read
+       out with the flush bit. The interface specification (section Line
+       input) gives the limit as about 20 words, so as for pauses a gap below
+       10 cycles must let the block go on and a longer one may do either. In
+       a window that goes on, blocks k-3 to k-1 leave without the flush bit.
+       ``STATUS`` stays locked through four errored frames and loses lock at
+       the fifth, the lock's frames end with the last complete block, and a
+       new lock reads out four blocks.
+     - DR-20 (gap case)
 
 The directed counts were worked out by hand from the commit rules of the
 specification and agree with the reference model's window decoder run on the
@@ -491,6 +520,8 @@ Plusarg               Use
 ``+pause=N``          a single pause of N cycles in ``+test=gap``
 ``+pause_word=W``     its word (default 1000)
 ``+pause_sweep``      pauses of 9 to 45 cycles in turn in ``+test=gap``
+``+gap=N``            a single gap of N cycles in ``+test=lost_words``
+``+gap_word=W``       its word (default from the seed)
 ``+fall=W``           word of the fall in ``+test=fall`` (default 1800)
 ``+fall_cycles=N``    its length in ``clk_rx`` cycles (default 4000)
 ``+sweep``            falls at words 1796 to 1806 in turn in ``+test=fall``
@@ -503,14 +534,17 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` at 5 ms,
+the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` and the
+``lost_words`` run at 5 ms,
 ``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
 their own length to it. Every phase also waits for each block it expects only
 up to a deadline, so a window that stops reading out fails with a line naming
-that block. With Verilator the twelve runs take about 32 s together when
+that block. With Verilator the thirteen runs take about 37 s together when
 every pause of the ``+timer`` run passes, 7 s of them in the ``resets`` run,
-7 s in the ``+timer`` run and about 3 s each in the ``load`` and ``los``
-runs. A pause that fails ends that run's pauses early.
+7 s in the ``+timer`` run, about 5 s in the ``lost_words`` run and about 3 s
+each in the ``load`` and ``los`` runs. A pause that fails ends that run's
+pauses early. A failing gap of the ``lost_words`` run ends its list only
+when no new lock follows.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -573,10 +607,16 @@ The bench takes these readings where the specification leaves room:
   window and with decoding enabled (specification, section Schedule). Before
   the first block is read out they read 0, and while decoding is disabled
   they keep the last count.
-* A pause of ``rx_valid`` shorter than 256 cycles holds the line, so no word
-  is lost. The words that leave after a pause in the same window may be
-  late by up to its length, so the bench starts the two-cycle latency band
-  again after block k+1 of a pause has been read out.
+* A gap of ``rx_valid`` shorter than 256 cycles loses its words, and the
+  ``lost_words`` run gives the words received before it no latency
+  allowance. The pauses of the ``+timer`` and ``los`` runs hold the line
+  instead, which the interface does not describe, and every later word then
+  arrives late by the pause. The words that leave after a pause in the same
+  window may be late by up to its length, so the bench starts the two-cycle
+  latency band again after block k+1 of a pause has been read out.
+* The columns of the block before a gap are decoded with the rows of the
+  block that holds it, so that block may be marked uncorrectable, as the
+  block before a burst.
 * The period timer keeps the cadence of the lock's read-outs (specification,
   section Output). When a pause makes the timer start the read-outs of both
   blocks k-2 and k-1, their words must therefore keep the lock's latency

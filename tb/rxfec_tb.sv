@@ -458,6 +458,18 @@ module rxfec_tb;
   realtime block_latency_min[longint];
   realtime block_latency_max[longint];
 
+  // A gap of rx_valid whose words are missing from the line. The framer counts on
+  // through it, so every later word of its frame position comes from gap_length
+  // words further down the line, until the frame is found again.
+  longint gap_word = -1;
+  int gap_length = 0;
+  realtime gap_time = 0.0;
+  bit gap_aligned = 1'b0;
+  realtime before_gap_low[2];
+  realtime before_gap_high[2];
+  longint before_gap_words[2];
+  realtime after_gap_high = 0.0;
+
   // loss of signal bookkeeping
   bit los_pending = 1'b0;
   bit los_earlier = 1'b0;
@@ -472,6 +484,37 @@ module rxfec_tb;
   int flagged_done = 0;
   int flagged_unexpected = 0;
   longint corrected_floor = 0;
+
+  // Ring index of the line word behind word `word` of an output frame. At a nonzero
+  // bit offset the word just before the gap takes its last bits from after it, so
+  // it has no source (-1).
+  function automatic int source_index(longint frame, int word, bit aligned);
+    longint n = frame * FrameWords + word;
+    if (!aligned || gap_word < 0 || n < gap_word - (slip != 0 ? 1 : 0))
+      return ring_index(frame, word);
+    if (n < gap_word)
+      return -1;
+    n += gap_length;
+    return ring_index(n / FrameWords, int'(n % FrameWords));
+  endfunction
+
+  // a received word descrambled at word `word` of its output frame
+  function automatic bit [127:0] received_word(int index, int word);
+    return clean_word[index] ^ error_word[index] ^ scrambler_mask[index % FrameWords] ^ scrambler_mask[word];
+  endfunction
+
+  function automatic longint find_frame_after_gap(bit [127:0] word);
+    longint first = (gap_word + FrameWords - 1) / FrameWords;
+    if (gap_word < 0)
+      return -1;
+    for (longint frame = first; frame < first + 16; frame++) begin
+      if (frame / 2 >= generated_blocks || slot_frame[frame % RingFrames] != frame)
+        break;
+      if (received_word(source_index(frame, 0, 1'b1), 0) == word)
+        return frame;
+    end
+    return -1;
+  endfunction
 
   function automatic longint find_frame(bit [127:0] word);
     for (int slot = 0; slot < RingFrames; slot++) begin
@@ -534,6 +577,11 @@ module rxfec_tb;
     new_lock = status[3] && !(linked && last_frame % 2 == 0 && block_status[3]);
     if (new_lock) begin
       frame = find_frame(word);
+      gap_aligned = 1'b0;
+      if (frame < 0) begin
+        frame = find_frame_after_gap(word);
+        gap_aligned = frame >= 0;
+      end
       if (!expect_new_lock)
         fail($sformatf("frozen frame %0d without a loss of lock before it", frame));
       if (los_pending && linked && last_frame != 2 * longint'(los_block) + 1 &&
@@ -551,7 +599,8 @@ module rxfec_tb;
       lock_first_block = frame / 2;
       latency_seen = 1'b0;
       latency_reported = 1'b0;
-      expect_new_lock = 1'b0;
+      // a window on the frame position of a gap ends at a loss of frame
+      expect_new_lock = gap_aligned;
       los_pending = 1'b0;
       flush_clear_before = 1.0e18;
       flush_set_after = 1.0e18;
@@ -565,10 +614,10 @@ module rxfec_tb;
           return;
         end
       end else begin
-        int index = ring_index(last_frame + 1, 0);
+        int index = source_index(last_frame + 1, 0, gap_aligned);
         frame = last_frame + 1;
-        if (slot_frame[(last_frame + 1) % RingFrames] != frame ||
-            (clean_word[index] ^ error_word[index]) != word) begin
+        if (slot_frame[(last_frame + 1) % RingFrames] != frame || index < 0 ||
+            received_word(index, 0) != word) begin
           longint found = find_frame(word);
           fail($sformatf("frame after %0d is %0d, expected %0d", last_frame, found, frame));
           if (found < 0) begin
@@ -637,12 +686,21 @@ module rxfec_tb;
   function automatic void check_word(bit [127:0] word);
     longint block = frame_number / 2;
     int slot = int'(block % RingBlocks);
-    int index = ring_index(frame_number, frame_word_index);
-    bit [127:0] received = clean_word[index] ^ error_word[index];
+    int index = source_index(frame_number, frame_word_index, gap_aligned);
+    bit [127:0] received;
     bit overhead = (frame_word_index % RowWords) == 0;
+    bit after_gap = gap_aligned && gap_word >= 0 && frame_number * FrameWords + frame_word_index >= gap_word;
     bit [127:0] expected;
     realtime latency;
 
+    if (index < 0) begin
+      frame_word_index++;
+      if (frame_word_index == FrameWords)
+        close_frame();
+      return;
+    end
+
+    received = received_word(index, frame_word_index);
     expected = (overhead || frame_status[3] || block_mode[slot] == ModePass) ? received : clean_word[index];
     if (word != expected) begin
       if (frame_mismatches == 0)
@@ -655,6 +713,24 @@ module rxfec_tb;
     end
 
     latency = core_rise_time - word_first_time[index];
+
+    // words received after a gap come from the wrong frame position, so only their delay is noted
+    if (after_gap) begin
+      if (latency > after_gap_high)
+        after_gap_high = latency;
+      frame_word_index++;
+      if (frame_word_index == FrameWords)
+        close_frame();
+      return;
+    end
+    if (gap_aligned && gap_word >= 0 && core_rise_time > gap_time) begin
+      if (before_gap_words[frame_status[2]] == 0 || latency < before_gap_low[frame_status[2]])
+        before_gap_low[frame_status[2]] = latency;
+      if (before_gap_words[frame_status[2]] == 0 || latency > before_gap_high[frame_status[2]])
+        before_gap_high[frame_status[2]] = latency;
+      before_gap_words[frame_status[2]]++;
+    end
+
     if (!block_latency_min.exists(block) || latency < block_latency_min[block])
       block_latency_min[block] = latency;
     if (!block_latency_max.exists(block) || latency > block_latency_max[block])
@@ -2944,6 +3020,153 @@ module rxfec_tb;
       clustered_phase(clustered_periods);
   endtask
 
+  // ------------------------------------------------------------------
+  // Gaps with missing words
+  // ------------------------------------------------------------------
+
+  // rx_valid low for a number of cycles from a word of block k of a locked line,
+  // with the words of those cycles lost. The framer counts on, so its frame
+  // alignment signals come early from then on and the fifth errored frame ends
+  // the lock. A gap of up to about 20 words lets block k go on, and the words
+  // received before the gap keep the latency of the lock.
+  task automatic gap_once(int cycles, int word);
+    string what = $sformatf("%0d-cycle gap at word %0d", cycles, word);
+    int lock = lock_count;
+    int k = generated_blocks;
+    realtime band_low = steady_min;
+    realtime band_high = steady_max;
+    realtime deadline;
+    realtime lost_time;
+    longint lost_frame;
+    longint last_block;
+    longint last_seen = -1;
+    bit goes_on;
+
+    // block k and later no longer follow the line, and block k-1 has its columns decoded with them
+    for (int b = k; b < k + 4; b++)
+      set_mode(b, ModeLoose);
+    block_flag_allowed[(k - 1) % RingBlocks] = 1'b1;
+
+    wait_line_word(longint'(k) * PeriodWords + word);
+    line_on = 1'b0;
+    gap_time = $realtime;
+    gap_word = longint'(k) * PeriodWords + word;
+    gap_length = cycles;
+    gap_aligned = 1'b1;
+    before_gap_words = '{0, 0};
+    after_gap_high = 0.0;
+    expect_new_lock = 1'b1;
+    flush_clear_before = gap_time;
+    $display("[%0t] rx_valid low for %0d cycles from word %0d of block %0d, the words lost", $realtime,
+             cycles, word, k);
+    repeat (cycles) @(negedge clk_rx);
+    line_on = 1'b1;
+
+    // four errored frames hold the lock, the fifth ends it at its word 0
+    lost_frame = (gap_word + FrameWords - 1) / FrameWords + 4;
+    last_block = lost_frame / 2 - 1;
+    wait_line_word(lost_frame * FrameWords + cycles - 150);
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("%s, four errored frames", what));
+    expect_register(RegIrqStatus, 32'h1, 32'h0, $sformatf("%s, four errored frames", what));
+    wait_line_word(lost_frame * FrameWords + cycles);
+    lost_time = $realtime;
+    flush_set_after = lost_time + 600.0;
+    wait_core(100);
+    expect_register(RegStatus, 32'h3, 32'h0, $sformatf("%s, fifth errored frame", what));
+    expect_register(RegIrqStatus, 32'h1, 32'h1, $sformatf("%s, fifth errored frame", what));
+    write_register(RegIrqStatus, 32'h3);
+
+    // the frame found again, and three blocks after the frozen one
+    deadline = gap_time + 14.0 * BlockPeriod;
+    while (!(lock_count > lock && !gap_aligned && !frame_open && last_frame >= 2 * (lock_first_block + 3) + 1) &&
+           $realtime < deadline)
+      @(posedge clk_core);
+    if ($realtime >= deadline) begin
+      fail($sformatf("%s: no new lock with four blocks read out by %.0f ns (%0d locks, last frame %0d)", what,
+                     deadline, lock_count, last_frame));
+      return;
+    end
+    expect_register(RegStatus, 32'h3, 32'h1, $sformatf("lock after the %s", what));
+    expect_register(RegIrqStatus, 32'h3, 32'h2, $sformatf("lock after the %s", what));
+    write_register(RegIrqStatus, 32'h3);
+
+    // block k goes on, or is dropped with the blocks before it read out as after a loss
+    goes_on = frame_log.exists(2 * longint'(k));
+    for (longint frame = 2 * longint'(k); frame < 2 * longint'(k) + 8; frame++)
+      if (frame_log.exists(frame))
+        last_seen = frame;
+    check_flush_bit(k - 3, 1'b0, what);
+    if (goes_on) begin
+      $display("%s: block %0d goes on, frames up to %0d read out before the lock ends", what, k, last_seen);
+      for (int b = k - 2; b < k; b++)
+        check_flush_bit(b, 1'b0, what);
+      check(last_seen == 2 * last_block + 1 || (lost_frame % 2 == 0 && last_seen == 2 * last_block - 1),
+            $sformatf("%s: lock lost at frame %0d, last frame read out %0d", what, lost_frame, last_seen));
+    end else begin
+      $display("%s: block %0d dropped", what, k);
+      check(cycles >= 10, $sformatf("%s: block %0d dropped", what, k));
+      check_flush_bit(k - 1, 1'b1, what);
+      check(last_seen <= 2 * last_block + 1,
+            $sformatf("%s: lock lost at frame %0d, frame %0d read out", what, lost_frame, last_seen));
+    end
+
+    // every word received before the gap keeps the latency of the lock
+    $display("%s: the lock's words before it leave %.2f to %.2f ns after their clk_rx edge", what, band_low,
+             band_high);
+    for (int flush = 0; flush < 2; flush++)
+      if (before_gap_words[flush] > 0) begin
+        real cycles_allowed = flush ? 3.0 : 2.0;
+        $display("%s: %0d words received before it leave after it%s, %.2f to %.2f ns after their clk_rx edge",
+                 what, before_gap_words[flush], flush ? string'(" with the flush bit") : string'(""), before_gap_low[flush],
+                 before_gap_high[flush]);
+        if (before_gap_high[flush] > latency_ceiling(band_low, cycles_allowed) + 0.01 ||
+            before_gap_low[flush] < band_high - cycles_allowed * core_period - 0.01)
+          fail($sformatf("%s: words received before it leave %.2f to %.2f ns after their clk_rx edge, expected %.2f to %.2f",
+                         what, before_gap_low[flush], before_gap_high[flush],
+                         band_high - cycles_allowed * core_period, latency_ceiling(band_low, cycles_allowed)));
+      end
+    check(before_gap_words[0] > 0, $sformatf("%s: no word received before it left after it", what));
+    if (after_gap_high > 0.0)
+      $display("%s: words received after it leave up to %.2f ns after their clk_rx edge", what, after_gap_high);
+  endtask
+
+  // Gaps of 2, 6, 12 and 18 cycles and one more, each at a word from the seed and
+  // after four blocks of a lock, on a line with 0 to 100 errors a block and at
+  // most three in any codeword.
+  int gap_cycles = 0;
+  int gap_at = 0;
+
+  task automatic test_lost_words();
+    int lengths[$] = '{2, 6, 12, 18};
+    int order[$];
+    realtime start;
+
+    lengths.push_back(1 + int'(random_below(StreamTest, 18)));
+    if (gap_cycles > 0)
+      lengths = '{gap_cycles};
+    shuffle(order, lengths.size());
+    column_errors = '{default: 0};
+    for (int b = 0; b < 120; b++)
+      plan_spread(b, int'(random_below(StreamTest, 101)));
+    flush_latency = 1'b1;
+
+    start_line_and_reset();
+    wait_block_start(0, start);
+    wait_lock_done_by(lock_count, 3, $realtime + 6.0 * BlockPeriod, "first lock");
+    foreach (order[n]) begin
+      int word;
+      // a gap from word 1,021 puts the FAS of frame B into the word that straddles it
+      do
+        word = 40 + int'(random_below(StreamTest, 1941));
+      while (word == FrameWords + 1);
+      if (gap_at > 0)
+        word = gap_at;
+      gap_once(lengths[order[n]], word);
+      if (gap_aligned)
+        break;
+    end
+  endtask
+
   // the added phases alone, from a lock on an error-free line
   string error_kind = "all";
 
@@ -3525,6 +3748,8 @@ module rxfec_tb;
     void'($value$plusargs("fall_cycles=%d", fall_cycles));
     void'($value$plusargs("pause=%d", pause_length));
     void'($value$plusargs("pause_word=%d", pause_word));
+    void'($value$plusargs("gap=%d", gap_cycles));
+    void'($value$plusargs("gap_word=%d", gap_at));
     void'($value$plusargs("periods=%d", load_periods));
     void'($value$plusargs("errors=%s", error_kind));
     flush_latency = $test$plusargs("flush_latency");
@@ -3578,6 +3803,8 @@ module rxfec_tb;
       "offsets": test_offsets();
       // phases of other runs, alone
       "gap", "fall", "reset_edge", "mfas", "iterations": test_alone();
+      // gaps of rx_valid whose words are missing from the line
+      "lost_words": test_lost_words();
       // transmitter frames for the reference model, not a sign-off run
       "dump": test_dump();
       default: fail($sformatf("unknown test %s", test_name));
@@ -3601,7 +3828,7 @@ module rxfec_tb;
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
-    if ($test$plusargs("timer") || test_name == "gap")
+    if ($test$plusargs("timer") || test_name == "gap" || test_name == "lost_words")
       watchdog_ns = 5.0e6;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;

@@ -808,7 +808,8 @@ at which the older bank is final, and the output holds the mark until
 output raises ``readout_early`` from the timer's mark, one cycle ahead of the
 stream's earliest. Outside flush it does so only when waiting for the stream's
 mark would break the cadence, that is when the line has stopped (no word for
-two cycles, where the line leaves at most one cycle between words) or when
+two cycles, where the line leaves at most one cycle between words), when the
+emitter is still ahead of the line after a pause (see below), or when
 the incoming block had not reached word 2,005 at the timer's mark. A block
 that far behind needs 35 more words, about 42 cycles, to reach its end, so
 the flywheel may drop it. The read-out then starts one block period after
@@ -830,9 +831,8 @@ The timer's read-out also waits until the emitter will be at word 2,033 of the
 block it is sending in the read start cycle, which is where a mark on the
 cadence finds it, because reads that start earlier take the queue slots of
 the words still to be sent. The emitter is behind the cadence only after a
-read-out that a late stream mark started, as after a line pause that the
-block goes on through, and the next timer read-out then follows that one by a
-block period. A mark still waiting at ``period_start`` gives way to the read
+read-out that a late stream mark started, and the next timer read-out then
+follows that one by a block period. A mark still waiting at ``period_start`` gives way to the read
 start there.
 
 The stream's mark counts only outside flush and outside a ``period_start``
@@ -937,9 +937,9 @@ of block i-2 leaves while word w - 16 of block i+1 arrives. The read engine
 must have read the whole block before the next ``readout_early``, while the
 emitter still has about seven words of it to send.
 
-Without incoming words the delay line runs empty and a pacer sends 2040 words
-in 2438 cycles. It takes over in the cycle after the last incoming word has
-left, with half a word of credit, so that its words leave on average with the
+Without incoming words a pacer sends 2040 words in 2438 cycles. It takes over
+at the first missing word, where the end of the delay line is empty for two
+cycles in a row, with half a word of credit, so that its words leave on average with the
 delay of the input's, and it runs on from one block to the next as long as the
 next read-out has started. This covers the rest of the block being read out at
 a loss of signal and the timer periods that follow. When the line comes back
@@ -952,6 +952,25 @@ read-out that finds the emitter idle sends word 0 with the first trigger from
 can still be a word of the dropped block in the delay line, so the emitter
 does not wait for the delay line to run empty and the block keeps its place on
 the cadence.
+
+After a pause that the block goes on through, the emitter is ahead of the
+line by the pacer's words (``gap_words``), and every later word arrives late
+by the pause. The words received before the pause must leave on the old
+cadence and those after it on the new one. The emitter therefore stays ahead
+until it has sent the first word that the pause held back, 6,104 words after
+the pause began (three blocks less 16 words, counted down in
+``payback_count``), and then skips as many incoming words as the pacer sent.
+That word's first bit came before the pause, because the framer builds every
+word from two line words. Until the skip the stream's mark comes late against
+the emitter, so the output starts each read-out from the timer's mark when the
+emitter reaches word 2,033, unless the skip falls in the rest of the block
+being sent. For example, after a pause of 18 cycles at word 1,444 of block k,
+blocks k-2, k-1 and k start on the old cadence, the emitter waits 18 words
+inside block k where the line paused, and block k+1 starts at its stream's
+mark on the new cadence. Pacer words sent in flush are not counted, and an idle
+emitter clears the count, so a pause that ends in a flywheel start leaves
+nothing behind. A second pause before the skip starts the count again, and the
+words between the two pauses then leave early by the first one.
 
 After a loss of signal, and after a line pause that lets the flywheel drop the
 block being received, every read-out keeps the cadence of the lock. Measured
@@ -1376,6 +1395,23 @@ of the data banks), which gives 2,411 - 221 = 2,190. ``readout_enable`` and
 ``readout_status`` are valid from that point, because decoding of the out set
 has ended and the bits change only at the next period start.
 
+The period count (``period_cycle``) follows the read-out cadence rather than
+the period's own start. A period counts from two block periods after the start
+of its older block, the one it reads out. In a lock each period starts 2,438
+or 2,439 cycles after the one before, so the count starts at 0. A gap in
+``rx_valid`` that the block goes on through delays every later
+``block_start`` by the gap, while the blocks received before it must still be
+read out on the old cadence (see Output). We keep how late each start came
+after cycle 2,437 of the period before (``start_lag``), and a new period
+starts its count at the sum of its own and the previous start's delay
+(``grid_lag``). A delay of one cycle is the line's own jitter and counts as
+none. For example, a gap of 18 words in block k delays the start of block k+1
+by 22 cycles. The periods of blocks k+1 and k+2, which read out blocks k-1 and
+k, then start their count at 22, so their issue stop and the timer's read-out
+mark come 22 cycles earlier against their own start, and the period of block
+k+3 counts from 0 again. The flywheel point is counted from the period's own
+start, so a gap does not bring it closer for the blocks after it.
+
 The update unit takes one update a cycle, from a four-entry queue of row
 updates or from the banks, and the two alternate when both wait, except that
 late rows go first (below). It reads on port A, and writes on port B two cycles
@@ -1513,7 +1549,7 @@ In every case the window then enters flush, ``window_enable`` falls and
 reached 2,437, that is 2,438 cycles after the last one, or at once when the
 flush begins later than that. A period that the flywheel starts, or that the
 flush timer starts late, counts its cycles from the cycle at which the lock's
-next period was due (16 cycles back at a flywheel start), so the issue stop,
+next period was due (16 cycles plus ``grid_lag`` back at a flywheel start), so the issue stop,
 the pass limit and the timer's read-out mark of the flush keep the lock's
 grid. This needs a read-out of the period that started by cycle 2,438, because
 the bank it reads stays the in/out bank only up to the next period start, a

@@ -6,8 +6,8 @@
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
 // EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
-// words (after a loss of signal) a pacer sends 2040 words per 2438 cycles instead,
-// and the window's timer marks where the read-outs start.
+// words (in a line pause or after a loss of signal) a pacer sends 2040 words per
+// 2438 cycles instead, and the window's timer marks where the read-outs start.
 module rxfec_output
   import rxfec_stream_pkg::*;
 #(
@@ -145,6 +145,7 @@ module rxfec_output
   logic         emitting;
   logic [10:0]  emit_word;
   logic         trigger;
+  logic         ahead;
 
   // word 2040 - READOUT_WORDS of the incoming block
   assign readout_mark = word_event && !word_frame_a && word_position == 10'(FRAME_WORDS - READOUT_WORDS);
@@ -190,7 +191,7 @@ module rxfec_output
   // start there.
   assign emit_ready = !emitting || emit_word >= 11'(READ_EMIT_WORD)
                       || (emit_word == 11'(READ_EMIT_WORD - 1) && trigger);
-  assign timer_start = (readout_timer || timer_armed) && (flush || line_quiet || drop) && emit_ready
+  assign timer_start = (readout_timer || timer_armed) && (flush || line_quiet || drop || ahead) && emit_ready
                        && !period_start && !read_ahead && !readout_early;
 
   // The last words of a block that a flywheel start drops can still carry the
@@ -945,6 +946,12 @@ module rxfec_output
   logic         pacing;
   logic [3:0]   lead_wait;
   logic         pacer_trigger;
+  logic         input_skip;
+  logic         emitted;
+  logic [5:0]   gap_words;
+  logic [12:0]  payback_count;
+  logic         payback;
+  logic [11:0]  words_left;
   logic         emit_enabled;
   logic         next_valid;
   logic         next_enabled;
@@ -973,13 +980,14 @@ module rxfec_output
   assign line_quiet = !word_event && !word_delay[0];
   assign input_start = mark_delay[EMIT_DELAY-1];
 
-  // Without incoming words the delay line runs empty, and the pacer takes over.
+  // The pacer takes over at the first missing word, where the end of the delay
+  // line is empty for two cycles and the line leaves at most one between words.
   // When the line comes back the pacer keeps sending until the first incoming
   // word reaches the end of the delay line, so the words of the block in
   // progress keep their delay through a line pause. The pacer's half word of
   // credit has then sent one word more than the line's count whenever its
   // credit is below PACER_START, and the first incoming word is not a trigger.
-  assign pacing = (word_delay == '0 || paced) && !input_trigger;
+  assign pacing = (word_delay[EMIT_DELAY-1 -: 2] == '0 || paced) && !input_trigger;
 
   always_comb begin
     pacer_next = pacer;
@@ -1013,7 +1021,43 @@ module rxfec_output
   end
 
   assign pacer_trigger = pacing && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
-  assign trigger = (input_trigger && !(paced && pacer < PACER_START)) || pacer_trigger;
+  assign input_skip = input_trigger && (payback || (paced && pacer < PACER_START));
+  assign trigger = (input_trigger && !input_skip) || pacer_trigger;
+  assign emitted = trigger && (emitting || starting);
+
+  // Pacer words of a line pause. The emitter sent them ahead of the line, so
+  // it skips as many incoming words once it has sent the first word that the
+  // pause held back, 6104 words on (three blocks less READOUT_WORDS). That
+  // word's first bit came before the pause, since the framer builds each word
+  // from two line words. Words received before the pause then keep the lock's
+  // delay, and so do those after it.
+  // Until then the stream's mark comes late against the emitter, and the
+  // timer's mark starts the read-outs on the emitter's cadence instead, unless
+  // the skip falls in what is left of the block being sent. The pacer's words
+  // in flush are not counted, and an idle emitter forgets the rest.
+  assign payback = gap_words != '0 && payback_count == '0;
+  assign words_left = emitting ? 12'(PERIOD_WORDS) - 12'(emit_word) : '0;
+  assign ahead = gap_words != '0 && payback_count > 13'(words_left);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_words <= '0;
+      payback_count <= '0;
+    end else if (!emitting && !next_valid) begin
+      gap_words <= '0;
+    end else begin
+      if (pacer_trigger && !flush && gap_words != '1) begin
+        gap_words <= gap_words + 6'd1;
+      end else if (input_skip && gap_words != '0) begin
+        gap_words <= gap_words - 6'd1;
+      end
+      if (pacer_trigger && !flush && (!paced || gap_words == '0)) begin
+        payback_count <= 13'(3 * PERIOD_WORDS - READOUT_WORDS);
+      end else if (emitted && payback_count != '0) begin
+        payback_count <= payback_count - 13'd1;
+      end
+    end
+  end
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
   // its place against the input even when it has not run before. A read-out

@@ -79,6 +79,10 @@ module rxfec_scheduler
   logic        delayed_start;
   logic [11:0] grid_cycle;
   logic        read_on_grid;
+  logic [11:0] own_cycle;
+  logic [4:0]  own_lag;
+  logic [4:0]  start_lag;
+  logic [5:0]  grid_lag;
   logic        lost;
   logic        dropped;
 
@@ -96,22 +100,42 @@ module rxfec_scheduler
   localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
 
   // Period boundaries. A flush can begin after the timer's cycle, so the timer
-  // compares with at least rather than equal.
+  // compares with at least rather than equal. The flywheel point counts from
+  // the period's own start, whatever its grid.
+  assign own_cycle = period_cycle - 12'(grid_lag);
   assign delayed_start = start_countdown == 4'd1;
   assign timer_start = mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
-  assign flywheel_start = mode == MODE_RUN && period_cycle >= 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0
+  assign flywheel_start = mode == MODE_RUN && own_cycle >= 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0
                           && !block_start;
   assign period_start = delayed_start || timer_start || flywheel_start;
 
+  // Period grid. A period counts its cycles from two block periods after the
+  // start of the older block, the one it reads out, so the issue stop and the
+  // timer's read-out mark keep that block's cadence when a short gap in the
+  // line delays the starts after it. The grid lag is the sum of the last two
+  // starts' own delays, so it returns to zero with the second block received
+  // whole after the gap. A delay of one cycle is the line's own jitter and
+  // counts as none.
+  //
   // A period that the flywheel or a late flush starts counts on from the cycle
-  // at which the lock's next period was due, so the issue stop and the timer's
-  // read-out mark keep the lock's cadence. This needs a read-out that started
+  // at which the lock's next period was due. Both need a read-out that started
   // by that cycle, because the bank it reads stays in/out only up to the next
   // period start. After a later read-out, or before the first period of a
-  // window, the count starts over. Such a period starts at most 17 cycles late,
-  // so the low five bits of the count give the offset.
-  assign grid_cycle = (delayed_start || !read_on_grid)
-                      ? '0 : 12'(period_cycle[4:0] - 5'(PERIOD_CYCLES - 1));
+  // window, the count starts over. Such a period starts at most 64 cycles late.
+  assign own_lag = (read_on_grid && own_cycle >= 12'(PERIOD_CYCLES + 1))
+                   ? 5'(own_cycle - 12'(PERIOD_CYCLES - 1)) : '0;
+  assign grid_cycle = delayed_start ? 12'({1'b0, own_lag} + {1'b0, start_lag})
+                    : read_on_grid ? 12'(period_cycle[6:0] - 7'(PERIOD_CYCLES - 1)) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_lag <= '0;
+      grid_lag <= '0;
+    end else if (period_start) begin
+      start_lag <= delayed_start ? own_lag : '0;
+      grid_lag <= delayed_start ? 6'(grid_cycle) : '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -985,8 +985,13 @@ up to two cycles. This includes the pacer falling behind that line by about 1
 ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
 1,000, 1,500, 2,000 and 2,030 of a block, the blocks read out in windows that
 the flywheel ends leave after at most 73,124 ns. In a window that goes on
-through a pause, the words received before the pause that leave after it are
-late by up to the pause, 73,356 ns for a pause of 21 cycles.
+through a pause of 1 to 20 cycles at words 40 to 2,039 of a block, every word
+of blocks k-3 to k+1 leaves after 73,090 to 73,117 ns, against 73,095 to
+73,105 ns for the rest of the lock. The latest are words received before the
+pause when the pacer, whose phase is set only at the first missing word, sends
+one word fewer than the pause held back. They then leave one word late, as
+after pauses of 1 and 16 cycles at every word tried and of 6 and 12 cycles at
+word 1,444.
 
 ``out_status`` is taken from ``readout_status`` at the read start, with the
 flush bit of a timer read-out outside flush added when word 0 leaves, and

@@ -948,10 +948,10 @@ module rxfec_output
   logic         pacer_trigger;
   logic         input_skip;
   logic         emitted;
-  logic [5:0]   gap_words;
+  logic [4:0]   gap_words;
   logic [12:0]  payback_count;
   logic         payback;
-  logic [11:0]  words_left;
+  logic [3:0]   words_left;
   logic         emit_enabled;
   logic         next_valid;
   logic         next_enabled;
@@ -1035,9 +1035,11 @@ module rxfec_output
   // timer's mark starts the read-outs on the emitter's cadence instead, unless
   // the skip falls in what is left of the block being sent. The pacer's words
   // in flush are not counted, and an idle emitter forgets the rest.
+  // The timer only starts from READ_EMIT_WORD - 1 on, so the words left in the
+  // block come from the low bits of emit_word.
   assign payback = gap_words != '0 && payback_count == '0;
-  assign words_left = emitting ? 12'(PERIOD_WORDS) - 12'(emit_word) : '0;
-  assign ahead = gap_words != '0 && payback_count > 13'(words_left);
+  assign words_left = emitting ? 4'(PERIOD_WORDS % 16) - emit_word[3:0] : '0;
+  assign ahead = gap_words != '0 && (payback_count[12:4] != '0 || payback_count[3:0] > words_left);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1047,9 +1049,9 @@ module rxfec_output
       gap_words <= '0;
     end else begin
       if (pacer_trigger && !flush && gap_words != '1) begin
-        gap_words <= gap_words + 6'd1;
+        gap_words <= gap_words + 5'd1;
       end else if (input_skip && gap_words != '0) begin
-        gap_words <= gap_words - 6'd1;
+        gap_words <= gap_words - 5'd1;
       end
       if (pacer_trigger && !flush && (!paced || gap_words == '0)) begin
         payback_count <= 13'(3 * PERIOD_WORDS - READOUT_WORDS);

@@ -79,7 +79,9 @@ module rxfec_scheduler
   logic        delayed_start;
   logic [11:0] grid_cycle;
   logic        read_on_grid;
-  logic [11:0] own_cycle;
+  logic        past_due;
+  logic [6:0]  due_offset;
+  logic [7:0]  own_offset;
   logic [4:0]  own_lag;
   logic [4:0]  start_lag;
   logic [5:0]  grid_lag;
@@ -101,12 +103,16 @@ module rxfec_scheduler
 
   // Period boundaries. A flush can begin after the timer's cycle, so the timer
   // compares with at least rather than equal. The flywheel point counts from
-  // the period's own start, whatever its grid.
-  assign own_cycle = period_cycle - 12'(grid_lag);
+  // the period's own start, whatever its grid. Every start comes within 127
+  // cycles of the lock's due point, so the offsets from it are kept to 7 bits.
+  assign past_due = period_cycle >= 12'(PERIOD_CYCLES - 1);
+  assign due_offset = period_cycle[6:0] - 7'(PERIOD_CYCLES - 1);
+  assign own_offset = {1'b0, due_offset} - {2'b00, grid_lag};
   assign delayed_start = start_countdown == 4'd1;
-  assign timer_start = mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
-  assign flywheel_start = mode == MODE_RUN && own_cycle >= 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0
-                          && !block_start;
+  assign timer_start = mode == MODE_FLUSH && past_due && start_countdown == 4'd0;
+  assign flywheel_start = mode == MODE_RUN && past_due && !own_offset[7]
+                          && own_offset[6:0] >= 7'(FLYWHEEL_CYCLES - PERIOD_CYCLES)
+                          && start_countdown == 4'd0 && !block_start;
   assign period_start = delayed_start || timer_start || flywheel_start;
 
   // Period grid. A period counts its cycles from two block periods after the
@@ -122,10 +128,10 @@ module rxfec_scheduler
   // by that cycle, because the bank it reads stays in/out only up to the next
   // period start. After a later read-out, or before the first period of a
   // window, the count starts over. Such a period starts at most 64 cycles late.
-  assign own_lag = (read_on_grid && own_cycle >= 12'(PERIOD_CYCLES + 1))
-                   ? 5'(own_cycle - 12'(PERIOD_CYCLES - 1)) : '0;
+  assign own_lag = (read_on_grid && past_due && !own_offset[7] && own_offset[6:0] >= 7'd2)
+                   ? own_offset[4:0] : '0;
   assign grid_cycle = delayed_start ? 12'({1'b0, own_lag} + {1'b0, start_lag})
-                    : read_on_grid ? 12'(period_cycle[6:0] - 7'(PERIOD_CYCLES - 1)) : '0;
+                    : read_on_grid ? 12'(due_offset) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

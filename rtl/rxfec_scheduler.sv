@@ -119,14 +119,14 @@ module rxfec_scheduler
   // start of the older block, the one it reads out, so the issue stop and the
   // timer's read-out mark keep that block's cadence when a short gap in the
   // line delays the starts after it. The grid lag is the sum of the last two
-  // starts' own delays, so it returns to zero with the second block received
-  // whole after the gap. A delay of one cycle is the line's own jitter and
-  // counts as none.
+  // starts' own delays, so it is back to zero in the period that reads out the
+  // first block received whole after the gap. A delay of one cycle is the
+  // line's own jitter and counts as none.
   //
   // A period that the flywheel or a late flush starts counts on from the cycle
-  // at which the lock's next period was due. Both need a read-out that started
-  // by that cycle, because the bank it reads stays in/out only up to the next
-  // period start. After a later read-out, or before the first period of a
+  // at which the lock's next period was due. Any count that does not start at
+  // 0 needs a read-out that started by that cycle, because the bank it reads
+  // stays in/out only up to the next period start. After a later read-out, or before the first period of a
   // window, the count starts over. Such a period starts at most 64 cycles late.
   assign own_lag = (read_on_grid && past_due && !own_offset[7] && own_offset[6:0] >= 7'd2)
                    ? own_offset[4:0] : '0;

@@ -832,8 +832,8 @@ block it is sending in the read start cycle, which is where a mark on the
 cadence finds it, because reads that start earlier take the queue slots of
 the words still to be sent. The emitter is behind the cadence only after a
 read-out that a late stream mark started, and the next timer read-out then
-follows that one by a block period. A mark still waiting at ``period_start`` gives way to the read
-start there.
+follows that one by a block period. A mark still waiting at ``period_start``
+gives way to the read start there.
 
 The stream's mark counts only outside flush and outside a ``period_start``
 cycle. The last words of a block that a flywheel start drops can carry the
@@ -939,10 +939,10 @@ emitter still has about seven words of it to send.
 
 Without incoming words a pacer sends 2040 words in 2438 cycles. It takes over
 at the first missing word, where the end of the delay line is empty for two
-cycles in a row, with half a word of credit, so that its words leave on average with the
-delay of the input's, and it runs on from one block to the next as long as the
-next read-out has started. This covers the rest of the block being read out at
-a loss of signal and the timer periods that follow. When the line comes back
+cycles in a row, with half a word of credit, so that its words leave on
+average with the delay of the input's, and it runs on from one block to the
+next as long as the next read-out has started. This covers the rest of the
+block being read out at a loss of signal and the timer periods that follow. When the line comes back
 after a pause, the pacer sends on until the first incoming word reaches the
 end of the delay line, so the block in progress keeps its delay through the
 pause. The pacer's half word of credit has then already sent that word
@@ -1554,9 +1554,9 @@ In every case the window then enters flush, ``window_enable`` falls and
 reached 2,437, that is 2,438 cycles after the last one, or at once when the
 flush begins later than that. A period that the flywheel starts, or that the
 flush timer starts late, counts its cycles from the cycle at which the lock's
-next period was due (16 cycles plus ``grid_lag`` back at a flywheel start), so the issue stop,
-the pass limit and the timer's read-out mark of the flush keep the lock's
-grid. This needs a read-out of the period that started by cycle 2,438, because
+next period was due (16 cycles plus ``grid_lag`` back at a flywheel start),
+so the issue stop, the pass limit and the timer's read-out mark of the flush
+keep the lock's grid. This needs a read-out of the period that started by cycle 2,438, because
 the bank it reads stays the in/out bank only up to the next period start, a
 block period later. After a later read-out the count starts at 0. Every
 complete block is read out with the flush bit, and sets are decoded only while

@@ -79,6 +79,12 @@ module rxfec_scheduler
   logic        delayed_start;
   logic [11:0] grid_cycle;
   logic        read_on_grid;
+  logic        past_due;
+  logic [6:0]  due_offset;
+  logic [7:0]  own_offset;
+  logic [4:0]  own_lag;
+  logic [4:0]  start_lag;
+  logic [5:0]  grid_lag;
   logic        lost;
   logic        dropped;
 
@@ -96,22 +102,46 @@ module rxfec_scheduler
   localparam int READOUT_PASS_LIMIT = READOUT_ISSUE_STOP - CODEWORDS;
 
   // Period boundaries. A flush can begin after the timer's cycle, so the timer
-  // compares with at least rather than equal.
+  // compares with at least rather than equal. The flywheel point counts from
+  // the period's own start, whatever its grid. Every start comes within 127
+  // cycles of the lock's due point, so the offsets from it are kept to 7 bits.
+  assign past_due = period_cycle >= 12'(PERIOD_CYCLES - 1);
+  assign due_offset = period_cycle[6:0] - 7'(PERIOD_CYCLES - 1);
+  assign own_offset = {1'b0, due_offset} - {2'b00, grid_lag};
   assign delayed_start = start_countdown == 4'd1;
-  assign timer_start = mode == MODE_FLUSH && period_cycle >= 12'(PERIOD_CYCLES - 1) && start_countdown == 4'd0;
-  assign flywheel_start = mode == MODE_RUN && period_cycle >= 12'(FLYWHEEL_CYCLES - 1) && start_countdown == 4'd0
-                          && !block_start;
+  assign timer_start = mode == MODE_FLUSH && past_due && start_countdown == 4'd0;
+  assign flywheel_start = mode == MODE_RUN && past_due && !own_offset[7]
+                          && own_offset[6:0] >= 7'(FLYWHEEL_CYCLES - PERIOD_CYCLES)
+                          && start_countdown == 4'd0 && !block_start;
   assign period_start = delayed_start || timer_start || flywheel_start;
 
+  // Period grid. A period counts its cycles from two block periods after the
+  // start of the older block, the one it reads out, so the issue stop and the
+  // timer's read-out mark keep that block's cadence when a short gap in the
+  // line delays the starts after it. The grid lag is the sum of the last two
+  // starts' own delays, so it is back to zero in the period that reads out the
+  // first block received whole after the gap. A delay of one cycle is the
+  // line's own jitter and counts as none.
+  //
   // A period that the flywheel or a late flush starts counts on from the cycle
-  // at which the lock's next period was due, so the issue stop and the timer's
-  // read-out mark keep the lock's cadence. This needs a read-out that started
-  // by that cycle, because the bank it reads stays in/out only up to the next
-  // period start. After a later read-out, or before the first period of a
-  // window, the count starts over. Such a period starts at most 17 cycles late,
-  // so the low five bits of the count give the offset.
-  assign grid_cycle = (delayed_start || !read_on_grid)
-                      ? '0 : 12'(period_cycle[4:0] - 5'(PERIOD_CYCLES - 1));
+  // at which the lock's next period was due. Any count that does not start at
+  // 0 needs a read-out that started by that cycle, because the bank it reads
+  // stays in/out only up to the next period start. After a later read-out, or before the first period of a
+  // window, the count starts over. Such a period starts at most 64 cycles late.
+  assign own_lag = (read_on_grid && past_due && !own_offset[7] && own_offset[6:0] >= 7'd2)
+                   ? own_offset[4:0] : '0;
+  assign grid_cycle = delayed_start ? 12'({1'b0, own_lag} + {1'b0, start_lag})
+                    : read_on_grid ? 12'(due_offset) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_lag <= '0;
+      grid_lag <= '0;
+    end else if (period_start) begin
+      start_lag <= delayed_start ? own_lag : '0;
+      grid_lag <= delayed_start ? 6'(grid_cycle) : '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

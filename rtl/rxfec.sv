@@ -69,11 +69,13 @@ module rxfec (
   logic         test_enable;
 
   logic         word_valid;
+  logic         word_missing;
   logic [127:0] word_data;
   logic         signal_lost;
 
   logic         locked;
   logic         stream_valid;
+  logic         stream_missing;
   logic [127:0] stream_data;
   logic [9:0]   stream_word;
   logic         stream_frame_a;
@@ -113,6 +115,7 @@ module rxfec (
   logic [3:0]   iterations_last;
 
   logic         word_event;
+  logic         missing_event;
   logic         tile_valid;
   logic         tile_block;
   logic         tile_check;
@@ -163,6 +166,7 @@ module rxfec (
     .rx_data      (rx_data),
     .rx_valid     (rx_valid),
     .word_valid   (word_valid),
+    .word_missing (word_missing),
     .word_data    (word_data),
     .signal_lost  (signal_lost)
   );
@@ -172,10 +176,12 @@ module rxfec (
     .rst_n          (core_reset_n),
     .test_enable    (test_enable),
     .word_valid     (word_valid),
+    .word_missing   (word_missing),
     .word_data      (word_data),
     .signal_lost    (signal_lost),
     .locked         (locked),
     .stream_valid   (stream_valid),
+    .stream_missing (stream_missing),
     .stream_data    (stream_data),
     .stream_word    (stream_word),
     .stream_frame_a (stream_frame_a)
@@ -189,6 +195,7 @@ module rxfec (
     .rst_n            (core_reset_n),
     .test_enable      (test_enable),
     .stream_valid     (stream_valid),
+    .stream_missing   (stream_missing),
     .stream_data      (stream_data),
     .stream_word      (stream_word),
     .stream_frame_a   (stream_frame_a),
@@ -203,6 +210,7 @@ module rxfec (
     .row_update_value (row_update_value),
     .row_update_last  (row_update_last),
     .word_event       (word_event),
+    .missing_event    (missing_event),
     .tile_valid       (tile_valid),
     .tile_block       (tile_block),
     .tile_check       (tile_check),
@@ -268,6 +276,7 @@ module rxfec (
     .block_start         (block_start),
     .block_abort         (block_abort),
     .word_event          (word_event),
+    .missing_event       (missing_event),
     .word_position       (stream_word),
     .word_frame_a        (stream_frame_a),
     .tile_valid          (tile_valid),

@@ -1,4 +1,7 @@
 // Line input FIFO, eight words from clk_rx to clk_core.
+// Every clk_rx cycle up to a loss of signal takes an entry, and an entry
+// without a word leaves as word_missing, so the core side sees the line's own
+// cadence through a gap in rx_valid.
 // Either reset clears both pointers. The write side is reset by the AND of both
 // reset pins through its own synchronizer, and the read side by the core reset
 // and by rst_rx_n as seen through a synchronizer on clk_core, so it enters and
@@ -17,6 +20,7 @@ module rxfec_fifo (
   input  logic [127:0] rx_data,
   input  logic         rx_valid,
   output logic         word_valid,
+  output logic         word_missing,
   output logic [127:0] word_data,
   output logic         signal_lost
 );
@@ -32,6 +36,7 @@ module rxfec_fifo (
   logic [2:0]   write_startup;
   logic         write_enable;
   logic         write;
+  logic         slot;
   logic [3:0]   write_pointer;
   logic [127:0] write_data;
   logic [3:0]   write_gray;
@@ -47,7 +52,9 @@ module rxfec_fifo (
   logic         idle_lost_core;
   logic [DEPTH-1:0] entry_clock;
   logic [127:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_valid;
   logic [127:0] read_word;
+  logic         read_valid;
 
   function automatic logic [3:0] to_gray(logic [3:0] value);
     return value ^ (value >> 1);
@@ -96,12 +103,13 @@ module rxfec_fifo (
 
   assign write_enable = write_startup[2];
   assign write = write_enable & rx_valid;
+  assign slot = write_enable & (rx_valid | !idle_lost);
 
   always_ff @(posedge clk_rx or negedge write_reset_n) begin
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write) begin
+    end else if (slot) begin
       write_pointer <= write_pointer + 4'd1;
       write_gray <= to_gray(write_pointer + 4'd1);
     end
@@ -115,18 +123,21 @@ module rxfec_fifo (
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     rxfec_clock_gate u_gate (
       .clk         (clk_rx),
-      .enable      (write && write_pointer[2:0] == 3'(index)),
+      .enable      (slot && write_pointer[2:0] == 3'(index)),
       .test_enable (test_enable),
       .gated_clk   (entry_clock[index])
     );
 
     logic [127:0] stored;
+    logic         stored_valid;
 
     always_ff @(posedge entry_clock[index]) begin
       stored <= write_data;
+      stored_valid <= rx_valid;
     end
 
     assign entry[index] = stored;
+    assign entry_valid[index] = stored_valid;
   end
 
   // loss of signal
@@ -165,11 +176,15 @@ module rxfec_fifo (
   // so that the compare and the word mux start at flip-flops.
   assign read_ready = read_gray != write_gray_core;
 
+  assign read_valid = |(read_select & entry_valid);
+
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
       word_valid <= 1'b0;
+      word_missing <= 1'b0;
     end else begin
-      word_valid <= read_ready;
+      word_valid <= read_ready && read_valid;
+      word_missing <= read_ready && !read_valid;
     end
   end
 

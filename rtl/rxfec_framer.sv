@@ -15,10 +15,12 @@ module rxfec_framer
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         word_valid,
+  input  logic         word_missing,
   input  logic [127:0] word_data,
   input  logic         signal_lost,
   output logic         locked,
   output logic         stream_valid,
+  output logic         stream_missing,
   output logic [127:0] stream_data,
   output logic [9:0]   stream_word,
   output logic         stream_frame_a
@@ -75,6 +77,7 @@ module rxfec_framer
   scrambler_step_t word_step;
   logic [127:0] descrambled;
   logic         frame_a;
+  logic [1:0]   missing_pipe;
 
   // clocks
   logic         busy;
@@ -322,6 +325,17 @@ module rxfec_framer
                       && (state == IN_FRAME || (state == CANDIDATE && lock_now && fas_exact && alternates))
                       && !(state == IN_FRAME && lock_now && frame_errored
                            && errored_frames == 3'(ERRORED_LIMIT - 1));
+    end
+  end
+
+  // line cycles without a word, in step with the stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_pipe <= '0;
+      stream_missing <= 1'b0;
+    end else begin
+      missing_pipe <= {missing_pipe[0], word_missing && !signal_lost};
+      stream_missing <= missing_pipe[1] && state == IN_FRAME && !signal_lost;
     end
   end
 

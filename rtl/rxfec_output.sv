@@ -5,9 +5,10 @@
 // the overhead piece by piece into small queues that feed the reverse gearbox,
 // and writes the incoming block's half tiles and overhead pieces, each only after
 // the read of the same place. The emitter sends one word for every incoming word,
-// EMIT_DELAY cycles after it arrived, so the latency is constant. Without incoming
-// words (in a line pause or after a loss of signal) a pacer sends 2040 words per
-// 2438 cycles instead, and the window's timer marks where the read-outs start.
+// EMIT_DELAY cycles after it arrived, so the latency is constant, and a word
+// for every word that a gap in rx_valid lost. Without any line cycles (after a
+// loss of signal) a pacer sends 2040 words per 2438 cycles instead, and the
+// window's timer marks where the read-outs start.
 module rxfec_output
   import rxfec_stream_pkg::*;
 #(
@@ -23,6 +24,7 @@ module rxfec_output
   input  logic         block_start,
   input  logic         block_abort,
   input  logic         word_event,
+  input  logic         missing_event,
   input  logic [9:0]   word_position,
   input  logic         word_frame_a,
   input  logic         tile_valid,
@@ -936,8 +938,13 @@ module rxfec_output
   // emitter
 
   logic [EMIT_DELAY-1:0] word_delay;
+  logic [EMIT_DELAY-1:0] missing_delay;
   logic [EMIT_DELAY-1:0] mark_delay;
   logic         input_trigger;
+  logic         missing_trigger;
+  logic         slot_trigger;
+  logic         filled;
+  logic         word_last;
   logic         input_start;
   logic [12:0]  pacer;
   logic [12:0]  pacer_next;
@@ -969,25 +976,30 @@ module rxfec_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_delay <= '0;
+      missing_delay <= '0;
       mark_delay <= '0;
     end else begin
       word_delay <= {word_delay[EMIT_DELAY-2:0], word_event};
+      missing_delay <= {missing_delay[EMIT_DELAY-2:0], missing_event};
       mark_delay <= {mark_delay[EMIT_DELAY-2:0], readout_mark};
     end
   end
 
   assign input_trigger = word_delay[EMIT_DELAY-1];
+  assign missing_trigger = missing_delay[EMIT_DELAY-1];
+  assign slot_trigger = input_trigger || missing_trigger;
   assign line_quiet = !word_event && !word_delay[0];
   assign input_start = mark_delay[EMIT_DELAY-1];
 
-  // The pacer takes over at the first missing word, where the end of the delay
-  // line is empty for two cycles and the line leaves at most one between words.
-  // When the line comes back the pacer keeps sending until the first incoming
-  // word reaches the end of the delay line, so the words of the block in
-  // progress keep their delay through a line pause. The pacer's half word of
-  // credit has then sent one word more than the line's count whenever its
-  // credit is below PACER_START, and the first incoming word is not a trigger.
-  assign pacing = (word_delay[EMIT_DELAY-1 -: 2] == '0 || paced) && !input_trigger;
+  // The pacer takes over where the end of the delay line has neither a word
+  // nor a missing word for two cycles, since the line leaves at most one cycle
+  // between them. When the line comes back the pacer keeps sending until the
+  // first incoming word reaches the end of the delay line. The pacer's half
+  // word of credit has then sent one word more than the line's count whenever
+  // its credit is below PACER_START, and the first incoming word is not a
+  // trigger.
+  assign pacing = ((word_delay[EMIT_DELAY-1 -: 2] | missing_delay[EMIT_DELAY-1 -: 2]) == '0 || paced)
+                  && !slot_trigger;
 
   always_comb begin
     pacer_next = pacer;
@@ -1021,20 +1033,21 @@ module rxfec_output
   end
 
   assign pacer_trigger = pacing && (emitting || (next_valid && lead_wait == '0)) && pacer_due;
-  assign input_skip = input_trigger && (payback || (paced && pacer < PACER_START));
-  assign trigger = (input_trigger && !input_skip) || pacer_trigger;
+  assign input_skip = slot_trigger && (payback || (paced && pacer < PACER_START));
+  assign trigger = (slot_trigger && !input_skip) || pacer_trigger;
   assign emitted = trigger && (emitting || starting);
+  assign filled = (missing_trigger || pacer_trigger) && !flush;
 
-  // Pacer words of a line pause. The emitter sent them ahead of the line, so
-  // it skips as many incoming words once it has sent the first word that the
-  // pause held back, 6104 words on (three blocks less READOUT_WORDS). That
-  // word's first bit came before the pause, since the framer builds each word
-  // from two line words. Words received before the pause then keep the lock's
-  // delay, and so do those after it.
+  // Words sent for missing words of a line pause. The emitter sent them ahead
+  // of the line, so it skips as many line cycles once it has sent the first
+  // word that the pause held back, 6104 words on (three blocks less
+  // READOUT_WORDS). That word's first bit came before the pause, since the
+  // framer builds each word from two line words. Words received before the
+  // pause then keep the lock's delay, and so do those after it.
   // Until then the stream's mark comes late against the emitter, and the
   // timer's mark starts the read-outs on the emitter's cadence instead, unless
-  // the skip falls in what is left of the block being sent. The pacer's words
-  // in flush are not counted, and an idle emitter forgets the rest.
+  // the skip falls in what is left of the block being sent. Words sent in
+  // flush are not counted, and an idle emitter forgets the rest.
   // The timer only starts from READ_EMIT_WORD - 1 on, so the words left in the
   // block come from the low bits of emit_word.
   assign payback = gap_words != '0 && payback_count == '0;
@@ -1045,15 +1058,21 @@ module rxfec_output
     if (!rst_n) begin
       gap_words <= '0;
       payback_count <= '0;
+      word_last <= 1'b0;
     end else if (!emitting && !next_valid) begin
       gap_words <= '0;
     end else begin
-      if (pacer_trigger && !flush && gap_words != '1) begin
+      if (input_trigger) begin
+        word_last <= 1'b1;
+      end else if (filled) begin
+        word_last <= 1'b0;
+      end
+      if (filled && !input_skip && gap_words != '1) begin
         gap_words <= gap_words + 5'd1;
-      end else if (input_skip && gap_words != '0) begin
+      end else if (input_skip && !filled && gap_words != '0) begin
         gap_words <= gap_words - 5'd1;
       end
-      if (pacer_trigger && !flush && (!paced || gap_words == '0)) begin
+      if (filled && (word_last || gap_words == '0)) begin
         payback_count <= 13'(3 * PERIOD_WORDS - READOUT_WORDS);
       end else if (emitted && payback_count != '0) begin
         payback_count <= payback_count - 13'd1;

@@ -19,6 +19,7 @@ module rxfec_syndrome
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         stream_valid,
+  input  logic         stream_missing,
   input  logic [127:0] stream_data,
   input  logic [9:0]   stream_word,
   input  logic         stream_frame_a,
@@ -33,6 +34,7 @@ module rxfec_syndrome
   output logic [30:0]  row_update_value,
   output logic         row_update_last,
   output logic         word_event,
+  output logic         missing_event,
   output logic         tile_valid,
   output logic         tile_block,
   output logic         tile_check,
@@ -218,6 +220,8 @@ module rxfec_syndrome
   assign block_start = start_pipe[START_DELAY-1];
   assign block_abort = abort_pending && start_pipe == '0;
   assign word_event = block_word;
+  // a word that the line lost in a block, up to the next block's word 0
+  assign missing_event = stream_missing && receiving;
 
   // overhead words
   always_ff @(posedge clk or negedge rst_n) begin

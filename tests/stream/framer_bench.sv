@@ -35,8 +35,9 @@ module framer_bench #(
   always #5 clk = !clk;
 
   rxfec_framer u_framer (
-    .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .word_valid (word_valid), .word_data (word_data),
-    .signal_lost (1'b0), .locked (locked), .stream_valid (stream_valid),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .word_valid (word_valid), .word_missing (1'b0),
+    .word_data (word_data), .signal_lost (1'b0), .locked (locked), .stream_valid (stream_valid),
+    .stream_missing (),
     .stream_data (stream_data), .stream_word (stream_word), .stream_frame_a (stream_frame_a)
   );
 

@@ -27,10 +27,12 @@ module stream_bench #(
   logic         rx_valid = 1'b0;
   logic         core_reset_n;
   logic         word_valid;
+  logic         word_missing;
   logic [127:0] word_data;
   logic         signal_lost;
   logic         locked;
   logic         stream_valid;
+  logic         stream_missing;
   logic [127:0] stream_data;
   logic [9:0]   stream_word;
   logic         stream_frame_a;
@@ -51,6 +53,7 @@ module stream_bench #(
   logic [30:0]  row_update_value;
   logic         row_update_last;
   logic         word_event;
+  logic         missing_event;
   logic         tile_valid;
   logic         tile_block;
   logic         tile_check;
@@ -99,23 +102,26 @@ module stream_bench #(
     .clk_rx (clk_rx), .rst_rx_n (rst_rx_n), .clk_core (clk_core), .rst_core_n (rst_core_n),
     .core_reset_n (core_reset_n), .test_mode (1'b0), .test_enable (1'b0),
     .rx_data (rx_data), .rx_valid (rx_valid),
-    .word_valid (word_valid), .word_data (word_data), .signal_lost (signal_lost)
+    .word_valid (word_valid), .word_missing (word_missing), .word_data (word_data),
+    .signal_lost (signal_lost)
   );
 
   rxfec_framer u_framer (
-    .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0), .word_valid (word_valid), .word_data (word_data),
-    .signal_lost (signal_lost), .locked (locked), .stream_valid (stream_valid),
+    .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0), .word_valid (word_valid), .word_missing (word_missing),
+    .word_data (word_data), .signal_lost (signal_lost), .locked (locked), .stream_valid (stream_valid),
+    .stream_missing (stream_missing),
     .stream_data (stream_data), .stream_word (stream_word), .stream_frame_a (stream_frame_a)
   );
 
   rxfec_syndrome #(.START_WORDS_EARLY(START_WORDS_EARLY), .START_DELAY(START_DELAY)) u_syndrome (
     .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0),
-    .stream_valid (stream_valid), .stream_data (stream_data), .stream_word (stream_word),
+    .stream_valid (stream_valid), .stream_missing (stream_missing), .stream_data (stream_data),
+    .stream_word (stream_word),
     .stream_frame_a (stream_frame_a), .locked (locked), .signal_lost (signal_lost),
     .window_enable (window_enable), .block_start (block_start), .block_abort (block_abort),
     .row_update_valid (row_update_valid), .row_update_ready (row_update_ready),
     .row_update_index (row_update_index), .row_update_value (row_update_value),
-    .row_update_last (row_update_last), .word_event (word_event), .tile_valid (tile_valid),
+    .row_update_last (row_update_last), .word_event (word_event), .missing_event (missing_event), .tile_valid (tile_valid),
     .tile_block (tile_block),
     .tile_check (tile_check), .tile_index (tile_index), .tile_address (tile_address),
     .tile_half (tile_half), .tile_protect (tile_protect), .tile_data (tile_data),
@@ -140,7 +146,7 @@ module stream_bench #(
   rxfec_output #(.EMIT_DELAY(EMIT_DELAY), .READOUT_WORDS(READOUT_WORDS), .WRITE_SLOTS(WRITE_SLOTS),
                  .INFORMATION_SLOTS(INFORMATION_SLOTS), .CHECK_SLOTS(CHECK_SLOTS)) u_output (
     .clk (clk_core), .rst_n (core_reset_n), .test_enable (1'b0),
-    .block_start (block_start), .block_abort (block_abort), .word_event (word_event),
+    .block_start (block_start), .block_abort (block_abort), .word_event (word_event), .missing_event (missing_event),
     .word_position (stream_word), .word_frame_a (stream_frame_a), .tile_valid (tile_valid), .tile_block (tile_block), .tile_check (tile_check),
     .tile_index (tile_index), .tile_address (tile_address), .tile_half (tile_half),
     .tile_protect (tile_protect), .tile_data (tile_data), .overhead_valid (overhead_valid),

@@ -216,13 +216,15 @@ the same way, from the requirements and the documents alone.
      - A read-out that the period timer starts keeps the lock's cadence, one
        block period after the previous read-out start, whether the flush has
        begun or not, and periods that the flywheel or a late flush starts keep
-       the lock's grid. The words received before a gap in ``rx_valid`` that
-       the window goes on through still leave later by up to the gap (73,356
-       ns for 21 cycles), which the interface states and the pending list
-       keeps as a miss.
+       the lock's grid. Through a gap in ``rx_valid`` that the window goes
+       on through, the emitter sends a word for every line cycle that the
+       gap lost, and the period grid keeps the cadence of the blocks received
+       before it, so those words leave within the lock's band. A gap of a
+       single cycle can still leave the next block read out one word late,
+       which the interface states.
      - ``los +flush_latency`` (falls at words 1,788, 1,818 to 2,021 and
-       2,028 or 2,035, and a 45-cycle pause past the flywheel point). The
-       gap case stays open.
+       2,028 or 2,035, and a 45-cycle pause past the flywheel point), and
+       ``lost_words`` (gaps of 1 to 18 cycles with their words lost).
    * - DR-21
      - The block completeness rule gave 13 words as a fixed point, but the
        period start lands 12 to 13 words after word 0 with the clock

@@ -555,7 +555,10 @@ engine runs on ``clk_core``.
 Input FIFO and resets
 ---------------------
 
-The FIFO holds eight words in flip-flops, one clock gate per entry. The write
+The FIFO holds eight words in flip-flops, one clock gate per entry. Every
+``clk_rx`` cycle writes an entry until a loss of signal, and a flag in the
+entry tells the core side whether it holds a word (``word_valid``) or marks a
+word that the line lost (``word_missing``, see Output). The write
 pointer crosses to the core in Gray code through a two-stage synchronizer, and
 the core reads every word as soon as it is visible, so at most the
 synchronizer delay of words (three) is ever waiting. Either reset clears both
@@ -937,15 +940,23 @@ of block i-2 leaves while word w - 16 of block i+1 arrives. The read engine
 must have read the whole block before the next ``readout_early``, while the
 emitter still has about seven words of it to send.
 
-Without incoming words a pacer sends 2040 words in 2438 cycles. It takes over
-at the first missing word, where the end of the delay line is empty for two
-cycles in a row, with half a word of credit, so that its words leave on
+Every ``clk_rx`` cycle up to a loss of signal takes an entry of the line
+FIFO, and an entry without a word leaves it as ``word_missing``. The framer
+delays these by its own three stages, and the block input passes those that
+fall in a block in progress to the output as ``missing_event``. The emitter
+takes them as it takes incoming words. Through a gap in ``rx_valid`` it
+therefore sends one word for every word that the line lost, in the cycle in
+which that word would have reached the end of the delay line, and the count
+is exact whatever the phase of the two clocks.
+
+Without any line cycles a pacer sends 2040 words in 2438 cycles. It takes
+over where the end of the delay line has held neither a word nor a missing
+word for two cycles, with half a word of credit, so that its words leave on
 average with the delay of the input's, and it runs on from one block to the
 next as long as the next read-out has started. This covers the rest of the
-block being read out at a loss of signal and the timer periods that follow. When the line comes back
-after a pause, the pacer sends on until the first incoming word reaches the
-end of the delay line, so the block in progress keeps its delay through the
-pause. The pacer's half word of credit has then already sent that word
+block being read out at a loss of signal and the timer periods that follow.
+When the line comes back, the pacer sends on until the first incoming word
+reaches the end of the delay line. The pacer's half word of credit has then already sent that word
 whenever its credit is below its start value, and the word is no trigger. A
 read-out that finds the emitter idle sends word 0 with the first trigger from
 ``READ_LEAD`` cycles after the read start on. At a flywheel start that trigger
@@ -954,12 +965,12 @@ does not wait for the delay line to run empty and the block keeps its place on
 the cadence.
 
 After a pause that the block goes on through, the emitter is ahead of the
-line by the pacer's words (``gap_words``), and every later word arrives late
-by the pause. The words received before the pause must leave on the old
+line by the words it sent for the missing ones (``gap_words``), and every
+later word arrives late by the pause. The words received before the pause must leave on the old
 cadence and those after it on the new one. The emitter therefore stays ahead
 until it has sent the first word that the pause held back, 6,104 words after
 the pause began (three blocks less 16 words, counted down in
-``payback_count``), and then skips as many incoming words as the pacer sent.
+``payback_count``), and then skips as many line cycles as it filled.
 That word's first bit came before the pause, because the framer builds every
 word from two line words. Until the skip the stream's mark comes late against
 the emitter, so the output starts each read-out from the timer's mark when the
@@ -967,7 +978,7 @@ emitter reaches word 2,033, unless the skip falls in the rest of the block
 being sent. For example, after a pause of 18 cycles at word 1,444 of block k,
 blocks k-2, k-1 and k start on the old cadence, the emitter waits 18 words
 inside block k where the line paused, and block k+1 starts at its stream's
-mark on the new cadence. Pacer words sent in flush are not counted, and an idle
+mark on the new cadence. Words sent in flush are not counted, and an idle
 emitter clears the count, so a pause that ends in a flywheel start leaves
 nothing behind. A second pause before the skip starts the count again, and the
 words between the two pauses then leave early by the first one.
@@ -985,13 +996,14 @@ up to two cycles. This includes the pacer falling behind that line by about 1
 ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
 1,000, 1,500, 2,000 and 2,030 of a block, the blocks read out in windows that
 the flywheel ends leave after at most 73,124 ns. In a window that goes on
-through a pause of 1 to 20 cycles at words 40 to 2,039 of a block, every word
-of blocks k-3 to k+1 leaves after 73,090 to 73,117 ns, against 73,095 to
-73,105 ns for the rest of the lock. The latest are words received before the
-pause when the pacer, whose phase is set only at the first missing word, sends
-one word fewer than the pause held back. They then leave one word late, as
-after pauses of 1 and 16 cycles at every word tried and of 6 and 12 cycles at
-word 1,444.
+through a gap of 2 to 18 cycles at words 40 to 1,980 of a block, the words
+received before the gap leave after 73,088 to 73,110 ns, against 73,095 to
+73,105 ns for the rest of the lock. A gap of a single cycle is the exception.
+It delays the next start by one or two cycles, and a delay of one cycle
+counts as jitter in the period grid, so the timer's mark can come after the
+emitter has passed word 2,033. Word 0 of the next block read out then waits
+one more trigger and leaves one word late (73,115.6 ns), which is within the
+latency limit but outside the lock's two-cycle band.
 
 ``out_status`` is taken from ``readout_status`` at the read start, with the
 flush bit of a timer read-out outside flush added when word 0 leaves, and

@@ -956,8 +956,9 @@ average with the delay of the input's, and it runs on from one block to the
 next as long as the next read-out has started. This covers the rest of the
 block being read out at a loss of signal and the timer periods that follow.
 When the line comes back, the pacer sends on until the first incoming word
-reaches the end of the delay line. The pacer's half word of credit has then already sent that word
-whenever its credit is below its start value, and the word is no trigger. A
+reaches the end of the delay line. The pacer's half word of credit has then
+already sent that word whenever its credit is below its start value, and the
+word is no trigger. A
 read-out that finds the emitter idle sends word 0 with the first trigger from
 ``READ_LEAD`` cycles after the read start on. At a flywheel start that trigger
 can still be a word of the dropped block in the delay line, so the emitter
@@ -966,8 +967,8 @@ the cadence.
 
 After a pause that the block goes on through, the emitter is ahead of the
 line by the words it sent for the missing ones (``gap_words``), and every
-later word arrives late by the pause. The words received before the pause must leave on the old
-cadence and those after it on the new one. The emitter therefore stays ahead
+later word arrives late by the pause. The words received before the pause
+must leave on the old cadence and those after it on the new one. The emitter therefore stays ahead
 until it has sent the first word that the pause held back, 6,104 words after
 the pause began (three blocks less 16 words, counted down in
 ``payback_count``), and then skips as many line cycles as it filled.

@@ -54,10 +54,33 @@ close $channel
 if {$overflow eq ""} {
     error "no total overflow in $report_dir/route_global_final.txt"
 }
+
+# The full route moves nets and clock wires that the repair was sized for.
+# On r69's tree stage it took setup from -0.84 to -2.37 ns and hold from
+# 0.05 to -0.87 ns at the syndrome memories, so the repair runs once more on
+# the final route and only the nets that it changes are routed again.
+estimate_parasitics -global_routing
+report_to $report_dir/route_grt_repair_final.txt {
+    repair_design
+    repair_setup_rounds 0 $route_repair_tns $route_repair_passes 1
+    repair_hold_ordered $hold_margin
+}
+global_route -start_incremental
+detailed_placement
+report_to $report_dir/route_global_incremental.txt {
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+}
+
+# The incremental route prints no overflow count, only its warning
+# GRT-0115 when it ends with congestion.
+set channel [open $report_dir/route_global_incremental.txt]
+set incremental_congestion [expr {[string first "GRT-0115" [read $channel]] >= 0 ? "yes" : "no"}]
+close $channel
 set channel [open $report_dir/route_overflow.txt w]
 puts $channel "global route overflow $overflow"
+puts $channel "incremental route congestion $incremental_congestion"
 close $channel
-puts "global route overflow $overflow"
+puts "global route overflow $overflow, incremental route congestion $incremental_congestion"
 
 # Antennas and fill follow the detailed route
 check_placement -verbose

@@ -23,14 +23,15 @@ if {![grt::have_routes]} {
     error "$build_dir/6_1_grt.odb holds no global routes"
 }
 set channel [open $report_dir/route_overflow.txt]
-set overflow_line [gets $channel]
+set overflow_lines [split [string trim [read $channel]] "\n"]
 close $channel
-if {![regexp {^global route overflow (\d+)$} $overflow_line -> overflow]} {
-    error "unreadable overflow line: $overflow_line"
+if {![regexp {^global route overflow (\d+)$} [lindex $overflow_lines 0] -> overflow]
+    || ![regexp {^incremental route congestion (yes|no)$} [lindex $overflow_lines 1] -> incremental_congestion]} {
+    error "unreadable overflow report: $overflow_lines"
 }
 set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
-if {$overflow > 0 && !$allow_overflow} {
-    error "the global route left an overflow of $overflow; ROUTE_ALLOW_OVERFLOW=1 routes it anyway"
+if {($overflow > 0 || $incremental_congestion eq "yes") && !$allow_overflow} {
+    error "the global route left an overflow of $overflow (incremental route congestion: $incremental_congestion); ROUTE_ALLOW_OVERFLOW=1 routes it anyway"
 }
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 detailed_route {*}$route_args

@@ -219,9 +219,7 @@ the same way, from the requirements and the documents alone.
        the lock's grid. Through a gap in ``rx_valid`` that the window goes
        on through, the emitter sends a word for every line cycle that the
        gap lost, and the period grid keeps the cadence of the blocks received
-       before it, so those words leave within the lock's band. A gap of a
-       single cycle can still leave the next block read out one word late,
-       which the interface states.
+       before it, so those words leave within the lock's band.
      - ``los +flush_latency`` (falls at words 1,788, 1,818 to 2,021 and
        2,028 or 2,035, and a 45-cycle pause past the flywheel point), and
        ``lost_words`` (gaps of 1 to 18 cycles with their words lost).

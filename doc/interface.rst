@@ -102,9 +102,7 @@ an rx reset, and is at most 73,150 ns (three block periods). This holds for
 every word, the blocks that the period timer reads out after a loss of signal,
 a loss of frame, an rx reset or a late frame A included, at whatever word of a
 block the line is lost, and the words received before and after a gap in
-``rx_valid`` shorter than 256 cycles that the block goes on through. After a
-gap of a single cycle, the words of the block read out next can leave one
-word (about 12 ns) later than the two-cycle band, still within 73,150 ns.
+``rx_valid`` shorter than 256 cycles that the block goes on through.
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 

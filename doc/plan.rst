@@ -999,12 +999,8 @@ ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
 the flywheel ends leave after at most 73,124 ns. In a window that goes on
 through a gap of 2 to 18 cycles at words 40 to 1,980 of a block, the words
 received before the gap leave after 73,088 to 73,110 ns, against 73,095 to
-73,105 ns for the rest of the lock. A gap of a single cycle is the exception.
-It delays the next start by one or two cycles, and a delay of one cycle
-counts as jitter in the period grid, so the timer's mark can come after the
-emitter has passed word 2,033. Word 0 of the next block read out then waits
-one more trigger and leaves one word late (73,115.6 ns), which is within the
-latency limit but outside the lock's two-cycle band.
+73,105 ns for the rest of the lock. A gap of a single cycle, which delays the
+next start by one or two cycles, included.
 
 ``out_status`` is taken from ``readout_status`` at the read start, with the
 flush bit of a timer read-out outside flush added when word 0 leaves, and
@@ -1422,8 +1418,10 @@ or 2,439 cycles after the one before, so the count starts at 0. A gap in
 read out on the old cadence (see Output). We keep how late each start came
 after cycle 2,437 of the period before (``start_lag``), and a new period
 starts its count at the sum of its own and the previous start's delay
-(``grid_lag``). A delay of one cycle is the line's own jitter and counts as
-none. For example, a gap of 18 words in block k delays the start of block k+1
+(``grid_lag``). A start's own delay comes from the block input
+(``line_lag``), which counts core cycles from the line cycle at which the
+block would have been announced had the line lost no word of it, so the
+clock phase between the two domains never counts as delay. For example, a gap of 18 words in block k delays the start of block k+1
 by 22 cycles. The periods of blocks k+1 and k+2, which read out blocks k-1 and
 k, then start their count at 22, so their issue stop and the timer's read-out
 mark come 22 cycles earlier against their own start, and the period of block

@@ -86,6 +86,7 @@ module rxfec (
   logic         window_full;
   logic         block_start;
   logic         block_abort;
+  logic [4:0]   line_lag;
   logic         period_start;
   logic         readout_early;
   logic         flush;
@@ -204,6 +205,7 @@ module rxfec (
     .window_enable    (window_enable),
     .block_start      (block_start),
     .block_abort      (block_abort),
+    .line_lag         (line_lag),
     .row_update_valid (row_update_valid),
     .row_update_ready (row_update_ready),
     .row_update_index (row_update_index),
@@ -240,6 +242,7 @@ module rxfec (
     .window_full       (window_full),
     .block_start       (block_start),
     .block_abort       (block_abort),
+    .line_lag          (line_lag),
     .period_start      (period_start),
     .readout_early     (readout_early),
     .flush             (flush),

@@ -26,6 +26,7 @@ module rxfec_scheduler
   output logic             window_full,
   input  logic             block_start,
   input  logic             block_abort,
+  input  logic [4:0]       line_lag,
   output logic             period_start,
   output logic             flush,
   output logic             readout_enable,
@@ -120,16 +121,17 @@ module rxfec_scheduler
   // timer's read-out mark keep that block's cadence when a short gap in the
   // line delays the starts after it. The grid lag is the sum of the last two
   // starts' own delays, so it is back to zero in the period that reads out the
-  // first block received whole after the gap. A delay of one cycle is the
-  // line's own jitter and counts as none.
+  // first block received whole after the gap. A start's own delay comes from
+  // the block input (line_lag), which counts it from the line cycle at which
+  // the block would have been announced with no word lost, so the clock phase
+  // between the two domains never counts as delay.
   //
   // A period that the flywheel or a late flush starts counts on from the cycle
   // at which the lock's next period was due. Any count that does not start at
   // 0 needs a read-out that started by that cycle, because the bank it reads
   // stays in/out only up to the next period start. After a later read-out, or before the first period of a
   // window, the count starts over. Such a period starts at most 64 cycles late.
-  assign own_lag = (read_on_grid && past_due && !own_offset[7] && own_offset[6:0] >= 7'd2)
-                   ? own_offset[4:0] : '0;
+  assign own_lag = read_on_grid ? line_lag : '0;
   assign grid_cycle = delayed_start ? 12'({1'b0, own_lag} + {1'b0, start_lag})
                     : read_on_grid ? 12'(due_offset) : '0;
 

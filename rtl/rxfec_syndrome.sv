@@ -28,6 +28,7 @@ module rxfec_syndrome
   input  logic         window_enable,
   output logic         block_start,
   output logic         block_abort,
+  output logic [4:0]   line_lag,
   output logic         row_update_valid,
   input  logic         row_update_ready,
   output logic [8:0]   row_update_index,
@@ -81,6 +82,9 @@ module rxfec_syndrome
   logic         overhead_word;
   logic         overhead_clock;
   logic         tile_clock;
+  logic [4:0]   missing_words;
+  logic         line_due;
+  logic         lag_counting;
 
   // gearboxes
   held_word_t   information_word;
@@ -222,6 +226,37 @@ module rxfec_syndrome
   assign word_event = block_word;
   // a word that the line lost in a block, up to the next block's word 0
   assign missing_event = stream_missing && receiving;
+
+  // Start lag against the line. The next block would have been announced at
+  // this line cycle had the line lost no word of the block, and line_lag counts
+  // the core cycles from there to the announce, so a lost word and the clock
+  // phase are told apart exactly.
+  assign line_due = (block_word || missing_event)
+                    && period_word + 11'(missing_words) == 11'(PERIOD_WORDS - START_WORDS_EARLY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_words <= '0;
+      lag_counting <= 1'b0;
+      line_lag <= '0;
+    end else begin
+      if (new_block) begin
+        missing_words <= '0;
+      end else if (missing_event && missing_words != '1) begin
+        missing_words <= missing_words + 5'd1;
+      end
+
+      if (line_due) begin
+        line_lag <= '0;
+        lag_counting <= !announce;
+      end else if (lag_counting) begin
+        line_lag <= line_lag + 5'(line_lag != '1);
+        lag_counting <= receiving && !announce;
+      end else if (announce) begin
+        line_lag <= '0;
+      end
+    end
+  end
 
   // overhead words
   always_ff @(posedge clk or negedge rst_n) begin

@@ -46,6 +46,7 @@ module window_bench;
     .window_full      (window_full),
     .block_start      (block_start),
     .block_abort      (block_abort),
+    .line_lag         (5'd0),
     .period_start     (period_start),
     .readout_early    (1'b0),
     .flush            (flush),

@@ -87,13 +87,12 @@
       "+test=load +iterations",
       "+test=burst",
       "+test=resets +reset_edge",
-      "+test=los +flush_latency",
+      "+test=los +flush_latency +lost_words",
       "+test=axi",
       "+test=overhead",
       "+test=frame",
       "+test=offsets",
-      "+test=workload +seed=7 +slip=77 +short +timer",
-      "+test=lost_words"
+      "+test=workload +seed=7 +slip=77 +short +timer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2153,6 +2153,8 @@ module rxfec_tb;
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
     late_losses();
+    if ($test$plusargs("lost_words"))
+      lost_words_phases(lock_count + (expect_new_lock ? 1 : 0));
   endtask
 
   // ------------------------------------------------------------------
@@ -2551,9 +2553,7 @@ module rxfec_tb;
     words.push_back(1788);
     words.push_back(1818 + int'(random_below(StreamTest, 204)));
     words.push_back(random_below(StreamTest, 2) ? 2035 : 2028);
-    column_errors = '{default: 0};
-    for (int b = first; b < first + 40; b++)
-      plan_spread(b, int'(random_below(StreamTest, 101)));
+    plan_light(first + 39);
 
     wait_lock_done_by(lock_count, 2, $realtime + 3.0 * BlockPeriod, "before the late falls");
     foreach (words[n])
@@ -2634,6 +2634,9 @@ module rxfec_tb;
     end
     wait_core(500);
     check_block_absent(k, what);
+
+    // nothing leaves before the new window, whose latency band starts afresh
+    latency_hold = 1'b0;
   endtask
 
   // rst_rx_n for 9 clk_rx cycles in the first words of block k, asserted in the
@@ -2771,6 +2774,19 @@ module rxfec_tb;
       placed++;
     end
     column_errors = columns;
+  endfunction
+
+  // Blocks up to `last` with 0 to 100 errors each and at most three in any
+  // codeword, following on from the blocks planned before if none is on the line yet
+  int light_next = 0;
+
+  function automatic void plan_light(int last);
+    if (light_next < generated_blocks) begin
+      light_next = generated_blocks;
+      column_errors = '{default: 0};
+    end
+    for (; light_next <= last; light_next++)
+      plan_spread(light_next, int'(random_below(StreamTest, 101)));
   endfunction
 
   function automatic void shuffle(ref int order[$], input int length);
@@ -3029,7 +3045,7 @@ module rxfec_tb;
   // alignment signals come early from then on and the fifth errored frame ends
   // the lock. A gap of up to about 20 words lets block k go on, and the words
   // received before the gap keep the latency of the lock.
-  task automatic gap_once(int cycles, int word);
+  task automatic gap_once(int cycles, int word, int settle);
     string what = $sformatf("%0d-cycle gap at word %0d", cycles, word);
     int lock = lock_count;
     int k = generated_blocks;
@@ -3076,14 +3092,14 @@ module rxfec_tb;
     expect_register(RegIrqStatus, 32'h1, 32'h1, $sformatf("%s, fifth errored frame", what));
     write_register(RegIrqStatus, 32'h3);
 
-    // the frame found again, and three blocks after the frozen one
+    // the frame found again, and `settle` blocks after the frozen one
     deadline = gap_time + 14.0 * BlockPeriod;
-    while (!(lock_count > lock && !gap_aligned && !frame_open && last_frame >= 2 * (lock_first_block + 3) + 1) &&
+    while (!(lock_count > lock && !gap_aligned && !frame_open && last_frame >= 2 * (lock_first_block + settle) + 1) &&
            $realtime < deadline)
       @(posedge clk_core);
     if ($realtime >= deadline) begin
-      fail($sformatf("%s: no new lock with four blocks read out by %.0f ns (%0d locks, last frame %0d)", what,
-                     deadline, lock_count, last_frame));
+      fail($sformatf("%s: no new lock with %0d blocks read out by %.0f ns (%0d locks, last frame %0d)", what,
+                     settle + 1, deadline, lock_count, last_frame));
       return;
     end
     expect_register(RegStatus, 32'h3, 32'h1, $sformatf("lock after the %s", what));
@@ -3130,29 +3146,26 @@ module rxfec_tb;
       $display("%s: words received after it leave up to %.2f ns after their clk_rx edge", what, after_gap_high);
   endtask
 
-  // Gaps of 2, 6, 12 and 18 cycles and one more, each at a word from the seed and
-  // after four blocks of a lock, on a line with 0 to 100 errors a block and at
-  // most three in any codeword.
+  // Gaps of 1, 2, 6, 12 and 18 cycles and one more, in random order, each at a
+  // word from the seed, on a line with 0 to 100 errors a block and at most three
+  // in any codeword. The first comes after four blocks of lock `lock`. The next
+  // gap starts once the new lock has read out two blocks, because the blocks
+  // before it are still checked whole, and only the last gap waits for four.
   int gap_cycles = 0;
   int gap_at = 0;
 
-  task automatic test_lost_words();
-    int lengths[$] = '{2, 6, 12, 18};
+  task automatic lost_words_phases(int lock);
+    int lengths[$] = '{1, 2, 6, 12, 18};
     int order[$];
-    realtime start;
 
     lengths.push_back(1 + int'(random_below(StreamTest, 18)));
     if (gap_cycles > 0)
       lengths = '{gap_cycles};
     shuffle(order, lengths.size());
-    column_errors = '{default: 0};
-    for (int b = 0; b < 120; b++)
-      plan_spread(b, int'(random_below(StreamTest, 101)));
-    flush_latency = 1'b1;
+    plan_light(generated_blocks + 16 * lengths.size() + 8);
 
-    start_line_and_reset();
-    wait_block_start(0, start);
-    wait_lock_done_by(lock_count, 3, $realtime + 6.0 * BlockPeriod, "first lock");
+    wait_lock_done_by(lock, 3, $realtime + 10.0 * BlockPeriod, "before the gaps");
+    write_register(RegIrqStatus, 32'hF);
     foreach (order[n]) begin
       int word;
       // a gap from word 1,021 puts the FAS of frame B into the word that straddles it
@@ -3161,10 +3174,19 @@ module rxfec_tb;
       while (word == FrameWords + 1);
       if (gap_at > 0)
         word = gap_at;
-      gap_once(lengths[order[n]], word);
+      gap_once(lengths[order[n]], word, n == order.size() - 1 ? 3 : 1);
       if (gap_aligned)
         break;
     end
+  endtask
+
+  task automatic test_lost_words();
+    realtime start;
+    flush_latency = 1'b1;
+    plan_light(119);
+    start_line_and_reset();
+    wait_block_start(0, start);
+    lost_words_phases(lock_count);
   endtask
 
   // the added phases alone, from a lock on an error-free line
@@ -3828,7 +3850,8 @@ module rxfec_tb;
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
-    if ($test$plusargs("timer") || test_name == "gap" || test_name == "lost_words")
+    if ($test$plusargs("timer") || $test$plusargs("lost_words") || test_name == "gap" ||
+        test_name == "lost_words")
       watchdog_ns = 5.0e6;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;

@@ -220,9 +220,9 @@ the same way, from the requirements and the documents alone.
        on through, the emitter sends a word for every line cycle that the
        gap lost, and the period grid keeps the cadence of the blocks received
        before it, so those words leave within the lock's band.
-     - ``los +flush_latency`` (falls at words 1,788, 1,818 to 2,021 and
-       2,028 or 2,035, and a 45-cycle pause past the flywheel point), and
-       ``lost_words`` (gaps of 1 to 18 cycles with their words lost).
+     - ``los +flush_latency +lost_words`` (falls at words 1,788, 1,818 to
+       2,021 and 2,028 or 2,035, a 45-cycle pause past the flywheel point,
+       and gaps of 1 to 18 cycles with their words lost).
    * - DR-21
      - The block completeness rule gave 13 words as a fixed point, but the
        period start lands 12 to 13 words after word 0 with the clock

@@ -250,14 +250,15 @@ Test plan
        all. That block is discarded up to some point of the sweep and kept
        from there on. Each lock reads out three blocks before the next reset.
      - DR-01, DR-23, (late row updates)
-   * - ``los`` ``+flush_latency``
+   * - ``los`` ``+flush_latency`` ``+lost_words``
      - First lock on a frame B at the design BER, a loss of signal of more
        than three periods in the middle of a block, re-lock on a frame A.
        Then, on a line with 0 to 100 errors a block and at most three in any
        codeword, ``rx_valid`` falls for good at word 1,788 of a block, at a
        word drawn from 1,818 to 2,021 and at word 2,028 or 2,035, each after
-       three blocks of a lock and each followed by a new lock, and last it
-       pauses for 45 cycles at word 1,000.
+       three blocks of a lock and each followed by a new lock. It then
+       pauses for 45 cycles at word 1,000, and the gap phases follow on the
+       new window.
      - The frozen block unflipped, recovery, the first block of each lock,
        the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``. The latency rule
        holds for the flushed frames as well. After each late fall in block
@@ -312,13 +313,13 @@ Test plan
        block periods after the line returns, and the next lock reads out
        three blocks.
      - DR-08, (timer periods)
-   * - ``lost_words``
-     - On a line with 0 to 100 errors a block and at most three in any
-       codeword, ``rx_valid`` is low for g cycles from word w of block k,
-       and the words of those cycles are lost. Each gap comes after four
-       blocks of a lock have been read out. The gaps last 2, 6, 12, 18 and
-       1 to 18 cycles, in an order and at words from 40 to 1,980 drawn from
-       the seed (not 1,021).
+   * - gap phases of ``los`` (``+lost_words``)
+     - On the same line, ``rx_valid`` is low for g cycles from word w of
+       block k, and the words of those cycles are lost. The gaps last 1, 2,
+       6, 12, 18 and 1 to 18 cycles, in an order and at words from 40 to
+       1,980 drawn from the seed (not 1,021). The first gap comes after four
+       blocks of the window have been read out, and each later one after
+       two blocks of the lock that the gap before it ended in.
      - Every word received before the gap that leaves after it is within two
        core cycles of the lock's earlier words (three with the flush bit) and
        at most 73,150 ns. Block k goes on, or is dropped with block k-1 read
@@ -328,7 +329,8 @@ Test plan
        a window that goes on, blocks k-3 to k-1 leave without the flush bit.
        ``STATUS`` stays locked through four errored frames and loses lock at
        the fifth, the lock's frames end with the last complete block, and a
-       new lock reads out four blocks.
+       new lock follows. Its blocks up to the next gap are checked as those
+       of any lock, and after the last gap it reads out four blocks.
      - DR-20 (gap case)
 
 The directed counts were worked out by hand from the commit rules of the
@@ -515,12 +517,14 @@ Plusarg               Use
 ``+reset_sweep``      the rx reset sweep over core cycles 3 to 26 (about words 3 to 23)
 ``+flush_latency``    the latency rule on flushed frames too
 ``+timer``            the pause and fall phases of the short ``workload`` run
+``+lost_words``       the gap phases of the ``los`` run
 ``+test=NAME``        for ``gap``, ``fall``, ``reset_edge``, ``mfas`` and ``iterations``,
                       one group of those phases alone, from a lock on an error-free line
 ``+pause=N``          a single pause of N cycles in ``+test=gap``
 ``+pause_word=W``     its word (default 1000)
 ``+pause_sweep``      pauses of 9 to 45 cycles in turn in ``+test=gap``
-``+gap=N``            a single gap of N cycles in ``+test=lost_words``
+``+test=lost_words``  the gap phases alone, from a lock on the line of the ``los`` run
+``+gap=N``            a single gap of N cycles in the gap phases
 ``+gap_word=W``       its word (default from the seed)
 ``+fall=W``           word of the fall in ``+test=fall`` (default 1800)
 ``+fall_cycles=N``    its length in ``clk_rx`` cycles (default 4000)
@@ -534,17 +538,18 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` and the
-``lost_words`` run at 5 ms,
-``+test=fall +sweep`` at 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx reset sweep add
-their own length to it. Every phase also waits for each block it expects only
-up to a deadline, so a window that stops reading out fails with a line naming
-that block. With Verilator the thirteen runs take about 37 s together when
-every pause of the ``+timer`` run passes, 7 s of them in the ``resets`` run,
-7 s in the ``+timer`` run, about 5 s in the ``lost_words`` run and about 3 s
-each in the ``load`` and ``los`` runs. A pause that fails ends that run's
-pauses early. A failing gap of the ``lost_words`` run ends its list only
-when no new lock follows.
+the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` or
+``+lost_words`` and ``+test=lost_words`` at 5 ms, ``+test=fall +sweep`` at
+3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx
+reset sweep add their own length to it. Every phase also waits for each
+block it expects only up to a deadline, so a window that stops reading out
+fails with a line naming that block. A pause that fails ends that run's
+pauses early, and a failing gap ends the gap list only when no new lock
+follows.
+
+With Verilator the twelve runs take about 45 s together when every pause
+and gap passes. The ``los`` run takes 11 s of them, the ``resets`` run 10 s,
+the ``+timer`` run 8 s, and the ``load`` and ``offsets`` runs about 5 s each.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference
@@ -608,9 +613,9 @@ The bench takes these readings where the specification leaves room:
   the first block is read out they read 0, and while decoding is disabled
   they keep the last count.
 * A gap of ``rx_valid`` shorter than 256 cycles loses its words, and the
-  ``lost_words`` run gives the words received before it no latency
-  allowance. The pauses of the ``+timer`` and ``los`` runs hold the line
-  instead, which the interface does not describe, and every later word then
+  gap phases give the words received before it no latency allowance. The
+  pauses of the ``+timer`` and ``los`` runs hold the line instead, which the
+  interface does not describe, and every later word then
   arrives late by the pause. The words that leave after a pause in the same
   window may be late by up to its length, so the bench starts the two-cycle
   latency band again after block k+1 of a pause has been read out.

@@ -668,7 +668,9 @@ Mutants without an effect at the ports
 
 The survivors of the mutant check (default seed), on this RTL and on earlier
 ones, change nothing that the ports can show, so no run is added for them.
-On this RTL they are the first row and the last four.
+On this RTL they are the first row, the third and the last four. The last
+row is the exception: it changes a promise of the specification that no port
+shows, and no run checks it yet.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +698,16 @@ On this RTL they are the first row and the last four.
    * - Output: ``starting`` stuck at 1 in ``information_pop``
      - A pop needs a row word other than 0, but the emission always runs all
        2040 words of a block, so its row word is 0 whenever it is idle.
+   * - Scheduler: ``due_offset[2]`` stuck at 1 in ``grid_cycle``
+     - A flush period that the timer starts on time then counts from 4, and
+       one that the flywheel starts from 20, so each flush period lasts 2,434
+       cycles and its issue stop, pass limit and read-out mark come early. A
+       read start still waits for the emitter to reach word 2,033, and the
+       emitter runs through every period of a window, so word 0 leaves on the
+       same cycle. The early issue stop matters only when the first three
+       passes of a flush period stall for about 145 cycles, and the flushed
+       block is then flagged uncorrectable, which the interface allows. A
+       phase that reads a flushed block into an idle emitter after a late
+       fall left both designs at the same delays. A check of the flush
+       periods' grid would hold decoding off and enable it at swept cycles
+       (about 10 s of simulation), and is not in the bench.

@@ -1,5 +1,5 @@
 r69b Global route without overflow on r69's tree stage
-=====================================================
+======================================================
 
 r69's detailed router ended with 886 violations, every one of them inside a
 macro outline, and 431 of them on two nets that the global route had taken
@@ -56,5 +56,24 @@ of r69's database folder.
 Detailed route
 --------------
 
-The detailed route runs from the final route of this stage, without the
-second repair, on 8 threads.
+The detailed route ran from the final route of this stage, without the
+second repair, on 8 threads, with the flow's 16 (router iterations 0 to
+16). It took 57 minutes after pin access, against 5 hours 50 minutes for
+r69 on 12 threads:
+
+=========  ===========  ===========
+iteration  r69          r69b
+=========  ===========  ===========
+0          76,187       75,691
+1          29,122       29,155
+2          26,480       27,030
+3          2,857        906
+4          1,743        57
+16         886          2
+=========  ===========  ===========
+
+The two marks left are Metal4 shorts. So the global route's overflow was
+the cause of r69's router violations and of its long late iterations. The
+route repair, the GDS and the sign-off were not run on r69b, since its
+timing is that of a repair sized for another route, and the layout of the
+final RTL (r71) follows with the stage's second repair.

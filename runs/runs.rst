@@ -164,4 +164,10 @@ r69    same, first global route                                        693      
 r69    same, global route stage             -0.79   -5.81      -0.06                                  lane rows layout
 r69    same, detailed route                                                       886                 lane rows layout
 r70    top-level testbench, repairs                                                                   timer cadence
+r69b   r69 tree stage, 60 GR iterations                                0                              route without overflow
+r69b   same, final full global route        -2.37   -111.9     -0.87   0                              route without overflow
+r69b   same, detailed route, 8 threads                                            2                   route without overflow
+r71    placement, gap repairs               -1.569  -23.3      -0.59   171                2.23 mm2    final RTL layout
+r71    same, tree stage                     -0.754  -33.2      0.050                                  final RTL layout
+r71    same, global route stage             -0.83   -26.79     -0.22   0                              final RTL layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -1,0 +1,49 @@
+r71 Layout of the RTL with the gap repairs
+==========================================
+
+r71 lays out the RTL of commit ee276db, which adds the repairs for gaps in
+``rx_valid`` (the emitter sends a word for every line cycle that a gap
+lost, and each start's delay is measured against the line's own cycles),
+on the lane-ordered floorplan and with the global route stage of commit
+ee96701 (up to 60 congestion iterations, a second repair on the final full
+route, and the route stage's refusal of overflow). The stages to the
+global route ran on 6 threads::
+
+    make global-route BUILD_DIR=build/r71 FLOW_THREADS=6
+
+The synthesis gives 95,633 logic cells (r69: 95,204). Placement ended at
+setup -1.569 ns (TNS -23.3 ns) and 47.3% utilization with an overflow of
+171 in its five-iteration trial route, and the tree stage at -0.754 ns
+(TNS -33.2 ns) with hold met at both corners.
+
+=================================  =========  =========  ========  ========
+global route stage                 setup WNS  setup TNS  hold WNS  overflow
+=================================  =========  =========  ========  ========
+first route, after its repair      -0.442 ns  -3.0 ns              0
+final route, before its repair     -1.533 ns                       0
+final route, after its repair      -0.661 ns  -3.1 ns
+stage end (summary lines)          -0.83 ns   -26.79 ns  -0.22 ns  0
+=================================  =========  =========  ========  ========
+
+Both full routes ended without overflow after 21 iterations (12.4 and 8.1
+minutes), and the incremental route of the second repair (123 setup
+buffers, 143 upsizes, 93 hold buffers) left no congestion::
+
+    global route overflow 0
+    incremental route congestion no
+
+The stage's closing report, after legalization and with the incremental
+route's parasitics, reads setup -0.83 ns and hold -0.22 ns, worse than the
+repair's own last figures, which has not been traced yet.
+
+The commit that folded the bench's gap run into the ``los`` run changed
+``design.json``, an input of the synthesis stamp, so ``make`` would have
+synthesized again although no RTL changed. The detailed route was
+therefore started by hand from the saved global route stage, on 12
+threads::
+
+    BUILD_DIR=build/r71 FLOW_SETUP=flow/rxfec/setup.tcl FLOW_THREADS=12 \
+        openroad -exit -no_init -no_splash -threads 12 flow/lib/route.tcl
+
+It was running when this record was written. Its route repair, GDS,
+sign-off, own checks and both ECO rounds have not run.

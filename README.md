@@ -44,8 +44,20 @@ hold met, and its first global route overflowed by 693 (r63: 3,677). The
 global route stage ended at setup -0.79 ns (TNS -5.81 ns) and hold
 -0.06 ns with global-route parasitics. The detailed router ended its 17
 iterations with 886 violations (726 Metal4 shorts, 771 of the marks with
-a supply net; r63: 6,088 after ten iterations, r46: 3,329). The route repair, GDS and sign-off of r69, and the ECO rounds on
-it, have not run yet.
+a supply net; r63: 6,088 after ten iterations, r46: 3,329). All 886 lie
+inside macro outlines, where the global route, with five congestion
+iterations, had left an overflow of 693 (r69). With up to 60 iterations the
+global route of r69's tree stage ends without overflow, and the detailed
+router then ends with 2 violations after 57 minutes on 8 threads instead of
+886 after 5 hours 50 minutes on 12 (r69b). The route stage now refuses to
+start from a global route with overflow.
+
+Run r71 lays out the RTL of commit ee276db, with the repairs for gaps in
+`rx_valid` below, on that flow: placement at setup -1.569 ns, the tree stage
+at -0.754 ns with hold met, and a global route stage without overflow that
+ends at setup -0.83 ns (TNS -26.8 ns) and hold -0.22 ns with global-route
+parasitics. Its detailed route was running at this writing; its route
+repair, GDS, sign-off and both ECO rounds have not run.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:
@@ -77,20 +89,27 @@ it and passes now:
   reset rules);
 - `clk_axi` may reach its pin within 0.5 ns of `clk_core`, which the
   constraints time as inter-clock uncertainty (`make axi-phase-check`, and
-  the integration notes).
+  the integration notes);
+- through a gap in `rx_valid` shorter than 256 cycles that the window goes
+  on through, the emitter sends a word for every line cycle that the gap
+  lost, and each start's delay is measured against the line's own cycles,
+  so the words received before the gap, and those sent during it, leave
+  within the lock's two-cycle band (`los +flush_latency +lost_words`, gaps
+  of 1, 2, 6, 12, 18 and a drawn length; 73,088 to 73,110 ns, against up to
+  73,320 ns before the repair).
 
 The review of these changes (the design review's third table) found a
 corruption of the output after line pauses of 21 to 35 cycles, which is
 repaired (DR-18), and that the timer cases' delays exceed three block
-periods (DR-20), which the timer repair closes except for the words
-received before a short gap in `rx_valid`, which still leave later by up
-to the gap.
+periods (DR-20), which the timer and gap repairs close.
 
-The RTL of commit 6bb80b2 synthesizes to 95,204 logic cells by the flow
-(r69; the sign-off bound is 96,000). Its full top-level testbench, coverage and
+The RTL of commit ee276db synthesizes to 95,633 logic cells by the flow
+(r71; the sign-off bound is 96,000). Its full top-level testbench, coverage and
 mutant checks pass (`signoff run --only lock,design,bench,mutants,coverage`
-in CI on commit cc0300e: 12 of 12 runs, 99.72% of lines and 99.13% of
-branches, 28 of 30 and 17 of 20 mutants). Both ECO revisions' patches apply to the
+on commit 5db616c: 12 of 12 runs, mutants 28 of 30 and 16 of 20; the
+survivors and why no port shows them are in the verification document,
+where one of them, in the scheduler's flush-period grid, is a promise of
+the specification that no run checks yet). Both ECO revisions' patches apply to the
 repaired sources, and their benches pass.
 
 The flow now puts a buffer on every switching port (r60).
@@ -126,7 +145,7 @@ edges, more router iterations, repair on the routed wires and ECO repair
 | --- | --- | --- | --- |
 | Iterations per block period | at least 4 | 4 in every period of the bench's load phases on the repaired RTL, the clustered phase included; 3 in some periods of it before the repair (open until the repaired design is signed off) | `signoff run` bench, 50007ce; before: 189e027 |
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | `signoff run` bench (`test=workload`), 14f8149 |
-| West-to-east latency | at most 73,150 ns | 73,106 ns in the workload; every block that the period timer reads out within 73,150 ns in the `los` run (73,552 ns before the repair); words received before a short gap in `rx_valid` later by up to the gap, 73,356 ns for 21 cycles (open) | `signoff run` bench, 50007ce; before: 189e027; gap: scratch sweep on e98cea5 |
+| West-to-east latency | at most 73,150 ns | 73,105 ns in the workload; every block that the period timer reads out within 73,150 ns in the `los` run (73,552 ns before the repair); words received before a short gap in `rx_valid` 73,088 to 73,110 ns (73,320 ns before the repair); not yet signed off on a layout | `signoff run` bench, 5db616c; before: 189e027 and 9270e8d |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL; gate-level runs not yet made on the repaired design | `signoff run`, 50007ce |
 | Coverage | 90% of lines and branches | 99.72% lines, 99.13% branches | `signoff run` in CI, cc0300e |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run` in CI, cc0300e |
@@ -177,12 +196,9 @@ What is open is listed in `signoff/pending` and in the run records under
 - the layout of the repaired RTL to GDS and its full sign-off, then both
   ECO rounds on it with their sign-off, views and own checks
   (`make signoff`, which now builds and checks all three levels);
-- a clean detailed route: r46's router left 3,329 violations and r63's
-  6,088 after ten passes, most of them Metal4 and Metal5 shorts inside the
-  macros beside their pin rows, where the global router escapes the full
-  channels (r51); the lane-ordered floorplan cut the tree stage's first
-  global route overflow from 3,677 to 535 (r68), and whether its detailed
-  route comes out clean is the next run (r69);
+- a clean detailed route of the final RTL: r69b, on r69's older netlist,
+  ended with 2 Metal4 shorts once the global route had no overflow, and
+  r71's detailed route was running at this writing;
 - setup and hold with extracted parasitics, and the slew and capacitance
   misses; the route repair stage made them worse on r46 (r50), and sizing
   alone helped (r58, not signed off);
@@ -191,9 +207,9 @@ What is open is listed in `signoff/pending` and in the run records under
 - core-clock skew and the idle power share on the routed database (above);
 - DRC (234 marks of 7 rules) and LVS (37 shorts), from the router's
   violations;
-- the latency of the words received before a gap in `rx_valid` shorter
-  than 256 cycles, which leave later by up to the gap (73,356 ns for 21
-  cycles), beyond three block periods;
+- the `los` run fails on seed 2 of the bench ("lock starting on frame B
+  opened at block 3, expected 2"), before and after the gap repairs; the
+  default seed passes, and the cause has not been traced;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound.

@@ -172,8 +172,9 @@ What is closed:
   survived the first run on the repaired RTL (a bit of the update unit's
   merge with the write two cycles ahead) is killed by a directed case in
   the `patterns` run;
-- the reset-domain crossing check (`make reset-check`) and the `clk_axi`
-  arrival check (`make axi-phase-check`), both in CI;
+- the `clk_axi` arrival check (`make axi-phase-check`) in CI, and the
+  reset-domain crossing check (`make reset-check`) up to the gap repairs
+  (see the open items);
 - on the RTL of commit d002f29 (r63), before the last two repairs: the
   four-state reset simulation of its synthesized netlist and the scan shift
   simulation through all 16 chains of its placed netlist (`make xprop`,
@@ -207,6 +208,16 @@ What is open is listed in `signoff/pending` and in the run records under
 - core-clock skew and the idle power share on the routed database (above);
 - DRC (234 marks of 7 rules) and LVS (37 shorts), from the router's
   violations;
+- the reset-domain crossing check fails on the RTL of commit ee276db and
+  later, with two findings that the gap repairs brought: the read side's
+  `word_valid` and `word_missing` (core clock) take data from the write
+  side's loss flag `u_fifo.idle_lost` through the entries' `entry_valid`
+  flags, because that flag is part of the entries' clock enable and an rx
+  reset clears it. CI on commit a11f181 stopped there (`bash .ci/run`, in a
+  fresh clone with an empty `HOME`), so its bench and flow steps did not
+  run in CI; the bench, coverage and mutant checks passed outside CI on
+  commit 5db616c. Whether the path can change an entry flag that the core
+  reads has not been shown either way, and r71 carries this RTL;
 - the `los` run fails on seed 2 of the bench ("lock starting on frame B
   opened at block 3, expected 2"), before and after the gap repairs; the
   default seed passes, and the cause has not been traced;

@@ -45,5 +45,23 @@ threads::
     BUILD_DIR=build/r71 FLOW_SETUP=flow/rxfec/setup.tcl FLOW_THREADS=12 \
         openroad -exit -no_init -no_splash -threads 12 flow/lib/route.tcl
 
-It was running when this record was written. Its route repair, GDS,
-sign-off, own checks and both ECO rounds have not run.
+The router reached zero violations after iteration 8 and stopped there,
+in 31 minutes after pin access (41 minutes in all):
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          79,812
+1          30,432
+2          27,688
+3          1,182
+4          96
+5          51
+6, 7       43
+8          0
+=========  ==========
+
+The route repair stage (antennas, fill, views and extraction) was started
+by hand on the routed database in the same way at landing. Its result, the
+GDS, the sign-off, the own checks and both ECO rounds have not been read
+or run yet.

@@ -170,4 +170,5 @@ r69b   same, detailed route, 8 threads                                          
 r71    placement, gap repairs               -1.569  -23.3      -0.59   171                2.23 mm2    final RTL layout
 r71    same, tree stage                     -0.754  -33.2      0.050                                  final RTL layout
 r71    same, global route stage             -0.83   -26.79     -0.22   0                              final RTL layout
+r71    same, detailed route, 12 threads                                           0                   final RTL layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -56,8 +56,9 @@ Run r71 lays out the RTL of commit ee276db, with the repairs for gaps in
 `rx_valid` below, on that flow: placement at setup -1.569 ns, the tree stage
 at -0.754 ns with hold met, and a global route stage without overflow that
 ends at setup -0.83 ns (TNS -26.8 ns) and hold -0.22 ns with global-route
-parasitics. Its detailed route was running at this writing; its route
-repair, GDS, sign-off and both ECO rounds have not run.
+parasitics. Its detailed router reached zero violations after nine
+iterations in 41 minutes on 12 threads. Its route repair, GDS, sign-off and
+both ECO rounds have not run yet.
 
 The repairs, each with a testbench phase or an own check that failed before
 it and passes now:
@@ -197,9 +198,8 @@ What is open is listed in `signoff/pending` and in the run records under
 - the layout of the repaired RTL to GDS and its full sign-off, then both
   ECO rounds on it with their sign-off, views and own checks
   (`make signoff`, which now builds and checks all three levels);
-- a clean detailed route of the final RTL: r69b, on r69's older netlist,
-  ended with 2 Metal4 shorts once the global route had no overflow, and
-  r71's detailed route was running at this writing;
+- the route repair, GDS and sign-off of r71, whose detailed route ended
+  with no violation, and with them the DRC and LVS of a clean route;
 - setup and hold with extracted parasitics, and the slew and capacitance
   misses; the route repair stage made them worse on r46 (r50), and sizing
   alone helped (r58, not signed off);

@@ -46,7 +46,7 @@ threads::
         openroad -exit -no_init -no_splash -threads 12 flow/lib/route.tcl
 
 The router reached zero violations after iteration 8 and stopped there,
-in 31 minutes after pin access (41 minutes in all):
+in 36.5 minutes after pin access (41 minutes in all):
 
 =========  ==========
 iteration  violations

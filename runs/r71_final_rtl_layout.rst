@@ -62,6 +62,21 @@ iteration  violations
 =========  ==========
 
 The route repair stage (antennas, fill, views and extraction) was started
-by hand on the routed database in the same way at landing. Its result, the
-GDS, the sign-off, the own checks and both ECO rounds have not been read
-or run yet.
+by hand on the routed database in the same way after landing. It reads the
+route stage's extracted parasitics first (``reports/route_repair.txt``)::
+
+    setup WNS, slow (ns)                          -3.285
+    setup TNS (ns)                                -795.5
+    setup endpoints failing                         1945
+    hold WNS, fast (ns)                           -0.212
+    hold WNS, both corners (ns)                   -0.307
+    pins over slew limit                             520
+    pins over capacitance limit                      364
+
+So the routed and extracted setup slack is 2.5 ns worse than the global
+route stage's estimate of -0.83 ns, as on r46 (-4.72 against -1.46 ns),
+although this route follows its guides without violations. The cause has
+not been traced. The antenna check found 624 nets, and the antenna pass's
+detailed route was at 83 violations after its fourth iteration when this
+was written. The GDS, the sign-off, the own checks and both ECO rounds
+have not run.

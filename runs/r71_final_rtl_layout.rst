@@ -75,8 +75,14 @@ route stage's extracted parasitics first (``reports/route_repair.txt``)::
 
 So the routed and extracted setup slack is 2.5 ns worse than the global
 route stage's estimate of -0.83 ns, as on r46 (-4.72 against -1.46 ns),
-although this route follows its guides without violations. The cause has
-not been traced. The antenna check found 624 nets, and the antenna pass's
+although this route follows its guides without violations. A timing
+report on the routed database with its SPEF shows two kinds of worst
+path. The worst (-3.57 ns) ends at ``scan_out[8]``, which functional mode
+times against half the shift budget. The next (-3.28 ns, in the column
+pass) runs through an ``a22oi_1`` that drives 0.32 pF with a 4.08 ns slew
+and an ``o21ai_1`` that drives 0.14 pF with a 2.12 ns slew, so weak gates
+on long routed nets, which the stage's repairs did not see at that length,
+cost most of it. The rest has not been traced. The antenna check found 624 nets, and the antenna pass's
 detailed route was at 83 violations after its fourth iteration when this
 was written. The GDS, the sign-off, the own checks and both ECO rounds
 have not run.

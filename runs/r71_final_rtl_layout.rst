@@ -82,7 +82,11 @@ times against half the shift budget. The next (-3.28 ns, in the column
 pass) runs through an ``a22oi_1`` that drives 0.32 pF with a 4.08 ns slew
 and an ``o21ai_1`` that drives 0.14 pF with a 2.12 ns slew, so weak gates
 on long routed nets, which the stage's repairs did not see at that length,
-cost most of it. The rest has not been traced. The antenna check found 624 nets, and the antenna pass's
-detailed route was at 83 violations after its fourth iteration when this
-was written. The GDS, the sign-off, the own checks and both ECO rounds
-have not run.
+cost most of it. The rest has not been traced. The antenna check found 624 nets. The antenna pass's detailed route,
+after the diodes, went from 22,062 violations to 0 (19.1 minutes for the
+antennas in all), and the stage wrote ``6_final.odb``, ``6_final.def`` and
+the netlists. It then stopped with signal 6 in ``save_image``, because the
+stage was run by hand without the Makefile's ``QT_QPA_PLATFORM=offscreen``,
+so the picture, the final extraction and the final figures were not
+written. The GDS, the sign-off, the own checks and both ECO rounds have not
+run.

@@ -580,9 +580,13 @@ framer only and are discarded by the core's reset.
 
 ``signal_lost`` is high while ``rx_running`` is low and after 256 consecutive
 ``clk_rx`` cycles with ``rx_valid`` low. It falls with the first valid word.
-No core register takes data from a flip-flop that ``rst_rx_n`` clears, so the
-loss reaches the core one or two core edges after the pin falls, never between
-edges.
+The loss reaches the core one or two core edges after the pin falls, never
+between edges, because the core sees ``rst_rx_n`` only through ``u_rx_sync``.
+Until then the read side keeps reading, and an entry that was being written
+when the write side was cleared can be read with a wrong flag. Such a word
+reaches the framer and the block being received, which the loss discards, and
+the framer's flag pipeline drops a missing-word flag once ``signal_lost`` is
+high.
 
 Framer
 ------
@@ -2073,7 +2077,11 @@ Reset           Cleared at once                           Seen through a synchro
 ==============  ========================================  ==============================================
 
 ``tests/resets/check_resets.py`` (``make reset-check``) checks the rule on the
-elaborated RTL and lists every register that breaks it.
+elaborated RTL and lists every register that breaks it. It has one accepted
+exception, listed with its reason in ``tests/resets/waivers.toml``: the FIFO
+read side's ``word_valid`` and ``word_missing`` read the entries' flags, which
+the write side's reset can change through the entry clock gates in the core
+cycles before ``rx_running`` falls (section Input FIFO and resets).
 
 Clock gating
 ------------

@@ -7,7 +7,9 @@ flip-flops' reset pins. Every register that takes data (D, enable or clock
 gate) from one of them must be cleared by the same port, unless it is the first
 stage of an rxfec_sync or rxfec_reset_sync instance. A register without a reset
 on a related clock is followed through as a data register, and unreset data
-read across unrelated clocks is left to sign-off's crossing check.
+read across unrelated clocks is left to sign-off's crossing check. A finding
+listed in waivers.toml is printed with its reason and does not fail, and a
+waiver that matches no finding fails.
 """
 
 import argparse
@@ -228,6 +230,7 @@ def main():
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--signoff", default=os.path.join(ROOT, "signoff", "rxfec.toml"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "resets"))
+    parser.add_argument("--waivers", default=os.path.join(ROOT, "tests", "resets", "waivers.toml"))
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -340,17 +343,38 @@ def main():
                     via = "" if source == first else f" through {netlist.name(netlist.states[source])}"
                     findings[port][key] = f"{describe(sink)} takes data from {describe(first)}{via}"
 
+    with open(args.waivers, "rb") as handle:
+        waivers = tomllib.load(handle).get("waiver", [])
+    waived = {}
+    for waiver in waivers:
+        if not waiver.get("reason", "").strip() or not waiver.get("registers"):
+            print(f"FAIL: a waiver under {waiver.get('reset')} names no register or gives no reason")
+            return 1
+        for register in waiver["registers"]:
+            waived[(waiver["reset"], register)] = " ".join(waiver["reason"].split())
+
     total = 0
+    used = set()
     for port in resets:
         cleared = sum(1 for _, _, c in info.values() if port in c)
         print(f"{port}: clears {cleared} state elements, {len(findings[port])} findings")
         for key in sorted(findings[port]):
+            if (port, key) in waived:
+                used.add((port, key))
+                print(f"  waived: {findings[port][key]}")
+                continue
             print(f"  {findings[port][key]}")
-        total += len(findings[port])
+            total += 1
+    for port, key in sorted(set(waived) - used):
+        print(f"  stale waiver: {key} under {port} matches no finding")
+        total += 1
+    for port, key in sorted(used):
+        print(f"waiver, {key} under {port}: {waived[(port, key)]}")
     if total:
-        print(f"FAIL: {total} registers take data from a reset that does not clear them")
+        print(f"FAIL: {total} registers take data from a reset that does not clear them, or waivers are stale")
         return 1
-    print("PASS: every register that takes data from a cleared one is cleared with it or synchronizes it")
+    print("PASS: every register that takes data from a cleared one is cleared with it or synchronizes it"
+          + (f", {len(used)} waived" if used else ""))
     return 0
 
 

@@ -75,18 +75,34 @@ route stage's extracted parasitics first (``reports/route_repair.txt``)::
 
 So the routed and extracted setup slack is 2.5 ns worse than the global
 route stage's estimate of -0.83 ns, as on r46 (-4.72 against -1.46 ns),
-although this route follows its guides without violations. A timing
-report on the routed database with its SPEF shows two kinds of worst
-path. The worst (-3.57 ns) ends at ``scan_out[8]``, which functional mode
-times against half the shift budget. The next (-3.28 ns, in the column
-pass) runs through an ``a22oi_1`` that drives 0.32 pF with a 4.08 ns slew
-and an ``o21ai_1`` that drives 0.14 pF with a 2.12 ns slew, so weak gates
-on long routed nets, which the stage's repairs did not see at that length,
-cost most of it. The rest has not been traced. The antenna check found 624 nets. The antenna pass's detailed route,
+although this route follows its guides without violations. The worst
+path (-3.28 ns, in the column pass) runs through an ``a22oi_1`` that drives
+0.32 pF with a 4.08 ns slew and an ``o21ai_1`` that drives 0.14 pF with a
+2.12 ns slew, so weak gates on long routed nets, which the stage's repairs
+did not see at that length, cost most of it. On three long nets of the
+reset tree the extracted load is 1.25 to 1.6 times the global-route
+estimate of the same database (0.298 against 0.48 pF, 0.491 against 0.62
+pF, 0.249 against 0.35 pF). A first hand-made report had put a scan output
+(``scan_out[8]``, -3.57 ns) ahead of it, but that report read the
+constraints before the clock tree was marked as built, so the port budgets
+were taken against an ideal clock. With the flow's own constraint reading
+no scan output is among the 30 worst endpoints of ``clk_core``.
+
+The antenna check found 624 nets. The antenna pass's detailed route,
 after the diodes, went from 22,062 violations to 0 (19.1 minutes for the
 antennas in all), and the stage wrote ``6_final.odb``, ``6_final.def`` and
 the netlists. It then stopped with signal 6 in ``save_image``, because the
 stage was run by hand without the Makefile's ``QT_QPA_PLATFORM=offscreen``,
 so the picture, the final extraction and the final figures were not
-written. The GDS, the sign-off, the own checks and both ECO rounds have not
-run.
+written. The end of the stage (picture, extraction of ``6_final.odb``,
+figures) was then run on its own with the offscreen setting, and the GDS
+was streamed with the Makefile's recipe::
+
+    final setup WNS slow -3.348
+    final setup TNS -744.7
+    final setup endpoints failing 1909
+    final hold WNS fast -0.159
+    final hold WNS both -0.303
+    final slew 583 cap 369 fanout 80
+
+The fanout count includes the antenna diodes, which sign-off leaves out.

@@ -31,7 +31,7 @@ report_to $report_dir/route_global.txt {
 # Repair with global-route parasitics, then legalize the new and moved cells
 estimate_parasitics -global_routing
 report_to $report_dir/route_grt_repair.txt {
-    repair_design
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_hold_ordered $hold_margin
 }
@@ -61,7 +61,7 @@ if {$overflow eq ""} {
 # the final route and only the nets that it changes are routed again.
 estimate_parasitics -global_routing
 report_to $report_dir/route_grt_repair_final.txt {
-    repair_design
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes 1
     repair_hold_ordered $hold_margin
 }

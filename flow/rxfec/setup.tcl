@@ -142,6 +142,12 @@ set route_congestion_iterations 60
 set route_repair_tns 100
 set route_repair_passes 10
 set route_repair_rounds 1
+# Slew and capacitance are repaired to 70% of their limits at global route,
+# because r71's extracted loads on long nets came out 1.25 to 1.6 times the
+# global-route estimate, and gates left just inside the limits there set
+# its worst routed paths.
+set route_slew_margin 30
+set route_cap_margin 30
 set antenna_margin 30
 # One antenna pass, since each pass runs the detailed router again over
 # the whole block.
@@ -154,6 +160,8 @@ set route_iterations 16
 # route (run r38).
 set routed_repair_tns 100
 set routed_repair_passes 3
+set routed_slew_margin 20
+set routed_cap_margin 20
 
 # Sign-off power: the bench run whose activity is the full load
 set power_workload test=workload

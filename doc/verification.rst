@@ -260,7 +260,12 @@ Test plan
        pauses for 45 cycles at word 1,000, and the gap phases follow on the
        new window.
      - The frozen block unflipped, recovery, the first block of each lock,
-       the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``. The latency rule
+       the flush, ``STATUS``, ``IRQ_STATUS`` and ``irq``. The first lock and
+       the re-lock open the window at the frame A after the frame that
+       confirms the candidate. The bench finds that frame from the FAS and
+       MFAS bits it sent, because one wrong FAS bit in the frame after the
+       candidate fails it and moves the window by a block (about one lock in
+       20 at the design BER). The latency rule
        holds for the flushed frames as well. After each late fall in block
        k, blocks k-2 and k-1 leave with the flush bit, k-2 without it after
        word 2,024. After the pause in block k the words of block k-3 may be

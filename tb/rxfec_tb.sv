@@ -2102,6 +2102,7 @@ module rxfec_tb;
     realtime loss_start;
     int k;
     int lock;
+    longint expected;
 
     // first lock on a frame B, with errors
     pre_words = 0;
@@ -2113,8 +2114,9 @@ module rxfec_tb;
       @(posedge clk_rx);
     line_on = 1'b1;
     wait_block_start(0, start);
-    check(lock_first_block == 2,
-          $sformatf("lock starting on frame B opened at block %0d, expected 2", lock_first_block));
+    expected = lock_block(1);
+    check(lock_first_block == expected,
+          $sformatf("lock starting on frame B opened at block %0d, expected %0d", lock_first_block, expected));
     expect_register(RegIrqStatus, 32'h3, 32'h2, "first lock");
     write_register(RegIrqStatus, 32'h2);
     wait_block_done(lock_first_block + 3);
@@ -2146,9 +2148,10 @@ module rxfec_tb;
     line_on = 1'b1;
     lock = lock_count + 1;
     wait_block_start(0, start, lock);
-    check(lock_first_block == k + 1,
+    expected = lock_block(2 * longint'(k));
+    check(lock_first_block == expected,
           $sformatf("re-lock starting on frame A opened at block %0d, expected %0d", lock_first_block,
-                    k + 1));
+                    expected));
     wait_block_done(lock_first_block + 1);
     expect_register(RegIrqStatus, 32'h3, 32'h3, "re-lock");
     check_block_counters("re-lock");
@@ -3636,6 +3639,27 @@ module rxfec_tb;
     for (int index = 0; index < 128; index++)
       if (window[255 - index -: 16] == 16'hF6F6)
         return index;
+    return -1;
+  endfunction
+
+  // Block that the window opens with when the search starts at the FAS of frame
+  // first. A frame becomes the candidate when its FAS arrived exact at the lowest
+  // F6F6 of its window, and the next frame locks when its FAS is exact too and its
+  // MFAS bit 0 differs. A failed confirm restarts the search at the frame after it.
+  // Word 0 of the locking frame has passed by then, so the window opens at the
+  // frame A after it. Returns -1 when no lock comes within 16 frames.
+  function automatic longint lock_block(longint first);
+    bit [127:0] candidate;
+    bit [127:0] next;
+    for (longint frame = first; frame < first + 16; frame++) begin
+      candidate = line_frame_word(frame * FrameWords) ^ scrambler_mask[0];
+      next = line_frame_word((frame + 1) * FrameWords) ^ scrambler_mask[0];
+      if (candidate[127:80] != 48'hF6F6F6282828 || window_head(frame * FrameWords) != slip)
+        continue;
+      if (next[127:80] == 48'hF6F6F6282828 && next[72] != candidate[72])
+        return (frame + 1) / 2 + 1;
+      frame++;
+    end
     return -1;
   endfunction
 

@@ -5,8 +5,11 @@
 # reaches no register yet (before stitching) has no clock.
 proc chain_clock {port} {
     if {[get_property $port direction] eq "input"} {
-        set registers [get_fanout -from $port -endpoints_only -flat -only_cells]
-        set pins [lmap cell $registers {get_pins -quiet [get_full_name $cell]/CLK}]
+        # Antenna diodes on the input's wires are endpoints without a clock pin
+        set pins {}
+        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+            lappend pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
+        }
     } else {
         set pins [get_fanin -to $port -startpoints_only -flat]
     }

@@ -171,4 +171,7 @@ r71    placement, gap repairs               -1.569  -23.3      -0.59   171      
 r71    same, tree stage                     -0.754  -33.2      0.050                                  final RTL layout
 r71    same, global route stage             -0.83   -26.79     -0.22   0                              final RTL layout
 r71    same, detailed route, 12 threads                                           0                   final RTL layout
+r71    same, route repair, final            -3.348  -744.7     -0.303             0                   final RTL layout
+r71a   r71 route, buffering repair, est.    -0.765  -10.5      0.050                                  routed buffering
+r71a   same, routed and extracted           -6.966  -3809.2    -0.039             81                  routed buffering
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

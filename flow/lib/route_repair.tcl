@@ -124,9 +124,10 @@ proc cell_state {} {
 # alone, because buffering for setup on r46's route strung rebuffer chains
 # and moved 2,683 cells, and after the router's eleven iterations the block
 # read -11.6 ns instead of -3.7 ns (run r50). Sizing alone took it to
-# -2.84 ns (run r58). Slew and capacitance are repaired first, with a
-# margin, since the extracted loads of long nets are up to 1.6 times their
-# global-route estimate and weak gates on them set r71's worst paths.
+# -2.84 ns (run r58). Buffering for slew and capacitance fared the same on
+# r71's route (run r71a): 630 buffers and 994 cells in all left the
+# incremental route congested, and the block read -6.97 ns after the router
+# instead of -3.29 ns, with new buffers' nets routed round the macros.
 set routed_repair [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : 0}]
 set route_args [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 if {$routed_repair} {
@@ -140,13 +141,9 @@ if {$routed_repair} {
     global_route -start_incremental
     est::set_parasitics_src placement
     report_to $report_dir/route_repair_log.txt {
-        repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-        step_done "slew and capacitance repair"
         repair_timing -setup -setup_margin 0 -repair_tns $routed_repair_tns -max_passes $routed_repair_passes \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
         step_done "setup repair, sizing only"
-        repair_hold_ordered $hold_margin
-        step_done "hold repair"
     }
     lappend columns repaired [figures repaired]
 

@@ -160,8 +160,6 @@ set route_iterations 16
 # route (run r38).
 set routed_repair_tns 100
 set routed_repair_passes 3
-set routed_slew_margin 20
-set routed_cap_margin 20
 
 # Sign-off power: the bench run whose activity is the full load
 set power_workload test=workload

@@ -23,7 +23,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/scan_chain.tcl
 FLOW_LIB := flow/lib/common.tcl
 
-.PHONY: all synth floorplan pdn place cts global-route route gds views feed-points early fpcheck ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts global-route route gds views picture feed-points early fpcheck ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -156,6 +156,10 @@ signoff-eco2: signoff-eco1 eco2-synth
 	$(MAKE) eco2-patch eco2-layout eco2-gds
 	$(MAKE) views BUILD_DIR=$(ECO2_LAYOUT) -o $(ECO2_LAYOUT)/6_final.gds
 	$(call level_checks,eco2,$(BLOCK)_eco2,-D build=$(ECO2_LAYOUT) -D base=$(ECO1_LAYOUT),$(ECO2_LAYOUT),build/eco2/src/tb,build/eco2/src/design.json)
+
+# The README's layout picture, about 620 pixels wide
+picture: $(BUILD_DIR)/6_final.odb
+	PICTURE=doc/rxfec_routed.png $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/picture.log flow/lib/picture.tcl
 
 # Hand-off views: netlist, SDC, LEF, and SPEF and Liberty at each corner
 .PHONY: views

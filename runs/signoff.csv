@@ -1,44 +1,37 @@
 name,figure,value
-rxfec,bench_idle_end_ns,330475
-rxfec,bench_idle_start_ns,320475
+rxfec,bench_idle_end_ns,330215
+rxfec,bench_idle_start_ns,320215
 rxfec,bench_iterations_per_block,4
-rxfec,bench_latency_ns,73099.4
+rxfec,bench_latency_ns,73104.7
 rxfec,bench_line_rate_mbps,10710.4
 rxfec,bench_load_end_ns,220585
 rxfec,bench_load_start_ns,171825
-rxfec,cell_area_um2,2.58507e+06
+rxfec,cell_area_um2,2.5618e+06
 rxfec,core_area_um2,8.49374e+06
 rxfec,die_area_um2,8.62012e+06
-rxfec,excepted_endpoints,3846
-rxfec,exceptions,21
-rxfec,hold_slack_ns,-0.645918
-rxfec,max_delays_ns,10
-rxfec,period_ns,10
-rxfec,power_mw,111.325
-rxfec,setup_slack_ns,-4.72322
-rxfec,synth_cells,95568
-rxfec,timed_endpoints,85065
-rxfec,wire_length_um,1.50495e+07
-rxfec_eco1,bench_idle_end_ns,330475
-rxfec_eco1,bench_idle_start_ns,320475
+rxfec,power_mw,105.112
+rxfec,synth_cells,95705
+rxfec,wire_length_um,1.29176e+07
+rxfec_eco1,bench_idle_end_ns,330215
+rxfec_eco1,bench_idle_start_ns,320215
 rxfec_eco1,bench_iterations_per_block,4
-rxfec_eco1,bench_latency_ns,73099.4
+rxfec_eco1,bench_latency_ns,73104.7
 rxfec_eco1,bench_line_rate_mbps,10710.4
 rxfec_eco1,bench_load_end_ns,220585
 rxfec_eco1,bench_load_start_ns,171825
-rxfec_eco1,cell_area_um2,2.5848e+06
+rxfec_eco1,cell_area_um2,2.56149e+06
 rxfec_eco1,core_area_um2,8.49374e+06
 rxfec_eco1,die_area_um2,8.62012e+06
 rxfec_eco1,excepted_endpoints,3846
 rxfec_eco1,exceptions,21
-rxfec_eco1,hold_slack_ns,-0.66006
+rxfec_eco1,hold_slack_ns,-0.328826
 rxfec_eco1,max_delays_ns,10
 rxfec_eco1,period_ns,10
-rxfec_eco1,power_mw,111.369
-rxfec_eco1,setup_slack_ns,-35.8165
-rxfec_eco1,synth_cells,95566
-rxfec_eco1,timed_endpoints,85065
-rxfec_eco1,wire_length_um,1.50981e+07
+rxfec_eco1,power_mw,105.115
+rxfec_eco1,setup_slack_ns,-11.1271
+rxfec_eco1,synth_cells,95661
+rxfec_eco1,timed_endpoints,85320
+rxfec_eco1,wire_length_um,1.2922e+07
 rxfec_eco2,bench_idle_end_ns,330475
 rxfec_eco2,bench_idle_start_ns,320475
 rxfec_eco2,bench_iterations_per_block,4

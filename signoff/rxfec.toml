@@ -81,8 +81,8 @@ reason = "the write pointer crosses in Gray code; the idle flag is a level that 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.g_entry*stored"]
-reason = "a word is read only after the synchronised write pointer shows it written"
+from = ["u_fifo.g_entry*stored", "u_fifo.g_entry*stored_valid"]
+reason = "a word and its valid flag are read only after the synchronised write pointer shows the entry written"
 
 # In shift the tester drives every reset straight to the flip-flops.
 [[crossing]]

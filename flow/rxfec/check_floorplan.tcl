@@ -214,12 +214,16 @@ foreach layer $route_layers {
         lappend layer_faults "flow routes on $layer"
     }
 }
+set decoder [odb::dbWireDecoder]
+set wire_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getGeometry] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} {
-            lappend layer_faults "[$net getName] on [$layer getName]"
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step ni $wire_steps} continue
+        set level [[$decoder getLayer] getRoutingLevel]
+        if {$level < $lowest || $level > $highest} {
+            lappend layer_faults "[$net getName] on [[$decoder getLayer] getName]"
             break
         }
     }

@@ -66,8 +66,9 @@ The frame alignment signals after it are then out of place, and the lock ends
 at the fifth errored frame. If the gap delays the start of the next frame A by
 more than about 20 words (24 core cycles), the block that holds the gap is
 discarded and the complete blocks are read out as after a loss of signal.
-Otherwise that block goes on, and every word keeps the delay given under
-Corrected output.
+Otherwise that block goes on, the words received before the gap keep the
+delay given under Corrected output, and the words after it may leave early by
+up to the total length of the lock's gaps before them.
 
 The word stream need not be aligned to words,
 bytes or frames: the block finds the frame alignment signal at any bit offset.
@@ -101,8 +102,9 @@ for the words of the blocks read out after a loss of signal, a loss of frame or
 an rx reset, and is at most 73,150 ns (three block periods). This holds for
 every word, the blocks that the period timer reads out after a loss of signal,
 a loss of frame, an rx reset or a late frame A included, at whatever word of a
-block the line is lost, and the words received before and after a gap in
-``rx_valid`` shorter than 256 cycles that the block goes on through.
+block the line is lost, and the words received before a gap in ``rx_valid``
+shorter than 256 cycles that the block goes on through; the words after such
+gaps may leave early by up to their total length.
 
 ``out_status`` describes the frame that starts with ``out_frame_start``:
 

@@ -972,7 +972,8 @@ the cadence.
 After a pause that the block goes on through, the emitter is ahead of the
 line by the words it sent for the missing ones (``gap_words``), and every
 later word arrives late by the pause. The words received before the pause
-must leave on the old cadence and those after it on the new one. The emitter therefore stays ahead
+must leave on the old cadence, and those after it may leave early by up to
+the total length of the lock's pauses before them. The emitter therefore stays ahead
 until it has sent the first word that the pause held back, 6,104 words after
 the pause began (three blocks less 16 words, counted down in
 ``payback_count``), and then skips as many line cycles as it filled.
@@ -985,8 +986,7 @@ blocks k-2, k-1 and k start on the old cadence, the emitter waits 18 words
 inside block k where the line paused, and block k+1 starts at its stream's
 mark on the new cadence. Words sent in flush are not counted, and an idle
 emitter clears the count, so a pause that ends in a flywheel start leaves
-nothing behind. A second pause before the skip starts the count again, and the
-words between the two pauses then leave early by the first one.
+nothing behind.
 
 After a loss of signal, and after a line pause that lets the flywheel drop the
 block being received, every read-out keeps the cadence of the lock. Measured

@@ -322,9 +322,12 @@ Test plan
      - On the same line, ``rx_valid`` is low for g cycles from word w of
        block k, and the words of those cycles are lost. The gaps last 1, 2,
        6, 12, 18 and 1 to 18 cycles, in an order and at words from 40 to
-       1,980 drawn from the seed (not 1,021). The first gap comes after four
-       blocks of the window have been read out, and each later one after
-       two blocks of the lock that the gap before it ended in.
+       1,980 drawn from the seed (not 1,021). Gaps that end at the read-out
+       mark or hold it follow: 1 cycle at word 2,020, 4 from word 2,019, 7
+       from word 2,025, 18 from word 2,010, and 1 to 18 cycles ending at a
+       word from 2,018 to 2,025 drawn from the seed. The first gap comes
+       after four blocks of the window have been read out, and each later one
+       after two blocks of the lock that the gap before it ended in.
      - Every word received before the gap that leaves after it is within two
        core cycles of the lock's earlier words (three with the flush bit) and
        at most 73,150 ns. Block k goes on, or is dropped with block k-1 read
@@ -543,8 +546,8 @@ Plusarg               Use
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line starting with ``BENCH FAIL`` (the first 40 are shown) and the run ends
 with ``BENCH FAIL``. A watchdog ends every run at 1.5 ms of simulated time,
-the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` or
-``+lost_words`` and ``+test=lost_words`` at 5 ms, ``+test=fall +sweep`` at
+the ``offsets`` and ``los`` runs at 2.5 ms, a run with ``+timer`` and
+``+test=lost_words`` at 5 ms, a run with ``+lost_words`` at 6.5 ms, ``+test=fall +sweep`` at
 3.5 ms and ``+test=gap +pause_sweep`` at 12 ms. The load phases and the rx
 reset sweep add their own length to it. Every phase also waits for each
 block it expects only up to a deadline, so a window that stops reading out

@@ -3160,12 +3160,22 @@ module rxfec_tb;
   task automatic lost_words_phases(int lock);
     int lengths[$] = '{1, 2, 6, 12, 18};
     int order[$];
+    // gaps that end at the read-out mark (frame word 2,024 of block k, which
+    // is line word 2,024, or 2,025 at a nonzero bit offset) or hold it, as
+    // first word and length, and one more drawn from the seed
+    int mark_words[$] = '{2020, 2019, 2025, 2010};
+    int mark_lengths[$] = '{1, 4, 7, 18};
+    int mark_length = 1 + int'(random_below(StreamTest, 18));
 
+    mark_lengths.push_back(mark_length);
+    mark_words.push_back(2018 + int'(random_below(StreamTest, 8)) - mark_length + 1);
     lengths.push_back(1 + int'(random_below(StreamTest, 18)));
-    if (gap_cycles > 0)
+    if (gap_cycles > 0) begin
       lengths = '{gap_cycles};
+      mark_lengths = '{};
+    end
     shuffle(order, lengths.size());
-    plan_light(generated_blocks + 16 * lengths.size() + 8);
+    plan_light(generated_blocks + 16 * (lengths.size() + mark_lengths.size()) + 8);
 
     wait_lock_done_by(lock, 3, $realtime + 10.0 * BlockPeriod, "before the gaps");
     write_register(RegIrqStatus, 32'hF);
@@ -3177,9 +3187,15 @@ module rxfec_tb;
       while (word == FrameWords + 1);
       if (gap_at > 0)
         word = gap_at;
-      gap_once(lengths[order[n]], word, n == order.size() - 1 ? 3 : 1);
+      gap_once(lengths[order[n]], word, n == order.size() - 1 && mark_lengths.size() == 0 ? 3 : 1);
       if (gap_aligned)
-        break;
+        return;
+    end
+
+    foreach (mark_lengths[n]) begin
+      gap_once(mark_lengths[n], mark_words[n], n == mark_lengths.size() - 1 ? 3 : 1);
+      if (gap_aligned)
+        return;
     end
   endtask
 
@@ -3874,9 +3890,10 @@ module rxfec_tb;
       watchdog_ns = 2.5e6;
     if (test_name == "fall" && $test$plusargs("sweep"))
       watchdog_ns = 3.5e6;
-    if ($test$plusargs("timer") || $test$plusargs("lost_words") || test_name == "gap" ||
-        test_name == "lost_words")
+    if ($test$plusargs("timer") || test_name == "gap" || test_name == "lost_words")
       watchdog_ns = 5.0e6;
+    if ($test$plusargs("lost_words"))
+      watchdog_ns = 6.5e6;
     if (test_name == "gap" && $test$plusargs("pause_sweep"))
       watchdog_ns = 1.2e7;
     if ($test$plusargs("iterations") || test_name == "iterations")

@@ -106,3 +106,45 @@ was streamed with the Makefile's recipe::
     final slew 583 cap 369 fanout 80
 
 The fanout count includes the antenna diodes, which sign-off leaves out.
+
+Sign-off
+--------
+
+The full sign-off ran on r71's final database and GDS on 6 jobs::
+
+    signoff run signoff/rxfec.toml -D build=build/r71 -j 6 --record --out build/so_r71
+
+It ended SIGNOFF FAIL. Lock, design, size, structure, placement, bench,
+equiv, coverage, grid, power, macros, gatesim, rtl, ir, mutants and goals
+passed. DRC, routing and LVS passed on the layout and failed only because
+the pending list still held rows for them from r46. The antenna check
+found 44 nets over the ratio (worst 232 against 200). The timing checks
+stopped at first, because the shift constraints could not find the clock of
+a scan input whose wire now carries an antenna diode (``STA-2200``); the
+scan chain lookup skips the diodes since commit 623c650, and the timing
+checks were run again on their own::
+
+    setup, func, slow           -4.43 ns   2,879 of 40,854 endpoints, TNS -1,872 ns
+    hold, func, slow / typ / fast   -0.326 / -0.166 / -0.211 ns
+    recovery, shift             -0.373 ns  8 endpoints, from rst_core_n
+    hold, shift, slow / fast    -0.326 / -0.075 ns
+    slew, slow                  1,142 pins, worst 7.89 ns
+    capacitance, slow           558 pins, worst 652 fF against 300 fF
+
+Parasitics and corners passed. The crossing check listed 16 crossings from
+the FIFO entries' valid flags (``stored_valid``) to the read side, which
+the configuration now names with the entries' words. Sign-off's slow-corner
+setup is 1.1 ns worse than the flow's own final figure (-3.35 ns), since
+sign-off extracts the slow corner at maximum RC, about 11% above the
+nominal rules that the flow used.
+
+The own checks on the final database: core-clock skew 0.574 ns slow and
+0.427 ns fast (at most 0.6 ns), the scan shift simulation through all 16
+chains (19,033 flip-flops) and the four-state reset simulation pass, and
+the floorplan check fails on utilization alone (54.2% after routing).
+
+ECO 1 was laid out on r71 (49 cells added, 76 removed, none moved, 138
+nets routed again without violation, GDS written), and ECO 2's round had
+started, when the session ended. The build folder did not survive the
+machine's replacement, so neither ECO round's sign-off ran, and r71's
+databases are gone.

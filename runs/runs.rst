@@ -172,6 +172,8 @@ r71    same, tree stage                     -0.754  -33.2      0.050            
 r71    same, global route stage             -0.83   -26.79     -0.22   0                              final RTL layout
 r71    same, detailed route, 12 threads                                           0                   final RTL layout
 r71    same, route repair, final            -3.348  -744.7     -0.303             0                   final RTL layout
+r71    same, sign-off, slow at max RC       -4.43   -1,872     -0.326             0                   final RTL layout
 r71a   r71 route, buffering repair, est.    -0.765  -10.5      0.050                                  routed buffering
 r71a   same, routed and extracted           -6.966  -3809.2    -0.039             81                  routed buffering
+r72    r71 tree stage, GR margins 30%       -1.79   -27.96     -0.21   0                              route margins
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

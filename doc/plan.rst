@@ -981,9 +981,14 @@ That word's first bit came before the pause, because the framer builds every
 word from two line words. Until the skip the stream's mark comes late against
 the emitter, so the output starts each read-out from the timer's mark when the
 emitter reaches word 2,033, unless the skip falls in the rest of the block
-being sent. For example, after a pause of 18 cycles at word 1,444 of block k,
-blocks k-2, k-1 and k start on the old cadence, the emitter waits 18 words
-inside block k where the line paused, and block k+1 starts at its stream's
+being sent. A missing word holds the stream's mark back from the cycle it
+enters the delay line, so it counts from there, eight cycles before it is
+sent. A gap that ends just before the read-out word, or holds it, then still
+starts the read-out by the time the emitter reaches word 2,034, and word 0
+goes with the trigger after word 2,039, as it would on the stream's mark.
+For example, after a pause of 18 cycles at word 1,444 of block k, blocks
+k-2, k-1 and k start on the old cadence, the emitter waits 18 words inside
+block k where the line paused, and block k+1 starts at its stream's
 mark on the new cadence. Words sent in flush are not counted, and an idle
 emitter clears the count, so a pause that ends in a flywheel start leaves
 nothing behind.
@@ -1001,10 +1006,10 @@ up to two cycles. This includes the pacer falling behind that line by about 1
 ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
 1,000, 1,500, 2,000 and 2,030 of a block, the blocks read out in windows that
 the flywheel ends leave after at most 73,124 ns. In a window that goes on
-through a gap of 2 to 18 cycles at words 40 to 1,980 of a block, the words
-received before the gap leave after 73,088 to 73,110 ns, against 73,095 to
-73,105 ns for the rest of the lock. A gap of a single cycle, which delays the
-next start by one or two cycles, included.
+through a gap of 1 to 18 cycles at words 2 to 8 or 40 to 1,980 of a block, or
+one that ends at words 2,016 to 2,026 or holds the read-out word, the words
+received before the gap leave after 73,088 to 73,109 ns, against 73,095 to
+73,105 ns for the rest of the lock.
 
 ``out_status`` is taken from ``readout_status`` at the read start, with the
 flush bit of a timer read-out outside flush added when word 0 leaves, and

@@ -958,6 +958,8 @@ module rxfec_output
   logic [4:0]   gap_words;
   logic [12:0]  payback_count;
   logic         payback;
+  logic         payback_later;
+  logic         gap_coming;
   logic [3:0]   words_left;
   logic         emit_enabled;
   logic         next_valid;
@@ -1050,9 +1052,14 @@ module rxfec_output
   // flush are not counted, and an idle emitter forgets the rest.
   // The timer only starts from READ_EMIT_WORD - 1 on, so the words left in the
   // block come from the low bits of emit_word.
+  // A missing word holds the stream's mark back from the cycle it enters the
+  // delay line, so it counts here from then on, while gap_words and the skip
+  // take it only when it is sent.
   assign payback = gap_words != '0 && payback_count == '0;
   assign words_left = emitting ? 4'(PERIOD_WORDS % 16) - emit_word[3:0] : '0;
-  assign ahead = gap_words != '0 && (payback_count[12:4] != '0 || payback_count[3:0] > words_left);
+  assign payback_later = payback_count[12:4] != '0 || payback_count[3:0] > words_left;
+  assign gap_coming = emitting && (missing_event || missing_delay != '0);
+  assign ahead = gap_words != '0 ? payback_later : gap_coming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1081,10 +1088,11 @@ module rxfec_output
   end
 
   // Word 0 leaves with the trigger of the read-out word, so the emission keeps
-  // its place against the input even when it has not run before. A read-out
-  // that starts at a flywheel start takes the first trigger after the lead,
-  // which may still be a word of the dropped block.
-  assign starting = next_valid && (input_start || (trigger && !emitting && lead_wait == '0));
+  // its place against the input even when it has not run before. Otherwise it
+  // takes the first trigger from READ_LEAD cycles after the read start on
+  // (lead_wait at 1), the same lead as after the stream's mark. After a
+  // flywheel start that trigger may still be a word of the dropped block.
+  assign starting = next_valid && (input_start || (trigger && !emitting && lead_wait <= 4'd1));
   assign word_enabled = starting ? next_enabled : emit_enabled;
 
   always_comb begin

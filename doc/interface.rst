@@ -126,7 +126,11 @@ read-out in time: the block being received had not reached its word 1,987 at
 cycle 2,409 of the period, or the line had stopped and that block had not
 reached its word 2,024, where the stream marks the read-out, when word 0 of the
 read-out left. A read-out that the period timer starts while the mark can still
-come in time leaves with ``flush`` clear, as after the mark.
+come in time leaves with ``flush`` clear, as after the mark. A gap in
+``rx_valid`` that holds the block's word 2,024 is read the same way: the block
+read out at that word leaves with ``flush`` set if the line is still stopped
+when its word 0 leaves, and with ``flush`` clear if the line returned in time
+for the stream to mark the read-out.
 
 Registers
 =========

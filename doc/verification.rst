@@ -334,7 +334,13 @@ Test plan
        out with the flush bit. The interface specification (section Line
        input) gives the limit as about 20 words, so as for pauses a gap below
        10 cycles must let the block go on and a longer one may do either. In
-       a window that goes on, blocks k-3 to k-1 leave without the flush bit.
+       a window that goes on, blocks k-3 and k-1 leave without the flush bit,
+       and so does block k-2 unless the gap holds its read-out mark (line
+       word 2,024, or 2,025 at a nonzero bit offset). Then block k-2 must
+       carry the flush bit if the line is still stopped when its word 0
+       leaves, must not if the line was back 24 core cycles before that, and
+       may do either in between, while the mark crosses the FIFO and the
+       framer.
        ``STATUS`` stays locked through four errored frames and loses lock at
        the fifth, the lock's frames end with the last complete block, and a
        new lock follows. Its blocks up to the next gap are checked as those

@@ -454,6 +454,7 @@ module rxfec_tb;
   bit strict_flush = 1'b0;
   bit latency_hold = 1'b0;
   bit [3:0] frame_log[longint];
+  realtime frame_time[longint];
   bit frame_exact[longint];
   realtime block_latency_min[longint];
   realtime block_latency_max[longint];
@@ -644,6 +645,7 @@ module rxfec_tb;
     last_frame = frame;
     frames_seen++;
     frame_log[frame] = status;
+    frame_time[frame] = core_rise_time;
 
     // status
     if (frame % 2 == 1) begin
@@ -3043,6 +3045,37 @@ module rxfec_tb;
   // Gaps with missing words
   // ------------------------------------------------------------------
 
+  // Block k-2's read-out is marked by line word 2,024 of block k (2,025 too
+  // at a nonzero bit offset). When a gap holds that word and the line is
+  // still stopped as word 0 of block k-2 leaves, the block must carry the flush
+  // bit. A line back well before then must have let the mark through, so the
+  // bit is clear. In between, the mark may still be on its way through the
+  // FIFO and the framer, and either is taken.
+  localparam real MarkPathCycles = 24.0;
+
+  function automatic void check_gap_flush(longint k, int word, int cycles, string what);
+    longint frame = 2 * (k - 2);
+    int last_mark_word = 2024 + (slip != 0 ? 1 : 0);
+    realtime line_back = gap_time + cycles * RxPeriod;
+    bit holds_mark = word <= last_mark_word && word + cycles - 1 >= 2024;
+    if (!holds_mark || !frame_time.exists(frame)) begin
+      check_flush_bit(k - 2, 1'b0, what);
+      return;
+    end
+    $display("%s: holds the read-out mark, line back %.1f ns %s word 0 of block %0d, status %b", what,
+             line_back > frame_time[frame] ? line_back - frame_time[frame] : frame_time[frame] - line_back,
+             line_back > frame_time[frame] ? "after" : "before", k - 2, frame_log[frame]);
+    if (line_back > frame_time[frame])
+      check_flush_bit(k - 2, 1'b1, what);
+    else if (line_back < frame_time[frame] - MarkPathCycles * core_period)
+      check_flush_bit(k - 2, 1'b0, what);
+    else if (!frame_log.exists(frame + 1))
+      fail($sformatf("%s: frame %0d of block %0d not read out", what, frame + 1, k - 2));
+    else if (frame_log[frame + 1] != frame_log[frame])
+      fail($sformatf("%s: frames of block %0d have status %b and %b", what, k - 2, frame_log[frame],
+                     frame_log[frame + 1]));
+  endfunction
+
   // rx_valid low for a number of cycles from a word of block k of a locked line,
   // with the words of those cycles lost. The framer counts on, so its frame
   // alignment signals come early from then on and the fifth errored frame ends
@@ -3117,8 +3150,8 @@ module rxfec_tb;
     check_flush_bit(k - 3, 1'b0, what);
     if (goes_on) begin
       $display("%s: block %0d goes on, frames up to %0d read out before the lock ends", what, k, last_seen);
-      for (int b = k - 2; b < k; b++)
-        check_flush_bit(b, 1'b0, what);
+      check_gap_flush(k, word, cycles, what);
+      check_flush_bit(k - 1, 1'b0, what);
       check(last_seen == 2 * last_block + 1 || (lost_frame % 2 == 0 && last_seen == 2 * last_block - 1),
             $sformatf("%s: lock lost at frame %0d, last frame read out %0d", what, lost_frame, last_seen));
     end else begin

@@ -1006,7 +1006,7 @@ up to two cycles. This includes the pacer falling behind that line by about 1
 ns a frame. After pauses of 1 to 60, 100, 150 and 255 cycles at words 500,
 1,000, 1,500, 2,000 and 2,030 of a block, the blocks read out in windows that
 the flywheel ends leave after at most 73,124 ns. In a window that goes on
-through a gap of 1 to 18 cycles at words 2 to 8 or 40 to 1,980 of a block, or
+through a gap of 1 to 18 cycles at words 1 to 1,980 of a block, or
 one that ends at words 2,016 to 2,026 or holds the read-out word, the words
 received before the gap leave after 73,088 to 73,109 ns, against 73,095 to
 73,105 ns for the rest of the lock.
@@ -1430,7 +1430,11 @@ starts its count at the sum of its own and the previous start's delay
 (``grid_lag``). A start's own delay comes from the block input
 (``line_lag``), which counts core cycles from the line cycle at which the
 block would have been announced had the line lost no word of it, so the
-clock phase between the two domains never counts as delay. For example, a gap of 18 words in block k delays the start of block k+1
+clock phase between the two domains never counts as delay. The block input
+counts the missing words from the last word of the block before, not from
+word 0. A gap from line word 1 holds back word 0 itself, because the framer
+builds every word from two line words, so its missing words come ahead of
+word 0 and still belong to the block. For example, a gap of 18 words in block k delays the start of block k+1
 by 22 cycles. The periods of blocks k+1 and k+2, which read out blocks k-1 and
 k, then start their count at 22, so their issue stop and the timer's read-out
 mark come 22 cycles earlier against their own start, and the period of block

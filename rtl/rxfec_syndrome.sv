@@ -240,7 +240,7 @@ module rxfec_syndrome
       lag_counting <= 1'b0;
       line_lag <= '0;
     end else begin
-      // Count from the last word of the block before rather than from word 0.
+      // Count from the last word of the block before.
       // A gap from line word 1 holds back word 0 itself, so its missing words
       // come ahead of word 0 and still delay the next announce.
       if ((new_block && !receiving) || (block_word && period_word == 11'(PERIOD_WORDS - 1))) begin

@@ -324,8 +324,12 @@ Test plan
        6, 12, 18 and 1 to 18 cycles, in an order and at words from 40 to
        1,980 drawn from the seed (not 1,021). Gaps that end at the read-out
        mark or hold it follow: 1 cycle at word 2,020, 4 from word 2,019, 7
-       from word 2,025, 18 from word 2,010, and 1 to 18 cycles ending at a
-       word from 2,018 to 2,025 drawn from the seed. The first gap comes
+       from word 2,025, 18 from word 2,010, 1 to 18 cycles ending at a
+       word from 2,018 to 2,025 drawn from the seed, and 6 and 18 cycles from
+       word 1, which holds back word 0 of block k. At a nonzero bit offset
+       such a gap cuts word 0 of frame A, whose last bits then come from after
+       the gap, and the lock ends a frame earlier when that breaks the frame's
+       alignment signal. The first gap comes
        after four blocks of the window have been read out, and each later one
        after two blocks of the lock that the gap before it ended in.
      - Every word received before the gap that leaves after it is within two

@@ -617,8 +617,8 @@ module rxfec_tb;
       end else begin
         int index = source_index(last_frame + 1, 0, gap_aligned);
         frame = last_frame + 1;
-        if (slot_frame[(last_frame + 1) % RingFrames] != frame || index < 0 ||
-            received_word(index, 0) != word) begin
+        if (slot_frame[(last_frame + 1) % RingFrames] != frame ||
+            (index >= 0 && received_word(index, 0) != word)) begin
           longint found = find_frame(word);
           fail($sformatf("frame after %0d is %0d, expected %0d", last_frame, found, frame));
           if (found < 0) begin
@@ -3116,6 +3116,19 @@ module rxfec_tb;
 
     // four errored frames hold the lock, the fifth ends it at its word 0
     lost_frame = (gap_word + FrameWords - 1) / FrameWords + 4;
+    // At a nonzero bit offset a gap from word 1 cuts word 0 of frame A, which
+    // takes its last bits from after the gap, and the frame is errored when
+    // that cuts its alignment signal.
+    if (slip != 0 && gap_word % FrameWords == 1) begin
+      bit [127:0] low_mask = (128'd1 << slip) - 128'd1;
+      bit [127:0] cut = (line_frame_word(gap_word - 1) & ~low_mask) | (line_frame_word(gap_word - 1 + cycles) & low_mask);
+      int fas_wrong = $countones(cut[127:80] ^ 48'hF6F6F6282828);
+      bit mfas_wrong = cut[72] != line_frame_word(gap_word - 1)[72];
+      $display("%s: word 0 of frame %0d straddles it, %0d FAS bits wrong, MFAS bit 0 %s", what,
+               (gap_word - 1) / FrameWords, fas_wrong, mfas_wrong ? "wrong" : "right");
+      if (fas_wrong > 3 || mfas_wrong)
+        lost_frame--;
+    end
     last_block = lost_frame / 2 - 1;
     wait_line_word(lost_frame * FrameWords + cycles - 150);
     expect_register(RegStatus, 32'h3, 32'h1, $sformatf("%s, four errored frames", what));
@@ -3193,11 +3206,12 @@ module rxfec_tb;
   task automatic lost_words_phases(int lock);
     int lengths[$] = '{1, 2, 6, 12, 18};
     int order[$];
-    // gaps that end at the read-out mark (frame word 2,024 of block k, which
-    // is line word 2,024, or 2,025 at a nonzero bit offset) or hold it, as
-    // first word and length, and one more drawn from the seed
-    int mark_words[$] = '{2020, 2019, 2025, 2010};
-    int mark_lengths[$] = '{1, 4, 7, 18};
+    // gaps at the edges of a block, as first word and length: ending at the
+    // read-out mark (frame word 2,024 of block k, which is line word 2,024, or
+    // 2,025 at a nonzero bit offset) or holding it, one more of those drawn
+    // from the seed, and from word 1, which holds back word 0 of block k
+    int mark_words[$] = '{2020, 2019, 2025, 2010, 1, 1};
+    int mark_lengths[$] = '{1, 4, 7, 18, 6, 18};
     int mark_length = 1 + int'(random_below(StreamTest, 18));
 
     mark_lengths.push_back(mark_length);

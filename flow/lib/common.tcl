@@ -16,6 +16,50 @@ proc load_views {} {
     }
 }
 
+# Wire parasitics for the estimates, from the kit's values per layer. The
+# slow corner is timed at maximum RC and the fast one at minimum, as in
+# sign-off, so each corner gets the kit's values scaled.
+proc load_wire_rc {} {
+    set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $rc_file
+    set channel [open $rc_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach {corner scale} $::corner_rc_scale {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command options]} {
+                continue
+            }
+            set scaled {}
+            set next_scaled 0
+            foreach token $options {
+                if {$next_scaled} {
+                    set token [expr {$token * $scale}]
+                }
+                set next_scaled [expr {$token in {-resistance -capacitance}}]
+                lappend scaled $token
+            }
+            $command {*}$scaled -corner $corner
+        }
+    }
+}
+
+# Routed parasitics. The kit's rules hold the nominal process, so the
+# extraction is scaled to each corner's RC and written as one SPEF a corner.
+proc extract_corners {prefix} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    foreach {corner scale} $::corner_rc_scale {
+        adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+        write_spef $prefix.$corner.spef
+    }
+}
+
+proc read_corner_spefs {prefix} {
+    foreach corner $::corners {
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
 # Read an SDC in which every object query must match something. OpenSTA
 # only warns about a pattern that matches nothing, which would leave a
 # constraint silently unapplied. The queries are wrapped where the SDC finds

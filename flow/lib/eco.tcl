@@ -21,7 +21,7 @@ load_views
 read_db $eco_start
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_wire_rc
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]

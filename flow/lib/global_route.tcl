@@ -8,7 +8,7 @@ load_views
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_wire_rc
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 

@@ -7,7 +7,7 @@ set_thread_count $threads
 load_views
 read_db $build_dir/3_pdn.odb
 read_constraints $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_wire_rc
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 
 # Global placement

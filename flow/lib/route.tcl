@@ -8,7 +8,7 @@ load_views
 read_db $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_wire_rc
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
@@ -40,5 +40,4 @@ write_db $build_dir/6_2_route.odb
 # Routed parasitics for the repair. Extraction takes the router's patches
 # off the wires, so it runs after the database is written.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/6_2_route.spef
+extract_corners $build_dir/6_2_route

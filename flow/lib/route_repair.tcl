@@ -27,7 +27,7 @@ load_views
 read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_flow_constraints $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+load_wire_rc
 set_routing_layers -signal [lindex $route_layers 0]-[lindex $route_layers end]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
@@ -37,24 +37,13 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 step_done load
 
-# Routed parasitics. The kit's rules hold one process corner, which both
-# timing corners read. Extraction takes the router's patches (the Metal2 to
-# Metal4 pieces that meet the minimum area) off the wires, which left r46's
-# final database with 28,477 minimum-area violations. So the stage reads
-# the route stage's SPEF and extracts only after the final database is
-# written.
+# Routed parasitics, one SPEF a corner. Extraction takes the router's
+# patches (the Metal2 to Metal4 pieces that meet the minimum area) off the
+# wires, which left r46's final database with 28,477 minimum-area
+# violations. So the stage reads the route stage's SPEFs and extracts only
+# after the final database is written.
 define_process_corner -ext_model_index 0 X
-proc read_routed {spef} {
-    foreach corner $::corners {
-        read_spef -corner $corner $spef
-    }
-}
-proc extract_routed {spef} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $spef
-    read_routed $spef
-}
-read_routed $build_dir/6_2_route.spef
+read_corner_spefs $build_dir/6_2_route
 step_done "routed parasitics"
 
 # Slack and rule counts over both corners. The fanout count crashes
@@ -271,7 +260,8 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 save_image -resolution 2.0 $build_dir/6_final.png
 step_done "fill and views"
 
-extract_routed $build_dir/6_final.spef
+extract_corners $build_dir/6_final
+read_corner_spefs $build_dir/6_final
 lappend columns final [figures final]
 step_done "extraction and timing"
 write_figures $columns

@@ -14,9 +14,11 @@ foreach lib $libs($corner) {
 }
 read_db $build_dir/6_final.odb
 
-# Parasitics from the kit's extraction rules
+# Parasitics from the kit's extraction rules, scaled to the corner's RC
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set scale [dict get $corner_rc_scale $corner]
+adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 write_spef $view_dir/$design_name.$corner.spef
 read_spef $view_dir/$design_name.$corner.spef
 

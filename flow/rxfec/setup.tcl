@@ -20,6 +20,9 @@ foreach master $macro_masters {
 # The SRAM views stop at -55 C where the cells stop at -40 C, so each corner
 # names its own file ending for cells and macros.
 set corners {slow fast}
+# Sign-off extracts the slow corner at maximum RC and the fast corner at
+# minimum RC, each about 11% from the kit's nominal rules.
+set corner_rc_scale {slow 1.11 fast 0.89}
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(fast) fast_1p32V_m40C
 set macro_corner(slow) slow_1p08V_125C

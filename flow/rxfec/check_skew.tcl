@@ -14,11 +14,32 @@ foreach lib $libs($corner) {
 read_db $database
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
+
+# Parasitics. A routed database is extracted at the corner's RC, as sign-off
+# does, and a placed one gets the placement estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+    puts "parasitics from $::env(CHECK_SPEF)"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    set scale [dict get $corner_rc_scale $corner]
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    set spef [file rootname $database].skew_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    puts "parasitics extracted from the routed wires at $scale times nominal RC"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
+    puts "parasitics from the placement estimate"
 }
 
 # Sinks: clock pins of registers and macros that clk_core reaches. Clock

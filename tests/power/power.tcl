@@ -32,10 +32,25 @@ if {$trees == [llength [all_clocks]]} {
     error "only $trees of [llength [all_clocks]] clocks have a tree"
 }
 
-# Parasitics
+# Parasitics. A routed database is extracted at nominal RC, the typical
+# corner's, and a placed one gets the placement estimate.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     set parasitics "SPEF $::env(POWER_SPEF)"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    set spef [file rootname $::env(POWER_DB)].power.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extraction of the routed wires"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement

@@ -176,4 +176,10 @@ r71    same, sign-off, slow at max RC       -4.43   -1,872     -0.326           
 r71a   r71 route, buffering repair, est.    -0.765  -10.5      0.050                                  routed buffering
 r71a   same, routed and extracted           -6.966  -3809.2    -0.039             81                  routed buffering
 r72    r71 tree stage, GR margins 30%       -1.79   -27.96     -0.21   0                              route margins
+r73    r71 rerun, GR margins 30%, place     -1.569  -23.3      -0.59   171                2.23 mm2    GR margins routed
+r73    same, global route stage             -1.79              -0.21   0                              GR margins routed
+r73    same, detailed route, 6 threads                                            0                   GR margins routed
+r73    same, routed and extracted           -3.917  -771.5     -0.305             0                   GR margins routed
+r74    repaired RTL, corner RC, place       -2.667  -102.0     -0.59   233                2.25 mm2    corner RC layout
+r74    same, tree stage                     -2.553  -820.3     0.050                                  corner RC layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -48,5 +48,13 @@ first::
 The margins took the slew misses down by 45% and the capacitance misses by
 84%, and 206 fewer endpoints fail, but the worst path is 0.6 ns worse, so
 they do not close setup by themselves. The worst routed paths were not
-traced at this writing. The antenna pass, GDS and sign-off of r73 were
-still running when this record was written.
+traced.
+
+One antenna pass followed; the final database read -3.974 ns (TNS
+-655.6 ns) and hold -0.316 ns at the flow's nominal RC, with 282 slew and
+61 capacitance misses, and its GDS was written. Its sign-off run
+(``signoff run signoff/rxfec.toml -D build=build/r73 -j 6 --record``)
+recorded setup -4.663 ns and hold -0.342 ns at sign-off's corner RC, over
+85,320 timed endpoints, before the machine was replaced; its report and the
+run's databases were lost with the build folder, so no other check of r73
+is known, and r73 is not signed off.

@@ -180,6 +180,8 @@ r73    r71 rerun, GR margins 30%, place     -1.569  -23.3      -0.59   171      
 r73    same, global route stage             -1.79              -0.21   0                              GR margins routed
 r73    same, detailed route, 6 threads                                            0                   GR margins routed
 r73    same, routed and extracted           -3.917  -771.5     -0.305             0                   GR margins routed
+r73    same, final, antenna pass            -3.974  -655.6     -0.316             0                   GR margins routed
+r73    same, sign-off (corner RC)           -4.663             -0.342                                 GR margins routed
 r74    repaired RTL, corner RC, place       -2.667  -102.0     -0.59   233                2.25 mm2    corner RC layout
 r74    same, tree stage                     -2.553  -820.3     0.050                                  corner RC layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -38,8 +38,9 @@ on, and the runs below rebuild from the committed flow.
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
 | r71 | ee276db, 7a16029 | GDS and sign-off: DRC, routing and LVS clean, setup -4.43 ns, 44 antenna nets; ECO rounds not signed off |
-| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | detailed route without violations; routed and extracted at nominal RC: setup -3.92 ns (r71: -3.29 ns), 284 slew and 59 capacitance misses (r71: 520 and 364); antenna pass running |
-| r74 | e7891fa, 80d6e1e (each corner timed at sign-off's RC) | global route stage |
+| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; detailed route without violations; final database at the flow's nominal RC: setup -3.97 ns (TNS -656 ns), hold -0.32 ns, 282 slew and 61 capacitance misses (r71: 520 and 364); sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
+| r74 | e7891fa, 80d6e1e (each corner timed at sign-off's RC) | tree stage (setup -2.55 ns), then lost with the build folder |
+| r75 | e7891fa, 80d6e1e, on 12 threads | r74 run again; running at this writing |
 
 The full `signoff run signoff/rxfec.toml -D build=build/r71` of commit
 59dcdf0, with the timing checks run again after commit 623c650, ended
@@ -72,8 +73,8 @@ stage at -2.55 ns where it read -0.75 ns at nominal RC.
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | bench (`test=workload`), e7891fa |
 | West-to-east latency | at most 73,150 ns | 73,105 ns in the workload; the words received before a gap of 1 to 18 cycles within two core cycles of the lock's band, at the read-out mark and from word 1 included (up to 73,141 and 73,322 ns before the two repairs); not yet on a layout | bench (`los`), e7891fa |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL | bench, e7891fa |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.13% branches | `signoff run` in CI, cc0300e |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run` in CI, cc0300e |
+| Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, 80d6e1e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 80d6e1e |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r74, e7891fa |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -4.43 ns, TNS -1,872 ns (open) | `signoff run`, r71 |
@@ -93,7 +94,7 @@ What is closed:
 - the top-level testbench, whose twelve runs all pass on the current RTL;
   the `los` run's gaps now include gaps that end at the read-out mark or
   hold it, and gaps from word 1 of a block, each of which failed before its
-  repair; coverage and the mutant bars were met in CI (cc0300e), and the
+  repair; coverage and the mutant bars were met in CI (80d6e1e), and the
   surviving mutants and why no port shows them are in the verification
   document;
 - the `clk_axi` arrival check (`make axi-phase-check`) and the
@@ -177,11 +178,10 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit d12304a, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 18 minutes (1,063 s). On
-commit cc0300e it passed in 25 minutes with `FLOW_THREADS=3` and
-`VERILATOR_JOBS=3`, beside a tree stage on 8 threads and a global route
-stage on 4.
+which takes about 40 minutes off a run. On commit 80d6e1e, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 22 minutes (1,319 s) with
+`FLOW_THREADS=3` and `VERILATOR_JOBS=3`, beside two layout runs on 14
+threads.
 
 ## Tools
 

@@ -565,9 +565,11 @@ fails with a line naming that block. A pause that fails ends that run's
 pauses early, and a failing gap ends the gap list only when no new lock
 follows.
 
-With Verilator the twelve runs take about 45 s together when every pause
-and gap passes. The ``los`` run takes 11 s of them, the ``resets`` run 10 s,
-the ``+timer`` run 8 s, and the ``load`` and ``offsets`` runs about 5 s each.
+The twelve runs, built by sign-off's bench check on commit 1024e74 and
+run one at a time beside a layout run, took 51 s together: the ``los`` run
+14.4 s, the ``resets`` run 8.3 s, the ``+timer`` run 8.1 s, the ``load``
+run 4.7 s, ``offsets`` 3.9 s and ``axi`` 3.4 s, the rest under 2.5 s each.
+Sign-off's bench check in CI on that commit reported 68 s for all runs.
 
 ``+test=dump`` prints the carried information bits and the 2040 clean and
 scrambled words of the first two blocks. Encoding them with the reference

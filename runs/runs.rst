@@ -184,4 +184,6 @@ r73    same, final, antenna pass            -3.974  -655.6     -0.316           
 r73    same, sign-off (corner RC)           -4.663             -0.342                                 GR margins routed
 r74    repaired RTL, corner RC, place       -2.667  -102.0     -0.59   233                2.25 mm2    corner RC layout
 r74    same, tree stage                     -2.553  -820.3     0.050                                  corner RC layout
+r75    r74 again, 12 threads, place         -2.667  -102.0     -0.59   233                2.25 mm2    repaired RTL layout
+r75    same, tree stage                     -2.553  -820.5     0.048                                  repaired RTL layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -42,3 +42,26 @@ clock gate enable              212        -312.0 ns  -2.55 ns
 register data input            789        -242.2 ns  -2.24 ns
 SRAM input pin                 660        -266.3 ns  -2.01 ns
 =============================  =========  =========  =========
+
+The global route stage took 2 hours 32 minutes on 12 threads. Its first
+route had no overflow; the first repair took setup from -3.096 to
+-1.962 ns, the full route of the repaired placement (no overflow) read
+-2.540 ns, and the second repair took that to -1.522 ns (TNS -1,015.5 ns)
+and cleared hold with 85 buffers. After the incremental route the stage
+ends at setup -2.90 ns (TNS -1,166.4 ns) and hold -0.07 ns with
+global-route parasitics:
+
+=================================  =========  ==========  ========  ========
+stage                              setup WNS  setup TNS   hold WNS  overflow
+=================================  =========  ==========  ========  ========
+global route stage, r75            -2.90 ns   -1,166.4 ns -0.07 ns  0
+=================================  =========  ==========  ========  ========
+
+Its worst path runs from ``u_window.u_scheduler.period_cycle[0]`` to the
+address of ``u_window.u_banks.u_bank1.u_sram2`` (``A_ADDR[9]``). Of its
+12.4 ns of data path, 2.1 ns is one ``nand3_1`` that drives the long net to
+the macro, and 4.1 ns is 27 ``rebuffer`` cells, most of them ``buf_16`` in
+runs of up to ten, each adding about 0.11 ns, that the setup repair strung
+on the path in its passes. The next layout should take such chains out after each
+repair and size the last gate before a macro pin, rather than let the
+repair add more.

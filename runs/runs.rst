@@ -186,4 +186,5 @@ r74    repaired RTL, corner RC, place       -2.667  -102.0     -0.59   233      
 r74    same, tree stage                     -2.553  -820.3     0.050                                  corner RC layout
 r75    r74 again, 12 threads, place         -2.667  -102.0     -0.59   233                2.25 mm2    repaired RTL layout
 r75    same, tree stage                     -2.553  -820.5     0.048                                  repaired RTL layout
+r75    same, global route stage             -2.90   -1,166.4   -0.07   0                              repaired RTL layout
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

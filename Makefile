@@ -113,6 +113,20 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	grep -q "No orphan cells" $(BUILD_DIR)/logs/6_gds.log
 	! grep "ERROR" $(BUILD_DIR)/logs/6_gds.log | grep -v "LEF Cell 'RM_IHPSG13_[12]P_BITKIT_"
 
+# Route fix: the nets that the route repair's last router pass left in
+# violation are rerouted on the routed database by the ECO round with an
+# edit that only names them, without repair or antenna passes, into a
+# folder of its own that is then the layout of record (FIX_DIR).
+FIX_DIR ?= $(BUILD_DIR)_fix
+.PHONY: route-fix
+route-fix: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
+	$(PYTHON) flow/lib/route_fix_edit.py $(BUILD_DIR)/reports/route_repair_drc.rpt > $(FIX_DIR)/edit.tcl
+	cp $(BUILD_DIR)/1_synth.v $(FIX_DIR)/1_synth.v
+	BUILD_DIR=$(FIX_DIR) ECO_START=$(BUILD_DIR)/6_final.odb ECO_EDIT=$(FIX_DIR)/edit.tcl ECO_REPAIR=0 \
+	  ANTENNA_ROUTE_PASSES=0 $(OPENROAD_RUN) -log $(FIX_DIR)/logs/route_fix.log flow/lib/eco.tcl
+	$(MAKE) -o $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.gds BUILD_DIR=$(FIX_DIR)
+
 # Own checks on the final database: utilization, keep-outs, pins and
 # chains (the floorplan check), and core-clock skew at both corners
 .PHONY: final-checks skew

@@ -65,3 +65,36 @@ runs of up to ten, each adding about 0.11 ns, that the setup repair strung
 on the path in its passes. The next layout should take such chains out after each
 repair and size the last gate before a macro pin, rather than let the
 repair add more.
+
+The detailed route took 47 minutes on 12 threads, from 80,929 violations
+after its first iteration to 3 after its seventeenth (r73: 79,903 to 0 in
+eleven). The route repair stage, 26 minutes, reads its extraction at the
+corners' RC first, then runs one antenna pass (587 nets over the ratio,
+1,060 diodes, 13.9 minutes with its router pass), fill and a final
+extraction::
+
+                                      routed     final
+    setup WNS, slow (ns)              -4.160    -4.053
+    setup TNS (ns)                   -2493.0   -2374.7
+    setup endpoints failing             3373      3336
+    hold WNS, both corners (ns)       -0.221    -0.385
+    hold endpoints failing               126       115
+    pins over slew limit                 303       303
+    pins over capacitance limit           54        49
+    pins over fanout limit                 0        49
+
+The fanout misses are the diodes. 50 nets still break the antenna ratio
+by the flow's check. The router pass left 2 violations, both Metal4 shorts
+of ``net40561``, the output of hold buffer ``hold40577``, to VDD at
+x = 1,896 um, y = 2,073 to 2,079 um, over
+``u_window.u_banks.u_bank0.u_sram3``. The GDS was written at the end
+(``make gds``), 3 hours 6 minutes after synthesis started.
+
+Own checks on the final database: the scan shift simulation passes through
+all 16 chains (``make scan-sim``), and the core-clock skew at the slow
+corner, extracted at its RC, is 1.770 ns over 17,909 sinks (arrivals 6.010
+to 7.780 ns), against 0.6 ns (``make skew``, SKEW FAIL).
+
+The route fix stage (``make route-fix BUILD_DIR=build/r75``) writes an
+edit that names only the nets of the route repair's DRC report, and runs
+the ECO round on it without repair or antenna passes into ``build/r75_fix``.

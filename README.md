@@ -29,43 +29,47 @@ longer makes the block read out next leave late (`rxfec_output`), and a gap
 from word 1 of a block, which holds back the block's word 0, no longer makes
 the blocks before it leave late by its length (`rxfec_syndrome`). Its full
 top-level testbench passes, 12 of 12 runs, and both ECO revisions' patches
-apply to it and their benches pass. No layout of this RTL is finished yet.
+apply to it and their benches pass.
 
-The last layout with a sign-off is r71, of the RTL of commit ee276db, which
-lacks those two repairs. Its build folder was lost with the machine it ran
-on, and the runs below rebuild from the committed flow.
+r75 is the layout of that RTL, with the constraints and flow of commit
+80d6e1e (each corner timed at sign-off's RC), on 12 threads, to GDS. Its
+route repair stage ended with 2 router violations, both Metal4 shorts of one
+hold buffer's net (`net40561`) to an SRAM's VDD pin in bank 0; the route
+fix stage (`make route-fix`, commit of this change) reroutes that net on
+the routed database into its own folder. At the flow's extraction at the
+slow corner's RC the final database reads:
+
+| | r75 final | r71 (sign-off) |
+| --- | --- | --- |
+| setup WNS, slow | -4.05 ns | -4.43 ns |
+| setup TNS | -2,375 ns, 3,336 endpoints | -1,872 ns, 2,879 endpoints |
+| hold WNS | -0.39 ns | -0.33 ns |
+| pins over slew / capacitance limit | 303 / 49 | 1,142 / 558 |
+| antenna nets after one pass | 50 | 44 |
+
+Sign-off of r75 and the ECO rounds on it were running at this writing. The
+runs of record:
 
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
-| r71 | ee276db, 7a16029 | GDS and sign-off: DRC, routing and LVS clean, setup -4.43 ns, 44 antenna nets; ECO rounds not signed off |
-| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; detailed route without violations; final database at the flow's nominal RC: setup -3.97 ns (TNS -656 ns), hold -0.32 ns, 282 slew and 61 capacitance misses (r71: 520 and 364); sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
-| r74 | e7891fa, 80d6e1e (each corner timed at sign-off's RC) | tree stage (setup -2.55 ns), then lost with the build folder |
-| r75 | e7891fa, 80d6e1e, on 12 threads | r74 run again; running at this writing |
+| r71 | ee276db, 7a16029 | GDS and sign-off: DRC, routing and LVS clean, setup -4.43 ns, 44 antenna nets; ECO rounds not signed off; build folder lost |
+| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; final database at the flow's nominal RC: setup -3.97 ns, hold -0.32 ns, 282 slew and 61 capacitance misses; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
+| r75 | e7891fa, 80d6e1e | GDS, with 2 router violations on one net; route fix, sign-off, own checks and ECO rounds running |
 
-The full `signoff run signoff/rxfec.toml -D build=build/r71` of commit
-59dcdf0, with the timing checks run again after commit 623c650, ended
-SIGNOFF FAIL:
+The last layout with a full sign-off report is r71, of the RTL of commit
+ee276db, which lacks the two repairs above (`rxfec_output` of commit
+f2ba52a, `rxfec_syndrome` of commit 05af220). It ended SIGNOFF FAIL on
+slack, electrical, antenna and crossings, with DRC, routing, LVS,
+equivalence, power grid, IR drop, gatesim and rtl passing.
 
-- pass: lock, design, size, structure, placement, bench, equiv, coverage,
-  grid, power, macros, gatesim, rtl, ir, mutants, goals, parasitics,
-  corners, and DRC, routing and LVS on the layout (these three failed only
-  on pending rows left from r46, which are now removed);
-- fail: slack (setup -4.43 ns, TNS -1,872 ns, hold -0.33 ns), electrical
-  (1,142 slew and 558 capacitance misses), antenna (44 nets), and
-  crossings, whose 16 unlisted crossings from the FIFO entries' valid flags
-  are now listed with the entries' words; clocks, sdc, exceptions and
-  constrained did not finish.
-
-Routed setup is the main open item. Sign-off reads the slow corner 1.1 ns
-worse than the flow did on the same database (-4.43 against -3.35 ns),
-because sign-off extracts it at maximum RC, about 11% above the nominal
-rules that the flow used, and the global route stage's estimate (-0.83 ns)
-was 2.5 ns better still. The worst paths run through weak gates that drive
-long routed nets. Buffering on the routed database made it worse (r71a,
--6.97 ns with a congested incremental route). The flow now repairs slew and
-capacitance to 70% of their limits at global route (r72, r73), and times
-each corner at sign-off's RC from placement on (r74), which puts the tree
-stage at -2.55 ns where it read -0.75 ns at nominal RC.
+Routed setup is the main open item. The worst paths of r75's global route
+stage carry long runs of `rebuffer` cells that the setup repair strung on
+them (27 cells, 4.1 ns on the worst path) and weak gates on long nets to the
+SRAM pins (a `nand3_1`, 2.1 ns). The tree puts the clock gates' delay
+buffers below the gates, for the idle power, so a gate's clock arrives up
+to 3.7 ns before its registers' and its enable path has that much less than
+a period; at the tree stage, 212 of the 1,661 failing endpoints were gate
+enables. The run records give the figures stage by stage.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -76,13 +80,13 @@ stage at -2.55 ns where it read -0.75 ns at nominal RC.
 | Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, 1024e74 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 1024e74 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
-| Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r74, e7891fa |
+| Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r75, e7891fa |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -4.43 ns, TNS -1,872 ns (open) | `signoff run`, r71 |
 | Hold at slow and fast corners | slack at least 0 | -0.33 ns slow, -0.21 ns fast in `func`; -0.33 ns in `shift` (open) | `signoff run`, r71 |
 | Routing | no violation | 0 router violations, routing and LVS checks clean; 44 antenna nets (open) | `signoff run`, r71 |
 | DRC | no violation | clean | `signoff run`, r71 |
 | Utilization | 46% | 47.3% after placement, 54.2% after routing | r71 |
-| Core-clock skew | at most 0.6 ns | 0.574 ns slow, 0.427 ns fast with the placement estimate on the routed tree; not yet measured with extraction (open) | `make skew`, r71 |
+| Core-clock skew | at most 0.6 ns | 1.770 ns slow, extracted at the corner's RC (open); fast not yet measured | `make skew`, r75 |
 | Idle power share | at most 15% of full load | 15.35% on r46; not yet measured on a layout of the current RTL (open) | `make idle-power`, r46 |
 | Static IR drop | at most 1.5% a rail, the block's share of 3% | passes the sign-off bound | `signoff run`, r71 |
 
@@ -111,14 +115,15 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- the layout of the current RTL (r74) to GDS and its sign-off, then both ECO
-  rounds on it with their sign-off, views and own checks (`make signoff`);
-  no ECO round has been laid out on a layout of the repaired RTL to the end
-  (on r71, ECO 1's round routed without violation and was lost with the
-  build folder), and the last signed-off ECO rounds are r57's on r46;
+- the sign-off of r75, the layout of the current RTL, after its route fix,
+  then both ECO rounds on it with their sign-off, views and own checks
+  (`make signoff`); no ECO round has been laid out on a layout of the
+  repaired RTL to the end, and the last signed-off ECO rounds are r57's on
+  r46;
 - routed setup and hold, and the slew and capacitance misses (above);
-- 44 antenna nets after one antenna pass;
-- core-clock skew with extracted parasitics, and the idle power share on a
+- antenna nets after one antenna pass: 50 on r75 by the flow's check, 44 on r71 by sign-off's;
+- core-clock skew: 1.770 ns at the slow corner on r75 with extraction at
+  the corner's RC (`make skew`), against 0.6 ns; the idle power share on a
   layout of the current RTL;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);

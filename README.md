@@ -35,7 +35,7 @@ r75 is the layout of that RTL, with the constraints and flow of commit
 80d6e1e (each corner timed at sign-off's RC), on 12 threads, to GDS. Its
 route repair stage ended with 2 router violations, both Metal4 shorts of one
 hold buffer's net (`net40561`) to an SRAM's VDD pin in bank 0; the route
-fix stage (`make route-fix`, commit of this change) reroutes that net on
+fix stage (`make route-fix`, commit bca0880) reroutes that net on
 the routed database into its own folder. At the flow's extraction at the
 slow corner's RC the final database reads:
 

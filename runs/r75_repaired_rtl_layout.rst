@@ -98,3 +98,9 @@ to 7.780 ns), against 0.6 ns (``make skew``, SKEW FAIL).
 The route fix stage (``make route-fix BUILD_DIR=build/r75``) writes an
 edit that names only the nets of the route repair's DRC report, and runs
 the ECO round on it without repair or antenna passes into ``build/r75_fix``.
+
+The four-state reset simulation of r75's routed netlist passes (``make
+xprop``). The idle power check on the routed netlist with extracted wires
+fails: standard-cell power 19.147 mW in the idle window against
+123.102 mW under load, 15.55% against 15% (``make idle-power``; r46:
+15.35%).

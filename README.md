@@ -87,7 +87,7 @@ enables. The run records give the figures stage by stage.
 | DRC | no violation | clean | `signoff run`, r71 |
 | Utilization | 46% | 47.3% after placement, 54.2% after routing | r71 |
 | Core-clock skew | at most 0.6 ns | 1.770 ns slow, extracted at the corner's RC (open); fast not yet measured | `make skew`, r75 |
-| Idle power share | at most 15% of full load | 15.35% on r46; not yet measured on a layout of the current RTL (open) | `make idle-power`, r46 |
+| Idle power share | at most 15% of full load | 15.55% (19.15 of 123.10 mW of standard-cell power, open) | `make idle-power`, r75 |
 | Static IR drop | at most 1.5% a rail, the block's share of 3% | passes the sign-off bound | `signoff run`, r71 |
 
 What is closed:
@@ -123,8 +123,8 @@ What is open is listed in `signoff/pending` and in the run records under
 - routed setup and hold, and the slew and capacitance misses (above);
 - antenna nets after one antenna pass: 50 on r75 by the flow's check, 44 on r71 by sign-off's;
 - core-clock skew: 1.770 ns at the slow corner on r75 with extraction at
-  the corner's RC (`make skew`), against 0.6 ns; the idle power share on a
-  layout of the current RTL;
+  the corner's RC (`make skew`), against 0.6 ns; the idle power share,
+  15.55% on r75 against 15%;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;

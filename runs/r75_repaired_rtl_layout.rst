@@ -104,3 +104,22 @@ xprop``). The idle power check on the routed netlist with extracted wires
 fails: standard-cell power 19.147 mW in the idle window against
 123.102 mW under load, 15.55% against 15% (``make idle-power``; r46:
 15.35%).
+
+The route fix stage rerouted ``net40561`` alone (no cell added, removed or
+moved) along with the nets whose off-grid wires at the SRAM pins and ports
+the ECO round removes; its router reached 0 violations at its eighth
+iteration; the stage took about 40 minutes on 4 threads, and the GDS of ``build/r75_fix``
+was written. ``build/r75_fix`` is the base of record from here on.
+
+The floorplan check on r75's final database passes keep-outs, pins,
+macro orientation, scan chains (14 core-clock chains of 1,277 or 1,278
+flip-flops, 1,055 on ``clk_rx``, 89 on ``clk_axi``) and layers, and fails
+utilization: 55.6% of the core less the macros, against 46% +- 5 (47.7%
+after placement). Skew at the fast corner, extracted at its RC, is
+0.864 ns (SKEW FAIL, limit 0.6 ns).
+
+r75's own sign-off run (``signoff run signoff/rxfec.toml -D build=build/r75
+-j 6 --record``) failed LVS on that one short, ``VDD`` with ``net40561``,
+and passed lock, design, size, structure, placement, equiv, bench,
+coverage, grid, power, crossings, macros, parasitics, corners, rtl,
+gatesim and ir before it.

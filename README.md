@@ -34,10 +34,11 @@ apply to it and their benches pass.
 r75 is the layout of that RTL, with the constraints and flow of commit
 80d6e1e (each corner timed at sign-off's RC), on 12 threads, to GDS. Its
 route repair stage ended with 2 router violations, both Metal4 shorts of one
-hold buffer's net (`net40561`) to an SRAM's VDD pin in bank 0; the route
-fix stage (`make route-fix`, commit bca0880) reroutes that net on
-the routed database into its own folder. At the flow's extraction at the
-slow corner's RC the final database reads:
+hold buffer's net (`net40561`) to an SRAM's VDD pin in bank 0, which
+r75's own sign-off run found as its one LVS short. The route fix stage
+(`make route-fix`, commit bca0880) rerouted that net on the routed
+database without violation into `build/r75_fix`, the base of record. At
+the flow's extraction at the slow corner's RC the final database reads:
 
 | | r75 final | r71 (sign-off) |
 | --- | --- | --- |
@@ -54,7 +55,7 @@ runs of record:
 | --- | --- | --- |
 | r71 | ee276db, 7a16029 | GDS and sign-off: DRC, routing and LVS clean, setup -4.43 ns, 44 antenna nets; ECO rounds not signed off; build folder lost |
 | r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; final database at the flow's nominal RC: setup -3.97 ns, hold -0.32 ns, 282 slew and 61 capacitance misses; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
-| r75 | e7891fa, 80d6e1e | GDS, with 2 router violations on one net; route fix, sign-off, own checks and ECO rounds running |
+| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS; the route fix cleared the router's last 2 violations; sign-off of the fixed database and ECO 1's round on it running |
 
 The last layout with a full sign-off report is r71, of the RTL of commit
 ee276db, which lacks the two repairs above (`rxfec_output` of commit
@@ -85,8 +86,8 @@ enables. The run records give the figures stage by stage.
 | Hold at slow and fast corners | slack at least 0 | -0.33 ns slow, -0.21 ns fast in `func`; -0.33 ns in `shift` (open) | `signoff run`, r71 |
 | Routing | no violation | 0 router violations, routing and LVS checks clean; 44 antenna nets (open) | `signoff run`, r71 |
 | DRC | no violation | clean | `signoff run`, r71 |
-| Utilization | 46% | 47.3% after placement, 54.2% after routing | r71 |
-| Core-clock skew | at most 0.6 ns | 1.770 ns slow, extracted at the corner's RC (open); fast not yet measured | `make skew`, r75 |
+| Utilization | 46% | 47.7% after placement, 55.6% after routing (open) | floorplan check, r75 |
+| Core-clock skew | at most 0.6 ns | 1.770 ns slow, 0.864 ns fast, extracted at each corner's RC (open) | `make skew`, r75 |
 | Idle power share | at most 15% of full load | 15.55% (19.15 of 123.10 mW of standard-cell power, open) | `make idle-power`, r75 |
 | Static IR drop | at most 1.5% a rail, the block's share of 3% | passes the sign-off bound | `signoff run`, r71 |
 

@@ -108,7 +108,7 @@ fails: standard-cell power 19.147 mW in the idle window against
 The route fix stage rerouted ``net40561`` alone (no cell added, removed or
 moved) along with the nets whose off-grid wires at the SRAM pins and ports
 the ECO round removes; its router reached 0 violations at its eighth
-iteration; the stage took about 40 minutes on 4 threads, and the GDS of ``build/r75_fix``
+iteration; the stage took 34 minutes on 4 threads, and the GDS of ``build/r75_fix``
 was written. ``build/r75_fix`` is the base of record from here on.
 
 The floorplan check on r75's final database passes keep-outs, pins,

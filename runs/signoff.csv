@@ -6,19 +6,19 @@ rxfec,bench_latency_ns,73104.7
 rxfec,bench_line_rate_mbps,10710.4
 rxfec,bench_load_end_ns,220585
 rxfec,bench_load_start_ns,171825
-rxfec,cell_area_um2,2.5893e+06
+rxfec,cell_area_um2,2.62747e+06
 rxfec,core_area_um2,8.49374e+06
 rxfec,die_area_um2,8.62012e+06
-rxfec,excepted_endpoints,3846
+rxfec,excepted_endpoints,3832
 rxfec,exceptions,21
-rxfec,hold_slack_ns,-0.342422
+rxfec,hold_slack_ns,-0.290789
 rxfec,max_delays_ns,10
 rxfec,period_ns,10
-rxfec,power_mw,105.916
-rxfec,setup_slack_ns,-4.66275
-rxfec,synth_cells,95705
-rxfec,timed_endpoints,85320
-rxfec,wire_length_um,1.30271e+07
+rxfec,power_mw,108.38
+rxfec,setup_slack_ns,-3.78396
+rxfec,synth_cells,95485
+rxfec,timed_endpoints,85323
+rxfec,wire_length_um,1.32248e+07
 rxfec_eco1,bench_idle_end_ns,330215
 rxfec_eco1,bench_idle_start_ns,320215
 rxfec_eco1,bench_iterations_per_block,4

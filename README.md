@@ -10,9 +10,9 @@ four 512x32 two-port SRAMs.
 
 ![Routed layout](doc/rxfec_routed.png)
 
-The picture is the routed layout of run r71 (RTL of commit ee276db) on the
-portrait outline of 2380 x 3568 um. The macros sit in two columns of
-strips, ordered by lane so that each lane's three bank macros lie in
+The picture is the routed layout of run r75 (RTL of commit e7891fa) after
+its route fix, on the portrait outline of 2380 x 3568 um. The macros sit
+in two columns of strips, ordered by lane so that each lane's three bank macros lie in
 neighbouring strips, with the four syndrome macros at the south edge and a
 corridor between the columns. The input logic is in the west margin beside
 the line input pins and the output logic in the east margin beside the

@@ -123,3 +123,46 @@ r75's own sign-off run (``signoff run signoff/rxfec.toml -D build=build/r75
 and passed lock, design, size, structure, placement, equiv, bench,
 coverage, grid, power, crossings, macros, parasitics, corners, rtl,
 gatesim and ir before it.
+
+Sign-off
+--------
+
+r75's own sign-off run ended SIGNOFF FAIL (23 checks passed; failed:
+routing and LVS, on the one short above; open: antenna, slack, clocks,
+electrical). The sign-off of the fixed database,
+``signoff run signoff/rxfec.toml -D build=build/r75_fix -j 5 --record``,
+passed LVS and DRC, and reads the same timing within 6 ps:
+
+=====================================  ====================  ====================  ==================
+sign-off item                          r75_fix               r71                   r73
+=====================================  ====================  ====================  ==================
+setup, func, slow                      -3.779 ns, 2,833 of   -4.43 ns, 2,879       -4.663 ns
+                                       40,859 endpoints,     endpoints, TNS
+                                       TNS -1,718 ns         -1,872 ns
+hold, func, slow / typical / fast      -0.284 / -0.291 /     -0.326 / -0.166 /     -0.342 ns
+                                       -0.266 ns             -0.211 ns             (worst)
+slew over limit, func, slow            291 pins              1,142 pins
+capacitance over limit, func, slow     48 pins               558 pins
+antenna nets                           50                    44
+clock slew over 150 ps, typical        62 of 19,033 pins     not judged
+=====================================  ====================  ====================  ==================
+
+The worst setup path runs from ``u_window.u_scheduler.start_countdown[2]``
+to the address of ``u_window.u_banks.u_bank1.u_sram2`` (``A_ADDR[4]``), the
+same macro input as at the global route stage. The hold misses are 12 to
+62 scan inputs (``SCD``) of ``u_window.u_retire.flip_crossing``, from the
+write-back queue's entries. The worst slew (7.46 ns at ``_087239_/A``) and
+the worst clock slew (739 ps at
+``u_window.u_banks.u_bank0.u_sram3.read_issued``) are single weak drivers.
+Against r71, whose flow had neither the global route margins nor the
+corner RC, r75 has a quarter of the slew misses, a tenth of the
+capacitance misses and 0.65 ns less negative setup slack.
+
+ECO rounds on the fixed base
+----------------------------
+
+ECO 1's round (``make eco1-patch eco1-layout eco1-gds
+BUILD_DIR=build/r75_fix ECO_BASE_BUILD=build/r75_fix FLOW_THREADS=4``)
+added 48 cells, removed 77, moved none and rerouted 139 nets; its router
+ended without violation, its repaired estimate read -2.20 ns, and its GDS
+was written. Its sign-off and ECO 2's round were started after it.

@@ -33,35 +33,41 @@ apply to it and their benches pass.
 
 r75 is the layout of that RTL, with the constraints and flow of commit
 80d6e1e (each corner timed at sign-off's RC), on 12 threads, to GDS. Its
-route repair stage ended with 2 router violations, both Metal4 shorts of one
-hold buffer's net (`net40561`) to an SRAM's VDD pin in bank 0, which
-r75's own sign-off run found as its one LVS short. The route fix stage
-(`make route-fix`, commit bca0880) rerouted that net on the routed
-database without violation into `build/r75_fix`, the base of record. At
-the flow's extraction at the slow corner's RC the final database reads:
+route repair stage left 2 router violations, Metal4 shorts of one hold
+buffer's net (`net40561`) to an SRAM's VDD pin in bank 0, which r75's own
+sign-off found as its one LVS short. The route fix stage (`make
+route-fix`, commit bca0880) rerouted that net on the routed database
+without violation into `build/r75_fix`, the base of record.
 
-| | r75 final | r71 (sign-off) |
+`signoff run signoff/rxfec.toml -D build=build/r75_fix` (commit 8e0d2c1's
+flow and constraints, which the later commits leave unchanged):
+
+- pass: lock, design, size, structure, placement, equiv, bench, coverage,
+  grid, power, crossings, drc, macros, parasitics, corners, rtl, gatesim,
+  ir, lvs, constrained, exceptions and sdc; routing and mutants were still
+  running at this writing (on r75 before the fix, routing failed only on
+  that short and mutants passed);
+- open (the pending list's rows): slack, electrical, antenna and clocks.
+
+| sign-off item | r75 after its route fix | r71 |
 | --- | --- | --- |
-| setup WNS, slow | -4.05 ns | -4.43 ns |
-| setup TNS | -2,375 ns, 3,336 endpoints | -1,872 ns, 2,879 endpoints |
-| hold WNS | -0.39 ns | -0.33 ns |
-| pins over slew / capacitance limit | 303 / 49 | 1,142 / 558 |
-| antenna nets after one pass | 50 | 44 |
+| setup, func, slow corner | -3.78 ns, 2,833 of 40,859 endpoints, TNS -1,718 ns | -4.43 ns, TNS -1,872 ns |
+| hold, func, slow / typical / fast | -0.28 / -0.29 / -0.27 ns | -0.33 / -0.17 / -0.21 ns |
+| slew / capacitance over limit, slow | 291 / 48 pins | 1,142 / 558 pins |
+| antenna nets | 50 | 44 |
+| clock slew over 150 ps, typical | 62 of 19,033 pins | not judged |
 
-Sign-off of r75 and the ECO rounds on it were running at this writing. The
-runs of record:
+ECO 1's round on `build/r75_fix` routed without violation (48 cells added,
+77 removed, none moved) and its GDS was written; its sign-off and ECO 2's
+round were running at this writing, so no ECO round is signed off on a
+layout of the current RTL. The last signed-off ECO rounds are r57's, on
+r46.
 
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
-| r71 | ee276db, 7a16029 | GDS and sign-off: DRC, routing and LVS clean, setup -4.43 ns, 44 antenna nets; ECO rounds not signed off; build folder lost |
-| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; final database at the flow's nominal RC: setup -3.97 ns, hold -0.32 ns, 282 slew and 61 capacitance misses; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
-| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS; the route fix cleared the router's last 2 violations; sign-off of the fixed database and ECO 1's round on it running |
-
-The last layout with a full sign-off report is r71, of the RTL of commit
-ee276db, which lacks the two repairs above (`rxfec_output` of commit
-f2ba52a, `rxfec_syndrome` of commit 05af220). It ended SIGNOFF FAIL on
-slack, electrical, antenna and crossings, with DRC, routing, LVS,
-equivalence, power grid, IR drop, gatesim and rtl passing.
+| r71 | ee276db, 7a16029 | GDS and sign-off (above); build folder lost |
+| r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
+| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed, ECO 2 running |
 
 Routed setup is the main open item. The worst paths of r75's global route
 stage carry long runs of `rebuffer` cells that the setup repair strung on
@@ -82,14 +88,14 @@ enables. The run records give the figures stage by stage.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 1024e74 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r75, e7891fa |
-| Setup at the slow corner, 5% OCV | slack at least 0 | -4.43 ns, TNS -1,872 ns (open) | `signoff run`, r71 |
-| Hold at slow and fast corners | slack at least 0 | -0.33 ns slow, -0.21 ns fast in `func`; -0.33 ns in `shift` (open) | `signoff run`, r71 |
-| Routing | no violation | 0 router violations, routing and LVS checks clean; 44 antenna nets (open) | `signoff run`, r71 |
-| DRC | no violation | clean | `signoff run`, r71 |
+| Setup at the slow corner, 5% OCV | slack at least 0 | -3.78 ns, TNS -1,718 ns (open) | `signoff run`, r75 after its route fix |
+| Hold at slow and fast corners | slack at least 0 | -0.28 ns slow, -0.27 ns fast in `func`; -0.28 ns slow, -0.27 ns fast in `shift` (open) | `signoff run`, r75 after its route fix |
+| Routing | no violation | 0 router violations after the route fix, LVS clean; 50 antenna nets (open); sign-off's routing check was still running on the fixed database | `signoff run`, r75 after its route fix |
+| DRC | no violation | clean | `signoff run`, r75 after its route fix |
 | Utilization | 46% | 47.7% after placement, 55.6% after routing (open) | floorplan check, r75 |
 | Core-clock skew | at most 0.6 ns | 1.770 ns slow, 0.864 ns fast, extracted at each corner's RC (open) | `make skew`, r75 |
 | Idle power share | at most 15% of full load | 15.55% (19.15 of 123.10 mW of standard-cell power, open) | `make idle-power`, r75 |
-| Static IR drop | at most 1.5% a rail, the block's share of 3% | passes the sign-off bound | `signoff run`, r71 |
+| Static IR drop | at most 1.5% a rail, the block's share of 3% | passes the sign-off bound | `signoff run`, r75 after its route fix |
 
 What is closed:
 
@@ -108,24 +114,25 @@ What is closed:
 - constraints for `func` and `shift`, synthesis, scan stitching on 16 chains
   by clock domain and by location, floorplan, power grid and placement with
   port buffers, with the floorplan check and the early sign-off;
-- on r71's routed layout, of RTL ee276db: DRC, routing and LVS, equivalence,
-  the power grid and IR drop, gatesim and the rtl check, and the scan shift
-  simulation through all 16 chains and the four-state reset simulation of
-  its routed netlist.
+- on r75's routed layout after its route fix, of the current RTL: DRC and
+  LVS, equivalence, the power grid and IR drop, gatesim, the rtl,
+  crossings and constraint checks; on r75's netlist, the scan shift
+  simulation through all 16 chains and the four-state reset simulation.
 
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- the sign-off of r75, the layout of the current RTL, after its route fix,
-  then both ECO rounds on it with their sign-off, views and own checks
-  (`make signoff`); no ECO round has been laid out on a layout of the
-  repaired RTL to the end, and the last signed-off ECO rounds are r57's on
-  r46;
-- routed setup and hold, and the slew and capacitance misses (above);
-- antenna nets after one antenna pass: 50 on r75 by the flow's check, 44 on r71 by sign-off's;
-- core-clock skew: 1.770 ns at the slow corner on r75 with extraction at
-  the corner's RC (`make skew`), against 0.6 ns; the idle power share,
-  15.55% on r75 against 15%;
+- sign-off's routing check on r75 after its route fix, then both ECO
+  rounds on it with their sign-off, views and own checks (`make
+  signoff`); ECO 1's round is routed and its sign-off had not finished,
+  and the last signed-off ECO rounds are r57's on r46;
+- routed setup and hold, the slew and capacitance misses and the clock
+  slew (above);
+- 50 antenna nets after one antenna pass;
+- core-clock skew: 1.770 ns slow and 0.864 ns fast on r75 with extraction
+  at each corner's RC (`make skew`), against 0.6 ns; the idle power share,
+  15.55% on r75 against 15%; utilization 55.6% after routing against
+  46% +- 5;
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;

@@ -11,11 +11,11 @@ rxfec,core_area_um2,8.49374e+06
 rxfec,die_area_um2,8.62012e+06
 rxfec,excepted_endpoints,3832
 rxfec,exceptions,21
-rxfec,hold_slack_ns,-0.290789
+rxfec,hold_slack_ns,-0.291319
 rxfec,max_delays_ns,10
 rxfec,period_ns,10
-rxfec,power_mw,108.38
-rxfec,setup_slack_ns,-3.78396
+rxfec,power_mw,108.379
+rxfec,setup_slack_ns,-3.77862
 rxfec,synth_cells,95485
 rxfec,timed_endpoints,85323
 rxfec,wire_length_um,1.32248e+07

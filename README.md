@@ -44,9 +44,10 @@ flow and constraints, which the later commits leave unchanged):
 
 - pass: lock, design, size, structure, placement, equiv, bench, coverage,
   grid, power, crossings, drc, macros, parasitics, corners, rtl, gatesim,
-  ir, lvs, constrained, exceptions and sdc; routing and mutants were still
-  running at this writing (on r75 before the fix, routing failed only on
-  that short and mutants passed);
+  ir, lvs, constrained, exceptions and sdc; its routing and mutants
+  checks had not ended when the machine that held the build folder was
+  replaced, which stopped them (on r75 before the fix, routing failed only
+  on that short and mutants passed);
 - open (the pending list's rows): slack, electrical, antenna and clocks.
 
 | sign-off item | r75 after its route fix | r71 |
@@ -58,16 +59,18 @@ flow and constraints, which the later commits leave unchanged):
 | clock slew over 150 ps, typical | 62 of 19,033 pins | not judged |
 
 ECO 1's round on `build/r75_fix` routed without violation (48 cells added,
-77 removed, none moved) and its GDS was written; its sign-off and ECO 2's
-round were running at this writing, so no ECO round is signed off on a
-layout of the current RTL. The last signed-off ECO rounds are r57's, on
-r46.
+77 removed, none moved) and its GDS was written. Its sign-off and ECO 2's
+round were stopped by the same replacement, and the build folder with r75,
+its route fix and ECO 1's round was lost, so no ECO round is signed off on
+a layout of the current RTL. The last signed-off ECO rounds are r57's, on
+r46. r75 is being built again from the committed flow on the new machine,
+and its placement repeats the figures above exactly.
 
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
 | r71 | ee276db, 7a16029 | GDS and sign-off (above); build folder lost |
 | r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
-| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed, ECO 2 running |
+| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed; build folder lost, built again from placement on |
 
 Routed setup is the main open item. The worst paths of r75's global route
 stage carry long runs of `rebuffer` cells that the setup repair strung on
@@ -84,8 +87,8 @@ enables. The run records give the figures stage by stage.
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | bench (`test=workload`), e7891fa |
 | West-to-east latency | at most 73,150 ns | 73,105 ns in the workload; the words received before a gap of 1 to 18 cycles within two core cycles of the lock's band, at the read-out mark and from word 1 included (up to 73,141 and 73,322 ns before the two repairs); not yet on a layout | bench (`los`), e7891fa |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL | bench, e7891fa |
-| Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, 1024e74 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 1024e74 |
+| Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, 8187bcb |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 8187bcb |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r75, e7891fa |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -3.78 ns, TNS -1,718 ns (open) | `signoff run`, r75 after its route fix |
@@ -105,7 +108,7 @@ What is closed:
 - the top-level testbench, whose twelve runs all pass on the current RTL;
   the `los` run's gaps now include gaps that end at the read-out mark or
   hold it, and gaps from word 1 of a block, each of which failed before its
-  repair; coverage and the mutant bars were met in CI (1024e74), and the
+  repair; coverage and the mutant bars were met in CI (8187bcb), and the
   surviving mutants and why no port shows them are in the verification
   document;
 - the `clk_axi` arrival check (`make axi-phase-check`) and the
@@ -122,10 +125,10 @@ What is closed:
 What is open is listed in `signoff/pending` and in the run records under
 `runs/`:
 
-- sign-off's routing check on r75 after its route fix, then both ECO
-  rounds on it with their sign-off, views and own checks (`make
-  signoff`); ECO 1's round is routed and its sign-off had not finished,
-  and the last signed-off ECO rounds are r57's on r46;
+- sign-off's routing and mutants checks on r75 after its route fix, then
+  both ECO rounds on it with their sign-off, views and own checks (`make
+  signoff`); ECO 1's round was routed and its sign-off stopped with the
+  lost build folder, and the last signed-off ECO rounds are r57's on r46;
 - routed setup and hold, the slew and capacitance misses and the clock
   slew (above);
 - 50 antenna nets after one antenna pass;
@@ -136,9 +139,10 @@ What is open is listed in `signoff/pending` and in the run records under
 - the design input BER of 1.0e-3, well below the 3e-3 to 4.5e-3 the
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
-- the bench's runs take 51 to 68 s together (commit 1024e74), over the
-  40 s that sign-off advises for gatesim and mutants; the `los` run, with
-  the gaps at the edges of a block, takes 14 s of it.
+- the bench's runs take 51 to 68 s together on the earlier machine (commit
+  1024e74) and 96 s in CI on the current one (8187bcb), over the 40 s that
+  sign-off advises for gatesim and mutants; the `los` run, with the gaps at
+  the edges of a block, takes 14 s of it on the earlier machine.
 
 The locked planned size of 64,000 cells is twice the requirements'
 estimate of about 32,000 cells, which the pending list records
@@ -191,10 +195,10 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit 1024e74, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 22 minutes (1,303 s) with
+which takes about 40 minutes off a run. On commit 8187bcb, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 39 minutes (2,360 s) with
 `FLOW_THREADS=3` and `VERILATOR_JOBS=3`, beside a layout run on 12
-threads.
+threads (22 minutes on commit 1024e74 on the earlier machine).
 
 ## Tools
 

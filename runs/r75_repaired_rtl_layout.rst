@@ -166,3 +166,32 @@ BUILD_DIR=build/r75_fix ECO_BASE_BUILD=build/r75_fix FLOW_THREADS=4``)
 added 48 cells, removed 77, moved none and rerouted 139 nets; its router
 ended without violation, its repaired estimate read -2.20 ns, and its GDS
 was written. Its sign-off and ECO 2's round were started after it.
+
+Built again on a new machine
+----------------------------
+
+The machine that held ``build/`` was replaced before the sign-off of the
+fixed base had ended its routing and mutants checks, and before ECO 1's
+sign-off and ECO 2's round had ended, so the build folder with r75, its
+route fix and ECO 1's round was lost. r75 was then built again from the
+committed flow with the same command and thread count. Synthesis gives the
+same 95,413 logic cells and placement repeats its figures exactly. The tree
+stage gives r74's figures (r74 ran on 8 threads), within 0.2 ns of TNS and
+2 ps of hold of r75's first build:
+
+=================================  =========  =========  ========  ========
+stage                              setup WNS  setup TNS  hold WNS  overflow
+=================================  =========  =========  ========  ========
+placement, built again             -2.667 ns  -102.0 ns  -0.59 ns  233
+tree stage, built again            -2.553 ns  -820.3 ns  0.050 ns
+=================================  =========  =========  ========  ========
+
+The new machine runs the flow at about half the speed of the earlier one
+(15 cores at 2.0 GHz): placement took 57 minutes (36 before) and the tree
+stage 81 (39 before, though CI ran beside it for 40 of them). In the global
+route stage, pin access and the first route took 45 minutes, and the
+first repair had not ended 65 minutes later. At that rate the global route
+stage takes about five hours, so the layout, its route fix, the sign-off of
+the base and both ECO rounds with their sign-off take longer than one
+working session of eight hours on this machine; the stage databases are
+kept, and the stages rerun only when their inputs change.

@@ -195,3 +195,22 @@ stage takes about five hours, so the layout, its route fix, the sign-off of
 the base and both ECO rounds with their sign-off take longer than one
 working session of eight hours on this machine; the stage databases are
 kept, and the stages rerun only when their inputs change.
+
+The global route stage of the rebuild took 4 hours 50 minutes (16:45 to
+21:35). Its first repair ended at -1.531 ns (the first build: -1.962 ns),
+the full route of the repaired placement had no overflow, and the second
+repair ended at -1.398 ns and cleared hold. With global-route parasitics
+the stage ends at setup -5.05 ns, TNS -819.6 ns, and hold 0.01 ns
+(``reports/route_grt_timing.txt``); the first build read -2.90 ns and
+-1,166.4 ns. The worst path is of the same kind as before, from
+``u_window.u_scheduler.start_countdown[2]`` to ``A_WEN`` of
+``u_window.u_banks.u_bank1.u_sram1``, through rebuffer cells of the repair
+and weak gates on long nets::
+
+       1.39    8.38 v _141665_/Y (sg13g2_nand3b_1)
+       1.04   14.66 v rebuffer46862/X (sg13g2_buf_1)
+       0.73   16.19 v _103349_/Y (sg13g2_nand3_1)
+       1.06   17.72 v u_window.u_banks.u_bank1.u_sram1.u_macro/A_WEN
+
+The next path reads -2.96 ns. The detailed route started at 21:35; the
+rebuild was stopped with the session before it ended.

@@ -65,8 +65,9 @@ its route fix and ECO 1's round was lost, so no ECO round is signed off on
 a layout of the current RTL. The last signed-off ECO rounds are r57's, on
 r46. r75 is being built again from the committed flow on the new machine:
 its placement repeats the figures above exactly, its tree stage reads
-setup -2.553 ns (TNS -820.3 ns) and hold 0.050 ns, and its global route
-stage was running at this writing. The new machine runs the flow at about
+setup -2.553 ns (TNS -820.3 ns) and hold 0.050 ns, its global route stage
+ends at setup -5.05 ns (TNS -819.6 ns) and hold 0.01 ns with no overflow,
+and its detailed route was running at this writing. The new machine runs the flow at about
 half the earlier speed (the r75 run record).
 
 | Run | RTL, flow | Reached at this writing |

@@ -72,7 +72,7 @@ $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_cts.log flow/lib/cts.tcl
 
-$(BUILD_DIR)/6_1_grt.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+$(BUILD_DIR)/6_1_grt.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_1_grt.log flow/lib/global_route.tcl
@@ -83,7 +83,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_route.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_route.log flow/lib/route.tcl
 
 # Repair with extracted parasitics, antennas and fill on the routed database
-$(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/6_2_route.odb flow/lib/route_repair.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+$(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/6_2_route.odb flow/lib/route_repair.tcl flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_repair.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_repair.log flow/lib/route_repair.tcl
@@ -127,6 +127,33 @@ route-fix: $(BUILD_DIR)/6_final.odb
 	  ANTENNA_ROUTE_PASSES=0 $(OPENROAD_RUN) -log $(FIX_DIR)/logs/route_fix.log flow/lib/eco.tcl
 	$(MAKE) -o $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.gds BUILD_DIR=$(FIX_DIR)
 
+# Antennas on the GDS, with the metal and gates inside the macros, by a copy
+# of the kit's deck made at run time in which a driver or diode counts only
+# from the metal that joins it. The kit's own deck counts a diode that only
+# a higher metal joins, and the flow's check_antennas does not see inside
+# the macros. Any marker fails the check.
+ANTENNA_GDS ?= $(BUILD_DIR)/6_final.gds
+ANTENNA_TOP ?= $(BLOCK)
+ANTENNA_OUT ?= $(BUILD_DIR)
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-check antenna-cases
+antenna-check: $(ANTENNA_GDS)
+	mkdir -p $(ANTENNA_OUT)/logs $(ANTENNA_OUT)/reports
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/antenna_joined.drc
+	klayout -b -r $(ANTENNA_OUT)/antenna_joined.drc -rd input=$(abspath $<) -rd topcell=$(ANTENNA_TOP) \
+	  -rd threads=$(FLOW_THREADS) -rd report=$(abspath $(ANTENNA_OUT))/reports/antenna_joined.lyrdb \
+	  -rd log=$(abspath $(ANTENNA_OUT))/logs/antenna_joined.log > $(ANTENNA_OUT)/logs/antenna_joined.out 2>&1
+	$(PYTHON) flow/lib/drc_markers.py $(ANTENNA_OUT)/reports/antenna_joined.lyrdb $(ANTENNA_OUT)/reports/antenna_joined.txt
+
+# The check on its two test inputs: an SRAM pin with a long Metal3 wire, which
+# must fail, and the same with a diode beside the pin, which must pass
+antenna-cases:
+	$(PYTHON_EXE) tests/cases/antenna_cases.py build/antenna_cases
+	! $(MAKE) antenna-check ANTENNA_GDS=build/antenna_cases/antenna_open.gds ANTENNA_OUT=build/antenna_cases/open
+	grep -q "^Ant.b_Metal3: " build/antenna_cases/open/reports/antenna_joined.txt
+	$(MAKE) antenna-check ANTENNA_GDS=build/antenna_cases/antenna_diode.gds ANTENNA_OUT=build/antenna_cases/diode
+
 # Own checks on the final database: utilization, keep-outs, pins and
 # chains (the floorplan check), and core-clock skew at both corners
 .PHONY: final-checks skew
@@ -152,6 +179,7 @@ define level_checks
 	rm -f build/signoff_$(1).status
 	$(SIGNOFF) run signoff/$(2).toml $(3) --out build/signoff_$(1); echo "signoff $$$$?" >> build/signoff_$(1).status
 	$(MAKE) final-checks BUILD_DIR=$(4) -o $(4)/6_final.odb; echo "final-checks $$$$?" >> build/signoff_$(1).status
+	$(MAKE) antenna-check BUILD_DIR=$(4) -o $(4)/6_final.gds; echo "antenna-check $$$$?" >> build/signoff_$(1).status
 	$(MAKE) scan-sim SCAN_NETLIST=$(4)/6_final.v -o $(4)/6_final.v; echo "scan-sim $$$$?" >> build/signoff_$(1).status
 	$(MAKE) xprop XPROP_NETLIST=$(4)/6_final.v -o $(4)/6_final.v; echo "xprop $$$$?" >> build/signoff_$(1).status
 	$(MAKE) idle-power POWER_DB=$(4)/6_final.odb POWER_NETLIST=$(4)/6_final.v POWER_WORK=$(1) \

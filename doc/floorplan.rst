@@ -150,6 +150,31 @@ detailed router stops at Metal5. On the tree of run r31 this took the
 overflow from 9,198 to 6,064, and nearly all of what is left is vertical,
 over the macros between the channels of banks 0 and 1 (run r34).
 
+Antennas
+--------
+
+The flow's antenna check (``check_antennas``) sees neither the metal nor the
+gates inside the SRAMs, and an SRAM's own wire already takes up to 41% of
+the cumulative limit of 200 on its input pins (73 of 200 on ``B_ADDR[4]`` of
+the two-port macro, by its LEF). The kit's deck finds the rest in the GDS once a driver
+or diode is counted only from the metal that joins it: a build of commit
+71866aa from a clean checkout, before these diodes, left 266 on Metal3 at
+``u_window.u_syndrome_ram2.u_sram.u_macro/B_ADDR[4]``, which the router's
+own antenna repair had passed. So the global route stage puts a diode (``sg13g2_antennanp``) beside every
+macro input pin, tied ones included, and beside every gate that a macro
+output drives, before the first route. Each diode takes the free site
+nearest to its pin and is locked there, so legalization moves the other
+cells instead. After each repair that can split a net the stage adds the
+diodes that are missing. A diode counts when its pin lies within 20 um of
+the protected pin, where Metal1 or Metal2 joins them. The stage, the route
+repair stage and every ECO round stop when a protected pin has none.
+``make antenna-check`` runs the kit's deck with that counting on a GDS and
+fails on any marker.
+
+With a 6 um Metal2 stub and 300 um of Metal3 on that pin, the check reads
+680 on Metal3 without a diode and passes with a diode joined to the stub
+by Metal2 (``make antenna-cases``).
+
 Pins
 ====
 

@@ -2,6 +2,7 @@
 # every other cell locked, then an incremental route
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/pin_diodes.tcl
 set report_dir $build_dir/reports
 set_thread_count $threads
 
@@ -227,6 +228,12 @@ foreach inst $new_cells {
     }
 }
 
+# Antenna diodes for macro pins that the edit connects. Diodes that the
+# edit leaves unused stay, so that no wire of the routed database dangles.
+set diode_report $report_dir/pin_diodes.txt
+file delete $diode_report
+lappend new_cells {*}[place_pin_diodes $diode_report 0 1]
+
 # Legalize the new cells alone
 set fresh [dict create]
 foreach inst $new_cells {
@@ -387,6 +394,8 @@ report_to $report_dir/eco_cells.txt {
     puts "instances moved: $moved ([format %.3f [expr {100.0 * $moved / [dict size $before]}]]%)"
     puts "nets rerouted: $rerouted"
 }
+
+check_pin_diodes $diode_report
 
 # The edit leaves no input pin open that was connected
 set open_pins [open_inputs]

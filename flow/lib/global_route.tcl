@@ -1,6 +1,7 @@
 # Global routing stage: global route, repair, antennas and fill
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/pin_diodes.tcl
 set report_dir $build_dir/reports
 set_thread_count $threads
 
@@ -11,6 +12,12 @@ read_flow_constraints $sdc_func
 load_wire_rc
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
+
+# Antenna diodes at the macros, before the first route
+set diode_report $report_dir/pin_diodes.txt
+file delete $diode_report
+place_pin_diodes $diode_report
+detailed_placement
 
 # Global route. A trial run on an older tree stage can set its own count of
 # congestion iterations (ROUTE_CONGESTION_ITERATIONS).
@@ -35,6 +42,7 @@ report_to $report_dir/route_grt_repair.txt {
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_hold_ordered $hold_margin
 }
+place_pin_diodes $diode_report
 detailed_placement
 
 # The guides for the detailed router come from a full route of the repaired
@@ -66,6 +74,7 @@ report_to $report_dir/route_grt_repair_final.txt {
     repair_hold_ordered $hold_margin
 }
 global_route -start_incremental
+place_pin_diodes $diode_report
 detailed_placement
 report_to $report_dir/route_global_incremental.txt {
     global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
@@ -84,6 +93,7 @@ puts "global route overflow $overflow, incremental route congestion $incremental
 
 # Antennas and fill follow the detailed route
 check_placement -verbose
+check_pin_diodes $diode_report
 global_connect
 check_supplies {VDD VSS}
 

@@ -2,6 +2,7 @@
 # fill and the final views
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/pin_diodes.tcl
 set report_dir $build_dir/reports
 set_thread_count $threads
 
@@ -253,6 +254,7 @@ step_done antennas
 filler_placement $fill_cells
 global_connect
 check_supplies {VDD VSS}
+check_pin_diodes $report_dir/pin_diodes.txt
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

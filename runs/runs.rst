@@ -193,4 +193,5 @@ r75    route fix (build/r75_fix), sign-off  -3.779  -1,718     -0.291           
 r75    built again, new machine, place     -2.667  -102.0     -0.59   233                2.25 mm2    repaired RTL layout
 r75    built again, tree stage             -2.553  -820.3     0.050                                  repaired RTL layout
 r75    built again, global route stage     -5.05   -819.6     0.01    0                              repaired RTL layout
+r76    diodes at macro pins, place         -2.667  -102.0     -0.59   233                2.25 mm2    macro pin diodes
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

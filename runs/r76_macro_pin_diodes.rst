@@ -1,0 +1,70 @@
+r76 Diodes at the macro pins
+============================
+
+A build of commit 71866aa from a clean checkout reached GDS for the base and
+both ECO rounds. In all three GDS one net breaks the kit's antenna rule once
+a driver or diode is counted only from the metal that joins it, with the
+metal and gates inside the macros read from the GDS::
+
+    u_window.u_syndrome_ram2.u_sram.u_macro/B_ADDR[4] (net net21541): 266 on Metal3, against 200
+
+Sign-off's antenna check and the flow's ``check_antennas`` pass this net.
+Neither sees inside the SRAMs, and the kit's own deck counts a diode that
+only a higher metal joins. The macro's LEF gives the pin 14.7 um2 of its own
+Metal2 over 0.20 um2 of gate, so the SRAM's wire alone is 73 of the 200.
+The router's antenna repair (margin 30) therefore sees much less than the
+GDS holds, and any new route can move the fault to another macro net.
+
+Fix
+---
+
+The global route stage now puts a diode (``sg13g2_antennanp``) beside
+every macro input pin, tied ones included, and beside every gate that a
+macro output drives (``flow/lib/pin_diodes.tcl``), before the first route.
+Each diode takes the free site nearest to its pin and is locked there, and
+legalization then moves the other cells. After each repair that can split a
+net the stage adds the diodes that are missing and removes its own that
+guard nothing any more. A diode counts when its pin lies within 20 um of the
+protected pin. The end of the global route stage, the route repair stage
+and every ECO round stop with an error when a protected pin has none.
+``make antenna-check`` runs the kit's deck with the stricter counting on a
+GDS (the copy is made at run time), and ``make signoff`` now runs it on
+each level.
+
+A first version put each diode just outside the macro edge and left the
+site to legalization, which took 320 of the 3,218 diodes more than 20 um
+from their pins on r76's placement (up to 49 um). A second one counted a
+tie cell within reach as a guard, and legalization then pushed 71 tie cells
+out of reach. With locked sites and no tie cells counted, all 5,704 pins
+keep a diode within reach after legalization of r76's placement, which moves
+the other cells by 0.2 um on average and 28.7 um at most.
+
+Checks of the fix
+-----------------
+
+``make antenna-cases`` builds two GDS of the two-port macro alone with a
+6 um Metal2 stub and 300 um of Metal3 on ``B_ADDR[4]``. Without a diode the
+check fails, and with a diode joined to the stub by Metal2 it passes::
+
+    Ant.b_Metal3: 2 markers, worst cumulative ratio 680 at (341.15,51.525)
+    ...
+    markers: 10 over 31 rules           (no diode)
+    markers: 0 over 31 rules            (diode beside the pin)
+
+The diode check of the flow, run on r76's placement database (no diodes),
+stops as it should::
+
+    check: 5704 pins to guard, 5704 without a diode within reach
+
+and passes after the insertion and legalization, where a second insertion
+adds none.
+
+What is not yet run
+-------------------
+
+No layout has been built with the diodes, so the stricter antenna check
+has not run on a layout of this flow, and the cost of the diodes in timing
+and routing is not measured. r76 is the first such run, from synthesis on
+12 threads::
+
+    make gds BUILD_DIR=build/r76 FLOW_THREADS=12

@@ -63,18 +63,34 @@ ECO 1's round on `build/r75_fix` routed without violation (48 cells added,
 round were stopped by the same replacement, and the build folder with r75,
 its route fix and ECO 1's round was lost, so no ECO round is signed off on
 a layout of the current RTL. The last signed-off ECO rounds are r57's, on
-r46. r75 is being built again from the committed flow on the new machine:
-its placement repeats the figures above exactly, its tree stage reads
-setup -2.553 ns (TNS -820.3 ns) and hold 0.050 ns, its global route stage
-ends at setup -5.05 ns (TNS -819.6 ns) and hold 0.01 ns with no overflow,
-and its detailed route was running at this writing. The new machine runs the flow at about
-half the earlier speed (the r75 run record).
+r46. r75 was built again from the committed flow on the new machine: its
+placement repeated the figures above exactly, its tree stage read setup
+-2.553 ns (TNS -820.3 ns) and hold 0.050 ns, and its global route stage
+ended at setup -5.05 ns (TNS -819.6 ns) and hold 0.01 ns with no overflow.
+That build folder was lost as well before its detailed route ended. The
+new machine runs the flow at about half the earlier speed (the r75 run
+record), so the chain from synthesis to both signed-off ECO rounds takes
+longer than one working session here.
+
+A build of commit 71866aa from a clean checkout to GDS, for the base and
+both ECO rounds, leaves one net over the kit's antenna limit in all three
+GDS when a driver or diode counts only from the metal that joins it, with
+the metal and gates inside the SRAMs read from the GDS: 266 on Metal3 at
+`u_window.u_syndrome_ram2.u_sram.u_macro/B_ADDR[4]`, against 200. Sign-off's
+antenna check passes that net, since neither it nor the router's repair
+sees inside the SRAMs. The global route stage now puts a locked diode beside
+every macro input pin and every gate that a macro output drives (5,704 on
+r76's placement, each within 20 um of its pin), and `make antenna-check`
+runs the kit's deck with that counting on a GDS (the floorplan document,
+section Antennas, and the r76 run record). No layout has been built with
+the diodes yet: r76, the first, was in its tree stage at this writing.
 
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
 | r71 | ee276db, 7a16029 | GDS and sign-off (above); build folder lost |
 | r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
-| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed; build folder lost, built again from placement on |
+| r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed; build folder lost; built again to its global route stage, lost again |
+| r76 | e7891fa, ac5227f (diodes at the macro pins) | placement (the same figures as r75), tree stage running |
 
 Routed setup is the main open item. The worst paths of r75's global route
 stage carry long runs of `rebuffer` cells that the setup repair strung on
@@ -98,6 +114,7 @@ enables. The run records give the figures stage by stage.
 | Setup at the slow corner, 5% OCV | slack at least 0 | -3.78 ns, TNS -1,718 ns (open) | `signoff run`, r75 after its route fix |
 | Hold at slow and fast corners | slack at least 0 | -0.28 ns slow, -0.27 ns fast in `func`; -0.28 ns slow, -0.27 ns fast in `shift` (open) | `signoff run`, r75 after its route fix |
 | Routing | no violation | 0 router violations after the route fix, LVS clean; 50 antenna nets (open); sign-off's routing check was still running on the fixed database | `signoff run`, r75 after its route fix |
+| Antennas, metal counted from the diode or driver that joins it | under the kit's limits (200 cumulative) | 266 on Metal3 at one SRAM address pin, in the base and both ECO rounds (open); not yet measured on a layout with the macro pin diodes | the kit's deck with that counting, build of commit 71866aa |
 | DRC | no violation | clean | `signoff run`, r75 after its route fix |
 | Utilization | 46% | 47.7% after placement, 55.6% after routing (open) | floorplan check, r75 |
 | Core-clock skew | at most 0.6 ns | 1.770 ns slow, 0.864 ns fast, extracted at each corner's RC (open) | `make skew`, r75 |
@@ -135,7 +152,11 @@ What is open is listed in `signoff/pending` and in the run records under
   lost build folder, and the last signed-off ECO rounds are r57's on r46;
 - routed setup and hold, the slew and capacitance misses and the clock
   slew (above);
-- 50 antenna nets after one antenna pass;
+- 50 antenna nets after one antenna pass on r75, and the SRAM address pin
+  at 266 against 200 on the GDS of the base and both ECO rounds of
+  71866aa's build, which the macro pin diodes are meant to clear; no layout
+  with them has reached GDS, so `make antenna-check` has run only on its two
+  test inputs (`make antenna-cases`);
 - core-clock skew: 1.770 ns slow and 0.864 ns fast on r75 with extraction
   at each corner's RC (`make skew`), against 0.6 ns; the idle power share,
   15.55% on r75 against 15%; utilization 55.6% after routing against
@@ -170,7 +191,8 @@ Outside CI:
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
 | `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
-| `make signoff` | for the base and both ECO revisions: everything to the GDS and the views, the full `signoff run`, and the own checks (floorplan and scan check, skew, scan shift, four-state reset simulation, idle power) on each routed database, with each check's status in `build/signoff_LEVEL.status` |
+| `make signoff` | for the base and both ECO revisions: everything to the GDS and the views, the full `signoff run`, and the own checks (floorplan and scan check, skew, antenna check, scan shift, four-state reset simulation, idle power) on each routed database, with each check's status in `build/signoff_LEVEL.status` |
+| `make antenna-check` | the kit's antenna deck on the GDS with a driver or diode counted only from the metal that joins it (a copy made at run time), failing on any marker; `make antenna-cases` runs it on an SRAM pin with a long Metal3 wire, without a diode (must fail) and with one (must pass) |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
 | `make idle-power` | idle standard-cell power as a share of full load, from the gate-level workload run |
 

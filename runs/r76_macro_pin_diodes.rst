@@ -59,12 +59,27 @@ stops as it should::
 and passes after the insertion and legalization, where a second insertion
 adds none.
 
+The run
+-------
+
+r76 is the RTL of commit e7891fa with the flow of commit ac5227f, from
+synthesis on 12 threads::
+
+    make gds BUILD_DIR=build/r76 FLOW_THREADS=12
+
+Placement and the tree stage do not change with the diodes, and they repeat
+r75 (placement -2.667 ns, TNS -102.0 ns, overflow 233; tree stage -2.553 ns,
+TNS -821.9 ns, hold 0.050 ns). At the start of the global route stage the
+diodes went in as on the probe::
+
+    18:12:31: 5704 pins to guard, 0 diodes in place, 5704 diodes added, 0 removed, 0 without a free site
+
+and legalization around them moved the other cells by 0.5 um on average
+and 45.4 um at most, for 0.4% more wire length.
+
 What is not yet run
 -------------------
 
-No layout has been built with the diodes, so the stricter antenna check
-has not run on a layout of this flow, and the cost of the diodes in timing
-and routing is not measured. r76 is the first such run, from synthesis on
-12 threads::
-
-    make gds BUILD_DIR=build/r76 FLOW_THREADS=12
+No layout has reached GDS with the diodes, so the stricter antenna check
+has not run on a layout of this flow, and their cost in timing and routing
+after the global route stage is not measured.

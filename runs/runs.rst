@@ -194,4 +194,5 @@ r75    built again, new machine, place     -2.667  -102.0     -0.59   233       
 r75    built again, tree stage             -2.553  -820.3     0.050                                  repaired RTL layout
 r75    built again, global route stage     -5.05   -819.6     0.01    0                              repaired RTL layout
 r76    diodes at macro pins, place         -2.667  -102.0     -0.59   233                2.25 mm2    macro pin diodes
+r76    same, tree stage                    -2.553  -821.9     0.050                                  macro pin diodes
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -59,6 +59,13 @@ stops as it should::
 and passes after the insertion and legalization, where a second insertion
 adds none.
 
+In an ECO round the diodes go only on free sites among the placed cells,
+and the round keeps diodes that the edit leaves unused. A probe on r76's
+placement with the diodes in put a buffer in front of
+``u_window.u_syndrome_ram2.u_sram.u_macro/B_ADDR[4]``; the ECO round's call
+added one diode on a free site for the pin's new net, and the placement
+stayed legal without legalizing it.
+
 The run
 -------
 

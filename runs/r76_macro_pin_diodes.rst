@@ -82,7 +82,16 @@ diodes went in as on the probe::
     18:12:31: 5704 pins to guard, 0 diodes in place, 5704 diodes added, 0 removed, 0 without a free site
 
 and legalization around them moved the other cells by 0.5 um on average
-and 45.4 um at most, for 0.4% more wire length.
+and 45.4 um at most, for 0.4% more wire length. The first global route
+ended without overflow. Its repair took setup from -2.646 to -1.402 ns
+(TNS -148.7 ns; r75's first repair reached -1.531 ns), and hold repair left
+-0.190 ns at ``u_output.port_address_b[9]``. The repair's buffers split 211
+protected nets, so the stage moved their diodes to the new nets::
+
+    20:19:47: 5704 pins to guard, 5493 diodes in place, 211 diodes added, 211 removed, 0 without a free site
+
+The stage's full global route and second repair were running at this
+writing, about 2.3 hours into the stage.
 
 What is not yet run
 -------------------

@@ -90,7 +90,7 @@ the diodes yet: r76, the first, was in its global route stage at this writing.
 | r71 | ee276db, 7a16029 | GDS and sign-off (above); build folder lost |
 | r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
 | r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed; build folder lost; built again to its global route stage, lost again |
-| r76 | e7891fa, ac5227f (diodes at the macro pins) | placement and tree stage (r75's figures); global route stage running, with 5,704 diodes in |
+| r76 | e7891fa, ac5227f (diodes at the macro pins) | placement and tree stage (r75's figures); global route stage running, with 5,704 diodes in and its first repair at -1.402 ns |
 
 Routed setup is the main open item. The worst paths of r75's global route
 stage carry long runs of `rebuffer` cells that the setup repair strung on

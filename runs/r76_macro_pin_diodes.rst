@@ -90,8 +90,9 @@ protected nets, so the stage moved their diodes to the new nets::
 
     20:19:47: 5704 pins to guard, 5493 diodes in place, 211 diodes added, 211 removed, 0 without a free site
 
-The stage's full global route and second repair were running at this
-writing, about 2.3 hours into the stage.
+The stage's full global route of the repaired placement ended without
+overflow as well (16.29 m of wire, 37.9% of the resources), and its second
+repair was running at this writing, about 2.5 hours into the stage.
 
 What is not yet run
 -------------------

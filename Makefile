@@ -85,9 +85,33 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_route.stamp
 # Repair with extracted parasitics, antennas and fill on the routed database
 $(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/6_2_route.odb flow/lib/route_repair.tcl flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_repair.stamp
+$(BUILD_DIR)/6_4_repair.odb: $(BUILD_DIR)/6_repair.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_repair.log flow/lib/route_repair.tcl
-$(BUILD_DIR)/6_3_repair.odb $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+# Route fix: the nets that the route repair's last router pass left in
+# violation are rerouted on the repaired database by the ECO round, with an
+# edit that only names them and without repair or antenna passes, in the
+# subfolder route_fix; its database, DEF and netlist are then the final
+# ones. With no violation left, the repaired database is the final one.
+# A missing router report stops the stage.
+ROUTE_DRC := $(BUILD_DIR)/reports/route_repair_drc.rpt
+$(BUILD_DIR)/6_fix.stamp: $(BUILD_DIR)/6_4_repair.odb flow/lib/eco.tcl flow/lib/route_fix_edit.py flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_fix.stamp
+	test -f $(ROUTE_DRC)
+	rm -rf $(BUILD_DIR)/route_fix
+	mkdir -p $(BUILD_DIR)/route_fix/logs $(BUILD_DIR)/route_fix/reports
+	if grep -q "^violation type:" $(ROUTE_DRC); then \
+	  $(PYTHON) flow/lib/route_fix_edit.py $(ROUTE_DRC) > $(BUILD_DIR)/route_fix/edit.tcl && \
+	  BUILD_DIR=$(BUILD_DIR)/route_fix ECO_START=$(BUILD_DIR)/6_4_repair.odb ECO_EDIT=$(BUILD_DIR)/route_fix/edit.tcl \
+	    ECO_REPAIR=0 ANTENNA_ROUTE_PASSES=0 $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_fix.log flow/lib/eco.tcl && \
+	  for view in odb def v; do mv $(BUILD_DIR)/route_fix/6_final.$$view $(BUILD_DIR)/6_final.$$view || exit 1; done; \
+	else \
+	  echo "route fix: $(ROUTE_DRC) lists no violation" > $(BUILD_DIR)/route_fix/reports/route_fix.txt && \
+	  for view in odb def v; do cp $(BUILD_DIR)/6_4_repair.$$view $(BUILD_DIR)/6_final.$$view || exit 1; done; \
+	fi
+$(BUILD_DIR)/6_3_repair.odb $(BUILD_DIR)/6_4_repair.def $(BUILD_DIR)/6_4_repair.v: $(BUILD_DIR)/6_4_repair.odb
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 
 # GDS: the routed DEF merged with the kit's cell and SRAM layouts
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -112,20 +136,6 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	test -s $@
 	grep -q "No orphan cells" $(BUILD_DIR)/logs/6_gds.log
 	! grep "ERROR" $(BUILD_DIR)/logs/6_gds.log | grep -v "LEF Cell 'RM_IHPSG13_[12]P_BITKIT_"
-
-# Route fix: the nets that the route repair's last router pass left in
-# violation are rerouted on the routed database by the ECO round with an
-# edit that only names them, without repair or antenna passes, into a
-# folder of its own that is then the layout of record (FIX_DIR).
-FIX_DIR ?= $(BUILD_DIR)_fix
-.PHONY: route-fix
-route-fix: $(BUILD_DIR)/6_final.odb
-	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
-	$(PYTHON) flow/lib/route_fix_edit.py $(BUILD_DIR)/reports/route_repair_drc.rpt > $(FIX_DIR)/edit.tcl
-	cp $(BUILD_DIR)/1_synth.v $(FIX_DIR)/1_synth.v
-	BUILD_DIR=$(FIX_DIR) ECO_START=$(BUILD_DIR)/6_final.odb ECO_EDIT=$(FIX_DIR)/edit.tcl ECO_REPAIR=0 \
-	  ANTENNA_ROUTE_PASSES=0 $(OPENROAD_RUN) -log $(FIX_DIR)/logs/route_fix.log flow/lib/eco.tcl
-	$(MAKE) -o $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.gds BUILD_DIR=$(FIX_DIR)
 
 # Antennas on the GDS, with the metal and gates inside the macros, by a copy
 # of the kit's deck made at run time in which a driver or diode counts only

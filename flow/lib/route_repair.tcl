@@ -255,9 +255,9 @@ filler_placement $fill_cells
 global_connect
 check_supplies {VDD VSS}
 check_pin_diodes $report_dir/pin_diodes.txt
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_db $build_dir/6_4_repair.odb
+write_def $build_dir/6_4_repair.def
+write_verilog $build_dir/6_4_repair.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 save_image -resolution 2.0 $build_dir/6_final.png
 step_done "fill and views"

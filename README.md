@@ -190,7 +190,7 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid and placement with repair into `build/rxfec/` |
-| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, antenna repair and fill, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
+| `make cts`, `make global-route`, `make route`, `make gds`, `make views` | clock tree, global routing with repair, detailed routing, antenna repair and fill, the route fix, GDS and the hand-off views (netlist, SDC, LEF, SPEF and Liberty a corner) |
 | `make signoff` | for the base and both ECO revisions: everything to the GDS and the views, the full `signoff run`, and the own checks (floorplan and scan check, skew, antenna check, scan shift, four-state reset simulation, idle power) on each routed database, with each check's status in `build/signoff_LEVEL.status` |
 | `make antenna-check` | the kit's antenna deck on the GDS with a driver or diode counted only from the metal that joins it (a copy made at run time), failing on any marker; `make antenna-cases` runs it on an SRAM pin with a long Metal3 wire, without a diode (must fail) and with one (must pass) |
 | `make skew` | core-clock skew over every core-clock register and SRAM clock pin, at each corner |
@@ -198,9 +198,16 @@ Outside CI:
 
 `make route` takes `ROUTE_ITERATIONS` (the detailed router's last pass, counted from 0, 16 by
 default) and `ANTENNA_ROUTE_PASSES` (0 leaves out the antenna repair) for a
-trial route; run r24 used 3 and 0. It runs in two steps: `flow/lib/route.tcl`
-writes the detailed route as `6_2_route.odb`, and `flow/lib/route_repair.tcl`
-adds the antenna diodes and fill for `6_final.odb` and extracts it. With
+trial route; run r24 used 3 and 0. It runs in three steps: `flow/lib/route.tcl`
+writes the detailed route as `6_2_route.odb`, `flow/lib/route_repair.tcl`
+adds the antenna diodes and fill for `6_4_repair.odb` and extracts it, and
+the route fix stage reroutes, on that database, the nets that the route
+repair's last router pass left in violation (the ECO round with an edit
+that only names them, in the build folder's `route_fix/`) and writes
+`6_final.odb`, or copies the repaired database when no violation is left,
+so `make gds` and `make signoff` include it. The route fix target of
+commits bca0880 to 1284dc6 (`make route-fix`, into a folder of its own) is
+replaced by that stage. With
 `ROUTED_REPAIR=1` it first resizes cells for setup with the routed
 parasitics, adding none, and routes the changed nets again
 (`6_3_repair.odb`, with `reports/route_repair.txt`). That repair is off by

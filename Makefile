@@ -197,12 +197,12 @@ define level_checks
 endef
 
 signoff-base: views
-	$(call level_checks,base,$(BLOCK),,$(BUILD_DIR),tb,design.json)
+	$(call level_checks,base,$(BLOCK),-D build=$(BUILD_DIR),$(BUILD_DIR),tb,design.json)
 
 signoff-eco1: signoff-base eco1-synth
 	$(MAKE) eco1-patch eco1-layout eco1-gds
 	$(MAKE) views BUILD_DIR=$(ECO1_LAYOUT) -o $(ECO1_LAYOUT)/6_final.gds
-	$(call level_checks,eco1,$(BLOCK)_eco1,-D build=$(ECO1_LAYOUT) -D base=$(BUILD_DIR),$(ECO1_LAYOUT),build/eco1/src/tb,build/eco1/src/design.json)
+	$(call level_checks,eco1,$(BLOCK)_eco1,-D build=$(ECO1_LAYOUT) -D base=$(ECO1_START),$(ECO1_LAYOUT),build/eco1/src/tb,build/eco1/src/design.json)
 
 signoff-eco2: signoff-eco1 eco2-synth
 	$(MAKE) eco2-patch eco2-layout eco2-gds

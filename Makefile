@@ -72,10 +72,15 @@ $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/$(BLOCK
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_cts.log flow/lib/cts.tcl
 
+# Global route stage in two parts, each with its database
 $(BUILD_DIR)/6_1_grt.stamp: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_grt.stamp
+$(BUILD_DIR)/6_1_grt_repair.odb: $(BUILD_DIR)/6_1_grt.stamp
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_1_grt.log flow/lib/global_route.tcl
+$(BUILD_DIR)/6_1_final.stamp: $(BUILD_DIR)/6_1_grt_repair.odb flow/lib/global_route_final.tcl flow/lib/pin_diodes.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/6_1_final.stamp
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_1_grt_final.log flow/lib/global_route_final.tcl
 
 $(BUILD_DIR)/6_route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/lib/route.tcl $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FILES) FORCE
 	$(stamp)

@@ -252,6 +252,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Legalization can take a new gate at a macro output away from its diode:
+# the missing ones go on free sites, which needs no further legalization
+lappend new_cells {*}[place_pin_diodes $diode_report 0 1]
+
 # Wires of every net whose pins changed or moved
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -345,6 +349,7 @@ if {$eco_route} {
                 $inst setPlacementStatus PLACED
             }
             check_placement -verbose
+            place_pin_diodes $diode_report 0 1
             global_route -end_incremental -allow_congestion
         }
         estimate_parasitics -global_routing

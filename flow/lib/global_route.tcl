@@ -1,4 +1,7 @@
-# Global routing stage: global route, repair, antennas and fill
+# Global routing stage, first part: the macro pin diodes, the first global
+# route and its repair, legalized, as 6_1_grt_repair.odb. The second part
+# (global_route_final.tcl) routes the repaired placement again and repairs
+# once more; the stage is split so that a stopped run restarts from here.
 source $::env(FLOW_SETUP)
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/pin_diodes.tcl
@@ -16,8 +19,7 @@ set_propagated_clock [all_clocks]
 # Antenna diodes at the macros, before the first route
 set diode_report $report_dir/pin_diodes.txt
 file delete $diode_report
-place_pin_diodes $diode_report
-detailed_placement
+legalize_with_pin_diodes $diode_report
 
 # Global route. A trial run on an older tree stage can set its own count of
 # congestion iterations (ROUTE_CONGESTION_ITERATIONS).
@@ -42,67 +44,6 @@ report_to $report_dir/route_grt_repair.txt {
     repair_setup_rounds 0 $route_repair_tns $route_repair_passes $route_repair_rounds
     repair_hold_ordered $hold_margin
 }
-place_pin_diodes $diode_report
-detailed_placement
+legalize_with_pin_diodes $diode_report
+write_db $build_dir/6_1_grt_repair.odb
 
-# The guides for the detailed router come from a full route of the repaired
-# placement. Overflow that the global route leaves becomes shorts over the
-# macros that the detailed router never clears (r69), so the route stage
-# starts only from a route without overflow.
-report_to $report_dir/route_global_final.txt {
-    global_route -verbose -allow_congestion -congestion_iterations $route_congestion_iterations \
-        -congestion_report_file $report_dir/route_congestion_final.rpt
-}
-set overflow ""
-set channel [open $report_dir/route_global_final.txt]
-foreach line [split [read $channel] "\n"] {
-    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> overflow
-}
-close $channel
-if {$overflow eq ""} {
-    error "no total overflow in $report_dir/route_global_final.txt"
-}
-
-# The full route moves nets and clock wires that the repair was sized for.
-# On r69's tree stage it took setup from -0.84 to -2.37 ns and hold from
-# 0.05 to -0.87 ns at the syndrome memories, so the repair runs once more on
-# the final route and only the nets that it changes are routed again.
-estimate_parasitics -global_routing
-report_to $report_dir/route_grt_repair_final.txt {
-    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    repair_setup_rounds 0 $route_repair_tns $route_repair_passes 1
-    repair_hold_ordered $hold_margin
-}
-global_route -start_incremental
-place_pin_diodes $diode_report
-detailed_placement
-report_to $report_dir/route_global_incremental.txt {
-    global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
-}
-
-# The incremental route prints no overflow count, only its warning
-# GRT-0115 when it ends with congestion.
-set channel [open $report_dir/route_global_incremental.txt]
-set incremental_congestion [expr {[string first "GRT-0115" [read $channel]] >= 0 ? "yes" : "no"}]
-close $channel
-set channel [open $report_dir/route_overflow.txt w]
-puts $channel "global route overflow $overflow"
-puts $channel "incremental route congestion $incremental_congestion"
-close $channel
-puts "global route overflow $overflow, incremental route congestion $incremental_congestion"
-
-# Antennas and fill follow the detailed route
-check_placement -verbose
-check_pin_diodes $diode_report
-global_connect
-check_supplies {VDD VSS}
-
-estimate_parasitics -global_routing
-report_to $report_dir/route_grt_timing.txt {
-    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
-    report_checks -path_delay min -corner fast -group_path_count 5
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-}
-write_db $build_dir/6_1_grt.odb

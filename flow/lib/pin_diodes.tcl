@@ -217,6 +217,16 @@ proc place_pin_diodes {report {remove 1} {all 0}} {
     return $added
 }
 
+# Legalization can move a protected gate that a repair placed on an illegal
+# site far from the diode put beside it (on r76's repaired route, a wire
+# buffer moved up to 385 um), so after it the missing diodes are put on free
+# sites among the placed cells, which needs no further legalization.
+proc legalize_with_pin_diodes {report} {
+    place_pin_diodes $report
+    detailed_placement
+    place_pin_diodes $report 1 1
+}
+
 # Stops the flow when a guarded pin has no diode within reach
 proc check_pin_diodes {report} {
     set targets [pin_diode_targets]

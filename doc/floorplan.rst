@@ -164,8 +164,11 @@ own antenna repair had passed. So the global route stage puts a diode (``sg13g2_
 macro input pin, tied ones included, and beside every gate that a macro
 output drives, before the first route. Each diode takes the free site
 nearest to its pin and is locked there, so legalization moves the other
-cells instead. After each repair that can split a net the stage adds the
-diodes that are missing. A diode counts when its pin lies within 20 um of
+cells instead. Legalization can still take a protected gate that a repair
+left on an illegal site away from its diode, so after each legalization the
+missing diodes go on free sites among the placed cells, which needs no
+further legalization; ECO rounds place theirs the same way. After each
+repair that can split a net the stage adds the diodes that are missing. A diode counts when its pin lies within 20 um of
 the protected pin, where Metal1 or Metal2 joins them. The stage, the route
 repair stage and every ECO round stop when a protected pin has none.
 ``make antenna-check`` runs the kit's deck with that counting on a GDS and

@@ -91,12 +91,62 @@ protected nets, so the stage moved their diodes to the new nets::
     20:19:47: 5704 pins to guard, 5493 diodes in place, 211 diodes added, 211 removed, 0 without a free site
 
 The stage's full global route of the repaired placement ended without
-overflow as well (16.29 m of wire, 37.9% of the resources), and its second
-repair was running at this writing, about 2.5 hours into the stage.
+overflow as well (16.29 m of wire, 37.9% of the resources). That run was
+stopped there by the end of its working session; the stage keeps no
+database of its own, so the next session ran it again from the tree
+stage's database, with the same flow (commit 63a88de, whose global route
+files equal ac5227f's), from 22:01 to 02:01 on 12 threads. It repeated the
+figures above to the last digit, and went on: the second repair took setup
+from -2.085 to -1.480 ns (TNS -398.2 ns at the endpoints) and left hold at
+-0.099 ns (``u_window.u_banks.u_column_pass.sum[184]``), its buffers split
+22 protected nets, and the incremental route ended without congestion.
+Then the stage's own diode check stopped it, before it wrote its
+database::
+
+    01:54:56: 5704 pins to guard, 5682 diodes in place, 22 diodes added, 22 removed, 0 without a free site
+    check: 5704 pins to guard, 1 without a diode within reach
+      wire46816/A
+
+The diodes had been put beside the repair's new cells where the repair
+left them, and the legalization that came after moved a wire buffer away
+from its diode (that legalization's largest move was 385 um). Four hours
+of the stage were lost with it.
+
+Diodes after legalization
+-------------------------
+
+From commit a086849, every legalization of the global route stage is
+followed by a second call that puts the missing diodes on free sites among
+the placed cells, which needs no further legalization
+(``legalize_with_pin_diodes``), and the ECO round does the same after its
+edit's legalization and after each repair round's. The stage is now two
+make stages: the first writes ``6_1_grt_repair.odb`` after the first route
+and repair, and the second (``flow/lib/global_route_final.tcl``) runs pin
+access, the full route, the second repair and the incremental route, and
+writes ``6_1_grt_failed.odb`` before it stops on a failing diode check.
+
+A probe on r76's tree-stage database checks the new call: after the
+diodes and legalization every pin is guarded; a protected flip-flop
+(``u_window.u_banks.u_bank0.u_sram0.read_data[32]``, whose D pin a macro
+output drives) moved by legalization about 100 um from its diode makes the
+check fail; the second call adds one diode on a free site beside it and
+removes the unused one, and then the check passes and ``check_placement``
+finds the placement legal::
+
+    check: 5704 pins to guard, 1 without a diode within reach
+      u_window.u_banks.u_bank0.u_sram0.read_data\[32\]$_DFF_P_/D
+    02:07:26: 5704 pins to guard, 5703 diodes in place, 1 diodes added, 1 removed, 0 without a free site
+    check: 5704 pins to guard, 0 without a diode within reach
+
+r76 was started again from its tree stage with the flow of commit a086849
+at 02:06 (``make gds BUILD_DIR=build/r76 FLOW_THREADS=12``). The route fix
+is now a stage of the flow as well (commit d8344af), so ``make gds`` ends
+with the layout of record.
 
 What is not yet run
 -------------------
 
 No layout has reached GDS with the diodes, so the stricter antenna check
 has not run on a layout of this flow, and their cost in timing and routing
-after the global route stage is not measured.
+after the global route stage is measured only up to the global route
+stage's second repair above.

@@ -190,9 +190,10 @@ r75    same, global route stage             -2.90   -1,166.4   -0.07   0        
 r75    same, route repair, final            -4.053  -2374.7    -0.385             2                   repaired RTL layout
 r75    same, sign-off                       -3.784  -1,724     -0.291             2                   repaired RTL layout
 r75    route fix (build/r75_fix), sign-off  -3.779  -1,718     -0.291             0                   repaired RTL layout
-r75    built again, new machine, place     -2.667  -102.0     -0.59   233                2.25 mm2    repaired RTL layout
-r75    built again, tree stage             -2.553  -820.3     0.050                                  repaired RTL layout
-r75    built again, global route stage     -5.05   -819.6     0.01    0                              repaired RTL layout
-r76    diodes at macro pins, place         -2.667  -102.0     -0.59   233                2.25 mm2    macro pin diodes
-r76    same, tree stage                    -2.553  -821.9     0.050                                  macro pin diodes
+r75    built again, new machine, place      -2.667  -102.0     -0.59   233                2.25 mm2    repaired RTL layout
+r75    built again, tree stage              -2.553  -820.3     0.050                                  repaired RTL layout
+r75    built again, global route stage      -5.05   -819.6     0.01    0                              repaired RTL layout
+r76    diodes at macro pins, place          -2.667  -102.0     -0.59   233                2.25 mm2    macro pin diodes
+r76    same, tree stage                     -2.553  -821.9     0.050                                  macro pin diodes
+r76    same, GR stage (stopped, diode chk)  -1.480  -398.2     -0.099  0                              macro pin diodes
 =====  ===================================  ======  =========  ======  =========  ======  ==========  ================

@@ -83,14 +83,23 @@ every macro input pin and every gate that a macro output drives (5,704 on
 r76's placement, each within 20 um of its pin), and `make antenna-check`
 runs the kit's deck with that counting on a GDS (the floorplan document,
 section Antennas, and the r76 run record). No layout has been built with
-the diodes yet: r76, the first, was in its global route stage at this writing.
+the diodes yet. r76, the first, ran its global route stage to the end
+(second repair at setup -1.480 ns, hold -0.099 ns, no overflow), where the
+stage's own diode check stopped it: legalization had moved one repair
+buffer at a macro output away from its diode. From commit a086849 the
+missing diodes go on free sites after every legalization, in the ECO
+rounds too, and the global route stage writes a database between its two
+repairs; r76 was started again from its tree stage with that flow and was
+in its global route stage at this writing. The route fix is now a stage of
+the flow (commit d8344af), so `make gds` and `make signoff` build the
+layout of record.
 
 | Run | RTL, flow | Reached at this writing |
 | --- | --- | --- |
 | r71 | ee276db, 7a16029 | GDS and sign-off (above); build folder lost |
 | r73 | ee276db, 278b27a (30% slew and capacitance margins at global route) | GDS; sign-off recorded setup -4.66 ns and hold -0.34 ns before its report was lost with the build folder |
 | r75 | e7891fa, 80d6e1e, route fix of bca0880 | GDS, route fix and sign-off (above); ECO 1 routed; build folder lost; built again to its global route stage, lost again |
-| r76 | e7891fa, ac5227f (diodes at the macro pins) | placement and tree stage (r75's figures); global route stage running, with 5,704 diodes in and its first repair at -1.402 ns |
+| r76 | e7891fa, ac5227f (diodes at the macro pins), then a086849 from the global route stage on | placement and tree stage (r75's figures); global route stage to its end, stopped by its diode check; started again from the tree stage with a086849, global route stage running |
 
 Routed setup is the main open item. The worst paths of r75's global route
 stage carry long runs of `rebuffer` cells that the setup repair strung on

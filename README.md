@@ -116,8 +116,8 @@ enables. The run records give the figures stage by stage.
 | Line rate | at least 10,709 Mb/s | 10,710.4 Mb/s | bench (`test=workload`), e7891fa |
 | West-to-east latency | at most 73,150 ns | 73,105 ns in the workload; the words received before a gap of 1 to 18 cycles within two core cycles of the lock's band, at the read-out mark and from word 1 included (up to 73,141 and 73,322 ns before the two repairs); not yet on a layout | bench (`los`), e7891fa |
 | Top-level testbench | every run passes | 12 of 12 runs on the RTL | bench, e7891fa |
-| Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, b65115c |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, b65115c |
+| Coverage | 90% of lines and branches | 99.73% lines, 99.26% branches | `signoff run` in CI, 71ef3d5 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run` in CI, 71ef3d5 |
 | Design input BER | from the model | 1.0e-3 (expected 3e-3 to 4.5e-3) | `make design-ber`, 69164ce |
 | Standard cells | about 32,000 (sign-off bound 96,000) | 95,413 logic cells by the flow's synthesis, 3.0 times the estimate | r75, e7891fa |
 | Setup at the slow corner, 5% OCV | slack at least 0 | -3.78 ns, TNS -1,718 ns (open) | `signoff run`, r75 after its route fix |
@@ -138,7 +138,7 @@ What is closed:
 - the top-level testbench, whose twelve runs all pass on the current RTL;
   the `los` run's gaps now include gaps that end at the read-out mark or
   hold it, and gaps from word 1 of a block, each of which failed before its
-  repair; coverage and the mutant bars were met in CI (b65115c), and the
+  repair; coverage and the mutant bars were met in CI (71ef3d5), and the
   surviving mutants and why no port shows them are in the verification
   document;
 - the `clk_axi` arrival check (`make axi-phase-check`) and the
@@ -174,7 +174,7 @@ What is open is listed in `signoff/pending` and in the run records under
   architecture expected (the specification's section Design input BER);
 - the cell count, three times the estimate, though under the sign-off bound;
 - the bench's runs take 51 to 68 s together on the earlier machine (commit
-  1024e74) and 90 s in CI on the current one (b65115c), over the 40 s that
+  1024e74) and 82 s in CI on the current one (71ef3d5), over the 40 s that
   sign-off advises for gatesim and mutants; the `los` run, with the gaps at
   the edges of a block, takes 14 s of it on the earlier machine.
 
@@ -237,8 +237,8 @@ the placed netlist (about 3 minutes). Both use Icarus Verilog, are outside CI,
 and take another netlist in `XPROP_NETLIST` or `SCAN_NETLIST`.
 CI runs the flow through the legalized global placement in its own build
 folder, without the repair that only the full flow needs (`PLACE_REPAIR=0`),
-which takes about 40 minutes off a run. On commit b65115c, `bash .ci/run`
-in a fresh clone with an empty `HOME` passed in 31 minutes (1,871 s) with
+which takes about 40 minutes off a run. On commit 71ef3d5, `bash .ci/run`
+in a fresh clone with an empty `HOME` passed in 36 minutes with
 `FLOW_THREADS=3` and `VERILATOR_JOBS=3`, beside a layout run on 12
 threads (22 minutes on commit 1024e74 on the earlier machine).
 
